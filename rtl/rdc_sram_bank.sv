@@ -1,0 +1,10 @@
+// Descriptor bank, 256 words of 128 bits, one port.
+module rdc_sram_bank (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata              // valid after the edge that took ce without we
+);
+endmodule

@@ -1,0 +1,10 @@
+// Fill staging buffer, 64 words of 256 bits, one port.
+module rdc_sram_fill (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+endmodule

@@ -1,0 +1,11 @@
+// Slot-state array, 128 words of 64 bits, one read and one write port.
+module rdc_sram_state (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data
+);
+endmodule
