@@ -142,7 +142,9 @@ Reissue ports (east)
 
 Four channels ``reissue0`` to ``reissue3`` (``reissueN_valid`` out,
 ``reissueN_ready`` in, ``reissueN_data[159:0]`` out). Channel N carries the
-descriptors to be sent again on plane N. Valid and data hold until the transfer.
+descriptors to be sent again on plane N. Valid and data hold until the transfer,
+with one exception: when plane N drops, the port is flushed and valid falls
+without a transfer, since the descriptors will be replayed on another plane.
 
 .. list-table:: ``reissueN_data``
    :header-rows: 1
@@ -156,7 +158,8 @@ descriptors to be sent again on plane N. Valid and data hold until the transfer.
    * - 153:152
      - the plane that the connection was moved from
    * - 154
-     - last: the final descriptor of the job
+     - last: the descriptor of PSN end - 1 of the job; no descriptor of the
+       job carries it when that one is discarded
    * - 155
      - host: the descriptor was read from the host ring
    * - 159:156
@@ -406,6 +409,9 @@ leaves is discarded (counted in DISCARDED) and not sent.
   flushed and the job restarts from the connection's current base on another
   plane. With no plane up, jobs wait until a plane comes up.
 - A fetch whose record names a down plane starts a job for the connection.
+- A post with the start bit to a connection with a job running ends the job.
+  Descriptors of the job that have not left are not sent. Whether they are
+  counted in DISCARDED is free.
 
 Ordering where requests meet
 ----------------------------

@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each
+finding below comes with the case that fails under the plan as it stood. Every
+fix is part of the specification. Where a finding is covered by a testbench
+run, the run is named as the testbench names it. Layout findings are covered by
+timing runs on the routed block.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Connection A, with 20 descriptors outstanding, is evicted and later
+       fetched back into a slot last used by B. From base and head alone the
+       window looks full, so A's next post spills B's descriptor into A's ring
+       over a good copy, and a failover of A would send B's entries.
+     - high
+     - Slot state holds an on-chip count, set to 0 at a refetch. Posts spill
+       only at 8, acknowledgments cap it, and spill and failover split host and
+       chip at head minus count.
+     - ``test=miss_evict``, ``test=failover_evicted``
+   * - DR2
+     - An acknowledgment miss picks V as victim. While the miss is handled, a
+       post for V hits and moves its head after V's record was written. The
+       slot then goes to the new connection and V's newest descriptor is lost.
+     - high
+     - The victim's valid bit clears when it is chosen and is forwarded to
+       stage 3. Operations past stage 3 complete before the window and record
+       are read, later ones miss and fetch the record after its write response.
+     - ``test=miss_evict``, the pipeline model
+   * - DR3
+     - Connection A on plane 1 is evicted with ten descriptors outstanding, and
+       then plane 1 drops. The walk sees only the 256 slots, so A is never
+       replayed. About 50 connections are non-resident at 256 active. A drop
+       during a refetch fails the same way.
+     - high
+     - A 64-entry evicted-window table. The walk covers it and fetches each
+       entry back as a job, a fetch whose plane is down starts a job, victims
+       prefer closed windows, and a full table makes such a miss wait.
+     - ``test=failover_evicted``, ``test=review_cases`` (full table)
+   * - DR4
+     - The rings run at 256 entries and ``ring_rst_n`` pulses alone. The
+       register defaults reach the core, and the next spills and record writes
+       land at the default bases, in memory the block does not own.
+     - high
+     - The core keeps its own geometry copy, which a ring reset leaves alone. A
+       commit is taken only while no slot is valid and no AXI transfer is open,
+       and is otherwise refused and flagged.
+     - ``test=ring_reset``
+   * - DR5
+     - ``rst_n`` falls after two of four beats of a spill burst, with two reads
+       owed. The first record write after reset is taken as the old burst's
+       third beat, and a later walk replays slots whose valid bits survived in
+       the arrays.
+     - high
+     - Slot valid bits live in flops that the core reset clears. The AXI fabric
+       port is reset with ``rst_n``, and so is the testbench's memory model.
+     - ``test=core_reset``
+   * - DR6
+     - All five ports are valid in every cycle, as in the workload, and plane 1
+       drops. The walk ran only in cycles with no operation waiting, so no
+       window was replayed while the traffic lasted.
+     - high
+     - The walk reads the slot summary flops and takes no pipeline cycle. Job
+       starts have a guaranteed arbiter turn in every eight cycles.
+     - ``test=drop_under_load`` (first reissue within 256 cycles plus the fill
+       latency)
+   * - DR7
+     - With bank ``(p + slot) mod 8``, slot 1 holding PSNs 2 to 9 puts PSN 9
+       and PSN 2 in one bank pair. An overflow spill of PSN 2 writes PSN 9 to
+       ring index 2, and an odd slot's window cannot be spilled as beats.
+     - medium
+     - Even PSNs in even banks, with bank ``(p + 2*slot) mod 8``, since refined
+       by SR3.
+     - ``test=spill_order``
+   * - DR8
+     - Windows of 2 spilled and 8 on-chip descriptors at ``REISSUE_DEPTH`` 2.
+       The single window register sends four beats to one plane queue that
+       drains one a cycle, so each job holds it for 7 cycles and failover
+       reaches about 1,430 descriptors per 1,000 cycles against 1,900.
+     - medium
+     - Every reissued descriptor passes through the staging buffers. The
+       on-chip window is copied there as four rows in the two-job interleave,
+       and a post that would overflow a busy slot waits for the copy.
+     - ``test=failover``, and the depth sweep at 2, 4 and 6 with windows of 10
+       and 16 descriptors, a script outside the testbench since the testbench
+       may not override parameters
+   * - DR9
+     - One post a cycle to full windows puts an overflow spill on the window
+       register and read bus in every cycle. A plane drop then halves either
+       the posts or the failover.
+     - medium
+     - Overflow spills leave through a 128-bit select on the bank outputs
+       straight into the spill queue. Only whole-window reads use the window
+       register.
+     - ``test=failover`` with one post a cycle to full windows, both figures
+       recorded
+   * - DR10
+     - An AXI output keeps 1,250 - 680 - 35 = 535 ps. Flop clock-to-output at
+       SS (about 120 ps) leaves 385 ps of insertion, and three buffer levels
+       and a gate already take 313 to 427 ps.
+     - medium
+     - Port registers on a shallow branch with its own gate near the root,
+       with an insertion target of 300 ps at SS.
+     - post-CTS timing at SS on every output port, with insertion reported at
+       the port registers
+   * - DR11
+     - A 50 ps macro clock lead at SS shrinks to about 27 ps at FF. Hold needs
+       55 ps plus 8 ps uncertainty, the flop path gives about 84 ps and 5% OCV
+       on the two branches takes 20 ps, so about 1 ps is left across 2,200
+       macro input pins.
+     - medium
+     - The lead is specified at FF, at least 45 ps there (about 85 ps at SS).
+     - hold at FF after CTS on every macro input pin, with the lead reported
+       per macro at both corners
+
+Second review
+-------------
+
+The plan with the fixes above was reviewed again. The cases below are those
+that the first round left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - A, B, C and D share a set, are on plane 0 and are acknowledged on port
+       0. A is evicted while B, C and D stay open, and the table is full. An
+       acknowledgment for A misses and must wait for a window of the set to
+       close, but the acknowledgments that would close them queue behind it on
+       port 0. The miss handler serves only the waiting miss, so every other
+       port that misses stops as well. An acknowledgment for a connection that
+       was never posted also evicts a live one.
+     - high
+     - A victim enters the table when its valid bit clears, taking over the
+       requester's entry if it has one. An acknowledgment with neither slot nor
+       entry is dropped without a slot (ACK_UNKNOWN). A miss that must wait is
+       set aside and retried, and never blocks another miss.
+     - ``test=miss_evict``, ``test=review_cases``
+   * - SR2
+     - Plane 1 drops and the walk moves A to plane 2. The engine has not yet
+       heard of the drop and posts PSN 40 for A on plane 1. The plan sets A's
+       plane back to 1 and starts nothing, so PSN 40 is never sent on a live
+       plane. If A's job is already running, PSN 40 lies past its end and is
+       left out as well.
+     - high
+     - A post accepted for a connection whose plane is down starts a job. If
+       the slot's job is running, a further job follows from that job's end PSN
+       when it ends.
+     - ``test=failover_acks``, ``test=review_cases``
+   * - SR3
+     - ``(p + 2*slot) mod 8`` reduces to ``(p + 2*way) mod 8``. Connections in
+       way 0 of different sets that post the same PSN in turn all use one bank.
+       At one post a cycle into full windows that bank reads in every cycle,
+       its two-entry write buffer is full after two posts, and the third write
+       has nowhere to go.
+     - high
+     - Bank ``(p + 2*(set + way)) mod 8``, which spreads such connections over
+       the four pairs. A post whose bank's write buffer cannot take its write
+       holds the pipeline behind it until the buffer has room.
+     - ``test=spill_order``, ``test=backpressure``
+   * - SR4
+     - Plane 1 drops and job J moves A to plane 2. Plane 2 drops in the middle
+       of J. Its rows keep going to a queue that no longer drains, which stalls
+       the staging buffer and the other job with it, and the walk for plane 2
+       passes over A because it is busy. With every plane down, the plane
+       choice has no candidate.
+     - high
+     - J's rows are flushed from the staging buffers and from the plane's
+       queue, and J restarts from the current base on another plane. With no
+       plane up, jobs stay pending until a plane rises.
+     - ``test=review_cases``, ``test=random``
+   * - SR5
+     - A job for A reads base 100, head 116 and count 8, so it will copy 108 to
+       115 from the banks. Before its host reads go out, A posts 116 at
+       count 8. PSN 108 is spilled to the ring and 116 is written over it in
+       its bank. The job reads 100 to 107 from the host and copies 116 in place
+       of 108, so 108 is never replayed.
+     - high
+     - A post that would overflow a busy slot is held from the job's state read
+       until the on-chip copy is done, rather than from the time its host
+       reads go out.
+     - ``test=failover_acks``, ``test=review_cases``
+   * - SR6
+     - A connection opens at a random initial PSN and posts it. Its record is
+       empty, so its head reads as 0 and the post fails the ``PSN == head``
+       check, for which the plan gives no outcome. A connection reopened after
+       an error keeps its stale base and head the same way.
+     - high
+     - Post bit 154 is a start bit. It sets ``base = head = PSN`` and count 0
+       before the post, on a hit or a miss. Any other post with PSN != head is
+       dropped and counted in POST_MISMATCH.
+     - ``test=workload``, ``test=review_cases``

@@ -1,0 +1,982 @@
+Triglyph-RDC specification
+==========================
+
+Triglyph-RDC is the retransmit descriptor cache of one transport engine of a
+multi-plane RDMA NIC. It keeps the newest eight unacknowledged descriptors of
+up to 256 resident connections on chip, spills older descriptors to a ring per
+connection in host memory, and replays the open windows of a dropped plane in
+PSN order on the planes that are still up. The NIC carries eight instances, one
+per transport engine.
+
+The engine posts 128-bit descriptors in PSN order on the post port, and the four
+planes return acknowledgments on four acknowledgment ports. Posts and
+acknowledgments share one pipeline that looks up the connection, reads its
+window state, updates it and writes it back, one operation a cycle. Descriptors
+sit in eight single-port banks, one per window position. A post to a full window
+first moves the oldest on-chip descriptor to the host ring (an overflow spill).
+A connection that loses its slot to another is written out with its on-chip
+window and a 32-byte context record, and is fetched back when it is used again.
+
+When a plane drops, the failover sequencer gives every open window on that plane
+a job. A job moves its connection to a plane that is up and sends the window
+from its base on that plane's reissue port. The host part of the window is read
+back over AXI and the on-chip part is copied from the banks. Both pass through
+two staging buffers that carry two descriptors a cycle.
+
+The block is one flat hardened level named ``rdc`` with top module
+``rdc_top``. We use no partitions, since at about 50,000 cells and 14 macros a
+flat level is the least work. Ports, fields, registers and the outcome of every
+request are given in *Interface of the retransmit descriptor cache* and are not
+repeated here. This document gives the structure behind them and the budgets
+that the implementation is held to.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - everything but the ring node and its registers
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - ring node, registers and the ring side of each crossing
+
+The two clocks are asynchronous. Each reset input (``rst_n`` for the core,
+``ring_rst_n`` for the ring) passes a two-flop synchronizer in its own domain
+and then acts as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. What each reset does alone is given under reset behaviour
+below.
+
+There are two modes:
+
+- ``func`` times ``clk`` at 1.25 ns and ``ring_clk`` at 10 ns as asynchronous
+  groups, with ``scan_en`` at 0.
+- ``shift`` times both clocks at 10 ns from one tester source, with ``scan_en``
+  at 1. The clocks are then synchronous, and the 16 scan chains shift at 100
+  MHz.
+
+Data organization
+-----------------
+
+Slots and banks
+~~~~~~~~~~~~~~~
+
+A connection is identified by its 24-bit QPN. The set is QPN[5:0] and the tag
+is QPN[23:6]. A resident connection holds one slot, numbered
+``slot = set*4 + way`` (0 to 255).
+
+The on-chip window of a slot holds the PSNs ``head - count`` to ``head - 1``,
+with ``count`` from 0 to 8. The descriptor of PSN ``p`` in slot ``set*4 + way``
+is stored at address ``slot`` of bank::
+
+   bank = (p + 2*(set + way)) mod 8
+
+The bank has the parity of the PSN, so banks ``2k`` and ``2k + 1`` hold an even
+PSN and the odd one above it. Each bank pair is then one aligned 256-bit beat of
+the host ring, in the ring's byte order (even PSN in bits 127:0). Eight
+consecutive PSNs fill the eight banks once. The term ``2*(set + way)`` spreads
+connections that post in step over the four pairs, whether they share a set or
+a way.
+
+Tag and state arrays
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Word address
+     - Word layout
+   * - tag array 0
+     - set
+     - way 0 in bits 31:0, way 1 in bits 63:32
+   * - tag array 1
+     - set
+     - way 2 in bits 31:0, way 3 in bits 63:32
+   * - state array 0
+     - slot / 2, even slots
+     - base 23:0, head 47:24, count 51:48, zero 63:52
+   * - state array 1
+     - slot / 2, odd slots
+     - as state array 0
+
+A way holds its tag in bits 17:0 and zero above. A tag is written with the
+write mask of its way alone. The base is the oldest unacknowledged PSN, on the
+host or on chip, and the head is the next PSN expected from the post port.
+
+Slot summary
+~~~~~~~~~~~~
+
+Six flops per slot hold what must be seen for all slots at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - valid
+     - the slot holds a connection, and is the tag's valid bit
+   * - open
+     - base != head
+   * - plane (2 bits)
+     - the plane of the last accepted post, or the plane a job moved the
+       connection to, whichever came later
+   * - busy
+     - a failover job holds the slot, pending or running
+   * - follow
+     - a further job is wanted once the running one ends
+
+The core reset clears every valid bit, so no pass over the arrays is needed to
+initialize them. The victim choice and the failover walk read the summary and
+take no pipeline cycle. Replacement state is a 2-bit round-robin pointer per
+set, also in flops.
+
+Evicted-window table
+~~~~~~~~~~~~~~~~~~~~
+
+The table has 64 entries in flops, each a valid bit, a QPN, a plane and a
+refetch bit for the walk. It records every connection that was evicted with an
+open window, and is the only record that such a connection exists on a plane,
+so failover can reach it. It is searched by QPN in stage 2, in parallel with the
+tag read.
+
+We sized it from the expected overflow of the sets. With 256 active connections
+on random QPNs, each set sees a Poisson load of mean 4, whose excess over four
+ways averages 0.78. Across 64 sets that is about 50 non-resident connections,
+and 64 entries leave room for the spread.
+
+Host memory
+~~~~~~~~~~~
+
+Each connection has a ring of 16 to 256 descriptors (``RING_LOG2``) and a
+32-byte context record, at the addresses given in the interface note. Bursts
+are at most 256 bytes, one PCIe maximum payload at the size that NIC buffers
+are commonly built for (*Optimised Data Handling Strategy for High Throughput*,
+sections 3.3.2 and 3.3.3). The base and head in a record are written at
+eviction and read at refetch. The record's plane is the summary's plane at
+eviction.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - operation arbiter
+     - ``rdc_op_arbiter``
+     - round-robin over the post port, the four acknowledgment ports and the
+       failover sequencer, one operation a cycle into the pipeline
+   * - post path
+     - ``rdc_post_path``, ``rdc_tag_store``
+     - post port register and queue, tag lookup and allocation, miss handler,
+       evicted-window table
+   * - acknowledgment pipeline
+     - ``rdc_ack_path``, ``rdc_window_state``
+     - four port registers and queues, slot-state read, compute and write,
+       slot summary
+   * - descriptor banks
+     - ``rdc_bank_array``, ``rdc_read_bus``
+     - bank scheduler, posted-write buffers, overflow spill select, window read
+       register, 256-bit read bus west
+   * - reissue queues
+     - ``rdc_reissue_queue`` (four)
+     - one queue per plane of ``REISSUE_DEPTH`` entries, two writes and one read
+       a cycle, with the port register
+   * - spill and fill engine
+     - ``rdc_axi_engine``
+     - AXI4 master, spill queue, outstanding-write table
+   * - failover sequencer
+     - ``rdc_failover``
+     - drop detection, walk, jobs, staging buffer control, discard
+   * - register ring
+     - ``rdc_reg_ring``
+     - ring node, registers, crossings to the core
+
+SRAMs sit behind ``rdc_sram_bank``, ``rdc_sram_tag``, ``rdc_sram_state`` and
+``rdc_sram_fill``, clock gates behind ``rdc_clock_gate`` and synchronizers
+behind ``rdc_sync`` and ``rdc_reset_sync``.
+
+Shared pipeline
+---------------
+
+Stages are counted from the port register (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1 arbitration
+     - one requester wins, round-robin
+   * - 2 tag read
+     - both tag arrays read at the set, table searched by QPN
+   * - 3 tag compare
+     - tags compared with the summary's valid bits and forwarded allocations,
+       giving the hit way and slot, or a miss
+   * - 4 state read
+     - the state array of the slot read at ``slot / 2``
+   * - 5 state compute
+     - the slot-state loop, and the bank and spill decision of a post
+   * - 6 state write
+     - state array and summary written, bank write or read started
+
+An acknowledgment that meets no contention therefore updates its window at
+cycle 6, inside the bound of 7 cycles.
+
+Forwarding and the slot-state loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state compute stage takes the array output, or the update of stage 5 or 6
+for the same slot that the array does not yet hold, selected by a slot compare.
+It then does the 24-bit serial-number compares (modulo 2^24 within a window of
+2^23) and selects the new state. Its result feeds the next operation in the
+following cycle, so this select, compare and select must close in one cycle.
+Its budget is derived under timing budgets. Tag allocations and cleared valid
+bits are forwarded to stage 3 in the same way.
+
+Order within a port
+~~~~~~~~~~~~~~~~~~~
+
+An operation that misses at stage 3, or is held at stage 5, leaves the pipeline.
+The later operations of its port in stages 1 to 4 are cancelled and re-enter
+behind it, which keeps the order within a port. Nothing is written before
+stage 6, so a cancelled operation leaves no trace. Each port queue therefore
+keeps an operation until it has passed stage 5, and needs six entries to take
+one operation a cycle with ready taken from a flop.
+
+Posts, acknowledgments and misses
+---------------------------------
+
+Post
+~~~~
+
+A post with the start bit first sets its window to ``base = head = p`` with
+count 0, on a hit or a miss, and then proceeds as any post. On a hit, stage 5
+checks ``p == head`` and ``head - base`` against the ring size, with the
+outcomes listed in the interface note. An accepted post sets head to ``p + 1``,
+sets the slot's plane to the post's plane and starts its bank write at stage 6.
+When count is below 8 it rises by one. At count 8 the oldest on-chip descriptor
+(PSN ``p - 8``) sits at the same bank and address, so the bank reads it before
+the write and it leaves as a 16-byte write to its ring slot.
+
+An accepted post whose plane is down starts a failover job for its connection.
+When the slot already has a running job, its follow bit is set instead (see
+chained jobs below).
+
+Acknowledgment
+~~~~~~~~~~~~~~
+
+An acknowledgment of PSN ``a`` with ``(a - base) mod 2^24 < (head - base) mod
+2^24`` sets ``base = a + 1`` and ``count = min(count, head - (a + 1))``, which
+frees every entry up to ``a``. Banks are not touched. Other outcomes are in the
+interface note.
+
+Miss and eviction
+~~~~~~~~~~~~~~~~~
+
+A miss at stage 3 holds its port (ready low) and goes to the miss handler. The
+handler chooses a victim in the set in this order: an invalid way, a way that
+is neither busy nor open, then the round-robin way that is not busy. The
+victim's valid bit is cleared at once and forwarded to stage 3, so later
+operations on the victim miss. Operations on the victim already past stage 3
+complete. The handler then takes these steps:
+
+#. When the victim's count is not zero, it reads the on-chip window in one
+   1,024-bit read and writes those descriptors to the victim's ring (up to
+   128 bytes, split in two at the end of the ring).
+#. It writes the victim's context record.
+#. It fetches the new connection's record. The AXI ordering rules hold the
+   read back until any write of that record has its response.
+#. It writes the tag and re-enters the operation at stage 1 carrying the
+   fetched base, head and plane, which take the place of the array output at
+   stage 5. The operation's own state write then stores the slot with count 0.
+
+A refetch sets count to 0 because the banks still hold the previous
+occupant's descriptors. A post with the start bit skips the fetch and enters
+with ``base = head = p``. A post whose fetched record is empty is dropped
+(POST_MISMATCH) and leaves the slot invalid. A fetched record whose plane is
+down starts a failover job for the connection. A miss for a QPN that the
+handler is already fetching waits for that fetch and then hits.
+
+Evicted-window table rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An entry is taken when the victim's valid bit clears, if the victim is open
+  or an operation on it is in stages 4 to 6. If the requester has an entry of
+  its own, the victim takes that entry over. An entry taken for a victim that
+  is found closed once its operations complete is released.
+- The requester's own entry is removed when it is fetched back. A post with the
+  start bit removes its QPN's entry.
+- An acknowledgment whose QPN is neither resident nor in the table is dropped
+  at stage 3 (ACK_UNKNOWN). It allocates no slot and holds no port. An
+  acknowledgment that misses therefore always has an entry to give its victim,
+  and never waits for the table.
+- A miss must wait when every way of its set is busy, or when the table is full,
+  every victim candidate is open and the requester has no entry. It is counted
+  in TABLE_FULL_WAITS when the table is the cause. The handler sets it aside
+  and retries it after each change of that set's summary or of the table, and
+  takes other misses meanwhile. Only the waiting miss's port stays held.
+
+Bank scheduling
+---------------
+
+Banks are single-port. A bank access is one of:
+
+- the bank write of a post at stage 6
+- the overflow read of a post at stage 6, in the same bank as its write
+- a window read of all eight banks at one slot, for an eviction spill or a
+  failover copy.
+
+Reads win. Each bank has a two-entry posted-write buffer, and a write drains
+from it in a cycle in which its bank is not read. A read of an address that is
+in the buffer takes the buffered data. A window read takes a cycle in which no
+post is at stage 6. When one is waiting, the arbiter skips the post port for a
+cycle to make such a gap.
+
+The bank of a post is known at stage 5. When its write buffer will be full as
+the post reaches stage 6, stages 1 to 5 hold until the buffer has room. Stage 6
+and the drain go on, and no operation enters the pipeline during the hold. With
+the bank map above, two entries fill only when posts in consecutive cycles
+overflow in one bank, so holds are rare in ordinary traffic.
+
+Overflow spills leave through a 128-bit select on the bank outputs straight
+into the 16-entry spill queue of the AXI engine. The arbiter grants a post only
+while that queue has at least 10 free entries, which covers the posts that can
+be between arbitration and the queue (six pipeline stages and the three-cycle
+bank path, plus the cycle by which the count lags). Window reads load the
+window read register beside the banks. A 4:1 beat select then drives the
+256-bit read bus west to the AXI write data register and to the staging
+buffers, so only one 256-bit bus crosses the block toward the east.
+
+Spill and fill engine
+---------------------
+
+The engine carries overflow spills, window spills and record writes on the
+write channels, and fills and record fetches on the read channels, with one
+AXI ID. Writes leave in the order in which the block produced them. The engine
+keeps a table of every write it has taken and not yet seen answered, queued or
+sent. A read goes out only when no write in that table overlaps it, so a
+fill or fetch never reads a ring slot or record that a spill or record write
+has yet to reach. Read data of one ID returns in order, so fills land in PSN
+order. Bursts follow the rules of the interface note.
+
+Failover
+--------
+
+Walk and jobs
+~~~~~~~~~~~~~
+
+``plane_up`` is sampled on ``clk``. A bit seen high and then low starts a walk.
+The walk reads eight summary entries a cycle, so it covers the 256 slots in 32
+cycles and then the table in 8. Every valid open slot on a dropped plane is
+marked busy. Every table entry on a dropped plane gets its refetch bit, and the
+sequencer hands it to the miss handler, which fetches it into a slot that is
+not busy and marks it busy there. A plane that drops during a walk is walked in
+a following pass.
+
+A job starts with one pipeline operation, which reads the tag (for the QPN in
+the reissue data) and the base, head and count. A job is pending until that
+state read and running after it. Every job start, restarts and chained jobs
+included, counts in JOBS and takes the next job number. The sequencer is a
+requester of the arbiter, so it gets a turn in every six cycles while jobs
+wait, within the guaranteed one in eight. At its start a job takes a plane
+round-robin over the planes that are up, skipping the plane of the other
+running job while another plane is up, and records it as the slot's plane.
+Choosing at the start rather than at the walk means that no job starts on a
+plane that dropped in between.
+
+A job covers PSNs from its base to its end, the head at its start. The host part
+``[base, head - count)`` is read from the ring in bursts of up to 256 bytes, and
+the on-chip part ``[head - count, head)`` is then copied from the banks with one
+window read as four rows. A row that holds PSNs of both parts is merged from
+both before it is written.
+
+Staging buffers and interleave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two 64x256 staging buffers alternate: one is written while the other is
+read toward the reissue queues. A row is one aligned beat (two descriptors).
+Reissue ports carry one descriptor a cycle, so the sequencer runs two jobs at
+once on two planes. In each buffer the even rows belong to one running job and
+the odd rows to the other. The read side reads rows in order, so each plane
+queue takes a row every other cycle and the two together carry two descriptors
+a cycle at any ``REISSUE_DEPTH``. With one plane up, one job runs at a time.
+A read waits while its queue has fewer than two free entries, which stalls both
+jobs.
+
+Discard and posts during a job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each descriptor is checked as it leaves the staging buffer against the job's
+current base and its end. The check uses the PSN of its place in the job's
+range, since a descriptor is carried unchanged and its own fields are not read.
+A bank position that a later post has overwritten belongs to a PSN that was
+acknowledged before the overwrite, so this check discards it. The sequencer snoops the
+state write port for its two job slots, so an acknowledgment during the fill
+discards what it covers (counted in DISCARDED). Descriptors outside the job's
+range in a row are dropped without being counted.
+
+- The last bit is set on the descriptor of PSN ``end - 1``. When that one is
+  discarded, no descriptor of the job carries it.
+- Posts to a busy slot are accepted. Once the job is running they lie past
+  its end and are not part of it.
+- From the job's state read until its on-chip copy is done, a post to the slot
+  at count 8 would spill a descriptor that the job will copy from the banks.
+  Such a post is held at stage 5 like a waiting miss and re-enters when the
+  copy is done, and the post port stays held meanwhile.
+- A post with the start bit to a busy slot ends the job. What the job has not
+  yet sent is discarded.
+
+Chained jobs, restart and no plane up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A post accepted for a busy slot whose job has read its state and whose plane
+  is down sets the follow bit. When the job ends, a further job starts from the
+  first job's end PSN to the head at its own start. A pending job needs no
+  follow bit, because its range is fixed when it starts.
+- When the plane of a running job drops, the job's rows are skipped in both
+  staging buffers, that plane's reissue queue and port register are flushed,
+  and read data still owed to the job is taken and dropped. The job then
+  restarts with a new state read, from the current base to the head at the
+  restart, on another plane. A restart clears the follow bit, since it covers
+  the same range.
+- With no plane up, jobs stay pending with their slots busy until a plane
+  rises.
+- A job ends when its last row has left the staging buffer. Its slot's busy
+  bit then clears, unless the follow bit starts another job.
+
+A flush lowers ``reissueN_valid`` without a transfer. This is the one case in
+which the port breaks the valid/ready rule, and only on a plane that is down.
+
+Register ring and crossings
+---------------------------
+
+The ring node runs on ``ring_clk``. Every word leaves it two cycles after it
+arrived. Register values live in the ring domain. Frames, registers and their
+access are given in the interface note.
+
+Three crossings join the ring domain and the core. The geometry commit and the
+counter copy are request and acknowledge handshakes with two-flop
+synchronizers. The buses they carry are held stable while the request is up and
+are bounded to one core period (``set_max_delay`` 1.25 ns). The core reset
+state is one bit through a two-flop synchronizer. All three are listed as
+crossings in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Bus
+   * - geometry commit
+     - ring to core, verdict back
+     - ring base 63:12, record base 63:5, ``RING_LOG2``
+   * - counter copy
+     - core to ring
+     - the ten counters, ``plane_up`` as sampled, walk or job active, table
+       full
+   * - core reset state
+     - core to ring
+     - none
+
+A GEOMETRY write loads a commit register in the ring domain and raises the
+request. The core samples the bus on the rising edge of the synchronized
+request, accepts it when no slot is valid and no AXI transfer is open, and
+returns the verdict with its acknowledge. The commit register is not cleared by
+the ring reset. A core that sees the request just before a ring reset therefore
+still takes the committed values and never the defaults. A commit written
+during a core reset stays pending and is taken when the core leaves reset. A
+new commit waits until the previous acknowledge has fallen.
+
+The counter copy runs continuously. The core samples all counters into a
+holding register, and the ring side takes it through the handshake. One round
+takes at most eight ``ring_clk`` cycles, within the 16 that the interface
+allows. While the core reset state reads one, the ring side shows the counters
+as zero and STATUS bit 0 as one.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Wrapper
+     - Ports
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - fakeram_256x128
+     - 8
+     - ``rdc_sram_bank``
+     - 1RW
+     - 16.72 x 84.0
+     - 11,235.8
+     - descriptor banks
+   * - fakeregfile_64x64
+     - 2
+     - ``rdc_sram_tag``
+     - 1R1W, bit mask
+     - 8.36 x 28.0
+     - 468.2
+     - tag arrays
+   * - fakeregfile_128x64
+     - 2
+     - ``rdc_sram_state``
+     - 1R1W
+     - 8.36 x 33.6
+     - 561.8
+     - slot state
+   * - fakeram7_64x256
+     - 2
+     - ``rdc_sram_fill``
+     - 1RW
+     - 33.25 x 46.8
+     - 3,112.2
+     - fill staging buffers
+   * - total
+     - 14
+     -
+     -
+     -
+     - 15,378.0
+     -
+
+Every macro has its pins on one edge, on M4, and blocks M1 to M4 over its area.
+The macros have typical timing views only. Every figure through them is an
+estimate and carries a 10% derate. The kit's simulation models of the register
+files and of fakeram7_64x256 cannot be used, so the project supplies its own
+models behind the wrappers.
+
+Reset behaviour
+---------------
+
+An assertion must last at least four cycles of its clock with the clock running.
+The cycles at which a domain is in reset are given in the interface note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Cleared
+     - Kept
+   * - core (``rst_n``)
+     - slot summary, evicted-window table, port queues, miss handler, spill
+       queue and outstanding-write table, failover sequencer, reissue queues,
+       round-robin pointers, counters, job number, the core's geometry copy
+       (to its reset values), the previous ``plane_up`` sample
+     - arrays and banks (unused until written, since every valid bit is
+       clear), ring node and registers
+   * - ring (``ring_rst_n``)
+     - ring node (words in flight are dropped), staged geometry, GEOMETRY
+       status, the ring side of each crossing
+     - the core and its geometry copy, the commit register
+
+While the core is in reset, ``post_ready``, every ``ackN_ready``, every
+``reissueN_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
+``axi_arvalid`` and ``axi_rready`` are low. While the ring is in reset,
+``ring_out_valid`` is low. AXI has no abort, so the fabric port must be reset
+with ``rst_n``. The testbench's memory model resets with it too.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The plan's 50,000 cells at an average of about 0.16 um2 give 8,000 um2 of
+standard cells, an estimate that the first synthesis replaces. With the macros
+and 54% utilization over the core less the keep-out::
+
+   (15,378 + 8,000) / 0.54 = 43,293 um2
+   43,293 + 35 x 35 = 44,518 um2
+   width = sqrt(1.4 x 44,518) = 249.6 um, height = 178.3 um
+
+The die is 250 x 178 um (44,500 um2). The 35 x 35 um keep-out at the
+south-east corner gets a placement blockage and routing blockages on M1 to M7.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed along the data flow:
+
+- The eight banks form one row along the south edge, from about x = 47 um to
+  x = 213 um, just west of the keep-out. The row is four pairs of
+  2 x 16.72 um with an 8 um channel each, 165.8 um in all. Each pair is
+  mirrored so that its pins face its channel, which holds the bank input flops
+  and that pair's quarter of the window read register. Pairs abut back to
+  back. The read bus runs west just above the row.
+- The two staging buffers are stacked at the north-west, 4 um from the west
+  edge, pins facing east. Their 93.6 um of height leaves no room above the
+  84 um bank row, so the row starts east of them. Their 256-bit output runs
+  east to the reissue queues with one register stage midway.
+- The AXI engine fills the west strip below the staging buffers.
+- The tag arrays sit at the north centre under the post pins, and the
+  slot-state arrays in the centre between the post path and the
+  acknowledgment logic.
+- The reissue queues and acknowledgment port registers sit at the east edge
+  above the keep-out.
+
+Routing over the bank channels is the main physical risk, so routing is judged
+at global route before any detailed route.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Signal pins
+     - Layers
+   * - north
+     - post, ``plane_up``, scan, ``clk``, ``rst_n``
+     - 201
+     - M5, M7
+   * - east, above the keep-out
+     - acknowledgment, reissue
+     - 912
+     - M4, M6
+   * - west
+     - AXI from the south corner up, ring above it, ``ring_clk``,
+       ``ring_rst_n``
+     - 772
+     - M4, M6
+
+The east edge is the tightest. Its 143 um above the keep-out give 912 pins an
+average pitch of 0.157 um, about one pin per five of the M4 and M6 tracks.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+- Rails on M1 and M2 follow the rows. Straps on M5 at a 5.4 um pitch join the
+  rails and the macros' M4 power pins to the upper grid.
+- M8 (horizontal) and M9 (vertical) straps at a 10.8 um pitch cross the whole
+  die, the keep-out included. The M9 straps are the block's power pins.
+- Rails and M5 straps stop at the keep-out edge.
+- Signals route on M2 to M7. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``clk`` enters on the north edge and has three branches:
+
+- a macro branch, which leads the flops that drive macro inputs
+- a shallow port branch for the port registers, with its own gate near the root
+- the main tree, which reaches every other register
+
+``ring_clk`` has a small tree of its own at the west edge. Every register group
+has a clock gate behind ``rdc_clock_gate`` whose enable is its stage valid or
+load condition and whose test enable is ``scan_en``.
+
+Macro branch lead
+~~~~~~~~~~~~~~~~~
+
+The lead is specified at FF, at least 45 ps there, because buffer delay at FF is
+about 0.53 of SS while the macro hold does not shrink. At the macro input pins
+at FF (estimate, typical-only macro views)::
+
+   required   = 55 (hold, 50 + 10%) + 8 (uncertainty)       =  63 ps
+   available  = 45 (lead) + 57 (flop and wire) - 20 (5% OCV) =  82 ps
+   slack      = 19 ps
+
+The 20 ps of OCV is 5% of the two branches' insertion. The lead is about
+45 / 0.53 = 85 ps at SS. It costs the flop-to-macro paths those 85 ps, which
+they can spare, since each macro input comes straight from a flop placed beside
+it. No hold buffer is needed at a macro input.
+
+Port branch insertion
+~~~~~~~~~~~~~~~~~~~~~
+
+An AXI output has ``1,250 - 680 - 35 = 535`` ps for clock insertion, flop
+clock-to-output and the path to the pin. With 5% OCV that is 510 ps before
+derate. Flop clock-to-output is about 120 ps at SS, so an insertion of 300 ps
+at SS leaves 90 ps for the output buffer and wire. The port registers therefore
+sit at their pins, on a branch with an insertion target of 300 ps at SS. A
+register at full tree depth, with three buffer levels and a gate (313 to 427
+ps), would leave nothing.
+
+Timing budgets
+--------------
+
+.. list-table:: Port budgets, in ``func`` mode but for the scan ports
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Left inside for outputs (ps)
+   * - ``post_*``
+     - ``clk``
+     - 450
+     - 450
+     - 765
+   * - ``plane_up``
+     - ``clk``
+     - 450
+     -
+     -
+   * - ``ack*``
+     - ``clk``
+     - 625
+     - 625
+     - 590
+   * - ``reissue*``
+     - ``clk``
+     - 560
+     - 560
+     - 655
+   * - ``axi_*``
+     - ``clk``
+     - 680
+     - 680
+     - 535
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+     - 5,965
+   * - ``scan_*``
+     - both, 10 ns
+     - 2,500
+     - 2,500
+     - 7,465
+
+Minimum input and output delays are 0. Inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and outputs carry a 4 fF load. The last column is the
+period less the output delay and the 35 ps setup uncertainty.
+
+All timing from placement on includes scan flops, clock gates, 5% OCV, 35 ps
+setup and 8 ps hold uncertainty, and the stage margin below. Macro arcs come
+from the typical views with a 10% derate, so every path through a macro is an
+estimate until slow and fast views exist.
+
+Slot-state loop
+~~~~~~~~~~~~~~~
+
+The loop starts at the state array output (estimate)::
+
+   1,250 - 240 (clock to output, 218 + 10%) - 35 (uncertainty) - 25 (flop setup)
+         = 950 ps, or 950 / 1.05 = 905 ps of logic under 5% OCV
+
+These 905 ps hold the forward select, the 24-bit compares and the state select.
+The forwarded paths start at flops and have about 120 ps more. The macro lead
+gives the array path about 85 ps more at SS, which we keep as margin. The tag
+compare at stage 3 is the only other path with more than one level of logic
+after a macro output, and it has the same budget.
+
+Input hold
+~~~~~~~~~~
+
+With a minimum input delay of 0, a port register whose clock arrives at about
+``0.53 x 300 = 160`` ps at FF needs about 180 ps of delay on each of the 695
+core input bits, after OCV, hold time and uncertainty. The setup side can
+spare it, since an input path has more than 1,000 ps at SS. We reserve about
+2,000 delay cells for it in the cell estimate. Delay cells are used for hold
+repair alone.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage adds a fixed setup margin for what it cannot yet see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ps)
+     - Covers
+   * - synthesis
+     - 100
+     - placement, wires and clock tree
+   * - placement
+     - 50
+     - local clock skew (about 30 ps) and routing detours (about 20 ps)
+   * - clock tree
+     - 25
+     - routing detours and coupling
+   * - routing and sign-off
+     - 0
+     -
+
+At the 1,000 worst sign-off endpoints, the slack after placement or clock tree,
+with that stage's margin, may be at most 25 ps better than at sign-off. Hold is
+repaired after the clock tree with a 10 ps margin at FF. SLVT cells are at most
+35% of instances.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Power (mW)
+   * - 8 banks and 2 staging buffers, 2.0 mW each
+     - 20.0
+   * - 4 tag and state arrays, 0.8 mW each
+     - 3.2
+   * - standard cells, about 0.5 uW per cell at 800 MHz (estimate)
+     - 25
+   * - total
+     - 48
+
+The standard-cell figure stands until the workload run's activity gives power
+on the routed block.
+
+The static drop on each rail may be 3% in all, from the chip's supply to any
+cell. The drops of the chip grid and of the block grid add, so we share the 3%
+between them:
+
+- The block may drop at most 2.0% from its M9 straps to any cell or macro pin.
+- The chip may drop at most 1.0% from its supply to the block's M9 straps.
+
+The block's share is what the sign-off IR check measures, since it feeds the
+block over its pins. Our sign-off configuration therefore tightens the limit
+to 2.0%. The chip feeds every M9 strap at points at most 21.6 um apart, and the
+drop along a strap between those points counts in the chip's share.
+
+Scan
+----
+
+Shift mode uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, whose
+lengths lie within 10% of each other. Chains are stitched by location after the
+first global placement and balanced to within a few flops. Clock gates open
+with ``scan_en``. The block is expected to hold about 18,000 flops (estimate,
+most of them queues, the slot summary, the table and the window register),
+which gives chains of about 1,100 flops and a load of about 11 us at 100 MHz.
+
+The ring-domain flops come first in the chains that start at the west edge.
+Such a chain passes from the ring domain to the core domain once, through a
+lockup latch clocked by ``ring_clk`` and open while it is low, so a skew
+between the two trees cannot cause a hold failure in shift. No chain ends on
+the first stage of a synchronizer.
+
+Throughput
+----------
+
+The testbench prints its figures as ``FIGURE`` lines. Two of them have goals,
+which sign-off reads as ``bench_ops_per_kcycle`` and
+``bench_failover_desc_per_kcycle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Goal
+     - Measured as
+   * - ``ops_per_kcycle``
+     - ``test=workload``
+     - at least 990
+     - transfers on the post port and the four acknowledgment ports per
+       1,000 cycles, over 20,000 cycles after every connection is resident
+   * - ``failover_desc_per_kcycle``
+     - ``test=failover``
+     - at least 1,900
+     - transfers on the reissue ports per 1,000 cycles, from the first reissue
+       of the drop to the last
+
+In the workload run the post port and all four acknowledgment ports are valid
+in every cycle. The run uses 256 connections opened with the start bit, four in
+each set, so all are resident. Acknowledgments name resident connections, and
+posts outpace them so that windows stay full and posts spill. The arbiter can
+take one operation a cycle, so 990 allows 1% for holds and window-read gaps.
+
+In the failover run one plane drops with the other three up and every reissue
+ready high. At least 32 connections on the dropped plane are resident with
+windows of 10 and 16 descriptors, eight of them on chip and the rest spilled.
+The post port offers one post a cycle to full windows on the surviving planes
+throughout. The peak is two descriptors a cycle, so 1,900 allows 5% for job
+starts and buffer turns. The run also prints ``failover_posts_per_kcycle``, the
+posts accepted per 1,000 cycles over the same span, which has no goal and shows
+that the posts are not halved (DR9).
+
+For both figures the memory model takes every address and data beat at once,
+returns read data 32 cycles after the read address at one beat a cycle, and
+answers a write 8 cycles after its last beat. A staging buffer is read out in 64
+cycles at the full rate, so the reads for the next buffer are back before it is
+needed.
+
+Reissue queue depth
+-------------------
+
+``REISSUE_DEPTH`` (2 to 6, planned 4) is the main area lever. One entry costs
+four planes of 160 bits, 640 flops with their read select, or about 1,000 cells
+(estimate). The interleave sends each plane a row every other cycle, so the
+failover figure does not depend on the depth.
+
+The first synthesis runs at 4. When its cell count exceeds 55,000 (10% over
+plan), the depth goes to 2, provided that the depth sweep meets both goals
+there. It goes to 6 only when the sweep misses a goal at 4. The sweep builds
+the design at 2, 4 and 6 with windows of 10 and 16 descriptors and records the
+failover figure at each. It is a script outside the testbench, since the
+testbench may not override parameters.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the
+interface note, by a different author than the RTL. It compares the ports and
+the host memory with the reference model (``tb/rdc_ref_model.sv``). Its twelve
+runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - sustained traffic, the operations figure and the activity for power
+   * - ``test=failover``
+     - one plane drop with spilled windows, the failover figure
+   * - ``test=miss_evict``
+     - misses, victims with operations in flight, refetch into a reused slot
+   * - ``test=failover_evicted``
+     - a drop with evicted open windows, and a drop during a refetch
+   * - ``test=failover_acks``
+     - acknowledgments and posts during the fill, chained jobs
+   * - ``test=drop_under_load``
+     - a drop under full traffic on every port
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic and mid-burst, access in the first cycle
+       after
+   * - ``test=ring_reset``
+     - ring reset alone in mid-traffic and during a register write, access in
+       the first cycle after
+   * - ``test=spill_order``
+     - overflow and eviction spills from odd and even slots, ring compared byte
+       for byte
+   * - ``test=backpressure``
+     - AXI and reissue ready low, write-buffer and spill-queue holds
+   * - ``test=review_cases``
+     - the directed cases of the design review
+   * - ``test=random``
+     - constrained random traffic, drops and resets against the model
+
+The failover replay, the miss and eviction path and the spill and fill ordering
+are model-checked before their RTL is written. One model covers the messages
+between the pipeline, the miss handler, the AXI engine and the sequencer. The
+other covers the pipeline cycle by cycle with one set of two ways and three
+connections, the smallest case in which a miss, its victim and a hit meet.
+Neither model has been run against this version of the specification, so
+none of their findings are recorded here yet.
+
+Scan shift through every chain and a four-state simulation in which no control
+output is unknown after reset are scripts of their own.
+
+Status
+------
+
+RTL freeze has not been declared.
