@@ -29,4 +29,334 @@ module rdc_bank_array (
   output logic          win_loaded,       // pulse, the window register was loaded this cycle
   output logic [1023:0] win_data          // bank k at bits 128*k +: 128
 );
+
+  // REQUEST DECODE
+  // Every bank read in one cycle uses the same slot. A window read and a spill
+  // read of another slot in the same cycle would need two reads of one bank,
+  // so the core never presents them together. A write presented in the same
+  // cycle as a read is ordered after it, which is what a spill needs.
+  logic       spill_read;
+  logic [7:0] read_slot;
+  logic [7:0] read_request;
+  logic [7:0] write_request;
+
+  assign spill_read = wr_valid & wr_spill;
+  assign read_slot = win_valid ? win_slot : wr_slot;
+
+  for (genvar k = 0; k < 8; k++) begin : g_request
+    assign read_request[k] = win_valid | (spill_read & (wr_bank == 3'(k)));
+    assign write_request[k] = wr_valid & (wr_bank == 3'(k));
+  end
+
+  // READ PIPELINE CONTROL
+  logic       control_clk;
+  logic       win_stage1;
+  logic       win_stage2;
+  logic       spill_stage1;
+  logic       spill_stage2;
+  logic       spill_stage3;
+  logic [7:0] read_stage1;
+
+  rdc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (rst | win_valid | spill_read | win_stage1 | win_stage2 | win_loaded | spill_stage1 | spill_stage2 | spill_stage3),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      win_stage1 <= 1'b0;
+      win_stage2 <= 1'b0;
+      win_loaded <= 1'b0;
+      spill_stage1 <= 1'b0;
+      spill_stage2 <= 1'b0;
+      spill_stage3 <= 1'b0;
+      read_stage1 <= 8'd0;
+    end
+    else begin
+      win_stage1 <= win_valid;
+      win_stage2 <= win_stage1;
+      win_loaded <= win_stage2;
+      spill_stage1 <= spill_read;
+      spill_stage2 <= spill_stage1;
+      spill_stage3 <= spill_stage2;
+      read_stage1 <= read_request;
+    end
+  end
+
+  assign spill_valid = spill_stage3;
+
+  // SPILL ADDRESS PIPELINE
+  logic        spill_clk1;
+  logic        spill_clk2;
+  logic        spill_clk3;
+  logic [63:0] spill_addr1;
+  logic [63:0] spill_addr2;
+  logic [2:0]  spill_bank1;
+  logic [2:0]  spill_bank2;
+  logic [1:0]  spill_pair3;
+
+  rdc_clock_gate u_spill_gate1 (
+    .clk         (clk),
+    .enable      (spill_read),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clk1)
+  );
+
+  rdc_clock_gate u_spill_gate2 (
+    .clk         (clk),
+    .enable      (spill_stage1),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clk2)
+  );
+
+  rdc_clock_gate u_spill_gate3 (
+    .clk         (clk),
+    .enable      (spill_stage2),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clk3)
+  );
+
+  always_ff @(posedge spill_clk1) begin
+    spill_addr1 <= wr_spill_addr;
+    spill_bank1 <= wr_bank;
+  end
+
+  always_ff @(posedge spill_clk2) begin
+    spill_addr2 <= spill_addr1;
+    spill_bank2 <= spill_bank1;
+  end
+
+  always_ff @(posedge spill_clk3) begin
+    spill_addr <= spill_addr2;
+    spill_pair3 <= spill_bank2[2:1];
+  end
+
+  // BANKS
+  logic [127:0] bank_word [8];            // macro output, or the buffered word that replaces it
+  logic [127:0] bank_out [8];
+  logic [127:0] buffer_word [8];
+  logic [7:0]   use_buffer;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    logic         buffer_clk [2];
+    logic [7:0]   buffer_addr [2];
+    logic [127:0] buffer_data [2];
+    logic [1:0]   used;
+    logic         oldest;
+    logic [1:0]   held;
+    logic [1:0]   hit;
+    logic         hit_any;
+    logic         hit_index;
+    logic         drain;
+    logic         write_index;
+
+    // posted-write buffer, a two-entry FIFO with oldest at the head
+    assign held[0] = (used == 2'd2) | ((used == 2'd1) & ~oldest);
+    assign held[1] = (used == 2'd2) | ((used == 2'd1) & oldest);
+    assign hit[0] = held[0] & (buffer_addr[0] == read_slot);
+    assign hit[1] = held[1] & (buffer_addr[1] == read_slot);
+    assign hit_any = |hit;
+    assign hit_index = hit[~oldest] ? ~oldest : oldest;
+    assign drain = ~read_request[k] & (used != 2'd0);
+    assign write_index = (used == 2'd0) ? oldest : ~oldest;
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic [7:0]   held_addr;
+      logic [127:0] held_data;
+
+      rdc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_request[k] & (write_index == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk[e])
+      );
+
+      always_ff @(posedge buffer_clk[e]) begin
+        held_addr <= wr_slot;
+        held_data <= wr_data;
+      end
+
+      assign buffer_addr[e] = held_addr;
+      assign buffer_data[e] = held_data;
+    end
+
+    logic state_clk;
+
+    rdc_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (rst | write_request[k] | drain),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (rst) begin
+        used <= 2'd0;
+        oldest <= 1'b0;
+      end
+      else begin
+        used <= used + {1'b0, write_request[k]} - {1'b0, drain};
+        if (drain)
+          oldest <= ~oldest;
+      end
+    end
+
+    assign wbuf_used[k] = used;
+
+    // macro input flops, placed beside the macro
+    logic         port_clk;
+    logic         data_clk;
+    logic         mem_ce;
+    logic         mem_we;
+    logic [7:0]   mem_addr;
+    logic [127:0] mem_wdata;
+
+    rdc_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (rst | read_request[k] | drain | mem_ce),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    rdc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (drain),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      if (rst) begin
+        mem_ce <= 1'b0;
+        mem_we <= 1'b0;
+      end
+      else begin
+        mem_ce <= read_request[k] | drain;
+        mem_we <= drain;
+      end
+    end
+
+    always_ff @(posedge port_clk) begin
+      mem_addr <= read_request[k] ? read_slot : buffer_addr[oldest];
+    end
+
+    always_ff @(posedge data_clk) begin
+      mem_wdata <= buffer_data[oldest];
+    end
+
+    rdc_sram_bank u_sram (
+      .clk   (clk),
+      .ce    (mem_ce),
+      .we    (mem_we),
+      .addr  (mem_addr),
+      .wdata (mem_wdata),
+      .rdata (bank_out[k])
+    );
+
+    // Only the hit flags travel with the read. The hit entry keeps its data
+    // until the output stage, because a drain frees it no earlier than the
+    // cycle before and a new write lands only at the end of that stage.
+    logic hit_clk;
+    logic hit_stage1;
+    logic hit_stage2;
+    logic index_stage1;
+    logic index_stage2;
+
+    rdc_clock_gate u_hit_gate (
+      .clk         (clk),
+      .enable      (read_request[k] | read_stage1[k]),
+      .test_enable (scan_en),
+      .gated_clk   (hit_clk)
+    );
+
+    always_ff @(posedge hit_clk) begin
+      hit_stage1 <= hit_any;
+      index_stage1 <= hit_index;
+      hit_stage2 <= hit_stage1;
+      index_stage2 <= index_stage1;
+    end
+
+    assign use_buffer[k] = hit_stage2;
+    assign buffer_word[k] = buffer_data[index_stage2];
+    assign bank_word[k] = use_buffer[k] ? buffer_word[k] : bank_out[k];
+
+    // window register slice
+    logic         window_clk;
+    logic [127:0] window;
+
+    rdc_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (win_stage2),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window <= bank_word[k];
+    end
+
+    assign win_data[128*k +: 128] = window;
+
+    // checks
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (!(write_request[k] && used == 2'd2));
+    end
+  end
+
+  // OVERFLOW SPILL SELECT
+  // One capture register a bank pair keeps a single gate level after the
+  // macro outputs. A word found in a write buffer is captured apart from the
+  // macros, and the pair or that word is chosen after the flops.
+  logic [127:0] spill_word [4];
+  logic         spill_hit2;
+  logic         spill_hit3;
+  logic [127:0] spill_buffered;
+  logic         spill_buffer_clk;
+
+  assign spill_hit2 = use_buffer[spill_bank2];
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    logic         pair_clk;
+    logic [127:0] captured;
+
+    rdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (spill_stage2 & ~spill_hit2 & (spill_bank2[2:1] == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      captured <= spill_bank2[0] ? bank_out[2*p+1] : bank_out[2*p];
+    end
+
+    assign spill_word[p] = captured;
+  end
+
+  rdc_clock_gate u_spill_buffer_gate (
+    .clk         (clk),
+    .enable      (spill_stage2 & spill_hit2),
+    .test_enable (scan_en),
+    .gated_clk   (spill_buffer_clk)
+  );
+
+  always_ff @(posedge spill_buffer_clk) begin
+    spill_buffered <= buffer_word[spill_bank2];
+  end
+
+  always_ff @(posedge spill_clk3) begin
+    spill_hit3 <= spill_hit2;
+  end
+
+  assign spill_data = spill_hit3 ? spill_buffered : spill_word[spill_pair3];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(win_valid && spill_read && wr_slot != win_slot));
+  end
+
 endmodule

@@ -7,4 +7,14 @@ module rdc_sram_bank (
   input  logic [127:0] wdata,
   output logic [127:0] rdata              // valid after the edge that took ce without we
 );
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

@@ -7,4 +7,14 @@ module rdc_sram_fill (
   input  logic [255:0] wdata,
   output logic [255:0] rdata
 );
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

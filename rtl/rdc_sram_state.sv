@@ -8,4 +8,17 @@ module rdc_sram_state (
   input  logic [6:0]  write_addr,
   input  logic [63:0] write_data
 );
+
+  fakeregfile_128x64 u_ram (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
 endmodule

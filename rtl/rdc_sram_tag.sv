@@ -9,4 +9,17 @@ module rdc_sram_tag (
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask
 );
+
+  fakeregfile_64x64 u_ram (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
 endmodule

@@ -1,0 +1,79 @@
+// Register slice with a registered ready toward its source and outputs from flops.
+module rdc_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  output logic             in_ready,      // from a flop, low in reset
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,     // from a flop, low in reset
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             take_in;
+  logic             out_open;
+  logic             out_load;
+  logic             spare_load;
+  logic             spare_valid_next;
+
+  assign take_in = in_valid & in_ready;
+  assign out_open = ~out_valid | out_ready;
+  assign out_load = out_open & (spare_valid | take_in);
+  assign spare_load = take_in & ~out_open;
+  assign spare_valid_next = spare_load | (spare_valid & ~out_open);
+
+  // CONTROL
+  logic control_clk;
+
+  rdc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (rst | in_valid | out_valid | spare_valid | ~in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end
+    else begin
+      out_valid <= out_load | (out_valid & ~out_ready);
+      spare_valid <= spare_valid_next;
+      in_ready <= ~spare_valid_next;
+    end
+  end
+
+  // DATA
+  logic out_clk;
+  logic spare_clk;
+
+  rdc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  rdc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+  end
+
+endmodule
