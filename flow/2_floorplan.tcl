@@ -1,0 +1,230 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+
+read_verilog $::env(NETLIST)
+link_design rdc_top
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+source [file join [file dirname [info script]] layout_util.tcl]
+
+# CORE SIZE
+# Utilization counts cells, taps and macros over the core less the keep-out.
+set utilization 0.54
+set aspect 1.4
+set keepout 35.0
+set margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Taps are not in yet: take one tap every 40 um of row (every 20 um with the
+# neighbouring rows) and four end caps a row.
+set tap_master [[ord::get_db] findMaster $tech_tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set rows [expr {$core_width / $aspect / $row_height}]
+set tap_estimate [expr {$rows * ($core_width / 40.0 + 4) * $tap_area}]
+set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization + $keepout * $keepout}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+
+# Width on 0.432 um (sites and M5 tracks), height on 2.16 um (rows and M4 tracks).
+set core_width [expr {round($core_width / 0.432) * 0.432}]
+set core_height [expr {round($core_width / $aspect / 2.16) * 2.16}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "SIZE cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
+puts [format "SIZE core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $tech_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+# TRACKS
+# Offsets and pitches of the kit's routing grid. M2 repeats seven tracks in every cell row.
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach y {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+
+# KEEP-OUT
+# The process monitor's corner takes no cells and no routing below M8.
+# Rows are cut back to its west edge so that taps and rails stay out of it.
+set keep_x0 [expr {$core_x1 - $keepout}]
+set keep_y1 [expr {$core_y0 + $keepout}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [expr {[$box yMin] / double($dbu)}]
+  if {$row_y0 >= $keep_y1 - 1e-6} { continue }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin_x [lindex [$row getOrigin] 0]
+  set origin_y [lindex [$row getOrigin] 1]
+  set sites [expr {int(floor(($keep_x0 - $origin_x / double($dbu)) / $site_width + 1e-9))}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
+}
+set keepout_box [list [um $keep_x0] [um $core_y0] [um $core_x1] [um $keep_y1]]
+set blockage [odb::dbBlockage_create $block {*}$keepout_box]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
+}
+
+# MACROS
+# Signal pins of every macro lie on the west edge in M4, so only R0 (pins
+# west) and MY (pins east) are used. Both keep the pins on M4 tracks when the
+# origin is a multiple of 0.048 um in y.
+set halo 0.54
+set channel 8.0
+set banks [macros_by_index fakeram_256x128 8]
+set fills [macros_by_index fakeram7_64x256 2]
+set tags [macros_by_index fakeregfile_64x64 2]
+set states [macros_by_index fakeregfile_128x64 2]
+
+# Descriptor banks: four mirrored pairs along the south edge, ending at the
+# keep-out. Each pair faces its pins into a shared channel that holds the bank
+# input flops and that pair's quarter of the window register. Neighbouring
+# pairs stand back to back, so no short rows are left between them. Every
+# origin is rounded up to a whole site, so a channel is up to one site wider
+# than its nominal 8 um.
+set bank_width [macro_width [lindex $banks 0]]
+set pair_width [expr {2 * $bank_width + $channel + 2 * $site_width}]
+set x [snap_down [expr {$keep_x0 - 4 * $pair_width - $halo}] 0.432]
+for {set pair 0} {$pair < 4} {incr pair} {
+  place_macro -macro_name [[lindex $banks [expr {2 * $pair}]] getName] \
+    -location [list $x $core_y0] -orientation MY -exact
+  set x [snap_up [expr {$x + $bank_width + $channel}] $site_width]
+  place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}]] getName] \
+    -location [list $x $core_y0] -orientation R0 -exact
+  set x [snap_up [expr {$x + $bank_width}] $site_width]
+}
+set bank_top [expr {$core_y0 + [macro_height [lindex $banks 0]]}]
+
+# Fill staging buffers: stacked at the north-west corner, flush with the west
+# edge, pins facing east toward the reissue path.
+set fill_height [macro_height [lindex $fills 0]]
+set y [snap_down [expr {$core_y1 - $fill_height}] 0.048]
+foreach fill $fills {
+  place_macro -macro_name [$fill getName] -location [list $core_x0 $y] -orientation MY -exact
+  set fill_bottom $y
+  set y [snap_down [expr {$y - $fill_height}] 0.048]
+}
+
+# Tag arrays: back to back at the north centre, a band of rows above them for
+# the post port registers, pins facing out to both sides of the post path.
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+set tag_width [macro_width [lindex $tags 0]]
+set tag_y [snap_down [expr {$core_y1 - 8.64 - [macro_height [lindex $tags 0]]}] 0.048]
+set x [snap_down [expr {$centre_x - $tag_width}] 0.432]
+place_macro -macro_name [[lindex $tags 0] getName] -location [list $x $tag_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $tags 1] getName] \
+  -location [list [snap_up [expr {$x + $tag_width}] $site_width] $tag_y] -orientation MY -exact
+
+# Slot-state arrays: back to back in the centre, between the bank row and the
+# tag arrays. Even slots face west to the post path, odd slots east to the
+# acknowledgment logic.
+set state_width [macro_width [lindex $states 0]]
+set state_height [macro_height [lindex $states 0]]
+set state_y [snap_down [expr {($bank_top + $tag_y - $state_height) / 2.0}] 0.048]
+set x [snap_down [expr {$centre_x - $state_width}] 0.432]
+place_macro -macro_name [[lindex $states 0] getName] -location [list $x $state_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $states 1] getName] \
+  -location [list [snap_up [expr {$x + $state_width}] $site_width] $state_y] -orientation MY -exact
+
+foreach inst [concat $banks $fills $tags $states] {
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS
+# End caps are tap cells as well, so every row piece beside a macro is tapped
+# at both ends however short it is.
+tapcell -distance 20 -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+set corner_gap 3.0
+set north_x0 [expr {$centre_x - 60.0}]
+set north_x1 [expr {$centre_x + 60.0}]
+set east_y0 [expr {$keep_y1 + $corner_gap}]
+set east_y1 [expr {$die_height - $corner_gap}]
+set west_y0 $corner_gap
+set west_y1 [expr {$fill_bottom - 1.0}]
+
+set north_pins [get_ports {post_* plane_up* scan_* clk rst_n}]
+set east_pins [get_ports {ack* reissue*}]
+set west_pins [get_ports {axi_* ring_*}]
+set_io_pin_constraint -pin_names $north_pins -region top:$north_x0-$north_x1
+set_io_pin_constraint -pin_names $east_pins -region right:$east_y0-$east_y1
+set_io_pin_constraint -pin_names $west_pins -region left:$west_y0-$west_y1
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_gap -min_distance 2 -min_distance_in_tracks
+
+# POWER GRID
+# M1 and M2 rails, M5 to M7 straps that stop at the keep-out, and M8 and M9
+# over the whole core. Via pitches on M6-M7 and M8-M9 keep the cut spacing
+# that the rule deck wants.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.216 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro supply pins are M4 bars across the whole macro: M5 straps over each
+# macro join them and reach the M6 straps above.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $halo
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.216 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# POWER SOURCES
+# Feed points on every M9 strap at a fixed pitch along it, for the IR-drop run.
+set source_pitch 21.6
+write_power_sources $results/power_sources.toml M9 $source_pitch
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+report_design_area
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

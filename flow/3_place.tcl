@@ -1,0 +1,47 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+read_db $results/3_scan.odb
+source $tech_layer_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] layout_util.tcl]
+
+# STAGE MARGIN
+# Placement works to the clock less its stage margin, so that the clock tree
+# and the routes have room. Reports give slack both with and without it.
+set margin $tech_setup_margin(place)
+read_sdc_with_margin $::env(SDC) $margin
+
+# CHANNEL MOUTHS
+# The bank channels carry every bank pin. Soft blockages at their north ends
+# keep the placer from filling the mouths with logic that the routes need.
+set mouth 6.0
+foreach {x0 y0 x1 y1} [bank_channels] {
+  create_blockage -region [list $x0 [expr {$y1 - $mouth}] $x1 $y1] -soft
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -skip_initial_place -density 0.62
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_stage_timing $reports/3_place place $margin
+
+report_design_area
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+
+# CONGESTION
+# A global route over the placement for its overflow alone, after the
+# database is written, so that the routes are not kept.
+global_route -congestion_report_file $reports/3_place_congestion.rpt -allow_congestion -verbose

@@ -1,0 +1,128 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+
+read_db $results/2_floorplan.odb
+source [file join [file dirname [info script]] layout_util.tcl]
+source [file join [file dirname [info script]] scan_util.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOP SWAP
+# Every plain flop takes its scan twin. A flop with no twin (DFFHQx4, or one
+# with an asynchronous set or reset) stops the run, since it would be left out
+# of every chain.
+set swapped 0
+set no_twin {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFFHQN|DFFLQN)(x[0-9]+)_(.*)$} $master_name -> kind drive library]} {
+    if {[string match DFF* $master_name]} {
+      lappend no_twin "[$inst getName] ($master_name)"
+    }
+    continue
+  }
+  set twin [expr {$kind eq "DFFHQN" ? "SDFH" : "SDFL"}]
+  set master [$db findMaster ${twin}${drive}_$library]
+  if {$master eq "NULL"} {
+    lappend no_twin "[$inst getName] ($master_name)"
+    continue
+  }
+  replace_master $inst $master
+  incr swapped
+}
+if {[llength $no_twin] > 0} {
+  error "[llength $no_twin] flops have no scan twin: [lrange $no_twin 0 9]"
+}
+global_connect
+puts "SCAN swapped $swapped flops"
+
+# FIRST GLOBAL PLACEMENT
+# Only to give the flops a place to be stitched by. The timing-driven
+# placement of the next stage starts from here.
+global_placement -density 0.65
+
+# SCAN CHAINS
+set chain_count 16
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  set scan_en_net [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_en_net
+}
+
+# Ring-domain flops lead the order, so the one chain that holds both domains
+# passes from ring_clk to clk once, through a lockup latch.
+set ring_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set root [clock_root [$inst findITerm CLK]]
+  switch -- $root {
+    clk { lappend core_flops $inst }
+    ring_clk { lappend ring_flops $inst }
+    default { error "scan flop [$inst getName] is clocked from '$root', neither clk nor ring_clk" }
+  }
+}
+set ring_flops [serpentine_order $ring_flops 8]
+set core_flops [serpentine_order $core_flops 32]
+set order [concat $ring_flops $core_flops]
+set flop_count [llength $order]
+puts "SCAN $flop_count flops: [llength $ring_flops] on ring_clk, [llength $core_flops] on clk"
+
+set first_stages [synchronizer_first_stages $order]
+puts "SCAN [dict size $first_stages] synchronizer first stages found"
+
+# Cut the order into equal chains. A chain may not end on a synchronizer's
+# first stage: its end then moves on by one flop.
+set starts {}
+set position 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend starts $position
+  set position [expr {int(round(($chain + 1) * $flop_count / double($chain_count)))}]
+  while {$position < $flop_count && [dict exists $first_stages [lindex $order [expr {$position - 1}]]]} {
+    incr position
+  }
+}
+if {[dict exists $first_stages [lindex $order end]]} {
+  error "the last flop of the order is a synchronizer first stage"
+}
+lappend starts $flop_count
+
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lrange $order [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
+  set previous_net [port_net scan_in\[$chain\]]
+  set previous_root ""
+  set previous_inst ""
+  foreach inst $flops {
+    set root [clock_root [$inst findITerm CLK]]
+    if {$previous_root eq "ring_clk" && $root eq "clk"} {
+      set previous_net [insert_lockup $previous_inst $inst $previous_net $lockup_master $chain]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    [$inst findITerm SE] connect $scan_en_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_root $root
+    set previous_inst $inst
+  }
+  connect_scan_out scan_out\[$chain\] $previous_net
+  puts [format "SCAN chain %2d: %4d flops, %s to %s" $chain [llength $flops] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+if {$lockups > 1} {
+  error "$lockups lockup latches: the order crosses clock domains more than once"
+}
+puts "SCAN $lockups lockup latch"
+
+# SCAN ENABLE TREE
+# Clusters of at most 32 enable pins by location, each under its own buffer,
+# then the same again over the buffers until the port drives few enough.
+build_fanout_tree $scan_en_net $buffer_master 32 scan_en
+global_connect
+
+write_db $results/3_scan.odb
+write_def $results/3_scan.def
+write_verilog $results/3_scan.v

@@ -1,0 +1,147 @@
+proc um {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDefUnits]))}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc macro_width {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc macro_height {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Instances of one macro, ordered by the index in their path that tells them
+# apart (g_bank[3] or u_array_1). A count other than expected stops the run.
+proc macros_by_index {master_name count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count instances of $master_name, found [llength $found]"
+  }
+  set keyed {}
+  foreach inst $found {
+    lappend keyed [list [regexp -all -inline {[0-9]+} [$inst getName]] $inst]
+  }
+  set digits [lmap item $keyed {lindex $item 0}]
+  set position -1
+  for {set i 0} {$i < [llength [lindex $digits 0]]} {incr i} {
+    if {[llength [lsort -unique [lmap d $digits {lindex $d $i}]]] == $count} {
+      set position $i
+      break
+    }
+  }
+  if {$position < 0} {
+    error "no index tells the $master_name instances apart: [lmap i $found {$i getName}]"
+  }
+  set ordered {}
+  foreach item [lsort -integer -index [list 0 $position] $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+# Feed points on the straps of one layer, at a pitch along each strap, in the
+# form that the sign-off configuration takes as power.sources.
+proc write_power_sources {path layer_name pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set out [open $path w]
+  puts $out "\[power\]"
+  foreach net_name {VDD VSS} {
+    set points {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} { continue }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        set y0 [expr {[$wire yMin] / double($dbu)}]
+        set y1 [expr {[$wire yMax] / double($dbu)}]
+        for {set y [expr {$y0 + $pitch / 2.0}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
+          lappend points [format {["%s", %.3f, %.3f]} $layer_name $x $y]
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      error "no $layer_name straps on $net_name"
+    }
+    puts $out "sources.$net_name = \[[join $points {, }]\]"
+    puts "POWER [llength $points] feed points on $net_name, $layer_name, pitch $pitch um"
+  }
+  close $out
+}
+
+# Channels between the mirrored bank pairs: the gap between a bank whose pins
+# face east (MY) and the next bank to its east, as {x0 y0 x1 y1} in microns.
+proc bank_channels {} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} { continue }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
+  }
+  set channels {}
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
+    lassign [lindex $boxes $i] x0 y0 x1 y1 orient
+    lassign [lindex $boxes [expr {$i + 1}]] next_x0 - - - next_orient
+    if {$orient eq "MY" && $next_orient eq "R0" && $next_x0 > $x1} {
+      lappend channels [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$next_x0 / double($dbu)}] [expr {$y1 / double($dbu)}]
+    }
+  }
+  return $channels
+}
+
+# Worst paths, slack with and without the stage margin, and the design rule
+# checks, to a report file and the log.
+proc report_stage_timing {prefix stage margin} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > ${prefix}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_drv.rpt
+  report_failing_paths -format tsv -max_count 200 -file ${prefix}_failing.tsv
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "TIMING %s wns %.1f ps tns %.1f ps hold %.1f ps (setup uncertainty includes a %s ps stage margin)" \
+    $stage $wns $tns $hold $margin]
+  puts [format "TIMING %s wns %.1f ps without the stage margin" $stage [expr {$wns + $margin}]]
+}
+
+# Reads the SDC with every setup uncertainty raised by the stage margin, so
+# that timing-driven placement and repair work to the tighter clock.
+proc read_sdc_with_margin {path margin} {
+  rename ::set_clock_uncertainty ::sdc_set_clock_uncertainty
+  proc ::set_clock_uncertainty {args} [format {
+    set setup [lsearch -exact $args -setup]
+    set hold [lsearch -exact $args -hold]
+    if {$setup < 0 && $hold < 0} {
+      sdc_set_clock_uncertainty -hold {*}$args
+      set args [linsert $args 0 -setup]
+      set setup 0
+    }
+    if {$setup >= 0} {
+      set value [lindex $args [expr {$setup + 1}]]
+      lset args [expr {$setup + 1}] [expr {$value + %s}]
+    }
+    sdc_set_clock_uncertainty {*}$args
+  } $margin]
+  set status [catch {read_sdc $path} message]
+  rename ::set_clock_uncertainty {}
+  rename ::sdc_set_clock_uncertainty ::set_clock_uncertainty
+  if {$status} {
+    error $message
+  }
+}

@@ -1,0 +1,5 @@
+run,commit or state,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells
+place_first_a,f7ed96b with the layout scripts uncommitted,scan (placement stopped at check_placement),,,,,,24440,57696
+place_first_b,f7ed96b with the layout scripts uncommitted,place,63.7,0.0,-6.0,0,,26042,63585
+place_first_c,f7ed96b with the layout scripts uncommitted,place (SS and FF loaded),91.9,0.0,-7.9,0,,26039,63585
+cts_first,f7ed96b with the layout scripts uncommitted,cts (trial; tree not sound),-294.7,-26684.1,-374.5,,,,
