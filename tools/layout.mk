@@ -1,0 +1,77 @@
+# LAYOUT
+# Each stage is one laypnr session that reads the database of the stage
+# before and writes its own, with a DEF beside it for the open tools. A stage
+# runs again only when its inputs or settings change (content stamps).
+-include $(TECH_DIR)/tech.mk
+
+LAYOUT_DIR := build/layout
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+LAYOUT_THREADS := 6
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+LAYOUT_SDC := constraints/rdc_func.sdc
+LAYOUT_TOOL := laypnr
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
+LAYOUT_LEFS = $(TECH_LEF) $(TECH_MACRO_LEF)
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+
+LAYOUT_ENV = TECH_SETUP=$(TECH_DIR)/tech.tcl LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
+
+# $(call layout_stage,NAME[,CORNERS]) runs flow/NAME.tcl at the corners
+# given (SS alone by default) and keeps its log; a failed session shows its
+# last lines.
+layout_stage = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_DIR)/reports && \
+  { $(LAYOUT_ENV) TECH_CORNERS="$(if $(2),$(2),SS)" $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
+    || { tail -30 $(LAYOUT_LOGS)/$(1).log; echo "$(1): the session failed, see $(LAYOUT_LOGS)/$(1).log" >&2; exit 1; }; }
+
+LAYOUT_COMMON = flow/layout_util.tcl tools/layout.mk $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech_vars.tcl
+FLOORPLAN_INPUTS = flow/2_floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
+SCAN_INPUTS = flow/3_scan.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_floorplan.odb
+PLACE_INPUTS = flow/3_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
+CTS_INPUTS = flow/4_cts.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb
+
+.PHONY: floorplan scan place cts check-floorplan check-floorplan-test ci-place layout-picture
+
+floorplan: synth
+	$(call stamped,$(LAYOUT_DIR)/.floorplan.md5,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,2_floorplan))
+
+scan: floorplan
+	$(call stamped,$(LAYOUT_DIR)/.scan.md5,$(SCAN_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,3_scan))
+
+place: scan
+	$(call stamped,$(LAYOUT_DIR)/.place.md5,$(PLACE_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,3_place))
+	@grep -h "^TIMING\|GRT-9011\|^Total " $(LAYOUT_LOGS)/3_place.log
+
+# The clock tree is judged at both corners: the macro lead at FF, port
+# register insertion at SS.
+cts: place
+	$(call stamped,$(LAYOUT_DIR)/.cts.md5,$(CTS_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,4_cts,SS FF))
+	@grep -h "^TIMING\|^CTS" $(LAYOUT_LOGS)/4_cts.log
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: place
+	python3 scripts/check_floorplan.py --stage floorplan $(addprefix --lef ,$(LAYOUT_LEFS)) $(LAYOUT_DIR)/2_floorplan.def
+	python3 scripts/check_floorplan.py --stage place $(addprefix --lef ,$(LAYOUT_LEFS)) $(PLACED_DEF)
+
+# The checker must pass the good macro case and fail the bad one, which
+# differs from it in one bank's orientation.
+CHECK_CASES := tests/cases/floorplan_macros_good.def tests/cases/floorplan_macros_bad.def
+check-floorplan-test:
+	python3 scripts/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) tests/cases/floorplan_macros_good.def
+	@if python3 scripts/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) \
+	    tests/cases/floorplan_macros_bad.def > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-test: the bad case passed" >&2; exit 1; \
+	fi; grep MISS $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-test: the bad case failed as it must"
+
+# CI
+# The flow through placement fails on an unconstrained endpoint, a constraint
+# that names nothing, an illegal macro or an unconnected supply.
+SDC_FAULTS := STA-0363|STA-0366|STA-0471|STA-0473|STA-3486|STA-9730|unconstrained endpoints|unclocked|combinational loop
+ci-place: place check-floorplan-test check-floorplan
+	$(call layout_stage,check_place)
+	@if grep -E "$(SDC_FAULTS)" $(LAYOUT_LOGS)/3_place.log $(LAYOUT_LOGS)/check_place.log; then \
+	  echo "ci-place: the constraints leave endpoints open or name nothing" >&2; exit 1; fi
+	@grep -h "^CHECK" $(LAYOUT_LOGS)/check_place.log
+
+layout-picture: place
+	scripts/layout_picture $(PLACED_DEF) $(LAYOUT_DIR)/3_place.png $(LAYOUT_LEFS)
