@@ -1,0 +1,929 @@
+// Transaction-level reference model of the retransmit descriptor cache.
+package rdc_ref_pkg;
+
+  // FIELDS AND CONSTANTS
+  typedef bit [23:0]  psn_t;
+  typedef bit [23:0]  qpn_t;
+  typedef bit [127:0] desc_t;
+  typedef bit [63:0]  addr_t;
+
+  localparam int PORTS = 5;                  // post port, then acknowledgment ports 0 to 3
+  localparam int COUNTERS = 10;
+  localparam int TABLE_ENTRIES = 64;
+  localparam int HALF_RANGE = 1 << 23;
+  localparam int SETTLE_CYCLES = 48;         // after the port was seen ready again
+  localparam int LEAVE_CYCLES = 16;          // before a ready port counts as moved on
+  localparam int SETTLE_LIMIT = 1000;        // taken as applied in any case
+
+  typedef enum int {
+    ACK_OUT_OF_RANGE, ACK_UNKNOWN, ACK_NAK, POST_OVERFLOW, POST_MISMATCH,
+    TABLE_FULL_WAITS, AXI_ERRORS, JOBS, REISSUED, DISCARDED
+  } counter_e;
+
+  typedef enum int {NEVER, RESIDENT, EVICTED} residency_e;
+  typedef enum int {REGION_NONE, REGION_RING, REGION_RECORD} region_e;
+
+  localparam string COUNTER_NAME [COUNTERS] = '{
+    "ACK_OUT_OF_RANGE", "ACK_UNKNOWN", "ACK_NAK", "POST_OVERFLOW", "POST_MISMATCH",
+    "TABLE_FULL_WAITS", "AXI_ERRORS", "JOBS", "REISSUED", "DISCARDED"
+  };
+
+  // BENCH STATE
+  longint cycle = 0;
+  bit     trace = 0;                         // +trace prints every reissue and record access
+  int     errors = 0;
+  int     error_prints = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (error_prints < 80)
+      $display("ERROR cycle %0d: %s", cycle, text);
+    else if (error_prints == 80)
+      $display("ERROR cycle %0d: further errors are counted but not printed", cycle);
+    error_prints++;
+  endfunction
+
+  // RANDOM NUMBERS
+  // A private generator keeps every simulator on the same stimulus for one seed.
+  bit [63:0] random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic void seed_random(int unsigned seed);
+    random_state = {32'h9E3779B9, seed} ^ 64'hD1B54A32D192ED03;
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  function automatic int unsigned urand();
+    bit [63:0] product;
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    product = random_state * 64'h2545F4914F6CDD1D;
+    return product[63:32];
+  endfunction
+
+  function automatic int unsigned urange(int unsigned low, int unsigned high);
+    if (high <= low)
+      return low;
+    return low + urand() % (high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (urand() % 100) < percent;
+  endfunction
+
+  // PSN ARITHMETIC
+  function automatic int unsigned psn_diff(psn_t later, psn_t earlier);
+    psn_t difference;
+    difference = later - earlier;
+    return difference;
+  endfunction
+
+  function automatic bit psn_below(psn_t a, psn_t b);
+    int unsigned difference;
+    difference = psn_diff(b, a);
+    return difference != 0 && difference < HALF_RANGE;
+  endfunction
+
+  function automatic desc_t make_descriptor(qpn_t qpn, psn_t psn, int unsigned serial);
+    desc_t d;
+    d[63:0]    = {8'hB5, qpn, serial};
+    d[95:64]   = urange(1, 4096) | (urand() & 32'h00ff_0000);
+    d[119:96]  = psn;
+    d[127:120] = urand();
+    return d;
+  endfunction
+
+  // HOST MEMORY
+  class rdc_host_memory;
+    bit [255:0] line [addr_t];               // 32-byte lines by byte address
+    bit [7:0]   fill_record;                 // value of bytes never written in the record region
+
+    function bit [255:0] unwritten(addr_t line_address, bit is_record);
+      bit [255:0] value;
+      if (is_record)
+        return '0;
+      for (int i = 0; i < 8; i++)
+        value[32*i +: 32] = 32'hDEAD0000 ^ line_address[31:0] ^ i;
+      return value;
+    endfunction
+
+    function bit [255:0] read_line(addr_t line_address, bit is_record);
+      line_address[4:0] = 0;
+      if (line.exists(line_address))
+        return line[line_address];
+      return unwritten(line_address, is_record);
+    endfunction
+
+    function void write_line(addr_t line_address, bit [255:0] data, bit [31:0] strobe, bit is_record);
+      bit [255:0] value;
+      line_address[4:0] = 0;
+      value = read_line(line_address, is_record);
+      for (int i = 0; i < 32; i++)
+        if (strobe[i])
+          value[8*i +: 8] = data[8*i +: 8];
+      line[line_address] = value;
+    endfunction
+
+    function desc_t read_descriptor(addr_t address);
+      bit [255:0] value;
+      value = read_line(address, 0);
+      return address[4] ? value[255:128] : value[127:0];
+    endfunction
+  endclass
+
+  // CONNECTION
+  class rdc_connection;
+    qpn_t       qpn;
+    int         ack_port;
+    bit         started;
+    bit         opened;                      // its start post is known applied
+    psn_t       base;                        // after every transferred operation
+    psn_t       head;
+    psn_t       base_def;                    // after the operations known to be applied
+    psn_t       head_def;
+    psn_t       base_floor;                  // as of the last start or record fetch
+    psn_t       head_floor;
+    bit [1:0]   plane;
+    bit [1:0]   plane_def;
+    bit         plane_known;
+    desc_t      descriptor [psn_t];
+    bit         posted [desc_t];
+    int         posts_in_flight;
+    int         acks_in_flight;
+    int         starts_in_flight;
+    int         acks_queued;
+    bit         freeze_acks;
+    residency_e residency;
+    bit         in_table;
+    psn_t       host_end;                    // [base, host_end) is on the host ring
+    bit         host_all;                    // the whole window is on the host ring
+    psn_t       ring_psn [int];
+    longint     base_history_cycle [$];
+    psn_t       base_history_value [$];
+
+    // failover
+    bit         obligation;
+    psn_t       obligation_end;
+    bit [3:0]   from_planes;
+    bit         allow_repeat;
+    int         sent [psn_t];
+    psn_t       job_last [int];
+    bit         job_closed [int];
+    psn_t       host_bound;                  // PSNs below it must come from the host ring
+
+    function new(qpn_t q);
+      qpn = q;
+      ack_port = q % 4;
+      residency = NEVER;
+    endfunction
+
+    function bit window_open();
+      return base != head;
+    endfunction
+
+    function bit quiet();
+      return posts_in_flight == 0 && acks_in_flight == 0 && starts_in_flight == 0;
+    endfunction
+
+    // base known applied by the given cycle
+    function psn_t base_at(longint when);
+      psn_t value;
+      value = base_history_value.size() ? base_history_value[0] : base_def;
+      for (int i = 0; i < base_history_cycle.size(); i++)
+        if (base_history_cycle[i] <= when)
+          value = base_history_value[i];
+      return value;
+    endfunction
+  endclass
+
+  // OPERATION WAITING TO BE KNOWN APPLIED
+  typedef struct {
+    qpn_t     qpn;
+    longint   taken;
+    longint   seen_ready;
+    bit       is_post;
+    bit       start;
+    bit       applied;
+    bit       tracked;
+    psn_t     value;
+    bit [1:0] plane;
+  } operation_t;
+
+  // MODEL
+  class rdc_ref_model;
+    rdc_host_memory memory;
+    rdc_connection  connection [qpn_t];
+    addr_t          ring_base;
+    addr_t          ctx_base;
+    int             ring_log2;
+    longint         count_low [COUNTERS];
+    longint         count_high [COUNTERS];
+    longint         ack_either;              // out-of-range or unknown, by residency
+    int             set_users [int];
+    bit             set_user_seen [qpn_t];
+    bit [3:0]       plane_up;
+    bit             plane_sampled;
+    longint         plane_last_up [4];
+    operation_t     pending [PORTS][$];
+    longint         reissued;
+    longint         reissue_port_count [4];
+    longint         required_total;
+    int             job_keys_seen [int];
+    longint         post_accepted;
+    longint         ack_applied;
+    longint         ring_writes;
+    longint         record_writes;
+    longint         record_reads;
+    longint         ring_reads;
+    longint         table_peak;
+    bit             failover_seen;
+    int             table_waits_min;
+
+    function new();
+      memory = new();
+      core_reset();
+    endfunction
+
+    // RESET AND GEOMETRY
+    function void core_reset();
+      connection.delete();
+      set_users.delete();
+      set_user_seen.delete();
+      for (int i = 0; i < COUNTERS; i++) begin
+        count_low[i] = 0;
+        count_high[i] = 0;
+      end
+      ack_either = 0;
+      for (int i = 0; i < PORTS; i++)
+        pending[i].delete();
+      ring_base = 0;
+      ctx_base = 0;
+      ring_log2 = 8;
+      plane_sampled = 0;
+      reissued = 0;
+      required_total = 0;
+      failover_seen = 0;
+      table_waits_min = 0;
+      table_peak = 0;
+      job_keys_seen.delete();
+    endfunction
+
+    function void set_geometry(addr_t ring, addr_t ctx, int log2);
+      ring_base = ring;
+      ctx_base = ctx;
+      ring_log2 = log2;
+    endfunction
+
+    function int ring_size();
+      return 1 << ring_log2;
+    endfunction
+
+    function addr_t ring_address(qpn_t q, psn_t p);
+      return ring_base + addr_t'(q) * (16 << ring_log2) + 16 * (p & (ring_size() - 1));
+    endfunction
+
+    function addr_t record_address(qpn_t q);
+      return ctx_base + addr_t'(q) * 32;
+    endfunction
+
+    function rdc_connection get(qpn_t q);
+      if (!connection.exists(q))
+        connection[q] = new(q);
+      return connection[q];
+    endfunction
+
+    function bit known(qpn_t q);
+      return connection.exists(q);
+    endfunction
+
+    // Rings and records overlap at the reset geometry, so an address is
+    // taken as the region whose connection the model knows.
+    function region_e decode(addr_t a, output qpn_t q, output int index);
+      addr_t ring_span;
+      addr_t offset;
+      bit    record_hit;
+      bit    ring_hit;
+      qpn_t  record_qpn;
+      qpn_t  ring_qpn;
+      ring_span = addr_t'(1) << (24 + 4 + ring_log2);
+      record_hit = a >= ctx_base && a - ctx_base < (addr_t'(1) << 29);
+      ring_hit = a >= ring_base && a - ring_base < ring_span;
+      offset = a - ctx_base;
+      record_qpn = offset[28:5];
+      offset = a - ring_base;
+      ring_qpn = offset >> (4 + ring_log2);
+      index = 0;
+      q = 0;
+      if (record_hit && known(record_qpn) && !(ring_hit && known(ring_qpn))) begin
+        q = record_qpn;
+        return REGION_RECORD;
+      end
+      if (ring_hit && known(ring_qpn)) begin
+        q = ring_qpn;
+        index = (offset >> 4) & (ring_size() - 1);
+        return REGION_RING;
+      end
+      if (record_hit) begin
+        q = record_qpn;
+        return REGION_RECORD;
+      end
+      if (ring_hit) begin
+        q = ring_qpn;
+        index = (offset >> 4) & (ring_size() - 1);
+        return REGION_RING;
+      end
+      return REGION_NONE;
+    endfunction
+
+    function bit is_record_address(addr_t a);
+      qpn_t q;
+      int   index;
+      return decode(a, q, index) == REGION_RECORD;
+    endfunction
+
+    function void note_set_user(qpn_t q);
+      if (!set_user_seen.exists(q)) begin
+        set_user_seen[q] = 1;
+        if (set_users.exists(int'(q[5:0])))
+          set_users[q[5:0]]++;
+        else
+          set_users[q[5:0]] = 1;
+      end
+    endfunction
+
+    // No eviction can touch a set that never held more than four connections.
+    function bit set_can_evict(qpn_t q);
+      return set_users.exists(int'(q[5:0])) && set_users[q[5:0]] > 4;
+    endfunction
+
+    // COUNTERS
+    function void count(counter_e which, int amount = 1);
+      count_low[which] += amount;
+      count_high[which] += amount;
+    endfunction
+
+    function void count_range(counter_e which, int low, int high);
+      count_low[which] += low;
+      count_high[which] += high;
+    endfunction
+
+    // Compares the counters read over the ring at a quiet point.
+    function void check_counters(bit [31:0] value [COUNTERS], string where);
+      longint out_of_range;
+      longint unknown;
+      count_low[REISSUED] = reissued;
+      count_high[REISSUED] = reissued;
+      count_low[JOBS] = job_keys_seen.num() > 0 ? 1 : 0;
+      count_high[JOBS] = failover_seen ? -1 : 0;
+      count_low[DISCARDED] = 0;
+      count_high[DISCARDED] = failover_seen ? -1 : 0;
+      if (reissued + value[DISCARDED] < required_total)
+        fail($sformatf("%s: REISSUED %0d and DISCARDED %0d cover fewer than the %0d PSNs owed", where,
+                       value[REISSUED], value[DISCARDED], required_total));
+      count_low[TABLE_FULL_WAITS] = table_waits_min;
+      count_high[TABLE_FULL_WAITS] = table_peak >= TABLE_ENTRIES - 4 ? -1 : 0;
+      out_of_range = value[ACK_OUT_OF_RANGE];
+      unknown = value[ACK_UNKNOWN];
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (i == ACK_OUT_OF_RANGE || i == ACK_UNKNOWN)
+          continue;
+        if (value[i] < count_low[i] || (count_high[i] >= 0 && value[i] > count_high[i]))
+          fail($sformatf("%s: counter %s reads %0d, expected %0d to %0d", where, COUNTER_NAME[i],
+                         value[i], count_low[i], count_high[i]));
+      end
+      if (out_of_range + unknown != count_low[ACK_OUT_OF_RANGE] + count_low[ACK_UNKNOWN] + ack_either
+          || out_of_range < count_low[ACK_OUT_OF_RANGE] || unknown < count_low[ACK_UNKNOWN])
+        fail($sformatf("%s: ACK_OUT_OF_RANGE %0d and ACK_UNKNOWN %0d, expected %0d and %0d with %0d either way",
+                       where, out_of_range, unknown, count_low[ACK_OUT_OF_RANGE], count_low[ACK_UNKNOWN],
+                       ack_either));
+    endfunction
+
+    // POST PORT
+    // True when the outcome of a post to q does not hang on acknowledgments in flight.
+    function bit post_certain(qpn_t q);
+      rdc_connection c;
+      if (!known(q))
+        return 1;
+      c = connection[q];
+      if (!c.started)
+        return 1;
+      return (psn_diff(c.head, c.base_def) >= ring_size()) == (psn_diff(c.head, c.base) >= ring_size());
+    endfunction
+
+    // The specification bounds the acknowledgment's update, so a directed
+    // test may take every acknowledgment of q as applied.
+    function void assume_applied(qpn_t q);
+      rdc_connection c;
+      c = get(q);
+      c.base_def = c.base;
+      note_base(c);
+    endfunction
+
+    function bit post_overflows(qpn_t q);
+      rdc_connection c;
+      if (!known(q))
+        return 0;
+      c = connection[q];
+      return c.started && psn_diff(c.head, c.base) >= ring_size();
+    endfunction
+
+    function void post(bit [159:0] data);
+      qpn_t       q;
+      psn_t       p;
+      bit [1:0]   plane;
+      bit         start;
+      desc_t      d;
+      operation_t op;
+      rdc_connection c;
+      d = data[127:0];
+      p = data[119:96];
+      q = data[151:128];
+      plane = data[153:152];
+      start = data[154];
+      c = get(q);
+      note_set_user(q);
+      op = '{qpn: q, taken: cycle, seen_ready: 0, is_post: 1, start: start, applied: 0, tracked: 1, value: p,
+            plane: plane};
+      if (!post_certain(q))
+        fail($sformatf("bench: post to QPN %06h PSN %06h taken while its overflow outcome was open", q, p));
+      if (start) begin
+        if (c.acks_in_flight != 0)
+          fail($sformatf("bench: start post to QPN %06h taken with acknowledgments in flight", q));
+        c.started = 1;
+        c.base = p;
+        c.head = p;
+        c.base_floor = p;
+        c.head_floor = p;
+        c.starts_in_flight++;
+        c.in_table = 0;
+        if (c.obligation) begin
+          c.obligation = 0;
+          c.allow_repeat = 1;
+        end
+        c.host_end = p;
+        c.host_all = 0;
+      end
+      if (!c.started || p != c.head) begin
+        count(POST_MISMATCH);
+      end else if (psn_diff(c.head, c.base) >= ring_size()) begin
+        count(POST_OVERFLOW);
+      end else begin
+        op.applied = 1;
+        c.head = p + 1;
+        c.plane = plane;
+        c.plane_known = 1;
+        if (c.obligation || c.allow_repeat)
+          c.from_planes[plane] = 1;
+        c.descriptor[p] = d;
+        c.posted[d] = 1;
+        post_accepted++;
+        // A post naming a down plane after the job ended starts a new job
+        // from the base, which may send again what the last one sent.
+        if (!plane_up[plane]) begin
+          add_obligation(c, p + 1, plane);
+          c.allow_repeat = 1;
+          c.plane_known = 0;
+        end
+      end
+      c.posts_in_flight++;
+      pending[0].push_back(op);
+    endfunction
+
+    // ACKNOWLEDGMENT PORTS
+    function void ack(int port, bit [63:0] data);
+      qpn_t       q;
+      psn_t       a;
+      operation_t op;
+      rdc_connection c;
+      q = data[23:0];
+      a = data[47:24];
+      op = '{qpn: q, taken: cycle, seen_ready: 0, is_post: 0, start: 0, applied: 0, tracked: 0, value: 0,
+            plane: 0};
+      if (data[55:53] != 0) begin
+        count(ACK_NAK);
+        pending[port + 1].push_back(op);
+        return;
+      end
+      if (!known(q) || !connection[q].started) begin
+        count(ACK_UNKNOWN);
+        pending[port + 1].push_back(op);
+        return;
+      end
+      c = connection[q];
+      if (c.starts_in_flight != 0)
+        fail($sformatf("bench: acknowledgment of QPN %06h taken while its start post is in flight", q));
+      op.tracked = 1;
+      c.acks_in_flight++;
+      if (c.acks_queued > 0)
+        c.acks_queued--;
+      if (psn_diff(a, c.base) < psn_diff(c.head_def, c.base)) begin
+        c.base = a + 1;
+        op.applied = 1;
+        op.value = a + 1;
+        ack_applied++;
+      end else if (psn_diff(a, c.base) < psn_diff(c.head, c.base)) begin
+        fail($sformatf("bench: acknowledgment of QPN %06h PSN %06h taken before its post was known applied", q, a));
+      end else if (set_can_evict(q) || c.residency == EVICTED) begin
+        ack_either++;
+      end else begin
+        count(ACK_OUT_OF_RANGE);
+      end
+      pending[port + 1].push_back(op);
+    endfunction
+
+    // Ages the operations of each port. An operation counts as applied once
+    // its port was ready again some cycles after it, and a settling time passed.
+    // A port may keep ready low while idle, so a long wait also counts.
+    function void sample_ports(bit [PORTS-1:0] ready);
+      for (int port = 0; port < PORTS; port++) begin
+        if (ready[port])
+          for (int i = 0; i < pending[port].size(); i++) begin
+            if (pending[port][i].taken + LEAVE_CYCLES > cycle)
+              break;
+            if (pending[port][i].seen_ready == 0)
+              pending[port][i].seen_ready = cycle;
+          end
+        while (pending[port].size() != 0
+               && ((pending[port][0].seen_ready != 0 && pending[port][0].seen_ready + SETTLE_CYCLES <= cycle)
+                   || pending[port][0].taken + SETTLE_LIMIT <= cycle))
+          settle(pending[port].pop_front());
+      end
+    endfunction
+
+    function void settle(operation_t op);
+      rdc_connection c;
+      if (!known(op.qpn))
+        return;
+      c = connection[op.qpn];
+      if (op.is_post) begin
+        c.posts_in_flight--;
+        if (op.start) begin
+          c.starts_in_flight--;
+          c.opened = 1;
+          c.base_def = op.value;
+          c.head_def = op.value;
+          note_base(c);
+        end
+        if (op.applied) begin
+          c.head_def = op.value + 1;
+          c.plane_def = op.plane;
+          if (psn_below(c.host_end, c.head_def - 8))
+            c.host_end = c.head_def - 8;
+        end
+      end else if (op.tracked) begin
+        c.acks_in_flight--;
+        if (op.applied) begin
+          c.base_def = op.value;
+          note_base(c);
+        end
+      end
+    endfunction
+
+    function void note_base(rdc_connection c);
+      c.base_history_cycle.push_back(cycle);
+      c.base_history_value.push_back(c.base_def);
+      while (c.base_history_cycle.size() > 8) begin
+        void'(c.base_history_cycle.pop_front());
+        void'(c.base_history_value.pop_front());
+      end
+    endfunction
+
+    function bit settled();
+      for (int port = 0; port < PORTS; port++)
+        if (pending[port].size() != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    // PLANES AND FAILOVER
+    function void add_obligation(rdc_connection c, psn_t end_psn, bit [1:0] from_plane);
+      if (!c.obligation || psn_below(c.obligation_end, end_psn))
+        c.obligation_end = end_psn;
+      if (!c.obligation)
+        c.host_bound = c.head_def;
+      c.obligation = 1;
+      failover_seen = 1;
+      c.from_planes[from_plane] = 1;
+    endfunction
+
+    function void sample_planes(bit [3:0] up);
+      for (int i = 0; i < 4; i++)
+        if (up[i])
+          plane_last_up[i] = cycle;
+      if (plane_sampled)
+        for (int i = 0; i < 4; i++)
+          if (plane_up[i] && !up[i])
+            plane_drop(i);
+      plane_up = up;
+      plane_sampled = 1;
+    endfunction
+
+    function void plane_drop(int lost);
+      if (trace)
+        $display("TRACE cycle %0d: plane %0d drops", cycle, lost);
+      foreach (connection[q]) begin
+        rdc_connection c;
+        c = connection[q];
+        if (!c.started)
+          continue;
+        if (!c.opened || c.starts_in_flight != 0 || !c.plane_known || c.plane != c.plane_def) begin
+          if (!c.plane_known || c.plane == lost || c.plane_def == lost) begin
+            c.allow_repeat = 1;
+            failover_seen = 1;
+            c.from_planes[lost] = 1;
+          end
+          continue;
+        end
+        if (c.plane != lost)
+          continue;
+
+        // A post in flight that names the lost plane may start a job of its
+        // own once the block sees the drop, so repeats are allowed.
+        if (c.obligation || c.posts_in_flight != 0)
+          c.allow_repeat = 1;
+        add_obligation(c, c.head_def, lost);
+        c.plane_known = 0;
+      end
+    endfunction
+
+    // REISSUE PORTS
+    // ready_run is the number of cycles the port has been ready without a break.
+    function void reissue(int port, bit [159:0] data, int ready_run);
+      qpn_t  q;
+      psn_t  p;
+      desc_t d;
+      int    job;
+      rdc_connection c;
+      d = data[127:0];
+      p = d[119:96];
+      q = data[151:128];
+      job = data[159:156];
+      reissued++;
+      if (trace)
+        $display("TRACE cycle %0d: reissue port %0d QPN %06h PSN %06h job %0d old plane %0d last %0d host %0d", cycle,
+                 port, q, p, job, data[153:152], data[154], data[155]);
+      reissue_port_count[port]++;
+      if (cycle - plane_last_up[port] > 32)
+        fail($sformatf("reissue port %0d sends QPN %06h PSN %06h while plane %0d is down", port, q, p, port));
+      if (!known(q) || !connection[q].started) begin
+        fail($sformatf("reissue port %0d sends QPN %06h PSN %06h of no known connection", port, q, p));
+        return;
+      end
+      c = connection[q];
+      if (!c.descriptor.exists(p)) begin
+        fail($sformatf("reissue port %0d sends QPN %06h PSN %06h, never posted to it (the descriptor was posted to QPN %06h)",
+                       port, q, p, d[55:32]));
+        return;
+      end
+      if (c.descriptor[p] != d)
+        fail($sformatf("reissue port %0d QPN %06h PSN %06h: descriptor %032h (posted to QPN %06h), expected %032h",
+                       port, q, p, d, d[55:32], c.descriptor[p]));
+      if (!c.obligation && !c.allow_repeat)
+        fail($sformatf("reissue port %0d sends QPN %06h PSN %06h with no failover due for it", port, q, p));
+      if (!c.from_planes[data[153:152]])
+        fail($sformatf("reissue port %0d QPN %06h PSN %06h names plane %0d as its old plane", port, q, p,
+                       data[153:152]));
+      if (!psn_below(p, c.head))
+        fail($sformatf("reissue port %0d QPN %06h PSN %06h is at or past the head %06h", port, q, p, c.head));
+      if (ready_run >= 64 && c.opened && c.starts_in_flight == 0 && psn_below(p, c.base_at(cycle - 32)))
+        fail($sformatf("reissue port %0d QPN %06h PSN %06h sent after its acknowledgment was applied", port, q, p));
+      if (!data[155] && c.obligation && c.opened && psn_diff(c.host_bound, p) > 8 && psn_below(p, c.host_bound))
+        fail($sformatf("reissue port %0d QPN %06h PSN %06h marked on-chip, more than 8 behind head %06h",
+                       port, q, p, c.host_bound));
+      if (c.job_last.exists(job) && !c.job_closed[job] && !psn_below(c.job_last[job], p))
+        fail($sformatf("reissue port %0d QPN %06h job %0d: PSN %06h follows PSN %06h", port, q, job, p,
+                       c.job_last[job]));
+      c.job_last[job] = p;
+      c.job_closed[job] = data[154];
+      job_keys_seen[job] = 1;
+      if (c.sent.exists(p)) begin
+        c.sent[p]++;
+        if (!c.allow_repeat)
+          fail($sformatf("reissue port %0d sends QPN %06h PSN %06h a second time", port, q, p));
+      end else begin
+        c.sent[p] = 1;
+      end
+      c.plane = port;
+      c.plane_def = port;
+      c.plane_known = c.quiet();
+    endfunction
+
+    // AXI WRITES
+    function void axi_write_beat(addr_t beat_address, bit [255:0] data, bit [31:0] strobe);
+      for (int half = 0; half < 2; half++) begin
+        bit [15:0] lane;
+        addr_t     a;
+        lane = strobe[16*half +: 16];
+        a = beat_address + 16 * half;
+        if (lane == 0)
+          continue;
+        if (is_record_address(a)) begin
+          if (half == 0 && strobe != 32'hFFFF_FFFF)
+            fail($sformatf("record write at %016h has strobes %08h", beat_address, strobe));
+          if (half == 0)
+            record_write(a, data);
+          continue;
+        end
+        if (lane != 16'hFFFF)
+          fail($sformatf("write at %016h covers part of a descriptor (strobes %04h)", a, lane));
+        ring_write(a, data[128*half +: 128]);
+      end
+    endfunction
+
+    function void ring_write(addr_t a, desc_t d);
+      qpn_t q;
+      int   index;
+      psn_t p;
+      rdc_connection c;
+      ring_writes++;
+      if (decode(a, q, index) != REGION_RING) begin
+        fail($sformatf("descriptor write at %016h outside every ring and record", a));
+        return;
+      end
+      p = d[119:96];
+      if (!known(q) || !connection[q].started) begin
+        fail($sformatf("descriptor write at %016h to the ring of QPN %06h, no known connection", a, q));
+        return;
+      end
+      c = connection[q];
+      if ((p & (ring_size() - 1)) != index)
+        fail($sformatf("QPN %06h PSN %06h written to ring slot %0d", q, p, index));
+      if (!c.posted.exists(d))
+        fail($sformatf("QPN %06h ring slot %0d written with %032h, never posted to it", q, index, d));
+      if (c.ring_psn.exists(index) && psn_below(p, c.ring_psn[index]))
+        fail($sformatf("QPN %06h ring slot %0d: PSN %06h written over newer PSN %06h", q, index, p,
+                       c.ring_psn[index]));
+      c.ring_psn[index] = p;
+    endfunction
+
+    function void record_write(addr_t a, bit [255:0] record);
+      qpn_t q;
+      int   index;
+      psn_t rb;
+      psn_t rh;
+      rdc_connection c;
+      record_writes++;
+      void'(decode(a, q, index));
+      rb = record[23:0];
+      rh = record[47:24];
+      if (trace)
+        $display("TRACE cycle %0d: record write QPN %06h base %06h head %06h plane %0d", cycle, q, rb, rh,
+                 record[49:48]);
+      if (!known(q) || !connection[q].started) begin
+        fail($sformatf("record write for QPN %06h, no known connection", q));
+        return;
+      end
+      c = connection[q];
+      if (!record[50] || record[255:51] != 0)
+        fail($sformatf("record of QPN %06h has valid %0d and upper bits %h", q, record[50], record[255:51]));
+      // A record may be written before later operations on the connection,
+      // which then refetch it, so it is held only to the state since the
+      // last start or fetch. Quiet points compare the final record exactly.
+      if (c.starts_in_flight == 0) begin
+        if (psn_diff(rb, c.base_floor) > psn_diff(c.base, c.base_floor))
+          fail($sformatf("record of QPN %06h has base %06h, expected %06h to %06h", q, rb, c.base_floor, c.base));
+        if (psn_diff(rh, c.head_floor) > psn_diff(c.head, c.head_floor))
+          fail($sformatf("record of QPN %06h has head %06h, expected %06h to %06h", q, rh, c.head_floor, c.head));
+      end
+      if (c.plane_known && c.quiet() && record[49:48] != c.plane)
+        fail($sformatf("record of QPN %06h names plane %0d, expected %0d", q, record[49:48], c.plane));
+      c.residency = EVICTED;
+      c.in_table = rb != rh;
+      c.host_end = rh;
+      c.host_all = 1;
+    endfunction
+
+    function int table_size();
+      int n;
+      n = 0;
+      foreach (connection[q])
+        if (connection[q].in_table)
+          n++;
+      if (n > table_peak)
+        table_peak = n;
+      return n;
+    endfunction
+
+    // AXI READS
+    function void axi_read_issue(addr_t a, int beats);
+      qpn_t q;
+      int   index;
+      region_e region;
+      region = decode(a, q, index);
+      if (region == REGION_NONE) begin
+        fail($sformatf("read at %016h outside every ring and record", a));
+        return;
+      end
+      if (region == REGION_RING) begin
+        ring_reads++;
+        if (!known(q))
+          fail($sformatf("ring read at %016h for QPN %06h, no known connection", a, q));
+        return;
+      end
+      record_reads++;
+      if (beats != 1)
+        fail($sformatf("record read at %016h of %0d beats", a, beats));
+      if (!known(q) || (connection[q].posts_in_flight == 0 && !connection[q].in_table))
+        fail($sformatf("record fetch of QPN %06h with no post in flight and no evicted window", q));
+    endfunction
+
+    function void axi_read_data(addr_t a, bit [255:0] data);
+      qpn_t q;
+      int   index;
+      rdc_connection c;
+      if (decode(a, q, index) != REGION_RECORD || !known(q))
+        return;
+      if (trace)
+        $display("TRACE cycle %0d: record read QPN %06h base %06h head %06h plane %0d valid %0d", cycle, q,
+                 data[23:0], data[47:24], data[49:48], data[50]);
+      c = connection[q];
+      c.residency = RESIDENT;
+      c.in_table = 0;
+      c.host_all = 0;
+      if (data[50] && c.started && c.starts_in_flight == 0) begin
+        c.base_floor = data[23:0];
+        c.head_floor = data[47:24];
+      end
+      if (data[50] && data[23:0] != data[47:24] && !plane_up[data[49:48]] && c.started)
+        add_obligation(c, data[47:24], data[49:48]);
+    endfunction
+
+    // QUIET POINT
+    // Checks the host ring and records once every operation has settled and
+    // the bus has been idle.
+    function void quiet_check(string where);
+
+      // The bus shows evictions late, so the table bound is held at rest only.
+      if (table_size() > TABLE_ENTRIES)
+        fail($sformatf("%s: %0d open windows evicted at once, over the table's %0d", where, table_size(),
+                       TABLE_ENTRIES));
+      foreach (connection[q]) begin
+        rdc_connection c;
+        psn_t ring_end;
+        c = connection[q];
+        if (!c.started || !c.quiet())
+          continue;
+        if (c.base != c.base_def || c.head != c.head_def)
+          fail($sformatf("%s: QPN %06h has not settled", where, q));
+        ring_end = c.host_end;
+        if (c.host_all)
+          ring_end = c.head;
+        else if (psn_below(ring_end, c.head - 8))
+          ring_end = c.head - 8;
+        for (psn_t p = c.base; psn_below(p, ring_end); p++) begin
+          desc_t stored;
+          stored = memory.read_descriptor(ring_address(q, p));
+          if (!c.descriptor.exists(p))
+            fail($sformatf("%s: QPN %06h PSN %06h inside its window was never posted", where, q, p));
+          else if (stored != c.descriptor[p])
+            fail($sformatf("%s: host ring of QPN %06h at PSN %06h holds %032h, expected %032h", where, q, p,
+                           stored, c.descriptor[p]));
+        end
+        if (c.residency == EVICTED) begin
+          bit [255:0] record;
+          record = memory.read_line(record_address(q), 1);
+          if (record[23:0] != c.base || record[47:24] != c.head || !record[50])
+            fail($sformatf("%s: record of evicted QPN %06h holds base %06h head %06h valid %0d, expected %06h %06h",
+                           where, q, record[23:0], record[47:24], record[50], c.base, c.head));
+        end
+      end
+    endfunction
+
+    // Every unacknowledged PSN that a failover owed must have been sent.
+    function void failover_check(string where);
+      longint owed;
+      owed = 0;
+      foreach (connection[q]) begin
+        rdc_connection c;
+        c = connection[q];
+        if (!c.obligation)
+          continue;
+        for (psn_t p = c.base; psn_below(p, c.obligation_end); p++) begin
+          owed++;
+          if (!c.sent.exists(p))
+            fail($sformatf("%s: QPN %06h PSN %06h was owed a reissue and never sent", where, q, p));
+        end
+      end
+      required_total = owed;
+    endfunction
+
+    // Starts a new failover epoch once a check has passed, so later drops
+    // are judged on their own.
+    function void failover_clear();
+      foreach (connection[q]) begin
+        rdc_connection c;
+        c = connection[q];
+        c.obligation = 0;
+        c.allow_repeat = 0;
+        c.from_planes = 0;
+        c.sent.delete();
+        c.job_last.delete();
+        c.job_closed.delete();
+      end
+    endfunction
+  endclass
+
+  rdc_ref_model model;
+
+endpackage

@@ -1,0 +1,809 @@
+// TRAFFIC SETTINGS
+task automatic traffic(int lag, bit always_valid, int limit, int post_gap = 0, int ack_gap = 0);
+  ack_lag = lag;
+  ack_always = always_valid;
+  window_limit = limit;
+  post_gap_percent = post_gap;
+  ack_gap_percent = ack_gap;
+  post_pool_on = 1;
+  ack_pool_on = 1;
+endtask
+
+function automatic void pool_clear();
+  pool.delete();
+  pool_plane.delete();
+  for (int i = 0; i < 4; i++)
+    pool_port[i].delete();
+endfunction
+
+function automatic void pool_from(qpn_t list [$], bit [1:0] planes [$]);
+  pool_clear();
+  foreach (list[i])
+    add_pool(list[i], planes[i]);
+endfunction
+
+function automatic qpn_t evicted_one(qpn_t list [$], bit open_window);
+  foreach (list[i])
+    if (model.known(list[i]) && model.connection[list[i]].residency == EVICTED
+        && model.connection[list[i]].in_table == open_window)
+      return list[i];
+  return list[0];
+endfunction
+
+task automatic wait_first_reissue(longint since, int limit, output longint delay);
+  while (!(first_reissue_cycle >= since) && cycle - since < limit)
+    @(posedge clk);
+  delay = first_reissue_cycle >= since ? first_reissue_cycle - since : -1;
+endtask
+
+// WORKLOAD
+task automatic test_workload();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  longint   start;
+  longint   ops;
+  longint   span;
+  cycle_limit = 60000;
+  setup(8);
+  connection_list(0, 64, 4, 4, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 9);
+  pool_from(list, planes);
+  traffic(10, 1, 64);
+  wait_cycles(200);
+  start = cycle;
+  ops = post_taken + ack_taken[0] + ack_taken[1] + ack_taken[2] + ack_taken[3];
+  wait_cycles(20000);
+  span = cycle - start;
+  ops = post_taken + ack_taken[0] + ack_taken[1] + ack_taken[2] + ack_taken[3] - ops;
+  $display("FIGURE ops_per_kcycle %0d", ops * 1000 / span);
+  quiet("workload");
+endtask
+
+// FAILOVER THROUGHPUT
+task automatic test_failover();
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     others [$];
+  bit [1:0] other_plane [$];
+  qpn_t     short_list [$];
+  qpn_t     long_list [$];
+  bit [1:0] short_plane [$];
+  bit [1:0] long_plane [$];
+  longint   span;
+  longint   delay;
+  longint   reissued_start;
+  longint   posts_start;
+  longint   posts_end;
+  cycle_limit = 60000;
+  setup(8);
+  connection_list(0, 48, 2, 1, moved, moved_plane);
+  connection_list(48, 16, 3, 4, others, other_plane);
+  foreach (others[i])
+    if (other_plane[i] == 1)
+      other_plane[i] = 3;
+  open_connections(moved, moved_plane);
+  open_connections(others, other_plane);
+  foreach (moved[i])
+    if (i % 2 == 0) begin
+      short_list.push_back(moved[i]);
+      short_plane.push_back(1);
+    end else begin
+      long_list.push_back(moved[i]);
+      long_plane.push_back(1);
+    end
+  fill_windows(short_list, short_plane, 9);
+  fill_windows(long_list, long_plane, 15);
+  fill_windows(others, other_plane, 9);
+  quiet("failover set-up");
+
+  // one post a cycle to full windows on the planes that stay up
+  pool_from(others, other_plane);
+  traffic(0, 0, 200);
+  ack_pool_on = 0;
+  reissued_start = reissue_taken;
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  wait_first_reissue(cycle, 4000, delay);
+  posts_start = post_taken;
+  while (reissue_valid != 0 || cycle - last_reissue_cycle < 200)
+    @(posedge clk);
+  posts_end = post_taken;
+  post_pool_on = 0;
+  failover_done("failover");
+  span = last_reissue_cycle - first_reissue_cycle + 1;
+  if (first_reissue_cycle < 0 || reissue_taken == reissued_start) begin
+    fail("failover: no descriptor was reissued");
+  end else begin
+    $display("FIGURE failover_desc_per_kcycle %0d", (reissue_taken - reissued_start) * 1000 / span);
+    $display("FIGURE failover_posts_per_kcycle %0d", (posts_end - posts_start) * 1000 / span);
+  end
+  $display("INFO failover: %0d descriptors in %0d cycles, first %0d cycles after the drop",
+           reissue_taken - reissued_start, span, delay);
+  quiet("failover end");
+endtask
+
+// MISSES AND EVICTIONS
+task automatic test_miss_evict();
+  qpn_t     crowd [$];
+  bit [1:0] crowd_plane [$];
+  qpn_t     victim_set [$];
+  bit [1:0] victim_plane [$];
+  qpn_t     full [$];
+  bit [1:0] full_plane [$];
+  qpn_t     a_qpn;
+  qpn_t     waiting;
+  qpn_t     refetched;
+  qpn_t     stranger;
+  longint   start;
+  cycle_limit = 120000;
+  setup(8);
+
+  // one set of eight, churned so that windows move between slots
+  connection_list(10, 1, 8, 0, crowd, crowd_plane);
+  a_qpn = crowd[0];
+  crowd_plane[0] = 1;
+  open_connections(crowd, crowd_plane);
+  for (int n = 0; n < 20; n++)
+    post(a_qpn, 1);
+  for (int round = 0; round < 3; round++)
+    fill_windows(crowd, crowd_plane, 1);
+  for (int n = 0; n < 10; n++)
+    post(a_qpn, 1);
+  for (int i = 1; i < crowd.size(); i++)
+    post(crowd[i], 0);
+  wait_scripts();
+  quiet("eviction churn");
+  plane_up = 4'b1101;
+  wait_cycles(50);
+  failover_done("refetched window failover");
+  plane_up = 4'b1111;
+  quiet("refetched window failover");
+  model.failover_clear();
+
+  // a victim that keeps receiving posts and acknowledgments
+  connection_list(11, 1, 5, 2, victim_set, victim_plane);
+  open_connections(victim_set, victim_plane);
+  fill_windows(victim_set, victim_plane, 4);
+  pool_from(victim_set, victim_plane);
+  traffic(2, 1, 24);
+  wait_cycles(3000);
+  quiet("victim under traffic");
+
+  // close every window so far, so that the table starts empty
+  foreach (crowd[i])
+    ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+  foreach (victim_set[i])
+    ack(victim_set[i], model.connection[victim_set[i]].head_def - 1);
+  quiet("windows closed");
+  if (model.table_size() != 0)
+    fail($sformatf("%0d open windows still evicted after every window closed", model.table_size()));
+
+  // fill the evicted-window table, 4 open windows evicted in each of 16 sets
+  connection_list(16, 16, 8, 3, full, full_plane);
+  open_connections(full, full_plane);
+  fill_windows(full, full_plane, 1);
+  quiet("table filled");
+  $display("INFO table: %0d open windows seen evicted", model.table_size());
+  if (model.table_size() < TABLE_ENTRIES)
+    fail($sformatf("only %0d open windows were evicted, the table test needs %0d", model.table_size(),
+                   TABLE_ENTRIES));
+  begin
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (!status[6])
+      fail($sformatf("STATUS %08h does not flag the full evicted-window table", status));
+  end
+
+  // a miss that must wait, and misses that must not wait behind it
+  waiting = qpn_in_set(16, 40);
+  post(waiting, 3, POST_START, 24'h000100);
+  wait_cycles(300);
+  if (post_script.size() != 0 || post_ready)
+    fail("a start post into a set of open windows with the table full was not held");
+  model.table_waits_min = 1;
+  refetched = 0;
+  foreach (full[i])
+    if (full[i][5:0] == 17 && model.connection[full[i]].in_table)
+      refetched = full[i];
+  if (refetched == 0) begin
+    fail("no open window of set 17 was seen evicted, the acknowledgment miss case was not run");
+  end else begin
+    ack(refetched, model.connection[refetched].base);
+    start = cycle;
+    while (model.connection[refetched].residency != RESIDENT && cycle - start < 3000)
+      @(posedge clk);
+    if (model.connection[refetched].residency != RESIDENT)
+      fail($sformatf("acknowledgment miss of QPN %06h hung while another miss waited for the table", refetched));
+  end
+  foreach (full[i])
+    if (full[i][5:0] == 16 && model.connection[full[i]].residency != EVICTED)
+      ack(full[i], model.connection[full[i]].head_def - 1);
+  start = cycle;
+  while (!post_ready && cycle - start < 3000)
+    @(posedge clk);
+  if (!post_ready)
+    fail("the waiting start post did not go on after a window of its set closed");
+
+  // acknowledgments of a connection nobody posted to
+  stranger = qpn_in_set(40, 99);
+  ack(stranger, 24'h000010, 0, ACK_RAW);
+  ack(qpn_in_set(41, 98), 24'h000020, 0, ACK_RAW);
+  quiet("table wait");
+endtask
+
+// FAILOVER OF EVICTED WINDOWS
+task automatic test_failover_evicted();
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     others [$];
+  bit [1:0] other_plane [$];
+  qpn_t     fetched;
+  qpn_t     busy;
+  longint   delay;
+  cycle_limit = 80000;
+  setup(8);
+  connection_list(0, 8, 6, 1, moved, moved_plane);
+  connection_list(8, 8, 3, 0, others, other_plane);
+  open_connections(moved, moved_plane);
+  open_connections(others, other_plane);
+  fill_windows(moved, moved_plane, 9);
+  fill_windows(others, other_plane, 3);
+  quiet("evicted set-up");
+  $display("INFO failover_evicted: %0d open windows evicted before the drop", model.table_size());
+  if (model.table_size() == 0)
+    fail("no open window was evicted before the drop");
+
+  // a refetch in flight when the plane drops
+  fetched = evicted_one(moved, 1);
+  post(fetched, 1);
+  while (post_script.size() != 0)
+    @(posedge clk);
+  wait_cycles(3);
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  wait_first_reissue(cycle, 4000, delay);
+
+  // a post naming the down plane on a connection whose job runs
+  busy = moved[1];
+  for (int n = 0; n < 3; n++)
+    post(busy, 1);
+  wait_scripts();
+  failover_done("evicted windows");
+  quiet("evicted windows");
+endtask
+
+// ACKNOWLEDGMENTS DURING THE FILL
+task automatic test_failover_acks();
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     others [$];
+  bit [1:0] other_plane [$];
+  longint   delay;
+  int       second;
+  cycle_limit = 80000;
+  setup(8);
+  connection_list(0, 32, 1, 2, moved, moved_plane);
+  connection_list(32, 16, 1, 0, others, other_plane);
+  open_connections(moved, moved_plane);
+  open_connections(others, other_plane);
+  fill_windows(moved, moved_plane, 15);
+  fill_windows(others, other_plane, 3);
+  quiet("acks set-up");
+
+  // acknowledgments race the fill
+  pool_from(moved, moved_plane);
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1011;
+  traffic(3, 0, 64);
+  post_pool_on = 0;
+  wait_first_reissue(cycle, 4000, delay);
+
+  // posts naming the dropped plane chain a job behind the running one
+  for (int i = 0; i < 8; i++)
+    post(moved[i], 2);
+  wait_scripts();
+
+  // the plane that took the first jobs drops while they run
+  second = 0;
+  for (int i = 0; i < 4; i++)
+    if (i != 2 && model.reissue_port_count[i] != 0)
+      second = i;
+  @(negedge clk);
+  plane_up[second] = 0;
+  wait_cycles(200);
+
+  // no plane up, then one comes back
+  @(negedge clk);
+  plane_up = 4'b0000;
+  wait_cycles(600);
+  @(negedge clk);
+  plane_up = 4'b1000;
+  wait_cycles(200);
+  ack_pool_on = 0;
+  failover_done("acks during fill");
+  plane_up = 4'b1111;
+  quiet("acks during fill");
+endtask
+
+// PLANE DROP UNDER FULL TRAFFIC
+task automatic test_drop_under_load();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  longint   drop_cycle;
+  longint   delay;
+  longint   ops;
+  longint   reissued_before;
+  cycle_limit = 60000;
+  setup(8);
+  connection_list(0, 64, 1, 4, list, planes);
+  open_connections(list, planes);
+  pool_from(list, planes);
+  traffic(10, 1, 64);
+  wait_cycles(2000);
+  first_reissue_cycle = -1;
+  reissued_before = reissue_taken;
+  ops = post_taken + ack_taken[0] + ack_taken[1] + ack_taken[2] + ack_taken[3];
+  @(negedge clk);
+  plane_up = 4'b1101;
+  drop_cycle = cycle;
+  foreach (list[i])
+    if (pool_plane[list[i]] == 1)
+      pool_plane[list[i]] = 3;
+  wait_first_reissue(drop_cycle, 3000, delay);
+  if (delay < 0 || delay > 256 + 128)
+    fail($sformatf("first reissue %0d cycles after a drop under full traffic, bound 256 plus 128 for the fill",
+                   delay));
+  wait_cycles(2000);
+  ops = post_taken + ack_taken[0] + ack_taken[1] + ack_taken[2] + ack_taken[3] - ops;
+  $display("INFO drop_under_load: first reissue after %0d cycles, %0d operations and %0d reissues per 1000 cycles",
+           delay, ops * 1000 / (cycle - drop_cycle), (reissue_taken - reissued_before) * 1000 / (cycle - drop_cycle));
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  failover_done("drop under load");
+  quiet("drop under load");
+endtask
+
+// CORE RESET ALONE
+task automatic test_core_reset();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  qpn_t     fresh [$];
+  bit [1:0] fresh_planes [$];
+  bit [31:0] value;
+  longint   start;
+  bit       mid_burst;
+  cycle_limit = 60000;
+
+  // the reset geometry serves here, since none can be committed after the reset with slots valid
+  wait_core_active();
+  connection_list(0, 8, 4, 4, list, planes);
+  connection_list(8, 1, 6, 4, list, planes);
+  open_connections(list, planes);
+  pool_from(list, planes);
+  traffic(10, 1, 40);
+  wait_cycles(1500);
+
+  // reset in the middle of a write burst
+  start = cycle;
+  mid_burst = 0;
+  while (!mid_burst && cycle - start < 4000) begin
+    @(posedge clk);
+    mid_burst = axi_wvalid && axi_wready && !axi_wlast;
+  end
+  $display("INFO core_reset: reset %s a write burst at cycle %0d", mid_burst ? "inside" : "outside", cycle);
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  pool_clear();
+  @(negedge clk);
+  rst_n = 0;
+  model.core_reset();
+  post_script.delete();
+  for (int i = 0; i < 4; i++)
+    ack_script[i].delete();
+  ring_wait(24);
+  reg_read(REG_STATUS, value);
+  if (!value[0])
+    fail($sformatf("STATUS %08h during a core reset does not flag it", value));
+  reg_read(REG_COUNTERS + 4 * ACK_OUT_OF_RANGE, value);
+  if (value != 0)
+    fail($sformatf("ACK_OUT_OF_RANGE reads %0d during a core reset", value));
+
+  // a miss and four acknowledgments in the first cycle after the reset
+  connection_list(20, 8, 4, 4, fresh, fresh_planes);
+  post(fresh[0], fresh_planes[0], POST_START, 24'h00F000);
+  for (int i = 0; i < 4; i++)
+    ack(qpn_in_set(30 + i, 4 + i), 24'h000005, 0, ACK_RAW);
+  @(negedge clk);
+  rst_n = 1;
+  wait_cycles(3);
+  @(negedge clk);
+  if (last_post_cycle != cycle)
+    fail("the post offered in the first cycle after the core reset was not taken then");
+  wait_scripts();
+  quiet("after core reset");
+
+  // new connections only, and a drop that must not replay the old ones
+  fresh.delete(0);
+  fresh_planes.delete(0);
+  open_connections(fresh, fresh_planes);
+  pool_from(fresh, fresh_planes);
+  traffic(10, 1, 40);
+  wait_cycles(1500);
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  wait_scripts();
+  @(negedge clk);
+  plane_up = 4'b1011;
+  failover_done("core reset failover");
+  quiet("core reset failover");
+endtask
+
+// RING RESET ALONE
+task automatic test_ring_reset();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  qpn_t     crowd [$];
+  bit [1:0] crowd_plane [$];
+  bit [31:0] value;
+  bit        error;
+  cycle_limit = 80000;
+  setup(7);
+  connection_list(0, 16, 4, 4, list, planes);
+  connection_list(16, 1, 6, 0, crowd, crowd_plane);
+  open_connections(list, planes);
+  open_connections(crowd, crowd_plane);
+  fill_windows(crowd, crowd_plane, 9);
+  pool_from(list, planes);
+  traffic(10, 1, 40);
+  wait_cycles(1500);
+
+  // reset the ring alone, read in its first cycle after, and spill and miss at once
+  @(negedge ring_clk);
+  ring_rst_n = 0;
+  repeat (6) @(negedge ring_clk);
+  ring_rst_n = 1;
+  @(posedge ring_clk);
+  @(negedge ring_clk);
+  post(crowd[0], 0);
+  post(crowd[1], 0);
+  post(crowd[2], 0);
+  ring_access(0, REG_RING_LOG2, 0, value, error);
+  if (error || value != 8)
+    fail($sformatf("RING_LOG2 reads %0d (error %0d) in the first cycle after a ring reset, reset value 8",
+                   value, error));
+  reg_read(REG_GEOMETRY, value);
+  if (value != 0)
+    fail($sformatf("GEOMETRY reads %08h after a ring reset", value));
+  reg_read(REG_RING_BASE_HI, value);
+  if (value != 0)
+    fail($sformatf("RING_BASE_HI reads %08h after a ring reset", value));
+  wait_cycles(1000);
+  quiet("ring reset");
+
+  // a ring reset that lands inside a geometry commit
+  traffic(10, 1, 40);
+  ring_tx.push_back({1'b1, {8'h00, 1'b1, 1'b0, 1'b0, RESERVED_MARK, REG_GEOMETRY}});
+  ring_tx.push_back({1'b1, 32'h1});
+  ring_tx.push_back({1'b0, 32'h0});
+  @(posedge ring_clk);
+  @(negedge ring_clk);
+  ring_rst_n = 0;
+  repeat (6) @(negedge ring_clk);
+  ring_rst_n = 1;
+  ring_wait(4);
+  ring_rx.delete();
+  reg_read(REG_GEOMETRY, value);
+  if (value[2])
+    fail($sformatf("GEOMETRY reads %08h, a commit cut by the ring reset was taken", value));
+  wait_cycles(1500);
+
+  // hop counts and passing responses
+  ring_tx.push_back({1'b1, {8'h03, 1'b0, 1'b0, 1'b0, RESERVED_MARK, REG_ID}});
+  ring_tx.push_back({1'b1, 32'h1234_5678});
+  ring_tx.push_back({1'b0, 32'h0});
+  ring_tx.push_back({1'b1, {8'h00, 1'b0, 1'b1, 1'b0, RESERVED_MARK, REG_STATUS}});
+  ring_tx.push_back({1'b1, 32'hCAFE_F00D});
+  ring_tx.push_back({1'b0, 32'h0});
+  ring_wait(12);
+  ring_rx.delete();
+  quiet("ring reset in a commit");
+endtask
+
+// SPILL AND FILL ORDER
+task automatic test_spill_order();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  qpn_t     full [$];
+  bit [1:0] full_plane [$];
+  qpn_t     target;
+  rdc_connection c;
+  cycle_limit = 80000;
+  setup(4);
+  connection_list(0, 4, 4, 4, list, planes);
+  connection_list(4, 1, 6, 4, list, planes);
+  open_connections(list, planes);
+  pool_from(list, planes);
+  traffic(6, 1, 14);
+  wait_cycles(4000);
+  quiet("ring wrap");
+
+  // posts past the ring size are dropped
+  target = list[3];
+  c = model.connection[target];
+  c.freeze_acks = 1;
+  for (int n = 0; n < 20; n++)
+    post(target, planes[3]);
+  wait_scripts();
+  c.freeze_acks = 0;
+  quiet("overflow drop");
+
+  // posts that spill while a job splits its window
+  connection_list(5, 1, 4, 2, full, full_plane);
+  open_connections(full, full_plane);
+  fill_windows(full, full_plane, 11);
+  quiet("spill during job set-up");
+  for (int n = 0; n < 3; n++)
+    foreach (full[i])
+      post(full[i], 3);
+  @(negedge clk);
+  plane_up = 4'b1011;
+  wait_scripts();
+  failover_done("spill during job");
+  plane_up = 4'b1111;
+  quiet("spill during job");
+endtask
+
+// BACKPRESSURE
+task automatic test_backpressure();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  cycle_limit = 100000;
+  setup(8);
+  axi_settings(40, 1, 40, 30, 1, 40);
+  connection_list(0, 8, 4, 4, list, planes);
+  connection_list(8, 1, 6, 4, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 10);
+  pool_from(list, planes);
+  reissue_ready_all(40);
+  traffic(10, 0, 40, 25, 25);
+  wait_cycles(1500);
+
+  // the write channels stall, so spills back up into the post port
+  aw_ready_percent = 0;
+  w_ready_percent = 0;
+  post_gap_percent = 0;
+  wait_cycles(600);
+  axi_settings(40, 1, 40, 30, 1, 40);
+  @(negedge clk);
+  plane_up = 4'b1110;
+  reissue_ready_percent[3] = 0;
+  wait_cycles(800);
+  reissue_ready_percent[3] = 50;
+  wait_cycles(1000);
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  failover_done("backpressure");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  traffic(10, 0, 40, 25, 25);
+  wait_cycles(1000);
+  reissue_ready_all(100);
+  quiet("backpressure");
+endtask
+
+// REVIEW CASES AND REGISTERS
+task automatic test_review_cases();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  qpn_t     crowd [$];
+  bit [1:0] crowd_plane [$];
+  qpn_t     x;
+  qpn_t     closed;
+  bit [31:0] value;
+  bit        error;
+  cycle_limit = 100000;
+
+  // registers
+  wait_core_active();
+  reg_read(REG_ID, value);
+  if (value != ID_VALUE)
+    fail($sformatf("ID reads %08h", value));
+  ring_access(1, REG_ID, 32'h0, value, error);
+  if (!error)
+    fail("a write to ID was not answered with the error flag");
+  ring_access(0, 8'h48, 32'h0, value, error);
+  if (!error)
+    fail("a read of address 48 was not answered with the error flag");
+  ring_access(1, REG_STATUS, 32'h0, value, error);
+  if (!error)
+    fail("a write to STATUS was not answered with the error flag");
+  reg_write(REG_RING_LOG2, 2, value);
+  if (value != 4)
+    fail($sformatf("RING_LOG2 holds %0d after a write of 2", value));
+  reg_write(REG_RING_LOG2, 12, value);
+  if (value != 8)
+    fail($sformatf("RING_LOG2 holds %0d after a write of 12", value));
+  setup(4);
+
+  // the start bit and PSN mismatches
+  x = qpn_in_set(3, 1);
+  post(x, 0, POST_START, 24'hFFFFFE);
+  for (int n = 0; n < 5; n++)
+    post(x, 0);
+  post(x, 0, POST_START, 24'h000100);
+  post(x, 0);
+  post(x, 0, POST_WRONG);
+  post(qpn_in_set(4, 9), 0, POST_RAW, 24'h000033);
+  post(x, 0);
+  wait_scripts();
+  quiet("start bit");
+
+  // syndromes and acknowledgments out of range
+  ack(x, model.connection[x].head_def - 2, 8'hE0, ACK_RAW);
+  ack(x, model.connection[x].head_def - 2, 8'h1F);
+  ack(x, model.connection[x].head_def + 3, 0, ACK_RAW);
+  ack(x, model.connection[x].base - 1, 8'h00, ACK_RAW);
+  ack(qpn_in_set(5, 7), 24'h000010, 0, ACK_RAW);
+  quiet("syndromes");
+
+  // acknowledgment then post with a full window, seven cycles apart
+  for (int port = 0; port < 4; port++) begin
+    qpn_t   y;
+    longint taken;
+    y = qpn_in_set(8 + port, port);
+    post(y, port, POST_START, 24'h000200);
+    for (int n = 0; n < 15; n++)
+      post(y, port);
+    wait_scripts();
+    quiet($sformatf("full window, port %0d", port));
+    taken = ack_taken[port];
+    ack(y, model.connection[y].base);
+    while (ack_taken[port] == taken)
+      @(posedge clk);
+    @(negedge clk);
+    taken = post_taken;
+    post(y, port, POST_BOUND, 0, last_ack_cycle[port] + 6);
+    while (post_taken == taken)
+      @(posedge clk);
+    if (last_post_cycle != last_ack_cycle[port] + 7)
+      $display("INFO port %0d: post taken %0d cycles after the acknowledgment", port,
+               last_post_cycle - last_ack_cycle[port]);
+    quiet($sformatf("seven-cycle bound, port %0d", port));
+  end
+
+  // bus errors on write responses and record reads
+  b_error_limit = 2;
+  r_error_limit = 1;
+  connection_list(12, 1, 6, 1, crowd, crowd_plane);
+  open_connections(crowd, crowd_plane);
+  fill_windows(crowd, crowd_plane, 10);
+  for (int round = 0; round < 2; round++)
+    fill_windows(crowd, crowd_plane, 1);
+  quiet("bus errors");
+
+  // an acknowledgment of an evicted closed window allocates nothing
+  closed = crowd[0];
+  ack(closed, model.connection[closed].head_def - 1);
+  quiet("close one window");
+  for (int round = 0; round < 3; round++)
+    for (int i = 1; i < crowd.size(); i++)
+      post(crowd[i], 1);
+  wait_scripts();
+  quiet("evict the closed window");
+  if (model.connection[closed].residency == EVICTED) begin
+    ack(closed, model.connection[closed].base - 1, 0, ACK_RAW);
+    quiet("acknowledgment of an evicted closed window");
+  end else begin
+    $display("INFO the closed window of QPN %06h stayed resident, its unknown acknowledgment case was not run", closed);
+  end
+
+  // a refused commit leaves the core geometry alone
+  commit_geometry(64'h0000_0020_0000_0000, 64'h0000_0040_0000_0000, 6, 0);
+  for (int round = 0; round < 2; round++)
+    fill_windows(crowd, crowd_plane, 1);
+  quiet("refused commit");
+
+  // plane status as sampled
+  @(negedge clk);
+  plane_up = 4'b0111;
+  wait_cycles(40);
+  ring_wait(24);
+  reg_read(REG_STATUS, value);
+  if (value[4:1] != 4'b0111)
+    fail($sformatf("STATUS %08h, plane_up 0111", value));
+  failover_done("plane status");
+  plane_up = 4'b1111;
+  quiet("plane status");
+endtask
+
+// RANDOM MIX
+task automatic random_phase(ref qpn_t list [$], ref bit [1:0] planes [$]);
+  case (urand() % 6)
+    0: begin
+      qpn_t q;
+      q = pool[urand() % pool.size()];
+      post(q, pool_plane[q], POST_WRONG);
+      ack(q, 24'h000000, 8'hA0, ACK_RAW);
+    end
+    1: reissue_ready_all(urange(20, 100));
+    2: axi_settings(urange(30, 100), 1, urange(4, 40), urange(0, 30), 1, urange(4, 40));
+    3: begin
+      qpn_t q;
+      q = pool[urand() % pool.size()];
+      ack(q, model.connection[q].base + 24'h400000, 0, ACK_RAW);
+    end
+    4: begin
+      ring_wait(urange(1, 10));
+      ring_reset_pulse(urange(4, 8));
+    end
+    default: begin
+      int lost;
+      lost = urand() % 4;
+      @(negedge clk);
+      plane_up[lost] = 0;
+      foreach (list[i])
+        if (pool_plane[list[i]] == lost)
+          pool_plane[list[i]] = lost ^ 2;
+      wait_cycles(urange(200, 600));
+      @(negedge clk);
+      plane_up[lost] = 1;
+    end
+  endcase
+endtask
+
+task automatic test_random();
+  qpn_t     list [$];
+  bit [1:0] planes [$];
+  int       log2;
+  cycle_limit = 120000;
+  log2 = urange(4, 6);
+  setup(log2);
+  axi_settings(urange(50, 100), 1, urange(4, 40), urange(0, 20), 1, urange(4, 20));
+  connection_list(0, 8, 4, 4, list, planes);
+  connection_list(8, 2, 6, 4, list, planes);
+  open_connections(list, planes);
+  pool_from(list, planes);
+  traffic(urange(2, 8), chance(50), model.ring_size() - 2, urange(0, 30), urange(0, 30));
+  for (int phase = 0; phase < 4; phase++) begin
+    wait_cycles(urange(600, 1200));
+    random_phase(list, planes);
+  end
+
+  // a core reset in mid-traffic, then new connections
+  wait_cycles(urange(100, 400));
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  pool_clear();
+  @(negedge clk);
+  rst_n = 0;
+  model.core_reset();
+  post_script.delete();
+  for (int i = 0; i < 4; i++)
+    ack_script[i].delete();
+  repeat (urange(4, 40)) @(negedge clk);
+  rst_n = 1;
+  wait_core_active();
+  commit_geometry(RING_BASE, CTX_BASE, log2, 1);
+  list.delete();
+  planes.delete();
+  connection_list(16, 8, 4, 4, list, planes);
+  connection_list(24, 2, 6, 4, list, planes);
+  open_connections(list, planes);
+  pool_from(list, planes);
+  traffic(urange(2, 8), chance(50), model.ring_size() - 2, urange(0, 30), urange(0, 30));
+  for (int phase = 0; phase < 4; phase++) begin
+    wait_cycles(urange(600, 1200));
+    random_phase(list, planes);
+  end
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  reissue_ready_all(100);
+  wait_scripts();
+  failover_done("random");
+  quiet("random");
+endtask
