@@ -395,8 +395,14 @@ an open window (base != head) gets a failover job, and so does every connection
 in the evicted-window table on that plane, which is first fetched back into a
 slot. Each job moves its connection to a plane that is up, chosen round-robin,
 and sends the window from its base to its head at job start, in PSN order, on
-that plane's reissue port. A descriptor whose PSN was acknowledged before it
-leaves is discarded (counted in DISCARDED) and not sent.
+that plane's reissue port. Each descriptor is compared with the connection's
+base as it leaves the staging buffer for the plane's reissue queue. One whose
+PSN is acknowledged by then is discarded (counted in DISCARDED) and not sent.
+A descriptor that has passed that point is sent even if its acknowledgment
+arrives meanwhile. Because an acknowledgment takes effect at most 7 cycles
+after its port register and the queue holds at most REISSUE_DEPTH entries and
+the port register, at most 16 descriptors are sent on a reissue port after an
+acknowledgment was taken at its acknowledgment port that may be covered by it.
 
 - A connection's descriptors appear on one reissue port in PSN order. The order
   between connections is free.

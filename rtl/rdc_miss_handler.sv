@@ -1,0 +1,564 @@
+// Miss and eviction handler: victim choice, window spill, record write and fetch, slot fill.
+module rdc_miss_handler
+  import rdc_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  // GEOMETRY AND PLANES
+  input  logic [63:0]   ring_base,
+  input  logic [63:0]   ctx_base,
+  input  logic [3:0]    ring_log2,
+  input  logic [3:0]    plane_up,
+
+  // MISS AT STAGE 4
+  input  logic          miss,
+  input  op_t           miss_op,
+  input  logic [71:0]   miss_tags,
+  input  logic          miss_table_hit,
+  input  logic [5:0]    miss_table_index,
+  output logic          idle,
+  output logic          take,
+
+  // OPERATIONS IN FLIGHT ON THE SET
+  input  logic          s3_valid,
+  input  op_t           s3_op,
+  input  logic          s5_valid,
+  input  op_t           s5_op,
+  input  logic [7:0]    s5_slot,
+  input  logic          s6_valid,
+  input  op_t           s6_op,
+  input  logic [7:0]    s6_slot,
+  input  state_t        s6_state,
+
+  // SUMMARY
+  output logic [5:0]    victim_set,
+  input  logic [3:0]    victim_valid,
+  input  logic [3:0]    victim_open,
+  input  logic [3:0]    victim_busy,
+  input  logic [1:0]    victim_pointer,
+  input  logic [7:0]    victim_plane_set,
+  input  logic [511:0]  summary_plane,
+  output logic          clear_valid,
+  output logic [7:0]    clear_slot,
+  output logic          pointer_write,
+  output logic [5:0]    pointer_set,
+  output logic [1:0]    pointer_value,
+
+  // EVICTED-WINDOW TABLE
+  input  logic          table_full,
+  input  logic [5:0]    table_free_index,
+  output logic          table_write,
+  output logic [5:0]    table_write_index,
+  output logic          table_write_valid,
+  output logic [23:0]   table_write_qpn,
+  output logic [1:0]    table_write_plane,
+  output logic          table_write_refetch,
+
+  // PIPELINE OPERATIONS
+  output logic          request,
+  output op_t           request_op,
+  input  logic          granted,
+  output state_t        fill_state,
+  output logic          wake,
+  output logic          refetch_done,
+  output logic          fetch_job,        // the fetched window names a down plane
+  output logic [7:0]    fetch_job_slot,
+  output logic          count_table_wait,
+  input  logic [SOURCES-1:0] source_commit,
+
+  // WINDOW REGISTER AND READ BUS
+  input  logic          window_other_busy,
+  output logic          window_want,
+  output logic          window_owned,
+  output logic          window_read,
+  output logic [7:0]    window_slot,
+  input  logic          window_loaded,
+  output logic          beat_valid,
+  output logic [1:0]    beat_pair,
+  input  logic [255:0]  bus_data,
+
+  // AXI BURST WRITES AND RECORD READ
+  output logic          bw_valid,
+  input  logic          bw_ready,
+  output logic [63:0]   bw_addr,
+  output logic [2:0]    bw_len,
+  output logic          bwd_valid,
+  input  logic          bwd_ready,
+  output logic [255:0]  bwd_data,
+  output logic [31:0]   bwd_strb,
+  output logic          bwd_last,
+  output logic          rd_valid,
+  input  logic          rd_ready,
+  output logic [63:0]   rd_addr,
+  input  logic          rdata_valid,
+  input  logic [255:0]  rdata_data,
+  input  logic          rdata_mine
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP,
+    EVICT_REQUEST,
+    EVICT_WAIT,
+    WINDOW_WAIT,
+    WINDOW_LOAD,
+    SPILL_ADDRESS,
+    SPILL_BEAT,
+    SPILL_BUS,
+    SPILL_DATA,
+    SPILL_PREPARE,
+    RECORD_ADDRESS,
+    RECORD_DATA,
+    FILL_WAIT_RECORD,
+    FILL_REQUEST,
+    FILL_WAIT
+  } phase_t;
+
+  phase_t phase;
+
+  // VICTIM CHOICE
+  logic [3:0] pending_open;
+  logic [3:0] possibly_open;
+  logic [3:0] closed_candidate;
+  logic [3:0] open_candidate;
+  logic       table_room;
+  logic       victim_found;
+  logic [1:0] victim_way;
+  logic       victim_needs_entry;
+  logic       table_wait;
+
+  assign victim_set = miss_op.qpn[5:0];
+  assign idle = phase == IDLE;
+
+  // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      pending_open[w] = (s3_valid & (s3_op.kind == OP_POST) & (s3_op.qpn[5:0] == victim_set))
+                      | (s5_valid & (s5_op.kind == OP_POST) & (s5_slot == {victim_set, 2'(w)}))
+                      | (s6_valid & (s6_op.kind == OP_POST) & (s6_slot == {victim_set, 2'(w)}));
+    end
+  end
+
+  assign possibly_open = victim_open | pending_open;
+  assign closed_candidate = victim_valid & ~victim_busy & ~possibly_open;
+  assign open_candidate = victim_valid & ~victim_busy;
+  assign table_room = miss_table_hit | ~table_full;
+
+  always_comb begin
+    victim_found = 1'b0;
+    victim_way = 2'd0;
+    victim_needs_entry = 1'b0;
+    for (int step = 3; step >= 0; step--) begin
+      if (open_candidate[2'(int'(victim_pointer) + step)] && table_room) begin
+        victim_found = 1'b1;
+        victim_way = 2'(int'(victim_pointer) + step);
+        victim_needs_entry = possibly_open[2'(int'(victim_pointer) + step)];
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (closed_candidate[w]) begin
+        victim_found = 1'b1;
+        victim_way = 2'(w);
+        victim_needs_entry = 1'b0;
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (!victim_valid[w]) begin
+        victim_found = 1'b1;
+        victim_way = 2'(w);
+        victim_needs_entry = 1'b0;
+      end
+    end
+  end
+
+  assign take = miss & idle & victim_found;
+  assign table_wait = miss & idle & ~victim_found & ~table_room & (|open_candidate);
+
+  // TABLE WAIT COUNT
+  logic [SOURCES-1:0] waited;
+
+  logic waited_clk;
+  rdc_clock_gate u_waited_gate (.clk(clk), .enable(rst | table_wait | take | (|source_commit)), .test_enable(scan_en), .gated_clk(waited_clk));
+
+  always_ff @(posedge waited_clk) begin
+    if (rst) begin
+      waited <= '0;
+    end else begin
+      for (int i = 0; i < SOURCES; i++) begin
+        if ((take && miss_op.source == 3'(i)) || source_commit[i]) begin
+          waited[i] <= 1'b0;
+        end else if (table_wait && miss_op.source == 3'(i)) begin
+          waited[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign count_table_wait = table_wait & ~waited[miss_op.source];
+
+  // REQUEST REGISTERS
+  op_t         requester;
+  logic        requester_in_table;
+  logic [5:0]  requester_index;
+  logic        victim_was_valid;
+  logic        victim_entry;
+  logic [1:0]  way;
+  logic [71:0] victim_tags;
+  logic [23:0] victim_qpn;
+  logic [7:0]  victim_planes;
+  logic [1:0]  victim_plane_taken;
+  logic [7:0]  slot;
+
+  assign slot = {requester.qpn[5:0], way};
+  assign victim_qpn = {victim_tags[18 * way +: 18], requester.qpn[5:0]};
+  assign victim_plane_taken = victim_planes[2 * way +: 2];
+
+  logic request_clk;
+  rdc_clock_gate u_request_gate (.clk(clk), .enable(take), .test_enable(scan_en), .gated_clk(request_clk));
+
+  always_ff @(posedge request_clk) begin
+    requester <= miss_op;
+    requester_in_table <= miss_table_hit;
+    requester_index <= miss_table_hit ? miss_table_index : table_free_index;
+    victim_was_valid <= victim_valid[victim_way];
+    victim_entry <= victim_needs_entry;
+    way <= victim_way;
+    victim_tags <= miss_tags;
+    victim_planes <= victim_plane_set;
+  end
+
+  // VICTIM STATE AND RECORD
+  state_t      victim_state;
+  logic [1:0]  victim_plane;
+  logic [23:0] spill_first;
+  logic [23:0] pair_first;
+  logic [2:0]  beats;
+  logic [2:0]  beat_index;
+  logic [2:0]  burst_first_beats;
+  logic        second_burst;
+  logic [23:0] pair;
+  logic [255:0] record;
+  logic        record_ready;
+  logic        read_issued;
+  logic        record_needed;
+  logic [255:0] beat_data;
+  logic [31:0] beat_strobe;
+  logic [6:0]  ring_pairs_mask;
+
+  assign record_needed = ~(requester.kind == OP_POST && requester.start);
+  assign spill_first = victim_state.head - {20'd0, victim_state.count};
+  assign pair = pair_first + {21'd0, beat_index};
+  assign ring_pairs_mask = ~(7'h7f << (ring_log2 - 4'd1));
+
+  // SEQUENCE
+  logic evict_done;
+  logic fill_done;
+
+  assign evict_done = s6_valid & (s6_op.kind == OP_EVICT);
+  assign fill_done = s6_valid & (s6_op.kind == OP_FILL);
+
+  always_comb begin
+    request = (phase == EVICT_REQUEST) | (phase == FILL_REQUEST);
+    request_op = '0;
+    request_op.source = SRC_HANDLER;
+    request_op.qpn = requester.qpn;
+    request_op.way = way;
+    request_op.plane = requester.start ? requester.plane : record[49:48];
+    if (phase == EVICT_REQUEST) begin
+      request_op.kind = OP_EVICT;
+    end else begin
+      request_op.kind = OP_FILL;
+    end
+  end
+
+  always_comb begin
+    fill_state = '0;
+    if (requester.kind == OP_POST && requester.start) begin
+      fill_state.known = 1'b1;
+      fill_state.head = requester.psn;
+      fill_state.base = requester.psn;
+    end else if (record[50]) begin
+      fill_state.known = 1'b1;
+      fill_state.head = record[47:24];
+      fill_state.base = record[23:0];
+    end
+  end
+
+  // Strobes mark the descriptors of the victim window, [head - count, head).
+  always_comb begin
+    logic [23:0] low_offset;
+    logic [23:0] high_offset;
+    low_offset = {pair[22:0], 1'b0} - spill_first;
+    high_offset = {pair[22:0], 1'b1} - spill_first;
+    beat_strobe[15:0] = (low_offset < {20'd0, victim_state.count}) ? 16'hffff : 16'h0000;
+    beat_strobe[31:16] = (high_offset < {20'd0, victim_state.count}) ? 16'hffff : 16'h0000;
+  end
+
+  logic phase_clk;
+  rdc_clock_gate u_phase_gate (.clk(clk), .enable(rst | take | ~idle | rdata_valid), .test_enable(scan_en), .gated_clk(phase_clk));
+
+  always_ff @(posedge phase_clk) begin
+    if (rst) begin
+      phase <= IDLE;
+      record_ready <= 1'b0;
+      read_issued <= 1'b0;
+    end else begin
+      if (rdata_valid && rdata_mine) begin
+        record_ready <= 1'b1;
+      end
+      if (rd_valid && rd_ready) begin
+        read_issued <= 1'b1;
+      end
+      case (phase)
+        IDLE: begin
+          if (take) begin
+            phase <= SETUP;
+            record_ready <= 1'b0;
+            read_issued <= 1'b0;
+          end
+        end
+        SETUP: begin
+          phase <= victim_was_valid ? EVICT_REQUEST : FILL_WAIT_RECORD;
+        end
+        EVICT_REQUEST: begin
+          if (granted) begin
+            phase <= EVICT_WAIT;
+          end
+        end
+        EVICT_WAIT: begin
+          if (evict_done) begin
+            phase <= (s6_state.count != 4'd0) ? WINDOW_WAIT : RECORD_ADDRESS;
+          end
+        end
+        WINDOW_WAIT: begin
+          if (!window_other_busy) begin
+            phase <= WINDOW_LOAD;
+          end
+        end
+        WINDOW_LOAD: begin
+          if (window_loaded) begin
+            phase <= SPILL_ADDRESS;
+          end
+        end
+        SPILL_ADDRESS: begin
+          if (bw_ready) begin
+            phase <= SPILL_BEAT;
+          end
+        end
+        SPILL_BEAT: begin
+          phase <= SPILL_BUS;
+        end
+        SPILL_BUS: begin
+          phase <= SPILL_DATA;
+        end
+        SPILL_DATA: begin
+          if (bwd_valid && bwd_ready) begin
+            if (beat_index + 3'd1 == beats) begin
+              phase <= RECORD_ADDRESS;
+            end else if (beat_index + 3'd1 == burst_first_beats) begin
+              phase <= SPILL_PREPARE;
+            end else begin
+              phase <= SPILL_BEAT;
+            end
+          end
+        end
+        SPILL_PREPARE: begin
+          phase <= SPILL_ADDRESS;
+        end
+        RECORD_ADDRESS: begin
+          if (bw_ready) begin
+            phase <= RECORD_DATA;
+          end
+        end
+        RECORD_DATA: begin
+          if (bwd_ready) begin
+            phase <= FILL_WAIT_RECORD;
+          end
+        end
+        FILL_WAIT_RECORD: begin
+          if (!record_needed || record_ready) begin
+            phase <= FILL_REQUEST;
+          end
+        end
+        FILL_REQUEST: begin
+          if (granted) begin
+            phase <= FILL_WAIT;
+          end
+        end
+        FILL_WAIT: begin
+          if (fill_done) begin
+            phase <= IDLE;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // VICTIM CAPTURE
+  logic victim_clk;
+  rdc_clock_gate u_victim_gate (.clk(clk), .enable(evict_done & (phase == EVICT_WAIT)), .test_enable(scan_en), .gated_clk(victim_clk));
+
+  always_ff @(posedge victim_clk) begin
+    victim_state <= s6_state;
+    victim_plane <= summary_plane[2 * s6_slot +: 2];
+    pair_first <= (s6_state.head - {20'd0, s6_state.count}) >> 1;
+  end
+
+  // SPILL SEQUENCE
+  // A burst that would pass the end of the ring is split in two.
+  logic [2:0] pairs_to_ring_end;
+
+  always_comb begin
+    logic [6:0] ring_index;
+    logic [7:0] to_end;
+    ring_index = pair_first[6:0] & ring_pairs_mask;
+    to_end = {1'b0, ring_pairs_mask} + 8'd1 - {1'b0, ring_index};
+    pairs_to_ring_end = (to_end > 8'd7) ? 3'd7 : to_end[2:0];
+    beats = 3'(((victim_state.head - 24'd1) >> 1) - pair_first + 24'd1);
+    burst_first_beats = (pairs_to_ring_end < beats) ? pairs_to_ring_end : beats;
+  end
+
+  logic spill_clk;
+  rdc_clock_gate u_spill_gate (.clk(clk), .enable((phase == WINDOW_LOAD) | (phase == SPILL_DATA) | (phase == SPILL_BUS)), .test_enable(scan_en), .gated_clk(spill_clk));
+
+  always_ff @(posedge spill_clk) begin
+    if (phase == WINDOW_LOAD) begin
+      beat_index <= 3'd0;
+      second_burst <= 1'b0;
+    end
+    if (phase == SPILL_DATA && bwd_valid && bwd_ready) begin
+      beat_index <= beat_index + 3'd1;
+      if (beat_index + 3'd1 == burst_first_beats) begin
+        second_burst <= 1'b1;
+      end
+    end
+    if (phase == SPILL_BUS) begin
+      beat_data <= bus_data;
+    end
+  end
+
+  // RECORD FETCH
+  logic record_clk;
+  rdc_clock_gate u_record_gate (.clk(clk), .enable(rdata_valid & rdata_mine), .test_enable(scan_en), .gated_clk(record_clk));
+
+  always_ff @(posedge record_clk) begin
+    record <= rdata_data;
+  end
+
+  assign rd_valid = (phase != IDLE) & (phase != SETUP) & record_needed & ~read_issued & ~record_ready;
+  assign rd_addr = ctx_base + {35'd0, requester.qpn, 5'd0};
+
+  // WINDOW REGISTER
+  assign window_want = phase == WINDOW_WAIT;
+  assign window_owned = (phase == WINDOW_LOAD) | (phase == SPILL_ADDRESS) | (phase == SPILL_BEAT) | (phase == SPILL_BUS) | (phase == SPILL_DATA);
+  assign window_read = (phase == WINDOW_WAIT) & ~window_other_busy;
+  assign window_slot = slot;
+  assign beat_valid = phase == SPILL_BEAT;
+  assign beat_pair = pair[1:0] + slot[3:2] + slot[1:0];
+
+  // BURST WRITES
+  logic [23:0] burst_pair;
+  logic [2:0]  burst_beats;
+
+  assign burst_pair = second_burst ? pair_first + {21'd0, burst_first_beats} : pair_first;
+  assign burst_beats = second_burst ? beats - burst_first_beats : burst_first_beats;
+
+  // Bus addresses leave from registers, so a burst address is loaded a cycle before it is used.
+  logic [63:0] burst_address;
+  logic [63:0] record_address;
+
+  logic address_clk;
+  rdc_clock_gate u_address_gate (.clk(clk), .enable(~idle), .test_enable(scan_en), .gated_clk(address_clk));
+
+  always_ff @(posedge address_clk) begin
+    burst_address <= ring_address(ring_base, ring_log2, victim_qpn, {burst_pair[22:0], 1'b0});
+    record_address <= ctx_base + {35'd0, victim_qpn, 5'd0};
+  end
+
+  always_comb begin
+    bw_valid = 1'b0;
+    bw_addr = '0;
+    bw_len = '0;
+    bwd_valid = 1'b0;
+    bwd_data = beat_data;
+    bwd_strb = beat_strobe;
+    bwd_last = beat_index + 3'd1 == (second_burst ? beats : burst_first_beats);
+    case (phase)
+      SPILL_ADDRESS: begin
+        bw_valid = 1'b1;
+        bw_addr = burst_address;
+        bw_len = burst_beats - 3'd1;
+      end
+      SPILL_DATA: begin
+        bwd_valid = 1'b1;
+      end
+      RECORD_ADDRESS: begin
+        bw_valid = 1'b1;
+        bw_addr = record_address;
+      end
+      RECORD_DATA: begin
+        bwd_valid = 1'b1;
+        bwd_data = {205'd0, victim_state.known, victim_plane, victim_state.head, victim_state.base};
+        bwd_strb = 32'hffffffff;
+        bwd_last = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // SUMMARY AND TABLE UPDATES
+  logic victim_open_now;
+
+  assign victim_open_now = victim_state.base != victim_state.head;
+  assign clear_valid = (phase == SETUP) & victim_was_valid;
+  assign clear_slot = slot;
+  assign pointer_write = (phase == SETUP) & victim_was_valid;
+  assign pointer_set = requester.qpn[5:0];
+  assign pointer_value = way + 2'd1;
+
+  // The victim takes the requester's entry when it has one, so a full table never stops a refetch.
+  // Table writes leave from a register one cycle later, which is safe because misses wait while the handler is busy.
+  logic table_write_next;
+  logic table_write_valid_next;
+  logic table_final;
+
+  assign table_final = (phase == RECORD_ADDRESS) & victim_entry & bw_ready;
+  assign table_write_next = ((phase == SETUP) & (requester_in_table | victim_entry)) | table_final;
+  assign table_write_valid_next = table_final ? victim_open_now : victim_entry;
+
+  logic table_clk;
+  rdc_clock_gate u_table_gate (.clk(clk), .enable(rst | table_write_next | table_write), .test_enable(scan_en), .gated_clk(table_clk));
+
+  always_ff @(posedge table_clk) begin
+    if (rst) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= table_write_next;
+    end
+    table_write_valid <= table_write_valid_next;
+    table_write_plane <= table_final ? victim_plane : victim_plane_taken;
+    table_write_refetch <= table_final & ~plane_up[victim_plane];
+  end
+
+  assign table_write_index = requester_index;
+  assign table_write_qpn = victim_qpn;
+
+  // COMPLETION
+  assign wake = (phase == FILL_WAIT) & fill_done;
+  assign refetch_done = wake & (requester.source == SRC_FAILOVER);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_job <= 1'b0;
+    end else begin
+      fetch_job <= wake & (fill_state.base != fill_state.head) & ~plane_up[request_op.plane];
+    end
+    fetch_job_slot <= slot;
+  end
+
+endmodule
