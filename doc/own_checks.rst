@@ -1,0 +1,250 @@
+Checks beyond sign-off
+======================
+
+The sign-off command judges timing, layout, DRC, LVS, power, IR drop,
+coverage and mutants. Five targets of the specification fall outside it, and
+we hold the design to them with short scripts of our own in
+``scripts/checks/``. Each one prints its result as a line ``FIGURE name
+value``, exits with 1 when the figure misses its bar and with 2 when it cannot
+run. A missing input or tool, a report without the section it needs, a line
+it cannot read, a failed session or a simulation that does not finish all end
+in exit 2 and a line starting with ``CANNOT``, never in a pass or a zero.
+
+Every check has a make target. ``make checks`` runs all five, and ``make
+checks-selftest`` runs each one on a bad input that it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Bar
+     - Reads
+   * - ``check-slvt``
+     - ``slvt_pct``
+     - at most 35
+     - the newest stage DEF in ``build/layout``
+   * - ``check-cap``
+     - ``cap_within10_pct_STAGE``, ``cap_median_err_pct_LAYER_STAGE``
+     - at least 90, and within 5 either way
+     - the placed, clock tree and global route databases, and the routed DEF
+   * - ``check-slack``
+     - ``slack_optimism_ps_place``, ``slack_optimism_ps_cts``
+     - at most 25
+     - sign-off's timing table at SS, and the placed and clock tree databases
+   * - ``check-scan``
+     - ``scan_chains_passed``
+     - 16
+     - the newest stage netlist and the chain lines of the scan stage log
+   * - ``check-resetx``
+     - ``reset_x_outputs``
+     - 0
+     - the RTL that ``design.json`` lists (``check-resetx-netlist`` takes the
+       newest stage netlist instead)
+
+The figures go to ``build/checks/``, with the simulation logs and the
+capacitance tables beside them.
+
+SLVT share
+----------
+
+We count the standard-cell instances of a DEF or flat netlist by the threshold
+tag at the end of the cell name (``_R``, ``_L``, ``_SL``). Macros and tap, fill
+and decap cells are left out. A kit cell whose name ends in no known tag stops
+the count. ``flow/tech/vt_mix.py`` of the technology set-up counts the same
+share after each repair step. This check is the one that prints the figure and
+reads the newest layout.
+
+Capacitance correlation
+-----------------------
+
+We compare the wire capacitance that each stage estimates before routing with
+OpenRCX extraction of the routed layout:
+
+- the placement and clock tree estimates are ``estimate_parasitics
+  -placement``, and the global route one is ``estimate_parasitics
+  -global_routing``, each in a layout session with the project's per-layer RC
+  (``build/tech/layer_rc.tcl``) and clock nets on M5 as the clock tree stage
+  sets them;
+- extraction uses the kit's ``rcx_patterns.rules`` on the routed DEF and
+  writes SPEF with coupling, whose net totals count coupling to ground;
+- only nets with more than 20 um of routed length take part, and a net
+  belongs to the layer that carries most of its routed length;
+- the figure per stage is the share of those nets within 10% of extraction,
+  and per layer the median of the signed error (estimate less extraction, over
+  extraction).
+
+Pin capacitance is the same on both sides and is left out, so the figure is
+the error of the wire estimate itself. Nets that a later stage creates (clock
+tree and repair buffers) are counted as absent at the stage before. If fewer
+than half of the long routed nets exist at a stage, the check cannot run.
+``build/checks/cap/cap_correlation.csv`` holds the figures per stage and
+layer, and ``cap_correlation_nets.csv`` each net.
+
+Slack correlation
+-----------------
+
+The 1,000 worst setup endpoints come from sign-off's table at the slow corner
+(``build/signoff/rdc/timing/func/SS/sta.tsv``). Until sign-off has run, we time
+the routed DEF ourselves with the extraction of ``check-cap``, the functional
+SDC and the SS libraries. Hold, recovery and gating checks are left out. At
+placement and after the clock tree, each endpoint is timed again with that
+stage's estimate. The optimism of an endpoint is its stage slack, less the
+stage margin from the technology set-up, less its sign-off slack. The figure
+is the worst optimism over the 1,000 endpoints, since the specification bounds
+every one of them. The median and the 99th percentile are printed as well. An
+endpoint that is not timed at a stage stops the check.
+
+Scan shift
+----------
+
+The netlist is simulated in shift mode with ``scan_en`` at 1 and both clocks
+driven at 10 ns from one tester clock. Kit cells get zero-delay models written
+from their Liberty functions at build time, in which registers and latches
+update with non-blocking assignments, so a clock passing through buffers and
+gates cannot race its data. Macros take the models in ``macros/``.
+
+Each chain gets 64 bits of its own phase of a maximal-length sequence. The
+scan inputs stay unknown before the first bit, so a chain passes when its
+output stays unknown for exactly its length in shifts and then carries the
+sequence. The chains run through the inverting outputs of the scan flops, so
+an odd-length chain shows the complement, and either sense is accepted. The
+lengths come from the ``SCAN chain`` lines of the scan stage log. The check
+cannot run when their sum differs from the scan flops of the netlist, since
+the two are then from different runs.
+
+Reset X
+-------
+
+The RTL is simulated in four states with the clocks running (``clk`` at
+1.25 ns, ``ring_clk`` at 10 ns, out of phase) and every input at 0. Each reset
+is held for exactly four rising edges of its own clock and released on the
+next falling edge. From the last cycle of the reset on, every control output
+(each ``*_valid`` and ``*_ready`` output, ``axi_wlast`` and
+``ring_out_valid``) is sampled on the falling edges of its clock, for 64 core
+cycles or 8 ring cycles. The figure counts the outputs that were unknown or
+floating in any sample. The same bench runs on a stage netlist with
+``make check-resetx-netlist``.
+
+Seen to fail
+------------
+
+``make checks-selftest`` passes only when every check fails on its case in
+``tests/cases/checks/`` with the line below. The capacitance and slack cases
+feed the comparison step directly, because the layout sessions before it only
+write its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Fails with
+   * - SLVT share
+     - ``slvt_over.def``, 4 SLVT cells of 10
+     - ``MISS slvt_pct 40.00 over 35``
+   * - SLVT share
+     - ``slvt_unknown_tag.v``, a cell with an unknown tag
+     - ``CANNOT slvt_share``
+   * - capacitance
+     - ``cap/``, two M3 nets estimated 22% high
+     - ``MISS cap_median_err_pct_M3_place``
+   * - slack
+     - ``slack/``, one endpoint 60 ps optimistic at placement
+     - ``MISS slack_optimism_ps_place``
+   * - scan shift
+     - ``scan/``, chains 5 and 6 built with 4 and 2 flops where the report
+       gives 3 (written by ``make_case.py``)
+     - ``MISS chain 5: 3 flops, first output after 4 shifts``
+   * - reset X
+     - ``resetx/``, a valid output from a flop without reset
+     - ``MISS reset_x_outputs 1: reissue0_valid``
+
+Results on the design
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Input
+     - Status
+   * - ``slvt_pct``
+     - 2.65
+     - ``3_place.def``, 83,905 cells
+     - met
+   * - ``scan_chains_passed``
+     - 16
+     - ``3_place.v``, 24,051 scan flops in chains of 1,503 and 1,504
+     - met
+   * - ``reset_x_outputs``
+     - 1
+     - RTL, and ``3_place.v`` alike
+     - missed: ``axi_wlast`` stays unknown for the whole window
+   * - capacitance figures
+     - not run
+     - no routed layout of the flow yet
+     -
+   * - slack figures
+     - not run
+     - no routed layout of the flow or sign-off timing yet
+     -
+
+``axi_wlast`` leaves the write data register slice together with the data
+word, which has no reset, so it is unknown until the first write beat. The
+other 15 control outputs are known from the last cycle of each reset on.
+
+Trial on an own route
+~~~~~~~~~~~~~~~~~~~~~~
+
+To see the two layout checks work at full size before the routing stages
+exist, we ran the clock tree script on the current placement with two threads
+and routed the result with plain ``global_route`` and ``detailed_route``
+calls, all in ``build/checks/trial``. The router left 327 violations, so the
+figures below describe the checks and a first look at the estimates, not the
+design's sign-off state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Nets over 20 um
+     - Within 10%
+     - Median error
+     - Layers beyond 5%
+   * - placement
+     - 12,800 of 14,841
+     - 27.7%
+     - -7.6%
+     - M2, M4, M5, M6 (-15.4%), M7 (-17.5%)
+   * - clock tree
+     - 14,841
+     - 30.7%
+     - -2.2%
+     - M3 (+9.6%), M6 (-10.8%)
+   * - global route
+     - 14,841
+     - 42.6%
+     - +10.7%
+     - M2 (+20.1%), M3 (+16.8%), M4 (+14.0%), M6, M7
+
+The global route estimate is high on M2 to M4, where the set-up takes the
+correlated script's capacitance. Nets that lie over 90% on one layer extract
+at 0.114 fF/um on M2 (12 nets) and 0.135 fF/um on M3 (37 nets), against 0.185
+and 0.154 in the set-up.
+
+The extracted SPEF of this trial could not be read back for timing (STA-1670)
+because the clock tree step had named the macro clock buffers and their nets
+with escaped underscores (``u_banks_g_bank\_0\__u_sram_u_ram_clock``).
+Sign-off reads the same form of SPEF, so such names must not reach the routed
+layout. For the trial alone we removed the escapes from a copy of the SPEF.
+On the 1,000 worst endpoints the placement optimism was 36 ps at the median
+and 312 ps at worst (530 endpoints over 25 ps), and the clock tree optimism
+was 212 ps at worst (29 endpoints over 25 ps). The worst endpoints at
+placement include the enable pins of clock gates, whose early clock the
+ideal clocks of placement cannot show.
+
+The routed layout is the first of ``6_final.def``, ``6_eco.def`` and
+``5_2_route.def`` that exists, and the global route stage is
+``5_1_groute.odb``.

@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+
+from figures import CannotRun, figure, run, verdict
+from liberty_cells import netlist_masters, netlist_models
+from ports import module_ports
+
+CHAINS = 16
+PATTERN_BITS = 64
+PERIOD_NS = 10
+CHAIN_LINE = re.compile(r"^SCAN chain\s+(\d+):\s+(\d+) flops\b")
+
+
+def chain_lengths(report):
+    lengths = {}
+    with open(report) as handle:
+        for line in handle:
+            match = CHAIN_LINE.match(line)
+            if match:
+                lengths[int(match.group(1))] = int(match.group(2))
+            elif line.startswith("SCAN chain"):
+                raise CannotRun(f"unreadable chain line in {report}: {line.strip()}")
+    if sorted(lengths) != list(range(CHAINS)):
+        raise CannotRun(f"{report} gives chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
+    return [lengths[chain] for chain in range(CHAINS)]
+
+
+# TESTBENCH
+# Both clocks come from one tester clock. Scan inputs change on the falling
+# edge and outputs are sampled there, half a period away from every capture.
+def testbench(ports, lengths):
+    longest = max(lengths)
+    cycles = longest + PATTERN_BITS + 4
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    for direction, width, name in ports:
+        lines.append(f"  logic [{width - 1}:0] {name};")
+    lines += [
+        "  logic tester_clk = 1'b0;",
+        f"  int length [{CHAINS}] = '{{{', '.join(map(str, lengths))}}};",
+        f"  logic [{CHAINS - 1}:0] sent [{cycles}];",
+        f"  logic [{CHAINS - 1}:0] seen [{cycles}];",
+        f"  logic [15:0] lfsr [{CHAINS}];",
+        "",
+        f"  rdc_top dut ({', '.join(f'.{name}({name})' for _, _, name in ports)});",
+        "",
+        f"  always #{PERIOD_NS / 2} tester_clk = ~tester_clk;",
+        "  assign clk = tester_clk;",
+        "  assign ring_clk = tester_clk;",
+        "",
+        "  // INPUTS",
+        "  initial begin",
+    ]
+    for direction, width, name in ports:
+        if direction == "input" and name not in ("clk", "ring_clk"):
+            value = {"scan_en": "'1", "rst_n": "'1", "ring_rst_n": "'1", "scan_in": "'x"}.get(name, "'0")
+            lines.append(f"    {name} = {value};")
+    lines += [
+        "  end",
+        "",
+        "  // SHIFT",
+        "  // Each chain takes its own phase of a maximal-length sequence. The scan",
+        "  // inputs stay unknown until the first bit, so no earlier value can",
+        "  // reach an output before the pattern does.",
+        "  initial begin",
+        f"    for (int chain = 0; chain < {CHAINS}; chain++) lfsr[chain] = 16'h1 + chain * 16'h2F1;",
+        f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
+        "      @(negedge tester_clk);",
+        "      if (cycle > 0) seen[cycle - 1] = scan_out;",
+        f"      for (int chain = 0; chain < {CHAINS}; chain++) begin",
+        "        sent[cycle][chain] = lfsr[chain][15];",
+        "        lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][14] ^ lfsr[chain][12] ^ lfsr[chain][3]};",
+        "      end",
+        "      scan_in = sent[cycle];",
+        "    end",
+        "",
+        "    // JUDGE",
+        "    // A chain passes when its output is unknown until exactly its length",
+        "    // of shifts, then carries the pattern, or its complement, since the",
+        "    // chains run through inverting flop outputs.",
+        f"    for (int chain = 0; chain < {CHAINS}; chain++) begin",
+        "      int first_known;",
+        "      int matched;",
+        "      int inverted;",
+        "      first_known = -1;",
+        "      matched = 0;",
+        "      inverted = 0;",
+        f"      for (int cycle = 0; cycle < {cycles - 1}; cycle++)",
+        "        if (first_known < 0 && !$isunknown(seen[cycle][chain])) first_known = cycle;",
+        f"      for (int bit_index = 0; bit_index < {PATTERN_BITS}; bit_index++) begin",
+        "        int cycle;",
+        "        cycle = length[chain] - 1 + bit_index;",
+        "        if (seen[cycle][chain] === sent[bit_index][chain]) matched++;",
+        "        if (seen[cycle][chain] === ~sent[bit_index][chain]) inverted++;",
+        "      end",
+        "      $display(\"CHAIN %0d length %0d first_output_after %0d shifts matched %0d inverted %0d of %0d\",",
+        f"               chain, length[chain], first_known + 1, matched, inverted, {PATTERN_BITS});",
+        "    end",
+        "    $display(\"SCAN SHIFT DONE\");",
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def prepare(args):
+    lengths = chain_lengths(args.report)
+    masters = netlist_masters(args.netlist)
+    scan_flops = sum(1 for master in masters if master.startswith("SDF"))
+    if scan_flops != sum(lengths):
+        raise CannotRun(f"the chain report lists {sum(lengths)} flops and {args.netlist} has {scan_flops} scan flops; "
+                        f"they are from different runs")
+    ports = module_ports(args.netlist, "rdc_top")
+    names = {name for _, _, name in ports}
+    for needed in ("clk", "ring_clk", "scan_en", "scan_in", "scan_out"):
+        if needed not in names:
+            raise CannotRun(f"the netlist top has no port {needed}")
+
+    # CELL MODELS
+    # Macros take the project's models; every other master is a kit cell.
+    os.makedirs(args.out, exist_ok=True)
+    models = os.path.join(args.out, "cells.v")
+    count = netlist_models(args.netlist, args.macro_model, args.liberty, models)
+
+    bench = os.path.join(args.out, "scan_shift_tb.sv")
+    with open(bench, "w") as handle:
+        handle.write(testbench(ports, lengths))
+    with open(os.path.join(args.out, "files.f"), "w") as handle:
+        handle.write("\n".join([models, *args.macro_model, args.netlist, bench]) + "\n")
+    with open(os.path.join(args.out, "lengths.txt"), "w") as handle:
+        handle.write(" ".join(map(str, lengths)) + "\n")
+    print(f"scan_shift: {args.netlist}, {scan_flops} scan flops in {CHAINS} chains of "
+          f"{min(lengths)} to {max(lengths)}, {count} cell models")
+    return 0
+
+
+def judge(args):
+    with open(os.path.join(args.out, "lengths.txt")) as handle:
+        lengths = [int(word) for word in handle.read().split()]
+    with open(args.log) as handle:
+        text = handle.read()
+    if "SCAN SHIFT DONE" not in text:
+        raise CannotRun(f"the simulation did not finish, see {args.log}")
+    results = {}
+    for line in text.splitlines():
+        if line.startswith("CHAIN"):
+            match = re.fullmatch(r"CHAIN (\d+) length (\d+) first_output_after (-?\d+) shifts "
+                                 r"matched (\d+) inverted (\d+) of (\d+)", line.strip())
+            if not match:
+                raise CannotRun(f"unreadable line in {args.log}: {line}")
+            results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+    if sorted(results) != list(range(CHAINS)):
+        raise CannotRun(f"{args.log} reports chains {sorted(results)}")
+
+    misses = []
+    passed = 0
+    for chain in range(CHAINS):
+        length, first, matched, inverted, bits = results[chain]
+        sense = "true" if matched == bits else "complement" if inverted == bits else "neither"
+        good = length == lengths[chain] and first == length and sense != "neither"
+        print(f"chain {chain:2d}: length {length}, first output after {first} shifts, pattern {sense}")
+        if good:
+            passed += 1
+        else:
+            misses.append(f"chain {chain}: {length} flops, first output after {first} shifts, "
+                          f"{max(matched, inverted)} of {bits} bits as sent")
+    figure("scan_chains_passed", passed)
+    return verdict("scan_shift", misses)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["prepare", "judge"])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--report", help="the scan stage log with its 'SCAN chain' lines")
+    parser.add_argument("--macro-model", action="append", default=[])
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--log")
+    args = parser.parse_args()
+    return prepare(args) if args.step == "prepare" else judge(args)
+
+
+run("scan_shift", main)

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] load_layout.tcl]
+set stage $::env(CHECK_STAGE)
+set out_path $::env(CHECK_OUT)
+file delete $out_path
+
+# CONSTRAINTS
+# Clocks are ideal at placement and propagated from the clock tree on, as the
+# SDC decides from clock_tree_built.
+if {$stage in {cts route}} {
+  set ::clock_tree_built 1
+}
+if {$stage eq "cts"} {
+  set_wire_rc -clock -layer M5
+}
+read_sdc $::env(CHECK_SDC)
+
+# PARASITICS
+switch -- $stage {
+  place -
+  cts {
+    estimate_parasitics -placement
+  }
+  route {
+    set spef $::env(CHECK_SPEF)
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+  }
+  default {
+    error "unknown stage $stage"
+  }
+}
+
+# SETUP ENDPOINTS
+# The worst path to each endpoint: name, check and slack in ps.
+set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+if {[llength $ends] == 0} {
+  error "no setup path is timed"
+}
+set out [open $out_path.part w]
+foreach end $ends {
+  puts $out [format "%s\t%s\t%.3f" [get_full_name [$end pin]] [$end check_role] [expr {[$end slack] * 1e12}]]
+}
+close $out
+file rename -force $out_path.part $out_path
+puts "SLACK $stage [llength $ends] endpoints written to $out_path"

@@ -1,0 +1,5 @@
+{
+  "top": "rdc_top",
+  "files": ["tests/cases/checks/resetx/rdc_top.sv"],
+  "inc": []
+}

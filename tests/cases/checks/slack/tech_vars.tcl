@@ -1,0 +1,2 @@
+set tech_setup_margin(place) 60
+set tech_setup_margin(cts) 35
