@@ -185,6 +185,13 @@ module rdc_axi_memory (
       if (!at_rest())
         busy_cycles++;
 
+      // BUS TRACE
+      if (trace && (axi_awvalid || axi_wvalid || axi_bvalid || axi_arvalid || axi_rvalid))
+        $display("TRACE cycle %0d: axi aw %b%b %016h len %0d, w %b%b last %b strobe %08h, b %b%b, ar %b%b %016h len %0d, r %b%b last %b",
+                 cycle, axi_awvalid, axi_awready, axi_awaddr, axi_awlen, axi_wvalid, axi_wready, axi_wlast, axi_wstrb,
+                 axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_araddr, axi_arlen, axi_rvalid, axi_rready,
+                 axi_rlast);
+
       // WRITE ADDRESS
       if (axi_awvalid && axi_awready) begin
         burst_t b;

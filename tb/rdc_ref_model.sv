@@ -14,6 +14,8 @@ package rdc_ref_pkg;
   localparam int SETTLE_CYCLES = 48;         // after the port was seen ready again
   localparam int LEAVE_CYCLES = 16;          // before a ready port counts as moved on
   localparam int SETTLE_LIMIT = 1000;        // taken as applied in any case
+  localparam int DISCARD_SLACK = 16;         // reissues on a port that an acknowledgment may still cover
+  localparam int ACK_MARKS = 256;            // acknowledgments kept per connection for that check
 
   typedef enum int {
     ACK_OUT_OF_RANGE, ACK_UNKNOWN, ACK_NAK, POST_OVERFLOW, POST_MISMATCH,
@@ -132,6 +134,14 @@ package rdc_ref_pkg;
     endfunction
   endclass
 
+  // An acknowledgment taken at its port, with the number of descriptors each
+  // reissue port had sent by then.
+  typedef struct {
+    psn_t   psn;
+    longint taken;
+    longint sent_before [4];
+  } ack_mark_t;
+
   // CONNECTION
   class rdc_connection;
     qpn_t       qpn;
@@ -161,6 +171,8 @@ package rdc_ref_pkg;
     psn_t       ring_psn [int];
     longint     base_history_cycle [$];
     psn_t       base_history_value [$];
+    psn_t       base_history_floor;          // base before the oldest entry kept
+    ack_mark_t  ack_marks [$];               // applied acknowledgments, oldest first
 
     // failover
     bit         obligation;
@@ -189,7 +201,7 @@ package rdc_ref_pkg;
     // base known applied by the given cycle
     function psn_t base_at(longint when);
       psn_t value;
-      value = base_history_value.size() ? base_history_value[0] : base_def;
+      value = base_history_floor;
       for (int i = 0; i < base_history_cycle.size(); i++)
         if (base_history_cycle[i] <= when)
           value = base_history_value[i];
@@ -210,6 +222,13 @@ package rdc_ref_pkg;
     bit [1:0] plane;
   } operation_t;
 
+  // Each port keeps its operations in an object of its own, reached through
+  // a plain handle. In a Verilator build (5.046), a push, pop or delete on a
+  // queue picked by a variable index inside a class method is lost.
+  class rdc_operation_queue;
+    operation_t item [$];
+  endclass
+
   // MODEL
   class rdc_ref_model;
     rdc_host_memory memory;
@@ -225,7 +244,7 @@ package rdc_ref_pkg;
     bit [3:0]       plane_up;
     bit             plane_sampled;
     longint         plane_last_up [4];
-    operation_t     pending [PORTS][$];
+    rdc_operation_queue pending [PORTS];
     longint         reissued;
     longint         reissue_port_count [4];
     longint         required_total;
@@ -242,6 +261,8 @@ package rdc_ref_pkg;
 
     function new();
       memory = new();
+      foreach (pending[i])
+        pending[i] = new();
       core_reset();
     endfunction
 
@@ -256,7 +277,7 @@ package rdc_ref_pkg;
       end
       ack_either = 0;
       for (int i = 0; i < PORTS; i++)
-        pending[i].delete();
+        queue_clear(i);
       ring_base = 0;
       ctx_base = 0;
       ring_log2 = 8;
@@ -457,6 +478,7 @@ package rdc_ref_pkg;
         c.head_floor = p;
         c.starts_in_flight++;
         c.in_table = 0;
+        c.ack_marks.delete();
         if (c.obligation) begin
           c.obligation = 0;
           c.allow_repeat = 1;
@@ -487,7 +509,7 @@ package rdc_ref_pkg;
         end
       end
       c.posts_in_flight++;
-      pending[0].push_back(op);
+      queue_operation(0, op);
     endfunction
 
     // ACKNOWLEDGMENT PORTS
@@ -502,12 +524,12 @@ package rdc_ref_pkg;
             plane: 0};
       if (data[55:53] != 0) begin
         count(ACK_NAK);
-        pending[port + 1].push_back(op);
+        queue_operation(port + 1, op);
         return;
       end
       if (!known(q) || !connection[q].started) begin
         count(ACK_UNKNOWN);
-        pending[port + 1].push_back(op);
+        queue_operation(port + 1, op);
         return;
       end
       c = connection[q];
@@ -522,6 +544,7 @@ package rdc_ref_pkg;
         op.applied = 1;
         op.value = a + 1;
         ack_applied++;
+        note_ack(c, a);
       end else if (psn_diff(a, c.base) < psn_diff(c.head, c.base)) begin
         fail($sformatf("bench: acknowledgment of QPN %06h PSN %06h taken before its post was known applied", q, a));
       end else if (set_can_evict(q) || c.residency == EVICTED) begin
@@ -529,7 +552,19 @@ package rdc_ref_pkg;
       end else begin
         count(ACK_OUT_OF_RANGE);
       end
-      pending[port + 1].push_back(op);
+      queue_operation(port + 1, op);
+    endfunction
+
+    function void queue_operation(int port, operation_t op);
+      rdc_operation_queue line;
+      line = pending[port];
+      line.item.push_back(op);
+    endfunction
+
+    function void queue_clear(int port);
+      rdc_operation_queue line;
+      line = pending[port];
+      line.item.delete();
     endfunction
 
     // Ages the operations of each port. An operation counts as applied once
@@ -537,17 +572,22 @@ package rdc_ref_pkg;
     // A port may keep ready low while idle, so a long wait also counts.
     function void sample_ports(bit [PORTS-1:0] ready);
       for (int port = 0; port < PORTS; port++) begin
+        rdc_operation_queue line;
+        operation_t done;
+        line = pending[port];
         if (ready[port])
-          for (int i = 0; i < pending[port].size(); i++) begin
-            if (pending[port][i].taken + LEAVE_CYCLES > cycle)
+          for (int i = 0; i < line.item.size(); i++) begin
+            if (line.item[i].taken + LEAVE_CYCLES > cycle)
               break;
-            if (pending[port][i].seen_ready == 0)
-              pending[port][i].seen_ready = cycle;
+            if (line.item[i].seen_ready == 0)
+              line.item[i].seen_ready = cycle;
           end
-        while (pending[port].size() != 0
-               && ((pending[port][0].seen_ready != 0 && pending[port][0].seen_ready + SETTLE_CYCLES <= cycle)
-                   || pending[port][0].taken + SETTLE_LIMIT <= cycle))
-          settle(pending[port].pop_front());
+        while (line.item.size() != 0
+               && ((line.item[0].seen_ready != 0 && line.item[0].seen_ready + SETTLE_CYCLES <= cycle)
+                   || line.item[0].taken + SETTLE_LIMIT <= cycle)) begin
+          done = line.item.pop_front();
+          settle(done);
+        end
       end
     endfunction
 
@@ -563,7 +603,9 @@ package rdc_ref_pkg;
           c.opened = 1;
           c.base_def = op.value;
           c.head_def = op.value;
-          note_base(c);
+          c.base_history_cycle.delete();
+          c.base_history_value.delete();
+          c.base_history_floor = op.value;
         end
         if (op.applied) begin
           c.head_def = op.value + 1;
@@ -580,18 +622,42 @@ package rdc_ref_pkg;
       end
     endfunction
 
+    // A mark that saw no reissue since it was taken says no more than the
+    // newer one, so it is replaced. The oldest marks go past ACK_MARKS.
+    function void note_ack(rdc_connection c, psn_t a);
+      ack_mark_t mark;
+      bit        same;
+      mark.psn = a;
+      mark.taken = cycle;
+      for (int i = 0; i < 4; i++)
+        mark.sent_before[i] = reissue_port_count[i];
+      if (c.ack_marks.size() != 0) begin
+        ack_mark_t last;
+        last = c.ack_marks[c.ack_marks.size() - 1];
+        same = 1;
+        for (int i = 0; i < 4; i++)
+          if (last.sent_before[i] != reissue_port_count[i])
+            same = 0;
+        if (same)
+          void'(c.ack_marks.pop_back());
+      end
+      c.ack_marks.push_back(mark);
+      while (c.ack_marks.size() > ACK_MARKS)
+        void'(c.ack_marks.pop_front());
+    endfunction
+
     function void note_base(rdc_connection c);
       c.base_history_cycle.push_back(cycle);
       c.base_history_value.push_back(c.base_def);
-      while (c.base_history_cycle.size() > 8) begin
+      while (c.base_history_cycle.size() > 64) begin
         void'(c.base_history_cycle.pop_front());
-        void'(c.base_history_value.pop_front());
+        c.base_history_floor = c.base_history_value.pop_front();
       end
     endfunction
 
     function bit settled();
       for (int port = 0; port < PORTS; port++)
-        if (pending[port].size() != 0)
+        if (pending[port].item.size() != 0)
           return 0;
       return 1;
     endfunction
@@ -688,6 +754,19 @@ package rdc_ref_pkg;
         fail($sformatf("reissue port %0d QPN %06h PSN %06h is at or past the head %06h", port, q, p, c.head));
       if (ready_run >= 64 && c.opened && c.starts_in_flight == 0 && psn_below(p, c.base_at(cycle - 32)))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h sent after its acknowledgment was applied", port, q, p));
+
+      // Only the first DISCARD_SLACK descriptors that a port sends after an
+      // acknowledgment was taken may be covered by it. Marks only grow, so
+      // the oldest one that covers the PSN decides.
+      foreach (c.ack_marks[i])
+        if (!psn_below(c.ack_marks[i].psn, p)) begin
+          longint after;
+          after = reissue_port_count[port] - c.ack_marks[i].sent_before[port];
+          if (after > DISCARD_SLACK)
+            fail($sformatf("reissue port %0d QPN %06h PSN %06h is descriptor %0d sent on the port after the acknowledgment of PSN %06h taken at cycle %0d",
+                           port, q, p, after, c.ack_marks[i].psn, c.ack_marks[i].taken));
+          break;
+        end
       if (!data[155] && c.obligation && c.opened && psn_diff(c.host_bound, p) > 8 && psn_below(p, c.host_bound))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h marked on-chip, more than 8 behind head %06h",
                        port, q, p, c.host_bound));
@@ -732,12 +811,14 @@ package rdc_ref_pkg;
     endfunction
 
     function void ring_write(addr_t a, desc_t d);
-      qpn_t q;
-      int   index;
-      psn_t p;
+      qpn_t    q;
+      int      index;
+      region_e region;
+      psn_t    p;
       rdc_connection c;
       ring_writes++;
-      if (decode(a, q, index) != REGION_RING) begin
+      region = decode(a, q, index);
+      if (region != REGION_RING) begin
         fail($sformatf("descriptor write at %016h outside every ring and record", a));
         return;
       end
@@ -829,10 +910,14 @@ package rdc_ref_pkg;
     endfunction
 
     function void axi_read_data(addr_t a, bit [255:0] data);
-      qpn_t q;
-      int   index;
+      qpn_t    q;
+      int      index;
+      region_e region;
       rdc_connection c;
-      if (decode(a, q, index) != REGION_RECORD || !known(q))
+      // A Verilator build writes the outputs of a call only after the whole
+      // expression, so the region is taken apart from the test of q.
+      region = decode(a, q, index);
+      if (region != REGION_RECORD || !known(q))
         return;
       if (trace)
         $display("TRACE cycle %0d: record read QPN %06h base %06h head %06h plane %0d valid %0d", cycle, q,

@@ -246,14 +246,16 @@ module rdc_tb;
   int     reissue_ready_run [4];
   bit [3:0] reissue_last_valid;
   bit [3:0] reissue_last_ready;
+  bit [3:0] reissue_flush_allowed;
   logic [159:0] reissue_last_data [4];
+  bit [4:0]     ready_last;
 
   // CORE RESET WINDOW
   int  core_fall_edges;
   int  core_rise_edges;
 
   function automatic bit core_outputs_must_be_low();
-    return (!rst_n && core_fall_edges >= 4) || (rst_n && core_rise_edges <= 2);
+    return (!rst_n && core_fall_edges >= 4) || (rst_n && core_rise_edges <= 3);
   endfunction
 
   // POST GENERATION
@@ -397,12 +399,13 @@ module rdc_tb;
                        post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
                        axi_rready));
     end
-    if (rst_n && core_rise_edges == 3 && expect_ready_after_reset) begin
+    // A valid held from the release of the reset is taken at the fourth edge.
+    if (rst_n && core_rise_edges == 4 && expect_ready_after_reset) begin
       if (post_valid && post_ready !== 1'b1)
-        fail("post port not ready in the first cycle after the core reset");
+        fail("post port not ready at the fourth rising edge after the core reset");
       for (int i = 0; i < 4; i++)
         if (ack_valid[i] && ack_ready[i] !== 1'b1)
-          fail($sformatf("acknowledgment port %0d not ready in the first cycle after the core reset", i));
+          fail($sformatf("acknowledgment port %0d not ready at the fourth rising edge after the core reset", i));
     end
 
     if (cycle > cycle_limit) begin
@@ -417,7 +420,13 @@ module rdc_tb;
       model.sample_planes(plane_up);
 
       // post port
+      if (trace && {ack_ready, post_ready} != ready_last)
+        $display("TRACE cycle %0d: post_ready %b ack_ready %b", cycle, post_ready, ack_ready);
+      ready_last = {ack_ready, post_ready};
       if (post_valid && post_ready) begin
+        if (trace)
+          $display("TRACE cycle %0d: post QPN %06h PSN %06h plane %0d start %0d", cycle, post_data[151:128],
+                   post_data[119:96], post_data[153:152], post_data[154]);
         if (post_data[154])
           start_offered = 0;
         model.post(post_data);
@@ -428,16 +437,24 @@ module rdc_tb;
       // acknowledgment ports
       for (int i = 0; i < 4; i++)
         if (ack_valid[i] && ack_ready[i]) begin
+          if (trace)
+            $display("TRACE cycle %0d: ack port %0d QPN %06h PSN %06h syndrome %02h", cycle, i, ack_data[i][23:0],
+                     ack_data[i][47:24], ack_data[i][55:48]);
           model.ack(i, ack_data[i]);
           ack_taken[i]++;
           last_ack_cycle[i] = cycle;
         end
 
       // reissue ports
+      // A drop of plane N may flush port N, so a descriptor shown on it
+      // since the drop may vanish without a transfer.
       for (int i = 0; i < 4; i++) begin
-        if (reissue_last_valid[i] && !reissue_last_ready[i] && plane_up[i]
+        if (!plane_up[i])
+          reissue_flush_allowed[i] = 1;
+        if (reissue_last_valid[i] && !reissue_last_ready[i] && !reissue_flush_allowed[i]
             && (!reissue_valid[i] || reissue_data[i] != reissue_last_data[i]))
-          fail($sformatf("reissue port %0d dropped or changed its descriptor before ready", i));
+          fail($sformatf("reissue port %0d dropped or changed its descriptor before ready, with plane %0d up since it was shown",
+                         i, i));
         if (reissue_valid[i] && reissue_ready[i]) begin
           model.reissue(i, reissue_data[i], reissue_ready_run[i]);
           reissue_taken++;
@@ -445,6 +462,8 @@ module rdc_tb;
             first_reissue_cycle = cycle;
           last_reissue_cycle = cycle;
         end
+        if (plane_up[i] && (!reissue_valid[i] || reissue_ready[i]))
+          reissue_flush_allowed[i] = 0;
         reissue_ready_run[i] = reissue_ready[i] ? reissue_ready_run[i] + 1 : 0;
         reissue_last_valid[i] = reissue_valid[i];
         reissue_last_ready[i] = reissue_ready[i];
@@ -458,8 +477,8 @@ module rdc_tb;
     end
 
     // next inputs
-    if (rst_n && core_rise_edges >= 2) begin
-      if (!(post_valid && !post_ready && core_rise_edges >= 3)) begin
+    if (rst_n) begin
+      if (!(post_valid && !post_ready)) begin
         if (next_post(word)) begin
           post_valid <= 1;
           post_data <= word;
@@ -468,7 +487,7 @@ module rdc_tb;
         end
       end
       for (int i = 0; i < 4; i++)
-        if (!(ack_valid[i] && !ack_ready[i] && core_rise_edges >= 3)) begin
+        if (!(ack_valid[i] && !ack_ready[i])) begin
           if (next_ack(i, short_word)) begin
             ack_valid[i] <= 1;
             ack_data[i] <= short_word;
@@ -518,7 +537,7 @@ module rdc_tb;
       ring_rise_edges++;
     end
 
-    if (((!ring_rst_n && ring_fall_edges >= 4) || (ring_rst_n && ring_rise_edges <= 2)) && ring_out_valid !== 1'b0)
+    if (((!ring_rst_n && ring_fall_edges >= 4) || (ring_rst_n && ring_rise_edges <= 3)) && ring_out_valid !== 1'b0)
       fail("ring_out_valid high while the ring domain is in reset");
 
     // node output against the word taken two cycles before
@@ -710,6 +729,14 @@ module rdc_tb;
     ack_script[q % 4].push_back('{qpn: q, kind: kind, psn: a, syndrome: syndrome, not_before: not_before});
   endfunction
 
+  function automatic void show_connection(string what, qpn_t q);
+    rdc_connection c;
+    c = model.get(q);
+    $display("INFO cycle %0d: %s, QPN %06h: base %06h head %06h applied base %06h head %06h, in flight posts %0d acks %0d starts %0d, post_valid %b post_ready %b ack_ready %b",
+             cycle, what, q, c.base, c.head, c.base_def, c.head_def, c.posts_in_flight, c.acks_in_flight,
+             c.starts_in_flight, post_valid, post_ready, ack_ready);
+  endfunction
+
   task automatic wait_scripts(int limit = 20000);
     longint start;
     start = cycle;
@@ -720,6 +747,11 @@ module rdc_tb;
         fail($sformatf("directed operations still waiting after %0d cycles (post %0d, acks %0d %0d %0d %0d)",
                        limit, post_script.size(), ack_script[0].size(), ack_script[1].size(),
                        ack_script[2].size(), ack_script[3].size()));
+        if (post_script.size() != 0)
+          show_connection("first waiting post", post_script[0].qpn);
+        for (int i = 0; i < 4; i++)
+          if (ack_script[i].size() != 0)
+            show_connection($sformatf("first waiting acknowledgment on port %0d", i), ack_script[i][0].qpn);
         post_script.delete();
         for (int i = 0; i < 4; i++)
           ack_script[i].delete();
@@ -732,6 +764,15 @@ module rdc_tb;
   task automatic open_connections(qpn_t list [$], bit [1:0] plane_of [$]);
     foreach (list[i])
       post(list[i], plane_of[i], POST_START, urand());
+    wait_scripts();
+  endtask
+
+  // Posts to one connection at a time, so that a crowded set misses once per
+  // connection and not once per post.
+  task automatic fill_each(qpn_t list [$], bit [1:0] plane_of [$], int depth);
+    foreach (list[i])
+      for (int n = 0; n < depth; n++)
+        post(list[i], plane_of[i]);
     wait_scripts();
   endtask
 
@@ -870,6 +911,7 @@ module rdc_tb;
     reissue_ready_all(100);
     reissue_last_valid = 0;
     reissue_last_ready = 0;
+    reissue_flush_allowed = 0;
     ring_in_valid = 0;
     ring_in_data = 0;
     axi_settings();

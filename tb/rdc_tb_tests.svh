@@ -248,7 +248,7 @@ task automatic test_failover_evicted();
   connection_list(8, 8, 3, 0, others, other_plane);
   open_connections(moved, moved_plane);
   open_connections(others, other_plane);
-  fill_windows(moved, moved_plane, 9);
+  fill_each(moved, moved_plane, 9);
   fill_windows(others, other_plane, 3);
   quiet("evicted set-up");
   $display("INFO failover_evicted: %0d open windows evicted before the drop", model.table_size());
@@ -412,17 +412,17 @@ task automatic test_core_reset();
   if (value != 0)
     fail($sformatf("ACK_OUT_OF_RANGE reads %0d during a core reset", value));
 
-  // a miss and four acknowledgments in the first cycle after the reset
+  // a miss and four acknowledgments held from the release of the reset
   connection_list(20, 8, 4, 4, fresh, fresh_planes);
   post(fresh[0], fresh_planes[0], POST_START, 24'h00F000);
   for (int i = 0; i < 4; i++)
     ack(qpn_in_set(30 + i, 4 + i), 24'h000005, 0, ACK_RAW);
   @(negedge clk);
   rst_n = 1;
-  wait_cycles(3);
+  wait_cycles(4);
   @(negedge clk);
   if (last_post_cycle != cycle)
-    fail("the post offered in the first cycle after the core reset was not taken then");
+    fail("the post held valid from the release of the core reset was not taken at the fourth rising edge");
   wait_scripts();
   quiet("after core reset");
 
