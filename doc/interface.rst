@@ -31,9 +31,19 @@ Clocks and resets
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously. An assertion must last at least four cycles of its clock with the
 clock running. The domain is in reset from the second rising edge of its clock
-after the reset input falls until the second rising edge after it rises. Inputs
-sampled at the third rising edge after the reset input rises, or later, are
-processed.
+after the reset input falls until the second rising edge after it rises.
+
+- The ring node takes words sampled at the third rising edge of ``ring_clk``
+  after ``ring_rst_n`` rises, or later.
+- A ready output is a flop that leaves reset like any other, so it is first
+  high after the third rising edge of ``clk`` after ``rst_n`` rises. The first
+  transfer on a valid/ready input port can therefore happen at the fourth
+  rising edge. A valid held high from the moment the reset input rises is
+  taken there.
+- ``plane_up`` is sampled from the third rising edge on.
+
+The reset synchronizer's first stage drives nothing but its second stage, so
+no logic leaves reset earlier than this.
 
 Every output is driven from a flop. While a domain is in reset, its valid and
 ready outputs are low, so no port accepts or offers a transfer.

@@ -18,6 +18,7 @@ module rdc_ack_path
   input  logic [3:0]    rollback,
   input  logic [2:0]    rollback_entry,
   input  logic [3:0]    commit,
+  input  logic [3:0]    miss,
 
   output logic [2:0]    nak_count
 );
@@ -48,6 +49,7 @@ module rdc_ack_path
       .rollback       (rollback[i]),
       .rollback_entry (rollback_entry),
       .commit         (commit[i]),
+      .miss           (miss[i]),
       .read_entry     (3'd0),
       .read_data      (unused_read)
     );

@@ -63,6 +63,8 @@ module rdc_axi_engine (
   localparam int BURST_DEPTH = 4;
   localparam int READ_DEPTH = 8;          // read bursts in flight
 
+  logic reads_open;
+
   // OVERLAP RANGES
   // A write or read range is compared as address bits 31:12 (the 4 KB page,
   // which no burst crosses) and its first and last 32-byte block in that page.
@@ -80,16 +82,20 @@ module rdc_axi_engine (
 
   // RESPONSE CAPTURE
   // The fabric is never held: every read was sized by its requester and every
-  // write response frees a table entry.
+  // write response frees a table entry. The response flops take the pins with
+  // no logic in front, and a response counts when ready was high at its edge.
   logic         capture_clk;
+  logic         response_open;
+  logic         b_seen;
   logic         b_taken;
   logic [1:0]   b_status;
+  logic         r_seen;
   logic         r_taken;
   logic [1:0]   r_status;
 
   rdc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (rst | ~axi_bready | axi_bvalid | b_taken | axi_rvalid | r_taken),
+    .enable      (rst | ~response_open),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -98,26 +104,31 @@ module rdc_axi_engine (
     if (rst) begin
       axi_bready <= 1'b0;
       axi_rready <= 1'b0;
-      b_taken <= 1'b0;
-      r_taken <= 1'b0;
+      response_open <= 1'b0;
     end
     else begin
       axi_bready <= 1'b1;
       axi_rready <= 1'b1;
-      b_taken <= axi_bvalid & axi_bready;
-      r_taken <= axi_rvalid & axi_rready;
+      response_open <= axi_bready;
     end
   end
 
-  always_ff @(posedge capture_clk) begin
+  // The pin flops sample every cycle, so they have no gate.
+  always_ff @(posedge clk) begin
+    b_seen <= axi_bvalid;
     b_status <= axi_bresp;
+    r_seen <= axi_rvalid;
   end
 
+  assign b_taken = b_seen & response_open;
+  assign r_taken = r_seen & response_open;
+
+  // Read data is captured while any read is open, which covers every beat.
   logic r_data_clk;
 
   rdc_clock_gate u_r_data_gate (
     .clk         (clk),
-    .enable      (axi_rvalid),
+    .enable      (reads_open),
     .test_enable (scan_en),
     .gated_clk   (r_data_clk)
   );
@@ -544,6 +555,8 @@ module rdc_axi_engine (
       tag_room <= tag_count_next != 4'(READ_DEPTH);
     end
   end
+
+  assign reads_open = tag_count != 4'd0;
 
   always_ff @(posedge tag_clk) begin
     if (read_go)

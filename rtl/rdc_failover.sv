@@ -18,6 +18,8 @@ module rdc_failover
   input  logic [255:0]  summary_open,
   input  logic [255:0]  summary_busy,
   input  logic [511:0]  summary_plane,
+  input  logic          victim_pending,
+  input  logic [7:0]    victim_pending_slot,
   output logic [255:0]  busy_set,
   output logic          busy_clear,
   output logic [7:0]    busy_clear_slot,
@@ -83,23 +85,28 @@ module rdc_failover
 );
 
   // PLANE SAMPLING
+  // The pin flops take plane_up with no logic in front. The first sample after
+  // reset only sets the previous value, so the drop compare waits two cycles.
   logic [3:0] plane_previous;
-  logic       primed;
+  logic [1:0] primed;
+
+  logic plane_clk;
+  rdc_clock_gate u_plane_gate (.clk(clk), .enable(rst | ~primed[1] | (|plane_seen) | (|plane_previous)), .test_enable(scan_en), .gated_clk(plane_clk));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      plane_seen <= '0;
-      plane_previous <= '0;
-      primed <= 1'b0;
-    end else begin
-      plane_seen <= plane_up;
-      plane_previous <= plane_seen;
-      primed <= 1'b1;
-    end
+    plane_seen <= plane_up;
   end
 
-  // The first sample after reset only sets the previous value.
-  assign drop = {4{primed}} & plane_previous & ~plane_seen;
+  always_ff @(posedge plane_clk) begin
+    if (rst) begin
+      primed <= 2'b00;
+    end else begin
+      primed <= {primed[0], 1'b1};
+    end
+    plane_previous <= plane_seen;
+  end
+
+  assign drop = {4{primed[1]}} & plane_previous & ~plane_seen;
 
   // JOB STATE
   typedef enum logic [2:0] {
@@ -138,13 +145,16 @@ module rdc_failover
   logic        job_dropped;
 
   // PLANE CHOICE
+  logic [3:0] plane_rotated;
+
+  assign plane_rotated = 4'({plane_seen, plane_seen} >> plane_pointer);
+  assign plane_found = |plane_seen;
+
   always_comb begin
-    plane_found = 1'b0;
     plane_choice = plane_pointer;
     for (int step = 3; step >= 0; step--) begin
-      if (plane_seen[2'(int'(plane_pointer) + step)]) begin
-        plane_found = 1'b1;
-        plane_choice = 2'(int'(plane_pointer) + step);
+      if (plane_rotated[step]) begin
+        plane_choice = plane_pointer + 2'(step);
       end
     end
   end
@@ -157,7 +167,8 @@ module rdc_failover
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      walk[i] = summary_valid[i] & summary_open[i] & ~summary_busy[i] & drop[summary_plane[2*i +: 2]];
+      walk[i] = summary_valid[i] & summary_open[i] & ~summary_busy[i] & drop[summary_plane[2*i +: 2]]
+              & ~(victim_pending & (victim_pending_slot == 8'(i)));
     end
   end
 
@@ -402,20 +413,51 @@ module rdc_failover
   logic [5:0]   sram_read_address;
   logic [255:0] sram_read_data [2];
 
+  // Every macro input leaves a flop placed beside the buffers. The write data
+  // flops are shared, because only one buffer is written in a cycle and the two
+  // macros are stacked with their pins on one side.
+  logic [255:0] fill_wdata;
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic       fill_ce;
+    logic       fill_we;
+    logic [5:0] fill_addr;
+
+    logic port_clk;
+    rdc_clock_gate u_port_gate (.clk(clk), .enable(rst | sram_write[b] | sram_read[b] | fill_ce), .test_enable(scan_en), .gated_clk(port_clk));
+
+    always_ff @(posedge port_clk) begin
+      if (rst) begin
+        fill_ce <= 1'b0;
+        fill_we <= 1'b0;
+      end else begin
+        fill_ce <= sram_write[b] | sram_read[b];
+        fill_we <= sram_write[b];
+      end
+      fill_addr <= sram_write[b] ? sram_write_address : sram_read_address;
+    end
+
     rdc_sram_fill u_buffer (
       .clk   (clk),
-      .ce    (sram_write[b] | sram_read[b]),
-      .we    (sram_write[b]),
-      .addr  (sram_write[b] ? sram_write_address : sram_read_address),
-      .wdata (sram_write_data),
+      .ce    (fill_ce),
+      .we    (fill_we),
+      .addr  (fill_addr),
+      .wdata (fill_wdata),
       .rdata (sram_read_data[b])
     );
+  end
+
+  logic fill_data_clk;
+  rdc_clock_gate u_fill_data_gate (.clk(clk), .enable(sram_write[0] | sram_write[1]), .test_enable(scan_en), .gated_clk(fill_data_clk));
+
+  always_ff @(posedge fill_data_clk) begin
+    fill_wdata <= sram_write_data;
   end
 
   // READER STATE
   logic [6:0]  read_row;
   logic        reading;
+  logic        row_issued;      // the read is in the macro input flops
   logic        row_valid;       // SRAM output is a row of this job
   logic        row_buffer;
   logic        reader_release;
@@ -637,17 +679,22 @@ module rdc_failover
   logic [1:0]   out_plane;
 
   logic read_clk;
-  rdc_clock_gate u_read_gate (.clk(clk), .enable(rst | reading | row_valid | out_valid | reader_release | aborting), .test_enable(scan_en), .gated_clk(read_clk));
+  rdc_clock_gate u_read_gate (.clk(clk), .enable(rst | reading | row_issued | row_valid | out_valid | reader_release | aborting), .test_enable(scan_en), .gated_clk(read_clk));
+
+  logic issued_buffer;
 
   always_ff @(posedge read_clk) begin
     if (rst) begin
       read_buffer <= 1'b0;
       read_row <= '0;
+      row_issued <= 1'b0;
       row_valid <= 1'b0;
       rows_in_flight <= '0;
     end else begin
-      row_valid <= read_issue;
-      row_buffer <= read_buffer;
+      row_issued <= read_issue;
+      row_valid <= row_issued;
+      issued_buffer <= read_buffer;
+      row_buffer <= issued_buffer;
       rows_in_flight <= rows_in_flight + {1'b0, read_issue} - {1'b0, out_valid};
       if (read_issue) begin
         read_row <= read_row + 7'd1;
@@ -698,10 +745,17 @@ module rdc_failover
     end
   end
 
+  logic        issued_host;
+  logic [22:0] issued_pair;
+  logic [1:0]  issued_in_job;
+
   always_ff @(posedge read_clk) begin
-    row_host <= issue_host;
-    row_pair <= issue_pair;
-    in_job <= issue_in_job;
+    issued_host <= issue_host;
+    issued_pair <= issue_pair;
+    issued_in_job <= issue_in_job;
+    row_host <= issued_host;
+    row_pair <= issued_pair;
+    in_job <= issued_in_job;
     if (read_issue) begin
       next_host <= following_host;
       next_pair <= following_pair;

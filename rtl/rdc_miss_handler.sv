@@ -42,6 +42,8 @@ module rdc_miss_handler
   input  logic [511:0]  summary_plane,
   output logic          clear_valid,
   output logic [7:0]    clear_slot,
+  output logic          victim_pending,   // a chosen victim whose valid bit is not yet clear
+  output logic [7:0]    victim_pending_slot,
   output logic          pointer_write,
   output logic [5:0]    pointer_set,
   output logic [1:0]    pointer_value,
@@ -517,6 +519,8 @@ module rdc_miss_handler
 
   assign victim_open_now = victim_state.base != victim_state.head;
   assign clear_valid = (phase == SETUP) & victim_was_valid;
+  assign victim_pending = take | clear_valid;
+  assign victim_pending_slot = take ? {victim_set, victim_way} : slot;
   assign clear_slot = slot;
   assign pointer_write = (phase == SETUP) & victim_was_valid;
   assign pointer_set = requester.qpn[5:0];

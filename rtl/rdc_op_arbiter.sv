@@ -27,7 +27,8 @@ module rdc_op_arbiter
   logic [2:0]         failover_wait;
   logic               failover_due;
 
-  assign eligible = request & ~held & ~block;
+  // A held sequencer still issues job reads; it keeps its own waiting refetch back.
+  assign eligible = request & ~(held & ~(SOURCES'(1) << SRC_FAILOVER)) & ~block;
   assign ring_request = eligible[RING-1:0];
 
   // The sequencer takes priority after seven lost cycles, so it gets a turn in every eight.

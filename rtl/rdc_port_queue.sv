@@ -24,6 +24,7 @@ module rdc_port_queue #(
   input  logic             rollback,        // replay from rollback_entry
   input  logic [2:0]       rollback_entry,
   input  logic             commit,          // the oldest entry is done
+  input  logic             miss,            // the entry at rollback_entry missed and waits
   input  logic [2:0]       read_entry,
   output logic [WIDTH-1:0] read_data
 );
@@ -42,23 +43,32 @@ module rdc_port_queue #(
   logic [2:0]       rollback_distance;
 
   // PORT REGISTER
+  // The port flops take the pins with no logic in front. A transfer is the
+  // captured valid while ready was high at that edge, so only flops drive the
+  // gate enable.
+  logic             capture_valid;
+  logic             capture_ready;
+
   logic port_clk;
-  rdc_clock_gate u_port_gate (.clk(clk), .enable(rst | port_valid | (in_valid & in_ready)), .test_enable(scan_en), .gated_clk(port_clk));
+  rdc_clock_gate u_port_gate (.clk(clk), .enable(in_ready), .test_enable(scan_en), .gated_clk(port_clk));
 
   always_ff @(posedge port_clk) begin
+    capture_valid <= in_valid;
+    port_data <= in_data;
+  end
+
+  logic ready_clk;
+  rdc_clock_gate u_ready_gate (.clk(clk), .enable(rst | in_ready | capture_ready), .test_enable(scan_en), .gated_clk(ready_clk));
+
+  always_ff @(posedge ready_clk) begin
     if (rst) begin
-      port_valid <= 1'b0;
+      capture_ready <= 1'b0;
     end else begin
-      port_valid <= in_valid & in_ready;
+      capture_ready <= in_ready;
     end
   end
 
-  logic data_clk;
-  rdc_clock_gate u_data_gate (.clk(clk), .enable(in_valid & in_ready), .test_enable(scan_en), .gated_clk(data_clk));
-
-  always_ff @(posedge data_clk) begin
-    port_data <= in_data;
-  end
+  assign port_valid = capture_valid & capture_ready;
 
   // STORAGE
   assign push = port_valid & ~port_drop;
@@ -93,23 +103,54 @@ module rdc_port_queue #(
 
   // READY
   // Ready is set only with room for the entry in the port register and one more transfer, because the valid input is not looked at.
+  // A port whose operation missed keeps ready low until that operation commits.
+  logic       missed;
+  logic [2:0] missed_entry;
+  logic       missed_next;
+  logic       missed_done;
+
   assign occupancy = {1'b0, write_pointer - commit_pointer} + {4'd0, port_valid} + {4'd0, in_ready} - {4'd0, commit};
-  assign ready_next = occupancy < 5'(DEPTH);
+  assign missed_done = commit & (commit_pointer[2:0] == missed_entry);
+  assign missed_next = miss | (missed & ~missed_done);
+  assign ready_next = (occupancy < 5'(DEPTH)) & ~missed_next;
+
+  logic missed_clk;
+  rdc_clock_gate u_missed_gate (.clk(clk), .enable(rst | miss | missed), .test_enable(scan_en), .gated_clk(missed_clk));
+
+  always_ff @(posedge missed_clk) begin
+    if (rst) begin
+      missed <= 1'b0;
+    end else begin
+      missed <= missed_next;
+    end
+    if (miss) begin
+      missed_entry <= rollback_entry;
+    end
+  end
 
   // POINTERS
   logic pointer_clk;
-  rdc_clock_gate u_pointer_gate (.clk(clk), .enable(rst | push | grant | rollback | commit | (in_ready ^ ready_next)), .test_enable(scan_en), .gated_clk(pointer_clk));
+  rdc_clock_gate u_pointer_gate (.clk(clk), .enable(rst | push | grant | rollback | commit), .test_enable(scan_en), .gated_clk(pointer_clk));
 
   always_ff @(posedge pointer_clk) begin
     if (rst) begin
       write_pointer <= '0;
       issue_pointer <= '0;
       commit_pointer <= '0;
-      in_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {3'd0, push};
       issue_pointer <= issue_next;
       commit_pointer <= commit_pointer + {3'd0, commit};
+    end
+  end
+
+  logic ready_out_clk;
+  rdc_clock_gate u_ready_out_gate (.clk(clk), .enable(rst | in_ready | ready_next), .test_enable(scan_en), .gated_clk(ready_out_clk));
+
+  always_ff @(posedge ready_out_clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= ready_next;
     end
   end

@@ -18,6 +18,7 @@ module rdc_post_path
   input  logic          rollback,
   input  logic [2:0]    rollback_entry,
   input  logic          commit,
+  input  logic          miss,
 
   // DESCRIPTOR READ AT STATE COMPUTE
   input  logic [2:0]    read_entry,
@@ -47,6 +48,7 @@ module rdc_post_path
     .rollback       (rollback),
     .rollback_entry (rollback_entry),
     .commit         (commit),
+    .miss           (miss),
     .read_entry     (read_entry),
     .read_data      (read_data)
   );

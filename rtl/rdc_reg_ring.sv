@@ -49,27 +49,20 @@ module rdc_reg_ring (
 
   // NODE INPUT STAGE
   // The word before is sampled also in reset, so a payload whose header was
-  // dropped is recognised as a payload and dropped too.
-  logic        word_clk;
+  // dropped is recognised as a payload and dropped too. These flops take the
+  // pins straight and must sample every cycle, so they have no clock gate.
   logic        before_valid;
   logic        in_valid;
   logic        in_first;
   logic [31:0] in_data;
 
-  rdc_clock_gate u_word_gate (
-    .clk         (ring_clk),
-    .enable      (ring_rst | ring_in_valid | before_valid | in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge ring_clk) begin
     before_valid <= ring_in_valid;
     in_first <= ~before_valid;
     in_data <= ring_in_data;
   end
 
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge ring_clk) begin
     if (ring_rst)
       in_valid <= 1'b0;
     else

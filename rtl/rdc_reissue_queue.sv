@@ -75,17 +75,20 @@ module rdc_reissue_queue #(
   end
 
   // PORT REGISTER
+  // The out_ready input selects the load but never opens a gate.
   logic data_clk;
 
   rdc_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (port_load),
+    .enable      (have_entry | any_write),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    out_data <= have_entry ? entry[head] : first_data;
+    if (port_load) begin
+      out_data <= have_entry ? entry[head] : first_data;
+    end
   end
 
   // POINTERS AND COUNTS

@@ -54,9 +54,10 @@ module rdc_skid_buffer #(
   logic out_clk;
   logic spare_clk;
 
+  // The out_ready input selects the load but never opens a gate.
   rdc_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (spare_valid | take_in),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -69,7 +70,9 @@ module rdc_skid_buffer #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
+    if (out_open) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   always_ff @(posedge spare_clk) begin

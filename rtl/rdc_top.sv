@@ -107,6 +107,7 @@ module rdc_top #(
   logic [3:0]  ack_rollback;
   logic [2:0]  ack_rollback_entry;
   logic [3:0]  ack_commit;
+  logic [SOURCES-1:0] hold_set;
 
   rdc_post_path u_post (
     .clk             (clk),
@@ -121,6 +122,7 @@ module rdc_top #(
     .rollback        (post_rollback),
     .rollback_entry  (post_rollback_entry),
     .commit          (post_commit),
+    .miss            (hold_set[SRC_POST]),
     .read_entry      (descriptor_entry),
     .read_descriptor (descriptor)
   );
@@ -138,6 +140,7 @@ module rdc_top #(
     .rollback       (ack_rollback),
     .rollback_entry (ack_rollback_entry),
     .commit         (ack_commit),
+    .miss           (hold_set[4:1]),
     .nak_count      (nak_count)
   );
 
@@ -147,7 +150,6 @@ module rdc_top #(
   logic               handler_request;
   op_t                handler_op;
   logic [SOURCES-1:0] kill;
-  logic [SOURCES-1:0] hold_set;
   logic [SOURCES-1:0] held;
   logic               wake;
   logic               grant_valid;
@@ -183,6 +185,8 @@ module rdc_top #(
   logic [511:0] summary_plane;
   logic         clear_valid;
   logic [7:0]   clear_slot;
+  logic         victim_pending;
+  logic [7:0]   victim_pending_slot;
   logic         pointer_write;
   logic [5:0]   pointer_set;
   logic [1:0]   pointer_value;
@@ -494,6 +498,8 @@ module rdc_top #(
     .summary_plane       (summary_plane),
     .clear_valid         (clear_valid),
     .clear_slot          (clear_slot),
+    .victim_pending      (victim_pending),
+    .victim_pending_slot (victim_pending_slot),
     .pointer_write       (pointer_write),
     .pointer_set         (pointer_set),
     .pointer_value       (pointer_value),
@@ -566,6 +572,8 @@ module rdc_top #(
     .summary_open      (summary_open),
     .summary_busy      (summary_busy),
     .summary_plane     (summary_plane),
+    .victim_pending    (victim_pending),
+    .victim_pending_slot (victim_pending_slot),
     .busy_set          (busy_set),
     .busy_clear        (busy_clear),
     .busy_clear_slot   (busy_clear_slot),
