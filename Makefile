@@ -1,0 +1,76 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+TOP := rdc_top
+THREADS := 4
+SIGNOFF_CONFIG := signoff/rdc.toml
+
+# DESIGN FILES
+# design.json names the RTL and the macros.
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(DESIGN_FILES)),)
+$(error design.json lists no RTL files)
+endif
+DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs, or its settings,
+# differ from the md5 kept beside its outputs. Dates are not looked at.
+# $(call stamped,STAMP,INPUTS,SETTINGS,COMMAND)
+define stamped
+@sums=$$(md5sum $(2)) || { echo "$(1): an input is missing" >&2; exit 1; }; \
+sum=$$(printf '%s\n%s\n' "$$sums" '$(3)' | md5sum | cut -c1-32); \
+if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+  echo "$(notdir $(patsubst %/,%,$(dir $(1)))): inputs unchanged"; \
+else \
+  rm -f $(1) && { $(4); } && echo "$$sum" > $(1); \
+fi
+endef
+
+# TECHNOLOGY SET-UP
+KIT := $(FLOW_HOME)/platforms/asap7
+TECH_DIR := build/tech
+TECH_INPUTS := flow/tech/setup.py flow/tech/asap7.toml flow/tech/load.tcl \
+  $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard $(KIT)/lib/NLDM/*.lib*) $(wildcard $(KIT)/lef/*.lef)
+TECH_OUTPUTS = $(TECH_DIR)/tech_vars.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/load.tcl $(TECH_DIR)/tech.mk $(TECH_DIR)/layer_rc.tcl \
+  $(wildcard $(TECH_DIR)/cells/*.txt) $(wildcard $(TECH_DIR)/lib/*.lib)
+
+.PHONY: tech
+tech:
+	@test -d "$(KIT)" || { echo "tech: kit not found at '$(KIT)' (FLOW_HOME)" >&2; exit 1; }
+	$(call stamped,$(TECH_DIR)/.inputs.md5,$(TECH_INPUTS),macros $(DESIGN_MACROS),python3 flow/tech/setup.py --rules flow/tech/asap7.toml --design design.json --out $(TECH_DIR))
+
+# TOOL STAGES
+# tools/*.mk give synth and equiv, the layout stages from floorplan on
+# (floorplan, place and what follows), sim, and their commands.
+include tools/*.mk
+-include mk/*.mk
+
+# SIGN-OFF
+# The early run takes the placed DEF once the layout has one (PLACED_DEF,
+# from tools/layout.mk), else the synthesized netlist.
+EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/$(TOP).v)
+
+.PHONY: signoff-early signoff-read ci-bench ci-flow ci signoff
+signoff-early: synth
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out build/signoff-early
+
+signoff-read:
+	signoff validate $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-lock
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+
+ci-flow: ci-place equiv-place check-slvt
+
+ci: ci-bench ci-flow signoff-early
+
+# The project's own checks read the sign-off run's timing, so they follow
+# it, and both run whatever the other gives.
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

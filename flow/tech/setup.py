@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import gzip
+import json
+import os
+import re
+import shutil
+import sys
+import tomllib
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"tech setup: {message}")
+
+
+def expand(text):
+    value = os.path.expandvars(text)
+    if "$" in value:
+        fail(f"unset variable in {text}")
+    return value
+
+
+def read_text(path):
+    if path.suffix == ".gz":
+        with gzip.open(path, "rt") as handle:
+            return handle.read()
+    return path.read_text()
+
+
+def liberty_cells(text):
+    return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text, re.M)
+
+
+def lef_macros(path):
+    return re.findall(r"^MACRO\s+(\S+)", path.read_text(), re.M)
+
+
+def base_name(cell, tags):
+    for tag in sorted(tags, key=len, reverse=True):
+        suffix = "_ASAP7_75t_" + tag
+        if cell.endswith(suffix):
+            return cell[: -len(suffix)], tag
+    fail(f"cell {cell} has no flavour tag")
+
+
+def fractional_drive(base):
+    # The drive is what follows the last 'x' (NAND2xp5, BUFx12f, ICGx5p33DC).
+    match = re.search(r"x(\d*p?\d+)[A-Za-z]*$", base)
+    if not match:
+        return False
+    return "p" in match.group(1)
+
+
+def matches(base, patterns):
+    return any(fnmatch.fnmatchcase(base, pattern) for pattern in patterns)
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+# EXTRACTION RULES
+def read_rules(path):
+    lines = path.read_text().split("\n")
+    tables = {}
+    index = 0
+    while index < len(lines):
+        words = lines[index].split()
+        if len(words) >= 4 and words[0] == "Metal" and words[2] in ("OVER", "UNDER", "RESOVER"):
+            key = (int(words[1]), " ".join(words[2:]))
+            head = lines[index + 1].split() if index + 1 < len(lines) else []
+            if head and head[0] == "DIST":
+                rows = []
+                index += 2
+                while not lines[index].startswith("END"):
+                    rows.append([float(value) for value in lines[index].split()])
+                    index += 1
+                tables.setdefault(key, rows)
+        index += 1
+    return tables
+
+
+def rules_rc(tables, level, pitch, width):
+    # A minimum-width wire at minimum pitch, with a neighbour on each side
+    # and the layers above and below present.
+    resistance_rows = tables.get((level, "RESOVER 0"))
+    if not resistance_rows:
+        fail(f"extraction rules give no resistance for metal {level}")
+    resistance = resistance_rows[0][3]
+
+    for key in (f"OVER {level - 1} UNDER {level + 1}", f"UNDER {level + 1}", f"OVER {level - 1}"):
+        rows = tables.get((level, key))
+        if rows:
+            break
+    else:
+        fail(f"extraction rules give no capacitance for metal {level}")
+    spacing = pitch - width
+    row = min(rows, key=lambda item: abs(item[0] - spacing))
+    # Rows hold coupling per neighbour and ground capacitance in pF per um.
+    capacitance = (2 * row[1] + row[2]) * 1000.0
+    return resistance, capacitance
+
+
+def read_rc_script(path):
+    layers = {}
+    vias = {}
+    wires = {}
+    for line in path.read_text().split("\n"):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        options = dict(zip(words[1::2], words[2::2]))
+        if words[0] == "set_layer_rc" and "-layer" in options:
+            layers[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
+        elif words[0] == "set_layer_rc" and "-via" in options:
+            vias[options["-via"]] = float(options["-resistance"])
+        elif words[0] == "set_wire_rc":
+            kind = words[1]
+            rest = dict(zip(words[2::2], words[3::2]))
+            wires[kind] = (float(rest["-resistance"]), float(rest["-capacitance"]))
+        else:
+            fail(f"{path}: line not understood: {line}")
+    return layers, vias, wires
+
+
+def lef_layer_geometry(path):
+    geometry = {}
+    text = path.read_text()
+    for match in re.finditer(r"^LAYER\s+(M\d+)\s*$(.*?)^END\s+\1", text, re.M | re.S):
+        body = match.group(2)
+        pitch = re.search(r"^\s*PITCH\s+([\d.]+)", body, re.M)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)", body, re.M)
+        if pitch and width:
+            geometry[match.group(1)] = (float(pitch.group(1)), float(width.group(1)))
+    return geometry
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rules", required=True, help="technology rule file (TOML)")
+    parser.add_argument("--design", required=True, help="design.json of the block")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    rules = tomllib.loads(Path(args.rules).read_text())
+    design = json.loads(Path(args.design).read_text())
+    out = Path(args.out)
+    kit = rules["kit"]
+    platform = Path(expand(kit["platform"]))
+    if not platform.is_dir():
+        fail(f"kit not found at {platform}")
+
+    if out.exists():
+        shutil.rmtree(out)
+    (out / "lib").mkdir(parents=True)
+    (out / "cells").mkdir()
+
+    flavours = rules["vt"]
+    tags = [flavour["tag"] for flavour in flavours]
+
+    # LIBERTY
+    liberty = {corner: {} for corner in kit["corners"]}
+    library_cells = set()
+    for corner in kit["corners"]:
+        for flavour in flavours:
+            files = []
+            for group in kit["groups"]:
+                name = group.format(vt=flavour["name"], corner=corner)
+                source = platform / kit["liberty_dir"] / (name + ".lib")
+                if not source.exists():
+                    source = source.with_name(source.name + ".gz")
+                if not source.exists():
+                    fail(f"missing Liberty {name}")
+                text = read_text(source)
+                target = out / "lib" / (name + ".lib")
+                target.write_text(text)
+                files.append(str(target))
+                cells = liberty_cells(text)
+                if not cells:
+                    fail(f"no cells read from {source}")
+                library_cells.update(cells)
+            liberty[corner][flavour["name"]] = files
+
+    macro_names = design.get("macros") or []
+    macro_liberty = []
+    macro_lef = []
+    for name in macro_names:
+        lib_source = platform / kit["macro_liberty"].format(name=name)
+        lef_source = platform / kit["macro_lef"].format(name=name)
+        for source in (lib_source, lef_source):
+            if not source.exists():
+                fail(f"missing macro view {source}")
+        target = out / "lib" / lib_source.name
+        shutil.copyfile(lib_source, target)
+        macro_liberty.append(str(target))
+        macro_lef.append(str(lef_source))
+
+    # CELL LISTS
+    cell_rules = rules["cells"]
+    production = []
+    barred = []
+    hold_only = []
+    for cell in sorted(library_cells):
+        base, tag = base_name(cell, tags)
+        if matches(base, cell_rules["hold_only"]):
+            hold_only.append(cell)
+        elif cell_rules["bar_fractional_drive"] and fractional_drive(base):
+            barred.append(cell)
+        elif matches(base, cell_rules["bar"]):
+            barred.append(cell)
+        else:
+            production.append(cell)
+
+    synthesis_tags = [flavour["tag"] for flavour in flavours if flavour["synthesis"]]
+    synthesis = []
+    for cell in production:
+        base, tag = base_name(cell, tags)
+        if tag in synthesis_tags and not matches(base, cell_rules["synthesis_bar"]):
+            synthesis.append(cell)
+
+    lef_files = [platform / kit["cell_lef"].format(tag=tag) for tag in tags]
+    physical = []
+    for path in lef_files:
+        if not path.exists():
+            fail(f"missing cell LEF {path}")
+        physical.extend(name for name in lef_macros(path) if name not in library_cells)
+    for name in (cell_rules["tap"], *cell_rules["fill"], *cell_rules["decap"]):
+        for tag in tags:
+            if f"{name}_ASAP7_75t_{tag}" not in physical:
+                fail(f"physical cell {name}_ASAP7_75t_{tag} not in the cell LEF")
+
+    for cell in (cell_rules["clock_gate"], cell_rules["tie_high"][0], cell_rules["tie_low"][0]):
+        if f"{cell}_ASAP7_75t_R" not in synthesis:
+            fail(f"{cell} is not a synthesis cell")
+
+    lists = {
+        "production.txt": production,
+        "barred.txt": barred,
+        "hold_only.txt": hold_only,
+        "synthesis.txt": synthesis,
+        "physical.txt": sorted(physical),
+    }
+    for name, cells in lists.items():
+        (out / "cells" / name).write_text("\n".join(cells) + "\n")
+
+    # LAYER RC
+    kit_layers, kit_vias, kit_wires = read_rc_script(platform / kit["rc_script"])
+    extraction = read_rules(platform / kit["extraction_rules"])
+    geometry = lef_layer_geometry(platform / kit["tech_lef"])
+    placeholder = rules["rc"]["placeholder_capacitance"]
+    rc_lines = []
+    rc_table = []
+    for layer in rules["rc"]["layers"]:
+        level = int(layer[1:])
+        if layer not in geometry:
+            fail(f"no pitch or width for {layer} in the technology LEF")
+        pitch, width = geometry[layer]
+        rules_r, rules_c = rules_rc(extraction, level, pitch, width)
+        kit_r, kit_c = kit_layers.get(layer, (None, None))
+        resistance = rules_r if kit_r is None else max(kit_r, rules_r)
+        if kit_c is None or kit_c < placeholder:
+            capacitance = rules_c
+        else:
+            capacitance = kit_c
+        rc_lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
+        rc_table.append((layer, kit_r, kit_c, rules_r, rules_c, resistance, capacitance))
+    for via, resistance in sorted(kit_vias.items()):
+        rc_lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6g}")
+    for kind, (resistance, capacitance) in sorted(kit_wires.items()):
+        rc_lines.append(f"set_wire_rc {kind} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
+    (out / "layer_rc.tcl").write_text("\n".join(rc_lines) + "\n")
+
+    with open(out / "layer_rc.csv", "w") as handle:
+        handle.write("layer,kit_r,kit_c,rules_r,rules_c,r,c\n")
+        for row in rc_table:
+            handle.write(",".join("" if value is None else (value if isinstance(value, str) else f"{value:.6g}") for value in row) + "\n")
+
+    # TCL VARIABLES
+    margins = rules["margins"]
+    slvt = [flavour for flavour in flavours if "max_share_pct" in flavour]
+    variables = [
+        f"set tech_dir {out}",
+        f"set tech_lef {tcl_list([str(platform / kit['tech_lef'])] + [str(path) for path in lef_files])}",
+        f"set tech_macro_lef {tcl_list(macro_lef)}",
+        f"set tech_macro_liberty {tcl_list(macro_liberty)}",
+        f"set tech_corners {tcl_list(kit['corners'])}",
+    ]
+    for corner in kit["corners"]:
+        every = [path for flavour in flavours for path in liberty[corner][flavour["name"]]]
+        chosen = [path for flavour in flavours if flavour["synthesis"] for path in liberty[corner][flavour["name"]]]
+        variables.append(f"set tech_liberty({corner}) {tcl_list(every)}")
+        variables.append(f"set tech_synthesis_liberty({corner}) {tcl_list(chosen)}")
+    variables += [
+        f"set tech_site {kit['site']}",
+        f"set tech_tap_cell {cell_rules['tap']}_ASAP7_75t_R",
+        f"set tech_fill_cells {tcl_list(f'{name}_ASAP7_75t_R' for name in cell_rules['fill'])}",
+        f"set tech_decap_cells {tcl_list(f'{name}_ASAP7_75t_R' for name in cell_rules['decap'])}",
+        f"set tech_tie_high {tcl_list([cell_rules['tie_high'][0] + '_ASAP7_75t_R', cell_rules['tie_high'][1]])}",
+        f"set tech_tie_low {tcl_list([cell_rules['tie_low'][0] + '_ASAP7_75t_R', cell_rules['tie_low'][1]])}",
+        f"set tech_clock_gate {cell_rules['clock_gate']}_ASAP7_75t_R",
+        f"set tech_dont_use {tcl_list(barred + hold_only)}",
+        f"set tech_hold_only {tcl_list(hold_only)}",
+        f"set tech_slvt_pattern *_ASAP7_75t_{slvt[0]['tag']}",
+        f"set tech_slvt_max_pct {slvt[0]['max_share_pct']}",
+        f"set tech_layer_rc {out / 'layer_rc.tcl'}",
+    ]
+    for stage in ("place", "cts", "grt", "drt"):
+        variables.append(f"set tech_setup_margin({stage}) {margins[stage]}")
+    (out / "tech_vars.tcl").write_text("\n".join(variables) + "\n")
+    shutil.copyfile(Path(__file__).with_name("load.tcl"), out / "load.tcl")
+    (out / "tech.tcl").write_text(f"source {out / 'tech_vars.tcl'}\nsource {out / 'load.tcl'}\n")
+
+    # MAKE VARIABLES
+    make_lines = [f"TECH_DIR := {out}"]
+    for corner in kit["corners"]:
+        every = [path for flavour in flavours for path in liberty[corner][flavour["name"]]]
+        chosen = [path for flavour in flavours if flavour["synthesis"] for path in liberty[corner][flavour["name"]]]
+        make_lines.append(f"TECH_LIBERTY_{corner} := {' '.join(every)}")
+        make_lines.append(f"TECH_SYNTHESIS_LIBERTY_{corner} := {' '.join(chosen)}")
+    make_lines.append(f"TECH_MACRO_LIBERTY := {' '.join(macro_liberty)}")
+    make_lines.append(f"TECH_MACRO_LEF := {' '.join(macro_lef)}")
+    make_lines.append(f"TECH_LEF := {platform / kit['tech_lef']} {' '.join(str(path) for path in lef_files)}")
+    make_lines.append(f"TECH_GDS := {' '.join(str(platform / kit['cell_gds'].format(tag=tag)) for tag in tags)}")
+    (out / "tech.mk").write_text("\n".join(make_lines) + "\n")
+
+    share = 100.0 * len(production) / len(library_cells)
+    print(f"tech setup: {len(library_cells)} library cells, {len(production)} production "
+          f"({share:.0f}%), {len(synthesis)} for synthesis, {len(hold_only)} hold only, "
+          f"{len(barred)} barred, {len(macro_names)} macros")
+    for layer, kit_r, kit_c, rules_r, rules_c, resistance, capacitance in rc_table:
+        print(f"tech setup: {layer} r {resistance:.4g} c {capacitance:.4g}")
+
+
+if __name__ == "__main__":
+    main()
