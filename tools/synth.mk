@@ -1,0 +1,18 @@
+# SYNTHESIS
+# Slow corner, RVT and LVT cells. REISSUE_DEPTH=N overrides the RTL default
+# for a trial; the netlist that the flow hands on keeps the default.
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/rdc_func.sdc
+REISSUE_DEPTH ?=
+SYNTH_PARAMETERS = $(if $(REISSUE_DEPTH),REISSUE_DEPTH=$(REISSUE_DEPTH))
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+SYNTH_INPUTS = $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk $(TECH_OUTPUTS)
+
+SYNTH_COMMAND = rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
+  { gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(TOP) $(SYNTH_DIR) "$(SYNTH_PARAMETERS)" $(SYNTH_SDC) $(DESIGN_FILES) \
+      > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; } && \
+  grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(SYNTH_DIR)/synth.log && cat $(SYNTH_DIR)/results.txt
+
+.PHONY: synth
+synth: tech
+	$(call stamped,$(SYNTH_DIR)/.inputs.md5,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_PARAMETERS),$(SYNTH_COMMAND))
