@@ -409,10 +409,12 @@ that plane's reissue port. Each descriptor is compared with the connection's
 base as it leaves the staging buffer for the plane's reissue queue. One whose
 PSN is acknowledged by then is discarded (counted in DISCARDED) and not sent.
 A descriptor that has passed that point is sent even if its acknowledgment
-arrives meanwhile. Because an acknowledgment takes effect at most 7 cycles
-after its port register and the queue holds at most REISSUE_DEPTH entries and
-the port register, at most 16 descriptors are sent on a reissue port after an
-acknowledgment was taken at its acknowledgment port that may be covered by it.
+arrives meanwhile. An acknowledgment without contention takes effect at most 7
+cycles after its port register, and the queue holds at most REISSUE_DEPTH
+entries and the port register, so at most 16 descriptors covered by it are sent
+on a reissue port after it was taken. An acknowledgment that waits behind a
+held port (a miss) takes effect only once its turn comes, and the bound counts
+from then.
 
 - A connection's descriptors appear on one reissue port in PSN order. The order
   between connections is free.

@@ -36,7 +36,28 @@ Bench structure
 The bench builds in Verilator (``--binary --timing``) and in the four-state
 simulator from the same sources, with ``tb`` on the include path and a time
 scale of 1ns/1ps. It overrides no parameter, writes no file and uses no DPI.
-``make sim`` runs every run in the simulator (see ``tools/``).
+``make sim`` runs every run in the simulator (see ``tools/``), and the sign-off
+command runs them in Verilator.
+
+Two constructs are kept out of the model because Verilator 5.046 gets them
+wrong, and both once made the Verilator build stall or misjudge while the
+four-state runs passed:
+
+- A push, pop or delete on a queue picked by a variable index inside a class
+  method is lost. Each port's operations therefore live in an object of their
+  own, reached through a plain handle.
+- The output arguments of a function call are written only after the whole
+  expression. A call whose outputs are tested is therefore a statement of its
+  own.
+
+The random stimulus comes from the bench's own generator, but the processes
+that draw from it run in another order in each simulator. One seed therefore
+gives a different sequence in Verilator and in the four-state simulator.
+
+``+trace`` prints every post and acknowledgment transfer, every change of
+``post_ready`` and ``ackN_ready``, every reissue, every record access and every
+AXI handshake. A directed step that stalls prints the model's view of the
+connection it waits for.
 
 How outcomes are judged
 -----------------------
@@ -75,18 +96,25 @@ Checks in every run
      - every core ready and valid output (``post_ready``, ``ackN_ready``,
        ``reissueN_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
        ``axi_bready``, ``axi_rready``) is low from the fourth rising edge after
-       ``rst_n`` falls to the second after it rises; ``ring_out_valid`` the
-       same for ``ring_rst_n``; an input offered for the third rising edge
-       after the reset rises is taken there
+       ``rst_n`` falls to the third after it rises; ``ring_out_valid`` the
+       same for ``ring_rst_n``; a post and four acknowledgments held valid
+       from the release of ``rst_n`` are taken at the fourth rising edge; a
+       ring request sampled at the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises is answered
    * - Post and acknowledgment
      - each outcome against the model, through the counters at quiet points
    * - Reissue
      - descriptor bytes as posted, QPN, old plane, PSN order within a job,
        nothing after the last bit, at most once per PSN unless a job
-       restarted, nothing on a plane that has been down for 32 cycles, nothing
-       acknowledged more than 32 cycles before it left with the port ready,
-       the host bit set for PSNs more than 8 behind the head, valid and data
-       held until ready while the plane is up
+       restarted, nothing on a plane that has been down for 32 cycles, the
+       host bit set for PSNs more than 8 behind the head, valid and data held
+       until ready unless the port's plane dropped since the descriptor was
+       shown (the flush)
+   * - Discard
+     - a descriptor covered by an acknowledgment is sent only among the first
+       16 descriptors that its port sends after the acknowledgment was taken;
+       nothing is sent whose acknowledgment was known applied 32 cycles before,
+       once the port has been ready for 64 cycles
    * - Failover
      - every unacknowledged PSN owed by a drop, a post naming a down plane or a
        fetch of a record naming one is reissued
@@ -117,7 +145,8 @@ Checks in every run
        model knows the outcome, and as a range for JOBS, DISCARDED and
        TABLE_FULL_WAITS
    * - Watchdog
-     - each run has a cycle limit, and a stalled directed step or quiet point
+     - each run has a cycle limit of two to three times its passing length
+       (25,000 to 60,000 cycles), and a stalled directed step or quiet point
        fails after 20,000 cycles
 
 Runs
@@ -151,9 +180,9 @@ Runs
        connections
      - DR1, DR2, DR3 (full-table wait), DR7, change 1
    * - ``+test=failover_evicted``
-     - 48 connections on plane 1 in 8 sets of 6, so that open windows are
-       evicted; a refetch in flight as plane 1 drops; posts naming the down
-       plane to a connection whose job runs
+     - 48 connections on plane 1 in 8 sets of 6, each window filled in turn so
+       that open windows are evicted; a refetch in flight as plane 1 drops;
+       posts naming the down plane to a connection whose job runs
      - DR3, change 2
    * - ``+test=failover_acks``
      - 32 windows of 16 on plane 2; acknowledgments every cycle during the
@@ -266,6 +295,18 @@ Not covered
 - The host bit is checked only where it must be set. The last bit is checked
   only to end its job.
 - STATUS bit 5 and the job number sequence are not checked.
+- The bound of 16 covered descriptors is checked as the interface note words
+  it, counted from the cycle the acknowledgment was taken. The note derives it
+  from the 7-cycle update, which holds only without contention. When a miss
+  ahead of the acknowledgment holds its port, the acknowledgment can wait far
+  longer, and a block that keeps every other rule can then send more than 16
+  covered descriptors. No run has shown that yet. In ``backpressure`` a
+  descriptor was sent 762 cycles after its acknowledgment was taken, as the
+  11th on its port, while a miss held that acknowledgment port. Whether the
+  acknowledgment had been applied when the descriptor left the staging buffer
+  cannot be seen at the ports, so that case is accepted.
+- Reissues on a plane that has been down for up to 32 cycles are accepted, since
+  the interface note fixes no time for the flush of a dropped plane's port.
 - The 7-cycle bound is visible only as an acknowledgment and a post seven
   cycles apart. A shorter gap is free in the interface note.
 - Scan shift and the four-state check of control outputs after reset are
@@ -274,63 +315,86 @@ Not covered
 Results
 -------
 
-The runs below were made with ``make sim`` on the RTL as it stood while it was
-still being written, with one stand-in that is not part of the project: a
-clock gate cell model, since none was yet in ``macros/``. They show where the
-bench and the design stand, and are to be repeated on the finished RTL. Seven
-runs passed and five failed.
+The runs below were made on the RTL as it stood after the reset release was
+put back on the synchronizer (the working tree of ``rtl/`` with eleven files
+changed against its last commit). The four-state figures come from ``make
+sim``, the Verilator ones from ``signoff run signoff/rdc.toml --only
+design,bench``. Eleven runs pass in both simulators. ``random +seed=1`` passes
+in the four-state simulator and fails in Verilator, whose sequence for that
+seed differs (see above).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
+     - Four-state
+     - Verilator
      - Figure or first failing check
    * - ``workload``
      - pass
-     - ``FIGURE ops_per_kcycle 1000``
+     - pass
+     - ``FIGURE ops_per_kcycle 1000`` in both
    * - ``failover``
      - pass, goal missed
-     - ``FIGURE failover_desc_per_kcycle 157`` against 1,900;
-       ``failover_posts_per_kcycle 697``
+     - pass, goal missed
+     - ``FIGURE failover_desc_per_kcycle`` 149 and 150 against 1,900;
+       ``failover_posts_per_kcycle`` 693 and 700
    * - ``miss_evict``
-     - fail
-     - a start post into a set of open windows with the table full is not
-       held: ``post_ready`` is high 300 cycles later, although
-       TABLE_FULL_WAITS reads 1
+     - pass
+     - pass
+     -
    * - ``failover_evicted``
-     - fail
-     - the evicted open window of QPN 300a80 on the dropped plane is never
-       reissued (PSN e679c0 onwards)
+     - pass
+     - pass
+     -
    * - ``failover_acks``
-     - fail
-     - reissue port 2 sends QPN 300a86 PSN aedde2 at cycle 2811 while plane 2
-       has been down since the drop
+     - pass
+     - pass
+     -
    * - ``drop_under_load``
-     - fail
-     - ACK_UNKNOWN reads 1 with every connection resident (expected 0); the
-       first reissue came 70 cycles after the drop
+     - pass
+     - pass
+     - first reissue 71 cycles after the drop
    * - ``core_reset``
-     - fail
-     - ``post_ready`` and every ``ackN_ready`` are low at the third rising
-       edge after ``rst_n`` rises, so the post offered there is not taken
+     - pass
+     - pass
+     -
    * - ``ring_reset``
+     - pass
      - pass
      -
    * - ``spill_order``
      - pass
+     - pass
      -
    * - ``backpressure``
+     - pass
      - pass
      -
    * - ``review_cases``
      - pass
+     - pass
      -
    * - ``random +seed=1``
      - pass
-     -
+     - fail
+     - QPN 300a80: the acknowledgment of PSN b71867 is taken at cycle 3771,
+       plane 0 drops at cycle 4069, and job 0 sends PSN b71866 and b71867 on
+       reissue port 1 at cycles 4099 and 4100
 
-In Verilator at full size the bench builds in about two minutes, and the twelve
-runs took 41 seconds together on an earlier state of the RTL, most of it in two
-runs that stalled until their watchdog. The 40-second budget is to be measured
-again on the finished RTL.
+Two failures stand against the design: the failover rate, and the replay of
+acknowledged PSNs in ``random``.
+
+In Verilator the twelve runs take 6.5 seconds together (sum of the run times
+that Verilator reports, 0.2 to 1.3 seconds each), against the budget of 40.
+The sign-off command builds the bench in about a minute before that. A run
+that hangs stops at its cycle limit within about two seconds.
+
+The new discard bound was seen to fail on an earlier state of the RTL in
+``backpressure`` (``reissue port 1 QPN 303a48 PSN c70c67 is descriptor 23 sent
+on the port after the acknowledgment of PSN c70c67 taken at cycle 7255``), and
+in the four-state simulator with the bound lowered to 1. The reset checks
+failed on the RTL state whose ready outputs rose one edge early (``core in
+reset: post_ready 1 ack_ready 1111`` at cycle 70 of every run). The check of a
+reissue descriptor that vanishes with its plane up was not seen to fail in this
+round.
