@@ -144,3 +144,9 @@ names = [
   "ack3_data[48]", "ack3_data[49]", "ack3_data[50]", "ack3_data[51]", "ack3_data[52]",
 ]
 reason = "only syndrome bits 55:53 decide, so the low syndrome bits are not used"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rdc_failover"
+text = ["default: begin"]
+reason = "the staging writer's phase register leaves reset at WRITE_IDLE and is only ever loaded with its seven named codes, so the eighth code of its three bits, and the default arm, cannot occur"

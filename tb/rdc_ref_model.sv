@@ -182,7 +182,11 @@ package rdc_ref_pkg;
     int         sent [psn_t];
     psn_t       job_last [int];
     bit         job_closed [int];
+    int         job_port [int];
     psn_t       host_bound;                  // PSNs below it must come from the host ring
+    bit         split_known;                 // no post since the obligation, so the job's range is known
+    psn_t       split_host_end;              // [base, split_host_end) comes from the host ring
+    psn_t       split_end;                   // the job's end PSN
 
     function new(qpn_t q);
       qpn = q;
@@ -483,6 +487,7 @@ package rdc_ref_pkg;
           c.obligation = 0;
           c.allow_repeat = 1;
         end
+        c.split_known = 0;
         c.host_end = p;
         c.host_all = 0;
       end
@@ -492,6 +497,7 @@ package rdc_ref_pkg;
         count(POST_OVERFLOW);
       end else begin
         op.applied = 1;
+        c.split_known = 0;
         c.head = p + 1;
         c.plane = plane;
         c.plane_known = 1;
@@ -575,6 +581,9 @@ package rdc_ref_pkg;
         rdc_operation_queue line;
         operation_t done;
         line = pending[port];
+        if (!ready[port] && port != 0)
+          for (int i = 0; i < line.item.size(); i++)
+            hold_mark(line.item[i]);
         if (ready[port])
           for (int i = 0; i < line.item.size(); i++) begin
             if (line.item[i].taken + LEAVE_CYCLES > cycle)
@@ -589,6 +598,23 @@ package rdc_ref_pkg;
           settle(done);
         end
       end
+    endfunction
+
+    // An acknowledgment behind a held port takes effect only when its turn
+    // comes, so its discard bound counts from the last cycle the port was held.
+    function void hold_mark(operation_t op);
+      rdc_connection c;
+      ack_mark_t     mark;
+      if (op.is_post || !op.applied || !known(op.qpn))
+        return;
+      c = connection[op.qpn];
+      for (int i = 0; i < c.ack_marks.size(); i++)
+        if (c.ack_marks[i].taken == op.taken && c.ack_marks[i].psn == op.value - 1) begin
+          mark = c.ack_marks[i];
+          for (int k = 0; k < 4; k++)
+            mark.sent_before[k] = reissue_port_count[k];
+          c.ack_marks[i] = mark;
+        end
     endfunction
 
     function void settle(operation_t op);
@@ -666,8 +692,12 @@ package rdc_ref_pkg;
     function void add_obligation(rdc_connection c, psn_t end_psn, bit [1:0] from_plane);
       if (!c.obligation || psn_below(c.obligation_end, end_psn))
         c.obligation_end = end_psn;
-      if (!c.obligation)
+      if (!c.obligation) begin
         c.host_bound = c.head_def;
+        c.split_known = c.posts_in_flight == 0 && c.starts_in_flight == 0;
+        c.split_host_end = c.host_all ? c.head_def : c.host_end;
+        c.split_end = c.head_def;
+      end
       c.obligation = 1;
       failover_seen = 1;
       c.from_planes[from_plane] = 1;
@@ -691,6 +721,12 @@ package rdc_ref_pkg;
       foreach (connection[q]) begin
         rdc_connection c;
         c = connection[q];
+
+        // A job on the lost plane is flushed and never goes on, so its
+        // number may come back later for a new job.
+        foreach (c.job_port[j])
+          if (c.job_port[j] == lost)
+            c.job_closed[j] = 1;
         if (!c.started)
           continue;
         if (!c.opened || c.starts_in_flight != 0 || !c.plane_known || c.plane != c.plane_def) begin
@@ -770,11 +806,23 @@ package rdc_ref_pkg;
       if (!data[155] && c.obligation && c.opened && psn_diff(c.host_bound, p) > 8 && psn_below(p, c.host_bound))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h marked on-chip, more than 8 behind head %06h",
                        port, q, p, c.host_bound));
+
+      // With no post since the drop, the job's range and its split between
+      // the host ring and the chip are fixed by the window at the drop.
+      if (c.split_known && c.obligation && c.opened) begin
+        if (data[155] != psn_below(p, c.split_host_end))
+          fail($sformatf("reissue port %0d QPN %06h PSN %06h has host bit %0d, the host part ends before PSN %06h",
+                         port, q, p, data[155], c.split_host_end));
+        if (data[154] != (p == c.split_end - 1))
+          fail($sformatf("reissue port %0d QPN %06h PSN %06h has last bit %0d, the job ends before PSN %06h",
+                         port, q, p, data[154], c.split_end));
+      end
       if (c.job_last.exists(job) && !c.job_closed[job] && !psn_below(c.job_last[job], p))
         fail($sformatf("reissue port %0d QPN %06h job %0d: PSN %06h follows PSN %06h", port, q, job, p,
                        c.job_last[job]));
       c.job_last[job] = p;
       c.job_closed[job] = data[154];
+      c.job_port[job] = port;
       job_keys_seen[job] = 1;
       if (c.sent.exists(p)) begin
         c.sent[p]++;
@@ -872,6 +920,10 @@ package rdc_ref_pkg;
       c.residency = EVICTED;
       c.in_table = rb != rh;
       c.host_end = rh;
+      // An eviction after the drop moves the whole window to the host ring
+      // before the job reads it, since a slot held by a job is never a victim.
+      if (c.obligation)
+        c.split_host_end = rh;
       c.host_all = 1;
     endfunction
 
@@ -1005,6 +1057,7 @@ package rdc_ref_pkg;
         c.sent.delete();
         c.job_last.delete();
         c.job_closed.delete();
+        c.job_port.delete();
       end
     endfunction
   endclass

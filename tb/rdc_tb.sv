@@ -243,6 +243,7 @@ module rdc_tb;
   longint reissue_taken;
   longint first_reissue_cycle;
   longint last_reissue_cycle;
+  int     last_reissue_port;
   int     reissue_ready_run [4];
   bit [3:0] reissue_last_valid;
   bit [3:0] reissue_last_ready;
@@ -461,6 +462,7 @@ module rdc_tb;
           if (first_reissue_cycle < 0)
             first_reissue_cycle = cycle;
           last_reissue_cycle = cycle;
+          last_reissue_port = i;
         end
         if (plane_up[i] && (!reissue_valid[i] || reissue_ready[i]))
           reissue_flush_allowed[i] = 0;
@@ -930,6 +932,7 @@ module rdc_tb;
     reissue_taken = 0;
     first_reissue_cycle = -1;
     last_reissue_cycle = 0;
+    last_reissue_port = 0;
     core_fall_edges = 0;
     core_rise_edges = 0;
     core_active = 0;

@@ -283,7 +283,10 @@ task automatic test_failover_acks();
   bit [1:0] other_plane [$];
   longint   delay;
   int       second;
-  cycle_limit = 25000;
+  qpn_t     long_qpn;
+  bit [31:0] jobs_before;
+  bit [31:0] jobs_after;
+  cycle_limit = 40000;
   setup(8);
   connection_list(0, 32, 1, 2, moved, moved_plane);
   connection_list(32, 16, 1, 0, others, other_plane);
@@ -327,6 +330,61 @@ task automatic test_failover_acks();
   failover_done("acks during fill");
   plane_up = 4'b1111;
   quiet("acks during fill");
+  model.failover_clear();
+
+  // a long window, mostly on the host ring, so that its job loads both
+  // staging buffers; the plane that runs the job drops at a later point of
+  // the job in each round, and acknowledgments move the base in between
+  long_qpn = qpn_in_set(50, 1);
+  post(long_qpn, 0, POST_START, 24'hFFFF40);
+  for (int n = 0; n < 200; n++)
+    post(long_qpn, 0);
+  wait_scripts();
+  quiet("long window set-up");
+  @(negedge clk);
+  plane_up = 4'b1110;
+  for (int round = 0; round < 14; round++) begin
+    int port;
+    first_reissue_cycle = -1;
+    wait_first_reissue(cycle, 4000, delay);
+    if (delay < 0) begin
+      fail($sformatf("long window: no reissue in round %0d", round));
+      break;
+    end
+    port = last_reissue_port;
+    wait_cycles(11 * round);
+    @(negedge clk);
+    plane_up[port] = 0;
+    ack(long_qpn, model.connection[long_qpn].base_def + 4);
+    wait_cycles(40);
+    @(negedge clk);
+    plane_up[port] = 1;
+  end
+  failover_done("long window drops");
+  model.failover_clear();
+
+  // every plane drops at once, so the walk finds no plane to move to
+  for (int n = 0; n < 6; n++)
+    post(long_qpn, model.connection[long_qpn].plane);
+  wait_scripts();
+  quiet("long window refilled");
+  @(negedge clk);
+  plane_up = 4'b0000;
+  wait_cycles(100);
+  ring_wait(24);
+  reg_read(REG_COUNTERS + 4 * JOBS, jobs_before);
+  wait_cycles(300);
+  ring_wait(24);
+  reg_read(REG_COUNTERS + 4 * JOBS, jobs_after);
+  if (jobs_after != jobs_before)
+    fail($sformatf("JOBS went from %0d to %0d with every plane down", jobs_before, jobs_after));
+  if (reissue_valid != 0)
+    fail($sformatf("reissue valid %b with every plane down for 400 cycles", reissue_valid));
+  @(negedge clk);
+  plane_up = 4'b0100;
+  failover_done("no plane up");
+  plane_up = 4'b1111;
+  quiet("no plane up");
 endtask
 
 // PLANE DROP UNDER FULL TRAFFIC
@@ -592,6 +650,11 @@ task automatic test_backpressure();
   plane_up = 4'b1111;
   traffic(10, 0, 40, 25, 25);
   wait_cycles(1000);
+
+  // write responses slower than a miss, so that the spill and record bursts
+  // of later misses wait for earlier ones to be answered
+  axi_settings(100, 32, 32, 0, 250, 400);
+  wait_cycles(2500);
   reissue_ready_all(100);
   quiet("backpressure");
 endtask
@@ -722,8 +785,8 @@ task automatic test_review_cases();
 endtask
 
 // RANDOM MIX
-task automatic random_phase(ref qpn_t list [$], ref bit [1:0] planes [$]);
-  case (urand() % 6)
+task automatic random_phase(ref qpn_t list [$], ref bit [1:0] planes [$], input bit drop = 0);
+  case (drop ? 5 : urand() % 6)
     0: begin
       qpn_t q;
       q = pool[urand() % pool.size()];
@@ -769,9 +832,10 @@ task automatic test_random();
   open_connections(list, planes);
   pool_from(list, planes);
   traffic(urange(2, 8), chance(50), model.ring_size() - 2, urange(0, 30), urange(0, 30));
+  // every half of the run ends its phases with a plane drop
   for (int phase = 0; phase < 4; phase++) begin
     wait_cycles(urange(600, 1200));
-    random_phase(list, planes);
+    random_phase(list, planes, phase == 3);
   end
 
   // a core reset in mid-traffic, then new connections
@@ -798,7 +862,7 @@ task automatic test_random();
   traffic(urange(2, 8), chance(50), model.ring_size() - 2, urange(0, 30), urange(0, 30));
   for (int phase = 0; phase < 4; phase++) begin
     wait_cycles(urange(600, 1200));
-    random_phase(list, planes);
+    random_phase(list, planes, phase == 3);
   end
   post_pool_on = 0;
   ack_pool_on = 0;
