@@ -60,17 +60,47 @@ fill = ["FILLER", "FILLERxp5"]
 decap = ["DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
 
 # LAYER RC
-# Each value is the larger of the kit's correlated script and its extraction
-# rules. A layer that the script leaves out or fills with a placeholder
-# takes the extraction rules alone.
+# Capacitance per layer blends the extraction rules' lone wire and crowded
+# wire (a neighbour on each side at minimum pitch) by the occupancy. For the
+# signal layers the occupancy is fitted so that the global route estimate
+# meets extraction of routed layouts of this block, so it also carries the
+# length that detailed routing moves between layers. M1, M8 and M9 carry no
+# estimated signal wire and take the crowded value. Clock wires take the
+# clock layer's rows with an occupancy of their own.
 [rc]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-placeholder_capacitance = 1e-6
+clock_layer = "M5"
+clock_occupancy = 0.48            # fitted on the routed clock tree nets
+signal_detour = 1.16              # global route length over Steiner length, median
+
+[rc.occupancy]
+M1 = 1.0
+M2 = 0.83
+M3 = 0.46
+M4 = 0.49
+M5 = 0.73
+M6 = 0.72
+M7 = 0.44
+M8 = 1.0
+M9 = 1.0
+
+# Share of global route length per layer, for the placement estimate.
+[rc.signal_mix]
+M2 = 0.08
+M3 = 0.14
+M4 = 0.21
+M5 = 0.15
+M6 = 0.27
+M7 = 0.15
 
 # STAGE MARGINS
-# Setup margin in ps that each stage adds to its own repair and reports.
+# Setup margin in ps that each stage adds to its own repair and reports. Each
+# is the worst excess of stage slack over routed slack on the 1,000 worst
+# routed endpoints of the flow's layouts, less the 25 ps that the
+# specification allows, rounded up to 5 ps. The detailed route margin is not
+# measured yet.
 [margins]
-place = 60
-cts = 35
-grt = 10
+place = 230
+cts = 170
+grt = 25
 drt = 5

@@ -83,9 +83,18 @@ def read_rules(path):
     return tables
 
 
-def rules_rc(tables, level, pitch, width):
-    # A minimum-width wire at minimum pitch, with a neighbour on each side
-    # and the layers above and below present.
+def interpolate(rows, spacing, column):
+    rows = sorted(rows)
+    if spacing <= rows[0][0]:
+        return rows[0][column]
+    for low, high in zip(rows, rows[1:]):
+        if spacing <= high[0]:
+            share = (spacing - low[0]) / (high[0] - low[0])
+            return low[column] + share * (high[column] - low[column])
+    return rows[-1][column]
+
+
+def rules_rc(tables, level, pitch, width, occupancy):
     resistance_rows = tables.get((level, "RESOVER 0"))
     if not resistance_rows:
         fail(f"extraction rules give no resistance for metal {level}")
@@ -97,11 +106,17 @@ def rules_rc(tables, level, pitch, width):
             break
     else:
         fail(f"extraction rules give no capacitance for metal {level}")
+
+    # Rows hold spacing, coupling per neighbour and ground capacitance in pF
+    # per um. A lone wire is the widest spacing, a crowded one has a
+    # neighbour on each side at minimum pitch. The occupancy blends the two.
+    if sorted(rows)[-1][1] != 0:
+        fail(f"extraction rules for metal {level} keep coupling at their widest spacing")
     spacing = pitch - width
-    row = min(rows, key=lambda item: abs(item[0] - spacing))
-    # Rows hold coupling per neighbour and ground capacitance in pF per um.
-    capacitance = (2 * row[1] + row[2]) * 1000.0
-    return resistance, capacitance
+    lone = sorted(rows)[-1][2]
+    crowded = 2 * interpolate(rows, spacing, 1) + interpolate(rows, spacing, 2)
+    capacitance = ((1 - occupancy) * lone + occupancy * crowded) * 1000.0
+    return resistance, capacitance, lone * 1000.0, crowded * 1000.0
 
 
 def read_rc_script(path):
@@ -247,36 +262,55 @@ def main():
         (out / "cells" / name).write_text("\n".join(cells) + "\n")
 
     # LAYER RC
-    kit_layers, kit_vias, kit_wires = read_rc_script(platform / kit["rc_script"])
+    # Values come from the kit's extraction rules, so that estimates aim at
+    # what extraction will find. Vias keep the kit's script values, which the
+    # rules do not give.
+    rc = rules["rc"]
+    _, kit_vias, _ = read_rc_script(platform / kit["rc_script"])
     extraction = read_rules(platform / kit["extraction_rules"])
     geometry = lef_layer_geometry(platform / kit["tech_lef"])
-    placeholder = rules["rc"]["placeholder_capacitance"]
+    layer_rc = {}
     rc_lines = []
     rc_table = []
-    for layer in rules["rc"]["layers"]:
-        level = int(layer[1:])
+    for layer in rc["layers"]:
         if layer not in geometry:
             fail(f"no pitch or width for {layer} in the technology LEF")
+        if layer not in rc["occupancy"]:
+            fail(f"no occupancy for {layer}")
         pitch, width = geometry[layer]
-        rules_r, rules_c = rules_rc(extraction, level, pitch, width)
-        kit_r, kit_c = kit_layers.get(layer, (None, None))
-        resistance = rules_r if kit_r is None else max(kit_r, rules_r)
-        if kit_c is None or kit_c < placeholder:
-            capacitance = rules_c
-        else:
-            capacitance = kit_c
+        occupancy = rc["occupancy"][layer]
+        resistance, capacitance, lone, crowded = rules_rc(extraction, int(layer[1:]), pitch, width, occupancy)
+        layer_rc[layer] = (resistance, capacitance)
         rc_lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
-        rc_table.append((layer, kit_r, kit_c, rules_r, rules_c, resistance, capacitance))
+        rc_table.append((layer, lone, crowded, occupancy, resistance, capacitance))
     for via, resistance in sorted(kit_vias.items()):
         rc_lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6g}")
-    for kind, (resistance, capacitance) in sorted(kit_wires.items()):
-        rc_lines.append(f"set_wire_rc {kind} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
+
+    # Placement sees no layers. Signal wires take the mix of global route
+    # length per layer, stretched by the detour of routes over Steiner trees.
+    mix = rc["signal_mix"]
+    if abs(sum(mix.values()) - 1) > 0.01 or any(layer not in layer_rc for layer in mix):
+        fail("signal_mix must sum to 1 over layers of the set-up")
+    detour = rc["signal_detour"]
+    signal_r = detour * sum(share * layer_rc[layer][0] for layer, share in mix.items())
+    signal_c = detour * sum(share * layer_rc[layer][1] for layer, share in mix.items())
+
+    # Clock nets are routed with fewer neighbours than signals, so they take
+    # an occupancy of their own on the layer that the clock tree favours.
+    clock_layer = rc["clock_layer"]
+    if clock_layer not in geometry:
+        fail(f"no pitch or width for clock layer {clock_layer}")
+    clock_r, clock_c, _, _ = rules_rc(extraction, int(clock_layer[1:]), *geometry[clock_layer], rc["clock_occupancy"])
+    rc_lines.append(f"set_wire_rc -signal -resistance {signal_r:.6g} -capacitance {signal_c:.6g}")
+    rc_lines.append(f"set_wire_rc -clock -resistance {clock_r:.6g} -capacitance {clock_c:.6g}")
     (out / "layer_rc.tcl").write_text("\n".join(rc_lines) + "\n")
 
     with open(out / "layer_rc.csv", "w") as handle:
-        handle.write("layer,kit_r,kit_c,rules_r,rules_c,r,c\n")
+        handle.write("layer,lone_c,crowded_c,occupancy,r,c\n")
         for row in rc_table:
-            handle.write(",".join("" if value is None else (value if isinstance(value, str) else f"{value:.6g}") for value in row) + "\n")
+            handle.write(row[0] + "," + ",".join(f"{value:.6g}" for value in row[1:]) + "\n")
+        handle.write(f"signal,,,,{signal_r:.6g},{signal_c:.6g}\n")
+        handle.write(f"clock,,,,{clock_r:.6g},{clock_c:.6g}\n")
 
     # TCL VARIABLES
     margins = rules["margins"]
@@ -330,8 +364,9 @@ def main():
     print(f"tech setup: {len(library_cells)} library cells, {len(production)} production "
           f"({share:.0f}%), {len(synthesis)} for synthesis, {len(hold_only)} hold only, "
           f"{len(barred)} barred, {len(macro_names)} macros")
-    for layer, kit_r, kit_c, rules_r, rules_c, resistance, capacitance in rc_table:
-        print(f"tech setup: {layer} r {resistance:.4g} c {capacitance:.4g}")
+    for layer, lone, crowded, occupancy, resistance, capacitance in rc_table:
+        print(f"tech setup: {layer} r {resistance:.4g} c {capacitance:.4g} (occupancy {occupancy:.2f})")
+    print(f"tech setup: signal r {signal_r:.4g} c {signal_c:.4g}, clock r {clock_r:.4g} c {clock_c:.4g}")
 
 
 if __name__ == "__main__":
