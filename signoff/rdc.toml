@@ -100,12 +100,6 @@ modes = ["func"]
 reason = "each reset enters a two-flop synchronizer in its own domain and acts synchronously after it"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets high during shift, where the synchronizer flops are chain links"
-
-[[crossing]]
 scheme = "synchroniser"
 from = [
   "u_ring.commit_request*", "u_ring.commit_ack*",
@@ -120,6 +114,11 @@ from = ["u_ring.commit_bus*", "u_ring.commit_result*", "u_ring.copy_bus*"]
 reason = "held stable while their request or acknowledge is up, and bounded by set_max_delay of one core period"
 
 # ALLOWED STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the ring_clk domain to the clk domain; open while ring_clk is low, transparent in shift only"
+
 [[allow]]
 what = "unread_input"
 names = ["post_data[155]", "post_data[156]", "post_data[157]", "post_data[158]", "post_data[159]"]
@@ -150,3 +149,78 @@ reason = "only syndrome bits 55:53 decide, so the low syndrome bits are not used
 module = "rdc_failover"
 text = ["default: begin"]
 reason = "the staging writer's phase register leaves reset at WRITE_IDLE and is only ever loaded with its seven named codes, so the eighth code of its three bits, and the default arm, cannot occur"
+
+# POWER
+# Feed points on every M9 strap at the 21.6 um pitch that the chip grid
+# guarantees; flow/2_floorplan.tcl writes the same list from the strap
+# positions into build/layout/power_sources.toml.
+[power]
+sources.VDD = [
+  ["M9", 269.560, 12.951], ["M9", 269.560, 34.551], ["M9", 269.560, 56.151], ["M9", 269.560, 77.751],
+  ["M9", 269.560, 99.351], ["M9", 269.560, 120.951], ["M9", 269.560, 142.551], ["M9", 269.560, 164.151],
+  ["M9", 269.560, 185.751], ["M9", 247.960, 12.951], ["M9", 247.960, 34.551], ["M9", 247.960, 56.151],
+  ["M9", 247.960, 77.751], ["M9", 247.960, 99.351], ["M9", 247.960, 120.951], ["M9", 247.960, 142.551],
+  ["M9", 247.960, 164.151], ["M9", 247.960, 185.751], ["M9", 226.360, 12.951], ["M9", 226.360, 34.551],
+  ["M9", 226.360, 56.151], ["M9", 226.360, 77.751], ["M9", 226.360, 99.351], ["M9", 226.360, 120.951],
+  ["M9", 226.360, 142.551], ["M9", 226.360, 164.151], ["M9", 226.360, 185.751], ["M9", 204.760, 12.951],
+  ["M9", 204.760, 34.551], ["M9", 204.760, 56.151], ["M9", 204.760, 77.751], ["M9", 204.760, 99.351],
+  ["M9", 204.760, 120.951], ["M9", 204.760, 142.551], ["M9", 204.760, 164.151], ["M9", 204.760, 185.751],
+  ["M9", 183.160, 12.951], ["M9", 183.160, 34.551], ["M9", 183.160, 56.151], ["M9", 183.160, 77.751],
+  ["M9", 183.160, 99.351], ["M9", 183.160, 120.951], ["M9", 183.160, 142.551], ["M9", 183.160, 164.151],
+  ["M9", 183.160, 185.751], ["M9", 161.560, 12.951], ["M9", 161.560, 34.551], ["M9", 161.560, 56.151],
+  ["M9", 161.560, 77.751], ["M9", 161.560, 99.351], ["M9", 161.560, 120.951], ["M9", 161.560, 142.551],
+  ["M9", 161.560, 164.151], ["M9", 161.560, 185.751], ["M9", 139.960, 12.951], ["M9", 139.960, 34.551],
+  ["M9", 139.960, 56.151], ["M9", 139.960, 77.751], ["M9", 139.960, 99.351], ["M9", 139.960, 120.951],
+  ["M9", 139.960, 142.551], ["M9", 139.960, 164.151], ["M9", 139.960, 185.751], ["M9", 118.360, 12.951],
+  ["M9", 118.360, 34.551], ["M9", 118.360, 56.151], ["M9", 118.360, 77.751], ["M9", 118.360, 99.351],
+  ["M9", 118.360, 120.951], ["M9", 118.360, 142.551], ["M9", 118.360, 164.151], ["M9", 118.360, 185.751],
+  ["M9", 96.760, 12.951], ["M9", 96.760, 34.551], ["M9", 96.760, 56.151], ["M9", 96.760, 77.751],
+  ["M9", 96.760, 99.351], ["M9", 96.760, 120.951], ["M9", 96.760, 142.551], ["M9", 96.760, 164.151],
+  ["M9", 96.760, 185.751], ["M9", 75.160, 12.951], ["M9", 75.160, 34.551], ["M9", 75.160, 56.151],
+  ["M9", 75.160, 77.751], ["M9", 75.160, 99.351], ["M9", 75.160, 120.951], ["M9", 75.160, 142.551],
+  ["M9", 75.160, 164.151], ["M9", 75.160, 185.751], ["M9", 53.560, 12.951], ["M9", 53.560, 34.551],
+  ["M9", 53.560, 56.151], ["M9", 53.560, 77.751], ["M9", 53.560, 99.351], ["M9", 53.560, 120.951],
+  ["M9", 53.560, 142.551], ["M9", 53.560, 164.151], ["M9", 53.560, 185.751], ["M9", 31.960, 12.951],
+  ["M9", 31.960, 34.551], ["M9", 31.960, 56.151], ["M9", 31.960, 77.751], ["M9", 31.960, 99.351],
+  ["M9", 31.960, 120.951], ["M9", 31.960, 142.551], ["M9", 31.960, 164.151], ["M9", 31.960, 185.751],
+  ["M9", 10.360, 12.951], ["M9", 10.360, 34.551], ["M9", 10.360, 56.151], ["M9", 10.360, 77.751],
+  ["M9", 10.360, 99.351], ["M9", 10.360, 120.951], ["M9", 10.360, 142.551], ["M9", 10.360, 164.151],
+  ["M9", 10.360, 185.751],
+]
+sources.VSS = [
+  ["M9", 266.360, 12.951], ["M9", 266.360, 34.551], ["M9", 266.360, 56.151], ["M9", 266.360, 77.751],
+  ["M9", 266.360, 99.351], ["M9", 266.360, 120.951], ["M9", 266.360, 142.551], ["M9", 266.360, 164.151],
+  ["M9", 266.360, 185.751], ["M9", 244.760, 12.951], ["M9", 244.760, 34.551], ["M9", 244.760, 56.151],
+  ["M9", 244.760, 77.751], ["M9", 244.760, 99.351], ["M9", 244.760, 120.951], ["M9", 244.760, 142.551],
+  ["M9", 244.760, 164.151], ["M9", 244.760, 185.751], ["M9", 223.160, 12.951], ["M9", 223.160, 34.551],
+  ["M9", 223.160, 56.151], ["M9", 223.160, 77.751], ["M9", 223.160, 99.351], ["M9", 223.160, 120.951],
+  ["M9", 223.160, 142.551], ["M9", 223.160, 164.151], ["M9", 223.160, 185.751], ["M9", 201.560, 12.951],
+  ["M9", 201.560, 34.551], ["M9", 201.560, 56.151], ["M9", 201.560, 77.751], ["M9", 201.560, 99.351],
+  ["M9", 201.560, 120.951], ["M9", 201.560, 142.551], ["M9", 201.560, 164.151], ["M9", 201.560, 185.751],
+  ["M9", 179.960, 12.951], ["M9", 179.960, 34.551], ["M9", 179.960, 56.151], ["M9", 179.960, 77.751],
+  ["M9", 179.960, 99.351], ["M9", 179.960, 120.951], ["M9", 179.960, 142.551], ["M9", 179.960, 164.151],
+  ["M9", 179.960, 185.751], ["M9", 158.360, 12.951], ["M9", 158.360, 34.551], ["M9", 158.360, 56.151],
+  ["M9", 158.360, 77.751], ["M9", 158.360, 99.351], ["M9", 158.360, 120.951], ["M9", 158.360, 142.551],
+  ["M9", 158.360, 164.151], ["M9", 158.360, 185.751], ["M9", 136.760, 12.951], ["M9", 136.760, 34.551],
+  ["M9", 136.760, 56.151], ["M9", 136.760, 77.751], ["M9", 136.760, 99.351], ["M9", 136.760, 120.951],
+  ["M9", 136.760, 142.551], ["M9", 136.760, 164.151], ["M9", 136.760, 185.751], ["M9", 115.160, 12.951],
+  ["M9", 115.160, 34.551], ["M9", 115.160, 56.151], ["M9", 115.160, 77.751], ["M9", 115.160, 99.351],
+  ["M9", 115.160, 120.951], ["M9", 115.160, 142.551], ["M9", 115.160, 164.151], ["M9", 115.160, 185.751],
+  ["M9", 93.560, 12.951], ["M9", 93.560, 34.551], ["M9", 93.560, 56.151], ["M9", 93.560, 77.751],
+  ["M9", 93.560, 99.351], ["M9", 93.560, 120.951], ["M9", 93.560, 142.551], ["M9", 93.560, 164.151],
+  ["M9", 93.560, 185.751], ["M9", 71.960, 12.951], ["M9", 71.960, 34.551], ["M9", 71.960, 56.151],
+  ["M9", 71.960, 77.751], ["M9", 71.960, 99.351], ["M9", 71.960, 120.951], ["M9", 71.960, 142.551],
+  ["M9", 71.960, 164.151], ["M9", 71.960, 185.751], ["M9", 50.360, 12.951], ["M9", 50.360, 34.551],
+  ["M9", 50.360, 56.151], ["M9", 50.360, 77.751], ["M9", 50.360, 99.351], ["M9", 50.360, 120.951],
+  ["M9", 50.360, 142.551], ["M9", 50.360, 164.151], ["M9", 50.360, 185.751], ["M9", 28.760, 12.951],
+  ["M9", 28.760, 34.551], ["M9", 28.760, 56.151], ["M9", 28.760, 77.751], ["M9", 28.760, 99.351],
+  ["M9", 28.760, 120.951], ["M9", 28.760, 142.551], ["M9", 28.760, 164.151], ["M9", 28.760, 185.751],
+  ["M9", 7.160, 12.951], ["M9", 7.160, 34.551], ["M9", 7.160, 56.151], ["M9", 7.160, 77.751],
+  ["M9", 7.160, 99.351], ["M9", 7.160, 120.951], ["M9", 7.160, 142.551], ["M9", 7.160, 164.151],
+  ["M9", 7.160, 185.751],
+]
+
+# The block's share of the 3% static drop; the chip grid takes the other 1%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2
