@@ -102,6 +102,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # origin is a multiple of 0.048 um in y.
 set halo 0.54
 set channel 8.0
+set macro_gap 0.216
 set banks [macros_by_index fakeram_256x128 8]
 set fills [macros_by_index fakeram7_64x256 2]
 set tags [macros_by_index fakeregfile_64x64 2]
@@ -112,9 +113,11 @@ set states [macros_by_index fakeregfile_128x64 2]
 # input flops and that pair's quarter of the window register. Neighbouring
 # pairs stand back to back, so no short rows are left between them. Every
 # origin is rounded up to a whole site, so a channel is up to one site wider
-# than its nominal 8 um.
+# than its nominal 8 um. Back-to-back macros keep a gap of four sites,
+# since their obstructions reach their edges and would break the spacing
+# rules if they abutted.
 set bank_width [macro_width [lindex $banks 0]]
-set pair_width [expr {2 * $bank_width + $channel + 2 * $site_width}]
+set pair_width [expr {2 * $bank_width + $channel + $macro_gap + 2 * $site_width}]
 set x [snap_down [expr {$keep_x0 - 4 * $pair_width - $halo}] 0.432]
 for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [[lindex $banks [expr {2 * $pair}]] getName] \
@@ -122,18 +125,19 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [snap_up [expr {$x + $bank_width + $channel}] $site_width]
   place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}]] getName] \
     -location [list $x $core_y0] -orientation R0 -exact
-  set x [snap_up [expr {$x + $bank_width}] $site_width]
+  set x [snap_up [expr {$x + $bank_width + $macro_gap}] $site_width]
 }
 set bank_top [expr {$core_y0 + [macro_height [lindex $banks 0]]}]
 
 # Fill staging buffers: stacked at the north-west corner, flush with the west
-# edge, pins facing east toward the reissue path.
+# edge, pins facing east toward the reissue path, with the same gap between
+# them as between back-to-back macros.
 set fill_height [macro_height [lindex $fills 0]]
 set y [snap_down [expr {$core_y1 - $fill_height}] 0.048]
 foreach fill $fills {
   place_macro -macro_name [$fill getName] -location [list $core_x0 $y] -orientation MY -exact
   set fill_bottom $y
-  set y [snap_down [expr {$y - $fill_height}] 0.048]
+  set y [snap_down [expr {$y - $fill_height - $macro_gap}] 0.048]
 }
 
 # Tag arrays: back to back at the north centre, a band of rows above them for
@@ -144,7 +148,7 @@ set tag_y [snap_down [expr {$core_y1 - 8.64 - [macro_height [lindex $tags 0]]}] 
 set x [snap_down [expr {$centre_x - $tag_width}] 0.432]
 place_macro -macro_name [[lindex $tags 0] getName] -location [list $x $tag_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $tags 1] getName] \
-  -location [list [snap_up [expr {$x + $tag_width}] $site_width] $tag_y] -orientation MY -exact
+  -location [list [snap_up [expr {$x + $tag_width + $macro_gap}] $site_width] $tag_y] -orientation MY -exact
 
 # Slot-state arrays: back to back in the centre, between the bank row and the
 # tag arrays. Even slots face west to the post path, odd slots east to the
@@ -155,7 +159,7 @@ set state_y [snap_down [expr {($bank_top + $tag_y - $state_height) / 2.0}] 0.048
 set x [snap_down [expr {$centre_x - $state_width}] 0.432]
 place_macro -macro_name [[lindex $states 0] getName] -location [list $x $state_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $states 1] getName] \
-  -location [list [snap_up [expr {$x + $state_width}] $site_width] $state_y] -orientation MY -exact
+  -location [list [snap_up [expr {$x + $state_width + $macro_gap}] $site_width] $state_y] -orientation MY -exact
 
 foreach inst [concat $banks $fills $tags $states] {
   $inst setPlacementStatus FIRM
@@ -166,6 +170,28 @@ foreach inst [concat $banks $fills $tags $states] {
 # at both ends however short it is.
 tapcell -distance 20 -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
   -halo_width_x $halo -halo_width_y $halo
+
+# PIN ACCESS
+# The fill buffers and the tag and slot-state arrays sit among the logic
+# with up to 150 signal pins on one edge. A strip in front of that edge
+# takes no cells, so that the pin wires have room to fan out. The strip
+# starts past the end caps, which the taps put against the halo.
+set pin_strip 3.0
+set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
+set strip_gap [expr {$halo + $tap_width + $site_width}]
+foreach inst [concat $fills $tags $states] {
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] / double($dbu) + $strip_gap}]
+    set x1 [expr {$x0 + $pin_strip}]
+  } else {
+    set x1 [expr {[$box xMin] / double($dbu) - $strip_gap}]
+    set x0 [expr {$x1 - $pin_strip}]
+  }
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
 
 # PINS
 set corner_gap 3.0
@@ -208,16 +234,39 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro supply pins are M4 bars across the whole macro: M5 straps over each
-# macro join them and reach the M6 straps above.
+# Macro supply pins are M4 bars across the whole macro. Straps over each
+# macro join them on M5, M6 and M7 and reach the M8 straps above. Without
+# M7 straps of their own, macros that no core M7 strap crosses hung on a
+# few lengthened straps, and the first sign-off read 41% of static drop at
+# one tag array.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.216 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
+
+# PIN EDGE ON M5
+# The router reached the pins of these macros from M5 stubs right at their
+# edge, which broke the end-of-line and spacing rules against the macros'
+# M4 supply bars (about 320 violations). M5 is closed over a 0.4 um band on
+# the pin edge, so every pin is entered along its own M4 track.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [concat $fills $tags $states] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] - [um 0.1]}]
+    set x1 [expr {[$box xMax] + [um 0.3]}]
+  } else {
+    set x0 [expr {[$box xMin] - [um 0.3]}]
+    set x1 [expr {[$box xMin] + [um 0.1]}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
 
 # POWER SOURCES
 # Feed points on every M9 strap at a fixed pitch along it, for the IR-drop run.

@@ -22,6 +22,11 @@ foreach {x0 y0 x1 y1} [bank_channels] {
   create_blockage -region [list $x0 [expr {$y1 - $mouth}] $x1 $y1] -soft
 }
 
+# PORT BUFFERS
+# A port that meets logic other than a register gets a buffer of its own,
+# so that the drive and load of the port reach one cell.
+buffer_logic_ports BUFx2_ASAP7_75t_R
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density 0.62
 

@@ -20,128 +20,125 @@ proc macro_clock_pins {inst} {
   return $pins
 }
 
+proc is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Early arrival of a pin: the fast corner's, as every loaded corner is looked at.
-proc early_arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_min]
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} [pin_name $iterm]]]
 }
 
-proc late_arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max]
+proc db_inst_of {sta_pin} {
+  set name [string map {\\ {}} [get_full_name [$sta_pin instance]]]
+  return [[ord::get_db_block] findInst $name]
 }
 
-# Clock pins of the flops that drive a macro's inputs, through buffers.
-proc macro_input_flop_clocks {inst clock_pin} {
-  set clocks {}
-  foreach iterm [$inst getITerms] {
-    if {$iterm eq $clock_pin || ![$iterm isInputSignal] || [$iterm isClocked]} { continue }
-    set source [source_through_buffers [$iterm getNet]]
-    if {[lindex $source 0] ne "inst"} { continue }
-    set flop [lindex $source 1]
-    set clock [$flop findITerm CLK]
-    if {$clock ne "NULL"} {
-      dict set clocks $clock 1
-    }
+# Early or late arrival of the rising clock edge at a pin in one scene, in ps.
+proc clock_arrival {iterm scene side} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 [sta_pin $iterm]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+    error "no rising clock arrival at [pin_name $iterm] in $scene"
   }
-  return [dict keys $clocks]
+  return [expr {$side eq "early" ? $early : $late}]
 }
 
-# Moves a clock pin to the input of the buffer that drives it, step by step,
-# until it leads the given flop clocks by the lead. Only plain buffers are
-# passed, never a gate or an inverter. Returns the lead reached.
-proc move_clock_pin_earlier {pin flop_clocks lead} {
-  if {[llength $flop_clocks] == 0} {
-    return 0.0
-  }
-  while {1} {
-    set flops_early [tcl::mathfunc::min {*}[lmap clock $flop_clocks {early_arrival $clock}]]
-    set reached [expr {$flops_early - [early_arrival $pin]}]
-    if {$reached >= $lead} {
-      return $reached
-    }
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $reached
-    }
-    set buffer [$driver getInst]
-    if {![regexp {^(BUF|CKBUF)} [[$buffer getMaster] getName]]} {
-      return $reached
-    }
-    set upstream [[$buffer findITerm A] getNet]
-    $pin disconnect
-    $pin connect $upstream
-    estimate_parasitics -placement
-  }
-}
-
-# Registers at the ports: data from an input port, or output to an output
-# port, through buffers and inverters.
-proc port_registers {} {
-  set registers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [loads_through_buffers $net] {
-        set inst [$iterm getInst]
-        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-          dict set registers $inst 1
-        }
-      }
+# PORT REGISTERS
+# Registers within a few cells of a data port of the core clock: the ones
+# that capture an input and the ones that launch an output.
+proc port_registers {levels} {
+  set skip {clk ring_clk rst_n ring_rst_n scan_en}
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $skip || [string match scan_* $name] || [string match ring_* $name]} { continue }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
     } else {
-      set source [source_through_buffers $net]
-      if {[lindex $source 0] eq "inst" && [string match SDF* [[[lindex $source 1] getMaster] getName]]} {
-        dict set registers [lindex $source 1] 1
-      }
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -levels $levels] {
+    set inst [db_inst_of $pin]
+    if {$inst ne "NULL" && [is_register $inst]} {
+      dict set registers $inst 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -levels $levels] {
+    set inst [db_inst_of $pin]
+    if {$inst ne "NULL" && [is_register $inst]} {
+      dict set registers $inst 1
     }
   }
   return [dict keys $registers]
 }
 
-# Input pins reached from a net through buffers and inverters.
-proc loads_through_buffers {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-      set loads [concat $loads [loads_through_buffers [[$inst findITerm Y] getNet]]]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Register clock pins below a clock net, through the tree's buffers.
+# Register clock pins on a clock net, through buffers and inverters.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|CKBUF|INV|CKINV)} $master_name]} {
+    if {[is_tree_buffer $inst]} {
       set sinks [concat $sinks [clock_sinks [[$inst findITerm Y] getNet]]]
-    } elseif {[string match SDF* $master_name]} {
+    } elseif {[is_register $inst]} {
       lappend sinks $iterm
     }
   }
   return $sinks
 }
 
+# Every instance and net of a clock branch below a net, through tree
+# buffers and clock gates.
+proc clock_branch {net} {
+  set objects [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend objects $inst
+      set objects [concat $objects [clock_branch [[$inst findITerm Y] getNet]]]
+    } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend objects $inst
+      set objects [concat $objects [clock_branch [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $objects
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # Clock gates whose registers are all port registers.
-proc port_register_gates {} {
-  set ports [port_registers]
-  foreach inst $ports {
+proc port_register_gates {port_registers} {
+  foreach inst $port_registers {
     set is_port($inst) 1
   }
   set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  foreach gate [clock_gates] {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
     if {[llength $sinks] == 0} { continue }
     set all_ports 1
     foreach sink $sinks {
@@ -151,45 +148,124 @@ proc port_register_gates {} {
       }
     }
     if {$all_ports} {
-      lappend gates $inst
+      lappend gates $gate
     }
   }
-  puts "CTS [llength $ports] port registers, [llength $gates] clock gates with port registers alone"
   return $gates
 }
 
-proc mean_late_arrival {iterms} {
-  if {[llength $iterms] == 0} {
-    return 0.0
+# Nets of the ungated tree below a root net: the root and every net that a
+# tree buffer drives from it, never past a clock gate.
+proc ungated_tree_nets {root} {
+  set nets [list $root]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      set nets [concat $nets [ungated_tree_nets [[$inst findITerm Y] getNet]]]
+    }
   }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A root buffer for a branch, with the branch net on its output.
+proc branch_root {name master x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_root]
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Builds the tree of one branch alone from the clock root, then takes it
+# off the root and holds it. Returns the held objects and the input pins
+# that were on the root.
+proc build_branch {clock_net root tree_options} {
+  [$root findITerm A] connect $clock_net
+  clock_tree_synthesis {*}$tree_options
+  set objects [lrange [clock_branch $clock_net] 1 end]
+  set inputs {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+      $iterm disconnect
+    }
+  }
+  foreach object $objects {
+    $object setDoNotTouch 1
+  }
+  return [dict create objects $objects inputs $inputs]
+}
+
+proc distance_um {iterm x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [$iterm getAvgXY] - px py
+  return [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+}
+
+# MACRO LEAD
+# Clock pins of the core clock registers that start a path of at most a few
+# cells into a macro's data, address and enable pins. Longer paths have no
+# hold risk, and crossings from ring_clk have no hold relation.
+proc macro_input_flop_clocks {inst levels} {
+  set data_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend data_pins [sta_pin $iterm]
+    }
+  }
+  set clocks {}
+  foreach pin [get_fanin -to $data_pins -startpoints_only -levels $levels] {
+    set flop [db_inst_of $pin]
+    if {$flop ne "NULL" && [is_register $flop] && [clock_root [$flop findITerm CLK]] eq "clk"} {
+      dict set clocks [$flop findITerm CLK] 1
+    }
+  }
+  return [dict keys $clocks]
+}
+
+# Lead of a macro clock pin over its input flops in one scene: the earliest
+# flop clock less the macro clock, early edges both.
+proc macro_lead {clock_pin flop_clocks scene} {
+  set earliest [tcl::mathfunc::min {*}[lmap clock $flop_clocks {clock_arrival $clock $scene early}]]
+  return [expr {$earliest - [clock_arrival $clock_pin $scene early]}]
+}
+
+# Least lead at FF over every macro clock pin of a macro report, taking the
+# mean register where a macro has no input flop near.
+proc least_macro_lead {report mean_register} {
+  set least ""
+  foreach {inst pins flop_clocks} $report {
+    foreach pin $pins {
+      if {[llength $flop_clocks] > 0} {
+        set lead [macro_lead $pin $flop_clocks FF]
+      } else {
+        set lead [expr {$mean_register - [clock_arrival $pin FF early]}]
+      }
+      if {$least eq "" || $lead < $least} {
+        set least $lead
+      }
+    }
+  }
+  return $least
+}
+
+proc mean_late_arrival {iterms scene} {
   set sum 0.0
   foreach iterm $iterms {
-    set sum [expr {$sum + [late_arrival $iterm]}]
+    set sum [expr {$sum + [clock_arrival $iterm $scene late]}]
   }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# Hangs a clock gate on the input of the buffer that drives it, step by step,
-# while its registers arrive later than the target.
-proc move_gate_toward_root {gate target} {
-  set clock_pin [$gate findITerm CLK]
-  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-  while {[mean_late_arrival $sinks] > $target} {
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set buffer [$driver getInst]
-    if {![regexp {^(BUF|CKBUF)} [[$buffer getMaster] getName]]} { break }
-    $clock_pin disconnect
-    $clock_pin connect [[$buffer findITerm A] getNet]
-    estimate_parasitics -placement
-  }
-}
-
-proc report_port_register_insertion {gates target} {
-  set sinks {}
-  foreach gate $gates {
-    set sinks [concat $sinks [clock_sinks [[$gate findITerm GCLK] getNet]]]
-  }
-  puts [format "CTS %d registers on port gates, mean insertion %.1f ps at SS, target %.0f ps" \
-    [llength $sinks] [mean_late_arrival $sinks] $target]
+  return [expr {$sum / max(1, [llength $iterms])}]
 }

@@ -145,3 +145,61 @@ proc read_sdc_with_margin {path margin} {
     error $message
   }
 }
+
+# Markers in a report of the router's checker.
+proc count_violations {path} {
+  if {![file exists $path]} {
+    error "no violation report at $path"
+  }
+  set handle [open $path]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Puts a buffer on each data port whose net meets a cell other than a
+# register, a buffer or an inverter. Clock and scan enable ports are left to
+# their trees.
+proc buffer_logic_ports {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || $name in {clk ring_clk scan_en}} { continue }
+    set loads {}
+    set driver "NULL"
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+      if {![regexp {^(SDF|DFF|BUF|INV|fake)} [$cell getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic || ([$bterm getIoType] ne "INPUT" && $driver eq "NULL")} { continue }
+    set safe [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $master port_buffer_$safe]
+    set inner [odb::dbNet_create $block port_net_$safe]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $driver disconnect
+      $driver connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    incr count
+  }
+  puts "PLACE $count ports buffered"
+}

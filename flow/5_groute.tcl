@@ -1,0 +1,55 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+read_db $results/4_cts.odb
+source $tech_layer_rc
+source [file join [file dirname [info script]] layout_util.tcl]
+source [file join [file dirname [info script]] cts_util.tcl]
+set margin $tech_setup_margin(grt)
+set ::clock_tree_built 1
+read_sdc_with_margin $::env(SDC) $margin
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# Signals on M2 to M7, clocks on M4 to M7. M1 is left to the cells' own pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $reports/5_groute_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage_timing $reports/5_groute_before groute_before $margin
+
+# TIMING REPAIR
+# Repair on the global routes with the clock network held, as after the
+# tree, then route every net again. A full global route takes seconds here
+# and leaves no net of a new cell without its guide.
+set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
+  [clock_branch [[$block findBTerm ring_clk] getNet]]]
+foreach object $clock_network {
+  $object setDoNotTouch 1
+}
+# The scan enable is constant under this mode's case analysis, so repair
+# would pass its tree by. Its slew still counts at the test pins of the
+# clock gates, so the case is lifted for the design repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 0 -cap_margin 0
+read_sdc_with_margin $::env(SDC) $margin
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+unset_dont_use $tech_hold_only
+repair_timing -hold -hold_margin 5
+set_dont_use $tech_hold_only
+detailed_placement
+foreach object $clock_network {
+  $object setDoNotTouch 0
+}
+check_placement -verbose
+global_route -congestion_report_file $reports/5_groute_congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing $reports/5_groute groute $margin
+report_design_area
+
+write_db $results/5_1_groute.odb
+write_def $results/5_1_groute.def
+write_guides $results/5_1_groute.guide

@@ -1,0 +1,27 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+read_db $results/5_1_groute.odb
+source $tech_layer_rc
+source [file join [file dirname [info script]] layout_util.tcl]
+
+# DETAILED ROUTE
+# Pins are reached from M1, wires run on M2 to M7 along the global guides.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "ROUTE [count_violations $reports/5_route_drc.rpt] violations after detailed routing"
+
+# The database is written before extraction, which drops the router's
+# patches from the session.
+write_db $results/5_2_route.odb
+write_def $results/5_2_route.def
+
+# TIMING
+set margin $tech_setup_margin(drt)
+set ::clock_tree_built 1
+read_sdc_with_margin $::env(SDC) $margin
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+report_stage_timing $reports/5_route route $margin
+report_design_area

@@ -1,0 +1,80 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+read_db $results/5_2_route.odb
+source $tech_layer_rc
+source [file join [file dirname [info script]] layout_util.tcl]
+source [file join [file dirname [info script]] cts_util.tcl]
+set margin $tech_setup_margin(drt)
+set ::clock_tree_built 1
+read_sdc_with_margin $::env(SDC) $margin
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+report_stage_timing $reports/6_eco_before eco_before $margin
+
+# ECO ROUND
+# Only on a miss: repair on extracted wires with the clock network held,
+# legalize, take the wires off every net whose pins changed or moved, and
+# route those nets again incrementally.
+set setup_miss [expr {[sta::worst_slack -max] < 0}]
+set hold_miss [expr {[sta::worst_slack -min] < 0}]
+if {$setup_miss || $hold_miss} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
+    [clock_branch [[$block findBTerm ring_clk] getNet]]]
+  foreach object $clock_network {
+    $object setDoNotTouch 1
+  }
+
+  global_route -start_incremental
+  repair_design
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+  }
+  unset_dont_use $tech_hold_only
+  repair_timing -hold -hold_margin 0
+  set_dont_use $tech_hold_only
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO [dict size $touched] nets routed again"
+  global_route -end_incremental
+  foreach object $clock_network {
+    $object setDoNotTouch 0
+  }
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "ECO timing met on the routed database, no round run"
+}
+detailed_route -check_only -output_drc $reports/6_eco_check.rpt
+puts "ECO [count_violations $reports/6_eco_check.rpt] routing violations"
+
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+report_stage_timing $reports/6_eco eco $margin
