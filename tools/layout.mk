@@ -6,7 +6,7 @@
 
 LAYOUT_DIR := build/layout
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
-LAYOUT_THREADS := 6
+LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 LAYOUT_SDC := constraints/rdc_func.sdc
 LAYOUT_TOOL := laypnr
@@ -14,8 +14,11 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 LAYOUT_LEFS = $(TECH_LEF) $(TECH_MACRO_LEF)
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
+EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
+
 LAYOUT_ENV = TECH_SETUP=$(TECH_DIR)/tech.tcl LAYOUT_THREADS=$(LAYOUT_THREADS) \
-  RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
+  RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS=$(VIEWS_DIR)
 
 # $(call layout_stage,NAME[,CORNERS]) runs flow/NAME.tcl at the corners
 # given (SS alone by default) and keeps its log; a failed session shows its
@@ -29,8 +32,13 @@ FLOORPLAN_INPUTS = flow/2_floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
 SCAN_INPUTS = flow/3_scan.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_floorplan.odb
 PLACE_INPUTS = flow/3_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
 CTS_INPUTS = flow/4_cts.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb
+GROUTE_INPUTS = flow/5_groute.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/4_cts.odb
+ROUTE_INPUTS = flow/5_route.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/5_1_groute.odb
+ECO_INPUTS = flow/6_eco.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/5_2_route.odb
+FINISH_INPUTS = flow/7_finish.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/6_eco.odb
+VIEWS_INPUTS = flow/7_views.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/6_final.odb
 
-.PHONY: floorplan scan place cts check-floorplan check-floorplan-test ci-place layout-picture
+.PHONY: floorplan scan place cts groute route eco finish views gds check-floorplan check-floorplan-test ci-place layout-picture route-picture
 
 floorplan: synth
 	$(call stamped,$(LAYOUT_DIR)/.floorplan.md5,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,2_floorplan))
@@ -47,6 +55,60 @@ place: scan
 cts: place
 	$(call stamped,$(LAYOUT_DIR)/.cts.md5,$(CTS_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,4_cts,SS FF))
 	@grep -h "^TIMING\|^CTS" $(LAYOUT_LOGS)/4_cts.log
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow and
+# with setup within GROUTE_WNS_FLOOR ps of met at SS, stage margin
+# included. The floor is the margin that routing and the ECO round have
+# been seen to win back.
+GROUTE_WNS_FLOOR ?= -60
+groute: cts
+	$(call stamped,$(LAYOUT_DIR)/.groute.md5,$(GROUTE_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,5_groute,SS FF))
+	@grep -h "^TIMING" $(LAYOUT_LOGS)/5_groute.log
+
+route: groute
+	@overflow=$$(awk '/^Total /{value=$$NF} END{print value}' $(LAYOUT_LOGS)/5_groute.log); \
+	wns=$$(awk '/^TIMING groute wns .* includes /{value=$$4} END{print value}' $(LAYOUT_LOGS)/5_groute.log); \
+	if [ -z "$$overflow" ] || [ -z "$$wns" ]; then echo "route: no overflow or slack line in the global route log" >&2; exit 1; fi; \
+	if [ "$$overflow" != "0" ]; then echo "route: global route overflow $$overflow, not routing" >&2; exit 1; fi; \
+	if awk -v wns=$$wns -v floor=$(GROUTE_WNS_FLOOR) 'BEGIN{exit !(wns < floor)}'; then \
+	  echo "route: setup $$wns ps at global route is below $(GROUTE_WNS_FLOOR) ps, not routing" >&2; exit 1; fi
+	$(call stamped,$(LAYOUT_DIR)/.route.md5,$(ROUTE_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,5_route,SS FF))
+	@grep -h "^TIMING\|^ROUTE" $(LAYOUT_LOGS)/5_route.log
+
+eco: route
+	$(call stamped,$(LAYOUT_DIR)/.eco.md5,$(ECO_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,6_eco,SS FF))
+	@grep -h "^TIMING\|^ECO" $(LAYOUT_LOGS)/6_eco.log
+
+finish: eco
+	$(call stamped,$(LAYOUT_DIR)/.finish.md5,$(FINISH_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,7_finish,SS FF))
+	@grep -h "^TIMING" $(LAYOUT_LOGS)/7_finish.log
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, so that
+# no other corner's delays reach it. The final DEF, netlist, SDC and SPEF
+# come from the finish stage and are copied beside the views.
+VIEWS_DIR := build/views
+VIEW_CORNERS := SS TT FF
+views: finish gds
+	mkdir -p $(VIEWS_DIR)
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_stage,7_views,$(corner)) && mv $(LAYOUT_LOGS)/7_views.log $(LAYOUT_LOGS)/7_views_$(corner).log &&) true
+	cp $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).spef) $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# GDS
+# The macros have no layout in the kit and stay black boxes.
+GDS_ALLOW_EMPTY := fake(ram|regfile).*
+gds: finish
+	python3 scripts/def_to_gds.py --lyt $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(addprefix --gds ,$(TECH_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) \
+	  $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+
+# The routed picture is drawn narrower than the placed one to stay under
+# 300 KB with every wire in it.
+route-picture: finish
+	LAYOUT_PICTURE_WIDTH=520 scripts/layout_picture $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.png $(LAYOUT_LEFS)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: place
