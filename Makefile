@@ -41,6 +41,14 @@ tech:
 	@test -d "$(KIT)" || { echo "tech: kit not found at '$(KIT)' (FLOW_HOME)" >&2; exit 1; }
 	$(call stamped,$(TECH_DIR)/.inputs.md5,$(TECH_INPUTS),macros $(DESIGN_MACROS),python3 flow/tech/setup.py --rules flow/tech/asap7.toml --design design.json --out $(TECH_DIR))
 
+# The set-up's variables are read by the stages below, so make builds the
+# set-up first and then reads its variables afresh.
+ifndef TECH_BUILDING
+$(TECH_DIR)/tech.mk:
+	$(MAKE) --no-print-directory TECH_BUILDING=1 tech
+endif
+-include $(TECH_DIR)/tech.mk
+
 # TOOL STAGES
 # tools/*.mk give synth and equiv, the layout stages from floorplan on
 # (floorplan, place and what follows), sim, and their commands.
