@@ -283,7 +283,8 @@ Miss and eviction
 ~~~~~~~~~~~~~~~~~
 
 A miss at stage 3 holds its port (ready low) and goes to the miss handler. The
-handler chooses a victim in the set in this order: an invalid way, a way that
+port stays held until its queue is empty, because the entries behind the miss
+were taken before it was known and wait for it. The handler chooses a victim in the set in this order: an invalid way, a way that
 is neither busy nor open, then the round-robin way that is not busy. The
 victim's valid bit is cleared at once and forwarded to stage 3, so later
 operations on the victim miss. Operations on the victim already past stage 3
@@ -379,7 +380,8 @@ The walk reads eight summary entries a cycle, so it covers the 256 slots in 32
 cycles and then the table in 8. Every valid open slot on a dropped plane is
 marked busy. Every table entry on a dropped plane gets its refetch bit, and the
 sequencer hands it to the miss handler, which fetches it into a slot that is
-not busy and marks it busy there. A plane that drops during a walk is walked in
+not busy and marks it busy there. This also holds when an operation of the
+connection fetches it first, and when the plane has come up again meanwhile. A plane that drops during a walk is walked in
 a following pass.
 
 A job starts with one pipeline operation, which reads the tag (for the QPN in

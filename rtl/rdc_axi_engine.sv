@@ -402,7 +402,8 @@ module rdc_axi_engine (
   );
 
   rdc_skid_buffer #(
-    .WIDTH (289)
+    .WIDTH     (289),
+    .RESET_LOW (1)
   ) u_w_slice (
     .clk       (clk),
     .rst       (rst),

@@ -17,6 +17,8 @@ module rdc_evict_table (
   input  logic [1:0]    write_plane,
   input  logic          write_refetch,
 
+  input  logic [5:0]    query_index,
+  output logic          query_refetch,  // the entry waits for a refetch after a drop
   output logic [5:0]    free_index,   // registered, valid while not full
   output logic          full,
 
@@ -56,10 +58,16 @@ module rdc_evict_table (
     logic entry_clk;
     rdc_clock_gate u_entry_gate (.clk(clk), .enable(write & (write_index == 6'(i))), .test_enable(scan_en), .gated_clk(entry_clk));
 
+    logic [23:0] entry_qpn;
+    logic [1:0]  entry_plane;
+
     always_ff @(posedge entry_clk) begin
-      qpn[i] <= write_qpn;
-      plane[i] <= write_plane;
+      entry_qpn <= write_qpn;
+      entry_plane <= write_plane;
     end
+
+    assign qpn[i] = entry_qpn;
+    assign plane[i] = entry_plane;
   end
 
   // FLAGS
@@ -91,6 +99,8 @@ module rdc_evict_table (
       end
     end
   end
+
+  assign query_refetch = refetch[query_index];
 
   // FREE ENTRY AND REFETCH PICK
   logic [5:0]  free_next;

@@ -32,6 +32,7 @@ module rdc_failover
   output op_t           request_op,
   input  logic          granted,
   input  logic          held,
+  input  logic          missed,            // the sequencer's refetch missed at the tag compare
   input  logic          s6_valid,
   input  op_t           s6_op,
   input  logic [7:0]    s6_slot,
@@ -227,6 +228,11 @@ module rdc_failover
   logic [5:0]  refetch_index;
   logic [23:0] refetch_qpn;
 
+  // A refetch into a set whose ways are all held by a job waits for the job to end.
+  // A job that ends while the refetch is still on its way to the tag compare
+  // would be missed by the arbiter's wait, so the sequencer keeps its own note.
+  logic refetch_retry;
+
   logic refetch_clk;
   rdc_clock_gate u_refetch_gate (.clk(clk), .enable(rst | pick_valid | refetch_active), .test_enable(scan_en), .gated_clk(refetch_clk));
 
@@ -234,10 +240,12 @@ module rdc_failover
     if (rst) begin
       refetch_active <= 1'b0;
       refetch_issued <= 1'b0;
+      refetch_retry <= 1'b0;
     end else if (!refetch_active) begin
       if (pick_valid) begin
         refetch_active <= 1'b1;
         refetch_issued <= 1'b0;
+        refetch_retry <= 1'b0;
         refetch_index <= pick_index;
         refetch_qpn <= pick_qpn;
       end
@@ -246,8 +254,13 @@ module rdc_failover
         refetch_active <= 1'b0;
       end else if (granted && job_phase != JOB_READ) begin
         refetch_issued <= 1'b1;
-      end else if (held) begin
+      end else if (missed) begin
         refetch_issued <= 1'b0;
+      end
+      if (granted && job_phase != JOB_READ) begin
+        refetch_retry <= 1'b0;
+      end else if (busy_clear) begin
+        refetch_retry <= 1'b1;
       end
     end
   end
@@ -266,7 +279,7 @@ module rdc_failover
       request_op.qpn = {18'd0, job_slot[7:2]};
       request_op.way = job_slot[1:0];
     end else begin
-      request = refetch_active & ~refetch_issued & ~held;
+      request = refetch_active & ~refetch_issued & (~held | refetch_retry);
       request_op.kind = OP_REFETCH;
       request_op.qpn = refetch_qpn;
     end
@@ -484,6 +497,7 @@ module rdc_failover
   logic [22:0]  chunk_host_pair;
   logic [2:0]   chip_index;
   logic         chunk_final;
+  logic         chunk_last;       // the chunk in the buffer being written ends the job
   logic [23:0]  host_left;
   logic [6:0]   chunk_target;
   logic [2:0]   burst_beats;
@@ -572,6 +586,7 @@ module rdc_failover
           if (writer_start) begin
             write_phase <= WRITE_HOST;
             chunk_host_rows <= chunk_final ? 7'(host_left) : chunk_target;
+            chunk_last <= chunk_final;
             chunk_host_pair <= read_pair;
             chunk_issued <= '0;
             write_row <= '0;
@@ -597,17 +612,17 @@ module rdc_failover
             if (aborting) begin
               write_phase <= WRITE_IDLE;
               writer_done <= 1'b1;
-            end else if (chunk_final && chip_pairs != 24'd0) begin
+            end else if (chunk_last && chip_pairs != 24'd0) begin
               write_phase <= WRITE_WINDOW;
             end else begin
               write_phase <= WRITE_IDLE;
               buffer_full[write_buffer] <= 1'b1;
-              buffer_final[write_buffer] <= chunk_final;
+              buffer_final[write_buffer] <= chunk_last;
               buffer_host_rows[write_buffer] <= chunk_host_rows;
               buffer_rows[write_buffer] <= chunk_host_rows;
               buffer_host_pair[write_buffer] <= chunk_host_pair;
               write_buffer <= ~write_buffer;
-              writer_done <= chunk_final;
+              writer_done <= chunk_last;
             end
           end
         end

@@ -18,6 +18,7 @@ module rdc_miss_handler
   input  logic [71:0]   miss_tags,
   input  logic          miss_table_hit,
   input  logic [5:0]    miss_table_index,
+  input  logic          miss_table_refetch,
   output logic          idle,
   output logic          take,
 
@@ -203,6 +204,7 @@ module rdc_miss_handler
   // REQUEST REGISTERS
   op_t         requester;
   logic        requester_in_table;
+  logic        requester_refetch;
   logic [5:0]  requester_index;
   logic        victim_was_valid;
   logic        victim_entry;
@@ -223,6 +225,7 @@ module rdc_miss_handler
   always_ff @(posedge request_clk) begin
     requester <= miss_op;
     requester_in_table <= miss_table_hit;
+    requester_refetch <= miss_table_hit & miss_table_refetch;
     requester_index <= miss_table_hit ? miss_table_index : table_free_index;
     victim_was_valid <= victim_valid[victim_way];
     victim_entry <= victim_needs_entry;
@@ -457,7 +460,9 @@ module rdc_miss_handler
 
   // WINDOW REGISTER
   assign window_want = phase == WINDOW_WAIT;
-  assign window_owned = (phase == WINDOW_LOAD) | (phase == SPILL_ADDRESS) | (phase == SPILL_BEAT) | (phase == SPILL_BUS) | (phase == SPILL_DATA);
+  // The window stays owned between the two bursts of a spill split at the ring end.
+  assign window_owned = (phase == WINDOW_LOAD) | (phase == SPILL_ADDRESS) | (phase == SPILL_BEAT) | (phase == SPILL_BUS) | (phase == SPILL_DATA)
+                      | (phase == SPILL_PREPARE);
   assign window_read = (phase == WINDOW_WAIT) & ~window_other_busy;
   assign window_slot = slot;
   assign beat_valid = phase == SPILL_BEAT;
@@ -556,11 +561,12 @@ module rdc_miss_handler
   // COMPLETION
   assign wake = (phase == FILL_WAIT) & fill_done;
   assign refetch_done = wake & (requester.source == SRC_FAILOVER);
+  // A window that a drop flagged for refetch gets its job even when the plane has risen again meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_job <= 1'b0;
     end else begin
-      fetch_job <= wake & (fill_state.base != fill_state.head) & ~plane_up[request_op.plane];
+      fetch_job <= wake & (fill_state.base != fill_state.head) & (~plane_up[request_op.plane] | requester_refetch);
     end
     fetch_job_slot <= slot;
   end

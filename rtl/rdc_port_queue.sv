@@ -77,9 +77,13 @@ module rdc_port_queue #(
     logic entry_clk;
     rdc_clock_gate u_entry_gate (.clk(clk), .enable(push & (write_pointer[2:0] == i)), .test_enable(scan_en), .gated_clk(entry_clk));
 
+    logic [WIDTH-1:0] entry;
+
     always_ff @(posedge entry_clk) begin
-      entries[i] <= port_data;
+      entry <= port_data;
     end
+
+    assign entries[i] = entry;
   end
 
   // ISSUE
@@ -103,14 +107,15 @@ module rdc_port_queue #(
 
   // READY
   // Ready is set only with room for the entry in the port register and one more transfer, because the valid input is not looked at.
-  // A port whose operation missed keeps ready low until that operation commits.
+  // A port whose operation missed keeps ready low until its queue is empty. The entries
+  // behind the miss were taken before it was known and wait for it, so ready rising
+  // again tells the sender that every operation it handed over has been applied.
   logic       missed;
-  logic [2:0] missed_entry;
   logic       missed_next;
   logic       missed_done;
 
   assign occupancy = {1'b0, write_pointer - commit_pointer} + {4'd0, port_valid} + {4'd0, in_ready} - {4'd0, commit};
-  assign missed_done = commit & (commit_pointer[2:0] == missed_entry);
+  assign missed_done = (write_pointer == commit_pointer + {3'd0, commit}) & ~port_valid;
   assign missed_next = miss | (missed & ~missed_done);
   assign ready_next = (occupancy < 5'(DEPTH)) & ~missed_next;
 
@@ -122,9 +127,6 @@ module rdc_port_queue #(
       missed <= 1'b0;
     end else begin
       missed <= missed_next;
-    end
-    if (miss) begin
-      missed_entry <= rollback_entry;
     end
   end
 

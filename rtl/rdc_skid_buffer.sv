@@ -1,6 +1,7 @@
 // Register slice with a registered ready toward its source and outputs from flops.
 module rdc_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESET_LOW = 0         // low data bits cleared by reset
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -57,7 +58,7 @@ module rdc_skid_buffer #(
   // The out_ready input selects the load but never opens a gate.
   rdc_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (spare_valid | take_in),
+    .enable      ((rst & (RESET_LOW > 0)) | spare_valid | take_in),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -69,10 +70,32 @@ module rdc_skid_buffer #(
     .gated_clk   (spare_clk)
   );
 
+  logic [WIDTH-1:0]         out_next;
+  logic [WIDTH-1:RESET_LOW] out_held;
+
+  assign out_next = spare_valid ? spare_data : in_data;
+
   always_ff @(posedge out_clk) begin
     if (out_open) begin
-      out_data <= spare_valid ? spare_data : in_data;
+      out_held <= out_next[WIDTH-1:RESET_LOW];
     end
+  end
+
+  // Control bits in the data word (such as a last flag) must be known after reset.
+  if (RESET_LOW > 0) begin : g_reset_low
+    logic [RESET_LOW-1:0] out_low;
+
+    always_ff @(posedge out_clk) begin
+      if (rst) begin
+        out_low <= '0;
+      end else if (out_open) begin
+        out_low <= out_next[RESET_LOW-1:0];
+      end
+    end
+
+    assign out_data = {out_held, out_low};
+  end else begin : g_plain
+    assign out_data = out_held;
   end
 
   always_ff @(posedge spare_clk) begin

@@ -240,6 +240,9 @@ module rdc_top #(
 
   logic [23:0] lookup_qpn;
   logic        lookup_hit;
+  logic        s4_table_hit;
+  logic [5:0]  s4_table_index;
+  logic        table_query_refetch;
   logic [5:0]  lookup_index;
   logic        table_write;
   logic [5:0]  table_write_index;
@@ -278,7 +281,9 @@ module rdc_top #(
     .pick_qpn      (pick_qpn),
     .refetch_clear (refetch_clear),
     .clear_index   (refetch_clear_index),
-    .clear_qpn     (refetch_clear_qpn)
+    .clear_qpn     (refetch_clear_qpn),
+    .query_index   (s4_table_index),
+    .query_refetch (table_query_refetch)
   );
 
   // TAG STAGES
@@ -295,8 +300,6 @@ module rdc_top #(
   logic        s4_hit;
   logic [1:0]  s4_way;
   logic [71:0] s4_tags;
-  logic        s4_table_hit;
-  logic [5:0]  s4_table_index;
 
   rdc_tag_store u_tags (
     .clk            (clk),
@@ -478,6 +481,7 @@ module rdc_top #(
     .miss_tags           (s4_tags),
     .miss_table_hit      (s4_table_hit),
     .miss_table_index    (s4_table_index),
+    .miss_table_refetch  (table_query_refetch),
     .idle                (handler_idle),
     .take                (handler_take),
     .s3_valid            (s3_valid),
@@ -584,6 +588,7 @@ module rdc_top #(
     .request_op        (failover_op),
     .granted           (grant[SRC_FAILOVER]),
     .held              (held[SRC_FAILOVER]),
+    .missed            (hold_set[SRC_FAILOVER]),
     .s6_valid          (s6_valid),
     .s6_op             (s6_op),
     .s6_slot           (s6_slot),
