@@ -90,17 +90,23 @@ module rdc_slot_summary (
   logic plane_clk;
   rdc_clock_gate u_plane_gate (.clk(clk), .enable(rst | (state_write & state_plane_write) | job_plane_write), .test_enable(scan_en), .gated_clk(plane_clk));
 
-  always_ff @(posedge plane_clk) begin
-    if (rst) begin
-      plane <= '0;
-    end else begin
-      if (state_write && state_plane_write) begin
-        plane[2*state_slot +: 2] <= state_plane;
-      end
-      if (job_plane_write) begin
-        plane[2*job_plane_slot +: 2] <= job_plane;
+  // One register per slot, so that every reading of the RTL decodes the slot
+  // the same way; an indexed part-select write of the flat vector read back
+  // differently in the mutant check's front end.
+  for (genvar s = 0; s < 256; s++) begin : g_plane
+    logic [1:0] slot_plane;
+
+    always_ff @(posedge plane_clk) begin
+      if (rst) begin
+        slot_plane <= '0;
+      end else if (job_plane_write && job_plane_slot == 8'(s)) begin
+        slot_plane <= job_plane;
+      end else if (state_write && state_plane_write && state_slot == 8'(s)) begin
+        slot_plane <= state_plane;
       end
     end
+
+    assign plane[2*s +: 2] = slot_plane;
   end
 
   // BUSY
@@ -119,12 +125,18 @@ module rdc_slot_summary (
   logic pointer_clk;
   rdc_clock_gate u_pointer_gate (.clk(clk), .enable(rst | pointer_write), .test_enable(scan_en), .gated_clk(pointer_clk));
 
-  always_ff @(posedge pointer_clk) begin
-    if (rst) begin
-      pointers <= '0;
-    end else begin
-      pointers[2*pointer_set +: 2] <= pointer_value;
+  for (genvar set = 0; set < 64; set++) begin : g_pointer
+    logic [1:0] set_pointer;
+
+    always_ff @(posedge pointer_clk) begin
+      if (rst) begin
+        set_pointer <= '0;
+      end else if (pointer_set == 6'(set)) begin
+        set_pointer <= pointer_value;
+      end
     end
+
+    assign pointers[2*set +: 2] = set_pointer;
   end
 
 endmodule
