@@ -42,6 +42,9 @@ estimate_parasitics -placement
 report_stage_timing $reports/3_place place $margin
 
 report_design_area
+
+# The port buffers are new instances: tie their supply pins to the rails.
+global_connect
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
