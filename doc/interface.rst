@@ -413,8 +413,10 @@ arrives meanwhile. An acknowledgment without contention takes effect at most 7
 cycles after its port register, and the queue holds at most REISSUE_DEPTH
 entries and the port register, so at most 16 descriptors covered by it are sent
 on a reissue port after it was taken. An acknowledgment that waits behind a
-held port (a miss) takes effect only once its turn comes, and the bound counts
-from then.
+held port (a miss) takes effect only once its turn comes. A port held by a miss
+keeps ready low until every operation it took has been applied, so for such an
+acknowledgment the bound counts from the first cycle at which its port is ready
+again.
 
 - A connection's descriptors appear on one reissue port in PSN order. The order
   between connections is free.
