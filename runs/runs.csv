@@ -6,3 +6,12 @@ cts_first,f7ed96b with the layout scripts uncommitted,cts (trial; tree not sound
 synth_first_d2,7e195c4 with the RTL uncommitted,synthesis (REISSUE_DEPTH 2),-389.9,-31349.4,,,,26795,72540
 synth_first_d4,7e195c4 with the RTL uncommitted,synthesis (REISSUE_DEPTH 4),-443.8,-38910.1,,,,27406,75579
 synth_first_d6,7e195c4 with the RTL uncommitted,synthesis (REISSUE_DEPTH 6),-462.8,-39323.7,,,,28022,78413
+cts_second,f516653 with the layout scripts uncommitted,cts (trial on the netlist of 75569 cells),-125.6,-964.6,10.0,,,,
+route_first_a,f516653 with the layout scripts uncommitted,detailed route (331 violations; not extracted),88.6,0.0,8.5,0,331,31588,
+route_first_b,f516653 with the layout scripts uncommitted,detailed route,144.8,0.0,-16.2,0,318,31648,
+route_first_c,f516653 with the layout scripts uncommitted,finish and GDS,131.0,0.0,4.8,0,1,,
+route_first_d,f516653 with the layout scripts uncommitted,finish and GDS,48.6,0.0,1.9,0,0,31495,94642
+calibration_first_route,working tree with the former set-up,route (own extraction and timing at SS),117.0,0.0,,,,,
+calibration_finished,working tree with the former set-up,finish (own extraction and timing at SS),132.5,0.0,,,1,,
+calibration_new_rc,working tree with the new layer RC and margins 140/105/20/5 (the layout of route_first_d),finish (own extraction and timing at SS),66.3,0.0,,,0,31495,94642
+calibration_new_setup,working tree with the new layer RC and margins 230/170/25/5,route (own extraction and timing at SS),187.5,0.0,,,0,31543,
