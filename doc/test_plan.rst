@@ -69,18 +69,26 @@ allows elsewhere.
 - Each connection takes its acknowledgments on one port only, so their order
   is kept.
 - An operation is taken as applied once its port was ready again 16 cycles
-  after the transfer and 48 more cycles passed, or 1,000 cycles after the
-  transfer in any case. This rests on the interface rule that a port whose
-  operation misses is held with ready low. An acknowledgment names only PSNs
-  whose post is known applied, so it never races its own post.
+  after the transfer, 48 more cycles passed and the port is ready in that
+  cycle. A port held by a miss keeps ready low until every operation it took
+  has been applied, so the settling time never ends while the port is low.
+  An operation is also taken as applied 1,000 cycles after the transfer, or
+  after the end of the port's last hold longer than 16 cycles, if that is
+  later.
+  An acknowledgment names only PSNs whose post is known applied, so it never
+  races its own post.
 - A post whose overflow outcome hangs on an acknowledgment in flight is not
   offered. A post with the start bit is offered only with no acknowledgment of
   its connection in flight.
 - Where residency decides between ACK_OUT_OF_RANGE and ACK_UNKNOWN (a set that
   held more than four connections), the model accepts either, and checks their
   sum exactly.
-- A job whose plane drops is flushed and never goes on, so its job number is
-  closed for the PSN-order check and may come back for a later job.
+- The job number wraps at 16, so the PSN-order check forgets a job when it
+  can no longer send: when its plane drops (the port is flushed), and when a
+  start post for its connection is taken and again once that post is applied
+  (a start ends the job, possibly without a last descriptor). A job whose
+  last descriptor is discarded needs no such rule, because the connection's
+  next job starts at or past the new base.
 - Residency is learned from the bus: a record write marks an eviction, and a
   record read a refetch. The bus shows an eviction late, so a record written
   in between is held only to the window since the last start or fetch, and
@@ -112,14 +120,17 @@ Checks in every run
        host bit set for PSNs more than 8 behind the head, valid and data held
        until ready unless the port's plane dropped since the descriptor was
        shown (the flush); for a connection with no post since the drop, the
-       host bit set exactly below the on-chip part and the last bit exactly
-       on the PSN before the head at the drop
+       host bit set exactly below the on-chip part (after an eviction since
+       the drop, below either the old split or the head, the same one for a
+       whole job) and the last bit exactly on the PSN before the head at the
+       drop
    * - Discard
      - a descriptor covered by an acknowledgment is sent only among the first
        16 descriptors that its port sends after the acknowledgment was taken,
-       or after the last cycle its acknowledgment port was held, if later;
-       nothing is sent whose acknowledgment was known applied 32 cycles before,
-       once the port has been ready for 64 cycles
+       or after the first cycle its acknowledgment port is ready again after
+       a hold, if later; nothing is sent whose acknowledgment was known
+       applied (as above) 32 cycles before, once the reissue port has been
+       ready for 64 cycles
    * - Failover
      - every unacknowledged PSN owed by a drop, a post naming a down plane or a
        fetch of a record naming one is reissued
@@ -236,8 +247,11 @@ Runs
        in mid-window; mismatched posts; syndromes; acknowledgments out of
        range; an acknowledgment then a post to a full window 7 cycles apart
        on each port; bus error responses; an acknowledgment of an evicted
-       closed window; a refused commit; STATUS plane bits
-     - change 6, 7-cycle bound, AXI_ERRORS, DR4 (refused commit)
+       closed window; a refused commit; posts naming a down plane to a
+       resident connection, to an evicted one, to an evicted one while the
+       jobs of its set cannot send, and to one that a job moved off that
+       plane and that was then evicted; STATUS plane bits
+     - change 2, change 6, 7-cycle bound, AXI_ERRORS, DR4 (refused commit)
    * - ``+test=random +seed=1``
      - random ring size, latencies, readies, gaps, mismatches, syndromes,
        plane drops and rises (the last phase of each half is always a drop),
@@ -310,14 +324,18 @@ Not covered
   Elsewhere the host bit is checked only where it must be set, and the last
   bit only to end its job.
 - STATUS bit 5 and the job number sequence are not checked.
-- The bound of 16 covered descriptors counts from the cycle the
-  acknowledgment was taken, or from the last cycle its port was held (ready
-  low) while it was still in flight. The interface note lets an
-  acknowledgment behind a held port take effect only when its turn comes, and
-  the bench sees that turn only as the port's ready. In ``backpressure`` an
-  acknowledgment taken just before a miss held its port for 1,350 cycles was
-  sent as the 28th descriptor on a reissue port after it was taken. Counted
-  from the end of the hold it is within the bound.
+- The interface note counts the bound of 16 covered descriptors from the
+  first cycle at which the acknowledgment's port is ready again, when a miss
+  held that port. The bench cannot tell a hold by a miss from a full port
+  queue, so it restarts the count after every cycle in which the port was low
+  while the acknowledgment was in flight. An acknowledgment behind a full
+  queue therefore gets a little more room than the note gives it.
+- The rule that nothing is sent whose acknowledgment was known applied rests
+  on the model's settling time, which the interface note does not give. The
+  model assumes that a port's queue drains within 48 cycles of the port being
+  ready, and within 1,000 cycles of the transfer or of the end of the port's
+  last hold of more than 16 cycles, whatever the port shows. No run has shown
+  either assumption wrong.
 - Reissues on a plane that has been down for up to 32 cycles are accepted, since
   the interface note fixes no time for the flush of a dropped plane's port.
 - The 7-cycle bound is visible only as an acknowledgment and a post seven
@@ -328,14 +346,11 @@ Not covered
 Results
 -------
 
-The runs below were made on the working tree of ``rtl/`` with six files
-changed against commit c9cb06f (``rdc_axi_engine.sv``, ``rdc_evict_table.sv``,
-``rdc_failover.sv``, ``rdc_miss_handler.sv``, ``rdc_port_queue.sv``,
-``rdc_skid_buffer.sv``). The coverage and mutant notes below come from the
-same state. The four-state figures come from ``make sim``, the Verilator ones
-from ``signoff run signoff/rdc.toml --only design,bench``. Eleven runs pass in both
-simulators. ``backpressure`` passes in the four-state simulator and fails in
-Verilator, whose sequence differs (see above).
+The runs below were made on ``rtl/`` at commit b1184ce with the bench of this
+round. The four-state results come from ``make sim``, the Verilator ones from
+``signoff run signoff/rdc.toml --only design,bench -j 2``. All twelve runs pass
+in both simulators. The coverage and mutant notes further down come from
+earlier states and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +358,7 @@ Verilator, whose sequence differs (see above).
    * - Run
      - Four-state
      - Verilator
-     - Figure or first failing check
+     - Figure or note
    * - ``workload``
      - pass
      - pass
@@ -383,54 +398,80 @@ Verilator, whose sequence differs (see above).
      -
    * - ``backpressure``
      - pass
-     - fail
-     - QPN 305bc8 is moved to plane 3 by a job, evicted and fetched back; a
-       post naming plane 0, which is down, is accepted at cycle 7501, and the
-       job that follows sends PSN 930261 to 93026b on reissue port 1 with old
-       plane 3 instead of 0
+     - pass
+     - no longer reaches the old-plane fault below
    * - ``review_cases``
      - pass
      - pass
-     -
+     - four new steps on posts naming a down plane
    * - ``random +seed=1``
      - pass
      - pass
      -
 
-Two failures stand against the design: the failover rate, and the old-plane
-field in ``backpressure``. The replay of acknowledged PSNs that failed
-``random +seed=1`` in Verilator on the previous RTL state is no longer seen.
-A window of more than 128 host descriptors was replayed out of PSN order
-(on-chip part first, with the host bit set) on the RTL state just before this
-one, in the long-window part of ``failover_acks``; that run now passes.
+With the bench of the round before, ``backpressure`` and ``random +seed=1``
+failed in Verilator. We settled both against the interface note:
 
-In Verilator the twelve runs take 8.0 seconds together (the sign-off command's
-``rtl_simulation_s``, 0.3 to 1.5 seconds a run), against the budget of 40.
-The sign-off command builds the bench in about a minute before that. A run
-that hangs stops at its cycle limit within about two seconds.
+- ``random +seed=1`` (``reissue port 2 QPN 301ac8 PSN 2393f9 sent after its
+  acknowledgment was applied``) was a bench fault. The acknowledgment was
+  taken on port 0 at cycle 4841, the port was ready for single cycles up to
+  4859 and then low from 4860 to past 5271, when the descriptor was sent. The
+  model had taken the acknowledgment as applied at 4907, during that hold.
+  The interface note lets an acknowledgment behind a miss of its port take
+  effect only when the port is ready again, so the settling time of an
+  operation now never ends while its port is low (see How outcomes are
+  judged).
+- ``backpressure`` (``reissue port 1 QPN 305bc8 PSN 930261 names plane 3 as
+  its old plane``) is a design fault. Planes 1 and 3 were up and the job of
+  the first drop had ended, so the only cause that the note gives for the job
+  is the post of PSN 93026b naming plane 0, which was down. That post sets
+  the connection's plane to 0, so the job moved the connection from plane 0.
+  The design gives 3, the plane of the record it had just fetched, and its
+  job ends before the post's PSN. The new model draws another sequence in
+  this run, which no longer reaches the case. Four directed steps in
+  ``review_cases`` (resident, evicted, evicted while the jobs of its set
+  cannot send, and moved by a job then evicted) all pass, so the fault also
+  needs a condition that they do not build. It stays open against the design.
 
-Checks added in this round, and where they were seen to fail:
+Two other suspected bench faults were settled the same way. Descriptors that
+an eviction after the drop spilled and the job read back from the host ring
+carry the host bit, as the note defines it, and the model has accepted that
+since the round before. The PSN-order check keyed by the 4-bit job number now
+also forgets a job at a start post.
 
-- The exact host and last bits failed on the long-window replay above
-  (``reissue port 1 QPN 301af2 PSN 000008 has host bit 1, the host part ends
-  before PSN 000001`` and ``... has last bit 0, the job ends before PSN
-  000009``). A first version also failed on a correct job in
-  ``failover_evicted``, where a miss in flight at the drop evicted its victim
-  after the drop; the model now moves the split when it sees the record write.
-- JOBS standing still and no reissue port valid while every plane is down both
-  failed in a scratch copy of ``failover_acks`` that reads JOBS again after a
-  plane has risen (``JOBS went from 120 to 136 with every plane down``).
-- The discard bound counted from the end of a port hold relaxes the earlier
-  check and was not meant to fail. The earlier form had failed in
-  ``backpressure`` on a correct case (see Not covered).
+The failover rate is the one failure that stands against the design in these
+runs.
 
-The new discard bound was seen to fail on an earlier state of the RTL in
-``backpressure`` (``reissue port 1 QPN 303a48 PSN c70c67 is descriptor 23 sent
-on the port after the acknowledgment of PSN c70c67 taken at cycle 7255``), and
-in the four-state simulator with the bound lowered to 1. The reset checks
-failed on the RTL state whose ready outputs rose one edge early (``core in
-reset: post_ready 1 ack_ready 1111`` at cycle 70 of every run). The check of a
-reissue descriptor that vanishes with its plane up has not been seen to fail.
+In Verilator the twelve runs take 9.1 seconds together (the sign-off command's
+``rtl_simulation_s``), against the budget of 40. The sign-off command builds
+the bench in about two minutes before that. The bench check of that command
+still fails, on the two rows of ``signoff/pending`` for ``backpressure`` and
+``random +seed=1``, which now match nothing and must be removed.
+
+Checks changed in this round, and where they were seen to fail:
+
+- The settling rule. The rule that nothing is sent after its acknowledgment
+  was known applied failed on a bad input in a scratch copy of the bench that
+  replaces one reissued descriptor with one acknowledged 200 cycles before
+  (``reissue port 1 QPN 300a85 PSN b7186e sent after its acknowledgment was
+  applied`` in ``failover_acks``).
+- The exact host bit after an eviction that follows the drop. The job's state
+  read is not seen at the ports, so a job may send its own on-chip copy
+  (host 0) or read the evicted window back (host 1). The first descriptor
+  that tells them apart fixes the choice for the rest of the job. The form of
+  the round before failed on a correct job in the four-state run of
+  ``review_cases``, where a connection on the dropped plane was evicted after
+  its job had copied its window (``reissue port 2 QPN 302a15 PSN e85196 has
+  host bit 0, the host part ends before PSN e8519a``), and no record read
+  came between the eviction and the reissue. A flipped host bit in the
+  scratch copy fails as before.
+- A post that names a down plane starts its own obligation, and its PSN is
+  part of the job, so the exact host and last bits are no longer applied to
+  it. The earlier form failed on a correct job in ``review_cases``
+  (``reissue port 3 QPN 300a94 PSN 4504c4 has last bit 0, the job ends
+  before PSN 4504c5``).
+- The job entries dropped at a start post relax the PSN-order check only for
+  a job that the start ended. It was not meant to fail.
 
 Coverage
 --------

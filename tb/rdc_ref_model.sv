@@ -13,7 +13,8 @@ package rdc_ref_pkg;
   localparam int HALF_RANGE = 1 << 23;
   localparam int SETTLE_CYCLES = 48;         // after the port was seen ready again
   localparam int LEAVE_CYCLES = 16;          // before a ready port counts as moved on
-  localparam int SETTLE_LIMIT = 1000;        // taken as applied in any case
+  localparam int SETTLE_LIMIT = 1000;        // taken as applied in any case, counted from the last long hold
+  localparam int HOLD_CYCLES = 16;           // a port low for longer may be held by a miss
   localparam int DISCARD_SLACK = 16;         // reissues on a port that an acknowledgment may still cover
   localparam int ACK_MARKS = 256;            // acknowledgments kept per connection for that check
 
@@ -186,6 +187,10 @@ package rdc_ref_pkg;
     psn_t       host_bound;                  // PSNs below it must come from the host ring
     bit         split_known;                 // no post since the obligation, so the job's range is known
     psn_t       split_host_end;              // [base, split_host_end) comes from the host ring
+    psn_t       split_evicted_end;           // the same after an eviction seen since the obligation
+    bit         split_evicted;
+    int         split_choice;                // 0 open, 1 read before that eviction, 2 after it
+    int         split_job;                   // the job that made the choice
     psn_t       split_end;                   // the job's end PSN
 
     function new(qpn_t q);
@@ -218,6 +223,7 @@ package rdc_ref_pkg;
     qpn_t     qpn;
     longint   taken;
     longint   seen_ready;
+    longint   restart;                       // the take, or the last cycle of a long hold since
     bit       is_post;
     bit       start;
     bit       applied;
@@ -249,6 +255,7 @@ package rdc_ref_pkg;
     bit             plane_sampled;
     longint         plane_last_up [4];
     rdc_operation_queue pending [PORTS];
+    int             low_run [PORTS];         // cycles each port has had ready low without a break
     longint         reissued;
     longint         reissue_port_count [4];
     longint         required_total;
@@ -280,8 +287,10 @@ package rdc_ref_pkg;
         count_high[i] = 0;
       end
       ack_either = 0;
-      for (int i = 0; i < PORTS; i++)
+      for (int i = 0; i < PORTS; i++) begin
         queue_clear(i);
+        low_run[i] = 0;
+      end
       ring_base = 0;
       ctx_base = 0;
       ring_log2 = 8;
@@ -468,7 +477,7 @@ package rdc_ref_pkg;
       start = data[154];
       c = get(q);
       note_set_user(q);
-      op = '{qpn: q, taken: cycle, seen_ready: 0, is_post: 1, start: start, applied: 0, tracked: 1, value: p,
+      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 1, start: start, applied: 0, tracked: 1, value: p,
             plane: plane};
       if (!post_certain(q))
         fail($sformatf("bench: post to QPN %06h PSN %06h taken while its overflow outcome was open", q, p));
@@ -483,6 +492,7 @@ package rdc_ref_pkg;
         c.starts_in_flight++;
         c.in_table = 0;
         c.ack_marks.delete();
+        forget_jobs(c);
         if (c.obligation) begin
           c.obligation = 0;
           c.allow_repeat = 1;
@@ -512,6 +522,7 @@ package rdc_ref_pkg;
           add_obligation(c, p + 1, plane);
           c.allow_repeat = 1;
           c.plane_known = 0;
+          c.split_known = 0;
         end
       end
       c.posts_in_flight++;
@@ -526,7 +537,7 @@ package rdc_ref_pkg;
       rdc_connection c;
       q = data[23:0];
       a = data[47:24];
-      op = '{qpn: q, taken: cycle, seen_ready: 0, is_post: 0, start: 0, applied: 0, tracked: 0, value: 0,
+      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 0, start: 0, applied: 0, tracked: 0, value: 0,
             plane: 0};
       if (data[55:53] != 0) begin
         count(ACK_NAK);
@@ -574,16 +585,23 @@ package rdc_ref_pkg;
     endfunction
 
     // Ages the operations of each port. An operation counts as applied once
-    // its port was ready again some cycles after it, and a settling time passed.
-    // A port may keep ready low while idle, so a long wait also counts.
+    // its port was ready again some cycles after it, a settling time passed
+    // and the port is ready. A port held by a miss keeps ready low until
+    // every operation it took has been applied, so an operation is never
+    // settled while its port is low, and the long limit counts from the end
+    // of the last long hold.
     function void sample_ports(bit [PORTS-1:0] ready);
       for (int port = 0; port < PORTS; port++) begin
         rdc_operation_queue line;
         operation_t done;
         line = pending[port];
+        low_run[port] = ready[port] ? 0 : low_run[port] + 1;
         if (!ready[port] && port != 0)
           for (int i = 0; i < line.item.size(); i++)
             hold_mark(line.item[i]);
+        if (low_run[port] > HOLD_CYCLES)
+          for (int i = 0; i < line.item.size(); i++)
+            line.item[i].restart = cycle;
         if (ready[port])
           for (int i = 0; i < line.item.size(); i++) begin
             if (line.item[i].taken + LEAVE_CYCLES > cycle)
@@ -592,8 +610,8 @@ package rdc_ref_pkg;
               line.item[i].seen_ready = cycle;
           end
         while (line.item.size() != 0
-               && ((line.item[0].seen_ready != 0 && line.item[0].seen_ready + SETTLE_CYCLES <= cycle)
-                   || line.item[0].taken + SETTLE_LIMIT <= cycle)) begin
+               && ((ready[port] && line.item[0].seen_ready != 0 && line.item[0].seen_ready + SETTLE_CYCLES <= cycle)
+                   || line.item[0].restart + SETTLE_LIMIT <= cycle)) begin
           done = line.item.pop_front();
           settle(done);
         end
@@ -632,6 +650,7 @@ package rdc_ref_pkg;
           c.base_history_cycle.delete();
           c.base_history_value.delete();
           c.base_history_floor = op.value;
+          forget_jobs(c);
         end
         if (op.applied) begin
           c.head_def = op.value + 1;
@@ -646,6 +665,15 @@ package rdc_ref_pkg;
           note_base(c);
         end
       end
+    endfunction
+
+    // A start post ends the connection's job, and the 4-bit job number will
+    // come back, so the job's entries are dropped at the take and again once
+    // the start is applied, after the job's last descriptors have left.
+    function void forget_jobs(rdc_connection c);
+      c.job_last.delete();
+      c.job_closed.delete();
+      c.job_port.delete();
     endfunction
 
     // A mark that saw no reissue since it was taken says no more than the
@@ -696,6 +724,8 @@ package rdc_ref_pkg;
         c.host_bound = c.head_def;
         c.split_known = c.posts_in_flight == 0 && c.starts_in_flight == 0;
         c.split_host_end = c.host_all ? c.head_def : c.host_end;
+        c.split_evicted = 0;
+        c.split_choice = 0;
         c.split_end = c.head_def;
       end
       c.obligation = 1;
@@ -810,7 +840,21 @@ package rdc_ref_pkg;
       // With no post since the drop, the job's range and its split between
       // the host ring and the chip are fixed by the window at the drop.
       if (c.split_known && c.obligation && c.opened) begin
-        if (data[155] != psn_below(p, c.split_host_end))
+        bit host_expected;
+        host_expected = psn_below(p, c.split_host_end);
+
+        // The job's state read is not seen at the ports, so after an
+        // eviction it may have read either split. The first descriptor that
+        // tells them apart fixes the choice for the rest of its job.
+        if (c.split_evicted && psn_below(p, c.split_evicted_end) && !host_expected) begin
+          if (c.split_job != job)
+            c.split_choice = 0;
+          c.split_job = job;
+          if (c.split_choice == 0)
+            c.split_choice = data[155] ? 2 : 1;
+          host_expected = c.split_choice == 2;
+        end
+        if (data[155] != host_expected)
           fail($sformatf("reissue port %0d QPN %06h PSN %06h has host bit %0d, the host part ends before PSN %06h",
                          port, q, p, data[155], c.split_host_end));
         if (data[154] != (p == c.split_end - 1))
@@ -920,10 +964,12 @@ package rdc_ref_pkg;
       c.residency = EVICTED;
       c.in_table = rb != rh;
       c.host_end = rh;
-      // An eviction after the drop moves the whole window to the host ring
-      // before the job reads it, since a slot held by a job is never a victim.
-      if (c.obligation)
-        c.split_host_end = rh;
+      // An eviction after the drop moves the whole window to the host ring.
+      // A job that read the window before it still sends its own on-chip copy.
+      if (c.obligation) begin
+        c.split_evicted_end = rh;
+        c.split_evicted = 1;
+      end
       c.host_all = 1;
     endfunction
 

@@ -667,6 +667,12 @@ task automatic test_review_cases();
   bit [1:0] crowd_plane [$];
   qpn_t     x;
   qpn_t     closed;
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     resident;
+  qpn_t     held [$];
+  bit [1:0] held_plane [$];
+  qpn_t     evicted;
   bit [31:0] value;
   bit        error;
   cycle_limit = 50000;
@@ -770,6 +776,72 @@ task automatic test_review_cases();
   for (int round = 0; round < 2; round++)
     fill_windows(crowd, crowd_plane, 1);
   quiet("refused commit");
+
+  // posts naming a down plane, to a resident and to an evicted connection,
+  // so that each job names that plane as the one the connection left
+  connection_list(20, 1, 6, 2, moved, moved_plane);
+  open_connections(moved, moved_plane);
+  fill_each(moved, moved_plane, 4);
+  quiet("open windows on plane 2");
+  resident = moved[moved.size() - 1];
+  evicted = evicted_one(moved, 1);
+  if (model.connection[evicted].residency != EVICTED)
+    $display("INFO no open window of set 20 was evicted, the evicted case was not run");
+  @(negedge clk);
+  plane_up = 4'b1110;
+  wait_cycles(40);
+  post(resident, 0);
+  if (evicted != resident && model.connection[evicted].residency == EVICTED)
+    post(evicted, 0);
+  wait_scripts();
+  failover_done("posts naming a down plane");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("posts naming a down plane");
+
+  // the same post to an evicted connection while the jobs of its set cannot
+  // send, so that its miss may have to wait for a way
+  held.delete();
+  held_plane.delete();
+  for (int k = 4; k < 6; k++) begin
+    held.push_back(qpn_in_set(21, k));
+    held_plane.push_back(2);
+  end
+  for (int k = 0; k < 4; k++) begin
+    held.push_back(qpn_in_set(21, k));
+    held_plane.push_back(0);
+  end
+  open_connections(held, held_plane);
+  fill_each(held, held_plane, 4);
+  quiet("set 21 on planes 0 and 2");
+  evicted = evicted_one(held[0:1], 1);
+  if (model.connection[evicted].residency != EVICTED)
+    $display("INFO no window of set 21 on plane 2 was evicted, the held-set case was not run");
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up = 4'b1110;
+  wait_cycles(200);
+  if (model.connection[evicted].residency == EVICTED)
+    post(evicted, 0);
+  wait_cycles(400);
+  reissue_ready_all(100);
+  wait_scripts();
+  failover_done("post to a set held by jobs");
+
+  // a connection moved off plane 0 by its job and then evicted posts on
+  // plane 0 again, which is still down
+  fill_each(held[0:1], held_plane[0:1], 2);
+  evicted = evicted_one(held[2:5], 1);
+  if (model.connection[evicted].residency == EVICTED) begin
+    post(evicted, 0);
+    wait_scripts();
+    failover_done("moved connection posts on its old plane");
+  end else begin
+    $display("INFO no moved window of set 21 was evicted, the old-plane case was not run");
+  end
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("post to a set held by jobs");
 
   // plane status as sampled
   @(negedge clk);
