@@ -31,14 +31,14 @@ set cluster_diameter 50
 set max_skew 25
 set tree_options [list -buf_list $tree_buffers -root_buf $root_buffer \
   -distance_between_buffers $buffer_distance -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter -max_skew $max_skew -apply_ndr half -no_gate_clones]
+  -sink_clustering_max_diameter $cluster_diameter -max_skew $max_skew -apply_ndr half {*}[hook_tree_options]]
 
 # The macro branch has 18 pins spread over the die and only has to arrive
 # early. It is built from the largest SLVT buffers with long wires between
 # them and small clusters, which puts it about 170 ps after the root at SS
 # against about 300 ps for the registers.
 set macro_options [list -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
-  -distance_between_buffers 150 -sink_clustering_size 4 -max_skew 60 -apply_ndr half -no_gate_clones]
+  -distance_between_buffers 150 -sink_clustering_size 4 -max_skew 60 -apply_ndr half {*}[hook_tree_options]]
 
 # PORT REGISTERS
 # Found before any clock pin moves: registers within three cells of a data

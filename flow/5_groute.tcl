@@ -12,6 +12,36 @@ set ::clock_tree_built 1
 read_sdc_with_margin $::env(SDC) $margin
 set block [ord::get_db_block]
 
+# SCAN INPUTS
+# In shift mode a scan input reaches the first flop of its chain through a
+# wire alone, and four of them missed hold there by up to 33 ps at SS at
+# sign-off. The functional constraints cut these paths, so no
+# repair sees them: each gets a hold delay cell, held against removal. They
+# go in ahead of the global route, so that the repair below works on routed
+# estimates.
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0} { continue }
+  set safe [string map {[ _ ] _} [$bterm getName]]
+  set delay [odb::dbInst_create $block $hold_master scan_hold_$safe]
+  set inner [odb::dbNet_create $block scan_hold_net_$safe]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $inner
+  lassign [[lindex $loads 0] getAvgXY] - x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+}
+global_connect
+detailed_placement
+
 # GLOBAL ROUTE
 # Signals on M2 to M7, clocks on M4 to M7. M1 is left to the cells' own pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -28,11 +58,12 @@ set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
 foreach object $clock_network {
   $object setDoNotTouch 1
 }
+# The slew margin covers what detailed routing adds to the global routes.
 # The scan enable is constant under this mode's case analysis, so repair
 # would pass its tree by. Its slew still counts at the test pins of the
 # clock gates, so the case is lifted for the design repair alone.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin 15 -cap_margin 10
 read_sdc_with_margin $::env(SDC) $margin
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_pin_swap

@@ -22,6 +22,6 @@ write_def $results/5_2_route.def
 set margin $tech_setup_margin(drt)
 set ::clock_tree_built 1
 read_sdc_with_margin $::env(SDC) $margin
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/5_route route $margin
 report_design_area

@@ -13,16 +13,18 @@ read_sdc_with_margin $::env(SDC) $margin
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/6_eco_before eco_before $margin
 
 # ECO ROUND
-# Only on a miss: repair on extracted wires with the clock network held,
+# Only on a setup, hold, slew or capacitance miss: repair on extracted wires with the clock network held,
 # legalize, take the wires off every net whose pins changed or moved, and
 # route those nets again incrementally.
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
-if {$setup_miss || $hold_miss} {
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+puts "ECO setup miss $setup_miss hold miss $hold_miss slew or capacitance miss $electrical_miss"
+if {$setup_miss || $hold_miss || $electrical_miss} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
@@ -70,11 +72,11 @@ if {$setup_miss || $hold_miss} {
 } else {
   puts "ECO timing met on the routed database, no round run"
 }
-detailed_route -check_only -output_drc $reports/6_eco_check.rpt
+hook_check_routing $reports/6_eco_check.rpt
 puts "ECO [count_violations $reports/6_eco_check.rpt] routing violations"
 
 write_db $results/6_eco.odb
 write_def $results/6_eco.def
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/6_eco eco $margin

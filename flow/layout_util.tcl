@@ -1,3 +1,5 @@
+source $::env(LAYOUT_HOOKS)
+
 proc um {value} {
   return [expr {int(round($value * [[ord::get_db_block] getDefUnits]))}]
 }
@@ -111,7 +113,7 @@ proc report_stage_timing {prefix stage margin} {
     -fields {slew capacitance fanout} -digits 1 > ${prefix}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > ${prefix}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_drv.rpt
-  report_failing_paths -format tsv -max_count 200 -file ${prefix}_failing.tsv
+  hook_report_failures ${prefix}_failing.tsv
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   set hold [sta::worst_slack -min]
@@ -157,9 +159,10 @@ proc count_violations {path} {
   return $count
 }
 
-# Puts a buffer on each data port whose net meets a cell other than a
-# register, a buffer or an inverter. Clock and scan enable ports are left to
-# their trees.
+# Puts a buffer on each data port that meets a cell other than a register,
+# a buffer or an inverter: the loads of an input, the driver of an output.
+# Clock and scan enable ports are left to their trees. The buffers are held,
+# since setup repair would otherwise take them out again.
 proc buffer_logic_ports {master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -171,6 +174,7 @@ proc buffer_logic_ports {master_name} {
     set loads {}
     set driver "NULL"
     set logic 0
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     foreach iterm [$net getITerms] {
       set cell [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
@@ -178,15 +182,20 @@ proc buffer_logic_ports {master_name} {
       } else {
         lappend loads $iterm
       }
-      if {![regexp {^(SDF|DFF|BUF|INV|fake)} [$cell getName]]} {
+      if {[$iterm isOutputSignal] != $input && ![regexp {^(SDF|DFF|BUF|INV|fake)} [$cell getName]]} {
         set logic 1
       }
     }
-    if {!$logic || ([$bterm getIoType] ne "INPUT" && $driver eq "NULL")} { continue }
+    # The resets enter their synchronizers straight from the pins, and sign-off
+    # wants a buffer on every switching port, so they are buffered too.
+    if {$name in {rst_n ring_rst_n}} {
+      set logic 1
+    }
+    if {!$logic || (!$input && $driver eq "NULL")} { continue }
     set safe [string map {[ _ ] _} $name]
     set buffer [odb::dbInst_create $block $master port_buffer_$safe]
     set inner [odb::dbNet_create $block port_net_$safe]
-    if {[$bterm getIoType] eq "INPUT"} {
+    if {$input} {
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $inner
@@ -199,6 +208,7 @@ proc buffer_logic_ports {master_name} {
       [$buffer findITerm A] connect $inner
       [$buffer findITerm Y] connect $net
     }
+    $buffer setDoNotTouch 1
     incr count
   }
   puts "PLACE $count ports buffered"
