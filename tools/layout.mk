@@ -18,7 +18,7 @@ EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
 
 LAYOUT_ENV = TECH_SETUP=$(TECH_DIR)/tech.tcl LAYOUT_THREADS=$(LAYOUT_THREADS) \
   RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
-  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS=$(VIEWS_DIR)
+  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS=$(VIEWS_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 # $(call layout_stage,NAME[,CORNERS]) runs flow/NAME.tcl at the corners
 # given (SS alone by default) and keeps its log; a failed session shows its
@@ -27,7 +27,7 @@ layout_stage = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_DIR)/reports && \
   { $(LAYOUT_ENV) TECH_CORNERS="$(if $(2),$(2),SS)" $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
     || { tail -30 $(LAYOUT_LOGS)/$(1).log; echo "$(1): the session failed, see $(LAYOUT_LOGS)/$(1).log" >&2; exit 1; }; }
 
-LAYOUT_COMMON = flow/layout_util.tcl tools/layout.mk $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech_vars.tcl
+LAYOUT_COMMON = flow/layout_util.tcl tools/layout.mk tools/layout_hooks.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech_vars.tcl
 FLOORPLAN_INPUTS = flow/2_floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
 SCAN_INPUTS = flow/3_scan.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_floorplan.odb
 PLACE_INPUTS = flow/3_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb

@@ -1,0 +1,27 @@
+# Options and commands of laypnr that OpenROAD lacks. The stage scripts in
+# flow/ reach them only through these procedures, so another router needs
+# only its own copy of this file.
+
+# CLOCK TREE
+# Clock gates are not copied while the tree is built, so the netlist keeps
+# the gates that synthesis made.
+proc hook_tree_options {} {
+  return {-no_gate_clones}
+}
+
+# EXTRACTION
+# Extraction for a stage report, kept even where the route still has
+# faults, so that a partly clean route still gets its slack.
+proc hook_extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
+
+# ROUTING CHECK
+proc hook_check_routing {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# REPORTS
+proc hook_report_failures {path} {
+  report_failing_paths -format tsv -max_count 200 -file $path
+}
