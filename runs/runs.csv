@@ -15,3 +15,6 @@ calibration_first_route,working tree with the former set-up,route (own extractio
 calibration_finished,working tree with the former set-up,finish (own extraction and timing at SS),132.5,0.0,,,1,,
 calibration_new_rc,working tree with the new layer RC and margins 140/105/20/5 (the layout of route_first_d),finish (own extraction and timing at SS),66.3,0.0,,,0,31495,94642
 calibration_new_setup,working tree with the new layer RC and margins 230/170/25/5,route (own extraction and timing at SS),187.5,0.0,,,0,31543,
+route_first_e,f516653 with the layout scripts uncommitted,finish and GDS (sign-off slack and layout groups),179.1,0.0,7.6,0,0,31587,
+route_first_f,f516653 with the layout scripts uncommitted,finish and GDS (sign-off slack and electrical),152.7,0.0,1.6,0,0,31575,
+route_first_g,f516653 with the layout scripts uncommitted,finish and GDS (no sign-off run),169.5,0.0,0.5,0,0,31557,
