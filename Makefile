@@ -69,11 +69,11 @@ signoff-read:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-lock
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
 
 ci-flow: ci-place equiv-place check-slvt
 
-ci: ci-bench ci-flow signoff-early
+ci: ci-bench ci-flow signoff-early check-resetx checks-selftest
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.
