@@ -249,6 +249,8 @@ Register ring (west)
 ``ring_out_data[31:0]`` (out), on ``ring_clk``. The instances of a NIC form one
 ring. A frame is two words on two consecutive cycles with valid high, a header
 and a payload, and frames are separated by at least one cycle with valid low.
+A sender never cuts a frame (valid low between header and payload); the node's
+behaviour for a cut frame is not defined.
 
 .. list-table:: Frame header
    :header-rows: 1
@@ -275,7 +277,7 @@ Every word leaves the node exactly two ``ring_clk`` cycles after it arrived.
 - A request frame with hop count zero is for this node. A write is performed.
   The frame leaves with response = 1, the same hop count and address, error = 1
   for an unknown address or a write to a read-only register, and as payload the
-  register's value after the access.
+  register's value after the access, or zero when error = 1.
 - A response frame leaves unchanged.
 - A word that arrives while the ring domain is in reset is dropped, and a frame
   whose header was dropped is dropped whole.

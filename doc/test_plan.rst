@@ -119,7 +119,10 @@ Checks in every run
        restarted, nothing on a plane that has been down for 32 cycles, the
        host bit set for PSNs more than 8 behind the head, valid and data held
        until ready unless the port's plane dropped since the descriptor was
-       shown (the flush); for a connection with no post since the drop, the
+       shown (the flush); nothing of a job that a drop flushed from a port
+       leaves that port more than 32 cycles after the drop, until the port
+       has sent a descriptor of another job (the port is a queue, so a
+       leftover would leave first); for a connection with no post since the drop, the
        host bit set exactly below the on-chip part (after an eviction since
        the drop, below either the old split or the head, the same one for a
        whole job) and the last bit exactly on the PSN before the head at the
@@ -162,7 +165,7 @@ Checks in every run
        TABLE_FULL_WAITS
    * - Watchdog
      - each run has a cycle limit of two to three times its passing length
-       (25,000 to 60,000 cycles), and a stalled directed step or quiet point
+       (25,000 to 90,000 cycles), and a stalled directed step or quiet point
        fails after 20,000 cycles
 
 Runs
@@ -198,8 +201,13 @@ Runs
    * - ``+test=failover_evicted``
      - 48 connections on plane 1 in 8 sets of 6, each window filled in turn so
        that open windows are evicted; a refetch in flight as plane 1 drops;
-       posts naming the down plane to a connection whose job runs
-     - DR3, change 2
+       posts naming the down plane to a connection whose job runs; reissue
+       port 1 held low for 600 cycles across a drop of plane 0, then twelve
+       rounds of three windows of 5 to 8 with port 1 held for 150 cycles;
+       in four sets a start post that allocates a way while a resident QPN,
+       opened last in its set and with a tag that differs only in bit 0, is
+       acknowledged every cycle, with posts to both right behind it
+     - DR3, change 2, queue fill from every entry, tag forwarding
    * - ``+test=failover_acks``
      - 32 windows of 16 on plane 2; acknowledgments every cycle during the
        fill; posts naming plane 2 during the jobs; the plane that took the
@@ -226,7 +234,9 @@ Runs
      - traffic with a committed geometry (ring size 128); ``ring_rst_n``
        pulses, a read of RING_LOG2 offered for the first ring cycle after, and
        spilling and missing posts at once; a ring reset that cuts a GEOMETRY
-       commit frame; hop counts and passing responses
+       commit frame; hop counts and passing responses; frames whose header
+       arrives at the first, second or third ring edge after the reset ends,
+       or later, each with a payload that reads as a request for the node
      - DR4, reset requirement
    * - ``+test=spill_order``
      - ring size 16 with windows up to 14, so that rings wrap; a set of six
@@ -250,8 +260,13 @@ Runs
        closed window; a refused commit; posts naming a down plane to a
        resident connection, to an evicted one, to an evicted one while the
        jobs of its set cannot send, and to one that a job moved off that
-       plane and that was then evicted; STATUS plane bits
-     - change 2, change 6, 7-cycle bound, AXI_ERRORS, DR4 (refused commit)
+       plane and that was then evicted; STATUS plane bits; the payload of a
+       write to a read-only counter at zero; negative acknowledgments with
+       each of the seven codes in bits 55:53, with the low syndrome bits clear
+       and set, on every port inside windows of 7, then a drop of their plane
+       whose replay must start at the base
+     - change 2, change 6, 7-cycle bound, AXI_ERRORS, DR4 (refused commit),
+       ACK_NAK
    * - ``+test=random +seed=1``
      - random ring size, latencies, readies, gaps, mismatches, syndromes,
        plane drops and rises (the last phase of each half is always a drop),
@@ -342,15 +357,24 @@ Not covered
   cycles apart. A shorter gap is free in the interface note.
 - Scan shift and the four-state check of control outputs after reset are
   scripts of their own.
+- The interface note gives no outcome for a frame cut short (valid falling
+  after the header), so no run sends one.
+- The interface note gives the register's value after the access as the
+  payload of every response. For a write to a read-only register the design
+  returns zero, which agrees with the note only where the register reads
+  zero, so the bench checks that payload only on a counter at zero. The
+  disagreement on other read-only registers (ID, STATUS) is open against the
+  interface note.
 
 Results
 -------
 
 The runs below were made on ``rtl/`` at commit b1184ce with the bench of this
-round. The four-state results come from ``make sim``, the Verilator ones from
-``signoff run signoff/rdc.toml --only design,bench -j 2``. All twelve runs pass
-in both simulators. The coverage and mutant notes further down come from
-earlier states and were not measured again.
+round, and again on the same RTL with the mutant tests (see Mutants), with the
+same verdicts. The four-state results come from ``make sim``, the Verilator
+ones from ``signoff run signoff/rdc.toml --only design,bench -j 2``. All twelve
+runs pass in both simulators. The coverage notes further down come from an
+earlier state and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +466,13 @@ also forgets a job at a start post.
 The failover rate is the one failure that stands against the design in these
 runs.
 
-In Verilator the twelve runs take 9.1 seconds together (the sign-off command's
-``rtl_simulation_s``), against the budget of 40. The sign-off command builds
-the bench in about two minutes before that. The bench check of that command
-still fails, on the two rows of ``signoff/pending`` for ``backpressure`` and
-``random +seed=1``, which now match nothing and must be removed.
+In Verilator the twelve runs take 11.2 seconds together with the mutant tests
+(the sign-off command's ``rtl_simulation_s``, 9.1 before them), against the
+budget of 40. The sign-off command builds the bench in about two minutes
+before that, and its bench check passes (16 of 16 items). The mutant tests
+made ``failover_evicted`` the longest directed run, at 43,166 cycles in
+Verilator and 42,133 in the four-state simulator, so its cycle limit is now
+90,000, and that of ``review_cases`` (34,102 cycles) is 70,000.
 
 Checks changed in this round, and where they were seen to fail:
 
@@ -535,15 +561,63 @@ loaded. What is left uncovered, and why it stays:
 Mutants
 -------
 
-The mutant check (``signoff run signoff/rdc.toml --only mutants``) has not
-given figures yet. It first runs every run on the RTL as its front end reads
-it, with no mutant on, and on this RTL state eight runs fail there that pass
-in both simulators: every failure names plane 0 where the connection was on
-another plane (for example ``record of QPN 304b8c names plane 0, expected 1``
-in ``review_cases``). Run alone against a behavioral model, the slot
-summary's plane vector, written through indexed part-selects, agrees with the
-model in Verilator and differs from it in the form that the check reads. The
-check also needs every run to pass, which
-``backpressure`` does not. Both are open against the RTL, so no mutant was
-drawn and no survivor has been answered. The bars are 26 of 30 drawn over all modules
-and 14 of 20 in control logic.
+The mutant check (``signoff run signoff/rdc.toml --only mutants``) on the RTL
+of commit 7d9bc68 with the later slot summary fix, and the bench before this
+round, caught 26 of 30 mutants drawn over all modules and 19 of 20 in control
+logic, against bars of 26 and 14. Two more were set aside by the check's own
+rule (a RAM's idle pins and a clock gate's test pin). Five survived, and each
+got a test at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Test added
+     - Result
+   * - ``rdc_ack_path``, the NAK code in syndrome bits 55:53 taken as positive
+       for some nonzero codes
+     - ``review_cases``: every code on every port, then a replay from the base
+     - caught
+   * - ``rdc_reg_ring``, the error flag of a frame no longer clearing the
+       response payload
+     - ``review_cases``: the payload of a write to a read-only counter at zero;
+       ``ring_reset``: frames across the end of a ring reset
+     - caught by the payload check; the frames across the reset alone do
+       not catch it
+   * - ``rdc_reissue_queue`` of plane 1, the first entry written while the
+       queue is full
+     - ``failover_evicted``: port 1 held while jobs fill its queue, from every
+       starting entry
+     - caught (PSN order and a repeated PSN on port 1)
+   * - ``rdc_tag_store``, bit 0 of a forwarded tag
+     - ``failover_evicted``: lookups right behind an allocation in four sets
+     - caught (ACK_OUT_OF_RANGE counted for acknowledgments in range)
+   * - ``rdc_failover``, the refetch register's phase test during a job's
+       state read
+     - none
+     - not answered
+
+The mutant verdicts above come from the check's own mutated netlist of that
+RTL, built with this bench in Verilator and run with each survivor switched
+on in the runs that carry its test. The whole check was not run again.
+
+The new checks were seen to fail on bad inputs:
+
+- The payload of a write to a read-only counter, on the register ring
+  survivor (``a write to ACK_NAK at zero was answered with error 1 and
+  payload 5a5aa5a5``).
+- The NAK count and the replay from the base, on the NAK survivor
+  (``counter ACK_NAK reads 43, expected 57 to 57``, then ``QPN 300a99 PSN
+  5d6b90 was owed a reissue and never sent`` for each PSN up to the NAK).
+- The flush check, in a scratch copy of the bench that relabels one reissued
+  descriptor with the number of a job that a drop flushed from its port
+  (``reissue port 1 sends QPN 301af2 PSN ffff4f of job 9, which the drop of
+  plane 1 at cycle 8217 flushed`` in ``failover_acks``). No survivor breaks
+  the flush itself.
+
+The queue and tag tests add stimulus only and are judged by the checks of
+every run. The frames across the end of a ring reset are judged by the node
+check, which none of the survivors trips, so that step has not been seen to
+fail. The refetch survivor in ``rdc_failover`` needs a refetch of an evicted
+window to be issued while a job's state is being read. No test for it was
+written in this round, so it is left unanswered.

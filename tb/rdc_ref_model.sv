@@ -184,6 +184,8 @@ package rdc_ref_pkg;
     psn_t       job_last [int];
     bit         job_closed [int];
     int         job_port [int];
+    int         job_flushed_port [int];      // jobs whose port was flushed by a plane drop
+    longint     job_flushed_epoch [int];
     psn_t       host_bound;                  // PSNs below it must come from the host ring
     bit         split_known;                 // no post since the obligation, so the job's range is known
     psn_t       split_host_end;              // [base, split_host_end) comes from the host ring
@@ -258,6 +260,9 @@ package rdc_ref_pkg;
     int             low_run [PORTS];         // cycles each port has had ready low without a break
     longint         reissued;
     longint         reissue_port_count [4];
+    longint         port_drop_cycle [4];
+    longint         port_flush_epoch [4];       // plane drops of each port
+    longint         port_clear_epoch [4];       // the last drop after which the port sent another job
     longint         required_total;
     int             job_keys_seen [int];
     longint         post_accepted;
@@ -674,6 +679,8 @@ package rdc_ref_pkg;
       c.job_last.delete();
       c.job_closed.delete();
       c.job_port.delete();
+      c.job_flushed_port.delete();
+      c.job_flushed_epoch.delete();
     endfunction
 
     // A mark that saw no reissue since it was taken says no more than the
@@ -748,6 +755,8 @@ package rdc_ref_pkg;
     function void plane_drop(int lost);
       if (trace)
         $display("TRACE cycle %0d: plane %0d drops", cycle, lost);
+      port_flush_epoch[lost]++;
+      port_drop_cycle[lost] = cycle;
       foreach (connection[q]) begin
         rdc_connection c;
         c = connection[q];
@@ -755,8 +764,13 @@ package rdc_ref_pkg;
         // A job on the lost plane is flushed and never goes on, so its
         // number may come back later for a new job.
         foreach (c.job_port[j])
-          if (c.job_port[j] == lost)
+          if (c.job_port[j] == lost) begin
+            if (!c.job_closed[j]) begin
+              c.job_flushed_port[j] = lost;
+              c.job_flushed_epoch[j] = port_flush_epoch[lost];
+            end
             c.job_closed[j] = 1;
+          end
         if (!c.started)
           continue;
         if (!c.opened || c.starts_in_flight != 0 || !c.plane_known || c.plane != c.plane_def) begin
@@ -860,6 +874,18 @@ package rdc_ref_pkg;
         if (data[154] != (p == c.split_end - 1))
           fail($sformatf("reissue port %0d QPN %06h PSN %06h has last bit %0d, the job ends before PSN %06h",
                          port, q, p, data[154], c.split_end));
+      end
+
+      // The port is a queue, so what a flush left behind would leave ahead of
+      // any later job. A flushed job's number is therefore barred from its
+      // port until the port has sent a descriptor of another job.
+      if (c.job_flushed_port.exists(job) && c.job_flushed_port[job] == port
+          && port_clear_epoch[port] < c.job_flushed_epoch[job]) begin
+        if (cycle - port_drop_cycle[port] > 32)
+          fail($sformatf("reissue port %0d sends QPN %06h PSN %06h of job %0d, which the drop of plane %0d at cycle %0d flushed",
+                         port, q, p, job, port, port_drop_cycle[port]));
+      end else begin
+        port_clear_epoch[port] = port_flush_epoch[port];
       end
       if (c.job_last.exists(job) && !c.job_closed[job] && !psn_below(c.job_last[job], p))
         fail($sformatf("reissue port %0d QPN %06h job %0d: PSN %06h follows PSN %06h", port, q, job, p,

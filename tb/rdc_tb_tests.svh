@@ -241,8 +241,11 @@ task automatic test_failover_evicted();
   bit [1:0] other_plane [$];
   qpn_t     fetched;
   qpn_t     busy;
+  qpn_t     held [$];
+  bit [1:0] held_plane [$];
+  int       idle;
   longint   delay;
-  cycle_limit = 30000;
+  cycle_limit = 90000;
   setup(8);
   connection_list(0, 8, 6, 1, moved, moved_plane);
   connection_list(8, 8, 3, 0, others, other_plane);
@@ -273,6 +276,79 @@ task automatic test_failover_evicted();
   wait_scripts();
   failover_done("evicted windows");
   quiet("evicted windows");
+
+  // reissue port 1 held across a drop of plane 0, so that its queue fills
+  connection_list(16, 4, 2, 0, held, held_plane);
+  open_connections(held, held_plane);
+  fill_each(held, held_plane, 12);
+  quiet("windows on plane 0");
+  reissue_ready_percent[1] = 0;
+  @(negedge clk);
+  plane_up = 4'b1110;
+  wait_cycles(600);
+  reissue_ready_percent[1] = 100;
+  failover_done("held reissue port");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("held reissue port");
+
+  // the same with short windows of every length, so that the queue of
+  // plane 1 fills from every starting entry
+  for (int round = 0; round < 12; round++) begin
+    qpn_t     short_list [$];
+    bit [1:0] short_plane [$];
+    connection_list(20 + round, 1, 3, 0, short_list, short_plane);
+    open_connections(short_list, short_plane);
+    fill_each(short_list, short_plane, 5 + round % 4);
+    quiet($sformatf("short windows, round %0d", round));
+    reissue_ready_percent[1] = 0;
+    @(negedge clk);
+    plane_up = 4'b1110;
+    wait_cycles(150);
+    reissue_ready_percent[1] = 100;
+    idle = 0;
+    while (idle < 300) begin
+      @(posedge clk);
+      idle = reissue_valid == 0 ? idle + 1 : 0;
+    end
+    model.failover_check($sformatf("short windows, round %0d", round));
+    @(negedge clk);
+    plane_up = 4'b1111;
+  end
+  quiet("short windows");
+
+  // a start post that allocates a way, with lookups right behind it for a
+  // resident QPN whose tag differs only in its lowest bit. The resident QPN
+  // is opened last, so that it takes the highest way of its set.
+  for (int set = 40; set < 44; set++) begin
+    qpn_t     near;
+    qpn_t     fresh;
+    qpn_t     closed_ones [$];
+    bit [1:0] closed_planes [$];
+    near = {18'h3C000, set[5:0]};
+    fresh = near | 24'h40;
+    closed_ones.delete();
+    closed_planes.delete();
+    for (int k = 1; k < 4; k++) begin
+      closed_ones.push_back({18'h3C000 | 18'(k << 4), set[5:0]});
+      closed_planes.push_back(2);
+    end
+    open_connections(closed_ones, closed_planes);
+    post(near, 2, POST_START, urand());
+    for (int n = 0; n < 160; n++)
+      post(near, 2);
+    wait_scripts();
+    quiet($sformatf("set %0d before the allocation", set));
+    post(fresh, 2, POST_START, urand());
+    for (int n = 0; n < 6; n++) begin
+      post(near, 2);
+      post(fresh, 2);
+    end
+    for (int n = 0; n < 150; n++)
+      ack(near, model.connection[near].base + n);
+    wait_scripts();
+    quiet($sformatf("set %0d after the allocation", set));
+  end
 endtask
 
 // ACKNOWLEDGMENTS DURING THE FILL
@@ -569,6 +645,33 @@ task automatic test_ring_reset();
   ring_wait(12);
   ring_rx.delete();
   quiet("ring reset in a commit");
+
+  // frames across the end of a ring reset, with a payload that would read as
+  // a request for this node if it were taken alone
+  for (int lead = -1; lead < 3; lead++) begin
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (6) @(negedge ring_clk);
+    if (lead < 0) begin
+      ring_tx.push_back({1'b1, {8'h00, 1'b0, 1'b0, 1'b0, RESERVED_MARK, REG_RING_LOG2}});
+      ring_tx.push_back({1'b1, {8'h00, 1'b0, 1'b0, 1'b0, RESERVED_MARK, REG_ID}});
+      ring_tx.push_back({1'b0, 32'h0});
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+    end else begin
+      ring_rst_n = 1;
+      repeat (lead) @(negedge ring_clk);
+      ring_tx.push_back({1'b1, {8'h00, 1'b0, 1'b0, 1'b0, RESERVED_MARK, REG_RING_LOG2}});
+      ring_tx.push_back({1'b1, {8'h00, 1'b0, 1'b0, 1'b0, RESERVED_MARK, REG_ID}});
+      ring_tx.push_back({1'b0, 32'h0});
+    end
+    ring_wait(8);
+    ring_rx.delete();
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h after a frame across the end of a ring reset", value));
+  end
+  quiet("frames across a ring reset");
 endtask
 
 // SPILL AND FILL ORDER
@@ -673,9 +776,11 @@ task automatic test_review_cases();
   qpn_t     held [$];
   bit [1:0] held_plane [$];
   qpn_t     evicted;
+  qpn_t     naks [$];
+  bit [1:0] nak_planes [$];
   bit [31:0] value;
   bit        error;
-  cycle_limit = 50000;
+  cycle_limit = 70000;
 
   // registers
   wait_core_active();
@@ -691,6 +796,9 @@ task automatic test_review_cases();
   ring_access(1, REG_STATUS, 32'h0, value, error);
   if (!error)
     fail("a write to STATUS was not answered with the error flag");
+  ring_access(1, REG_COUNTERS + 8, 32'h5A5A_A5A5, value, error);
+  if (!error || value != 0)
+    fail($sformatf("a write to ACK_NAK at zero was answered with error %0d and payload %08h", error, value));
   reg_write(REG_RING_LOG2, 2, value);
   if (value != 4)
     fail($sformatf("RING_LOG2 holds %0d after a write of 2", value));
@@ -854,6 +962,28 @@ task automatic test_review_cases();
   failover_done("plane status");
   plane_up = 4'b1111;
   quiet("plane status");
+
+  // negative acknowledgments of every code on every port, inside open windows
+  naks.delete();
+  nak_planes.delete();
+  connection_list(24, 4, 1, 3, naks, nak_planes);
+  open_connections(naks, nak_planes);
+  fill_each(naks, nak_planes, 6);
+  quiet("windows for negative acknowledgments");
+  foreach (naks[i])
+    for (int code = 1; code < 8; code++) begin
+      ack(naks[i], model.connection[naks[i]].base + 2, {code[2:0], 5'h00}, ACK_RAW);
+      ack(naks[i], model.connection[naks[i]].base + 3, {code[2:0], 5'h1F}, ACK_RAW);
+    end
+  quiet("negative acknowledgments");
+
+  // the replay must still hold every descriptor from the base
+  @(negedge clk);
+  plane_up = 4'b0111;
+  failover_done("replay after negative acknowledgments");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("replay after negative acknowledgments");
 endtask
 
 // RANDOM MIX
