@@ -663,8 +663,13 @@ Power grid and layers
 
 - Rails on M1 and M2 follow the rows. Straps on M5 at a 5.4 um pitch join the
   rails and the macros' M4 power pins to the upper grid.
-- M8 (horizontal) and M9 (vertical) straps at a 10.8 um pitch cross the whole
-  die, the keep-out included. The M9 straps are the block's power pins.
+- M9 (vertical) straps, 2.0 um wide, cross the whole die with VDD and VSS
+  alternating 10.8 um apart. M8 (horizontal) straps of the same width
+  alternate 5.4 um apart, so every macro is crossed by at least two M8
+  pairs. Both cross the keep-out. The M9 straps are the block's power pins.
+- M8 and M9 are 0.40 ohm a square, so their straps are as wide as the rule
+  deck allows (2.0 um). With 1.6 um straps and M8 at the M9 pitch, the
+  ground of a tag array dropped 3.6% (runs/ir_grid.rst).
 - Rails and M5 straps stop at the keep-out edge.
 - Signals route on M2 to M7. M8 and M9 carry power only.
 
@@ -845,8 +850,8 @@ between them:
 - The chip may drop at most 1.0% from its supply to the block's M9 straps.
 
 The block's share is what the sign-off IR check measures, since it feeds the
-block over its pins. Our sign-off configuration therefore tightens the limit
-to 2.0%. The chip feeds every M9 strap at points at most 21.6 um apart, and the
+block over its pins. The sign-off configuration holds it as a goal of 2.0%,
+because the locked 3% limit can't be tightened in an including file. The chip feeds every M9 strap at points at most 21.6 um apart, and the
 drop along a strap between those points counts in the chip's share.
 
 Scan

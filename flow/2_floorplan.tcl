@@ -214,6 +214,12 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_gap -min_dist
 # M1 and M2 rails, M5 to M7 straps that stop at the keep-out, and M8 and M9
 # over the whole core. Via pitches on M6-M7 and M8-M9 keep the cut spacing
 # that the rule deck wants.
+#
+# M8 and M9 carry no signals, so their straps are as wide as the rule deck
+# allows (2 um), and M8 runs at half the M9 pitch. With 1.6 um straps at one
+# pitch the ground of the tag arrays dropped 3.6%, most of it along the M8
+# strap and the M9 run to the nearest feed point. The M9 strap centres stay
+# where the feed points of the IR-drop run are.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -225,8 +231,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.216 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 4.8
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 21.6 -offset 4.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -19,3 +19,4 @@ route_first_e,f516653 with the layout scripts uncommitted,finish and GDS (sign-o
 route_first_f,f516653 with the layout scripts uncommitted,finish and GDS (sign-off slack and electrical),152.7,0.0,1.6,0,0,31575,
 route_first_g,f516653 with the layout scripts uncommitted,finish and GDS (no sign-off run),169.5,0.0,0.5,0,0,31557,
 signoff_final,1106b95,sign-off (whole run; audits unfinished when recorded),190.1,0.0,6.8,0,0,31530,94338
+ir_grid,working tree with the new grid,finish (own timing; sign-off power and ir only),118.4,0.0,4.7,,,,
