@@ -1,10 +1,13 @@
 include = "signoff/rdc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/rdc_top.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
