@@ -69,7 +69,7 @@ signoff-read:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-lock
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-flow: ci-place equiv-place check-slvt
 
