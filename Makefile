@@ -77,8 +77,10 @@ ci: ci-bench ci-flow signoff-early check-resetx checks-selftest
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -349,25 +349,39 @@ the bank map above, two entries fill only when posts in consecutive cycles
 overflow in one bank, so holds are rare in ordinary traffic.
 
 Overflow spills leave through a 128-bit select on the bank outputs straight
-into the 16-entry spill queue of the AXI engine. The arbiter grants a post only
-while that queue has at least 10 free entries, which covers the posts that can
-be between arbitration and the queue (six pipeline stages and the three-cycle
-bank path, plus the cycle by which the count lags). Window reads load the
-window read register beside the banks. A 4:1 beat select then drives the
-256-bit read bus west to the AXI write data register and to the staging
-buffers, so only one 256-bit bus crosses the block toward the east.
+into the 16-entry spill queue of the AXI engine. A spill takes its queue entry,
+with its ring address, in the cycle of its bank write at stage 6, and its data
+follows from the banks 3 cycles later. A post that would spill is held at
+stage 5 while fewer than 3 entries are free. Two entries cover its own spill
+and that of the post at stage 6, which the registered count does not show yet,
+and the third is a spare. Window reads load the window read register beside the
+banks. A 4:1 beat select then drives the 256-bit read bus west to the AXI write
+data register and to the staging buffers, so only one 256-bit bus crosses the
+block toward the east.
 
 Spill and fill engine
 ---------------------
 
 The engine carries overflow spills, window spills and record writes on the
 write channels, and fills and record fetches on the read channels, with one
-AXI ID. Writes leave in the order in which the block produced them. The engine
-keeps a table of every write it has taken and not yet seen answered, queued or
-sent. A read goes out only when no write in that table overlaps it, so a
-fill or fetch never reads a ring slot or record that a spill or record write
-has yet to reach. Read data of one ID returns in order, so fills land in PSN
-order. Bursts follow the rules of the interface note.
+AXI ID. Writes to one address leave in the order in which the block produced
+them.
+
+The engine keeps a table of the writes that the block has produced and whose
+response it has not yet taken. A write enters the table when it is produced,
+before it can be queued or sent. For an overflow spill that is the cycle of its
+bank write, although its data reaches the engine 3 cycles later. A window spill
+or record write enters at its address handshake with the engine, and the miss
+handler issues no read that depends on it before that handshake.
+
+A read takes a snapshot of the table when it reaches the engine's wait stage,
+one cycle or more after its request handshake, and is issued once every write
+in the snapshot that overlaps it has its response. The snapshot therefore holds
+every overlapping write produced before the read, so a fill or fetch never
+reads a ring slot or record that a spill or record write has yet to reach.
+Writes produced after the read are not in the snapshot and never hold it back.
+Read data of one ID returns in order, so fills land in PSN order. Bursts follow
+the rules of the interface note.
 
 Failover
 --------

@@ -5,8 +5,11 @@ module rdc_axi_engine (
   input  logic          scan_en,
 
   // OVERFLOW SPILLS, 16 B each, no backpressure
-  input  logic          spill_valid,
+  // A spill is entered with its address in the cycle it is produced, and its
+  // data follows exactly 3 cycles later from the banks, in the same order.
+  input  logic          spill_request,
   input  logic [63:0]   spill_addr,       // 16-byte aligned
+  input  logic          spill_valid,      // data of the oldest spill still without it
   input  logic [127:0]  spill_data,
   output logic [4:0]    spill_free,       // registered free entries of the 16-entry spill queue
 
@@ -186,11 +189,14 @@ module rdc_axi_engine (
 
   // SPILL QUEUE
   // Entries stay allocated until their write response, so they also serve
-  // as the outstanding-write table for spills.
+  // as the outstanding-write table for spills. An entry is allocated when the
+  // spill is produced, not when its data arrives, so that a read issued in
+  // the meantime already finds it in the table.
   logic [63:0]  spill_entry_addr [SPILL_DEPTH];
   logic [127:0] spill_entry_data [SPILL_DEPTH];
   logic [15:0]  spill_live;
   logic [3:0]   spill_tail;
+  logic [3:0]   spill_arrive;
   logic [3:0]   spill_issue;
   logic [3:0]   spill_retire;
   logic [4:0]   spill_held;
@@ -199,23 +205,34 @@ module rdc_axi_engine (
   logic [4:0]   spill_waiting_next;
   logic         spill_go;
 
-  assign spill_held_next = spill_held + {4'd0, spill_valid} - {4'd0, retire_spill};
+  assign spill_held_next = spill_held + {4'd0, spill_request} - {4'd0, retire_spill};
   assign spill_waiting_next = spill_waiting + {4'd0, spill_valid} - {4'd0, spill_go};
 
   for (genvar i = 0; i < SPILL_DEPTH; i++) begin : g_spill
-    logic         entry_clk;
+    logic         address_clk;
+    logic         data_clk;
     logic [63:0]  held_addr;
     logic [127:0] held_data;
 
-    rdc_clock_gate u_gate (
+    rdc_clock_gate u_address_gate (
       .clk         (clk),
-      .enable      (spill_valid & (spill_tail == 4'(i))),
+      .enable      (spill_request & (spill_tail == 4'(i))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (address_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    rdc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (spill_valid & (spill_arrive == 4'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       held_addr <= spill_addr;
+    end
+
+    always_ff @(posedge data_clk) begin
       held_data <= spill_data;
     end
 
@@ -227,7 +244,7 @@ module rdc_axi_engine (
 
   rdc_clock_gate u_spill_control_gate (
     .clk         (clk),
-    .enable      (rst | spill_valid | spill_go | retire_spill | (spill_free != 5'(SPILL_DEPTH) - spill_held)),
+    .enable      (rst | spill_request | spill_valid | spill_go | retire_spill | (spill_free != 5'(SPILL_DEPTH) - spill_held)),
     .test_enable (scan_en),
     .gated_clk   (spill_control_clk)
   );
@@ -235,6 +252,7 @@ module rdc_axi_engine (
   always_ff @(posedge spill_control_clk) begin
     if (rst) begin
       spill_tail <= 4'd0;
+      spill_arrive <= 4'd0;
       spill_issue <= 4'd0;
       spill_retire <= 4'd0;
       spill_held <= 5'd0;
@@ -243,15 +261,17 @@ module rdc_axi_engine (
       spill_free <= 5'd0;
     end
     else begin
-      if (spill_valid)
+      if (spill_request)
         spill_tail <= spill_tail + 1'b1;
+      if (spill_valid)
+        spill_arrive <= spill_arrive + 1'b1;
       if (spill_go)
         spill_issue <= spill_issue + 1'b1;
       if (retire_spill)
         spill_retire <= spill_retire + 1'b1;
       spill_held <= spill_held_next;
       spill_waiting <= spill_waiting_next;
-      spill_live <= (spill_live & ~({15'd0, retire_spill} << spill_retire)) | ({15'd0, spill_valid} << spill_tail);
+      spill_live <= (spill_live & ~({15'd0, retire_spill} << spill_retire)) | ({15'd0, spill_request} << spill_tail);
       spill_free <= 5'(SPILL_DEPTH) - spill_held_next;
     end
   end
@@ -270,7 +290,7 @@ module rdc_axi_engine (
   logic        pending_next;
   logic [63:0] pending_addr;
   logic [2:0]  pending_len;
-  logic [4:0]  pending_ahead;             // spills produced before the burst and not yet issued
+  logic [4:0]  pending_ahead;             // spills whose data was queued before the burst, not yet issued
   logic        in_burst;
   logic [2:0]  beats_left;
   logic        beat_push;
@@ -419,7 +439,9 @@ module rdc_axi_engine (
   // READ ADMISSION
   // A read takes a snapshot of the writes that overlap it once it is held in
   // the wait stage. Later writes are not in the snapshot, so they can never
-  // hold it back, and each response clears its bit.
+  // hold it back, and each response clears its bit. The snapshot sees every
+  // write produced before the read, because spills enter the table when they
+  // are produced and a burst is in it from its address handshake.
   logic        request_valid;
   logic        request_ready;
   logic [63:0] request_addr;
@@ -570,11 +592,65 @@ module rdc_axi_engine (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(spill_valid && spill_held == 5'(SPILL_DEPTH)));
+      assert (!(spill_request && spill_held == 5'(SPILL_DEPTH)));
       assert (!(beat_push && bwd_last != (beats_left == 3'd0)));
       assert (!(burst_accept && {1'b0, bw_addr[11:5]} + {5'd0, bw_len} > 8'd127));
       assert (!(rd_valid && rd_ready && {1'b0, rd_addr[11:5]} + {5'd0, rd_len} > 8'd127));
     end
   end
+
+`ifndef SYNTHESIS
+  // READ ORDER CHECK
+  // Every write is stamped with the cycle it reached the engine and every read
+  // with the cycle of its handshake. A read may leave the wait stage only when
+  // no overlapping write with an older stamp is unanswered.
+  int unsigned check_cycle;
+  int unsigned spill_stamp [SPILL_DEPTH];
+  int unsigned burst_stamp [BURST_DEPTH];
+  bit          spill_open [SPILL_DEPTH];
+  bit          burst_open [BURST_DEPTH];
+  int unsigned read_stamp [$];
+  int unsigned wait_stamp;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      check_cycle = 0;
+      read_stamp.delete();
+      spill_open = '{default: 0};
+      burst_open = '{default: 0};
+    end
+    else begin
+      if (read_go) begin
+        for (int i = 0; i < SPILL_DEPTH; i++) begin
+          assert (!(spill_open[i] && spill_stamp[i] < wait_stamp
+                    && overlaps(spill_entry_addr[i][31:12], spill_entry_addr[i][11:5], spill_entry_addr[i][11:5], wait_addr[31:12], wait_addr[11:5], wait_addr[11:5] + 7'(wait_len))))
+            else $error("read at %h sent before the response of the older spill at %h", wait_addr, spill_entry_addr[i]);
+        end
+        for (int i = 0; i < BURST_DEPTH; i++) begin
+          assert (!(burst_open[i] && burst_stamp[i] < wait_stamp
+                    && overlaps(burst_page[i], burst_first[i], burst_last[i], wait_addr[31:12], wait_addr[11:5], wait_addr[11:5] + 7'(wait_len))))
+            else $error("read at %h sent before the response of the older burst at page %h", wait_addr, burst_page[i]);
+        end
+      end
+      if (request_move)
+        wait_stamp = read_stamp.pop_front();
+      if (rd_valid && rd_ready)
+        read_stamp.push_back(check_cycle);
+      if (retire_spill)
+        spill_open[spill_retire] = 0;
+      if (retire_burst)
+        burst_open[burst_retire] = 0;
+      if (spill_request) begin
+        spill_stamp[spill_tail] = check_cycle;
+        spill_open[spill_tail] = 1;
+      end
+      if (burst_accept) begin
+        burst_stamp[burst_alloc] = check_cycle;
+        burst_open[burst_alloc] = 1;
+      end
+      check_cycle++;
+    end
+  end
+`endif
 
 endmodule

@@ -12,12 +12,11 @@ module rdc_bank_array (
   input  logic [7:0]    wr_slot,
   input  logic [127:0]  wr_data,
   input  logic          wr_spill,
-  input  logic [63:0]   wr_spill_addr,    // ring address of the old descriptor, passed along
   output logic [1:0]    wbuf_used [8],    // registered occupancy of each bank's 2-entry write buffer
 
   // OVERFLOW SPILL OUT
+  // The spill's address goes to the AXI engine when it is produced, so only the data passes here.
   output logic          spill_valid,
-  output logic [63:0]   spill_addr,
   output logic [127:0]  spill_data,
 
   // WINDOW READ
@@ -87,12 +86,10 @@ module rdc_bank_array (
 
   assign spill_valid = spill_stage3;
 
-  // SPILL ADDRESS PIPELINE
+  // SPILL BANK PIPELINE
   logic        spill_clk1;
   logic        spill_clk2;
   logic        spill_clk3;
-  logic [63:0] spill_addr1;
-  logic [63:0] spill_addr2;
   logic [2:0]  spill_bank1;
   logic [2:0]  spill_bank2;
   logic [1:0]  spill_pair3;
@@ -119,17 +116,14 @@ module rdc_bank_array (
   );
 
   always_ff @(posedge spill_clk1) begin
-    spill_addr1 <= wr_spill_addr;
     spill_bank1 <= wr_bank;
   end
 
   always_ff @(posedge spill_clk2) begin
-    spill_addr2 <= spill_addr1;
     spill_bank2 <= spill_bank1;
   end
 
   always_ff @(posedge spill_clk3) begin
-    spill_addr <= spill_addr2;
     spill_pair3 <= spill_bank2[2:1];
   end
 

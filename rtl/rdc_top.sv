@@ -345,6 +345,7 @@ module rdc_top #(
   logic [127:0] bank_write_data;
   logic         bank_write_spill;
   logic [63:0]  bank_write_spill_address;
+  logic         spill_request;
   logic         s6_valid;
   op_t          s6_op;
   logic [7:0]   s6_slot;
@@ -421,6 +422,8 @@ module rdc_top #(
     .count_out_of_range       (count_out_of_range)
   );
 
+  assign spill_request = bank_write & bank_write_spill;
+
   // MISS HANDLER
   logic         handler_take;
   logic         fetch_job;
@@ -466,7 +469,7 @@ module rdc_top #(
   logic [3:0]   plane_seen;
 
   // The core never reads the window in a cycle with an overflow spill read of the banks.
-  assign window_blocked = bank_write & bank_write_spill;
+  assign window_blocked = spill_request;
 
   rdc_miss_handler u_handler (
     .clk                 (clk),
@@ -634,7 +637,6 @@ module rdc_top #(
 
   // DESCRIPTOR BANKS AND READ BUS
   logic         spill_valid;
-  logic [63:0]  spill_addr;
   logic [127:0] spill_data;
 
   rdc_bank_array u_banks (
@@ -646,10 +648,8 @@ module rdc_top #(
     .wr_slot       (bank_write_slot),
     .wr_data       (bank_write_data),
     .wr_spill      (bank_write_spill),
-    .wr_spill_addr (bank_write_spill_address),
     .wbuf_used     (bank_buffer_used),
     .spill_valid   (spill_valid),
-    .spill_addr    (spill_addr),
     .spill_data    (spill_data),
     .win_valid     (handler_window_read | failover_window_read),
     .win_slot      (handler_window_want ? handler_window_slot : failover_window_slot),
@@ -709,8 +709,9 @@ module rdc_top #(
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .spill_request (spill_request),
+    .spill_addr   (bank_write_spill_address),
     .spill_valid  (spill_valid),
-    .spill_addr   (spill_addr),
     .spill_data   (spill_data),
     .spill_free   (spill_free),
     .bw_valid     (bw_valid),

@@ -259,7 +259,9 @@ module rdc_window_state
   assign overflow = (span & ~s5_ring_mask) != 24'd0;
   assign spill = effective.count == 4'd8;
   assign bank_full = (bank_buffer_used[s5_bank] == 2'd2) | ((bank_buffer_used[s5_bank] == 2'd1) & s5_same_bank & s6_post_accept & s6_valid);
-  assign hold = ~mismatch & ~overflow & (bank_full | (spill & (s5_copy_hazard | (spill_free < 5'd6))));
+  // A spill takes its queue entry at stage 6. Three free entries cover this post, the post at stage 6
+  // that the registered count does not show yet, and one spare.
+  assign hold = ~mismatch & ~overflow & (bank_full | (spill & (s5_copy_hazard | (spill_free < 5'd3))));
   assign accept = ~mismatch & ~overflow & ~hold;
 
   // ACKNOWLEDGMENT
