@@ -149,15 +149,19 @@ module rdc_miss_handler
   assign open_candidate = victim_valid & ~victim_busy;
   assign table_room = miss_table_hit | ~table_full;
 
+  // The way index is unsigned. A size cast of a signed int stays signed, so
+  // ways 2 and 3 would be negative indices that synthesis never selects.
   always_comb begin
+    logic [1:0] candidate_way;
     victim_found = 1'b0;
     victim_way = 2'd0;
     victim_needs_entry = 1'b0;
     for (int step = 3; step >= 0; step--) begin
-      if (open_candidate[2'(int'(victim_pointer) + step)] && table_room) begin
+      candidate_way = victim_pointer + 2'(unsigned'(step));
+      if (open_candidate[candidate_way] && table_room) begin
         victim_found = 1'b1;
-        victim_way = 2'(int'(victim_pointer) + step);
-        victim_needs_entry = possibly_open[2'(int'(victim_pointer) + step)];
+        victim_way = candidate_way;
+        victim_needs_entry = possibly_open[candidate_way];
       end
     end
     for (int w = 3; w >= 0; w--) begin
