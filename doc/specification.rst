@@ -457,7 +457,14 @@ Chained jobs, restart and no plane up
 - A post accepted for a busy slot whose job has read its state and whose plane
   is down sets the follow bit. When the job ends, a further job starts from the
   first job's end PSN to the head at its own start. A pending job needs no
-  follow bit, because its range is fixed when it starts.
+  follow bit, because its range is fixed when it starts. A post accepted in
+  the cycle in which the job ends, before its busy bit has cleared, also sets
+  the follow bit.
+- A post to a busy slot can move the connection to another plane that is up.
+  When that plane drops while the job holds its range, the walk skips the busy
+  slot, so the drop sets the follow bit instead. A job does not end in a cycle
+  with a drop, so that this compare, made a cycle later from flops, still
+  finds it.
 - When the plane of a running job drops, the job's rows are skipped in both
   staging buffers, that plane's reissue queue and port register are flushed,
   and read data still owed to the job is taken and dropped. The job then
@@ -465,7 +472,10 @@ Chained jobs, restart and no plane up
   restart, on another plane. A restart clears the follow bit, since it covers
   the same range.
 - With no plane up, jobs stay pending with their slots busy until a plane
-  rises.
+  rises. A job takes its plane when its state read returns. When no plane is
+  up at that moment, the result is dropped, so the job is not counted in JOBS
+  and takes no job number, and the state is read again, from the current base
+  as a restart does, once a plane has risen.
 - A job ends when its last row has left the staging buffer. Its slot's busy
   bit then clears, unless the follow bit starts another job.
 
@@ -991,8 +1001,9 @@ are model-checked before their RTL is written. One model covers the messages
 between the pipeline, the miss handler, the AXI engine and the sequencer. The
 other covers the pipeline cycle by cycle with one set of two ways and three
 connections, the smallest case in which a miss, its victim and a hit meet.
-Neither model has been run against this version of the specification, so
-none of their findings are recorded here yet.
+Their rules, counterexamples and the tests that cover them are kept in
+doc/protocol_models.rst, which also lists the rules on which the models and
+this specification still differ.
 
 Scan shift through every chain and a four-state simulation in which no control
 output is unknown after reset are scripts of their own.

@@ -165,6 +165,7 @@ module rdc_failover
   logic [255:0] walk;
   logic         post_down;
   logic         post_on_job;
+  logic         post_chain;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
@@ -175,6 +176,7 @@ module rdc_failover
 
   assign post_down = s6_valid & s6_post_accept & ~plane_seen[s6_op.plane];
   assign post_on_job = (job_phase != JOB_IDLE) & (s6_slot == job_slot);
+  assign post_chain = post_down & post_on_job;
 
   always_comb begin
     busy_set = walk;
@@ -293,19 +295,44 @@ module rdc_failover
   logic [22:0] chip_first_pair;
   logic [23:0] chip_pairs;
   logic job_result;
+  logic job_start;
+  logic job_ranged;           // the job has read its state and holds its range
   logic [23:0] host_length_next;
   logic [23:0] chip_low;      // head - count at the state read
   logic [3:0]  job_count;
   logic [23:0] from_next;
 
   assign job_result = (job_phase == JOB_WAIT) & s6_valid & (s6_op.kind == OP_JOB);
+  assign job_start = job_result & plane_found;
   assign from_next = job_chained ? job_end : s6_state.base;
   assign host_length_next = ((chip_low - job_from) < 24'h800000) ? chip_low - job_from : 24'd0;
   assign job_dropped = ((job_phase == JOB_RUN) | (job_phase == JOB_SETUP) | (job_phase == JOB_LENGTH) | (job_phase == JOB_LAYOUT)) & drop[job_to_plane];
-  assign job_finish = (job_phase == JOB_RUN) & writer_done & reader_done;
+  assign job_finish = (job_phase == JOB_RUN) & writer_done & reader_done & ~(|drop);
+  assign job_ranged = (job_phase == JOB_SETUP) | (job_phase == JOB_LENGTH) | (job_phase == JOB_LAYOUT) | (job_phase == JOB_RUN);
 
   logic job_clk;
   rdc_clock_gate u_job_gate (.clk(clk), .enable(rst | (job_phase != JOB_IDLE) | pick_slot_valid), .test_enable(scan_en), .gated_clk(job_clk));
+
+  // CONNECTION MOVED DURING A JOB
+  // The walk skips busy slots, so a drop of the plane that a post moved the connection to chains a further job.
+  // The compare runs a cycle late from flops, and a job does not finish in a drop cycle, so that the compare still finds it.
+  logic [3:0] drop_late;
+  logic [1:0] slot_plane_late;
+  logic       job_ranged_late;
+  logic       move_chain;
+
+  always_ff @(posedge job_clk) begin
+    if (rst) begin
+      drop_late <= '0;
+      job_ranged_late <= 1'b0;
+    end else begin
+      drop_late <= drop;
+      job_ranged_late <= job_ranged;
+    end
+    slot_plane_late <= summary_plane[2*job_slot +: 2];
+  end
+
+  assign move_chain = job_ranged & job_ranged_late & drop_late[slot_plane_late] & (slot_plane_late != job_to_plane);
 
   always_ff @(posedge job_clk) begin
     if (rst) begin
@@ -315,7 +342,7 @@ module rdc_failover
       job_chain <= 1'b0;
       job_chained <= 1'b0;
     end else begin
-      if (s6_valid && post_down && post_on_job) begin
+      if (post_chain || move_chain) begin
         job_chain <= 1'b1;
       end
       if (s6_valid && s6_write && s6_slot == job_slot) begin
@@ -336,7 +363,11 @@ module rdc_failover
           end
         end
         JOB_WAIT: begin
-          if (job_result) begin
+          // Planes can all drop between the grant and the result. The job then
+          // stays pending with its slot busy and reads its state again once a plane is up.
+          if (job_result && !plane_found) begin
+            job_phase <= JOB_ABORT;
+          end else if (job_start) begin
             job_phase <= JOB_SETUP;
             job_qpn <= s6_op.qpn;
             job_from_plane <= summary_plane[2*job_slot +: 2];
@@ -368,7 +399,8 @@ module rdc_failover
           if (job_dropped) begin
             job_phase <= JOB_ABORT;
           end else if (job_finish) begin
-            if (job_chain) begin
+            // A post in the last cycle of the job still chains, since the busy bit is not yet clear.
+            if (job_chain || post_chain || move_chain) begin
               job_phase <= JOB_READ;
               job_chain <= 1'b0;
               job_chained <= 1'b1;
@@ -391,10 +423,10 @@ module rdc_failover
     end
   end
 
-  assign count_job = job_result;
-  assign busy_clear = job_finish & ~job_chain & ~job_dropped;
+  assign count_job = job_start;
+  assign busy_clear = job_finish & ~job_chain & ~post_chain & ~move_chain & ~job_dropped;
   assign busy_clear_slot = job_slot;
-  assign job_plane_write = job_result;
+  assign job_plane_write = job_start;
   assign job_plane_slot = job_slot;
   assign job_plane = plane_choice;
   assign active = (|pending) | (job_phase != JOB_IDLE) | refetch_active | pick_valid;
@@ -571,7 +603,7 @@ module rdc_failover
       host_issued <= '0;
       buffer_full <= '0;
     end else begin
-      if (job_result) begin
+      if (job_start) begin
         writer_done <= 1'b0;
         host_issued <= '0;
       end
