@@ -17,61 +17,64 @@ hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/6_eco_before eco_before $margin
 
 # ECO ROUND
-# Only on a setup, hold, slew or capacitance miss: repair on extracted wires with the clock network held,
-# legalize, take the wires off every net whose pins changed or moved, and
-# route those nets again incrementally.
+# Repair on extracted wires with the clock network held, legalize, take the
+# wires off every net whose pins changed or moved, and route those nets again
+# incrementally. A round that changes no cell routes nothing.
+#
+# Slew is held to 90% of the cells' 320 ps limit in this round. The sign-off
+# extraction read up to 7% more slew than this stage's own on a few long nets
+# (0.341 ns on rebuffer8612/A in a whole run), so a pin just under the limit
+# here can be over it there. The repair runs whatever the violation count
+# says, since the count did not see those pins at 288 ps.
+set_max_transition 288 [current_design]
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
-set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-puts "ECO setup miss $setup_miss hold miss $hold_miss slew or capacitance miss $electrical_miss"
-if {$setup_miss || $hold_miss || $electrical_miss} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
-  }
-  set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
-    [clock_branch [[$block findBTerm ring_clk] getNet]]]
-  foreach object $clock_network {
-    $object setDoNotTouch 1
-  }
-
-  global_route -start_incremental
-  repair_design
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
-  }
-  unset_dont_use $tech_hold_only
-  repair_timing -hold -hold_margin 0
-  set_dont_use $tech_hold_only
-  detailed_placement
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched $net 1
-      }
-    }
-  }
-  foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO [dict size $touched] nets routed again"
-  global_route -end_incremental
-  foreach object $clock_network {
-    $object setDoNotTouch 0
-  }
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-} else {
-  puts "ECO timing met on the routed database, no round run"
+puts "ECO setup miss $setup_miss hold miss $hold_miss"
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
+set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
+  [clock_branch [[$block findBTerm ring_clk] getNet]]]
+foreach object $clock_network {
+  $object setDoNotTouch 1
+}
+
+global_route -start_incremental
+repair_design
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
+unset_dont_use $tech_hold_only
+repair_timing -hold -hold_margin 0
+set_dont_use $tech_hold_only
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO [dict size $touched] nets routed again"
+global_route -end_incremental
+foreach object $clock_network {
+  $object setDoNotTouch 0
+}
+detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
 hook_check_routing $reports/6_eco_check.rpt
 puts "ECO [count_violations $reports/6_eco_check.rpt] routing violations"
 
