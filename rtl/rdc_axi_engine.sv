@@ -285,6 +285,8 @@ module rdc_axi_engine (
   logic [1:0]  burst_retire;
   logic [2:0]  burst_held;
   logic [2:0]  burst_held_next;
+  logic        burst_entered;             // a burst entered the table last cycle
+  logic [1:0]  burst_entered_index;
   logic        burst_accept;
   logic        pending;
   logic        pending_next;
@@ -337,6 +339,8 @@ module rdc_axi_engine (
       burst_alloc <= 2'd0;
       burst_retire <= 2'd0;
       burst_held <= 3'd0;
+      burst_entered <= 1'b0;
+      burst_entered_index <= 2'd0;
       burst_live <= 4'd0;
       pending <= 1'b0;
       pending_ahead <= 5'd0;
@@ -350,6 +354,9 @@ module rdc_axi_engine (
       if (retire_burst)
         burst_retire <= burst_retire + 1'b1;
       burst_held <= burst_held_next;
+      burst_entered <= burst_accept;
+      if (burst_accept)
+        burst_entered_index <= burst_alloc;
       burst_live <= (burst_live & ~({3'd0, retire_burst} << burst_retire)) | ({3'd0, burst_accept} << burst_alloc);
       pending <= pending_next;
       if (burst_accept)
@@ -384,7 +391,9 @@ module rdc_axi_engine (
 
   // WRITE ISSUE
   // Writes leave in the order they were produced: a burst waits for the
-  // spills queued before it, and later spills wait for the burst.
+  // spills queued before it, and later spills wait for the burst. No write
+  // address is pushed while a read address waits for its handshake, so a
+  // write produced after that read can never pass it on the bus.
   logic         aw_ready_in;
   logic         w_ready_in;
   logic         w_push;
@@ -395,8 +404,8 @@ module rdc_axi_engine (
   logic [127:0] issue_data;
 
   assign burst_first_turn = pending & (pending_ahead == 5'd0);
-  assign burst_go = burst_first_turn & ~in_burst & aw_ready_in;
-  assign spill_go = ~burst_first_turn & ~in_burst & (spill_waiting != 5'd0) & aw_ready_in & w_ready_in;
+  assign burst_go = burst_first_turn & ~in_burst & aw_ready_in & ~axi_arvalid;
+  assign spill_go = ~burst_first_turn & ~in_burst & (spill_waiting != 5'd0) & aw_ready_in & w_ready_in & ~axi_arvalid;
   assign aw_push = burst_go | spill_go;
   assign bwd_ready = in_burst & w_ready_in;
   assign beat_push = bwd_valid & bwd_ready;
@@ -437,11 +446,14 @@ module rdc_axi_engine (
   );
 
   // READ ADMISSION
-  // A read takes a snapshot of the writes that overlap it once it is held in
-  // the wait stage. Later writes are not in the snapshot, so they can never
-  // hold it back, and each response clears its bit. The snapshot sees every
-  // write produced before the read, because spills enter the table when they
-  // are produced and a burst is in it from its address handshake.
+  // A read takes a snapshot of the live writes that overlap it when it moves
+  // to the wait stage, and every overlapping write that enters the table
+  // while it waits is added. Each response clears its bit. A spill enters the
+  // table when it is produced and a burst at its request handshake, so both
+  // are in the table before their write address can be pushed.
+  // A waiting read can be delayed only by a bounded number of later writes,
+  // because it covers at most 8 beats and a ring slot is written again only
+  // after a full ring turn.
   logic        request_valid;
   logic        request_ready;
   logic [63:0] request_addr;
@@ -450,6 +462,11 @@ module rdc_axi_engine (
   logic        request_move;
   logic [6:0]  request_last;
   logic [19:0] live_wait;
+  logic [19:0] enter_request;
+  logic [19:0] enter_wait;
+  logic        spill_enter_request;
+  logic        spill_enter_wait;
+  logic        burst_enter_wait;
 
   rdc_skid_buffer #(
     .WIDTH (78)
@@ -480,14 +497,26 @@ module rdc_axi_engine (
   logic [63:0] wait_addr;
   logic [2:0]  wait_len;
   logic [3:0]  wait_tag;
+  logic [6:0]  wait_last;
   logic [19:0] wait_mask;
   logic [19:0] retired;
   logic        ar_ready_in;
   logic        tag_room;
   logic        read_go;
 
+  // Entering writes
+  // A spill is compared in the cycle it enters, and one that enters as the
+  // read moves is compared with the request stage, since the snapshot misses
+  // it. A burst address arrives late in the cycle, so a burst is compared one
+  // cycle later from its table entry, and no read leaves in that cycle.
+  assign spill_enter_request = overlaps(spill_addr[31:12], spill_addr[11:5], spill_addr[11:5], request_addr[31:12], request_addr[11:5], request_last);
+  assign spill_enter_wait = overlaps(spill_addr[31:12], spill_addr[11:5], spill_addr[11:5], wait_addr[31:12], wait_addr[11:5], wait_last);
+  assign burst_enter_wait = overlaps(burst_page[burst_entered_index], burst_first[burst_entered_index], burst_last[burst_entered_index], wait_addr[31:12], wait_addr[11:5], wait_last);
+  assign enter_request = {4'd0, ({15'd0, spill_request & spill_enter_request} << spill_tail)};
+  assign enter_wait = {({3'd0, burst_entered & burst_enter_wait} << burst_entered_index), ({15'd0, spill_request & spill_enter_wait} << spill_tail)};
+
   assign retired = {({3'd0, retire_burst} << burst_retire), ({15'd0, retire_spill} << spill_retire)};
-  assign read_go = wait_valid & (wait_mask == 20'd0) & ar_ready_in & tag_room;
+  assign read_go = wait_valid & (wait_mask == 20'd0) & ~burst_entered & ar_ready_in & tag_room;
   assign request_ready = ~wait_valid | read_go;
 
   logic wait_control_clk;
@@ -507,9 +536,9 @@ module rdc_axi_engine (
     else begin
       wait_valid <= request_move | (wait_valid & ~read_go);
       if (request_move)
-        wait_mask <= live_wait & ~retired;
+        wait_mask <= (live_wait | enter_request) & ~retired;
       else
-        wait_mask <= wait_mask & ~retired;
+        wait_mask <= (wait_mask | enter_wait) & ~retired;
     end
   end
 
@@ -526,6 +555,7 @@ module rdc_axi_engine (
     wait_addr <= request_addr;
     wait_len <= request_len;
     wait_tag <= request_tag;
+    wait_last <= request_last;
   end
 
   rdc_skid_buffer #(
@@ -601,54 +631,34 @@ module rdc_axi_engine (
 
 `ifndef SYNTHESIS
   // READ ORDER CHECK
-  // Every write is stamped with the cycle it reached the engine and every read
-  // with the cycle of its handshake. A read may leave the wait stage only when
-  // no overlapping write with an older stamp is unanswered.
-  int unsigned check_cycle;
-  int unsigned spill_stamp [SPILL_DEPTH];
-  int unsigned burst_stamp [BURST_DEPTH];
-  bit          spill_open [SPILL_DEPTH];
-  bit          burst_open [BURST_DEPTH];
-  int unsigned read_stamp [$];
-  int unsigned wait_stamp;
+  // Bus order: a read address handshake fails when an overlapping write
+  // whose address handshake came earlier, or in the same cycle, has no
+  // response yet. Ranges are compared in 32-byte blocks over the whole address.
+  typedef struct packed {
+    logic [63:0] first;
+    logic [63:0] last;
+  } block_range_t;
+
+  block_range_t write_open [$];
 
   always @(posedge clk) begin
-    if (rst) begin
-      check_cycle = 0;
-      read_stamp.delete();
-      spill_open = '{default: 0};
-      burst_open = '{default: 0};
-    end
+    if (rst)
+      write_open.delete();
     else begin
-      if (read_go) begin
-        for (int i = 0; i < SPILL_DEPTH; i++) begin
-          assert (!(spill_open[i] && spill_stamp[i] < wait_stamp
-                    && overlaps(spill_entry_addr[i][31:12], spill_entry_addr[i][11:5], spill_entry_addr[i][11:5], wait_addr[31:12], wait_addr[11:5], wait_addr[11:5] + 7'(wait_len))))
-            else $error("read at %h sent before the response of the older spill at %h", wait_addr, spill_entry_addr[i]);
+      if (axi_bvalid && axi_bready) begin
+        assert (write_open.size() != 0)
+          else $error("write response with no write open");
+        if (write_open.size() != 0)
+          void'(write_open.pop_front());
+      end
+      if (axi_awvalid && axi_awready)
+        write_open.push_back('{first: {5'd0, axi_awaddr[63:5]}, last: {5'd0, axi_awaddr[63:5]} + {56'd0, axi_awlen}});
+      if (axi_arvalid && axi_arready) begin
+        foreach (write_open[i]) begin
+          assert (!(write_open[i].first <= {5'd0, axi_araddr[63:5]} + {56'd0, axi_arlen} && {5'd0, axi_araddr[63:5]} <= write_open[i].last))
+            else $error("read at %h sent before the response of the earlier write at %h", axi_araddr, {write_open[i].first[58:0], 5'd0});
         end
-        for (int i = 0; i < BURST_DEPTH; i++) begin
-          assert (!(burst_open[i] && burst_stamp[i] < wait_stamp
-                    && overlaps(burst_page[i], burst_first[i], burst_last[i], wait_addr[31:12], wait_addr[11:5], wait_addr[11:5] + 7'(wait_len))))
-            else $error("read at %h sent before the response of the older burst at page %h", wait_addr, burst_page[i]);
-        end
       end
-      if (request_move)
-        wait_stamp = read_stamp.pop_front();
-      if (rd_valid && rd_ready)
-        read_stamp.push_back(check_cycle);
-      if (retire_spill)
-        spill_open[spill_retire] = 0;
-      if (retire_burst)
-        burst_open[burst_retire] = 0;
-      if (spill_request) begin
-        spill_stamp[spill_tail] = check_cycle;
-        spill_open[spill_tail] = 1;
-      end
-      if (burst_accept) begin
-        burst_stamp[burst_alloc] = check_cycle;
-        burst_open[burst_alloc] = 1;
-      end
-      check_cycle++;
     end
   end
 `endif
