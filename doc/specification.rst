@@ -288,7 +288,13 @@ were taken before it was known and wait for it. The handler chooses a victim in 
 is neither busy nor open, then the round-robin way that is not busy. The
 victim's valid bit is cleared at once and forwarded to stage 3, so later
 operations on the victim miss. Operations on the victim already past stage 3
-complete. The handler then takes these steps:
+complete. A slot chosen as a victim never gets its busy bit, from the cycle
+of the choice until the handler has written the slot again. A post that names
+a down plane and completes on the victim in that time, and a drop of the
+victim's plane in that time, set the refetch bit of the victim's
+evicted-window entry instead, so the connection gets exactly one job once it
+is fetched back. A slot whose fetched window starts a job in the cycle of a
+victim choice is no candidate. The handler then takes these steps:
 
 #. When the victim's count is not zero, it reads the on-chip window in one
    1,024-bit read and writes those descriptors to the victim's ring (up to
@@ -374,12 +380,32 @@ bank write, although its data reaches the engine 3 cycles later. A window spill
 or record write enters at its address handshake with the engine, and the miss
 handler issues no read that depends on it before that handshake.
 
-A read takes a snapshot of the table when it reaches the engine's wait stage,
-one cycle or more after its request handshake, and is issued once every write
-in the snapshot that overlaps it has its response. The snapshot therefore holds
-every overlapping write produced before the read, so a fill or fetch never
-reads a ring slot or record that a spill or record write has yet to reach.
-Writes produced after the read are not in the snapshot and never hold it back.
+A read reaches the engine's wait stage one cycle or more after its request
+handshake. There it holds a mask of the writes in the table that overlap it.
+The mask is loaded from the table as the read enters the stage, and every
+overlapping write that enters the table while the read waits, or in the cycle
+it moves in, is added to it. A spill is compared in the cycle it enters. A burst
+is compared one cycle later from its table entry, because its address reaches
+the engine late in the cycle, and no read is issued in that cycle. A response
+clears its write from the mask, and the read is issued once the mask is empty.
+Overlap is judged on 32-byte blocks within the 4 KB page, and pages that alias
+above address bit 31 only add waits.
+
+The read address and the write addresses leave through separate registers, and
+the fabric may take them in either order. No write address is pushed toward the
+bus while a read address waits for its handshake, so a write produced after a
+read never reaches the bus ahead of it. Together with the mask this gives bus
+order: a read's address handshake never comes after, or in the same cycle as,
+the address handshake of an overlapping write whose response is still owed.
+A fill or fetch therefore never reads a ring slot or record that a spill or
+record write has yet to reach, even when a job stops and a held post spills into
+its range while its fill waits.
+
+Writes that arrive during the wait can delay a read, but only a bounded number
+of them. A read covers at most 8 beats, and a ring slot is written again only
+after a full turn of the ring, which the overflow rule of the post path does
+not allow while the slot is unacknowledged.
+
 Read data of one ID returns in order, so fills land in PSN order. Bursts follow
 the rules of the interface note.
 
@@ -459,7 +485,10 @@ Chained jobs, restart and no plane up
   first job's end PSN to the head at its own start. A pending job needs no
   follow bit, because its range is fixed when it starts. A post accepted in
   the cycle in which the job ends, before its busy bit has cleared, also sets
-  the follow bit.
+  the follow bit. A chained job starts from the connection's base instead of
+  the first job's end when a post with the start bit was accepted for the
+  slot after the first job's state read, or when that end PSN lies past the
+  head.
 - A post to a busy slot can move the connection to another plane that is up.
   When that plane drops while the job holds its range, the walk skips the busy
   slot, so the drop sets the follow bit instead. A job does not end in a cycle

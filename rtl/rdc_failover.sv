@@ -134,6 +134,7 @@ module rdc_failover
   logic [3:0]  job_number;
   logic        job_chain;
   logic        job_chained;
+  logic        job_rebased;     // a start post reset the window since the job's state read
   logic        writer_done;
   logic        reader_done;
   logic        job_finish;
@@ -178,12 +179,14 @@ module rdc_failover
   assign post_on_job = (job_phase != JOB_IDLE) & (s6_slot == job_slot);
   assign post_chain = post_down & post_on_job;
 
+  // A slot that the miss handler holds as a victim never gets its busy bit. The handler passes the
+  // replay that a post to a down plane owes such a slot to the victim's table entry instead.
   always_comb begin
     busy_set = walk;
-    if (post_down && !summary_busy[s6_slot]) begin
+    if (post_down && !summary_busy[s6_slot] && !(victim_pending && victim_pending_slot == s6_slot)) begin
       busy_set[s6_slot] = 1'b1;
     end
-    if (fetch_job) begin
+    if (fetch_job && !(victim_pending && victim_pending_slot == fetch_job_slot)) begin
       busy_set[fetch_job_slot] = 1'b1;
     end
   end
@@ -304,7 +307,9 @@ module rdc_failover
 
   assign job_result = (job_phase == JOB_WAIT) & s6_valid & (s6_op.kind == OP_JOB);
   assign job_start = job_result & plane_found;
-  assign from_next = job_chained ? job_end : s6_state.base;
+  // A chained job goes on from the end of the job before only while that PSN is not past the head.
+  // This keeps the on-chip part within the count, so the writer always reaches its last chunk.
+  assign from_next = (job_chained && !job_rebased && (s6_state.head - job_end) < 24'h800000) ? job_end : s6_state.base;
   assign host_length_next = ((chip_low - job_from) < 24'h800000) ? chip_low - job_from : 24'd0;
   assign job_dropped = ((job_phase == JOB_RUN) | (job_phase == JOB_SETUP) | (job_phase == JOB_LENGTH) | (job_phase == JOB_LAYOUT)) & drop[job_to_plane];
   assign job_finish = (job_phase == JOB_RUN) & writer_done & reader_done & ~(|drop);
@@ -420,6 +425,19 @@ module rdc_failover
           job_phase <= JOB_IDLE;
         end
       endcase
+    end
+  end
+
+  // WINDOW RESTART DURING A JOB
+  // A post with the start bit moves base and head of the job's connection, so a chained job
+  // after it starts from the new base and not from the end of the job before.
+  always_ff @(posedge job_clk) begin
+    if (rst) begin
+      job_rebased <= 1'b0;
+    end else if (job_result) begin
+      job_rebased <= 1'b0;
+    end else if (s6_valid && s6_post_accept && s6_op.start && post_on_job) begin
+      job_rebased <= 1'b1;
     end
   end
 
@@ -845,5 +863,26 @@ module rdc_failover
     end
     queue_data = out_data;
   end
+
+`ifndef SYNTHESIS
+  // SLOT AND JOB CHECKS
+  // Flops start at random values in simulation, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(victim_pending && busy_set[victim_pending_slot]))
+        else $error("slot %0d gets its busy bit while the miss handler holds it as a victim", victim_pending_slot);
+      assert ((busy_set & ~summary_valid) == '0)
+        else $error("busy bit set on a slot that is not valid");
+      assert (!(job_result && !summary_valid[job_slot]))
+        else $error("job on slot %0d read its state while the slot is not valid", job_slot);
+      assert (!(job_phase == JOB_LAYOUT && chip_pairs_next > 24'd5))
+        else $error("job on slot %0d has %0d on-chip rows", job_slot, chip_pairs_next);
+    end
+  end
+`endif
 
 endmodule

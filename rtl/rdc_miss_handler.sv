@@ -11,6 +11,7 @@ module rdc_miss_handler
   input  logic [63:0]   ctx_base,
   input  logic [3:0]    ring_log2,
   input  logic [3:0]    plane_up,
+  input  logic [3:0]    drop,             // planes that dropped this cycle
 
   // MISS AT STAGE 4
   input  logic          miss,
@@ -32,6 +33,7 @@ module rdc_miss_handler
   input  op_t           s6_op,
   input  logic [7:0]    s6_slot,
   input  state_t        s6_state,
+  input  logic          s6_post_accept,
 
   // SUMMARY
   output logic [5:0]    victim_set,
@@ -43,7 +45,7 @@ module rdc_miss_handler
   input  logic [511:0]  summary_plane,
   output logic          clear_valid,
   output logic [7:0]    clear_slot,
-  output logic          victim_pending,   // a chosen victim whose valid bit is not yet clear
+  output logic          victim_pending,   // a chosen victim whose slot is not yet refilled
   output logic [7:0]    victim_pending_slot,
   output logic          pointer_write,
   output logic [5:0]    pointer_set,
@@ -131,6 +133,7 @@ module rdc_miss_handler
   logic [1:0] victim_way;
   logic       victim_needs_entry;
   logic       table_wait;
+  logic [3:0] busy_now;
 
   assign victim_set = miss_op.qpn[5:0];
   assign idle = phase == IDLE;
@@ -144,9 +147,11 @@ module rdc_miss_handler
     end
   end
 
+  // The slot of a fetch job gets its busy bit at the end of this cycle, so it is no candidate now.
+  assign busy_now = victim_busy | ((fetch_job && fetch_job_slot[7:2] == victim_set) ? 4'd1 << fetch_job_slot[1:0] : 4'd0);
   assign possibly_open = victim_open | pending_open;
-  assign closed_candidate = victim_valid & ~victim_busy & ~possibly_open;
-  assign open_candidate = victim_valid & ~victim_busy;
+  assign closed_candidate = victim_valid & ~busy_now & ~possibly_open;
+  assign open_candidate = victim_valid & ~busy_now;
   assign table_room = miss_table_hit | ~table_full;
 
   // The way index is unsigned. A size cast of a signed int stays signed, so
@@ -528,12 +533,33 @@ module rdc_miss_handler
 
   assign victim_open_now = victim_state.base != victim_state.head;
   assign clear_valid = (phase == SETUP) & victim_was_valid;
-  assign victim_pending = take | clear_valid;
+  assign victim_pending = take | (~idle & victim_was_valid);
   assign victim_pending_slot = take ? {victim_set, victim_way} : slot;
   assign clear_slot = slot;
   assign pointer_write = (phase == SETUP) & victim_was_valid;
   assign pointer_set = requester.qpn[5:0];
   assign pointer_value = way + 2'd1;
+
+  // REPLAY OWED BY THE VICTIM
+  // From the choice until the table entry is final, a post to a down plane or a drop of the victim's
+  // plane must not mark the slot busy, because the slot is being refilled. The victim's table entry
+  // takes the refetch bit instead, so the connection gets its job when it is fetched back.
+  logic       victim_post_down;
+  logic [1:0] victim_plane_now;
+  logic       victim_replay;
+
+  assign victim_post_down = s6_valid & s6_post_accept & ~plane_up[s6_op.plane] & (s6_slot == victim_pending_slot);
+  assign victim_plane_now = take ? victim_plane_set[2 * victim_way +: 2] : summary_plane[2 * slot +: 2];
+
+  always_ff @(posedge phase_clk) begin
+    if (rst) begin
+      victim_replay <= 1'b0;
+    end else if (take) begin
+      victim_replay <= victim_post_down | drop[victim_plane_now];
+    end else if (!idle) begin
+      victim_replay <= victim_replay | victim_post_down | drop[victim_plane_now];
+    end
+  end
 
   // The victim takes the requester's entry when it has one, so a full table never stops a refetch.
   // Table writes leave from a register one cycle later, which is safe because misses wait while the handler is busy.
@@ -556,7 +582,7 @@ module rdc_miss_handler
     end
     table_write_valid <= table_write_valid_next;
     table_write_plane <= table_final ? victim_plane : victim_plane_taken;
-    table_write_refetch <= table_final & ~plane_up[victim_plane];
+    table_write_refetch <= table_final & (~plane_up[victim_plane] | victim_replay);
   end
 
   assign table_write_index = requester_index;
@@ -574,5 +600,25 @@ module rdc_miss_handler
     end
     fetch_job_slot <= slot;
   end
+
+`ifndef SYNTHESIS
+  // VICTIM CHECKS
+  bit reset_seen = 1'b0;
+
+  // Every operation that can still open the victim after its choice was counted in possibly_open,
+  // so an open victim always has a table entry to carry its replay.
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(phase == EVICT_WAIT && evict_done && s6_state.base != s6_state.head && !victim_entry))
+        else $error("victim slot %0d evicted with an open window and no table entry", slot);
+      assert (!(victim_post_down && (take ? !victim_needs_entry : (!idle && !victim_entry))))
+        else $error("post to a down plane on victim slot %0d, which has no table entry", victim_pending_slot);
+      assert (!(take && fetch_job && fetch_job_slot == {victim_set, victim_way}))
+        else $error("slot %0d chosen as victim in the cycle its fetch job starts", fetch_job_slot);
+    end
+  end
+`endif
 
 endmodule

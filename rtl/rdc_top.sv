@@ -173,6 +173,7 @@ module rdc_top #(
   // SLOT SUMMARY AND EVICTED-WINDOW TABLE
   logic [5:0]   compare_set;
   logic [3:0]   compare_valid;
+  logic [3:0]   compare_valid_seen;
   logic [5:0]   victim_set;
   logic [3:0]   victim_valid;
   logic [3:0]   victim_open;
@@ -287,6 +288,10 @@ module rdc_top #(
   );
 
   // TAG STAGES
+  // The valid bit that the miss handler clears in this cycle is already clear at the tag compare,
+  // so no operation can hit the victim after the cycle of its choice.
+  assign compare_valid_seen = compare_valid & ~((clear_valid && clear_slot[7:2] == compare_set) ? 4'd1 << clear_slot[1:0] : 4'd0);
+
   logic        fill5_valid;
   logic [23:0] fill5_qpn;
   logic [1:0]  fill5_way;
@@ -315,7 +320,7 @@ module rdc_top #(
     .fill6_qpn      (fill6_qpn),
     .fill6_way      (fill6_way),
     .compare_set    (compare_set),
-    .compare_valid  (compare_valid),
+    .compare_valid  (compare_valid_seen),
     .lookup_qpn     (lookup_qpn),
     .lookup_hit     (lookup_hit),
     .lookup_index   (lookup_index),
@@ -479,6 +484,7 @@ module rdc_top #(
     .ctx_base            (ctx_base),
     .ring_log2           (ring_log2),
     .plane_up            (plane_seen),
+    .drop                (drop),
     .miss                (s4_miss_wait),
     .miss_op             (s4_op),
     .miss_tags           (s4_tags),
@@ -496,6 +502,7 @@ module rdc_top #(
     .s6_op               (s6_op),
     .s6_slot             (s6_slot),
     .s6_state            (s6_state),
+    .s6_post_accept      (s6_post_accept),
     .victim_set          (victim_set),
     .victim_valid        (victim_valid),
     .victim_open         (victim_open),
