@@ -1004,9 +1004,13 @@ runs are:
    * - ``test=miss_evict``
      - misses, victims with operations in flight, refetch into a reused slot
    * - ``test=failover_evicted``
-     - a drop with evicted open windows, and a drop during a refetch
+     - a drop with evicted open windows, and a drop during a refetch, then
+       refetches that meet the connections' own misses (section
+       ``refetch_timing``)
    * - ``test=failover_acks``
-     - acknowledgments and posts during the fill, chained jobs
+     - acknowledgments and posts during the fill, chained jobs, then a
+       connection moved to another plane during its job (section
+       ``busy_move``)
    * - ``test=drop_under_load``
      - a drop under full traffic on every port
    * - ``test=core_reset``
@@ -1017,7 +1021,8 @@ runs are:
        the first cycle after
    * - ``test=spill_order``
      - overflow and eviction spills from odd and even slots, ring compared byte
-       for byte
+       for byte, then reads that meet unanswered writes under slow write
+       channels (section ``write_order``)
    * - ``test=backpressure``
      - AXI and reissue ready low, write-buffer and spill-queue holds
    * - ``test=review_cases``

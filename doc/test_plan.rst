@@ -31,7 +31,8 @@ Bench structure
        reissue monitors, the register ring master and node check, the reset
        window checks, the watchdog
    * - ``tb/rdc_tb_tests.svh``
-     - the twelve runs
+     - the twelve runs and the three sections that follow a core reset in
+       three of them
 
 The bench builds in Verilator (``--binary --timing``) and in the four-state
 simulator from the same sources, with ``tb`` on the include path and a time
@@ -273,6 +274,57 @@ Runs
        ring resets, and one core reset with new connections after it
      - mix of all the above
 
+Second sections
+---------------
+
+The sign-off command takes at most twelve runs, so three runs go on after
+their own test with a second section. Between the two, the bench clears its
+stimulus, holds the core in reset for eight cycles, resets the model's core
+state and restores the port and memory settings of a fresh run, so the second
+section commits its own geometry with no slot valid. Each section can also be
+run alone as ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Drives
+     - Covers
+   * - ``write_order``, in ``spill_order``
+     - four rounds of four connections on plane 1 with windows of 12 to 15,
+       fed with posts that spill every time while the write address and data
+       channels are ready in 12% of cycles; plane 1 drops with only plane 3
+       up, then planes 0 and 3 swap ten times, 30 to 126 cycles apart, so
+       that running jobs stop and restart while their host reads wait behind
+       the spills of their own connection; posts keep naming plane 1, which
+       stays down. Then six connections in one set evicted under the same
+       slow writes, a miss of an evicted one right behind its own record
+       write, and a drop of their plane. Fails if no read met an unanswered
+       write to its own 4 KB page, since the case was then not reached.
+     - read after an earlier overlapping write (bus rules of the interface
+       note), restart of a running job (change 4), change 5
+   * - ``refetch_timing``, in ``failover_evicted``
+     - 96 connections on plane 1 in 16 sets of 6, so that 32 open windows
+       are evicted, and 32 connections on the other planes and two crowded
+       sets of 7 on plane 2 under posts and acknowledgments every cycle,
+       with a memory that answers in 4 to 8 cycles; plane 1 drops, and 36
+       cycles later every other evicted connection is acknowledged, so that
+       its own miss fetches it while the sequencer refetches the table. The
+       evicted connections that see no operation must still be replayed
+       whole. Two rounds.
+     - DR3, a refetch that finds its connection fetched by the
+       connection's own operation
+   * - ``busy_move``, in ``failover_acks``
+     - two connections on plane 0, one with a window of 6 on chip and one with
+       a window of 201 evicted to the host ring by open windows in its set;
+       plane 0 drops, the reissue ports are stalled once the job shows its
+       first descriptor, and a post naming another plane that is up moves the
+       connection while the job runs; once the post is applied that plane
+       drops, the ports are released, and every PSN up to the moved post must
+       be reissued
+     - change 2, a connection moved during its job and then dropped (the
+       busy slot is skipped by the walk, so its job must chain)
+
 Memory timing
 -------------
 
@@ -349,8 +401,25 @@ Not covered
   on the model's settling time, which the interface note does not give. The
   model assumes that a port's queue drains within 48 cycles of the port being
   ready, and within 1,000 cycles of the transfer or of the end of the port's
-  last hold of more than 16 cycles, whatever the port shows. No run has shown
-  either assumption wrong.
+  last hold of more than 16 cycles, whatever the port shows. The first
+  assumption does not hold for posts while the spill queue throttles them:
+  in ``write_order`` a post taken at cycle 1874 reached its bank write at
+  about cycle 1990, while the post port was ready again at 1901, 1917 and
+  1955 and took six more posts. No check failed on it, since the
+  acknowledgments that rest on it are ten PSNs behind the head in that run.
+- A slot chosen as a victim in the cycle in which a post naming a down plane
+  completes on it is reached by no directed run with the four-way victim
+  order. Assertions in the RTL check in every run that no victim or invalid
+  slot is busy and that no job reads an invalid slot, and an RTL copy with a
+  two-way victim order reached the case in ``backpressure``.
+- The model moves a connection to the plane of every reissue it sees, so a
+  post that moves a busy connection is judged only where no reissue of that
+  connection comes between the post and the drop. ``busy_move`` stalls the
+  reissue ports for that reason.
+- A post taken while its plane is down and applied after the plane rose (a
+  post held behind a miss) gets no job, since the block judges the plane when
+  the post is applied. The interface note does not say which moment counts,
+  so the runs keep such posts on planes that stay down.
 - Reissues on a plane that has been down for up to 32 cycles are accepted, since
   the interface note fixes no time for the flush of a dropped plane's port.
 - The 7-cycle bound is visible only as an acknowledgment and a post seven
@@ -594,8 +663,13 @@ got a test at the ports:
      - caught (ACK_OUT_OF_RANGE counted for acknowledgments in range)
    * - ``rdc_failover``, the refetch register's phase test during a job's
        state read
-     - none
-     - not answered
+     - ``refetch_timing``: refetches that find their connection fetched by
+       its own operation, during job set-ups under full traffic
+     - not caught; the mutant differs only when a refetch is granted in
+       the one set-up cycle in which the phase code reads as the state read
+       with bit 2 cleared (JOB_LAYOUT), which the runs reach in about 1 of
+       300 refetch grants, and it shows at the ports only when that refetch
+       also finds its connection resident and another refetch is waiting
 
 The mutant verdicts above come from the check's own mutated netlist of that
 RTL, built with this bench in Verilator and run with each survivor switched

@@ -14,6 +14,7 @@ module rdc_axi_memory (
   input  int            b_error_limit,    // error responses to give in total
   input  int            r_error_limit,
   output logic          idle,
+  output int            reads_near_writes, // reads issued while a write to their 4 KB page had no response
 
   input  logic          axi_awvalid,
   output logic          axi_awready,
@@ -91,6 +92,7 @@ module rdc_axi_memory (
   initial begin
     b_errors_given = 0;
     r_errors_given = 0;
+    reads_near_writes = 0;
     idle = 1;
     write_count = 0;
     read_count = 0;
@@ -284,6 +286,11 @@ module rdc_axi_memory (
           if (write_open[i].low < b.high && b.low < write_open[i].high)
             fail($sformatf("read at %016h of %0d beats issued while the write at %016h has no response",
                            axi_araddr, b.beats, write_open[i].address));
+        foreach (write_open[i])
+          if (write_open[i].address[63:12] == axi_araddr[63:12]) begin
+            reads_near_writes++;
+            break;
+          end
         model.axi_read_issue(axi_araddr, b.beats);
         for (int i = 0; i < 8; i++)
           b.data[i] = i < b.beats ? model.memory.read_line(axi_araddr + 32 * i,

@@ -800,6 +800,7 @@ package rdc_ref_pkg;
       psn_t  p;
       desc_t d;
       int    job;
+      bit    flushed;
       rdc_connection c;
       d = data[127:0];
       p = d[119:96];
@@ -879,8 +880,10 @@ package rdc_ref_pkg;
       // The port is a queue, so what a flush left behind would leave ahead of
       // any later job. A flushed job's number is therefore barred from its
       // port until the port has sent a descriptor of another job.
+      flushed = 0;
       if (c.job_flushed_port.exists(job) && c.job_flushed_port[job] == port
           && port_clear_epoch[port] < c.job_flushed_epoch[job]) begin
+        flushed = 1;
         if (cycle - port_drop_cycle[port] > 32)
           fail($sformatf("reissue port %0d sends QPN %06h PSN %06h of job %0d, which the drop of plane %0d at cycle %0d flushed",
                          port, q, p, job, port, port_drop_cycle[port]));
@@ -890,8 +893,11 @@ package rdc_ref_pkg;
       if (c.job_last.exists(job) && !c.job_closed[job] && !psn_below(c.job_last[job], p))
         fail($sformatf("reissue port %0d QPN %06h job %0d: PSN %06h follows PSN %06h", port, q, job, p,
                        c.job_last[job]));
+
+      // A send that the flush let through still ends its job, whose number
+      // will come back for a later job of the connection.
       c.job_last[job] = p;
-      c.job_closed[job] = data[154];
+      c.job_closed[job] = data[154] || flushed;
       c.job_port[job] = port;
       job_keys_seen[job] = 1;
       if (c.sent.exists(p)) begin

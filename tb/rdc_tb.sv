@@ -155,6 +155,7 @@ module rdc_tb;
   int  r_error_limit;
   logic memory_idle;
   logic core_active;
+  int   reads_near_writes;
 
   rdc_axi_memory u_memory (
     .clk              (clk),
@@ -171,6 +172,7 @@ module rdc_tb;
     .b_error_limit    (b_error_limit),
     .r_error_limit    (r_error_limit),
     .idle             (memory_idle),
+    .reads_near_writes(reads_near_writes),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),
@@ -857,6 +859,28 @@ module rdc_tb;
   endfunction
 
   // The reset settings are the memory timing of the throughput figures.
+  // Sign-off takes at most twelve runs, so some runs hold two tests. The
+  // second starts after a core reset, with the port and memory settings of a
+  // fresh run, so that its geometry commit finds no slot valid.
+  task automatic next_section();
+    post_pool_on = 0;
+    ack_pool_on = 0;
+    pool_clear();
+    @(negedge clk);
+    rst_n = 0;
+    model.core_reset();
+    post_script.delete();
+    for (int i = 0; i < 4; i++)
+      ack_script[i].delete();
+    axi_settings();
+    reissue_ready_all(100);
+    plane_up = 4'hF;
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+    wait_core_active();
+    ring_wait(4);
+  endtask
+
   function automatic void axi_settings(int ready = 100, int read_low = 32, int read_high = 32, int gap = 0,
                                        int write_low = 8, int write_high = 8);
     aw_ready_percent = ready;
@@ -963,15 +987,30 @@ module rdc_tb;
       "workload":         test_workload();
       "failover":         test_failover();
       "miss_evict":       test_miss_evict();
-      "failover_evicted": test_failover_evicted();
-      "failover_acks":    test_failover_acks();
+      "failover_evicted": begin
+        test_failover_evicted();
+        next_section();
+        test_refetch_timing();
+      end
+      "failover_acks": begin
+        test_failover_acks();
+        next_section();
+        test_busy_move();
+      end
       "drop_under_load":  test_drop_under_load();
       "core_reset":       test_core_reset();
       "ring_reset":       test_ring_reset();
-      "spill_order":      test_spill_order();
+      "spill_order": begin
+        test_spill_order();
+        next_section();
+        test_write_order();
+      end
       "backpressure":     test_backpressure();
       "review_cases":     test_review_cases();
       "random":           test_random();
+      "write_order":      test_write_order();
+      "refetch_timing":   test_refetch_timing();
+      "busy_move":        test_busy_move();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1073,3 +1073,255 @@ task automatic test_random();
   failover_done("random");
   quiet("random");
 endtask
+
+// WRITE ORDER AT THE AXI MASTER
+function automatic void slow_writes(int percent);
+  aw_ready_percent = percent;
+  w_ready_percent = percent;
+  write_latency_min = 8;
+  write_latency_max = 24;
+endfunction
+
+// Overflow spills wait behind slow write channels while jobs read the same
+// rings. Exactly one of planes 0 and 3 is up after the drop of plane 1, so
+// each swap stops the running job while its host read may still wait, posts
+// to its connection spill meanwhile, and the restarted job reads the ring
+// again. Posts keep naming plane 1, which stays down, so that each of them
+// chains a job whatever the state of planes 0 and 3 when it is applied.
+task automatic test_write_order();
+  qpn_t     crowd [$];
+  bit [1:0] crowd_plane [$];
+  qpn_t     fetched;
+  cycle_limit = cycle + 60000;
+  setup(8);
+  @(negedge clk);
+  plane_up = 4'b1010;
+
+  for (int round = 0; round < 4; round++) begin
+    qpn_t     list [$];
+    bit [1:0] planes [$];
+    connection_list(4 * round, 4, 1, 1, list, planes);
+    open_connections(list, planes);
+    fill_each(list, planes, 12 + round);
+    quiet($sformatf("write order, round %0d set-up", round));
+
+    // every post spills into the slow write channels
+    slow_writes(12);
+    pool_from(list, planes);
+    traffic(10, 0, 18);
+    wait_cycles(300);
+    @(negedge clk);
+    plane_up[1] = 0;
+
+    // the job's plane drops while it waits for its host read
+    for (int swap = 0; swap < 10; swap++) begin
+      wait_cycles(30 + 9 * swap + 5 * round);
+      @(negedge clk);
+      plane_up = swap % 2 == 0 ? 4'b0001 : 4'b1000;
+    end
+    post_pool_on = 0;
+    ack_pool_on = 0;
+    axi_settings();
+    wait_scripts();
+    failover_done($sformatf("write order, round %0d", round));
+    @(negedge clk);
+    plane_up = 4'b1010;
+    quiet($sformatf("write order, round %0d", round));
+    model.failover_clear();
+  end
+
+  // evictions under slow writes, a miss right behind the record write of its
+  // own eviction, then a drop so that jobs read the rings just written
+  connection_list(40, 1, 6, 1, crowd, crowd_plane);
+  open_connections(crowd, crowd_plane);
+  slow_writes(8);
+  fill_each(crowd, crowd_plane, 12);
+  fetched = evicted_one(crowd, 1);
+  post(fetched, 1);
+  post(crowd[crowd.size() - 1], 1);
+  post(fetched, 1);
+  wait_scripts();
+  @(negedge clk);
+  plane_up[1] = 0;
+  wait_cycles(300);
+  axi_settings();
+  failover_done("write order, evicted windows");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("write order, evicted windows");
+
+  $display("INFO write_order: %0d reads issued while a write to their 4 KB page had no response", reads_near_writes);
+  if (reads_near_writes == 0)
+    fail("write_order: no read met an unanswered write to its own page, so the case was not reached");
+endtask
+
+// REFETCH TIMING
+// Evicted windows on a dropped plane are refetched while short jobs start one
+// after another and every port and the miss handler are busy. Every other
+// evicted connection is acknowledged right after the walk, so its own miss
+// fetches it and the sequencer's refetch may find it resident. The others see
+// no operation, so only the sequencer can bring them back, and each of their
+// PSNs must still be reissued.
+task automatic test_refetch_timing();
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     others [$];
+  bit [1:0] other_plane [$];
+  qpn_t     churn [$];
+  bit [1:0] churn_plane [$];
+  qpn_t     traffic_list [$];
+  bit [1:0] traffic_plane [$];
+  cycle_limit = cycle + 60000;
+  setup(8);
+  connection_list(0, 16, 6, 1, moved, moved_plane);
+  connection_list(16, 16, 2, 4, others, other_plane);
+  connection_list(40, 2, 7, 2, churn, churn_plane);
+  foreach (others[i])
+    if (other_plane[i] == 1)
+      other_plane[i] = 3;
+  open_connections(others, other_plane);
+  open_connections(churn, churn_plane);
+  open_connections(moved, moved_plane);
+  fill_windows(others, other_plane, 9);
+  traffic_list = {others, churn};
+  traffic_plane = {other_plane, churn_plane};
+
+  for (int round = 0; round < 2; round++) begin
+    qpn_t evicted [$];
+    fill_each(moved, moved_plane, 2);
+    quiet($sformatf("refetch timing, round %0d set-up", round));
+    foreach (moved[i])
+      if (model.connection[moved[i]].in_table)
+        evicted.push_back(moved[i]);
+    $display("INFO refetch_timing: %0d open windows of plane 1 evicted before drop %0d", evicted.size(), round);
+
+    // a fast memory, so that misses follow each other closely
+    axi_settings(100, 4, 8, 0, 1, 4);
+    pool_from(traffic_list, traffic_plane);
+    traffic(6, 1, 12);
+    wait_cycles(200);
+    @(negedge clk);
+    plane_up[1] = 0;
+    wait_cycles(36 + 2 * round);
+    foreach (evicted[i])
+      if (i % 2 == round % 2)
+        ack(evicted[i], model.connection[evicted[i]].base);
+    wait_cycles(1500);
+    post_pool_on = 0;
+    ack_pool_on = 0;
+    failover_done($sformatf("refetch timing, round %0d", round));
+    @(negedge clk);
+    plane_up[1] = 1;
+    axi_settings();
+    quiet($sformatf("refetch timing, round %0d", round));
+    model.failover_clear();
+  end
+endtask
+
+// POSTS THAT MOVE A BUSY CONNECTION
+// The reissue ports are stalled from before the moving post until after the
+// drop. The job then cannot end first, and no reissue of the connection comes
+// between the post and the drop, since the model takes every reissue as a move
+// to the plane of its port. Both windows are below 8 on chip when the post
+// comes, so that it is not held for the job's window copy, which the interface
+// note does not bound in time.
+task automatic busy_move_step(string name, qpn_t q, int port);
+  rdc_connection c;
+  bit [1:0] moved;
+  longint   start;
+  longint   taken;
+  c = model.connection[q];
+  moved = (port == 3) ? 2 : 3;
+  taken = post_taken;
+  post(q, moved);
+  start = cycle;
+  while ((post_taken == taken || c.posts_in_flight != 0) && cycle - start < 2000)
+    @(posedge clk);
+  if (post_taken == taken || c.posts_in_flight != 0)
+    fail($sformatf("%s: the post moving QPN %06h to plane %0d was not applied within 2000 cycles", name, q, moved));
+  if (!reissue_valid[port])
+    fail($sformatf("%s: reissue port %0d shows nothing, the job of QPN %06h ended before the drop", name, port, q));
+  $display("INFO cycle %0d: %s, job of QPN %06h on plane %0d, a post moved it to plane %0d, which now drops",
+           cycle, name, q, port, moved);
+
+  @(negedge clk);
+  plane_up[moved] = 0;
+  wait_cycles(50);
+  reissue_ready_all(100);
+  failover_done(name);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+  ack(q, c.head_def - 1);
+  quiet($sformatf("%s closed", name));
+endtask
+
+task automatic test_busy_move();
+  qpn_t   short_qpn;
+  qpn_t   long_qpn;
+  qpn_t   crowd [$];
+  longint start;
+  longint delay;
+  int     port;
+  cycle_limit = cycle + 25000;
+  setup(8);
+
+  // a window of 6 on chip, with the ports stalled before the drop
+  short_qpn = qpn_in_set(50, 1);
+  post(short_qpn, 0, POST_START, 24'h100000);
+  for (int n = 0; n < 5; n++)
+    post(short_qpn, 0);
+  wait_scripts();
+  quiet("short window set-up");
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up = 4'b1110;
+  start = cycle;
+  while (reissue_valid == 0 && cycle - start < 2000)
+    @(posedge clk);
+  port = -1;
+  for (int i = 0; i < 4; i++)
+    if (reissue_valid[i])
+      port = i;
+  if (port < 0) begin
+    fail("short window: no reissue shown within 2000 cycles of the drop");
+    return;
+  end
+  busy_move_step("short window move", short_qpn, port);
+
+  // a window of 201 evicted before the drop, so that its job fetches it back
+  // with nothing on chip; the set is crowded with open windows on plane 1
+  // until it goes, and those are closed again
+  long_qpn = qpn_in_set(51, 1);
+  post(long_qpn, 0, POST_START, 24'hFFFF80);
+  for (int n = 0; n < 200; n++)
+    post(long_qpn, 0);
+  wait_scripts();
+  for (int k = 2; k < 12 && model.connection[long_qpn].residency != EVICTED; k++) begin
+    crowd.push_back(qpn_in_set(51, k));
+    post(crowd[crowd.size() - 1], 1, POST_START, urand());
+    post(crowd[crowd.size() - 1], 1);
+    wait_scripts();
+    wait_cycles(300);
+  end
+  if (model.connection[long_qpn].residency != EVICTED) begin
+    fail($sformatf("long window: QPN %06h was not evicted by %0d open windows in its set", long_qpn, crowd.size()));
+    return;
+  end
+  foreach (crowd[i])
+    ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+  quiet("long window set-up");
+
+  // stalled after the first reissue, while the job still reads the host ring
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1110;
+  wait_first_reissue(cycle, 4000, delay);
+  reissue_ready_all(0);
+  if (delay < 0) begin
+    fail("long window: no reissue within 4000 cycles of the drop");
+    return;
+  end
+  busy_move_step("long window move", long_qpn, last_reissue_port);
+endtask
