@@ -128,8 +128,9 @@ instances in series or in parallel.
 Power
 -----
 
-The block's power pins are its VDD and VSS straps on M9, 10.8 um apart. The
-chip must feed every strap at points at most 21.6 um apart.
+The block's power pins are its VDD and VSS straps on M9, 2.0 um wide, in
+pairs whose centres are 3.2 um apart, at a 21.6 um pitch. The chip must feed
+every strap at points at most 21.6 um apart.
 
 The static drop on each rail may be 3% in all, from the chip's supply to any
 cell. The block keeps its own drop, from its M9 straps, within 2.0%. The chip's

@@ -100,7 +100,11 @@ on-chip count ``c`` (all PSN arithmetic is modulo 2^24) has one outcome:
 
 An accepted post sets the connection's plane to the post's plane. When that
 plane is down (``plane_up`` low), a failover job is started for the connection,
-as below.
+as below. The plane is judged when the post is applied, which is a few cycles
+after its transfer, or later when the post waits behind a miss of its port.
+A post whose plane rises between its transfer and its application therefore
+gets no job. This is an open point: a descriptor sent on a plane while it was
+down may expect a replay whatever the plane did since.
 
 Plane status (north)
 --------------------

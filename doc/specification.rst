@@ -716,10 +716,11 @@ Power grid and layers
 
 - Rails on M1 and M2 follow the rows. Straps on M5 at a 5.4 um pitch join the
   rails and the macros' M4 power pins to the upper grid.
-- M9 (vertical) straps, 2.0 um wide, cross the whole die with VDD and VSS
-  alternating 10.8 um apart. M8 (horizontal) straps of the same width
-  alternate 5.4 um apart, so every macro is crossed by at least two M8
-  pairs. Both cross the keep-out. The M9 straps are the block's power pins.
+- M9 (vertical) straps, 2.0 um wide, cross the whole die as VDD and VSS
+  pairs (centres 3.2 um apart) at a 21.6 um pitch. M8 (horizontal) pairs of
+  the same width run at a 10.8 um pitch, so every macro is crossed by at
+  least two M8 pairs. Both cross the keep-out. The M9 straps are the block's
+  power pins.
 - M8 and M9 are 0.40 ohm a square, so their straps are as wide as the rule
   deck allows (2.0 um). With 1.6 um straps and M8 at the M9 pitch, the
   ground of a tag array dropped 3.6% (runs/ir_grid.rst).
@@ -1045,4 +1046,12 @@ output is unknown after reset are scripts of their own.
 Status
 ------
 
-RTL freeze has not been declared.
+The RTL is frozen at commit 9091f04, with the testbench of commit a8e7b87.
+Later RTL changes need a reason from a sign-off report, a review or a failing
+test, and their commit names it. The failover goal is the known reason for
+the next one: the sequencer runs one job at a time and reaches 150
+descriptors per 1,000 cycles against 1,900 (runs/failover_trial.rst).
+
+At freeze the die is 278.640 x 200.880 um with the keep-out of 35 x 35 um at
+its south-east corner, and the macros, pins and power grid are those of
+``flow/2_floorplan.tcl``.
