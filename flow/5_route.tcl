@@ -22,6 +22,7 @@ write_def $results/5_2_route.def
 set margin $tech_setup_margin(drt)
 set ::clock_tree_built 1
 read_sdc_with_margin $::env(SDC) $margin
+set_cut_resistance
 hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/5_route route $margin
 report_design_area

@@ -13,6 +13,7 @@ read_sdc_with_margin $::env(SDC) $margin
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+set_cut_resistance
 hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/6_eco_before eco_before $margin
 

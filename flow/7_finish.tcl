@@ -39,6 +39,7 @@ write_verilog -include_pwr_gnd -remove_cells $physical $results/6_final_pg.v
 # PARASITICS
 # The kit has one set of extraction rules, so the file of every corner is
 # the same extraction.
+set_cut_resistance
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 foreach corner $tech_corners {
   write_spef $results/6_final_$corner.spef

@@ -213,3 +213,23 @@ proc buffer_logic_ports {master_name} {
   }
   puts "PLACE $count ports buffered"
 }
+
+# Cut resistance for extraction. The technology LEF gives the cut layers no
+# resistance, so extraction took every via as a short and read up to 24% less
+# slew than sign-off on via-heavy nets. The kit's via values of the set-up
+# (kohm a cut) go onto the cut layers, in ohms, before each extraction.
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set found 0
+  set file [open $::tech_layer_rc]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kohm]} {
+      [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+      incr found
+    }
+  }
+  close $file
+  if {$found == 0} {
+    error "no via resistance in $::tech_layer_rc"
+  }
+}

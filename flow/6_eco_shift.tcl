@@ -1,0 +1,78 @@
+source $::env(TECH_SETUP)
+set_thread_count $::env(LAYOUT_THREADS)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+read_db $results/6_eco.odb
+source $tech_layer_rc
+source [file join [file dirname [info script]] layout_util.tcl]
+source [file join [file dirname [info script]] cts_util.tcl]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SHIFT MODE HOLD
+# The functional constraints leave the crossings between clk and ring_clk
+# without a hold check, while in shift mode both clocks come from one
+# source and those paths are timed. A whole sign-off run found 24 of them
+# short at FF (worst -2.8 ps, u_ring.copy_bus to u_ring.ring_copy). This
+# round repairs hold under the shift constraints alone, with the clock
+# network held, and routes the touched nets again.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_cut_resistance
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+report_stage_timing $reports/6_eco_shift_before eco_shift_before 0
+
+set hold_miss [expr {[sta::worst_slack -min] < 0}]
+puts "ECO shift hold miss $hold_miss"
+if {$hold_miss} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
+    [clock_branch [[$block findBTerm ring_clk] getNet]]]
+  foreach object $clock_network {
+    $object setDoNotTouch 1
+  }
+
+  global_route -start_incremental
+  unset_dont_use $tech_hold_only
+  repair_timing -hold -hold_margin 0
+  set_dont_use $tech_hold_only
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO shift [dict size $touched] nets routed again"
+  global_route -end_incremental
+  foreach object $clock_network {
+    $object setDoNotTouch 0
+  }
+  detailed_route -output_drc $reports/6_eco_shift_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+hook_check_routing $reports/6_eco_shift_check.rpt
+puts "ECO shift [count_violations $reports/6_eco_shift_check.rpt] routing violations"
+
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+report_stage_timing $reports/6_eco_shift eco_shift 0
