@@ -9,6 +9,7 @@ LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 LAYOUT_SDC := constraints/rdc_func.sdc
+LAYOUT_SHIFT_SDC := constraints/rdc_shift.sdc
 LAYOUT_TOOL := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 LAYOUT_LEFS = $(TECH_LEF) $(TECH_MACRO_LEF)
@@ -17,7 +18,7 @@ PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
 
 LAYOUT_ENV = TECH_SETUP=$(TECH_DIR)/tech.tcl LAYOUT_THREADS=$(LAYOUT_THREADS) \
-  RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+  RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
   EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS=$(VIEWS_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 # $(call layout_stage,NAME[,CORNERS]) runs flow/NAME.tcl at the corners
@@ -34,7 +35,7 @@ PLACE_INPUTS = flow/3_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_s
 CTS_INPUTS = flow/4_cts.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb
 GROUTE_INPUTS = flow/5_groute.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/4_cts.odb
 ROUTE_INPUTS = flow/5_route.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/5_1_groute.odb
-ECO_INPUTS = flow/6_eco.tcl flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/5_2_route.odb
+ECO_INPUTS = flow/6_eco.tcl flow/6_eco_shift.tcl $(LAYOUT_SHIFT_SDC) flow/cts_util.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/5_2_route.odb
 FINISH_INPUTS = flow/7_finish.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(EXTRACTION_RULES) $(LAYOUT_DIR)/6_eco.odb
 VIEWS_INPUTS = flow/7_views.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/6_final.odb
 
@@ -77,8 +78,8 @@ route: groute
 	@grep -h "^TIMING\|^ROUTE" $(LAYOUT_LOGS)/5_route.log
 
 eco: route
-	$(call stamped,$(LAYOUT_DIR)/.eco.md5,$(ECO_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,6_eco,SS FF))
-	@grep -h "^TIMING\|^ECO" $(LAYOUT_LOGS)/6_eco.log
+	$(call stamped,$(LAYOUT_DIR)/.eco.md5,$(ECO_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,6_eco,SS FF) && $(call layout_stage,6_eco_shift,SS FF))
+	@grep -h "^TIMING\|^ECO" $(LAYOUT_LOGS)/6_eco.log $(LAYOUT_LOGS)/6_eco_shift.log
 
 finish: eco
 	$(call stamped,$(LAYOUT_DIR)/.finish.md5,$(FINISH_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,7_finish,SS FF))

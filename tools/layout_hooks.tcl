@@ -11,9 +11,12 @@ proc hook_tree_options {} {
 
 # EXTRACTION
 # Extraction for a stage report, kept even where the route still has
-# faults, so that a partly clean route still gets its slack.
+# faults, so that a partly clean route still gets its slack. -for_timing
+# hands it to the timer: without it the timer kept the global-route
+# estimates, and the ECO round missed twelve slew misses and a shift-mode
+# hold miss that the whole sign-off run found.
 proc hook_extract_for_timing {rules} {
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 }
 
 # ROUTING CHECK
