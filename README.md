@@ -11,69 +11,111 @@ block of a flow that later NIC blocks reuse.
 
 ![Routed layout of the block](runs/route_final.png)
 
-The picture is the routed block of run signoff_final. The keep-out is the
+The picture is the routed block of run signoff_record. The keep-out is the
 empty square at the south-east corner, the eight banks run along the south
 edge and the two staging buffers sit at the north-west.
 
 ## Status
 
-**Not signed off.** The figures below come from commit 1106b95 (run
-signoff_final in runs/). The whole sign-off run on the routed block passes
-bench, coverage, mutants, equivalence, rtl, structure, crossings, placement,
-macros, grid, routing, power, parasitics, corners, electrical, slack in both
-modes at SS, TT and FF, LVS and DRC. It fails three items, each listed in
-signoff/pending with its figure:
+**Not signed off.** The RTL is frozen at commit 9091f04 with the testbench of
+a8e7b87; later RTL changes need a reason from a report, a review or a failing
+test, named in their commit.
 
-- gatesim: the backpressure run fails on both netlists from every start state
-  (a descriptor owed a reissue is never sent), while the RTL passes it. The
-  cause is not found.
-- ir: the ground of the second tag array drops 3.61% against 3%, and both
-  rails exceed the block's 2% share (VDD 2.72%).
+The figures below come from run signoff_record: `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` in a clean checkout of commit 4a45d5b, which
+rebuilt everything from the technology set-up to GDS and the hand-off views
+and then ran the whole sign-off in both modes at SS, TT and FF
+(runs/signoff_record.rst, figures in runs/signoff.csv). Its verdict:
+
+    SIGNOFF FAIL rdc (not signed off): 25 passed; failed: slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It passes bench, coverage, mutants, gatesim (both netlists, four start
+states), size, design, structure, crossings, equiv, rtl, placement, macros,
+grid, routing, power, ir, parasitics, corners, clocks, sdc, constrained,
+exceptions, LVS and DRC. It fails:
+
+- electrical: twelve pins over the 0.32 ns slew limit at SS (worst 0.358 ns),
+- slack: hold in shift mode at FF, 24 endpoints on the clk to ring_clk
+  crossings (worst -2.8 ps),
 - goals: the failover replay reaches 150 descriptors per 1,000 cycles against
-  1,900, because the sequencer runs one job at a time.
+  1,900.
 
-The constraint audits (sdc, constrained, exceptions) and the clocks check of
-that run had not finished when these figures were taken; the early run in CI
-passes sdc, constrained and exceptions on the placed layout. The figures were
-not recorded with `--record`, so the record check is open too.
+The own checks ran after it on the same layout: SLVT share 5.43%, all 16
+chains shifted through in simulation, no control output unknown after reset
+and slack correlation within its bar, all met; capacitance correlation
+missed. `make signoff` therefore exits with an error.
 
-Also open: pre-route capacitance correlation (30 to 55% of nets within 10%
-against 90%), the block's size (94,338 placed cells against about 50,000
-planned), one surviving mutant without a test (the sequencer's refetch
-phase), and four rules of the protocol models that differ from the interface
-note (doc/protocol_models.rst). RTL freeze has not been declared. The layer
-RC estimates are fitted to the kit's extraction rules and lie below the kit's
-own flow estimates on some layers; the pessimism sits in the stage margins
-instead.
+The first two come from the flow, which had timed its route and ECO stages
+on global-route estimates and never read the shift constraints. The flow of
+commit 2b217aa fixes both, and a sign-off run of parasitics, slack and
+electrical on a layout of that flow passes them (setup +184.4 ps, hold
++8.6 ps, shift hold at FF +8.6 ps, runs/eco_extraction.rst). No whole
+run of that flow has been made yet, so both stay in signoff/pending.
+
+The failover goal needs a sequencer with many jobs in flight. A trial one
+reached 1,940 with every run passing, for 28,400 more cells, and is not in the
+frozen RTL (runs/failover_trial.rst).
+
+Closed since the first pass: the static drop (3.61% to 1.57%, runs/ir_grid.rst),
+the netlist-only backpressure failure (a signed way index,
+runs/gatesim_backpressure.rst), the constraint audits, which now finish, and
+coverage in CI. Design faults found and fixed on the way: a read that could
+leave ahead of an overlapping spill, a race between a victim choice and a
+post to a down plane, a job that could start on a down plane, and two cases
+of posts that were never replayed. Each has a section of the testbench or an
+assertion in the RTL.
+
+Also open, each in signoff/pending or the documents:
+
+- Pre-route capacitance correlation: 32 to 57% of nets within 10% against
+  90%, and layer medians beyond 5% at placement and after the clock tree.
+  The slack correlation is met.
+- Size: 97,340 placed standard cells against about 50,000 planned
+  (79,277 synthesized, 24,236 registers).
+- A mutant of the sequencer's refetch phase that survived an earlier draw
+  is reached by no run (doc/test_plan.rst). The draw of this run left no
+  survivor.
+- The race between a victim choice and a post to a down plane is checked by
+  assertions in every run, but no directed run reaches it with the four-way
+  victim order.
+- A post whose plane rises between its transfer and its application gets no
+  job (doc/interface.rst).
+- Four rules of the protocol models differ from the interface note
+  (doc/protocol_models.rst).
+
+No locked limit was found to misstate the requirements.
 
 ## Targets and results
 
-Figures from run signoff_final (commit 1106b95) unless the row says otherwise.
+Figures from run signoff_record (commit 4a45d5b) unless the row says
+otherwise.
 
 | Target | Requirement | Result | Met |
 |---|---|---|---|
-| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | +190.1 ps (func, SS) | yes |
-| Hold | 8 ps uncertainty, SS and FF | +6.8 ps (func, FF); +26.0 ps (shift, SS) | yes |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,525 or 1,526 flops, each shifted through in simulation | yes |
-| Port budgets | post 450, acknowledgment 625, AXI 680, reissue 560 ps, ring 4 ns | in the slack check, all met | yes |
-| Port register insertion | 300 ps at SS | 310.8 ps, all registers 321.1 ps | near |
-| Macro clock lead | at least 45 ps at FF | 50.1 ps least | yes |
-| Starting utilization | 54% over the core less the keep-out | 54.19% | yes |
-| SLVT share | at most 35% of instances | 4.69% | yes |
-| Static IR drop | at most 3% per rail (block share 2%) | VDD 2.72%, VSS 3.61% | no |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 30.4% place, 32.8% clock tree, 55.2% global route | no |
-| Layer median error | at most 5% on every layer | within 5% at global route; up to 10.3% at placement, 14.0% after the clock tree | no |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -12.4 ps placement, -74.1 ps clock tree | yes |
+| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | +197.1 ps (func, SS) | yes |
+| Hold | 8 ps uncertainty, SS and FF | +7.7 ps (func, FF); -2.8 ps (shift, FF); +8.6 ps shift at FF with the flow of 2b217aa (runs/eco_extraction.rst) | no |
+| Slew | Liberty's 0.32 ns | 12 pins over at SS; none with the flow of 2b217aa | no |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,514 or 1,515 flops, each shifted through in simulation; shift setup +1108.7 ps | yes |
+| Port budgets | post 450, acknowledgment 625, AXI 680, reissue 560 ps, ring 4 ns | in the slack check, all met; port skew 18.0 ps | yes |
+| Port register insertion | 300 ps at SS (DR10) | 299.5 ps, all registers 313.7 ps (clock tree stage) | yes |
+| Macro clock lead | at least 45 ps at FF (DR11) | 52.8 ps least, two buffer stages ahead of the register tree | yes |
+| Starting utilization | 54% over the core less the keep-out | 54% by the floorplan script; 58.7% placed with taps and macros | yes |
+| SLVT share | at most 35% of instances | 5.43% | yes |
+| Static IR drop | at most 3% per rail (block share 2%) | 1.57% worst rail | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 32.4% placement, 32.0% clock tree, 57.4% global route | no |
+| Layer median error | at most 5% on every layer | within 5% at global route; up to 13.2% at placement, 16.8% after the clock tree | no |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -0.1 ps placement, -46.7 ps clock tree | yes |
 | Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | yes |
-| Failover rate | at least 1,900 descriptors per 1,000 cycles | 150 (test=failover) | no |
-| Testbench | every run passes on RTL and netlists | 12 of 12 on RTL; backpressure fails on both netlists | no |
-| Coverage | lines and branches at least 90% | in the coverage check, passed | yes |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | yes |
-| DRC, LVS | no marker, every pin on its net | pass | yes |
-| Size | about 50,000 placed cells | 94,338 standard cells, 31,530 um2 of cells and macros | no |
+| Failover rate | at least 1,900 descriptors per 1,000 cycles | 150 (test=failover); 1,940 in a trial sequencer | no |
+| Testbench | every run passes on RTL and netlists | 12 runs (15 sections) on RTL and both netlists | yes |
+| Coverage | lines and branches at least 90% | lines 99.0%, branches 97.8% | yes |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, 100.0% | yes |
+| DRC, LVS | no marker beyond a stock block's, every pin on its net | pass | yes |
+| Power | for information | 71.9 mW on the workload at 800 MHz (macros by their stated power, an estimate) | - |
+| Size | about 50,000 placed cells | 97,340 standard cells, 31,441 um2 of cells and macros | no |
 
 REISSUE_DEPTH stays at 4: the first synthesis found no depth near the planned
-size (72,540 to 78,413 cells over depths 2 to 6, runs/synth_first.rst).
+size (runs/synth_first.rst).
 
 ## Building and testing
 
@@ -81,24 +123,24 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its checks (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies, the floorplan and
 scan rules), equivalence of the placed netlist with the RTL, the SLVT count,
 the early sign-off run on the placed layout, the reset X simulation and the
 own checks' self-tests. It took 25 minutes on this machine while another run
-shared it.
+shared it, before coverage joined it.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim` | the twelve testbench runs in the four-state simulator |
+| `make sim` | the twelve testbench runs, three of them with a second section, in the four-state simulator |
 | `make synth`, `make equiv` | synthesis at SS and its equivalence with the RTL |
 | `make floorplan place cts groute route eco finish gds` | the layout stages, each redone only when its inputs' content changes |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make checks` | the own checks of targets that the sign-off command does not measure |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make model` | the two protocol models (outside CI, about 14 minutes) |
 
 `build/` holds every product and is never committed. It may be a link to a
