@@ -17,8 +17,8 @@ The routed database of that run was loaded in the router with the
 sign-off SPEF and with the flow's own extraction, and the slews were
 reported against a 280 ps limit. The sign-off SPEF showed the twelve pins
 (358 ps on ``_113201_/B``), while the flow's extraction showed no pin over,
-and its log said why: the router's extraction feeds the timer only when it is
-asked to (``-for_timing``). The route and ECO stages had therefore timed and
+and its log said why: the router's extraction feeds the timer only when an option
+of the router asks for it (tools/layout_hooks.tcl). The route and ECO stages had therefore timed and
 repaired on global-route estimates since the first routed layout. The
 finish stage, which reads its SPEF back per corner, was not affected.
 
@@ -33,7 +33,7 @@ Only the shift constraints time them, and no stage read those.
 Fix
 ---
 
-- The stage extraction hook passes ``-for_timing`` (tools/layout_hooks.tcl).
+- The stage extraction hook hands the extraction to the timer (tools/layout_hooks.tcl).
 - ``set_cut_resistance`` (flow/layout_util.tcl) writes the set-up's via
   resistances onto the cut layers before every extraction.
 - A second ECO round, flow/6_eco_shift.tcl, reads the shift constraints

@@ -21,9 +21,10 @@ and the RTL chose way 2 while the netlist chose way 0.
 The victim choice indexed its way vectors with ``2'(int'(pointer) + step)``.
 A size cast keeps the sign of its operand, so this index is signed, and ways
 2 and 3 read as -2 and -1, outside the vector. Synthesis followed the
-language and said so (``SV-003`` and ``SV-276`` on both lines of
-``rdc_miss_handler.sv``), and so did both equivalence checks, which is why
-they passed. Verilator read the index as unsigned and rotated over all four
+language and warned on both lines of ``rdc_miss_handler.sv``, once for the
+signed cast and once for the index that can leave the vector. Both
+equivalence checks followed the language too, which is why they passed.
+Verilator read the index as unsigned and rotated over all four
 ways. A copy of the RTL with only this index read as the language says
 reproduced the netlist run exactly (24 errors, the same port log over 33,246
 cycles).
@@ -32,7 +33,7 @@ Fix
 ---
 
 The index is now an unsigned 2-bit variable. Synthesis stops on any later
-``SV-003`` (tools/synth.mk).
+warning of a size cast that keeps its sign (tools/synth.mk).
 
 .. list-table::
    :header-rows: 1
