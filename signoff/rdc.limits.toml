@@ -122,3 +122,10 @@ min = 990
 [[goal]]
 figure = "bench_failover_desc_per_kcycle"
 min = 1900
+
+# OUTLINE
+# Die at the 54% starting utilization, 1.4 to 1, for the block with a failover
+# sequencer at the fill bus rate (304 x 218 um).
+[[goal]]
+figure = "die_area_um2"
+max = 66300
