@@ -2,17 +2,21 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := synth
 
-TOP := rdc_top
 THREADS := 4
-SIGNOFF_CONFIG := signoff/rdc.toml
+
+# BLOCK FILES
+# block/ holds what belongs to this block: its make variables, layout
+# settings, floorplan and placement scripts and its own targets. Everything
+# else is the flow, which reads the block through these variables.
+include block/*.mk
 
 # DESIGN FILES
-# design.json names the RTL and the macros.
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The design description names the RTL and the macros.
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BLOCK_DESIGN)"))["files"]))')
 ifeq ($(strip $(DESIGN_FILES)),)
-$(error design.json lists no RTL files)
+$(error $(BLOCK_DESIGN) lists no RTL files)
 endif
-DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BLOCK_DESIGN)"))["macros"]))')
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs, or its settings,
@@ -39,7 +43,7 @@ TECH_OUTPUTS = $(TECH_DIR)/tech_vars.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/load.t
 .PHONY: tech
 tech:
 	@test -d "$(KIT)" || { echo "tech: kit not found at '$(KIT)' (FLOW_HOME)" >&2; exit 1; }
-	$(call stamped,$(TECH_DIR)/.inputs.md5,$(TECH_INPUTS),macros $(DESIGN_MACROS),python3 flow/tech/setup.py --rules flow/tech/asap7.toml --design design.json --out $(TECH_DIR))
+	$(call stamped,$(TECH_DIR)/.inputs.md5,$(TECH_INPUTS),macros $(DESIGN_MACROS),python3 flow/tech/setup.py --rules flow/tech/asap7.toml --design $(BLOCK_DESIGN) --out $(TECH_DIR))
 
 # The set-up's variables are read by the stages below, so make builds the
 # set-up first and then reads its variables afresh.
@@ -53,7 +57,6 @@ endif
 # tools/*.mk give synth and equiv, the layout stages from floorplan on
 # (floorplan, place and what follows), sim, and their commands.
 include tools/*.mk
--include mk/*.mk
 
 # SIGN-OFF
 # The early run takes the placed DEF once the layout has one (PLACED_DEF,

@@ -217,27 +217,39 @@ def keepout_box(core):
 
 
 # RULES
-def check_settings(report, flow):
+def check_settings(report, flow, block):
     scripts = sorted(glob.glob(os.path.join(flow, "*.tcl")))
+    block_scripts = sorted(glob.glob(os.path.join(block, "*.tcl")))
     report.check("settings", len(scripts) > 0, f"{len(scripts)} flow scripts read from {flow}")
+    report.check("settings", len(block_scripts) > 0, f"{len(block_scripts)} block scripts read from {block}")
     text = {os.path.basename(p): open(p).read() for p in scripts}
-    floorplan = text.get("2_floorplan.tcl", "")
+    settings = "\n".join(open(p).read() for p in block_scripts)
     expected = {
         "utilization": str(UTILIZATION / 100), "aspect": str(ASPECT),
         "keepout": str(KEEPOUT), "channel": str(CHANNEL),
     }
     for name, value in expected.items():
-        match = re.search(rf"^set {name} (\S+)", floorplan, re.M)
+        match = re.search(rf"^set {name} (\S+)", settings, re.M)
         found = match.group(1) if match else None
         report.check("settings", found is not None and float(found) == float(value),
-                     f"floorplan sets {name} {found}, target {value}")
-    match = re.search(r"^set chain_count (\d+)", text.get("3_scan.tcl", ""), re.M)
+                     f"block sets {name} {found}, target {value}")
+    match = re.search(r"^set chain_count (\d+)", settings, re.M)
     found = int(match.group(1)) if match else None
-    report.check("settings", found == CHAIN_COUNT, f"scan sets chain_count {found}, target {CHAIN_COUNT}")
+    report.check("settings", found == CHAIN_COUNT, f"block sets chain_count {found}, target {CHAIN_COUNT}")
+
+    # The stages take their routing layers from the block settings.
+    layers = {}
+    for name in ("signal_layers", "clock_layers"):
+        match = re.search(rf"^set {name} (\S+)", settings, re.M)
+        if match:
+            layers[name] = match.group(1)
     layer_settings = []
-    for name, body in text.items():
+    for name, body in sorted(text.items()) + [("block", settings)]:
         for match in re.finditer(r"set_routing_layers\s+(.*)", body):
-            layer_settings.append((name, match.group(1).strip()))
+            setting = match.group(1).strip()
+            for variable, value in layers.items():
+                setting = setting.replace("$" + variable, value)
+            layer_settings.append((name, setting))
     report.check("settings", len(layer_settings) > 0, f"{len(layer_settings)} set_routing_layers lines")
     for name, setting in layer_settings:
         signal = re.search(r"-signal\s+(\S+)", setting)
@@ -247,7 +259,7 @@ def check_settings(report, flow):
             low, high = clock.group(1).split("-")
             ok = ok and low in SIGNAL_LAYERS and high in SIGNAL_LAYERS
         report.check("settings", ok, f"{name}: set_routing_layers {setting}")
-    stripes = set(re.findall(r"add_pdn_stripe\s.*-layer\s+(M\d)", floorplan))
+    stripes = set(re.findall(r"add_pdn_stripe\s.*-layer\s+(M\d)", settings))
     report.check("settings", all(layer in stripes for layer in SUPPLY_LAYERS),
                  f"power grid layers {' '.join(sorted(stripes))} include {' '.join(SUPPLY_LAYERS)}")
 
@@ -525,6 +537,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF files")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
+    parser.add_argument("--block", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--stage", choices=["floorplan", "scan", "place", "route"], default="place")
     parser.add_argument("--only", default=",".join(RULES), help="comma-separated rules")
     arguments = parser.parse_args()
@@ -541,7 +554,7 @@ def main():
     report = Report()
     print(f"check_floorplan: {arguments.def_file}, stage {arguments.stage}, rules {' '.join(rules)}")
     if "settings" in rules:
-        check_settings(report, arguments.flow)
+        check_settings(report, arguments.flow, arguments.block)
     if "size" in rules:
         check_size(report, design, masters, arguments.stage)
     if "keepout" in rules:

@@ -1,11 +1,12 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
 read_db $results/3_scan.odb
 source $tech_layer_rc
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] layout_util.tcl]
 
 # STAGE MARGIN
@@ -14,13 +15,9 @@ source [file join [file dirname [info script]] layout_util.tcl]
 set margin $tech_setup_margin(place)
 read_sdc_with_margin $::env(SDC) $margin
 
-# CHANNEL MOUTHS
-# The bank channels carry every bank pin. Soft blockages at their north ends
-# keep the placer from filling the mouths with logic that the routes need.
-set mouth 6.0
-foreach {x0 y0 x1 y1} [bank_channels] {
-  create_blockage -region [list $x0 [expr {$y1 - $mouth}] $x1 $y1] -soft
-}
+# BLOCK SETTINGS
+# Blockages of the block that global placement must see.
+source $block_place
 
 # PORT BUFFERS
 # A port that meets logic other than a register gets a buffer of its own,

@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 
@@ -43,33 +44,35 @@ puts "SCAN swapped $swapped flops"
 global_placement -density 0.65
 
 # SCAN CHAINS
-set chain_count 16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_en_net [[$block findBTerm $scan_enable] getNet]
 if {$scan_en_net eq "NULL"} {
-  set scan_en_net [odb::dbNet_create $block scan_en]
-  [$block findBTerm scan_en] connect $scan_en_net
+  set scan_en_net [odb::dbNet_create $block $scan_enable]
+  [$block findBTerm $scan_enable] connect $scan_en_net
 }
 
-# Ring-domain flops lead the order, so the one chain that holds both domains
-# passes from ring_clk to clk once, through a lockup latch.
-set ring_flops {}
-set core_flops {}
+# Flops go into the order clock by clock as scan_order gives, so a chain
+# that holds two domains passes between them once, through a lockup latch.
+foreach {clock bands} $scan_order {
+  set domain_flops($clock) {}
+}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   set root [clock_root [$inst findITerm CLK]]
-  switch -- $root {
-    clk { lappend core_flops $inst }
-    ring_clk { lappend ring_flops $inst }
-    default { error "scan flop [$inst getName] is clocked from '$root', neither clk nor ring_clk" }
+  if {![info exists domain_flops($root)]} {
+    error "scan flop [$inst getName] is clocked from '$root', which scan_order does not list"
   }
+  lappend domain_flops($root) $inst
 }
-set ring_flops [serpentine_order $ring_flops 8]
-set core_flops [serpentine_order $core_flops 32]
-set order [concat $ring_flops $core_flops]
+set order {}
+set counts {}
+foreach {clock bands} $scan_order {
+  set order [concat $order [serpentine_order $domain_flops($clock) $bands]]
+  lappend counts "[llength $domain_flops($clock)] on $clock"
+}
 set flop_count [llength $order]
-puts "SCAN $flop_count flops: [llength $ring_flops] on ring_clk, [llength $core_flops] on clk"
+puts "SCAN $flop_count flops: [join $counts {, }]"
 
 set first_stages [synchronizer_first_stages $order]
 puts "SCAN [dict size $first_stages] synchronizer first stages found"
@@ -93,12 +96,12 @@ lappend starts $flop_count
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $order [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
-  set previous_net [port_net scan_in\[$chain\]]
+  set previous_net [port_net $scan_in\[$chain\]]
   set previous_root ""
   set previous_inst ""
   foreach inst $flops {
     set root [clock_root [$inst findITerm CLK]]
-    if {$previous_root eq "ring_clk" && $root eq "clk"} {
+    if {$previous_root ne "" && $previous_root ne $root} {
       set previous_net [insert_lockup $previous_inst $inst $previous_net $lockup_master $chain]
       incr lockups
     }
@@ -108,19 +111,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_root $root
     set previous_inst $inst
   }
-  connect_scan_out scan_out\[$chain\] $previous_net
+  connect_scan_out $scan_out\[$chain\] $previous_net
   puts [format "SCAN chain %2d: %4d flops, %s to %s" $chain [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
-if {$lockups > 1} {
-  error "$lockups lockup latches: the order crosses clock domains more than once"
+if {$lockups > [llength $scan_order] / 2 - 1} {
+  error "$lockups lockup latches: the order crosses clock domains more than once each"
 }
 puts "SCAN $lockups lockup latch"
 
 # SCAN ENABLE TREE
 # Clusters of at most 32 enable pins by location, each under its own buffer,
 # then the same again over the buffers until the port drives few enough.
-build_fanout_tree $scan_en_net $buffer_master 32 scan_en
+build_fanout_tree $scan_en_net $buffer_master 32 $scan_enable
 global_connect
 
 write_db $results/3_scan.odb

@@ -1,11 +1,12 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
 read_db $results/3_place.odb
 source $tech_layer_rc
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] layout_util.tcl]
 source [file join [file dirname [info script]] cts_util.tcl]
 set margin $tech_setup_margin(cts)
@@ -33,10 +34,9 @@ set tree_options [list -buf_list $tree_buffers -root_buf $root_buffer \
   -distance_between_buffers $buffer_distance -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -max_skew $max_skew -apply_ndr half {*}[hook_tree_options]]
 
-# The macro branch has 18 pins spread over the die and only has to arrive
+# The macro branch has few pins spread over the die and only has to arrive
 # early. It is built from the largest SLVT buffers with long wires between
-# them and small clusters, which puts it about 170 ps after the root at SS
-# against about 300 ps for the registers.
+# them and small clusters, which puts it well ahead of the register tree.
 set macro_options [list -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
   -distance_between_buffers 150 -sink_clustering_size 4 -max_skew 60 -apply_ndr half {*}[hook_tree_options]]
 
@@ -46,7 +46,7 @@ set macro_options [list -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -r
 set port_levels 3
 set port_flops [port_registers $port_levels]
 set port_gates [port_register_gates $port_flops]
-set clock_net [[$block findBTerm clk] getNet]
+set clock_net [[$block findBTerm $block_clock] getNet]
 set gated_port_flops {}
 foreach gate $port_gates {
   set gated_port_flops [concat $gated_port_flops [clock_sinks [[$gate findITerm GCLK] getNet]]]
@@ -65,10 +65,10 @@ puts "CTS [llength $port_flops] port registers: [llength $gated_port_flops] behi
 # clock pins, move to nets of their own, each driven by a root buffer beside
 # the clock pin. Every other load of the clock is taken off for the moment.
 set core [$block getCoreArea]
-set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_box [[lindex [[$block findBTerm $block_clock] getBPins] 0] getBBox]
 set root_y [expr {[$core yMax] - 8 * [um 0.27]}]
-set port_root [branch_root clk_port $root_buffer [$clock_box xMin] $root_y]
-set macro_root [branch_root clk_macro $root_buffer [$clock_box xMax] $root_y]
+set port_root [branch_root ${block_clock}_port $root_buffer [$clock_box xMin] $root_y]
+set macro_root [branch_root ${block_clock}_macro $root_buffer [$clock_box xMax] $root_y]
 foreach pin [concat [lmap gate $port_gates {$gate findITerm CLK}] $free_port_pins] {
   $pin disconnect
   $pin connect [[$port_root findITerm Y] getNet]
@@ -99,7 +99,7 @@ set macro_branch [build_branch $clock_net $macro_root $macro_options]
 
 # REGISTER TREE
 # The other loads go back, and the builder balances the gated branches
-# against the free ones. ring_clk gets a tree of its own.
+# against the free ones. Every other clock gets a tree of its own.
 foreach iterm $core_loads {
   $iterm connect $clock_net
 }
@@ -121,11 +121,11 @@ estimate_parasitics -placement
 # register instead.
 set core_sinks {}
 foreach inst [$block getInsts] {
-  if {[is_register $inst] && [clock_root [$inst findITerm CLK]] eq "clk"} {
+  if {[is_register $inst] && [clock_root [$inst findITerm CLK]] eq $block_clock} {
     lappend core_sinks [$inst findITerm CLK]
   }
 }
-set macro_lead_min 45.0
+set macro_lead_min $cts_macro_lead
 set macro_report {}
 foreach inst [macro_instances] {
   set pins [lmap pin $macro_pins {expr {[$pin getInst] eq $inst ? $pin : [continue]}}]
@@ -139,8 +139,7 @@ foreach inst [macro_instances] {
 # REGISTER TREE DELAY
 # The macro branch stays on the clock root while buffer stages go in ahead
 # of the register tree, beside its root, until every macro leads its input
-# flops by the specified 45 ps at FF with 5 ps to spare. The tree's own
-# depth leaves the macros about 40 ps.
+# flops by cts_macro_lead at FF with 5 ps to spare.
 set register_inputs [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] && $iterm ni [dict get $port_branch inputs] && $iterm ni [dict get $macro_branch inputs] ? $iterm : [continue]}}]
 set trunk_count 0
 while {1} {
@@ -149,7 +148,7 @@ while {1} {
   puts [format "CTS %d buffer stages ahead of the register tree: least macro lead %.1f ps at FF" $trunk_count $least_lead]
   if {$least_lead >= $macro_lead_min + 5.0 || $trunk_count == 3} { break }
   lassign [[lindex $register_inputs 0] getAvgXY] - x y
-  set trunk [branch_root clk_register_$trunk_count $root_buffer $x $y]
+  set trunk [branch_root ${block_clock}_register_$trunk_count $root_buffer $x $y]
   foreach iterm $register_inputs {
     $iterm disconnect
     $iterm connect [[$trunk findITerm Y] getNet]
@@ -208,7 +207,7 @@ set delay_count 0
 while {$shortfall > $port_delay_limit && $delay_count < 4} {
   set feed [[lindex $port_inputs 0] getNet]
   lassign [[lindex $port_inputs 0] getAvgXY] - x y
-  set delay [branch_root clk_port_delay_$delay_count $port_delay_buffer $x $y]
+  set delay [branch_root ${block_clock}_port_delay_$delay_count $port_delay_buffer $x $y]
   foreach iterm $port_inputs {
     $iterm disconnect
     $iterm connect [[$delay findITerm Y] getNet]
@@ -235,37 +234,39 @@ while {$shortfall > $port_delay_limit && $delay_count < 4} {
 puts [format "CTS %d delay buffers ahead of the port branch: port registers %.1f ps, all registers %.1f ps at SS" \
   $delay_count [mean_late_arrival $port_sinks SS] [mean_late_arrival $core_sinks SS]]
 
-# RING CLOCK DEPTH
-# Shift mode runs both clocks from one tester source, so the ring tree is
-# timed against the register tree there. Buffer stages ahead of the ring
-# tree bring its registers to within 20 ps of the core registers at SS. In
-# the functional mode the two clocks are asynchronous and this costs
-# nothing.
-set ring_net [[$block findBTerm ring_clk] getNet]
-set ring_sinks {}
-foreach inst [$block getInsts] {
-  if {[is_register $inst] && [clock_root [$inst findITerm CLK]] eq "ring_clk"} {
-    lappend ring_sinks [$inst findITerm CLK]
+# ALIGNED CLOCKS
+# Shift mode runs every clock from one tester source, so the trees of the
+# clocks in cts_aligned_clocks are timed against the register tree there.
+# Buffer stages ahead of each such tree bring its registers to within 20 ps
+# of the core registers at SS. In the functional mode the clocks are
+# asynchronous and this costs nothing.
+foreach aligned_clock $cts_aligned_clocks {
+  set aligned_net [[$block findBTerm $aligned_clock] getNet]
+  set aligned_sinks {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [clock_root [$inst findITerm CLK]] eq $aligned_clock} {
+      lappend aligned_sinks [$inst findITerm CLK]
+    }
   }
-}
-set ring_inputs [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set ring_count 0
-set ring_gap [expr {[mean_late_arrival $core_sinks SS] - [mean_late_arrival $ring_sinks SS]}]
-while {$ring_gap > 20.0 && $ring_count < 16} {
-  lassign [[lindex $ring_inputs 0] getAvgXY] - x y
-  set stage [branch_root ring_clk_delay_$ring_count $port_delay_buffer $x $y]
-  foreach iterm $ring_inputs {
-    $iterm disconnect
-    $iterm connect [[$stage findITerm Y] getNet]
+  set aligned_inputs [lmap iterm [$aligned_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set aligned_count 0
+  set aligned_gap [expr {[mean_late_arrival $core_sinks SS] - [mean_late_arrival $aligned_sinks SS]}]
+  while {$aligned_gap > 20.0 && $aligned_count < 16} {
+    lassign [[lindex $aligned_inputs 0] getAvgXY] - x y
+    set stage [branch_root ${aligned_clock}_delay_$aligned_count $port_delay_buffer $x $y]
+    foreach iterm $aligned_inputs {
+      $iterm disconnect
+      $iterm connect [[$stage findITerm Y] getNet]
+    }
+    [$stage findITerm A] connect $aligned_net
+    set aligned_inputs [list [$stage findITerm A]]
+    incr aligned_count
+    estimate_parasitics -placement
+    set aligned_gap [expr {[mean_late_arrival $core_sinks SS] - [mean_late_arrival $aligned_sinks SS]}]
   }
-  [$stage findITerm A] connect $ring_net
-  set ring_inputs [list [$stage findITerm A]]
-  incr ring_count
-  estimate_parasitics -placement
-  set ring_gap [expr {[mean_late_arrival $core_sinks SS] - [mean_late_arrival $ring_sinks SS]}]
+  puts [format "CTS %d buffer stages ahead of the %s tree: its registers %.1f ps, core registers %.1f ps at SS" \
+    $aligned_count $aligned_clock [mean_late_arrival $aligned_sinks SS] [mean_late_arrival $core_sinks SS]]
 }
-puts [format "CTS %d buffer stages ahead of the ring tree: ring registers %.1f ps, core registers %.1f ps at SS" \
-  $ring_count [mean_late_arrival $ring_sinks SS] [mean_late_arrival $core_sinks SS]]
 
 set core_early [expr {[tcl::mathop::+ {*}[lmap pin $core_sinks {clock_arrival $pin FF early}]] / [llength $core_sinks]}]
 detailed_placement
@@ -278,7 +279,10 @@ detailed_placement
 read_sdc_with_margin $::env(SDC) $margin
 estimate_parasitics -placement
 report_stage_timing $reports/4_cts_built cts_built $margin
-set clock_network [concat [clock_branch $clock_net] [clock_branch [[$block findBTerm ring_clk] getNet]]]
+set clock_network {}
+foreach clock $block_clocks {
+  set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
+}
 foreach object $clock_network {
   $object setDoNotTouch 1
 }

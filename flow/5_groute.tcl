@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -14,14 +15,14 @@ set block [ord::get_db_block]
 
 # SCAN INPUTS
 # In shift mode a scan input reaches the first flop of its chain through a
-# wire alone, and four of them missed hold there by up to 33 ps at SS at
-# sign-off. The functional constraints cut these paths, so no
-# repair sees them: each gets a hold delay cell, held against removal. They
+# wire alone, and can miss hold there at sign-off. The functional
+# constraints cut these paths, so no repair sees them: each gets a hold
+# delay cell, held against removal. They
 # go in ahead of the global route, so that the repair below works on routed
 # estimates.
 set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} { continue }
+  if {![string match ${scan_in}* [$bterm getName]]} { continue }
   set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] == 0} { continue }
@@ -43,8 +44,8 @@ global_connect
 detailed_placement
 
 # GLOBAL ROUTE
-# Signals on M2 to M7, clocks on M4 to M7. M1 is left to the cells' own pins.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M1 is left to the cells' own pins.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $reports/5_groute_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage_timing $reports/5_groute_before groute_before $margin
@@ -53,8 +54,10 @@ report_stage_timing $reports/5_groute_before groute_before $margin
 # Repair on the global routes with the clock network held, as after the
 # tree, then route every net again. A full global route takes seconds here
 # and leaves no net of a new cell without its guide.
-set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
-  [clock_branch [[$block findBTerm ring_clk] getNet]]]
+set clock_network {}
+foreach clock $block_clocks {
+  set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
+}
 foreach object $clock_network {
   $object setDoNotTouch 1
 }
@@ -62,7 +65,7 @@ foreach object $clock_network {
 # The scan enable is constant under this mode's case analysis, so repair
 # would pass its tree by. Its slew still counts at the test pins of the
 # clock gates, so the case is lifted for the design repair alone.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin 15 -cap_margin 10
 read_sdc_with_margin $::env(SDC) $margin
 estimate_parasitics -global_routing

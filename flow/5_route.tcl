@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -8,8 +9,8 @@ source $tech_layer_rc
 source [file join [file dirname [info script]] layout_util.tcl]
 
 # DETAILED ROUTE
-# Pins are reached from M1, wires run on M2 to M7 along the global guides.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Pins are reached from M1, wires run on the signal layers along the global guides.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "ROUTE [count_violations $reports/5_route_drc.rpt] violations after detailed routing"
 

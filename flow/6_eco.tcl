@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -11,7 +12,7 @@ set margin $tech_setup_margin(drt)
 set ::clock_tree_built 1
 read_sdc_with_margin $::env(SDC) $margin
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_cut_resistance
 hook_extract_for_timing $::env(EXTRACTION_RULES)
@@ -24,7 +25,7 @@ report_stage_timing $reports/6_eco_before eco_before $margin
 #
 # Slew is held to 90% of the cells' 320 ps limit in this round. The sign-off
 # extraction read up to 7% more slew than this stage's own on a few long nets
-# (0.341 ns on rebuffer8612/A in a whole run), so a pin just under the limit
+# (0.341 ns against 0.320 ns in a whole run), so a pin just under the limit
 # here can be over it there. The repair runs whatever the violation count
 # says, since the count did not see those pins at 288 ps.
 set_max_transition 288 [current_design]
@@ -35,8 +36,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
-set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
-  [clock_branch [[$block findBTerm ring_clk] getNet]]]
+set clock_network {}
+foreach clock $block_clocks {
+  set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
+}
 foreach object $clock_network {
   $object setDoNotTouch 1
 }

@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -8,15 +9,14 @@ source $tech_layer_rc
 source [file join [file dirname [info script]] layout_util.tcl]
 source [file join [file dirname [info script]] cts_util.tcl]
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SHIFT MODE HOLD
-# The functional constraints leave the crossings between clk and ring_clk
-# without a hold check, while in shift mode both clocks come from one
-# source and those paths are timed. A whole sign-off run found 24 of them
-# short at FF (worst -2.8 ps, u_ring.copy_bus to u_ring.ring_copy). This
-# round repairs hold under the shift constraints alone, with the clock
-# network held, and routes the touched nets again.
+# The functional constraints leave the crossings between asynchronous
+# clocks without a hold check, while in shift mode every clock comes from
+# one source and those paths are timed, and can be short at FF. This round
+# repairs hold under the shift constraints alone, with the clock network
+# held, and routes the touched nets again.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_cut_resistance
@@ -30,8 +30,10 @@ if {$hold_miss} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
   }
-  set clock_network [concat [clock_branch [[$block findBTerm clk] getNet]] \
-    [clock_branch [[$block findBTerm ring_clk] getNet]]]
+  set clock_network {}
+  foreach clock $block_clocks {
+    set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
+  }
   foreach object $clock_network {
     $object setDoNotTouch 1
   }

@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)

@@ -1,4 +1,5 @@
 source $::env(TECH_SETUP)
+source $::env(BLOCK_SETTINGS)
 set_thread_count $::env(LAYOUT_THREADS)
 set results $::env(RESULTS)
 set views $::env(VIEWS)
@@ -16,7 +17,7 @@ set ::clock_tree_built 1
 set source [open $::env(SDC)]
 set lines [split [read $source] "\n"]
 close $source
-set sdc $views/rdc_top_$corner.sdc
+set sdc $views/${block_top}_$corner.sdc
 set handle [open $sdc w]
 foreach line $lines {
   if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -26,10 +27,10 @@ foreach line $lines {
 close $handle
 read_sdc $sdc
 read_spef $results/6_final_$corner.spef
-write_timing_model -corner $corner -library_name rdc_top_$corner $views/rdc_top_$corner.lib
+write_timing_model -corner $corner -library_name ${block_top}_$corner $views/${block_top}_$corner.lib
 
 # ABSTRACT
 # Written once, with the slow corner's session.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/rdc_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/$block_top.lef
 }

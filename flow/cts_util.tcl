@@ -60,12 +60,17 @@ proc clock_arrival {iterm scene side} {
 # Registers within a few cells of a data port of the core clock: the ones
 # that capture an input and the ones that launch an output.
 proc port_registers {levels} {
-  set skip {clk ring_clk rst_n ring_rst_n scan_en}
   set inputs {}
   set outputs {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in $skip || [string match scan_* $name] || [string match ring_* $name]} { continue }
+    set excluded 0
+    foreach pattern $::cts_port_exclude {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} { continue }
     if {[get_property $port direction] eq "input"} {
       lappend inputs $port
     } else {
@@ -218,7 +223,7 @@ proc distance_um {iterm x y} {
 # MACRO LEAD
 # Clock pins of the core clock registers that start a path of at most a few
 # cells into a macro's data, address and enable pins. Longer paths have no
-# hold risk, and crossings from ring_clk have no hold relation.
+# hold risk, and crossings from other clocks have no hold relation.
 proc macro_input_flop_clocks {inst levels} {
   set data_pins {}
   foreach iterm [$inst getITerms] {
@@ -229,7 +234,7 @@ proc macro_input_flop_clocks {inst levels} {
   set clocks {}
   foreach pin [get_fanin -to $data_pins -startpoints_only -levels $levels] {
     set flop [db_inst_of $pin]
-    if {$flop ne "NULL" && [is_register $flop] && [clock_root [$flop findITerm CLK]] eq "clk"} {
+    if {$flop ne "NULL" && [is_register $flop] && [clock_root [$flop findITerm CLK]] eq $::block_clock} {
       dict set clocks [$flop findITerm CLK] 1
     }
   }

@@ -21,7 +21,7 @@ proc macro_height {inst} {
 }
 
 # Instances of one macro, ordered by the index in their path that tells them
-# apart (g_bank[3] or u_array_1). A count other than expected stops the run.
+# apart (g_name[3] or u_name_1). A count other than expected stops the run.
 proc macros_by_index {master_name count} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -81,29 +81,6 @@ proc write_power_sources {path layer_name pitch} {
     puts "POWER [llength $points] feed points on $net_name, $layer_name, pitch $pitch um"
   }
   close $out
-}
-
-# Channels between the mirrored bank pairs: the gap between a bank whose pins
-# face east (MY) and the next bank to its east, as {x0 y0 x1 y1} in microns.
-proc bank_channels {} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} { continue }
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
-  }
-  set channels {}
-  set boxes [lsort -integer -index 0 $boxes]
-  for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
-    lassign [lindex $boxes $i] x0 y0 x1 y1 orient
-    lassign [lindex $boxes [expr {$i + 1}]] next_x0 - - - next_orient
-    if {$orient eq "MY" && $next_orient eq "R0" && $next_x0 > $x1} {
-      lappend channels [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-        [expr {$next_x0 / double($dbu)}] [expr {$y1 / double($dbu)}]
-    }
-  }
-  return $channels
 }
 
 # Worst paths, slack with and without the stage margin, and the design rule
@@ -170,7 +147,7 @@ proc buffer_logic_ports {master_name} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
-    if {$net eq "NULL" || $name in {clk ring_clk scan_en}} { continue }
+    if {$net eq "NULL" || $name in [concat $::block_clocks $::scan_enable]} { continue }
     set loads {}
     set driver "NULL"
     set logic 0
@@ -182,13 +159,13 @@ proc buffer_logic_ports {master_name} {
       } else {
         lappend loads $iterm
       }
-      if {[$iterm isOutputSignal] != $input && ![regexp {^(SDF|DFF|BUF|INV|fake)} [$cell getName]]} {
+      if {[$iterm isOutputSignal] != $input && ![$cell isBlock] && ![regexp {^(SDF|DFF|BUF|INV)} [$cell getName]]} {
         set logic 1
       }
     }
     # The resets enter their synchronizers straight from the pins, and sign-off
     # wants a buffer on every switching port, so they are buffered too.
-    if {$name in {rst_n ring_rst_n}} {
+    if {$name in $::block_resets} {
       set logic 1
     }
     if {!$logic || (!$input && $driver eq "NULL")} { continue }

@@ -102,7 +102,7 @@ proc synchronizer_first_stages {flops} {
     if {[llength $source] == 0} { continue }
     lassign $source kind object
     if {$kind eq "port"} {
-      if {$object in {rst_n ring_rst_n}} {
+      if {$object in $::block_resets} {
         dict set stages $inst 1
       }
       continue
@@ -176,7 +176,7 @@ proc connect_scan_out {port_name net} {
 }
 
 # A latch on the launching flop's clock, open while that clock is low, between
-# the last ring_clk flop and the first clk flop of a chain.
+# the last flop of one clock domain and the first of the next in a chain.
 proc insert_lockup {from_inst to_inst data_net master chain} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block $master scan_lockup_$chain]
