@@ -19,8 +19,8 @@ CHECKS_PLACE ?= $(CHECKS_LAYOUT)/3_place.odb
 CHECKS_CTS ?= $(CHECKS_LAYOUT)/4_cts.odb
 CHECKS_GROUTE ?= $(CHECKS_LAYOUT)/5_1_groute.odb
 CHECKS_ROUTED ?= $(firstword $(wildcard $(addprefix $(CHECKS_LAYOUT)/,6_final.def 6_eco.def 5_2_route.def)) $(CHECKS_LAYOUT)/6_final.def)
-CHECKS_SDC ?= constraints/rdc_func.sdc
-CHECKS_SIGNOFF_TIMING ?= build/signoff/rdc/timing/func/SS/sta.tsv
+CHECKS_SDC ?= $(BLOCK_SDC)
+CHECKS_SIGNOFF_TIMING ?= build/signoff/$(SIGNOFF_NAME)/timing/func/SS/sta.tsv
 
 # Simulation inputs: the project's macro models, and Liberty at TT for the
 # kit cells, from which each run writes its own zero-delay cell models. The
@@ -90,7 +90,7 @@ check-scan: tech
 
 # RESET X
 CHECKS_RESETX_DIR := $(CHECKS_DIR)/resetx
-CHECKS_RESETX_DESIGN ?= design.json
+CHECKS_RESETX_DESIGN ?= $(BLOCK_DESIGN)
 check-resetx: tech
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py prepare --out $(CHECKS_RESETX_DIR) --design $(CHECKS_RESETX_DESIGN) \
 	  $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)

@@ -1,6 +1,6 @@
 # EQUIVALENCE
 # The reference is the RTL as read for the check. Scan outputs come off both
-# sides and scan_en is held at 0, so the functional mode is compared. The
+# sides and the scan enable is held at 0, so the functional mode is compared. The
 # checker refuses paths through the build link and inputs in its own
 # folder, so each job runs in the real folder with its inputs one below.
 EQUIV_DIR := build/equiv
@@ -11,7 +11,8 @@ PLACED_NETLIST ?= $(PLACED_DEF:.def=.v)
 -include $(TECH_DIR)/tech.mk
 
 # The scan outputs leave the netlist's port list and become wires.
-EQUIV_STRIP = s{(module\s+$(TOP)\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\bscan_out\b\s*,\s*// or $$p =~ s/,\s*scan_out\b//; "$$h$$p$$t"}se; s/^(\s*)output(\s*\[15:0\]\s*)scan_out;/$$1wire$$2scan_out;/m
+EQUIV_SCAN_RANGE := [$(shell echo $$(($(BLOCK_SCAN_CHAINS) - 1))):0]
+EQUIV_STRIP = s{(module\s+$(TOP)\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\b$(BLOCK_SCAN_OUT)\b\s*,\s*// or $$p =~ s/,\s*$(BLOCK_SCAN_OUT)\b//; "$$h$$p$$t"}se; s/^(\s*)output(\s*\Q$(EQUIV_SCAN_RANGE)\E\s*)$(BLOCK_SCAN_OUT);/$$1wire$$2$(BLOCK_SCAN_OUT);/m
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -22,11 +23,11 @@ define equiv_job
 rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in && \
 gatesyn ref --top $(TOP) $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) \
   $(foreach lib,$(TECH_SYNTHESIS_LIBERTY_SS) $(TECH_MACRO_LIBERTY),--lib $(lib)) \
-  --remove-port scan_out --threads $(THREADS) \
+  --remove-port $(BLOCK_SCAN_OUT) --threads $(THREADS) \
   --findings $(EQUIV_DIR)/$(1)/in/ref.found -o $(EQUIV_DIR)/$(1)/in/ref.v $(DESIGN_FILES) \
   > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; } ; \
 perl -0pe '$(EQUIV_STRIP)' $(2) > $(EQUIV_DIR)/$(1)/in/net.v && \
-grep -q "wire \[15:0\] scan_out;" $(EQUIV_DIR)/$(1)/in/net.v || { echo "equiv $(1): scan_out not taken off the netlist" >&2; exit 1; } ; \
+grep -qF "wire $(EQUIV_SCAN_RANGE) $(BLOCK_SCAN_OUT);" $(EQUIV_DIR)/$(1)/in/net.v || { echo "equiv $(1): $(BLOCK_SCAN_OUT) not taken off the netlist" >&2; exit 1; } ; \
 cp -r $(3) $(EQUIV_DIR)/$(1)/in/hints && \
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -38,9 +39,9 @@ cp -r $(3) $(EQUIV_DIR)/$(1)/in/hints && \
   if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/$(1)/in/ref.found; then \
     echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
   echo "coarse_cells: true"; \
-  echo "clock: ['clk', 'ring_clk']"; \
+  echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(BLOCK_CLOCKS),'$(clock)'))]"; \
   echo "control_rule: off"; \
-  echo "constants: {scan_en: 0}"; \
+  echo "constants: {$(BLOCK_SCAN_ENABLE): 0}"; \
   echo "hints: ['in/hints']"; \
   echo "ignored_cells: [$$(grep -owF -f $(TECH_DIR)/cells/physical.txt $(EQUIV_DIR)/$(1)/in/net.v | sort -u | sed "s/.*/'&'/" | paste -sd, -)]"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \

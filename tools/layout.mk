@@ -8,8 +8,8 @@ LAYOUT_DIR := build/layout
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-LAYOUT_SDC := constraints/rdc_func.sdc
-LAYOUT_SHIFT_SDC := constraints/rdc_shift.sdc
+LAYOUT_SDC := $(BLOCK_SDC)
+LAYOUT_SHIFT_SDC := $(BLOCK_SHIFT_SDC)
 LAYOUT_TOOL := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 LAYOUT_LEFS = $(TECH_LEF) $(TECH_MACRO_LEF)
@@ -17,7 +17,7 @@ PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 EXTRACTION_RULES := $(KIT)/rcx_patterns.rules
 
-LAYOUT_ENV = TECH_SETUP=$(TECH_DIR)/tech.tcl LAYOUT_THREADS=$(LAYOUT_THREADS) \
+LAYOUT_ENV = TECH_SETUP=$(TECH_DIR)/tech.tcl BLOCK_SETTINGS=$(BLOCK_SETTINGS) LAYOUT_THREADS=$(LAYOUT_THREADS) \
   RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
   EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS=$(VIEWS_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
@@ -28,7 +28,7 @@ layout_stage = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_DIR)/reports && \
   { $(LAYOUT_ENV) TECH_CORNERS="$(if $(2),$(2),SS)" $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
     || { tail -30 $(LAYOUT_LOGS)/$(1).log; echo "$(1): the session failed, see $(LAYOUT_LOGS)/$(1).log" >&2; exit 1; }; }
 
-LAYOUT_COMMON = flow/layout_util.tcl tools/layout.mk tools/layout_hooks.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech_vars.tcl
+LAYOUT_COMMON = flow/layout_util.tcl tools/layout.mk tools/layout_hooks.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech_vars.tcl $(BLOCK_LAYOUT_FILES)
 FLOORPLAN_INPUTS = flow/2_floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
 SCAN_INPUTS = flow/3_scan.tcl flow/scan_util.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_floorplan.odb
 PLACE_INPUTS = flow/3_place.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
@@ -99,8 +99,7 @@ views: finish gds
 	ls -l $(VIEWS_DIR)
 
 # GDS
-# The macros have no layout in the kit and stay black boxes.
-GDS_ALLOW_EMPTY := fake(ram|regfile).*
+GDS_ALLOW_EMPTY := $(BLOCK_BLACK_BOXES)
 gds: finish
 	python3 scripts/def_to_gds.py --lyt $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  $(addprefix --gds ,$(TECH_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) \
@@ -113,15 +112,15 @@ route-picture: finish
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: place
-	python3 scripts/check_floorplan.py --stage floorplan $(addprefix --lef ,$(LAYOUT_LEFS)) $(LAYOUT_DIR)/2_floorplan.def
-	python3 scripts/check_floorplan.py --stage place $(addprefix --lef ,$(LAYOUT_LEFS)) $(PLACED_DEF)
+	python3 block/check_floorplan.py --stage floorplan $(addprefix --lef ,$(LAYOUT_LEFS)) $(LAYOUT_DIR)/2_floorplan.def
+	python3 block/check_floorplan.py --stage place $(addprefix --lef ,$(LAYOUT_LEFS)) $(PLACED_DEF)
 
 # The checker must pass the good macro case and fail the bad one, which
 # differs from it in one bank's orientation.
 CHECK_CASES := tests/cases/floorplan_macros_good.def tests/cases/floorplan_macros_bad.def
 check-floorplan-test:
-	python3 scripts/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) tests/cases/floorplan_macros_good.def
-	@if python3 scripts/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) \
+	python3 block/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) tests/cases/floorplan_macros_good.def
+	@if python3 block/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) \
 	    tests/cases/floorplan_macros_bad.def > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-test: the bad case passed" >&2; exit 1; \
 	fi; grep MISS $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-test: the bad case failed as it must"

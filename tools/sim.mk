@@ -1,23 +1,18 @@
 # SIMULATION
 # Every run of the testbench in poppy, four-state. A run passes when its last
 # line is BENCH PASS and it printed no BENCH FAIL, error or failed assertion.
+# The block's make include gives the bench top, its files, the runs and
+# their arguments, and the package that the RTL imports.
 SIM_DIR := build/tb
-SIM_TOP := rdc_tb
 SIM_THREADS := 2
-SIM_PERIOD := +period_ns=1.25
-SIM_RUNS := workload failover miss_evict failover_evicted failover_acks drop_under_load \
-  core_reset ring_reset spill_order backpressure review_cases random
-SIM_ARGS_random := +seed=1
 
 # The package goes first, since the RTL imports it.
-SIM_RTL = $(filter rtl/rdc_pkg.sv,$(DESIGN_FILES)) $(filter-out rtl/rdc_pkg.sv,$(DESIGN_FILES))
+SIM_RTL = $(filter $(SIM_PACKAGE),$(DESIGN_FILES)) $(filter-out $(SIM_PACKAGE),$(DESIGN_FILES))
 SIM_MODELS = $(sort $(wildcard macros/*.v))
 
 # The clock gate cell's model is read from the installed kit at run time.
 FLOW_HOME ?= /opt/orfs/flow
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_BENCH := tb/rdc_ref_model.sv tb/rdc_axi_memory.sv tb/rdc_tb.sv
-SIM_INCLUDE := tb
 SIM_VERSION := $(shell poppy verilate --version 2>/dev/null | head -1)
 
 # The bench entry of design.json lists the models and the bench. Both lists

@@ -1,10 +1,9 @@
 # SYNTHESIS
-# Slow corner, RVT and LVT cells. REISSUE_DEPTH=N overrides the RTL default
-# for a trial; the netlist that the flow hands on keeps the default.
+# Slow corner, RVT and LVT cells. The block's make include may set
+# SYNTH_PARAMETERS for a trial.
 SYNTH_DIR := build/synth
-SYNTH_SDC := constraints/rdc_func.sdc
-REISSUE_DEPTH ?=
-SYNTH_PARAMETERS = $(if $(REISSUE_DEPTH),REISSUE_DEPTH=$(REISSUE_DEPTH))
+SYNTH_SDC := $(BLOCK_SDC)
+SYNTH_PARAMETERS ?=
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 SYNTH_INPUTS = $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk $(TECH_OUTPUTS)
 
