@@ -35,7 +35,7 @@ endef
 # TECHNOLOGY SET-UP
 KIT := $(FLOW_HOME)/platforms/asap7
 TECH_DIR := build/tech
-TECH_INPUTS := flow/tech/setup.py flow/tech/asap7.toml flow/tech/load.tcl \
+TECH_INPUTS := flow/tech/setup.py flow/tech/asap7.toml flow/tech/load.tcl $(BLOCK_TECH_RULES) \
   $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard $(KIT)/lib/NLDM/*.lib*) $(wildcard $(KIT)/lef/*.lef)
 TECH_OUTPUTS = $(TECH_DIR)/tech_vars.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/load.tcl $(TECH_DIR)/tech.mk $(TECH_DIR)/layer_rc.tcl \
   $(wildcard $(TECH_DIR)/cells/*.txt) $(wildcard $(TECH_DIR)/lib/*.lib)
@@ -43,7 +43,7 @@ TECH_OUTPUTS = $(TECH_DIR)/tech_vars.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/load.t
 .PHONY: tech
 tech:
 	@test -d "$(KIT)" || { echo "tech: kit not found at '$(KIT)' (FLOW_HOME)" >&2; exit 1; }
-	$(call stamped,$(TECH_DIR)/.inputs.md5,$(TECH_INPUTS),macros $(DESIGN_MACROS),python3 flow/tech/setup.py --rules flow/tech/asap7.toml --design $(BLOCK_DESIGN) --out $(TECH_DIR))
+	$(call stamped,$(TECH_DIR)/.inputs.md5,$(TECH_INPUTS),macros $(DESIGN_MACROS),python3 flow/tech/setup.py --rules flow/tech/asap7.toml --design $(BLOCK_DESIGN) $(if $(BLOCK_TECH_RULES),--block-rules $(BLOCK_TECH_RULES)) --out $(TECH_DIR))
 
 # The set-up's variables are read by the stages below, so make builds the
 # set-up first and then reads its variables afresh.

@@ -6,6 +6,11 @@ BLOCK_LAYOUT_FILES := $(BLOCK_SETTINGS) block/floorplan.tcl block/place.tcl
 SIGNOFF_CONFIG := signoff/rdc.toml
 SIGNOFF_NAME := rdc
 
+# TECHNOLOGY SET-UP
+# The flow's layer RC fit and stage margins were fitted on this block, so it
+# gives no rule file of its own.
+BLOCK_TECH_RULES :=
+
 # CONSTRAINTS
 BLOCK_SDC := constraints/rdc_func.sdc
 BLOCK_SHIFT_SDC := constraints/rdc_shift.sdc

@@ -157,10 +157,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rules", required=True, help="technology rule file (TOML)")
     parser.add_argument("--design", required=True, help="design.json of the block")
+    parser.add_argument("--block-rules", help="the block's own layer RC fit and stage margins (TOML)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rules = tomllib.loads(Path(args.rules).read_text())
+
+    # A block that has refitted the estimates from its own routed layouts
+    # replaces the flow's values table by table. Nothing else may change.
+    if args.block_rules:
+        block_rules = tomllib.loads(Path(args.block_rules).read_text())
+        for table, values in block_rules.items():
+            if table not in ("rc", "margins"):
+                fail(f"{args.block_rules} may only give [rc] and [margins], not [{table}]")
+            for key, value in values.items():
+                if key not in rules[table]:
+                    fail(f"{args.block_rules}: [{table}] has no {key}")
+                rules[table][key] = value
     design = json.loads(Path(args.design).read_text())
     out = Path(args.out)
     kit = rules["kit"]
