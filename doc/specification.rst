@@ -1054,4 +1054,4 @@ descriptors per 1,000 cycles against 1,900 (runs/failover_trial.rst).
 
 At freeze the die is 278.640 x 200.880 um with the keep-out of 35 x 35 um at
 its south-east corner, and the macros, pins and power grid are those of
-``flow/2_floorplan.tcl``.
+``block/floorplan.tcl``.

@@ -155,7 +155,7 @@ reason = "the staging writer's phase register leaves reset at WRITE_IDLE and is 
 
 # POWER
 # Feed points on every M9 strap at the 21.6 um pitch that the chip grid
-# guarantees; flow/2_floorplan.tcl writes the same list from the strap
+# guarantees; block/floorplan.tcl writes the same list from the strap
 # positions into build/layout/power_sources.toml.
 [power]
 sources.VDD = [
