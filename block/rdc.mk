@@ -18,8 +18,14 @@ BLOCK_SHIFT_SDC := constraints/rdc_shift.sdc
 # PORTS
 BLOCK_CLOCKS := clk ring_clk
 BLOCK_SCAN_ENABLE := scan_en
+BLOCK_SCAN_IN := scan_in
 BLOCK_SCAN_OUT := scan_out
 BLOCK_SCAN_CHAINS := 16
+
+# Control outputs, which must be known after reset, and the outputs that
+# belong to another clock than the first of the design description.
+BLOCK_CONTROL_OUTPUTS := (_valid|_ready|^axi_\w*valid|^axi_\w*ready|^axi_wlast)$$
+BLOCK_OUTPUT_DOMAINS := ring_clk=^ring_
 
 # SYNTHESIS
 # REISSUE_DEPTH=N overrides the RTL default for a trial. The netlist that

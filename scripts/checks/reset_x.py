@@ -8,52 +8,85 @@ from figures import CannotRun, figure, run, verdict
 from liberty_cells import module_names, netlist_models, write_models
 from ports import module_ports
 
-CORE_PERIOD_NS = 1.25
-RING_PERIOD_NS = 10.0
 RESET_CYCLES = 4
-CORE_WATCH_CYCLES = 64
-RING_WATCH_CYCLES = 8
-CONTROL = re.compile(r"(_valid|_ready|^axi_\w*valid|^axi_\w*ready|^axi_wlast)$")
+WATCH_NS = 80.0
+PHASE_NS = 0.37
 
 
-def control_outputs(ports):
-    return [name for direction, width, name in ports if direction == "output" and CONTROL.search(name)]
+def control_outputs(ports, control):
+    return [name for direction, width, name in ports if direction == "output" and re.search(control, name)]
+
+
+# CLOCK DOMAINS
+# The description lists the clocks with their periods, and the resets in the
+# same order, the first reset with the first clock. An output belongs to the
+# first clock unless a --domain pattern gives it another.
+def clock_domains(design, patterns):
+    clocks = design.get("clocks") or []
+    resets = ([design["reset"]] if design.get("reset") else []) + list(design.get("more_resets") or [])
+    if not clocks or len(resets) != len(clocks):
+        raise CannotRun(f"the design description gives {len(clocks)} clocks and {len(resets)} resets, "
+                        f"not one reset for each clock")
+    domains = []
+    for clock, reset in zip(clocks, resets):
+        domains.append({"clock": clock["port"], "period": float(clock["period_ns"]), "reset": reset["port"],
+                        "release": "1'b1" if reset.get("active", "low") == "low" else "1'b0",
+                        "assert": "'0" if reset.get("active", "low") == "low" else "'1", "outputs": []})
+    for pattern in patterns:
+        if pattern.partition("=")[0] not in [domain["clock"] for domain in domains]:
+            raise CannotRun(f"--domain {pattern} names no clock of the design description")
+    return domains
+
+
+def assign_outputs(domains, controls, patterns):
+    for name in controls:
+        owner = domains[0]
+        for pattern in patterns:
+            clock, _, regex = pattern.partition("=")
+            if re.search(regex, name):
+                owner = next(domain for domain in domains if domain["clock"] == clock)
+                break
+        owner["outputs"].append(name)
 
 
 # TESTBENCH
-# Both resets are asserted from time zero with every other input at 0, and
+# Every reset is asserted from time zero with every other input at 0, and
 # each is released on a falling edge after exactly its stated minimum of
 # rising edges. Outputs are sampled on falling edges of their own clock from
-# the last cycle of the reset on. The ring clock starts out of phase with the
-# core clock, since the two are asynchronous.
-def testbench(top, ports, controls):
-    ring = [name for name in controls if name.startswith("ring_")]
-    core = [name for name in controls if not name.startswith("ring_")]
+# the last cycle of the reset on. Each clock after the first starts out of
+# phase with the one before, since the clocks are asynchronous.
+def testbench(top, ports, domains):
+    clocks = [domain["clock"] for domain in domains]
+    resets = {domain["reset"]: domain["assert"] for domain in domains}
+    zero = "'0"
+    controls = sum(len(domain["outputs"]) for domain in domains)
     lines = ["`timescale 1ns/1ps", "module reset_x_tb;"]
     for direction, width, name in ports:
         lines.append(f"  logic [{width - 1}:0] {name};")
     lines += [
         "  int unknown_count = 0;",
+        "  int domains_done = 0;",
         "",
         f"  {top} dut ({', '.join(f'.{name}({name})' for _, _, name in ports)});",
         "",
         "  // CLOCKS",
-        "  initial begin",
-        "    clk = 1'b0;",
-        f"    forever #{CORE_PERIOD_NS / 2} clk = ~clk;",
-        "  end",
-        "  initial begin",
-        "    ring_clk = 1'b0;",
-        "    #0.37;",
-        f"    forever #{RING_PERIOD_NS / 2} ring_clk = ~ring_clk;",
-        "  end",
+    ]
+    for index, domain in enumerate(domains):
+        lines += [
+            "  initial begin",
+            f"    {domain['clock']} = 1'b0;",
+            *([f"    #{PHASE_NS * index:g};"] if index else []),
+            f"    forever #{domain['period'] / 2} {domain['clock']} = ~{domain['clock']};",
+            "  end",
+        ]
+    lines += [
         "",
         "  // INPUTS",
         "  initial begin",
     ]
     for direction, width, name in ports:
-        if direction == "input" and name not in ("clk", "ring_clk"):
-            lines.append(f"    {name} = '0;")
+        if direction == "input" and name not in clocks:
+            lines.append(f"    {name} = {resets.get(name, zero)};")
     lines += [
         "  end",
         "",
@@ -72,30 +105,31 @@ def testbench(top, ports, controls):
         "      samples[name]++;",
         "    end",
         "  endtask",
+    ]
+    for domain in domains:
+        clock = domain["clock"]
+        watch = max(1, int(round(WATCH_NS / domain["period"])))
+        lines += [
+            "",
+            f"  // {clock.upper()} DOMAIN",
+            "  initial begin",
+            f"    repeat ({RESET_CYCLES}) @(posedge {clock});",
+            f"    @(negedge {clock});",
+            f"    repeat ({watch}) begin",
+            *[f"      sample(\"{name}\", {name});" for name in domain["outputs"]],
+            f"      {domain['reset']} = {domain['release']};",
+            f"      @(negedge {clock});",
+            "    end",
+            "    domains_done++;",
+            "  end",
+        ]
+    lines += [
         "",
-        "  // CORE DOMAIN",
         "  initial begin",
-        f"    repeat ({RESET_CYCLES}) @(posedge clk);",
-        "    @(negedge clk);",
-        f"    repeat ({CORE_WATCH_CYCLES}) begin",
-        *[f"      sample(\"{name}\", {name});" for name in core],
-        "      rst_n = 1'b1;",
-        "      @(negedge clk);",
-        "    end",
-        "  end",
-        "",
-        "  // RING DOMAIN",
-        "  initial begin",
-        f"    repeat ({RESET_CYCLES}) @(posedge ring_clk);",
-        "    @(negedge ring_clk);",
-        f"    repeat ({RING_WATCH_CYCLES}) begin",
-        *[f"      sample(\"{name}\", {name});" for name in ring],
-        "      ring_rst_n = 1'b1;",
-        "      @(negedge ring_clk);",
-        "    end",
+        f"    wait (domains_done == {len(domains)});",
         "    foreach (first_seen[name])",
         "      $display(\"UNKNOWN %s from %0.3f to %0.3f ns in %0d samples\", name, first_seen[name], last_seen[name], samples[name]);",
-        "    $display(\"RESET X DONE %0d %0d\", " + str(len(controls)) + ", unknown_count);",
+        "    $display(\"RESET X DONE %0d %0d\", " + str(controls) + ", unknown_count);",
         "    $finish;",
         "  end",
         "",
@@ -115,12 +149,15 @@ def prepare(args):
     if top_file is None:
         raise CannotRun(f"no listed file holds module {top}")
     ports = module_ports(top_file, top)
-    controls = control_outputs(ports)
+    controls = control_outputs(ports, args.control)
     if not controls:
         raise CannotRun(f"{top} has no control outputs")
-    for needed in ("clk", "ring_clk", "rst_n", "ring_rst_n"):
-        if needed not in {name for _, _, name in ports}:
-            raise CannotRun(f"{top} has no port {needed}")
+    domains = clock_domains(design, args.domain)
+    for domain in domains:
+        for needed in (domain["clock"], domain["reset"]):
+            if needed not in {name for _, _, name in ports}:
+                raise CannotRun(f"{top} has no port {needed}")
+    assign_outputs(domains, controls, args.domain)
 
     # KIT CELLS
     # A netlist takes a model of every kit cell from Liberty. So does a clock
@@ -143,7 +180,7 @@ def prepare(args):
 
     bench = os.path.join(args.out, "reset_x_tb.sv")
     with open(bench, "w") as handle:
-        handle.write(testbench(top, ports, controls))
+        handle.write(testbench(top, ports, domains))
     with open(os.path.join(args.out, "files.f"), "w") as handle:
         handle.write("\n".join([*(f"+incdir+{path}" for path in design.get("inc", [])),
                                 *models, *args.macro_model, *files, bench]) + "\n")
@@ -177,6 +214,9 @@ def main():
     parser.add_argument("--netlist", help="a flat netlist of the top, in place of the RTL")
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--control", default=r"(_valid|_ready)$", help="pattern of the control outputs")
+    parser.add_argument("--domain", action="append", default=[],
+                        help="CLOCK=PATTERN: outputs of another clock than the first")
     parser.add_argument("--log")
     args = parser.parse_args()
     return prepare(args) if args.step == "prepare" else judge(args)
