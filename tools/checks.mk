@@ -84,16 +84,18 @@ check-slack: tech
 CHECKS_SCAN_DIR := $(CHECKS_DIR)/scan
 check-scan: tech
 	python3 -B $(CHECKS_SCRIPTS)/scan_shift.py prepare --out $(CHECKS_SCAN_DIR) --netlist $(CHECKS_SCAN_NETLIST) \
-	  --report $(CHECKS_SCAN_REPORT) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
+	  --report $(CHECKS_SCAN_REPORT) --design $(BLOCK_DESIGN) --chains $(BLOCK_SCAN_CHAINS) --scan-enable $(BLOCK_SCAN_ENABLE) \
+	  --scan-in $(BLOCK_SCAN_IN) --scan-out $(BLOCK_SCAN_OUT) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
 	$(call checks_sim,$(CHECKS_SCAN_DIR),scan_shift_tb)
 	python3 -B $(CHECKS_SCRIPTS)/scan_shift.py judge --out $(CHECKS_SCAN_DIR) --log $(CHECKS_SCAN_DIR)/sim.log
 
 # RESET X
 CHECKS_RESETX_DIR := $(CHECKS_DIR)/resetx
 CHECKS_RESETX_DESIGN ?= $(BLOCK_DESIGN)
+CHECKS_RESETX_PORTS = --control '$(BLOCK_CONTROL_OUTPUTS)' $(addprefix --domain ,$(BLOCK_OUTPUT_DOMAINS))
 check-resetx: tech
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py prepare --out $(CHECKS_RESETX_DIR) --design $(CHECKS_RESETX_DESIGN) \
-	  $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
+	  $(CHECKS_RESETX_PORTS) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
 	$(call checks_sim,$(CHECKS_RESETX_DIR),reset_x_tb)
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py judge --out $(CHECKS_RESETX_DIR) --log $(CHECKS_RESETX_DIR)/sim.log
 
@@ -102,7 +104,7 @@ check-resetx: tech
 CHECKS_RESETX_NETLIST_DIR := $(CHECKS_DIR)/resetx_netlist
 check-resetx-netlist: tech
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py prepare --out $(CHECKS_RESETX_NETLIST_DIR) --netlist $(CHECKS_SCAN_NETLIST) \
-	  $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
+	  --design $(BLOCK_DESIGN) $(CHECKS_RESETX_PORTS) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
 	$(call checks_sim,$(CHECKS_RESETX_NETLIST_DIR),reset_x_tb)
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py judge --out $(CHECKS_RESETX_NETLIST_DIR) --log $(CHECKS_RESETX_NETLIST_DIR)/sim.log
 
