@@ -87,3 +87,10 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# PICTURES
+# The density picture shows the macros, the keep-out and where the standard
+# cells sit, with no wires over them.
+.PHONY: density-picture
+density-picture:
+	LAYOUT_PICTURE_VIEW=density LAYOUT_PICTURE_WIDTH=640 scripts/layout_picture $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final_density.png $(LAYOUT_LEFS)
