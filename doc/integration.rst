@@ -165,8 +165,11 @@ The Makefile builds them under ``build/`` from a clean checkout.
 Reusing the flow
 ----------------
 
-The flow is written so that a later NIC block supplies only its own block
-files. The technology set-up is shared and is not edited for a block:
+A later NIC block runs the same flow by supplying its own block files: its
+RTL and design description, its constraints by mode, a make include and
+layout settings, its floorplan script (keep-out, macro and pin placement,
+grid) and its sign-off configuration with the specification's limits. The
+technology set-up is shared and is not edited for a block:
 
 - set-up scripts that take RVT, LVT and SLVT at SS, TT and FF from the installed
   kit at build time
@@ -176,6 +179,6 @@ files. The technology set-up is shared and is not edited for a block:
 - the fixed setup margin of each stage
 
 The set-up only removes cells and tightens limits, so the kit's decks still
-apply. A new block brings its RTL and design description, its constraints by
-mode, its floorplan script (outline, macro and pin placement, grid pitches) and
-its sign-off configuration with the specification's limits.
+apply. The layer RC and the margins were fitted on this block, and a later
+block refits them from its own first routed layout in a rule file of its
+own. *Implementation flow* gives the files, their form and the refit.

@@ -146,6 +146,11 @@ Other targets:
 `build/` holds every product and is never committed. It may be a link to a
 folder elsewhere.
 
+The flow in `flow/` and `tools/` is shared with later blocks. What belongs to
+this block is `design.json`, `constraints/` and `block/` (make variables,
+layout settings, floorplan and placement scripts, the floorplan target
+check), as [doc/flow.rst](doc/flow.rst) describes.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, the
@@ -161,6 +166,8 @@ route, simulation and equivalence run on the tools named in
 - [doc/interface.rst](doc/interface.rst): ports and registers, and the
   outcome wherever requests meet
 - [doc/integration.rst](doc/integration.rst): notes for the chip
+- [doc/flow.rst](doc/flow.rst): the flow, the files a block supplies, the
+  technology set-up, layer RC and stage margins
 - [doc/design_review.rst](doc/design_review.rst): review findings and their
   covering tests
 - [doc/test_plan.rst](doc/test_plan.rst), [doc/own_checks.rst](doc/own_checks.rst),
