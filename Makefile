@@ -63,6 +63,21 @@ include tools/*.mk
 # from tools/layout.mk), else the synthesized netlist.
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/$(TOP).v)
 
+# SHARED FLOW
+# No file of the flow may name the block's top, modules, instances, macros or
+# ports. The check must fail on a stage that names them.
+FLOW_FILES := Makefile $(wildcard flow/*.tcl flow/tech/*.py flow/tech/*.tcl flow/tech/*.toml tools/*.mk tools/*.tcl \
+  scripts/*.py scripts/layout_picture scripts/checks/*.py scripts/checks/*.tcl)
+
+.PHONY: check-generic check-generic-test
+check-generic:
+	python3 -B scripts/check_generic.py --design $(BLOCK_DESIGN) $(FLOW_FILES)
+
+check-generic-test:
+	@if python3 -B scripts/check_generic.py --design $(BLOCK_DESIGN) tests/cases/generic/bad_stage.tcl; then \
+	  echo "check-generic-test: the bad case passed" >&2; exit 1; fi; \
+	echo "check-generic-test: the bad case failed as it must"
+
 .PHONY: signoff-early signoff-read ci-bench ci-flow ci signoff
 signoff-early: synth
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out build/signoff-early
@@ -76,7 +91,7 @@ ci-bench:
 
 ci-flow: ci-place equiv-place check-slvt
 
-ci: ci-bench ci-flow signoff-early check-resetx checks-selftest
+ci: check-generic check-generic-test ci-bench ci-flow signoff-early check-resetx checks-selftest
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.

@@ -13,7 +13,10 @@ description, its constraints and the folder ``block/``. The set-up, every
 stage, the ECO rounds and the own checks read the block only through the
 variables that those files set, and none of them names an instance, net, pin,
 port or macro of the block. A later block runs the same scripts by putting
-its own files in their place.
+its own files in their place. ``make check-generic``, which CI runs, looks
+for the block's top, modules, instances, macros and ports in every script
+and make file of the flow and fails on any line that names one. Internal
+net names are not looked for, since many of them are common words.
 
 Block files
 -----------

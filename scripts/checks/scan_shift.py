@@ -184,7 +184,7 @@ def judge(args):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(fromfile_prefix_chars="@")
     parser.add_argument("step", choices=["prepare", "judge"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist")

@@ -1,6 +1,6 @@
 {
-  "top": "rdc_top",
-  "files": ["tests/cases/checks/resetx/rdc_top.sv"],
+  "top": "case_top",
+  "files": ["tests/cases/checks/resetx/case_top.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},

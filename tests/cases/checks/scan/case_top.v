@@ -1,5 +1,5 @@
 // Written by make_case.py beside this file.
-module rdc_top (clk, ring_clk, rst_n, ring_rst_n, scan_en, scan_in, scan_out);
+module case_top (clk, ring_clk, rst_n, ring_rst_n, scan_en, scan_in, scan_out);
   input clk;
   input ring_clk;
   input rst_n;

@@ -1,13 +1,13 @@
-// Reset case whose reissue valid comes from a flop that no reset reaches.
-module rdc_top (
+// Reset case whose result valid comes from a flop that no reset reaches.
+module case_top (
   input  logic clk,
   input  logic rst_n,
   input  logic ring_clk,
   input  logic ring_rst_n,
   input  logic post_valid,
   output logic post_ready,
-  output logic reissue0_valid,
-  input  logic reissue0_ready,
+  output logic result_valid,
+  input  logic result_ready,
   output logic ring_out_valid
 );
 
@@ -40,12 +40,12 @@ module rdc_top (
     if (post_valid && post_ready) begin
       held <= 1'b1;
     end
-    else if (reissue0_ready) begin
+    else if (result_ready) begin
       held <= 1'b0;
     end
   end
 
-  assign reissue0_valid = held;
+  assign result_valid = held;
 
   always_ff @(posedge ring_clk) begin
     ring_out_valid <= ring_sync_n & 1'b0;
