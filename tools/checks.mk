@@ -82,17 +82,19 @@ check-slack: tech
 
 # SCAN SHIFT
 CHECKS_SCAN_DIR := $(CHECKS_DIR)/scan
+CHECKS_SCAN_DESIGN ?= $(BLOCK_DESIGN)
+CHECKS_SCAN_PORTS ?= --chains $(BLOCK_SCAN_CHAINS) --scan-enable $(BLOCK_SCAN_ENABLE) --scan-in $(BLOCK_SCAN_IN) \
+  --scan-out $(BLOCK_SCAN_OUT)
 check-scan: tech
 	python3 -B $(CHECKS_SCRIPTS)/scan_shift.py prepare --out $(CHECKS_SCAN_DIR) --netlist $(CHECKS_SCAN_NETLIST) \
-	  --report $(CHECKS_SCAN_REPORT) --design $(BLOCK_DESIGN) --chains $(BLOCK_SCAN_CHAINS) --scan-enable $(BLOCK_SCAN_ENABLE) \
-	  --scan-in $(BLOCK_SCAN_IN) --scan-out $(BLOCK_SCAN_OUT) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
+	  --report $(CHECKS_SCAN_REPORT) --design $(CHECKS_SCAN_DESIGN) $(CHECKS_SCAN_PORTS) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
 	$(call checks_sim,$(CHECKS_SCAN_DIR),scan_shift_tb)
 	python3 -B $(CHECKS_SCRIPTS)/scan_shift.py judge --out $(CHECKS_SCAN_DIR) --log $(CHECKS_SCAN_DIR)/sim.log
 
 # RESET X
 CHECKS_RESETX_DIR := $(CHECKS_DIR)/resetx
 CHECKS_RESETX_DESIGN ?= $(BLOCK_DESIGN)
-CHECKS_RESETX_PORTS = --control '$(BLOCK_CONTROL_OUTPUTS)' $(addprefix --domain ,$(BLOCK_OUTPUT_DOMAINS))
+CHECKS_RESETX_PORTS ?= --control '$(BLOCK_CONTROL_OUTPUTS)' $(addprefix --domain ,$(BLOCK_OUTPUT_DOMAINS))
 check-resetx: tech
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py prepare --out $(CHECKS_RESETX_DIR) --design $(CHECKS_RESETX_DESIGN) \
 	  $(CHECKS_RESETX_PORTS) $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
@@ -100,7 +102,7 @@ check-resetx: tech
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py judge --out $(CHECKS_RESETX_DIR) --log $(CHECKS_RESETX_DIR)/sim.log
 
 # The same on the newest stage netlist, from X with the kit cells' Liberty
-# functions and scan_en at 0.
+# functions and the scan enable at 0.
 CHECKS_RESETX_NETLIST_DIR := $(CHECKS_DIR)/resetx_netlist
 check-resetx-netlist: tech
 	python3 -B $(CHECKS_SCRIPTS)/reset_x.py prepare --out $(CHECKS_RESETX_NETLIST_DIR) --netlist $(CHECKS_SCAN_NETLIST) \
@@ -141,9 +143,11 @@ checks-selftest: tech
 	  --signoff $(CHECKS_CASES)/slack/sta.tsv --tech-vars $(CHECKS_CASES)/slack/tech_vars.tcl \
 	  --stage place=$(CHECKS_CASES)/slack/place.tsv --stage cts=$(CHECKS_CASES)/slack/cts.tsv); \
 	$(call checks_expect,scan,MISS chain 5: 3 flops$(checks_comma) first output after 4 shifts,$(MAKE) --no-print-directory check-scan \
-	  CHECKS_SCAN_NETLIST=$(CHECKS_CASES)/scan/rdc_top.v CHECKS_SCAN_REPORT=$(CHECKS_CASES)/scan/chain_report.txt \
+	  CHECKS_SCAN_NETLIST=$(CHECKS_CASES)/scan/case_top.v CHECKS_SCAN_REPORT=$(CHECKS_CASES)/scan/chain_report.txt \
+	  CHECKS_SCAN_DESIGN=$(CHECKS_CASES)/scan/design.json CHECKS_SCAN_PORTS=@$(CHECKS_CASES)/scan/arguments.txt \
 	  CHECKS_SCAN_DIR=$(CHECKS_SELFTEST_DIR)/scan); \
-	$(call checks_expect,resetx,MISS reset_x_outputs 1: reissue0_valid,$(MAKE) --no-print-directory check-resetx \
-	  CHECKS_RESETX_DESIGN=$(CHECKS_CASES)/resetx/design.json CHECKS_RESETX_DIR=$(CHECKS_SELFTEST_DIR)/resetx); \
+	$(call checks_expect,resetx,MISS reset_x_outputs 1: result_valid,$(MAKE) --no-print-directory check-resetx \
+	  CHECKS_RESETX_DESIGN=$(CHECKS_CASES)/resetx/design.json CHECKS_RESETX_PORTS=@$(CHECKS_CASES)/resetx/arguments.txt \
+	  CHECKS_RESETX_DIR=$(CHECKS_SELFTEST_DIR)/resetx); \
 	echo "checks-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
