@@ -415,7 +415,9 @@ first estimate. From its first routed layout we refit both:
       occupancy = (c / (1 + e) - lone) / (crowded - lone)
 
    Put the occupancies into a ``[rc.occupancy]`` table of the block's rules
-   file, run ``make tech check-cap`` again and repeat until every layer
+   file, which replaces the flow's table whole and so lists every layer
+   (M1, M8 and M9 at 1.0). Run ``make tech check-cap`` again and repeat
+   until every layer
    median at global route is within 1%. Only the estimates are redone, not
    the layout.
 #. Refit the placement mix and detour in the same way, as shares of global
