@@ -26,3 +26,4 @@ signoff_rehearsal,3ef4a30,sign-off (whole run; electrical and stale gatesim rows
 eco_extraction,2b217aa (trial folder),sign-off parasitics slack electrical (pass),184.4,0.0,8.6,0,0,,
 signoff_record,4a45d5b (clean checkout),sign-off (whole run; slew and shift hold failed; record written),197.1,0.0,-2.8,0,0,31441,97340
 flow_split,45d0d6d against 577a7ee (both at 2 threads),place (split flow and flow before the split; identical DEF),22.4,0.0,-5.4,0,,30831,96170
+signoff_flowfix,577a7ee (clean checkout),whole sign-off up to ir (stopped by memory),184.4,0.0,8.6,0,,,98523
