@@ -1,49 +1,90 @@
 # PROTOCOL MODELS
 
+# Runs go side by side, MODEL_JOBS at a time with MODEL_THREADS checker threads
+# each, because compiling each verifier takes longer than most checks.
+MODEL_JOBS ?= 3
+MODEL_THREADS ?= 1
+MODEL_TIMEOUT ?= 300
 MODEL_SOURCE := model/murphi
-MODEL_CHECK := MODEL_BUILD=build/model MODEL_THREADS=2 MODEL_TIMEOUT=300 sh $(MODEL_SOURCE)/check_model.sh
+MODEL_BUILD := build/model
+MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh $(MODEL_SOURCE)/check_model.sh
 MESSAGES := $(MODEL_SOURCE)/rdc_messages.m
 PIPELINE := $(MODEL_SOURCE)/rdc_pipeline.m
 
-# messages model sizes
-ONE_DROP := OFFERS=4 DROPS=1
-TWO_DROPS := OFFERS=3 DROPS=2
-NO_DROP := OFFERS=7 DROPS=0
-ONE_RISING := OFFERS=3 DROPS=2 RISING=1
+# message model sizes
+ONE_DROP := OFFERS=4,DROPS=1
+TWO_DROPS := OFFERS=3,DROPS=2
+NO_DROP := OFFERS=7,DROPS=0
+ONE_RISING := OFFERS=3,DROPS=2,RISING=1
+
+# pipeline model sizes
+PIPE_PORTS := JOB_STARTS=0
+PIPE_JOBS := OPERATIONS=3,JOB_STARTS=2
+
+# name, expected verdict, model, constants
+MODEL_RUNS := \
+  messages_one_drop:pass:$(MESSAGES):$(ONE_DROP) \
+  messages_two_drops:pass:$(MESSAGES):$(TWO_DROPS) \
+  messages_no_drop:pass:$(MESSAGES):$(NO_DROP) \
+  messages_one_rising:pass:$(MESSAGES):$(ONE_RISING) \
+  pipeline:pass:$(PIPELINE):$(PIPE_PORTS) \
+  pipeline_jobs:pass:$(PIPELINE):$(PIPE_JOBS)
+
+# Every rule switch is turned off once, and the checker must then fail.
+MODEL_FAULTS := \
+  fault_count:fail:$(MESSAGES):$(NO_DROP),FIX_COUNT=false \
+  fault_read_order:fail:$(MESSAGES):$(NO_DROP),FIX_READ_ORDER=false \
+  fault_table_walk:fail:$(MESSAGES):$(ONE_DROP),FIX_TABLE_WALK=false \
+  fault_geometry:fail:$(MESSAGES):$(NO_DROP),FIX_GEOMETRY=false \
+  fault_reset:fail:$(MESSAGES):$(NO_DROP),FIX_RESET=false \
+  fault_table_reuse:fail:$(MESSAGES):$(NO_DROP),FIX_TABLE_REUSE=false \
+  fault_chain:fail:$(MESSAGES):$(TWO_DROPS),FIX_CHAIN=false \
+  fault_restart:fail:$(MESSAGES):$(ONE_RISING),FIX_RESTART=false \
+  fault_hold:fail:$(MESSAGES):$(ONE_DROP),FIX_HOLD=false \
+  fault_start:fail:$(MESSAGES):$(NO_DROP),FIX_START=false \
+  fault_ack_during_fetch:fail:$(MESSAGES):$(NO_DROP),FIX_ACK_DURING_FETCH=false \
+  fault_walk_busy:fail:$(MESSAGES):$(TWO_DROPS),FIX_WALK_BUSY=false \
+  fault_discard_head:fail:$(MESSAGES):$(ONE_DROP),FIX_DISCARD_HEAD=false \
+  fault_start_no_fetch:fail:$(MESSAGES):$(NO_DROP),FIX_START_NO_FETCH=false \
+  fault_plane_move:fail:$(MESSAGES):$(TWO_DROPS),FIX_PLANE_MOVE=false \
+  fault_chain_base:fail:$(MESSAGES):$(TWO_DROPS),FIX_CHAIN_BASE=false \
+  fault_post_down:fail:$(MESSAGES):$(ONE_DROP),FIX_POST_DOWN=false \
+  fault_plan_move:fail:$(MESSAGES):$(TWO_DROPS),FIX_PLAN_MOVE=false \
+  fault_end_skip:fail:$(MESSAGES):$(ONE_DROP),FIX_END_SKIP=false \
+  fault_walk_ended:fail:$(MESSAGES):$(TWO_DROPS),FIX_WALK_ENDED=false \
+  fault_valid_forward:fail:$(PIPELINE):$(PIPE_PORTS),FIX_VALID_FORWARD=false \
+  fault_tag_forward:fail:$(PIPELINE):$(PIPE_PORTS),FIX_TAG_FORWARD=false \
+  fault_forward_5:fail:$(PIPELINE):$(PIPE_PORTS),FIX_FORWARD_5=false \
+  fault_forward_6:fail:$(PIPELINE):$(PIPE_PORTS),FIX_FORWARD_6=false \
+  fault_drain:fail:$(PIPELINE):$(PIPE_PORTS),FIX_DRAIN=false \
+  fault_bank_hold:fail:$(PIPELINE):$(PIPE_PORTS),FIX_BANK_HOLD=false \
+  fault_port_order:fail:$(PIPELINE):$(PIPE_PORTS),FIX_PORT_ORDER=false \
+  fault_setup_snoop:fail:$(PIPELINE):$(PIPE_JOBS),FIX_SETUP_SNOOP=false \
+  fault_victim_busy:fail:$(PIPELINE):$(PIPE_JOBS),FIX_VICTIM_BUSY=false
+
+model_name = $(word 1,$(subst :, ,$(1)))
+model_field = $(word $(2),$(subst :, ,$(1)))
 
 .PHONY: model model-check model-faults
 
-model: model-check model-faults
+model:
+	$(MAKE) -j$(MODEL_JOBS) model-check model-faults
 
-model-check:
-	$(MODEL_CHECK) pass $(MESSAGES) messages_one_drop $(ONE_DROP)
-	$(MODEL_CHECK) pass $(MESSAGES) messages_two_drops $(TWO_DROPS)
-	$(MODEL_CHECK) pass $(MESSAGES) messages_no_drop $(NO_DROP)
-	$(MODEL_CHECK) pass $(MESSAGES) messages_one_rising $(ONE_RISING)
-	$(MODEL_CHECK) pass $(PIPELINE) pipeline
+model-check: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(call model_name,$(run)).checked)
 
-# Every rule switch is turned off once, and the checker must then fail.
-model-faults:
-	$(MODEL_CHECK) fail $(MESSAGES) fault_count $(NO_DROP) FIX_COUNT=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_read_order $(NO_DROP) FIX_READ_ORDER=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_table_walk $(ONE_DROP) FIX_TABLE_WALK=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_geometry $(NO_DROP) FIX_GEOMETRY=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_reset $(NO_DROP) FIX_RESET=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_table_reuse $(NO_DROP) FIX_TABLE_REUSE=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_chain $(TWO_DROPS) FIX_CHAIN=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_restart $(ONE_RISING) FIX_RESTART=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_hold $(ONE_DROP) FIX_HOLD=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_start $(NO_DROP) FIX_START=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_ack_during_fetch $(NO_DROP) FIX_ACK_DURING_FETCH=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_walk_busy $(TWO_DROPS) FIX_WALK_BUSY=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_discard_head $(ONE_DROP) FIX_DISCARD_HEAD=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_start_no_fetch $(NO_DROP) FIX_START_NO_FETCH=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_plane_move $(TWO_DROPS) FIX_PLANE_MOVE=false
-	$(MODEL_CHECK) fail $(MESSAGES) fault_chain_base $(TWO_DROPS) FIX_CHAIN_BASE=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_valid_forward FIX_VALID_FORWARD=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_tag_forward FIX_TAG_FORWARD=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_forward_5 FIX_FORWARD_5=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_forward_6 FIX_FORWARD_6=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_drain FIX_DRAIN=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_bank_hold FIX_BANK_HOLD=false
-	$(MODEL_CHECK) fail $(PIPELINE) fault_port_order FIX_PORT_ORDER=false
+model-faults: $(foreach run,$(MODEL_FAULTS),$(MODEL_BUILD)/$(call model_name,$(run)).checked)
+
+# A run is redone every time, so its stamp never stands in for a check.
+define model_rule
+$(MODEL_BUILD)/$(call model_name,$(1)).checked: FORCE
+	@rm -f $$@
+	@$(MODEL_CHECK) $(call model_field,$(1),2) $(call model_field,$(1),3) $(call model_name,$(1)) \
+	  $(subst $(comma), ,$(call model_field,$(1),4)) > $$@.log 2>&1; \
+	  status=$$$$?; cat $$@.log; test $$$$status -eq 0 && mv $$@.log $$@
+endef
+comma := ,
+
+$(foreach run,$(MODEL_RUNS) $(MODEL_FAULTS),$(eval $(call model_rule,$(run))))
+
+.PHONY: FORCE
+FORCE:

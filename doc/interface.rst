@@ -98,13 +98,19 @@ on-chip count ``c`` (all PSN arithmetic is modulo 2^24) has one outcome:
      - accepted: ``h = p + 1``; ``c`` rises by one up to 8; at ``c = 8`` the
        descriptor ``p - 8`` is first written to its ring slot
 
-An accepted post sets the connection's plane to the post's plane. When that
-plane is down (``plane_up`` low), a failover job is started for the connection,
-as below. The plane is judged when the post is applied, which is a few cycles
-after its transfer, or later when the post waits behind a miss of its port.
-A post whose plane rises between its transfer and its application therefore
-gets no job. This is an open point: a descriptor sent on a plane while it was
-down may expect a replay whatever the plane did since.
+An accepted post sets the connection's plane to the post's plane. The post
+owes a failover job for its connection (see Failover) when either holds:
+
+- its plane is down (``plane_up`` low) at the sample of its transfer cycle, at
+  any later sample until the post is applied, or when it is applied
+- the window was open before the post (``b != h``) and the post names a plane
+  other than the connection's plane, which is the plane of the last accepted
+  post or the plane that a job moved the connection to
+
+A post is applied a few cycles after its transfer, or later when it waits
+behind a miss of its port. A descriptor sent while its plane was down is
+therefore replayed even when the plane rose before the post was applied. A post
+that is dropped owes nothing.
 
 Plane status (north)
 --------------------
@@ -140,8 +146,13 @@ Four channels ``ack0`` to ``ack3`` (``ackN_valid`` in, ``ackN_ready`` out,
      - Outcome
    * - syndrome 55:53 not zero
      - dropped, counted in ACK_NAK
-   * - the connection is neither resident nor in the evicted-window table
+   * - the connection is neither resident nor in the evicted-window table, and
+       no miss is being handled
      - dropped without a slot being allocated, counted in ACK_UNKNOWN
+   * - the connection is neither resident nor in the evicted-window table, and a
+       miss is being handled
+     - waits at its port like a miss and is judged again when the miss is
+       done, so an acknowledgment of the connection being fetched is applied
    * - ``(a - b) mod 2^24 < (h - b) mod 2^24``
      - ``b = a + 1``, ``c = min(c, h - (a + 1))``; every descriptor up to ``a``
        is freed
@@ -411,9 +422,12 @@ an open window (base != head) gets a failover job, and so does every connection
 in the evicted-window table on that plane, which is first fetched back into a
 slot. Each job moves its connection to a plane that is up, chosen round-robin,
 and sends the window from its base to its head at job start, in PSN order, on
-that plane's reissue port. Each descriptor is compared with the connection's
-base as it leaves the staging buffer for the plane's reissue queue. One whose
-PSN is acknowledged by then is discarded (counted in DISCARDED) and not sent.
+that plane's reissue port. A connection whose slot is held only by a job that
+a start post ended is walked like any other. Each descriptor is judged as it
+leaves the staging buffer for the plane's reissue queue. The descriptor of PSN
+``q`` is sent when ``(q - b) mod 2^24 < (h - b) mod 2^24`` with the
+connection's base ``b`` and head ``h`` at that moment, and is otherwise
+discarded (counted in DISCARDED).
 A descriptor that has passed that point is sent even if its acknowledgment
 arrives meanwhile. An acknowledgment without contention takes effect at most 7
 cycles after its port register, and the queue holds at most REISSUE_DEPTH
@@ -427,8 +441,11 @@ again.
 - A connection's descriptors appear on one reissue port in PSN order. The order
   between connections is free.
 - A post accepted for a connection with a job running is held back from the
-  replay if it lies past the job's end. If that post names a down plane, a second
-  job for the connection follows the first, from the first job's end PSN.
+  replay if it lies past the job's end. If that post owes a job (see Post port),
+  or its plane drops while the job runs, or the job moves the connection to a
+  plane other than that post's, a second job for the connection follows the
+  first. The second job sends the window from the connection's base at its
+  own start, so descriptors that the first job sent are sent again.
 - A post that would spill from a connection whose job has read its window state
   waits until the job has copied the on-chip window.
 - When the plane of a running job drops, the job's undelivered descriptors are

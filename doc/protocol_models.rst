@@ -9,7 +9,9 @@ failover jobs one message at a time. The pipeline model
 (``model/murphi/rdc_pipeline.m``) follows the shared operation pipeline one
 clock cycle at a time, with its tables, forwarding paths and the miss handler.
 Both are checked with rumur (Debian package ``rumur``), whose C output is
-compiled with ``cc -O2 -mcx16 -pthread`` and run on two threads.
+compiled with ``cc -O2 -mcx16 -pthread``. The models follow the failover
+sequencer with several jobs in flight, as the Failover section of the
+specification describes it.
 
 Every rule that the models had to decide is listed under `Rules for the
 specification`_, and every counterexample that they produced is listed with the
@@ -20,8 +22,10 @@ Message model
 
 The model has one set of two ways, two planes, three connections, PSNs modulo 8,
 a host ring of two descriptors per connection, one on-chip descriptor per slot,
-one evicted-window table entry and two outstanding AXI writes. Connections are
-a scalarset, so symmetric states are merged.
+one evicted-window table entry, two outstanding AXI writes, two job entries and
+two lanes. Connections are a scalarset, so symmetric states are merged. Two
+entries are the fewest in which a dead job and its restart, or the jobs of both
+ways, are in flight at once, and two lanes let two jobs send on two planes.
 
 .. list-table::
    :header-rows: 1
@@ -29,38 +33,47 @@ a scalarset, so symmetric states are merged.
    * - Part
      - Contents
    * - Slots
-     - summary bits (valid, busy), connection, base, head, on-chip count,
-       plane, bank row
+     - summary bits (valid, pending), connection, base, head, on-chip count,
+       plane, bank row; a slot is busy while it is pending or an entry names it
    * - Evicted-window table
      - connection, plane, failover mark
    * - Miss handler
      - victim way, requester, source (post, acknowledgment or walk), start and
        failover marks, plane of the requester's table entry
-   * - Failover jobs
-     - one per slot: phase (pending, host reads, on-chip copy, replay), target
-       plane, first, split and end PSN, chained mark, staging rows
+   * - Job entries
+     - phase (free, state read, ranged), slot, lane, plane and planed bit,
+       first, split and end PSN, next host read and next send, copied, dead,
+       ended, follow and posted bits, post plane, staging rows
+   * - Lanes
+     - the entries of each lane in placement order
    * - AXI
      - ring and record writes in issue order, each completing at any later
        step; reads return memory at their issue
    * - Host memory
      - rings and context records
    * - Sender
-     - one post register and one acknowledgment register, plane status
+     - one post register with its down bit and one acknowledgment register,
+       plane status
 
 The messages are: post (with or without start), acknowledgment, miss with its
 victim choice, eviction with window spill and record write, refetch with record
-fetch, overflow spill, plane drop and rise, host reads into the staging rows,
-on-chip copy, replay on the reissue port with discard of acknowledged rows,
-chained job, restart of a job whose plane drops, write completion, core reset
-and geometry commit. A message that a state does not expect stops the check:
+fetch, overflow spill, plane drop and rise, a pending slot taking a job entry,
+the state read that places the job in the lane with the fewest jobs, host reads
+into the staging rows, on-chip copy, the job at a lane head taking a plane,
+replay on the reissue port with discard of acknowledged rows, a dead or ended
+job leaving its lane unsent, chained job, write completion, core reset and
+geometry commit. The copy is taken early when a post waits for it, and
+otherwise directly when the lane reaches the job's on-chip part. A message that a state does not expect stops the check:
 a refetch of an acknowledgment or walk that finds no record, a spill that finds
 the write table full, a replay without a job and a replay row that was never
 filled are errors.
 
 A ghost copy of each window (base, head, plane, the plane that last carried each
-unacknowledged PSN, and the PSNs lost on a dropped plane) is kept beside the
-block's state and is updated where the specification says the operation takes
-effect.
+unacknowledged PSN, and the oldest PSN that still owes a replay) is kept beside
+the block's state and is updated where the specification says the operation
+takes effect. A PSN owes a replay when it was sent on a plane that then dropped,
+when its post's plane was down at any sample from the transfer to the
+application, or when the job that was to send it died.
 
 .. list-table:: Properties of the message model
    :header-rows: 1
@@ -84,16 +97,17 @@ effect.
        reset or a geometry commit
    * - replay complete
      - invariant
-     - when no job, failover mark or miss is pending, no open window still has a
-       PSN that was sent on a plane that dropped
+     - when no slot is busy and no failover mark or miss is pending, no open
+       window still has a PSN that owes a replay
    * - order
      - assertion at replay
-     - a job sends its window in PSN order, each unacknowledged PSN exactly once,
-       and skips only acknowledged PSNs, also at its end
+     - a live job sends its window in PSN order, each unacknowledged PSN exactly
+       once, and skips only acknowledged PSNs, also at its end. A dead or ended
+       job sends nothing
    * - deadlock
      - liveness
      - from every state, a state is reachable in which the post port is empty,
-       the acknowledgment port is empty, and no job is busy
+       the acknowledgment port is empty, and no slot is busy
 
 Rumur's liveness property means that such a state can always be reached (AG EF),
 not that every fair path reaches it. A dropped plane may rise again, so "when
@@ -148,9 +162,16 @@ What the message model leaves out:
   each descriptor and record is one write or read
 - ring sizes above two and more than one on-chip descriptor per slot, so the
   on-chip window is never copied as several rows
-- the two-job interleave, the alternation of the staging buffers and the
-  reissue queues; a replay row leaves straight from the staging rows to the
-  port
+- rows as pairs of PSNs, the staging regions and their row reservation, the
+  alternation of the staging buffers, the burst queue, credits and the reissue
+  queues; each entry has staging rows of its own, and a row leaves straight
+  from them to the port
+- the third lane, the round-robin plane choice and the choice of the lane by
+  rows; a job at a lane head may take any plane that is up, and a job goes to
+  the lane with the fewest jobs
+- the copy selector's order among jobs and the window register's occupancy;
+  a copy is taken at once for a job with a held post, or when its lane reaches
+  the on-chip part
 - reads in flight: a read returns memory as it was at its issue
 - arbitration fairness and the guaranteed turn of the sequencer
 - posts with a wrong PSN, posts without start before the connection is opened,
@@ -169,7 +190,10 @@ Pipeline model
 The model has one set of two ways, three connections (two resident at the start
 and one that misses), the post port and one acknowledgment port, PSNs modulo 4,
 two banks with one posted-write buffer entry each, and at most six operations
-in a run. Each rule firing of ``cycle`` is one clock edge. Stages follow the
+in a run. The failover sequencer is a third requester with two job entries.
+An entry takes a slot that is valid and has no job, asks for a state read, and
+sends it into the arbiter on a turn that the checker chooses. Each rule firing
+of ``cycle`` is one clock edge. Stages follow the
 plan: 1 arbitration, 2 tag read, 3 tag compare, 4 slot-state read, 5 compute,
 6 write.
 
@@ -187,6 +211,9 @@ plan: 1 arbitration, 2 tag read, 3 tag compare, 4 slot-state read, 5 compute,
      - drain, spill, fetch and install phases, victim way, requester
    * - Ports
      - post and acknowledgment port registers, a park queue per port
+   * - Job entries
+     - phase (free, read, wait, setup, ranged), slot, connection, base as
+       snooped from the state write port
    * - Banks
      - write buffer fill per bank; a read takes the bank port in any cycle
        the checker chooses
@@ -205,6 +232,11 @@ full write buffer:
   bank's write buffer full
 - a port whose operation misses is held; operations of that port behind it are
   parked in order and re-enter one at a time
+- a state read skips the tag compare, reads the slot at stage 4 with the same
+  forwarding as any operation, and returns its result at stage 6 without a
+  write. The entry is set up in the next cycle and takes the state write of
+  that cycle, and from then on every state write to its slot
+- a slot with a job entry is not chosen as a victim
 
 .. list-table:: Properties of the pipeline model
    :header-rows: 1
@@ -226,6 +258,10 @@ full write buffer:
    * - write buffer
      - assertion at stage 6
      - a posted write is never dropped at a full buffer
+   * - job base
+     - assertion every cycle
+     - a set-up entry holds its slot's current base, and a state read returns
+       the window of the connection that the entry was started for
    * - windows kept
      - invariant
      - with the pipeline empty, every window is in its slot or in its record
@@ -234,13 +270,15 @@ full write buffer:
      - liveness
      - both ports and park queues empty again, and the write buffers drain
 
-The run explores 1,378,948 states in 92 s on two threads. Rumur's deadlock
-check is turned off in both models because a bounded sender always ends in a
-state without moves. The liveness properties take its place.
+The model is checked in two sizes: six port operations without jobs, and
+three port operations with two job starts. Rumur's deadlock check is turned
+off in both models because a bounded sender always ends in a state without
+moves. The liveness properties take its place.
 
-What the pipeline model leaves out: the failover sequencer as a requester, the
-AXI engine and its ordering (both in the message model), the on-chip count and
-overflow spills, descriptor contents in the banks (only the buffer fill), and
+What the pipeline model leaves out: the sequencer's rows, copies and the
+window read's gap (the message model has the rows and copies), the AXI engine
+and its ordering (in the message model), the on-chip count and overflow
+spills, descriptor contents in the banks (only the buffer fill), and
 acknowledgments other than the newest PSN of a connection.
 
 Running the models
@@ -257,8 +295,7 @@ Rules for the specification
 ---------------------------
 
 Writing the models forced the following decisions. Each one is a rule of the
-specification. Rules 7 to 12 and 16 are new, or change what the plan and the
-interface note say.
+specification and of the interface note.
 
 1. A refetch sets the on-chip count to 0 (DR1).
 2. A read is issued only after every overlapping write has its response,
@@ -270,50 +307,80 @@ interface note say.
 4. A geometry commit needs no valid slot and no open AXI transfer (DR4). The
    table is then empty as well, because slots become invalid only at a core
    reset, which clears the table.
-5. A core reset clears the slot summary, the table, the jobs and the miss handler
-   (DR5). Every window is forgotten, and each connection is opened again with a
-   start post.
+5. A core reset clears the slot summary, the table, the job entries, the lanes
+   and the miss handler (DR5). Every window is forgotten, and each connection is
+   opened again with a start post.
 6. A victim with an open window enters the table when its valid bit clears and
    takes the requester's entry when the requester has one. A miss that cannot
    find a victim or room is left at its port and tried again, and never holds
    the miss handler.
-7. An acknowledgment for the connection that the miss handler is fetching waits
-   like a miss. The connection has neither slot nor table entry at that time,
-   so the interface's ACK_UNKNOWN rule would drop a valid acknowledgment.
+7. An acknowledgment whose connection is neither resident nor in the table is
+   dropped as unknown only while no miss is being handled. While the handler is
+   busy it waits like a miss and is judged again afterwards, so an
+   acknowledgment of the connection being fetched, which at that time has
+   neither slot nor table entry, is applied.
 8. A start post that misses does not read the record. Its window is set at the
    install. Otherwise a record left from before a core reset brings back a
    forgotten window, which a drop of its plane would then replay.
-9. A start post for a connection with a job waits until the job ends.
-10. The discard compare at the staging exit is ``(q - base) mod 2^24 <
-    (head - base) mod 2^24`` with the current head. Compared with the end PSN,
-    a row is sent again once acknowledgments of later posts move the base past
-    the end.
-11. A post accepted for a busy slot whose job has read its state, and that names
-    a down plane, marks the job to be followed by a second job. The walk gives
-    the same mark to a busy slot whose connection's plane (taken from its
-    newest post) is the dropped plane.
-12. The second job starts from the connection's current base, not from the first
-    job's end PSN. Starting from the end PSN leaves the first part of the window
-    on the first job's plane, and a later drop of that plane loses it.
-13. A post that would overflow a busy slot waits from the job's state read until
-    the on-chip copy is done.
-14. When the target plane of a running job drops, the job is flushed and
-    restarts from the current base on another plane. With no plane up it
-    waits.
+9. A start post to a busy slot ends its job. The ended job sends nothing more,
+   and its entry leaves its lane unsent when it reaches the head.
+10. A replayed descriptor of PSN ``q`` is sent when ``(q - base) mod 2^24 <
+    (head - base) mod 2^24`` with the connection's current base and head, and
+    is otherwise discarded. Compared with the end PSN, a row is sent again once
+    acknowledgments of later posts move the base past the end. Because a job
+    starts at the base of its state read (rule 12), the same test can be made
+    without the head, as ``(q - from) mod 2^24 >= (base - from) mod 2^24`` for
+    the job's first PSN ``from``.
+11. A post accepted for a busy slot whose job has read its state, and that owes a
+    job, sets the job's follow bit. A drop of the plane of a post accepted since
+    the job's state read, other than the plane that the job sends on, sets it
+    as well.
+12. A chained job starts from the connection's base at its own state read, never
+    from the end PSN of the job before. Starting from the end PSN leaves the
+    first part of the window on the first job's plane, and a later drop of that
+    plane loses it. The descriptors of the first job are then sent twice, once
+    by each job.
+13. A post that would overflow a slot waits from its job's state read until the
+    job's on-chip window is copied, early or direct.
+14. When the plane of a job that has taken it drops, the entry is dead. Its
+    host reads complete, it sends nothing, its slot goes back to the pending set
+    at once, and a new entry restarts from the current base on another plane.
+    With no plane up, a pending slot takes no entry and a job at a lane head
+    takes no plane.
 15. A start post clears the on-chip count.
 16. An accepted post that names a plane other than its connection's while the
-    window is open starts a job for the window (or marks a running job), as a
-    post naming a down plane does. Without this a window is split over two
-    planes and the walk of the old plane misses it.
+    window is open owes a job, as a post naming a down plane does: it makes the
+    slot pending, or sets the follow bit of a job that has read its state. The
+    connection's plane is that of its last accepted post, or the plane that a
+    job moved it to. Without this a window is split over two planes and the
+    walk of the old plane misses it.
 17. In the pipeline, a port whose operation misses parks its later operations
     that reach stage 3 behind it, and parked operations re-enter one at a time.
     The operation re-entering first can miss again and then goes back to the
     front. This keeps the order within a port.
+18. A post owes a job when its plane is down at the sample of its transfer, at
+    any later sample until it is applied, or at its application. The post
+    carries a down bit from the post port register to stage 6.
+19. A job that takes its plane at the head of its lane sets its follow bit when
+    a post accepted since its state read names another plane.
+20. The walk marks a slot on the dropped plane that is held only by dead or
+    ended entries, as it marks an idle slot.
+21. In the pipeline, a job entry takes the state write of the cycle in which it
+    is set up from its state read's result, since that write is newer than the
+    read.
+22. In the pipeline, a slot with a job entry is never chosen as a victim, so a
+    state read always returns the window of the connection the job is for.
 
-Rules 7, 12 and 16 contradict or extend the interface note (the ACK_UNKNOWN row
-under Acknowledgment ports, the bullet on the second job under Failover, and the
-post table under Post port), and rule 10 replaces the compare against the end
-PSN that the plan describes.
+Rules 7, 10, 12 and 16 were the rules on which the models and the interface
+note differed. They are decided as above and the interface note now states
+them (the ACK_UNKNOWN rows under Acknowledgment ports, the discard test and the
+second job under Failover, and the post rule under Post port). Rule 18 decides
+the open point of the post port, on which the interface note judged the plane
+only at the application. Rule 9 replaces the earlier rule that a start post
+waits for the job to end, and rules 12, 19 and 20 differ from the Failover
+section of the specification, which chains from the end PSN, lets the post
+plane stop counting once the job takes its plane, and skips every busy slot in
+the walk.
 
 Counterexamples
 ---------------

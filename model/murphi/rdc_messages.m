@@ -10,6 +10,8 @@ const
   OFFERS : 4;                        -- posts and acknowledgments offered in one run
   DROPS : 1;                         -- plane drops in one run
   RESETS : 1;                        -- core resets and geometry commits in one run
+  JOBS : 2;                          -- job entries of the sequencer
+  LANES : 2;                         -- lanes, each sending its jobs in order
   RISING : PLANES;                   -- planes below this number may come back
   START_PSN : PSN_MOD - 1;           -- windows open just below the wrap
 
@@ -26,12 +28,16 @@ const
   FIX_RESTART : true;                -- a job whose plane drops restarts elsewhere
   FIX_HOLD : true;                   -- overflowing posts wait from the job's state read
   FIX_START : true;                  -- a start post clears the on-chip count
-  FIX_ACK_DURING_FETCH : true;       -- an acknowledgment for the connection being fetched waits
+  FIX_ACK_DURING_FETCH : true;       -- an unknown acknowledgment waits while the handler is busy
   FIX_WALK_BUSY : true;              -- the walk chains a job for a busy slot posting on the dropped plane
   FIX_DISCARD_HEAD : true;           -- the discard compare uses the current head, not the end PSN
   FIX_START_NO_FETCH : true;         -- a start post that misses does not read the record
   FIX_PLANE_MOVE : true;             -- a post moving an open window to another plane starts a job
   FIX_CHAIN_BASE : true;             -- a chained job starts from the base, not the end PSN
+  FIX_POST_DOWN : true;              -- a post owes a job when its plane was down at its transfer
+  FIX_PLAN_MOVE : true;              -- a job taking a plane other than a post's since its state read chains
+  FIX_END_SKIP : true;               -- an ended job sends nothing more
+  FIX_WALK_ENDED : true;             -- the walk marks a slot held only by dead or ended jobs
 
 type
   Conn : scalarset(CONNS);
@@ -46,6 +52,10 @@ type
   Entry : 0..TABLE-1;
   EntryOrNone : 0..TABLE;
   Write : 0..WRITES-1;
+  JobIndex : 0..JOBS-1;
+  JobOrNone : 0..JOBS;
+  JobCount : 0..JOBS;
+  Lane : 0..LANES-1;
 
   Desc : record
     conn : Conn;
@@ -67,24 +77,37 @@ type
     head : Psn;
     count : Count;
     plane : Plane;
-    busy : boolean;
+    pending : boolean;               -- owes a job and has no live entry
     bank : array [Row] of Desc;
   end;
 
-  JobPhase : enum { JOB_PENDING, JOB_HOST, JOB_COPY, JOB_SEND };
+  JobPhase : enum { JOB_FREE, JOB_READ, JOB_RANGED };
 
   Job : record
     phase : JobPhase;
+    slot : Way;
+    lane : Lane;
+    planed : boolean;
     plane : Plane;                   -- plane the window moves to
     first : Psn;
     split : Psn;                     -- head - count at the state read
     stop : Psn;                      -- end PSN
-    next_read : Psn;
+    next_read : Psn;                 -- next host read
     next_send : Psn;
-    chained : boolean;
+    copied : boolean;
+    dead : boolean;                  -- its plane dropped, a new entry restarts it
+    ended : boolean;                 -- a start post ended it
+    follow : boolean;
     resume : boolean;                -- chained job starts from the previous end
     resume_psn : Psn;
+    posted : boolean;                -- a post was accepted since the state read
+    post_plane : Plane;
     staging : array [Index] of Desc;
+  end;
+
+  LaneQueue : record
+    count : JobCount;
+    entry : array [JobIndex] of JobIndex;
   end;
 
   HandlerPhase : enum { MISS_IDLE, MISS_EVICT, MISS_FETCH };
@@ -123,6 +146,7 @@ type
     psn : Psn;
     start : boolean;
     plane : Plane;
+    down : boolean;                  -- plane down at the transfer or dropped since
   end;
 
   AckRequest : record
@@ -150,7 +174,8 @@ type
 var
   plane_up : array [Plane] of boolean;
   slot : array [Way] of Slot;
-  job : array [Way] of Job;
+  job : array [JobIndex] of Job;
+  lane : array [Lane] of LaneQueue;
   handler : Handler;
   table : array [Entry] of TableEntry;
   writes : array [Write] of AxiWrite;
@@ -378,29 +403,111 @@ end;
 
 -- JOBS
 
-procedure StartJob(w : Way);
+-- A slot is busy while it owes a job or an entry of any kind refers to it.
+function Busy(w : Way) : boolean;
 begin
-  slot[w].busy := true;
-  undefine job[w];
-  job[w].phase := JOB_PENDING;
-  job[w].chained := false;
-  job[w].resume := false;
+  return slot[w].pending
+    | exists e : JobIndex do job[e].phase != JOB_FREE & job[e].slot = w endexists;
 end;
 
-procedure FlushJob(w : Way);
-var
-  c : Conn;
+function LiveJob(w : Way) : JobOrNone;
 begin
-  c := slot[w].conn;
-  for i : Index do
-    undefine job[w].staging[i];
+  for e : JobIndex do
+    if job[e].phase != JOB_FREE & job[e].slot = w & !job[e].dead & !job[e].ended then
+      return e;
+    endif;
   endfor;
-  job[w].phase := JOB_PENDING;
-  job[w].chained := false;
-  job[w].resume := false;
+  return JOBS;
+end;
+
+function Ranged(w : Way) : boolean;
+var
+  e : JobOrNone;
+begin
+  e := LiveJob(w);
+  return e != JOBS & job[e].phase = JOB_RANGED;
+end;
+
+-- The ghost keeps the oldest unacknowledged PSN that still owes a replay.
+procedure GhostLose(c : Conn; q : Psn);
+begin
+  if !ghost[c].needs_job | Dist(ghost[c].base, q) < Dist(ghost[c].base, ghost[c].lost_from) then
+    ghost[c].needs_job := true;
+    ghost[c].lost_from := q;
+  endif;
+end;
+
+-- A post or a drop that owes a job marks the slot, or the job that has read
+-- its state. A job that has not read its state covers the window anyway.
+procedure OweJob(w : Way);
+var
+  e : JobOrNone;
+begin
+  e := LiveJob(w);
+  if e = JOBS then
+    slot[w].pending := true;
+  elsif job[e].phase = JOB_RANGED & FIX_CHAIN then
+    job[e].follow := true;
+  endif;
+end;
+
+procedure FreeJob(e : JobIndex);
+begin
+  undefine job[e];
+  job[e].phase := JOB_FREE;
+end;
+
+procedure LanePop(l : Lane);
+begin
+  for i : JobIndex do
+    if i + 1 < lane[l].count then
+      lane[l].entry[i] := lane[l].entry[i + 1];
+    else
+      undefine lane[l].entry[i];
+    endif;
+  endfor;
+  lane[l].count := lane[l].count - 1;
+end;
+
+function LaneHead(l : Lane; e : JobIndex) : boolean;
+begin
+  return lane[l].count > 0 & lane[l].entry[0] = e;
+end;
+
+-- The ghost job ends with the live entry. What it has not yet sent is owed
+-- by the restart.
+procedure GhostStop(c : Conn);
+var
+  q : Psn;
+begin
+  if ghost_job[c].active then
+    q := ghost_job[c].next;
+    while q != ghost_job[c].stop do
+      if ghost[c].opened & InWindow(q, ghost[c].base, ghost[c].head) then
+        GhostLose(c, q);
+      endif;
+      q := Add(q, 1);
+    end;
+  endif;
+  undefine ghost_job[c];
   ghost_job[c].active := false;
-  undefine ghost_job[c].next;
-  undefine ghost_job[c].stop;
+end;
+
+-- A job whose plane dropped is dead. Its slot goes back to the pending set at
+-- once, and the restart covers the same range, so the follow bit clears.
+procedure KillJob(e : JobIndex);
+var
+  w : Way;
+begin
+  w := job[e].slot;
+  job[e].dead := true;
+  job[e].follow := false;
+  job[e].copied := false;
+  for i : Index do
+    undefine job[e].staging[i];
+  endfor;
+  GhostStop(slot[w].conn);
+  slot[w].pending := true;
 end;
 
 -- MISS HANDLER
@@ -412,11 +519,11 @@ var
   room : boolean;
 begin
   free_way := exists v : Way do !slot[v].valid & !slot[v].holds endexists;
-  closed_way := exists v : Way do slot[v].valid & !slot[v].busy & !SlotOpen(v) endexists;
+  closed_way := exists v : Way do slot[v].valid & !Busy(v) & !SlotOpen(v) endexists;
   if !slot[w].valid & !slot[w].holds then
     return true;
   endif;
-  if free_way | !slot[w].valid | slot[w].busy then
+  if free_way | !slot[w].valid | Busy(w) then
     return false;
   endif;
   if closed_way & SlotOpen(w) then
@@ -480,25 +587,29 @@ end;
 function PostHeld(w : Way) : boolean;
 var
   spills : boolean;
+  e : JobOrNone;
 begin
   if post.start then
-    return slot[w].busy;
+    return false;
   endif;
   spills := post.psn = slot[w].head & Dist(slot[w].base, slot[w].head) < RING & slot[w].count = CHIP;
   if spills & WritesFree() = 0 then
     return true;
   endif;
-  if spills & slot[w].busy then
-    if FIX_HOLD then
-      return job[w].phase = JOB_HOST | job[w].phase = JOB_COPY;
+  e := LiveJob(w);
+  if spills & e != JOBS then
+    if job[e].phase != JOB_RANGED | job[e].copied then
+      return false;
+    elsif FIX_HOLD then
+      return true;
     else
-      return (job[w].phase = JOB_HOST & job[w].next_read != job[w].first) | job[w].phase = JOB_COPY;
+      return job[e].next_read != job[e].first;
     endif;
   endif;
   return false;
 end;
 
-procedure GhostPost(c : Conn; p : Psn; start : boolean; x : Plane);
+procedure GhostPost(c : Conn; p : Psn; start : boolean; x : Plane; down : boolean);
 begin
   if start then
     ghost[c].opened := true;
@@ -508,6 +619,8 @@ begin
     ghost[c].needs_job := false;
     undefine ghost[c].lost_from;
     undefine ghost[c].sent_on;
+    undefine ghost_job[c];
+    ghost_job[c].active := false;
   endif;
   if !ghost[c].opened | p != ghost[c].head | Dist(ghost[c].base, ghost[c].head) >= RING then
     return;
@@ -515,9 +628,8 @@ begin
   ghost[c].head := Add(p, 1);
   ghost[c].plane := x;
   ghost[c].sent_on[p % RING] := x;
-  if !plane_up[x] & !ghost[c].needs_job then
-    ghost[c].needs_job := true;
-    ghost[c].lost_from := p;
+  if down | !plane_up[x] then
+    GhostLose(c, p);
   endif;
 end;
 
@@ -545,6 +657,20 @@ end;
 
 -- RESET AND GEOMETRY
 
+procedure ClearJobs();
+begin
+  for w : Way do
+    slot[w].pending := false;
+  endfor;
+  for e : JobIndex do
+    FreeJob(e);
+  endfor;
+  for l : Lane do
+    undefine lane[l];
+    lane[l].count := 0;
+  endfor;
+end;
+
 procedure ForgetConnection(c : Conn);
 begin
   undefine ghost[c];
@@ -562,9 +688,8 @@ begin
     undefine slot[w];
     slot[w].valid := false;
     slot[w].holds := false;
-    slot[w].busy := false;
-    undefine job[w];
   endfor;
+  ClearJobs();
   undefine handler;
   handler.phase := MISS_IDLE;
   for e : Entry do
@@ -601,6 +726,7 @@ ruleset c : Conn; x : Plane do
     post.psn := START_PSN;
     post.start := true;
     post.plane := x;
+    post.down := !plane_up[x];
   end;
 endruleset;
 
@@ -619,6 +745,7 @@ ruleset c : Conn; x : Plane do
     post.psn := ghost[c].head;
     post.start := false;
     post.plane := x;
+    post.down := !plane_up[x];
   end;
 endruleset;
 
@@ -646,21 +773,33 @@ ruleset x : Plane do
     drops_left := drops_left - 1;
     plane_up[x] := false;
 
-    -- jobs on the dropped plane restart
-    for w : Way do
-      if slot[w].busy & job[w].phase != JOB_PENDING & job[w].plane = x & FIX_RESTART then
-        FlushJob(w);
+    -- a post on its way to the pipeline keeps the drop
+    if post.full & post.plane = x then
+      post.down := true;
+    endif;
+
+    -- jobs sending on the dropped plane restart
+    for e : JobIndex do
+      if job[e].phase = JOB_RANGED & !job[e].dead & !job[e].ended & job[e].planed
+         & job[e].plane = x & FIX_RESTART then
+        KillJob(e);
       endif;
     endfor;
 
     -- walk the slot summary
     for w : Way do
-      if slot[w].valid & slot[w].plane = x & SlotOpen(w) then
-        if !slot[w].busy then
-          StartJob(w);
-        elsif job[w].phase != JOB_PENDING & FIX_WALK_BUSY then
-          job[w].chained := true;
-        endif;
+      if slot[w].valid & slot[w].plane = x & SlotOpen(w) & !slot[w].pending
+         & (FIX_WALK_ENDED ? LiveJob(w) = JOBS : !Busy(w)) then
+        slot[w].pending := true;
+      endif;
+    endfor;
+
+    -- A post accepted since a job's state read lies past its end. When its
+    -- plane drops, the job is followed by another.
+    for e : JobIndex do
+      if job[e].phase = JOB_RANGED & !job[e].dead & !job[e].ended & job[e].posted
+         & job[e].post_plane = x & !(job[e].planed & job[e].plane = x) & FIX_WALK_BUSY then
+        job[e].follow := true;
       endif;
     endfor;
 
@@ -683,8 +822,7 @@ ruleset x : Plane do
           q := Sub(q, 1);
           if ghost[c].sent_on[q % RING] = x
              & !(ghost_job[c].active & InWindow(q, ghost_job[c].next, ghost_job[c].stop)) then
-            ghost[c].needs_job := true;
-            ghost[c].lost_from := q;
+            GhostLose(c, q);
           endif;
         end;
       endif;
@@ -717,9 +855,8 @@ begin
       undefine slot[w].count;
       undefine slot[w].plane;
     endif;
-    slot[w].busy := false;
-    undefine job[w];
   endfor;
+  ClearJobs();
   undefine handler;
   handler.phase := MISS_IDLE;
   for e : Entry do
@@ -768,22 +905,36 @@ var
   w : Way;
   c : Conn;
   p : Psn;
+  e : JobOrNone;
   moved : boolean;
+  down : boolean;
 begin
   w := HitWay(post.conn);
   c := post.conn;
   p := post.psn;
   alias s : slot[w] do
+    -- A start post ends the slot's job. What the job has not sent is dropped.
     if post.start then
       s.base := p;
       s.head := p;
       if FIX_START then
         s.count := 0;
       endif;
+      s.pending := false;
+      e := LiveJob(w);
+      if e != JOBS then
+        if job[e].phase = JOB_READ then
+          FreeJob(e);
+        else
+          job[e].ended := true;
+          job[e].follow := false;
+        endif;
+      endif;
     endif;
 
     if p = s.head & Dist(s.base, s.head) < RING then
       moved := FIX_PLANE_MOVE & s.base != s.head & post.plane != s.plane;
+      down := !plane_up[post.plane] | FIX_POST_DOWN & post.down;
 
       -- the oldest on-chip descriptor shares the row of the new one
       if s.count = CHIP then
@@ -796,19 +947,21 @@ begin
       s.head := Add(p, 1);
       s.plane := post.plane;
 
+      e := LiveJob(w);
+      if e != JOBS & job[e].phase = JOB_RANGED then
+        job[e].posted := true;
+        job[e].post_plane := post.plane;
+      endif;
+
       -- Descriptors left on the old plane would be missed by a later walk,
       -- so a move replays the window as a post to a down plane does.
-      if !plane_up[post.plane] | moved then
-        if !s.busy then
-          StartJob(w);
-        elsif job[w].phase != JOB_PENDING & FIX_CHAIN then
-          job[w].chained := true;
-        endif;
+      if down | moved then
+        OweJob(w);
       endif;
     endif;
   endalias;
 
-  GhostPost(c, p, post.start, post.plane);
+  GhostPost(c, p, post.start, post.plane, post.down);
   Normalize(c);
   ClearPost();
 end;
@@ -857,9 +1010,11 @@ ruleset w : Way do
   end;
 endruleset;
 
+-- An acknowledgment that finds neither slot nor entry is judged only while the
+-- miss handler is idle, since the connection may be the one being fetched.
 rule "acknowledgment unknown"
   ack.full & HitWay(ack.conn) = WAYS & TableFind(ack.conn) = TABLE
-  & !(FIX_ACK_DURING_FETCH & Fetching(ack.conn))
+  & (FIX_ACK_DURING_FETCH ? handler.phase = MISS_IDLE : true)
 ==>
 begin
   assert !(ghost[ack.conn].opened & InWindow(ack.psn, ghost[ack.conn].base, ghost[ack.conn].head))
@@ -945,7 +1100,7 @@ begin
     s.valid := true;
     s.holds := true;
     s.conn := c;
-    s.busy := false;
+    s.pending := false;
     if FIX_START_NO_FETCH & handler.start then
       s.base := post.psn;
       s.head := post.psn;
@@ -974,7 +1129,7 @@ begin
       s.count := CHIP;
     endif;
     if handler.failover | s.base != s.head & !plane_up[s.plane] then
-      StartJob(handler.way);
+      s.pending := true;
     endif;
   endalias;
 
@@ -987,24 +1142,94 @@ end;
 
 -- Acknowledgments can pass the end PSN once posts follow the state read, so
 -- the compare is made against the current head.
-function Unacknowledged(w : Way; q : Psn) : boolean;
+function Unacknowledged(e : JobIndex; q : Psn) : boolean;
+var
+  w : Way;
 begin
+  w := job[e].slot;
   if FIX_DISCARD_HEAD then
     return InWindow(q, slot[w].base, slot[w].head);
   else
-    return InWindow(q, slot[w].base, job[w].stop);
+    return InWindow(q, slot[w].base, job[e].stop);
   endif;
 end;
 
-ruleset w : Way; x : Plane do
+-- entries that still send rows
+function Sends(e : JobIndex) : boolean;
+begin
+  return job[e].phase = JOB_RANGED & !job[e].dead & (!job[e].ended | !FIX_END_SKIP);
+end;
+
+function FreeEntry() : JobOrNone;
+begin
+  for e : JobIndex do
+    if job[e].phase = JOB_FREE then
+      return e;
+    endif;
+  endfor;
+  return JOBS;
+end;
+
+-- A row of the host part can leave once its read has landed, a row of the
+-- on-chip part once the window is copied.
+function RowReady(e : JobIndex; q : Psn) : boolean;
+begin
+  if Dist(job[e].first, q) < Dist(job[e].first, job[e].split) then
+    return Dist(job[e].first, q) < Dist(job[e].first, job[e].next_read);
+  endif;
+  return job[e].copied;
+end;
+
+-- While no plane is up, no slot takes an entry.
+ruleset w : Way do
+  rule "job entry"
+    slot[w].pending & FreeEntry() != JOBS & exists x : Plane do plane_up[x] endexists
+  ==>
+  var
+    e : JobIndex;
+  begin
+    e := FreeEntry();
+    undefine job[e];
+    job[e].phase := JOB_READ;
+    job[e].slot := w;
+    job[e].planed := false;
+    job[e].copied := false;
+    job[e].dead := false;
+    job[e].ended := false;
+    job[e].follow := false;
+    job[e].resume := false;
+    job[e].posted := false;
+    slot[w].pending := false;
+  end;
+endruleset;
+
+-- The lane with the fewest jobs takes the job, standing in for the fewest
+-- rows reserved.
+function LaneChoice() : Lane;
+var
+  best : Lane;
+begin
+  best := 0;
+  for l : Lane do
+    if lane[l].count < lane[best].count then
+      best := l;
+    endif;
+  endfor;
+  return best;
+end;
+
+-- The state read fixes the range and places the job in a lane.
+ruleset e : JobIndex do
   rule "job state read"
-    slot[w].busy & job[w].phase = JOB_PENDING & plane_up[x]
+    job[e].phase = JOB_READ
   ==>
   var
     c : Conn;
+    l : Lane;
   begin
-    c := slot[w].conn;
-    alias s : slot[w]; j : job[w] do
+    l := LaneChoice();
+    c := slot[job[e].slot].conn;
+    alias s : slot[job[e].slot]; j : job[e] do
       if j.resume & Dist(s.base, j.resume_psn) <= Dist(s.base, s.head) then
         j.first := j.resume_psn;
       else
@@ -1017,14 +1242,13 @@ ruleset w : Way; x : Plane do
       j.stop := s.head;
       j.next_read := j.first;
       j.next_send := j.first;
-      j.plane := x;
-      j.chained := false;
       j.resume := false;
       undefine j.resume_psn;
-      s.plane := x;
-      j.phase := (j.first = j.split) ? JOB_COPY : JOB_HOST;
+      j.phase := JOB_RANGED;
+      j.lane := l;
+      lane[l].entry[lane[l].count] := e;
+      lane[l].count := lane[l].count + 1;
 
-      ghost[c].plane := x;
       if ghost[c].needs_job & Dist(s.base, j.first) <= Dist(s.base, ghost[c].lost_from) then
         ghost[c].needs_job := false;
         undefine ghost[c].lost_from;
@@ -1036,55 +1260,57 @@ ruleset w : Way; x : Plane do
   end;
 endruleset;
 
-ruleset w : Way do
+ruleset e : JobIndex do
+  -- A dead job's host reads still complete. Their data is not kept.
   rule "job host read"
-    slot[w].busy & job[w].phase = JOB_HOST
-    & (!FIX_READ_ORDER | !RingBusy(slot[w].conn, job[w].next_read % RING))
+    job[e].phase = JOB_RANGED & job[e].next_read != job[e].split
+    & (!FIX_READ_ORDER | !RingBusy(slot[job[e].slot].conn, job[e].next_read % RING))
   ==>
   begin
-    alias j : job[w] do
-      CopyDesc(j.staging[j.next_read % RING], ring[slot[w].conn][j.next_read % RING]);
-      j.next_read := Add(j.next_read, 1);
-      if j.next_read = j.split then
-        j.phase := JOB_COPY;
-        undefine j.next_read;
+    alias j : job[e] do
+      if Sends(e) then
+        CopyDesc(j.staging[j.next_read % RING], ring[slot[j.slot].conn][j.next_read % RING]);
       endif;
+      j.next_read := Add(j.next_read, 1);
     endalias;
   end;
 
+  -- The copy selector serves a job with a held post at once (early copy), and
+  -- any other job when its lane reaches the on-chip part (direct copy). Both
+  -- take the window as it is when the window register is loaded.
   rule "job on-chip copy"
-    slot[w].busy & job[w].phase = JOB_COPY
+    Sends(e) & !job[e].copied
+    & (post.full & HitWay(post.conn) = job[e].slot & PostHeld(job[e].slot)
+       | LaneHead(job[e].lane, e) & Dist(job[e].first, job[e].next_send) >= Dist(job[e].first, job[e].split))
   ==>
   var
     q : Psn;
   begin
-    alias j : job[w] do
+    alias j : job[e] do
       q := j.split;
       while q != j.stop do
-        CopyDesc(j.staging[q % RING], slot[w].bank[q % CHIP]);
+        CopyDesc(j.staging[q % RING], slot[j.slot].bank[q % CHIP]);
         q := Add(q, 1);
       end;
-      j.phase := JOB_SEND;
-      undefine j.first;
-      undefine j.split;
-      undefine j.next_read;
+      j.copied := true;
     endalias;
   end;
 
   -- Staging exit: an acknowledged row is discarded, any other is sent on the
   -- job's reissue port.
   rule "job replay"
-    slot[w].busy & job[w].phase = JOB_SEND & job[w].next_send != job[w].stop
-    & (plane_up[job[w].plane] | !Unacknowledged(w, job[w].next_send))
+    Sends(e) & job[e].planed & LaneHead(job[e].lane, e) & job[e].next_send != job[e].stop
+    & RowReady(e, job[e].next_send)
+    & (plane_up[job[e].plane] | !Unacknowledged(e, job[e].next_send))
   ==>
   var
     c : Conn;
     q : Psn;
     r : Psn;
   begin
-    c := slot[w].conn;
-    q := job[w].next_send;
-    if Unacknowledged(w, q) then
+    c := slot[job[e].slot].conn;
+    q := job[e].next_send;
+    if Unacknowledged(e, q) then
       assert ghost_job[c].active "replay without a job";
       assert InWindow(q, ghost_job[c].next, ghost_job[c].stop) "replay out of PSN order";
       r := ghost_job[c].next;
@@ -1092,44 +1318,96 @@ ruleset w : Way do
         assert !InWindow(r, ghost[c].base, ghost[c].head) "unacknowledged PSN skipped in replay";
         r := Add(r, 1);
       end;
-      assert SameDesc(job[w].staging[q % RING], c, q) "replayed descriptor is lost or belongs to another PSN";
+      assert SameDesc(job[e].staging[q % RING], c, q) "replayed descriptor is lost or belongs to another PSN";
       ghost_job[c].next := Add(q, 1);
-      ghost[c].sent_on[q % RING] := job[w].plane;
+      ghost[c].sent_on[q % RING] := job[e].plane;
     endif;
-    undefine job[w].staging[q % RING];
-    job[w].next_send := Add(q, 1);
+    undefine job[e].staging[q % RING];
+    job[e].next_send := Add(q, 1);
   end;
 
+  -- A dead or ended job leaves its lane unsent once it reaches the head.
+  rule "job skipped"
+    job[e].phase = JOB_RANGED & !Sends(e) & LaneHead(job[e].lane, e)
+    & job[e].next_read = job[e].split
+  ==>
+  begin
+    LanePop(job[e].lane);
+    FreeJob(e);
+  end;
+endruleset;
+
+-- The job at the head of its lane takes a plane that is up before its first
+-- row leaves. Posts accepted since its state read lie past its end, and a
+-- plane other than theirs would split the window over two planes.
+ruleset e : JobIndex; x : Plane do
+  rule "job plane"
+    Sends(e) & LaneHead(job[e].lane, e) & !job[e].planed & plane_up[x]
+  ==>
+  var
+    c : Conn;
+  begin
+    c := slot[job[e].slot].conn;
+    job[e].planed := true;
+    job[e].plane := x;
+    slot[job[e].slot].plane := x;
+    if !job[e].ended then
+      ghost[c].plane := x;
+    endif;
+    if FIX_PLAN_MOVE & job[e].posted & job[e].post_plane != x & FIX_CHAIN then
+      job[e].follow := true;
+    endif;
+  end;
+endruleset;
+
+ruleset e : JobIndex do
   rule "job done"
-    slot[w].busy & job[w].phase = JOB_SEND & job[w].next_send = job[w].stop
+    Sends(e) & job[e].planed & LaneHead(job[e].lane, e) & job[e].next_send = job[e].stop
+    & job[e].next_read = job[e].split
   ==>
   var
     c : Conn;
     r : Psn;
     stop : Psn;
-    chained : boolean;
   begin
-    c := slot[w].conn;
-    r := ghost_job[c].next;
-    while r != ghost_job[c].stop do
-      assert !InWindow(r, ghost[c].base, ghost[c].head) "unacknowledged PSN missing at the end of a job";
-      r := Add(r, 1);
-    end;
-    undefine ghost_job[c];
-    ghost_job[c].active := false;
+    c := slot[job[e].slot].conn;
+    if !job[e].ended then
+      r := ghost_job[c].next;
+      while r != ghost_job[c].stop do
+        assert !InWindow(r, ghost[c].base, ghost[c].head) "unacknowledged PSN missing at the end of a job";
+        r := Add(r, 1);
+      end;
+      undefine ghost_job[c];
+      ghost_job[c].active := false;
+    endif;
 
-    stop := job[w].stop;
-    chained := job[w].chained;
-    slot[w].busy := false;
-    undefine job[w];
-    -- A chain that started from the end PSN would leave the first part of
-    -- the window on the first job's plane, where a later drop loses it.
-    if chained then
-      StartJob(w);
-      if !FIX_CHAIN_BASE then
-        job[w].resume := true;
-        job[w].resume_psn := stop;
-      endif;
+    LanePop(job[e].lane);
+    stop := job[e].stop;
+    if job[e].follow & !job[e].ended then
+      -- A chain that started from the end PSN would leave the first part of
+      -- the window on the first job's plane, where a later drop loses it.
+      alias j : job[e] do
+        undefine j.lane;
+        undefine j.plane;
+        undefine j.first;
+        undefine j.split;
+        undefine j.stop;
+        undefine j.next_read;
+        undefine j.next_send;
+        undefine j.post_plane;
+        undefine j.staging;
+        j.phase := JOB_READ;
+        j.planed := false;
+        j.copied := false;
+        j.follow := false;
+        j.posted := false;
+        j.resume := !FIX_CHAIN_BASE;
+        if !FIX_CHAIN_BASE then
+          j.resume_psn := stop;
+        endif;
+      endalias;
+    else
+      FreeJob(e);
     endif;
   end;
 endruleset;
@@ -1222,12 +1500,12 @@ invariant "an evicted open window is in the table"
 
 invariant "no slot keeps an open window of a forgotten connection"
   forall w : Way do
-    slot[w].valid -> ghost[slot[w].conn].opened | slot[w].base = slot[w].head & !slot[w].busy
+    slot[w].valid -> ghost[slot[w].conn].opened | slot[w].base = slot[w].head & !Busy(w)
   endforall;
 
 invariant "every window sent on a dropped plane is replayed"
   handler.phase = MISS_IDLE
-  & (forall w : Way do !slot[w].busy endforall)
+  & (forall w : Way do !Busy(w) endforall)
   & (forall e : Entry do !table[e].valid | !table[e].failover endforall)
   -> forall c : Conn do
        !(ghost[c].opened & ghost[c].needs_job & ghost[c].base != ghost[c].head)
@@ -1240,4 +1518,4 @@ liveness "acknowledgment port proceeds"
   !ack.full;
 
 liveness "failover jobs finish"
-  forall w : Way do !slot[w].busy endforall;
+  forall w : Way do !Busy(w) endforall;

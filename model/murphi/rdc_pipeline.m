@@ -7,6 +7,8 @@ const
   BUFFER : 1;                        -- posted-write buffer entries per bank
   PARK : 3;                          -- operations of one port between arbitration and compare
   OPERATIONS : 6;                    -- posts and acknowledgments offered in one run
+  JOBS : 2;                          -- failover job entries
+  JOB_STARTS : 2;                    -- jobs started in one run
 
   -- RULE SWITCHES
   -- Each switch is true in the checked model. Setting one false removes a
@@ -18,6 +20,8 @@ const
   FIX_DRAIN : true;                  -- handler waits for victim operations past stage 3
   FIX_BANK_HOLD : true;              -- pipeline holds while a write buffer is full
   FIX_PORT_ORDER : true;             -- operations behind a parked one park too
+  FIX_SETUP_SNOOP : true;            -- a job takes the state write in the cycle of its setup
+  FIX_VICTIM_BUSY : true;            -- a slot with a job is never a victim
 
 type
   Conn : scalarset(CONNS);
@@ -28,6 +32,8 @@ type
   Port : enum { POST_PORT, ACK_PORT };
   ParkCount : 0..PARK;
   ParkIndex : 0..PARK-1;
+  JobIndex : 0..JOBS-1;
+  JobOrNone : 0..JOBS;
 
   Window : record
     owner : Conn;                    -- connection whose state this is
@@ -41,6 +47,7 @@ type
     conn : Conn;
     psn : Psn;
     replayed : boolean;              -- re-entered from the park queue
+    job : JobOrNone;                 -- state read of a failover job, JOBS for a port
     way : Way;
     data : Window;
     seen_valid : array [Way] of boolean;
@@ -48,6 +55,15 @@ type
   end;
 
   HandlerPhase : enum { MISS_IDLE, MISS_DRAIN, MISS_SPILL, MISS_FETCH, MISS_INSTALL };
+
+  JobPhase : enum { JOB_FREE, JOB_READ, JOB_WAIT, JOB_SETUP, JOB_RANGED };
+
+  Job : record
+    phase : JobPhase;
+    way : Way;
+    conn : Conn;
+    base : Psn;                      -- kept current from the state write port
+  end;
 
 var
   tag : array [Way] of Conn;
@@ -71,6 +87,9 @@ var
   miss_way : Way;
   miss_conn : Conn;
 
+  job : array [JobIndex] of Job;
+  starts_left : 0..JOB_STARTS;
+
   ghost : array [Conn] of Window;
   sender_head : array [Conn] of Psn;
   offers_left : 0..OPERATIONS;
@@ -88,6 +107,21 @@ end;
 function BankOf(op : Op) : Bank;
 begin
   return (op.psn + 2 * op.way) % BANKS;
+end;
+
+function WayBusy(w : Way) : boolean;
+begin
+  return exists e : JobIndex do job[e].phase != JOB_FREE & job[e].way = w endexists;
+end;
+
+function ReadWaiting() : JobOrNone;
+begin
+  for e : JobIndex do
+    if job[e].phase = JOB_READ then
+      return e;
+    endif;
+  endfor;
+  return JOBS;
 end;
 
 function Resident(c : Conn) : boolean;
@@ -198,6 +232,11 @@ begin
   miss_phase := MISS_IDLE;
   undefine miss_way;
   undefine miss_conn;
+  for e : JobIndex do
+    undefine job[e];
+    job[e].phase := JOB_FREE;
+  endfor;
+  starts_left := JOB_STARTS;
 end;
 endruleset;
 
@@ -215,6 +254,7 @@ ruleset c : Conn do
     port_reg[POST_PORT].conn := c;
     port_reg[POST_PORT].psn := sender_head[c];
     port_reg[POST_PORT].replayed := false;
+    port_reg[POST_PORT].job := JOBS;
     sender_head[c] := (sender_head[c] + 1) % PSN_MOD;
   end;
 
@@ -229,6 +269,34 @@ ruleset c : Conn do
     port_reg[ACK_PORT].conn := c;
     port_reg[ACK_PORT].psn := (sender_head[c] + PSN_MOD - 1) % PSN_MOD;
     port_reg[ACK_PORT].replayed := false;
+    port_reg[ACK_PORT].job := JOBS;
+  end;
+endruleset;
+
+-- FAILOVER SEQUENCER
+-- A slot that owes a job takes an entry, which asks for a state read. The
+-- victim of a miss has its valid bit clear and takes no job.
+
+ruleset w : Way; e : JobIndex do
+  rule "job start"
+    summary_valid[w] & !WayBusy(w) & starts_left > 0 & job[e].phase = JOB_FREE
+    & forall k : JobIndex do k < e -> job[k].phase != JOB_FREE endforall
+  ==>
+  begin
+    starts_left := starts_left - 1;
+    job[e].phase := JOB_READ;
+    job[e].way := w;
+    job[e].conn := tag[w];
+  end;
+endruleset;
+
+ruleset e : JobIndex do
+  rule "job ends"
+    job[e].phase = JOB_RANGED
+  ==>
+  begin
+    undefine job[e];
+    job[e].phase := JOB_FREE;
   end;
 endruleset;
 
@@ -237,9 +305,10 @@ endruleset;
 -- whose port a read takes this cycle (BANKS for none), and victim is the way
 -- that a miss starting this cycle replaces.
 
-ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
+ruleset pick : Port; busy_bank : 0..BANKS; victim : Way; turn : boolean do
   rule "cycle"
     (pick = POST_PORT | port_reg[POST_PORT].valid & port_reg[ACK_PORT].valid)
+    & (!turn | ReadWaiting() != JOBS)
   ==>
   var
     hold : boolean;
@@ -255,7 +324,13 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
     source : Port;
     start_miss : boolean;
     requester : Conn;
+    was_setup : array [JobIndex] of boolean;
+    e : JobOrNone;
   begin
+    for k : JobIndex do
+      was_setup[k] := job[k].phase = JOB_SETUP;
+    endfor;
+
     -- BANK WRITE BUFFERS
     -- Reads win the bank port, so a buffer drains only in a cycle without one.
     for b : Bank do
@@ -281,7 +356,7 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
     case MISS_IDLE:
       for p : Port do
         if !start_miss & parked_count[p] > 0 then
-          if !Resident(parked[p][0].conn) then
+          if !Resident(parked[p][0].conn) & (!FIX_VICTIM_BUSY | !WayBusy(victim)) then
             start_miss := true;
             requester := parked[p][0].conn;
           endif;
@@ -320,12 +395,24 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
       endif;
 
       -- STAGE 6 STATE WRITE
-      if s6.valid then
+      -- Every job entry snoops the write port for its slot. A state read
+      -- returns its result here instead.
+      if s6.valid & s6.job = JOBS then
         assert state[s6.way].owner = s6.conn "state write to a slot given to another connection";
         state[s6.way] := s6.data;
         if s6.port = POST_PORT then
           buffer[BankOf(s6)] := buffer[BankOf(s6)] + 1;
         endif;
+        for k : JobIndex do
+          if (job[k].phase = JOB_RANGED | job[k].phase = JOB_SETUP & FIX_SETUP_SNOOP)
+             & job[k].way = s6.way then
+            job[k].base := s6.data.base;
+          endif;
+        endfor;
+      elsif s6.valid then
+        assert s6.data.owner = job[s6.job].conn "state read returned another connection's window";
+        job[s6.job].base := s6.data.base;
+        job[s6.job].phase := JOB_SETUP;
       endif;
 
       -- STAGE 5 COMPUTE
@@ -338,7 +425,9 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
         assert data.owner = s5.conn "state compute used another connection's state";
         assert data.base = ghost[s5.conn].base & data.head = ghost[s5.conn].head
           "state compute used a stale value";
-        if s5.port = POST_PORT then
+        if s5.job != JOBS then
+          -- state read, nothing to compute
+        elsif s5.port = POST_PORT then
           assert s5.psn = data.head "posted descriptor lost or out of order";
           data.head := (s5.psn + 1) % PSN_MOD;
         elsif InWindow(s5.psn, data.base, data.head) then
@@ -351,7 +440,9 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
 
       -- STAGE 3 TAG COMPARE
       Empty(next4);
-      if s3.valid then
+      if s3.valid & s3.job != JOBS then
+        next4 := s3;
+      elsif s3.valid then
         hit := false;
         for w : Way do
           if (FIX_VALID_FORWARD ? summary_valid[w] : s3.seen_valid[w])
@@ -398,6 +489,16 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
           endif;
         endif;
       endfor;
+      e := ReadWaiting();
+      if !next2.valid & turn & e != JOBS then
+        next2.valid := true;
+        next2.port := ACK_PORT;
+        next2.job := e;
+        next2.way := job[e].way;
+        next2.conn := job[e].conn;
+        next2.replayed := false;
+        job[e].phase := JOB_WAIT;
+      endif;
       if !next2.valid then
         source := pick;
         if !port_reg[source].valid | parked_count[source] > 0 | replaying[source] then
@@ -415,6 +516,16 @@ ruleset pick : Port; busy_bank : 0..BANKS; victim : Way do
       s5 := next5;
       s6 := next6;
     endif;
+
+    -- setup takes one cycle after the result
+    for k : JobIndex do
+      if was_setup[k] then
+        job[k].phase := JOB_RANGED;
+      endif;
+      if job[k].phase = JOB_RANGED then
+        assert job[k].base = state[job[k].way].base "job base is stale";
+      endif;
+    endfor;
 
     -- victim leaves the tags at the end of the cycle
     if start_miss then
