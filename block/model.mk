@@ -1,13 +1,14 @@
 # PROTOCOL MODELS
 
-# Runs go side by side, MODEL_JOBS at a time with MODEL_THREADS checker threads
-# each, because compiling each verifier takes longer than most checks.
-MODEL_JOBS ?= 3
-MODEL_THREADS ?= 1
+# The sizes run one at a time on MODEL_THREADS checker threads. The fault runs,
+# most of which fail within seconds, go MODEL_THREADS at a time on one thread
+# each, because compiling their verifiers takes longer than checking.
+MODEL_THREADS ?= 3
 MODEL_TIMEOUT ?= 300
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
-MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh $(MODEL_SOURCE)/check_model.sh
+MODEL_RUN_THREADS ?= $(MODEL_THREADS)
+MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_RUN_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh $(MODEL_SOURCE)/check_model.sh
 MESSAGES := $(MODEL_SOURCE)/rdc_messages.m
 PIPELINE := $(MODEL_SOURCE)/rdc_pipeline.m
 
@@ -68,7 +69,8 @@ model_field = $(word $(2),$(subst :, ,$(1)))
 .PHONY: model model-check model-faults
 
 model:
-	$(MAKE) -j$(MODEL_JOBS) model-check model-faults
+	$(MAKE) -j1 model-check
+	$(MAKE) -j$(MODEL_THREADS) model-faults MODEL_RUN_THREADS=1
 
 model-check: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(call model_name,$(run)).checked)
 

@@ -389,7 +389,11 @@ Each rule has a switch at the top of its model. With the switch false the model
 runs the old rule. Every switch was turned off once, and the checker failed each
 time. These runs are part of ``make model``. The first five rows are seeded
 from the design review, the next five from the second review of the plan, and
-the rest were found while the models were written. Counterexamples are given in
+the rest were found while the models were written. The last six came with the
+sequencer's several jobs in flight. Four of them keep rules that the Failover
+section of the specification already states, and two (``FIX_PLAN_MOVE`` and
+``FIX_WALK_ENDED``) change that section, as does ``FIX_CHAIN_BASE``. Tests
+marked "proposed" are section names that the testbench does not have yet. Counterexamples are given in
 the model's own terms (A, B, C are connections).
 
 .. list-table::
@@ -526,6 +530,42 @@ the model's own terms (A, B, C are connections).
        install and overtakes it.
      - descriptor not lost
      - test=miss_evict
+   * - ``FIX_POST_DOWN``
+     - A start post of A on plane 0 is transferred, plane 0 drops and rises
+       again, and the post is applied after a miss with plane 0 up. No job is
+       owed, and PSN 7, sent while plane 0 was down, is never replayed.
+     - replay complete
+     - test=failover_acks, section ``down_at_transfer`` (proposed)
+   * - ``FIX_PLAN_MOVE``
+     - A's job reads an empty range. A post of A on plane 0 is accepted before
+       the job takes plane 1 at its lane head, which moves the slot to plane 1.
+       The job ends, plane 0 drops, and the walk misses the post's PSN.
+     - replay complete
+     - test=failover_acks, section ``post_before_plane`` (proposed)
+   * - ``FIX_END_SKIP``
+     - A's job has copied its window when a start post of A reopens the window
+       at PSN 7. The ended job goes on and sends its old row of PSN 7, which
+       passes the discard test in the new window.
+     - order (replay without a job)
+     - test=failover_acks, section ``start_during_job`` (proposed)
+   * - ``FIX_WALK_ENDED``
+     - A start post ends A's job and owes a new one, which runs on plane 0
+       while the ended entry still waits in its lane. Plane 0 drops, the walk
+       skips A's busy slot, and PSN 7 is lost.
+     - replay complete
+     - test=failover_acks, section ``start_during_job_drop`` (proposed)
+   * - ``FIX_SETUP_SNOOP``
+     - A post, the sequencer's state read and an acknowledgment of A enter in
+       consecutive cycles. The acknowledgment writes in the cycle after the
+       read's result, and an entry that snoops only from the next cycle keeps
+       the old base.
+     - job base
+     - test=failover_acks, section ``ack_at_setup`` (proposed)
+   * - ``FIX_VICTIM_BUSY``
+     - A job entry for A's way waits for its state read when a miss of C takes
+       that way. The read then computes on C's window.
+     - newest value
+     - test=failover_evicted, section ``victim_vs_job`` (proposed)
 
 Results
 -------

@@ -81,7 +81,7 @@ type
     bank : array [Row] of Desc;
   end;
 
-  JobPhase : enum { JOB_FREE, JOB_READ, JOB_RANGED };
+  JobPhase : enum { JOB_FREE, JOB_RANGED };
 
   Job : record
     phase : JobPhase;
@@ -98,8 +98,6 @@ type
     dead : boolean;                  -- its plane dropped, a new entry restarts it
     ended : boolean;                 -- a start post ended it
     follow : boolean;
-    resume : boolean;                -- chained job starts from the previous end
-    resume_psn : Psn;
     posted : boolean;                -- a post was accepted since the state read
     post_plane : Plane;
     staging : array [Index] of Desc;
@@ -923,12 +921,8 @@ begin
       s.pending := false;
       e := LiveJob(w);
       if e != JOBS then
-        if job[e].phase = JOB_READ then
-          FreeJob(e);
-        else
-          job[e].ended := true;
-          job[e].follow := false;
-        endif;
+        job[e].ended := true;
+        job[e].follow := false;
       endif;
     endif;
 
@@ -1180,29 +1174,6 @@ begin
   return job[e].copied;
 end;
 
--- While no plane is up, no slot takes an entry.
-ruleset w : Way do
-  rule "job entry"
-    slot[w].pending & FreeEntry() != JOBS & exists x : Plane do plane_up[x] endexists
-  ==>
-  var
-    e : JobIndex;
-  begin
-    e := FreeEntry();
-    undefine job[e];
-    job[e].phase := JOB_READ;
-    job[e].slot := w;
-    job[e].planed := false;
-    job[e].copied := false;
-    job[e].dead := false;
-    job[e].ended := false;
-    job[e].follow := false;
-    job[e].resume := false;
-    job[e].posted := false;
-    slot[w].pending := false;
-  end;
-endruleset;
-
 -- The lane with the fewest jobs takes the job, standing in for the fewest
 -- rows reserved.
 function LaneChoice() : Lane;
@@ -1219,44 +1190,62 @@ begin
 end;
 
 -- The state read fixes the range and places the job in a lane.
-ruleset e : JobIndex do
+procedure JobRange(e : JobIndex; resume : boolean; resume_psn : Psn);
+var
+  c : Conn;
+  l : Lane;
+begin
+  l := LaneChoice();
+  alias s : slot[job[e].slot]; j : job[e] do
+    c := s.conn;
+    if resume & Dist(s.base, resume_psn) <= Dist(s.base, s.head) then
+      j.first := resume_psn;
+    else
+      j.first := s.base;
+    endif;
+    j.split := Sub(s.head, s.count);
+    if Dist(s.base, j.split) < Dist(s.base, j.first) then
+      j.split := j.first;
+    endif;
+    j.stop := s.head;
+    j.next_read := j.first;
+    j.next_send := j.first;
+    j.phase := JOB_RANGED;
+    j.lane := l;
+    lane[l].entry[lane[l].count] := e;
+    lane[l].count := lane[l].count + 1;
+
+    if ghost[c].needs_job & Dist(s.base, j.first) <= Dist(s.base, ghost[c].lost_from) then
+      ghost[c].needs_job := false;
+      undefine ghost[c].lost_from;
+    endif;
+    ghost_job[c].active := true;
+    ghost_job[c].next := j.first;
+    ghost_job[c].stop := j.stop;
+  endalias;
+end;
+
+-- A pending slot takes a free entry while a plane is up, and the entry reads
+-- the slot's state. Both are one step here, because a post applied between
+-- them is covered by the job either way.
+ruleset w : Way do
   rule "job state read"
-    job[e].phase = JOB_READ
+    slot[w].pending & FreeEntry() != JOBS & exists x : Plane do plane_up[x] endexists
   ==>
   var
-    c : Conn;
-    l : Lane;
+    e : JobIndex;
   begin
-    l := LaneChoice();
-    c := slot[job[e].slot].conn;
-    alias s : slot[job[e].slot]; j : job[e] do
-      if j.resume & Dist(s.base, j.resume_psn) <= Dist(s.base, s.head) then
-        j.first := j.resume_psn;
-      else
-        j.first := s.base;
-      endif;
-      j.split := Sub(s.head, s.count);
-      if Dist(s.base, j.split) < Dist(s.base, j.first) then
-        j.split := j.first;
-      endif;
-      j.stop := s.head;
-      j.next_read := j.first;
-      j.next_send := j.first;
-      j.resume := false;
-      undefine j.resume_psn;
-      j.phase := JOB_RANGED;
-      j.lane := l;
-      lane[l].entry[lane[l].count] := e;
-      lane[l].count := lane[l].count + 1;
-
-      if ghost[c].needs_job & Dist(s.base, j.first) <= Dist(s.base, ghost[c].lost_from) then
-        ghost[c].needs_job := false;
-        undefine ghost[c].lost_from;
-      endif;
-      ghost_job[c].active := true;
-      ghost_job[c].next := j.first;
-      ghost_job[c].stop := j.stop;
-    endalias;
+    e := FreeEntry();
+    slot[w].pending := false;
+    undefine job[e];
+    job[e].slot := w;
+    job[e].planed := false;
+    job[e].copied := false;
+    job[e].dead := false;
+    job[e].ended := false;
+    job[e].follow := false;
+    job[e].posted := false;
+    JobRange(e, false, 0);
   end;
 endruleset;
 
@@ -1387,25 +1376,15 @@ ruleset e : JobIndex do
       -- A chain that started from the end PSN would leave the first part of
       -- the window on the first job's plane, where a later drop loses it.
       alias j : job[e] do
-        undefine j.lane;
         undefine j.plane;
-        undefine j.first;
-        undefine j.split;
-        undefine j.stop;
-        undefine j.next_read;
-        undefine j.next_send;
         undefine j.post_plane;
         undefine j.staging;
-        j.phase := JOB_READ;
         j.planed := false;
         j.copied := false;
         j.follow := false;
         j.posted := false;
-        j.resume := !FIX_CHAIN_BASE;
-        if !FIX_CHAIN_BASE then
-          j.resume_psn := stop;
-        endif;
       endalias;
+      JobRange(e, !FIX_CHAIN_BASE, stop);
     else
       FreeJob(e);
     endif;
