@@ -438,8 +438,8 @@ keeps ready low until every operation it took has been applied, so for such an
 acknowledgment the bound counts from the first cycle at which its port is ready
 again.
 
-- A connection's descriptors appear on one reissue port in PSN order. The order
-  between connections is free.
+- A job sends its connection's descriptors on one reissue port in PSN order.
+  The order between connections is free.
 - A post accepted for a connection with a job running is held back from the
   replay if it lies past the job's end. If that post owes a job (see Post port),
   or its plane drops while the job runs, or the job moves the connection to a

@@ -116,7 +116,9 @@ plane 0 rise, so a job that waits for a dead plane is seen as a deadlock.
 
 The sender is bounded so that the check ends. A run offers a fixed number of
 posts and acknowledgments, a fixed number of plane drops and one core reset or
-geometry commit. The model is checked in four sizes:
+geometry commit. Every size has two job entries and two lanes. The model is
+checked in four sizes, with the states and times of the ``make model`` run
+recorded under `Results`_:
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -126,35 +128,41 @@ geometry commit. The model is checked in four sizes:
      - Drops
      - Planes that rise
      - States
-     - Time (2 threads)
+     - Time (3 threads)
    * - ``messages_one_drop``
      - 4
      - 1
      - both
-     - 620,031
-     - 36 s
+     - 2,639,285
+     - 156 s
    * - ``messages_two_drops``
      - 3
      - 2
      - both
-     - 218,670
-     - 12 s
+     - 1,523,694
+     - 90 s
    * - ``messages_no_drop``
      - 7
      - 0
      - both
      - 1,708,218
-     - 87 s
+     - 85 s
    * - ``messages_one_rising``
      - 3
      - 2
      - plane 0
-     - 113,427
-     - 6 s
+     - 663,883
+     - 35 s
 
-The unbounded model with three connections did not finish in five minutes
-(over 12 million states), and five offers with two drops did not either, which
-is why the offers and drops are split over the sizes above.
+Two drops with two planes cover the case of no plane up. The unbounded model
+with three connections did not finish in five minutes (over 12 million states),
+and five offers with two drops did not either, which is why the offers and
+drops are split over the sizes above. A first version of the sequencer in this
+model, with the copy taken at any time after the state read and the entry and
+its state read as two steps, explored 5,199,221 states for
+``messages_one_drop`` in 639 s on one thread. Taking the copy only where the
+specification needs it (below) and the entry and state read in one step halved
+that.
 
 What the message model leaves out:
 
@@ -270,10 +278,33 @@ full write buffer:
      - liveness
      - both ports and park queues empty again, and the write buffers drain
 
-The model is checked in two sizes: six port operations without jobs, and
-three port operations with two job starts. Rumur's deadlock check is turned
-off in both models because a bounded sender always ends in a state without
-moves. The liveness properties take its place.
+The model is checked in two sizes:
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Run
+     - Port operations
+     - Job starts
+     - States
+     - Time (3 threads)
+   * - ``pipeline``
+     - 6
+     - 0
+     - 1,378,948
+     - 129 s
+   * - ``pipeline_jobs``
+     - 3
+     - 2
+     - 332,273
+     - 21 s
+
+Six operations with two job starts did not finish: the first try ran past
+4.4 million states with 1.5 million still queued before it was stopped. Three
+operations are enough for a post, an acknowledgment and a miss to meet two
+state reads. Rumur's deadlock check is turned off in both models because a
+bounded sender always ends in a state without moves. The liveness properties
+take its place.
 
 What the pipeline model leaves out: the sequencer's rows, copies and the
 window read's gap (the message model has the rows and copies), the AXI engine
@@ -286,10 +317,12 @@ Running the models
 
 ``make model`` runs both models from ``build/model/`` through
 ``model/murphi/check_model.sh``. It is not part of CI. ``model-check`` checks
-every size and must end in "No error found". ``model-faults`` then turns each
-rule switch off in turn and must see the checker fail. A missing rumur, a
-compiler error, a run past 300 s or an output that the script cannot read fails
-the target.
+every size, one at a time on ``MODEL_THREADS`` threads (3 by default), and
+each must end in "No error found". ``model-faults`` then turns each rule switch
+off in its own run and must see the checker fail. These runs go three at a
+time on one thread each, because most of them fail within seconds and their
+time goes into compiling. A missing rumur, a compiler error, a run past 300 s
+or an output that the script cannot read fails the target.
 
 Rules for the specification
 ---------------------------
@@ -443,9 +476,11 @@ the model's own terms (A, B, C are connections).
      - replay complete
      - test=failover
    * - ``FIX_RESTART``
-     - A's job runs to plane 1 and plane 1 drops. The job keeps waiting for
-       plane 1, which never rises in this size, while plane 0 is up.
-     - deadlock (jobs finish)
+     - A's job sends PSN 7 on plane 1, and plane 1 drops before the job ends.
+       The job is not restarted and ends, and PSN 7 is lost on plane 1. (With
+       rows still to send, the job waits for plane 1, which never rises in
+       ``messages_one_rising``.)
+     - replay complete
      - test=drop_under_load, test=failover
    * - ``FIX_HOLD``
      - A's job reads its state with one descriptor on chip, then a post of A
@@ -482,8 +517,10 @@ the model's own terms (A, B, C are connections).
      - forgotten connections
      - test=core_reset
    * - ``FIX_PLANE_MOVE``
-     - A posts PSN 7 on plane 0, then PSN 0 on plane 1. Plane 0 drops, and
-       the walk looks for slots on plane 0 only. PSN 7 is lost.
+     - A's job takes plane 1 for PSN 7, and a post of PSN 0 on plane 0 is
+       accepted while the window is open. The job sends PSN 7 and ends with
+       the slot on plane 0. Plane 1 drops, the walk looks for slots on plane 1
+       only, and PSN 7 is lost.
      - replay complete
      - test=failover, test=random
    * - ``FIX_CHAIN_BASE``
@@ -570,12 +607,55 @@ the model's own terms (A, B, C are connections).
 Results
 -------
 
-``make model`` was run on this machine with two threads. Every check ended with
-"No error found", and all 23 fault runs failed as expected, each within
-41 s. The sizes and times are in the tables above. The whole target took 13.6
-minutes, most of it in compiling a verifier for each of the 28 runs.
+``make model`` was run on this machine with ``MODEL_THREADS=3`` on a shared
+and loaded machine. Every size ended with "No error found", and all 29 fault
+runs failed as expected, each within 72 s of checking. The sizes and times in
+the tables above are from this run, and each time is the checker's own, without
+compiling the verifier. The whole target took 17.4 minutes (1,042 s), of which
+the six sizes took about 11 minutes and the fault runs the rest.
+
+.. list-table:: Fault runs of that run
+   :header-rows: 1
+
+   * - Switch off
+     - Size
+     - States to the error
+     - Failed property
+   * - ``FIX_POST_DOWN``
+     - ``messages_one_drop``
+     - 335
+     - replay complete
+   * - ``FIX_PLAN_MOVE``
+     - ``messages_two_drops``
+     - 79,378
+     - replay complete
+   * - ``FIX_END_SKIP``
+     - ``messages_one_drop``
+     - 16,943
+     - order (replay without a job)
+   * - ``FIX_WALK_ENDED``
+     - ``messages_two_drops``
+     - 9,065
+     - replay complete
+   * - ``FIX_SETUP_SNOOP``
+     - ``pipeline_jobs``
+     - 46,386
+     - job base
+   * - ``FIX_VICTIM_BUSY``
+     - ``pipeline_jobs``
+     - 86,222
+     - newest value
+
+The other 23 switches failed as before, each on the property in its row of the
+counterexample table. ``FIX_TABLE_REUSE`` took longest (778,095 states, 72 s),
+since a liveness failure is found only after the whole state space is built.
 
 Not checked: the models run at the reduced sizes above, so a fault that needs
-more than seven sender offers, three connections or two ways is outside them.
-The testbench runs named above are written from this document and had not been
-run against RTL when the models were checked.
+more than seven sender offers, three connections, two ways, two job entries or
+two lanes is outside them. The row and region level of the sequencer (pairs,
+staging regions, credits, the third lane) is left to the testbench. The
+testbench runs and sections named above are written from this document; the
+sections marked "proposed" do not exist yet, and none had been run against RTL
+when the models were checked. The RTL at the time of this run still judges a
+post's plane only at its application, chains from the end PSN and does not
+treat a plane move as owing a job.

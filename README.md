@@ -78,10 +78,12 @@ Also open, each in signoff/pending or the documents:
 - The race between a victim choice and a post to a down plane is checked by
   assertions in every run, but no directed run reaches it with the four-way
   victim order.
-- A post whose plane rises between its transfer and its application gets no
-  job (doc/interface.rst).
-- Four rules of the protocol models differ from the interface note
-  (doc/protocol_models.rst).
+- The RTL judges a post's plane only when the post is applied, while the
+  interface note also asks for a job when the plane was down at the transfer.
+- Three rules of the protocol models differ from the Failover section of the
+  specification: a chained job starts from the base, a job that takes a plane
+  other than that of a post accepted since its state read is chained, and the
+  walk marks a slot held only by ended jobs (doc/protocol_models.rst).
 
 No locked limit was found to misstate the requirements.
 
@@ -141,7 +143,7 @@ Other targets:
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make checks` | the own checks of targets that the sign-off command does not measure |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` records the figures |
-| `make model` | the two protocol models (outside CI, about 14 minutes) |
+| `make model` | the two protocol models (outside CI, about 17 minutes on three threads) |
 
 `build/` holds every product and is never committed. It may be a link to a
 folder elsewhere.
