@@ -418,14 +418,6 @@ begin
   return JOBS;
 end;
 
-function Ranged(w : Way) : boolean;
-var
-  e : JobOrNone;
-begin
-  e := LiveJob(w);
-  return e != JOBS & job[e].phase = JOB_RANGED;
-end;
-
 -- The ghost keeps the oldest unacknowledged PSN that still owes a replay.
 procedure GhostLose(c : Conn; q : Psn);
 begin
