@@ -41,7 +41,7 @@ ways, are in flight at once, and two lanes let two jobs send on two planes.
      - victim way, requester, source (post, acknowledgment or walk), start and
        failover marks, plane of the requester's table entry
    * - Job entries
-     - phase (free, state read, ranged), slot, lane, plane and planed bit,
+     - in use, slot, lane, plane and planed bit,
        first, split and end PSN, next host read and next send, copied, dead,
        ended, follow and posted bits, post plane, staging rows
    * - Lanes
@@ -57,16 +57,20 @@ ways, are in flight at once, and two lanes let two jobs send on two planes.
 
 The messages are: post (with or without start), acknowledgment, miss with its
 victim choice, eviction with window spill and record write, refetch with record
-fetch, overflow spill, plane drop and rise, a pending slot taking a job entry,
-the state read that places the job in the lane with the fewest jobs, host reads
-into the staging rows, on-chip copy, the job at a lane head taking a plane,
-replay on the reissue port with discard of acknowledged rows, a dead or ended
-job leaving its lane unsent, chained job, write completion, core reset and
-geometry commit. The copy is taken early when a post waits for it, and
-otherwise directly when the lane reaches the job's on-chip part. A message that a state does not expect stops the check:
-a refetch of an acknowledgment or walk that finds no record, a spill that finds
-the write table full, a replay without a job and a replay row that was never
-filled are errors.
+fetch, overflow spill, plane drop and rise, a pending slot taking a job entry
+and reading its state, host reads into the staging rows, on-chip copy, the job
+at a lane head taking a plane, replay on the reissue port with discard of
+acknowledged rows, a dead or ended job leaving its lane unsent, chained job,
+write completion, core reset and geometry commit. The entry and its state read
+are one step, since a post applied between the two is covered either way, and
+the job goes to the lane with the fewest jobs. The copy is taken early when a
+post waits for it, and otherwise directly when the lane reaches the job's
+on-chip part.
+
+A message that a state does not expect stops the check: a refetch of an
+acknowledgment or walk that finds no record, a spill that finds the write table
+full, a replay without a job and a replay row that was never filled are
+errors.
 
 A ghost copy of each window (base, head, plane, the plane that last carried each
 unacknowledged PSN, and the oldest PSN that still owes a replay) is kept beside
