@@ -25,7 +25,7 @@ PIPE_JOBS := OPERATIONS=3,JOB_STARTS=2
 # name, expected verdict, model, constants
 MODEL_RUNS := \
   messages_one_drop:pass:$(MESSAGES):$(ONE_DROP) \
-  messages_two_drops:pass:$(MESSAGES):$(TWO_DROPS) \
+  messages_two_drops:pass:$(MESSAGES):$(TWO_DROPS),COVERS=true \
   messages_no_drop:pass:$(MESSAGES):$(NO_DROP) \
   messages_one_rising:pass:$(MESSAGES):$(ONE_RISING) \
   pipeline:pass:$(PIPELINE):$(PIPE_PORTS) \

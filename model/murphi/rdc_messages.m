@@ -14,6 +14,7 @@ const
   LANES : 2;                         -- lanes, each sending its jobs in order
   RISING : PLANES;                   -- planes below this number may come back
   START_PSN : PSN_MOD - 1;           -- windows open just below the wrap
+  COVERS : false;                    -- the failover cases below must be reached
 
   -- RULE SWITCHES
   -- Each switch is true in the checked model. Setting one false restores the
@@ -834,6 +835,8 @@ rule "core reset"
   resets_left > 0 & exists w : Way do slot[w].holds endexists
 ==>
 begin
+  cover !COVERS | exists e : JobIndex do job[e].phase != JOB_FREE endexists
+    "core reset with a job in flight";
   resets_left := resets_left - 1;
   for w : Way do
     if FIX_RESET then
@@ -947,6 +950,12 @@ begin
     endif;
   endalias;
 
+  cover !COVERS | post.down & plane_up[post.plane] & !post.start
+    "post down at its transfer and up at its application";
+  cover !COVERS | !post.start & exists e : JobIndex do
+      job[e].phase = JOB_RANGED & job[e].slot = w & !job[e].dead & !job[e].ended
+    endexists
+    "post past the end of a job";
   GhostPost(c, p, post.start, post.plane, post.down);
   Normalize(c);
   ClearPost();
@@ -981,6 +990,10 @@ begin
       endif;
     endif;
   endalias;
+  cover !COVERS | exists e : JobIndex do
+      job[e].phase = JOB_RANGED & job[e].slot = w & !job[e].dead & job[e].next_send != job[e].stop
+    endexists
+    "acknowledgment during a fill";
   GhostAck(ack.conn, a);
   Normalize(ack.conn);
   ClearAck();
@@ -1490,3 +1503,28 @@ liveness "acknowledgment port proceeds"
 
 liveness "failover jobs finish"
   forall w : Way do !Busy(w) endforall;
+
+-- CASES THAT THE CHECK MUST REACH
+
+cover "no plane up with a job in flight"
+  !COVERS | (forall x : Plane do !plane_up[x] endforall)
+            & exists e : JobIndex do job[e].phase != JOB_FREE endexists;
+
+cover "jobs of both ways in flight"
+  !COVERS | job[0].phase != JOB_FREE & job[1].phase != JOB_FREE & job[0].slot != job[1].slot;
+
+cover "a dead job and its restart"
+  !COVERS | exists e : JobIndex do exists f : JobIndex do
+              e != f & job[e].phase != JOB_FREE & job[f].phase != JOB_FREE
+              & job[e].slot = job[f].slot & job[e].dead & !job[f].dead
+            endexists endexists;
+
+cover "a post held for a job's copy"
+  !COVERS | post.full & !post.start & HitWay(post.conn) != WAYS & WritesFree() > 0
+            & LiveJob(HitWay(post.conn)) != JOBS & PostHeld(HitWay(post.conn));
+
+cover "an ended job in its lane"
+  !COVERS | exists e : JobIndex do job[e].phase != JOB_FREE & job[e].ended endexists;
+
+cover "a job to be followed by another"
+  !COVERS | exists e : JobIndex do job[e].phase != JOB_FREE & job[e].follow endexists;
