@@ -31,7 +31,8 @@ MODEL_RUNS := \
   pipeline:pass:$(PIPELINE):$(PIPE_PORTS) \
   pipeline_jobs:pass:$(PIPELINE):$(PIPE_JOBS)
 
-# Every rule switch is turned off once, and the checker must then fail.
+# Every rule switch is turned off once, and the checker must then fail. With a
+# single drop no plane is ever down for good, so the covers must fail too.
 MODEL_FAULTS := \
   fault_count:fail:$(MESSAGES):$(NO_DROP),FIX_COUNT=false \
   fault_read_order:fail:$(MESSAGES):$(NO_DROP),FIX_READ_ORDER=false \
@@ -53,6 +54,7 @@ MODEL_FAULTS := \
   fault_plan_move:fail:$(MESSAGES):$(TWO_DROPS),FIX_PLAN_MOVE=false \
   fault_end_skip:fail:$(MESSAGES):$(ONE_DROP),FIX_END_SKIP=false \
   fault_walk_ended:fail:$(MESSAGES):$(TWO_DROPS),FIX_WALK_ENDED=false \
+  fault_covers:fail:$(MESSAGES):OFFERS=3,DROPS=1,COVERS=true \
   fault_valid_forward:fail:$(PIPELINE):$(PIPE_PORTS),FIX_VALID_FORWARD=false \
   fault_tag_forward:fail:$(PIPELINE):$(PIPE_PORTS),FIX_TAG_FORWARD=false \
   fault_forward_5:fail:$(PIPELINE):$(PIPE_PORTS),FIX_FORWARD_5=false \

@@ -113,6 +113,16 @@ application, or when the job that was to send it died.
      - from every state, a state is reachable in which the post port is empty,
        the acknowledgment port is empty, and no slot is busy
 
+In ``messages_two_drops`` the model also carries cover properties, each of
+which must be reached once or the check fails: a core reset with a job in
+flight, a post whose plane was down at its transfer and up at its application,
+a post past the end of a job, an acknowledgment during a fill, no plane up with
+a job in flight, jobs of both ways in flight, a dead job and its restart, a post
+held for a job's copy, an ended job in its lane, and a job to be followed by
+another. The other sizes set ``COVERS`` false, which makes them trivially met.
+The verifier counts a cover that is never reached as an error, and the fault
+run ``fault_covers`` (three offers, one drop, covers on) must fail on it.
+
 Rumur's liveness property means that such a state can always be reached (AG EF),
 not that every fair path reaches it. A dropped plane may rise again, so "when
 planes are up" is part of the reachable future. One configuration lets only
@@ -144,19 +154,19 @@ recorded under `Results`_:
      - 2
      - both
      - 1,523,694
-     - 90 s
+     - 83 s
    * - ``messages_no_drop``
      - 7
      - 0
      - both
      - 1,708,218
-     - 85 s
+     - 81 s
    * - ``messages_one_rising``
      - 3
      - 2
      - plane 0
      - 663,883
-     - 35 s
+     - 34 s
 
 Two drops with two planes cover the case of no plane up. The unbounded model
 with three connections did not finish in five minutes (over 12 million states),
@@ -296,12 +306,12 @@ The model is checked in two sizes:
      - 6
      - 0
      - 1,378,948
-     - 129 s
+     - 125 s
    * - ``pipeline_jobs``
      - 3
      - 2
      - 332,273
-     - 21 s
+     - 18 s
 
 Six operations with two job starts did not finish: the first try ran past
 4.4 million states with 1.5 million still queued before it was stopped. Three
@@ -611,12 +621,16 @@ the model's own terms (A, B, C are connections).
 Results
 -------
 
-``make model`` was run on this machine with ``MODEL_THREADS=3`` on a shared
-and loaded machine. Every size ended with "No error found", and all 29 fault
-runs failed as expected, each within 72 s of checking. The sizes and times in
-the tables above are from this run, and each time is the checker's own, without
-compiling the verifier. The whole target took 17.4 minutes (1,042 s), of which
-the six sizes took about 11 minutes and the fault runs the rest.
+``make model`` was run on this machine with ``MODEL_THREADS=3``, on a shared
+and loaded machine, with the models and ``block/model.mk`` of the commit that
+added the cover properties. Every size ended with "No error found", every
+cover of ``messages_two_drops`` was reached, and all 29 fault runs failed as
+expected, each within 69 s of checking. The whole target took 17 minutes
+(1,020 s), of which the six sizes took about 11 minutes and the fault runs the
+rest. The sizes and times in the tables above are from this run, and each time
+is the checker's own, without compiling the verifier. The run
+``fault_covers`` was added afterwards and run on its own: it failed as expected
+at 106,723 states on the cover "no plane up with a job in flight".
 
 .. list-table:: Fault runs of that run
    :header-rows: 1
@@ -651,7 +665,7 @@ the six sizes took about 11 minutes and the fault runs the rest.
      - newest value
 
 The other 23 switches failed as before, each on the property in its row of the
-counterexample table. ``FIX_TABLE_REUSE`` took longest (778,095 states, 72 s),
+counterexample table. ``FIX_TABLE_REUSE`` took longest (778,095 states, 69 s),
 since a liveness failure is found only after the whole state space is built.
 
 Not checked: the models run at the reduced sizes above, so a fault that needs

@@ -46,11 +46,16 @@ if [ "$status" -eq 124 ]; then
 fi
 if grep -q "No error found" "$build/$name.log" && [ "$status" -eq 0 ]; then
   verdict=pass
-elif grep -q "error(s) found" "$build/$name.log" && [ "$status" -ne 0 ]; then
+elif grep -q "error(s) found" "$build/$name.log" \
+     && { [ "$status" -ne 0 ] || grep -q "^[[:space:]]*cover .* not hit" "$build/$name.log"; }; then
+  # The verifier counts a cover that was never reached as an error but exits 0.
   verdict=fail
   reason=$(grep -E -A2 "error trace for the error" "$build/$name.log" | tail -1 | sed "s/^[[:space:]]*//")
   if [ -z "$reason" ]; then
     reason=$(grep -m1 "liveness property" "$build/$name.log" | sed "s/^[[:space:]]*//")
+  fi
+  if [ -z "$reason" ]; then
+    reason=$(grep -m1 "cover .* not hit" "$build/$name.log" | sed "s/^[[:space:]]*//")
   fi
 else
   echo "$name: FAIL, unreadable result (exit $status), see $build/$name.log" >&2
