@@ -9,7 +9,9 @@ failover jobs one message at a time. The pipeline model
 (``model/murphi/rdc_pipeline.m``) follows the shared operation pipeline one
 clock cycle at a time, with its tables, forwarding paths and the miss handler.
 Both are checked with rumur (Debian package ``rumur``), whose C output is
-compiled with ``cc -O2 -mcx16 -pthread`` and run on two threads.
+compiled with ``cc -O2 -mcx16 -pthread``. The models follow the failover
+sequencer with several jobs in flight, as the Failover section of the
+specification describes it.
 
 Every rule that the models had to decide is listed under `Rules for the
 specification`_, and every counterexample that they produced is listed with the
@@ -20,8 +22,10 @@ Message model
 
 The model has one set of two ways, two planes, three connections, PSNs modulo 8,
 a host ring of two descriptors per connection, one on-chip descriptor per slot,
-one evicted-window table entry and two outstanding AXI writes. Connections are
-a scalarset, so symmetric states are merged.
+one evicted-window table entry, two outstanding AXI writes, two job entries and
+two lanes. Connections are a scalarset, so symmetric states are merged. Two
+entries are the fewest in which a dead job and its restart, or the jobs of both
+ways, are in flight at once, and two lanes let two jobs send on two planes.
 
 .. list-table::
    :header-rows: 1
@@ -29,38 +33,51 @@ a scalarset, so symmetric states are merged.
    * - Part
      - Contents
    * - Slots
-     - summary bits (valid, busy), connection, base, head, on-chip count,
-       plane, bank row
+     - summary bits (valid, pending), connection, base, head, on-chip count,
+       plane, bank row; a slot is busy while it is pending or an entry names it
    * - Evicted-window table
      - connection, plane, failover mark
    * - Miss handler
      - victim way, requester, source (post, acknowledgment or walk), start and
        failover marks, plane of the requester's table entry
-   * - Failover jobs
-     - one per slot: phase (pending, host reads, on-chip copy, replay), target
-       plane, first, split and end PSN, chained mark, staging rows
+   * - Job entries
+     - in use, slot, lane, plane and planed bit,
+       first, split and end PSN, next host read and next send, copied, dead,
+       ended, follow and posted bits, post plane, staging rows
+   * - Lanes
+     - the entries of each lane in placement order
    * - AXI
      - ring and record writes in issue order, each completing at any later
        step; reads return memory at their issue
    * - Host memory
      - rings and context records
    * - Sender
-     - one post register and one acknowledgment register, plane status
+     - one post register with its down bit and one acknowledgment register,
+       plane status
 
 The messages are: post (with or without start), acknowledgment, miss with its
 victim choice, eviction with window spill and record write, refetch with record
-fetch, overflow spill, plane drop and rise, host reads into the staging rows,
-on-chip copy, replay on the reissue port with discard of acknowledged rows,
-chained job, restart of a job whose plane drops, write completion, core reset
-and geometry commit. A message that a state does not expect stops the check:
-a refetch of an acknowledgment or walk that finds no record, a spill that finds
-the write table full, a replay without a job and a replay row that was never
-filled are errors.
+fetch, overflow spill, plane drop and rise, a pending slot taking a job entry
+and reading its state, host reads into the staging rows, on-chip copy, the job
+at a lane head taking a plane, replay on the reissue port with discard of
+acknowledged rows, a dead or ended job leaving its lane unsent, chained job,
+write completion, core reset and geometry commit. The entry and its state read
+are one step, since a post applied between the two is covered either way, and
+the job goes to the lane with the fewest jobs. The copy is taken early when a
+post waits for it, and otherwise directly when the lane reaches the job's
+on-chip part.
+
+A message that a state does not expect stops the check: a refetch of an
+acknowledgment or walk that finds no record, a spill that finds the write table
+full, a replay without a job and a replay row that was never filled are
+errors.
 
 A ghost copy of each window (base, head, plane, the plane that last carried each
-unacknowledged PSN, and the PSNs lost on a dropped plane) is kept beside the
-block's state and is updated where the specification says the operation takes
-effect.
+unacknowledged PSN, and the oldest PSN that still owes a replay) is kept beside
+the block's state and is updated where the specification says the operation
+takes effect. A PSN owes a replay when it was sent on a plane that then dropped,
+when its post's plane was down at any sample from the transfer to the
+application, or when the job that was to send it died.
 
 .. list-table:: Properties of the message model
    :header-rows: 1
@@ -84,16 +101,27 @@ effect.
        reset or a geometry commit
    * - replay complete
      - invariant
-     - when no job, failover mark or miss is pending, no open window still has a
-       PSN that was sent on a plane that dropped
+     - when no slot is busy and no failover mark or miss is pending, no open
+       window still has a PSN that owes a replay
    * - order
      - assertion at replay
-     - a job sends its window in PSN order, each unacknowledged PSN exactly once,
-       and skips only acknowledged PSNs, also at its end
+     - a live job sends its window in PSN order, each unacknowledged PSN exactly
+       once, and skips only acknowledged PSNs, also at its end. A dead or ended
+       job sends nothing
    * - deadlock
      - liveness
      - from every state, a state is reachable in which the post port is empty,
-       the acknowledgment port is empty, and no job is busy
+       the acknowledgment port is empty, and no slot is busy
+
+In ``messages_two_drops`` the model also carries cover properties, each of
+which must be reached once or the check fails: a core reset with a job in
+flight, a post whose plane was down at its transfer and up at its application,
+a post past the end of a job, an acknowledgment during a fill, no plane up with
+a job in flight, jobs of both ways in flight, a dead job and its restart, a post
+held for a job's copy, an ended job in its lane, and a job to be followed by
+another. The other sizes set ``COVERS`` false, which makes them trivially met.
+The verifier counts a cover that is never reached as an error, and the fault
+run ``fault_covers`` (three offers, one drop, covers on) must fail on it.
 
 Rumur's liveness property means that such a state can always be reached (AG EF),
 not that every fair path reaches it. A dropped plane may rise again, so "when
@@ -102,7 +130,9 @@ plane 0 rise, so a job that waits for a dead plane is seen as a deadlock.
 
 The sender is bounded so that the check ends. A run offers a fixed number of
 posts and acknowledgments, a fixed number of plane drops and one core reset or
-geometry commit. The model is checked in four sizes:
+geometry commit. Every size has two job entries and two lanes. The model is
+checked in four sizes, with the states and times of the ``make model`` run
+recorded under `Results`_:
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -112,35 +142,41 @@ geometry commit. The model is checked in four sizes:
      - Drops
      - Planes that rise
      - States
-     - Time (2 threads)
+     - Time (3 threads)
    * - ``messages_one_drop``
      - 4
      - 1
      - both
-     - 620,031
-     - 36 s
+     - 2,639,285
+     - 156 s
    * - ``messages_two_drops``
      - 3
      - 2
      - both
-     - 218,670
-     - 12 s
+     - 1,523,694
+     - 83 s
    * - ``messages_no_drop``
      - 7
      - 0
      - both
      - 1,708,218
-     - 87 s
+     - 81 s
    * - ``messages_one_rising``
      - 3
      - 2
      - plane 0
-     - 113,427
-     - 6 s
+     - 663,883
+     - 34 s
 
-The unbounded model with three connections did not finish in five minutes
-(over 12 million states), and five offers with two drops did not either, which
-is why the offers and drops are split over the sizes above.
+Two drops with two planes cover the case of no plane up. The unbounded model
+with three connections did not finish in five minutes (over 12 million states),
+and five offers with two drops did not either, which is why the offers and
+drops are split over the sizes above. A first version of the sequencer in this
+model, with the copy taken at any time after the state read and the entry and
+its state read as two steps, explored 5,199,221 states for
+``messages_one_drop`` in 639 s on one thread. Taking the copy only where the
+specification needs it (below) and the entry and state read in one step halved
+that.
 
 What the message model leaves out:
 
@@ -148,9 +184,16 @@ What the message model leaves out:
   each descriptor and record is one write or read
 - ring sizes above two and more than one on-chip descriptor per slot, so the
   on-chip window is never copied as several rows
-- the two-job interleave, the alternation of the staging buffers and the
-  reissue queues; a replay row leaves straight from the staging rows to the
-  port
+- rows as pairs of PSNs, the staging regions and their row reservation, the
+  alternation of the staging buffers, the burst queue, credits and the reissue
+  queues; each entry has staging rows of its own, and a row leaves straight
+  from them to the port
+- the third lane, the round-robin plane choice and the choice of the lane by
+  rows; a job at a lane head may take any plane that is up, and a job goes to
+  the lane with the fewest jobs
+- the copy selector's order among jobs and the window register's occupancy;
+  a copy is taken at once for a job with a held post, or when its lane reaches
+  the on-chip part
 - reads in flight: a read returns memory as it was at its issue
 - arbitration fairness and the guaranteed turn of the sequencer
 - posts with a wrong PSN, posts without start before the connection is opened,
@@ -169,7 +212,10 @@ Pipeline model
 The model has one set of two ways, three connections (two resident at the start
 and one that misses), the post port and one acknowledgment port, PSNs modulo 4,
 two banks with one posted-write buffer entry each, and at most six operations
-in a run. Each rule firing of ``cycle`` is one clock edge. Stages follow the
+in a run. The failover sequencer is a third requester with two job entries.
+An entry takes a slot that is valid and has no job, asks for a state read, and
+sends it into the arbiter on a turn that the checker chooses. Each rule firing
+of ``cycle`` is one clock edge. Stages follow the
 plan: 1 arbitration, 2 tag read, 3 tag compare, 4 slot-state read, 5 compute,
 6 write.
 
@@ -187,6 +233,9 @@ plan: 1 arbitration, 2 tag read, 3 tag compare, 4 slot-state read, 5 compute,
      - drain, spill, fetch and install phases, victim way, requester
    * - Ports
      - post and acknowledgment port registers, a park queue per port
+   * - Job entries
+     - phase (free, read, wait, setup, ranged), slot, connection, base as
+       snooped from the state write port
    * - Banks
      - write buffer fill per bank; a read takes the bank port in any cycle
        the checker chooses
@@ -205,6 +254,11 @@ full write buffer:
   bank's write buffer full
 - a port whose operation misses is held; operations of that port behind it are
   parked in order and re-enter one at a time
+- a state read skips the tag compare, reads the slot at stage 4 with the same
+  forwarding as any operation, and returns its result at stage 6 without a
+  write. The entry is set up in the next cycle and takes the state write of
+  that cycle, and from then on every state write to its slot
+- a slot with a job entry is not chosen as a victim
 
 .. list-table:: Properties of the pipeline model
    :header-rows: 1
@@ -226,6 +280,10 @@ full write buffer:
    * - write buffer
      - assertion at stage 6
      - a posted write is never dropped at a full buffer
+   * - job base
+     - assertion every cycle
+     - a set-up entry holds its slot's current base, and a state read returns
+       the window of the connection that the entry was started for
    * - windows kept
      - invariant
      - with the pipeline empty, every window is in its slot or in its record
@@ -234,13 +292,38 @@ full write buffer:
      - liveness
      - both ports and park queues empty again, and the write buffers drain
 
-The run explores 1,378,948 states in 92 s on two threads. Rumur's deadlock
-check is turned off in both models because a bounded sender always ends in a
-state without moves. The liveness properties take its place.
+The model is checked in two sizes:
 
-What the pipeline model leaves out: the failover sequencer as a requester, the
-AXI engine and its ordering (both in the message model), the on-chip count and
-overflow spills, descriptor contents in the banks (only the buffer fill), and
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Run
+     - Port operations
+     - Job starts
+     - States
+     - Time (3 threads)
+   * - ``pipeline``
+     - 6
+     - 0
+     - 1,378,948
+     - 125 s
+   * - ``pipeline_jobs``
+     - 3
+     - 2
+     - 332,273
+     - 18 s
+
+Six operations with two job starts did not finish: the first try ran past
+4.4 million states with 1.5 million still queued before it was stopped. Three
+operations are enough for a post, an acknowledgment and a miss to meet two
+state reads. Rumur's deadlock check is turned off in both models because a
+bounded sender always ends in a state without moves. The liveness properties
+take its place.
+
+What the pipeline model leaves out: the sequencer's rows, copies and the
+window read's gap (the message model has the rows and copies), the AXI engine
+and its ordering (in the message model), the on-chip count and overflow
+spills, descriptor contents in the banks (only the buffer fill), and
 acknowledgments other than the newest PSN of a connection.
 
 Running the models
@@ -248,17 +331,18 @@ Running the models
 
 ``make model`` runs both models from ``build/model/`` through
 ``model/murphi/check_model.sh``. It is not part of CI. ``model-check`` checks
-every size and must end in "No error found". ``model-faults`` then turns each
-rule switch off in turn and must see the checker fail. A missing rumur, a
-compiler error, a run past 300 s or an output that the script cannot read fails
-the target.
+every size, one at a time on ``MODEL_THREADS`` threads (3 by default), and
+each must end in "No error found". ``model-faults`` then turns each rule switch
+off in its own run and must see the checker fail. These runs go three at a
+time on one thread each, because most of them fail within seconds and their
+time goes into compiling. A missing rumur, a compiler error, a run past 300 s
+or an output that the script cannot read fails the target.
 
 Rules for the specification
 ---------------------------
 
 Writing the models forced the following decisions. Each one is a rule of the
-specification. Rules 7 to 12 and 16 are new, or change what the plan and the
-interface note say.
+specification and of the interface note.
 
 1. A refetch sets the on-chip count to 0 (DR1).
 2. A read is issued only after every overlapping write has its response,
@@ -270,50 +354,80 @@ interface note say.
 4. A geometry commit needs no valid slot and no open AXI transfer (DR4). The
    table is then empty as well, because slots become invalid only at a core
    reset, which clears the table.
-5. A core reset clears the slot summary, the table, the jobs and the miss handler
-   (DR5). Every window is forgotten, and each connection is opened again with a
-   start post.
+5. A core reset clears the slot summary, the table, the job entries, the lanes
+   and the miss handler (DR5). Every window is forgotten, and each connection is
+   opened again with a start post.
 6. A victim with an open window enters the table when its valid bit clears and
    takes the requester's entry when the requester has one. A miss that cannot
    find a victim or room is left at its port and tried again, and never holds
    the miss handler.
-7. An acknowledgment for the connection that the miss handler is fetching waits
-   like a miss. The connection has neither slot nor table entry at that time,
-   so the interface's ACK_UNKNOWN rule would drop a valid acknowledgment.
+7. An acknowledgment whose connection is neither resident nor in the table is
+   dropped as unknown only while no miss is being handled. While the handler is
+   busy it waits like a miss and is judged again afterwards, so an
+   acknowledgment of the connection being fetched, which at that time has
+   neither slot nor table entry, is applied.
 8. A start post that misses does not read the record. Its window is set at the
    install. Otherwise a record left from before a core reset brings back a
    forgotten window, which a drop of its plane would then replay.
-9. A start post for a connection with a job waits until the job ends.
-10. The discard compare at the staging exit is ``(q - base) mod 2^24 <
-    (head - base) mod 2^24`` with the current head. Compared with the end PSN,
-    a row is sent again once acknowledgments of later posts move the base past
-    the end.
-11. A post accepted for a busy slot whose job has read its state, and that names
-    a down plane, marks the job to be followed by a second job. The walk gives
-    the same mark to a busy slot whose connection's plane (taken from its
-    newest post) is the dropped plane.
-12. The second job starts from the connection's current base, not from the first
-    job's end PSN. Starting from the end PSN leaves the first part of the window
-    on the first job's plane, and a later drop of that plane loses it.
-13. A post that would overflow a busy slot waits from the job's state read until
-    the on-chip copy is done.
-14. When the target plane of a running job drops, the job is flushed and
-    restarts from the current base on another plane. With no plane up it
-    waits.
+9. A start post to a busy slot ends its job. The ended job sends nothing more,
+   and its entry leaves its lane unsent when it reaches the head.
+10. A replayed descriptor of PSN ``q`` is sent when ``(q - base) mod 2^24 <
+    (head - base) mod 2^24`` with the connection's current base and head, and
+    is otherwise discarded. Compared with the end PSN, a row is sent again once
+    acknowledgments of later posts move the base past the end. Because a job
+    starts at the base of its state read (rule 12), the same test can be made
+    without the head, as ``(q - from) mod 2^24 >= (base - from) mod 2^24`` for
+    the job's first PSN ``from``.
+11. A post accepted for a busy slot whose job has read its state, and that owes a
+    job, sets the job's follow bit. A drop of the plane of a post accepted since
+    the job's state read, other than the plane that the job sends on, sets it
+    as well.
+12. A chained job starts from the connection's base at its own state read, never
+    from the end PSN of the job before. Starting from the end PSN leaves the
+    first part of the window on the first job's plane, and a later drop of that
+    plane loses it. The descriptors of the first job are then sent twice, once
+    by each job.
+13. A post that would overflow a slot waits from its job's state read until the
+    job's on-chip window is copied, early or direct.
+14. When the plane of a job that has taken it drops, the entry is dead. Its
+    host reads complete, it sends nothing, its slot goes back to the pending set
+    at once, and a new entry restarts from the current base on another plane.
+    With no plane up, a pending slot takes no entry and a job at a lane head
+    takes no plane.
 15. A start post clears the on-chip count.
 16. An accepted post that names a plane other than its connection's while the
-    window is open starts a job for the window (or marks a running job), as a
-    post naming a down plane does. Without this a window is split over two
-    planes and the walk of the old plane misses it.
+    window is open owes a job, as a post naming a down plane does: it makes the
+    slot pending, or sets the follow bit of a job that has read its state. The
+    connection's plane is that of its last accepted post, or the plane that a
+    job moved it to. Without this a window is split over two planes and the
+    walk of the old plane misses it.
 17. In the pipeline, a port whose operation misses parks its later operations
     that reach stage 3 behind it, and parked operations re-enter one at a time.
     The operation re-entering first can miss again and then goes back to the
     front. This keeps the order within a port.
+18. A post owes a job when its plane is down at the sample of its transfer, at
+    any later sample until it is applied, or at its application. The post
+    carries a down bit from the post port register to stage 6.
+19. A job that takes its plane at the head of its lane sets its follow bit when
+    a post accepted since its state read names another plane.
+20. The walk marks a slot on the dropped plane that is held only by dead or
+    ended entries, as it marks an idle slot.
+21. In the pipeline, a job entry takes the state write of the cycle in which it
+    is set up from its state read's result, since that write is newer than the
+    read.
+22. In the pipeline, a slot with a job entry is never chosen as a victim, so a
+    state read always returns the window of the connection the job is for.
 
-Rules 7, 12 and 16 contradict or extend the interface note (the ACK_UNKNOWN row
-under Acknowledgment ports, the bullet on the second job under Failover, and the
-post table under Post port), and rule 10 replaces the compare against the end
-PSN that the plan describes.
+Rules 7, 10, 12 and 16 were the rules on which the models and the interface
+note differed. They are decided as above and the interface note now states
+them (the ACK_UNKNOWN rows under Acknowledgment ports, the discard test and the
+second job under Failover, and the post rule under Post port). Rule 18 decides
+the open point of the post port, on which the interface note judged the plane
+only at the application. Rule 9 replaces the earlier rule that a start post
+waits for the job to end, and rules 12, 19 and 20 differ from the Failover
+section of the specification, which chains from the end PSN, lets the post
+plane stop counting once the job takes its plane, and skips every busy slot in
+the walk.
 
 Counterexamples
 ---------------
@@ -322,7 +436,11 @@ Each rule has a switch at the top of its model. With the switch false the model
 runs the old rule. Every switch was turned off once, and the checker failed each
 time. These runs are part of ``make model``. The first five rows are seeded
 from the design review, the next five from the second review of the plan, and
-the rest were found while the models were written. Counterexamples are given in
+the rest were found while the models were written. The last six came with the
+sequencer's several jobs in flight. Four of them keep rules that the Failover
+section of the specification already states, and two (``FIX_PLAN_MOVE`` and
+``FIX_WALK_ENDED``) change that section, as does ``FIX_CHAIN_BASE``. Tests
+marked "proposed" are section names that the testbench does not have yet. Counterexamples are given in
 the model's own terms (A, B, C are connections).
 
 .. list-table::
@@ -372,9 +490,11 @@ the model's own terms (A, B, C are connections).
      - replay complete
      - test=failover
    * - ``FIX_RESTART``
-     - A's job runs to plane 1 and plane 1 drops. The job keeps waiting for
-       plane 1, which never rises in this size, while plane 0 is up.
-     - deadlock (jobs finish)
+     - A's job sends PSN 7 on plane 1, and plane 1 drops before the job ends.
+       The job is not restarted and ends, and PSN 7 is lost on plane 1. (With
+       rows still to send, the job waits for plane 1, which never rises in
+       ``messages_one_rising``.)
+     - replay complete
      - test=drop_under_load, test=failover
    * - ``FIX_HOLD``
      - A's job reads its state with one descriptor on chip, then a post of A
@@ -411,8 +531,10 @@ the model's own terms (A, B, C are connections).
      - forgotten connections
      - test=core_reset
    * - ``FIX_PLANE_MOVE``
-     - A posts PSN 7 on plane 0, then PSN 0 on plane 1. Plane 0 drops, and
-       the walk looks for slots on plane 0 only. PSN 7 is lost.
+     - A's job takes plane 1 for PSN 7, and a post of PSN 0 on plane 0 is
+       accepted while the window is open. The job sends PSN 7 and ends with
+       the slot on plane 0. Plane 1 drops, the walk looks for slots on plane 1
+       only, and PSN 7 is lost.
      - replay complete
      - test=failover, test=random
    * - ``FIX_CHAIN_BASE``
@@ -459,16 +581,99 @@ the model's own terms (A, B, C are connections).
        install and overtakes it.
      - descriptor not lost
      - test=miss_evict
+   * - ``FIX_POST_DOWN``
+     - A start post of A on plane 0 is transferred, plane 0 drops and rises
+       again, and the post is applied after a miss with plane 0 up. No job is
+       owed, and PSN 7, sent while plane 0 was down, is never replayed.
+     - replay complete
+     - test=failover_acks, section ``down_at_transfer`` (proposed)
+   * - ``FIX_PLAN_MOVE``
+     - A's job reads an empty range. A post of A on plane 0 is accepted before
+       the job takes plane 1 at its lane head, which moves the slot to plane 1.
+       The job ends, plane 0 drops, and the walk misses the post's PSN.
+     - replay complete
+     - test=failover_acks, section ``post_before_plane`` (proposed)
+   * - ``FIX_END_SKIP``
+     - A's job has copied its window when a start post of A reopens the window
+       at PSN 7. The ended job goes on and sends its old row of PSN 7, which
+       passes the discard test in the new window.
+     - order (replay without a job)
+     - test=failover_acks, section ``start_during_job`` (proposed)
+   * - ``FIX_WALK_ENDED``
+     - A start post ends A's job and owes a new one, which runs on plane 0
+       while the ended entry still waits in its lane. Plane 0 drops, the walk
+       skips A's busy slot, and PSN 7 is lost.
+     - replay complete
+     - test=failover_acks, section ``start_during_job_drop`` (proposed)
+   * - ``FIX_SETUP_SNOOP``
+     - A post, the sequencer's state read and an acknowledgment of A enter in
+       consecutive cycles. The acknowledgment writes in the cycle after the
+       read's result, and an entry that snoops only from the next cycle keeps
+       the old base.
+     - job base
+     - test=failover_acks, section ``ack_at_setup`` (proposed)
+   * - ``FIX_VICTIM_BUSY``
+     - A job entry for A's way waits for its state read when a miss of C takes
+       that way. The read then computes on C's window.
+     - newest value
+     - test=failover_evicted, section ``victim_vs_job`` (proposed)
 
 Results
 -------
 
-``make model`` was run on this machine with two threads. Every check ended with
-"No error found", and all 23 fault runs failed as expected, each within
-41 s. The sizes and times are in the tables above. The whole target took 13.6
-minutes, most of it in compiling a verifier for each of the 28 runs.
+``make model`` was run on this machine with ``MODEL_THREADS=3``, on a shared
+and loaded machine, with the models and ``block/model.mk`` of the commit that
+added the cover properties. Every size ended with "No error found", every
+cover of ``messages_two_drops`` was reached, and all 29 fault runs failed as
+expected, each within 69 s of checking. The whole target took 17 minutes
+(1,020 s), of which the six sizes took about 11 minutes and the fault runs the
+rest. The sizes and times in the tables above are from this run, and each time
+is the checker's own, without compiling the verifier. The run
+``fault_covers`` was added afterwards and run on its own: it failed as expected
+at 106,723 states on the cover "no plane up with a job in flight".
+
+.. list-table:: Fault runs of that run
+   :header-rows: 1
+
+   * - Switch off
+     - Size
+     - States to the error
+     - Failed property
+   * - ``FIX_POST_DOWN``
+     - ``messages_one_drop``
+     - 335
+     - replay complete
+   * - ``FIX_PLAN_MOVE``
+     - ``messages_two_drops``
+     - 79,378
+     - replay complete
+   * - ``FIX_END_SKIP``
+     - ``messages_one_drop``
+     - 16,943
+     - order (replay without a job)
+   * - ``FIX_WALK_ENDED``
+     - ``messages_two_drops``
+     - 9,065
+     - replay complete
+   * - ``FIX_SETUP_SNOOP``
+     - ``pipeline_jobs``
+     - 46,386
+     - job base
+   * - ``FIX_VICTIM_BUSY``
+     - ``pipeline_jobs``
+     - 86,222
+     - newest value
+
+The other 23 switches failed as before, each on the property in its row of the
+counterexample table. ``FIX_TABLE_REUSE`` took longest (778,095 states, 69 s),
+since a liveness failure is found only after the whole state space is built.
 
 Not checked: the models run at the reduced sizes above, so a fault that needs
-more than seven sender offers, three connections or two ways is outside them.
-The testbench runs named above are written from this document and had not been
-run against RTL when the models were checked.
+more than seven sender offers, three connections, two ways, two job entries or
+two lanes is outside them. The row and region level of the sequencer (pairs,
+staging regions, credits, the third lane) is left to the testbench. The
+testbench runs and sections named above are written from this document; the
+sections marked "proposed" do not exist yet, and none had been run against RTL
+when the models were checked. The RTL at the time of this run still judges a
+post's plane only at its application, chains from the end PSN and does not
+treat a plane move as owing a job.
