@@ -3,19 +3,7 @@
 # Rows are cut back to its west edge so that taps and rails stay out of it.
 set keep_x0 [expr {$core_x1 - $keepout}]
 set keep_y1 [expr {$core_y0 + $keepout}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_y0 [expr {[$box yMin] / double($dbu)}]
-  if {$row_y0 >= $keep_y1 - 1e-6} { continue }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set origin_x [lindex [$row getOrigin] 0]
-  set origin_y [lindex [$row getOrigin] 1]
-  set sites [expr {int(floor(($keep_x0 - $origin_x / double($dbu)) / $site_width + 1e-9))}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
-}
+cut_rows [list $keep_x0 $core_y0 $core_x1 $keep_y1]
 set keepout_box [list [um $keep_x0] [um $core_y0] [um $core_x1] [um $keep_y1]]
 set blockage [odb::dbBlockage_create $block {*}$keepout_box]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
@@ -91,33 +79,33 @@ foreach inst [concat $banks $fills $tags $states] {
   $inst setPlacementStatus FIRM
 }
 
-# TAPS
-# End caps are tap cells as well, so every row piece beside a macro is tapped
-# at both ends however short it is.
-tapcell -distance 20 -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
-  -halo_width_x $halo -halo_width_y $halo
-
 # PIN ACCESS
 # The fill buffers and the tag and slot-state arrays sit among the logic
 # with up to 150 signal pins on one edge. A strip in front of that edge
-# takes no cells, so that the pin wires have room to fan out. The strip
-# starts past the end caps, which the taps put against the halo.
+# takes no cells, so that the pin wires have room to fan out. The rows are
+# cut there before the taps go in, so the end caps stand at the far side of
+# the strip. A hard placement blockage there caught any periodic tap that
+# the die size put inside the strip, which stopped detailed placement.
 set pin_strip 3.0
-set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
-set strip_gap [expr {$halo + $tap_width + $site_width}]
 foreach inst [concat $fills $tags $states] {
   set box [$inst getBBox]
   set y0 [expr {[$box yMin] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
   if {[$inst getOrient] eq "MY"} {
-    set x0 [expr {[$box xMax] / double($dbu) + $strip_gap}]
-    set x1 [expr {$x0 + $pin_strip}]
+    set x0 [expr {[$box xMax] / double($dbu)}]
+    set x1 [expr {$x0 + $halo + $pin_strip}]
   } else {
-    set x1 [expr {[$box xMin] / double($dbu) - $strip_gap}]
-    set x0 [expr {$x1 - $pin_strip}]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x0 [expr {$x1 - $halo - $pin_strip}]
   }
-  create_blockage -region [list $x0 $y0 $x1 $y1]
+  cut_rows [list $x0 $y0 $x1 $y1]
 }
+
+# TAPS
+# End caps are tap cells as well, so every row piece beside a macro is tapped
+# at both ends however short it is.
+tapcell -distance 20 -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
 
 # PINS
 set corner_gap 3.0

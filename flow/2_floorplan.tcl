@@ -73,6 +73,24 @@ make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 # The block's own keep-out, macros, taps, pins and power grid.
 source $block_floorplan
 
+# A tap under a hard blockage stops detailed placement two stages later, so
+# it stops the floorplan here.
+set buried {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { continue }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { continue }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      lappend buried [$inst getName]
+    }
+  }
+}
+if {[llength $buried] > 0} {
+  error "[llength $buried] taps under a placement blockage: [lrange $buried 0 4]"
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_design_area
 write_db $results/2_floorplan.odb

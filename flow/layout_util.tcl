@@ -210,3 +210,33 @@ proc set_cut_resistance {} {
     error "no via resistance in $::tech_layer_rc"
   }
 }
+
+# Takes the sites under a box {x0 y0 x1 y1} (microns) out of every row that
+# it crosses, leaving the row pieces to its west and east. Taps placed later
+# then end each piece at the box, as they do at a macro.
+proc cut_rows {box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  lassign [lmap value $box {um $value}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1} { continue }
+    if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} { continue }
+    set name [$row getName]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set count [$row getSiteCount]
+    set west [expr {max(0, min($count, ($x0 - $origin_x) / $step))}]
+    set east_first [expr {max(0, ($x1 - $origin_x + $step - 1) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $west $step
+    }
+    if {$east_first < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $step}] $origin_y \
+        $orient HORIZONTAL [expr {$count - $east_first}] $step
+    }
+  }
+}
