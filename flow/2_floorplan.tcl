@@ -41,10 +41,28 @@ set core_width [expr {sqrt($core_area * $aspect)}]
 # Width on 0.432 um (sites and M5 tracks), height on 2.16 um (rows and M4 tracks).
 set core_width [expr {round($core_width / 0.432) * 0.432}]
 set core_height [expr {round($core_width / $aspect / 2.16) * 2.16}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "SIZE cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
-puts [format "SIZE core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "SIZE derived core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height \
+  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+
+# OUTLINE OF RECORD
+# A block that gives its die as outline_die (width and height in um) keeps
+# that outline whatever its netlist, so that an ECO or a later netlist
+# cannot move it. Without it the derived size above is used.
+if {[info exists outline_die] && [llength $outline_die] > 0} {
+  lassign $outline_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  if {abs($core_width / 0.432 - round($core_width / 0.432)) > 1e-6 || abs($core_height / 2.16 - round($core_height / 2.16)) > 1e-6} {
+    error "outline of record $die_width x $die_height um leaves a core off the 0.432 x 2.16 um grid"
+  }
+  set outline_kind record
+} else {
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set outline_kind derived
+}
+puts [format "SIZE core %.3f x %.3f um, die %.3f x %.3f um (%s outline)" $core_width $core_height $die_width $die_height $outline_kind]
 
 initialize_floorplan -site $tech_site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -90,6 +108,22 @@ foreach blockage [$block getBlockages] {
 if {[llength $buried] > 0} {
   error "[llength $buried] taps under a placement blockage: [lrange $buried 0 4]"
 }
+
+# STARTING UTILIZATION
+# Cells, taps and macros over the core less the keep-out, for the outline in
+# force. It is kept in the database for the placement check.
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set free_area [expr {$core_width * $core_height - $keepout * $keepout}]
+set start_utilization [expr {100.0 * $used_area / $free_area}]
+odb::dbDoubleProperty_create $block starting_utilization $start_utilization
+odb::dbDoubleProperty_create $block utilization_area $free_area
+odb::dbStringProperty_create $block outline $outline_kind
+puts [format "SIZE starting utilization %.2f%% over %.1f um2 (%s outline), target %.0f%%" \
+  $start_utilization $free_area $outline_kind [expr {100 * $utilization}]]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_design_area

@@ -75,6 +75,27 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# UTILIZATION
+# The floorplan's starting figure against the outline in force, and the
+# figure after placement and its repairs.
+set outline [odb::dbStringProperty_find $block outline]
+set start [odb::dbDoubleProperty_find $block starting_utilization]
+set free_area [odb::dbDoubleProperty_find $block utilization_area]
+if {$outline eq "NULL" || $start eq "NULL" || $free_area eq "NULL"} {
+  puts "SIZE the floorplan left no starting utilization in the database"
+  incr faults
+} else {
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set die [$block getDieArea]
+  puts [format "CHECK die %.3f x %.3f um (%s outline), starting utilization %.2f%%, placed %.2f%%" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [$outline getValue] \
+    [$start getValue] [expr {100.0 * $used_area / [$free_area getValue]}]]
+}
+
 if {$faults > 0} {
   error "$faults faults in the placed design"
 }
