@@ -99,12 +99,11 @@ on-chip count ``c`` (all PSN arithmetic is modulo 2^24) has one outcome:
        descriptor ``p - 8`` is first written to its ring slot
 
 An accepted post sets the connection's plane to the post's plane. When that
-plane is down (``plane_up`` low), a failover job is started for the connection,
-as below. The plane is judged when the post is applied, which is a few cycles
-after its transfer, or later when the post waits behind a miss of its port.
-A post whose plane rises between its transfer and its application therefore
-gets no job. This is an open point: a descriptor sent on a plane while it was
-down may expect a replay whatever the plane did since.
+plane is sampled low at the post's transfer, or drops at any later sample
+before the post is applied, a failover job is started for the connection, as
+below. The post is applied a few cycles after its transfer, or later when it
+waits behind a miss of its port, so a post whose plane rises again in that time
+still gets its job. A post that is dropped gets none.
 
 Plane status (north)
 --------------------

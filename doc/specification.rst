@@ -20,8 +20,9 @@ window and a 32-byte context record, and is fetched back when it is used again.
 When a plane drops, the failover sequencer gives every open window on that plane
 a job. A job moves its connection to a plane that is up and sends the window
 from its base on that plane's reissue port. The host part of the window is read
-back over AXI and the on-chip part is copied from the banks. Both pass through
-two staging buffers that carry two descriptors a cycle.
+back over AXI into two staging buffers, and the on-chip part is copied from the
+banks into them or straight toward the reissue queues. Up to 16 jobs are in
+flight, so the replay carries two descriptors a cycle.
 
 The block is one flat hardened level named ``rdc`` with top module
 ``rdc_top``. We use no partitions, since at about 50,000 cells and 14 macros a
@@ -195,7 +196,8 @@ Units
      - AXI4 master, spill queue, outstanding-write table
    * - failover sequencer
      - ``rdc_failover``
-     - drop detection, walk, jobs, staging buffer control, discard
+     - drop detection, walk, 16 job entries, three lanes, staging buffer
+       control, window copies, discard
    * - register ring
      - ``rdc_reg_ring``
      - ring node, registers, crossings to the core
@@ -267,9 +269,10 @@ When count is below 8 it rises by one. At count 8 the oldest on-chip descriptor
 (PSN ``p - 8``) sits at the same bank and address, so the bank reads it before
 the write and it leaves as a 16-byte write to its ring slot.
 
-An accepted post whose plane is down starts a failover job for its connection.
-When the slot already has a running job, its follow bit is set instead (see
-chained jobs below).
+An accepted post whose plane is down at its transfer, or drops before the post
+is applied, starts a failover job for its connection. When the slot already has
+a job that has read its state, its follow bit is set instead (see posts naming a
+down plane under failover).
 
 Acknowledgment
 ~~~~~~~~~~~~~~
@@ -412,104 +415,344 @@ the rules of the interface note.
 Failover
 --------
 
-Walk and jobs
+The sequencer keeps up to 16 jobs in flight. A job replays one connection's
+window on one plane that is up. Its state read, its host reads and its window
+copy are issued while earlier jobs still send, and three lanes send the rows of
+three jobs at once, each on its own plane. A row is one aligned pair of PSNs
+(two descriptors, one ring beat). One row a cycle leaves the sequencer toward
+the reissue queues, which is the fill bus rate.
+
+Walk and pending set
+~~~~~~~~~~~~~~~~~~~~
+
+``plane_up`` is sampled on ``clk``. A bit seen high and then low is a drop. The
+cycle after the drop the walk marks every valid open slot on the dropped plane
+busy, from the summary flops in one cycle. It skips a busy slot and the slot
+that the miss handler holds as a victim. Every table entry on the dropped plane
+gets its refetch bit, and the sequencer hands it to the miss handler, which
+fetches it into a slot that is not busy and marks it busy there. This also
+holds when an operation of the connection fetches it first, and when the plane
+has come up again meanwhile. A post that owes a job (see posts naming a down
+plane below) marks its slot busy in the same way.
+
+A busy slot without a job entry waits in the pending set (256 flops). While a
+plane is up and an entry is free, the lowest pending slot takes an entry and
+leaves the set. While no plane is up, no slot takes an entry.
+
+Job entries
+~~~~~~~~~~~
+
+Each of the 16 entries holds one job in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - phase
+     - 3
+     - free, read (state read requested), wait (state read in the pipeline),
+       setup (range worked out), place (waiting for lane rows), run
+   * - slot
+     - 8
+     - the job's slot
+   * - qpn
+     - 24
+     - from the tag, for the ring address and the reissue data
+   * - from
+     - 24
+     - first PSN of the job: the base, or the end of the job before for a
+       chained job
+   * - split
+     - 24
+     - ``head - count`` at the state read, the first on-chip PSN
+   * - end
+     - 24
+     - the head at the state read, one past the last PSN of the job
+   * - base
+     - 24
+     - the slot's base, kept current from the state write port
+   * - number
+     - 4
+     - job number, modulo 16
+   * - old plane, new plane
+     - 2 + 2
+     - the plane the connection is moved from, and the plane the job sends on
+   * - post plane
+     - 2
+     - the plane of the last post accepted for the slot since the state read
+   * - lane, first row
+     - 2 + 6
+     - the lane and the job's first reserved row in that lane's region
+   * - host rows, chip rows
+     - 8 + 3
+     - rows of the host part (up to 129) and of the on-chip part (up to 5)
+   * - flags
+     - 9
+     - planed, copied, direct, dead, ended, follow, chained, rebased, held
+
+That is 169 bits an entry, 2,704 flops for the 16. The entry is free again when
+its job has ended and its last row has left the row pipeline.
+
+Jobs in flight
+~~~~~~~~~~~~~~
+
+A job lives from its state read to its last row. Its state read takes the
+arbitration turn and stages 1 to 6 (6 cycles), setup and placement 2, the read
+request and the engine's wait stage 2, the read latency ``L``, the beats of its
+host part (up to 8 in the failover run) and 2 more before a row can be read.
+Its rows then leave at the lane's share of the reader, one row in three
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (host + on chip)
+     - Rows
+     - Life at ``L`` = 32 (cycles)
+   * - 10 (2 + 8)
+     - 1 + 4 or 2 + 5
+     - about 60
+   * - 16 (8 + 8)
+     - 4 + 4 or 5 + 5
+     - about 75
+
+With a mean window of 13 descriptors, two descriptors a cycle start a job
+every 6.5 cycles, so ``rate x life / window = 2 x 68 / 13``, about 11 jobs, are
+in flight at ``L`` = 32. We keep 16 entries, which leaves room for the lanes'
+imbalance and for slots that wait for lane rows, and which set the first limit
+on the latency below.
+
+State reads and setup
+~~~~~~~~~~~~~~~~~~~~~
+
+An entry in phase read requests one pipeline operation that reads the slot's
+base, head and count, and the tag for the QPN. The sequencer is a requester of
+the arbiter, which gives it a turn in every eight cycles at worst and in every
+six with every port busy. State reads of several entries can be in the
+pipeline at once. Results return at stage 6 in grant order and are matched to
+their entry by slot.
+
+At the result the entry takes ``from``, ``split = head - count``, ``end =
+head`` and ``base``, and the next job number, and the job counts in JOBS. A
+state read is not repeated when no plane is up: the job is placed and waits for
+its plane at the head of its lane. A chained job takes the end of the job
+before as ``from``, unless a start post was accepted for the slot since that
+job's state read, or that end lies past the head, and then takes the base.
+
+The host part is ``[from, split)`` and the on-chip part ``[split, end)``. The
+host rows are the pairs from ``from`` to ``split - 1`` and the on-chip rows the
+pairs from ``split`` to ``end - 1``. When ``split`` is odd, its pair is both the
+last host row and the first on-chip row, and each copy of it sends only the
+half that belongs to its part. No row is merged.
+
+Lanes and staging rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane sends its jobs in order and owns a region of 42 staging rows. Row
+``k`` (0 to 41) of lane ``l`` lies in buffer ``k mod 2`` at address ``21 l +
+k / 2``, so consecutive rows of a lane alternate between the buffers. A region
+is a circular queue: rows are reserved at its tail and freed at its head, in
+the order in which the lane reads or skips them.
+
+A job in phase place goes to the lane with the fewest rows reserved, when that
+lane has room for its rows, and takes its rows there: the host rows first and
+then the on-chip rows. Entries are placed in the order of their state reads. A
+host part of more than 32 rows is reserved in pieces of up to 32 rows, the next
+piece once the lane has room for it, and the on-chip rows come with the last
+piece. A lane takes a further job only once the job before it has reserved all
+its rows, so a region never holds two jobs' rows interleaved. A job is placed
+once all its rows are reserved.
+
+Host reads go out in placement order, for one piece at a time, in bursts of up
+to 8 beats that are split at the end of the ring. A burst's rows are reserved
+before it goes out, because read data has no backpressure. A queue of 16
+bursts (lane, first row, beats) follows the bursts in flight and gives each
+returning beat its row. The engine allows 16 read bursts in flight, twice the
+8 it had, so that the AXI side does not set the latency limit (see
+throughput).
+
+Window copies
 ~~~~~~~~~~~~~
 
-``plane_up`` is sampled on ``clk``. A bit seen high and then low starts a walk.
-The walk reads eight summary entries a cycle, so it covers the 256 slots in 32
-cycles and then the table in 8. Every valid open slot on a dropped plane is
-marked busy. Every table entry on a dropped plane gets its refetch bit, and the
-sequencer hands it to the miss handler, which fetches it into a slot that is
-not busy and marks it busy there. This also holds when an operation of the
-connection fetches it first, and when the plane has come up again meanwhile. A plane that drops during a walk is walked in
-a following pass.
+Every job's on-chip part passes the window register, either early into its
+reserved rows or late and straight toward the reissue queues:
 
-A job starts with one pipeline operation, which reads the tag (for the QPN in
-the reissue data) and the base, head and count. A job is pending until that
-state read and running after it. Every job start, restarts and chained jobs
-included, counts in JOBS and takes the next job number. The sequencer is a
-requester of the arbiter, so it gets a turn in every six cycles while jobs
-wait, within the guaranteed one in eight. At its start a job takes a plane
-round-robin over the planes that are up, skipping the plane of the other
-running job while another plane is up, and records it as the slot's plane.
-Choosing at the start rather than at the walk means that no job starts on a
-plane that dropped in between.
+- Early copy. The window is read, loaded into the window register three cycles
+  later, and its beats are written one a cycle over the read bus into the job's
+  on-chip rows. The job is then copied.
+- Direct copy. When the lane has sent every host row of the job and the window
+  is not yet copied, the lane takes the window register itself. Its beats go
+  from the read bus into the row pipeline in place of a staging row, and the
+  job's reserved on-chip rows are skipped.
 
-A job covers PSNs from its base to its end, the head at its start. The host part
-``[base, head - count)`` is read from the ring in bursts of up to 256 bytes, and
-the on-chip part ``[head - count, head)`` is then copied from the banks with one
-window read as four rows. A row that holds PSNs of both parts is merged from
-both before it is written.
+One window is in the register at a time, and the miss handler's own window
+reads go first. The copy selector takes the job with a held post when it is
+placed, then the oldest placed job that is neither copied nor dead. It serves
+that job direct when its lane has already reached its on-chip part, and early
+otherwise. Early copies run ahead while the staging buffers have spare cycles.
+When they fall behind, lanes reach their on-chip parts first and the copies go
+direct, which takes their writes and reads off the buffers. At two descriptors
+a cycle with the failover run's windows, the buffers then see about 1.3
+accesses a cycle of their 2.
 
-Staging buffers and interleave
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A window read needs a cycle in which stage 6 does not read a bank for an
+overflow spill. The sequencer's state reads make such cycles. While a copy
+waits and no state read is due, the sequencer takes an empty turn, which
+reaches stage 6 five cycles later as the gap. The next window read may go out
+while the previous early copy still has three beats to write, because the
+register is reloaded three cycles after the read. A direct copy keeps the
+register until its last beat has left. When a post is held for another job
+meanwhile, the direct copy's remaining beats are written into its own reserved
+on-chip rows as in an early copy, and its lane reads them from there, so the
+register is free within five beats whatever the reissue ports do.
 
-The two 64x256 staging buffers alternate: one is written while the other is
-read toward the reissue queues. A row is one aligned beat (two descriptors).
-Reissue ports carry one descriptor a cycle, so the sequencer runs two jobs at
-once on two planes. In each buffer the even rows belong to one running job and
-the odd rows to the other. The read side reads rows in order, so each plane
-queue takes a row every other cycle and the two together carry two descriptors
-a cycle at any ``REISSUE_DEPTH``. With one plane up, one job runs at a time.
-A read waits while its queue has fewer than two free entries, which stalls both
-jobs.
+Staging buffer ports
+~~~~~~~~~~~~~~~~~~~~
 
-Discard and posts during a job
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each buffer is single-port, so it does one read or one write a cycle. Every
+macro input comes from a flop beside the buffers, so an access is decided one
+cycle before the macro sees it. In each cycle and buffer:
 
-Each descriptor is checked as it leaves the staging buffer against the job's
-current base and its end. The check uses the PSN of its place in the job's
-range, since a descriptor is carried unchanged and its own fields are not read.
-A bank position that a later post has overwritten belongs to a PSN that was
-acknowledged before the overwrite, so this check discards it. The sequencer snoops the
-state write port for its two job slots, so an acknowledgment during the fill
-discards what it covers (counted in DISCARDED). Descriptors outside the job's
-range in a row are dropped without being counted.
+#. A returning read beat writes its row. It cannot wait, and its buffer is
+   known in the cycle of the decision, since the engine's read data leaves a
+   register.
+#. Else an early-copy beat writes its row. The beat stays in the read bus
+   register until its buffer is free, and the next beat is not selected
+   before.
+#. Else the reader may read the buffer.
 
-- The last bit is set on the descriptor of PSN ``end - 1``. When that one is
-  discarded, no descriptor of the job carries it.
-- Posts to a busy slot are accepted. Once the job is running they lie past
-  its end and are not part of it.
-- From the job's state read until its on-chip copy is done, a post to the slot
-  at count 8 would spill a descriptor that the job will copy from the banks.
-  Such a post is held at stage 5 like a waiting miss and re-enters when the
-  copy is done, and the post port stays held meanwhile.
-- A post with the start bit to a busy slot ends the job. What the job has not
-  yet sent is discarded.
+The reader therefore takes the lane whose next row lies in a buffer that is
+free in that cycle. A direct row uses no buffer.
 
-Chained jobs, restart and no plane up
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reader and planes
+~~~~~~~~~~~~~~~~~
 
-- A post accepted for a busy slot whose job has read its state and whose plane
-  is down sets the follow bit. When the job ends, a further job starts from the
-  first job's end PSN to the head at its own start. A pending job needs no
-  follow bit, because its range is fixed when it starts. A post accepted in
-  the cycle in which the job ends, before its busy bit has cleared, also sets
-  the follow bit. A chained job starts from the connection's base instead of
-  the first job's end when a post with the start bit was accepted for the
-  slot after the first job's state read, or when that end PSN lies past the
-  head.
+The reader sends one row a cycle from the lanes, round-robin over the lanes
+whose next row is ready: written in staging, or the next beat of the window
+register for a direct copy. Each lane keeps a ready bit for each of its 42
+rows, set by the write and cleared by the read. The job at the head of a lane
+takes its plane when its first row is about to be read, round-robin over the
+planes that are up, skipping the planes of the other lanes' jobs while another
+plane is up. The slot records the plane then (new plane), and the job is
+planed. No job takes a plane that is down, and a job without a plane sends
+nothing.
+
+A row goes out only when the plane's queue has a credit for each descriptor
+that it sends. The sequencer keeps ``REISSUE_DEPTH + 1`` credits a plane (the
+queue and the port register), takes them when it reads the row and gets one
+back for each transfer on the port and for each descriptor found not to be sent.
+A drop of the plane sets its credits back to ``REISSUE_DEPTH + 1``.
+
+The row pipeline has three stages after the read decision: the macro input
+flops (or the beat select of a direct copy), the row with its compare against
+the job's base, and the output register, whose 256-bit output runs east and
+writes the plane's queue. A direct beat is selected one cycle after its read
+decision, so both sources reach the compare in the same cycle.
+
+Discard and acknowledgments during the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each descriptor is checked at the compare stage against its job's current base
+and its part's range. The check uses the PSN of its place in the row, since a
+descriptor is carried unchanged and its fields are not read. Every entry snoops
+the state write port for its slot, so an acknowledgment applied before the
+descriptor reaches the compare stage discards it (counted in DISCARDED). A
+state write in the cycle of the state read's setup is newer than the read, and
+the entry takes its base. Descriptors outside their part's range in a row are
+dropped without being counted. A bank position that a later post overwrote
+belongs to a PSN that was acknowledged before the overwrite, so the base check
+also discards it.
+
+The last bit is set on the descriptor of PSN ``end - 1``. When that one is
+discarded, no descriptor of the job carries it. The host bit is set on the
+descriptors of host rows.
+
+Posts during a job
+~~~~~~~~~~~~~~~~~~
+
+- Posts to a busy slot are accepted. Once the job has read its state they lie
+  past its end and are not part of it. An accepted post sets the entry's post
+  plane.
+- From the job's state read until its window is copied (early copy written, or
+  direct copy loaded into the register), a post to the slot at count 8 would
+  spill a descriptor that the job will copy from the banks. Such a post is held
+  at stage 5 like a waiting miss, the entry is marked held, and the post
+  re-enters when the copy is done. The copy selector takes a held job first,
+  so the hold lasts one window read, its gap and at most five beats, about 12
+  cycles, once the job is placed, and at most five beats more when a direct
+  copy holds the register. A job that waits for lane rows is placed before any
+  later job, so before it is placed the hold is bounded by the rows that the
+  lanes free, and not by the length of the job.
+- A spill after the copy writes a ring slot of the on-chip part, which a host
+  read of the job covers only in the odd half of its last beat. The engine's
+  wait mask and write order keep such a read ahead of the write on the bus or
+  behind its response, and the job does not use that half.
+- A post with the start bit to a busy slot ends the job (ended flag). What the
+  job has not yet sent is dropped and not counted. Its lane skips its rows as
+  for a dead entry, so the lane stays in order, and the busy bit clears when
+  the entry is free, unless the follow bit is set.
+
+Posts naming a down plane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A post owes a job when its plane is down at its transfer, or drops at any
+sample until the post is applied. The post port register sets a down bit from
+the ``plane_up`` sample of the transfer cycle, and the bit is held with the post
+in its port queue entry and in the pipeline, where every drop of the post's
+plane sets it. An accepted post with its down bit set, or whose plane is down
+when it is applied, marks its slot busy or, on a busy slot whose job has read
+its state, sets the entry's follow bit. A descriptor that was sent on a down
+plane is therefore replayed even when the plane rose before the post was
+applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
+
+Chained jobs, drops and no plane up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A post that owes a job to a busy slot whose job has read its state sets the
+  follow bit, also in the cycle in which the job ends. A pending job needs no
+  follow bit, because its range is fixed at its state read.
 - A post to a busy slot can move the connection to another plane that is up.
   When that plane drops while the job holds its range, the walk skips the busy
-  slot, so the drop sets the follow bit instead. A job does not end in a cycle
-  with a drop, so that this compare, made a cycle later from flops, still
-  finds it.
-- When the plane of a running job drops, the job's rows are skipped in both
-  staging buffers, that plane's reissue queue and port register are flushed,
-  and read data still owed to the job is taken and dropped. The job then
-  restarts with a new state read, from the current base to the head at the
-  restart, on another plane. A restart clears the follow bit, since it covers
-  the same range.
-- With no plane up, jobs stay pending with their slots busy until a plane
-  rises. A job takes its plane when its state read returns. When no plane is
-  up at that moment, the result is dropped, so the job is not counted in JOBS
-  and takes no job number, and the state is read again, from the current base
-  as a restart does, once a plane has risen.
-- A job ends when its last row has left the staging buffer. Its slot's busy
-  bit then clears, unless the follow bit starts another job.
+  slot, so the drop sets the follow bit of an entry whose post plane is the
+  dropped one and differs from its new plane. A job that takes its plane after
+  such a post has moved the connection itself, and the post plane no longer
+  counts.
+- When the job ends with its follow bit set, its slot stays busy and its entry
+  goes back to phase read for the chained job (chained flag), keeping the end
+  PSN as the chain's start. The old plane of a chained job is the post plane.
+- When the plane of a planed job drops, that plane's reissue queue and port
+  register are flushed, and every entry on that plane is marked dead. A dead
+  entry's host reads complete and its copy is skipped. Its lane skips its rows
+  once their read data has landed, and nothing of it is sent or counted. Its
+  slot goes back to the pending set at once, so a new entry restarts the job
+  from the current base on another plane. A restart clears the follow bit,
+  since it covers the same range. Jobs that have no plane yet are not
+  affected. A dead or ended entry never reads state, so no two entries that
+  read state hold one slot, and a state read's result finds its entry by slot.
+- A second drop while a restart is pending or running is handled in the same
+  way: the restarted entry is dead only if it had taken the dropped plane.
+- With no plane up, pending slots take no entry, placed jobs wait at their lane
+  heads without a plane, and their slots stay busy until a plane rises.
+- A job ends when its last row has left the row pipeline. Its slot's busy bit
+  then clears, unless the follow bit starts another job or the entry is dead.
+  A job does not end in a cycle with a drop, so that the compare of the post
+  plane, made a cycle later from flops, still finds it.
 
 A flush lowers ``reissueN_valid`` without a transfer. This is the one case in
 which the port breaks the valid/ready rule, and only on a plane that is down.
+The drop is seen two cycles after ``plane_up`` falls, so up to two
+descriptors of a flushed job can still be sent in those cycles.
+
+Core reset
+~~~~~~~~~~
+
+The core reset clears the pending set, every entry, the lanes' pointers and
+ready bits, the burst queue, the credits, the copy selector and the plane
+samples. Read data owed for bursts in flight is not awaited, because the fabric
+port resets with the core. The staging buffers and the window register are not
+cleared, since every row is written before its ready bit is set.
 
 Register ring and crossings
 ---------------------------
@@ -597,7 +840,7 @@ Memories
      - 1RW
      - 33.25 x 46.8
      - 3,112.2
-     - fill staging buffers
+     - fill staging buffers, three lane regions of 42 rows
    * - total
      - 14
      -
@@ -658,6 +901,16 @@ and 54% utilization over the core less the keep-out::
 
 The die is 250 x 178 um (44,500 um2). The 35 x 35 um keep-out at the
 south-east corner gets a placement blockage and routing blockages on M1 to M7.
+
+The failover sequencer with 16 jobs in flight adds job state and control to
+the frozen RTL's 78,180 synthesized cells. We estimate it at about 8,500 cells:
+3,300 flops (the entries' 2,704, the lanes' ready bits and pointers, the burst
+queue and the credits) and about 4,800 cells of snoop compares and of the
+selects that bring a job's fields to the host reader, the copy selector, the
+lane heads and the compare stage. About 2,500 of them replace the single job's
+state and control, so the block grows by about 6,000 cells (estimate). There
+are no row queues in flops. At 54% the die stays within the locked outline
+goal of 66,300 um2.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -959,24 +1212,89 @@ In the failover run one plane drops with the other three up and every reissue
 ready high. At least 32 connections on the dropped plane are resident with
 windows of 10 and 16 descriptors, eight of them on chip and the rest spilled.
 The post port offers one post a cycle to full windows on the surviving planes
-throughout. The peak is two descriptors a cycle, so 1,900 allows 5% for job
-starts and buffer turns. The run also prints ``failover_posts_per_kcycle``, the
-posts accepted per 1,000 cycles over the same span, which has no goal and shows
-that the posts are not halved (DR9).
+throughout, and the acknowledgment ports are idle. The peak is two descriptors
+a cycle, so 1,900 allows 5% for the first and last jobs, when fewer than three
+lanes hold rows, and for cycles in which no lane's next row is in a free buffer.
+
+The run also prints ``failover_posts_per_kcycle``, the posts accepted per
+1,000 cycles over the same span, which has no goal and shows that the posts
+are not halved (DR9). We expect about 830:
+
+- At two descriptors a cycle and 13 descriptors a job the sequencer takes
+  ``2,000 / 13 = 154`` turns per 1,000 cycles for state reads, and the post port
+  takes the others.
+- Window reads use the stage-6 gaps of those state reads, one per job, so they
+  cost the posts no further turn while the state reads keep pace with the
+  copies.
+- Spill-queue and write-buffer holds cost about 1%, as in the workload run.
+- A post to a busy slot at count 8 is held for about 12 cycles, but the run
+  posts only to connections on the surviving planes, so none is held.
 
 For both figures the memory model takes every address and data beat at once,
 returns read data 32 cycles after the read address at one beat a cycle, and
-answers a write 8 cycles after its last beat. A staging buffer is read out in 64
-cycles at the full rate, so the reads for the next buffer are back before it is
-needed.
+answers a write 8 cycles after its last beat.
+
+Read latency
+~~~~~~~~~~~~
+
+The failover rate holds at the model's 32 cycles, and up to a limit set by
+three resources. With the failover run's windows (13 descriptors and about 6.5
+reserved rows a job, 1.1 bursts a job):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Need at two descriptors a cycle
+     - Latency ``L`` at which it runs out
+   * - staging rows, 42 a lane
+     - a lane sends one row in three cycles, and a row is reserved about
+       ``L + 16`` cycles before it is read, so ``(L + 16) / 3`` rows a lane
+     - about 110 cycles
+   * - job entries, 16
+     - a job every 6.5 cycles, living ``L + 36`` cycles
+     - about 68 cycles
+   * - read bursts in flight, 16
+     - 0.17 bursts a cycle, each in flight ``L + 8`` cycles
+     - about 86 cycles
+
+The staging rows alone would carry the full rate up to a latency of about 110
+cycles, that is 126 cycles of a lane's output less the reservation lead of a
+job. The 16 entries are the first limit, so the rate holds up to a read latency
+of about 65 cycles. Beyond it the rate falls as ``16 x 13 / (L + 36)``
+descriptors a cycle.
 
 Reissue queue depth
 -------------------
 
 ``REISSUE_DEPTH`` (2 to 6, planned 4) is the main area lever. One entry costs
 four planes of 160 bits, 640 flops with their read select, or about 1,000 cells
-(estimate). The interleave sends each plane a row every other cycle, so the
-failover figure does not depend on the depth.
+(estimate).
+
+The failover figure depends on the depth through the credits. A descriptor
+holds its credit from the read decision to its transfer on the port, 5 cycles
+for the first of a row and 6 for the second. With three lanes on three planes
+each plane takes two descriptors every three cycles, which needs
+``5.5 x 2 / 3 = 3.7`` credits a plane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REISSUE_DEPTH``
+     - Credits a plane
+     - Expected ``failover_desc_per_kcycle``
+   * - 2
+     - 3
+     - about 1,600 (three planes at ``3 / 5.5`` descriptors a cycle)
+   * - 4
+     - 5
+     - the full rate, about 1,950
+   * - 6
+     - 7
+     - the full rate, about 1,950
+
+With two planes up each of them takes a descriptor a cycle, which needs 5.5
+credits, so the rate then falls below two descriptors a cycle even at depth 4.
 
 The first synthesis runs at 4. When its cell count exceeds 55,000 (10% over
 plan), the depth goes to 2, provided that the depth sweep meets both goals
