@@ -64,7 +64,7 @@ module rdc_axi_engine (
 
   localparam int SPILL_DEPTH = 16;
   localparam int BURST_DEPTH = 4;
-  localparam int READ_DEPTH = 8;          // read bursts in flight
+  localparam int READ_DEPTH = 16;         // read bursts in flight
 
   logic reads_open;
 
@@ -574,15 +574,15 @@ module rdc_axi_engine (
 
   // READ TAGS
   logic [3:0] tag_entry [READ_DEPTH];
-  logic [2:0] tag_write;
-  logic [2:0] tag_read;
-  logic [3:0] tag_count;
-  logic [3:0] tag_count_next;
+  logic [3:0] tag_write;
+  logic [3:0] tag_read;
+  logic [4:0] tag_count;
+  logic [4:0] tag_count_next;
   logic       tag_pop;
   logic       tag_clk;
 
   assign tag_pop = r_taken & rdata_last;
-  assign tag_count_next = tag_count + {3'd0, read_go} - {3'd0, tag_pop};
+  assign tag_count_next = tag_count + {4'd0, read_go} - {4'd0, tag_pop};
   assign rdata_tag = tag_entry[tag_read];
 
   rdc_clock_gate u_tag_gate (
@@ -594,9 +594,9 @@ module rdc_axi_engine (
 
   always_ff @(posedge tag_clk) begin
     if (rst) begin
-      tag_write <= 3'd0;
-      tag_read <= 3'd0;
-      tag_count <= 4'd0;
+      tag_write <= 4'd0;
+      tag_read <= 4'd0;
+      tag_count <= 5'd0;
       tag_room <= 1'b0;
     end
     else begin
@@ -605,11 +605,11 @@ module rdc_axi_engine (
       if (tag_pop)
         tag_read <= tag_read + 1'b1;
       tag_count <= tag_count_next;
-      tag_room <= tag_count_next != 4'(READ_DEPTH);
+      tag_room <= tag_count_next != 5'(READ_DEPTH);
     end
   end
 
-  assign reads_open = tag_count != 4'd0;
+  assign reads_open = tag_count != 5'd0;
 
   always_ff @(posedge tag_clk) begin
     if (read_go)
@@ -617,7 +617,7 @@ module rdc_axi_engine (
   end
 
   // IDLE
-  assign idle = (spill_held == 5'd0) & (burst_held == 3'd0) & ~pending & ~in_burst & ~request_valid & ~wait_valid & (tag_count == 4'd0) & ~axi_arvalid & ~r_taken & ~b_taken;
+  assign idle = (spill_held == 5'd0) & (burst_held == 3'd0) & ~pending & ~in_burst & ~request_valid & ~wait_valid & (tag_count == 5'd0) & ~axi_arvalid & ~r_taken & ~b_taken;
 
   // CHECKS
   always_ff @(posedge clk) begin

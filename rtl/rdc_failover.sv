@@ -1,7 +1,9 @@
-// Failover sequencer: plane-drop walk, refetch of evicted windows, and PSN-order replay through the staging buffers.
+// Failover sequencer: plane-drop walk, refetch of evicted windows, and replay of up to sixteen jobs on three lanes.
 module rdc_failover
   import rdc_pkg::*;
-(
+#(
+  parameter int REISSUE_DEPTH = 4
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
@@ -39,8 +41,11 @@ module rdc_failover
   input  state_t        s6_state,
   input  logic          s6_write,
   input  logic          s6_post_accept,
-  output logic          copy_pending,
-  output logic [7:0]    copy_slot,
+  input  logic          s6_post_down,      // the post at stage 6 owes a job
+  input  logic [7:0]    hazard_slot,       // slot at stage 4
+  output logic          hazard,            // a job of that slot still needs its window copy
+  input  logic          copy_hold,         // a post was held at stage 5 for a copy
+  input  logic [7:0]    copy_hold_slot,
 
   // MISS HANDLER AND TABLE
   input  logic          fetch_job,
@@ -56,13 +61,14 @@ module rdc_failover
 
   // WINDOW REGISTER AND READ BUS
   input  logic          window_other_want,
+  input  logic          window_handler_want,
   input  logic          window_other_owned,
   output logic          window_busy,
   output logic          window_read,
   output logic [7:0]    window_slot,
   input  logic          window_loaded,
   output logic          beat_valid,
-  output logic [1:0]    beat_pair,
+  output logic [2:0]    beat_half,
   input  logic          bus_valid,
   input  logic [255:0]  bus_data,
 
@@ -75,7 +81,7 @@ module rdc_failover
   input  logic [255:0]  rdata_data,
 
   // REISSUE QUEUES
-  input  logic [2:0]    queue_free [4],
+  input  logic [3:0]    queue_sent,
   output logic [1:0]    queue_write [4],
   output logic [159:0]  queue_data [2],
   output logic [3:0]    queue_flush,
@@ -85,11 +91,19 @@ module rdc_failover
   output logic [1:0]    count_discarded
 );
 
+  localparam int JOBS = 16;
+  localparam int LANES = 3;
+  localparam int QUEUE_ROWS = 21;
+  localparam int PIECE_ROWS = 16;
+  localparam int BURSTS = 16;
+  localparam logic [2:0] CREDITS = 3'(REISSUE_DEPTH + 1);
+
   // PLANE SAMPLING
   // The pin flops take plane_up with no logic in front. The first sample after
   // reset only sets the previous value, so the drop compare waits two cycles.
   logic [3:0] plane_previous;
   logic [1:0] primed;
+  logic       plane_found;
 
   logic plane_clk;
   rdc_clock_gate u_plane_gate (.clk(clk), .enable(rst | ~primed[1] | (|plane_seen) | (|plane_previous)), .test_enable(scan_en), .gated_clk(plane_clk));
@@ -108,65 +122,93 @@ module rdc_failover
   end
 
   assign drop = {4{primed[1]}} & plane_previous & ~plane_seen;
-
-  // JOB STATE
-  typedef enum logic [2:0] {
-    JOB_IDLE,
-    JOB_READ,
-    JOB_WAIT,
-    JOB_SETUP,
-    JOB_LENGTH,
-    JOB_LAYOUT,
-    JOB_RUN,
-    JOB_ABORT
-  } job_phase_t;
-
-  job_phase_t  job_phase;
-  logic [7:0]  job_slot;
-  logic [23:0] job_qpn;
-  logic [1:0]  job_from_plane;
-  logic [1:0]  job_to_plane;
-  logic [23:0] job_from;
-  logic [23:0] job_end;
-  logic [23:0] job_base;
-  logic [23:0] job_host_length;
-  logic [23:0] job_total;
-  logic [3:0]  job_number;
-  logic        job_chain;
-  logic        job_chained;
-  logic        job_rebased;     // a start post reset the window since the job's state read
-  logic        writer_done;
-  logic        reader_done;
-  logic        job_finish;
-  logic [255:0] pending;
-  logic [7:0]  pick_slot;
-  logic        pick_slot_valid;
-  logic [1:0]  plane_pointer;
-  logic        plane_found;
-  logic [1:0]  plane_choice;
-  logic        job_dropped;
-
-  // PLANE CHOICE
-  logic [3:0] plane_rotated;
-
-  assign plane_rotated = 4'({plane_seen, plane_seen} >> plane_pointer);
   assign plane_found = |plane_seen;
 
-  always_comb begin
-    plane_choice = plane_pointer;
-    for (int step = 3; step >= 0; step--) begin
-      if (plane_rotated[step]) begin
-        plane_choice = plane_pointer + 2'(step);
-      end
+  logic [3:0] drop_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_late <= '0;
+    end else begin
+      drop_late <= drop;
     end
   end
+
+  // JOB ENTRIES
+  typedef enum logic [2:0] {
+    PHASE_FREE,
+    PHASE_READ,
+    PHASE_WAIT,
+    PHASE_SETUP,
+    PHASE_PLACE,
+    PHASE_RUN,
+    PHASE_END
+  } phase_t;
+
+  phase_t      phase      [JOBS];
+  logic [7:0]  job_slot   [JOBS];
+  logic [23:0] job_qpn    [JOBS];
+  logic [23:0] job_from   [JOBS];
+  logic [23:0] job_split  [JOBS];
+  logic [23:0] job_end    [JOBS];
+  logic [23:0] job_base   [JOBS];
+  logic [3:0]  job_number [JOBS];
+  logic [1:0]  old_plane  [JOBS];
+  logic [1:0]  new_plane  [JOBS];
+  logic [1:0]  post_plane [JOBS];
+  logic [1:0]  job_lane   [JOBS];
+  logic [4:0]  chip_row   [JOBS];
+  logic [7:0]  host_rows  [JOBS];
+  logic [2:0]  chip_rows  [JOBS];
+  logic [JOBS-1:0] planed;
+  logic [JOBS-1:0] copied;
+  logic [JOBS-1:0] taken;         // the window read is out
+  logic [JOBS-1:0] dead;
+  logic [JOBS-1:0] ended;
+  logic [JOBS-1:0] follow;
+  logic [JOBS-1:0] chained;
+  logic [JOBS-1:0] rebased;
+  logic [JOBS-1:0] held_copy;
+  logic [JOBS-1:0] restart;
+  logic [1:0]  end_count  [JOBS];
+
+  logic       copy_candidate;      // a job waits for its window copy
+  logic [3:0] copy_choice;
+
+  // Entry classes used by the snoops.
+  logic [JOBS-1:0] ranged;        // the job has read its state
+  logic [JOBS-1:0] slot_match;    // the entry holds the slot at stage 6
+  logic [JOBS-1:0] live;
+
+  always_comb begin
+    for (int e = 0; e < JOBS; e++) begin
+      ranged[e] = (phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE) | (phase[e] == PHASE_RUN) | (phase[e] == PHASE_END);
+      slot_match[e] = (phase[e] != PHASE_FREE) & (job_slot[e] == s6_slot);
+      live[e] = ~dead[e] & ~ended[e];
+    end
+  end
+
+  // PLANE CHOICE
+  // Round-robin over the planes that are up, avoiding the planes in the mask while another plane is up.
+  logic [1:0] plane_pointer;
+
+  function automatic logic [1:0] choose_plane(input logic [3:0] up, input logic [3:0] avoid, input logic [1:0] pointer);
+    logic [3:0] allowed;
+    logic [1:0] choice;
+    allowed = ((up & ~avoid) != 4'd0) ? (up & ~avoid) : up;
+    choice = pointer;
+    for (int step = 3; step >= 0; step--) begin
+      if (allowed[2'(pointer + 2'(step))]) begin
+        choice = 2'(pointer + 2'(step));
+      end
+    end
+    return choice;
+  endfunction
 
   // WALK AND JOB REQUESTS
   // The walk marks every open window on a dropped plane in one cycle, from the summary flops.
   logic [255:0] walk;
   logic         post_down;
-  logic         post_on_job;
-  logic         post_chain;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
@@ -175,9 +217,7 @@ module rdc_failover
     end
   end
 
-  assign post_down = s6_valid & s6_post_accept & ~plane_seen[s6_op.plane];
-  assign post_on_job = (job_phase != JOB_IDLE) & (s6_slot == job_slot);
-  assign post_chain = post_down & post_on_job;
+  assign post_down = s6_valid & s6_post_accept & s6_post_down;
 
   // A slot that the miss handler holds as a victim never gets its busy bit. The handler passes the
   // replay that a post to a down plane owes such a slot to the victim's table entry instead.
@@ -191,18 +231,44 @@ module rdc_failover
     end
   end
 
-  logic pending_clk;
-  rdc_clock_gate u_pending_gate (.clk(clk), .enable(rst | (|busy_set) | (job_phase == JOB_IDLE)), .test_enable(scan_en), .gated_clk(pending_clk));
+  // PENDING SET
+  logic [255:0] pending;
+  logic [7:0]   pick_slot;
+  logic         pick_slot_valid;
+  logic [3:0]   free_entry;
+  logic         free_found;
+  logic         allocate;
+  logic         restart_found;
+  logic [3:0]   restart_entry;
 
-  always_ff @(posedge pending_clk) begin
-    if (rst) begin
-      pending <= '0;
-    end else begin
-      pending <= busy_set | (pending & ~((job_phase == JOB_IDLE && pick_slot_valid && plane_found) ? (256'd1 << pick_slot) : 256'd0));
+  always_comb begin
+    free_entry = '0;
+    free_found = 1'b0;
+    restart_entry = '0;
+    restart_found = 1'b0;
+    for (int e = JOBS - 1; e >= 0; e--) begin
+      if (phase[e] == PHASE_FREE && !restart[e]) begin
+        free_entry = 4'(e);
+        free_found = 1'b1;
+      end
+      if (restart[e]) begin
+        restart_entry = 4'(e);
+        restart_found = 1'b1;
+      end
     end
   end
 
-  // PENDING PICK
+  assign allocate = pick_slot_valid & plane_found & free_found;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= busy_set | (pending & ~(allocate ? (256'd1 << pick_slot) : 256'd0))
+               | (restart_found ? (256'd1 << job_slot[restart_entry]) : 256'd0);
+    end
+  end
+
   logic [7:0] pick_next;
   logic       pick_next_valid;
 
@@ -222,7 +288,7 @@ module rdc_failover
       pick_slot_valid <= 1'b0;
       pick_slot <= '0;
     end else begin
-      pick_slot_valid <= pick_next_valid & ~(job_phase == JOB_IDLE && pick_slot_valid && plane_found);
+      pick_slot_valid <= pick_next_valid & ~allocate;
       pick_slot <= pick_next;
     end
   end
@@ -232,6 +298,7 @@ module rdc_failover
   logic        refetch_issued;
   logic [5:0]  refetch_index;
   logic [23:0] refetch_qpn;
+  logic        job_requesting;
 
   // A refetch into a set whose ways are all held by a job waits for the job to end.
   // A job that ends while the refetch is still on its way to the tag compare
@@ -257,12 +324,12 @@ module rdc_failover
     end else begin
       if (refetch_resolved || refetch_done) begin
         refetch_active <= 1'b0;
-      end else if (granted && job_phase != JOB_READ) begin
+      end else if (granted && !job_requesting && !gap_want) begin
         refetch_issued <= 1'b1;
       end else if (missed) begin
         refetch_issued <= 1'b0;
       end
-      if (granted && job_phase != JOB_READ) begin
+      if (granted && !job_requesting && !gap_want) begin
         refetch_retry <= 1'b0;
       end else if (busy_clear) begin
         refetch_retry <= 1'b1;
@@ -274,15 +341,51 @@ module rdc_failover
   assign clear_index = refetch_index;
   assign clear_qpn = refetch_qpn;
 
-  // OPERATION REQUEST
+  // STATE READ REQUEST
+  logic [3:0] read_entry;
+
+  always_comb begin
+    read_entry = '0;
+    job_requesting = 1'b0;
+    for (int e = JOBS - 1; e >= 0; e--) begin
+      if (phase[e] == PHASE_READ) begin
+        read_entry = 4'(e);
+        job_requesting = 1'b1;
+      end
+    end
+  end
+
+  // WINDOW READ GAPS
+  // A window read needs a cycle without an overflow spill at stage 6. While a copy waits and no
+  // turn of the sequencer is on its way down the pipeline, it takes an empty turn (a job operation
+  // with the start bit), which reaches stage 6 as such a cycle.
+  logic [2:0] gap_timer;
+  logic       gap_want;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_timer <= '0;
+    end else if (granted) begin
+      gap_timer <= 3'd5;
+    end else if (gap_timer != 3'd0) begin
+      gap_timer <= gap_timer - 3'd1;
+    end
+  end
+
   always_comb begin
     request_op = '0;
     request_op.source = SRC_FAILOVER;
-    if (job_phase == JOB_READ) begin
+    if (job_requesting) begin
       request = 1'b1;
       request_op.kind = OP_JOB;
-      request_op.qpn = {18'd0, job_slot[7:2]};
-      request_op.way = job_slot[1:0];
+      request_op.qpn = {18'd0, job_slot[read_entry][7:2]};
+      request_op.way = job_slot[read_entry][1:0];
+    end else if (gap_want) begin
+      request = 1'b1;
+      request_op.kind = OP_JOB;
+      request_op.start = 1'b1;
+      request_op.qpn = {18'd0, job_slot[copy_choice][7:2]};
+      request_op.way = job_slot[copy_choice][1:0];
     end else begin
       request = refetch_active & ~refetch_issued & (~held | refetch_retry);
       request_op.kind = OP_REFETCH;
@@ -290,214 +393,513 @@ module rdc_failover
     end
   end
 
-  // JOB SEQUENCE
-  logic [23:0] host_pairs_next;
-  logic [23:0] chip_pairs_next;
-  logic [23:0] chip_start;
-  logic [23:0] host_pairs;
-  logic [22:0] chip_first_pair;
-  logic [23:0] chip_pairs;
-  logic job_result;
-  logic job_start;
-  logic job_ranged;           // the job has read its state and holds its range
-  logic [23:0] host_length_next;
-  logic [23:0] chip_low;      // head - count at the state read
-  logic [3:0]  job_count;
-  logic [23:0] from_next;
+  // GRANT ORDER
+  // State reads return at stage 6 in grant order. The same list then gives the placement order.
+  logic [3:0] order_entry [JOBS];
+  logic [4:0] order_write;
+  logic [4:0] order_result;
+  logic [4:0] order_place;
+  logic       job_result;
+  logic [3:0] result_entry;
 
-  assign job_result = (job_phase == JOB_WAIT) & s6_valid & (s6_op.kind == OP_JOB);
-  assign job_start = job_result & plane_found;
-  // A chained job goes on from the end of the job before only while that PSN is not past the head.
-  // This keeps the on-chip part within the count, so the writer always reaches its last chunk.
-  assign from_next = (job_chained && !job_rebased && (s6_state.head - job_end) < 24'h800000) ? job_end : s6_state.base;
-  assign host_length_next = ((chip_low - job_from) < 24'h800000) ? chip_low - job_from : 24'd0;
-  assign job_dropped = ((job_phase == JOB_RUN) | (job_phase == JOB_SETUP) | (job_phase == JOB_LENGTH) | (job_phase == JOB_LAYOUT)) & drop[job_to_plane];
-  assign job_finish = (job_phase == JOB_RUN) & writer_done & reader_done & ~(|drop);
-  assign job_ranged = (job_phase == JOB_SETUP) | (job_phase == JOB_LENGTH) | (job_phase == JOB_LAYOUT) | (job_phase == JOB_RUN);
+  assign job_result = s6_valid & (s6_op.kind == OP_JOB) & ~s6_op.start;
+  assign result_entry = order_entry[order_result[3:0]];
 
-  logic job_clk;
-  rdc_clock_gate u_job_gate (.clk(clk), .enable(rst | (job_phase != JOB_IDLE) | pick_slot_valid), .test_enable(scan_en), .gated_clk(job_clk));
+  // RESULT
+  logic [23:0] result_from;
+  logic [23:0] result_split;
+  logic [3:0]  job_counter;
 
-  // CONNECTION MOVED DURING A JOB
-  // The walk skips busy slots, so a drop of the plane that a post moved the connection to chains a further job.
-  // The compare runs a cycle late from flops, and a job does not finish in a drop cycle, so that the compare still finds it.
-  logic [3:0] drop_late;
-  logic [1:0] slot_plane_late;
-  logic       job_ranged_late;
-  logic       move_chain;
-
-  always_ff @(posedge job_clk) begin
-    if (rst) begin
-      drop_late <= '0;
-      job_ranged_late <= 1'b0;
-    end else begin
-      drop_late <= drop;
-      job_ranged_late <= job_ranged;
-    end
-    slot_plane_late <= summary_plane[2*job_slot +: 2];
+  always_comb begin
+    logic [23:0] chain_start;
+    logic [23:0] low;
+    chain_start = job_end[result_entry];
+    result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000) ? chain_start : s6_state.base;
+    low = s6_state.head - {20'd0, s6_state.count};
+    result_split = ((low - result_from) < 24'h800000) ? low : result_from;
   end
 
-  assign move_chain = job_ranged & job_ranged_late & drop_late[slot_plane_late] & (slot_plane_late != job_to_plane);
+  // SETUP
+  // One entry is in setup at a time, since results arrive at most one a cycle.
+  logic       setup_valid;
+  logic [3:0] setup_entry;
+  logic [7:0] setup_host_rows;
+  logic [2:0] setup_chip_rows;
 
-  always_ff @(posedge job_clk) begin
-    if (rst) begin
-      job_phase <= JOB_IDLE;
-      job_number <= 4'hf;
-      plane_pointer <= '0;
-      job_chain <= 1'b0;
-      job_chained <= 1'b0;
-    end else begin
-      if (post_chain || move_chain) begin
-        job_chain <= 1'b1;
+  // A part of n descriptors takes (n + 1) / 2 rows of two consecutive PSNs. When n is odd the
+  // low half of its first row lies before the part and is not sent.
+  always_comb begin
+    logic [23:0] host_length;
+    logic [23:0] chip_length;
+    host_length = job_split[setup_entry] - job_from[setup_entry] + 24'd1;
+    chip_length = job_end[setup_entry] - job_split[setup_entry] + 24'd1;
+    setup_host_rows = 8'(host_length[23:1]);
+    setup_chip_rows = 3'(chip_length[23:1]);
+  end
+
+  function automatic logic [23:0] part_start(input logic [23:0] first, input logic [23:0] limit);
+    return first - {23'd0, first[0] ^ limit[0]};
+  endfunction
+
+  // LANES
+  // Each lane keeps a queue of 21 host rows in staging buffer 0 and a queue of 21 on-chip rows in
+  // buffer 1, both at addresses 21 l + k. Read data writes only buffer 0 and copies only buffer 1.
+  logic [3:0]  lane_job   [LANES][JOBS];
+  logic [4:0]  lane_first [LANES];
+  logic [4:0]  lane_last  [LANES];
+  logic [4:0]  host_head  [LANES];
+  logic [4:0]  host_tail  [LANES];
+  logic [4:0]  host_count [LANES];
+  logic [4:0]  chip_head  [LANES];
+  logic [4:0]  chip_tail  [LANES];
+  logic [4:0]  chip_count [LANES];
+  logic [7:0]  lane_pos   [LANES];     // rows of the head job read or skipped
+  logic [QUEUE_ROWS-1:0] host_ready [LANES];
+  logic [QUEUE_ROWS-1:0] chip_ready [LANES];
+
+  function automatic logic [4:0] row_step(input logic [4:0] row, input logic [4:0] count);
+    logic [5:0] sum;
+    sum = {1'b0, row} + {1'b0, count};
+    if (sum >= 6'(QUEUE_ROWS)) begin
+      sum = sum - 6'(QUEUE_ROWS);
+    end
+    return 5'(sum);
+  endfunction
+
+  function automatic logic [4:0] row_next(input logic [4:0] row);
+    return (row == 5'(QUEUE_ROWS - 1)) ? 5'd0 : row + 5'd1;
+  endfunction
+
+  function automatic logic [5:0] row_address(input logic [1:0] lane, input logic [4:0] row);
+    return 6'(QUEUE_ROWS * lane) + {1'b0, row};
+  endfunction
+
+  // PLACEMENT
+  // Jobs are placed in grant order. A host part of more than 16 rows is reserved a piece at a time.
+  logic       placing;
+  logic [1:0] place_lane;
+  logic [7:0] place_left;           // host rows still to reserve
+  logic [3:0] place_entry;
+  logic       place_ready;
+  logic [1:0] place_choice;
+  logic [4:0] place_piece;
+  logic [2:0] place_chip;
+  logic       place_last;
+  logic       place_fits;
+  logic       place_go;
+  logic [7:0] place_host_left;
+  logic [5:0] lane_load [LANES];
+
+  assign place_entry = order_entry[order_place[3:0]];
+  assign place_ready = (order_place != order_result) & (phase[place_entry] == PHASE_PLACE);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_load[l] = {1'b0, host_count[l]} + {1'b0, chip_count[l]};
+    end
+    place_choice = 2'd0;
+    if (lane_load[1] < lane_load[place_choice]) begin
+      place_choice = 2'd1;
+    end
+    if (lane_load[2] < lane_load[place_choice]) begin
+      place_choice = 2'd2;
+    end
+    if (placing) begin
+      place_choice = place_lane;
+    end
+    place_host_left = placing ? place_left : host_rows[place_entry];
+    place_last = place_host_left <= 8'(PIECE_ROWS);
+    place_piece = place_last ? 5'(place_host_left) : 5'(PIECE_ROWS);
+    place_chip = place_last ? chip_rows[place_entry] : 3'd0;
+    place_fits = ({1'b0, host_count[place_choice]} + {1'b0, place_piece} <= 6'(QUEUE_ROWS))
+               & ({1'b0, chip_count[place_choice]} + {3'd0, place_chip} <= 6'(QUEUE_ROWS));
+  end
+
+  assign place_go = place_ready & place_fits;
+
+  // HOST READ ISSUE
+  // Bursts go out in placement order. Each returning beat finds its lane and row in the burst queue.
+  logic [3:0]  host_job   [JOBS];
+  logic [1:0]  host_lane  [JOBS];
+  logic [4:0]  host_row   [JOBS];
+  logic [4:0]  host_first;
+  logic [4:0]  host_last_pointer;
+  logic        host_active;
+  logic [3:0]  host_entry;
+  logic [7:0]  host_issued;
+  logic [4:0]  host_next_row;
+  logic [1:0]  host_lane_now;
+  logic [22:0] host_pair;
+  logic [7:0]  host_limit;
+  logic [3:0]  burst_beats;
+  logic        burst_room;
+  logic        host_shift;          // rows join the high half of one beat and the low half of the next
+  logic [7:0]  host_beat_limit;
+  logic        burst_skip_now;
+
+  logic [1:0]  burst_lane  [BURSTS];
+  logic [4:0]  burst_row   [BURSTS];     // row of the first beat that writes
+  logic [3:0]  burst_count [BURSTS];
+  logic        burst_shift [BURSTS];
+  logic        burst_skip  [BURSTS];     // the first beat only gives its high half
+  logic [4:0]  burst_first;
+  logic [4:0]  burst_last;
+  logic [3:0]  beat_index;
+
+  assign burst_room = (burst_last - burst_first) != 5'(BURSTS);
+  assign host_limit = (placing && place_entry == host_entry) ? host_rows[host_entry] - place_left : host_rows[host_entry];
+
+  always_comb begin
+    logic [6:0] ring_mask;
+    logic [7:0] to_end;
+    logic [7:0] left;
+    ring_mask = ~(7'h7f << (ring_log2 - 4'd1));
+    to_end = {1'b0, ring_mask} + 8'd1 - {1'b0, host_pair[6:0] & ring_mask};
+    left = host_beat_limit - host_issued;
+    burst_beats = 4'd8;
+    if (left < 8'd8) begin
+      burst_beats = 4'(left);
+    end
+    if (to_end < 8'(burst_beats)) begin
+      burst_beats = 4'(to_end);
+    end
+  end
+
+  assign host_beat_limit = host_limit + {7'd0, host_shift};
+  assign burst_skip_now = host_shift & (host_issued == 8'd0);
+  assign rd_valid = host_active & (host_issued != host_beat_limit) & burst_room;
+  assign rd_addr = ring_address(ring_base, ring_log2, job_qpn[host_entry], {host_pair, 1'b0});
+  assign rd_len = 3'(burst_beats - 4'd1);
+
+  // STAGING BUFFER PORTS
+  logic       axi_write;            // a returning beat writes buffer 0
+  logic [4:0] axi_row;
+  logic [1:0] axi_lane;
+  logic       copy_write;           // a copy beat writes buffer 1
+  logic [4:0] copy_write_row;
+  logic [1:0] copy_write_lane;
+
+  logic [127:0] held_high;
+  logic [255:0] axi_row_data;
+
+  assign axi_lane = burst_lane[burst_first[3:0]];
+  assign axi_row = row_step(burst_row[burst_first[3:0]], {1'b0, beat_index} - {4'd0, burst_skip[burst_first[3:0]]});
+  assign axi_write = rdata_valid & ~(burst_skip[burst_first[3:0]] & (beat_index == 4'd0));
+  assign axi_row_data = burst_shift[burst_first[3:0]] ? {rdata_data[127:0], held_high} : rdata_data;
+
+  always_ff @(posedge clk) begin
+    if (rdata_valid) begin
+      held_high <= rdata_data[255:128];
+    end
+  end
+
+  // WINDOW COPIES
+  // One window is loading while the beats of the one before still leave the register, one a cycle,
+  // either straight to the reissue queue of a lane that waits for them or into the job's on-chip rows.
+  logic       load_active;
+  logic [3:0] load_entry;
+  logic       beats_active;
+  logic [3:0] beats_entry;
+  logic [2:0] beats_next;          // next beat of the window
+  logic [2:0] beats_total;
+  logic [4:0] beats_row;           // on-chip row of beat 0
+  logic [1:0] beats_lane;
+  logic [2:0] beats_half;          // bank of the first PSN of beat 0
+  logic       beats_force;         // the next window is loading, so no beat waits for a lane
+  logic       copy_start;
+  logic       held_found;
+  logic [3:0] held_entry;
+  logic       stage_select;        // a beat goes into its on-chip row
+  logic       direct_select;       // registered read decision of a direct row
+  logic [2:0] beats_left;
+  logic       overlap_ok;
+
+  always_comb begin
+    held_found = 1'b0;
+    held_entry = '0;
+    for (int e = JOBS - 1; e >= 0; e--) begin
+      if (held_copy[e] && phase[e] == PHASE_RUN && !taken[e] && live[e]) begin
+        held_found = 1'b1;
+        held_entry = 4'(e);
       end
-      if (s6_valid && s6_write && s6_slot == job_slot) begin
-        job_base <= s6_state.base;
+    end
+  end
+
+
+  // READER STATE
+  logic [3:0]  head_job      [LANES];
+  logic [LANES-1:0] lane_busy;       // the lane holds a job
+  logic [LANES-1:0] lane_at_end;
+  logic [LANES-1:0] lane_host;
+  logic [LANES-1:0] lane_direct;
+  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_want;
+  logic [LANES-1:0] lane_skip;
+  logic [LANES-1:0] lane_plane_want;
+  logic [LANES-1:0] lane_copying;    // the head job's window is loading or leaving the register
+  logic [2:0]  credit [4];
+  logic [1:0]  read_pointer;
+  logic [1:0]  read_lane;
+  logic        read_go;
+  logic        read_direct;
+  logic [3:0]  read_job;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] j;
+      logic [7:0] total;
+      logic       sendable;
+      j = lane_job[l][lane_first[l][3:0]];
+      head_job[l] = j;
+      total = host_rows[j] + {5'd0, chip_rows[j]};
+      lane_busy[l] = lane_first[l] != lane_last[l];
+      lane_at_end[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & (lane_pos[l] == total);
+      lane_host[l] = lane_pos[l] < host_rows[j];
+      lane_copying[l] = (load_active & (load_entry == j)) | (beats_active & (beats_entry == j));
+      sendable = live[j] & planed[j] & plane_seen[new_plane[j]] & ~drop[new_plane[j]] & (credit[new_plane[j]] >= 3'd2);
+      lane_direct[l] = ~lane_host[l] & beats_active & (beats_entry == j) & ~beats_force & ~copy_start & (beats_next != beats_total)
+                     & (lane_pos[l] == host_rows[j] + {5'd0, beats_next});
+      if (lane_host[l]) begin
+        lane_ready[l] = host_ready[l][host_head[l]] & ~axi_write;
+      end else begin
+        lane_ready[l] = (chip_ready[l][chip_head[l]] & ~copy_write) | lane_direct[l];
       end
-      case (job_phase)
-        JOB_IDLE: begin
-          if (pick_slot_valid && plane_found) begin
-            job_phase <= JOB_READ;
-            job_slot <= pick_slot;
-            job_chain <= 1'b0;
-            job_chained <= 1'b0;
-          end
-        end
-        JOB_READ: begin
-          if (granted) begin
-            job_phase <= JOB_WAIT;
-          end
-        end
-        JOB_WAIT: begin
-          // Planes can all drop between the grant and the result. The job then
-          // stays pending with its slot busy and reads its state again once a plane is up.
-          if (job_result && !plane_found) begin
-            job_phase <= JOB_ABORT;
-          end else if (job_start) begin
-            job_phase <= JOB_SETUP;
-            job_qpn <= s6_op.qpn;
-            job_from_plane <= summary_plane[2*job_slot +: 2];
-            job_to_plane <= plane_choice;
-            plane_pointer <= plane_choice + 2'd1;
-            job_from <= from_next;
-            job_end <= s6_state.head;
-            job_base <= s6_state.base;
-            job_count <= s6_state.count;
-            job_number <= job_number + 4'd1;
-          end
-        end
-        JOB_SETUP: begin
-          job_phase <= job_dropped ? JOB_ABORT : JOB_LENGTH;
-          chip_low <= job_end - {20'd0, job_count};
-        end
-        JOB_LENGTH: begin
-          job_phase <= job_dropped ? JOB_ABORT : JOB_LAYOUT;
-          job_host_length <= host_length_next;
-          job_total <= job_end - job_from;
-        end
-        JOB_LAYOUT: begin
-          job_phase <= job_dropped ? JOB_ABORT : JOB_RUN;
-          host_pairs <= host_pairs_next;
-          chip_pairs <= chip_pairs_next;
-          chip_first_pair <= chip_start[23:1];
-        end
-        JOB_RUN: begin
-          if (job_dropped) begin
-            job_phase <= JOB_ABORT;
-          end else if (job_finish) begin
-            // A post in the last cycle of the job still chains, since the busy bit is not yet clear.
-            if (job_chain || post_chain || move_chain) begin
-              job_phase <= JOB_READ;
-              job_chain <= 1'b0;
-              job_chained <= 1'b1;
-            end else begin
-              job_phase <= JOB_IDLE;
-            end
-          end
-        end
-        JOB_ABORT: begin
-          // Restart from the current base once the bus and buffers are quiet and a plane is up.
-          if (writer_done && reader_done && plane_found) begin
-            job_phase <= JOB_READ;
-            job_chained <= 1'b0;
-          end
-        end
-        default: begin
-          job_phase <= JOB_IDLE;
-        end
-      endcase
+      lane_want[l] = lane_busy[l] & ~lane_at_end[l] & sendable & lane_ready[l];
+      if (lane_host[l]) begin
+        lane_skip[l] = lane_busy[l] & ~lane_at_end[l] & ~live[j] & host_ready[l][host_head[l]];
+      end else begin
+        lane_skip[l] = lane_busy[l] & ~lane_at_end[l] & ~live[j] & (chip_ready[l][chip_head[l]] | ~lane_copying[l]);
+      end
+      lane_plane_want[l] = lane_busy[l] & live[j] & ~planed[j] & plane_found;
     end
   end
 
-  // WINDOW RESTART DURING A JOB
-  // A post with the start bit moves base and head of the job's connection, so a chained job
-  // after it starts from the new base and not from the end of the job before.
-  always_ff @(posedge job_clk) begin
+  // COPY CHOICE
+  // A job with a held post goes first, then the head job of a lane that has reached its on-chip
+  // part, then the head job of any lane. Windows are therefore copied at most one job ahead of
+  // the reader.
+  logic       beats_waiting;       // the lane of the window in the register has the job at its head
+
+  always_comb begin
+    logic [LANES-1:0] head_wants;
+    head_wants = '0;
+    copy_candidate = held_found;
+    copy_choice = held_entry;
+    for (int l = 0; l < LANES; l++) begin
+      head_wants[l] = lane_busy[l] & live[head_job[l]] & ~taken[head_job[l]] & (phase[head_job[l]] == PHASE_RUN);
+    end
+    if (!held_found) begin
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (head_wants[l]) begin
+          copy_candidate = 1'b1;
+          copy_choice = head_job[l];
+        end
+      end
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (head_wants[l] && !lane_host[l]) begin
+          copy_choice = head_job[l];
+        end
+      end
+    end
+    beats_waiting = lane_busy[beats_lane] & (head_job[beats_lane] == beats_entry) & live[beats_entry];
+  end
+
+  always_comb begin
+    read_lane = read_pointer;
+    read_go = 1'b0;
+    for (int step = LANES - 1; step >= 0; step--) begin
+      logic [1:0] l;
+      l = 2'((int'(read_pointer) + step) % LANES);
+      if (lane_want[l]) begin
+        read_lane = l;
+        read_go = 1'b1;
+      end
+    end
+    read_job = head_job[read_lane];
+    read_direct = lane_direct[read_lane];
+  end
+
+  // PLANE ASSIGNMENT
+  // The job at the head of a lane takes its plane just before its first row, one lane a cycle.
+  logic       plane_assign;
+  logic [1:0] assign_lane;
+  logic [3:0] assign_job;
+  logic [3:0] plane_avoid;
+  logic [1:0] assign_plane;
+
+  always_comb begin
+    plane_assign = 1'b0;
+    assign_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_plane_want[l]) begin
+        plane_assign = 1'b1;
+        assign_lane = 2'(l);
+      end
+    end
+    assign_job = head_job[assign_lane];
+    plane_avoid = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (2'(l) != assign_lane && lane_busy[l] && planed[head_job[l]] && live[head_job[l]]) begin
+        plane_avoid[new_plane[head_job[l]]] = 1'b1;
+      end
+    end
+    assign_plane = choose_plane(plane_seen, plane_avoid, plane_pointer);
+  end
+
+  // The slot takes the new plane with the job's first row. A job whose plane drops before that
+  // leaves the connection on its old plane, which its restart then names.
+  assign job_plane_write = read_go & (lane_pos[read_lane] == 8'd0);
+  assign job_plane_slot = job_slot[read_job];
+  assign job_plane = new_plane[read_job];
+
+  // WINDOW COPY CONTROL
+  // The register loads three cycles after the read. A read while beats still leave is allowed when
+  // they all leave in the cycles before, which holds for three beats with no direct beat selected in
+  // this cycle, or two in any case, since every later beat goes into its row.
+  assign beats_left = beats_total - beats_next;
+  assign overlap_ok = ~beats_active | (beats_left <= 3'd2) | ((beats_left == 3'd3) & ~direct_select);
+  assign copy_start = ~load_active & overlap_ok & copy_candidate & ~window_other_want & ~window_other_owned;
+  // The gap is asked for as soon as a window waits, since it reaches stage 6 about five cycles later,
+  // when the window before has loaded and is leaving the register.
+  assign gap_want = copy_candidate & (gap_timer == 3'd0) & ~window_other_owned;
+  assign window_read = copy_start;
+  assign window_slot = job_slot[copy_choice];
+  assign window_busy = load_active | beats_active;
+
+  // A beat waits in the register for its lane while no other window or the miss handler needs it.
+  assign stage_select = beats_active & (beats_next != beats_total) & ~direct_select & ~(read_go & read_direct)
+                      & (beats_force | copy_candidate | window_handler_want | ~beats_waiting);
+  assign beat_valid = stage_select | direct_select;
+
+  logic [2:0] direct_half;
+
+  assign beat_half = direct_select ? direct_half : beats_half + {beats_next[1:0], 1'b0};
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      job_rebased <= 1'b0;
-    end else if (job_result) begin
-      job_rebased <= 1'b0;
-    end else if (s6_valid && s6_post_accept && s6_op.start && post_on_job) begin
-      job_rebased <= 1'b1;
+      load_active <= 1'b0;
+      beats_active <= 1'b0;
+      direct_select <= 1'b0;
+      copy_write <= 1'b0;
+    end else begin
+      direct_select <= read_go & read_direct;
+      direct_half <= beats_half + {beats_next[1:0], 1'b0};
+      copy_write <= stage_select;
+      copy_write_row <= row_step(beats_row, {2'd0, beats_next});
+      copy_write_lane <= beats_lane;
+
+      if (copy_start) begin
+        load_active <= 1'b1;
+        load_entry <= copy_choice;
+      end else if (window_loaded && load_active) begin
+        load_active <= 1'b0;
+      end
+
+      if (window_loaded && load_active) begin
+        logic [23:0] start;
+        logic [1:0]  skew;
+        start = part_start(job_split[load_entry], job_end[load_entry]);
+        skew = job_slot[load_entry][3:2] + job_slot[load_entry][1:0];
+        beats_active <= 1'b1;
+        beats_entry <= load_entry;
+        beats_next <= '0;
+        beats_total <= chip_rows[load_entry];
+        beats_row <= chip_row[load_entry];
+        beats_lane <= job_lane[load_entry];
+        beats_half <= start[2:0] + {skew, 1'b0};
+        beats_force <= 1'b0;
+      end else if (beats_active) begin
+        if (stage_select || (read_go && read_direct)) begin
+          beats_next <= beats_next + 3'd1;
+        end
+        if (copy_start) begin
+          beats_force <= 1'b1;
+        end
+        if (beats_next == beats_total) begin
+          beats_active <= 1'b0;
+        end
+      end
+
     end
   end
 
-  assign count_job = job_start;
-  assign busy_clear = job_finish & ~job_chain & ~post_chain & ~move_chain & ~job_dropped;
-  assign busy_clear_slot = job_slot;
-  assign job_plane_write = job_start;
-  assign job_plane_slot = job_slot;
-  assign job_plane = plane_choice;
-  assign active = (|pending) | (job_phase != JOB_IDLE) | refetch_active | pick_valid;
+  // ROW PIPELINE
+  // Read decision, macro input flops or beat select, compare, and the output register.
+  logic         issue_valid;
+  logic [3:0]   issue_job;
+  logic [23:0]  issue_psn;
+  logic         issue_host;
+  logic         issue_direct;
+  logic         row_valid;
+  logic [3:0]   row_job;
+  logic [23:0]  row_psn;
+  logic         row_host;
+  logic         row_direct;
+  logic [23:0]  read_psn;           // first PSN of the row
 
-  // ROW LAYOUT OF THE JOB
-  logic [22:0] host_first_pair;
-  logic [23:0] host_last;
-  logic [23:0] chip_last;
+  always_comb begin
+    logic [3:0]  j;
+    logic [7:0]  offset;
+    j = read_job;
+    offset = lane_pos[read_lane];
+    if (lane_host[read_lane]) begin
+      read_psn = part_start(job_from[j], job_split[j]) + {15'd0, offset, 1'b0};
+    end else begin
+      read_psn = part_start(job_split[j], job_end[j]) + {15'd0, offset - host_rows[j], 1'b0};
+    end
+  end
 
-  assign host_first_pair = job_from[23:1];
-  assign host_last = job_from + job_host_length - 24'd1;
-  assign chip_last = job_end - 24'd1;
-  assign host_pairs_next = (job_host_length == 24'd0) ? 24'd0 : {1'b0, host_last[23:1] - host_first_pair + 23'd1};
-  assign chip_start = job_from + job_host_length;
-  assign chip_pairs_next = (job_total == job_host_length) ? 24'd0 : {1'b0, chip_last[23:1] - chip_start[23:1] + 23'd1};
-
-  // STAGING BUFFERS
-  logic [1:0]   buffer_full;
-  logic [1:0]   buffer_final;
-  logic [6:0]   buffer_host_rows [2];
-  logic [6:0]   buffer_rows [2];
-  logic [22:0]  buffer_host_pair [2];
-  logic         write_buffer;
-  logic         read_buffer;
-  logic         sram_write [2];
-  logic [5:0]   sram_write_address;
-  logic [255:0] sram_write_data;
   logic         sram_read [2];
-  logic [5:0]   sram_read_address;
+  logic [5:0]   sram_read_address [2];
   logic [255:0] sram_read_data [2];
 
-  // Every macro input leaves a flop placed beside the buffers. The write data
-  // flops are shared, because only one buffer is written in a cycle and the two
-  // macros are stacked with their pins on one side.
-  logic [255:0] fill_wdata;
+  always_comb begin
+    sram_read_address[0] = row_address(read_lane, host_head[read_lane]);
+    sram_read_address[1] = row_address(read_lane, chip_head[read_lane]);
+    sram_read[0] = read_go & lane_host[read_lane];
+    sram_read[1] = read_go & ~lane_host[read_lane] & ~read_direct;
+  end
+
+  // STAGING BUFFERS
+  // Every macro input leaves a flop placed beside the buffers.
+  logic [1:0]   buffer_write;
+  logic [5:0]   write_address [2];
+  logic [255:0] write_data [2];
+
+  assign buffer_write = {copy_write, axi_write};
+  assign write_address[0] = row_address(axi_lane, axi_row);
+  assign write_data[0] = axi_row_data;
+  assign write_address[1] = row_address(copy_write_lane, copy_write_row);
+  assign write_data[1] = bus_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic       fill_ce;
-    logic       fill_we;
-    logic [5:0] fill_addr;
+    logic         fill_ce;
+    logic         fill_we;
+    logic [5:0]   fill_addr;
+    logic [255:0] fill_wdata;
+    logic         access;
+
+    assign access = buffer_write[b] | sram_read[b];
 
     logic port_clk;
-    rdc_clock_gate u_port_gate (.clk(clk), .enable(rst | sram_write[b] | sram_read[b] | fill_ce), .test_enable(scan_en), .gated_clk(port_clk));
+    rdc_clock_gate u_port_gate (.clk(clk), .enable(rst | access | fill_ce), .test_enable(scan_en), .gated_clk(port_clk));
 
     always_ff @(posedge port_clk) begin
       if (rst) begin
         fill_ce <= 1'b0;
         fill_we <= 1'b0;
       end else begin
-        fill_ce <= sram_write[b] | sram_read[b];
-        fill_we <= sram_write[b];
+        fill_ce <= access;
+        fill_we <= buffer_write[b];
       end
-      fill_addr <= sram_write[b] ? sram_write_address : sram_read_address;
+      fill_addr <= buffer_write[b] ? write_address[b] : sram_read_address[b];
+    end
+
+    logic data_clk;
+    rdc_clock_gate u_data_gate (.clk(clk), .enable(buffer_write[b]), .test_enable(scan_en), .gated_clk(data_clk));
+
+    always_ff @(posedge data_clk) begin
+      fill_wdata <= write_data[b];
     end
 
     rdc_sram_fill u_buffer (
@@ -510,332 +912,66 @@ module rdc_failover
     );
   end
 
-  logic fill_data_clk;
-  rdc_clock_gate u_fill_data_gate (.clk(clk), .enable(sram_write[0] | sram_write[1]), .test_enable(scan_en), .gated_clk(fill_data_clk));
-
-  always_ff @(posedge fill_data_clk) begin
-    fill_wdata <= sram_write_data;
-  end
-
-  // READER STATE
-  logic [6:0]  read_row;
-  logic        reading;
-  logic        row_issued;      // the read is in the macro input flops
-  logic        row_valid;       // SRAM output is a row of this job
-  logic        row_buffer;
-  logic        reader_release;
-  logic [2:0]  queue_room;
-  logic        read_issue;
-  logic [1:0]  rows_in_flight;
-
-  // WRITER
-  typedef enum logic [2:0] {
-    WRITE_IDLE,
-    WRITE_HOST,
-    WRITE_HOST_WAIT,
-    WRITE_WINDOW,
-    WRITE_WINDOW_LOAD,
-    WRITE_CHIP,
-    WRITE_CHIP_DRAIN
-  } write_phase_t;
-
-  write_phase_t write_phase;
-  logic [23:0]  host_issued;      // host pairs issued to the bus for the job
-  logic [6:0]   chunk_issued;     // host pairs issued for this buffer
-  logic [6:0]   chunk_host_rows;
-  logic [6:0]   write_row;        // host rows received for this buffer
-  logic [22:0]  chunk_host_pair;
-  logic [2:0]   chip_index;
-  logic         chunk_final;
-  logic         chunk_last;       // the chunk in the buffer being written ends the job
-  logic [23:0]  host_left;
-  logic [6:0]   chunk_target;
-  logic [2:0]   burst_beats;
-  logic [6:0]   ring_pairs_mask;
-  logic [22:0]  read_pair;
-  logic         writer_start;
-  logic         aborting;
-
-  assign aborting = (job_phase == JOB_ABORT) | job_dropped;
-  assign host_left = host_pairs - host_issued;
-  assign ring_pairs_mask = ~(7'h7f << (ring_log2 - 4'd1));
-  assign read_pair = host_first_pair + host_issued[22:0];
-
-  // A buffer takes up to 64 rows, and the on-chip rows go with the last host rows when they fit.
-  always_comb begin
-    logic [23:0] with_chip;
-    with_chip = host_left + chip_pairs;
-    chunk_final = with_chip <= 24'd64;
-    chunk_target = (host_left > 24'd64) ? 7'd64 : 7'(host_left);
-  end
-
-  always_comb begin
-    logic [7:0] to_end;
-    logic [6:0] left;
-    to_end = {1'b0, ring_pairs_mask} + 8'd1 - {1'b0, read_pair[6:0] & ring_pairs_mask};
-    left = chunk_host_rows - chunk_issued;
-    burst_beats = 3'd7;
-    if ({1'b0, left} < 8'd8) begin
-      burst_beats = 3'(left - 7'd1);
-    end
-    if (to_end < 8'd8 && to_end < {1'b0, left}) begin
-      burst_beats = 3'(to_end - 8'd1);
-    end
-  end
-
-  assign writer_start = (write_phase == WRITE_IDLE) & (job_phase == JOB_RUN) & ~writer_done & ~aborting & ~buffer_full[write_buffer];
-  assign rd_valid = (write_phase == WRITE_HOST) & (chunk_issued != chunk_host_rows) & ~aborting;
-  assign rd_addr = ring_address(ring_base, ring_log2, job_qpn, {read_pair, 1'b0});
-  assign rd_len = burst_beats;
-  assign window_busy = (write_phase == WRITE_WINDOW_LOAD) | (write_phase == WRITE_CHIP) | (write_phase == WRITE_CHIP_DRAIN);
-  assign window_read = (write_phase == WRITE_WINDOW) & ~window_other_want & ~window_other_owned;
-  assign window_slot = job_slot;
-  assign beat_valid = (write_phase == WRITE_CHIP) & ~aborting;
-  assign beat_pair = chip_first_pair[1:0] + chip_index[1:0] + job_slot[3:2] + job_slot[1:0];
-  // From the job's state read until its window copy is loaded, posts that would spill from the slot wait.
-  assign copy_pending = ((job_phase == JOB_RUN) & ~writer_done & (write_phase != WRITE_CHIP) & (write_phase != WRITE_CHIP_DRAIN)) | (job_phase == JOB_WAIT) | (job_phase == JOB_READ) | (job_phase == JOB_SETUP) | (job_phase == JOB_LENGTH) | (job_phase == JOB_LAYOUT);
-  assign copy_slot = job_slot;
-
-  logic [2:0] chip_written;
-
-  always_comb begin
-    sram_write_address = write_row[5:0];
-    sram_write_data = rdata_data;
-    if (write_phase == WRITE_CHIP || write_phase == WRITE_CHIP_DRAIN) begin
-      sram_write_address = 6'(chunk_host_rows + {4'd0, chip_written});
-      sram_write_data = bus_data;
-    end
-    sram_write[0] = 1'b0;
-    sram_write[1] = 1'b0;
-    sram_write[write_buffer] = rdata_valid | (bus_valid & window_busy);
-  end
-
-  logic write_clk;
-  rdc_clock_gate u_write_gate (.clk(clk), .enable(rst | (write_phase != WRITE_IDLE) | writer_start | (job_phase != JOB_RUN) | rdata_valid | bus_valid | reader_release | job_result), .test_enable(scan_en), .gated_clk(write_clk));
-
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      write_phase <= WRITE_IDLE;
-      write_buffer <= 1'b0;
-      writer_done <= 1'b1;
-      host_issued <= '0;
-      buffer_full <= '0;
+      issue_valid <= 1'b0;
+      row_valid <= 1'b0;
     end else begin
-      if (job_start) begin
-        writer_done <= 1'b0;
-        host_issued <= '0;
-      end
-      if (rdata_valid) begin
-        write_row <= write_row + 7'd1;
-      end
-      if (bus_valid && window_busy) begin
-        chip_written <= chip_written + 3'd1;
-      end
-      case (write_phase)
-        WRITE_IDLE: begin
-          if (writer_start) begin
-            write_phase <= WRITE_HOST;
-            chunk_host_rows <= chunk_final ? 7'(host_left) : chunk_target;
-            chunk_last <= chunk_final;
-            chunk_host_pair <= read_pair;
-            chunk_issued <= '0;
-            write_row <= '0;
-            chip_written <= '0;
-            chip_index <= '0;
-          end
-          if (aborting) begin
-            writer_done <= 1'b1;
-          end
-        end
-        WRITE_HOST: begin
-          if (aborting) begin
-            write_phase <= WRITE_HOST_WAIT;
-          end else if (rd_valid && rd_ready) begin
-            chunk_issued <= chunk_issued + 7'(burst_beats) + 7'd1;
-            host_issued <= host_issued + 24'(burst_beats) + 24'd1;
-          end else if (chunk_issued == chunk_host_rows) begin
-            write_phase <= WRITE_HOST_WAIT;
-          end
-        end
-        WRITE_HOST_WAIT: begin
-          if (write_row == chunk_issued) begin
-            if (aborting) begin
-              write_phase <= WRITE_IDLE;
-              writer_done <= 1'b1;
-            end else if (chunk_last && chip_pairs != 24'd0) begin
-              write_phase <= WRITE_WINDOW;
-            end else begin
-              write_phase <= WRITE_IDLE;
-              buffer_full[write_buffer] <= 1'b1;
-              buffer_final[write_buffer] <= chunk_last;
-              buffer_host_rows[write_buffer] <= chunk_host_rows;
-              buffer_rows[write_buffer] <= chunk_host_rows;
-              buffer_host_pair[write_buffer] <= chunk_host_pair;
-              write_buffer <= ~write_buffer;
-              writer_done <= chunk_last;
-            end
-          end
-        end
-        WRITE_WINDOW: begin
-          if (aborting) begin
-            write_phase <= WRITE_IDLE;
-            writer_done <= 1'b1;
-          end else if (window_read) begin
-            write_phase <= WRITE_WINDOW_LOAD;
-          end
-        end
-        WRITE_WINDOW_LOAD: begin
-          if (window_loaded) begin
-            write_phase <= WRITE_CHIP;
-          end
-        end
-        WRITE_CHIP: begin
-          chip_index <= chip_index + 3'd1;
-          if (aborting || 24'(chip_index) + 24'd1 == chip_pairs) begin
-            write_phase <= WRITE_CHIP_DRAIN;
-          end
-        end
-        WRITE_CHIP_DRAIN: begin
-          if (aborting) begin
-            write_phase <= WRITE_IDLE;
-            writer_done <= 1'b1;
-          end else if (24'(chip_written) == chip_pairs) begin
-            write_phase <= WRITE_IDLE;
-            buffer_full[write_buffer] <= 1'b1;
-            buffer_final[write_buffer] <= 1'b1;
-            buffer_host_rows[write_buffer] <= chunk_host_rows;
-            buffer_rows[write_buffer] <= chunk_host_rows + 7'(chip_pairs);
-            buffer_host_pair[write_buffer] <= chunk_host_pair;
-            write_buffer <= ~write_buffer;
-            writer_done <= 1'b1;
-          end
-        end
-        default: begin
-          write_phase <= WRITE_IDLE;
-        end
-      endcase
-      if (reader_release) begin
-        buffer_full[read_buffer] <= 1'b0;
-      end
-      if (aborting) begin
-        buffer_full <= '0;
-      end
+      issue_valid <= read_go;
+      row_valid <= issue_valid;
     end
+    issue_job <= read_job;
+    issue_psn <= read_psn;
+    issue_host <= lane_host[read_lane];
+    issue_direct <= read_direct;
+    row_job <= issue_job;
+    row_psn <= issue_psn;
+    row_host <= issue_host;
+    row_direct <= issue_direct;
   end
 
-  // READER
+  // COMPARE
+  logic [1:0]   send;
+  logic [1:0]   in_part;
+  logic [1:0]   acknowledged;
+  logic [255:0] row_data;
+  logic [23:0]  half_psn [2];
+  logic         row_live;
 
-  assign reading = buffer_full[read_buffer] & (job_phase == JOB_RUN) & ~aborting;
-  assign queue_room = queue_free[job_to_plane];
-  assign read_issue = reading & (read_row != buffer_rows[read_buffer]) & ({1'b0, queue_room} >= 4'd2 + {rows_in_flight, 1'b0});
-  assign reader_release = reading & (read_row == buffer_rows[read_buffer]) & (rows_in_flight == 2'd0);
-  assign reader_done = ~buffer_full[0] & ~buffer_full[1] & (rows_in_flight == 2'd0);
+  assign row_data = row_direct ? bus_data : sram_read_data[row_host ? 0 : 1];
+  assign row_live = live[row_job] & plane_seen[new_plane[row_job]];
 
   always_comb begin
-    sram_read[0] = 1'b0;
-    sram_read[1] = 1'b0;
-    sram_read[read_buffer] = read_issue;
-    sram_read_address = read_row[5:0];
+    logic [23:0] from;
+    logic [23:0] split;
+    logic [23:0] finish;
+    logic [23:0] base;
+    from = job_from[row_job];
+    split = job_split[row_job];
+    finish = job_end[row_job];
+    base = job_base[row_job];
+    for (int h = 0; h < 2; h++) begin
+      half_psn[h] = row_psn + 24'(h);
+      if (row_host) begin
+        in_part[h] = (half_psn[h] - from) < (split - from);
+      end else begin
+        in_part[h] = (half_psn[h] - split) < (finish - split);
+      end
+      acknowledged[h] = (half_psn[h] - base) >= 24'h800000;
+      send[h] = row_valid & row_live & in_part[h] & ~acknowledged[h];
+    end
   end
 
   logic         out_valid;
   logic [1:0]   out_write;
   logic [159:0] out_data [2];
   logic [1:0]   out_plane;
+  logic [3:0]   out_job;
+  logic [1:0]   give_back;           // credits of descriptors found not to be sent
+  logic [1:0]   give_back_plane;
+  logic         give_back_valid;
 
-  logic read_clk;
-  rdc_clock_gate u_read_gate (.clk(clk), .enable(rst | reading | row_issued | row_valid | out_valid | reader_release | aborting), .test_enable(scan_en), .gated_clk(read_clk));
-
-  logic issued_buffer;
-
-  always_ff @(posedge read_clk) begin
-    if (rst) begin
-      read_buffer <= 1'b0;
-      read_row <= '0;
-      row_issued <= 1'b0;
-      row_valid <= 1'b0;
-      rows_in_flight <= '0;
-    end else begin
-      row_issued <= read_issue;
-      row_valid <= row_issued;
-      issued_buffer <= read_buffer;
-      row_buffer <= issued_buffer;
-      rows_in_flight <= rows_in_flight + {1'b0, read_issue} - {1'b0, out_valid};
-      if (read_issue) begin
-        read_row <= read_row + 7'd1;
-      end
-      if (reader_release) begin
-        read_buffer <= ~read_buffer;
-        read_row <= '0;
-      end
-      if (aborting) begin
-        read_buffer <= write_buffer;
-        read_row <= '0;
-      end
-    end
-  end
-
-  // ROW TO DESCRIPTORS
-  // The PSNs of a row and their place in the job are found when the row is read, the base compare a cycle later.
-  logic        issue_host;
-  logic [22:0] issue_pair;
-  logic [1:0]  issue_in_job;
-  logic        row_host;
-  logic [22:0] row_pair;
-  logic [1:0]  in_job;
-  logic [1:0]  send;
-  logic [1:0]  acknowledged;
-  logic [23:0] half_psn [2];
-
-  // The row's pair follows a register, and only the first row of a buffer starts from the buffer's fields.
-  logic        next_host;
-  logic [22:0] next_pair;
-  logic        following_host;
-  logic [22:0] following_pair;
-
-  always_comb begin
-    if (read_row == 7'd0) begin
-      issue_host = buffer_host_rows[read_buffer] != 7'd0;
-      issue_pair = issue_host ? buffer_host_pair[read_buffer] : chip_first_pair;
-    end else begin
-      issue_host = next_host;
-      issue_pair = next_pair;
-    end
-    following_host = issue_host & (read_row + 7'd1 != buffer_host_rows[read_buffer]);
-    following_pair = (issue_host & ~following_host) ? chip_first_pair : issue_pair + 23'd1;
-    for (int h = 0; h < 2; h++) begin
-      logic [23:0] offset;
-      offset = {issue_pair, 1'(h)} - job_from;
-      issue_in_job[h] = issue_host ? (offset < job_host_length) : (offset >= job_host_length) & (offset < job_total);
-    end
-  end
-
-  logic        issued_host;
-  logic [22:0] issued_pair;
-  logic [1:0]  issued_in_job;
-
-  always_ff @(posedge read_clk) begin
-    issued_host <= issue_host;
-    issued_pair <= issue_pair;
-    issued_in_job <= issue_in_job;
-    row_host <= issued_host;
-    row_pair <= issued_pair;
-    in_job <= issued_in_job;
-    if (read_issue) begin
-      next_host <= following_host;
-      next_pair <= following_pair;
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_psn[h] = {row_pair, 1'(h)};
-      acknowledged[h] = (half_psn[h] - job_base) >= 24'h800000;
-      send[h] = row_valid & in_job[h] & ~acknowledged[h];
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       out_write <= '0;
@@ -843,26 +979,404 @@ module rdc_failover
     end else begin
       out_valid <= row_valid;
       out_write <= (send == 2'b10) ? 2'b01 : send;
-      out_plane <= job_to_plane;
-      count_discarded <= {1'b0, row_valid & in_job[0] & acknowledged[0]} + {1'b0, row_valid & in_job[1] & acknowledged[1]};
-      for (int h = 0; h < 2; h++) begin
-        logic        use_high;
-        logic [23:0] psn;
-        use_high = (h == 0) ? (send == 2'b10) : 1'b1;
-        psn = half_psn[use_high ? 1 : 0];
-        out_data[h] <= {job_number, row_host, psn == job_end - 24'd1, job_from_plane, job_qpn,
-                        use_high ? sram_read_data[row_buffer][255:128] : sram_read_data[row_buffer][127:0]};
+      count_discarded <= {1'b0, row_valid & row_live & in_part[0] & acknowledged[0]}
+                       + {1'b0, row_valid & row_live & in_part[1] & acknowledged[1]};
+    end
+    out_plane <= new_plane[row_job];
+    out_job <= row_job;
+    for (int h = 0; h < 2; h++) begin
+      logic        use_high;
+      logic [23:0] psn;
+      use_high = (h == 0) ? (send == 2'b10) : 1'b1;
+      psn = half_psn[use_high ? 1 : 0];
+      out_data[h] <= {job_number[row_job], row_host, psn == job_end[row_job] - 24'd1, old_plane[row_job], job_qpn[row_job],
+                      use_high ? row_data[255:128] : row_data[127:0]};
+    end
+  end
+
+  assign give_back_valid = row_valid & ~dead[row_job];
+  assign give_back = 2'd2 - ({1'b0, send[0]} + {1'b0, send[1]});
+  assign give_back_plane = new_plane[row_job];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      queue_write[q] = (out_valid && out_plane == 2'(q) && !dead[out_job]) ? out_write : 2'b00;
+      queue_flush[q] = drop[q];
+    end
+    queue_data = out_data;
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (rst || drop[q]) begin
+        credit[q] <= CREDITS;
+      end else begin
+        credit[q] <= credit[q]
+                   - ((read_go && new_plane[read_job] == 2'(q)) ? 3'd2 : 3'd0)
+                   + ((give_back_valid && give_back_plane == 2'(q)) ? {1'b0, give_back} : 3'd0)
+                   + {2'd0, queue_sent[q]};
       end
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      queue_write[q] = (out_valid && out_plane == 2'(q) && !aborting) ? out_write : 2'b00;
-      queue_flush[q] = job_dropped & (job_to_plane == 2'(q));
+  // LANE AND HOST STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_first[l] <= '0;
+        lane_last[l] <= '0;
+        host_head[l] <= '0;
+        host_tail[l] <= '0;
+        host_count[l] <= '0;
+        chip_head[l] <= '0;
+        chip_tail[l] <= '0;
+        chip_count[l] <= '0;
+        lane_pos[l] <= '0;
+        host_ready[l] <= '0;
+        chip_ready[l] <= '0;
+      end
+      placing <= 1'b0;
+      order_place <= '0;
+      host_first <= '0;
+      host_last_pointer <= '0;
+      host_active <= 1'b0;
+      burst_first <= '0;
+      burst_last <= '0;
+      beat_index <= '0;
+      read_pointer <= '0;
+      plane_pointer <= '0;
+    end else begin
+      // placement
+      if (place_go) begin
+        if (!placing) begin
+          lane_job[place_choice][lane_last[place_choice][3:0]] <= place_entry;
+          lane_last[place_choice] <= lane_last[place_choice] + 5'd1;
+          if (host_rows[place_entry] != 8'd0) begin
+            host_job[host_last_pointer[3:0]] <= place_entry;
+            host_lane[host_last_pointer[3:0]] <= place_choice;
+            host_row[host_last_pointer[3:0]] <= host_tail[place_choice];
+            host_last_pointer <= host_last_pointer + 5'd1;
+          end
+        end
+        if (place_last) begin
+          placing <= 1'b0;
+          order_place <= order_place + 5'd1;
+        end else begin
+          placing <= 1'b1;
+          place_lane <= place_choice;
+          place_left <= place_host_left - 8'(PIECE_ROWS);
+        end
+      end
+
+      // host reads
+      if (!host_active) begin
+        if (host_first != host_last_pointer) begin
+          host_active <= 1'b1;
+          host_entry <= host_job[host_first[3:0]];
+          host_lane_now <= host_lane[host_first[3:0]];
+          host_next_row <= host_row[host_first[3:0]];
+          host_pair <= part_start(job_from[host_job[host_first[3:0]]], job_split[host_job[host_first[3:0]]])[23:1];
+          host_shift <= job_split[host_job[host_first[3:0]]][0];
+          host_issued <= '0;
+          host_first <= host_first + 5'd1;
+        end
+      end else if (rd_valid && rd_ready) begin
+        burst_lane[burst_last[3:0]] <= host_lane_now;
+        burst_row[burst_last[3:0]] <= host_next_row;
+        burst_count[burst_last[3:0]] <= burst_beats;
+        burst_shift[burst_last[3:0]] <= host_shift;
+        burst_skip[burst_last[3:0]] <= burst_skip_now;
+        burst_last <= burst_last + 5'd1;
+        host_next_row <= row_step(host_next_row, {1'b0, burst_beats} - {4'd0, burst_skip_now});
+        host_pair <= host_pair + 23'(burst_beats);
+        host_issued <= host_issued + {4'd0, burst_beats};
+        if (host_issued + {4'd0, burst_beats} == host_rows[host_entry] + {7'd0, host_shift} && !(placing && place_entry == host_entry)) begin
+          host_active <= 1'b0;
+        end
+      end else if (host_issued == host_rows[host_entry] + {7'd0, host_shift} && !(placing && place_entry == host_entry)) begin
+        host_active <= 1'b0;
+      end
+
+      // returning beats
+      if (rdata_valid) begin
+        if (beat_index + 4'd1 == burst_count[burst_first[3:0]]) begin
+          beat_index <= '0;
+          burst_first <= burst_first + 5'd1;
+        end else begin
+          beat_index <= beat_index + 4'd1;
+        end
+      end
+
+      // reader and lanes
+      if (read_go) begin
+        read_pointer <= (read_lane == 2'(LANES - 1)) ? 2'd0 : read_lane + 2'd1;
+      end
+      if (plane_assign) begin
+        plane_pointer <= assign_plane + 2'd1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        logic                  advance;
+        logic [QUEUE_ROWS-1:0] host_set;
+        logic [QUEUE_ROWS-1:0] host_clear;
+        logic [QUEUE_ROWS-1:0] chip_set;
+        logic [QUEUE_ROWS-1:0] chip_clear;
+        advance = (read_go && read_lane == 2'(l)) || lane_skip[l];
+        host_set = '0;
+        host_clear = '0;
+        chip_set = '0;
+        chip_clear = '0;
+        if (axi_write && axi_lane == 2'(l)) begin
+          host_set[axi_row] = 1'b1;
+        end
+        if (copy_write && copy_write_lane == 2'(l)) begin
+          chip_set[copy_write_row] = 1'b1;
+        end
+        if (advance) begin
+          lane_pos[l] <= lane_pos[l] + 8'd1;
+          if (lane_host[l]) begin
+            host_clear[host_head[l]] = 1'b1;
+            host_head[l] <= row_next(host_head[l]);
+          end else begin
+            chip_clear[chip_head[l]] = 1'b1;
+            chip_head[l] <= row_next(chip_head[l]);
+          end
+        end
+        host_ready[l] <= (host_ready[l] & ~host_clear) | host_set;
+        chip_ready[l] <= (chip_ready[l] & ~chip_clear) | chip_set;
+        if (place_go && place_choice == 2'(l)) begin
+          host_tail[l] <= row_step(host_tail[l], place_piece);
+          chip_tail[l] <= row_step(chip_tail[l], {2'd0, place_chip});
+        end
+        host_count[l] <= host_count[l] + ((place_go && place_choice == 2'(l)) ? place_piece : 5'd0)
+                       - ((advance && lane_host[l]) ? 5'd1 : 5'd0);
+        chip_count[l] <= chip_count[l] + ((place_go && place_choice == 2'(l)) ? {2'd0, place_chip} : 5'd0)
+                       - ((advance && !lane_host[l]) ? 5'd1 : 5'd0);
+        if (lane_at_end[l]) begin
+          lane_first[l] <= lane_first[l] + 5'd1;
+          lane_pos[l] <= '0;
+        end
+      end
     end
-    queue_data = out_data;
   end
+
+  // ENTRY UPDATES
+  logic       end_found;
+  logic [3:0] end_entry;
+  logic       end_follow;
+  logic [JOBS-1:0] post_follow;
+  logic [JOBS-1:0] move_follow;
+
+  always_comb begin
+    for (int e = 0; e < JOBS; e++) begin
+      post_follow[e] = post_down & slot_match[e] & ranged[e] & ~dead[e];
+      move_follow[e] = ranged[e] & ~dead[e] & drop_late[post_plane[e]] & ~(planed[e] & post_plane[e] == new_plane[e]);
+    end
+    end_found = 1'b0;
+    end_entry = '0;
+    for (int e = JOBS - 1; e >= 0; e--) begin
+      if (phase[e] == PHASE_END && end_count[e] == 2'd0) begin
+        end_found = 1'b1;
+        end_entry = 4'(e);
+      end
+    end
+    end_found = end_found & ~(|drop);
+    end_follow = follow[end_entry] | post_follow[end_entry] | move_follow[end_entry];
+  end
+
+  assign busy_clear = end_found & ~dead[end_entry] & ~end_follow;
+  assign busy_clear_slot = job_slot[end_entry];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < JOBS; e++) begin
+        phase[e] <= PHASE_FREE;
+        restart[e] <= 1'b0;
+      end
+      order_write <= '0;
+      order_result <= '0;
+      job_counter <= 4'hf;
+      setup_valid <= 1'b0;
+    end else begin
+      setup_valid <= job_result;
+      setup_entry <= result_entry;
+
+      // allocation
+      if (allocate) begin
+        phase[free_entry] <= PHASE_READ;
+        job_slot[free_entry] <= pick_slot;
+        chained[free_entry] <= 1'b0;
+        rebased[free_entry] <= 1'b0;
+        follow[free_entry] <= 1'b0;
+        copied[free_entry] <= 1'b0;
+        taken[free_entry] <= 1'b0;
+        dead[free_entry] <= 1'b0;
+        ended[free_entry] <= 1'b0;
+        held_copy[free_entry] <= 1'b0;
+        planed[free_entry] <= 1'b0;
+      end
+
+      // state read grant
+      if (granted && job_requesting) begin
+        phase[read_entry] <= PHASE_WAIT;
+        order_entry[order_write[3:0]] <= read_entry;
+        order_write <= order_write + 5'd1;
+      end
+
+      // state read result
+      if (job_result) begin
+        order_result <= order_result + 5'd1;
+        phase[result_entry] <= PHASE_SETUP;
+        job_qpn[result_entry] <= s6_op.qpn;
+        job_from[result_entry] <= result_from;
+        job_split[result_entry] <= result_split;
+        job_end[result_entry] <= s6_state.head;
+        job_base[result_entry] <= s6_state.base;
+        old_plane[result_entry] <= chained[result_entry] ? post_plane[result_entry] : summary_plane[2*s6_slot +: 2];
+        post_plane[result_entry] <= summary_plane[2*s6_slot +: 2];
+        planed[result_entry] <= 1'b0;
+        copied[result_entry] <= 1'b0;
+        taken[result_entry] <= 1'b0;
+        dead[result_entry] <= 1'b0;
+        ended[result_entry] <= 1'b0;
+        held_copy[result_entry] <= 1'b0;
+        follow[result_entry] <= 1'b0;
+        rebased[result_entry] <= 1'b0;
+      end
+
+      // setup
+      if (setup_valid) begin
+        phase[setup_entry] <= PHASE_PLACE;
+        host_rows[setup_entry] <= setup_host_rows;
+        chip_rows[setup_entry] <= setup_chip_rows;
+        if (setup_chip_rows == 3'd0) begin
+          copied[setup_entry] <= 1'b1;
+          taken[setup_entry] <= 1'b1;
+        end
+      end
+
+      // placement
+      if (place_go) begin
+        job_lane[place_entry] <= place_choice;
+        if (place_last) begin
+          phase[place_entry] <= PHASE_RUN;
+          chip_row[place_entry] <= chip_tail[place_choice];
+        end
+      end
+
+      // plane assignment
+      // A job takes its number with its plane, so jobs that die before they send take none.
+      if (plane_assign) begin
+        planed[assign_job] <= 1'b1;
+        new_plane[assign_job] <= assign_plane;
+        job_number[assign_job] <= job_counter + 4'd1;
+        job_counter <= job_counter + 4'd1;
+        if (!follow[assign_job]) begin
+          post_plane[assign_job] <= assign_plane;
+        end
+      end
+
+      // copies
+      if (copy_start) begin
+        taken[copy_choice] <= 1'b1;
+      end
+      if (window_loaded && load_active) begin
+        copied[load_entry] <= 1'b1;
+        held_copy[load_entry] <= 1'b0;
+      end
+
+      // lanes leave their jobs
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_at_end[l]) begin
+          phase[head_job[l]] <= PHASE_END;
+          end_count[head_job[l]] <= 2'd3;
+        end
+      end
+
+      for (int e = 0; e < JOBS; e++) begin
+        if (phase[e] == PHASE_END && end_count[e] != 2'd0) begin
+          end_count[e] <= end_count[e] - 2'd1;
+        end
+
+        // snoops of the state write port
+        if (ranged[e] && s6_valid && s6_write && job_slot[e] == s6_slot) begin
+          job_base[e] <= s6_state.base;
+        end
+        if (ranged[e] && !dead[e] && s6_valid && s6_post_accept && job_slot[e] == s6_slot) begin
+          post_plane[e] <= s6_op.plane;
+          if (s6_op.start) begin
+            ended[e] <= 1'b1;
+            rebased[e] <= 1'b1;
+          end
+        end
+        if ((post_follow[e] || move_follow[e]) && !(ranged[e] && planed[e] && live[e] && drop[new_plane[e]])) begin
+          follow[e] <= 1'b1;
+        end
+        if (copy_hold && job_slot[e] == copy_hold_slot && phase[e] != PHASE_FREE && !dead[e]) begin
+          held_copy[e] <= 1'b1;
+        end
+
+        // a drop of the job's plane
+        // A job that a start post ended is not restarted.
+        if (ranged[e] && planed[e] && live[e] && drop[new_plane[e]]) begin
+          dead[e] <= 1'b1;
+          follow[e] <= 1'b0;
+          restart[e] <= 1'b1;
+        end
+      end
+
+      if (restart_found) begin
+        restart[restart_entry] <= 1'b0;
+      end
+
+      // end of a job
+      if (end_found) begin
+        if (dead[end_entry] || !end_follow) begin
+          phase[end_entry] <= PHASE_FREE;
+        end else begin
+          phase[end_entry] <= PHASE_READ;
+          chained[end_entry] <= 1'b1;
+          follow[end_entry] <= 1'b0;
+          copied[end_entry] <= 1'b0;
+          taken[end_entry] <= 1'b0;
+          ended[end_entry] <= 1'b0;
+          held_copy[end_entry] <= 1'b0;
+          planed[end_entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A restarted slot goes back to the pending set while its dead entry drains, and a dead
+  // entry that ends frees its entry without touching the busy bit.
+
+  // COPY HAZARD
+  always_comb begin
+    hazard = 1'b0;
+    for (int e = 0; e < JOBS; e++) begin
+      if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
+        hazard = 1'b1;
+      end
+    end
+  end
+
+  logic any_entry;
+
+  always_comb begin
+    any_entry = 1'b0;
+    for (int e = 0; e < JOBS; e++) begin
+      if (phase[e] != PHASE_FREE) begin
+        any_entry = 1'b1;
+      end
+    end
+  end
+
+  assign count_job = plane_assign;
+  assign active = (|pending) | any_entry | refetch_active | pick_valid | pick_slot_valid;
+
+
+
+
 
 `ifndef SYNTHESIS
   // SLOT AND JOB CHECKS
@@ -877,10 +1391,38 @@ module rdc_failover
         else $error("slot %0d gets its busy bit while the miss handler holds it as a victim", victim_pending_slot);
       assert ((busy_set & ~summary_valid) == '0)
         else $error("busy bit set on a slot that is not valid");
-      assert (!(job_result && !summary_valid[job_slot]))
-        else $error("job on slot %0d read its state while the slot is not valid", job_slot);
-      assert (!(job_phase == JOB_LAYOUT && chip_pairs_next > 24'd5))
-        else $error("job on slot %0d has %0d on-chip rows", job_slot, chip_pairs_next);
+      assert (!job_result || (phase[result_entry] == PHASE_WAIT && job_slot[result_entry] == s6_slot))
+        else $error("state read of slot %0d returns to no waiting entry", s6_slot);
+      assert (!(job_result && !summary_valid[s6_slot]))
+        else $error("job on slot %0d read its state while the slot is not valid", s6_slot);
+      assert (!(setup_valid && setup_chip_rows > 3'd5))
+        else $error("job on slot %0d has %0d on-chip rows", job_slot[setup_entry], setup_chip_rows);
+      assert (!(rdata_valid && burst_first == burst_last))
+        else $error("read data with no burst in flight");
+      assert (!(sram_read[0] && axi_write) && !(sram_read[1] && copy_write))
+        else $error("staging read meets a write of its buffer");
+      assert (!(window_loaded && load_active && beats_active && beats_next != beats_total))
+        else $error("window register reloaded with %0d beats of slot %0d still in it", beats_total - beats_next, job_slot[beats_entry]);
+      assert (!(beats_active && direct_select && stage_select))
+        else $error("two beats selected in one cycle");
+      for (int q = 0; q < 4; q++) begin
+        assert (credit[q] <= CREDITS)
+          else $error("plane %0d holds %0d credits", q, credit[q]);
+      end
+      for (int e = 0; e < JOBS; e++) begin
+        for (int f = e + 1; f < JOBS; f++) begin
+          assert (!(phase[e] != PHASE_FREE && phase[f] != PHASE_FREE && !dead[e] && !dead[f] && job_slot[e] == job_slot[f]))
+            else $error("entries %0d and %0d both hold slot %0d", e, f, job_slot[e]);
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        assert (host_count[l] <= 5'(QUEUE_ROWS) && chip_count[l] <= 5'(QUEUE_ROWS))
+          else $error("lane %0d holds %0d host and %0d on-chip rows", l, host_count[l], chip_count[l]);
+        assert (!(axi_write && axi_lane == 2'(l) && host_ready[l][axi_row]))
+          else $error("read data overwrites a ready row of lane %0d", l);
+        assert (!(copy_write && copy_write_lane == 2'(l) && chip_ready[l][copy_write_row]))
+          else $error("copy beat overwrites a ready row of lane %0d", l);
+      end
     end
   end
 `endif

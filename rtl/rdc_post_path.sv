@@ -22,7 +22,12 @@ module rdc_post_path
 
   // DESCRIPTOR READ AT STATE COMPUTE
   input  logic [2:0]    read_entry,
-  output logic [127:0]  read_descriptor
+  output logic [127:0]  read_descriptor,
+  output logic          read_down,
+
+  // PLANES
+  input  logic [3:0]    plane_seen,        // sampled at the same edge as the port register
+  input  logic [3:0]    drop
 );
 
   logic [154:0] head_data;
@@ -54,6 +59,34 @@ module rdc_post_path
   );
 
   assign read_descriptor = read_data[127:0];
+
+  // DOWN PLANE MARKS
+  // Each queue entry keeps whether its plane was down at the transfer or has dropped since,
+  // so a post owes its job even when the plane rises again before the post is applied.
+  logic [2:0] mark_pointer;
+  logic [7:0] down;
+  logic [1:0] down_plane [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_pointer <= '0;
+      down <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (port_valid && mark_pointer == 3'(i)) begin
+          down[i] <= ~plane_seen[port_data[153:152]] | drop[port_data[153:152]];
+          down_plane[i] <= port_data[153:152];
+        end else if (drop[down_plane[i]]) begin
+          down[i] <= 1'b1;
+        end
+      end
+      if (port_valid) begin
+        mark_pointer <= mark_pointer + 3'd1;
+      end
+    end
+  end
+
+  assign read_down = down[read_entry];
 
   always_comb begin
     head_op = '0;

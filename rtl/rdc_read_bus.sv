@@ -1,11 +1,11 @@
-// Beat select from the window register onto the 256-bit read bus west.
+// Row select from the window register onto the 256-bit read bus west.
 module rdc_read_bus (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
   input  logic [1023:0] win_data,
   input  logic          beat_valid,
-  input  logic [1:0]    beat_pair,        // bank pair: banks 2*pair (bits 127:0) and 2*pair+1 (bits 255:128)
+  input  logic [2:0]    beat_half,        // bank of bits 127:0; bits 255:128 come from the next bank
   output logic          bus_valid,        // one cycle after beat_valid
   output logic [255:0]  bus_data
 );
@@ -28,7 +28,13 @@ module rdc_read_bus (
     .gated_clk   (data_clk)
   );
 
-  // BEAT SELECT
+  // ROW SELECT
+  // An even half is one aligned bank pair. An odd half joins two pairs, which packs a failover row
+  // of two consecutive PSNs whatever the parity of its first one.
+  logic [2:0] next_half;
+
+  assign next_half = beat_half + 3'd1;
+
   always_ff @(posedge valid_clk) begin
     if (rst)
       bus_valid <= 1'b0;
@@ -37,7 +43,7 @@ module rdc_read_bus (
   end
 
   always_ff @(posedge data_clk) begin
-    bus_data <= win_data[256*beat_pair +: 256];
+    bus_data <= {win_data[128*next_half +: 128], win_data[128*beat_half +: 128]};
   end
 
 endmodule

@@ -99,6 +99,10 @@ module rdc_top #(
   op_t         ack_head_op [4];
   logic [2:0]  descriptor_entry;
   logic [127:0] descriptor;
+  logic         descriptor_down;
+  logic [3:0]   plane_seen;
+  logic [3:0]   drop;
+  logic [3:0]   reissue_sent;
   logic [2:0]  nak_count;
   logic [SOURCES-1:0] grant;
   logic        post_rollback;
@@ -124,7 +128,10 @@ module rdc_top #(
     .commit          (post_commit),
     .miss            (hold_set[SRC_POST]),
     .read_entry      (descriptor_entry),
-    .read_descriptor (descriptor)
+    .read_descriptor (descriptor),
+    .read_down       (descriptor_down),
+    .plane_seen      (plane_seen),
+    .drop            (drop)
   );
 
   rdc_ack_path u_ack (
@@ -253,7 +260,6 @@ module rdc_top #(
   logic        table_write_refetch;
   logic [5:0]  table_free_index;
   logic        table_full;
-  logic [3:0]  drop;
   logic        pick_valid;
   logic [5:0]  pick_index;
   logic [23:0] pick_qpn;
@@ -342,8 +348,9 @@ module rdc_top #(
   logic         s4_miss_wait;
   logic [1:0]   bank_buffer_used [8];
   logic [4:0]   spill_free;
-  logic         copy_pending;
-  logic [7:0]   copy_slot;
+  logic [7:0]   hazard_slot;
+  logic         copy_hazard;
+  logic         copy_hold;
   logic         bank_write;
   logic [2:0]   bank_write_bank;
   logic [7:0]   bank_write_slot;
@@ -357,6 +364,7 @@ module rdc_top #(
   state_t       s6_state;
   logic         s6_write;
   logic         s6_post_accept;
+  logic         s6_post_down;
   logic         s5_valid;
   op_t          s5_op;
   logic [7:0]   s5_slot;
@@ -390,10 +398,14 @@ module rdc_top #(
     .s4_miss_wait             (s4_miss_wait),
     .descriptor_entry         (descriptor_entry),
     .descriptor               (descriptor),
+    .descriptor_down          (descriptor_down),
+    .plane_seen               (plane_seen),
+    .drop                     (drop),
     .bank_buffer_used         (bank_buffer_used),
     .spill_free               (spill_free),
-    .copy_pending             (copy_pending),
-    .copy_slot                (copy_slot),
+    .hazard_slot              (hazard_slot),
+    .copy_hazard              (copy_hazard),
+    .copy_hold                (copy_hold),
     .bank_write               (bank_write),
     .bank_write_bank          (bank_write_bank),
     .bank_write_slot          (bank_write_slot),
@@ -418,6 +430,7 @@ module rdc_top #(
     .s6_state                 (s6_state),
     .s6_write                 (s6_write),
     .s6_post_accept           (s6_post_accept),
+    .s6_post_down             (s6_post_down),
     .s5_valid                 (s5_valid),
     .s5_op                    (s5_op),
     .s5_slot                  (s5_slot),
@@ -446,7 +459,7 @@ module rdc_top #(
   logic         failover_window_read;
   logic [7:0]   failover_window_slot;
   logic         failover_beat_valid;
-  logic [1:0]   failover_beat_pair;
+  logic [2:0]   failover_beat_half;
   logic         window_blocked;
   logic         window_loaded;
   logic [1023:0] window_data;
@@ -471,7 +484,6 @@ module rdc_top #(
   logic [255:0] rdata_data;
   logic [3:0]   rdata_tag;
   logic         rdata_last;
-  logic [3:0]   plane_seen;
 
   // The core never reads the window in a cycle with an overflow spill read of the banks.
   assign window_blocked = spill_request;
@@ -573,7 +585,7 @@ module rdc_top #(
   logic         count_job;
   logic [1:0]   count_discarded;
 
-  rdc_failover u_failover (
+  rdc_failover #(.REISSUE_DEPTH(REISSUE_DEPTH)) u_failover (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -605,8 +617,11 @@ module rdc_top #(
     .s6_state          (s6_state),
     .s6_write          (s6_write),
     .s6_post_accept    (s6_post_accept),
-    .copy_pending      (copy_pending),
-    .copy_slot         (copy_slot),
+    .s6_post_down      (s6_post_down),
+    .hazard_slot       (hazard_slot),
+    .hazard            (copy_hazard),
+    .copy_hold         (copy_hold),
+    .copy_hold_slot    (s5_slot),
     .fetch_job         (fetch_job),
     .fetch_job_slot    (fetch_job_slot),
     .refetch_resolved  (refetch_resolved),
@@ -618,13 +633,14 @@ module rdc_top #(
     .clear_index       (refetch_clear_index),
     .clear_qpn         (refetch_clear_qpn),
     .window_other_want (handler_window_want | window_blocked),
+    .window_handler_want (handler_window_want),
     .window_other_owned(handler_window_owned),
     .window_busy       (failover_window_busy),
     .window_read       (failover_window_read),
     .window_slot       (failover_window_slot),
     .window_loaded     (window_loaded),
     .beat_valid        (failover_beat_valid),
-    .beat_pair         (failover_beat_pair),
+    .beat_half         (failover_beat_half),
     .bus_valid         (bus_valid),
     .bus_data          (bus_data),
     .rd_valid          (failover_rd_valid),
@@ -633,7 +649,7 @@ module rdc_top #(
     .rd_len            (failover_rd_len),
     .rdata_valid       (rdata_valid & (rdata_tag == 4'd0)),
     .rdata_data        (rdata_data),
-    .queue_free        (queue_free),
+    .queue_sent        (reissue_sent),
     .queue_write       (queue_write),
     .queue_data        (queue_data),
     .queue_flush       (queue_flush),
@@ -670,7 +686,7 @@ module rdc_top #(
     .scan_en    (scan_en),
     .win_data   (window_data),
     .beat_valid (handler_beat_valid | failover_beat_valid),
-    .beat_pair  (handler_beat_valid ? handler_beat_pair : failover_beat_pair),
+    .beat_half  (handler_beat_valid ? {handler_beat_pair, 1'b0} : failover_beat_half),
     .bus_valid  (bus_valid),
     .bus_data   (bus_data)
   );
@@ -679,7 +695,6 @@ module rdc_top #(
   logic [3:0]   reissue_valid;
   logic [3:0]   reissue_ready;
   logic [159:0] reissue_data [4];
-  logic [3:0]   reissue_sent;
 
   assign reissue_ready = {reissue3_ready, reissue2_ready, reissue1_ready, reissue0_ready};
 

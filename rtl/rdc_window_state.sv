@@ -36,12 +36,16 @@ module rdc_window_state
   // POST DESCRIPTOR
   output logic [2:0]    descriptor_entry,
   input  logic [127:0]  descriptor,
+  input  logic          descriptor_down,   // the post's plane was down at its transfer or dropped since
+  input  logic [3:0]    plane_seen,
+  input  logic [3:0]    drop,
 
   // HOLD INPUTS
   input  logic [1:0]    bank_buffer_used [8],
   input  logic [4:0]    spill_free,
-  input  logic          copy_pending,      // from a job's state read to its window copy
-  input  logic [7:0]    copy_slot,
+  output logic [7:0]    hazard_slot,
+  input  logic          copy_hazard,       // a job of the slot at stage 4 still needs its window copy
+  output logic          copy_hold,         // the post at stage 5 waits for that copy
 
   // BANK WRITE
   output logic          bank_write,
@@ -74,6 +78,7 @@ module rdc_window_state
   output state_t        s6_state,
   output logic          s6_write,
   output logic          s6_post_accept,
+  output logic          s6_post_down,
   output logic          s5_valid,
   output op_t           s5_op,
   output logic [7:0]    s5_slot,
@@ -172,7 +177,7 @@ module rdc_window_state
   assign s4_spill_index = (s4_op.psn[7:0] - 8'd8) & ~(8'hff << ring_log2);
 
   always_comb begin
-    s4_copy_hazard = copy_pending & (copy_slot == s4_slot);
+    s4_copy_hazard = copy_hazard;
   end
 
   // STAGE 5 REGISTER
@@ -308,9 +313,12 @@ module rdc_window_state
   logic [2:0]  s6_bank;
   logic [63:0] s6_spill_address;
   logic [127:0] s6_descriptor;
+  logic        s6_down;
   logic        s5_live;
 
   assign s6_hold_next = (s5_op.kind == OP_POST) & hold;
+  assign hazard_slot = s4_slot;
+  assign copy_hold = s5_valid & (s5_op.kind == OP_POST) & ~mismatch & ~overflow & spill & s5_copy_hazard;
   assign s5_live = s5_valid & ~(post_kill & (s5_op.source == SRC_POST));
   assign descriptor_entry = s5_op.entry;
 
@@ -348,7 +356,11 @@ module rdc_window_state
 
   always_ff @(posedge descriptor_clk) begin
     s6_descriptor <= descriptor;
+    s6_down <= descriptor_down | drop[s5_op.plane];
   end
+
+  // A post owes a job when its plane was down at its transfer, dropped at any sample since, or is down now.
+  assign s6_post_down = s6_down | drop[s6_op.plane] | ~plane_seen[s6_op.plane];
 
   // STAGE 7 FORWARD COPY
   logic s7_clk;
