@@ -43,6 +43,7 @@ module rdc_failover
   input  logic          s6_post_accept,
   input  logic          s6_post_down,      // the post at stage 6 owes a job
   input  logic [7:0]    hazard_slot,       // slot at stage 4
+  input  logic [23:0]   hazard_psn,        // PSN that the post at stage 4 would spill
   output logic          hazard,            // a job of that slot still needs its window copy
   input  logic          copy_hold,         // a post was held at stage 5 for a copy
   input  logic [7:0]    copy_hold_slot,
@@ -83,12 +84,14 @@ module rdc_failover
   // REISSUE QUEUES
   input  logic [3:0]    queue_sent,
   output logic [1:0]    queue_write [4],
-  output logic [159:0]  queue_data [2],
+  output logic [3:0]    queue_source,      // the queue takes the on-chip path's row
+  output logic [159:0]  queue_data_host [2],
+  output logic [159:0]  queue_data_chip [2],
   output logic [3:0]    queue_flush,
 
   output logic          active,
   output logic          count_job,
-  output logic [1:0]    count_discarded
+  output logic [2:0]    count_discarded
 );
 
   localparam int JOBS = 16;
@@ -170,6 +173,7 @@ module rdc_failover
   logic [JOBS-1:0] rebased;
   logic [JOBS-1:0] held_copy;
   logic [JOBS-1:0] restart;
+  logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
   logic [1:0]  end_count  [JOBS];
 
   logic       copy_candidate;      // a job waits for its window copy
@@ -396,6 +400,7 @@ module rdc_failover
   // GRANT ORDER
   // State reads return at stage 6 in grant order. The same list then gives the placement order.
   logic [3:0] order_entry [JOBS];
+  logic [JOBS-1:0] order_skip;     // the entry died before its result and is not placed
   logic [4:0] order_write;
   logic [4:0] order_result;
   logic [4:0] order_place;
@@ -491,7 +496,10 @@ module rdc_failover
   logic [5:0] lane_load [LANES];
 
   assign place_entry = order_entry[order_place[3:0]];
-  assign place_ready = (order_place != order_result) & (phase[place_entry] == PHASE_PLACE);
+  logic place_skip;
+
+  assign place_skip = (order_place != order_result) & order_skip[order_place[3:0]];
+  assign place_ready = (order_place != order_result) & ~order_skip[order_place[3:0]] & (phase[place_entry] == PHASE_PLACE);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -638,11 +646,11 @@ module rdc_failover
   logic [LANES-1:0] lane_plane_want;
   logic [LANES-1:0] lane_copying;    // the head job's window is loading or leaving the register
   logic [2:0]  credit [4];
-  logic [1:0]  read_pointer;
-  logic [1:0]  read_lane;
-  logic        read_go;
-  logic        read_direct;
-  logic [3:0]  read_job;
+  logic [1:0]  read_pointer [2];
+  logic [1:0]  read_lane [2];      // path 0 reads host rows from buffer 0, path 1 on-chip rows
+  logic [1:0]  read_go;
+  logic        read_direct;        // path 1 takes its row from the window register
+  logic [3:0]  read_job [2];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -678,17 +686,30 @@ module rdc_failover
   // A job with a held post goes first, then the head job of a lane that has reached its on-chip
   // part, then the head job of any lane. Windows are therefore copied at most one job ahead of
   // the reader.
-  logic       beats_waiting;       // the lane of the window in the register has the job at its head
+  logic       beats_waiting;       // the window in the register belongs to one of the first two jobs of its lane
+  logic       copy_urgent;         // a held post or a lane at its on-chip part waits for a window
+  logic [3:0] next_job [LANES];
 
   always_comb begin
     logic [LANES-1:0] head_wants;
+    logic [LANES-1:0] next_wants;
     head_wants = '0;
+    next_wants = '0;
     copy_candidate = held_found;
     copy_choice = held_entry;
     for (int l = 0; l < LANES; l++) begin
+      next_job[l] = lane_job[l][4'(lane_first[l][3:0] + 4'd1)];
       head_wants[l] = lane_busy[l] & live[head_job[l]] & ~taken[head_job[l]] & (phase[head_job[l]] == PHASE_RUN);
+      next_wants[l] = (lane_last[l] - lane_first[l] >= 5'd2) & live[next_job[l]] & ~taken[next_job[l]]
+                    & (phase[next_job[l]] == PHASE_RUN);
     end
     if (!held_found) begin
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (next_wants[l]) begin
+          copy_candidate = 1'b1;
+          copy_choice = next_job[l];
+        end
+      end
       for (int l = LANES - 1; l >= 0; l--) begin
         if (head_wants[l]) begin
           copy_candidate = 1'b1;
@@ -701,22 +722,54 @@ module rdc_failover
         end
       end
     end
-    beats_waiting = lane_busy[beats_lane] & (head_job[beats_lane] == beats_entry) & live[beats_entry];
+    copy_urgent = held_found;
+    for (int l = 0; l < LANES; l++) begin
+      if (head_wants[l] && !lane_host[l]) begin
+        copy_urgent = 1'b1;
+      end
+    end
+    beats_waiting = live[beats_entry] & lane_busy[beats_lane]
+                  & ((head_job[beats_lane] == beats_entry) | ((lane_last[beats_lane] - lane_first[beats_lane] >= 5'd2)
+                     & (next_job[beats_lane] == beats_entry)));
+  end
+
+  // Two rows a cycle can leave, a host row and an on-chip row of two lanes on different planes.
+  // Only one of them may be the first row of its job, since that row writes the slot's plane.
+  logic [1:0] host_lane_pick;
+  logic       host_pick;
+
+  always_comb begin
+    host_lane_pick = read_pointer[0];
+    host_pick = 1'b0;
+    for (int step = LANES - 1; step >= 0; step--) begin
+      logic [1:0] l;
+      l = 2'((int'(read_pointer[0]) + step) % LANES);
+      if (lane_want[l] && lane_host[l]) begin
+        host_lane_pick = l;
+        host_pick = 1'b1;
+      end
+    end
   end
 
   always_comb begin
-    read_lane = read_pointer;
-    read_go = 1'b0;
+    read_lane[0] = host_lane_pick;
+    read_go[0] = host_pick;
+    read_job[0] = head_job[host_lane_pick];
+    read_lane[1] = read_pointer[1];
+    read_go[1] = 1'b0;
     for (int step = LANES - 1; step >= 0; step--) begin
       logic [1:0] l;
-      l = 2'((int'(read_pointer) + step) % LANES);
-      if (lane_want[l]) begin
-        read_lane = l;
-        read_go = 1'b1;
+      logic       clash;
+      l = 2'((int'(read_pointer[1]) + step) % LANES);
+      clash = host_pick & ((l == host_lane_pick) | (new_plane[head_job[l]] == new_plane[head_job[host_lane_pick]])
+                           | ((lane_pos[l] == 8'd0) & (lane_pos[host_lane_pick] == 8'd0)));
+      if (lane_want[l] && !lane_host[l] && !clash) begin
+        read_lane[1] = l;
+        read_go[1] = 1'b1;
       end
     end
-    read_job = head_job[read_lane];
-    read_direct = lane_direct[read_lane];
+    read_job[1] = head_job[read_lane[1]];
+    read_direct = lane_direct[read_lane[1]];
   end
 
   // PLANE ASSIGNMENT
@@ -743,14 +796,23 @@ module rdc_failover
         plane_avoid[new_plane[head_job[l]]] = 1'b1;
       end
     end
-    assign_plane = choose_plane(plane_seen, plane_avoid, plane_pointer);
+    // A chained job stays on the plane of the job before while it is up, so the connection keeps
+    // one reissue port.
+    if (prior[assign_job] && plane_seen[new_plane[assign_job]]) begin
+      assign_plane = new_plane[assign_job];
+    end else begin
+      assign_plane = choose_plane(plane_seen, plane_avoid, plane_pointer);
+    end
   end
 
   // The slot takes the new plane with the job's first row. A job whose plane drops before that
   // leaves the connection on its old plane, which its restart then names.
-  assign job_plane_write = read_go & (lane_pos[read_lane] == 8'd0);
-  assign job_plane_slot = job_slot[read_job];
-  assign job_plane = new_plane[read_job];
+  logic first_path;
+
+  assign first_path = ~(read_go[0] & (lane_pos[read_lane[0]] == 8'd0));
+  assign job_plane_write = (read_go[0] & (lane_pos[read_lane[0]] == 8'd0)) | (read_go[1] & (lane_pos[read_lane[1]] == 8'd0));
+  assign job_plane_slot = job_slot[read_job[first_path]];
+  assign job_plane = new_plane[read_job[first_path]];
 
   // WINDOW COPY CONTROL
   // The register loads three cycles after the read. A read while beats still leave is allowed when
@@ -767,8 +829,8 @@ module rdc_failover
   assign window_busy = load_active | beats_active;
 
   // A beat waits in the register for its lane while no other window or the miss handler needs it.
-  assign stage_select = beats_active & (beats_next != beats_total) & ~direct_select & ~(read_go & read_direct)
-                      & (beats_force | copy_candidate | window_handler_want | ~beats_waiting);
+  assign stage_select = beats_active & (beats_next != beats_total) & ~direct_select & ~(read_go[1] & read_direct)
+                      & (beats_force | copy_start | copy_urgent | window_handler_want | ~beats_waiting);
   assign beat_valid = stage_select | direct_select;
 
   logic [2:0] direct_half;
@@ -782,7 +844,7 @@ module rdc_failover
       direct_select <= 1'b0;
       copy_write <= 1'b0;
     end else begin
-      direct_select <= read_go & read_direct;
+      direct_select <= read_go[1] & read_direct;
       direct_half <= beats_half + {beats_next[1:0], 1'b0};
       copy_write <= stage_select;
       copy_write_row <= row_step(beats_row, {2'd0, beats_next});
@@ -809,7 +871,7 @@ module rdc_failover
         beats_half <= start[2:0] + {skew, 1'b0};
         beats_force <= 1'b0;
       end else if (beats_active) begin
-        if (stage_select || (read_go && read_direct)) begin
+        if (stage_select || (read_go[1] && read_direct)) begin
           beats_next <= beats_next + 3'd1;
         end
         if (copy_start) begin
@@ -824,28 +886,31 @@ module rdc_failover
   end
 
   // ROW PIPELINE
-  // Read decision, macro input flops or beat select, compare, and the output register.
-  logic         issue_valid;
-  logic [3:0]   issue_job;
-  logic [23:0]  issue_psn;
-  logic         issue_host;
+  // Read decision, macro input flops or beat select, compare, and the output register, once for
+  // each path.
+  logic         issue_valid [2];
+  logic [3:0]   issue_job [2];
   logic         issue_direct;
-  logic         row_valid;
-  logic [3:0]   row_job;
-  logic [23:0]  row_psn;
-  logic         row_host;
+  logic         row_valid [2];
+  logic [3:0]   row_job [2];
+  logic [23:0]  row_psn [2];
   logic         row_direct;
-  logic [23:0]  read_psn;           // first PSN of the row
+  logic [7:0]   read_offset [2];   // row of the part
+  logic [7:0]   issue_offset [2];
+  logic [23:0]  issue_psn_next [2];
 
+  // The row's first PSN is worked out in the cycle after the read decision, from flops.
   always_comb begin
-    logic [3:0]  j;
-    logic [7:0]  offset;
-    j = read_job;
-    offset = lane_pos[read_lane];
-    if (lane_host[read_lane]) begin
-      read_psn = part_start(job_from[j], job_split[j]) + {15'd0, offset, 1'b0};
-    end else begin
-      read_psn = part_start(job_split[j], job_end[j]) + {15'd0, offset - host_rows[j], 1'b0};
+    read_offset[0] = lane_pos[read_lane[0]];
+    read_offset[1] = lane_pos[read_lane[1]] - host_rows[read_job[1]];
+    for (int path = 0; path < 2; path++) begin
+      logic [3:0] j;
+      j = issue_job[path];
+      if (path == 0) begin
+        issue_psn_next[path] = part_start(job_from[j], job_split[j]) + {15'd0, issue_offset[path], 1'b0};
+      end else begin
+        issue_psn_next[path] = part_start(job_split[j], job_end[j]) + {15'd0, issue_offset[path], 1'b0};
+      end
     end
   end
 
@@ -854,10 +919,10 @@ module rdc_failover
   logic [255:0] sram_read_data [2];
 
   always_comb begin
-    sram_read_address[0] = row_address(read_lane, host_head[read_lane]);
-    sram_read_address[1] = row_address(read_lane, chip_head[read_lane]);
-    sram_read[0] = read_go & lane_host[read_lane];
-    sram_read[1] = read_go & ~lane_host[read_lane] & ~read_direct;
+    sram_read_address[0] = row_address(read_lane[0], host_head[read_lane[0]]);
+    sram_read_address[1] = row_address(read_lane[1], chip_head[read_lane[1]]);
+    sram_read[0] = read_go[0];
+    sram_read[1] = read_go[1] & ~read_direct;
   end
 
   // STAGING BUFFERS
@@ -913,97 +978,116 @@ module rdc_failover
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_valid <= 1'b0;
-      row_valid <= 1'b0;
-    end else begin
-      issue_valid <= read_go;
-      row_valid <= issue_valid;
+    for (int path = 0; path < 2; path++) begin
+      if (rst) begin
+        issue_valid[path] <= 1'b0;
+        row_valid[path] <= 1'b0;
+      end else begin
+        issue_valid[path] <= read_go[path];
+        row_valid[path] <= issue_valid[path];
+      end
+      issue_job[path] <= read_job[path];
+      issue_offset[path] <= read_offset[path];
+      row_job[path] <= issue_job[path];
+      row_psn[path] <= issue_psn_next[path];
     end
-    issue_job <= read_job;
-    issue_psn <= read_psn;
-    issue_host <= lane_host[read_lane];
     issue_direct <= read_direct;
-    row_job <= issue_job;
-    row_psn <= issue_psn;
-    row_host <= issue_host;
     row_direct <= issue_direct;
   end
 
   // COMPARE
-  logic [1:0]   send;
-  logic [1:0]   in_part;
-  logic [1:0]   acknowledged;
-  logic [255:0] row_data;
-  logic [23:0]  half_psn [2];
-  logic         row_live;
+  logic [1:0]   send [2];
+  logic [1:0]   in_part [2];
+  logic [1:0]   acknowledged [2];
+  logic [255:0] row_data [2];
+  logic [23:0]  half_psn [2][2];
+  logic         row_live [2];
 
-  assign row_data = row_direct ? bus_data : sram_read_data[row_host ? 0 : 1];
-  assign row_live = live[row_job] & plane_seen[new_plane[row_job]];
+  assign row_data[0] = sram_read_data[0];
+  assign row_data[1] = row_direct ? bus_data : sram_read_data[1];
 
   always_comb begin
-    logic [23:0] from;
-    logic [23:0] split;
-    logic [23:0] finish;
-    logic [23:0] base;
-    from = job_from[row_job];
-    split = job_split[row_job];
-    finish = job_end[row_job];
-    base = job_base[row_job];
-    for (int h = 0; h < 2; h++) begin
-      half_psn[h] = row_psn + 24'(h);
-      if (row_host) begin
-        in_part[h] = (half_psn[h] - from) < (split - from);
-      end else begin
-        in_part[h] = (half_psn[h] - split) < (finish - split);
+    for (int path = 0; path < 2; path++) begin
+      logic [3:0]  j;
+      logic [23:0] low;
+      logic [23:0] high;
+      logic [23:0] base;
+      j = row_job[path];
+      low = (path == 0) ? job_from[j] : job_split[j];
+      high = (path == 0) ? job_split[j] : job_end[j];
+      base = job_base[j];
+      row_live[path] = live[j] & plane_seen[new_plane[j]];
+      for (int h = 0; h < 2; h++) begin
+        half_psn[path][h] = row_psn[path] + 24'(h);
+        in_part[path][h] = (half_psn[path][h] - low) < (high - low);
+        acknowledged[path][h] = (half_psn[path][h] - base) >= 24'h800000;
+        send[path][h] = row_valid[path] & row_live[path] & in_part[path][h] & ~acknowledged[path][h];
       end
-      acknowledged[h] = (half_psn[h] - base) >= 24'h800000;
-      send[h] = row_valid & row_live & in_part[h] & ~acknowledged[h];
     end
   end
 
-  logic         out_valid;
-  logic [1:0]   out_write;
-  logic [159:0] out_data [2];
-  logic [1:0]   out_plane;
-  logic [3:0]   out_job;
-  logic [1:0]   give_back;           // credits of descriptors found not to be sent
-  logic [1:0]   give_back_plane;
-  logic         give_back_valid;
+  logic         out_valid [2];
+  logic [1:0]   out_write [2];
+  logic [159:0] out_data [2][2];
+  logic [1:0]   out_plane [2];
+  logic [3:0]   out_job [2];
+  logic [1:0]   give_back [2];     // credits of descriptors found not to be sent
+  logic [2:0]   discarded [2];
+
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      give_back[path] = 2'd2 - ({1'b0, send[path][0]} + {1'b0, send[path][1]});
+      discarded[path] = {2'd0, row_valid[path] & row_live[path] & in_part[path][0] & acknowledged[path][0]}
+                      + {2'd0, row_valid[path] & row_live[path] & in_part[path][1] & acknowledged[path][1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      out_write <= '0;
       count_discarded <= '0;
     end else begin
-      out_valid <= row_valid;
-      out_write <= (send == 2'b10) ? 2'b01 : send;
-      count_discarded <= {1'b0, row_valid & row_live & in_part[0] & acknowledged[0]}
-                       + {1'b0, row_valid & row_live & in_part[1] & acknowledged[1]};
+      count_discarded <= discarded[0] + discarded[1];
     end
-    out_plane <= new_plane[row_job];
-    out_job <= row_job;
-    for (int h = 0; h < 2; h++) begin
-      logic        use_high;
-      logic [23:0] psn;
-      use_high = (h == 0) ? (send == 2'b10) : 1'b1;
-      psn = half_psn[use_high ? 1 : 0];
-      out_data[h] <= {job_number[row_job], row_host, psn == job_end[row_job] - 24'd1, old_plane[row_job], job_qpn[row_job],
-                      use_high ? row_data[255:128] : row_data[127:0]};
+    for (int path = 0; path < 2; path++) begin
+      logic [3:0] j;
+      j = row_job[path];
+      if (rst) begin
+        out_valid[path] <= 1'b0;
+        out_write[path] <= '0;
+      end else begin
+        out_valid[path] <= row_valid[path];
+        out_write[path] <= (send[path] == 2'b10) ? 2'b01 : send[path];
+      end
+      out_plane[path] <= new_plane[j];
+      out_job[path] <= j;
+      for (int h = 0; h < 2; h++) begin
+        logic        use_high;
+        logic [23:0] psn;
+        use_high = (h == 0) ? (send[path] == 2'b10) : 1'b1;
+        psn = half_psn[path][use_high ? 1 : 0];
+        out_data[path][h] <= {job_number[j], path == 0, psn == job_end[j] - 24'd1, old_plane[j], job_qpn[j],
+                              use_high ? row_data[path][255:128] : row_data[path][127:0]};
+      end
     end
   end
 
-  assign give_back_valid = row_valid & ~dead[row_job];
-  assign give_back = 2'd2 - ({1'b0, send[0]} + {1'b0, send[1]});
-  assign give_back_plane = new_plane[row_job];
-
+  // The two paths never write one plane's queue in the same cycle.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      queue_write[q] = (out_valid && out_plane == 2'(q) && !dead[out_job]) ? out_write : 2'b00;
+      logic take_second;
+      take_second = out_valid[1] && out_plane[1] == 2'(q) && !dead[out_job[1]];
+      queue_write[q] = 2'b00;
+      queue_source[q] = take_second;
+      if (out_valid[0] && out_plane[0] == 2'(q) && !dead[out_job[0]]) begin
+        queue_write[q] = out_write[0];
+      end
+      if (take_second) begin
+        queue_write[q] = out_write[1];
+      end
       queue_flush[q] = drop[q];
     end
-    queue_data = out_data;
+    queue_data_host = out_data[0];
+    queue_data_chip = out_data[1];
   end
 
   // CREDITS
@@ -1012,10 +1096,19 @@ module rdc_failover
       if (rst || drop[q]) begin
         credit[q] <= CREDITS;
       end else begin
-        credit[q] <= credit[q]
-                   - ((read_go && new_plane[read_job] == 2'(q)) ? 3'd2 : 3'd0)
-                   + ((give_back_valid && give_back_plane == 2'(q)) ? {1'b0, give_back} : 3'd0)
-                   + {2'd0, queue_sent[q]};
+        logic [2:0] taken_now;
+        logic [2:0] returned;
+        taken_now = 3'd0;
+        returned = {2'd0, queue_sent[q]};
+        for (int path = 0; path < 2; path++) begin
+          if (read_go[path] && new_plane[read_job[path]] == 2'(q)) begin
+            taken_now = taken_now + 3'd2;
+          end
+          if (row_valid[path] && !dead[row_job[path]] && new_plane[row_job[path]] == 2'(q)) begin
+            returned = returned + {1'b0, give_back[path]};
+          end
+        end
+        credit[q] <= credit[q] - taken_now + returned;
       end
     end
   end
@@ -1044,7 +1137,8 @@ module rdc_failover
       burst_first <= '0;
       burst_last <= '0;
       beat_index <= '0;
-      read_pointer <= '0;
+      read_pointer[0] <= '0;
+      read_pointer[1] <= '0;
       plane_pointer <= '0;
     end else begin
       // placement
@@ -1067,6 +1161,8 @@ module rdc_failover
           place_lane <= place_choice;
           place_left <= place_host_left - 8'(PIECE_ROWS);
         end
+      end else if (place_skip) begin
+        order_place <= order_place + 5'd1;
       end
 
       // host reads
@@ -1109,8 +1205,10 @@ module rdc_failover
       end
 
       // reader and lanes
-      if (read_go) begin
-        read_pointer <= (read_lane == 2'(LANES - 1)) ? 2'd0 : read_lane + 2'd1;
+      for (int path = 0; path < 2; path++) begin
+        if (read_go[path]) begin
+          read_pointer[path] <= (read_lane[path] == 2'(LANES - 1)) ? 2'd0 : read_lane[path] + 2'd1;
+        end
       end
       if (plane_assign) begin
         plane_pointer <= assign_plane + 2'd1;
@@ -1121,7 +1219,7 @@ module rdc_failover
         logic [QUEUE_ROWS-1:0] host_clear;
         logic [QUEUE_ROWS-1:0] chip_set;
         logic [QUEUE_ROWS-1:0] chip_clear;
-        advance = (read_go && read_lane == 2'(l)) || lane_skip[l];
+        advance = (read_go[0] && read_lane[0] == 2'(l)) || (read_go[1] && read_lane[1] == 2'(l)) || lane_skip[l];
         host_set = '0;
         host_clear = '0;
         chip_set = '0;
@@ -1161,6 +1259,7 @@ module rdc_failover
   end
 
   // ENTRY UPDATES
+  logic [JOBS-1:0] dies;
   logic       end_found;
   logic [3:0] end_entry;
   logic       end_follow;
@@ -1169,6 +1268,7 @@ module rdc_failover
 
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
+      dies[e] = (phase[e] != PHASE_FREE) & live[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
       post_follow[e] = post_down & slot_match[e] & ranged[e] & ~dead[e];
       move_follow[e] = ranged[e] & ~dead[e] & drop_late[post_plane[e]] & ~(planed[e] & post_plane[e] == new_plane[e]);
     end
@@ -1198,7 +1298,7 @@ module rdc_failover
       job_counter <= 4'hf;
       setup_valid <= 1'b0;
     end else begin
-      setup_valid <= job_result;
+      setup_valid <= job_result & ~dead[result_entry];
       setup_entry <= result_entry;
 
       // allocation
@@ -1210,6 +1310,7 @@ module rdc_failover
         follow[free_entry] <= 1'b0;
         copied[free_entry] <= 1'b0;
         taken[free_entry] <= 1'b0;
+        prior[free_entry] <= 1'b0;
         dead[free_entry] <= 1'b0;
         ended[free_entry] <= 1'b0;
         held_copy[free_entry] <= 1'b0;
@@ -1224,8 +1325,14 @@ module rdc_failover
       end
 
       // state read result
+      // A chained entry that died while its state read was under way frees itself at the result.
       if (job_result) begin
         order_result <= order_result + 5'd1;
+        order_skip[order_result[3:0]] <= dead[result_entry];
+      end
+      if (job_result && dead[result_entry]) begin
+        phase[result_entry] <= PHASE_FREE;
+      end else if (job_result) begin
         phase[result_entry] <= PHASE_SETUP;
         job_qpn[result_entry] <= s6_op.qpn;
         job_from[result_entry] <= result_from;
@@ -1268,12 +1375,10 @@ module rdc_failover
       // A job takes its number with its plane, so jobs that die before they send take none.
       if (plane_assign) begin
         planed[assign_job] <= 1'b1;
+        prior[assign_job] <= 1'b0;
         new_plane[assign_job] <= assign_plane;
         job_number[assign_job] <= job_counter + 4'd1;
         job_counter <= job_counter + 4'd1;
-        if (!follow[assign_job]) begin
-          post_plane[assign_job] <= assign_plane;
-        end
       end
 
       // copies
@@ -1309,7 +1414,7 @@ module rdc_failover
             rebased[e] <= 1'b1;
           end
         end
-        if ((post_follow[e] || move_follow[e]) && !(ranged[e] && planed[e] && live[e] && drop[new_plane[e]])) begin
+        if ((post_follow[e] || move_follow[e]) && !dies[e]) begin
           follow[e] <= 1'b1;
         end
         if (copy_hold && job_slot[e] == copy_hold_slot && phase[e] != PHASE_FREE && !dead[e]) begin
@@ -1317,11 +1422,15 @@ module rdc_failover
         end
 
         // a drop of the job's plane
-        // A job that a start post ended is not restarted.
-        if (ranged[e] && planed[e] && live[e] && drop[new_plane[e]]) begin
+        // A job that a start post ended is not restarted. A chained entry dies with the plane of
+        // the job before until it has a plane of its own, and then reads the state again from the base.
+        if (dies[e]) begin
           dead[e] <= 1'b1;
           follow[e] <= 1'b0;
           restart[e] <= 1'b1;
+          if (phase[e] == PHASE_READ) begin
+            phase[e] <= PHASE_FREE;
+          end
         end
       end
 
@@ -1336,6 +1445,7 @@ module rdc_failover
         end else begin
           phase[end_entry] <= PHASE_READ;
           chained[end_entry] <= 1'b1;
+          prior[end_entry] <= planed[end_entry];
           follow[end_entry] <= 1'b0;
           copied[end_entry] <= 1'b0;
           taken[end_entry] <= 1'b0;
@@ -1351,13 +1461,20 @@ module rdc_failover
   // entry that ends frees its entry without touching the busy bit.
 
   // COPY HAZARD
+  // Before its state read a job's range is not known, so every spill from its slot waits. After it,
+  // only a spill of a PSN of the job's on-chip part does.
   always_comb begin
-    hazard = 1'b0;
+    logic       found;
+    logic [3:0] entry;
+    found = 1'b0;
+    entry = '0;
     for (int e = 0; e < JOBS; e++) begin
       if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
-        hazard = 1'b1;
+        found = 1'b1;
+        entry = 4'(e);
       end
     end
+    hazard = found & (~ranged[entry] | ((hazard_psn - job_split[entry]) < (job_end[entry] - job_split[entry])));
   end
 
   logic any_entry;
@@ -1373,6 +1490,21 @@ module rdc_failover
 
   assign count_job = plane_assign;
   assign active = (|pending) | any_entry | refetch_active | pick_valid | pick_slot_valid;
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
 
 
 

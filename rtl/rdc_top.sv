@@ -349,6 +349,7 @@ module rdc_top #(
   logic [1:0]   bank_buffer_used [8];
   logic [4:0]   spill_free;
   logic [7:0]   hazard_slot;
+  logic [23:0]  hazard_psn;
   logic         copy_hazard;
   logic         copy_hold;
   logic         bank_write;
@@ -404,6 +405,7 @@ module rdc_top #(
     .bank_buffer_used         (bank_buffer_used),
     .spill_free               (spill_free),
     .hazard_slot              (hazard_slot),
+    .hazard_psn               (hazard_psn),
     .copy_hazard              (copy_hazard),
     .copy_hold                (copy_hold),
     .bank_write               (bank_write),
@@ -579,11 +581,13 @@ module rdc_top #(
   // FAILOVER SEQUENCER
   logic [2:0]   queue_free [4];
   logic [1:0]   queue_write [4];
-  logic [159:0] queue_data [2];
+  logic [3:0]   queue_source;
+  logic [159:0] queue_data_host [2];
+  logic [159:0] queue_data_chip [2];
   logic [3:0]   queue_flush;
   logic         failover_active;
   logic         count_job;
-  logic [1:0]   count_discarded;
+  logic [2:0]   count_discarded;
 
   rdc_failover #(.REISSUE_DEPTH(REISSUE_DEPTH)) u_failover (
     .clk               (clk),
@@ -619,6 +623,7 @@ module rdc_top #(
     .s6_post_accept    (s6_post_accept),
     .s6_post_down      (s6_post_down),
     .hazard_slot       (hazard_slot),
+    .hazard_psn        (hazard_psn),
     .hazard            (copy_hazard),
     .copy_hold         (copy_hold),
     .copy_hold_slot    (s5_slot),
@@ -651,7 +656,9 @@ module rdc_top #(
     .rdata_data        (rdata_data),
     .queue_sent        (reissue_sent),
     .queue_write       (queue_write),
-    .queue_data        (queue_data),
+    .queue_source      (queue_source),
+    .queue_data_host   (queue_data_host),
+    .queue_data_chip   (queue_data_chip),
     .queue_flush       (queue_flush),
     .active            (failover_active),
     .count_job         (count_job),
@@ -699,6 +706,11 @@ module rdc_top #(
   assign reissue_ready = {reissue3_ready, reissue2_ready, reissue1_ready, reissue0_ready};
 
   for (genvar q = 0; q < 4; q++) begin : g_reissue
+    logic [159:0] queue_data [2];
+
+    assign queue_data[0] = queue_source[q] ? queue_data_chip[0] : queue_data_host[0];
+    assign queue_data[1] = queue_source[q] ? queue_data_chip[1] : queue_data_host[1];
+
     rdc_reissue_queue #(.DEPTH(REISSUE_DEPTH)) u_queue (
       .clk       (clk),
       .rst       (rst),
