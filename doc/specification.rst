@@ -20,9 +20,9 @@ window and a 32-byte context record, and is fetched back when it is used again.
 When a plane drops, the failover sequencer gives every open window on that plane
 a job. A job moves its connection to a plane that is up and sends the window
 from its base on that plane's reissue port. The host part of the window is read
-back over AXI into two staging buffers, and the on-chip part is copied from the
-banks into them or straight toward the reissue queues. Up to 16 jobs are in
-flight, so the replay carries two descriptors a cycle.
+back over AXI into a staging buffer, and the on-chip part is copied from the
+banks into the other one or straight toward the reissue queues. Up to 16 jobs
+are in flight.
 
 The block is one flat hardened level named ``rdc`` with top module
 ``rdc_top``. We use no partitions, since at about 50,000 cells and 14 macros a
@@ -196,8 +196,8 @@ Units
      - AXI4 master, spill queue, outstanding-write table
    * - failover sequencer
      - ``rdc_failover``
-     - drop detection, walk, 16 job entries, three lanes, staging buffer
-       control, window copies, discard
+     - drop detection, walk, 16 job entries, three lanes, two read paths,
+       staging buffer control, window copies, discard
    * - register ring
      - ``rdc_reg_ring``
      - ring node, registers, crossings to the core
@@ -364,9 +364,10 @@ follows from the banks 3 cycles later. A post that would spill is held at
 stage 5 while fewer than 3 entries are free. Two entries cover its own spill
 and that of the post at stage 6, which the registered count does not show yet,
 and the third is a spare. Window reads load the window read register beside the
-banks. A 4:1 beat select then drives the 256-bit read bus west to the AXI write
-data register and to the staging buffers, so only one 256-bit bus crosses the
-block toward the east.
+banks. A select of two consecutive banks (any of the eight as the low half)
+then drives the 256-bit read bus west to the AXI write data register and to
+the staging buffers. The failover rows leave the staging area east on two
+256-bit paths, and nothing else of 256 bits crosses the block.
 
 Spill and fill engine
 ---------------------
@@ -417,10 +418,11 @@ Failover
 
 The sequencer keeps up to 16 jobs in flight. A job replays one connection's
 window on one plane that is up. Its state read, its host reads and its window
-copy are issued while earlier jobs still send, and three lanes send the rows of
-three jobs at once, each on its own plane. A row is one aligned pair of PSNs
-(two descriptors, one ring beat). One row a cycle leaves the sequencer toward
-the reissue queues, which is the fill bus rate.
+copy are issued while earlier jobs still send. Three lanes each send their
+jobs in order, and two read paths take up to two rows a cycle from them toward
+the reissue queues: a host row from staging buffer 0 and an on-chip row from
+staging buffer 1 or straight from the window register. A row is two
+consecutive PSNs of one part of a job (two descriptors).
 
 Walk and pending set
 ~~~~~~~~~~~~~~~~~~~~
@@ -433,11 +435,12 @@ gets its refetch bit, and the sequencer hands it to the miss handler, which
 fetches it into a slot that is not busy and marks it busy there. This also
 holds when an operation of the connection fetches it first, and when the plane
 has come up again meanwhile. A post that owes a job (see posts naming a down
-plane below) marks its slot busy in the same way.
+plane below) marks its slot busy in the same way when the slot is not busy.
 
 A busy slot without a job entry waits in the pending set (256 flops). While a
 plane is up and an entry is free, the lowest pending slot takes an entry and
-leaves the set. While no plane is up, no slot takes an entry.
+leaves the set. While no plane is up, no slot takes an entry. A start post to
+a pending slot leaves it pending, and its job replays the new window.
 
 Job entries
 ~~~~~~~~~~~
@@ -453,7 +456,8 @@ Each of the 16 entries holds one job in flops:
    * - phase
      - 3
      - free, read (state read requested), wait (state read in the pipeline),
-       setup (range worked out), place (waiting for lane rows), run
+       setup (rows worked out), place (waiting for lane rows), run (placed),
+       end (last row in the row pipeline)
    * - slot
      - 8
      - the job's slot
@@ -466,7 +470,8 @@ Each of the 16 entries holds one job in flops:
        chained job
    * - split
      - 24
-     - ``head - count`` at the state read, the first on-chip PSN
+     - first on-chip PSN: ``head - count`` at the state read, or ``from`` when
+       that lies before ``from``
    * - end
      - 24
      - the head at the state read, one past the last PSN of the job
@@ -476,24 +481,32 @@ Each of the 16 entries holds one job in flops:
    * - number
      - 4
      - job number, modulo 16
-   * - old plane, new plane
-     - 2 + 2
-     - the plane the connection is moved from, and the plane the job sends on
-   * - post plane
-     - 2
-     - the plane of the last post accepted for the slot since the state read
-   * - lane, first row
-     - 2 + 6
-     - the lane and the job's first reserved row in that lane's region
-   * - host rows, chip rows
+   * - old plane, new plane, post plane
+     - 2 + 2 + 2
+     - the plane the connection is moved from, the plane the job sends on, and
+       the plane of the last post accepted for the slot since the state read
+   * - lane, on-chip row
+     - 2 + 5
+     - the lane, and the job's first row in that lane's on-chip queue
+   * - host rows, on-chip rows
      - 8 + 3
-     - rows of the host part (up to 129) and of the on-chip part (up to 5)
+     - rows of the host part (up to 128) and of the on-chip part (up to 4)
    * - flags
-     - 9
-     - planed, copied, direct, dead, ended, follow, chained, rebased, held
+     - 13
+     - planed, prior, taken, copied, held, dead, ended, follow, chained,
+       rebased, restart, and two end-count bits
 
-That is 169 bits an entry, 2,704 flops for the 16. The entry is free again when
-its job has ended and its last row has left the row pipeline.
+That is 172 bits an entry, 2,752 flops for the 16. The flags mean:
+
+- planed: the job has its plane. prior: a chained job that has no plane yet
+  still answers for the plane of the job before it.
+- taken: its window read has gone out. copied: its window is in the window
+  register, so a spill from the slot no longer harms it. held: a post to the
+  slot waits for the copy.
+- dead: its plane dropped, and a restart replaces it. ended: a start post ended
+  it. restart: its slot still has to go back to the pending set.
+- follow: a further job is owed when it ends. chained: the job follows another
+  one. rebased: a start post was accepted since the job before read its state.
 
 Jobs in flight
 ~~~~~~~~~~~~~~
@@ -501,9 +514,8 @@ Jobs in flight
 A job lives from its state read to its last row. Its state read takes the
 arbitration turn and stages 1 to 6 (6 cycles), setup and placement 2, the read
 request and the engine's wait stage 2, the read latency ``L``, the beats of its
-host part (up to 8 in the failover run) and 2 more before a row can be read.
-Its rows then leave at the lane's share of the reader, one row in three
-cycles:
+host part (up to 5 in the failover run) and 2 more before a row can be read.
+Its rows then leave at the lane's share of the reader:
 
 .. list-table::
    :header-rows: 1
@@ -512,17 +524,16 @@ cycles:
      - Rows
      - Life at ``L`` = 32 (cycles)
    * - 10 (2 + 8)
-     - 1 + 4 or 2 + 5
+     - 1 + 4
      - about 60
    * - 16 (8 + 8)
-     - 4 + 4 or 5 + 5
+     - 4 + 4
      - about 75
 
 With a mean window of 13 descriptors, two descriptors a cycle start a job
 every 6.5 cycles, so ``rate x life / window = 2 x 68 / 13``, about 11 jobs, are
 in flight at ``L`` = 32. We keep 16 entries, which leaves room for the lanes'
-imbalance and for slots that wait for lane rows, and which set the first limit
-on the latency below.
+imbalance and for jobs that wait for lane rows.
 
 State reads and setup
 ~~~~~~~~~~~~~~~~~~~~~
@@ -531,125 +542,110 @@ An entry in phase read requests one pipeline operation that reads the slot's
 base, head and count, and the tag for the QPN. The sequencer is a requester of
 the arbiter, which gives it a turn in every eight cycles at worst and in every
 six with every port busy. State reads of several entries can be in the
-pipeline at once. Results return at stage 6 in grant order and are matched to
-their entry by slot.
+pipeline at once. Results return at stage 6 in grant order, and a list of the
+granted entries gives each result its entry and then the placement order.
 
-At the result the entry takes ``from``, ``split = head - count``, ``end =
-head`` and ``base``, and the next job number, and the job counts in JOBS. A
-state read is not repeated when no plane is up: the job is placed and waits for
-its plane at the head of its lane. A chained job takes the end of the job
-before as ``from``, unless a start post was accepted for the slot since that
-job's state read, or that end lies past the head, and then takes the base.
+At the result the entry takes ``from``, ``split``, ``end`` and ``base``. A
+chained job takes the end of the job before as ``from``, unless the rebased
+flag is set or that end lies past the head, and then takes the base. When
+``head - count`` lies before ``from``, fewer posts than the count came since
+the job before, and ``split`` is ``from``: the host part is empty and the
+on-chip part is ``[from, end)``. A job whose ``from`` equals its ``end`` has no
+rows and ends as soon as it reaches the head of its lane.
 
-The host part is ``[from, split)`` and the on-chip part ``[split, end)``. The
-host rows are the pairs from ``from`` to ``split - 1`` and the on-chip rows the
-pairs from ``split`` to ``end - 1``. When ``split`` is odd, its pair is both the
-last host row and the first on-chip row, and each copy of it sends only the
-half that belongs to its part. No row is merged.
+The host part is ``[from, split)`` and the on-chip part ``[split, end)``. A part
+of ``n`` descriptors takes ``(n + 1) / 2`` rows of two consecutive PSNs. When
+``n`` is odd, the low half of its first row lies before the part and is not
+sent. Rows are therefore full whatever the parity of the window's base, and
+the failover run's windows of 10 and 16 take 5 and 8 rows.
 
 Lanes and staging rows
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane sends its jobs in order and owns a region of 42 staging rows. Row
-``k`` (0 to 41) of lane ``l`` lies in buffer ``k mod 2`` at address ``21 l +
-k / 2``, so consecutive rows of a lane alternate between the buffers. A region
-is a circular queue: rows are reserved at its tail and freed at its head, in
-the order in which the lane reads or skips them.
+Each lane has a queue of 21 host rows in staging buffer 0 and a queue of 21
+on-chip rows in buffer 1, both at addresses ``21 l + k`` for lane ``l`` and row
+``k``. Read data writes only buffer 0 and window copies write only buffer 1,
+so the two writers never meet on one port. A queue is circular: rows are
+reserved at its tail and freed at its head, in the order in which the lane
+reads or skips them. Each lane keeps a ready bit for each of its 42 rows, set
+by the write and cleared by the read.
 
 A job in phase place goes to the lane with the fewest rows reserved, when that
-lane has room for its rows, and takes its rows there: the host rows first and
-then the on-chip rows. Entries are placed in the order of their state reads. A
-host part of more than 32 rows is reserved in pieces of up to 32 rows, the next
-piece once the lane has room for it, and the on-chip rows come with the last
-piece. A lane takes a further job only once the job before it has reserved all
-its rows, so a region never holds two jobs' rows interleaved. A job is placed
-once all its rows are reserved.
+lane has room for its rows. Entries are placed in grant order. A host part of
+more than 16 rows is reserved in pieces of up to 16 rows, the next piece once
+the lane has room for it, and the on-chip rows come with the last piece. A
+lane takes a further job only once the job before it has reserved all its
+rows. A job is placed once all its rows are reserved.
 
-Host reads go out in placement order, for one piece at a time, in bursts of up
-to 8 beats that are split at the end of the ring. A burst's rows are reserved
-before it goes out, because read data has no backpressure. A queue of 16
-bursts (lane, first row, beats) follows the bursts in flight and gives each
-returning beat its row. The engine allows 16 read bursts in flight, twice the
-8 it had, so that the AXI side does not set the latency limit (see
-throughput).
+Host reads follow the reservation of the pieces, job after job, in bursts of
+up to 8 beats that are split at the end of the ring. When the host part's rows
+start at an odd PSN, the reads start one beat earlier, and each row joins the
+high half of one beat with the low half of the next. A queue of 16 bursts
+(lane, first row, beats, the first beat only giving its high half) follows the
+bursts in flight and gives each returning beat its row. The engine allows 16
+read bursts in flight, twice the 8 it had.
 
 Window copies
 ~~~~~~~~~~~~~
 
-Every job's on-chip part passes the window register, either early into its
-reserved rows or late and straight toward the reissue queues:
+Every job's on-chip part passes the window register. A window read loads it
+three cycles later, and its rows then leave it one a cycle over the read bus.
+The read bus selects any two consecutive banks, so a row starts at an odd PSN
+as easily as at an even one. A row of the register goes either straight into
+the on-chip read path, when the job's lane is waiting for exactly that row
+and its plane has credits, or into the job's row in the on-chip queue
+(buffer 1). Once the register is loaded, a spill from the slot no longer harms
+the job, so the job is copied.
 
-- Early copy. The window is read, loaded into the window register three cycles
-  later, and its beats are written one a cycle over the read bus into the job's
-  on-chip rows. The job is then copied.
-- Direct copy. When the lane has sent every host row of the job and the window
-  is not yet copied, the lane takes the window register itself. Its beats go
-  from the read bus into the row pipeline in place of a staging row, and the
-  job's reserved on-chip rows are skipped.
-
-One window is in the register at a time, and the miss handler's own window
-reads go first. The copy selector takes the job with a held post when it is
-placed, then the oldest placed job that is neither copied nor dead. It serves
-that job direct when its lane has already reached its on-chip part, and early
-otherwise. Early copies run ahead while the staging buffers have spare cycles.
-When they fall behind, lanes reach their on-chip parts first and the copies go
-direct, which takes their writes and reads off the buffers. At two descriptors
-a cycle with the failover run's windows, the buffers then see about 1.3
-accesses a cycle of their 2.
+The copy selector takes a job with a held post first, then the head job of a
+lane that has reached its on-chip part, then the head job of any lane, then the
+second job of a lane. Windows are therefore copied at most two jobs ahead of
+the reader. A row waits in the register for its lane while no held post, no
+lane waiting at its on-chip part and no window read of the miss handler needs
+the register. The miss handler's own window reads go first.
 
 A window read needs a cycle in which stage 6 does not read a bank for an
-overflow spill. The sequencer's state reads make such cycles. While a copy
-waits and no state read is due, the sequencer takes an empty turn, which
-reaches stage 6 five cycles later as the gap. The next window read may go out
-while the previous early copy still has three beats to write, because the
-register is reloaded three cycles after the read. A direct copy keeps the
-register until its last beat has left. When a post is held for another job
-meanwhile, the direct copy's remaining beats are written into its own reserved
-on-chip rows as in an early copy, and its lane reads them from there, so the
-register is free within five beats whatever the reissue ports do.
+overflow spill. The sequencer's state reads make such cycles. While a window
+waits, the sequencer also takes an empty turn (a job operation with the start
+bit, at most one in five cycles), which reaches stage 6 five cycles later as
+such a cycle. The next window read may go out while rows of the window before
+still wait in the register, when at most two of them are left, or three with
+no direct row selected in that cycle. From then on every remaining row goes
+into its on-chip row, one a cycle, so all leave before the reload. Since buffer
+1 has no other writer, these writes never wait.
 
-Staging buffer ports
-~~~~~~~~~~~~~~~~~~~~
+Read paths and planes
+~~~~~~~~~~~~~~~~~~~~~
 
-Each buffer is single-port, so it does one read or one write a cycle. Every
-macro input comes from a flop beside the buffers, so an access is decided one
-cycle before the macro sees it. In each cycle and buffer:
+The host path takes one host row a cycle from buffer 0, round-robin over the
+lanes whose next row is a ready host row, in a cycle in which no read data
+writes the buffer. The on-chip path takes one on-chip row a cycle, from buffer
+1 in a cycle without a copy write, or from the window register, round-robin
+over the lanes at their on-chip parts. The two rows of a cycle come from two
+lanes on two planes, and at most one of them is the first row of its job.
 
-#. A returning read beat writes its row. It cannot wait, and its buffer is
-   known in the cycle of the decision, since the engine's read data leaves a
-   register.
-#. Else an early-copy beat writes its row. The beat stays in the read bus
-   register until its buffer is free, and the next beat is not selected
-   before.
-#. Else the reader may read the buffer.
+The job at the head of a lane takes its plane when its first row is about to
+be read, round-robin over the planes that are up, skipping the planes of the
+other lanes' jobs while another plane is up. A chained job keeps the plane of
+the job before while that plane is up, so the connection stays on one reissue
+port. The job also takes the next job number then and counts in JOBS, so a
+job that dies before it sends takes no number. The slot records the new plane
+with the job's first row. A job whose plane drops before that leaves the
+connection on its old plane. No job takes a plane that is down, and a job
+without a plane sends nothing.
 
-The reader therefore takes the lane whose next row lies in a buffer that is
-free in that cycle. A direct row uses no buffer.
+A row goes out only when its plane has two credits. The sequencer keeps
+``REISSUE_DEPTH + 1`` credits a plane (the queue and the port register), takes
+two when it reads a row and gets one back for each transfer on the port and
+for each descriptor of a live job found not to be sent. A drop of the plane
+sets its credits back to ``REISSUE_DEPTH + 1``. Rows of the plane's jobs still
+in the row pipeline then belong to dead jobs, return no credit and are not
+written into the queue.
 
-Reader and planes
-~~~~~~~~~~~~~~~~~
-
-The reader sends one row a cycle from the lanes, round-robin over the lanes
-whose next row is ready: written in staging, or the next beat of the window
-register for a direct copy. Each lane keeps a ready bit for each of its 42
-rows, set by the write and cleared by the read. The job at the head of a lane
-takes its plane when its first row is about to be read, round-robin over the
-planes that are up, skipping the planes of the other lanes' jobs while another
-plane is up. The slot records the plane then (new plane), and the job is
-planed. No job takes a plane that is down, and a job without a plane sends
-nothing.
-
-A row goes out only when the plane's queue has a credit for each descriptor
-that it sends. The sequencer keeps ``REISSUE_DEPTH + 1`` credits a plane (the
-queue and the port register), takes them when it reads the row and gets one
-back for each transfer on the port and for each descriptor found not to be sent.
-A drop of the plane sets its credits back to ``REISSUE_DEPTH + 1``.
-
-The row pipeline has three stages after the read decision: the macro input
-flops (or the beat select of a direct copy), the row with its compare against
-the job's base, and the output register, whose 256-bit output runs east and
-writes the plane's queue. A direct beat is selected one cycle after its read
-decision, so both sources reach the compare in the same cycle.
+Each path has three stages after the read decision: the macro input flops (or
+the row select of the window register), the row with its compare against the
+job's base, and an output register. Both output registers run east, and each
+plane's queue takes the row of the path that carries its plane.
 
 Discard and acknowledgments during the fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,8 +655,8 @@ and its part's range. The check uses the PSN of its place in the row, since a
 descriptor is carried unchanged and its fields are not read. Every entry snoops
 the state write port for its slot, so an acknowledgment applied before the
 descriptor reaches the compare stage discards it (counted in DISCARDED). A
-state write in the cycle of the state read's setup is newer than the read, and
-the entry takes its base. Descriptors outside their part's range in a row are
+state write in the cycle after the state read is newer than the read, and the
+entry takes its base. Descriptors outside their part's range in a row are
 dropped without being counted. A bank position that a later post overwrote
 belongs to a PSN that was acknowledged before the overwrite, so the base check
 also discards it.
@@ -673,86 +669,112 @@ Posts during a job
 ~~~~~~~~~~~~~~~~~~
 
 - Posts to a busy slot are accepted. Once the job has read its state they lie
-  past its end and are not part of it. An accepted post sets the entry's post
-  plane.
-- From the job's state read until its window is copied (early copy written, or
-  direct copy loaded into the register), a post to the slot at count 8 would
-  spill a descriptor that the job will copy from the banks. Such a post is held
-  at stage 5 like a waiting miss, the entry is marked held, and the post
-  re-enters when the copy is done. The copy selector takes a held job first,
-  so the hold lasts one window read, its gap and at most five beats, about 12
-  cycles, once the job is placed, and at most five beats more when a direct
-  copy holds the register. A job that waits for lane rows is placed before any
-  later job, so before it is placed the hold is bounded by the rows that the
-  lanes free, and not by the length of the job.
+  past its end and are not part of it. An accepted post sets the post plane of
+  the slot's entry that has read its state and is not dead. Dead entries take
+  no post updates, and a slot has at most one entry that is neither dead nor
+  free.
+- From the grant of the job's state read until the job is copied, a post to
+  the slot at count 8 waits at stage 5 like a waiting miss when the PSN it
+  would spill (``p - 8``) lies in the job's on-chip part ``[split, end)``, or
+  when the state read has not yet returned. This covers a post right behind
+  the state read in stages 4 to 6. The entry is marked held and the post
+  re-enters on every replay, so it goes on as soon as no live entry of the slot
+  needs it, also when the job dies or is ended. A spill of a PSN outside the
+  on-chip part, as after a refetch with count 0, goes ahead.
+- The copy selector takes a held job first, so once the job is placed the
+  hold lasts the empty turn, the window read and the load, about 12 cycles.
+  Before the job is placed the hold lasts until the lanes have freed its rows.
 - A spill after the copy writes a ring slot of the on-chip part, which a host
-  read of the job covers only in the odd half of its last beat. The engine's
-  wait mask and write order keep such a read ahead of the write on the bus or
-  behind its response, and the job does not use that half.
+  read of the job covers only in the half of a beat that its rows do not use.
+  The engine's wait mask and write order keep such a read ahead of the write
+  on the bus or behind its response.
 - A post with the start bit to a busy slot ends the job (ended flag). What the
-  job has not yet sent is dropped and not counted. Its lane skips its rows as
-  for a dead entry, so the lane stays in order, and the busy bit clears when
-  the entry is free, unless the follow bit is set.
+  job has not yet sent is dropped and not counted, and its lane skips its rows
+  as for a dead job. The busy bit clears when the entry is free, unless the
+  follow bit is set. The follow bit stays: the chained job then starts from
+  the base (rebased) and replays the new window, which may send again what
+  was posted on planes that are up.
 
 Posts naming a down plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A post owes a job when its plane is down at its transfer, or drops at any
-sample until the post is applied. The post port register sets a down bit from
-the ``plane_up`` sample of the transfer cycle, and the bit is held with the post
-in its port queue entry and in the pipeline, where every drop of the post's
-plane sets it. An accepted post with its down bit set, or whose plane is down
-when it is applied, marks its slot busy or, on a busy slot whose job has read
-its state, sets the entry's follow bit. A descriptor that was sent on a down
+sample until the post is applied. The post queue keeps a down bit for each
+entry, set from the ``plane_up`` sample of the transfer cycle and by every
+drop of the post's plane while the entry waits. Stages 5 and 6 add the drops of
+their own cycles, and stage 6 adds a plane that is down. An accepted post with
+the bit set marks its slot busy, or sets the follow bit of the slot's entry
+that has read its state and is not dead. A descriptor that was sent on a down
 plane is therefore replayed even when the plane rose before the post was
 applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
 
 Chained jobs, drops and no plane up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A post that owes a job to a busy slot whose job has read its state sets the
-  follow bit, also in the cycle in which the job ends. A pending job needs no
-  follow bit, because its range is fixed at its state read.
+- A post that owes a job to a busy slot whose entry has read its state sets
+  the follow bit, ended entries included, also in the cycle in which the job
+  ends. A pending job needs no follow bit, because its range is fixed at its
+  state read.
 - A post to a busy slot can move the connection to another plane that is up.
-  When that plane drops while the job holds its range, the walk skips the busy
-  slot, so the drop sets the follow bit of an entry whose post plane is the
-  dropped one and differs from its new plane. A job that takes its plane after
-  such a post has moved the connection itself, and the post plane no longer
-  counts.
+  When the post plane then drops while the entry holds its range, the walk
+  skips the busy slot, so the drop sets the follow bit, unless the job sends
+  on that same plane and dies with it. The compare runs a cycle after the
+  drop, from flops, and a job does not end in a cycle with a drop, so that the
+  compare still finds it.
 - When the job ends with its follow bit set, its slot stays busy and its entry
   goes back to phase read for the chained job (chained flag), keeping the end
-  PSN as the chain's start. The old plane of a chained job is the post plane.
+  PSN as the chain's start. The old plane of a chained job is its post plane.
+  Until the chained job takes its own plane, a drop of the plane of the job
+  before kills it like a running job (prior flag), so the descriptors that the
+  job before sent are replayed from the base.
 - When the plane of a planed job drops, that plane's reissue queue and port
-  register are flushed, and every entry on that plane is marked dead. A dead
-  entry's host reads complete and its copy is skipped. Its lane skips its rows
-  once their read data has landed, and nothing of it is sent or counted. Its
-  slot goes back to the pending set at once, so a new entry restarts the job
-  from the current base on another plane. A restart clears the follow bit,
-  since it covers the same range. Jobs that have no plane yet are not
-  affected. A dead or ended entry never reads state, so no two entries that
-  read state hold one slot, and a state read's result finds its entry by slot.
+  register are flushed, and every live entry on that plane is marked dead. A
+  dead entry's host reads complete and its copy is skipped. Its lane skips its
+  rows once their read data has landed, and nothing of it is sent or counted.
+  Its slot goes back to the pending set (one slot a cycle), so a new entry
+  restarts the job from the current base on another plane. A restart clears
+  the follow bit, since it covers the same range. An entry that dies before its
+  state read has returned frees itself at the result. Jobs that have no plane
+  and no prior plane are not affected. Ended jobs are not restarted.
 - A second drop while a restart is pending or running is handled in the same
-  way: the restarted entry is dead only if it had taken the dropped plane.
+  way: the restart entry dies only if it had taken the dropped plane.
 - With no plane up, pending slots take no entry, placed jobs wait at their lane
   heads without a plane, and their slots stay busy until a plane rises.
-- A job ends when its last row has left the row pipeline. Its slot's busy bit
-  then clears, unless the follow bit starts another job or the entry is dead.
-  A job does not end in a cycle with a drop, so that the compare of the post
-  plane, made a cycle later from flops, still finds it.
+- A job ends when its last row has left the row pipeline, or at the head of
+  its lane when it has no rows. Its slot's busy bit then clears, unless the
+  follow bit starts another job or the entry is dead.
 
 A flush lowers ``reissueN_valid`` without a transfer. This is the one case in
 which the port breaks the valid/ready rule, and only on a plane that is down.
 The drop is seen two cycles after ``plane_up`` falls, so up to two
 descriptors of a flushed job can still be sent in those cycles.
 
+A connection is on one plane at a time, the plane of its last accepted post or
+of its last job's first row. When a job's plane drops after the job has ended
+and a later post has moved the connection to another plane, the walk does not
+find the connection, and descriptors that the job sent and that are not yet
+acknowledged are not replayed. The interface note defines the plane of a
+connection in this way, and the testbench's model follows it.
+
 Core reset
 ~~~~~~~~~~
 
 The core reset clears the pending set, every entry, the lanes' pointers and
-ready bits, the burst queue, the credits, the copy selector and the plane
+ready bits, the burst queue, the credits, the copy state and the plane
 samples. Read data owed for bursts in flight is not awaited, because the fabric
 port resets with the core. The staging buffers and the window register are not
 cleared, since every row is written before its ready bit is set.
+
+Checks
+~~~~~~
+
+The RTL carries assertions for the hazards above: a busy bit on a victim or on
+an invalid slot, a state read result without a waiting entry of its slot, two
+live entries of one slot, read data without a burst in flight, a staging read
+in the cycle of a write of its buffer, a reload of the window register with
+rows of the window before still in it, two row selects in one cycle, credits
+above ``REISSUE_DEPTH + 1``, a lane queue over 21 rows, and a write over a
+ready row.
 
 Register ring and crossings
 ---------------------------
@@ -840,7 +862,8 @@ Memories
      - 1RW
      - 33.25 x 46.8
      - 3,112.2
-     - fill staging buffers, three lane regions of 42 rows
+     - fill staging buffers: host rows (buffer 0) and on-chip rows (buffer 1)
+       of three lanes, 21 rows each
    * - total
      - 14
      -
@@ -925,8 +948,8 @@ Macros are placed along the data flow:
   back. The read bus runs west just above the row.
 - The two staging buffers are stacked at the north-west, 4 um from the west
   edge, pins facing east. Their 93.6 um of height leaves no room above the
-  84 um bank row, so the row starts east of them. Their 256-bit output runs
-  east to the reissue queues with one register stage midway.
+  84 um bank row, so the row starts east of them. The two 256-bit failover
+  row paths run east to the reissue queues with one register stage midway.
 - The AXI engine fills the west strip below the staging buffers.
 - The tag arrays sit at the north centre under the post pins, and the
   slot-state arrays in the centre between the post path and the
@@ -1213,22 +1236,35 @@ ready high. At least 32 connections on the dropped plane are resident with
 windows of 10 and 16 descriptors, eight of them on chip and the rest spilled.
 The post port offers one post a cycle to full windows on the surviving planes
 throughout, and the acknowledgment ports are idle. The peak is two descriptors
-a cycle, so 1,900 allows 5% for the first and last jobs, when fewer than three
-lanes hold rows, and for cycles in which no lane's next row is in a free buffer.
+a cycle, and 1,900 allows 5% for the first and last jobs and for the cycles in
+which a path has no ready row.
+
+The goal is not met. The run (test=failover, the four-state simulator, commit
+of this section) gives 1,463 at ``REISSUE_DEPTH`` 4: 1,248 descriptors in 624
+rows over 853 cycles. Three limits share the loss:
+
+- Credits. A descriptor holds its credit from the read decision to its transfer
+  on the port, 5 cycles for the first of a row and 6 for the second, so a plane
+  with 5 credits takes at most about 0.9 descriptors a cycle, and less when
+  rows arrive in bursts. The same run at depth 6 gives 1,618.
+- The window register. Every job's on-chip rows pass it, a job every 6.5
+  cycles at the full rate, and each window costs an empty turn or a state read
+  for its gap, a 3-cycle load and 4 rows. In the run the register is in use
+  in 882 of 909 cycles, rows that wait for their lane included.
+- Buffer ports. Buffer 0 takes 240 writes of read data and buffer 1 259 copy
+  writes, and a path cannot read its buffer in those cycles. 125 of the 384
+  on-chip rows went straight from the register.
 
 The run also prints ``failover_posts_per_kcycle``, the posts accepted per
 1,000 cycles over the same span, which has no goal and shows that the posts
-are not halved (DR9). We expect about 830:
-
-- At two descriptors a cycle and 13 descriptors a job the sequencer takes
-  ``2,000 / 13 = 154`` turns per 1,000 cycles for state reads, and the post port
-  takes the others.
-- Window reads use the stage-6 gaps of those state reads, one per job, so they
-  cost the posts no further turn while the state reads keep pace with the
-  copies.
-- Spill-queue and write-buffer holds cost about 1%, as in the workload run.
-- A post to a busy slot at count 8 is held for about 12 cycles, but the run
-  posts only to connections on the surviving planes, so none is held.
+are not halved (DR9). The post port loses the arbiter turns that the
+sequencer takes: one state read per job and one empty turn per window that
+finds no state read for its gap. At 1,463 that is 96 state reads and 95 empty
+turns in 909 cycles, about 210 turns per 1,000 cycles, so we expect about
+790 to 850, depending on how often the post port itself is held. The run gives
+851 (870 at depth 6). A post to a busy slot at count 8 is held for about 12
+cycles, but the run posts only to connections on the surviving planes, so none
+is held.
 
 For both figures the memory model takes every address and data beat at once,
 returns read data 32 cycles after the read address at one beat a cycle, and
@@ -1237,20 +1273,26 @@ answers a write 8 cycles after its last beat.
 Read latency
 ~~~~~~~~~~~~
 
-The failover rate holds at the model's 32 cycles, and up to a limit set by
-three resources. With the failover run's windows (13 descriptors and about 6.5
-reserved rows a job, 1.1 bursts a job):
+The rate reached at the model's 32 cycles holds up to a latency set by three
+resources. With the failover run's windows (13 descriptors, 2.5 host rows and
+4 on-chip rows a job, 1.1 bursts a job) and the rate the paths would give at
+two descriptors a cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Need at two descriptors a cycle
+     - Need
      - Latency ``L`` at which it runs out
-   * - staging rows, 42 a lane
-     - a lane sends one row in three cycles, and a row is reserved about
-       ``L + 16`` cycles before it is read, so ``(L + 16) / 3`` rows a lane
-     - about 110 cycles
+   * - host rows, 21 a lane in buffer 0
+     - a lane sends 2.5 host rows every 19.5 cycles (three lanes, a job every
+       6.5 cycles), and a host row is reserved about ``L + 12`` cycles before it
+       is read, so ``(L + 12) x 2.5 / 19.5`` rows a lane
+     - about 150 cycles
+   * - on-chip rows, 21 a lane in buffer 1
+     - 4 on-chip rows a job, reserved at placement and read about ``L + 20``
+       cycles later, so ``(L + 20) x 4 / 19.5`` rows a lane
+     - about 80 cycles
    * - job entries, 16
      - a job every 6.5 cycles, living ``L + 36`` cycles
      - about 68 cycles
@@ -1258,11 +1300,10 @@ reserved rows a job, 1.1 bursts a job):
      - 0.17 bursts a cycle, each in flight ``L + 8`` cycles
      - about 86 cycles
 
-The staging rows alone would carry the full rate up to a latency of about 110
-cycles, that is 126 cycles of a lane's output less the reservation lead of a
-job. The 16 entries are the first limit, so the rate holds up to a read latency
-of about 65 cycles. Beyond it the rate falls as ``16 x 13 / (L + 36)``
-descriptors a cycle.
+The 128 staging rows alone would carry the rate up to a latency of about 80
+cycles, where the on-chip queues run out. The 16 entries are the first limit,
+so the rate holds up to a read latency of about 68 cycles. Beyond it the rate
+falls as ``16 x 13 / (L + 36)`` descriptors a cycle.
 
 Reissue queue depth
 -------------------
@@ -1271,37 +1312,38 @@ Reissue queue depth
 four planes of 160 bits, 640 flops with their read select, or about 1,000 cells
 (estimate).
 
-The failover figure depends on the depth through the credits. A descriptor
-holds its credit from the read decision to its transfer on the port, 5 cycles
-for the first of a row and 6 for the second. With three lanes on three planes
-each plane takes two descriptors every three cycles, which needs
-``5.5 x 2 / 3 = 3.7`` credits a plane:
+The failover figure depends on the depth through the credits. A row needs two
+credits at once, and a descriptor holds its credit for 5 or 6 cycles, so a
+plane takes at most ``(REISSUE_DEPTH + 1) / 5.5`` descriptors a cycle. The
+sweep builds the design at each depth and runs ``test=failover`` alone in the
+four-state simulator (the other runs were made at depth 4 only):
 
 .. list-table::
    :header-rows: 1
 
    * - ``REISSUE_DEPTH``
      - Credits a plane
-     - Expected ``failover_desc_per_kcycle``
+     - ``failover_desc_per_kcycle``
+     - ``failover_posts_per_kcycle``
    * - 2
      - 3
-     - about 1,600 (three planes at ``3 / 5.5`` descriptors a cycle)
+     - 995
+     - 836
    * - 4
      - 5
-     - the full rate, about 1,950
+     - 1,463
+     - 851
    * - 6
      - 7
-     - the full rate, about 1,950
+     - 1,618
+     - 874
 
-With two planes up each of them takes a descriptor a cycle, which needs 5.5
-credits, so the rate then falls below two descriptors a cycle even at depth 4.
-
-The first synthesis runs at 4. When its cell count exceeds 55,000 (10% over
-plan), the depth goes to 2, provided that the depth sweep meets both goals
-there. It goes to 6 only when the sweep misses a goal at 4. The sweep builds
-the design at 2, 4 and 6 with windows of 10 and 16 descriptors and records the
-failover figure at each. It is a script outside the testbench, since the
-testbench may not override parameters.
+No depth meets the failover goal. At depth 2 a plane holds one row at a time,
+so the figure falls by a third, and depth 2 is not an option for the failover
+goal. The first synthesis runs at 4. When its cell count exceeds 55,000 (10%
+over plan), the depth goes to 2, provided that the depth sweep meets both goals
+there. It goes to 6 only when the sweep misses a goal at 4. The sweep is a
+script outside the testbench, since the testbench may not override parameters.
 
 Verification
 ------------
@@ -1366,9 +1408,10 @@ Status
 
 The RTL is frozen at commit 9091f04, with the testbench of commit a8e7b87.
 Later RTL changes need a reason from a sign-off report, a review or a failing
-test, and their commit names it. The failover goal is the known reason for
-the next one: the sequencer runs one job at a time and reaches 150
-descriptors per 1,000 cycles against 1,900 (runs/failover_trial.rst).
+test, and their commit names it. The failover goal was the reason for the
+next one: the one-job sequencer of the freeze reached 150 descriptors per
+1,000 cycles against 1,900. The sequencer with 16 jobs in flight reaches 1,463
+(see throughput) and the goal stays a miss.
 
 At freeze the die is 278.640 x 200.880 um with the keep-out of 35 x 35 um at
 its south-east corner, and the macros, pins and power grid are those of
