@@ -735,6 +735,12 @@ module rdc_failover
 
   // Two rows a cycle can leave, a host row and an on-chip row of two lanes on different planes.
   // Only one of them may be the first row of its job, since that row writes the slot's plane.
+  function automatic logic [1:0] lane_after(input logic [1:0] lane, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = {1'b0, lane} + {1'b0, step};
+    return (sum >= 3'(LANES)) ? 2'(sum - 3'(LANES)) : sum[1:0];
+  endfunction
+
   logic [1:0] host_lane_pick;
   logic       host_pick;
 
@@ -743,7 +749,7 @@ module rdc_failover
     host_pick = 1'b0;
     for (int step = LANES - 1; step >= 0; step--) begin
       logic [1:0] l;
-      l = 2'((int'(read_pointer[0]) + step) % LANES);
+      l = lane_after(read_pointer[0], 2'(step));
       if (lane_want[l] && lane_host[l]) begin
         host_lane_pick = l;
         host_pick = 1'b1;
@@ -760,7 +766,7 @@ module rdc_failover
     for (int step = LANES - 1; step >= 0; step--) begin
       logic [1:0] l;
       logic       clash;
-      l = 2'((int'(read_pointer[1]) + step) % LANES);
+      l = lane_after(read_pointer[1], 2'(step));
       clash = host_pick & ((l == host_lane_pick) | (new_plane[head_job[l]] == new_plane[head_job[host_lane_pick]])
                            | ((lane_pos[l] == 8'd0) & (lane_pos[host_lane_pick] == 8'd0)));
       if (lane_want[l] && !lane_host[l] && !clash) begin
