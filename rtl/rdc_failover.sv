@@ -95,6 +95,7 @@ module rdc_failover
 );
 
   localparam int JOBS = 16;
+  localparam int LISTS = 16;        // grant, lane and host-read lists, indexed by 4-bit pointers
   localparam int LANES = 3;
   localparam int QUEUE_ROWS = 21;
   localparam int PIECE_ROWS = 16;
@@ -399,8 +400,8 @@ module rdc_failover
 
   // GRANT ORDER
   // State reads return at stage 6 in grant order. The same list then gives the placement order.
-  logic [3:0] order_entry [JOBS];
-  logic [JOBS-1:0] order_skip;     // the entry died before its result and is not placed
+  logic [3:0] order_entry [LISTS];
+  logic [LISTS-1:0] order_skip;     // the entry died before its result and is not placed
   logic [4:0] order_write;
   logic [4:0] order_result;
   logic [4:0] order_place;
@@ -449,7 +450,7 @@ module rdc_failover
   // LANES
   // Each lane keeps a queue of 21 host rows in staging buffer 0 and a queue of 21 on-chip rows in
   // buffer 1, both at addresses 21 l + k. Read data writes only buffer 0 and copies only buffer 1.
-  logic [3:0]  lane_job   [LANES][JOBS];
+  logic [3:0]  lane_job   [LANES][LISTS];
   logic [4:0]  lane_first [LANES];
   logic [4:0]  lane_last  [LANES];
   logic [4:0]  host_head  [LANES];
@@ -527,9 +528,9 @@ module rdc_failover
 
   // HOST READ ISSUE
   // Bursts go out in placement order. Each returning beat finds its lane and row in the burst queue.
-  logic [3:0]  host_job   [JOBS];
-  logic [1:0]  host_lane  [JOBS];
-  logic [4:0]  host_row   [JOBS];
+  logic [3:0]  host_job   [LISTS];
+  logic [1:0]  host_lane  [LISTS];
+  logic [4:0]  host_row   [LISTS];
   logic [4:0]  host_first;
   logic [4:0]  host_last_pointer;
   logic        host_active;
@@ -635,7 +636,7 @@ module rdc_failover
 
 
   // READER STATE
-  logic [3:0]  head_job      [LANES];
+  logic [3:0]  head_job      [LANES];     // a copy of the lane's first list entry
   logic [LANES-1:0] lane_busy;       // the lane holds a job
   logic [LANES-1:0] lane_at_end;
   logic [LANES-1:0] lane_host;
@@ -657,8 +658,7 @@ module rdc_failover
       logic [3:0] j;
       logic [7:0] total;
       logic       sendable;
-      j = lane_job[l][lane_first[l][3:0]];
-      head_job[l] = j;
+      j = head_job[l];
       total = host_rows[j] + {5'd0, chip_rows[j]};
       lane_busy[l] = lane_first[l] != lane_last[l];
       lane_at_end[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & (lane_pos[l] == total);
@@ -813,12 +813,20 @@ module rdc_failover
 
   // The slot takes the new plane with the job's first row. A job whose plane drops before that
   // leaves the connection on its old plane, which its restart then names.
+  // The write to the summary leaves a register, a cycle after the read decision.
   logic first_path;
 
   assign first_path = ~(read_go[0] & (lane_pos[read_lane[0]] == 8'd0));
-  assign job_plane_write = (read_go[0] & (lane_pos[read_lane[0]] == 8'd0)) | (read_go[1] & (lane_pos[read_lane[1]] == 8'd0));
-  assign job_plane_slot = job_slot[read_job[first_path]];
-  assign job_plane = new_plane[read_job[first_path]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_plane_write <= 1'b0;
+    end else begin
+      job_plane_write <= (read_go[0] & (lane_pos[read_lane[0]] == 8'd0)) | (read_go[1] & (lane_pos[read_lane[1]] == 8'd0));
+    end
+    job_plane_slot <= job_slot[read_job[first_path]];
+    job_plane <= new_plane[read_job[first_path]];
+  end
 
   // WINDOW COPY CONTROL
   // The register loads three cycles after the read. A read while beats still leave is allowed when
@@ -1259,6 +1267,15 @@ module rdc_failover
         if (lane_at_end[l]) begin
           lane_first[l] <= lane_first[l] + 5'd1;
           lane_pos[l] <= '0;
+        end
+        begin
+          logic [4:0] first_next;
+          first_next = lane_first[l] + {4'd0, lane_at_end[l]};
+          if (place_go && !placing && place_choice == 2'(l) && lane_last[l] == first_next) begin
+            head_job[l] <= place_entry;
+          end else begin
+            head_job[l] <= lane_job[l][first_next[3:0]];
+          end
         end
       end
     end
