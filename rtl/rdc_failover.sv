@@ -164,6 +164,7 @@ module rdc_failover
   logic [4:0]  chip_row   [JOBS];
   logic [7:0]  host_rows  [JOBS];
   logic [2:0]  chip_rows  [JOBS];
+  logic [3:0]  chip_length [JOBS];     // end - split, at most 8
   logic [JOBS-1:0] planed;
   logic [JOBS-1:0] copied;
   logic [JOBS-1:0] taken;         // the window read is out
@@ -435,12 +436,12 @@ module rdc_failover
   // A part of n descriptors takes (n + 1) / 2 rows of two consecutive PSNs. When n is odd the
   // low half of its first row lies before the part and is not sent.
   always_comb begin
-    logic [23:0] host_length;
-    logic [23:0] chip_length;
-    host_length = job_split[setup_entry] - job_from[setup_entry] + 24'd1;
-    chip_length = job_end[setup_entry] - job_split[setup_entry] + 24'd1;
-    setup_host_rows = 8'(host_length[23:1]);
-    setup_chip_rows = 3'(chip_length[23:1]);
+    logic [23:0] host_span;
+    logic [23:0] chip_span;
+    host_span = job_split[setup_entry] - job_from[setup_entry] + 24'd1;
+    chip_span = job_end[setup_entry] - job_split[setup_entry] + 24'd1;
+    setup_host_rows = 8'(host_span[23:1]);
+    setup_chip_rows = 3'(chip_span[23:1]);
   end
 
   function automatic logic [23:0] part_start(input logic [23:0] first, input logic [23:0] limit);
@@ -911,12 +912,25 @@ module rdc_failover
   logic         row_direct;
   logic [7:0]   read_offset [2];   // row of the part
   logic [7:0]   issue_offset [2];
+  logic [1:0]   read_flags [2];    // the row's low half lies before its part, the row is the job's last
+  logic [1:0]   issue_flags [2];
+  logic [1:0]   row_flags [2];
   logic [23:0]  issue_psn_next [2];
 
   // The row's first PSN is worked out in the cycle after the read decision, from flops.
+  // A part of odd length starts one PSN early, so only its first row has a half outside it, and the
+  // job's last PSN is the high half of its last row.
   always_comb begin
+    logic [3:0] j0;
+    logic [3:0] j1;
+    j0 = read_job[0];
+    j1 = read_job[1];
     read_offset[0] = lane_pos[read_lane[0]];
-    read_offset[1] = lane_pos[read_lane[1]] - host_rows[read_job[1]];
+    read_offset[1] = lane_pos[read_lane[1]] - host_rows[j1];
+    read_flags[0][0] = (read_offset[0] == 8'd0) & (job_from[j0][0] ^ job_split[j0][0]);
+    read_flags[0][1] = (read_offset[0] == host_rows[j0] - 8'd1) & (chip_rows[j0] == 3'd0);
+    read_flags[1][0] = (read_offset[1] == 8'd0) & (job_split[j1][0] ^ job_end[j1][0]);
+    read_flags[1][1] = (read_offset[1] == {5'd0, chip_rows[j1]} - 8'd1);
     for (int path = 0; path < 2; path++) begin
       logic [3:0] j;
       j = issue_job[path];
@@ -1002,6 +1016,8 @@ module rdc_failover
       end
       issue_job[path] <= read_job[path];
       issue_offset[path] <= read_offset[path];
+      issue_flags[path] <= read_flags[path];
+      row_flags[path] <= issue_flags[path];
       row_job[path] <= issue_job[path];
       row_psn[path] <= issue_psn_next[path];
     end
@@ -1023,17 +1039,13 @@ module rdc_failover
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       logic [3:0]  j;
-      logic [23:0] low;
-      logic [23:0] high;
       logic [23:0] base;
       j = row_job[path];
-      low = (path == 0) ? job_from[j] : job_split[j];
-      high = (path == 0) ? job_split[j] : job_end[j];
       base = job_base[j];
       row_live[path] = live[j] & plane_seen[new_plane[j]];
       for (int h = 0; h < 2; h++) begin
         half_psn[path][h] = row_psn[path] + 24'(h);
-        in_part[path][h] = (half_psn[path][h] - low) < (high - low);
+        in_part[path][h] = (h == 1) | ~row_flags[path][0];
         acknowledged[path][h] = (half_psn[path][h] - base) >= 24'h800000;
         send[path][h] = row_valid[path] & row_live[path] & in_part[path][h] & ~acknowledged[path][h];
       end
@@ -1045,12 +1057,12 @@ module rdc_failover
   logic [159:0] out_data [2][2];
   logic [1:0]   out_plane [2];
   logic [3:0]   out_job [2];
-  logic [1:0]   give_back [2];     // credits of descriptors found not to be sent
+  logic [1:0]   give_back [2];     // credits of descriptors found not to be sent, from the output register
   logic [2:0]   discarded [2];
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
-      give_back[path] = 2'd2 - ({1'b0, send[path][0]} + {1'b0, send[path][1]});
+      give_back[path] = 2'd2 - ({1'b0, out_write[path][0]} + {1'b0, out_write[path][1]});
       discarded[path] = {2'd0, row_valid[path] & row_live[path] & in_part[path][0] & acknowledged[path][0]}
                       + {2'd0, row_valid[path] & row_live[path] & in_part[path][1] & acknowledged[path][1]};
     end
@@ -1075,11 +1087,9 @@ module rdc_failover
       out_plane[path] <= new_plane[j];
       out_job[path] <= j;
       for (int h = 0; h < 2; h++) begin
-        logic        use_high;
-        logic [23:0] psn;
+        logic use_high;
         use_high = (h == 0) ? (send[path] == 2'b10) : 1'b1;
-        psn = half_psn[path][use_high ? 1 : 0];
-        out_data[path][h] <= {job_number[j], path == 0, psn == job_end[j] - 24'd1, old_plane[j], job_qpn[j],
+        out_data[path][h] <= {job_number[j], path == 0, use_high & row_flags[path][1], old_plane[j], job_qpn[j],
                               use_high ? row_data[path][255:128] : row_data[path][127:0]};
       end
     end
@@ -1118,7 +1128,7 @@ module rdc_failover
           if (read_go[path] && new_plane[read_job[path]] == 2'(q)) begin
             taken_now = taken_now + 3'd2;
           end
-          if (row_valid[path] && !dead[row_job[path]] && new_plane[row_job[path]] == 2'(q)) begin
+          if (out_valid[path] && !dead[out_job[path]] && out_plane[path] == 2'(q)) begin
             returned = returned + {1'b0, give_back[path]};
           end
         end
@@ -1360,6 +1370,7 @@ module rdc_failover
         job_qpn[result_entry] <= s6_op.qpn;
         job_from[result_entry] <= result_from;
         job_split[result_entry] <= result_split;
+        chip_length[result_entry] <= 4'(s6_state.head - result_split);
         job_end[result_entry] <= s6_state.head;
         job_base[result_entry] <= s6_state.base;
         old_plane[result_entry] <= chained[result_entry] ? post_plane[result_entry] : summary_plane[2*s6_slot +: 2];
@@ -1486,18 +1497,17 @@ module rdc_failover
   // COPY HAZARD
   // Before its state read a job's range is not known, so every spill from its slot waits. After it,
   // only a spill of a PSN of the job's on-chip part does.
+  // Every entry compares in parallel, since the result is registered into the slot-state stage.
   always_comb begin
-    logic       found;
-    logic [3:0] entry;
-    found = 1'b0;
-    entry = '0;
+    hazard = 1'b0;
     for (int e = 0; e < JOBS; e++) begin
-      if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
-        found = 1'b1;
-        entry = 4'(e);
+      logic [23:0] offset;
+      offset = hazard_psn - job_split[e];
+      if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot
+          && (!ranged[e] || (offset[23:4] == 20'd0 && offset[3:0] < chip_length[e]))) begin
+        hazard = 1'b1;
       end
     end
-    hazard = found & (~ranged[entry] | ((hazard_psn - job_split[entry]) < (job_end[entry] - job_split[entry])));
   end
 
   logic any_entry;
