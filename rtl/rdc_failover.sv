@@ -179,6 +179,7 @@ module rdc_failover
   logic [1:0]  end_count  [JOBS];
 
   logic       copy_candidate;      // a job waits for its window copy
+  logic       gap_want;            // the sequencer asks for an empty turn
   logic [3:0] copy_choice;
 
   // Entry classes used by the snoops.
@@ -366,7 +367,6 @@ module rdc_failover
   // turn of the sequencer is on its way down the pipeline, it takes an empty turn (a job operation
   // with the start bit), which reaches stage 6 as such a cycle.
   logic [2:0] gap_timer;
-  logic       gap_want;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -653,6 +653,7 @@ module rdc_failover
   logic [1:0]  read_go;
   logic        read_direct;        // path 1 takes its row from the window register
   logic [3:0]  read_job [2];
+  logic [3:0]  issue_job [2];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -814,19 +815,23 @@ module rdc_failover
 
   // The slot takes the new plane with the job's first row. A job whose plane drops before that
   // leaves the connection on its old plane, which its restart then names.
-  // The write to the summary leaves a register, a cycle after the read decision.
-  logic first_path;
+  // The write to the summary leaves a register two cycles after the read decision.
+  logic [1:0] issue_first;         // the row is the first of its job
+  logic       first_path;
 
-  assign first_path = ~(read_go[0] & (lane_pos[read_lane[0]] == 8'd0));
+  assign first_path = ~issue_first[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      issue_first <= '0;
       job_plane_write <= 1'b0;
     end else begin
-      job_plane_write <= (read_go[0] & (lane_pos[read_lane[0]] == 8'd0)) | (read_go[1] & (lane_pos[read_lane[1]] == 8'd0));
+      issue_first[0] <= read_go[0] & (lane_pos[read_lane[0]] == 8'd0);
+      issue_first[1] <= read_go[1] & (lane_pos[read_lane[1]] == 8'd0);
+      job_plane_write <= |issue_first;
     end
-    job_plane_slot <= job_slot[read_job[first_path]];
-    job_plane <= new_plane[read_job[first_path]];
+    job_plane_slot <= job_slot[issue_job[first_path]];
+    job_plane <= new_plane[issue_job[first_path]];
   end
 
   // WINDOW COPY CONTROL
@@ -904,7 +909,6 @@ module rdc_failover
   // Read decision, macro input flops or beat select, compare, and the output register, once for
   // each path.
   logic         issue_valid [2];
-  logic [3:0]   issue_job [2];
   logic         issue_direct;
   logic         row_valid [2];
   logic [3:0]   row_job [2];
@@ -912,8 +916,7 @@ module rdc_failover
   logic         row_direct;
   logic [7:0]   read_offset [2];   // row of the part
   logic [7:0]   issue_offset [2];
-  logic [1:0]   read_flags [2];    // the row's low half lies before its part, the row is the job's last
-  logic [1:0]   issue_flags [2];
+  logic [1:0]   issue_flags [2];   // the row's low half lies before its part, the row is the job's last
   logic [1:0]   row_flags [2];
   logic [23:0]  issue_psn_next [2];
 
@@ -923,14 +926,14 @@ module rdc_failover
   always_comb begin
     logic [3:0] j0;
     logic [3:0] j1;
-    j0 = read_job[0];
-    j1 = read_job[1];
     read_offset[0] = lane_pos[read_lane[0]];
-    read_offset[1] = lane_pos[read_lane[1]] - host_rows[j1];
-    read_flags[0][0] = (read_offset[0] == 8'd0) & (job_from[j0][0] ^ job_split[j0][0]);
-    read_flags[0][1] = (read_offset[0] == host_rows[j0] - 8'd1) & (chip_rows[j0] == 3'd0);
-    read_flags[1][0] = (read_offset[1] == 8'd0) & (job_split[j1][0] ^ job_end[j1][0]);
-    read_flags[1][1] = (read_offset[1] == {5'd0, chip_rows[j1]} - 8'd1);
+    read_offset[1] = lane_pos[read_lane[1]] - host_rows[read_job[1]];
+    j0 = issue_job[0];
+    j1 = issue_job[1];
+    issue_flags[0][0] = (issue_offset[0] == 8'd0) & (job_from[j0][0] ^ job_split[j0][0]);
+    issue_flags[0][1] = (issue_offset[0] == host_rows[j0] - 8'd1) & (chip_rows[j0] == 3'd0);
+    issue_flags[1][0] = (issue_offset[1] == 8'd0) & (job_split[j1][0] ^ job_end[j1][0]);
+    issue_flags[1][1] = (issue_offset[1] == {5'd0, chip_rows[j1]} - 8'd1);
     for (int path = 0; path < 2; path++) begin
       logic [3:0] j;
       j = issue_job[path];
@@ -1016,7 +1019,6 @@ module rdc_failover
       end
       issue_job[path] <= read_job[path];
       issue_offset[path] <= read_offset[path];
-      issue_flags[path] <= read_flags[path];
       row_flags[path] <= issue_flags[path];
       row_job[path] <= issue_job[path];
       row_psn[path] <= issue_psn_next[path];
