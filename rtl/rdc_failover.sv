@@ -43,7 +43,6 @@ module rdc_failover
   input  logic          s6_post_accept,
   input  logic          s6_post_down,      // the post at stage 6 owes a job
   input  logic [7:0]    hazard_slot,       // slot at stage 4
-  input  logic [23:0]   hazard_psn,        // PSN that the post at stage 4 would spill
   output logic          hazard,            // a job of that slot still needs its window copy
   input  logic          copy_hold,         // a post was held at stage 5 for a copy
   input  logic [7:0]    copy_hold_slot,
@@ -164,7 +163,6 @@ module rdc_failover
   logic [4:0]  chip_row   [JOBS];
   logic [7:0]  host_rows  [JOBS];
   logic [2:0]  chip_rows  [JOBS];
-  logic [3:0]  chip_length [JOBS];     // end - split, at most 8
   logic [JOBS-1:0] planed;
   logic [JOBS-1:0] copied;
   logic [JOBS-1:0] taken;         // the window read is out
@@ -1372,7 +1370,6 @@ module rdc_failover
         job_qpn[result_entry] <= s6_op.qpn;
         job_from[result_entry] <= result_from;
         job_split[result_entry] <= result_split;
-        chip_length[result_entry] <= 4'(s6_state.head - result_split);
         job_end[result_entry] <= s6_state.head;
         job_base[result_entry] <= s6_state.base;
         old_plane[result_entry] <= chained[result_entry] ? post_plane[result_entry] : summary_plane[2*s6_slot +: 2];
@@ -1464,7 +1461,7 @@ module rdc_failover
           dead[e] <= 1'b1;
           follow[e] <= 1'b0;
           restart[e] <= 1'b1;
-          if (phase[e] == PHASE_READ) begin
+          if (phase[e] == PHASE_READ && !(granted && job_requesting && read_entry == 4'(e))) begin
             phase[e] <= PHASE_FREE;
           end
         end
@@ -1497,16 +1494,12 @@ module rdc_failover
   // entry that ends frees its entry without touching the busy bit.
 
   // COPY HAZARD
-  // Before its state read a job's range is not known, so every spill from its slot waits. After it,
-  // only a spill of a PSN of the job's on-chip part does.
-  // Every entry compares in parallel, since the result is registered into the slot-state stage.
+  // A job with an empty on-chip part counts as copied from its setup, so spills after a refetch
+  // with count 0 go ahead.
   always_comb begin
     hazard = 1'b0;
     for (int e = 0; e < JOBS; e++) begin
-      logic [23:0] offset;
-      offset = hazard_psn - job_split[e];
-      if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot
-          && (!ranged[e] || (offset[23:4] == 20'd0 && offset[3:0] < chip_length[e]))) begin
+      if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
         hazard = 1'b1;
       end
     end

@@ -349,7 +349,6 @@ module rdc_top #(
   logic [1:0]   bank_buffer_used [8];
   logic [4:0]   spill_free;
   logic [7:0]   hazard_slot;
-  logic [23:0]  hazard_psn;
   logic         copy_hazard;
   logic         copy_hold;
   logic         bank_write;
@@ -405,7 +404,6 @@ module rdc_top #(
     .bank_buffer_used         (bank_buffer_used),
     .spill_free               (spill_free),
     .hazard_slot              (hazard_slot),
-    .hazard_psn               (hazard_psn),
     .copy_hazard              (copy_hazard),
     .copy_hold                (copy_hold),
     .bank_write               (bank_write),
@@ -623,7 +621,6 @@ module rdc_top #(
     .s6_post_accept    (s6_post_accept),
     .s6_post_down      (s6_post_down),
     .hazard_slot       (hazard_slot),
-    .hazard_psn        (hazard_psn),
     .hazard            (copy_hazard),
     .copy_hold         (copy_hold),
     .copy_hold_slot    (s5_slot),
