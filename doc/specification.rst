@@ -674,13 +674,14 @@ Posts during a job
   no post updates, and a slot has at most one entry that is neither dead nor
   free.
 - From the grant of the job's state read until the job is copied, a post to
-  the slot at count 8 waits at stage 5 like a waiting miss when the PSN it
-  would spill (``p - 8``) lies in the job's on-chip part ``[split, end)``, or
-  when the state read has not yet returned. This covers a post right behind
-  the state read in stages 4 to 6. The entry is marked held and the post
-  re-enters on every replay, so it goes on as soon as no live entry of the slot
-  needs it, also when the job dies or is ended. A spill of a PSN outside the
-  on-chip part, as after a refetch with count 0, goes ahead.
+  the slot at count 8 would spill a descriptor that the job may still copy
+  from the banks. Such a post waits at stage 5 like a waiting miss. This covers
+  a post right behind the state read in stages 4 to 6. The entry is marked held
+  and the post re-enters on every replay, so it goes on as soon as no live
+  entry of the slot needs it, also when the job dies or is ended. A job whose
+  on-chip part is empty counts as copied from its setup, so a spill after a
+  refetch with count 0 goes ahead. The hold looks only at the slot, not at the
+  PSN that would be spilled, which keeps the compare out of stage 4.
 - The copy selector takes a held job first, so once the job is placed the
   hold lasts the empty turn, the window read and the load, about 12 cycles.
   Before the job is placed the hold lasts until the lanes have freed its rows.
@@ -914,6 +915,9 @@ Floorplan
 Size
 ~~~~
 
+The first floorplan was derived from the plan's figures as follows. The die
+of the freeze (see status) and the present estimate come after it.
+
 The plan's 50,000 cells at an average of about 0.16 um2 give 8,000 um2 of
 standard cells, an estimate that the first synthesis replaces. With the macros
 and 54% utilization over the core less the keep-out::
@@ -925,15 +929,17 @@ and 54% utilization over the core less the keep-out::
 The die is 250 x 178 um (44,500 um2). The 35 x 35 um keep-out at the
 south-east corner gets a placement blockage and routing blockages on M1 to M7.
 
-The failover sequencer with 16 jobs in flight adds job state and control to
-the frozen RTL's 78,180 synthesized cells. We estimate it at about 8,500 cells:
-3,300 flops (the entries' 2,704, the lanes' ready bits and pointers, the burst
-queue and the credits) and about 4,800 cells of snoop compares and of the
-selects that bring a job's fields to the host reader, the copy selector, the
-lane heads and the compare stage. About 2,500 of them replace the single job's
-state and control, so the block grows by about 6,000 cells (estimate). There
-are no row queues in flops. At 54% the die stays within the locked outline
-goal of 66,300 um2.
+The failover sequencer with 16 jobs in flight was estimated at about 8,500
+cells (3,300 flops and 4,800 cells of compares and selects). The synthesis of
+it (run record *Failover sequencer with sixteen jobs in flight*) gives 96,767
+cells, 28,432 registers and 30,581 um2 of cells and macros, against 78,180
+cells, 24,223 registers and 27,725 um2 for the frozen RTL. That is 18,600 cells more, of which 4,200 are
+registers, so the estimate was low by a factor of two: most of the logic is the
+selects that bring an entry's fields to the two read paths, the lane heads, the
+copy selector, the host reader and the state-read results. There are no row
+queues in flops. At 54% the block needs ``30,581 / 0.54 + 35 x 35 = 57,856``
+um2, or about 285 x 203 um at 1.4 to 1, which is within the locked outline goal
+of 66,300 um2 and larger than the die of the freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
