@@ -1245,9 +1245,10 @@ throughout, and the acknowledgment ports are idle. The peak is two descriptors
 a cycle, and 1,900 allows 5% for the first and last jobs and for the cycles in
 which a path has no ready row.
 
-The goal is not met. The run (test=failover, the four-state simulator, commit
-of this section) gives 1,463 at ``REISSUE_DEPTH`` 4: 1,248 descriptors in 624
-rows over 853 cycles. Three limits share the loss:
+The goal is not met. The run (test=failover, commit 93a492b) gives 1,463 at
+``REISSUE_DEPTH`` 4 in the sign-off bench build (Verilator) and in the
+four-state simulator: 1,248 descriptors in 624 rows over 853 cycles. Three
+limits share the loss:
 
 - Credits. A descriptor holds its credit from the read decision to its transfer
   on the port, 5 cycles for the first of a row and 6 for the second, so a plane
@@ -1268,7 +1269,8 @@ sequencer takes: one state read per job and one empty turn per window that
 finds no state read for its gap. At 1,463 that is 96 state reads and 95 empty
 turns in 909 cycles, about 210 turns per 1,000 cycles, so we expect about
 790 to 850, depending on how often the post port itself is held. The run gives
-851 (870 at depth 6). A post to a busy slot at count 8 is held for about 12
+881 in the sign-off bench build and 851 in the four-state simulator (874 there
+at depth 6). A post to a busy slot at count 8 is held for about 12
 cycles, but the run posts only to connections on the surviving planes, so none
 is held.
 
