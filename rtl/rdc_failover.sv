@@ -174,6 +174,7 @@ module rdc_failover
   logic [JOBS-1:0] held_copy;
   logic [JOBS-1:0] restart;
   logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
+  logic [JOBS-1:0] posted;        // a post was accepted for the slot since the state read
   logic [1:0]  end_count  [JOBS];
 
   logic       copy_candidate;      // a job waits for its window copy
@@ -1303,7 +1304,10 @@ module rdc_failover
     for (int e = 0; e < JOBS; e++) begin
       dies[e] = (phase[e] != PHASE_FREE) & live[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
       post_follow[e] = post_down & slot_match[e] & ranged[e] & ~dead[e];
-      move_follow[e] = ranged[e] & ~dead[e] & drop_late[post_plane[e]] & ~(planed[e] & post_plane[e] == new_plane[e]);
+      // A post since the state read on another plane than the job's leaves descriptors that the
+      // job does not cover on that plane, so a chained job moves them to the job's plane.
+      move_follow[e] = ranged[e] & ~dead[e] & ((drop_late[post_plane[e]] & ~(planed[e] & post_plane[e] == new_plane[e]))
+                                               | (planed[e] & posted[e] & (post_plane[e] != new_plane[e])));
     end
     end_found = 1'b0;
     end_entry = '0;
@@ -1382,6 +1386,7 @@ module rdc_failover
         held_copy[result_entry] <= 1'b0;
         follow[result_entry] <= 1'b0;
         rebased[result_entry] <= 1'b0;
+        posted[result_entry] <= 1'b0;
       end
 
       // setup
@@ -1442,6 +1447,7 @@ module rdc_failover
         end
         if (ranged[e] && !dead[e] && s6_valid && s6_post_accept && job_slot[e] == s6_slot) begin
           post_plane[e] <= s6_op.plane;
+          posted[e] <= 1'b1;
           if (s6_op.start) begin
             ended[e] <= 1'b1;
             rebased[e] <= 1'b1;
