@@ -722,6 +722,10 @@ Chained jobs, drops and no plane up
   on that same plane and dies with it. The compare runs a cycle after the
   drop, from flops, and a job does not end in a cycle with a drop, so that the
   compare still finds it.
+- A post accepted since the state read that names another plane than the one
+  the job takes also sets the follow bit, once the job has its plane. Its
+  descriptors lie past the job's end on a plane that the slot will no longer
+  name, so the chained job moves them to the job's plane.
 - When the job ends with its follow bit set, its slot stays busy and its entry
   goes back to phase read for the chained job (chained flag), keeping the end
   PSN as the chain's start. The old plane of a chained job is its post plane.
