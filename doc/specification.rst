@@ -935,15 +935,16 @@ south-east corner gets a placement blockage and routing blockages on M1 to M7.
 
 The failover sequencer with 16 jobs in flight was estimated at about 8,500
 cells (3,300 flops and 4,800 cells of compares and selects). The synthesis of
-it (run record *Failover sequencer with sixteen jobs in flight*) gives 96,767
-cells, 28,432 registers and 30,581 um2 of cells and macros, against 78,180
-cells, 24,223 registers and 27,725 um2 for the frozen RTL. That is 18,600 cells more, of which 4,200 are
-registers, so the estimate was low by a factor of two: most of the logic is the
-selects that bring an entry's fields to the two read paths, the lane heads, the
-copy selector, the host reader and the state-read results. There are no row
-queues in flops. At 54% the block needs ``30,581 / 0.54 + 35 x 35 = 57,856``
-um2, or about 285 x 203 um at 1.4 to 1, which is within the locked outline goal
-of 66,300 um2 and larger than the die of the freeze.
+it (run record *Failover sequencer with sixteen jobs in flight*) gives 96,418
+cells, 28,448 registers and 30,560 um2 of cells and macros, against 78,180
+cells, 24,223 registers and 27,725 um2 for the frozen RTL. That is 18,200
+cells more, of which 4,200 are registers, so the estimate was low by a factor
+of two: most of the logic is the selects that bring an entry's fields to the
+two read paths, the lane heads, the copy selector, the host reader and the
+state-read results. There are no row queues in flops. At 54% the block
+needs ``30,560 / 0.54 + 35 x 35 = 57,818`` um2, or about 285 x 203 um at 1.4
+to 1, which is within the locked outline goal of 66,300 um2 and larger than
+the die of the freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1249,7 +1250,7 @@ throughout, and the acknowledgment ports are idle. The peak is two descriptors
 a cycle, and 1,900 allows 5% for the first and last jobs and for the cycles in
 which a path has no ready row.
 
-The goal is not met. The run (test=failover, commit 93a492b) gives 1,463 at
+The goal is not met. The run (test=failover, commit 7c5e728) gives 1,463 at
 ``REISSUE_DEPTH`` 4 in the sign-off bench build (Verilator) and in the
 four-state simulator: 1,248 descriptors in 624 rows over 853 cycles. Three
 limits share the loss:

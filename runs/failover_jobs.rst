@@ -11,7 +11,9 @@ row queues in flops.
 Results
 -------
 
-The twelve runs of the testbench pass in both simulators. The Verilator build
+The RTL is that of commit 7c5e728. The twelve runs of the testbench pass in
+both simulators, and the sign-off command's bench check passes with the
+figures below. The Verilator build
 uses the sign-off bench options (``--x-initial unique``, random register
 reset) and the four-state simulator the options of the project's simulation
 include.
@@ -39,20 +41,20 @@ include.
      - pass
    * - Synthesized cells, registers
      - 78,180, 24,223
-     - 96,767, 28,432
+     - 96,418, 28,448
    * - Cell area with macros
      - 27,725 um2
-     - 30,581 um2
+     - 30,560 um2
    * - Synthesis estimate at 800 MHz
      - met by 20 ps
-     - missed by 118 ps in the slot-state loop
+     - missed by 136 ps in the slot-state loop
 
 Both synthesis runs used the flow's script with one thread (the frozen RTL
 gave 79,291 cells and met the clock by 23 ps in the same way; the figures of
 its own record are in the table). The worst path of this RTL is the ripple
 adder of the slot-state loop in the window state unit, whose logic this change
 does not touch; the failover paths are not among the worst. Synthesis puts
-the miss at 118 ps by its estimate of the layout, after an earlier form of the
+the miss at 136 ps by its estimate of the layout, after an earlier form of the
 sequencer had missed by 234 ps on its own read-decision paths.
 
 In the failover run (four-state simulator, depth 4) 1,248 descriptors leave

@@ -25,4 +25,4 @@ failover_trial,trial copy outside the repository (16-job sequencer),placement (s
 signoff_rehearsal,3ef4a30,sign-off (whole run; electrical and stale gatesim rows failed),187.4,0.0,4.2,0,0,31279,95517
 eco_extraction,2b217aa (trial folder),sign-off parasitics slack electrical (pass),184.4,0.0,8.6,0,0,,
 signoff_record,4a45d5b (clean checkout),sign-off (whole run; slew and shift hold failed; record written),197.1,0.0,-2.8,0,0,31441,97340
-synth_failover_jobs,93a492b,synthesis (estimate of the layout; one thread),-117.8,,,,,30581,96767
+synth_failover_jobs,7c5e728,synthesis (estimate of the layout; one thread),-136,,,,,30560,96418
