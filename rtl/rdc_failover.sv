@@ -688,7 +688,6 @@ module rdc_failover
   // part, then the head job of any lane. Windows are therefore copied at most one job ahead of
   // the reader.
   logic       beats_waiting;       // the window in the register belongs to one of the first two jobs of its lane
-  logic       copy_urgent;         // a held post or a lane at its on-chip part waits for a window
   logic [3:0] next_job [LANES];
 
   always_comb begin
@@ -721,12 +720,6 @@ module rdc_failover
         if (head_wants[l] && !lane_host[l]) begin
           copy_choice = head_job[l];
         end
-      end
-    end
-    copy_urgent = held_found;
-    for (int l = 0; l < LANES; l++) begin
-      if (head_wants[l] && !lane_host[l]) begin
-        copy_urgent = 1'b1;
       end
     end
     beats_waiting = live[beats_entry] & lane_busy[beats_lane]
@@ -847,9 +840,10 @@ module rdc_failover
   assign window_slot = job_slot[copy_choice];
   assign window_busy = load_active | beats_active;
 
-  // A beat waits in the register for its lane while no other window or the miss handler needs it.
+  // A beat waits in the register for its lane only while no other job waits for a copy and the miss
+  // handler does not want the register, since the copies limit the rate.
   assign stage_select = beats_active & (beats_next != beats_total) & ~direct_select & ~(read_go[1] & read_direct)
-                      & (beats_force | copy_start | copy_urgent | window_handler_want | ~beats_waiting);
+                      & (beats_force | copy_start | copy_candidate | window_handler_want | ~beats_waiting);
   assign beat_valid = stage_select | direct_select;
 
   logic [2:0] direct_half;
