@@ -600,9 +600,11 @@ the job, so the job is copied.
 The copy selector takes a job with a held post first, then the head job of a
 lane that has reached its on-chip part, then the head job of any lane, then the
 second job of a lane. Windows are therefore copied at most two jobs ahead of
-the reader. A row waits in the register for its lane while no held post, no
-lane waiting at its on-chip part and no window read of the miss handler needs
-the register. The miss handler's own window reads go first.
+the reader. A row waits in the register for its lane only while no other job
+waits for a copy and the miss handler does not need the register. Otherwise it
+goes into its on-chip row, so that the copies keep ahead of the lanes and a
+lane seldom waits at its on-chip part. The miss handler's own window reads go
+first.
 
 A window read needs a cycle in which stage 6 does not read a bank for an
 overflow spill. The sequencer's state reads make such cycles. While a window
@@ -1250,32 +1252,40 @@ throughout, and the acknowledgment ports are idle. The peak is two descriptors
 a cycle, and 1,900 allows 5% for the first and last jobs and for the cycles in
 which a path has no ready row.
 
-The goal is not met. The run (test=failover, commit 7c5e728) gives 1,463 at
-``REISSUE_DEPTH`` 4 in the sign-off bench build (Verilator) and in the
-four-state simulator: 1,248 descriptors in 624 rows over 853 cycles. Three
-limits share the loss:
+The goal is not met. The run (test=failover, commit 0a076bd) gives 1,531 at
+``REISSUE_DEPTH`` 4 in the four-state simulator (1,248 descriptors in 624 rows
+over 815 cycles) and 1,520 in the sign-off bench build (Verilator, 821
+cycles). The limits are:
 
+- Buffer 1 ports. Every on-chip row is written into buffer 1 by its copy and
+  read from it again, since the copies now run ahead of the lanes. In the run
+  buffer 1 takes 380 copy writes and 380 reads, and only 4 of the 384 on-chip
+  rows go straight from the register, so the on-chip path has no spare cycle
+  while buffer 0 (240 writes and 240 reads) has about 300. With two-port
+  staging buffers a model of the same RTL gives 1,974, which shows that the
+  ports are the main limit.
+- The window register. Every job's on-chip rows pass it, and each window costs
+  a state read or an empty turn for its gap, a 3-cycle load and 4 rows. The
+  register is in use in 828 of 871 cycles, but no lane waits at its on-chip
+  part for a copy.
 - Credits. A descriptor holds its credit from the read decision to its transfer
   on the port, 5 cycles for the first of a row and 6 for the second, so a plane
-  with 5 credits takes at most about 0.9 descriptors a cycle, and less when
-  rows arrive in bursts. The same run at depth 6 gives 1,618.
-- The window register. Every job's on-chip rows pass it, a job every 6.5
-  cycles at the full rate, and each window costs an empty turn or a state read
-  for its gap, a 3-cycle load and 4 rows. In the run the register is in use
-  in 882 of 909 cycles, rows that wait for their lane included.
-- Buffer ports. Buffer 0 takes 240 writes of read data and buffer 1 259 copy
-  writes, and a path cannot read its buffer in those cycles. 125 of the 384
-  on-chip rows went straight from the register.
+  with 5 credits takes at most about 0.8 descriptors a cycle when it has two
+  rows in flight. The same run at depth 6 gives 1,565, so the credits are no
+  longer the main limit.
+
+Spreading each lane's rows over both buffers takes the first limit away
+(1,648 in the four-state simulator), but that change fails one run of the
+testbench and is not taken (see the failover record).
 
 The run also prints ``failover_posts_per_kcycle``, the posts accepted per
 1,000 cycles over the same span, which has no goal and shows that the posts
 are not halved (DR9). The post port loses the arbiter turns that the
 sequencer takes: one state read per job and one empty turn per window that
-finds no state read for its gap. At 1,463 that is 96 state reads and 95 empty
-turns in 909 cycles, about 210 turns per 1,000 cycles, so we expect about
-790 to 850, depending on how often the post port itself is held. The run gives
-881 in the sign-off bench build and 851 in the four-state simulator (874 there
-at depth 6). A post to a busy slot at count 8 is held for about 12
+finds no state read for its gap. At 1,531 that is 96 state reads and 55 empty
+turns in about 815 cycles, about 185 turns per 1,000 cycles, so we expect
+about 815. The run gives 820 in the sign-off bench build and 818 in the
+four-state simulator. A post to a busy slot at count 8 is held for about 12
 cycles, but the run posts only to connections on the surviving planes, so none
 is held.
 
@@ -1328,8 +1338,9 @@ four planes of 160 bits, 640 flops with their read select, or about 1,000 cells
 The failover figure depends on the depth through the credits. A row needs two
 credits at once, and a descriptor holds its credit for 5 or 6 cycles, so a
 plane takes at most ``(REISSUE_DEPTH + 1) / 5.5`` descriptors a cycle. The
-sweep builds the design at each depth and runs ``test=failover`` alone in the
-four-state simulator (the other runs were made at depth 4 only):
+sweep builds the design of commit 0a076bd at each depth and runs
+``test=failover`` alone in the four-state simulator (the other runs were made
+at depth 4 only):
 
 .. list-table::
    :header-rows: 1
@@ -1340,20 +1351,21 @@ four-state simulator (the other runs were made at depth 4 only):
      - ``failover_posts_per_kcycle``
    * - 2
      - 3
-     - 995
-     - 836
+     - 1,028
+     - 775
    * - 4
      - 5
-     - 1,463
-     - 851
+     - 1,531
+     - 818
    * - 6
      - 7
-     - 1,618
-     - 874
+     - 1,565
+     - 818
 
 No depth meets the failover goal. At depth 2 a plane holds one row at a time,
 so the figure falls by a third, and depth 2 is not an option for the failover
-goal. The first synthesis runs at 4. When its cell count exceeds 55,000 (10%
+goal. Depth 6 gains little, because the ports of staging buffer 1 limit the
+rate before the credits do. The first synthesis runs at 4. When its cell count exceeds 55,000 (10%
 over plan), the depth goes to 2, provided that the depth sweep meets both goals
 there. It goes to 6 only when the sweep misses a goal at 4. The sweep is a
 script outside the testbench, since the testbench may not override parameters.
@@ -1423,7 +1435,7 @@ The RTL is frozen at commit 9091f04, with the testbench of commit a8e7b87.
 Later RTL changes need a reason from a sign-off report, a review or a failing
 test, and their commit names it. The failover goal was the reason for the
 next one: the one-job sequencer of the freeze reached 150 descriptors per
-1,000 cycles against 1,900. The sequencer with 16 jobs in flight reaches 1,463
+1,000 cycles against 1,900. The sequencer with 16 jobs in flight reaches 1,531
 (see throughput) and the goal stays a miss.
 
 At freeze the die is 278.640 x 200.880 um with the keep-out of 35 x 35 um at

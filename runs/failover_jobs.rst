@@ -97,6 +97,97 @@ out again: more frequent window-read gaps (1,525, but a model check of the
 testbench then failed in spill_order) and window reads that share the banks
 with the overflow spills (1,480, with fewer posts).
 
+Copies ahead of the lanes
+-------------------------
+
+We counted, per lane and cycle, what held each lane back in the failover run
+(four-state simulator, depth 4, counters in a scratch copy of the RTL). At
+commit 7c5e728 the lanes waited for a window copy in 588 of 2,727 lane cycles,
+and a copy waited for the register in 878 of 909 cycles. A row stayed in the
+window register for its lane whenever its job was one of the first two of the
+lane and no lane waited at its on-chip part, so the register was often full of
+rows that no lane could take yet.
+
+Commit 0a076bd lets a row go into its on-chip row whenever another job waits
+for a copy. The copies then keep ahead of the lanes, and no lane waits for a
+copy any more. The cost is that nearly every on-chip row passes buffer 1, which
+becomes the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7c5e728
+     - 0a076bd
+   * - ``failover_desc_per_kcycle``, four-state simulator
+     - 1,463
+     - 1,531
+   * - ``failover_desc_per_kcycle``, Verilator (sign-off bench)
+     - 1,463
+     - 1,520
+   * - ``failover_posts_per_kcycle``, four-state simulator
+     - 851
+     - 818
+   * - ``failover_posts_per_kcycle``, Verilator (sign-off bench)
+     - 881
+     - 820
+   * - Span of the 1,248 descriptors (four-state)
+     - 853 cycles
+     - 815 cycles
+   * - Lane cycles waiting for a copy
+     - 588
+     - 0
+   * - Copy writes into buffer 1, direct on-chip rows
+     - 259, 125
+     - 380, 4
+   * - Empty turns for window gaps
+     - 95
+     - 55
+   * - Twelve runs, both simulators
+     - pass
+     - pass
+   * - Synthesis estimate at 800 MHz
+     - missed by 136 ps
+     - missed by 98 ps
+
+Both synthesis runs used the flow's script with one thread. For 0a076bd it gives
+96,068 cells, 28,448 registers and 30,571 um2. Its worst path is the
+sequencer's read decision (a lane's head job to the row offset of path 1),
+which was at -125.5 ps in the run of 7c5e728 and is at -98.4 ps now, and the
+slot-state loop no longer comes first. The copy hazard does not lie on the
+slot-state loop: the sequencer compares the stage 4 slot, a register, with its
+entries, and the window state unit registers the result into stage 5 before
+the hold uses it.
+
+The depth sweep of 0a076bd gives 1,028 at depth 2, 1,531 at 4 and 1,565 at 6
+(posts 775, 818, 818), so the credits now cost little.
+
+Tried and not taken
+~~~~~~~~~~~~~~~~~~~
+
+- Credits given back when a descriptor enters the port register, with
+  ``REISSUE_DEPTH`` credits a plane: the same 1,463 to the cycle, since a plane
+  then still has two rows in flight.
+- One credit for a row of which only one descriptor belongs to its part:
+  1,531 unchanged.
+- The host path taking a row straight from the register when it has no host
+  row, and rows waiting in the register while their lane reads its on-chip
+  part: no gain (1,531) or a loss (1,408 and 1,514), because the copies run
+  ahead and the lanes seldom meet their rows in the register.
+- Two-port staging buffers, in a scratch model only: 1,974, which puts the
+  remaining loss in the buffer ports.
+- Rows of each lane spread over both buffers. Host rows alternate between the
+  buffers by row, on-chip rows take the same address in both buffers, and a
+  copy row writes the buffer that read data leaves free, so a copy never waits
+  and either path reads either kind of row. With 16 host rows and 13 on-chip
+  rows a lane, this gave 1,648 in the four-state simulator, where all twelve
+  runs pass, and 1,625 in the sign-off bench build, where ``spill_order``
+  fails: the testbench reports descriptors that a job sent as on-chip rows
+  more than 8 PSNs behind the head it recorded when the replay became due
+  (QPN 300a8c, PSN 27dc6a and 27dc6b at cycle 24215). The job had read its
+  state two posts earlier. Whether the RTL or the testbench's model is at
+  fault was not found in the time, so the change is not in the RTL.
+
 Not checked
 -----------
 
