@@ -1261,7 +1261,7 @@ cycles). The limits are:
   read from it again, since the copies now run ahead of the lanes. In the run
   buffer 1 takes 380 copy writes and 380 reads, and only 4 of the 384 on-chip
   rows go straight from the register, so the on-chip path has no spare cycle
-  while buffer 0 (240 writes and 240 reads) has about 300. With two-port
+  while buffer 0 (240 writes and 240 reads) has about 330. With two-port
   staging buffers a model of the same RTL gives 1,974, which shows that the
   ports are the main limit.
 - The window register. Every job's on-chip rows pass it, and each window costs
@@ -1270,13 +1270,12 @@ cycles). The limits are:
   part for a copy.
 - Credits. A descriptor holds its credit from the read decision to its transfer
   on the port, 5 cycles for the first of a row and 6 for the second, so a plane
-  with 5 credits takes at most about 0.8 descriptors a cycle when it has two
-  rows in flight. The same run at depth 6 gives 1,565, so the credits are no
-  longer the main limit.
+  with 5 credits takes at most about 0.9 descriptors a cycle. The same run at
+  depth 6 gives 1,565, so the credits are no longer the main limit.
 
-Spreading each lane's rows over both buffers takes the first limit away
-(1,648 in the four-state simulator), but that change fails one run of the
-testbench and is not taken (see the failover record).
+Spreading each lane's rows over both buffers eases the first limit (1,648 in
+the four-state simulator), but that change fails one run of the testbench and
+is not taken (run record *Failover sequencer with sixteen jobs in flight*).
 
 The run also prints ``failover_posts_per_kcycle``, the posts accepted per
 1,000 cycles over the same span, which has no goal and shows that the posts
