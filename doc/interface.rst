@@ -98,19 +98,12 @@ on-chip count ``c`` (all PSN arithmetic is modulo 2^24) has one outcome:
      - accepted: ``h = p + 1``; ``c`` rises by one up to 8; at ``c = 8`` the
        descriptor ``p - 8`` is first written to its ring slot
 
-An accepted post sets the connection's plane to the post's plane. The post
-owes a failover job for its connection (see Failover) when either holds:
-
-- its plane is down (``plane_up`` low) at the sample of its transfer cycle, at
-  any later sample until the post is applied, or when it is applied
-- the window was open before the post (``b != h``) and the post names a plane
-  other than the connection's plane, which is the plane of the last accepted
-  post or the plane that a job moved the connection to
-
-A post is applied a few cycles after its transfer, or later when it waits
-behind a miss of its port. A descriptor sent while its plane was down is
-therefore replayed even when the plane rose before the post was applied. A post
-that is dropped owes nothing.
+An accepted post sets the connection's plane to the post's plane. When that
+plane is sampled low at the post's transfer, or drops at any later sample
+before the post is applied, a failover job is started for the connection, as
+below. The post is applied a few cycles after its transfer, or later when it
+waits behind a miss of its port, so a post whose plane rises again in that time
+still gets its job. A post that is dropped gets none.
 
 Plane status (north)
 --------------------
@@ -444,8 +437,11 @@ again.
   replay if it lies past the job's end. If that post owes a job (see Post port),
   or its plane drops while the job runs, or the job moves the connection to a
   plane other than that post's, a second job for the connection follows the
-  first. The second job sends the window from the connection's base at its
-  own start, so descriptors that the first job sent are sent again.
+  first. The second job sends from the first job's end to the head at its own
+  start, on the first job's plane while that plane is up. When that plane
+  drops before the second job has taken its own plane, the second job starts
+  from the connection's base instead, so what the first job sent is sent
+  again. After a post with the start bit it also starts from the base.
 - A post that would spill from a connection whose job has read its window state
   waits until the job has copied the on-chip window.
 - When the plane of a running job drops, the job's undelivered descriptors are

@@ -20,8 +20,9 @@ window and a 32-byte context record, and is fetched back when it is used again.
 When a plane drops, the failover sequencer gives every open window on that plane
 a job. A job moves its connection to a plane that is up and sends the window
 from its base on that plane's reissue port. The host part of the window is read
-back over AXI and the on-chip part is copied from the banks. Both pass through
-two staging buffers that carry two descriptors a cycle.
+back over AXI into a staging buffer, and the on-chip part is copied from the
+banks into the other one or straight toward the reissue queues. Up to 16 jobs
+are in flight.
 
 The block is one flat hardened level named ``rdc`` with top module
 ``rdc_top``. We use no partitions, since at about 50,000 cells and 14 macros a
@@ -195,7 +196,8 @@ Units
      - AXI4 master, spill queue, outstanding-write table
    * - failover sequencer
      - ``rdc_failover``
-     - drop detection, walk, jobs, staging buffer control, discard
+     - drop detection, walk, 16 job entries, three lanes, two read paths,
+       staging buffer control, window copies, discard
    * - register ring
      - ``rdc_reg_ring``
      - ring node, registers, crossings to the core
@@ -267,9 +269,10 @@ When count is below 8 it rises by one. At count 8 the oldest on-chip descriptor
 (PSN ``p - 8``) sits at the same bank and address, so the bank reads it before
 the write and it leaves as a 16-byte write to its ring slot.
 
-An accepted post whose plane is down starts a failover job for its connection.
-When the slot already has a running job, its follow bit is set instead (see
-chained jobs below).
+An accepted post whose plane is down at its transfer, or drops before the post
+is applied, starts a failover job for its connection. When the slot already has
+a job that has read its state, its follow bit is set instead (see posts naming a
+down plane under failover).
 
 Acknowledgment
 ~~~~~~~~~~~~~~
@@ -361,9 +364,10 @@ follows from the banks 3 cycles later. A post that would spill is held at
 stage 5 while fewer than 3 entries are free. Two entries cover its own spill
 and that of the post at stage 6, which the registered count does not show yet,
 and the third is a spare. Window reads load the window read register beside the
-banks. A 4:1 beat select then drives the 256-bit read bus west to the AXI write
-data register and to the staging buffers, so only one 256-bit bus crosses the
-block toward the east.
+banks. A select of two consecutive banks (any of the eight as the low half)
+then drives the 256-bit read bus west to the AXI write data register and to
+the staging buffers. The failover rows leave the staging area east on two
+256-bit paths, and nothing else of 256 bits crosses the block.
 
 Spill and fill engine
 ---------------------
@@ -412,104 +416,372 @@ the rules of the interface note.
 Failover
 --------
 
-Walk and jobs
+The sequencer keeps up to 16 jobs in flight. A job replays one connection's
+window on one plane that is up. Its state read, its host reads and its window
+copy are issued while earlier jobs still send. Three lanes each send their
+jobs in order, and two read paths take up to two rows a cycle from them toward
+the reissue queues: a host row from staging buffer 0 and an on-chip row from
+staging buffer 1 or straight from the window register. A row is two
+consecutive PSNs of one part of a job (two descriptors).
+
+Walk and pending set
+~~~~~~~~~~~~~~~~~~~~
+
+``plane_up`` is sampled on ``clk``. A bit seen high and then low is a drop. The
+cycle after the drop the walk marks every valid open slot on the dropped plane
+busy, from the summary flops in one cycle. It skips a busy slot and the slot
+that the miss handler holds as a victim. Every table entry on the dropped plane
+gets its refetch bit, and the sequencer hands it to the miss handler, which
+fetches it into a slot that is not busy and marks it busy there. This also
+holds when an operation of the connection fetches it first, and when the plane
+has come up again meanwhile. A post that owes a job (see posts naming a down
+plane below) marks its slot busy in the same way when the slot is not busy.
+
+A busy slot without a job entry waits in the pending set (256 flops). While a
+plane is up and an entry is free, the lowest pending slot takes an entry and
+leaves the set. While no plane is up, no slot takes an entry. A start post to
+a pending slot leaves it pending, and its job replays the new window.
+
+Job entries
+~~~~~~~~~~~
+
+Each of the 16 entries holds one job in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - phase
+     - 3
+     - free, read (state read requested), wait (state read in the pipeline),
+       setup (rows worked out), place (waiting for lane rows), run (placed),
+       end (last row in the row pipeline)
+   * - slot
+     - 8
+     - the job's slot
+   * - qpn
+     - 24
+     - from the tag, for the ring address and the reissue data
+   * - from
+     - 24
+     - first PSN of the job: the base, or the end of the job before for a
+       chained job
+   * - split
+     - 24
+     - first on-chip PSN: ``head - count`` at the state read, or ``from`` when
+       that lies before ``from``
+   * - end
+     - 24
+     - the head at the state read, one past the last PSN of the job
+   * - base
+     - 24
+     - the slot's base, kept current from the state write port
+   * - number
+     - 4
+     - job number, modulo 16
+   * - old plane, new plane, post plane
+     - 2 + 2 + 2
+     - the plane the connection is moved from, the plane the job sends on, and
+       the plane of the last post accepted for the slot since the state read
+   * - lane, on-chip row
+     - 2 + 5
+     - the lane, and the job's first row in that lane's on-chip queue
+   * - host rows, on-chip rows
+     - 8 + 3
+     - rows of the host part (up to 128) and of the on-chip part (up to 4)
+   * - flags
+     - 13
+     - planed, prior, taken, copied, held, dead, ended, follow, chained,
+       rebased, restart, and two end-count bits
+
+That is 172 bits an entry, 2,752 flops for the 16. The flags mean:
+
+- planed: the job has its plane. prior: a chained job that has no plane yet
+  still answers for the plane of the job before it.
+- taken: its window read has gone out. copied: its window is in the window
+  register, so a spill from the slot no longer harms it. held: a post to the
+  slot waits for the copy.
+- dead: its plane dropped, and a restart replaces it. ended: a start post ended
+  it. restart: its slot still has to go back to the pending set.
+- follow: a further job is owed when it ends. chained: the job follows another
+  one. rebased: a start post was accepted since the job before read its state.
+
+Jobs in flight
+~~~~~~~~~~~~~~
+
+A job lives from its state read to its last row. Its state read takes the
+arbitration turn and stages 1 to 6 (6 cycles), setup and placement 2, the read
+request and the engine's wait stage 2, the read latency ``L``, the beats of its
+host part (up to 5 in the failover run) and 2 more before a row can be read.
+Its rows then leave at the lane's share of the reader:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (host + on chip)
+     - Rows
+     - Life at ``L`` = 32 (cycles)
+   * - 10 (2 + 8)
+     - 1 + 4
+     - about 60
+   * - 16 (8 + 8)
+     - 4 + 4
+     - about 75
+
+With a mean window of 13 descriptors, two descriptors a cycle start a job
+every 6.5 cycles, so ``rate x life / window = 2 x 68 / 13``, about 11 jobs, are
+in flight at ``L`` = 32. We keep 16 entries, which leaves room for the lanes'
+imbalance and for jobs that wait for lane rows.
+
+State reads and setup
+~~~~~~~~~~~~~~~~~~~~~
+
+An entry in phase read requests one pipeline operation that reads the slot's
+base, head and count, and the tag for the QPN. The sequencer is a requester of
+the arbiter, which gives it a turn in every eight cycles at worst and in every
+six with every port busy. State reads of several entries can be in the
+pipeline at once. Results return at stage 6 in grant order, and a list of the
+granted entries gives each result its entry and then the placement order.
+
+At the result the entry takes ``from``, ``split``, ``end`` and ``base``. A
+chained job takes the end of the job before as ``from``, unless the rebased
+flag is set or that end lies past the head, and then takes the base. When
+``head - count`` lies before ``from``, fewer posts than the count came since
+the job before, and ``split`` is ``from``: the host part is empty and the
+on-chip part is ``[from, end)``. A job whose ``from`` equals its ``end`` has no
+rows and ends as soon as it reaches the head of its lane.
+
+The host part is ``[from, split)`` and the on-chip part ``[split, end)``. A part
+of ``n`` descriptors takes ``(n + 1) / 2`` rows of two consecutive PSNs. When
+``n`` is odd, the low half of its first row lies before the part and is not
+sent. Rows are therefore full whatever the parity of the window's base, and
+the failover run's windows of 10 and 16 take 5 and 8 rows.
+
+Lanes and staging rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a queue of 21 host rows in staging buffer 0 and a queue of 21
+on-chip rows in buffer 1, both at addresses ``21 l + k`` for lane ``l`` and row
+``k``. Read data writes only buffer 0 and window copies write only buffer 1,
+so the two writers never meet on one port. A queue is circular: rows are
+reserved at its tail and freed at its head, in the order in which the lane
+reads or skips them. Each lane keeps a ready bit for each of its 42 rows, set
+by the write and cleared by the read.
+
+A job in phase place goes to the lane with the fewest rows reserved, when that
+lane has room for its rows. Entries are placed in grant order. A host part of
+more than 16 rows is reserved in pieces of up to 16 rows, the next piece once
+the lane has room for it, and the on-chip rows come with the last piece. A
+lane takes a further job only once the job before it has reserved all its
+rows. A job is placed once all its rows are reserved.
+
+Host reads follow the reservation of the pieces, job after job, in bursts of
+up to 8 beats that are split at the end of the ring. When the host part's rows
+start at an odd PSN, the reads start one beat earlier, and each row joins the
+high half of one beat with the low half of the next. A queue of 16 bursts
+(lane, first row, beats, the first beat only giving its high half) follows the
+bursts in flight and gives each returning beat its row. The engine allows 16
+read bursts in flight, twice the 8 it had.
+
+Window copies
 ~~~~~~~~~~~~~
 
-``plane_up`` is sampled on ``clk``. A bit seen high and then low starts a walk.
-The walk reads eight summary entries a cycle, so it covers the 256 slots in 32
-cycles and then the table in 8. Every valid open slot on a dropped plane is
-marked busy. Every table entry on a dropped plane gets its refetch bit, and the
-sequencer hands it to the miss handler, which fetches it into a slot that is
-not busy and marks it busy there. This also holds when an operation of the
-connection fetches it first, and when the plane has come up again meanwhile. A plane that drops during a walk is walked in
-a following pass.
+Every job's on-chip part passes the window register. A window read loads it
+three cycles later, and its rows then leave it one a cycle over the read bus.
+The read bus selects any two consecutive banks, so a row starts at an odd PSN
+as easily as at an even one. A row of the register goes either straight into
+the on-chip read path, when the job's lane is waiting for exactly that row
+and its plane has credits, or into the job's row in the on-chip queue
+(buffer 1). Once the register is loaded, a spill from the slot no longer harms
+the job, so the job is copied.
 
-A job starts with one pipeline operation, which reads the tag (for the QPN in
-the reissue data) and the base, head and count. A job is pending until that
-state read and running after it. Every job start, restarts and chained jobs
-included, counts in JOBS and takes the next job number. The sequencer is a
-requester of the arbiter, so it gets a turn in every six cycles while jobs
-wait, within the guaranteed one in eight. At its start a job takes a plane
-round-robin over the planes that are up, skipping the plane of the other
-running job while another plane is up, and records it as the slot's plane.
-Choosing at the start rather than at the walk means that no job starts on a
-plane that dropped in between.
+The copy selector takes a job with a held post first, then the head job of a
+lane that has reached its on-chip part, then the head job of any lane, then the
+second job of a lane. Windows are therefore copied at most two jobs ahead of
+the reader. A row waits in the register for its lane only while no other job
+waits for a copy and the miss handler does not need the register. Otherwise it
+goes into its on-chip row, so that the copies keep ahead of the lanes and a
+lane seldom waits at its on-chip part. The miss handler's own window reads go
+first.
 
-A job covers PSNs from its base to its end, the head at its start. The host part
-``[base, head - count)`` is read from the ring in bursts of up to 256 bytes, and
-the on-chip part ``[head - count, head)`` is then copied from the banks with one
-window read as four rows. A row that holds PSNs of both parts is merged from
-both before it is written.
+A window read needs a cycle in which stage 6 does not read a bank for an
+overflow spill. The sequencer's state reads make such cycles. While a window
+waits, the sequencer also takes an empty turn (a job operation with the start
+bit, at most one in five cycles), which reaches stage 6 five cycles later as
+such a cycle. The next window read may go out while rows of the window before
+still wait in the register, when at most two of them are left, or three with
+no direct row selected in that cycle. From then on every remaining row goes
+into its on-chip row, one a cycle, so all leave before the reload. Since buffer
+1 has no other writer, these writes never wait.
 
-Staging buffers and interleave
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Read paths and planes
+~~~~~~~~~~~~~~~~~~~~~
 
-The two 64x256 staging buffers alternate: one is written while the other is
-read toward the reissue queues. A row is one aligned beat (two descriptors).
-Reissue ports carry one descriptor a cycle, so the sequencer runs two jobs at
-once on two planes. In each buffer the even rows belong to one running job and
-the odd rows to the other. The read side reads rows in order, so each plane
-queue takes a row every other cycle and the two together carry two descriptors
-a cycle at any ``REISSUE_DEPTH``. With one plane up, one job runs at a time.
-A read waits while its queue has fewer than two free entries, which stalls both
-jobs.
+The host path takes one host row a cycle from buffer 0, round-robin over the
+lanes whose next row is a ready host row, in a cycle in which no read data
+writes the buffer. The on-chip path takes one on-chip row a cycle, from buffer
+1 in a cycle without a copy write, or from the window register, round-robin
+over the lanes at their on-chip parts. The two rows of a cycle come from two
+lanes on two planes, and at most one of them is the first row of its job.
 
-Discard and posts during a job
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The job at the head of a lane takes its plane when its first row is about to
+be read, round-robin over the planes that are up, skipping the planes of the
+other lanes' jobs while another plane is up. A chained job keeps the plane of
+the job before while that plane is up, so the connection stays on one reissue
+port. The job also takes the next job number then and counts in JOBS, so a
+job that dies before it sends takes no number. The slot records the new plane
+with the job's first row. A job whose plane drops before that leaves the
+connection on its old plane. No job takes a plane that is down, and a job
+without a plane sends nothing.
 
-Each descriptor is checked as it leaves the staging buffer against the job's
-current base and its end. The check uses the PSN of its place in the job's
-range, since a descriptor is carried unchanged and its own fields are not read.
-A bank position that a later post has overwritten belongs to a PSN that was
-acknowledged before the overwrite, so this check discards it. The sequencer snoops the
-state write port for its two job slots, so an acknowledgment during the fill
-discards what it covers (counted in DISCARDED). Descriptors outside the job's
-range in a row are dropped without being counted.
+A row goes out only when its plane has two credits. The sequencer keeps
+``REISSUE_DEPTH + 1`` credits a plane (the queue and the port register), takes
+two when it reads a row and gets one back for each transfer on the port and
+for each descriptor of a live job found not to be sent. A drop of the plane
+sets its credits back to ``REISSUE_DEPTH + 1``. Rows of the plane's jobs still
+in the row pipeline then belong to dead jobs, return no credit and are not
+written into the queue.
 
-- The last bit is set on the descriptor of PSN ``end - 1``. When that one is
-  discarded, no descriptor of the job carries it.
-- Posts to a busy slot are accepted. Once the job is running they lie past
-  its end and are not part of it.
-- From the job's state read until its on-chip copy is done, a post to the slot
-  at count 8 would spill a descriptor that the job will copy from the banks.
-  Such a post is held at stage 5 like a waiting miss and re-enters when the
-  copy is done, and the post port stays held meanwhile.
-- A post with the start bit to a busy slot ends the job. What the job has not
-  yet sent is discarded.
+Each path has three stages after the read decision: the macro input flops (or
+the row select of the window register), the row with its compare against the
+job's base, and an output register. Both output registers run east, and each
+plane's queue takes the row of the path that carries its plane.
 
-Chained jobs, restart and no plane up
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Discard and acknowledgments during the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A post accepted for a busy slot whose job has read its state and whose plane
-  is down sets the follow bit. When the job ends, a further job starts from the
-  first job's end PSN to the head at its own start. A pending job needs no
-  follow bit, because its range is fixed when it starts. A post accepted in
-  the cycle in which the job ends, before its busy bit has cleared, also sets
-  the follow bit. A chained job starts from the connection's base instead of
-  the first job's end when a post with the start bit was accepted for the
-  slot after the first job's state read, or when that end PSN lies past the
-  head.
+Each descriptor is checked at the compare stage against its job's current base
+and its part's range. The check uses the PSN of its place in the row, since a
+descriptor is carried unchanged and its fields are not read. Every entry snoops
+the state write port for its slot, so an acknowledgment applied before the
+descriptor reaches the compare stage discards it (counted in DISCARDED). A
+state write in the cycle after the state read is newer than the read, and the
+entry takes its base. Descriptors outside their part's range in a row are
+dropped without being counted. A bank position that a later post overwrote
+belongs to a PSN that was acknowledged before the overwrite, so the base check
+also discards it.
+
+The last bit is set on the descriptor of PSN ``end - 1``. When that one is
+discarded, no descriptor of the job carries it. The host bit is set on the
+descriptors of host rows.
+
+Posts during a job
+~~~~~~~~~~~~~~~~~~
+
+- Posts to a busy slot are accepted. Once the job has read its state they lie
+  past its end and are not part of it. An accepted post sets the post plane of
+  the slot's entry that has read its state and is not dead. Dead entries take
+  no post updates, and a slot has at most one entry that is neither dead nor
+  free.
+- From the grant of the job's state read until the job is copied, a post to
+  the slot at count 8 would spill a descriptor that the job may still copy
+  from the banks. Such a post waits at stage 5 like a waiting miss. This covers
+  a post right behind the state read in stages 4 to 6. The entry is marked held
+  and the post re-enters on every replay, so it goes on as soon as no live
+  entry of the slot needs it, also when the job dies or is ended. A job whose
+  on-chip part is empty counts as copied from its setup, so a spill after a
+  refetch with count 0 goes ahead. The hold looks only at the slot, not at the
+  PSN that would be spilled, which keeps the compare out of stage 4.
+- The copy selector takes a held job first, so once the job is placed the
+  hold lasts the empty turn, the window read and the load, about 12 cycles.
+  Before the job is placed the hold lasts until the lanes have freed its rows.
+- A spill after the copy writes a ring slot of the on-chip part, which a host
+  read of the job covers only in the half of a beat that its rows do not use.
+  The engine's wait mask and write order keep such a read ahead of the write
+  on the bus or behind its response.
+- A post with the start bit to a busy slot ends the job (ended flag). What the
+  job has not yet sent is dropped and not counted, and its lane skips its rows
+  as for a dead job. The busy bit clears when the entry is free, unless the
+  follow bit is set. The follow bit stays: the chained job then starts from
+  the base (rebased) and replays the new window, which may send again what
+  was posted on planes that are up.
+
+Posts naming a down plane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A post owes a job when its plane is down at its transfer, or drops at any
+sample until the post is applied. The post queue keeps a down bit for each
+entry, set from the ``plane_up`` sample of the transfer cycle and by every
+drop of the post's plane while the entry waits. Stages 5 and 6 add the drops of
+their own cycles, and stage 6 adds a plane that is down. An accepted post with
+the bit set marks its slot busy, or sets the follow bit of the slot's entry
+that has read its state and is not dead. A descriptor that was sent on a down
+plane is therefore replayed even when the plane rose before the post was
+applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
+
+Chained jobs, drops and no plane up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A post that owes a job to a busy slot whose entry has read its state sets
+  the follow bit, ended entries included, also in the cycle in which the job
+  ends. A pending job needs no follow bit, because its range is fixed at its
+  state read.
 - A post to a busy slot can move the connection to another plane that is up.
-  When that plane drops while the job holds its range, the walk skips the busy
-  slot, so the drop sets the follow bit instead. A job does not end in a cycle
-  with a drop, so that this compare, made a cycle later from flops, still
-  finds it.
-- When the plane of a running job drops, the job's rows are skipped in both
-  staging buffers, that plane's reissue queue and port register are flushed,
-  and read data still owed to the job is taken and dropped. The job then
-  restarts with a new state read, from the current base to the head at the
-  restart, on another plane. A restart clears the follow bit, since it covers
-  the same range.
-- With no plane up, jobs stay pending with their slots busy until a plane
-  rises. A job takes its plane when its state read returns. When no plane is
-  up at that moment, the result is dropped, so the job is not counted in JOBS
-  and takes no job number, and the state is read again, from the current base
-  as a restart does, once a plane has risen.
-- A job ends when its last row has left the staging buffer. Its slot's busy
-  bit then clears, unless the follow bit starts another job.
+  When the post plane then drops while the entry holds its range, the walk
+  skips the busy slot, so the drop sets the follow bit, unless the job sends
+  on that same plane and dies with it. The compare runs a cycle after the
+  drop, from flops, and a job does not end in a cycle with a drop, so that the
+  compare still finds it.
+- A post accepted since the state read that names another plane than the one
+  the job takes also sets the follow bit, once the job has its plane. Its
+  descriptors lie past the job's end on a plane that the slot will no longer
+  name, so the chained job moves them to the job's plane.
+- When the job ends with its follow bit set, its slot stays busy and its entry
+  goes back to phase read for the chained job (chained flag), keeping the end
+  PSN as the chain's start. The old plane of a chained job is its post plane.
+  Until the chained job takes its own plane, a drop of the plane of the job
+  before kills it like a running job (prior flag), so the descriptors that the
+  job before sent are replayed from the base.
+- When the plane of a planed job drops, that plane's reissue queue and port
+  register are flushed, and every live entry on that plane is marked dead. A
+  dead entry's host reads complete and its copy is skipped. Its lane skips its
+  rows once their read data has landed, and nothing of it is sent or counted.
+  Its slot goes back to the pending set (one slot a cycle), so a new entry
+  restarts the job from the current base on another plane. A restart clears
+  the follow bit, since it covers the same range. An entry that dies before its
+  state read has returned frees itself at the result. Jobs that have no plane
+  and no prior plane are not affected. Ended jobs are not restarted.
+- A second drop while a restart is pending or running is handled in the same
+  way: the restart entry dies only if it had taken the dropped plane.
+- With no plane up, pending slots take no entry, placed jobs wait at their lane
+  heads without a plane, and their slots stay busy until a plane rises.
+- A job ends when its last row has left the row pipeline, or at the head of
+  its lane when it has no rows. Its slot's busy bit then clears, unless the
+  follow bit starts another job or the entry is dead.
 
 A flush lowers ``reissueN_valid`` without a transfer. This is the one case in
 which the port breaks the valid/ready rule, and only on a plane that is down.
+The drop is seen two cycles after ``plane_up`` falls, so up to two
+descriptors of a flushed job can still be sent in those cycles.
+
+A connection is on one plane at a time, the plane of its last accepted post or
+of its last job's first row. When a job's plane drops after the job has ended
+and a later post has moved the connection to another plane, the walk does not
+find the connection, and descriptors that the job sent and that are not yet
+acknowledged are not replayed. The interface note defines the plane of a
+connection in this way, and the testbench's model follows it.
+
+Core reset
+~~~~~~~~~~
+
+The core reset clears the pending set, every entry, the lanes' pointers and
+ready bits, the burst queue, the credits, the copy state and the plane
+samples. Read data owed for bursts in flight is not awaited, because the fabric
+port resets with the core. The staging buffers and the window register are not
+cleared, since every row is written before its ready bit is set.
+
+Checks
+~~~~~~
+
+The RTL carries assertions for the hazards above: a busy bit on a victim or on
+an invalid slot, a state read result without a waiting entry of its slot, two
+live entries of one slot, read data without a burst in flight, a staging read
+in the cycle of a write of its buffer, a reload of the window register with
+rows of the window before still in it, two row selects in one cycle, credits
+above ``REISSUE_DEPTH + 1``, a lane queue over 21 rows, and a write over a
+ready row.
 
 Register ring and crossings
 ---------------------------
@@ -597,7 +869,8 @@ Memories
      - 1RW
      - 33.25 x 46.8
      - 3,112.2
-     - fill staging buffers
+     - fill staging buffers: host rows (buffer 0) and on-chip rows (buffer 1)
+       of three lanes, 21 rows each
    * - total
      - 14
      -
@@ -648,6 +921,9 @@ Floorplan
 Size
 ~~~~
 
+The first floorplan was derived from the plan's figures as follows. The die
+of the freeze (see status) and the present estimate come after it.
+
 The plan's 50,000 cells at an average of about 0.16 um2 give 8,000 um2 of
 standard cells, an estimate that the first synthesis replaces. With the macros
 and 54% utilization over the core less the keep-out::
@@ -658,6 +934,19 @@ and 54% utilization over the core less the keep-out::
 
 The die is 250 x 178 um (44,500 um2). The 35 x 35 um keep-out at the
 south-east corner gets a placement blockage and routing blockages on M1 to M7.
+
+The failover sequencer with 16 jobs in flight was estimated at about 8,500
+cells (3,300 flops and 4,800 cells of compares and selects). The synthesis of
+it (run record *Failover sequencer with sixteen jobs in flight*) gives 96,418
+cells, 28,448 registers and 30,560 um2 of cells and macros, against 78,180
+cells, 24,223 registers and 27,725 um2 for the frozen RTL. That is 18,200
+cells more, of which 4,200 are registers, so the estimate was low by a factor
+of two: most of the logic is the selects that bring an entry's fields to the
+two read paths, the lane heads, the copy selector, the host reader and the
+state-read results. There are no row queues in flops. At 54% the block
+needs ``30,560 / 0.54 + 35 x 35 = 57,818`` um2, or about 285 x 203 um at 1.4
+to 1, which is within the locked outline goal of 66,300 um2 and larger than
+the die of the freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -672,8 +961,8 @@ Macros are placed along the data flow:
   back. The read bus runs west just above the row.
 - The two staging buffers are stacked at the north-west, 4 um from the west
   edge, pins facing east. Their 93.6 um of height leaves no room above the
-  84 um bank row, so the row starts east of them. Their 256-bit output runs
-  east to the reissue queues with one register stage midway.
+  84 um bank row, so the row starts east of them. The two 256-bit failover
+  row paths run east to the reissue queues with one register stage midway.
 - The AXI engine fills the west strip below the staging buffers.
 - The tag arrays sit at the north centre under the post pins, and the
   slot-state arrays in the centre between the post path and the
@@ -959,31 +1248,126 @@ In the failover run one plane drops with the other three up and every reissue
 ready high. At least 32 connections on the dropped plane are resident with
 windows of 10 and 16 descriptors, eight of them on chip and the rest spilled.
 The post port offers one post a cycle to full windows on the surviving planes
-throughout. The peak is two descriptors a cycle, so 1,900 allows 5% for job
-starts and buffer turns. The run also prints ``failover_posts_per_kcycle``, the
-posts accepted per 1,000 cycles over the same span, which has no goal and shows
-that the posts are not halved (DR9).
+throughout, and the acknowledgment ports are idle. The peak is two descriptors
+a cycle, and 1,900 allows 5% for the first and last jobs and for the cycles in
+which a path has no ready row.
+
+The goal is not met. The run (test=failover, commit 0a076bd) gives 1,531 at
+``REISSUE_DEPTH`` 4 in the four-state simulator (1,248 descriptors in 624 rows
+over 815 cycles) and 1,520 in the sign-off bench build (Verilator, 821
+cycles). The limits are:
+
+- Buffer 1 ports. Every on-chip row is written into buffer 1 by its copy and
+  read from it again, since the copies now run ahead of the lanes. In the run
+  buffer 1 takes 380 copy writes and 380 reads, and only 4 of the 384 on-chip
+  rows go straight from the register, so the on-chip path has no spare cycle
+  while buffer 0 (240 writes and 240 reads) has about 330. With two-port
+  staging buffers a model of the same RTL gives 1,974, which shows that the
+  ports are the main limit.
+- The window register. Every job's on-chip rows pass it, and each window costs
+  a state read or an empty turn for its gap, a 3-cycle load and 4 rows. The
+  register is in use in 828 of 871 cycles, but no lane waits at its on-chip
+  part for a copy.
+- Credits. A descriptor holds its credit from the read decision to its transfer
+  on the port, 5 cycles for the first of a row and 6 for the second, so a plane
+  with 5 credits takes at most about 0.9 descriptors a cycle. The same run at
+  depth 6 gives 1,565, so the credits are no longer the main limit.
+
+Spreading each lane's rows over both buffers eases the first limit (1,648 in
+the four-state simulator), but that change fails one run of the testbench and
+is not taken (run record *Failover sequencer with sixteen jobs in flight*).
+
+The run also prints ``failover_posts_per_kcycle``, the posts accepted per
+1,000 cycles over the same span, which has no goal and shows that the posts
+are not halved (DR9). The post port loses the arbiter turns that the
+sequencer takes: one state read per job and one empty turn per window that
+finds no state read for its gap. At 1,531 that is 96 state reads and 55 empty
+turns in about 815 cycles, about 185 turns per 1,000 cycles, so we expect
+about 815. The run gives 820 in the sign-off bench build and 818 in the
+four-state simulator. A post to a busy slot at count 8 is held for about 12
+cycles, but the run posts only to connections on the surviving planes, so none
+is held.
 
 For both figures the memory model takes every address and data beat at once,
 returns read data 32 cycles after the read address at one beat a cycle, and
-answers a write 8 cycles after its last beat. A staging buffer is read out in 64
-cycles at the full rate, so the reads for the next buffer are back before it is
-needed.
+answers a write 8 cycles after its last beat.
+
+Read latency
+~~~~~~~~~~~~
+
+The rate reached at the model's 32 cycles holds up to a latency set by three
+resources. With the failover run's windows (13 descriptors, 2.5 host rows and
+4 on-chip rows a job, 1.1 bursts a job) and the rate the paths would give at
+two descriptors a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Need
+     - Latency ``L`` at which it runs out
+   * - host rows, 21 a lane in buffer 0
+     - a lane sends 2.5 host rows every 19.5 cycles (three lanes, a job every
+       6.5 cycles), and a host row is reserved about ``L + 12`` cycles before it
+       is read, so ``(L + 12) x 2.5 / 19.5`` rows a lane
+     - about 150 cycles
+   * - on-chip rows, 21 a lane in buffer 1
+     - 4 on-chip rows a job, reserved at placement and read about ``L + 20``
+       cycles later, so ``(L + 20) x 4 / 19.5`` rows a lane
+     - about 80 cycles
+   * - job entries, 16
+     - a job every 6.5 cycles, living ``L + 36`` cycles
+     - about 68 cycles
+   * - read bursts in flight, 16
+     - 0.17 bursts a cycle, each in flight ``L + 8`` cycles
+     - about 86 cycles
+
+The 128 staging rows alone would carry the rate up to a latency of about 80
+cycles, where the on-chip queues run out. The 16 entries are the first limit,
+so the rate holds up to a read latency of about 68 cycles. Beyond it the rate
+falls as ``16 x 13 / (L + 36)`` descriptors a cycle.
 
 Reissue queue depth
 -------------------
 
 ``REISSUE_DEPTH`` (2 to 6, planned 4) is the main area lever. One entry costs
 four planes of 160 bits, 640 flops with their read select, or about 1,000 cells
-(estimate). The interleave sends each plane a row every other cycle, so the
-failover figure does not depend on the depth.
+(estimate).
 
-The first synthesis runs at 4. When its cell count exceeds 55,000 (10% over
-plan), the depth goes to 2, provided that the depth sweep meets both goals
-there. It goes to 6 only when the sweep misses a goal at 4. The sweep builds
-the design at 2, 4 and 6 with windows of 10 and 16 descriptors and records the
-failover figure at each. It is a script outside the testbench, since the
-testbench may not override parameters.
+The failover figure depends on the depth through the credits. A row needs two
+credits at once, and a descriptor holds its credit for 5 or 6 cycles, so a
+plane takes at most ``(REISSUE_DEPTH + 1) / 5.5`` descriptors a cycle. The
+sweep builds the design of commit 0a076bd at each depth and runs
+``test=failover`` alone in the four-state simulator (the other runs were made
+at depth 4 only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REISSUE_DEPTH``
+     - Credits a plane
+     - ``failover_desc_per_kcycle``
+     - ``failover_posts_per_kcycle``
+   * - 2
+     - 3
+     - 1,028
+     - 775
+   * - 4
+     - 5
+     - 1,531
+     - 818
+   * - 6
+     - 7
+     - 1,565
+     - 818
+
+No depth meets the failover goal. At depth 2 a plane holds one row at a time,
+so the figure falls by a third, and depth 2 is not an option for the failover
+goal. Depth 6 gains little, because the ports of staging buffer 1 limit the
+rate before the credits do. The first synthesis runs at 4. When its cell count exceeds 55,000 (10%
+over plan), the depth goes to 2, provided that the depth sweep meets both goals
+there. It goes to 6 only when the sweep misses a goal at 4. The sweep is a
+script outside the testbench, since the testbench may not override parameters.
 
 Verification
 ------------
@@ -1048,9 +1432,10 @@ Status
 
 The RTL is frozen at commit 9091f04, with the testbench of commit a8e7b87.
 Later RTL changes need a reason from a sign-off report, a review or a failing
-test, and their commit names it. The failover goal is the known reason for
-the next one: the sequencer runs one job at a time and reaches 150
-descriptors per 1,000 cycles against 1,900 (runs/failover_trial.rst).
+test, and their commit names it. The failover goal was the reason for the
+next one: the one-job sequencer of the freeze reached 150 descriptors per
+1,000 cycles against 1,900. The sequencer with 16 jobs in flight reaches 1,531
+(see throughput) and the goal stays a miss.
 
 At freeze the die is 278.640 x 200.880 um with the keep-out of 35 x 35 um at
 its south-east corner, and the macros, pins and power grid are those of

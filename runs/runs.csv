@@ -27,3 +27,4 @@ eco_extraction,2b217aa (trial folder),sign-off parasitics slack electrical (pass
 signoff_record,4a45d5b (clean checkout),sign-off (whole run; slew and shift hold failed; record written),197.1,0.0,-2.8,0,0,31441,97340
 flow_split,45d0d6d against 577a7ee (both at 2 threads),place (split flow and flow before the split; identical DEF),22.4,0.0,-5.4,0,,30831,96170
 signoff_flowfix,577a7ee (clean checkout),whole sign-off up to ir (stopped by memory),184.4,0.0,8.6,0,,,98523
+synth_failover_jobs,7c5e728,synthesis (estimate of the layout; one thread),-136,,,,,30560,96418
