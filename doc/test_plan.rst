@@ -277,7 +277,7 @@ Runs
 Second sections
 ---------------
 
-The sign-off command takes at most twelve runs, so three runs go on after
+The sign-off command takes at most twelve runs, so ten runs go on after
 their own test with a second section. Between the two, the bench clears its
 stimulus, holds the core in reset for eight cycles, resets the model's core
 state and restores the port and memory settings of a fresh run, so the second
@@ -324,6 +324,66 @@ run alone as ``+test=NAME``.
        be reissued
      - change 2, a connection moved during its job and then dropped (the
        busy slot is skipped by the walk, so its job must chain)
+   * - ``failover_latency``, in ``failover``
+     - the drop of ``failover`` with the memory model's read latency set to
+       64 cycles by the test. Prints ``FIGURE failover_desc_per_kcycle_lat64``
+       and ``failover_posts_per_kcycle_lat64``.
+     - the read latency up to which the specification holds the failover
+       rate (about 65 cycles)
+   * - ``victim_race``, in ``miss_evict``
+     - one set of five on plane 1 with windows of 40, A resident and closed,
+       one of the others evicted; plane 2 is down. Twelve steps take a post
+       to A naming plane 2 and an acknowledgment that misses for the evicted
+       one at offsets of -3 to 8 cycles. Each step reports whether A's record
+       was written with the post in it (the post completed on the victim),
+       without it, or not at all (A busy with its job), and A's window must
+       be replayed in every step. Fails unless a step that found the post in
+       A's record is followed by one that found A busy.
+     - a slot chosen as a victim in the cycle in which a post naming a down
+       plane completes on it (four-way victim order)
+   * - ``refetch_burst``, in ``drop_under_load``
+     - 32 windows of plane 1 evicted in 16 sets of 6, 96 short windows of
+       plane 1 resident in 32 sets, and 32 connections on planes 0 and 3
+       under posts and acknowledgments every cycle, with a memory that
+       answers in 4 to 8 cycles; plane 1 drops, and 36 to 41 cycles later
+       every evicted connection is acknowledged, so that its own miss fetches
+       it while the short jobs start and the sequencer refetches the table.
+       Six rounds, one cycle later each.
+     - refetches granted during a job's state read and set-up that find their
+       connection resident while another refetch waits
+   * - ``failover_reset``, in ``core_reset``
+     - 38 windows of 16 on plane 1, six of them in one set so that some are
+       evicted; plane 1 drops with a read latency of 64 cycles, and the core
+       is reset 40 cycles after the first reissue; a start post and four
+       acknowledgments held from the release; new connections on planes 0
+       and 3, then a drop of plane 0
+     - core reset in mid-failover, nothing of the old jobs after it
+   * - ``post_hold``, in ``ring_reset``
+     - three windows of 40 (eight on chip) on plane 1, alone and then with
+       36 windows of 16 that fill the lanes; plane 1 drops and posts naming
+       plane 0 go to the three busy windows every cycle, so that they are
+       held for the window copy. Measures the longest post port hold, which
+       must stay within 23 cycles with free lanes (the bound of the
+       specification, 17 cycles, and 6 for the way between the port register
+       and stage 5), and below the length of the job in both steps.
+     - the post-overflow hold during a job
+   * - ``jobs_in_flight``, in ``backpressure``
+     - 48 windows of 10 and 16 on plane 1, acknowledged on every port during
+       the fill; plane 1 drops, and once three ports have sent descriptors of
+       three connections within four cycles the busiest other plane drops;
+       then every plane drops for 400 cycles (JOBS must not move, no reissue
+       port valid) and plane 2 rises
+     - several jobs in flight at a drop, a second drop, no plane up,
+       acknowledgments during the fill
+   * - ``plane_rise``, in ``review_cases``
+     - a record fetch of 400 cycles holds the post port; a post naming plane
+       2, which is down, is taken behind the miss (or misses itself) and plane
+       2 rises 100 cycles later, before the post is applied; then a post naming
+       plane 3, which is up, is taken behind a miss and plane 3 drops before
+       it is applied. Fails unless the record read returned after the plane
+       changed.
+     - the rule that a post whose plane is down at its transfer or at its
+       application owes a job
 
 Memory timing
 -------------

@@ -174,6 +174,14 @@ package rdc_ref_pkg;
     psn_t       base_history_value [$];
     psn_t       base_history_floor;          // base before the oldest entry kept
     ack_mark_t  ack_marks [$];               // applied acknowledgments, oldest first
+    longint     record_cycle;                // last record write seen on the bus
+    psn_t       record_head;
+    longint     fetch_cycle;                 // last record read data seen on the bus
+    psn_t       ended_base;                  // window that a start post ended
+    psn_t       ended_head;
+    longint     ended_until;                 // its descriptors may still leave until then, -1 while the start is in flight
+    longint     first_sent_cycle;            // reissues since the last failover_clear
+    longint     last_sent_cycle;
 
     // failover
     bit         obligation;
@@ -199,6 +207,7 @@ package rdc_ref_pkg;
       qpn = q;
       ack_port = q % 4;
       residency = NEVER;
+      ended_until = 0;
     endfunction
 
     function bit window_open();
@@ -230,6 +239,7 @@ package rdc_ref_pkg;
     bit       start;
     bit       applied;
     bit       tracked;
+    bit       calm;                          // a post taken with no failover due for its connection
     psn_t     value;
     bit [1:0] plane;
   } operation_t;
@@ -482,13 +492,18 @@ package rdc_ref_pkg;
       start = data[154];
       c = get(q);
       note_set_user(q);
-      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 1, start: start, applied: 0, tracked: 1, value: p,
-            plane: plane};
+      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 1, start: start, applied: 0, tracked: 1,
+            calm: !c.obligation && !c.allow_repeat, value: p, plane: plane};
       if (!post_certain(q))
         fail($sformatf("bench: post to QPN %06h PSN %06h taken while its overflow outcome was open", q, p));
       if (start) begin
         if (c.acks_in_flight != 0)
           fail($sformatf("bench: start post to QPN %06h taken with acknowledgments in flight", q));
+        if (c.started && (c.obligation || c.allow_repeat)) begin
+          c.ended_base = c.base;
+          c.ended_head = c.head;
+          c.ended_until = -1;
+        end
         c.started = 1;
         c.base = p;
         c.head = p;
@@ -521,8 +536,9 @@ package rdc_ref_pkg;
         c.descriptor[p] = d;
         c.posted[d] = 1;
         post_accepted++;
-        // A post naming a down plane after the job ended starts a new job
-        // from the base, which may send again what the last one sent.
+        // A post whose plane is down at its transfer is owed a job, even
+        // when the plane rises before the post is applied. A job after the
+        // last one ended starts from the base and may send its PSNs again.
         if (!plane_up[plane]) begin
           add_obligation(c, p + 1, plane);
           c.allow_repeat = 1;
@@ -542,8 +558,8 @@ package rdc_ref_pkg;
       rdc_connection c;
       q = data[23:0];
       a = data[47:24];
-      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 0, start: 0, applied: 0, tracked: 0, value: 0,
-            plane: 0};
+      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 0, start: 0, applied: 0, tracked: 0, calm: 0,
+            value: 0, plane: 0};
       if (data[55:53] != 0) begin
         count(ACK_NAK);
         queue_operation(port + 1, op);
@@ -650,6 +666,8 @@ package rdc_ref_pkg;
         if (op.start) begin
           c.starts_in_flight--;
           c.opened = 1;
+          if (c.ended_until < 0)
+            c.ended_until = cycle + 64;
           c.base_def = op.value;
           c.head_def = op.value;
           c.base_history_cycle.delete();
@@ -662,6 +680,17 @@ package rdc_ref_pkg;
           c.plane_def = op.plane;
           if (psn_below(c.host_end, c.head_def - 8))
             c.host_end = c.head_def - 8;
+
+          // The last post of a connection with no failover due, whose plane
+          // dropped after its transfer and stayed down, was either on that
+          // plane at the drop or applied while it was down. A job is owed
+          // either way.
+          if (op.calm && c.posts_in_flight == 0 && !plane_up[op.plane] && port_drop_cycle[op.plane] >= op.taken
+              && plane_last_up[op.plane] < port_drop_cycle[op.plane] && c.started && c.starts_in_flight == 0) begin
+            add_obligation(c, op.value + 1, op.plane);
+            c.split_known = 0;
+            c.allow_repeat = 1;
+          end
         end
       end else if (op.tracked) begin
         c.acks_in_flight--;
@@ -728,7 +757,7 @@ package rdc_ref_pkg;
       if (!c.obligation || psn_below(c.obligation_end, end_psn))
         c.obligation_end = end_psn;
       if (!c.obligation) begin
-        c.host_bound = c.head_def;
+        c.host_bound = c.starts_in_flight != 0 ? c.head : c.head_def;
         c.split_known = c.posts_in_flight == 0 && c.starts_in_flight == 0;
         c.split_host_end = c.host_all ? c.head_def : c.host_end;
         c.split_evicted = 0;
@@ -801,6 +830,7 @@ package rdc_ref_pkg;
       desc_t d;
       int    job;
       bit    flushed;
+      bit    ended;
       rdc_connection c;
       d = data[127:0];
       p = d[119:96];
@@ -831,7 +861,11 @@ package rdc_ref_pkg;
       if (!c.from_planes[data[153:152]])
         fail($sformatf("reissue port %0d QPN %06h PSN %06h names plane %0d as its old plane", port, q, p,
                        data[153:152]));
-      if (!psn_below(p, c.head))
+      // A job that a start post ended may still send what already left its
+      // staging, for a while after the start is applied.
+      ended = (c.ended_until < 0 || cycle <= c.ended_until) && psn_below(p, c.ended_head)
+              && !psn_below(p, c.ended_base);
+      if (!psn_below(p, c.head) && !ended)
         fail($sformatf("reissue port %0d QPN %06h PSN %06h is at or past the head %06h", port, q, p, c.head));
       if (ready_run >= 64 && c.opened && c.starts_in_flight == 0 && psn_below(p, c.base_at(cycle - 32)))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h sent after its acknowledgment was applied", port, q, p));
@@ -848,13 +882,13 @@ package rdc_ref_pkg;
                            port, q, p, after, c.ack_marks[i].psn, c.ack_marks[i].taken));
           break;
         end
-      if (!data[155] && c.obligation && c.opened && psn_diff(c.host_bound, p) > 8 && psn_below(p, c.host_bound))
+      if (!data[155] && c.obligation && c.opened && !ended && psn_diff(c.host_bound, p) > 8 && psn_below(p, c.host_bound))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h marked on-chip, more than 8 behind head %06h",
                        port, q, p, c.host_bound));
 
       // With no post since the drop, the job's range and its split between
       // the host ring and the chip are fixed by the window at the drop.
-      if (c.split_known && c.obligation && c.opened) begin
+      if (c.split_known && c.obligation && c.opened && !ended) begin
         bit host_expected;
         host_expected = psn_below(p, c.split_host_end);
 
@@ -900,6 +934,9 @@ package rdc_ref_pkg;
       c.job_closed[job] = data[154] || flushed;
       c.job_port[job] = port;
       job_keys_seen[job] = 1;
+      if (c.sent.num() == 0)
+        c.first_sent_cycle = cycle;
+      c.last_sent_cycle = cycle;
       if (c.sent.exists(p)) begin
         c.sent[p]++;
         if (!c.allow_repeat)
@@ -995,6 +1032,8 @@ package rdc_ref_pkg;
         fail($sformatf("record of QPN %06h names plane %0d, expected %0d", q, record[49:48], c.plane));
       c.residency = EVICTED;
       c.in_table = rb != rh;
+      c.record_cycle = cycle;
+      c.record_head = rh;
       c.host_end = rh;
       // An eviction after the drop moves the whole window to the host ring.
       // A job that read the window before it still sends its own on-chip copy.
@@ -1056,6 +1095,7 @@ package rdc_ref_pkg;
       c.residency = RESIDENT;
       c.in_table = 0;
       c.host_all = 0;
+      c.fetch_cycle = cycle;
       if (data[50] && c.started && c.starts_in_flight == 0) begin
         c.base_floor = data[23:0];
         c.head_floor = data[47:24];
@@ -1106,37 +1146,42 @@ package rdc_ref_pkg;
     endfunction
 
     // Every unacknowledged PSN that a failover owed must have been sent.
+    function longint owed_check(rdc_connection c, string where);
+      longint owed;
+      owed = 0;
+      if (!c.obligation)
+        return 0;
+      for (psn_t p = c.base; psn_below(p, c.obligation_end); p++) begin
+        owed++;
+        if (!c.sent.exists(p))
+          fail($sformatf("%s: QPN %06h PSN %06h was owed a reissue and never sent", where, c.qpn, p));
+      end
+      return owed;
+    endfunction
+
     function void failover_check(string where);
       longint owed;
       owed = 0;
-      foreach (connection[q]) begin
-        rdc_connection c;
-        c = connection[q];
-        if (!c.obligation)
-          continue;
-        for (psn_t p = c.base; psn_below(p, c.obligation_end); p++) begin
-          owed++;
-          if (!c.sent.exists(p))
-            fail($sformatf("%s: QPN %06h PSN %06h was owed a reissue and never sent", where, q, p));
-        end
-      end
+      foreach (connection[q])
+        owed += owed_check(connection[q], where);
       required_total = owed;
     endfunction
 
     // Starts a new failover epoch once a check has passed, so later drops
     // are judged on their own.
+    function void failover_clear_one(rdc_connection c);
+      c.obligation = 0;
+      c.allow_repeat = 0;
+      c.from_planes = 0;
+      c.sent.delete();
+      c.job_last.delete();
+      c.job_closed.delete();
+      c.job_port.delete();
+    endfunction
+
     function void failover_clear();
-      foreach (connection[q]) begin
-        rdc_connection c;
-        c = connection[q];
-        c.obligation = 0;
-        c.allow_repeat = 0;
-        c.from_planes = 0;
-        c.sent.delete();
-        c.job_last.delete();
-        c.job_closed.delete();
-        c.job_port.delete();
-      end
+      foreach (connection[q])
+        failover_clear_one(connection[q]);
     endfunction
   endclass
 

@@ -252,6 +252,10 @@ module rdc_tb;
   bit [3:0] reissue_flush_allowed;
   logic [159:0] reissue_last_data [4];
   bit [4:0]     ready_last;
+  longint       port_send_cycle [4];
+  qpn_t         port_send_qpn [4];
+  int           post_hold_run;             // cycles post_ready has been low with post_valid high
+  int           post_hold_longest;
 
   // CORE RESET WINDOW
   int  core_fall_edges;
@@ -426,6 +430,9 @@ module rdc_tb;
       if (trace && {ack_ready, post_ready} != ready_last)
         $display("TRACE cycle %0d: post_ready %b ack_ready %b", cycle, post_ready, ack_ready);
       ready_last = {ack_ready, post_ready};
+      post_hold_run = (post_valid && !post_ready) || (post_hold_run != 0 && !post_ready) ? post_hold_run + 1 : 0;
+      if (post_hold_run > post_hold_longest)
+        post_hold_longest = post_hold_run;
       if (post_valid && post_ready) begin
         if (trace)
           $display("TRACE cycle %0d: post QPN %06h PSN %06h plane %0d start %0d", cycle, post_data[151:128],
@@ -465,6 +472,8 @@ module rdc_tb;
             first_reissue_cycle = cycle;
           last_reissue_cycle = cycle;
           last_reissue_port = i;
+          port_send_cycle[i] = cycle;
+          port_send_qpn[i] = reissue_data[i][151:128];
         end
         if (plane_up[i] && (!reissue_valid[i] || reissue_ready[i]))
           reissue_flush_allowed[i] = 0;
@@ -668,6 +677,25 @@ module rdc_tb;
   endtask
 
   // TEST HELPERS
+  // +skip=NAME,NAME leaves out the named sections and checks.
+  function automatic bit section_on(string name);
+    string list;
+    string item;
+    if (!$value$plusargs("skip=%s", list))
+      return 1;
+    item = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (item == name)
+          return 0;
+        item = "";
+      end else begin
+        item = {item, list.substr(i, i)};
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -932,6 +960,8 @@ module rdc_tb;
       last_ack_cycle[i] = 0;
       reissue_ready_run[i] = 0;
       reissue_last_data[i] = 0;
+      port_send_cycle[i] = -1000;
+      port_send_qpn[i] = 0;
     end
     reissue_ready = 4'hF;
     reissue_ready_all(100);
@@ -952,6 +982,8 @@ module rdc_tb;
     ack_gap_percent = 0;
     serial = 0;
     post_taken = 0;
+    post_hold_run = 0;
+    post_hold_longest = 0;
     last_post_cycle = 0;
     reissue_taken = 0;
     first_reissue_cycle = -1;
@@ -985,8 +1017,16 @@ module rdc_tb;
 
     case (test_name)
       "workload":         test_workload();
-      "failover":         test_failover();
-      "miss_evict":       test_miss_evict();
+      "failover": begin
+        test_failover();
+        next_section();
+        test_failover_latency();
+      end
+      "miss_evict": begin
+        test_miss_evict();
+        next_section();
+        test_victim_race();
+      end
       "failover_evicted": begin
         test_failover_evicted();
         next_section();
@@ -996,21 +1036,53 @@ module rdc_tb;
         test_failover_acks();
         next_section();
         test_busy_move();
+        next_section();
+        test_start_during_job_drop();
       end
-      "drop_under_load":  test_drop_under_load();
-      "core_reset":       test_core_reset();
-      "ring_reset":       test_ring_reset();
+      "drop_under_load": begin
+        test_drop_under_load();
+        next_section();
+        test_refetch_burst();
+      end
+      "core_reset": begin
+        test_core_reset();
+        next_section();
+        test_failover_reset();
+      end
+      "ring_reset": begin
+        test_ring_reset();
+        next_section();
+        test_post_hold();
+      end
       "spill_order": begin
         test_spill_order();
         next_section();
         test_write_order();
       end
-      "backpressure":     test_backpressure();
-      "review_cases":     test_review_cases();
+      "backpressure": begin
+        test_backpressure();
+        next_section();
+        test_jobs_in_flight();
+      end
+      "review_cases": begin
+        test_review_cases();
+        if (section_on("plane_rise")) begin
+          next_section();
+          test_plane_rise();
+        end
+      end
       "random":           test_random();
       "write_order":      test_write_order();
       "refetch_timing":   test_refetch_timing();
       "busy_move":        test_busy_move();
+      "victim_race":      test_victim_race();
+      "plane_rise":       test_plane_rise();
+      "failover_latency": test_failover_latency();
+      "refetch_burst":    test_refetch_burst();
+      "failover_reset":   test_failover_reset();
+      "post_hold":        test_post_hold();
+      "jobs_in_flight":   test_jobs_in_flight();
+      "start_during_job_drop": test_start_during_job_drop();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

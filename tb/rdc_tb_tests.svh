@@ -61,7 +61,9 @@ task automatic test_workload();
 endtask
 
 // FAILOVER THROUGHPUT
-task automatic test_failover();
+// The figure of the goal is taken at the memory model's read latency of 32
+// cycles. The same drop at a longer latency gives a figure of its own.
+task automatic failover_rate(int latency, string suffix, output longint desc_rate, output longint post_rate);
   qpn_t     moved [$];
   bit [1:0] moved_plane [$];
   qpn_t     others [$];
@@ -75,7 +77,6 @@ task automatic test_failover();
   longint   reissued_start;
   longint   posts_start;
   longint   posts_end;
-  cycle_limit = 40000;
   setup(8);
   connection_list(0, 48, 2, 1, moved, moved_plane);
   connection_list(48, 16, 3, 4, others, other_plane);
@@ -95,9 +96,10 @@ task automatic test_failover();
   fill_windows(short_list, short_plane, 9);
   fill_windows(long_list, long_plane, 15);
   fill_windows(others, other_plane, 9);
-  quiet("failover set-up");
+  quiet({"failover set-up", suffix});
 
   // one post a cycle to full windows on the planes that stay up
+  axi_settings(100, latency, latency);
   pool_from(others, other_plane);
   traffic(0, 0, 200);
   ack_pool_on = 0;
@@ -111,17 +113,41 @@ task automatic test_failover();
     @(posedge clk);
   posts_end = post_taken;
   post_pool_on = 0;
-  failover_done("failover");
+  failover_done({"failover", suffix});
   span = last_reissue_cycle - first_reissue_cycle + 1;
+  desc_rate = 0;
+  post_rate = 0;
   if (first_reissue_cycle < 0 || reissue_taken == reissued_start) begin
-    fail("failover: no descriptor was reissued");
+    fail({"failover", suffix, ": no descriptor was reissued"});
   end else begin
-    $display("FIGURE failover_desc_per_kcycle %0d", (reissue_taken - reissued_start) * 1000 / span);
-    $display("FIGURE failover_posts_per_kcycle %0d", (posts_end - posts_start) * 1000 / span);
+    desc_rate = (reissue_taken - reissued_start) * 1000 / span;
+    post_rate = (posts_end - posts_start) * 1000 / span;
+    $display("FIGURE failover_desc_per_kcycle%s %0d", suffix, desc_rate);
+    $display("FIGURE failover_posts_per_kcycle%s %0d", suffix, post_rate);
   end
-  $display("INFO failover: %0d descriptors in %0d cycles, first %0d cycles after the drop",
-           reissue_taken - reissued_start, span, delay);
-  quiet("failover end");
+  $display("INFO failover%s: %0d descriptors in %0d cycles, first %0d cycles after the drop, read latency %0d",
+           suffix, reissue_taken - reissued_start, span, delay, latency);
+  axi_settings();
+  quiet({"failover end", suffix});
+endtask
+
+// The specification expects about 830 posts per 1,000 cycles at the rate of
+// the goal. The check allows 10% either way.
+task automatic test_failover();
+  longint desc_rate;
+  longint post_rate;
+  cycle_limit = 40000;
+  failover_rate(32, "", desc_rate, post_rate);
+  if (section_on("posts_rate") && (post_rate < 747 || post_rate > 913))
+    fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 830 within 10%%", post_rate));
+endtask
+
+// The specification holds the rate up to a read latency of about 65 cycles.
+task automatic test_failover_latency();
+  longint desc_rate;
+  longint post_rate;
+  cycle_limit = cycle + 40000;
+  failover_rate(64, "_lat64", desc_rate, post_rate);
 endtask
 
 // MISSES AND EVICTIONS
@@ -1324,4 +1350,596 @@ task automatic test_busy_move();
     return;
   end
   busy_move_step("long window move", long_qpn, last_reissue_port);
+endtask
+
+// VICTIM CHOICE AGAINST A POST NAMING A DOWN PLANE
+// One set holds five connections. In each step A is resident with a closed
+// window, one connection is evicted with an open window on plane 0 or 3, and
+// the other three are moved to plane 1 and made busy by a drop of plane 1
+// with every reissue port stalled. A is then the only victim candidate. A
+// post to A naming plane 2, which stays down, and an acknowledgment that
+// misses for the evicted connection are taken at offsets that move by one
+// cycle a step. A victim is never made busy, so while the post has not
+// completed at the choice, A is evicted and its record holds the post (or
+// lacks it, when the choice came before its tag compare). Once the post has
+// completed, A is busy, the miss waits for a way, and A stays resident. The
+// last step that evicts A with its post before a step that leaves it
+// resident is the one in which the victim was chosen in the cycle of the
+// post's completion. A's window must be replayed in every step.
+typedef enum int {RACE_MISSED, RACE_VICTIM, RACE_BUSY} race_outcome_e;
+
+task automatic test_victim_race();
+  qpn_t          crowd [$];
+  bit [1:0]      crowd_plane [$];
+  qpn_t          a_qpn;
+  race_outcome_e outcome [int];
+  int            reached;
+  cycle_limit = cycle + 90000;
+  setup(8);
+  connection_list(30, 1, 5, 0, crowd, crowd_plane);
+  a_qpn = crowd[0];
+  open_connections(crowd, crowd_plane);
+  fill_each(crowd, crowd_plane, 30);
+  quiet("victim race set-up");
+  @(negedge clk);
+  plane_up[2] = 0;
+
+  for (int offset = -3; offset <= 8; offset++) begin
+    qpn_t   evicted;
+    psn_t   posted;
+    longint start;
+    longint post_cycle;
+    longint ack_cycle;
+    int     idle;
+    rdc_connection a;
+    a = model.connection[a_qpn];
+
+    // A resident and closed, one of the others evicted, the rest on plane 1
+    if (a.base_def != a.head_def)
+      ack(a_qpn, a.head_def - 1);
+    quiet($sformatf("victim race, offset %0d, A closed", offset));
+    evicted = 0;
+    foreach (crowd[i])
+      if (i != 0 && model.connection[crowd[i]].residency == EVICTED)
+        evicted = crowd[i];
+    if (a.residency == EVICTED || evicted == 0 || !model.connection[evicted].in_table) begin
+      fail($sformatf("victim race, offset %0d: the set is not in its starting state (A %s, evicted %06h)", offset,
+                     a.residency == EVICTED ? "evicted" : "resident", evicted));
+      break;
+    end
+    foreach (crowd[i])
+      if (i != 0 && crowd[i] != evicted)
+        post(crowd[i], 1);
+    quiet($sformatf("victim race, offset %0d set-up", offset));
+    model.failover_clear();
+    if ($test$plusargs("burst_stall"))
+      reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[1] = 0;
+    wait_cycles(60);
+
+    start = cycle + 20;
+    posted = a.head;
+    post(a_qpn, 2, POST_NEXT, 0, start);
+    ack(evicted, model.connection[evicted].base, 0, ACK_TO, start + offset);
+    wait_scripts();
+    wait_cycles(200);
+    post_cycle = last_post_cycle;
+    ack_cycle = last_ack_cycle[evicted % 4];
+
+    // judged before the ports are released, since A may be evicted after its job
+    if (a.record_cycle < start)
+      outcome[offset] = RACE_BUSY;
+    else if (a.record_head == posted + 1)
+      outcome[offset] = RACE_VICTIM;
+    else
+      outcome[offset] = RACE_MISSED;
+    reissue_ready_all(100);
+    idle = 0;
+    while (idle < 300) begin
+      @(posedge clk);
+      idle = reissue_valid == 0 ? idle + 1 : 0;
+    end
+    model.failover_check($sformatf("victim race, offset %0d", offset));
+    $display("INFO victim_race: acknowledgment taken %0d cycles after the post, A %s", ack_cycle - post_cycle,
+             outcome[offset] == RACE_BUSY ? "stayed resident with its job" :
+             outcome[offset] == RACE_VICTIM ? "evicted with its post in the record" : "evicted before its post");
+    @(negedge clk);
+    plane_up[1] = 1;
+  end
+  @(negedge clk);
+  plane_up[2] = 1;
+  quiet("victim race");
+
+  reached = 0;
+  foreach (outcome[offset])
+    if (outcome[offset] == RACE_VICTIM && outcome.exists(offset + 1) && outcome[offset + 1] == RACE_BUSY) begin
+      reached = 1;
+      $display("INFO victim_race: reached at offset %0d, the victim was chosen in the cycle in which the post to a down plane completed on it",
+               offset);
+    end
+  if (!reached)
+    fail("victim_race: no step found the post completed on the victim next to a step that found A busy, so the case was not reached");
+endtask
+
+// POSTS WHOSE PLANE CHANGES BEFORE THEY ARE APPLIED
+// A post is held behind a miss of its port, or misses itself, while the
+// record fetch takes 400 cycles. A post whose plane is down at its transfer
+// is owed a job even when the plane rises before it is applied. A post whose
+// plane is up at its transfer and drops before it is applied is owed one too.
+task automatic plane_rise_step(string name, qpn_t missing, bit [1:0] missing_plane, qpn_t q, bit [1:0] plane,
+                               bit rise);
+  longint taken;
+  longint change;
+  rdc_connection c;
+  c = model.connection[q];
+  axi_settings(100, 400, 400);
+  if (rise) begin
+    @(negedge clk);
+    plane_up[plane] = 0;
+    wait_cycles(40);
+  end
+  taken = post_taken;
+  if (missing != q)
+    post(missing, missing_plane);
+  post(q, plane);
+  while (post_taken < taken + (missing != q ? 2 : 1))
+    @(posedge clk);
+  taken = cycle;
+  wait_cycles(100);
+  @(negedge clk);
+  plane_up[plane] = rise;
+  change = cycle;
+  wait_scripts();
+  wait_cycles(600);
+  $display("INFO plane_rise: %s, post to QPN %06h naming plane %0d taken at cycle %0d with the plane %s, plane %s at %0d, record of QPN %06h fetched at %0d",
+           name, q, plane, taken, rise ? "down" : "up", rise ? "up" : "down", change, missing,
+           model.connection[missing].fetch_cycle);
+  if (!(model.connection[missing].fetch_cycle > change))
+    fail($sformatf("plane_rise: %s, the fetch ended before the plane changed, so the case was not reached", name));
+  axi_settings();
+  failover_done(name);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+endtask
+
+task automatic test_plane_rise();
+  qpn_t     crowd [$];
+  bit [1:0] crowd_plane [$];
+  qpn_t     others [$];
+  bit [1:0] other_plane [$];
+  cycle_limit = cycle + 40000;
+  setup(8);
+  connection_list(12, 1, 6, 1, crowd, crowd_plane);
+  connection_list(13, 1, 3, 1, others, other_plane);
+  open_connections(crowd, crowd_plane);
+  open_connections(others, other_plane);
+  fill_each(crowd, crowd_plane, 4);
+  fill_each(others, other_plane, 4);
+  quiet("plane rise set-up");
+  plane_rise_step("held behind a miss, plane rises", evicted_one(crowd, 1), 1, others[0], 2, 1);
+  plane_rise_step("own miss, plane rises", evicted_one(crowd, 1), 1, evicted_one(crowd, 1), 2, 1);
+  plane_rise_step("held behind a miss, plane drops", evicted_one(crowd, 1), 1, others[1], 3, 0);
+endtask
+
+// Waits while counting the most reissue ports that sent descriptors of
+// different connections within any four cycles.
+task automatic watch_lanes(int cycles, inout int most);
+  repeat (cycles) begin
+    int   ports;
+    qpn_t seen [$];
+    @(posedge clk);
+    ports = 0;
+    for (int i = 0; i < 4; i++)
+      if (cycle - port_send_cycle[i] < 4) begin
+        bit repeated;
+        repeated = 0;
+        foreach (seen[k])
+          if (seen[k] == port_send_qpn[i])
+            repeated = 1;
+        if (!repeated) begin
+          ports++;
+          seen.push_back(port_send_qpn[i]);
+        end
+      end
+    if (ports > most)
+      most = ports;
+  end
+endtask
+
+// JOBS IN FLIGHT AT A DROP
+// 48 windows of 10 and 16 on plane 1 are acknowledged on every port while
+// their jobs run. Once three ports send descriptors of three connections,
+// the busiest other plane drops, then every plane, and one plane rises.
+task automatic test_jobs_in_flight();
+  qpn_t      moved [$];
+  bit [1:0]  moved_plane [$];
+  qpn_t      short_list [$];
+  qpn_t      long_list [$];
+  bit [1:0]  short_plane [$];
+  bit [1:0]  long_plane [$];
+  longint    delay;
+  int        second;
+  int        most;
+  bit [31:0] jobs_before;
+  bit [31:0] jobs_after;
+  cycle_limit = cycle + 60000;
+  setup(8);
+  connection_list(0, 48, 1, 1, moved, moved_plane);
+  foreach (moved[i])
+    if (i % 2 == 0) begin
+      short_list.push_back(moved[i]);
+      short_plane.push_back(1);
+    end else begin
+      long_list.push_back(moved[i]);
+      long_plane.push_back(1);
+    end
+  open_connections(moved, moved_plane);
+  fill_windows(short_list, short_plane, 9);
+  fill_windows(long_list, long_plane, 15);
+  quiet("jobs in flight set-up");
+
+  // acknowledgments on every port during the fill
+  pool_from(moved, moved_plane);
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  traffic(4, 0, 64);
+  post_pool_on = 0;
+  wait_first_reissue(cycle, 4000, delay);
+  most = 0;
+  watch_lanes(60, most);
+  $display("INFO jobs_in_flight: first reissue %0d cycles after the drop, up to %0d connections sent on as many ports within four cycles",
+           delay, most);
+  if (most < 3)
+    fail($sformatf("jobs_in_flight: at most %0d jobs were seen sending at once, three lanes were not reached", most));
+
+  // a second drop while the jobs are in flight
+  second = last_reissue_port;
+  @(negedge clk);
+  plane_up[second] = 0;
+  watch_lanes(150, most);
+
+  // every plane down while jobs are in flight
+  @(negedge clk);
+  plane_up = 4'b0000;
+  wait_cycles(100);
+  ring_wait(24);
+  reg_read(REG_COUNTERS + 4 * JOBS, jobs_before);
+  wait_cycles(300);
+  ring_wait(24);
+  reg_read(REG_COUNTERS + 4 * JOBS, jobs_after);
+  if (jobs_after != jobs_before)
+    fail($sformatf("jobs_in_flight: JOBS went from %0d to %0d with every plane down", jobs_before, jobs_after));
+  if (reissue_valid != 0)
+    fail($sformatf("jobs_in_flight: reissue valid %b with every plane down for 400 cycles", reissue_valid));
+
+  // one plane rises
+  @(negedge clk);
+  plane_up = 4'b0100;
+  wait_cycles(300);
+  ack_pool_on = 0;
+  failover_done("jobs in flight");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("jobs in flight");
+  model.failover_clear();
+endtask
+
+// POST HOLD DURING A JOB
+// Posts to a busy slot at count 8 are held until the job has copied its
+// on-chip window. The specification bounds the hold at about 12 cycles once
+// the job is placed, and at most five beats more, which the bench takes as 17
+// cycles. Six more cover the post's way from its port register to stage 5 and
+// the ready flop. With few jobs the lanes place each job at once, so the
+// bound applies. With lanes full of other jobs the hold may wait for lane
+// rows, and it is held only to the length of the job.
+task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit check_bound);
+  bit [1:0] long_plane [$];
+  bit [1:0] up_plane [$];
+  bit [1:0] filler_plane [$];
+  longint   delay;
+  longint   shortest;
+  foreach (long_list[i]) begin
+    long_plane.push_back(1);
+    up_plane.push_back(0);
+  end
+  foreach (filler[i])
+    filler_plane.push_back(1);
+  open_connections(long_list, long_plane);
+  open_connections(filler, filler_plane);
+  fill_each(long_list, long_plane, 39);
+  fill_windows(filler, filler_plane, 15);
+  quiet({name, " set-up"});
+
+  // posts to the busy windows name plane 0, which stays up
+  pool_from(long_list, up_plane);
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  traffic(1000, 0, 200);
+  ack_pool_on = 0;
+  post_hold_longest = 0;
+  wait_first_reissue(cycle, 4000, delay);
+  while (reissue_valid != 0 || cycle - last_reissue_cycle < 200)
+    @(posedge clk);
+  post_pool_on = 0;
+  failover_done(name);
+  shortest = -1;
+  foreach (long_list[i]) begin
+    rdc_connection c;
+    c = model.connection[long_list[i]];
+    if (shortest < 0 || c.last_sent_cycle - c.first_sent_cycle < shortest)
+      shortest = c.last_sent_cycle - c.first_sent_cycle;
+  end
+  $display("INFO post_hold: %s, longest post port hold %0d cycles, shortest job of a window of 40 sent over %0d cycles",
+           name, post_hold_longest, shortest);
+  if (check_bound && post_hold_longest > 23)
+    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound 23", name, post_hold_longest));
+  if (post_hold_longest >= shortest)
+    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, as long as a job (%0d cycles)", name,
+                   post_hold_longest, shortest));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+endtask
+
+task automatic test_post_hold();
+  qpn_t     long_list [$];
+  bit [1:0] long_plane [$];
+  qpn_t     filler [$];
+  bit [1:0] filler_plane [$];
+  cycle_limit = cycle + 50000;
+  setup(8);
+  connection_list(0, 3, 1, 1, long_list, long_plane);
+  post_hold_step("post hold, free lanes", long_list, filler, 1);
+  long_list.delete();
+  long_plane.delete();
+  connection_list(4, 3, 1, 1, long_list, long_plane);
+  connection_list(8, 36, 1, 1, filler, filler_plane);
+  post_hold_step("post hold, full lanes", long_list, filler, 0);
+endtask
+
+// CORE RESET DURING A FAILOVER
+// The core is reset while jobs read the host ring at a read latency of 64
+// cycles and refetches are under way. Nothing of the old connections may be
+// sent after the reset, and a drop after it replays the new ones alone.
+task automatic test_failover_reset();
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     fresh [$];
+  bit [1:0] fresh_planes [$];
+  longint   delay;
+  cycle_limit = cycle + 40000;
+  setup(8);
+  connection_list(0, 32, 1, 1, moved, moved_plane);
+  connection_list(40, 1, 6, 1, moved, moved_plane);
+  open_connections(moved, moved_plane);
+  fill_each(moved, moved_plane, 15);
+  quiet("reset in failover set-up");
+
+  axi_settings(100, 64, 64);
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  wait_first_reissue(cycle, 4000, delay);
+  wait_cycles(40);
+  $display("INFO failover_reset: core reset %0d cycles after the first reissue, %0d descriptors sent, bus %s", 40,
+           reissue_taken, memory_idle ? "idle" : "busy");
+  @(negedge clk);
+  rst_n = 0;
+  model.core_reset();
+  post_script.delete();
+  for (int i = 0; i < 4; i++)
+    ack_script[i].delete();
+  axi_settings();
+
+  // a start post and four acknowledgments held from the release
+  connection_list(20, 4, 2, 0, fresh, fresh_planes);
+  connection_list(24, 4, 2, 3, fresh, fresh_planes);
+  post(fresh[0], fresh_planes[0], POST_START, 24'h00A000);
+  for (int i = 0; i < 4; i++)
+    ack(qpn_in_set(30 + i, 4 + i), 24'h000005, 0, ACK_RAW);
+  repeat (8) @(negedge clk);
+  rst_n = 1;
+  wait_cycles(4);
+  @(negedge clk);
+  if (last_post_cycle != cycle)
+    fail("failover_reset: the post held valid from the release of the core reset was not taken at the fourth rising edge");
+  wait_scripts();
+  quiet("after a reset in mid-failover");
+
+  // new connections, and a drop that replays them alone
+  fresh.delete(0);
+  fresh_planes.delete(0);
+  open_connections(fresh, fresh_planes);
+  fill_each(fresh, fresh_planes, 6);
+  quiet("new connections after the reset");
+  @(negedge clk);
+  plane_up = 4'b1100;
+  failover_done("drop after a reset in mid-failover");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("drop after a reset in mid-failover");
+endtask
+
+// REFETCHES DURING JOB STATE READS
+// Short jobs of plane 1 start one after another while the table's windows of
+// plane 1 are refetched. The evicted windows sit in sets whose resident
+// connections are on plane 0, so no way of theirs is busy. Right after the
+// walk every evicted connection is acknowledged, so its own miss fetches it
+// and the sequencer's refetches find their connections resident one after
+// another, with more waiting behind. The acknowledgments come one cycle later
+// in each round, so that refetch grants fall on every cycle of a job's
+// set-up. Every owed PSN of the evicted windows must still be sent.
+task automatic test_refetch_burst();
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     hosts [$];
+  bit [1:0] host_plane [$];
+  qpn_t     quick [$];
+  bit [1:0] quick_plane [$];
+  qpn_t     others [$];
+  bit [1:0] other_plane [$];
+  int       rounds;
+  int       offset;
+  int       latency;
+  int       sets;
+  int       spare;
+  rounds = 6;
+  sets = 16;
+  spare = 4;
+  void'($value$plusargs("burst_sets=%d", sets));
+  void'($value$plusargs("burst_spare=%d", spare));
+  offset = 36;
+  latency = 4;
+  void'($value$plusargs("burst_rounds=%d", rounds));
+  void'($value$plusargs("burst_offset=%d", offset));
+  void'($value$plusargs("burst_latency=%d", latency));
+  cycle_limit = cycle + 200000;
+  setup(8);
+  for (int set = 0; set < sets; set++)
+    for (int k = 0; k < 6; k++)
+      if (k < 2) begin
+        moved.push_back(qpn_in_set(set, k));
+        moved_plane.push_back(1);
+      end else begin
+        hosts.push_back(qpn_in_set(set, k));
+        host_plane.push_back(0);
+      end
+  connection_list(32, 16, 3, 1, quick, quick_plane);
+  connection_list(48, 16, 2, 4, others, other_plane);
+  foreach (others[i])
+    if (other_plane[i] == 1)
+      other_plane[i] = 3;
+  open_connections(others, other_plane);
+  open_connections(quick, quick_plane);
+  open_connections(moved, moved_plane);
+  fill_windows(others, other_plane, 9);
+
+  for (int round = 0; round < rounds; round++) begin
+    qpn_t evicted [$];
+    fill_each(moved, moved_plane, 2);
+    if (round == 0)
+      open_connections(hosts, host_plane);
+    fill_each(hosts, host_plane, 1);
+    fill_windows(quick, quick_plane, 1);
+    quiet($sformatf("refetch burst, round %0d set-up", round));
+    // oldest eviction first, which is the order of the refetches
+    foreach (moved[i])
+      if (model.connection[moved[i]].in_table)
+        evicted.push_back(moved[i]);
+    evicted.sort(q) with (model.connection[q].record_cycle);
+    $display("INFO refetch_burst: %0d open windows of plane 1 evicted before drop %0d", evicted.size(), round);
+
+    axi_settings(100, latency, 2 * latency, 0, 1, 4);
+    pool_from(others, other_plane);
+    if (!$test$plusargs("burst_quiet"))
+      traffic(6, 1, 12);
+    wait_cycles(200);
+    if ($test$plusargs("burst_stall"))
+      reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[1] = 0;
+    wait_cycles(offset + round);
+    foreach (evicted[i])
+      if (evicted[i][5:0] % spare != round % spare)
+        ack(evicted[i], model.connection[evicted[i]].base);
+    wait_cycles(1500);
+    reissue_ready_all(100);
+    wait_cycles(1500);
+    post_pool_on = 0;
+    ack_pool_on = 0;
+    failover_done($sformatf("refetch burst, round %0d", round));
+    @(negedge clk);
+    plane_up[1] = 1;
+    axi_settings();
+    foreach (quick[i])
+      ack(quick[i], model.connection[quick[i]].head_def - 1);
+    quiet($sformatf("refetch burst, round %0d", round));
+    model.failover_clear();
+  end
+endtask
+
+// START POST DURING A JOB, THEN A DROP OF THE NEXT JOB'S PLANE
+// A post to A on plane 1 is taken while plane 1 is up, and plane 1 drops
+// before it is applied, so A owes a job. Once that job sends, a start post
+// naming plane 1 ends it and opens a new window that owes a job of its own.
+// That job sends the new window on another plane, which drops as soon as the
+// posts have settled, while lanes are still busy with windows of plane 1 and
+// the ended job may still wait in its lane. The new window must be replayed
+// again. Eight rounds, with more lane traffic in each.
+task automatic test_start_during_job_drop();
+  qpn_t     filler [$];
+  bit [1:0] filler_plane [$];
+  cycle_limit = cycle + 80000;
+  setup(8);
+  for (int round = 0; round < 8; round++) begin
+    qpn_t     a_qpn;
+    psn_t     opened;
+    longint   start;
+    int       port;
+    rdc_connection c;
+    a_qpn = qpn_in_set(round, 1);
+    connection_list(8 + 6 * round, 6, 1, 1, filler, filler_plane);
+    post(a_qpn, 1, POST_START, urand());
+    for (int n = 0; n < 29; n++)
+      post(a_qpn, 1);
+    wait_scripts();
+    open_connections(filler[filler.size() - 6:filler.size() - 1], filler_plane[filler.size() - 6:filler.size() - 1]);
+    fill_windows(filler, filler_plane, 8);
+    quiet($sformatf("start during a job, round %0d set-up", round));
+    c = model.connection[a_qpn];
+
+    // the post's plane drops between its transfer and its application
+    start = post_taken;
+    post(a_qpn, 1);
+    while (post_taken == start)
+      @(posedge clk);
+    @(negedge clk);
+    plane_up[1] = 0;
+
+    // a start post naming the down plane once A's job sends
+    start = cycle;
+    while (c.sent.num() == 0 && cycle - start < 4000)
+      @(posedge clk);
+    if (c.sent.num() == 0) begin
+      fail($sformatf("start during a job, round %0d: the job of QPN %06h sent nothing", round, a_qpn));
+      break;
+    end
+    wait_cycles(round);
+    opened = urand();
+    post(a_qpn, 1, POST_START, opened);
+    post(a_qpn, 1);
+    post(a_qpn, 1);
+    wait_scripts();
+
+    // the job of the new window sends it, then its plane drops
+    start = cycle;
+    while (!(c.sent.exists(opened + 2) && c.quiet()) && cycle - start < 4000)
+      @(posedge clk);
+    if (!c.sent.exists(opened + 2)) begin
+      fail($sformatf("start during a job, round %0d: the new window of QPN %06h was not sent", round, a_qpn));
+      break;
+    end
+    port = c.plane;
+    void'(model.owed_check(c, $sformatf("start during a job, round %0d, first jobs", round)));
+    model.failover_clear_one(c);
+    @(negedge clk);
+    plane_up[port] = 0;
+    $display("INFO start_during_job_drop: round %0d, QPN %06h sent its new window on plane %0d, which drops at cycle %0d",
+             round, a_qpn, port, cycle);
+    failover_done($sformatf("start during a job, round %0d", round));
+    @(negedge clk);
+    plane_up = 4'b1111;
+    quiet($sformatf("start during a job, round %0d", round));
+    model.failover_clear();
+    ack(a_qpn, c.head_def - 1);
+    foreach (filler[i])
+      ack(filler[i], model.connection[filler[i]].head_def - 1);
+    quiet($sformatf("start during a job, round %0d closed", round));
+  end
 endtask
