@@ -1565,6 +1565,7 @@ task automatic test_jobs_in_flight();
   int        most;
   bit [31:0] jobs_before;
   bit [31:0] jobs_after;
+  longint    start_wait;
   cycle_limit = cycle + 60000;
   setup(8);
   connection_list(0, 48, 1, 1, moved, moved_plane);
@@ -1626,17 +1627,46 @@ task automatic test_jobs_in_flight();
   plane_up = 4'b1111;
   quiet("jobs in flight");
   model.failover_clear();
+
+  // with every reissue port stalled, the plane that took jobs drops and rises
+  // again, and new jobs take it while rows of the dead ones may still be on
+  // their way to its queue
+  fill_windows(short_list, short_plane, 6);
+  fill_windows(long_list, long_plane, 6);
+  quiet("stalled ports set-up");
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up = 4'b1101;
+  start_wait = cycle;
+  while (reissue_valid == 0 && cycle - start_wait < 2000)
+    @(posedge clk);
+  second = 0;
+  for (int i = 0; i < 4; i++)
+    if (reissue_valid[i])
+      second = i;
+  @(negedge clk);
+  plane_up[second] = 0;
+  wait_cycles(40);
+  @(negedge clk);
+  plane_up[second] = 1;
+  wait_cycles(300);
+  reissue_ready_all(100);
+  failover_done("stalled ports");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("stalled ports");
+  model.failover_clear();
 endtask
 
 // POST HOLD DURING A JOB
 // Posts to a busy slot at count 8 are held until the job has copied its
 // on-chip window. The specification bounds the hold at about 12 cycles once
-// the job is placed, and at most five beats more, which the bench takes as 17
-// cycles. Six more cover the post's way from its port register to stage 5 and
-// the ready flop. With few jobs the lanes place each job at once, so the
+// the job is placed, and the bench adds 6 for the post's way from its port
+// register to stage 5. With few jobs the lanes place each job at once, so the
 // bound applies. With lanes full of other jobs the hold may wait for lane
 // rows, and it is held only to the length of the job.
-task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit check_bound);
+task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit check_bound,
+                              bit [1:0] post_plane = 0, bit drop_sender = 0);
   bit [1:0] long_plane [$];
   bit [1:0] up_plane [$];
   bit [1:0] filler_plane [$];
@@ -1644,7 +1674,7 @@ task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$]
   longint   shortest;
   foreach (long_list[i]) begin
     long_plane.push_back(1);
-    up_plane.push_back(0);
+    up_plane.push_back(post_plane);
   end
   foreach (filler[i])
     filler_plane.push_back(1);
@@ -1663,6 +1693,15 @@ task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$]
   ack_pool_on = 0;
   post_hold_longest = 0;
   wait_first_reissue(cycle, 4000, delay);
+
+  // the plane of the first job to send drops while posts to it are held
+  if (drop_sender) begin
+    @(negedge clk);
+    plane_up[last_reissue_port] = 0;
+    wait_cycles(100);
+    @(negedge clk);
+    plane_up = 4'b1101;
+  end
   while (reissue_valid != 0 || cycle - last_reissue_cycle < 200)
     @(posedge clk);
   post_pool_on = 0;
@@ -1676,9 +1715,9 @@ task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$]
   end
   $display("INFO post_hold: %s, longest post port hold %0d cycles, shortest job of a window of 40 sent over %0d cycles",
            name, post_hold_longest, shortest);
-  if (check_bound && post_hold_longest > 23)
-    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound 23", name, post_hold_longest));
-  if (post_hold_longest >= shortest)
+  if (check_bound && post_hold_longest > 18)
+    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound 18", name, post_hold_longest));
+  if (!drop_sender && post_hold_longest >= shortest)
     fail($sformatf("post_hold: %s, the post port was held for %0d cycles, as long as a job (%0d cycles)", name,
                    post_hold_longest, shortest));
   @(negedge clk);
@@ -1701,6 +1740,20 @@ task automatic test_post_hold();
   connection_list(4, 3, 1, 1, long_list, long_plane);
   connection_list(8, 36, 1, 1, filler, filler_plane);
   post_hold_step("post hold, full lanes", long_list, filler, 0);
+
+  // the held posts name the down plane, so that each chains a job behind a
+  // job that has read its state with count 8
+  long_list.delete();
+  long_plane.delete();
+  filler.delete();
+  connection_list(44, 3, 1, 1, long_list, long_plane);
+  post_hold_step("post hold, posts naming the down plane", long_list, filler, 0, 1);
+
+  // the plane of a job with held posts drops before its window copy
+  long_list.delete();
+  long_plane.delete();
+  connection_list(48, 3, 1, 1, long_list, long_plane);
+  post_hold_step("post hold, job plane drops", long_list, filler, 0, 0, 1);
 endtask
 
 // CORE RESET DURING A FAILOVER
@@ -1767,14 +1820,17 @@ task automatic test_failover_reset();
 endtask
 
 // REFETCHES DURING JOB STATE READS
-// Short jobs of plane 1 start one after another while the table's windows of
-// plane 1 are refetched. The evicted windows sit in sets whose resident
-// connections are on plane 0, so no way of theirs is busy. Right after the
-// walk every evicted connection is acknowledged, so its own miss fetches it
-// and the sequencer's refetches find their connections resident one after
-// another, with more waiting behind. The acknowledgments come one cycle later
-// in each round, so that refetch grants fall on every cycle of a job's
-// set-up. Every owed PSN of the evicted windows must still be sent.
+// Short jobs of plane 1 start one after another while the 64 windows of
+// plane 1 in the table are refetched, at a read latency of 30 cycles. The
+// evicted windows sit in sets whose resident connections are on plane 0, so
+// no way of theirs is busy. Right after the walk the evicted connections of
+// all sets but one are acknowledged, so that their own misses fetch them
+// while the sequencer's refetches wait, and many refetches find their
+// connections resident with more refetches waiting behind. Plane 1 rises
+// 300 cycles after the drop, before most refetches are done. A table entry
+// keeps its job when the plane rises, so every owed PSN must still be sent,
+// also of the set that sees no operation. The acknowledgments come one cycle
+// later in each round.
 task automatic test_refetch_burst();
   qpn_t     moved [$];
   bit [1:0] moved_plane [$];
@@ -1784,24 +1840,9 @@ task automatic test_refetch_burst();
   bit [1:0] quick_plane [$];
   qpn_t     others [$];
   bit [1:0] other_plane [$];
-  int       rounds;
-  int       offset;
-  int       latency;
-  int       sets;
-  int       spare;
-  rounds = 6;
-  sets = 16;
-  spare = 4;
-  void'($value$plusargs("burst_sets=%d", sets));
-  void'($value$plusargs("burst_spare=%d", spare));
-  offset = 36;
-  latency = 4;
-  void'($value$plusargs("burst_rounds=%d", rounds));
-  void'($value$plusargs("burst_offset=%d", offset));
-  void'($value$plusargs("burst_latency=%d", latency));
-  cycle_limit = cycle + 200000;
+  cycle_limit = cycle + 120000;
   setup(8);
-  for (int set = 0; set < sets; set++)
+  for (int set = 0; set < 32; set++)
     for (int k = 0; k < 6; k++)
       if (k < 2) begin
         moved.push_back(qpn_in_set(set, k));
@@ -1820,7 +1861,7 @@ task automatic test_refetch_burst();
   open_connections(moved, moved_plane);
   fill_windows(others, other_plane, 9);
 
-  for (int round = 0; round < rounds; round++) begin
+  for (int round = 0; round < 5; round++) begin
     qpn_t evicted [$];
     fill_each(moved, moved_plane, 2);
     if (round == 0)
@@ -1828,34 +1869,28 @@ task automatic test_refetch_burst();
     fill_each(hosts, host_plane, 1);
     fill_windows(quick, quick_plane, 1);
     quiet($sformatf("refetch burst, round %0d set-up", round));
-    // oldest eviction first, which is the order of the refetches
     foreach (moved[i])
       if (model.connection[moved[i]].in_table)
         evicted.push_back(moved[i]);
-    evicted.sort(q) with (model.connection[q].record_cycle);
     $display("INFO refetch_burst: %0d open windows of plane 1 evicted before drop %0d", evicted.size(), round);
 
-    axi_settings(100, latency, 2 * latency, 0, 1, 4);
+    axi_settings(100, 30, 60, 0, 1, 4);
     pool_from(others, other_plane);
-    if (!$test$plusargs("burst_quiet"))
-      traffic(6, 1, 12);
+    traffic(6, 1, 12);
     wait_cycles(200);
-    if ($test$plusargs("burst_stall"))
-      reissue_ready_all(0);
     @(negedge clk);
     plane_up[1] = 0;
-    wait_cycles(offset + round);
+    wait_cycles(36 + round);
     foreach (evicted[i])
-      if (evicted[i][5:0] % spare != round % spare)
+      if (evicted[i][5:0] != round)
         ack(evicted[i], model.connection[evicted[i]].base);
-    wait_cycles(1500);
-    reissue_ready_all(100);
-    wait_cycles(1500);
+    wait_cycles(300);
+    @(negedge clk);
+    plane_up[1] = 1;
+    wait_cycles(3000);
     post_pool_on = 0;
     ack_pool_on = 0;
     failover_done($sformatf("refetch burst, round %0d", round));
-    @(negedge clk);
-    plane_up[1] = 1;
     axi_settings();
     foreach (quick[i])
       ack(quick[i], model.connection[quick[i]].head_def - 1);
