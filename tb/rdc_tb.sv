@@ -677,25 +677,6 @@ module rdc_tb;
   endtask
 
   // TEST HELPERS
-  // +skip=NAME,NAME leaves out the named sections and checks.
-  function automatic bit section_on(string name);
-    string list;
-    string item;
-    if (!$value$plusargs("skip=%s", list))
-      return 1;
-    item = "";
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list[i] == ",") begin
-        if (item == name)
-          return 0;
-        item = "";
-      end else begin
-        item = {item, list.substr(i, i)};
-      end
-    end
-    return 1;
-  endfunction
-
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -1066,10 +1047,8 @@ module rdc_tb;
       end
       "review_cases": begin
         test_review_cases();
-        if (section_on("plane_rise")) begin
-          next_section();
-          test_plane_rise();
-        end
+        next_section();
+        test_plane_rise();
       end
       "random":           test_random();
       "write_order":      test_write_order();

@@ -138,7 +138,7 @@ task automatic test_failover();
   longint post_rate;
   cycle_limit = 40000;
   failover_rate(32, "", desc_rate, post_rate);
-  if (section_on("posts_rate") && (post_rate < 747 || post_rate > 913))
+  if (post_rate < 747 || post_rate > 913)
     fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 830 within 10%%", post_rate));
 endtask
 
@@ -1522,6 +1522,49 @@ task automatic test_plane_rise();
   plane_rise_step("held behind a miss, plane rises", evicted_one(crowd, 1), 1, others[0], 2, 1);
   plane_rise_step("own miss, plane rises", evicted_one(crowd, 1), 1, evicted_one(crowd, 1), 2, 1);
   plane_rise_step("held behind a miss, plane drops", evicted_one(crowd, 1), 1, others[1], 3, 0);
+
+  // the plane drops and rises again while posts wait behind a miss; three
+  // posts a step move the queue entry by three, so eight steps put the held
+  // posts in every entry
+  for (int step = 0; step < 8; step++) begin
+    qpn_t   missing;
+    longint taken;
+    longint rise;
+    missing = evicted_one(crowd, 1);
+    axi_settings(100, 400, 400);
+    taken = post_taken;
+    post(missing, 1);
+    post(others[0], 3);
+    post(others[1], 3);
+    while (post_taken < taken + 3)
+      @(posedge clk);
+    wait_cycles(50);
+    @(negedge clk);
+    plane_up[3] = 0;
+    wait_cycles(50);
+    @(negedge clk);
+    plane_up[3] = 1;
+    rise = cycle;
+    wait_scripts();
+    while (model.connection[others[0]].posts_in_flight != 0 || model.connection[others[1]].posts_in_flight != 0)
+      @(posedge clk);
+    if (!(model.connection[missing].fetch_cycle > rise))
+      fail($sformatf("plane_rise: step %0d, the fetch ended before plane 3 rose, so the case was not reached", step));
+
+    // The posts were applied after the fetch, and their plane dropped while
+    // they waited, so each owes a job.
+    for (int k = 0; k < 2; k++) begin
+      rdc_connection c;
+      c = model.connection[others[k]];
+      model.add_obligation(c, c.head_def, 3);
+      c.allow_repeat = 1;
+      c.split_known = 0;
+    end
+    axi_settings();
+    failover_done($sformatf("plane drops and rises behind a miss, step %0d", step));
+    quiet($sformatf("plane drops and rises behind a miss, step %0d", step));
+    model.failover_clear();
+  end
 endtask
 
 // Waits while counting the most reissue ports that sent descriptors of
