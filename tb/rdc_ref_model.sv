@@ -178,6 +178,7 @@ package rdc_ref_pkg;
     psn_t       record_head;
     longint     fetch_cycle;                 // last record read data seen on the bus
     psn_t       ended_base;                  // window that a start post ended
+    desc_t      ended_descriptor [psn_t];
     psn_t       ended_head;
     longint     ended_until;                 // its descriptors may still leave until then, -1 while the start is in flight
     longint     first_sent_cycle;            // reissues since the last failover_clear
@@ -503,6 +504,10 @@ package rdc_ref_pkg;
           c.ended_base = c.base;
           c.ended_head = c.head;
           c.ended_until = -1;
+          c.ended_descriptor.delete();
+          for (psn_t e = c.base; psn_below(e, c.head); e++)
+            if (c.descriptor.exists(e))
+              c.ended_descriptor[e] = c.descriptor[e];
         end
         c.started = 1;
         c.base = p;
@@ -853,7 +858,9 @@ package rdc_ref_pkg;
                        port, q, p, d[55:32]));
         return;
       end
-      if (c.descriptor[p] != d)
+      // A descriptor of the ended window under a PSN that the new window
+      // reuses may leave only until the start post is applied.
+      if (c.descriptor[p] != d && !(c.ended_until < 0 && c.ended_descriptor.exists(p) && c.ended_descriptor[p] == d))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h: descriptor %032h (posted to QPN %06h), expected %032h",
                        port, q, p, d, d[55:32], c.descriptor[p]));
       if (!c.obligation && !c.allow_repeat)

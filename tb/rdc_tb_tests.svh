@@ -1510,7 +1510,7 @@ task automatic test_plane_rise();
   bit [1:0] crowd_plane [$];
   qpn_t     others [$];
   bit [1:0] other_plane [$];
-  cycle_limit = cycle + 40000;
+  cycle_limit = cycle + 70000;
   setup(8);
   connection_list(12, 1, 6, 1, crowd, crowd_plane);
   connection_list(13, 1, 3, 1, others, other_plane);
@@ -1522,6 +1522,38 @@ task automatic test_plane_rise();
   plane_rise_step("held behind a miss, plane rises", evicted_one(crowd, 1), 1, others[0], 2, 1);
   plane_rise_step("own miss, plane rises", evicted_one(crowd, 1), 1, evicted_one(crowd, 1), 2, 1);
   plane_rise_step("held behind a miss, plane drops", evicted_one(crowd, 1), 1, others[1], 3, 0);
+
+  // the plane is low for one sample at the transfer, or for one sample
+  // between the transfer and the application, with no miss
+  for (int delay = 0; delay < 3; delay++) begin
+    rdc_connection c;
+    longint        start;
+    c = model.connection[others[2]];
+    start = cycle + 10;
+    post(others[2], 2, POST_NEXT, 0, start);
+    while (cycle < start + delay)
+      @(posedge clk);
+    @(negedge clk);
+    plane_up[2] = 0;
+    @(negedge clk);
+    plane_up[2] = 1;
+    wait_scripts();
+    while (c.posts_in_flight != 0)
+      @(posedge clk);
+
+    // The model owes a job only for a plane down at the transfer. A drop
+    // one or two cycles later comes before the post is applied.
+    if (delay > 0) begin
+      model.add_obligation(c, c.head_def, 2);
+      c.allow_repeat = 1;
+      c.split_known = 0;
+    end
+    $display("INFO plane_rise: post taken at cycle %0d, plane 2 low for the one sample %0d cycles after it",
+             last_post_cycle, delay);
+    failover_done($sformatf("plane low for one sample, %0d cycles after the transfer", delay));
+    quiet($sformatf("plane low for one sample, %0d cycles after the transfer", delay));
+    model.failover_clear();
+  end
 
   // the plane drops and rises again while posts wait behind a miss; three
   // posts a step move the queue entry by three, so eight steps put the held
