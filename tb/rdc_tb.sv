@@ -1012,6 +1012,8 @@ module rdc_tb;
         test_failover_evicted();
         next_section();
         test_refetch_timing();
+        next_section();
+        test_victim_vs_job();
       end
       "failover_acks": begin
         test_failover_acks();
@@ -1062,6 +1064,7 @@ module rdc_tb;
       "post_hold":        test_post_hold();
       "jobs_in_flight":   test_jobs_in_flight();
       "start_during_job_drop": test_start_during_job_drop();
+      "victim_vs_job":    test_victim_vs_job();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -2053,3 +2053,72 @@ task automatic test_start_during_job_drop();
     quiet($sformatf("start during a job, round %0d closed", round));
   end
 endtask
+
+// VICTIM CHOICE AGAINST THE WALK
+// In each step a fresh set holds five connections: A on plane 1, three on
+// plane 3 made busy by a drop of plane 3 with every reissue port stalled, and
+// one evicted with an open window. An acknowledgment that misses for the
+// evicted one and the drop of plane 1 come at offsets that move by one cycle
+// a step, so that the walk marks A busy just before, in or just after the
+// cycle in which the miss chooses A, the only way not busy, as its victim.
+// Either A is evicted and refetched for its job, or the miss waits. Every
+// window must be replayed with its own descriptors.
+task automatic test_victim_vs_job();
+  cycle_limit = cycle + 50000;
+  setup(8);
+  for (int offset = -4; offset <= 4; offset++) begin
+    qpn_t     crowd [$];
+    bit [1:0] crowd_plane [$];
+    qpn_t     resident [$];
+    qpn_t     evicted;
+    longint   start;
+    int       idle;
+    connection_list(20 + offset, 1, 5, 0, crowd, crowd_plane);
+    open_connections(crowd, crowd_plane);
+    fill_each(crowd, crowd_plane, 3);
+    quiet($sformatf("victim against the walk, offset %0d set-up", offset));
+    evicted = 0;
+    foreach (crowd[i])
+      if (model.connection[crowd[i]].residency == EVICTED && model.connection[crowd[i]].in_table)
+        evicted = crowd[i];
+      else
+        resident.push_back(crowd[i]);
+    if (evicted == 0 || resident.size() != 4) begin
+      fail($sformatf("victim against the walk, offset %0d: %0d connections resident and none evicted", offset,
+                     resident.size()));
+      break;
+    end
+    post(resident[0], 1);
+    for (int k = 1; k < 4; k++)
+      post(resident[k], 3);
+    quiet($sformatf("victim against the walk, offset %0d planes", offset));
+
+    reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[3] = 0;
+    wait_cycles(60);
+    start = cycle + 20;
+    ack(evicted, model.connection[evicted].base, 0, ACK_TO, start + offset);
+    while (cycle < start)
+      @(posedge clk);
+    @(negedge clk);
+    plane_up[1] = 0;
+    wait_cycles(200);
+    $display("INFO victim_vs_job: acknowledgment %0d cycles after the drop, A %s", last_ack_cycle[evicted % 4] - start,
+             model.connection[resident[0]].record_cycle > start ? "evicted" : "stayed resident");
+    reissue_ready_all(100);
+    idle = 0;
+    while (idle < 300) begin
+      @(posedge clk);
+      idle = reissue_valid == 0 ? idle + 1 : 0;
+    end
+    model.failover_check($sformatf("victim against the walk, offset %0d", offset));
+    @(negedge clk);
+    plane_up = 4'b1111;
+    quiet($sformatf("victim against the walk, offset %0d", offset));
+    model.failover_clear();
+    foreach (crowd[i])
+      ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+    quiet($sformatf("victim against the walk, offset %0d closed", offset));
+  end
+endtask
