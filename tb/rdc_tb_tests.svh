@@ -1441,9 +1441,14 @@ task automatic test_victim_race();
       idle = reissue_valid == 0 ? idle + 1 : 0;
     end
     model.failover_check($sformatf("victim race, offset %0d", offset));
-    $display("INFO victim_race: acknowledgment taken %0d cycles after the post, A %s", ack_cycle - post_cycle,
-             outcome[offset] == RACE_BUSY ? "stayed resident with its job" :
-             outcome[offset] == RACE_VICTIM ? "evicted with its post in the record" : "evicted before its post");
+    case (outcome[offset])
+      RACE_BUSY:   $display("INFO victim_race: acknowledgment taken %0d cycles after the post, A stayed resident with its job",
+                            ack_cycle - post_cycle);
+      RACE_VICTIM: $display("INFO victim_race: acknowledgment taken %0d cycles after the post, A evicted with its post in the record",
+                            ack_cycle - post_cycle);
+      default:     $display("INFO victim_race: acknowledgment taken %0d cycles after the post, A evicted before its post",
+                            ack_cycle - post_cycle);
+    endcase
     @(negedge clk);
     plane_up[1] = 1;
   end
@@ -2104,8 +2109,11 @@ task automatic test_victim_vs_job();
     @(negedge clk);
     plane_up[1] = 0;
     wait_cycles(200);
-    $display("INFO victim_vs_job: acknowledgment %0d cycles after the drop, A %s", last_ack_cycle[evicted % 4] - start,
-             model.connection[resident[0]].record_cycle > start ? "evicted" : "stayed resident");
+    if (model.connection[resident[0]].record_cycle > start)
+      $display("INFO victim_vs_job: acknowledgment %0d cycles after the drop, A evicted", last_ack_cycle[evicted % 4] - start);
+    else
+      $display("INFO victim_vs_job: acknowledgment %0d cycles after the drop, A stayed resident",
+               last_ack_cycle[evicted % 4] - start);
     reissue_ready_all(100);
     idle = 0;
     while (idle < 300) begin
