@@ -31,8 +31,8 @@ Bench structure
        reissue monitors, the register ring master and node check, the reset
        window checks, the watchdog
    * - ``tb/rdc_tb_tests.svh``
-     - the twelve runs and the three sections that follow a core reset in
-       three of them
+     - the twelve runs and the sections that follow a core reset in ten of
+       them
 
 The bench builds in Verilator (``--binary --timing``) and in the four-state
 simulator from the same sources, with ``tb`` on the include path and a time
@@ -90,6 +90,16 @@ allows elsewhere.
   (a start ends the job, possibly without a last descriptor). A job whose
   last descriptor is discarded needs no such rule, because the connection's
   next job starts at or past the new base.
+- A post owes a job when its plane is down at its transfer, whatever the
+  plane does before the post is applied. The last post of a connection with no
+  failover due also owes one when its plane drops after the transfer and stays
+  down until the post is known applied, since the post was then either on that
+  plane at the drop or applied while it was down. Where the plane rises again
+  before that, the job is allowed but not required.
+- A start post ends the connection's job, but what the job had already passed
+  on may still leave. Descriptors of the ended window are accepted until 64
+  cycles after the start post is known applied, without the head and host-bit
+  checks.
 - Residency is learned from the bus: a record write marks an eviction, and a
   record read a refetch. The bus shows an eviction late, so a record written
   in between is held only to the window since the last start or fetch, and
@@ -189,7 +199,9 @@ Runs
      - 96 connections on plane 1 with windows of 10 and 16, eight on chip;
        plane 1 drops with three up, every reissue ready high, one post a cycle
        to full windows on the other planes. Prints
-       ``FIGURE failover_desc_per_kcycle`` and ``failover_posts_per_kcycle``.
+       ``FIGURE failover_desc_per_kcycle`` and ``failover_posts_per_kcycle``,
+       and fails unless the posts figure lies within 10% of the 830 that the
+       specification expects.
      - failover goal, DR9
    * - ``+test=miss_evict``
      - eight connections in one set churned so that a long window is evicted
@@ -274,15 +286,15 @@ Runs
        ring resets, and one core reset with new connections after it
      - mix of all the above
 
-Second sections
----------------
+Further sections
+----------------
 
-The sign-off command takes at most twelve runs, so ten runs go on after
-their own test with a second section. Between the two, the bench clears its
+The sign-off command takes at most twelve runs, so ten runs go on after their
+own test with one or two more sections. Before each, the bench clears its
 stimulus, holds the core in reset for eight cycles, resets the model's core
-state and restores the port and memory settings of a fresh run, so the second
-section commits its own geometry with no slot valid. Each section can also be
-run alone as ``+test=NAME``.
+state and restores the port and memory settings of a fresh run, so the section
+commits its own geometry with no slot valid. Each section can also be run
+alone as ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -342,15 +354,19 @@ run alone as ``+test=NAME``.
      - a slot chosen as a victim in the cycle in which a post naming a down
        plane completes on it (four-way victim order)
    * - ``refetch_burst``, in ``drop_under_load``
-     - 32 windows of plane 1 evicted in 16 sets of 6, 96 short windows of
-       plane 1 resident in 32 sets, and 32 connections on planes 0 and 3
-       under posts and acknowledgments every cycle, with a memory that
-       answers in 4 to 8 cycles; plane 1 drops, and 36 to 41 cycles later
-       every evicted connection is acknowledged, so that its own miss fetches
-       it while the short jobs start and the sequencer refetches the table.
-       Six rounds, one cycle later each.
+     - 64 windows of plane 1 evicted in 32 sets of 6 whose resident
+       connections are on plane 0, 48 windows of one descriptor on plane 1
+       resident in 16 sets, and 32 connections on planes 0 and 3 under posts
+       and acknowledgments every cycle, with a read latency of 30 to 60
+       cycles; plane 1 drops, 36 to 40 cycles later the evicted connections
+       of all sets but one are acknowledged, so that their own misses fetch
+       them while the sequencer's refetches wait, and plane 1 rises 300 cycles
+       after the drop, before most refetches are done. Every window of the
+       table must still be replayed. Five rounds, the acknowledgments one
+       cycle later in each.
      - refetches granted during a job's state read and set-up that find their
-       connection resident while another refetch waits
+       connection resident while another refetch waits; a table entry that
+       keeps its job after its plane rose
    * - ``failover_reset``, in ``core_reset``
      - 38 windows of 16 on plane 1, six of them in one set so that some are
        evicted; plane 1 drops with a read latency of 64 cycles, and the core
@@ -363,16 +379,22 @@ run alone as ``+test=NAME``.
        36 windows of 16 that fill the lanes; plane 1 drops and posts naming
        plane 0 go to the three busy windows every cycle, so that they are
        held for the window copy. Measures the longest post port hold, which
-       must stay within 23 cycles with free lanes (the bound of the
-       specification, 17 cycles, and 6 for the way between the port register
-       and stage 5), and below the length of the job in both steps.
+       must stay within 18 cycles with free lanes (the 12 cycles of the
+       specification once the job is placed, and 6 for the way between the
+       port register and stage 5), and below the length of the job in both
+       steps. Then the same posts name plane 1, which is down, so that each
+       chains a job behind one that read its state at count 8; and the plane
+       of the first job to send drops while posts to it are held. These two
+       steps print the hold and check every replay.
      - the post-overflow hold during a job
    * - ``jobs_in_flight``, in ``backpressure``
      - 48 windows of 10 and 16 on plane 1, acknowledged on every port during
        the fill; plane 1 drops, and once three ports have sent descriptors of
        three connections within four cycles the busiest other plane drops;
        then every plane drops for 400 cycles (JOBS must not move, no reissue
-       port valid) and plane 2 rises
+       port valid) and plane 2 rises. Then, with every reissue port stalled,
+       plane 1 drops again and the plane that shows the first descriptor drops
+       and rises 40 cycles later while the ports stay stalled for 300 cycles
      - several jobs in flight at a drop, a second drop, no plane up,
        acknowledgments during the fill
    * - ``plane_rise``, in ``review_cases``
@@ -380,10 +402,70 @@ run alone as ``+test=NAME``.
        2, which is down, is taken behind the miss (or misses itself) and plane
        2 rises 100 cycles later, before the post is applied; then a post naming
        plane 3, which is up, is taken behind a miss and plane 3 drops before
-       it is applied. Fails unless the record read returned after the plane
-       changed.
+       it is applied. Then plane 2 is low for one sample at a post's transfer,
+       or one or two cycles after it, with no miss. Then, in eight steps, two
+       posts naming plane 3 wait behind a miss while plane 3 drops and rises
+       again, three posts a step, so that the waiting posts pass through
+       every entry of the post queue. Fails unless each record read returned
+       after the plane changed.
      - the rule that a post whose plane is down at its transfer or at its
        application owes a job
+   * - ``victim_vs_job``, in ``failover_evicted`` after ``refetch_timing``
+     - nine steps, each in a fresh set of five: A on plane 1, three on plane 3
+       made busy by a drop of plane 3 with every reissue port stalled, one
+       evicted on plane 0; an acknowledgment that misses for the evicted one
+       and the drop of plane 1 come at offsets of -4 to 4 cycles, so that the
+       walk marks A busy around the cycle in which the miss must choose A,
+       the only way not busy. Prints whether A was evicted; every window must
+       be replayed with its own descriptors.
+     - a slot that a job takes in the cycle of a victim choice
+   * - ``start_during_job_drop``, in ``failover_acks`` after ``busy_move``
+     - eight rounds: a post to A on plane 1 is taken while plane 1 is up and
+       plane 1 drops before it is applied; once A's job sends, a start post
+       naming plane 1 ends the job and opens a new window of three; once that
+       window has been sent on another plane and its posts have settled, that
+       plane drops, with 6 to 48 windows of plane 1 keeping the lanes busy.
+       The new window must be replayed again.
+     - the first counterexample of the protocol models with several jobs in
+       flight (a walk that skips a slot held only by an ended job)
+
+Protocol model counterexamples
+------------------------------
+
+The protocol models with several jobs in flight gave six counterexamples.
+Each is answered by a section, or left open for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Section
+     - Note
+   * - walk skips a slot held only by an ended job
+     - ``start_during_job_drop``
+     - reaching the ended job in its lane is not seen at the ports
+   * - post whose plane drops and rises between transfer and application
+     - ``plane_rise``
+     - also with one low sample and no miss
+   * - job that takes its plane after a post on another plane
+     - none
+     - the outcome (a chained job that moves the whole window) is not yet in
+       the interface note, so the model cannot require it
+   * - ended job that keeps sending
+     - none
+     - the model keeps the ended window's descriptors apart from a new window
+       that reuses their PSNs, but a first form of the section with reused
+       PSNs gave old-plane mismatches on the rewritten sequencer that were not
+       settled, so no run reuses PSNs yet
+   * - job entry that misses the state write of its set-up cycle
+     - none
+     - needs the exact DISCARDED count of one job, which the bench does not
+       keep; the discard bound of 16 descriptors would not catch one stale
+       descriptor
+   * - slot with a job chosen as a victim
+     - ``victim_vs_job``
+     - the sweep passes from eviction of A to a miss that waits between two
+       offsets; the cycle of the walk itself is not seen at the ports
 
 Memory timing
 -------------
@@ -467,19 +549,37 @@ Not covered
   about cycle 1990, while the post port was ready again at 1901, 1917 and
   1955 and took six more posts. No check failed on it, since the
   acknowledgments that rest on it are ten PSNs behind the head in that run.
-- A slot chosen as a victim in the cycle in which a post naming a down plane
-  completes on it is reached by no directed run with the four-way victim
-  order. Assertions in the RTL check in every run that no victim or invalid
-  slot is busy and that no job reads an invalid slot, and an RTL copy with a
-  two-way victim order reached the case in ``backpressure``.
+- ``victim_race`` shows the victim race at the ports: the step in which A's
+  record last holds the post before a step that leaves A resident. That the
+  choice and the completion fall in one cycle there rests on each step moving
+  the acknowledgment by one cycle, and on the specification's rule that a
+  victim never gets its busy bit. It was confirmed once in a scratch copy of
+  the RTL that prints the victim choice: at offset 2 the victim was chosen in
+  the cycle in which stage 6 completed the post on it.
 - The model moves a connection to the plane of every reissue it sees, so a
   post that moves a busy connection is judged only where no reissue of that
   connection comes between the post and the drop. ``busy_move`` stalls the
   reissue ports for that reason.
-- A post taken while its plane is down and applied after the plane rose (a
-  post held behind a miss) gets no job, since the block judges the plane when
-  the post is applied. The interface note does not say which moment counts,
-  so the runs keep such posts on planes that stay down.
+- ``plane_rise`` fails on an RTL that judges the plane of a post only when the
+  post is applied: the posts whose plane rose before they were applied get no
+  job (``QPN 300a8d PSN 036bc2 was owed a reissue and never sent``). It passes
+  on a sequencer that keeps a down bit with each post from its transfer.
+- ``start_during_job_drop`` drives the sequence of the models' counterexample,
+  but whether the ended job still waits in its lane at the second drop is not
+  seen at the ports, so it is not shown that the case was reached.
+- In ``jobs_in_flight`` the jobs in flight are seen only as three ports sending
+  descriptors of three connections within four cycles. The number of jobs
+  whose state reads or host reads are under way is not seen.
+- ``failover_latency`` prints its figure and checks every replay, but holds
+  the figure to no bound, since the sign-off goal is the figure at 32 cycles.
+- In traffic that is not directed, a post whose plane drops after its
+  transfer and rises again before the post is known applied is allowed a job
+  but not required to get one, since the model does not see when the post is
+  applied. ``plane_rise`` requires it where the post is known to wait behind
+  a miss, or where the drop comes one or two cycles after the transfer.
+- The hold of the post port is bounded only with free lanes. With full lanes
+  it is held below the length of the job, and with posts that name the down
+  plane, or a drop of the job's plane during the hold, it is printed only.
 - Reissues on a plane that has been down for up to 32 cycles are accepted, since
   the interface note fixes no time for the flush of a dropped plane's port.
 - The 7-cycle bound is visible only as an acknowledgment and a post seven
@@ -498,260 +598,264 @@ Not covered
 Results
 -------
 
-The runs below were made on ``rtl/`` at commit b1184ce with the bench of this
-round, and again on the same RTL with the mutant tests (see Mutants), with the
-same verdicts. The four-state results come from ``make sim``, the Verilator
-ones from ``signoff run signoff/rdc.toml --only design,bench -j 2``. All twelve
-runs pass in both simulators. The coverage notes further down come from an
-earlier state and were not measured again.
+The bench of this round (commit b70b436) was run on three RTL states:
+``rtl/`` as frozen (commit 577a7ee), and two states of the rewritten failover
+sequencer with sixteen jobs in flight (commits 365ca54 and 9cd2595), whose
+specification gives the rules that the new sections check. The four-state
+results come from ``make sim``, the Verilator ones from ``signoff run
+signoff/rdc.toml --only design,bench -j 3``. Each cell gives the four-state
+verdict first.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Four-state
-     - Verilator
-     - Figure or note
+     - Frozen RTL
+     - Sequencer 365ca54
+     - Sequencer 9cd2595
    * - ``workload``
-     - pass
-     - pass
-     - ``FIGURE ops_per_kcycle 1000`` in both
+     - pass, pass
+     - pass, pass
+     - pass, pass
    * - ``failover``
-     - pass, goal missed
-     - pass, goal missed
-     - ``FIGURE failover_desc_per_kcycle`` 149 and 150 against 1,900;
-       ``failover_posts_per_kcycle`` 693 and 700
+     - fail, fail
+     - pass, pass
+     - pass, pass
    * - ``miss_evict``
-     - pass
-     - pass
-     -
+     - pass, pass
+     - pass, pass
+     - pass, pass
    * - ``failover_evicted``
-     - pass
-     - pass
-     -
+     - pass, pass
+     - pass, pass
+     - pass, pass
    * - ``failover_acks``
-     - pass
-     - pass
-     -
+     - pass, pass
+     - pass, pass
+     - pass, pass
    * - ``drop_under_load``
-     - pass
-     - pass
-     - first reissue 33 and 32 cycles after the drop
+     - fail, fail
+     - pass, pass
+     - pass, pass
    * - ``core_reset``
-     - pass
-     - pass
-     -
+     - pass, pass
+     - pass, pass
+     - pass, pass
    * - ``ring_reset``
-     - pass
-     - pass
-     -
+     - fail, fail
+     - pass, pass
+     - fail, fail
    * - ``spill_order``
-     - pass
-     - pass
-     -
+     - pass, pass
+     - pass, pass
+     - pass, pass
    * - ``backpressure``
-     - pass
-     - pass
-     - no longer reaches the old-plane fault below
+     - fail, fail
+     - pass, pass
+     - pass, pass
    * - ``review_cases``
-     - pass
-     - pass
-     - four new steps on posts naming a down plane
+     - fail, fail
+     - pass, pass
+     - pass, pass
    * - ``random +seed=1``
-     - pass
-     - pass
-     -
+     - pass, pass
+     - pass, pass
+     - pass, pass
 
-With the bench of the round before, ``backpressure`` and ``random +seed=1``
-failed in Verilator. We settled both against the interface note:
+The failures, with the first message of each:
 
-- ``random +seed=1`` (``reissue port 2 QPN 301ac8 PSN 2393f9 sent after its
-  acknowledgment was applied``) was a bench fault. The acknowledgment was
-  taken on port 0 at cycle 4841, the port was ready for single cycles up to
-  4859 and then low from 4860 to past 5271, when the descriptor was sent. The
-  model had taken the acknowledgment as applied at 4907, during that hold.
-  The interface note lets an acknowledgment behind a miss of its port take
-  effect only when the port is ready again, so the settling time of an
-  operation now never ends while its port is low (see How outcomes are
-  judged).
-- ``backpressure`` (``reissue port 1 QPN 305bc8 PSN 930261 names plane 3 as
-  its old plane``) is a design fault. Planes 1 and 3 were up and the job of
-  the first drop had ended, so the only cause that the note gives for the job
-  is the post of PSN 93026b naming plane 0, which was down. That post sets
-  the connection's plane to 0, so the job moved the connection from plane 0.
-  The design gives 3, the plane of the record it had just fetched, and its
-  job ends before the post's PSN. The new model draws another sequence in
-  this run, which no longer reaches the case. Four directed steps in
-  ``review_cases`` (resident, evicted, evicted while the jobs of its set
-  cannot send, and moved by a job then evicted) all pass, so the fault also
-  needs a condition that they do not build. It stays open against the design.
+.. list-table::
+   :header-rows: 1
 
-Two other suspected bench faults were settled the same way. Descriptors that
-an eviction after the drop spilled and the job read back from the host ring
-carry the host bit, as the note defines it, and the model has accepted that
-since the round before. The PSN-order check keyed by the 4-bit job number now
-also forgets a job at a start post.
+   * - RTL and run
+     - Message
+     - Cause
+   * - frozen, ``failover``
+     - ``failover: 695 posts accepted per 1000 cycles, expected 830 within
+       10%``
+     - one job at a time
+   * - frozen, ``drop_under_load``
+     - ``refetch burst, round 2: QPN 301acb PSN 28250a was owed a reissue and
+       never sent`` (four-state; round 0 in Verilator)
+     - fault of the frozen sequencer, see below
+   * - frozen, ``ring_reset``
+     - ``post_hold: post hold, free lanes, the post port was held for 84
+       cycles, bound 18``
+     - the post waits for the copy after the host part
+   * - frozen, ``backpressure``
+     - ``jobs_in_flight: at most 1 jobs were seen sending at once, three lanes
+       were not reached``
+     - one job at a time
+   * - frozen, ``review_cases``
+     - ``held behind a miss, plane rises: QPN 300a8d PSN 471585 was owed a
+       reissue and never sent``
+     - the plane of a post is judged only when it is applied
+   * - 9cd2595, ``ring_reset``
+     - ``post_hold: post hold, free lanes, the post port was held for 19
+       cycles, bound 18`` (four-state); ``post_hold: post hold, full lanes,
+       the post port was held for 81 cycles, as long as a job (72 cycles)``
+       (Verilator)
+     - the post hold grew between 365ca54 (11 and 17 cycles) and 9cd2595
 
-The failover rate is the one failure that stands against the design in these
-runs.
+On the frozen RTL, four of the failures are rules of the rewritten sequencer
+and are expected. The fifth is a fault of the frozen sequencer. In
+``refetch_burst`` plane 1 rises while refetches of its table entries are
+still due. The frozen sequencer then loses the job of an entry whose refetch
+was resolved by a refetch operation left over from the entry before, which
+clears the entry's refetch bit. The connection's own fetch then finds its
+plane up and starts no job. While the plane stays down, as in every earlier
+run, that fetch starts the job anyway, which hid the fault.
 
-In Verilator the twelve runs take 11.2 seconds together with the mutant tests
-(the sign-off command's ``rtl_simulation_s``, 9.1 before them), against the
-budget of 40. The sign-off command builds the bench in about two minutes
-before that, and its bench check passes (16 of 16 items). The mutant tests
-made ``failover_evicted`` the longest directed run, at 43,166 cycles in
-Verilator and 42,133 in the four-state simulator, so its cycle limit is now
-90,000, and that of ``review_cases`` (34,102 cycles) is 70,000.
+.. list-table::
+   :header-rows: 1
 
-Checks changed in this round, and where they were seen to fail:
+   * - Figure, four-state and Verilator
+     - Frozen RTL
+     - Sequencer 9cd2595
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 148, 150
+     - 1,463, 1,463
+   * - ``failover_posts_per_kcycle`` (expected about 830)
+     - 695, 695
+     - 851, 881
+   * - ``failover_desc_per_kcycle_lat64``
+     - 109, 109
+     - 1,459, 1,485
+   * - ``failover_posts_per_kcycle_lat64``
+     - 692, 688
+     - 877, 842
+   * - longest post port hold in ``post_hold``, free lanes (bound 18)
+     - 84, 84
+     - 19, 18
+   * - the same, full lanes, against the shortest job of a window of 40
+     - 90 against 48, 90 against 48
+     - 97 against 102, 81 against 72
 
-- The settling rule. The rule that nothing is sent after its acknowledgment
-  was known applied failed on a bad input in a scratch copy of the bench that
-  replaces one reissued descriptor with one acknowledged 200 cycles before
-  (``reissue port 1 QPN 300a85 PSN b7186e sent after its acknowledgment was
-  applied`` in ``failover_acks``).
-- The exact host bit after an eviction that follows the drop. The job's state
-  read is not seen at the ports, so a job may send its own on-chip copy
-  (host 0) or read the evicted window back (host 1). The first descriptor
-  that tells them apart fixes the choice for the rest of the job. The form of
-  the round before failed on a correct job in the four-state run of
-  ``review_cases``, where a connection on the dropped plane was evicted after
-  its job had copied its window (``reissue port 2 QPN 302a15 PSN e85196 has
-  host bit 0, the host part ends before PSN e8519a``), and no record read
-  came between the eviction and the reissue. A flipped host bit in the
-  scratch copy fails as before.
-- A post that names a down plane starts its own obligation, and its PSN is
-  part of the job, so the exact host and last bits are no longer applied to
-  it. The earlier form failed on a correct job in ``review_cases``
-  (``reissue port 3 QPN 300a94 PSN 4504c4 has last bit 0, the job ends
-  before PSN 4504c5``).
-- The job entries dropped at a start post relax the PSN-order check only for
-  a job that the start ended. It was not meant to fail.
+On the rewritten sequencer the failover figure stays below its goal at both
+latencies, and sequencer 365ca54 gave the same figures. The two steps of
+``post_hold`` that check no bound showed long holds on 9cd2595: 794 and 396
+cycles with posts that name the down plane, and 1,668 and 888 cycles when the
+plane of a job with held posts drops before its window copy (four-state and
+Verilator). The specification bounds the hold only once the job is placed, so
+these fail no check, but they are far above the holds of the frozen RTL in the
+same steps (66 and 73 cycles).
+
+In Verilator the twelve runs take 27.7 seconds on sequencer 9cd2595 (the
+sign-off command's ``rtl_simulation_s``), against the budget of 40.
+``failover_evicted`` is now the longest run at about 95,000 cycles.
+
+New checks and where they were seen to fail:
+
+- The replay of posts whose plane rose before they were applied, the posts
+  figure, the post hold bound, the three-lane check and the table entry that
+  keeps its job after its plane rose, on the frozen RTL (above).
+- The post held for the length of a job, on sequencer 9cd2595 (above).
+- The victim race detector, in a scratch copy of the bench whose offsets stop
+  at 1 (``victim_race: no step found the post completed on the victim next to
+  a step that found A busy, so the case was not reached``).
+- The plane change check of ``plane_rise``, in a scratch copy of the bench
+  with a record fetch of 50 cycles (``plane_rise: held behind a miss, plane
+  rises, the fetch ended before the plane changed, so the case was not
+  reached``).
+- The drop and rise of a post's plane while it waits behind a miss, on a
+  scratch copy of sequencer 93a492b whose post queue entry 5 loses its down
+  bit at a drop, the survivor of the mutant check below (``plane drops and
+  rises behind a miss, step 3: QPN 301acd PSN d61c7e was owed a reissue and
+  never sent``).
+- The old-window rule after a start post was written for
+  ``start_during_job_drop``, whose first form failed on a correct job
+  (``reissue port 0 QPN 301ac0 PSN f7bbbc is at or past the head d8d822``).
 
 Coverage
 --------
 
 Coverage is measured by ``signoff run signoff/rdc.toml --only coverage`` over
-all runs in Verilator. The check refuses to give figures while a run fails, so
-the figures below come from the same command on a scratch copy of the
-configuration. The first column is the bench before this round on the RTL
-state before it, with ``random +seed=2`` in place of seed 1, which then failed.
-The second is this round's bench on the state named above, without
-``backpressure``, which fails on the design (see above). The full set of
-twelve has not been measured.
+all runs in Verilator. It gives figures only where every run passes, so the
+figures of this round come from sequencer 365ca54 with this bench (commit
+b70b436), in a scratch copy of the repository, where all twelve runs pass.
+The check fails there on its one exclusion, the ``default`` arm of the frozen
+staging writer in ``rdc_failover``, which matches nothing in the new sequencer
+and has to go with it. Neither the frozen RTL, where five runs fail, nor
+sequencer 9cd2595, where ``ring_reset`` fails, was measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - Bench before this round, twelve runs
-     - This round, eleven runs
+     - Frozen RTL, bench before this round, eleven runs
+     - Sequencer 365ca54, this bench, twelve runs
      - Bar
    * - Lines
-     - 98.52 % (1,265 of 1,284)
      - 99.30 % (1,272 of 1,281)
+     - 99.53 % (1,708 of 1,716)
      - 90 %
    * - Branches
-     - 96.60 % (539 of 558)
      - 97.84 % (543 of 555)
+     - 98.54 % (675 of 685)
      - 90 %
 
-The long-window part of ``failover_acks`` reached the aborts of a running job
-(its plane dropping in the run, host-wait and chip-drain phases of the staging
-writer), the 64-row chunking of a long host part, and the walk finding no plane
-up. The plane drop that now ends each half of ``random`` reached a miss
-waiting for the window register, a record burst waiting for the write channel
-and a held reissue port register. An earlier twelve-run measurement with the
-simulator's own tools shows that ``backpressure``, left out here, also reaches
-a spill beat waiting for the write data channel.
+Left uncovered in the run of sequencer 365ca54:
 
-One exclusion stands in ``signoff/rdc.toml``: the ``default`` arm of the
-staging writer's phase register in ``rdc_failover``, whose eighth code is never
-loaded. What is left uncovered, and why it stays:
-
-- ``rdc_bank_array``, the spill word taken from a write buffer. It needs the
-  write of PSN p - 8 still buffered when PSN p spills, so its bank must be read
-  in every one of the cycles between, which only back-to-back window reads
-  could do. No run has reached it, and the spill is checked byte for byte
-  wherever it happens.
-- ``rdc_op_arbiter``, the sequencer's turn after seven lost cycles. The round
-  robin over six sources gives it a turn within five, so the count reaches
-  seven only if the miss handler takes two of those cycles.
-- ``rdc_miss_handler``, a miss waiting for its arbiter grant, or for the write
-  channel to take its spill burst. The handler has the arbiter's first
-  priority, and slow write responses in ``backpressure`` did not hold the
-  burst table at that step.
-- ``rdc_failover``, the refetch register's idle arm (its clock gate opens
-  outside reset only with a pick or a refetch under way, or with
-  ``scan_en``), two aborts between job set-up stages, and aborts while the
-  writer issues host reads or waits for the window read. The long-window
-  drops are timed from the first reissue and have not landed in those phases.
+- ``rdc_bank_array``, the spill word taken from a write buffer, as before.
+- ``rdc_op_arbiter``, the sequencer's turn after lost cycles, as before.
+- ``rdc_miss_handler``, a miss waiting for its arbiter grant or for the write
+  channel, and a core reset seen while the handler works.
+- ``rdc_failover``, the refetch register's idle arm, the end of a host part
+  reached while its job is being placed, a state read granted to an entry
+  still in phase read, and a core reset seen by an entry. ``failover_reset``
+  resets the core in mid-failover, but not in the cycle that this branch
+  needs.
 
 Mutants
 -------
 
-The mutant check (``signoff run signoff/rdc.toml --only mutants``) on the RTL
-of commit 7d9bc68 with the later slot summary fix, and the bench before this
-round, caught 26 of 30 mutants drawn over all modules and 19 of 20 in control
-logic, against bars of 26 and 14. Two more were set aside by the check's own
-rule (a RAM's idle pins and a clock gate's test pin). Five survived, and each
-got a test at the ports:
+The mutant check (``signoff run signoff/rdc.toml --only mutants``) needs every
+run to pass, so it was run on sequencer 365ca54 in the scratch copy used for
+coverage. With the bench of commit 207dbf4 it caught 28 of 30 mutants drawn
+over all modules and 18 of 20 in control logic, against bars of 26 and 14,
+and set one aside by its own rule. Four survived:
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
-     - Test added
-     - Result
-   * - ``rdc_ack_path``, the NAK code in syndrome bits 55:53 taken as positive
-       for some nonzero codes
-     - ``review_cases``: every code on every port, then a replay from the base
-     - caught
-   * - ``rdc_reg_ring``, the error flag of a frame no longer clearing the
-       response payload
-     - ``review_cases``: the payload of a write to a read-only counter at zero;
-       ``ring_reset``: frames across the end of a ring reset
-     - caught by the payload check; the frames across the reset alone do
-       not catch it
-   * - ``rdc_reissue_queue`` of plane 1, the first entry written while the
-       queue is full
-     - ``failover_evicted``: port 1 held while jobs fill its queue, from every
-       starting entry
-     - caught (PSN order and a repeated PSN on port 1)
-   * - ``rdc_tag_store``, bit 0 of a forwarded tag
-     - ``failover_evicted``: lookups right behind an allocation in four sets
-     - caught (ACK_OUT_OF_RANGE counted for acknowledgments in range)
-   * - ``rdc_failover``, the refetch register's phase test during a job's
-       state read
-     - ``refetch_timing``: refetches that find their connection fetched by
-       its own operation, during job set-ups under full traffic
-     - not caught; the mutant differs only when a refetch is granted in
-       the one set-up cycle in which the phase code reads as the state read
-       with bit 2 cleared (JOB_LAYOUT), which the runs reach in about 1 of
-       300 refetch grants, and it shows at the ports only when that refetch
-       also finds its connection resident and another refetch is waiting
+     - Answer
+   * - ``rdc_post_path``, the down bit of post queue entry 5 not set by a
+       drop of the post's plane
+     - ``plane_rise`` now drops and raises the plane of two posts that wait
+       behind a miss, in eight steps that pass the waiting posts through
+       every queue entry. Made by hand in a scratch copy of sequencer
+       93a492b, the mutant fails the section (see Results), and the unmutated
+       copy passes it.
+   * - ``rdc_axi_engine``, the reset of the burst table's entered index
+       lost
+     - not answered in this round. ``core_reset`` and ``failover_reset``
+       reset the core inside a write burst and during host reads, and neither
+       catches it.
+   * - ``rdc_failover``, a staging buffer's access enable stuck at 1 (two
+       mutants, control logic)
+     - not answered in this round. Whether an access in an idle cycle can
+       change an output was not worked out.
 
-The mutant verdicts above come from the check's own mutated netlist of that
-RTL, built with this bench in Verilator and run with each survivor switched
-on in the runs that carry its test. The whole check was not run again.
+With the bench of commit b70b436 the whole check was run again on the same
+RTL. It caught 29 of 30 over all modules and 18 of 20 in control logic, and
+the queue entry survivor is now caught by ``review_cases``. The other three
+survive.
 
-The new checks were seen to fail on bad inputs:
+The refetch survivor of the frozen RTL (``rdc_failover``, the refetch
+register's phase test during a job's state read, ``job_phase[2]`` stuck at 0
+in ``job_phase != JOB_READ``) is answered by ``refetch_burst``. The mutant was
+made by hand in a scratch copy of ``rtl/``, on both uses of that compare, and
+run in the four-state simulator. A second scratch copy printed each refetch
+granted in the set-up cycle in question: the section grants seven of them,
+against two in ``refetch_timing``. The section fails on the mutant in round 4
+with a failure that the unmutated RTL does not show::
 
-- The payload of a write to a read-only counter, on the register ring
-  survivor (``a write to ACK_NAK at zero was answered with error 1 and
-  payload 5a5aa5a5``).
-- The NAK count and the replay from the base, on the NAK survivor
-  (``counter ACK_NAK reads 43, expected 57 to 57``, then ``QPN 300a99 PSN
-  5d6b90 was owed a reissue and never sent`` for each PSN up to the NAK).
-- The flush check, in a scratch copy of the bench that relabels one reissued
-  descriptor with the number of a job that a drop flushed from its port
-  (``reissue port 1 sends QPN 301af2 PSN ffff4f of job 9, which the drop of
-  plane 1 at cycle 8217 flushed`` in ``failover_acks``). No survivor breaks
-  the flush itself.
+   ERROR cycle 78719: refetch burst, round 4: QPN 301acf PSN cbd068 was owed a reissue and never sent
 
-The queue and tag tests add stimulus only and are judged by the checks of
-every run. The frames across the end of a ring reset are judged by the node
-check, which none of the survivors trips, so that step has not been seen to
-fail. The refetch survivor in ``rdc_failover`` needs a refetch of an evicted
-window to be issued while a job's state is being read. No test for it was
-written in this round, so it is left unanswered.
+The unmutated frozen RTL fails the section too, in an earlier round, because
+of the fault described under Results, whose mechanism is the mutant's own: a
+refetch operation that resolves the refetch after it. The mutant shows at the
+ports only after the plane of the table entries has risen, since while it is
+down the connection's own fetch starts the lost job. The section passes on
+both states of the rewritten sequencer.
