@@ -598,13 +598,17 @@ Not covered
 Results
 -------
 
-The bench of this round (commit b70b436) was run on three RTL states:
-``rtl/`` as frozen (commit 577a7ee), and two states of the rewritten failover
-sequencer with sixteen jobs in flight (commits 365ca54 and 9cd2595), whose
-specification gives the rules that the new sections check. The four-state
-results come from ``make sim``, the Verilator ones from ``signoff run
-signoff/rdc.toml --only design,bench -j 3``. Each cell gives the four-state
-verdict first.
+The bench of this round was run on three RTL states: ``rtl/`` as frozen
+(commit 577a7ee), and two states of the rewritten failover sequencer with
+sixteen jobs in flight (commits 365ca54 and 9cd2595), whose specification
+gives the rules that the new sections check. The four-state results come from
+``make sim``, the Verilator ones from ``signoff run signoff/rdc.toml --only
+design,bench -j 3``. The frozen RTL and 9cd2595 ran the bench of commit
+d949a5b, which differs from the final one (b70b436) only in two INFO lines.
+365ca54 ran the final bench in the four-state simulator, and in Verilator
+inside the coverage and mutant checks, which give no figure unless every run
+passes; its plain bench check ran the bench of commit 207dbf4. Each cell gives
+the four-state verdict first.
 
 .. list-table::
    :header-rows: 1
@@ -732,13 +736,15 @@ run, that fetch starts the job anyway, which hid the fault.
      - 97 against 102, 81 against 72
 
 On the rewritten sequencer the failover figure stays below its goal at both
-latencies, and sequencer 365ca54 gave the same figures. The two steps of
-``post_hold`` that check no bound showed long holds on 9cd2595: 794 and 396
-cycles with posts that name the down plane, and 1,668 and 888 cycles when the
-plane of a job with held posts drops before its window copy (four-state and
-Verilator). The specification bounds the hold only once the job is placed, so
-these fail no check, but they are far above the holds of the frozen RTL in the
-same steps (66 and 73 cycles).
+latencies, and sequencer 365ca54 gave the same figures. In the four-state
+simulator 365ca54 held the post port for 11 cycles with free lanes and 17 with
+full lanes. The two steps of ``post_hold`` that check no bound showed long
+holds on both states of the sequencer: 342 (365ca54) and 794 and 396 (9cd2595,
+four-state and Verilator) cycles with posts that name the down plane, and 589
+(365ca54) and 1,668 and 888 (9cd2595) cycles when the plane of a job with held
+posts drops before its window copy. The specification bounds the hold only
+once the job is placed, so these fail no check, but they are far above the
+holds of the frozen RTL in the same steps (66 and 73 cycles).
 
 In Verilator the twelve runs take 27.7 seconds on sequencer 9cd2595 (the
 sign-off command's ``rtl_simulation_s``), against the budget of 40.
