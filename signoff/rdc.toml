@@ -147,12 +147,6 @@ names = [
 ]
 reason = "only syndrome bits 55:53 decide, so the low syndrome bits are not used"
 
-# COVERAGE
-[[coverage.exclude]]
-module = "rdc_failover"
-text = ["default: begin"]
-reason = "the staging writer's phase register leaves reset at WRITE_IDLE and is only ever loaded with its seven named codes, so the eighth code of its three bits, and the default arm, cannot occur"
-
 # POWER
 # Feed points on every M9 strap at the 21.6 um pitch that the chip grid
 # guarantees; block/floorplan.tcl writes the same list from the strap
