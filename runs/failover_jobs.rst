@@ -184,9 +184,15 @@ Tried and not taken
   runs pass, and 1,625 in the sign-off bench build, where ``spill_order``
   fails: the testbench reports descriptors that a job sent as on-chip rows
   more than 8 PSNs behind the head it recorded when the replay became due
-  (QPN 300a8c, PSN 27dc6a and 27dc6b at cycle 24215). The job had read its
-  state two posts earlier. Whether the RTL or the testbench's model is at
-  fault was not found in the time, so the change is not in the RTL.
+  (QPN 300a8c, PSN 27dc6a and 27dc6b at cycle 24215). A trace of that build
+  shows the walk marking the slot at the drop (cycle 24195) and the job's
+  state read returning head 27dc72, although the posts of 27dc72 to 27dc74
+  had been taken on the post port between cycles 24104 and 24193 and were not
+  yet applied. The job therefore sent 27dc6a and 27dc6b as on-chip rows, as
+  the specification's host bit rule asks, while the testbench bounds the
+  on-chip PSNs by the posts it has sent. The new timing only exposes this
+  case, but a failing run keeps the change out of the RTL until the
+  testbench's rule is settled.
 
 Not checked
 -----------
