@@ -192,7 +192,10 @@ Tried and not taken
   the specification's host bit rule asks, while the testbench bounds the
   on-chip PSNs by the posts it has sent. The new timing only exposes this
   case, but a failing run keeps the change out of the RTL until the
-  testbench's rule is settled.
+  testbench's rule is settled. Synthesis of that RTL (one thread, as above)
+  also misses the clock by 188 ps on the read decision (a lane's first list
+  entry to the row offset of path 1), so its buffer choice would first have
+  to leave the read decision.
 
 Not checked
 -----------
