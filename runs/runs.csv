@@ -30,3 +30,4 @@ signoff_flowfix,577a7ee (clean checkout),whole sign-off up to ir (stopped by mem
 floorplan_taps,18da04d with the stand-in netlist of the failover trial,floorplan at eight fixed die sizes (no tap under a blockage),,,,,,,
 failover_layout_a,18da04d (floorplan fix, before the flow split) with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),179.9,0.0,9.0,0,0,38679,134243
 failover_layout_b,e79c4b9 with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),207.4,0.0,4.4,0,0,38619,131749
+synth_failover_jobs,7c5e728,synthesis (estimate of the layout; one thread),-136,,,,,30560,96418
