@@ -207,3 +207,132 @@ that the first round left open.
        before the post, on a hit or a miss. Any other post with PSN != head is
        dropped and counted in POST_MISMATCH.
      - ``test=workload``, ``test=review_cases``
+
+Review of the failover sequencer
+--------------------------------
+
+The sequencer with many jobs in flight replaced the one-job sequencer after the
+failover goal was missed. Its specification sections (failover, throughput,
+reissue queue depth, memories and size) were reviewed before its RTL was
+integrated, from the requirements and the specification alone, by working the
+cases below through the written rules. The RTL was started from the same
+sections while the review ran, and each finding was then answered in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR1
+     - A job reads base 200, head 210, count 8. A post of 210 that owes a job
+       spills 202. The chained job reads from 210 (the first job's end),
+       split 203, end 211, so its on-chip part resends 203 to 209 and its
+       host part wraps to almost 2^24 descriptors.
+     - high
+     - When ``head - count`` lies before ``from``, the split is ``from``: the
+       host part is empty and the on-chip part is ``[from, end)``.
+     - ``test=failover_acks``, ``test=spill_order`` (chained jobs)
+   * - FR2
+     - A post of 210 on plane 2 is accepted after a job's state read, and the
+       job then takes plane 3. The rule that the job's plane overrides the
+       post's loses 210 when plane 2 drops. Also: a job sends 200 to 209 on
+       plane 1 and ends, a post moves the connection to plane 2, and plane 1
+       drops before 200 to 209 are acknowledged.
+     - high
+     - First case: a post since the state read that names another plane than
+       the job's chains a further job, so the connection ends on one plane.
+       Second case open: one plane per connection is kept in the summary,
+       record and table (see below).
+     - ``test=review_cases`` (``plane_rise``), ``test=backpressure``
+       (``jobs_in_flight``)
+   * - FR3
+     - A chained job takes plane 2 after the job before it sent 200 to 209 on
+       plane 1. Plane 1 then drops, the chained job is not on it and the walk
+       skips the busy slot, so 200 to 209 are lost.
+     - high
+     - A chained entry keeps the plane of the job before until it takes its
+       own, prefers it while it is up, and dies and restarts from the base
+       with a drop of it.
+     - ``test=spill_order``, assertion that no two live entries hold one slot
+   * - FR4
+     - A post held for a job's copy never re-enters when the job dies before
+       the copy, since a dead entry's copy is skipped.
+     - high
+     - The hold is judged again at every replay of the post from the live
+       entries of the slot only, so a dead or ended entry releases it.
+     - ``test=ring_reset`` (``post_hold``), ``test=drop_under_load``
+   * - FR5
+     - A window of 200 descriptors is placed only after most of its own rows
+       are read, so a post held for its copy waits most of the job. A
+       refetched window with nothing on chip holds its ninth post needlessly.
+     - medium
+     - A spill waits only while a job of the slot still needs its window. The
+       long hold of a job that waits for lane rows or for a plane is open.
+     - ``test=ring_reset`` (``post_hold``, longest hold measured)
+   * - FR6
+     - Rows read before a drop return credits after the credits were reset,
+       so a plane ends with more credits than its queue holds.
+     - high
+     - Rows of a dead job return no credit and are not written into the
+       queue. Assertion: credits never exceed ``REISSUE_DEPTH + 1``.
+     - ``test=backpressure`` (``jobs_in_flight``), assertion
+   * - FR7
+     - The window register is reloaded under an early copy whose last beat
+       waits for a buffer, so another connection's descriptor is sent.
+     - high
+     - Copies write their own buffer, which has no other writer, and the next
+       window read goes out only when the remaining rows cannot be overtaken.
+       Assertion on a reload with rows still in the register.
+     - assertion in every run
+   * - FR8
+     - A job whose window was acknowledged before its state read has no rows
+       and never ends, which blocks its lane.
+     - high
+     - A placed job with no rows ends when it reaches the head of its lane.
+     - ``test=spill_order``, ``test=random``
+   * - FR9
+     - Windows with odd bases need more rows than their descriptors, which
+       caps the rate below the goal.
+     - medium
+     - Rows are packed per part: read data joins the high half of one beat to
+       the low half of the next, and the read bus selects any two
+       consecutive banks.
+     - ``test=failover`` (624 rows for 1,248 descriptors)
+   * - FR10
+     - The depth table promises 1,600 at ``REISSUE_DEPTH`` 2, but a row needs
+       both of its credits at once.
+     - low
+     - The table gives measured figures of a depth sweep.
+     - depth sweep (runs/failover_jobs.rst)
+   * - FR11
+     - The staging-buffer access estimate of 1.3 a cycle cannot hold with the
+       direct copies that the window register allows.
+     - low
+     - Replaced by the measured access counts of the failover run.
+     - ``test=failover``
+   * - FR12
+     - The size section still derived the die from 50,000 cells.
+     - medium
+     - The size section gives the synthesized cells of this RTL and the die at
+       54% from them.
+     - floorplan check
+
+The review also named nine points on which two implementers could build
+different behaviour. Each is now settled in the specification: a post right
+behind a state read is held (the hazard covers an entry from its state-read
+grant), dead entries take no post updates, a start post to a pending slot
+replays the new window, host reads follow the reservation of their pieces, a
+chained job keeps the plane of the job before while it is up, a start post to
+a slot with a follow bit leaves the follow bit and its job starts from the
+base, the job-entry latency limit is 68 cycles in both places, and the rebased
+flag is defined. Stale context records after a core reset are a rule of the
+interface note and are not changed here.
+
+The protocol models, extended to several jobs in flight, found six more cases
+(FIX_WALK_ENDED, FIX_PLAN_MOVE, FIX_POST_DOWN, FIX_END_SKIP, FIX_SETUP_SNOOP,
+FIX_VICTIM_BUSY in *Protocol models*). Their rules and the testbench sections
+that answer them are listed there.
