@@ -153,68 +153,76 @@ reason = "only syndrome bits 55:53 decide, so the low syndrome bits are not used
 # positions into build/layout/power_sources.toml.
 [power]
 sources.VDD = [
-  ["M9", 269.560, 12.951], ["M9", 269.560, 34.551], ["M9", 269.560, 56.151], ["M9", 269.560, 77.751],
-  ["M9", 269.560, 99.351], ["M9", 269.560, 120.951], ["M9", 269.560, 142.551], ["M9", 269.560, 164.151],
-  ["M9", 269.560, 185.751], ["M9", 247.960, 12.951], ["M9", 247.960, 34.551], ["M9", 247.960, 56.151],
-  ["M9", 247.960, 77.751], ["M9", 247.960, 99.351], ["M9", 247.960, 120.951], ["M9", 247.960, 142.551],
-  ["M9", 247.960, 164.151], ["M9", 247.960, 185.751], ["M9", 226.360, 12.951], ["M9", 226.360, 34.551],
-  ["M9", 226.360, 56.151], ["M9", 226.360, 77.751], ["M9", 226.360, 99.351], ["M9", 226.360, 120.951],
-  ["M9", 226.360, 142.551], ["M9", 226.360, 164.151], ["M9", 226.360, 185.751], ["M9", 204.760, 12.951],
-  ["M9", 204.760, 34.551], ["M9", 204.760, 56.151], ["M9", 204.760, 77.751], ["M9", 204.760, 99.351],
-  ["M9", 204.760, 120.951], ["M9", 204.760, 142.551], ["M9", 204.760, 164.151], ["M9", 204.760, 185.751],
-  ["M9", 183.160, 12.951], ["M9", 183.160, 34.551], ["M9", 183.160, 56.151], ["M9", 183.160, 77.751],
-  ["M9", 183.160, 99.351], ["M9", 183.160, 120.951], ["M9", 183.160, 142.551], ["M9", 183.160, 164.151],
-  ["M9", 183.160, 185.751], ["M9", 161.560, 12.951], ["M9", 161.560, 34.551], ["M9", 161.560, 56.151],
-  ["M9", 161.560, 77.751], ["M9", 161.560, 99.351], ["M9", 161.560, 120.951], ["M9", 161.560, 142.551],
-  ["M9", 161.560, 164.151], ["M9", 161.560, 185.751], ["M9", 139.960, 12.951], ["M9", 139.960, 34.551],
-  ["M9", 139.960, 56.151], ["M9", 139.960, 77.751], ["M9", 139.960, 99.351], ["M9", 139.960, 120.951],
-  ["M9", 139.960, 142.551], ["M9", 139.960, 164.151], ["M9", 139.960, 185.751], ["M9", 118.360, 12.951],
-  ["M9", 118.360, 34.551], ["M9", 118.360, 56.151], ["M9", 118.360, 77.751], ["M9", 118.360, 99.351],
-  ["M9", 118.360, 120.951], ["M9", 118.360, 142.551], ["M9", 118.360, 164.151], ["M9", 118.360, 185.751],
-  ["M9", 96.760, 12.951], ["M9", 96.760, 34.551], ["M9", 96.760, 56.151], ["M9", 96.760, 77.751],
-  ["M9", 96.760, 99.351], ["M9", 96.760, 120.951], ["M9", 96.760, 142.551], ["M9", 96.760, 164.151],
-  ["M9", 96.760, 185.751], ["M9", 75.160, 12.951], ["M9", 75.160, 34.551], ["M9", 75.160, 56.151],
-  ["M9", 75.160, 77.751], ["M9", 75.160, 99.351], ["M9", 75.160, 120.951], ["M9", 75.160, 142.551],
-  ["M9", 75.160, 164.151], ["M9", 75.160, 185.751], ["M9", 53.560, 12.951], ["M9", 53.560, 34.551],
-  ["M9", 53.560, 56.151], ["M9", 53.560, 77.751], ["M9", 53.560, 99.351], ["M9", 53.560, 120.951],
-  ["M9", 53.560, 142.551], ["M9", 53.560, 164.151], ["M9", 53.560, 185.751], ["M9", 31.960, 12.951],
-  ["M9", 31.960, 34.551], ["M9", 31.960, 56.151], ["M9", 31.960, 77.751], ["M9", 31.960, 99.351],
-  ["M9", 31.960, 120.951], ["M9", 31.960, 142.551], ["M9", 31.960, 164.151], ["M9", 31.960, 185.751],
-  ["M9", 10.360, 12.951], ["M9", 10.360, 34.551], ["M9", 10.360, 56.151], ["M9", 10.360, 77.751],
-  ["M9", 10.360, 99.351], ["M9", 10.360, 120.951], ["M9", 10.360, 142.551], ["M9", 10.360, 164.151],
-  ["M9", 10.360, 185.751],
+  ["M9", 269.360, 12.951], ["M9", 269.360, 34.551], ["M9", 269.360, 56.151], ["M9", 269.360, 77.751],
+  ["M9", 269.360, 99.351], ["M9", 269.360, 120.951], ["M9", 269.360, 142.551], ["M9", 269.360, 164.151],
+  ["M9", 269.360, 185.751], ["M9", 269.360, 207.351], ["M9", 247.760, 12.951], ["M9", 247.760, 34.551],
+  ["M9", 247.760, 56.151], ["M9", 247.760, 77.751], ["M9", 247.760, 99.351], ["M9", 247.760, 120.951],
+  ["M9", 247.760, 142.551], ["M9", 247.760, 164.151], ["M9", 247.760, 185.751], ["M9", 247.760, 207.351],
+  ["M9", 226.160, 12.951], ["M9", 226.160, 34.551], ["M9", 226.160, 56.151], ["M9", 226.160, 77.751],
+  ["M9", 226.160, 99.351], ["M9", 226.160, 120.951], ["M9", 226.160, 142.551], ["M9", 226.160, 164.151],
+  ["M9", 226.160, 185.751], ["M9", 226.160, 207.351], ["M9", 204.560, 12.951], ["M9", 204.560, 34.551],
+  ["M9", 204.560, 56.151], ["M9", 204.560, 77.751], ["M9", 204.560, 99.351], ["M9", 204.560, 120.951],
+  ["M9", 204.560, 142.551], ["M9", 204.560, 164.151], ["M9", 204.560, 185.751], ["M9", 204.560, 207.351],
+  ["M9", 182.960, 12.951], ["M9", 182.960, 34.551], ["M9", 182.960, 56.151], ["M9", 182.960, 77.751],
+  ["M9", 182.960, 99.351], ["M9", 182.960, 120.951], ["M9", 182.960, 142.551], ["M9", 182.960, 164.151],
+  ["M9", 182.960, 185.751], ["M9", 182.960, 207.351], ["M9", 161.360, 12.951], ["M9", 161.360, 34.551],
+  ["M9", 161.360, 56.151], ["M9", 161.360, 77.751], ["M9", 161.360, 99.351], ["M9", 161.360, 120.951],
+  ["M9", 161.360, 142.551], ["M9", 161.360, 164.151], ["M9", 161.360, 185.751], ["M9", 161.360, 207.351],
+  ["M9", 139.760, 12.951], ["M9", 139.760, 34.551], ["M9", 139.760, 56.151], ["M9", 139.760, 77.751],
+  ["M9", 139.760, 99.351], ["M9", 139.760, 120.951], ["M9", 139.760, 142.551], ["M9", 139.760, 164.151],
+  ["M9", 139.760, 185.751], ["M9", 139.760, 207.351], ["M9", 118.160, 12.951], ["M9", 118.160, 34.551],
+  ["M9", 118.160, 56.151], ["M9", 118.160, 77.751], ["M9", 118.160, 99.351], ["M9", 118.160, 120.951],
+  ["M9", 118.160, 142.551], ["M9", 118.160, 164.151], ["M9", 118.160, 185.751], ["M9", 118.160, 207.351],
+  ["M9", 96.560, 12.951], ["M9", 96.560, 34.551], ["M9", 96.560, 56.151], ["M9", 96.560, 77.751],
+  ["M9", 96.560, 99.351], ["M9", 96.560, 120.951], ["M9", 96.560, 142.551], ["M9", 96.560, 164.151],
+  ["M9", 96.560, 185.751], ["M9", 96.560, 207.351], ["M9", 74.960, 12.951], ["M9", 74.960, 34.551],
+  ["M9", 74.960, 56.151], ["M9", 74.960, 77.751], ["M9", 74.960, 99.351], ["M9", 74.960, 120.951],
+  ["M9", 74.960, 142.551], ["M9", 74.960, 164.151], ["M9", 74.960, 185.751], ["M9", 74.960, 207.351],
+  ["M9", 53.360, 12.951], ["M9", 53.360, 34.551], ["M9", 53.360, 56.151], ["M9", 53.360, 77.751],
+  ["M9", 53.360, 99.351], ["M9", 53.360, 120.951], ["M9", 53.360, 142.551], ["M9", 53.360, 164.151],
+  ["M9", 53.360, 185.751], ["M9", 53.360, 207.351], ["M9", 31.760, 12.951], ["M9", 31.760, 34.551],
+  ["M9", 31.760, 56.151], ["M9", 31.760, 77.751], ["M9", 31.760, 99.351], ["M9", 31.760, 120.951],
+  ["M9", 31.760, 142.551], ["M9", 31.760, 164.151], ["M9", 31.760, 185.751], ["M9", 31.760, 207.351],
+  ["M9", 10.160, 12.951], ["M9", 10.160, 34.551], ["M9", 10.160, 56.151], ["M9", 10.160, 77.751],
+  ["M9", 10.160, 99.351], ["M9", 10.160, 120.951], ["M9", 10.160, 142.551], ["M9", 10.160, 164.151],
+  ["M9", 10.160, 185.751], ["M9", 10.160, 207.351]
 ]
 sources.VSS = [
-  ["M9", 266.360, 12.951], ["M9", 266.360, 34.551], ["M9", 266.360, 56.151], ["M9", 266.360, 77.751],
-  ["M9", 266.360, 99.351], ["M9", 266.360, 120.951], ["M9", 266.360, 142.551], ["M9", 266.360, 164.151],
-  ["M9", 266.360, 185.751], ["M9", 244.760, 12.951], ["M9", 244.760, 34.551], ["M9", 244.760, 56.151],
-  ["M9", 244.760, 77.751], ["M9", 244.760, 99.351], ["M9", 244.760, 120.951], ["M9", 244.760, 142.551],
-  ["M9", 244.760, 164.151], ["M9", 244.760, 185.751], ["M9", 223.160, 12.951], ["M9", 223.160, 34.551],
-  ["M9", 223.160, 56.151], ["M9", 223.160, 77.751], ["M9", 223.160, 99.351], ["M9", 223.160, 120.951],
-  ["M9", 223.160, 142.551], ["M9", 223.160, 164.151], ["M9", 223.160, 185.751], ["M9", 201.560, 12.951],
-  ["M9", 201.560, 34.551], ["M9", 201.560, 56.151], ["M9", 201.560, 77.751], ["M9", 201.560, 99.351],
-  ["M9", 201.560, 120.951], ["M9", 201.560, 142.551], ["M9", 201.560, 164.151], ["M9", 201.560, 185.751],
-  ["M9", 179.960, 12.951], ["M9", 179.960, 34.551], ["M9", 179.960, 56.151], ["M9", 179.960, 77.751],
-  ["M9", 179.960, 99.351], ["M9", 179.960, 120.951], ["M9", 179.960, 142.551], ["M9", 179.960, 164.151],
-  ["M9", 179.960, 185.751], ["M9", 158.360, 12.951], ["M9", 158.360, 34.551], ["M9", 158.360, 56.151],
-  ["M9", 158.360, 77.751], ["M9", 158.360, 99.351], ["M9", 158.360, 120.951], ["M9", 158.360, 142.551],
-  ["M9", 158.360, 164.151], ["M9", 158.360, 185.751], ["M9", 136.760, 12.951], ["M9", 136.760, 34.551],
-  ["M9", 136.760, 56.151], ["M9", 136.760, 77.751], ["M9", 136.760, 99.351], ["M9", 136.760, 120.951],
-  ["M9", 136.760, 142.551], ["M9", 136.760, 164.151], ["M9", 136.760, 185.751], ["M9", 115.160, 12.951],
-  ["M9", 115.160, 34.551], ["M9", 115.160, 56.151], ["M9", 115.160, 77.751], ["M9", 115.160, 99.351],
-  ["M9", 115.160, 120.951], ["M9", 115.160, 142.551], ["M9", 115.160, 164.151], ["M9", 115.160, 185.751],
-  ["M9", 93.560, 12.951], ["M9", 93.560, 34.551], ["M9", 93.560, 56.151], ["M9", 93.560, 77.751],
-  ["M9", 93.560, 99.351], ["M9", 93.560, 120.951], ["M9", 93.560, 142.551], ["M9", 93.560, 164.151],
-  ["M9", 93.560, 185.751], ["M9", 71.960, 12.951], ["M9", 71.960, 34.551], ["M9", 71.960, 56.151],
-  ["M9", 71.960, 77.751], ["M9", 71.960, 99.351], ["M9", 71.960, 120.951], ["M9", 71.960, 142.551],
-  ["M9", 71.960, 164.151], ["M9", 71.960, 185.751], ["M9", 50.360, 12.951], ["M9", 50.360, 34.551],
-  ["M9", 50.360, 56.151], ["M9", 50.360, 77.751], ["M9", 50.360, 99.351], ["M9", 50.360, 120.951],
-  ["M9", 50.360, 142.551], ["M9", 50.360, 164.151], ["M9", 50.360, 185.751], ["M9", 28.760, 12.951],
-  ["M9", 28.760, 34.551], ["M9", 28.760, 56.151], ["M9", 28.760, 77.751], ["M9", 28.760, 99.351],
-  ["M9", 28.760, 120.951], ["M9", 28.760, 142.551], ["M9", 28.760, 164.151], ["M9", 28.760, 185.751],
-  ["M9", 7.160, 12.951], ["M9", 7.160, 34.551], ["M9", 7.160, 56.151], ["M9", 7.160, 77.751],
-  ["M9", 7.160, 99.351], ["M9", 7.160, 120.951], ["M9", 7.160, 142.551], ["M9", 7.160, 164.151],
-  ["M9", 7.160, 185.751],
+  ["M9", 287.760, 12.951], ["M9", 287.760, 34.551], ["M9", 287.760, 56.151], ["M9", 287.760, 77.751],
+  ["M9", 287.760, 99.351], ["M9", 287.760, 120.951], ["M9", 287.760, 142.551], ["M9", 287.760, 164.151],
+  ["M9", 287.760, 185.751], ["M9", 287.760, 207.351], ["M9", 266.160, 12.951], ["M9", 266.160, 34.551],
+  ["M9", 266.160, 56.151], ["M9", 266.160, 77.751], ["M9", 266.160, 99.351], ["M9", 266.160, 120.951],
+  ["M9", 266.160, 142.551], ["M9", 266.160, 164.151], ["M9", 266.160, 185.751], ["M9", 266.160, 207.351],
+  ["M9", 244.560, 12.951], ["M9", 244.560, 34.551], ["M9", 244.560, 56.151], ["M9", 244.560, 77.751],
+  ["M9", 244.560, 99.351], ["M9", 244.560, 120.951], ["M9", 244.560, 142.551], ["M9", 244.560, 164.151],
+  ["M9", 244.560, 185.751], ["M9", 244.560, 207.351], ["M9", 222.960, 12.951], ["M9", 222.960, 34.551],
+  ["M9", 222.960, 56.151], ["M9", 222.960, 77.751], ["M9", 222.960, 99.351], ["M9", 222.960, 120.951],
+  ["M9", 222.960, 142.551], ["M9", 222.960, 164.151], ["M9", 222.960, 185.751], ["M9", 222.960, 207.351],
+  ["M9", 201.360, 12.951], ["M9", 201.360, 34.551], ["M9", 201.360, 56.151], ["M9", 201.360, 77.751],
+  ["M9", 201.360, 99.351], ["M9", 201.360, 120.951], ["M9", 201.360, 142.551], ["M9", 201.360, 164.151],
+  ["M9", 201.360, 185.751], ["M9", 201.360, 207.351], ["M9", 179.760, 12.951], ["M9", 179.760, 34.551],
+  ["M9", 179.760, 56.151], ["M9", 179.760, 77.751], ["M9", 179.760, 99.351], ["M9", 179.760, 120.951],
+  ["M9", 179.760, 142.551], ["M9", 179.760, 164.151], ["M9", 179.760, 185.751], ["M9", 179.760, 207.351],
+  ["M9", 158.160, 12.951], ["M9", 158.160, 34.551], ["M9", 158.160, 56.151], ["M9", 158.160, 77.751],
+  ["M9", 158.160, 99.351], ["M9", 158.160, 120.951], ["M9", 158.160, 142.551], ["M9", 158.160, 164.151],
+  ["M9", 158.160, 185.751], ["M9", 158.160, 207.351], ["M9", 136.560, 12.951], ["M9", 136.560, 34.551],
+  ["M9", 136.560, 56.151], ["M9", 136.560, 77.751], ["M9", 136.560, 99.351], ["M9", 136.560, 120.951],
+  ["M9", 136.560, 142.551], ["M9", 136.560, 164.151], ["M9", 136.560, 185.751], ["M9", 136.560, 207.351],
+  ["M9", 114.960, 12.951], ["M9", 114.960, 34.551], ["M9", 114.960, 56.151], ["M9", 114.960, 77.751],
+  ["M9", 114.960, 99.351], ["M9", 114.960, 120.951], ["M9", 114.960, 142.551], ["M9", 114.960, 164.151],
+  ["M9", 114.960, 185.751], ["M9", 114.960, 207.351], ["M9", 93.360, 12.951], ["M9", 93.360, 34.551],
+  ["M9", 93.360, 56.151], ["M9", 93.360, 77.751], ["M9", 93.360, 99.351], ["M9", 93.360, 120.951],
+  ["M9", 93.360, 142.551], ["M9", 93.360, 164.151], ["M9", 93.360, 185.751], ["M9", 93.360, 207.351],
+  ["M9", 71.760, 12.951], ["M9", 71.760, 34.551], ["M9", 71.760, 56.151], ["M9", 71.760, 77.751],
+  ["M9", 71.760, 99.351], ["M9", 71.760, 120.951], ["M9", 71.760, 142.551], ["M9", 71.760, 164.151],
+  ["M9", 71.760, 185.751], ["M9", 71.760, 207.351], ["M9", 50.160, 12.951], ["M9", 50.160, 34.551],
+  ["M9", 50.160, 56.151], ["M9", 50.160, 77.751], ["M9", 50.160, 99.351], ["M9", 50.160, 120.951],
+  ["M9", 50.160, 142.551], ["M9", 50.160, 164.151], ["M9", 50.160, 185.751], ["M9", 50.160, 207.351],
+  ["M9", 28.560, 12.951], ["M9", 28.560, 34.551], ["M9", 28.560, 56.151], ["M9", 28.560, 77.751],
+  ["M9", 28.560, 99.351], ["M9", 28.560, 120.951], ["M9", 28.560, 142.551], ["M9", 28.560, 164.151],
+  ["M9", 28.560, 185.751], ["M9", 28.560, 207.351], ["M9", 6.960, 12.951], ["M9", 6.960, 34.551],
+  ["M9", 6.960, 56.151], ["M9", 6.960, 77.751], ["M9", 6.960, 99.351], ["M9", 6.960, 120.951],
+  ["M9", 6.960, 142.551], ["M9", 6.960, 164.151], ["M9", 6.960, 185.751], ["M9", 6.960, 207.351]
 ]
 
 # The block's share of the 3% static drop; the chip grid takes the other 1%.
