@@ -1385,9 +1385,13 @@ runs are:
    * - ``test=workload``
      - sustained traffic, the operations figure and the activity for power
    * - ``test=failover``
-     - one plane drop with spilled windows, the failover figure
+     - one plane drop with spilled windows, the failover figure, then the
+       same drop at a read latency of 64 cycles (section
+       ``failover_latency``)
    * - ``test=miss_evict``
-     - misses, victims with operations in flight, refetch into a reused slot
+     - misses, victims with operations in flight, refetch into a reused
+       slot, then a victim chosen in the cycle of a post to a down plane
+       (section ``victim_race``)
    * - ``test=failover_evicted``
      - a drop with evicted open windows, and a drop during a refetch, then
        refetches that meet the connections' own misses (section
@@ -1397,21 +1401,27 @@ runs are:
        connection moved to another plane during its job (section
        ``busy_move``)
    * - ``test=drop_under_load``
-     - a drop under full traffic on every port
+     - a drop under full traffic on every port, then refetches granted
+       during job set-ups (section ``refetch_burst``)
    * - ``test=core_reset``
      - core reset alone in mid-traffic and mid-burst, access in the first cycle
-       after
+       after, then a core reset in mid-failover (section ``failover_reset``)
    * - ``test=ring_reset``
      - ring reset alone in mid-traffic and during a register write, access in
-       the first cycle after
+       the first cycle after, then posts held for a job's window copy with the
+       longest hold measured (section ``post_hold``)
    * - ``test=spill_order``
      - overflow and eviction spills from odd and even slots, ring compared byte
        for byte, then reads that meet unanswered writes under slow write
        channels (section ``write_order``)
    * - ``test=backpressure``
-     - AXI and reissue ready low, write-buffer and spill-queue holds
+     - AXI and reissue ready low, write-buffer and spill-queue holds, then
+       many jobs in flight at a drop, a second drop and no plane up (section
+       ``jobs_in_flight``)
    * - ``test=review_cases``
-     - the directed cases of the design review
+     - the directed cases of the design reviews, and posts whose plane
+       changes between their transfer and their application (section
+       ``plane_rise``)
    * - ``test=random``
      - constrained random traffic, drops and resets against the model
 
