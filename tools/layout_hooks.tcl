@@ -9,6 +9,19 @@ proc hook_tree_options {} {
   return {-no_gate_clones}
 }
 
+# WIRE ESTIMATES
+# Placement and global route estimates foretell extraction from the rules
+# file given (set_extraction_rules_file). A later set_layer_rc -layer or
+# set_wire_rc switches the forecast off again, so a stage calls this after
+# it has read the set-up's layer RC. Under the forecast the tool prices clock
+# nets by their layers and takes no set_wire_rc -clock value.
+proc hook_wire_estimate {rules} {
+  if {![file exists $rules]} {
+    error "no estimate rules at $rules"
+  }
+  set_extraction_rules_file $rules
+}
+
 # EXTRACTION
 # Extraction for a stage report, kept even where the route still has
 # faults, so that a partly clean route still gets its slack. -for_timing
