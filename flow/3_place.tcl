@@ -8,6 +8,8 @@ read_db $results/3_scan.odb
 source $tech_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] layout_util.tcl]
+source [file join [file dirname [info script]] cts_util.tcl]
+hook_wire_estimate $tech_estimate_rules
 
 # STAGE MARGIN
 # Placement works to the clock less its stage margin, so that the clock tree
@@ -23,6 +25,13 @@ source $block_place
 # A port that meets logic other than a register gets a buffer of its own,
 # so that the drive and load of the port reach one cell.
 buffer_logic_ports BUFx2_ASAP7_75t_R
+
+# CLOCK PLAN
+# After the port buffers, through which the port registers are found. The
+# input hold shortfall is timed on the start placement.
+estimate_parasitics -placement
+plan_clock_latency
+plan_input_hold
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density 0.62

@@ -8,16 +8,12 @@ read_db $results/3_place.odb
 source $tech_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] layout_util.tcl]
+hook_wire_estimate $tech_estimate_rules
 source [file join [file dirname [info script]] cts_util.tcl]
 set margin $tech_setup_margin(cts)
 read_sdc_with_margin $::env(SDC) $margin
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-# CLOCK WIRES
-# Clock nets route on M4 to M7. Estimate them as M5, whose resistance is less
-# than half of the kit's average clock wire.
-set_wire_rc -clock -layer M5
 
 # TREE CELLS
 # SLVT buffers of whole drive only, which keep the register insertion near

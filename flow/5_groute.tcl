@@ -7,6 +7,7 @@ set reports $::env(REPORTS)
 read_db $results/4_cts.odb
 source $tech_layer_rc
 source [file join [file dirname [info script]] layout_util.tcl]
+hook_wire_estimate $tech_estimate_rules
 source [file join [file dirname [info script]] cts_util.tcl]
 set margin $tech_setup_margin(grt)
 set ::clock_tree_built 1
@@ -47,7 +48,7 @@ detailed_placement
 # M1 is left to the cells' own pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $reports/5_groute_congestion.rpt -allow_congestion -verbose
-estimate_parasitics -global_routing
+estimate_with_occupancy $results/occupancy
 report_stage_timing $reports/5_groute_before groute_before $margin
 
 # TIMING REPAIR
@@ -80,7 +81,7 @@ foreach object $clock_network {
 check_placement -verbose
 global_route -congestion_report_file $reports/5_groute_congestion.rpt -allow_congestion -verbose
 
-estimate_parasitics -global_routing
+estimate_with_occupancy $results/occupancy
 report_stage_timing $reports/5_groute groute $margin
 report_design_area
 

@@ -274,3 +274,69 @@ proc mean_late_arrival {iterms scene} {
   }
   return [expr {$sum / max(1, [llength $iterms])}]
 }
+
+# CLOCK PLAN
+# Before the tree the clocks are ideal. Each sink kind gets the insertion
+# that the tree will give it at SS instead, late for launch and early for
+# capture, so that placement sees the clock's own share of OCV, the early
+# macro branch, the gates ahead of their registers and the port branch.
+# The values are the set-up's tech_clock_plan.
+proc plan_clock_latency {} {
+  set early_ratio $::tech_clock_plan(early_ratio)
+  set groups [list clk register ring_clk ring_register]
+  foreach {clock kind} $groups {
+    set late $::tech_clock_plan($kind)
+    set_clock_latency -max $late [get_clocks $clock]
+    set_clock_latency -min [expr {$late * $early_ratio}] [get_clocks $clock]
+    set_clock_transition $::tech_clock_plan(${kind}_transition) [get_clocks $clock]
+  }
+
+  set macro_pins {}
+  foreach inst [macro_instances] {
+    foreach iterm [macro_clock_pins $inst] {
+      lappend macro_pins [sta_pin $iterm]
+    }
+  }
+  set gate_pins {}
+  foreach gate [clock_gates] {
+    set pin [$gate findITerm CLK]
+    if {[clock_root $pin] eq "clk"} {
+      lappend gate_pins [sta_pin $pin]
+    }
+  }
+  set port_pins [lmap inst [port_registers 3] {sta_pin [$inst findITerm CLK]}]
+  foreach {kind pins} [list macro $macro_pins gate $gate_pins port_register $port_pins] {
+    set late $::tech_clock_plan($kind)
+    set_clock_latency -max $late $pins
+    set_clock_latency -min [expr {$late * $early_ratio}] $pins
+  }
+  puts [format "CLOCK PLAN %d macro pins at %s ps, %d gates at %s ps, %d port registers at %s ps, other registers at %s ps" \
+    [llength $macro_pins] $::tech_clock_plan(macro) [llength $gate_pins] $::tech_clock_plan(gate) \
+    [llength $port_pins] $::tech_clock_plan(port_register) $::tech_clock_plan(register)]
+}
+
+# INPUT HOLD PLAN
+# Under the planned insertion, an input path shorter than the early clock of
+# the register that captures it misses hold, and the clock tree stage fills it
+# with delay cells. Each such input's -max delay grows by its shortfall at SS
+# times tech_clock_plan(input_hold_ratio), so that placement leaves room for
+# that delay. Needs the delays that read_sdc_with_margin kept.
+proc plan_input_hold {} {
+  set ratio $::tech_clock_plan(input_hold_ratio)
+  set short {}
+  dict for {name entry} $::input_max_delays {
+    set slack [get_property [get_ports $name] slack_min]
+    if {$slack ne "" && $slack < 0} {
+      dict set short $name $slack
+    }
+  }
+  # Every new delay invalidates the timing, so the slacks are read first.
+  set largest 0.0
+  dict for {name slack} $short {
+    lassign [dict get $::input_max_delays $name] clock delay
+    set pad [expr {-$slack * $ratio}]
+    set_input_delay -clock $clock -max [expr {$delay + $pad}] [get_ports $name]
+    set largest [expr {max($largest, $pad)}]
+  }
+  puts [format "CLOCK PLAN %d inputs padded for hold, at most %.1f ps" [dict size $short] $largest]
+}

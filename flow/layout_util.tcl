@@ -100,8 +100,23 @@ proc report_stage_timing {prefix stage margin} {
 }
 
 # Reads the SDC with every setup uncertainty raised by the stage margin, so
-# that timing-driven placement and repair work to the tighter clock.
+# that timing-driven placement and repair work to the tighter clock. The -max
+# input delays are kept in input_max_delays (port name to clock and value),
+# for plan_input_hold.
 proc read_sdc_with_margin {path margin} {
+  set ::input_max_delays {}
+  rename ::set_input_delay ::sdc_set_input_delay
+  proc ::set_input_delay {args} {
+    set clock [lsearch -exact $args -clock]
+    set max [lsearch -exact $args -max]
+    if {$clock >= 0 && $max >= 0} {
+      foreach port [lindex $args end] {
+        dict set ::input_max_delays [get_full_name $port] \
+          [list [lindex $args [expr {$clock + 1}]] [lindex $args [expr {$max + 1}]]]
+      }
+    }
+    sdc_set_input_delay {*}$args
+  }
   rename ::set_clock_uncertainty ::sdc_set_clock_uncertainty
   proc ::set_clock_uncertainty {args} [format {
     set setup [lsearch -exact $args -setup]
@@ -120,6 +135,8 @@ proc read_sdc_with_margin {path margin} {
   set status [catch {read_sdc $path} message]
   rename ::set_clock_uncertainty {}
   rename ::sdc_set_clock_uncertainty ::set_clock_uncertainty
+  rename ::set_input_delay {}
+  rename ::sdc_set_input_delay ::set_input_delay
   if {$status} {
     error $message
   }
@@ -239,4 +256,25 @@ proc cut_rows {box} {
         $orient HORIZONTAL [expr {$count - $east_first}] $step
     }
   }
+}
+
+# OCCUPANCY ESTIMATE
+# Global route estimate with each net's capacitance scaled by the set-up's
+# occupancy fit (tech_occupancy_fit): a base for each layer that the net's
+# guides run on and one slope on the routed neighbours per track along them.
+# The scaled SPEF is read back for timing, and its path is returned.
+proc estimate_with_occupancy {folder} {
+  file mkdir $folder
+  estimate_parasitics -global_routing -spef_file $folder/estimate.spef
+  write_guides $folder/estimate.guide
+  set dbu [[ord::get_db_block] getDefUnits]
+  set coefficients {}
+  foreach {layer pitch base} [lrange $::tech_occupancy_fit 0 end-1] {
+    lappend coefficients $layer [expr {int(round($pitch * $dbu))}] $base
+  }
+  lappend coefficients [lindex $::tech_occupancy_fit end]
+  puts [exec python3 -B flow/occupancy_rc.py scale --guides $folder/estimate.guide \
+    --estimate $folder/estimate.spef --out $folder/occupancy.spef --coefficients $coefficients]
+  read_spef $folder/occupancy.spef
+  return $folder/occupancy.spef
 }

@@ -84,6 +84,32 @@ M7 = 0.44
 M8 = 1.0
 M9 = 1.0
 
+# The layout stages' estimates foretell extraction from a copy of the kit's
+# rules with each metal's capacitance scaled by these factors, fitted so that
+# the layer medians of the placement, clock tree and global route estimates
+# meet extraction of this block's routed layout. Layers not named keep the
+# kit's values.
+[rc.forecast_scale]
+M2 = 0.82
+M3 = 0.89
+M4 = 0.92
+M5 = 0.99
+M6 = 1.06
+M7 = 1.06
+
+# The global route stage scales each net's estimate by the occupancy of its
+# guides: the sum over layers of the layer's share of the guide times its
+# base plus the slope times the routed neighbours per track there. Fitted
+# on this block's extraction (flow/occupancy_rc.py fit).
+[rc.occupancy_fit]
+M2 = 0.9450
+M3 = 1.0757
+M4 = 1.0363
+M5 = 0.9624
+M6 = 0.9017
+M7 = 0.8840
+slope = 0.0333
+
 # Share of global route length per layer, for the placement estimate.
 [rc.signal_mix]
 M2 = 0.08
@@ -97,10 +123,28 @@ M7 = 0.15
 # Setup margin in ps that each stage adds to its own repair and reports. Each
 # is the worst excess of stage slack over routed slack on the 1,000 worst
 # routed endpoints of the flow's layouts, less the 25 ps that the
-# specification allows, rounded up to 5 ps. The detailed route margin is not
-# measured yet.
+# specification allows, rounded up to 5 ps. Placement measures its excess
+# with the clock plan below. The detailed route margin is not measured yet.
 [margins]
-place = 230
-cts = 170
+place = 200
+cts = 90
 grt = 25
 drt = 5
+
+# CLOCK PLAN
+# Insertion at SS in ps that the clock tree stage gives each kind of sink,
+# late arrival, read off this block's routed tree. Placement times its ideal
+# clocks with these, and the early side is the late one times early_ratio
+# (the 5% derates of the constraints). input_hold_ratio is the delay at SS
+# that hold repair puts on an input path per ps of its hold shortfall at SS
+# under this plan.
+[clock_plan]
+register = 333
+port_register = 340
+macro = 211
+gate = 281
+ring_register = 328
+register_transition = 30
+ring_register_transition = 30
+early_ratio = 0.905
+input_hold_ratio = 5.0

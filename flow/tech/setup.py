@@ -119,6 +119,32 @@ def rules_rc(tables, level, pitch, width, occupancy):
     return resistance, capacitance, lone * 1000.0, crowded * 1000.0
 
 
+# Copy of the rules with the capacitance of each metal's own tables scaled,
+# for estimates only. Resistance tables and other metals' tables are kept.
+def scaled_rules(path, factors):
+    lines = path.read_text().split("\n")
+    level = None
+    in_table = False
+    scaled = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) >= 3 and words[0] == "Metal" and words[2] in ("OVER", "UNDER", "DIAGUNDER", "OVERUNDER"):
+            level = int(words[1])
+        elif len(words) >= 3 and words[0] == "Metal" and words[2] == "RESOVER":
+            level = None
+        if words[:1] == ["DIST"]:
+            in_table = True
+        elif words[:2] == ["END", "DIST"]:
+            in_table = False
+        elif in_table and level in factors and len(words) == 4:
+            factor = factors[level]
+            lines[index] = f"{words[0]} {float(words[1]) * factor:.6g} {float(words[2]) * factor:.6g} {words[3]}"
+            scaled += 1
+    if scaled == 0:
+        fail(f"no capacitance table of {path} was scaled")
+    return "\n".join(lines)
+
+
 def read_rc_script(path):
     layers = {}
     vias = {}
@@ -151,6 +177,20 @@ def lef_layer_geometry(path):
         if pitch and width:
             geometry[match.group(1)] = (float(pitch.group(1)), float(width.group(1)))
     return geometry
+
+
+# Track pitch of each routing layer along its preferred direction, in um.
+def lef_track_pitches(path):
+    pitches = {}
+    text = path.read_text()
+    for match in re.finditer(r"^LAYER\s+(M\d+)\s*$(.*?)^END\s+\1", text, re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
+        pitch = re.search(r"^\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;", body, re.M)
+        if direction and pitch:
+            across = pitch.group(2) if pitch.group(2) and direction.group(1) == "HORIZONTAL" else pitch.group(1)
+            pitches[match.group(1)] = float(across)
+    return pitches
 
 
 def main():
@@ -318,6 +358,17 @@ def main():
     rc_lines.append(f"set_wire_rc -clock -resistance {clock_r:.6g} -capacitance {clock_c:.6g}")
     (out / "layer_rc.tcl").write_text("\n".join(rc_lines) + "\n")
 
+    # The wire estimates of the layout stages foretell extraction from a copy
+    # of the rules whose capacitance per layer is fitted to this block's
+    # extraction. Sign-off and the flow's own extraction read the kit's rules.
+    forecast = rc["forecast_scale"]
+    for layer in forecast:
+        if layer not in layer_rc:
+            fail(f"forecast_scale names {layer}, which the set-up does not have")
+    estimate_rules = out / "estimate.rules"
+    estimate_rules.write_text(scaled_rules(platform / kit["extraction_rules"],
+                                           {int(layer[1:]): value for layer, value in forecast.items()}))
+
     with open(out / "layer_rc.csv", "w") as handle:
         handle.write("layer,lone_c,crowded_c,occupancy,r,c\n")
         for row in rc_table:
@@ -353,9 +404,24 @@ def main():
         f"set tech_slvt_pattern *_ASAP7_75t_{slvt[0]['tag']}",
         f"set tech_slvt_max_pct {slvt[0]['max_share_pct']}",
         f"set tech_layer_rc {out / 'layer_rc.tcl'}",
+        f"set tech_estimate_rules {estimate_rules}",
     ]
+    fit = rc["occupancy_fit"]
+    pitches = lef_track_pitches(platform / kit["tech_lef"])
+    terms = []
+    for layer in ("M2", "M3", "M4", "M5", "M6", "M7"):
+        if layer not in fit or layer not in pitches:
+            fail(f"occupancy_fit or the technology LEF lacks {layer}")
+        terms += [layer, f"{pitches[layer]:g}", f"{fit[layer]:g}"]
+    variables.append(f"set tech_occupancy_fit {tcl_list(terms + [str(fit['slope'])])}")
     for stage in ("place", "cts", "grt", "drt"):
         variables.append(f"set tech_setup_margin({stage}) {margins[stage]}")
+    plan = rules["clock_plan"]
+    for key in ("register", "port_register", "macro", "gate", "ring_register", "register_transition",
+                "ring_register_transition", "early_ratio", "input_hold_ratio"):
+        if key not in plan:
+            fail(f"clock_plan has no {key}")
+        variables.append(f"set tech_clock_plan({key}) {plan[key]}")
     (out / "tech_vars.tcl").write_text("\n".join(variables) + "\n")
     shutil.copyfile(Path(__file__).with_name("load.tcl"), out / "load.tcl")
     (out / "tech.tcl").write_text(f"source {out / 'tech_vars.tcl'}\nsource {out / 'load.tcl'}\n")

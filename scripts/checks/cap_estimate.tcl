@@ -3,21 +3,20 @@ set stage $::env(CHECK_STAGE)
 set spef $::env(CHECK_SPEF)
 file delete $spef
 
-# Clock nets are estimated as the clock tree stage does, on M5.
+# The estimate of the layout stages, with the router's hook that they call.
+source $::env(LAYOUT_HOOKS)
+hook_wire_estimate $tech_estimate_rules
 switch -- $stage {
-  place {
-    estimate_parasitics -placement -spef_file $spef
-  }
+  place -
   cts {
-    set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $spef
   }
   groute {
     if {![grt::have_routes]} {
       error "$layout holds no global routes"
     }
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -global_routing -spef_file $spef
+    source flow/layout_util.tcl
+    file copy -force [estimate_with_occupancy [file dirname $spef]/occupancy] $spef
   }
   default {
     error "unknown stage $stage"

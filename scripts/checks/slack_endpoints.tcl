@@ -4,21 +4,31 @@ set out_path $::env(CHECK_OUT)
 file delete $out_path
 
 # CONSTRAINTS
-# Clocks are ideal at placement and propagated from the clock tree on, as the
-# SDC decides from clock_tree_built.
+# Clocks are propagated from the clock tree on, as the SDC decides from
+# clock_tree_built. Placement times as the placement stage does, with the
+# planned clock insertion and input hold delay of the technology set-up.
 if {$stage in {cts route}} {
   set ::clock_tree_built 1
 }
-if {$stage eq "cts"} {
-  set_wire_rc -clock -layer M5
+if {$stage eq "place"} {
+  source flow/layout_util.tcl
+  source flow/cts_util.tcl
+  read_sdc_with_margin $::env(CHECK_SDC) 0
+} else {
+  read_sdc $::env(CHECK_SDC)
 }
-read_sdc $::env(CHECK_SDC)
 
 # PARASITICS
 switch -- $stage {
   place -
   cts {
+    source $::env(LAYOUT_HOOKS)
+    hook_wire_estimate $tech_estimate_rules
     estimate_parasitics -placement
+    if {$stage eq "place"} {
+      plan_clock_latency
+      plan_input_hold
+    }
   }
   route {
     set spef $::env(CHECK_SPEF)
