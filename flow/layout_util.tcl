@@ -262,11 +262,20 @@ proc cut_rows {box} {
 # Global route estimate with each net's capacitance scaled by the set-up's
 # occupancy fit (tech_occupancy_fit): a base for each layer that the net's
 # guides run on and one slope on the routed neighbours per track along them.
-# The scaled SPEF is read back for timing, and its path is returned.
+# A session with several scenes writes one SPEF a scene, each read back for
+# its own corner. Returns the scaled SPEF of the last scene.
 proc estimate_with_occupancy {folder} {
   file mkdir $folder
+  foreach old [glob -nocomplain $folder/*.spef] {
+    file delete $old
+  }
   estimate_parasitics -global_routing -spef_file $folder/estimate.spef
   write_guides $folder/estimate.guide
+  set sources [lsort [glob -nocomplain $folder/estimate.spef $folder/estimate_*.spef]]
+  if {[llength $sources] == 0} {
+    error "the global route estimate wrote no SPEF in $folder"
+  }
+  set targets [lmap source $sources {file join $folder [string map {estimate occupancy} [file tail $source]]}]
   set dbu [[ord::get_db_block] getDefUnits]
   set coefficients {}
   foreach {layer pitch base} [lrange $::tech_occupancy_fit 0 end-1] {
@@ -274,7 +283,13 @@ proc estimate_with_occupancy {folder} {
   }
   lappend coefficients [lindex $::tech_occupancy_fit end]
   puts [exec python3 -B flow/occupancy_rc.py scale --guides $folder/estimate.guide \
-    --estimate $folder/estimate.spef --out $folder/occupancy.spef --coefficients $coefficients]
-  read_spef $folder/occupancy.spef
-  return $folder/occupancy.spef
+    --estimate {*}$sources --out {*}$targets --coefficients $coefficients]
+  foreach target $targets {
+    if {[regexp {occupancy_(\w+)\.spef$} $target - corner]} {
+      read_spef -corner $corner $target
+    } else {
+      read_spef $target
+    }
+  }
+  return [lindex $targets end]
 }

@@ -158,8 +158,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=["scale", "fit"])
     parser.add_argument("--guides", required=True)
-    parser.add_argument("--estimate", required=True, help="SPEF of the global route estimate")
-    parser.add_argument("--out", help="scaled SPEF (scale)")
+    parser.add_argument("--estimate", required=True, nargs="+", help="SPEF of the global route estimate, one a scene")
+    parser.add_argument("--out", nargs="+", help="scaled SPEF for each estimate (scale)")
     parser.add_argument("--coefficients", help="LAYER PITCH BASE for each layer, then the slope (scale)")
     parser.add_argument("--extracted", help="SPEF of the routed layout's extraction (fit)")
     parser.add_argument("--pitches", help="LAYER=PITCH,... in database units (fit)")
@@ -170,11 +170,12 @@ def main():
     features = occupancy(nets, gcell)
 
     if args.command == "scale":
-        if not args.out or not args.coefficients:
-            fail("scale needs --out and --coefficients")
+        if not args.out or len(args.out) != len(args.estimate) or not args.coefficients:
+            fail("scale needs --coefficients and an --out for each --estimate")
         table, slope = read_coefficients(args.coefficients)
-        count = scale_spef(args.estimate, args.out, features, table, slope, gcell)
-        print(f"OCCUPANCY {count} of {len(nets)} nets scaled by their neighbour density")
+        for source, target in zip(args.estimate, args.out):
+            count = scale_spef(source, target, features, table, slope, gcell)
+            print(f"OCCUPANCY {count} of {len(nets)} nets of {source} scaled by their neighbour density")
         return
 
     # FIT
@@ -185,7 +186,7 @@ def main():
     if not args.extracted or not args.pitches:
         fail("fit needs --extracted and --pitches")
     pitches = dict(item.split("=") for item in args.pitches.split(","))
-    estimate = spef_totals(args.estimate)
+    estimate = spef_totals(args.estimate[0])
     extracted = spef_totals(args.extracted)
     rows = []
     ratios = []
