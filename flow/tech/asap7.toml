@@ -126,8 +126,8 @@ M7 = 0.15
 # specification allows, rounded up to 5 ps. Placement measures its excess
 # with the clock plan below. The detailed route margin is not measured yet.
 [margins]
-place = 200
-cts = 90
+place = 190
+cts = 85
 grt = 25
 drt = 5
 
