@@ -61,11 +61,12 @@ Capacitance correlation
 We compare the wire capacitance that each stage estimates before routing with
 OpenRCX extraction of the routed layout:
 
-- the placement and clock tree estimates are ``estimate_parasitics
-  -placement``, and the global route one is ``estimate_parasitics
-  -global_routing``, each in a layout session with the project's per-layer RC
-  (``build/tech/layer_rc.tcl``) and clock nets on M5 as the clock tree stage
-  sets them;
+- each estimate is the one that its stage times with, in a layout session
+  that calls the same hook as the stages: the router's forecast from the
+  set-up's copy of the extraction rules (``build/tech/estimate.rules``), from
+  the placement for the placement and clock tree databases, and from the
+  global routes for the global route database, where each net is also
+  scaled by the routed occupancy along its guides (``estimate_with_occupancy``);
 - extraction uses the kit's ``rcx_patterns.rules`` on the routed DEF and
   writes SPEF with coupling, whose net totals count coupling to ground;
 - only nets with more than 20 um of routed length take part, and a net
@@ -89,7 +90,8 @@ The 1,000 worst setup endpoints come from sign-off's table at the slow corner
 the routed DEF ourselves with the extraction of ``check-cap``, the functional
 SDC and the SS libraries. Hold, recovery and gating checks are left out. At
 placement and after the clock tree, each endpoint is timed again with that
-stage's estimate. The optimism of an endpoint is its stage slack, less the
+stage's estimate, and placement with the clock plan and input hold delay of
+the technology set-up, as the placement stage times it. The optimism of an endpoint is its stage slack, less the
 stage margin from the technology set-up, less its sign-off slack. The figure
 is the worst optimism over the 1,000 endpoints, since the specification bounds
 every one of them. The median and the 99th percentile are printed as well. An
@@ -182,14 +184,20 @@ Results on the design
      - 1
      - RTL, and ``3_place.v`` alike
      - missed: ``axi_wlast`` stays unknown for the whole window
-   * - capacitance figures
-     - not run
-     - no routed layout of the flow yet
-     -
-   * - slack figures
-     - not run
-     - no routed layout of the flow or sign-off timing yet
-     -
+   * - ``cap_within10_pct_STAGE``
+     - 51.3, 52.7, 68.2 (placement, clock tree, global route)
+     - layout B of commit 5819ad5 (runs/estimate_occupancy.rst)
+     - missed
+   * - ``cap_median_err_pct_LAYER_STAGE``
+     - within 5 but M7 at placement (-5.08)
+     - layout B
+     - missed
+   * - ``slack_optimism_ps_STAGE``
+     - +0.3 at placement, +16.9 after the clock tree
+     - layout B (built with margins of 200 and 90 ps, judged with the
+       set-up's 190 and 85 ps), own timing of the check's extraction
+       (runs/stage_margins.rst)
+     - met
 
 ``axi_wlast`` leaves the write data register slice together with the data
 word, which has no reset, so it is unknown until the first write beat. The

@@ -1139,31 +1139,109 @@ repair alone.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage adds a fixed setup margin for what it cannot yet see:
+Each layout stage repairs and reports setup against a fixed margin on top of
+the 35 ps uncertainty, for what it cannot see yet. On the 1,000 worst
+sign-off endpoints, the slack after placement or after the clock tree, less
+that stage's margin, may be at most 25 ps better than at sign-off. Every
+endpoint counts, so a margin is the largest excess of stage slack over
+sign-off slack on those endpoints, less 25 ps, rounded up to 5 ps.
+
+Placement has ideal clocks, and we first model what can be known before the
+tree. The technology set-up gives the insertion that the clock tree stage
+builds at SS for registers (333 ps), port registers (340 ps), macro clock
+pins (211 ps), clock gates (281 ps) and ring registers (328 ps), with a
+30 ps clock slew. Placement times each sink with its late insertion for
+launch and 0.905 of it for capture, the spread of the 5% derates. An input
+whose hold falls short under these insertions gets five times the shortfall
+added to its setup input delay, for the delay cells that hold repair will
+put on it.
+
+The excess at placement breaks down as follows on the 1,000 worst routed
+endpoints of layout A, timed with ideal clocks and no model by the router on
+the flow's own extraction (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Median
+     - 99th percentile
+     - Worst
+     - Modelled
+   * - ideal clocks against the built tree (OCV, macro branch, gates, port
+       branch)
+     - 31.4
+     - 43.6
+     - 130.0
+     - yes, by the insertion of each sink kind
+   * - clock slew at the sinks
+     - -7.3
+     - 1.2
+     - 10.9
+     - yes, 30 ps
+   * - wire RC, the placement estimate by layer values against extraction on
+       the routed cells
+     - 0.4
+     - 91.0
+     - 151.5
+     - in part, by the estimate from the extraction rules
+   * - later cells and sizes: hold delay from the clock tree and global route
+       stages, repair
+     - 58.1
+     - 217.8
+     - 222.6
+     - hold delay on input paths only
+   * - total
+     - 97.2
+     - 245.5
+     - 251.0
+     -
+
+The slew row comes from the trial layout of the flow before this plan
+(fix2), timed with ideal clocks with and without a 29 ps clock slew.
+
+What the model leaves sets the margins. The excess below is the slack
+check's own timing of its extraction, which met sign-off's table to 0.1 ps
+on an earlier layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Largest excess, fix2 / A / B (ps)
      - Margin (ps)
-     - Covers
-   * - synthesis
-     - 100
-     - placement, wires and clock tree
+     - What sets it
    * - placement
-     - 50
-     - local clock skew (about 30 ps) and routing detours (about 20 ps)
+     - 117 / 211 / 190
+     - 190
+     - hold delay that the clock tree stage puts on paths into the AXI
+       register slices (``u_w_slice``, ``u_aw_slice``, ``u_ar_slice``), when
+       the port branch ends after the mean register (A), and the enables of
+       the bank pair clock gates (``u_banks.g_pair[*].u_gate``), whose clock
+       comes up to 90 ps before the planned gate insertion (B)
    * - clock tree
+     - 106 / 81 / 102
+     - 85
+     - hold delay that the global route stage adds, and the spill and bank
+       registers whose routes detour through the bank channels
+   * - global route
+     - not measured
      - 25
-     - routing detours and coupling
-   * - routing and sign-off
-     - 0
      -
+   * - detailed route
+     - not measured
+     - 5
+     - the flow's extraction against sign-off's
 
-At the 1,000 worst sign-off endpoints, the slack after placement or clock tree,
-with that stage's margin, may be at most 25 ps better than at sign-off. Hold is
-repaired after the clock tree with a 10 ps margin at FF. SLVT cells are at most
-35% of instances.
+Layouts fix2 and A were built with earlier margins and plans, and the
+figures of fix2 are against its own insertions. Layout B was built with
+margins of 200 and 90 ps and this plan. With the margins above, its worst
+optimism is +0.3 ps at placement and +16.9 ps after the clock tree, and
+that of layout A +20.9 ps and -4.4 ps (runs/stage_margins.rst). The former
+margins were 230 and 170 ps.
+
+Hold is repaired after the clock tree with a 10 ps margin at FF. SLVT cells
+are at most 35% of instances.
 
 Power and IR drop
 -----------------

@@ -31,3 +31,5 @@ floorplan_taps,18da04d with the stand-in netlist of the failover trial,floorplan
 failover_layout_a,18da04d (floorplan fix, before the flow split) with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),179.9,0.0,9.0,0,0,38679,134243
 failover_layout_b,e79c4b9 with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),207.4,0.0,4.4,0,0,38619,131749
 synth_failover_jobs,7c5e728,synthesis (estimate of the layout; one thread),-136,,,,,30560,96418
+estimate_forecast_a,trial folder with the forecast of 1e61bfa but no occupancy term and margins 75 and 70 ps and a first clock plan,finish (own timing),45.3,0.0,9.6,0,0,31519,96762
+stage_margins_b,5819ad5 (trial folder),finish (own timing),149.4,0.0,9.3,0,0,31586,97045
