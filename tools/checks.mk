@@ -11,7 +11,8 @@ CHECKS_EXTRACT_TOOL := openroad
 CHECKS_SIM_TOOL := poppy
 CHECKS_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 CHECKS_TECH_VARS := build/tech/tech_vars.tcl
-CHECKS_ENV = TECH_VARS=$(CHECKS_TECH_VARS) CHECK_THREADS=$(CHECKS_THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl
+CHECKS_ENV = TECH_VARS=$(CHECKS_TECH_VARS) CHECK_THREADS=$(CHECKS_THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  BLOCK_SETTINGS=$(BLOCK_SETTINGS)
 
 # The layout folder and its stages, each overridable on the command line.
 CHECKS_LAYOUT := build/layout
