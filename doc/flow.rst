@@ -58,8 +58,10 @@ Block files
      - sign-off configuration
      - modes, macros, power sources, port budgets in shift mode
    * - optional TOML named by ``BLOCK_TECH_RULES``
-     - ``[rc]`` and ``[margins]`` tables in the form of the set-up's rules
-     - the block's own layer RC fit and stage margins
+     - ``[rc]``, ``[margins]`` and ``[clock_plan]`` tables in the form of the
+       set-up's rules
+     - the block's own layer RC and estimate fits, stage margins and clock
+       plan
 
 The block's protocol models (``block/model.mk``) and its testbench sit
 beside these files but are not part of the flow.
@@ -104,7 +106,7 @@ The make include sets these variables:
      - sign-off configuration and its level name
      - ``signoff/rdc.toml``, ``rdc``
    * - ``BLOCK_TECH_RULES``
-     - the block's own layer RC and margins
+     - the block's own layer RC, estimate fits, margins and clock plan
      - empty
 
 The Tcl settings, which every stage sources first:
@@ -349,13 +351,20 @@ estimated signal wire and take the crowded value.
      - 0.148
      - 0.0190
 
-The set-up writes the same table to ``build/tech/layer_rc.csv``. On this
-block the global route estimate meets the layer bound, while placement and
-clock tree estimates miss it on M3, M6 and M7, and no stage reaches 90% of
-nets within 10%. The spread of capacitance per um between nets on one layer
-(0.12 to 0.24 fF/um, 5th to 95th percentile) comes from coupling, which no
-estimate before routing sees. *Calibration of the layer RC and the stage
-margins* in ``runs/`` gives the figures.
+The set-up writes the same table to ``build/tech/layer_rc.csv``. The tree
+builder and the repair steps use these values. The stage estimates instead
+foretell extraction from ``build/tech/estimate.rules``, the kit's rules with
+each metal's capacitance scaled by ``[rc.forecast_scale]``, through a hook
+of the router, and the global route stage also scales each net by the routed
+occupancy along its guides (``[rc.occupancy_fit]``, ``flow/occupancy_rc.py``).
+On this block that puts 51%, 53% and 68% of nets over 20 um within 10% at
+placement, clock tree and global route, with every layer median within 5%
+but M7 at placement (-5.1%). No stage reaches 90%: the spread of capacitance
+per um between nets on one layer (0.12 to 0.24 fF/um, 5th to 95th
+percentile) comes from the coupling to each net's own neighbours, which no
+estimate before routing sees. The records *Wire estimates from the
+extraction rules* and *Global route estimate scaled by routed occupancy* in
+``runs/`` give the figures.
 
 Stage margins
 -------------
@@ -368,31 +377,15 @@ the 1,000 worst sign-off endpoints, so a margin is set by the worst one::
    excess = stage slack - sign-off slack        (per endpoint, margin left out)
    margin = worst excess - 25 ps, rounded up to 5 ps
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Margin (ps)
-     - Worst excess on this block (ps)
-   * - placement
-     - 230
-     - 254.7
-   * - clock tree
-     - 170
-     - 194.1
-   * - global route
-     - 25
-     - 47.3
-   * - detailed route
-     - 5
-     - not measured
-
-The excess was measured on the first route and the finished layout of the
-calibration run, at SS with the functional constraints. Placement has ideal
-clocks, so the early clocks of the macro branch and of gates cost it most of
-its excess. After the clock tree the worst endpoints are registers whose
-routes detour through the bank channels. The specification's margins of 50
-and 25 ps were the plan before this measurement.
+Placement first models its ideal clocks with the clock plan of the set-up
+(``[clock_plan]``): the insertion that the tree builds for registers, port
+registers, macro clock pins, clock gates and the registers of other clocks,
+late for launch and 0.905 of it early, a clock slew, and the hold delay that
+short input paths will get. The margins are 190 ps at placement, 85 ps after
+the clock tree, 25 ps at global route and 5 ps after detailed routing. The
+specification derives them (Timing budgets, Stage margins), and the record
+*Stage margins from a clock plan, and the clock wire value* in ``runs/``
+gives the runs.
 
 A later block
 -------------
@@ -425,14 +418,21 @@ first estimate. From its first routed layout we refit both:
    length. No script in the project measures these yet. The calibration run
    measured the per-layer length by estimating the global route database
    once per layer with unit capacitance on that layer alone.
+#. Refit ``[rc.forecast_scale]`` so that the layer medians of all three
+   stages in ``cap_correlation.csv`` come near zero, a few per cent per round.
+   Then run ``flow/occupancy_rc.py fit`` on the global route stage's
+   ``occupancy/estimate_SS.spef``, its guides and the check's
+   ``extracted.spef``, and put what it prints into ``[rc.occupancy_fit]``.
+#. Read the clock arrival of each kind of sink off the routed layout at SS
+   and put it into a ``[clock_plan]`` table.
 #. Run ``make check-slack``. It prints the worst optimism of each stage,
    which is the worst excess less the stage's current margin. The new margin
    is that optimism plus the current margin, less 25 ps, rounded up to 5 ps.
    Put it into a ``[margins]`` table.
 #. Name the file in ``BLOCK_TECH_RULES``. The set-up then takes the block's
-   ``[rc]`` and ``[margins]`` values and refuses any other table, so the
-   kit, the corners and the cell list stay as the flow has them. Every stage
-   runs again, since the set-up's outputs changed.
+   ``[rc]``, ``[margins]`` and ``[clock_plan]`` values and refuses any other
+   table, so the kit, the corners and the cell list stay as the flow has
+   them. Every stage runs again, since the set-up's outputs changed.
 #. Build a second layout with the new values and record both correlation
    figures per layer and stage.
 

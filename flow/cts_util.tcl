@@ -280,11 +280,12 @@ proc mean_late_arrival {iterms scene} {
 # that the tree will give it at SS instead, late for launch and early for
 # capture, so that placement sees the clock's own share of OCV, the early
 # macro branch, the gates ahead of their registers and the port branch.
-# The values are the set-up's tech_clock_plan.
+# The values are the set-up's tech_clock_plan. Clocks other than the core
+# clock get other_register.
 proc plan_clock_latency {} {
   set early_ratio $::tech_clock_plan(early_ratio)
-  set groups [list clk register ring_clk ring_register]
-  foreach {clock kind} $groups {
+  foreach clock $::block_clocks {
+    set kind [expr {$clock eq $::block_clock ? "register" : "other_register"}]
     set late $::tech_clock_plan($kind)
     set_clock_latency -max $late [get_clocks $clock]
     set_clock_latency -min [expr {$late * $early_ratio}] [get_clocks $clock]
@@ -300,7 +301,7 @@ proc plan_clock_latency {} {
   set gate_pins {}
   foreach gate [clock_gates] {
     set pin [$gate findITerm CLK]
-    if {[clock_root $pin] eq "clk"} {
+    if {[clock_root $pin] eq $::block_clock} {
       lappend gate_pins [sta_pin $pin]
     }
   }

@@ -143,8 +143,8 @@ register = 333
 port_register = 340
 macro = 211
 gate = 281
-ring_register = 328
+other_register = 328              # registers of the other clocks
 register_transition = 30
-ring_register_transition = 30
+other_register_transition = 30
 early_ratio = 0.905
 input_hold_ratio = 5.0

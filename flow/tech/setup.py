@@ -208,8 +208,8 @@ def main():
     if args.block_rules:
         block_rules = tomllib.loads(Path(args.block_rules).read_text())
         for table, values in block_rules.items():
-            if table not in ("rc", "margins"):
-                fail(f"{args.block_rules} may only give [rc] and [margins], not [{table}]")
+            if table not in ("rc", "margins", "clock_plan"):
+                fail(f"{args.block_rules} may only give [rc], [margins] and [clock_plan], not [{table}]")
             for key, value in values.items():
                 if key not in rules[table]:
                     fail(f"{args.block_rules}: [{table}] has no {key}")
@@ -417,8 +417,8 @@ def main():
     for stage in ("place", "cts", "grt", "drt"):
         variables.append(f"set tech_setup_margin({stage}) {margins[stage]}")
     plan = rules["clock_plan"]
-    for key in ("register", "port_register", "macro", "gate", "ring_register", "register_transition",
-                "ring_register_transition", "early_ratio", "input_hold_ratio"):
+    for key in ("register", "port_register", "macro", "gate", "other_register", "register_transition",
+                "other_register_transition", "early_ratio", "input_hold_ratio"):
         if key not in plan:
             fail(f"clock_plan has no {key}")
         variables.append(f"set tech_clock_plan({key}) {plan[key]}")

@@ -11,6 +11,7 @@ if {$stage in {cts route}} {
   set ::clock_tree_built 1
 }
 if {$stage eq "place"} {
+  source $::env(BLOCK_SETTINGS)
   source flow/layout_util.tcl
   source flow/cts_util.tcl
   read_sdc_with_margin $::env(CHECK_SDC) 0
