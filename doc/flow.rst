@@ -357,9 +357,9 @@ foretell extraction from ``build/tech/estimate.rules``, the kit's rules with
 each metal's capacitance scaled by ``[rc.forecast_scale]``, through a hook
 of the router, and the global route stage also scales each net by the routed
 occupancy along its guides (``[rc.occupancy_fit]``, ``flow/occupancy_rc.py``).
-On this block that puts 51%, 53% and 68% of nets over 20 um within 10% at
+On this block that puts 51%, 54% and 68% of nets over 20 um within 10% at
 placement, clock tree and global route, with every layer median within 5%
-but M7 at placement (-5.1%). No stage reaches 90%: the spread of capacitance
+but M6 at placement (-5.3%, run stage_margins_c). No stage reaches 90%: the spread of capacitance
 per um between nets on one layer (0.12 to 0.24 fF/um, 5th to 95th
 percentile) comes from the coupling to each net's own neighbours, which no
 estimate before routing sees. The records *Wire estimates from the
@@ -381,7 +381,7 @@ Placement first models its ideal clocks with the clock plan of the set-up
 (``[clock_plan]``): the insertion that the tree builds for registers, port
 registers, macro clock pins, clock gates and the registers of other clocks,
 late for launch and 0.905 of it early, a clock slew, and the hold delay that
-short input paths will get. The margins are 190 ps at placement, 85 ps after
+short input paths will get. The margins are 190 ps at placement, 95 ps after
 the clock tree, 25 ps at global route and 5 ps after detailed routing. The
 specification derives them (Timing budgets, Stage margins), and the record
 *Stage margins from a clock plan, and the clock wire value* in ``runs/``
