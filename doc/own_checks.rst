@@ -185,19 +185,19 @@ Results on the design
      - RTL, and ``3_place.v`` alike
      - missed: ``axi_wlast`` stays unknown for the whole window
    * - ``cap_within10_pct_STAGE``
-     - 51.3, 52.7, 68.2 (placement, clock tree, global route)
-     - layout B of commit 5819ad5 (runs/estimate_occupancy.rst)
+     - 50.9, 54.2, 68.3 (placement, clock tree, global route)
+     - layout C of commit cdf9179 (runs/estimate_occupancy.rst)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
-     - within 5 but M7 at placement (-5.08)
-     - layout B
+     - within 5 but M6 at placement (-5.32)
+     - layout C
      - missed
    * - ``slack_optimism_ps_STAGE``
-     - +0.3 at placement, +16.9 after the clock tree
-     - layout B (built with margins of 200 and 90 ps, judged with the
-       set-up's 190 and 85 ps), own timing of the check's extraction
-       (runs/stage_margins.rst)
-     - met
+     - -32.9 at placement, +34.2 after the clock tree
+     - layout C of commit cdf9179, built and judged with margins of 190 and
+       85 ps, own timing of the check's extraction (runs/stage_margins.rst);
+       +24.2 with the set-up's 95 ps, with which no layout is built yet
+     - missed after the clock tree
 
 ``axi_wlast`` leaves the write data register slice together with the data
 word, which has no reset, so it is unknown until the first write beat. The

@@ -1208,11 +1208,11 @@ on an earlier layout:
    :header-rows: 1
 
    * - Stage
-     - Largest excess, fix2 / A / B (ps)
+     - Largest excess, fix2 / A / B / C (ps)
      - Margin (ps)
      - What sets it
    * - placement
-     - 117 / 211 / 190
+     - 117 / 211 / 190 / 157
      - 190
      - hold delay that the clock tree stage puts on paths into the AXI
        register slices (``u_w_slice``, ``u_aw_slice``, ``u_ar_slice``), when
@@ -1220,10 +1220,12 @@ on an earlier layout:
        the bank pair clock gates (``u_banks.g_pair[*].u_gate``), whose clock
        comes up to 90 ps before the planned gate insertion (B)
    * - clock tree
-     - 106 / 81 / 102
-     - 85
-     - hold delay that the global route stage adds, and the spill and bank
-       registers whose routes detour through the bank channels
+     - 106 / 81 / 102 / 119
+     - 95
+     - hold delay that the global route stage adds on paths into the AXI
+       register slices when the port branch ends after the mean register
+       (C), and the spill and bank registers whose routes detour through the
+       bank channels
    * - global route
      - not measured
      - 25
@@ -1234,11 +1236,12 @@ on an earlier layout:
      - the flow's extraction against sign-off's
 
 Layouts fix2 and A were built with earlier margins and plans, and the
-figures of fix2 are against its own insertions. Layout B was built with
-margins of 200 and 90 ps and this plan. With the margins above, its worst
-optimism is +0.3 ps at placement and +16.9 ps after the clock tree, and
-that of layout A +20.9 ps and -4.4 ps (runs/stage_margins.rst). The former
-margins were 230 and 170 ps.
+figures of fix2 are against its own insertions. Layouts B and C were built
+with this plan and margins of 200 and 90 ps (B) and 190 and 85 ps (C). With
+the margins above, the worst optimism is +0.3 ps at placement and +7.0 ps
+after the clock tree on B, -32.9 ps and +24.2 ps on C, and +20.9 ps and
+-14.4 ps on A (runs/stage_margins.rst). The former margins were 230 and
+170 ps.
 
 Hold is repaired after the clock tree with a 10 ps margin at FF. SLVT cells
 are at most 35% of instances.

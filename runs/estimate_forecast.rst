@@ -111,6 +111,16 @@ of a net's routed length), from ``cap_compare``:
      - -2.3
      - -3.3
      - -5.1
+   * - placement
+     - forecast, fitted copy
+     - C
+     - 50.9%
+     - -0.1
+     - -1.3
+     - +0.3
+     - -0.7
+     - -5.3
+     - -4.2
    * - clock tree
      - set-up values (before)
      - fix2
@@ -161,6 +171,16 @@ of a net's routed length), from ``cap_compare``:
      - +0.5
      - -1.3
      - -1.5
+   * - clock tree
+     - forecast, fitted copy
+     - C
+     - 54.2%
+     - +2.6
+     - +2.3
+     - +2.4
+     - -0.1
+     - -3.8
+     - -2.5
    * - global route
      - set-up values (before)
      - fix2
@@ -216,7 +236,9 @@ Layouts A and B were built from the synthesized netlist with the forecast
 in every stage (``make finish LAYOUT_DIR=build/layout-a LAYOUT_THREADS=3``,
 14 minutes, and the same for B), so their rows are figures of layouts that
 the fit had not seen. A had the margins and clock plan of an earlier step of
-runs/stage_margins.rst, B those of commit 5819ad5. The global route rows of
+runs/stage_margins.rst, B those of commit c2118fa. Layout C was built with
+the flow of commit cdf9179, after the split of the stages into the flow and
+the block's files, and its final margins. The global route rows of
 A and B are the forecast alone. With the occupancy term of the third attempt,
 which B's global route stage times with, the check reads 68.2% on B
 (runs/estimate_occupancy.rst).
@@ -238,7 +260,7 @@ Still missed
   18 to 20 points at placement and after the clock tree and 6 at global
   route over the layer values of the first attempt.
 - At placement M7 stays 5.1 to 5.5% under on layouts A and B, and M6 5.3%
-  under on A, just beyond the 5% bar. Raising their factors further moves
+  under on A and C, just beyond the 5% bar. Raising their factors further moves
   the global route medians of the same layers up by about as much, so we
   left them. After the clock tree M4 is at +5.0% on B.
-- The fit was made on one layout and checked on two others.
+- The fit was made on one layout and checked on three others.

@@ -108,15 +108,24 @@ Results
      - -2.4
      - -1.7
      - -2.8
+   * - with occupancy
+     - C (built with it)
+     - 68.3%
+     - +0.5
+     - +3.3
+     - +0.1
+     - -2.2
+     - -1.7
+     - -2.5
 
 On the layouts that the fit did not see, the term gains 4.3 to 4.4 points
-and keeps every layer median within 3%. From ``make check-cap`` on layout
-B::
+and keeps every layer median within 3.3%. From ``make check-cap`` on layout
+C, built with the flow of commit cdf9179::
 
-   FIGURE cap_within10_pct_place 51.34
-   FIGURE cap_within10_pct_cts 52.75
-   FIGURE cap_within10_pct_groute 68.24
-   MISS cap_median_err_pct_M7_place -5.08 beyond 5 (1023 nets)
+   FIGURE cap_within10_pct_place 50.89
+   FIGURE cap_within10_pct_cts 54.19
+   FIGURE cap_within10_pct_groute 68.33
+   MISS cap_median_err_pct_M6_place -5.32 beyond 5 (3118 nets)
 
 The fit itself printed, over 17,652 nets whose guides are longer than
 20 um::

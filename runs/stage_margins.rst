@@ -92,7 +92,7 @@ Fix
   642 inputs got up to 266.6 ps.
 - The slack check times the placed database in the same way.
 - The margins are the worst excess that the model leaves on layouts fix2,
-  A and B, less 25 ps, rounded up to 5 ps: 190 ps at placement and 85 ps
+  A, B and C, less 25 ps, rounded up to 5 ps: 190 ps at placement and 95 ps
   after the clock tree (the specification, Stage margins).
 
 The plan values were first read off fix2, then again off layout A, whose
@@ -104,13 +104,14 @@ need no hold delay. It was replaced by the shortfall model.
 Results
 -------
 
-Layout B was built with the flow of commit 5819ad5, margins of 200 and
-90 ps, from the synthesized netlist (``make finish LAYOUT_DIR=build/layout-b
+Layout B was built with the changes of commit c2118fa on the flow before
+the split of the stages, margins of 200 and 90 ps, from the synthesized netlist (``make finish LAYOUT_DIR=build/layout-b
 LAYOUT_THREADS=3``, 13 minutes). Worst optimism from ``make check-slack`` on
 the 1,000 worst routed endpoints (own timing of the check's extraction,
 since no sign-off table of the layout was at hand when the check ran). The
-rows with 190 and 85 ps take the same stage slack less the final margins;
-no layout was built with those.
+rows with other margins take the same stage slack less those margins.
+Layout C was built with the flow of commit cdf9179, after the split of the
+stages, with margins of 190 and 85 ps (12.5 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -130,27 +131,45 @@ no layout was built with those.
      - +11.9
      - -176.0
      - +164.9
-   * - B with 190 and 85 ps
+   * - B with 190 and 95 ps
      - +0.3
-     - +16.9
+     - +7.0
      - -166.0
      - +164.9
-   * - A, placed with a first plan, timed with the final plan, 190 and 85 ps
+   * - A, placed with a first plan, timed with the final plan, 190 and 95 ps
      - +20.9
-     - -4.4
+     - -14.4
      - -131.0
      - +60.7
+   * - C, 190 and 85 ps with the plan
+     - -32.9
+     - +34.2
+     - -158.3
+     - +81.2
+   * - C with 190 and 95 ps
+     - -32.9
+     - +24.2
+     - -158.3
+     - +81.2
 
-From the check on layout B::
+From the check on layout C, which missed the bound after the clock tree on
+two endpoints::
+
+   place: margin 190 ps, optimism median -158.3 ps, 99th percentile -51.8 ps, worst -32.9 ps at g_reissue[2].u_queue.out_valid$_SDFF_PP0_/D (413.8 ps at the stage, 256.7 ps at sign-off)
+   cts: margin 85 ps, optimism median -45.7 ps, 99th percentile 16.4 ps, worst 34.2 ps at u_axi.u_w_slice.out_held[7]$_DFFE_PP_/D (293.7 ps at the stage, 174.5 ps at sign-off)
+   MISS slack_optimism_ps_cts 34.2 over 25 (2 of 1000 endpoints)
+
+The clock tree margin was raised to 95 ps after it. From the check on layout B::
 
    place: margin 200 ps, optimism median -176.0 ps, 99th percentile -78.5 ps, worst -9.7 ps at u_banks.g_pair[0].u_gate.u_icg/ENA (467.1 ps at the stage, 276.8 ps at sign-off)
    cts: margin 90 ps, optimism median -89.4 ps, 99th percentile -7.0 ps, worst 11.9 ps at u_axi.u_aw_slice.out_held[48]$_DFFE_PP_/D (292.9 ps at the stage, 191.0 ps at sign-off)
    slack_compare: met
 
 The margins come from the largest excess that the plan leaves: 211 ps at
-placement on A (u_axi.u_w_slice.out_held) and 106 ps after the clock tree
-on fix2, with 190 and 102 ps on B. Layout B alone would have needed 170
-and 80 ps. The median endpoint at placement is now 24 ps optimistic before
+placement on A (u_axi.u_w_slice.out_held) and 119 ps after the clock tree
+on C (the same registers), with 190 and 102 ps on B and 157 and 119 ps on
+C. Layout B alone would have needed 170 and 80 ps. No layout has been built
+with 95 ps after the clock tree yet. The median endpoint at placement is now 24 ps optimistic before
 its margin, where it was 50 ps on fix2 without the plan, so the model reads
 the typical path right and the margin is set by a few endpoints.
 
@@ -166,11 +185,17 @@ Still open
 - The bank pair gate enables at placement: the plan gives every gate one
   insertion, and those gates clock 128 registers each from high in the
   tree.
-- The placement margin is set on A by hold delay on the AXI register
-  slices, which the clock tree stage adds when the port branch ends after
-  the mean register (341.6 ps against 334.6 ps). With the branch a little
-  before the mean, as on fix2 and B, these paths needed less hold delay.
-  The port branch depth is a setting of the clock tree stage.
+- Both margins are set by hold delay on the AXI register slices, which the
+  clock tree stage (A) and the global route stage (C) add when the port
+  branch ends after the mean register (A 341.6 ps against 334.6 ps, C
+  301.9 ps against 297.8 ps). With the branch a little before the mean, as
+  on fix2 and B, these paths needed less hold delay. Layout C carries 8,976
+  hold cells against 6,959 on B. The port branch depth is a setting of the
+  clock tree stage.
+- The register insertion of the tree moved between 298 and 335 ps from
+  layout to layout, so the plan's absolute values are good to about 35 ps.
+  Only the offsets between the kinds of sink and the OCV spread matter to
+  the slack.
 - Layout A was placed with a first plan (a fixed 160 ps on every core
   input, fix2's insertions) and margins of 75 and 70 ps, so its figures
   with the final plan re-time a placement that the final flow would not
