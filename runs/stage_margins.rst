@@ -104,13 +104,13 @@ need no hold delay. It was replaced by the shortfall model.
 Results
 -------
 
-Layout B was built with the changes of commit c2118fa on the flow before
+Layout B was built with the changes of commit c101f1a on the flow before
 the split of the stages, margins of 200 and 90 ps, from the synthesized netlist (``make finish LAYOUT_DIR=build/layout-b
 LAYOUT_THREADS=3``, 13 minutes). Worst optimism from ``make check-slack`` on
 the 1,000 worst routed endpoints (own timing of the check's extraction,
 since no sign-off table of the layout was at hand when the check ran). The
 rows with other margins take the same stage slack less those margins.
-Layout C was built with the flow of commit cdf9179, after the split of the
+Layout C was built with the flow of commit 893a44d, after the split of the
 stages, with margins of 190 and 85 ps (12.5 minutes).
 
 .. list-table::
