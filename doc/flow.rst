@@ -381,7 +381,7 @@ Placement first models its ideal clocks with the clock plan of the set-up
 (``[clock_plan]``): the insertion that the tree builds for registers, port
 registers, macro clock pins, clock gates and the registers of other clocks,
 late for launch and 0.905 of it early, a clock slew, and the hold delay that
-short input paths will get. The margins are 190 ps at placement, 95 ps after
+short input paths will get. The margins are 190 ps at placement, 105 ps after
 the clock tree, 25 ps at global route and 5 ps after detailed routing. The
 specification derives them (Timing budgets, Stage margins), and the record
 *Stage margins from a clock plan, and the clock wire value* in ``runs/``

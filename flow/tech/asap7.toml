@@ -127,7 +127,7 @@ M7 = 0.15
 # with the clock plan below. The detailed route margin is not measured yet.
 [margins]
 place = 190
-cts = 95
+cts = 105
 grt = 25
 drt = 5
 
