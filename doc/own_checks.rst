@@ -193,10 +193,10 @@ Results on the design
      - layout C
      - missed
    * - ``slack_optimism_ps_STAGE``
-     - -32.9 at placement, +34.2 after the clock tree
-     - layout C of commit 893a44d, built and judged with margins of 190 and
-       85 ps, own timing of the check's extraction (runs/stage_margins.rst);
-       +24.2 with the set-up's 95 ps, with which no layout is built yet
+     - -36.0 at placement, +33.0 after the clock tree
+     - layout D of commit 657fd8b, built and judged with margins of 190 and
+       95 ps, own timing of the check's extraction (runs/stage_margins.rst);
+       +23.0 with the set-up's 105 ps, with which no layout is built yet
      - missed after the clock tree
 
 ``axi_wlast`` leaves the write data register slice together with the data

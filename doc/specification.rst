@@ -1208,11 +1208,11 @@ on an earlier layout:
    :header-rows: 1
 
    * - Stage
-     - Largest excess, fix2 / A / B / C (ps)
+     - Largest excess, fix2 / A / B / C / D (ps)
      - Margin (ps)
      - What sets it
    * - placement
-     - 117 / 211 / 190 / 157
+     - 117 / 211 / 190 / 157 / 154
      - 190
      - hold delay that the clock tree stage puts on paths into the AXI
        register slices (``u_w_slice``, ``u_aw_slice``, ``u_ar_slice``), when
@@ -1220,12 +1220,12 @@ on an earlier layout:
        the bank pair clock gates (``u_banks.g_pair[*].u_gate``), whose clock
        comes up to 90 ps before the planned gate insertion (B)
    * - clock tree
-     - 106 / 81 / 102 / 119
-     - 95
+     - 106 / 81 / 102 / 119 / 128
+     - 105
      - hold delay that the global route stage adds on paths into the AXI
        register slices when the port branch ends after the mean register
-       (C), and the spill and bank registers whose routes detour through the
-       bank channels
+       (C), and the bank registers whose routes detour through the bank
+       channels (D)
    * - global route
      - not measured
      - 25
@@ -1236,12 +1236,13 @@ on an earlier layout:
      - the flow's extraction against sign-off's
 
 Layouts fix2 and A were built with earlier margins and plans, and the
-figures of fix2 are against its own insertions. Layouts B and C were built
-with this plan and margins of 200 and 90 ps (B) and 190 and 85 ps (C). With
-the margins above, the worst optimism is +0.3 ps at placement and +7.0 ps
-after the clock tree on B, -32.9 ps and +24.2 ps on C, and +20.9 ps and
--14.4 ps on A (runs/stage_margins.rst). The former margins were 230 and
-170 ps.
+figures of fix2 are against its own insertions. Layouts B, C and D were
+built with this plan and margins of 200 and 90 ps (B), 190 and 85 ps (C) and
+190 and 95 ps (D). With the margins above, the worst optimism is -36.0 ps at
+placement and +23.0 ps after the clock tree on D, -32.9 ps and +14.2 ps on
+C, +0.3 ps and -3.0 ps on B, and +20.9 ps and -24.4 ps on A
+(runs/stage_margins.rst). No layout has been built with 105 ps after the
+clock tree yet. The former margins were 230 and 170 ps.
 
 Hold is repaired after the clock tree with a 10 ps margin at FF. SLVT cells
 are at most 35% of instances.

@@ -39,3 +39,4 @@ stage_margins_c,cdf9179 (trial folder),finish (own timing),61.0,0.0,9.5,0,0,3162
 estimate_forecast_a,trial folder with the forecast of 5378296 before the split of the stages but no occupancy term and margins 75 and 70 ps and a first clock plan,finish (own timing),45.3,0.0,9.6,0,0,31519,96762
 stage_margins_b,c101f1a before the split of the stages with margins 200 and 90 ps (trial folder),finish (own timing),149.4,0.0,9.3,0,0,31586,97045
 stage_margins_c,893a44d (trial folder),finish (own timing),61.0,0.0,9.5,0,0,31625,99044
+stage_margins_d,657fd8b (trial folder),finish (own timing),97.0,0.0,9.4,0,0,31625,98527

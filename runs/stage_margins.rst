@@ -32,8 +32,8 @@ against 299.5 ps (from the stage logs)::
 Cause of the large margins
 --------------------------
 
-We timed the 1,000 worst routed endpoints of layout fix2 four ways: routed
-with propagated clocks (the reference), routed with ideal clocks, routed
+We timed the 1,000 worst routed endpoints of layouts fix2 and A four ways:
+routed with propagated clocks (the reference), routed with ideal clocks, routed
 with ideal clocks and the placement estimate, and the placed database with
 ideal clocks. The differences give the parts of the placement excess
 (ps, the router's timing of the flow's own extraction):
@@ -92,8 +92,8 @@ Fix
   642 inputs got up to 266.6 ps.
 - The slack check times the placed database in the same way.
 - The margins are the worst excess that the model leaves on layouts fix2,
-  A, B and C, less 25 ps, rounded up to 5 ps: 190 ps at placement and 95 ps
-  after the clock tree (the specification, Stage margins).
+  A, B, C and D, less 25 ps, rounded up to 5 ps: 190 ps at placement and
+  105 ps after the clock tree (the specification, Stage margins).
 
 The plan values were first read off fix2, then again off layout A, whose
 tree was built with the set-up's clock value. A first input model added a
@@ -131,14 +131,14 @@ stages, with margins of 190 and 85 ps (12.5 minutes).
      - +11.9
      - -176.0
      - +164.9
-   * - B with 190 and 95 ps
+   * - B with 190 and 105 ps
      - +0.3
-     - +7.0
+     - -3.0
      - -166.0
      - +164.9
-   * - A, placed with a first plan, timed with the final plan, 190 and 95 ps
+   * - A, placed with a first plan, timed with the final plan, 190 and 105 ps
      - +20.9
-     - -14.4
+     - -24.4
      - -131.0
      - +60.7
    * - C, 190 and 85 ps with the plan
@@ -146,11 +146,21 @@ stages, with margins of 190 and 85 ps (12.5 minutes).
      - +34.2
      - -158.3
      - +81.2
-   * - C with 190 and 95 ps
+   * - C with 190 and 105 ps
      - -32.9
-     - +24.2
+     - +14.2
      - -158.3
      - +81.2
+   * - D, 190 and 95 ps with the plan
+     - -36.0
+     - +33.0
+     - -175.5
+     - +113.1
+   * - D with 190 and 105 ps
+     - -36.0
+     - +23.0
+     - -175.5
+     - +113.1
 
 From the check on layout C, which missed the bound after the clock tree on
 two endpoints::
@@ -159,18 +169,31 @@ two endpoints::
    cts: margin 85 ps, optimism median -45.7 ps, 99th percentile 16.4 ps, worst 34.2 ps at u_axi.u_w_slice.out_held[7]$_DFFE_PP_/D (293.7 ps at the stage, 174.5 ps at sign-off)
    MISS slack_optimism_ps_cts 34.2 over 25 (2 of 1000 endpoints)
 
-The clock tree margin was raised to 95 ps after it. From the check on layout B::
+The clock tree margin was raised to 95 ps after it, and layout D (commit
+657fd8b, 12.5 minutes) was built with 95 ps. It missed again, on other
+registers::
+
+   place: margin 190 ps, optimism median -175.5 ps, 99th percentile -69.2 ps, worst -36.0 ps at u_handler.u_spill_gate.u_icg/ENA (409.1 ps at the stage, 255.1 ps at sign-off)
+   cts: margin 95 ps, optimism median -90.1 ps, 99th percentile -31.0 ps, worst 33.0 ps at u_banks.g_bank[3].hit_stage1$_DFF_P_/D (355.7 ps at the stage, 227.8 ps at sign-off)
+   MISS slack_optimism_ps_cts 33.0 over 25 (2 of 1000 endpoints)
+
+The margin is now 105 ps, from D's excess of 128 ps. From the check on
+layout B::
 
    place: margin 200 ps, optimism median -176.0 ps, 99th percentile -78.5 ps, worst -9.7 ps at u_banks.g_pair[0].u_gate.u_icg/ENA (467.1 ps at the stage, 276.8 ps at sign-off)
    cts: margin 90 ps, optimism median -89.4 ps, 99th percentile -7.0 ps, worst 11.9 ps at u_axi.u_aw_slice.out_held[48]$_DFFE_PP_/D (292.9 ps at the stage, 191.0 ps at sign-off)
    slack_compare: met
 
 The margins come from the largest excess that the plan leaves: 211 ps at
-placement on A (u_axi.u_w_slice.out_held) and 119 ps after the clock tree
-on C (the same registers), with 190 and 102 ps on B and 157 and 119 ps on
-C. Layout B alone would have needed 170 and 80 ps. No layout has been built
-with 95 ps after the clock tree yet. The median endpoint at placement is now 24 ps optimistic before
-its margin, where it was 50 ps on fix2 without the plan, so the model reads
+placement on A (u_axi.u_w_slice.out_held) and 128 ps after the clock tree
+on D (u_banks.g_bank[3].hit_stage1), with 190 and 102 ps on B, 157 and 119 ps on
+C, and 154 and 128 ps on D. Layout B alone would have needed 170 and 80 ps.
+No layout has been built with 105 ps after the clock tree yet, and the
+clock tree excess moved between 81 and 128 ps from layout to layout, so the
+margin may have to rise again.
+
+The median endpoint at placement is now 24 ps optimistic before its margin
+on B, where it was 50 ps on fix2 without the plan, so the model reads
 the typical path right and the margin is set by a few endpoints.
 
 Layout B's tree came out at 312 ps for the registers, 186 ps for the macros
