@@ -186,7 +186,7 @@ Results on the design
      - missed: ``axi_wlast`` stays unknown for the whole window
    * - ``cap_within10_pct_STAGE``
      - 50.9, 54.2, 68.3 (placement, clock tree, global route)
-     - layout C of commit 893a44d (runs/estimate_occupancy.rst)
+     - layout C of commit 81d6100 (runs/estimate_occupancy.rst)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
      - within 5 but M6 at placement (-5.32)
@@ -194,7 +194,7 @@ Results on the design
      - missed
    * - ``slack_optimism_ps_STAGE``
      - -36.0 at placement, +33.0 after the clock tree
-     - layout D of commit 657fd8b, built and judged with margins of 190 and
+     - layout D of commit 757226f, built and judged with margins of 190 and
        95 ps, own timing of the check's extraction (runs/stage_margins.rst);
        +23.0 with the set-up's 105 ps, with which no layout is built yet
      - missed after the clock tree

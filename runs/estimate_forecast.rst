@@ -236,8 +236,8 @@ Layouts A and B were built from the synthesized netlist with the forecast
 in every stage (``make finish LAYOUT_DIR=build/layout-a LAYOUT_THREADS=3``,
 14 minutes, and the same for B), so their rows are figures of layouts that
 the fit had not seen. A had the margins and clock plan of an earlier step of
-runs/stage_margins.rst, B those of commit c101f1a. Layout C was built with
-the flow of commit 893a44d, after the split of the stages into the flow and
+runs/stage_margins.rst, B those of commit dd1997c. Layout C was built with
+the flow of commit 81d6100, after the split of the stages into the flow and
 the block's files, and its final margins. The global route rows of
 A and B are the forecast alone. With the occupancy term of the third attempt,
 which B's global route stage times with, the check reads 68.2% on B
@@ -263,4 +263,6 @@ Still missed
   under on A and C, just beyond the 5% bar. Raising their factors further moves
   the global route medians of the same layers up by about as much, so we
   left them. After the clock tree M4 is at +5.0% on B.
-- The fit was made on one layout and checked on three others.
+- The fit was made on one layout and checked on three others, all of the
+  netlist of the first RTL freeze. The RTL and outline of the second freeze
+  have not been laid out with it.

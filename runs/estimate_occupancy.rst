@@ -120,7 +120,7 @@ Results
 
 On the layouts that the fit did not see, the term gains 4.3 to 4.4 points
 and keeps every layer median within 3.3%. From ``make check-cap`` on layout
-C, built with the flow of commit 893a44d::
+C, built with the flow of commit 81d6100::
 
    FIGURE cap_within10_pct_place 50.89
    FIGURE cap_within10_pct_cts 54.19

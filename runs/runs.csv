@@ -31,12 +31,7 @@ floorplan_taps,18da04d with the stand-in netlist of the failover trial,floorplan
 failover_layout_a,18da04d (floorplan fix, before the flow split) with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),179.9,0.0,9.0,0,0,38679,134243
 failover_layout_b,e79c4b9 with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),207.4,0.0,4.4,0,0,38619,131749
 synth_failover_jobs,7c5e728,synthesis (estimate of the layout; one thread),-136,,,,,30560,96418
-estimate_forecast_a,trial folder with the forecast of 1e61bfa but no occupancy term and margins 75 and 70 ps and a first clock plan,finish (own timing),45.3,0.0,9.6,0,0,31519,96762
-stage_margins_b,5819ad5 (trial folder),finish (own timing),149.4,0.0,9.3,0,0,31586,97045
-estimate_forecast_a,trial folder with the forecast of 901b3f1 before the split of the stages but no occupancy term and margins 75 and 70 ps and a first clock plan,finish (own timing),45.3,0.0,9.6,0,0,31519,96762
-stage_margins_b,c2118fa before the split of the stages with margins 200 and 90 ps (trial folder),finish (own timing),149.4,0.0,9.3,0,0,31586,97045
-stage_margins_c,cdf9179 (trial folder),finish (own timing),61.0,0.0,9.5,0,0,31625,99044
-estimate_forecast_a,trial folder with the forecast of 5378296 before the split of the stages but no occupancy term and margins 75 and 70 ps and a first clock plan,finish (own timing),45.3,0.0,9.6,0,0,31519,96762
-stage_margins_b,c101f1a before the split of the stages with margins 200 and 90 ps (trial folder),finish (own timing),149.4,0.0,9.3,0,0,31586,97045
-stage_margins_c,893a44d (trial folder),finish (own timing),61.0,0.0,9.5,0,0,31625,99044
-stage_margins_d,657fd8b (trial folder),finish (own timing),97.0,0.0,9.4,0,0,31625,98527
+estimate_forecast_a,trial folder with the forecast of 72abb26 before the split of the stages but no occupancy term and margins 75 and 70 ps and a first clock plan,finish (own timing),45.3,0.0,9.6,0,0,31519,96762
+stage_margins_b,dd1997c before the split of the stages with margins 200 and 90 ps (trial folder),finish (own timing),149.4,0.0,9.3,0,0,31586,97045
+stage_margins_c,81d6100 (trial folder),finish (own timing),61.0,0.0,9.5,0,0,31625,99044
+stage_margins_d,757226f (trial folder),finish (own timing),97.0,0.0,9.4,0,0,31625,98527

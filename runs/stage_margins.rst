@@ -104,13 +104,13 @@ need no hold delay. It was replaced by the shortfall model.
 Results
 -------
 
-Layout B was built with the changes of commit c101f1a on the flow before
+Layout B was built with the changes of commit dd1997c on the flow before
 the split of the stages, margins of 200 and 90 ps, from the synthesized netlist (``make finish LAYOUT_DIR=build/layout-b
 LAYOUT_THREADS=3``, 13 minutes). Worst optimism from ``make check-slack`` on
 the 1,000 worst routed endpoints (own timing of the check's extraction,
 since no sign-off table of the layout was at hand when the check ran). The
 rows with other margins take the same stage slack less those margins.
-Layout C was built with the flow of commit 893a44d, after the split of the
+Layout C was built with the flow of commit 81d6100, after the split of the
 stages, with margins of 190 and 85 ps (12.5 minutes).
 
 .. list-table::
@@ -170,7 +170,7 @@ two endpoints::
    MISS slack_optimism_ps_cts 34.2 over 25 (2 of 1000 endpoints)
 
 The clock tree margin was raised to 95 ps after it, and layout D (commit
-657fd8b, 12.5 minutes) was built with 95 ps. It missed again, on other
+757226f, 12.5 minutes) was built with 95 ps. It missed again, on other
 registers::
 
    place: margin 190 ps, optimism median -175.5 ps, 99th percentile -69.2 ps, worst -36.0 ps at u_handler.u_spill_gate.u_icg/ENA (409.1 ps at the stage, 255.1 ps at sign-off)
@@ -223,6 +223,11 @@ Still open
   input, fix2's insertions) and margins of 75 and 70 ps, so its figures
   with the final plan re-time a placement that the final flow would not
   make.
+- Layouts fix2 and A to D were built from the netlist of the first RTL
+  freeze, on the outline before the failover sequencer of sixteen jobs.
+  The plan, the fits and the margins have not been measured on the RTL and
+  outline of the second freeze, and no stage of the flow as rebased onto
+  them has been run with these changes.
 - The global route and detailed route margins were not measured again.
 - Hold and the FF corner were not compared. Sign-off's own timing table was
   not read for layout B.
