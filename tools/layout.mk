@@ -96,6 +96,8 @@ views: finish gds
 	$(foreach corner,$(VIEW_CORNERS),$(call layout_stage,7_views,$(corner)) && mv $(LAYOUT_LOGS)/7_views.log $(LAYOUT_LOGS)/7_views_$(corner).log &&) true
 	cp $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).spef) $(VIEWS_DIR)/
+	cp $(BLOCK_SDC) $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(BLOCK_SHIFT_SDC) $(VIEWS_DIR)/$(TOP)_shift.sdc
 	ls -l $(VIEWS_DIR)
 
 # GDS
