@@ -419,15 +419,28 @@ specification and of the interface note.
     state read always returns the window of the connection the job is for.
 
 Rules 7, 10, 12 and 16 were the rules on which the models and the interface
-note differed. They are decided as above and the interface note now states
-them (the ACK_UNKNOWN rows under Acknowledgment ports, the discard test and the
-second job under Failover, and the post rule under Post port). Rule 18 decides
-the open point of the post port, on which the interface note judged the plane
-only at the application. Rule 9 replaces the earlier rule that a start post
-waits for the job to end, and rules 12, 19 and 20 differ from the Failover
-section of the specification, which chains from the end PSN, lets the post
-plane stop counting once the job takes its plane, and skips every busy slot in
-the walk.
+note differed. Rules 7 and 10 are now stated in the interface note (the
+ACK_UNKNOWN rows under Acknowledgment ports and the discard test under
+Failover), and the RTL follows them. Rule 18 decides the open point of the post
+port, on which the interface note judged the plane only at the application;
+note, reference model and RTL follow it. Rule 9 replaces the earlier rule that a
+start post waits for the job to end, and rule 19 is in the RTL.
+
+Two rules are not settled, and model and RTL differ on them:
+
+- Rule 12. The RTL and the interface note chain a job from the end PSN of the
+  job before, on that job's plane while it is up. When that plane drops before
+  the chained job has taken its own, the chained job starts from the base. This
+  answers the case that rule 12 was written for, but the model checks only the
+  rule that chains from the base, so the RTL's rule is not model-checked.
+- Rule 16. The RTL starts no job when a post names another plane while the
+  window is open and no job runs, and the interface note says so. A window
+  split over two planes that way is missed by the walk of the old plane, which
+  is finding FR2 of the sequencer's review and is listed as open.
+
+Rule 20 is answered differently in the RTL: a post that owes a job to a slot
+held by an ended entry sets that entry's follow bit, so the new window runs
+only once the ended entry has left.
 
 Counterexamples
 ---------------
