@@ -442,6 +442,7 @@ Checking the split
 The flow was split from the block's files by moving code, with the block's
 names turned into variables. Run flow_split built synthesis, floorplan, scan
 and placement at two threads with the split flow and with the flow before
-the split. The netlist, the floorplan, scan and placed DEF files and the feed
-points came out byte for byte the same (96,170 placed components with the
-14 macros at the same places).
+the split, and then the rest of the layout at four threads. The netlist, the
+DEF of every stage, the final netlist and the SPEF came out byte for byte
+the same (96,170 placed components with the 14 macros at the same places,
+and 176.3 ps of setup slack at SS in the finished layout).

@@ -63,7 +63,51 @@ strip of the scan outputs gave the same netlist text for both flows, and
 ``make equiv-place`` at two threads proved the split flow's placed netlist
 equal to the RTL (exit 0, 14 macros compared at their pins).
 
-Not run
--------
+Full layout
+-----------
 
-The stages after placement were not run in this comparison.
+Later both flows continued from those placements to the finished layout,
+GDS and views with ``make finish gds views LAYOUT_THREADS=4 THREADS=4``.
+Every stage database came out the same again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Before the split
+     - Split flow
+   * - ``4_cts.def`` (md5)
+     - ``1f16ead3e960...``
+     - ``1f16ead3e960...``
+   * - ``5_1_groute.def`` (md5)
+     - ``83fa4dcd22fe...``
+     - ``83fa4dcd22fe...``
+   * - ``5_2_route.def`` (md5)
+     - ``fb9c17fd7c52...``
+     - ``fb9c17fd7c52...``
+   * - ``6_eco.def`` (md5)
+     - ``4aed86bbb41a...``
+     - ``4aed86bbb41a...``
+   * - ``6_final.def`` (md5)
+     - ``97d5d498f58f...``
+     - ``97d5d498f58f...``
+   * - ``6_final.v`` (md5)
+     - ``df25cfa8fab6...``
+     - ``df25cfa8fab6...``
+   * - ``6_final_SS.spef`` (md5)
+     - ``b66fe871c67b...``
+     - ``b66fe871c67b...``
+
+From the split flow's logs::
+
+   ROUTE 0 violations after detailed routing
+   ECO 0 routing violations
+   ECO shift 0 routing violations
+   TIMING final SS setup 176.3 ps hold 18.4 ps
+   TIMING final FF setup 343.2 ps hold 9.0 ps
+
+The GDS files differ only in the dates of their library and cell records
+(all 20,381,049 records equal once those are left out). The LEF, the
+Liberty views at SS, TT and FF and the SDC views are the same file for file. Sign-off and the own checks were not run on
+this layout, since it is the same as the layout of the flow before the split
+(run signoff_flowfix ran sign-off on that flow).

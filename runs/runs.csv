@@ -25,7 +25,7 @@ failover_trial,trial copy outside the repository (16-job sequencer),placement (s
 signoff_rehearsal,3ef4a30,sign-off (whole run; electrical and stale gatesim rows failed),187.4,0.0,4.2,0,0,31279,95517
 eco_extraction,2b217aa (trial folder),sign-off parasitics slack electrical (pass),184.4,0.0,8.6,0,0,,
 signoff_record,4a45d5b (clean checkout),sign-off (whole run; slew and shift hold failed; record written),197.1,0.0,-2.8,0,0,31441,97340
-flow_split,45d0d6d against 577a7ee (both at 2 threads),place (split flow and flow before the split; identical DEF),22.4,0.0,-5.4,0,,30831,96170
+flow_split,45d0d6d against 577a7ee (2 threads to placement and 4 after),finish and views (split flow and flow before the split; same DEF at every stage),176.3,0.0,9.0,0,0,31653,
 signoff_flowfix,577a7ee (clean checkout),whole sign-off up to ir (stopped by memory),184.4,0.0,8.6,0,,,98523
 floorplan_taps,18da04d with the stand-in netlist of the failover trial,floorplan at eight fixed die sizes (no tap under a blockage),,,,,,,
 failover_layout_a,18da04d (floorplan fix, before the flow split) with the stand-in netlist of the failover trial,finish (sign-off parasitics slack electrical),179.9,0.0,9.0,0,0,38679,134243
