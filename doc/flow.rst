@@ -410,9 +410,8 @@ first estimate. From its first routed layout we refit both:
    Put the occupancies into a ``[rc.occupancy]`` table of the block's rules
    file, which replaces the flow's table whole and so lists every layer
    (M1, M8 and M9 at 1.0). Run ``make tech check-cap`` again and repeat
-   until every layer
-   median at global route is within 1%. Only the estimates are redone, not
-   the layout.
+   until every layer median at global route is within 1%. Only the
+   estimates are redone, not the layout.
 #. Refit the placement mix and detour in the same way, as shares of global
    route length per layer and the median ratio of global route to Steiner
    length. No script in the project measures these yet. The calibration run
