@@ -2,59 +2,266 @@ Integration of Triglyph-RDC
 ===========================
 
 The NIC carries eight instances of ``rdc_top``, one beside each transport
-engine. Each is a hard macro of 250 x 178 um with its ports on three edges and a
-35 x 35 um keep-out at its south-east corner for the chip's process monitor.
+engine. Each is a hard block with its ports on three edges and a 35 x 35 um
+keep-out at its south-east corner for the chip's process monitor. It runs on
+the NIC core clock at 800 MHz and has a register ring of its own at 100 MHz.
 Ports, registers and host memory layout are given in *Interface of the
-retransmit descriptor cache*. These notes cover what the chip must provide.
+retransmit descriptor cache*, and the budgets behind the figures below are
+derived in *Triglyph-RDC specification*. These notes cover what the chip must
+provide and what it can count on.
 
-Placement
----------
+Outline and placement
+---------------------
 
-- An instance may be mirrored about either axis. It must not be turned by 90
-  degrees, because its power straps and pin layers would then run the wrong
-  way.
-- In its unmirrored orientation an instance has its north edge toward its
-  transport engine, its east edge toward the planes' acknowledgment and
-  reissue logic, and its west edge toward the PCIe fabric and the ring.
-- The block uses M1 to M7 for signals and M8 and M9 for power over its whole
-  area, so no chip wire crosses it. Channels between instances carry the chip's
-  routing.
-- The abstract leaves M1 to M7 free over the keep-out, which opens on the south
-  and east edges. The process monitor is placed there and its wires enter from
-  outside the block. The block's M8 and M9 straps pass over it.
+The outline of record is fixed in ``block/rdc.tcl`` (``outline_die``).
+Coordinates below are in the block's own frame, unmirrored, with the origin
+at its south-west corner.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - outline
+     - 291.600 x 209.520 um, 61,096 um2
+   * - eight instances
+     - 488,768 um2, without channels
+   * - core
+     - 287.280 x 205.200 um, 2.160 um inside the outline on every side
+   * - keep-out
+     - x 254.440 to 289.440 um, y 2.160 to 37.160 um (35 x 35 um at the
+       south-east corner of the core)
+
+The keep-out holds no cells of the block and no block wire on M1 to M7. The
+core margin of 2.160 um between it and the outline holds no cells and no pins.
+The process monitor is placed in the keep-out, and its wires enter from outside
+the block across the south and east edges. The block's M8 and M9 power straps
+cross the keep-out at the pitches given under power, so the monitor and its
+wires must stay below M8.
+
+Note that the abstract does not show the keep-out yet. ``flow/7_views.tcl``
+writes it with one obstruction a layer over the whole outline, M1 to M9
+included, so a router that reads it will not enter the keep-out. This is open.
+The views stage must cut the keep-out out of the M1 to M7 obstructions before
+the abstract can be used to route the monitor.
+
+Orientation rules:
+
+- An instance may be mirrored about either axis, or both (R0, MX, MY and
+  R180).
+- It must never be turned by 90 degrees. Its power straps and pin layers
+  would then run the wrong way, since the east and west pins are on M4
+  (horizontal) and the north pins on M5 (vertical).
+- Mirroring about the x axis moves the keep-out to the north-east corner and
+  the north pins to the south edge. Mirroring about the y axis moves the
+  keep-out and the acknowledgment and reissue pins to the west.
+- In R0 an instance has its north edge toward its transport engine, its east
+  edge toward the planes' acknowledgment and reissue logic, and its west edge
+  toward the PCIe fabric and the ring.
+
+The block uses M1 to M7 for signals and M8 and M9 for power over its whole
+area, so no chip wire crosses it. Channels between instances carry the chip's
+routing.
+
+Pins
+----
+
+Pin sides and layers are set in ``block/floorplan.tcl``. The pin placer puts
+each group anywhere inside its span, at least two routing tracks apart
+(0.096 um on M4 and M5, whose pitch is 0.048 um). The exact positions are
+those of the abstract of the run of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Span along the edge (um)
+     - Layer
+     - Pins
+     - Mean pitch (um)
+   * - ``post_*``, ``plane_up``, ``scan_*``, ``clk``, ``rst_n``
+     - north
+     - x 85.800 to 205.800, 60 um each side of the core centre
+     - M5
+     - 201
+     - 0.60
+   * - ``ack*``, ``reissue*``
+     - east
+     - y 40.160 to 206.520, from 3 um above the keep-out to 3 um below the
+       north corner
+     - M4
+     - 912
+     - 0.18
+   * - ``axi_*``, ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)
+     - west
+     - y 3.000 to 112.520, below the fill staging buffers
+     - M4
+     - 772
+     - 0.14
+   * - ``VDD``, ``VSS``
+     - over the core
+     - M9 straps, see power
+     - M9
+     -
+     -
+
+The south edge has no pins. Within the west span the AXI and ring ports are
+not kept apart, so the ring's 68 pins may fall anywhere among the 704 of AXI.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Source
+     - ``func`` mode
+     - ``shift`` mode
    * - ``clk``
-     - the NIC core clock, 800 MHz, shared with the transport engines
+     - 1.25 ns (800 MHz), the NIC core clock, shared with the transport
+       engines
+     - 10 ns (100 MHz), from the tester
    * - ``ring_clk``
-     - the register ring clock, 100 MHz, from any source, timed as
-       asynchronous to ``clk``
-   * - ``rst_n``
-     - core reset, active low, asynchronous
-   * - ``ring_rst_n``
-     - ring reset, active low, asynchronous
+     - 10 ns (100 MHz), from any source, asynchronous to ``clk``
+     - 10 ns (100 MHz), from the same tester source as ``clk``
 
-Each reset must stay low for at least four cycles of its clock with the clock
-running. Either reset may be applied alone. AXI has no abort, so the fabric
-port of each instance must be reset together with its ``rst_n``. In shift mode
-the tester drives ``clk`` and ``ring_clk`` from one source at 100 MHz.
+Both modes take a setup uncertainty of 35 ps and a hold uncertainty of 8 ps
+on both clocks, and 5% OCV on cells and wires. Arcs through the SRAM macros
+take 10% each way, since their views are typical only. The constraints are
+``constraints/rdc_func.sdc`` and ``constraints/rdc_shift.sdc``.
+
+In ``func`` mode the two clocks are timed as asynchronous. Every crossing goes
+through a two-flop synchronizer, and the buses of the handshakes are bounded
+to one core period, so the chip may take ``ring_clk`` from any source of
+100 MHz or less.
+
+In ``shift`` mode the two clock ports of an instance must be driven from one
+point. The clocks are then synchronous, and one scan chain passes from the
+ring domain to the core domain. The block brings its ``ring_clk`` tree to the
+insertion of the core tree, and it was closed with both edges arriving at the
+pins together. Any skew between the two pins of one instance therefore comes
+straight off the hold slack of the crossings in shift.
+
+The port registers of ``clk`` sit on a shallow branch with an insertion
+target of 300 ps at SS (*Triglyph-RDC specification*, section *Port branch
+insertion*). The Liberty views carry the real insertion of the run of record.
+
+Resets
+------
+
+Each reset is active low and asynchronous, and it may be asserted alone. It
+passes a two-flop synchronizer in its own domain and then acts as a
+synchronous reset. The cycles at which a domain is in reset are given in
+*Interface of the retransmit descriptor cache*, section *Clocks and resets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum pulse
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - core, ``clk``
+     - four ``clk`` cycles with ``clk`` running (5 ns at 800 MHz)
+     - slot summary, evicted-window table, port queues, miss handler, spill
+       queue and outstanding-write table, failover sequencer, reissue queues,
+       round-robin pointers, counters, job number, the core's geometry copy
+       (to its reset values), the previous ``plane_up`` sample
+     - arrays and banks, ring node and registers
+   * - ``ring_rst_n``
+     - ring node and registers, ``ring_clk``
+     - four ``ring_clk`` cycles with ``ring_clk`` running (40 ns at 100 MHz)
+     - ring node (words in flight are dropped), staged geometry, GEOMETRY
+       status, the ring side of each crossing
+     - the core and its geometry copy, the commit register
+
+The table follows *Triglyph-RDC specification*, section *Reset behaviour*.
+While the core is in reset every valid and ready output of the core is low,
+so no port offers or accepts a transfer. The first transfer on an input port
+can happen at the fourth rising edge of ``clk`` after ``rst_n`` rises. The
+ring node takes words from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises.
+
+Rules for the chip:
+
+- AXI has no abort, so the fabric port of each instance must be reset
+  together with that instance's ``rst_n``. Read data owed to the instance is
+  not awaited after its reset.
+- A ring reset alone leaves the core and its geometry in use, so traffic
+  continues. The staged registers return to their defaults.
+- A core reset alone leaves the ring working. The counters of that instance
+  read zero and STATUS bit 0 reads one until the core leaves reset.
+- A node in ring reset drops every word that reaches it. While any one
+  instance is in ring reset, no frame gets round the ring, whichever instance
+  it is for. The ring master must hold its requests until every ring reset
+  has ended, or resend those that get no response.
+
+Both reset inputs are bounded to 1.25 ns from the pin to their synchronizer
+and have no hold relation to either clock, so the chip may drive them from
+any domain.
 
 Register ring
 -------------
 
 The eight instances and the ring master form one ring, ``ring_out`` of one
-instance feeding ``ring_in`` of the next. Frames are addressed by hop count, so
-no instance needs an identity strap. A request sent with hop count ``n`` is
-taken by the instance ``n + 1`` places after the master. Every instance delays
-each word by two ``ring_clk`` cycles, so a frame returns to the master 16
-cycles after it left, plus the chip's wire delay.
+instance feeding ``ring_in`` of the next. Frames are addressed by hop count,
+so no instance needs an identity strap. A node takes a request whose hop count
+is zero and passes any other with the count lowered by one. Every node delays
+every word by exactly two ``ring_clk`` cycles (20 ns), request or response.
+
+With the instances numbered from 0 in ring order after the master:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Answers hop count
+     - Request header sampled at its ``ring_in``
+     - Response header sampled at the master's ``ring_in``
+   * - 0
+     - 0
+     - 0
+     - 16
+   * - 1
+     - 1
+     - 2
+     - 16
+   * - 2
+     - 2
+     - 4
+     - 16
+   * - 3
+     - 3
+     - 6
+     - 16
+   * - 4
+     - 4
+     - 8
+     - 16
+   * - 5
+     - 5
+     - 10
+     - 16
+   * - 6
+     - 6
+     - 12
+     - 16
+   * - 7
+     - 7
+     - 14
+     - 16
+
+The figures are ``ring_clk`` edges after instance 0 sampled the request
+header. Each node registers ``ring_in`` and drives ``ring_out`` from a flop,
+and every link must settle within one cycle, so the wires add no cycles. A
+response therefore reaches the master 16 cycles (160 ns) after its request
+entered instance 0, whichever instance answered, and responses return in the
+order of their requests. The payload follows its header one cycle later.
+A request sent with a hop count of 8 or more passes every instance and returns
+to the master still a request, with its count lowered by eight.
 
 After each core reset the core's geometry is back at its reset values, so
 software programs each instance in this order:
@@ -62,15 +269,106 @@ software programs each instance in this order:
 #. Read ID at the instance's hop count and check 0x52444301.
 #. Write RING_BASE_LO, RING_BASE_HI, CTX_BASE_LO, CTX_BASE_HI and RING_LOG2.
    These are staged in the ring domain.
-#. While the instance is idle (no connection posted since the core reset, and
-   no AXI transfer open), write 1 to GEOMETRY.
+#. While no slot of the instance is valid and no AXI transfer is open, write
+   1 to GEOMETRY. This holds from the core reset until the first post.
 #. Read GEOMETRY until bit 0 (pending) is clear. Bit 2 means the commit was
    taken. Bit 1 means it was refused because the instance was not idle, and
    the core keeps its old geometry.
 #. Only then start posting.
 
-A ring reset alone returns the staged registers to their defaults but leaves
-the core's geometry in use, so traffic continues.
+Port timing
+-----------
+
+The block was closed with the budgets below (``constraints/rdc_func.sdc``,
+*Triglyph-RDC specification*, section *Timing budgets*). An input delay is
+the time that the chip may take before the pin, and an output delay the time
+that it may take after the pin. Both count from the mean clock arrival at the
+block's registers. Minimum delays are 0, so hold at the block's inputs was
+repaired for a path with no delay outside the block. The budgets bound each
+side alone. A link between two instances, or between an instance and chip
+logic, is timed at the chip with the instances' Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Driver assumed
+     - Load assumed
+   * - ``post_*``
+     - ``clk``
+     - 450
+     - 450
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``plane_up``
+     - ``clk``
+     - 450
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``ack*``
+     - ``clk``
+     - 625
+     - 625
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``reissue*``
+     - ``clk``
+     - 560
+     - 560
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``axi_*``
+     - ``clk``
+     - 680
+     - 680
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``scan_in``, ``scan_out`` (``shift`` mode)
+     - ``clk``, 10 ns
+     - 2,500
+     - 2,500
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - every functional port (``shift`` mode)
+     - its own clock, 10 ns
+     - 2,500
+     - 2,500
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most 1,250 to the synchronizer, no hold
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``scan_in``, ``scan_out`` (``func`` mode)
+     - none
+     - at most 1,250, no hold
+     - at most 1,250, no hold
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``scan_en``
+     - held at 0 (``func``) or 1 (``shift``)
+     -
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+
+``plane_up`` is sampled on ``clk`` with that input delay, so it must come from
+flops on the NIC core clock. An asynchronous source needs a synchronizer
+outside the block. A bit that is seen high and then low is taken as a plane
+drop, so a glitch low starts a failover. All eight instances are normally
+given the same status.
 
 Host memory
 -----------
@@ -91,19 +389,144 @@ Each instance needs a ring area and a record area in host memory.
      - ``2^24 * 32`` bytes (512 MB)
 
 Both areas are indexed by the full 24-bit QPN. Only the rings and records of
-QPNs in use are touched, so only those pages need backing. Every record that can
-be fetched must read zero before the instance first uses it, since a record
-with its valid bit clear is taken as empty. Two instances may share the areas
-only if they never serve the same QPN.
+QPNs in use are touched, so only those pages need backing. Every record that
+can be fetched must read zero before the instance first uses it, since a
+record with its valid bit clear is taken as empty. Two instances may share the
+areas only if they never serve the same QPN.
 
-Plane status
-------------
+Failover rate and read latency
+------------------------------
 
-``plane_up[3:0]`` is an input on ``clk`` with a 450 ps input delay, so it must
-come from flops on the NIC core clock. An asynchronous source needs a
-synchronizer outside the block. A bit that is seen high and then low is taken
-as a plane drop. A glitch low is therefore a drop and starts a failover. All
-eight instances are normally given the same status.
+The failover goal is 1,900 descriptors per 1,000 cycles. The block reaches
+1,520 in the sign-off bench build (1,531 in the four-state simulator), so the
+goal is a listed miss (``signoff/pending``). Both figures were measured with a
+fabric that returns read data 32 cycles after the read address at one beat a
+cycle.
+
+The chip's fabric should return read data within about 68 ``clk`` cycles of
+the read address (85 ns at 800 MHz). Up to that latency the rate measured at
+32 cycles holds, because the block's read paths limit it rather than the
+latency. Beyond it the 16 job entries run out first, and the rate falls as
+``16 x 13 / (L + 36)`` descriptors a cycle at a read latency of ``L`` cycles
+(*Triglyph-RDC specification*, section *Read latency*). The figure of 68
+cycles is derived for the paths' full rate of two descriptors a cycle. At the
+rate reached, 1.52 a cycle, the same formula lets the latency grow to about
+100 cycles before the entries limit it. That is derived and has not been
+simulated.
+
+Every replay is checked by the testbench at read latencies of up to 64 cycles.
+Longer latencies slow the replay but were not simulated.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power at 800 MHz on the workload
+     - Of it in the macros
+   * - one instance
+     - |power_one| (estimate)
+     - 23.2 mW
+   * - eight instances
+     - |power_eight| (estimate)
+     - 185.6 mW
+
+The figures come from the workload run's activity on the routed block in the
+sign-off run of record. They are estimates, because the macros have no power
+model and are counted at their stated power (2.0 mW for each 256x128 and
+64x256 macro, 0.8 mW for each other). The eight-instance figure assumes that
+every instance runs the workload.
+
+The block's power pins are its VDD and VSS straps on M9. Its grid, from
+``block/floorplan.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD to VSS spacing (um)
+     - Pitch (um)
+     - Extent
+   * - M1, M2
+     - rails
+     - 0.018
+     -
+     - with the rows
+     - rows, cut back at the keep-out
+   * - M5
+     - vertical
+     - 0.12
+     - 0.216
+     - 10.8
+     - core, stops at the keep-out
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.288
+     - 10.8
+     - core, stops at the keep-out
+   * - M7
+     - vertical
+     - 0.544
+     - 0.64
+     - 21.6
+     - core, stops at the keep-out
+   * - M8
+     - horizontal
+     - 2.0
+     - 1.2
+     - 10.8
+     - whole core, over the keep-out too
+   * - M9
+     - vertical
+     - 2.0
+     - 1.2
+     - 21.6
+     - whole core, over the keep-out too
+
+Over each macro a grid of its own joins the macro's M4 supply bars to M8 with
+M5 straps at 2.16 um and M6 and M7 straps at 5.4 um. At the outline of record
+the M9 straps are 13 VDD straps with centres at x = 10.160 + 21.6 k um and 14
+VSS straps at x = 6.960 + 21.6 k um, the VSS strap of a pair 3.2 um west of
+its VDD strap.
+
+The static drop on each rail may be 3% in all, from the chip's supply to any
+cell. The drops of the chip grid and of the block grid add, so the 3% is
+shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From
+     - To
+     - Share
+     - Measured
+   * - block
+     - its M9 straps
+     - any cell or macro pin
+     - 2.0%
+     - |ir_vdd| on VDD, |ir_vss| on VSS
+   * - chip
+     - the chip's supply
+     - the block's M9 straps
+     - 1.0%
+     - for the chip to show
+   * - total
+     -
+     -
+     - 3%
+     -
+
+The chip must feed every M9 strap at points at most 21.6 um apart along it.
+The block's drop is measured with feed points on every strap at
+y = 12.951 + 21.6 k um (ten a strap, listed in ``signoff/rdc.toml``), and
+the drop along a strap between feed points counts in the chip's share. A
+mirrored instance has its straps and feed points mirrored with it.
 
 Scan
 ----
@@ -120,65 +543,74 @@ Scan
    * - ``scan_out[15:0]``
      - chain outputs
 
-The 16 chains are within 10% of each other in length, about 1,100 flops each
-(estimate until the first synthesis). Shift runs at 100 MHz with a 2.5 ns input
-and output budget at the pins. The chip may join the chains of the eight
-instances in series or in parallel.
+The block has 16 chains of |chain_length| flops, within 10% of each other in
+length. Shift runs at 100 MHz on both clocks from one source, as given under
+clocks, with the 2.5 ns budgets of the port timing table. The ring-domain
+flops lead the chain order, and the chain that holds them passes to the core
+domain once, through a lockup latch inside the block, so ``ring_clk`` must
+run during shift.
 
-Power
------
+Only shift is constrained as a mode. ``scan_en`` is held by case analysis in
+both modes, so no path from it is timed, and it must change only while both
+clocks are stopped.
 
-The block's power pins are its VDD and VSS straps on M9, 2.0 um wide, in
-pairs whose centres are 3.2 um apart, at a 21.6 um pitch. The chip must feed
-every strap at points at most 21.6 um apart.
-
-The static drop on each rail may be 3% in all, from the chip's supply to any
-cell. The block keeps its own drop, from its M9 straps, within 2.0%. The chip's
-grid must therefore hold its drop, from the supply to the block's M9 straps,
-within 1.0%. The block draws about 48 mW at 800 MHz (estimate, 23.2 mW of it in
-the macros).
+The chip may join the chains of the eight instances in parallel (128 chains)
+or in series, or in any grouping between. A series join from ``scan_out`` of
+one instance to ``scan_in`` of the next is timed at the chip in shift mode,
+since the clock trees of two instances are not balanced to each other. A
+lockup latch at each join, as the block uses inside, removes the hold risk.
 
 Hand-off views
 --------------
+
+``make views`` builds the views under ``build/views`` from the final database
+of the layout, after ``make gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - Files
+     - Made by
+     - Rests on estimates
    * - GDS
-     - the routed block, cells and macros merged
+     - ``6_final.gds``
+     - the final DEF merged with the cells' layout in KLayout
+       (``scripts/def_to_gds.py``)
+     - the 14 macros are empty cells, since the kit has no layout for them
    * - LEF
-     - outline, pins, M1 to M7 obstruction outside the keep-out, M8 and M9
-       power straps
+     - ``rdc_top.lef``
+     - the router's abstract of the final database, in the SS session of
+       the views stage
+     - nothing, but the keep-out is not yet open in it (see outline and
+       placement)
    * - Liberty
-     - the block's timing at the SS and FF corners of sign-off
+     - ``rdc_top_SS.lib``, ``rdc_top_TT.lib``, ``rdc_top_FF.lib``
+     - the router's timing model of the final database, one session a
+       corner, with that corner's SPEF and the ``func`` constraints less
+       their driving cell
+     - every arc through a macro, since the macros have typical-only views
+       derated by 10%. There is no view of ``shift`` mode.
    * - netlist
-     - the routed Verilog netlist
+     - ``6_final.v``
+     - the finish stage, without power pins, fill and tap cells
+     - nothing
    * - SPEF
-     - parasitics of the routed block at each extraction corner
+     - ``6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef``
+     - extraction in the finish stage with the flow's extraction rules
+     - the kit has one set of rules, so the three files hold the same
+       extraction
    * - SDC
-     - the block's constraints in ``func`` and ``shift`` modes
+     - ``rdc_top_func.sdc``, ``rdc_top_shift.sdc``
+     - copies of ``constraints/rdc_func.sdc`` and
+       ``constraints/rdc_shift.sdc``
+     - the 10% macro derate
 
-The Makefile builds them under ``build/`` from a clean checkout.
+Both SDC files source ``sdc.tcl`` of the sign-off command for the mean clock
+arrival, so a tool that reads them needs that file. The views folder also
+holds the final DEF, the constraints as the finish stage wrote them
+(``6_final.sdc``) and the constraints that each timing view was made from
+(``rdc_top_SS.sdc`` and the others).
 
-Reusing the flow
-----------------
-
-A later NIC block runs the same flow by supplying its own block files: its
-RTL and design description, its constraints by mode, a make include and
-layout settings, its floorplan script (keep-out, macro and pin placement,
-grid) and its sign-off configuration with the specification's limits. The
-technology set-up is shared and is not edited for a block:
-
-- set-up scripts that take RVT, LVT and SLVT at SS, TT and FF from the installed
-  kit at build time
-- the production cell list, which leaves out fractional-drive cells and allows
-  delay cells in hold repair alone
-- the per-layer RC
-- the fixed setup margin of each stage
-
-The set-up only removes cells and tightens limits, so the kit's decks still
-apply. The layer RC and the margins were fitted on this block, and a later
-block refits them from its own first routed layout in a rule file of its
-own. *Implementation flow* gives the files, their form and the refit.
+The flow that made them, and how a later block reuses it, is described in
+*Implementation flow*.
