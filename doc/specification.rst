@@ -986,19 +986,20 @@ Pins
    * - north
      - post, ``plane_up``, scan, ``clk``, ``rst_n``
      - 201
-     - M5, M7
+     - M5
    * - east, above the keep-out
      - acknowledgment, reissue
      - 912
-     - M4, M6
+     - M4
    * - west
      - AXI from the south corner up, ring above it, ``ring_clk``,
        ``ring_rst_n``
      - 772
-     - M4, M6
+     - M4
 
 The east edge is the tightest. Its 143 um above the keep-out give 912 pins an
-average pitch of 0.157 um, about one pin per five of the M4 and M6 tracks.
+average pitch of 0.157 um on M4. The pin placer keeps pins at least two tracks
+apart, so no second layer is needed.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
