@@ -270,8 +270,10 @@ sections while the review ran, and each finding was then answered in both.
        are read, so a post held for its copy waits most of the job. A
        refetched window with nothing on chip holds its ninth post needlessly.
      - medium
-     - A spill waits only while a job of the slot still needs its window. The
-       long hold of a job that waits for lane rows or for a plane is open.
+     - A spill waits only while a job of the slot still needs its window.
+       Until the job reserves its rows a spill goes on, and the job's split
+       moves past the spilled PSN, which it then reads from the ring with its
+       host part. The long hold of a job that waits for a plane is open.
      - ``test=ring_reset`` (``post_hold``, longest hold measured)
    * - FR6
      - Rows read before a drop return credits after the credits were reset,

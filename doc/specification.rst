@@ -675,18 +675,27 @@ Posts during a job
   the slot's entry that has read its state and is not dead. Dead entries take
   no post updates, and a slot has at most one entry that is neither dead nor
   free.
-- From the grant of the job's state read until the job is copied, a post to
-  the slot at count 8 would spill a descriptor that the job may still copy
-  from the banks. Such a post waits at stage 5 like a waiting miss. This covers
-  a post right behind the state read in stages 4 to 6. The entry is marked held
-  and the post re-enters on every replay, so it goes on as soon as no live
-  entry of the slot needs it, also when the job dies or is ended. A job whose
-  on-chip part is empty counts as copied from its setup, so a spill after a
+- Until the job reserves its rows, a post to the slot at count 8 goes on. When
+  the PSN it spills (``PSN - 8``) lies in the job's on-chip part, the job's
+  split moves to the PSN after it, so the spilled descriptor joins the host
+  part and is read back from the ring. The spill enters the engine's write
+  table at stage 6, before any host read of the job is issued, so that read
+  returns it. The job counts its rows again after each move and is not placed
+  while a post to its slot that went on at stage 4 is in stage 5 or 6, or
+  while its rows are being counted again. Once the job is next to be placed and
+  its rows fit, posts are held as below, so a stream of posts cannot keep the
+  job out of its lane.
+- From then until the job is copied, a post to the slot at count 8 would
+  spill a descriptor that the job may still copy from the banks. Such a post
+  waits at stage 5 like a waiting miss. The entry is marked held and the post
+  re-enters on every replay, so it goes on as soon as no live entry of the
+  slot needs it, also when the job dies or is ended. A job whose on-chip part
+  is empty counts as copied once its rows are counted, so a spill after a
   refetch with count 0 goes ahead. The hold looks only at the slot, not at the
   PSN that would be spilled, which keeps the compare out of stage 4.
-- The copy selector takes a held job first, so once the job is placed the
-  hold lasts the empty turn, the window read and the load, about 12 cycles.
-  Before the job is placed the hold lasts until the lanes have freed its rows.
+- The copy selector takes a held job first, so the hold lasts the placement,
+  the empty turn, the window read and the load, about 12 cycles, whether or
+  not the lanes were full while the job waited for its rows.
 - A spill after the copy writes a ring slot of the on-chip part, which a host
   read of the job covers only in the half of a beat that its rows do not use.
   The engine's wait mask and write order keep such a read ahead of the write

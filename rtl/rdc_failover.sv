@@ -42,7 +42,9 @@ module rdc_failover
   input  logic          s6_write,
   input  logic          s6_post_accept,
   input  logic          s6_post_down,      // the post at stage 6 owes a job
+  input  logic          s6_spill,          // the post at stage 6 spills PSN psn - 8
   input  logic [7:0]    hazard_slot,       // slot at stage 4
+  input  logic          hazard_post,       // a post leaves stage 4
   output logic          hazard,            // a job of that slot still needs its window copy
   input  logic          copy_hold,         // a post was held at stage 5 for a copy
   input  logic [7:0]    copy_hold_slot,
@@ -175,6 +177,7 @@ module rdc_failover
   logic [JOBS-1:0] restart;
   logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
   logic [JOBS-1:0] posted;        // a post was accepted for the slot since the state read
+  logic [JOBS-1:0] rows_stale;    // the split moved after the rows were counted
   logic [1:0]  end_count  [JOBS];
 
   logic       copy_candidate;      // a job waits for its window copy
@@ -431,14 +434,28 @@ module rdc_failover
   logic [3:0] setup_entry;
   logic [7:0] setup_host_rows;
   logic [2:0] setup_chip_rows;
+  logic       rows_valid;
+  logic [3:0] rows_entry;
+
+  // A job whose split moved counts its rows again in a cycle without a setup.
+  always_comb begin
+    rows_valid = setup_valid;
+    rows_entry = setup_entry;
+    for (int e = JOBS - 1; e >= 0; e--) begin
+      if (!setup_valid && rows_stale[e]) begin
+        rows_valid = 1'b1;
+        rows_entry = 4'(e);
+      end
+    end
+  end
 
   // A part of n descriptors takes (n + 1) / 2 rows of two consecutive PSNs. When n is odd the
   // low half of its first row lies before the part and is not sent.
   always_comb begin
     logic [23:0] host_span;
     logic [23:0] chip_span;
-    host_span = job_split[setup_entry] - job_from[setup_entry] + 24'd1;
-    chip_span = job_end[setup_entry] - job_split[setup_entry] + 24'd1;
+    host_span = job_split[rows_entry] - job_from[rows_entry] + 24'd1;
+    chip_span = job_end[rows_entry] - job_split[rows_entry] + 24'd1;
     setup_host_rows = 8'(host_span[23:1]);
     setup_chip_rows = 3'(chip_span[23:1]);
   end
@@ -524,7 +541,46 @@ module rdc_failover
                & ({1'b0, chip_count[place_choice]} + {3'd0, place_chip} <= 6'(QUEUE_ROWS));
   end
 
-  assign place_go = place_ready & place_fits;
+  // SPILLS BEFORE PLACEMENT
+  // A post at count 8 to the slot of a job that is not yet placed goes on and spills the job's
+  // first on-chip PSN, and the job's split moves past it, so the job reads it from the ring with
+  // its host part. The job is not placed while such a post is between stages 5 and 6 or its rows
+  // are counted again, and posts are held once the job is next to be placed and fits.
+  logic       pass_valid [2];
+  logic [7:0] pass_slot  [2];
+  logic       place_block;
+  logic [23:0] spill_psn;
+  logic [JOBS-1:0] split_move;
+  logic [JOBS-1:0] before_place;  // the job's rows are not yet reserved
+
+  assign place_block = rows_stale[place_entry]
+                     | (pass_valid[0] & (pass_slot[0] == job_slot[place_entry]))
+                     | (pass_valid[1] & (pass_slot[1] == job_slot[place_entry]));
+  assign place_go = place_ready & place_fits & ~place_block;
+  assign spill_psn = s6_op.psn - 24'd8;
+
+  always_comb begin
+    for (int e = 0; e < JOBS; e++) begin
+      before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE))
+                        & ~(placing & (place_entry == 4'(e)))
+                        & ~(place_ready & place_fits & (place_entry == 4'(e)));
+      split_move[e] = s6_valid & s6_post_accept & s6_spill & (job_slot[e] == s6_slot) & ~dead[e]
+                      & ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE))
+                      & ((spill_psn - job_split[e]) < (job_end[e] - job_split[e]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_valid[0] <= 1'b0;
+      pass_valid[1] <= 1'b0;
+    end else begin
+      pass_valid[0] <= hazard_post & ~hazard;
+      pass_valid[1] <= pass_valid[0];
+    end
+    pass_slot[0] <= hazard_slot;
+    pass_slot[1] <= pass_slot[0];
+  end
 
   // HOST READ ISSUE
   // Bursts go out in placement order. Each returning beat finds its lane and row in the burst queue.
@@ -1323,6 +1379,7 @@ module rdc_failover
       for (int e = 0; e < JOBS; e++) begin
         phase[e] <= PHASE_FREE;
         restart[e] <= 1'b0;
+        rows_stale[e] <= 1'b0;
       end
       order_write <= '0;
       order_result <= '0;
@@ -1381,16 +1438,28 @@ module rdc_failover
         follow[result_entry] <= 1'b0;
         rebased[result_entry] <= 1'b0;
         posted[result_entry] <= 1'b0;
+        rows_stale[result_entry] <= 1'b0;
       end
 
       // setup
       if (setup_valid) begin
         phase[setup_entry] <= PHASE_PLACE;
-        host_rows[setup_entry] <= setup_host_rows;
-        chip_rows[setup_entry] <= setup_chip_rows;
+      end
+      if (rows_valid) begin
+        host_rows[rows_entry] <= setup_host_rows;
+        chip_rows[rows_entry] <= setup_chip_rows;
+        rows_stale[rows_entry] <= 1'b0;
         if (setup_chip_rows == 3'd0) begin
-          copied[setup_entry] <= 1'b1;
-          taken[setup_entry] <= 1'b1;
+          copied[rows_entry] <= 1'b1;
+          taken[rows_entry] <= 1'b1;
+        end
+      end
+
+      // split moves
+      for (int e = 0; e < JOBS; e++) begin
+        if (split_move[e]) begin
+          job_split[e] <= spill_psn + 24'd1;
+          rows_stale[e] <= 1'b1;
         end
       end
 
@@ -1499,7 +1568,7 @@ module rdc_failover
   always_comb begin
     hazard = 1'b0;
     for (int e = 0; e < JOBS; e++) begin
-      if (phase[e] != PHASE_FREE && phase[e] != PHASE_END && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
+      if ((phase[e] == PHASE_RUN || (phase[e] == PHASE_PLACE && !before_place[e])) && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
         hazard = 1'b1;
       end
     end

@@ -350,6 +350,7 @@ module rdc_top #(
   logic [4:0]   spill_free;
   logic [7:0]   hazard_slot;
   logic         copy_hazard;
+  logic         hazard_post;
   logic         copy_hold;
   logic         bank_write;
   logic [2:0]   bank_write_bank;
@@ -404,6 +405,7 @@ module rdc_top #(
     .bank_buffer_used         (bank_buffer_used),
     .spill_free               (spill_free),
     .hazard_slot              (hazard_slot),
+    .hazard_post              (hazard_post),
     .copy_hazard              (copy_hazard),
     .copy_hold                (copy_hold),
     .bank_write               (bank_write),
@@ -620,7 +622,9 @@ module rdc_top #(
     .s6_write          (s6_write),
     .s6_post_accept    (s6_post_accept),
     .s6_post_down      (s6_post_down),
+    .s6_spill          (spill_request),
     .hazard_slot       (hazard_slot),
+    .hazard_post       (hazard_post),
     .hazard            (copy_hazard),
     .copy_hold         (copy_hold),
     .copy_hold_slot    (s5_slot),

@@ -44,6 +44,7 @@ module rdc_window_state
   input  logic [1:0]    bank_buffer_used [8],
   input  logic [4:0]    spill_free,
   output logic [7:0]    hazard_slot,
+  output logic          hazard_post,       // the op at stage 4 is a post that moves on to stage 5
   input  logic          copy_hazard,       // a job of the slot at stage 4 still needs its window copy
   output logic          copy_hold,         // the post at stage 5 waits for that copy
 
@@ -318,6 +319,7 @@ module rdc_window_state
 
   assign s6_hold_next = (s5_op.kind == OP_POST) & hold;
   assign hazard_slot = s4_slot;
+  assign hazard_post = s4_read & (s4_op.kind == OP_POST);
   assign copy_hold = s5_valid & (s5_op.kind == OP_POST) & ~mismatch & ~overflow & spill & s5_copy_hazard;
   assign s5_live = s5_valid & ~(post_kill & (s5_op.source == SRC_POST));
   assign descriptor_entry = s5_op.entry;
