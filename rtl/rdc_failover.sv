@@ -550,7 +550,9 @@ module rdc_failover
   logic [7:0] pass_slot  [2];
   logic       place_block;
   logic [23:0] spill_psn;
-  logic [JOBS-1:0] split_move;
+  logic       move_found;
+  logic [3:0] move_entry;
+  logic       split_move;
   logic [JOBS-1:0] before_place;  // the job's rows are not yet reserved
 
   assign place_block = rows_stale[place_entry]
@@ -560,15 +562,21 @@ module rdc_failover
   assign spill_psn = s6_op.psn - 24'd8;
 
   always_comb begin
+    move_found = 1'b0;
+    move_entry = '0;
     for (int e = 0; e < JOBS; e++) begin
       before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE))
                         & ~(placing & (place_entry == 4'(e)))
                         & ~(place_ready & place_fits & (place_entry == 4'(e)));
-      split_move[e] = s6_valid & s6_post_accept & s6_spill & (job_slot[e] == s6_slot) & ~dead[e]
-                      & ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE))
-                      & ((spill_psn - job_split[e]) < (job_end[e] - job_split[e]));
+      if (slot_match[e] && !dead[e] && (phase[e] == PHASE_SETUP || phase[e] == PHASE_PLACE)) begin
+        move_found = 1'b1;
+        move_entry = 4'(e);
+      end
     end
   end
+
+  assign split_move = s6_valid & s6_post_accept & s6_spill & move_found
+                    & ((spill_psn - job_split[move_entry]) < (job_end[move_entry] - job_split[move_entry]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1455,12 +1463,10 @@ module rdc_failover
         end
       end
 
-      // split moves
-      for (int e = 0; e < JOBS; e++) begin
-        if (split_move[e]) begin
-          job_split[e] <= spill_psn + 24'd1;
-          rows_stale[e] <= 1'b1;
-        end
+      // split move
+      if (split_move) begin
+        job_split[move_entry] <= spill_psn + 24'd1;
+        rows_stale[move_entry] <= 1'b1;
       end
 
       // placement
