@@ -193,9 +193,9 @@ that the first round left open.
        its bank. The job reads 100 to 107 from the host and copies 116 in place
        of 108, so 108 is never replayed.
      - high
-     - A post that would overflow a busy slot is held from the job's state read
-       until the on-chip copy is done, rather than from the time its host
-       reads go out.
+     - Until the job reserves its rows, such a post spills and the job's split
+       moves past the spilled PSN, so the job reads 108 from the host. From
+       then on the post is held until the on-chip copy is done.
      - ``test=failover_acks``, ``test=review_cases``
    * - SR6
      - A connection opens at a random initial PSN and posts it. Its record is
