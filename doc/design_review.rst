@@ -193,9 +193,9 @@ that the first round left open.
        its bank. The job reads 100 to 107 from the host and copies 116 in place
        of 108, so 108 is never replayed.
      - high
-     - A post that would overflow a busy slot is held from the job's state read
-       until the on-chip copy is done, rather than from the time its host
-       reads go out.
+     - Until the job reserves its rows, such a post spills and the job's split
+       moves past the spilled PSN, so the job reads 108 from the host. From
+       then on the post is held until the on-chip copy is done.
      - ``test=failover_acks``, ``test=review_cases``
    * - SR6
      - A connection opens at a random initial PSN and posts it. Its record is
@@ -270,8 +270,10 @@ sections while the review ran, and each finding was then answered in both.
        are read, so a post held for its copy waits most of the job. A
        refetched window with nothing on chip holds its ninth post needlessly.
      - medium
-     - A spill waits only while a job of the slot still needs its window. The
-       long hold of a job that waits for lane rows or for a plane is open.
+     - A spill waits only while a job of the slot still needs its window.
+       Until the job reserves its rows a spill goes on, and the job's split
+       moves past the spilled PSN, which it then reads from the ring with its
+       host part. The long hold of a job that waits for a plane is open.
      - ``test=ring_reset`` (``post_hold``, longest hold measured)
    * - FR6
      - Rows read before a drop return credits after the credits were reset,
