@@ -1534,16 +1534,17 @@ Status
 
 The RTL was first frozen at commit 9091f04. The failover goal reopened it: the
 one-job sequencer of that freeze reached 150 descriptors per 1,000 cycles
-against 1,900. The RTL is frozen again at commit b93ea9a (the sequencer with 16
-jobs in flight, RTL of 0a076bd) with the testbench of the same commit. Later
+against 1,900. The RTL is frozen again at commit 45a5005 (the sequencer with 16
+jobs in flight, with the bounded post hold of 6193f5e) and the testbench of
+the same commit. Later
 RTL changes need a reason from a sign-off report, a review or a failing test,
 and their commit names it. The sequencer reaches 1,520 in the sign-off bench
 build and 1,531 in the four-state simulator (see throughput), and the goal
-stays a miss. One run, ``ring_reset``, fails its post-hold section (see
-verification).
+stays a miss.
 
 At this freeze the outline of record is 291.600 x 209.520 um, derived at 54%
-from the netlist of that RTL (96,068 cells, 15,520 um2 of standard cells) and
+from the netlist of the RTL of 0a076bd (96,068 cells, 15,520 um2 of standard
+cells), before the post-hold fix, and
 fixed in ``block/rdc.tcl``. The keep-out of 35 x 35 um sits at its south-east
 corner, and the macros, pins and power grid are those of
 ``block/floorplan.tcl``.
