@@ -120,6 +120,34 @@ if {$lockups > [llength $scan_order] / 2 - 1} {
 }
 puts "SCAN $lockups lockup latch"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. A
+# gate whose functional enable falls during shift would stop its flops and
+# break the chain, so every such gate is opened by the scan enable.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq $scan_en_net} { continue }
+  set tie ""
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      error "clock gate [$inst getName] has its test enable on [$net getName], neither $scan_enable nor a tie cell"
+    }
+    set tie [$driver getInst]
+    $iterm disconnect
+  }
+  $iterm connect $scan_en_net
+  if {$tie ne "" && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr opened
+}
+puts "SCAN $opened clock gates opened by $scan_enable"
+
 # SCAN ENABLE TREE
 # Clusters of at most 32 enable pins by location, each under its own buffer,
 # then the same again over the buffers until the port drives few enough.
