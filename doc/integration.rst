@@ -543,7 +543,7 @@ Scan
    * - ``scan_out[15:0]``
      - chain outputs
 
-The block has 16 chains of |chain_length| flops, within 10% of each other in
+The block has 16 chains of 1,781 or 1,782 flops, within 10% of each other in
 length. Shift runs at 100 MHz on both clocks from one source, as given under
 clocks, with the 2.5 ns budgets of the port timing table. The ring-domain
 flops lead the chain order, and the chain that holds them passes to the core
