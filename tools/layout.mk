@@ -60,9 +60,11 @@ cts: place
 # ROUTING
 # Detailed routing starts only from a global route without overflow and
 # with setup within GROUTE_WNS_FLOOR ps of met at SS, stage margin
-# included. The floor is the margin that routing and the ECO round have
-# been seen to win back.
-GROUTE_WNS_FLOOR ?= -60
+# included. The floor is the margin that the ECO round has been seen to win
+# back: 79 ps on a layout of the sixteen-job sequencer (-79.4 ps after
+# routing, -0.7 ps after the ECO, stage margin included), with 20 ps more
+# allowed for what routing loses against global route.
+GROUTE_WNS_FLOOR ?= -100
 groute: cts
 	$(call stamped,$(LAYOUT_DIR)/.groute.md5,$(GROUTE_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS),$(call layout_stage,5_groute,SS FF))
 	@grep -h "^TIMING" $(LAYOUT_LOGS)/5_groute.log
