@@ -115,6 +115,12 @@ lengths come from the ``SCAN chain`` lines of the scan stage log. The check
 cannot run when their sum differs from the scan flops of the netlist, since
 the two are then from different runs.
 
+The simulator clocks a register on a rising edge from an unknown clock, so a
+register behind a clock gate whose enable is unknown still shifts. The check
+therefore shows a gate that closes during shift (runs/scan_gates.rst) but not
+one whose enable only stays unknown. No structural test yet traces every clock
+gate's test enable to ``scan_en``.
+
 Reset X
 -------
 
