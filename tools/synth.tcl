@@ -32,7 +32,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATES
-set_clock_gating -auto -cells $tech_clock_gate -min_bits 4
+# Only the gates that the RTL places. With inference on, synthesis put 934
+# gates behind the RTL's own, and the clock tree stage's port branch moved
+# such an inner gate onto the port clock past the outer one, which changed
+# the AXI slices' registers (equivalence of the routed netlist failed).
+set_clock_gating -off
 
 # DESIGN
 set options {}
