@@ -77,6 +77,21 @@ puts "SCAN $flop_count flops: [join $counts {, }]"
 set first_stages [synchronizer_first_stages $order]
 puts "SCAN [dict size $first_stages] synchronizer first stages found"
 
+# The whole order may not end on a synchronizer's first stage either, so the
+# last flop that is not one moves to its end.
+if {[dict exists $first_stages [lindex $order end]]} {
+  set index [expr {$flop_count - 1}]
+  while {$index >= 0 && [dict exists $first_stages [lindex $order $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "every flop of the order is a synchronizer first stage"
+  }
+  set last [lindex $order $index]
+  set order [lreplace $order $index $index]
+  lappend order $last
+}
+
 # Cut the order into equal chains. A chain may not end on a synchronizer's
 # first stage: its end then moves on by one flop.
 set starts {}
