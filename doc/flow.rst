@@ -232,7 +232,8 @@ again only when the content of its inputs or its settings change.
        netlist, DEF and SPEF
 
 The route stage starts only from a global route without overflow and with
-setup within 60 ps of met at SS, stage margin included. ``make ci`` runs
+setup within 100 ps of met at SS, stage margin included, which is about what
+the ECO round has been seen to win back. ``make ci`` runs
 the flow through ``place`` with ``flow/check_place.tcl`` (macros fixed and
 legal, every supply pin connected, no constraint that names nothing) and
 ``block/check_floorplan.py``.
@@ -434,6 +435,21 @@ first estimate. From its first routed layout we refit both:
    them. Every stage runs again, since the set-up's outputs changed.
 #. Build a second layout with the new values and record both correlation
    figures per layer and stage.
+
+Known limits
+------------
+
+- Synthesis infers no clock gates. With inference on, it put gates behind
+  the RTL's own gates, and the clock tree stage's port branch then clocked
+  such an inner gate straight from the port clock, past the outer gate, which
+  changed the function (equivalence failed on 432 registers). The port
+  branch handles one level of gating only.
+- The scan stage opens the test enable of every clock gate whose test enable
+  is tied low (runs/scan_gates.rst), and stops on one driven from anything
+  else than the scan enable.
+- The abstract LEF covers the whole outline, keep-out included, on every
+  layer, and the Liberty views are written from the functional constraints
+  only.
 
 Checking the split
 ------------------
