@@ -1544,7 +1544,9 @@ stays a miss.
 
 At this freeze the outline of record is 291.600 x 209.520 um, derived at 54%
 from the netlist of the RTL of 0a076bd (96,068 cells, 15,520 um2 of standard
-cells), before the post-hold fix, and
-fixed in ``block/rdc.tcl``. The keep-out of 35 x 35 um sits at its south-east
-corner, and the macros, pins and power grid are those of
-``block/floorplan.tcl``.
+cells) and fixed in ``block/rdc.tcl``. That netlist had 934 clock gates that
+synthesis inferred. Synthesis has inferred none since (see *Implementation
+flow*, known limits), so the netlist of record has 16,165 um2 of standard
+cells and starts at 55.07% on the outline instead of 54%. The keep-out of
+35 x 35 um sits at its south-east corner, and the macros, pins and power grid
+are those of ``block/floorplan.tcl``.
