@@ -510,7 +510,7 @@ shared:
      - its M9 straps
      - any cell or macro pin
      - 2.0%
-     - |ir_vdd| on VDD, |ir_vss| on VSS
+     - 2.20% on VDD, 1.71% on VSS (run signoff_release; the VDD figure is over the block's 2.0% share)
    * - chip
      - the chip's supply
      - the block's M9 straps

@@ -168,46 +168,111 @@ write its inputs.
      - ``resetx/``, a valid output from a flop without reset
      - ``MISS reset_x_outputs 1: reissue0_valid``
 
+Correlation of the release run
+------------------------------
+
+Both correlation figures of the routed block of run signoff_release (commit
+da69ab2, outline of record), per layer and per stage. The estimates are the
+ones the stages time with: the forecast from the fitted extraction rules at
+placement and after the clock tree, and that forecast scaled by global-route
+occupancy at global route (runs/estimate_forecast.rst,
+runs/estimate_occupancy.rst). The reference is the extraction of the routed
+block with the kit's rules, on nets over 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets (placement, clock tree, global route)
+     - Within 10% (%)
+     - Median error (%)
+   * - all
+     - 17,708, 19,955, 20,015
+     - 50.5, 54.8, 68.5
+     - -0.62, +1.20, -0.87
+   * - M2
+     - 290, 475, 476
+     - 57.9, 58.9, 72.7
+     - +1.49, +2.01, -0.37
+   * - M3
+     - 2,878, 3,744, 3,744
+     - 59.8, 63.6, 74.7
+     - -0.19, +2.38, +2.72
+   * - M4
+     - 4,697, 5,145, 5,151
+     - 56.3, 60.3, 72.8
+     - +3.40, +3.96, -0.15
+   * - M5
+     - 4,805, 4,935, 4,941
+     - 47.2, 49.9, 61.2
+     - -2.17, +0.51, -3.13
+   * - M6
+     - 4,245, 4,602, 4,647
+     - 44.1, 46.7, 65.7
+     - -4.80, -4.18, -3.25
+   * - M7
+     - 793, 1,054, 1,056
+     - 33.8, 52.0, 70.7
+     - -1.91, +2.32, -1.29
+
+Every layer median lies within 5% at every stage. The share within 10% misses
+the bar of 90% at every stage. Three attempts are on record: the per-layer fit
+of the set-up's RC to the extraction rules (runs/calibration.rst), the
+router's forecast from a fitted copy of the rules, and the occupancy scaling
+at global route. What is left is each net's coupling to its own neighbours,
+which no estimate before routing sees.
+
+The slack correlation of the same run, on the 1,000 worst sign-off endpoints,
+with the stage margins of 190 ps (placement) and 105 ps (clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst optimism (ps)
+     - Endpoints over 25 ps
+   * - placement
+     - 137.4
+     - 17
+   * - clock tree
+     - 167.1
+     - 24
+
+Both miss the bar of 25 ps. The margins were derived on the layouts of the
+first freeze (runs/stage_margins.rst), and on this RTL the worst excess is
+larger. Refitting them on this run, as *Implementation flow* describes under
+a later block, gives 305 ps at placement and 250 ps after the clock tree,
+which no layout has been built with.
+
 Results on the design
 ---------------------
+
+Run signoff_release (commit da69ab2), on the final DEF and netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Input
      - Status
    * - ``slvt_pct``
-     - 2.65
-     - ``3_place.def``, 83,905 cells
+     - 7.33
      - met
    * - ``scan_chains_passed``
-     - 16
-     - ``3_place.v``, 24,051 scan flops in chains of 1,503 and 1,504
+     - 16 (chains of 1,781 and 1,782)
      - met
    * - ``reset_x_outputs``
-     - 1
-     - RTL, and ``3_place.v`` alike
-     - missed: ``axi_wlast`` stays unknown for the whole window
+     - 0
+     - met
    * - ``cap_within10_pct_STAGE``
-     - 50.9, 54.2, 68.3 (placement, clock tree, global route)
-     - layout C of commit 81d6100 (runs/estimate_occupancy.rst)
+     - 50.5, 54.8, 68.5 (placement, clock tree, global route)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
-     - within 5 but M6 at placement (-5.32)
-     - layout C
-     - missed
+     - within 5 on every layer and stage (largest -4.80, M6 at placement)
+     - met
    * - ``slack_optimism_ps_STAGE``
-     - -36.0 at placement, +33.0 after the clock tree
-     - layout D of commit 757226f, built and judged with margins of 190 and
-       95 ps, own timing of the check's extraction (runs/stage_margins.rst);
-       +23.0 with the set-up's 105 ps, with which no layout is built yet
-     - missed after the clock tree
-
-``axi_wlast`` leaves the write data register slice together with the data
-word, which has no reset, so it is unknown until the first write beat. The
-other 15 control outputs are known from the last cycle of each reset on.
+     - 137.4 at placement, 167.1 after the clock tree
+     - missed
 
 Trial on an own route
 ~~~~~~~~~~~~~~~~~~~~~~
