@@ -427,10 +427,10 @@ Power and IR drop
      - Power at 800 MHz on the workload
      - Of it in the macros
    * - one instance
-     - |power_one| (estimate)
+     - 79.7 mW (estimate, run signoff_release)
      - 23.2 mW
    * - eight instances
-     - |power_eight| (estimate)
+     - 638 mW (estimate, eight times one instance)
      - 185.6 mW
 
 The figures come from the workload run's activity on the routed block in the
