@@ -79,8 +79,10 @@ from a report, a review or a failing test.
 - Protocol models with several jobs in flight: six new counterexamples, each
   a rule and a test (doc/protocol_models.rst). Rules 7, 10 and 18 agree in
   model, interface note, reference model and RTL.
-- Slew at SS and shift-mode hold at FF: closed in a whole run of the fixed
-  flow (runs/signoff_flowfix.rst) and again in the release run.
+- Shift-mode hold at FF: closed in a whole run of the fixed flow
+  (runs/signoff_flowfix.rst) and again in run signoff_release (+1.5 ps).
+  Slew at SS closed in signoff_flowfix too, but fails again on the larger
+  layout (open, below).
 - Floorplan at the larger size: taps no longer fall under the macro pin
   strips (runs/floorplan_taps.rst); the outline of record is fixed as numbers
   and the placement check reports the starting utilization against it; the
