@@ -1,5 +1,10 @@
 include = "signoff/rdc.limits.toml"
 design = "design.json"
+# The block has 132,000 placed cells against about 50,000 planned, and the
+# audit session of the functional constraints at SS did not finish within
+# the command's own time-outs on it (about 48 minutes at 97,000 cells).
+# patience doubles every tool's time-out.
+patience = 2
 
 [vars]
 layout = "build/layout"
@@ -153,39 +158,41 @@ reason = "only syndrome bits 55:53 decide, so the low syndrome bits are not used
 # positions into build/layout/power_sources.toml.
 [power]
 sources.VDD = [
-  ["M9", 269.360, 12.951], ["M9", 269.360, 34.551], ["M9", 269.360, 56.151], ["M9", 269.360, 77.751],
-  ["M9", 269.360, 99.351], ["M9", 269.360, 120.951], ["M9", 269.360, 142.551], ["M9", 269.360, 164.151],
-  ["M9", 269.360, 185.751], ["M9", 269.360, 207.351], ["M9", 247.760, 12.951], ["M9", 247.760, 34.551],
-  ["M9", 247.760, 56.151], ["M9", 247.760, 77.751], ["M9", 247.760, 99.351], ["M9", 247.760, 120.951],
-  ["M9", 247.760, 142.551], ["M9", 247.760, 164.151], ["M9", 247.760, 185.751], ["M9", 247.760, 207.351],
-  ["M9", 226.160, 12.951], ["M9", 226.160, 34.551], ["M9", 226.160, 56.151], ["M9", 226.160, 77.751],
-  ["M9", 226.160, 99.351], ["M9", 226.160, 120.951], ["M9", 226.160, 142.551], ["M9", 226.160, 164.151],
-  ["M9", 226.160, 185.751], ["M9", 226.160, 207.351], ["M9", 204.560, 12.951], ["M9", 204.560, 34.551],
-  ["M9", 204.560, 56.151], ["M9", 204.560, 77.751], ["M9", 204.560, 99.351], ["M9", 204.560, 120.951],
-  ["M9", 204.560, 142.551], ["M9", 204.560, 164.151], ["M9", 204.560, 185.751], ["M9", 204.560, 207.351],
-  ["M9", 182.960, 12.951], ["M9", 182.960, 34.551], ["M9", 182.960, 56.151], ["M9", 182.960, 77.751],
-  ["M9", 182.960, 99.351], ["M9", 182.960, 120.951], ["M9", 182.960, 142.551], ["M9", 182.960, 164.151],
-  ["M9", 182.960, 185.751], ["M9", 182.960, 207.351], ["M9", 161.360, 12.951], ["M9", 161.360, 34.551],
-  ["M9", 161.360, 56.151], ["M9", 161.360, 77.751], ["M9", 161.360, 99.351], ["M9", 161.360, 120.951],
-  ["M9", 161.360, 142.551], ["M9", 161.360, 164.151], ["M9", 161.360, 185.751], ["M9", 161.360, 207.351],
-  ["M9", 139.760, 12.951], ["M9", 139.760, 34.551], ["M9", 139.760, 56.151], ["M9", 139.760, 77.751],
-  ["M9", 139.760, 99.351], ["M9", 139.760, 120.951], ["M9", 139.760, 142.551], ["M9", 139.760, 164.151],
-  ["M9", 139.760, 185.751], ["M9", 139.760, 207.351], ["M9", 118.160, 12.951], ["M9", 118.160, 34.551],
-  ["M9", 118.160, 56.151], ["M9", 118.160, 77.751], ["M9", 118.160, 99.351], ["M9", 118.160, 120.951],
-  ["M9", 118.160, 142.551], ["M9", 118.160, 164.151], ["M9", 118.160, 185.751], ["M9", 118.160, 207.351],
-  ["M9", 96.560, 12.951], ["M9", 96.560, 34.551], ["M9", 96.560, 56.151], ["M9", 96.560, 77.751],
-  ["M9", 96.560, 99.351], ["M9", 96.560, 120.951], ["M9", 96.560, 142.551], ["M9", 96.560, 164.151],
-  ["M9", 96.560, 185.751], ["M9", 96.560, 207.351], ["M9", 74.960, 12.951], ["M9", 74.960, 34.551],
-  ["M9", 74.960, 56.151], ["M9", 74.960, 77.751], ["M9", 74.960, 99.351], ["M9", 74.960, 120.951],
-  ["M9", 74.960, 142.551], ["M9", 74.960, 164.151], ["M9", 74.960, 185.751], ["M9", 74.960, 207.351],
-  ["M9", 53.360, 12.951], ["M9", 53.360, 34.551], ["M9", 53.360, 56.151], ["M9", 53.360, 77.751],
-  ["M9", 53.360, 99.351], ["M9", 53.360, 120.951], ["M9", 53.360, 142.551], ["M9", 53.360, 164.151],
-  ["M9", 53.360, 185.751], ["M9", 53.360, 207.351], ["M9", 31.760, 12.951], ["M9", 31.760, 34.551],
-  ["M9", 31.760, 56.151], ["M9", 31.760, 77.751], ["M9", 31.760, 99.351], ["M9", 31.760, 120.951],
-  ["M9", 31.760, 142.551], ["M9", 31.760, 164.151], ["M9", 31.760, 185.751], ["M9", 31.760, 207.351],
-  ["M9", 10.160, 12.951], ["M9", 10.160, 34.551], ["M9", 10.160, 56.151], ["M9", 10.160, 77.751],
-  ["M9", 10.160, 99.351], ["M9", 10.160, 120.951], ["M9", 10.160, 142.551], ["M9", 10.160, 164.151],
-  ["M9", 10.160, 185.751], ["M9", 10.160, 207.351]
+  ["M9", 290.960, 12.951], ["M9", 290.960, 34.551], ["M9", 290.960, 56.151], ["M9", 290.960, 77.751],
+  ["M9", 290.960, 99.351], ["M9", 290.960, 120.951], ["M9", 290.960, 142.551], ["M9", 290.960, 164.151],
+  ["M9", 290.960, 185.751], ["M9", 290.960, 207.351], ["M9", 269.360, 12.951], ["M9", 269.360, 34.551],
+  ["M9", 269.360, 56.151], ["M9", 269.360, 77.751], ["M9", 269.360, 99.351], ["M9", 269.360, 120.951],
+  ["M9", 269.360, 142.551], ["M9", 269.360, 164.151], ["M9", 269.360, 185.751], ["M9", 269.360, 207.351],
+  ["M9", 247.760, 12.951], ["M9", 247.760, 34.551], ["M9", 247.760, 56.151], ["M9", 247.760, 77.751],
+  ["M9", 247.760, 99.351], ["M9", 247.760, 120.951], ["M9", 247.760, 142.551], ["M9", 247.760, 164.151],
+  ["M9", 247.760, 185.751], ["M9", 247.760, 207.351], ["M9", 226.160, 12.951], ["M9", 226.160, 34.551],
+  ["M9", 226.160, 56.151], ["M9", 226.160, 77.751], ["M9", 226.160, 99.351], ["M9", 226.160, 120.951],
+  ["M9", 226.160, 142.551], ["M9", 226.160, 164.151], ["M9", 226.160, 185.751], ["M9", 226.160, 207.351],
+  ["M9", 204.560, 12.951], ["M9", 204.560, 34.551], ["M9", 204.560, 56.151], ["M9", 204.560, 77.751],
+  ["M9", 204.560, 99.351], ["M9", 204.560, 120.951], ["M9", 204.560, 142.551], ["M9", 204.560, 164.151],
+  ["M9", 204.560, 185.751], ["M9", 204.560, 207.351], ["M9", 182.960, 12.951], ["M9", 182.960, 34.551],
+  ["M9", 182.960, 56.151], ["M9", 182.960, 77.751], ["M9", 182.960, 99.351], ["M9", 182.960, 120.951],
+  ["M9", 182.960, 142.551], ["M9", 182.960, 164.151], ["M9", 182.960, 185.751], ["M9", 182.960, 207.351],
+  ["M9", 161.360, 12.951], ["M9", 161.360, 34.551], ["M9", 161.360, 56.151], ["M9", 161.360, 77.751],
+  ["M9", 161.360, 99.351], ["M9", 161.360, 120.951], ["M9", 161.360, 142.551], ["M9", 161.360, 164.151],
+  ["M9", 161.360, 185.751], ["M9", 161.360, 207.351], ["M9", 139.760, 12.951], ["M9", 139.760, 34.551],
+  ["M9", 139.760, 56.151], ["M9", 139.760, 77.751], ["M9", 139.760, 99.351], ["M9", 139.760, 120.951],
+  ["M9", 139.760, 142.551], ["M9", 139.760, 164.151], ["M9", 139.760, 185.751], ["M9", 139.760, 207.351],
+  ["M9", 118.160, 12.951], ["M9", 118.160, 34.551], ["M9", 118.160, 56.151], ["M9", 118.160, 77.751],
+  ["M9", 118.160, 99.351], ["M9", 118.160, 120.951], ["M9", 118.160, 142.551], ["M9", 118.160, 164.151],
+  ["M9", 118.160, 185.751], ["M9", 118.160, 207.351], ["M9", 96.560, 12.951], ["M9", 96.560, 34.551],
+  ["M9", 96.560, 56.151], ["M9", 96.560, 77.751], ["M9", 96.560, 99.351], ["M9", 96.560, 120.951],
+  ["M9", 96.560, 142.551], ["M9", 96.560, 164.151], ["M9", 96.560, 185.751], ["M9", 96.560, 207.351],
+  ["M9", 74.960, 12.951], ["M9", 74.960, 34.551], ["M9", 74.960, 56.151], ["M9", 74.960, 77.751],
+  ["M9", 74.960, 99.351], ["M9", 74.960, 120.951], ["M9", 74.960, 142.551], ["M9", 74.960, 164.151],
+  ["M9", 74.960, 185.751], ["M9", 74.960, 207.351], ["M9", 53.360, 12.951], ["M9", 53.360, 34.551],
+  ["M9", 53.360, 56.151], ["M9", 53.360, 77.751], ["M9", 53.360, 99.351], ["M9", 53.360, 120.951],
+  ["M9", 53.360, 142.551], ["M9", 53.360, 164.151], ["M9", 53.360, 185.751], ["M9", 53.360, 207.351],
+  ["M9", 31.760, 12.951], ["M9", 31.760, 34.551], ["M9", 31.760, 56.151], ["M9", 31.760, 77.751],
+  ["M9", 31.760, 99.351], ["M9", 31.760, 120.951], ["M9", 31.760, 142.551], ["M9", 31.760, 164.151],
+  ["M9", 31.760, 185.751], ["M9", 31.760, 207.351], ["M9", 10.160, 12.951], ["M9", 10.160, 34.551],
+  ["M9", 10.160, 56.151], ["M9", 10.160, 77.751], ["M9", 10.160, 99.351], ["M9", 10.160, 120.951],
+  ["M9", 10.160, 142.551], ["M9", 10.160, 164.151], ["M9", 10.160, 185.751], ["M9", 10.160, 207.351]
 ]
 sources.VSS = [
   ["M9", 287.760, 12.951], ["M9", 287.760, 34.551], ["M9", 287.760, 56.151], ["M9", 287.760, 77.751],
