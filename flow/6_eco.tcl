@@ -32,52 +32,81 @@ set_max_transition 288 [current_design]
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
 puts "ECO setup miss $setup_miss hold miss $hold_miss"
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
-}
 set clock_network {}
 foreach clock $block_clocks {
   set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
 }
-foreach object $clock_network {
-  $object setDoNotTouch 1
-}
 
-global_route -start_incremental
-repair_design
-if {$setup_miss} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
-}
-unset_dont_use $tech_hold_only
-repair_timing -hold -hold_margin 0
-set_dont_use $tech_hold_only
-detailed_placement
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
-    continue
+# One round: repair, legalize, take the wires off every net whose cells
+# changed or moved, and route those nets again. Returns the number of nets
+# routed again; a round that changes no cell routes nothing.
+proc eco_round {tag setup_repair} {
+  global block clock_network tech_hold_only reports
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
+  foreach object $clock_network {
+    $object setDoNotTouch 1
+  }
+  global_route -start_incremental
+  repair_design
+  if {$setup_repair} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+  }
+  unset_dont_use $tech_hold_only
+  repair_timing -hold -hold_margin 0
+  set_dont_use $tech_hold_only
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
     }
   }
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "ECO $tag [dict size $touched] nets routed again"
+  global_route -end_incremental
+  foreach object $clock_network {
+    $object setDoNotTouch 0
+  }
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $reports/6_eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  return [dict size $touched]
 }
-puts "ECO [dict size $touched] nets routed again"
-global_route -end_incremental
-foreach object $clock_network {
-  $object setDoNotTouch 0
+
+eco_round round1 $setup_miss
+
+# SLEW ROUNDS
+# The buffers that a round adds are timed on estimated wires until they are
+# routed. On the sixteen-job layout the nets into the slew buffers of the
+# bank pair capture registers came out longer than estimated, and sign-off
+# read four pins over the limit (worst 0.426 ns) after one round. Each
+# further round times the routed wires again and repairs what is over 90%
+# of the limit, up to two rounds.
+for {set round 2} {$round <= 3} {incr round} {
+  hook_extract_for_timing $::env(EXTRACTION_RULES)
+  set slew_misses [sta::max_slew_violation_count]
+  set hold_miss [expr {[sta::worst_slack -min] < 0}]
+  puts "ECO round$round before: $slew_misses slew violations at 288 ps, hold miss $hold_miss"
+  if {$slew_misses == 0 && !$hold_miss} {
+    break
+  }
+  eco_round round$round 0
 }
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 hook_check_routing $reports/6_eco_check.rpt
 puts "ECO [count_violations $reports/6_eco_check.rpt] routing violations"
