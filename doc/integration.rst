@@ -23,13 +23,13 @@ at its south-west corner.
    * - Item
      - Figure
    * - outline
-     - 291.600 x 209.520 um, 61,096 um2
+     - 294.192 x 211.680 um, 62,275 um2
    * - eight instances
-     - 488,768 um2, without channels
+     - 498,197 um2, without channels
    * - core
-     - 287.280 x 205.200 um, 2.160 um inside the outline on every side
+     - 289.872 x 207.360 um, 2.160 um inside the outline on every side
    * - keep-out
-     - x 254.440 to 289.440 um, y 2.160 to 37.160 um (35 x 35 um at the
+     - x 257.032 to 292.032 um, y 2.160 to 37.160 um (35 x 35 um at the
        south-east corner of the core)
 
 The keep-out holds no cells of the block and no block wire on M1 to M7. The
@@ -82,20 +82,20 @@ those of the abstract of the run of record.
      - Mean pitch (um)
    * - ``post_*``, ``plane_up``, ``scan_*``, ``clk``, ``rst_n``
      - north
-     - x 85.800 to 205.800, 60 um each side of the core centre
+     - x 87.096 to 207.096, 60 um each side of the core centre
      - M5
      - 201
      - 0.60
    * - ``ack*``, ``reissue*``
      - east
-     - y 40.160 to 206.520, from 3 um above the keep-out to 3 um below the
+     - y 40.160 to 208.680, from 3 um above the keep-out to 3 um below the
        north corner
      - M4
      - 912
      - 0.18
    * - ``axi_*``, ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)
      - west
-     - y 3.000 to 112.520, below the fill staging buffers
+     - y 3.000 to 114.680, below the fill staging buffers
      - M4
      - 772
      - 0.14

@@ -1542,11 +1542,12 @@ and their commit names it. The sequencer reaches 1,520 in the sign-off bench
 build and 1,531 in the four-state simulator (see throughput), and the goal
 stays a miss.
 
-At this freeze the outline of record is 291.600 x 209.520 um, derived at 54%
-from the netlist of the RTL of 0a076bd (96,068 cells, 15,520 um2 of standard
-cells) and fixed in ``block/rdc.tcl``. That netlist had 934 clock gates that
-synthesis inferred. Synthesis has inferred none since (see *Implementation
-flow*, known limits), so the netlist of record has 16,165 um2 of standard
-cells and starts at 55.07% on the outline instead of 54%. The keep-out of
+At this freeze the outline of record is 294.192 x 211.680 um (62,275 um2),
+derived at 54% from the netlist of record (104,980 cells, 16,165 um2 of
+standard cells) and fixed in ``block/rdc.tcl``. It starts at 53.99%. An
+earlier outline of 291.600 x 209.520 um had been derived from a netlist with
+934 clock gates that synthesis inferred, and synthesis has inferred none
+since (see *Implementation flow*, known limits), so that outline started at
+55.07%, outside the floorplan check's 54 +- 1%. The keep-out of
 35 x 35 um sits at its south-east corner, and the macros, pins and power grid
 are those of ``block/floorplan.tcl``.
