@@ -490,7 +490,7 @@ The block's power pins are its VDD and VSS straps on M9. Its grid, from
 
 Over each macro a grid of its own joins the macro's M4 supply bars to M8 with
 M5 straps at 2.16 um and M6 and M7 straps at 5.4 um. At the outline of record
-the M9 straps are 13 VDD straps with centres at x = 10.160 + 21.6 k um and 14
+the M9 straps are 14 VDD straps with centres at x = 10.160 + 21.6 k um and 14
 VSS straps at x = 6.960 + 21.6 k um, the VSS strap of a pair 3.2 um west of
 its VDD strap.
 
