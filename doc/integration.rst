@@ -427,17 +427,19 @@ Power and IR drop
      - Power at 800 MHz on the workload
      - Of it in the macros
    * - one instance
-     - 79.7 mW (estimate, run signoff_release)
+     - 79.6 mW (estimate, run release_1_0)
      - 23.2 mW
    * - eight instances
-     - 638 mW (estimate, eight times one instance)
+     - 637 mW (estimate, eight times one instance)
      - 185.6 mW
 
 The figures come from the workload run's activity on the routed block in the
 sign-off run of record. They are estimates, because the macros have no power
 model and are counted at their stated power (2.0 mW for each 256x128 and
 64x256 macro, 0.8 mW for each other). The eight-instance figure assumes that
-every instance runs the workload.
+every instance runs the workload. The sign-off command's own figure for its
+macro group is 63.8 mW in the same run; what it counts beyond the stated power
+was not worked out.
 
 The block's power pins are its VDD and VSS straps on M9. Its grid, from
 ``block/floorplan.tcl``:
@@ -510,7 +512,7 @@ shared:
      - its M9 straps
      - any cell or macro pin
      - 2.0%
-     - 2.20% on VDD, 1.71% on VSS (run signoff_release; the VDD figure is over the block's 2.0% share)
+     - 1.81% on VDD, 1.75% on VSS (run release_1_0, both within the block's 2.0% share)
    * - chip
      - the chip's supply
      - the block's M9 straps

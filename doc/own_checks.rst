@@ -171,11 +171,11 @@ write its inputs.
 Correlation of the release run
 ------------------------------
 
-Both correlation figures of the routed block of run signoff_release (commit
-da69ab2, outline of record), per layer and per stage. The estimates are the
-ones the stages time with: the forecast from the fitted extraction rules at
-placement and after the clock tree, and that forecast scaled by global-route
-occupancy at global route (runs/estimate_forecast.rst,
+Both correlation figures of the routed block of run release_1_0 (commit
+8f6ece2, the build of release 1.0), per layer and per stage. The estimates
+are the ones the stages time with: the forecast from the fitted extraction
+rules at placement and after the clock tree, and that forecast scaled by
+global-route occupancy at global route (runs/estimate_forecast.rst,
 runs/estimate_occupancy.rst). The reference is the extraction of the routed
 block with the kit's rules, on nets over 20 um.
 
@@ -187,40 +187,41 @@ block with the kit's rules, on nets over 20 um.
      - Within 10% (%)
      - Median error (%)
    * - all
-     - 17,708, 19,955, 20,015
-     - 50.5, 54.8, 68.5
-     - -0.62, +1.20, -0.87
+     - 17,661, 20,401, 20,420
+     - 43.2, 54.2, 67.2
+     - -1.93, +1.17, -0.92
    * - M2
-     - 290, 475, 476
-     - 57.9, 58.9, 72.7
-     - +1.49, +2.01, -0.37
+     - 315, 511, 511
+     - 43.2, 50.5, 68.3
+     - +1.43, +1.74, +1.10
    * - M3
-     - 2,878, 3,744, 3,744
-     - 59.8, 63.6, 74.7
-     - -0.19, +2.38, +2.72
+     - 2,733, 3,733, 3,734
+     - 47.3, 63.2, 73.0
+     - -1.17, +2.54, +2.65
    * - M4
-     - 4,697, 5,145, 5,151
-     - 56.3, 60.3, 72.8
-     - +3.40, +3.96, -0.15
+     - 4,929, 5,521, 5,523
+     - 49.3, 61.1, 70.5
+     - +1.22, +3.51, -0.10
    * - M5
-     - 4,805, 4,935, 4,941
-     - 47.2, 49.9, 61.2
-     - -2.17, +0.51, -3.13
+     - 4,706, 4,909, 4,911
+     - 42.4, 48.4, 61.7
+     - -2.66, +0.96, -3.02
    * - M6
-     - 4,245, 4,602, 4,647
-     - 44.1, 46.7, 65.7
-     - -4.80, -4.18, -3.25
+     - 4,203, 4,739, 4,751
+     - 36.5, 46.5, 63.1
+     - -6.90, -4.28, -3.18
    * - M7
-     - 793, 1,054, 1,056
-     - 33.8, 52.0, 70.7
-     - -1.91, +2.32, -1.29
+     - 775, 988, 990
+     - 31.1, 49.9, 72.4
+     - -1.22, +3.06, -0.89
 
-Every layer median lies within 5% at every stage. The share within 10% misses
-the bar of 90% at every stage. Three attempts are on record: the per-layer fit
-of the set-up's RC to the extraction rules (runs/calibration.rst), the
-router's forecast from a fitted copy of the rules, and the occupancy scaling
-at global route. What is left is each net's coupling to its own neighbours,
-which no estimate before routing sees.
+The share within 10% misses the bar of 90% at every stage, and the M6 median
+at placement misses 5% (-6.90%; -4.80% in run signoff_release). Every other
+layer median lies within 5% at every stage. Three attempts are on record: the
+per-layer fit of the set-up's RC to the extraction rules
+(runs/calibration.rst), the router's forecast from a fitted copy of the rules,
+and the occupancy scaling at global route. What is left is each net's
+coupling to its own neighbours, which no estimate before routing sees.
 
 The slack correlation of the same run, on the 1,000 worst sign-off endpoints,
 with the stage margins of 190 ps (placement) and 105 ps (clock tree):
@@ -232,22 +233,21 @@ with the stage margins of 190 ps (placement) and 105 ps (clock tree):
      - Worst optimism (ps)
      - Endpoints over 25 ps
    * - placement
-     - 137.4
-     - 17
+     - 155.8
+     - 2
    * - clock tree
-     - 167.1
-     - 24
+     - 91.4
+     - 2
 
-Both miss the bar of 25 ps. The margins were derived on the layouts of the
-first freeze (runs/stage_margins.rst), and on this RTL the worst excess is
-larger. Refitting them on this run, as *Implementation flow* describes under
-a later block, gives 305 ps at placement and 250 ps after the clock tree,
-which no layout has been built with.
+Both miss the bar of 25 ps, at the enables of two reissue-queue clock gates of
+160 registers each. The margins were derived on the layouts of the first
+freeze (runs/stage_margins.rst). Run stage_margins_e splits the excess into
+its parts on this layout and sets the margins from them.
 
 Results on the design
 ---------------------
 
-Run signoff_release (commit da69ab2), on the final DEF and netlist:
+Run release_1_0 (commit 8f6ece2), on the final DEF and netlist:
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ Run signoff_release (commit da69ab2), on the final DEF and netlist:
      - Value
      - Status
    * - ``slvt_pct``
-     - 7.33
+     - 7.99
      - met
    * - ``scan_chains_passed``
      - 16 (chains of 1,781 and 1,782)
@@ -265,13 +265,13 @@ Run signoff_release (commit da69ab2), on the final DEF and netlist:
      - 0
      - met
    * - ``cap_within10_pct_STAGE``
-     - 50.5, 54.8, 68.5 (placement, clock tree, global route)
+     - 43.2, 54.2, 67.2 (placement, clock tree, global route)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
-     - within 5 on every layer and stage (largest -4.80, M6 at placement)
-     - met
+     - -6.90 on M6 at placement; every other layer and stage within 5
+     - missed
    * - ``slack_optimism_ps_STAGE``
-     - 137.4 at placement, 167.1 after the clock tree
+     - 155.8 at placement, 91.4 after the clock tree
      - missed
 
 Trial on an own route

@@ -12,56 +12,69 @@ blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run signoff_release without its
-wires: standard-cell density in 4 um bins (blue sparse, red dense), the
-fourteen macros as hatched dark blocks (eight banks along the south edge, the
-two staging buffers at the north-west, tag and state arrays in the centre),
-and the empty keep-out at the south-east corner.
+The picture shows the routed block of run release_1_0 without its wires:
+standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
+macros as hatched dark blocks (eight banks along the south edge, the two
+staging buffers at the north-west, tag and state arrays in the centre), and
+the empty keep-out at the south-east corner.
 [runs/route_final.png](runs/route_final.png) shows the same block with its
 wiring.
 
 ## Status
 
-**Not signed off.** The sign-off command does not pass, and rows stand in
-signoff/pending.
+**Not signed off.** One target fails: the failover rate, 1,520 descriptors
+per 1,000 cycles against 1,900. Every other check of the sign-off command
+passes on the block of release 1.0.
 
-The figures come from run signoff_release: `make signoff
-SIGNOFF_FLAGS=--record THREADS=6` from a clean checkout, at commit da69ab2,
-which rebuilt everything from the technology set-up through synthesis,
-layout, GDS and the hand-off views, ran the whole sign-off in both modes at
-SS, TT and FF, and then ran the project's own checks
-([runs/signoff_release.rst](runs/signoff_release.rst) says how the checkout
-reached that commit). Its verdict:
+Release 1.0 is run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)):
+
+- The record: `make signoff SIGNOFF_FLAGS=--record THREADS=6` in a clean
+  checkout of commit 8f6ece2. It rebuilt everything from the technology set-up
+  through synthesis, layout at eight threads, GDS and the hand-off views, ran
+  the whole sign-off command in both modes at SS, TT and FF, and then the own
+  checks. Its figures are in runs/signoff.csv.
+- The release run: `signoff run signoff/rdc.toml -j 6 --release` on the same
+  build, at commit 29416a9, which adds the record's figures and removes the
+  pending rows that the record run passed. Its verdict is given in
+  [runs/release_1_0.rst](runs/release_1_0.rst).
+
+The record run's verdict was
 
     SIGNOFF FAIL rdc (not signed off): 22 passed; failed: clocks, electrical, sdc, constrained, exceptions, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It passes lock, size, design, structure, placement, crossings, grid,
-coverage, bench, equiv, LVS, rtl, parasitics, slack (setup +27.3 ps at SS,
-hold +8.5 ps functional and +1.5 ps in shift mode at FF), corners, gatesim,
-power, macros, ir, DRC, mutants and routing. It fails:
+and every failure but the failover goal was a pending row under which nothing
+failed any more (slew, the four constraint audits, the IR-drop share). With
+those rows removed, only the failover goal is open. It passes lock, size,
+design, structure, placement, crossings, grid, coverage, bench, equiv, LVS,
+rtl, parasitics, slack (setup +33.3 ps at SS, hold +8.4 ps functional and
++2.2 ps in shift mode at FF), electrical (worst slew 0.283 ns at SS), corners,
+gatesim, power, macros, ir (1.81% on VDD, 1.75% on VSS), DRC, mutants,
+routing and the constraint audits (sdc, constrained, exceptions, clocks).
 
-- electrical: four pins over the 0.32 ns slew limit at SS (worst 0.426 ns),
-- sdc, constrained, exceptions, clocks: their audit session had not finished
-  after the command's 60 minutes on 132,301 cells (48 minutes on 97,340 in
-  the run before),
-- goals: failover 1,520 against 1,900 (open), and the block's 2% IR-drop
-  share, 2.20% on VDD.
-
-The own checks ran after it on the same build: SLVT share 7.33%, all 16
-chains shifted through, no control output unknown after reset, and every
-layer median of the capacitance estimate within 5%, all met; the share of
-nets within 10% and the slack correlation missed. `signoff run --release`
-has not been run: a release run will not write the record, and a second
-whole run after this one did not fit in the time.
+The own checks ran after it on the same build: SLVT share 7.99%, all 16
+chains shifted through, and no control output unknown after reset, all met.
+The capacitance correlation (share within 10%, and the M6 median at
+placement) and the slack correlation missed.
 
 The RTL is frozen at commit 45a5005 (the failover sequencer with 16 jobs in
-flight and the bounded post hold) with the testbench of the same commit; the
-flow changed after it (scan order, clock gates, route floor, stream
-register). The outline of record is 291.600 x 209.520 um. Later RTL changes need a reason
-from a report, a review or a failing test.
+flight and the bounded post hold) with the testbench of the same commit. The
+outline of record is 294.192 x 211.680 um, derived at 54% from the netlist of
+record. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ### Closed
 
+- Slew: the ECO stage repeats its round on the routed wires while slew or
+  hold misses stand. The second round of run release_1_0 found two pins over
+  90% of the limit and mended them; sign-off's worst slew is 0.283 ns against
+  0.32 ns (runs/release_1_0.rst).
+- Constraint audits: they finish with the command's time-outs doubled
+  (`patience = 2`), and every item passes. The functional session at SS takes
+  about two hours, most of it tracing each of the 1,885 ports by itself.
+- IR drop: the block's 2% share holds on both rails (1.81% VDD, 1.75% VSS).
+  The outline of record gains a VDD strap along the east edge.
+- Starting utilization: 53.99% on the outline of record, which the floorplan
+  check in CI holds to 54 +- 1%.
 - Failover sequencer at the fill bus rate: sixteen job entries, three lanes,
   rows packed per part, every row through the staging buffers or straight
   from the window register, no row queues in flops. The failover figure rose
@@ -79,16 +92,13 @@ from a report, a review or a failing test.
 - Protocol models with several jobs in flight: six new counterexamples, each
   a rule and a test (doc/protocol_models.rst). Rules 7, 10 and 18 agree in
   model, interface note, reference model and RTL.
-- Shift-mode hold at FF: closed in a whole run of the fixed flow
-  (runs/signoff_flowfix.rst) and again in run signoff_release (+1.5 ps).
-  Slew at SS closed in signoff_flowfix too, but fails again on the larger
-  layout (open, below).
+- Shift-mode hold at FF: +2.2 ps in run release_1_0.
 - Floorplan at the larger size: taps no longer fall under the macro pin
   strips (runs/floorplan_taps.rst); the outline of record is fixed as numbers
-  and the placement check reports the starting utilization against it; the
-  failover stream's row register is held midway (runs/failover_stream.rst).
-- Scan chains: synthesis now infers clock gates, whose test enables the scan
-  stage opens to `scan_en` (runs/scan_gates.rst).
+  and the floorplan check reports the starting utilization against it.
+- Scan chains: clock gates that synthesis had inferred stopped the chains
+  during shift. The scan stage opens every clock gate's test enable to
+  `scan_en`, and synthesis now infers no gates (runs/scan_gates.rst).
 - The flow is split into generic stages and the block's own files, with a
   CI check that no flow script names the block (doc/flow.rst,
   runs/flow_split.rst).
@@ -96,9 +106,7 @@ from a report, a review or a failing test.
   extraction rules and an occupancy scaling at global route, used by the
   stages themselves (runs/estimate_forecast.rst,
   runs/estimate_occupancy.rst); the clock tree uses the set-up's clock wire
-  value; the stage margins are derived from a clock plan (190 and 105 ps,
-  runs/stage_margins.rst).
-- Hand-off views include the constraints of both modes.
+  value.
 
 ### Open
 
@@ -111,27 +119,18 @@ here with its reason. While any row stands, the block is not signed off.
   out; sixteen jobs through the staging buffers, 1,520). The single-port
   staging buffers limit it: every on-chip row passes buffer 1 twice
   (runs/failover_jobs.rst).
-- Capacitance correlation: 50.5% placement, 54.8% clock tree, 68.5% global route of nets within 10% against 90%, after
-  three attempts at the estimate (layer fit, forecast from fitted rules,
-  global-route occupancy); the coupling to each net's own neighbours is not
-  visible before routing. Layer medians beyond 5%: none.
-- Slack correlation: 137.4 ps at placement and 167.1 ps after the clock tree against 25 ps (17 and 24 of the 1,000 worst endpoints). The stage margins of 190 and 105 ps were derived on the layouts of the first freeze; refitted on this run they would be 305 and 250 ps (doc/own_checks.rst).
-- Slew: four pins over 0.32 ns at SS (worst 0.426 ns) and one at TT, on
-  buffers that the ECO round's slew repair put on the long nets of the bank
-  pair capture registers; the one repair round left them (runs/signoff_release.rst).
-- Static IR drop 2.20% on VDD against the block's 2% share (the 3% limit is
-  met; VSS 1.71%): the grid was not re-dimensioned for the larger outline.
-- Port register insertion 328.9 ps against the 300 ps of DR10, since the
-  clock tree stage uses the set-up's clock wire value.
-- Starting utilization 55.07% on the outline of record, which was fixed from
-  the netlist with inferred clock gates before synthesis stopped inferring
-  them.
-- Size: 132,301 standard cells placed (104,980 synthesized, 28,506 registers) against about 50,000 planned.
-- Constraint audits (sdc, constrained, exceptions, clocks): timed out after
-  60 minutes in the sign-off command on this layout; cause not looked into.
-- Release 1.0: `signoff run --release` has not been run on this record (a
-  release run will not write the record, and a second whole run did not fit
-  in the time). No release is tagged.
+- Capacitance correlation: 43.2% placement, 54.2% clock tree, 67.2% global
+  route of nets within 10% against 90%, after three attempts at the estimate
+  (layer fit, forecast from fitted rules, global-route occupancy); the
+  coupling to each net's own neighbours is not visible before routing. The M6
+  median at placement is -6.90% against 5%.
+- Slack correlation: 155.8 ps at placement and 91.4 ps after the clock tree
+  against 25 ps (2 of the 1,000 worst endpoints each, the enables of two
+  reissue-queue clock gates), with the stage margins of 190 and 105 ps.
+- Port register insertion 334.4 ps against the 300 ps of DR10: the clock tree
+  stage delays the port branch to the mean insertion of all registers.
+- Size: 130,058 standard cells placed (104,966 synthesized, 28,506 registers)
+  against about 50,000 planned.
 - Protocol rules 12 and 16: the RTL chains a job from the end PSN of the job
   before (not model-checked) and starts no job when a post names another
   plane on an open window with no job, so a window split over two planes that
@@ -142,10 +141,10 @@ here with its reason. While any row stands, the block is not signed off.
   window of 40 with full lanes); the failover figure does not show it.
 - Three protocol-model counterexamples have no test of their own
   (doc/test_plan.rst), and three mutants of the failover and AXI units
-  survived a draw on an earlier RTL.
-- Hand-off views: the abstract LEF covers the keep-out on every layer, no
-  timing view is written for shift mode, and the three SPEF corners are one
-  extraction (the kit has one set of rules).
+  survive the command's draw (doc/test_plan.rst, Mutants).
+- Hand-off views of release 1.0: the abstract LEF covers the keep-out on
+  every layer, no timing view is written for shift mode, and the three SPEF
+  corners are one extraction (the kit has one set of rules).
 - The scan check does not see a clock gate whose enable stays unknown, and no
   structural test traces every gate's test enable to `scan_en`.
 
@@ -153,35 +152,36 @@ No locked limit was found to misstate the requirements.
 
 ## Targets and results
 
-Figures from run signoff_release (commit da69ab2) unless the row says
+Figures from run release_1_0 (build of commit 8f6ece2) unless the row says
 otherwise; runs/signoff.csv holds the recorded figures and
-[runs/signoff_release.rst](runs/signoff_release.rst) the report lines.
+[runs/release_1_0.rst](runs/release_1_0.rst) the report lines.
 
 | Target | Requirement | Result | Met |
 |---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +27.3 ps (func, SS); +247.5 ps at TT | yes |
-| Hold | 8 ps uncertainty, SS and FF, both modes | +8.5 ps (func, FF); +1.5 ps (shift, FF) | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | 4 pins over the slew limit at SS, worst 0.426 ns, on buffers of the ECO's slew repair; capacitance met | no |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,184.9 ps | yes |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +33.3 ps (func, SS); +234.4 ps at TT | yes |
+| Hold | 8 ps uncertainty, SS and FF, both modes | +8.4 ps (func, FF); +2.2 ps (shift, FF) | yes |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | worst slew 0.283 ns at SS; capacitance met | yes |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,184.3 ps | yes |
 | Port budgets | post 450, acknowledgment 625, AXI 680, reissue 560 ps, ring 4 ns | in the slack check, all met | yes |
-| Port register insertion | 300 ps at SS (DR10) | 328.9 ps (clock tree stage) | no |
-| Macro clock lead | at least 45 ps at FF (DR11) | 49.4 ps least | yes |
-| Outline | die area at most 66,300 um2 | 291.600 x 209.520 um, 61,096.6 um2 | yes |
-| Starting utilization | 54% over the core less the keep-out | 55.07% on the outline of record (fixed from the netlist with inferred clock gates, 54% then) | no |
-| SLVT share | at most 35% of instances | 7.33% | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 2.20%, VSS 1.71% | 3% yes; 2% share missed on VDD |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 50.5% placement, 54.8% clock tree, 68.5% global route | no |
-| Layer median error | at most 5% on every layer and stage | within 5% on every layer and stage (largest -4.80%, M6 at placement) | yes |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 137.4 ps placement, 167.1 ps clock tree | no |
+| Port register insertion | 300 ps at SS (DR10) | 334.4 ps (clock tree stage) | no |
+| Macro clock lead | at least 45 ps at FF (DR11) | 54.1 ps least (clock tree stage) | yes |
+| Outline | die area at most 66,300 um2 | 294.192 x 211.680 um, 62,274.6 um2 | yes |
+| Starting utilization | 54% over the core less the keep-out | 53.99% on the outline of record | yes |
+| SLVT share | at most 35% of instances | 7.99% | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.81%, VSS 1.75% | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 43.2% placement, 54.2% clock tree, 67.2% global route | no |
+| Layer median error | at most 5% on every layer and stage | -6.90% on M6 at placement; every other layer and stage within 5% | no |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 155.8 ps placement, 91.4 ps clock tree | no |
 | Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | yes |
 | Failover rate | at least 1,900 descriptors per 1,000 cycles | 1,520 (test=failover); 1,505 at a read latency of 64 cycles | no |
-| Testbench | every run passes on RTL and netlists | 12 runs (21 sections) on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
-| Coverage | lines and branches at least 90% | passes (3 of 3 items; 10 points left uncovered, listed by the run) | yes |
+| Testbench | every run passes on RTL and netlists | 12 runs on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
+| Coverage | lines and branches at least 90% | 99.54% lines, 98.70% branches | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 in control (90%) | yes |
 | Equivalence | routed netlist equal to the RTL | equal (6 of 6 items) | yes |
 | DRC, LVS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3, LVS 7 of 7 | yes |
-| Power | for information | 79.7 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 638 mW for eight instances | - |
-| Size | about 50,000 placed cells | 132,301 standard cells placed (104,980 synthesized, 28,506 registers) | no |
+| Power | for information | 79.6 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 637 mW for eight instances | - |
+| Size | about 50,000 placed cells | 130,058 standard cells placed (104,966 synthesized, 28,506 registers) | no |
 
 ## Building and testing
 
@@ -206,7 +206,7 @@ Other targets:
 | `make floorplan place cts groute route eco finish gds` | the layout stages, each redone only when its inputs' content changes |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make checks` | the own checks of targets that the sign-off command does not measure |
-| `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`--release`) needs a run of its own after it |
+| `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`signoff run signoff/rdc.toml --release`) needs a run of its own after it, on the same build |
 | `make density-picture` | the placement density picture above |
 | `make model` | the two protocol models (outside CI, about 17 minutes on three threads) |
 
