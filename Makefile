@@ -66,7 +66,7 @@ EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/$(TOP).v
 # SHARED FLOW
 # No file of the flow may name the block's top, modules, instances, macros or
 # ports. The check must fail on a stage that names them.
-FLOW_FILES := Makefile $(wildcard flow/*.tcl flow/tech/*.py flow/tech/*.tcl flow/tech/*.toml tools/*.mk tools/*.tcl \
+FLOW_FILES := Makefile $(wildcard flow/*.tcl flow/*.py flow/tech/*.py flow/tech/*.tcl flow/tech/*.toml tools/*.mk tools/*.tcl \
   scripts/*.py scripts/layout_picture scripts/checks/*.py scripts/checks/*.tcl)
 
 .PHONY: check-generic check-generic-test

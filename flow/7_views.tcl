@@ -30,7 +30,44 @@ read_spef $results/6_final_$corner.spef
 write_timing_model -corner $corner -library_name ${block_top}_$corner $views/${block_top}_$corner.lib
 
 # ABSTRACT
-# Written once, with the slow corner's session.
+# Written once, with the slow corner's session. The abstract blocks every
+# layer in use over the whole outline, so each keep-out is cut out of it
+# again on the layers that the block leaves free there. A keep-out is a hard
+# placement blockage with routing obstructions of the block on the same box.
+# Where it meets the core edge the opening runs on to the outline, so that
+# the chip's wires can reach it.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$block_top.lef
+  set abstract $views/$block_top.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDefUnits])}]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set openings {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $edges} {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    if {$layers eq {}} {
+      continue
+    }
+    lassign $edges x0 y0 x1 y1
+    if {$x0 <= [$core xMin]} { set x0 [$die xMin] }
+    if {$y0 <= [$core yMin]} { set y0 [$die yMin] }
+    if {$x1 >= [$core xMax]} { set x1 [$die xMax] }
+    if {$y1 >= [$core yMax]} { set y1 [$die yMax] }
+    set microns [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / $units}}]
+    lappend openings --open [join [lsort -unique $layers] ,]:[join $microns ,]
+  }
+  puts [exec python3 [file join [file dirname [info script]] abstract_keepouts.py] {*}$openings $abstract]
 }
