@@ -91,7 +91,7 @@ ci-bench:
 
 ci-flow: ci-place equiv-place check-slvt
 
-ci: check-generic check-generic-test ci-bench ci-flow signoff-early check-resetx checks-selftest
+ci: check-generic check-generic-test check-abstract-test ci-bench ci-flow signoff-early check-resetx checks-selftest
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.
@@ -101,7 +101,31 @@ signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
 	exit $$status
+
+# ABSTRACT AND KEEP-OUT
+# The abstract of the views folder is held to the final DEF beside it. It
+# reads the whole DEF, about a minute, so CI runs only the cases, which
+# need no layout: the good one must pass, and each bad one must miss on its
+# own rule (an abstract closed over the keep-out, a wire in the keep-out, an
+# opening that uncovers a cell and wires of the block).
+.PHONY: check-abstract check-abstract-test
+check-abstract:
+	python3 -B scripts/check_abstract.py $(addprefix --lef ,$(LAYOUT_LEFS)) --abstract $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/6_final.def
+
+ABSTRACT_CASES := tests/cases/abstract
+ABSTRACT_BAD := closed.lef:block.def:abstract open.lef:block_wire.def:layout wide.lef:block.def:cover
+check-abstract-test:
+	python3 -B scripts/check_abstract.py --lef $(ABSTRACT_CASES)/tech.lef --abstract $(ABSTRACT_CASES)/open.lef $(ABSTRACT_CASES)/block.def
+	@mkdir -p build; for case in $(ABSTRACT_BAD); do \
+	  IFS=: read abstract layout rule <<< "$$case"; \
+	  python3 -B scripts/check_abstract.py --lef $(ABSTRACT_CASES)/tech.lef --abstract $(ABSTRACT_CASES)/$$abstract \
+	    $(ABSTRACT_CASES)/$$layout > build/check_abstract_bad.log; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^$$rule *MISS" build/check_abstract_bad.log; then \
+	    cat build/check_abstract_bad.log; echo "check-abstract-test: $$abstract on $$layout did not miss on $$rule" >&2; exit 1; fi; \
+	  grep -m1 "MISS" build/check_abstract_bad.log; \
+	done; echo "check-abstract-test: every bad case failed as it must"
 
 # PICTURES
 # The density picture shows the macros, the keep-out and where the standard
