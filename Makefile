@@ -104,6 +104,17 @@ signoff: gds views
 	$(MAKE) --no-print-directory check-abstract || status=1; \
 	exit $$status
 
+# SHIFT-MODE VIEWS
+# The views stage writes the shift-mode timing views too, one session a
+# corner, so that a chip can time the scan chains between instances. They
+# run ahead of the functional sessions of the stage.
+.PHONY: views-shift
+views: views-shift
+views-shift: finish
+	mkdir -p $(VIEWS_DIR)
+	export VIEWS_MODE=shift && $(foreach corner,$(VIEW_CORNERS),$(call layout_stage,7_views,$(corner)) && \
+	  mv $(LAYOUT_LOGS)/7_views.log $(LAYOUT_LOGS)/7_views_shift_$(corner).log &&) true
+
 # ABSTRACT AND KEEP-OUT
 # The abstract of the views folder is held to the final DEF beside it. It
 # reads the whole DEF, about a minute, so CI runs only the cases, which
