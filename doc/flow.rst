@@ -226,10 +226,11 @@ again only when the content of its inputs or its settings change.
      - final DEF, kit GDS
      - ``6_final.gds``
    * - ``views``
-     - ``flow/7_views.tcl``, once a corner
-     - final database and SPEF
-     - ``views/``: Liberty per corner, LEF, SDC, and copies of the GDS,
-       netlist, DEF and SPEF
+     - ``flow/7_views.tcl``, once for each corner and mode,
+       ``flow/abstract_keepouts.py``
+     - final database and SPEF, both SDC files
+     - ``views/``: Liberty per corner and mode, LEF, SDC, and copies of the
+       GDS, netlist, DEF and SPEF
 
 The route stage starts only from a global route without overflow and with
 setup within 100 ps of met at SS, stage margin included, which is about what
@@ -447,9 +448,14 @@ Known limits
 - The scan stage opens the test enable of every clock gate whose test enable
   is tied low (runs/scan_gates.rst), and stops on one driven from anything
   else than the scan enable.
-- The abstract LEF covers the whole outline, keep-out included, on every
-  layer, and the Liberty views are written from the functional constraints
-  only.
+- The abstract opens only a keep-out that the floorplan marks as a hard
+  placement blockage with routing obstructions over the same box. Any other
+  area that the block leaves free stays covered on every layer in use.
+- Every stage keeps the thread count among its settings, so a layout built at
+  one ``LAYOUT_THREADS`` is built again from the floorplan when make is called
+  with another. To write the views alone at a lower count from a finished
+  layout and its GDS, mark the stages before them as done:
+  ``make views LAYOUT_THREADS=2 -o finish -o gds``.
 
 Checking the split
 ------------------

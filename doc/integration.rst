@@ -23,13 +23,13 @@ at its south-west corner.
    * - Item
      - Figure
    * - outline
-     - 291.600 x 209.520 um, 61,096 um2
+     - 294.192 x 211.680 um, 62,275 um2
    * - eight instances
-     - 488,768 um2, without channels
+     - 498,197 um2, without channels
    * - core
-     - 287.280 x 205.200 um, 2.160 um inside the outline on every side
+     - 289.872 x 207.360 um, 2.160 um inside the outline on every side
    * - keep-out
-     - x 254.440 to 289.440 um, y 2.160 to 37.160 um (35 x 35 um at the
+     - x 257.032 to 292.032 um, y 2.160 to 37.160 um (35 x 35 um at the
        south-east corner of the core)
 
 The keep-out holds no cells of the block and no block wire on M1 to M7. The
@@ -39,11 +39,25 @@ the block across the south and east edges. The block's M8 and M9 power straps
 cross the keep-out at the pitches given under power, so the monitor and its
 wires must stay below M8.
 
-Note that the abstract does not show the keep-out yet. ``flow/7_views.tcl``
-writes it with one obstruction a layer over the whole outline, M1 to M9
-included, so a router that reads it will not enter the keep-out. This is open.
-The views stage must cut the keep-out out of the M1 to M7 obstructions before
-the abstract can be used to route the monitor.
+The abstract shows the keep-out as a notch in the obstructions of M1 to M7.
+The notch runs from the keep-out across the core margin to the south and east
+edges of the outline (x 257.032 to 294.192 um, y 0 to 37.160 um), so that the
+monitor's wires can enter from outside the block. M1 to M7 are each covered by
+two rectangles, and M8, M9 and the implant layers by one over the whole
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Obstructions (x0 y0 x1 y1, um)
+   * - M1 to M7
+     - 0 37.160 294.192 211.680 and 0 0 257.032 37.160
+   * - M8, M9, the threshold implants
+     - 0 0 294.192 211.680
+
+No pin and no shape of the block lies in the notch. ``make check-abstract``
+holds the abstract to the routed DEF (see hand-off views).
 
 Orientation rules:
 
@@ -556,15 +570,18 @@ clocks are stopped.
 
 The chip may join the chains of the eight instances in parallel (128 chains)
 or in series, or in any grouping between. A series join from ``scan_out`` of
-one instance to ``scan_in`` of the next is timed at the chip in shift mode,
-since the clock trees of two instances are not balanced to each other. A
-lockup latch at each join, as the block uses inside, removes the hold risk.
+one instance to ``scan_in`` of the next is timed at the chip in shift mode
+with the ``shift`` views (see hand-off views), since the clock trees of two
+instances are not balanced to each other. A lockup latch at each join, as the
+block uses inside, removes the hold risk.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views under ``build/views`` from the final database
-of the layout, after ``make gds``.
+of the layout, after ``make gds``. Each timing view is written in a session of
+its own with one corner and one mode loaded, and the abstract is written once,
+in the session of the functional view at SS.
 
 .. list-table::
    :header-rows: 1
@@ -580,37 +597,76 @@ of the layout, after ``make gds``.
      - the 14 macros are empty cells, since the kit has no layout for them
    * - LEF
      - ``rdc_top.lef``
-     - the router's abstract of the final database, in the SS session of
-       the views stage
-     - nothing, but the keep-out is not yet open in it (see outline and
-       placement)
-   * - Liberty
-     - ``rdc_top_SS.lib``, ``rdc_top_TT.lib``, ``rdc_top_FF.lib``
-     - the router's timing model of the final database, one session a
-       corner, with that corner's SPEF and the ``func`` constraints less
-       their driving cell
-     - every arc through a macro, since the macros have typical-only views
-       derated by 10%. There is no view of ``shift`` mode.
+     - the router's abstract of the final database, which blocks every layer
+       in use over the outline, with the keep-out then cut out of M1 to M7
+       (``flow/abstract_keepouts.py``)
+     - nothing
+   * - Liberty, ``func`` mode
+     - ``rdc_top_SS.lib``, ``rdc_top_TT.lib``, ``rdc_top_FF.lib``, libraries
+       ``rdc_top_SS``, ``rdc_top_TT`` and ``rdc_top_FF``
+     - the router's timing model of the final database, with that corner's
+       SPEF and the ``func`` constraints less their driving cell
+     - every arc through a macro, and the wire delays (see below)
+   * - Liberty, ``shift`` mode
+     - ``rdc_top_shift_SS.lib``, ``rdc_top_shift_TT.lib``,
+       ``rdc_top_shift_FF.lib``, libraries ``rdc_top_shift_SS``,
+       ``rdc_top_shift_TT`` and ``rdc_top_shift_FF``
+     - the same, with the ``shift`` constraints less their driving cell
+     - the same
    * - netlist
      - ``6_final.v``
      - the finish stage, without power pins, fill and tap cells
      - nothing
    * - SPEF
      - ``6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef``
-     - extraction in the finish stage with the flow's extraction rules
-     - the kit has one set of rules, so the three files hold the same
-       extraction
+     - extraction in the finish stage with the kit's extraction rules
+     - all three hold the same extraction (see below)
    * - SDC
      - ``rdc_top_func.sdc``, ``rdc_top_shift.sdc``
      - copies of ``constraints/rdc_func.sdc`` and
        ``constraints/rdc_shift.sdc``
      - the 10% macro derate
 
+Two estimates run through every timing view:
+
+- The macros have typical views only, so each corner times them with the
+  same typical delays, with 10% added or taken off (see clocks). Any figure
+  of a view that includes a path through a macro is an estimate.
+- The kit has one set of extraction rules, so the SPEF of every corner is the
+  same extraction. The views of the three corners differ in their cells only,
+  and every wire has the same resistance and capacitance at SS, TT and FF.
+
+Every view names its cell ``rdc_top``. A chip reads the three views of one
+mode for its analysis of that mode, and never the views of both modes in one
+analysis. Read together, they are taken for corners of one cell, and the timer
+warns of every arc that one mode has and the other lacks. The ``shift`` views
+give ``scan_in`` setup and hold checks against ``clk``, which the ``func``
+views leave out, so a series join of the chains (see scan) is timed for setup
+with ``rdc_top_shift_SS`` and for hold with ``rdc_top_shift_FF``.
+
 Both SDC files source ``sdc.tcl`` of the sign-off command for the mean clock
 arrival, so a tool that reads them needs that file. The views folder also
 holds the final DEF, the constraints as the finish stage wrote them
 (``6_final.sdc``) and the constraints that each timing view was made from
-(``rdc_top_SS.sdc`` and the others).
+(``rdc_top_SS.sdc``, ``rdc_top_shift_SS.sdc`` and the others).
+
+``make check-abstract`` holds the abstract of the views folder to the final
+DEF beside it. It takes the keep-out from the DEF, as the hard placement
+blockage that has routing blockages over the same box, and it fails when:
+
+- an obstruction or pin of the abstract on one of those layers overlaps the
+  keep-out,
+- a wire, via, pin or cell of the block on one of those layers overlaps it,
+- any shape of the block lies outside the obstructions and pins of the
+  abstract on its layer, which would show an opening that uncovers the block.
+
+Wires are taken at their width, the wider one where a net has its own rule,
+and run on by half the width at each end. Cells count as M1 over their
+outline. The check reads the whole DEF, which takes about a minute, so ``make
+signoff`` runs it after the views and CI runs only its cases in
+``tests/cases/abstract`` (``make check-abstract-test``). On the views of the
+final layout it passes. On the abstract as the views stage wrote it before the
+keep-out was cut out, it misses on all seven layers.
 
 The flow that made them, and how a later block reuses it, is described in
 *Implementation flow*.

@@ -143,9 +143,9 @@ here with its reason. While any row stands, the block is not signed off.
 - Three protocol-model counterexamples have no test of their own
   (doc/test_plan.rst), and three mutants of the failover and AXI units
   survived a draw on an earlier RTL.
-- Hand-off views: the abstract LEF covers the keep-out on every layer, no
-  timing view is written for shift mode, and the three SPEF corners are one
-  extraction (the kit has one set of rules).
+- Hand-off views: the three SPEF corners are one extraction (the kit has one
+  set of rules), and every arc of the Liberty views through a macro rests on
+  the macros' typical-only views.
 - The scan check does not see a clock gate whose enable stays unknown, and no
   structural test traces every gate's test enable to `scan_en`.
 
@@ -203,10 +203,11 @@ Other targets:
 |---|---|
 | `make sim` | the twelve testbench runs in the four-state simulator |
 | `make synth`, `make equiv` | synthesis at SS and its equivalence with the RTL |
-| `make floorplan place cts groute route eco finish gds` | the layout stages, each redone only when its inputs' content changes |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make floorplan place cts groute route eco finish gds` | the layout stages, each redone only when its inputs' content or its settings (the thread count among them) change |
+| `make views` | hand-off views: GDS, LEF abstract with the keep-out open below M8, Liberty of both modes at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make check-abstract` | holds the abstract to the keep-out and to the shapes of the final DEF |
 | `make checks` | the own checks of targets that the sign-off command does not measure |
-| `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`--release`) needs a run of its own after it |
+| `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command, the own checks and the abstract check; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`--release`) needs a run of its own after it |
 | `make density-picture` | the placement density picture above |
 | `make model` | the two protocol models (outside CI, about 17 minutes on three threads) |
 
