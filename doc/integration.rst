@@ -636,6 +636,11 @@ Two estimates run through every timing view:
   same extraction. The views of the three corners differ in their cells only,
   and every wire has the same resistance and capacitance at SS, TT and FF.
 
+The ``func`` views leave out every exception that names its end with ``-to``
+(the bounds and hold exceptions of the clock crossings and of ``scan_out``),
+so a path that one of them relaxes can read tighter in the view than in the
+block's constraints. The ``shift`` constraints have no such exception.
+
 Every view names its cell ``rdc_top``. A chip reads the three views of one
 mode for its analysis of that mode, and never the views of both modes in one
 analysis. Read together, they are taken for corners of one cell, and the timer
