@@ -66,7 +66,7 @@ EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/$(TOP).v
 # SHARED FLOW
 # No file of the flow may name the block's top, modules, instances, macros or
 # ports. The check must fail on a stage that names them.
-FLOW_FILES := Makefile $(wildcard flow/*.tcl flow/tech/*.py flow/tech/*.tcl flow/tech/*.toml tools/*.mk tools/*.tcl \
+FLOW_FILES := Makefile $(wildcard flow/*.tcl flow/*.py flow/tech/*.py flow/tech/*.tcl flow/tech/*.toml tools/*.mk tools/*.tcl \
   scripts/*.py scripts/layout_picture scripts/checks/*.py scripts/checks/*.tcl)
 
 .PHONY: check-generic check-generic-test
@@ -91,7 +91,7 @@ ci-bench:
 
 ci-flow: ci-place equiv-place check-slvt
 
-ci: check-generic check-generic-test ci-bench ci-flow signoff-early check-resetx checks-selftest
+ci: check-generic check-generic-test check-abstract-test ci-bench ci-flow signoff-early check-resetx checks-selftest
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.
@@ -101,7 +101,42 @@ signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
 	exit $$status
+
+# SHIFT-MODE VIEWS
+# The views stage writes the shift-mode timing views too, one session a
+# corner, so that a chip can time the scan chains between instances. They
+# run ahead of the functional sessions of the stage.
+.PHONY: views-shift
+views: views-shift
+views-shift: finish
+	mkdir -p $(VIEWS_DIR)
+	export VIEWS_MODE=shift && $(foreach corner,$(VIEW_CORNERS),$(call layout_stage,7_views,$(corner)) && \
+	  mv $(LAYOUT_LOGS)/7_views.log $(LAYOUT_LOGS)/7_views_shift_$(corner).log &&) true
+
+# ABSTRACT AND KEEP-OUT
+# The abstract of the views folder is held to the final DEF beside it. It
+# reads the whole DEF, about a minute, so CI runs only the cases, which
+# need no layout: the good one must pass, and each bad one must miss on its
+# own rule (an abstract closed over the keep-out, a wire in the keep-out, an
+# opening that uncovers a cell and wires of the block).
+.PHONY: check-abstract check-abstract-test
+check-abstract:
+	python3 -B scripts/check_abstract.py $(addprefix --lef ,$(LAYOUT_LEFS)) --abstract $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/6_final.def
+
+ABSTRACT_CASES := tests/cases/abstract
+ABSTRACT_BAD := closed.lef:block.def:abstract open.lef:block_wire.def:layout wide.lef:block.def:cover
+check-abstract-test:
+	python3 -B scripts/check_abstract.py --lef $(ABSTRACT_CASES)/tech.lef --abstract $(ABSTRACT_CASES)/open.lef $(ABSTRACT_CASES)/block.def
+	@mkdir -p build; for case in $(ABSTRACT_BAD); do \
+	  IFS=: read abstract layout rule <<< "$$case"; \
+	  python3 -B scripts/check_abstract.py --lef $(ABSTRACT_CASES)/tech.lef --abstract $(ABSTRACT_CASES)/$$abstract \
+	    $(ABSTRACT_CASES)/$$layout > build/check_abstract_bad.log; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^$$rule *MISS" build/check_abstract_bad.log; then \
+	    cat build/check_abstract_bad.log; echo "check-abstract-test: $$abstract on $$layout did not miss on $$rule" >&2; exit 1; fi; \
+	  grep -m1 "MISS" build/check_abstract_bad.log; \
+	done; echo "check-abstract-test: every bad case failed as it must"
 
 # PICTURES
 # The density picture shows the macros, the keep-out and where the standard
