@@ -46,3 +46,46 @@ SIM_ARGS_random := +seed=1
 SIM_PACKAGE := rtl/rdc_pkg.sv
 SIM_BENCH := tb/rdc_ref_model.sv tb/rdc_axi_memory.sv tb/rdc_tb.sv
 SIM_INCLUDE := tb
+
+# MUTANT PROOFS
+# Survivors of the mutant check, each compared with its unit from a reset
+# on. A staging buffer's access enable changes the sequencer's queue data in
+# cycles in which no queue writes, so those proofs compare the data only
+# where a queue takes it, and queue_taken shows that a queue ignores the data
+# of a write it does not take. A proof named *_differs must find a
+# difference at the unit's ports.
+MUTANT_RESET := rst
+MUTANT_MEMORY_BITS := 16384
+MUTANT_AXI_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv rtl/rdc_skid_buffer.sv rtl/rdc_axi_engine.sv
+MUTANT_FAILOVER_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv macros/fakeram7_64x256.v rtl/rdc_sram_fill.sv rtl/rdc_failover.sv
+MUTANT_PROOFS := axi_entered_index_lost failover_access0 failover_access1 queue_taken \
+  axi_entered_index_held_differs axi_bw_ready_reset_differs failover_untaken_differs
+
+MUTANT_TOP_axi_entered_index_lost := rdc_axi_engine
+MUTANT_FILES_axi_entered_index_lost := $(MUTANT_AXI_FILES)
+MUTANT_PATCH_axi_entered_index_lost := tests/cases/mutants/axi_entered_index_lost.patch
+
+MUTANT_TOP_axi_entered_index_held_differs := rdc_axi_engine
+MUTANT_FILES_axi_entered_index_held_differs := $(MUTANT_AXI_FILES)
+MUTANT_PATCH_axi_entered_index_held_differs := tests/cases/mutants/axi_entered_index_held.patch
+
+MUTANT_TOP_failover_access0 := rdc_failover_taken
+MUTANT_FILES_failover_access0 := $(MUTANT_FAILOVER_FILES) tests/cases/mutants/rdc_failover_taken.sv
+MUTANT_PATCH_failover_access0 := tests/cases/mutants/failover_access0.patch
+
+MUTANT_TOP_failover_access1 := rdc_failover_taken
+MUTANT_FILES_failover_access1 := $(MUTANT_FAILOVER_FILES) tests/cases/mutants/rdc_failover_taken.sv
+MUTANT_PATCH_failover_access1 := tests/cases/mutants/failover_access1.patch
+
+MUTANT_TOP_queue_taken := rdc_reissue_queue
+MUTANT_CANDIDATE_TOP_queue_taken := rdc_reissue_queue_taken
+MUTANT_FILES_queue_taken := rtl/rdc_clock_gate.sv rtl/rdc_reissue_queue.sv
+MUTANT_CANDIDATE_FILES_queue_taken := tests/cases/mutants/rdc_reissue_queue_taken.sv
+
+MUTANT_TOP_axi_bw_ready_reset_differs := rdc_axi_engine
+MUTANT_FILES_axi_bw_ready_reset_differs := $(MUTANT_AXI_FILES)
+MUTANT_PATCH_axi_bw_ready_reset_differs := tests/cases/mutants/axi_bw_ready_reset.patch
+
+MUTANT_TOP_failover_untaken_differs := rdc_failover
+MUTANT_FILES_failover_untaken_differs := $(MUTANT_FAILOVER_FILES)
+MUTANT_PATCH_failover_untaken_differs := tests/cases/mutants/failover_access0.patch
