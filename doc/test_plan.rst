@@ -846,7 +846,124 @@ and set one aside by its own rule. Four survived:
 With the bench of commit b70b436 the whole check was run again on the same
 RTL. It caught 29 of 30 over all modules and 18 of 20 in control logic, and
 the queue entry survivor is now caught by ``review_cases``. The other three
-survive.
+survive, and are taken up below.
+
+Survivors on the RTL of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the check on ``rtl/`` as it stands (commit 8f6ece2) with ``signoff run
+signoff/rdc.toml -j 3 --only mutants``. It caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic, set aside mutant 19 (a bank's chip
+enable stuck at 1) by its own rule, and left the same three survivors. No
+section was added for them. For each we worked out whether it can change the
+block's ports, and compared what we could with ``make mutant-proofs``. That
+target applies a mutant's patch from ``tests/cases/mutants/`` to a copy of its
+unit, synthesizes the copy and proves it against the unit as written, from a
+reset on (two cycles), with registers free, the scan enable at 0 and the
+reset free afterwards, so that a reset in mid-traffic is covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Outcome
+   * - 10, ``rdc_axi_engine``, ``u_core_reset.sync_n`` stuck at 0 as the
+       condition of the reset of ``burst_entered_index``
+     - Read as a lost reset, the index keeps its value through a reset. It
+       is only used together with ``burst_entered``, which the reset clears
+       and which is set only in the cycle after a burst loads the index.
+       Read as written, ``sync_n`` at 0 is the asserted reset, so the index
+       stays 0 and a burst that enters table entry 1, 2 or 3 while a read
+       waits is compared with entry 0 instead.
+     - Lost reset: proved equal at the engine's ports
+       (``axi_entered_index_lost``). Index held at 0: differs at the
+       engine's ports (``axi_entered_index_held_differs``, first on
+       ``axi_arvalid``), not caught at the block's ports, open (see below).
+   * - 102, ``rdc_failover``, ``g_buffer[1].access`` stuck at 1, and 105,
+       ``buffer_write[0]`` stuck at 1 in ``buffer_write[b] | sram_read[b]``,
+       which holds ``g_buffer[0].access`` at 1
+     - The buffer's chip enable is high in every cycle and its address
+       register loads in every cycle. The write enable and the write data
+       are unchanged, so there is no extra or stale write, and the array
+       holds what the RTL's holds. An idle cycle becomes a read, so the read
+       output changes where the RTL holds the last word read.
+     - Not caught at the block's ports, and not proved (see below).
+
+The held index differs at the block's ports only in one of two cases. In the
+first, a burst enters while a read that overlaps it waits, and the mutant
+lets the read leave before the burst is answered, which the bench's bus
+check would fail. No run reaches it, and the specification rules it out for
+the miss handler, which issues no read that depends on a burst before the
+burst's handshake. In the second, entry 0 holds an answered write that
+overlaps the waiting read, and the mutant makes the read wait until entry 0
+is used and answered again, which delays the read and can stop the miss
+handler while it waits for a record. A scratch copy of the RTL that prints
+every burst entry seen by a waiting read found 67 over the twelve runs in the
+four-state simulator, none overlapping the read, and 4 (all in
+``backpressure``) where the read overlapped entry 0. Entry 0 was then still
+unanswered and already in the read's mask, so the mutant changes nothing
+there: ``backpressure +trace`` prints the same 10,893 lines on the mutant and
+on the RTL. A section for the second case needs an eviction whose record
+write lands in entry 0 and is answered, then a miss of the same connection
+whose record read waits in the engine while the miss's own spill enters.
+That section is not written, and no proof at ``rdc_top`` was tried.
+
+The staging buffer mutants change the sequencer's outputs but not the
+block's. A buffer read lands in the read output two cycles after the read
+decision, and the row is taken in exactly that cycle (``row_valid``), in which
+both designs show the same word. A read and a write of one buffer never meet
+in a cycle (an assertion of the RTL, checked in every run and not proved). The
+output register of each read path loads in every cycle, valid or not, so the
+mutants change ``queue_data_host`` and ``queue_data_chip`` in cycles in which no
+queue writes. ``rdc_top`` connects those outputs only to the reissue queues'
+``wr_data``, and a queue takes a half only with its ``wr_valid`` bit. Two
+proofs follow that argument:
+
+- ``queue_taken`` proves a reissue queue equal to one whose unwritten halves
+  are zeroed (``rdc_reissue_queue_taken``).
+- ``failover_access0`` and ``failover_access1`` compare the sequencer with its
+  staging buffers' model, through ``rdc_failover_taken``, which shows each
+  queue's data half only where that queue writes it. Neither is proved. In a
+  scratch run of the same job for buffer 0, with a budget of 1,200 seconds,
+  the checker stopped without an answer (exit 2, no relation between the
+  registers was found), while the same job on the unpatched sequencer passed
+  in about two minutes. The mutants need the
+  relation that a read output is equal only in the cycle after a read, which
+  is not a pairing of registers, and the checker did not find it.
+
+Until they are proved, the three survivors stay listed. ``make
+mutant-proofs`` also holds proofs that must find a difference, which were
+seen to fail as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Expected
+     - Result
+   * - ``axi_entered_index_lost``
+     - equal
+     - equal, about 2 minutes
+   * - ``queue_taken``
+     - equal
+     - equal, about 10 seconds
+   * - ``failover_access0``
+     - equal
+     - no answer after 1,200 seconds
+   * - ``failover_access1``
+     - equal
+     - not run
+   * - ``axi_entered_index_held_differs``
+     - a difference
+     - ``axi_arvalid``, about 21 minutes
+   * - ``axi_bw_ready_reset_differs``, the reset of ``bw_ready`` lost
+     - a difference
+     - ``bw_ready``, about 30 seconds
+   * - ``failover_untaken_differs``, buffer 0's mutant against the bare
+       sequencer
+     - a difference
+     - not run
 
 The refetch survivor of the frozen RTL (``rdc_failover``, the refetch
 register's phase test during a job's state read, ``job_phase[2]`` stuck at 0
