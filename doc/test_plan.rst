@@ -924,13 +924,29 @@ proofs follow that argument:
   are zeroed (``rdc_reissue_queue_taken``).
 - ``failover_access0`` and ``failover_access1`` compare the sequencer with its
   staging buffers' model, through ``rdc_failover_taken``, which shows each
-  queue's data half only where that queue writes it. Neither is proved. In a
-  scratch run of the same job for buffer 0, with a budget of 1,200 seconds,
-  the checker stopped without an answer (exit 2, no relation between the
-  registers was found), while the same job on the unpatched sequencer passed
-  in about two minutes. The mutants need the
+  queue's data half only where that queue writes it. Neither is proved. In
+  scratch runs of the same job for buffer 0, with budgets of 1,200 and 3,000
+  seconds, the checker stopped without an answer (exit 2, no relation
+  between the registers was found, after 1,119 and 2,332 seconds of search),
+  while the same job on the unpatched sequencer passed in about two minutes. The mutants need the
   relation that a read output is equal only in the cycle after a read, which
   is not a pairing of registers, and the checker did not find it.
+
+No file of the bench or the RTL changed in this work. ``signoff run
+signoff/rdc.toml -j 3 --only design,bench,coverage,mutants`` on commit
+5ccd2da gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 824 s
+   PASS  coverage     3 of 3 items passed, 824 s
+   PASS  mutants      2 of 2 items passed, 1515 s
+
+All twelve runs passed, in 26.4 seconds together (``rtl_simulation_s``).
+Lines were covered to 99.54 % and branches to 98.70 %, and the mutant check
+caught 29 of 30 (96.7 %) and 18 of 20 in control logic (90 %), with the same
+survivors and the same mutant set aside.
 
 Until they are proved, the three survivors stay listed. ``make
 mutant-proofs`` also holds proofs that must find a difference, which were
@@ -950,10 +966,10 @@ seen to fail as they should:
      - equal, about 10 seconds
    * - ``failover_access0``
      - equal
-     - no answer after 1,200 seconds
+     - no answer after 1,200 or 3,000 seconds (scratch runs)
    * - ``failover_access1``
      - equal
-     - not run
+     - no answer after 90 seconds, a short run that only tried the target
    * - ``axi_entered_index_held_differs``
      - a difference
      - ``axi_arvalid``, about 21 minutes
