@@ -932,9 +932,9 @@ proofs follow that argument:
   relation that a read output is equal only in the cycle after a read, which
   is not a pairing of registers, and the checker did not find it.
 
-No file of the bench or the RTL changed in this work. ``signoff run
-signoff/rdc.toml -j 3 --only design,bench,coverage,mutants`` on commit
-5ccd2da gave:
+The RTL, the bench and the sign-off configuration are those of commit
+8f6ece2. ``signoff run signoff/rdc.toml -j 3 --only
+design,bench,coverage,mutants`` on them gave:
 
 .. code-block:: text
 
