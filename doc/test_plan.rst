@@ -890,12 +890,15 @@ reset free afterwards, so that a reset in mid-traffic is covered.
        output changes where the RTL holds the last word read.
      - Not caught at the block's ports, and not proved (see below).
 
-The held index differs at the block's ports only in one of two cases. In the
-first, a burst enters while a read that overlaps it waits, and the mutant
+We found two cases in which the held index can reach the block's ports. In
+the first, a burst enters while a read that overlaps it waits, and the mutant
 lets the read leave before the burst is answered, which the bench's bus
-check would fail. No run reaches it, and the specification rules it out for
-the miss handler, which issues no read that depends on a burst before the
-burst's handshake. In the second, entry 0 holds an answered write that
+check would fail. No run reaches it. The specification rules it out for the
+miss handler, which issues no read that depends on a burst before the
+burst's handshake, and the sequencer reads a ring only while the
+connection's slot is busy, which keeps it from being a victim. A host read
+left over from a job that a start post ended was not looked into. In the
+second, entry 0 holds an answered write that
 overlaps the waiting read, and the mutant makes the read wait until entry 0
 is used and answered again, which delays the read and can stop the miss
 handler while it waits for a record. A scratch copy of the RTL that prints
