@@ -951,6 +951,13 @@ Lines were covered to 99.54 % and branches to 98.70 %, and the mutant check
 caught 29 of 30 (96.7 %) and 18 of 20 in control logic (90 %), with the same
 survivors and the same mutant set aside.
 
+The checker found no difference on the bare sequencer either, although the
+mutant changes ``queue_data_host`` a few cycles after reset. On this unit the
+search looks for a relation first and ran out of budget before it tried the
+short traces, so a difference seen by another means (a bounded model check of
+the sequencer, for example) is still owed before the staging buffer proofs
+can be trusted once they pass.
+
 Until they are proved, the three survivors stay listed. ``make
 mutant-proofs`` also holds proofs that must find a difference, which were
 seen to fail as they should:
@@ -982,7 +989,7 @@ seen to fail as they should:
    * - ``failover_untaken_differs``, buffer 0's mutant against the bare
        sequencer
      - a difference
-     - not run
+     - no answer after 900 seconds, so the target fails here too
 
 The refetch survivor of the frozen RTL (``rdc_failover``, the refetch
 register's phase test during a job's state read, ``job_phase[2]`` stuck at 0
