@@ -952,7 +952,7 @@ caught 29 of 30 (96.7 %) and 18 of 20 in control logic (90 %), with the same
 survivors and the same mutant set aside.
 
 The checker found no difference on the bare sequencer either, although the
-mutant changes ``queue_data_host`` a few cycles after reset. On this unit the
+mutant changes ``queue_data_host`` in idle cycles as described above. On this unit the
 search looks for a relation first and ran out of budget before it tried the
 short traces, so a difference seen by another means (a bounded model check of
 the sequencer, for example) is still owed before the staging buffer proofs
