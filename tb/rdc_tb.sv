@@ -1007,6 +1007,8 @@ module rdc_tb;
         test_miss_evict();
         next_section();
         test_victim_race();
+        next_section();
+        test_record_wait();
       end
       "failover_evicted": begin
         test_failover_evicted();
@@ -1065,6 +1067,7 @@ module rdc_tb;
       "jobs_in_flight":   test_jobs_in_flight();
       "start_during_job_drop": test_start_during_job_drop();
       "victim_vs_job":    test_victim_vs_job();
+      "record_wait":      test_record_wait();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -2130,3 +2130,91 @@ task automatic test_victim_vs_job();
     quiet($sformatf("victim against the walk, offset %0d closed", offset));
   end
 endtask
+
+// RECORD FETCH BEHIND A REWRITE OF ITS OWN RECORD
+// X's record is written twice. The first write is answered long before X is
+// fetched back, and the second is still unanswered when X misses again, so
+// that X's record read waits in the engine while the record write of that
+// miss's victim enters. A start post leaves one descriptor on chip, so each
+// connection is closed before it can be chosen, and the victims are taken in
+// way order as the only closed ways of the set. Their record writes are then
+// the only bursts, and after the core reset of the section they take the
+// engine's four burst entries in order: X's answered first record is in
+// entry 0 when the victim's record enters entry 3. The read must leave once
+// the second write of X's record has its response.
+task automatic test_record_wait();
+  qpn_t          crowd [$];
+  bit [1:0]      crowd_plane [$];
+  qpn_t          x_qpn;
+  qpn_t          victim;
+  rdc_connection x;
+  longint        writes_before;
+  longint        rings_before;
+  longint        start;
+  longint        rewrite;
+  psn_t          first [6];
+  int            latency;
+  cycle_limit = cycle + 12000;
+  setup(8);
+  connection_list(60, 1, 6, 0, crowd, crowd_plane);
+  x_qpn = crowd[0];
+  x = model.get(x_qpn);
+  writes_before = model.record_writes;
+  rings_before = model.ring_writes;
+  foreach (first[i])
+    first[i] = urand();
+
+  // four closed windows fill the set, and a fifth start evicts X from way 0
+  for (int i = 0; i < 4; i++) begin
+    post(crowd[i], 0, POST_START, first[i]);
+    ack(crowd[i], first[i]);
+  end
+  quiet("record wait set-up");
+  post(crowd[4], 0, POST_START, first[4]);
+  wait_scripts();
+  wait_cycles(64);
+
+  // X is fetched back into way 1 by a post, then closed
+  post(x_qpn, 0);
+  ack(x_qpn, first[0] + 1);
+  quiet("record wait, X fetched");
+
+  // a sixth start evicts X again under slow write responses, and X misses
+  // right behind it. A post of the set at stage 3 makes every way a possibly
+  // open victim, so X's post comes only after the start has chosen X.
+  latency = 400;
+  axi_settings(100, 32, 32, 0, latency, latency);
+  start = cycle;
+  post(crowd[5], 0, POST_START, first[5]);
+  wait_scripts();
+  while (last_post_cycle < start)
+    @(posedge clk);
+  post(x_qpn, 0, POST_NEXT, 0, last_post_cycle + 12);
+  wait_scripts();
+  while (x.record_cycle < start && cycle - start < 2000)
+    @(posedge clk);
+  rewrite = x.record_cycle;
+  while (x.fetch_cycle < rewrite && cycle - rewrite < latency + 1000)
+    @(posedge clk);
+  victim = 0;
+  foreach (crowd[i])
+    if (crowd[i] != x_qpn && model.connection[crowd[i]].record_cycle > rewrite)
+      victim = crowd[i];
+  $display("INFO cycle %0d: record_wait, QPN %06h record rewritten at %0d, fetched at %0d, victim %06h record written at %0d, %0d record writes and %0d ring writes in the section",
+           cycle, x_qpn, rewrite, x.fetch_cycle, victim, victim != 0 ? model.connection[victim].record_cycle : -1,
+           model.record_writes - writes_before, model.ring_writes - rings_before);
+  if (rewrite < start) begin
+    fail($sformatf("record_wait: the start post did not evict QPN %06h within 2000 cycles", x_qpn));
+    return;
+  end
+  if (x.fetch_cycle < rewrite) begin
+    fail($sformatf("record_wait: the record of QPN %06h was not fetched within 1000 cycles of the response to its record write",
+                   x_qpn));
+    return;
+  end
+  if (victim == 0 || model.connection[victim].record_cycle > rewrite + latency
+      || model.record_writes - writes_before != 4 || model.ring_writes != rings_before)
+    fail("record_wait: no victim record was written while the fetch waited for the fourth burst entry, so the case was not reached");
+  axi_settings();
+  quiet("record wait");
+endtask
