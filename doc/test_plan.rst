@@ -353,6 +353,18 @@ alone as ``+test=NAME``.
        A's record is followed by one that found A busy.
      - a slot chosen as a victim in the cycle in which a post naming a down
        plane completes on it (four-way victim order)
+   * - ``record_wait``, in ``miss_evict`` after ``victim_race``
+     - six connections of one set on plane 0, each closed right after its
+       start post, so that every victim writes its record and nothing else.
+       X is evicted, fetched back by a post and closed, then evicted again
+       with write responses 400 cycles late, and posted to 12 cycles after
+       that start post. X's record read must leave within 1,000 cycles of the
+       response to its second record write. Fails as not reached unless
+       another victim's record was written while the read waited, with four
+       record writes and no ring write in the section.
+     - a record fetch that waits for a rewrite of its own record while the
+       victim's record write enters the engine, with the first write of the
+       record answered in the burst table's entry 0
    * - ``refetch_burst``, in ``drop_under_load``
      - 64 windows of plane 1 evicted in 32 sets of 6 whose resident
        connections are on plane 0, 48 windows of one descriptor on plane 1
@@ -879,7 +891,8 @@ reset free afterwards, so that a reset in mid-traffic is covered.
      - Lost reset: proved equal at the engine's ports
        (``axi_entered_index_lost``). Index held at 0: differs at the
        engine's ports (``axi_entered_index_held_differs``, first on
-       ``axi_arvalid``), not caught at the block's ports, open (see below).
+       ``axi_arvalid``), not caught at the block's ports in this run, and
+       caught by ``record_wait`` since (see Held burst index).
    * - 102, ``rdc_failover``, ``g_buffer[1].access`` stuck at 1, and 105,
        ``buffer_write[0]`` stuck at 1 in ``buffer_write[b] | sram_read[b]``,
        which holds ``g_buffer[0].access`` at 1
@@ -907,10 +920,11 @@ four-state simulator, none overlapping the read, and 4 (all in
 ``backpressure``) where the read overlapped entry 0. Entry 0 was then still
 unanswered and already in the read's mask, so the mutant changes nothing
 there: ``backpressure +trace`` prints the same 10,893 lines on the mutant and
-on the RTL. A section for the second case needs an eviction whose record
-write lands in entry 0 and is answered, then a miss of the same connection
-whose record read waits in the engine while the miss's own spill enters.
-That section is not written, and no proof at ``rdc_top`` was tried.
+on the RTL. The second case needs an eviction whose record write lands in
+entry 0 and is answered, then a miss of the same connection whose record
+read waits in the engine while a burst of that miss enters.
+``record_wait`` now drives it (see Held burst index). No proof at
+``rdc_top`` was tried.
 
 The staging buffer mutants change the sequencer's outputs but not the
 block's. A buffer read lands in the read output two cycles after the read
@@ -958,7 +972,7 @@ short traces, so a difference seen by another means (a bounded model check of
 the sequencer, for example) is still owed before the staging buffer proofs
 can be trusted once they pass.
 
-Until they are proved, the three survivors stay listed. ``make
+Until they are proved, the two staging buffer survivors stay listed. ``make
 mutant-proofs`` also holds proofs that must find a difference, which were
 seen to fail as they should:
 
@@ -1008,3 +1022,113 @@ refetch operation that resolves the refetch after it. The mutant shows at the
 ports only after the plane of the table entries has risen, since while it is
 down the connection's own fetch starts the lost job. The section passes on
 both states of the rewritten sequencer.
+
+Held burst index
+~~~~~~~~~~~~~~~~
+
+``record_wait`` drives the second case of mutant 10. Each connection of its
+set is closed right after its start post, so that every victim is a closed
+window with nothing on chip, whose eviction writes its record and nothing
+else. The section starts after a core reset, so its record writes take the
+burst table's entries in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Entry
+     - Record written
+   * - fifth start post, victim X in way 0
+     - 0
+     - X, answered 8 cycles later
+   * - post to X, victim A in way 1
+     - 1
+     - A. X's record read finds no live write and leaves at once.
+   * - X acknowledged, then a sixth start post with write responses 400
+       cycles late, victim X in way 1
+     - 2
+     - X, answered 400 cycles later
+   * - post to X 12 cycles after that start post, victim B in way 2
+     - 3
+     - B, while X's record read waits for entry 2
+
+On the RTL the read leaves 4 cycles after entry 2 is answered. With the index
+held at 0, B's entry is compared as entry 0, which still holds X's first
+record, so the read's mask takes the bit of entry 0. Only a response of
+entry 0 clears it, and the miss handler writes no burst while it waits for
+the record, so the read never leaves and the post port stays held. The first
+difference at the ports is ``axi_arvalid`` for X's record, which the RTL
+raises after the response and the mutant never does.
+
+X's post is held back by 12 cycles because a post of the set at stage 3
+makes every way a possibly open victim. A first form of the section posted
+to X in the cycle after the start post, which then evicted B by the
+round-robin order instead of X.
+
+We made the mutant by hand in a scratch copy of ``rtl/``
+(``tests/cases/mutants/axi_entered_index_held.patch``) and ran the section
+alone and in its run in the four-state simulator. The sign-off command's
+mutant check ran it in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Index held at 0
+   * - ``+test=record_wait``, four-state
+     - pass, 3,379 cycles
+     - fail at cycle 3,598
+   * - ``+test=miss_evict``, four-state
+     - pass, 53,316 cycles
+     - fail at cycle 53,535
+   * - ``+test=miss_evict``, Verilator
+     - pass, 53,518 cycles (bench check)
+     - fail at cycle 53,735 (mutant check, mutant 10)
+
+The four-state run of ``miss_evict`` on the mutant ends with::
+
+   ERROR cycle 53535: record_wait: the record of QPN 300abc was not fetched within 1000 cycles of the response to its record write
+
+and the mutant check's Verilator run with the same message at cycle 53735.
+
+All twelve runs pass on the RTL in the four-state simulator (``make sim``).
+The section adds about 3,300 cycles to ``miss_evict``, which stays the only
+run that changed.
+
+We then ran ``signoff run signoff/rdc.toml -j 3 --only
+design,bench,coverage,mutants`` on commit ef129d8, whose RTL is that of
+commit 8f6ece2 and whose bench adds ``record_wait``. It gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 607 s
+   PASS  coverage     3 of 3 items passed, 613 s
+   PASS  mutants      2 of 2 items passed, 1673 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 8f6ece2
+     - Commit ef129d8
+   * - twelve runs in Verilator (``rtl_simulation_s``, budget 40)
+     - 26.4 s
+     - 30.0 s
+   * - lines covered
+     - 99.54 %
+     - 99.54 %
+   * - branches covered
+     - 98.70 %
+     - 98.70 %
+   * - mutants caught, all modules (bar 26 of 30)
+     - 29 of 30
+     - 30 of 30
+   * - mutants caught, control logic (bar 14 of 20)
+     - 18 of 20
+     - 18 of 20
+
+Mutant 10 is now caught by ``test=miss_evict``, and mutant 19 is set aside
+by the check's own rule as before. The two staging buffer mutants (102 and
+105) are the only survivors.
