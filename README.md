@@ -140,8 +140,11 @@ here with its reason. While any row stands, the block is not signed off.
   since a post before placement moves the job's split (72 to 143 cycles for a
   window of 40 with full lanes); the failover figure does not show it.
 - Three protocol-model counterexamples have no test of their own
-  (doc/test_plan.rst), and three mutants of the failover and AXI units
-  survive the command's draw (doc/test_plan.rst, Mutants).
+  (doc/test_plan.rst). Two mutants of the failover unit, the staging buffers'
+  access enables, survive the command's draw, and their proofs
+  (`make mutant-proofs`) give no answer (doc/test_plan.rst, Mutants). The
+  third survivor of release 1.0, the AXI engine's held burst index, is caught
+  since by the `record_wait` section.
 - Hand-off views of release 1.0 were written before the views stage cut the
   keep-out out of the abstract and wrote shift-mode timing views; `make views`
   of a later commit writes both on the same database. The three SPEF corners
@@ -179,7 +182,7 @@ otherwise; runs/signoff.csv holds the recorded figures and
 | Failover rate | at least 1,900 descriptors per 1,000 cycles | 1,520 (test=failover); 1,505 at a read latency of 64 cycles | no |
 | Testbench | every run passes on RTL and netlists | 12 runs on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
 | Coverage | lines and branches at least 90% | 99.54% lines, 98.70% branches | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 in control (90%) | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 in control (90%); 30 of 30 with the `record_wait` section, in a run of design, bench, coverage and mutants at commit ef129d8 | yes |
 | Equivalence | routed netlist equal to the RTL | equal (6 of 6 items) | yes |
 | DRC, LVS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3, LVS 7 of 7 | yes |
 | Power | for information | 79.6 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 637 mW for eight instances | - |
