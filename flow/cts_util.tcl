@@ -292,28 +292,49 @@ proc plan_clock_latency {} {
     set_clock_transition $::tech_clock_plan(${kind}_transition) [get_clocks $clock]
   }
 
+  # An ideal latency on a gate's clock pin holds for every register behind
+  # the gate too, so each register of the core clock gets its own.
+  set port_pins {}
+  foreach inst [port_registers 3] {
+    set is_port($inst) 1
+    lappend port_pins [sta_pin [$inst findITerm CLK]]
+  }
+  set register_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && ![info exists is_port($inst)] && [clock_root [$inst findITerm CLK]] eq $::block_clock} {
+      lappend register_pins [sta_pin [$inst findITerm CLK]]
+    }
+  }
   set macro_pins {}
   foreach inst [macro_instances] {
     foreach iterm [macro_clock_pins $inst] {
       lappend macro_pins [sta_pin $iterm]
     }
   }
-  set gate_pins {}
-  foreach gate [clock_gates] {
-    set pin [$gate findITerm CLK]
-    if {[clock_root $pin] eq $::block_clock} {
-      lappend gate_pins [sta_pin $pin]
-    }
-  }
-  set port_pins [lmap inst [port_registers 3] {sta_pin [$inst findITerm CLK]}]
-  foreach {kind pins} [list macro $macro_pins gate $gate_pins port_register $port_pins] {
+  foreach {kind pins} [list register $register_pins macro $macro_pins port_register $port_pins] {
     set late $::tech_clock_plan($kind)
     set_clock_latency -max $late $pins
     set_clock_latency -min [expr {$late * $early_ratio}] $pins
   }
-  puts [format "CLOCK PLAN %d macro pins at %s ps, %d gates at %s ps, %d port registers at %s ps, other registers at %s ps" \
-    [llength $macro_pins] $::tech_clock_plan(macro) [llength $gate_pins] $::tech_clock_plan(gate) \
-    [llength $port_pins] $::tech_clock_plan(port_register) $::tech_clock_plan(register)]
+
+  # A gate that clocks more registers than one leaf cluster sits higher in
+  # the tree, gate_step earlier for every doubling of its registers.
+  set gate_count 0
+  set earliest $::tech_clock_plan(gate)
+  foreach gate [clock_gates] {
+    set pin [$gate findITerm CLK]
+    if {[clock_root $pin] ne $::block_clock} { continue }
+    set registers [llength [clock_sinks [[$gate findITerm GCLK] getNet]]]
+    set doublings [expr {max(0.0, log(max(1, $registers) / double($::tech_clock_plan(gate_registers))) / log(2))}]
+    set late [expr {$::tech_clock_plan(gate) - $::tech_clock_plan(gate_step) * $doublings}]
+    set_clock_latency -max $late [sta_pin $pin]
+    set_clock_latency -min [expr {$late * $early_ratio}] [sta_pin $pin]
+    set earliest [expr {min($earliest, $late)}]
+    incr gate_count
+  }
+  puts [format "CLOCK PLAN %d registers at %s ps, %d port registers at %s ps, %d macro pins at %s ps, %d gates from %.1f to %s ps" \
+    [llength $register_pins] $::tech_clock_plan(register) [llength $port_pins] $::tech_clock_plan(port_register) \
+    [llength $macro_pins] $::tech_clock_plan(macro) $gate_count $earliest $::tech_clock_plan(gate)]
 }
 
 # INPUT HOLD PLAN

@@ -134,17 +134,21 @@ drt = 5
 # CLOCK PLAN
 # Insertion at SS in ps that the clock tree stage gives each kind of sink,
 # late arrival, read off this block's routed tree. Placement times its ideal
-# clocks with these, and the early side is the late one times early_ratio
-# (the 5% derates of the constraints). input_hold_ratio is the delay at SS
-# that hold repair puts on an input path per ps of its hold shortfall at SS
-# under this plan.
+# clocks with these. A clock gate that clocks more than gate_registers
+# registers sits higher in the tree, gate_step earlier for each doubling.
+# The early side is the late one times early_ratio, which carries the
+# spread of the 5% derates less the median common path credit of the
+# routed tree. input_hold_ratio is the delay at SS that hold repair puts on
+# an input path per ps of its hold shortfall at SS under this plan.
 [clock_plan]
-register = 333
-port_register = 340
-macro = 211
-gate = 281
-other_register = 328              # registers of the other clocks
+register = 331
+port_register = 329
+macro = 218
+gate = 300
+gate_registers = 32
+gate_step = 26
+other_register = 327              # registers of the other clocks
 register_transition = 30
-other_register_transition = 30
-early_ratio = 0.905
+other_register_transition = 15
+early_ratio = 0.888
 input_hold_ratio = 5.0

@@ -417,8 +417,8 @@ def main():
     for stage in ("place", "cts", "grt", "drt"):
         variables.append(f"set tech_setup_margin({stage}) {margins[stage]}")
     plan = rules["clock_plan"]
-    for key in ("register", "port_register", "macro", "gate", "other_register", "register_transition",
-                "other_register_transition", "early_ratio", "input_hold_ratio"):
+    for key in ("register", "port_register", "macro", "gate", "gate_registers", "gate_step", "other_register",
+                "register_transition", "other_register_transition", "early_ratio", "input_hold_ratio"):
         if key not in plan:
             fail(f"clock_plan has no {key}")
         variables.append(f"set tech_clock_plan({key}) {plan[key]}")
