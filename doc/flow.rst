@@ -380,13 +380,15 @@ the 1,000 worst sign-off endpoints, so a margin is set by the worst one::
 
 Placement first models its ideal clocks with the clock plan of the set-up
 (``[clock_plan]``): the insertion that the tree builds for registers, port
-registers, macro clock pins, clock gates and the registers of other clocks,
-late for launch and 0.905 of it early, a clock slew, and the hold delay that
-short input paths will get. The margins are 190 ps at placement, 105 ps after
-the clock tree, 25 ps at global route and 5 ps after detailed routing. The
-specification derives them (Timing budgets, Stage margins), and the record
-*Stage margins from a clock plan, and the clock wire value* in ``runs/``
-gives the runs.
+registers, macro clock pins, clock gates by the number of registers they
+clock, and the registers of other clocks, late for launch and 0.888 of it
+early, a clock slew, and the hold delay that short input paths will get.
+The margins are 285 ps at placement, 175 ps after the clock tree, 25 ps at
+global route and 5 ps after detailed routing. The specification derives
+them (Timing budgets, Stage margins), and the records *Stage margins from a
+clock plan, and the clock wire value* and *Stage margins on the sixteen-job
+layout* in ``runs/`` give the runs. ``scripts/slack_parts`` splits a
+layout's excess into its parts.
 
 A later block
 -------------

@@ -1157,85 +1157,87 @@ endpoint counts, so a margin is the largest excess of stage slack over
 sign-off slack on those endpoints, less 25 ps, rounded up to 5 ps.
 
 Placement has ideal clocks, and we first model what can be known before the
-tree. The technology set-up gives the insertion that the clock tree stage
-builds at SS for registers (333 ps), port registers (340 ps), macro clock
-pins (211 ps), clock gates (281 ps) and ring registers (328 ps), with a
-30 ps clock slew. Placement times each sink with its late insertion for
-launch and 0.905 of it for capture, the spread of the 5% derates. An input
-whose hold falls short under these insertions gets five times the shortfall
-added to its setup input delay, for the delay cells that hold repair will
-put on it.
+tree. The technology set-up gives the insertion at SS that the routed tree
+gives registers (331 ps), port registers (329 ps), macro clock pins
+(218 ps) and ring registers (327 ps), with a clock slew of 30 ps (15 ps on
+the ring clock). A clock gate that clocks up to 32 registers drives one
+leaf cluster and gets 300 ps, and each doubling of its registers beyond
+that puts it 26 ps earlier. Every register gets its own planned latency,
+since an ideal latency on a gate's clock pin would also hold for the
+registers behind it. Placement times each sink with its late insertion for
+launch and 0.888 of it for capture. That ratio is the spread of the 5%
+derates in the routed tree (0.853), less the median common path credit
+(11.5 ps), which ideal clocks never see. An input whose hold falls short
+under these insertions gets five times the shortfall added to its setup
+input delay, for the delay cells that hold repair will put on it.
 
-The excess at placement breaks down as follows on the 1,000 worst routed
-endpoints of layout A, timed with ideal clocks and no model by the router on
-the flow's own extraction (ps):
+The excess breaks down as follows on the 1,000 worst sign-off endpoints of
+a routed layout of the sixteen-job sequencer with the former plan, from
+sessions that differ in one thing each (ps, median, 99th percentile and
+worst):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Median
-     - 99th percentile
-     - Worst
+     - Placement
+     - Clock tree
      - Modelled
-   * - ideal clocks against the built tree (OCV, macro branch, gates, port
-       branch)
-     - 31.4
-     - 43.6
-     - 130.0
-     - yes, by the insertion of each sink kind
-   * - clock slew at the sinks
-     - -7.3
-     - 1.2
-     - 10.9
-     - yes, 30 ps
-   * - wire RC, the placement estimate by layer values against extraction on
-       the routed cells
-     - 0.4
-     - 91.0
-     - 151.5
-     - in part, by the estimate from the extraction rules
-   * - later cells and sizes: hold delay from the clock tree and global route
-       stages, repair
-     - 58.1
-     - 217.8
-     - 222.6
+   * - registers behind a gate planned at the gate's insertion
+     - 4.9 / 52.0 / 52.0
+     -
+     - yes
+   * - plan against the tree, mean of each sink kind
+     - 17.1 / 22.2 / 22.2
+     -
+     - yes
+   * - plan against the tree, spread within a kind
+     - 0.9 / 7.2 / 51.8
+     -
+     - in part, gates by register count
+   * - ideal against propagated clocks at the same insertion
+     - -11.5 / -6.0 / -3.5
+     -
+     - yes, in the early ratio
+   * - wire RC, estimate against extraction on the routed cells
+     - 7.4 / 45.5 / 110.7
+     - 4.9 / 45.7 / 102.9
+     - no
+   * - later cells and sizes: repair after the tree and at global route,
+       which also sizes down paths that met, hold delay, the tree's own
+       moves of clock gates
+     - 38.6 / 147.7 / 212.6
+     - 46.0 / 92.6 / 126.2
      - hold delay on input paths only
    * - total
-     - 97.2
-     - 245.5
-     - 251.0
+     - 72.6 / 145.1 / 345.8
+     - 52.0 / 101.0 / 196.4
      -
 
-The slew row comes from the trial layout of the flow before this plan
-(fix2), timed with ideal clocks with and without a 29 ps clock slew.
+Clock slew at the register sinks averages 29.4 ps, and its part is under
+1 ps. With the plan above, the ideal clocks time the routed layout within
+0.3 ps of sign-off at the median and 15.9 ps at the worst.
 
-What the model leaves sets the margins. The excess below is the slack
-check's own timing of its extraction, which met sign-off's table to 0.1 ps
-on an earlier layout:
+What the model leaves sets the margins:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Largest excess, fix2 / A / B / C / D (ps)
+     - Largest excess left (ps)
      - Margin (ps)
      - What sets it
    * - placement
-     - 117 / 211 / 190 / 157 / 154
-     - 190
-     - hold delay that the clock tree stage puts on paths into the AXI
-       register slices (``u_w_slice``, ``u_aw_slice``, ``u_ar_slice``), when
-       the port branch ends after the mean register (A), and the enables of
-       the bank pair clock gates (``u_banks.g_pair[*].u_gate``), whose clock
-       comes up to 90 ps before the planned gate insertion (B)
+     - 306.3
+     - 285
+     - the enables of two reissue queue entry gates of 160 registers
+       (``g_reissue[*].u_queue.g_entry[2].u_gate``), which the clock tree
+       stage moves 32 um and sizes up, and whose select paths later repair
+       sizes down
    * - clock tree
-     - 106 / 81 / 102 / 119 / 128
-     - 105
-     - hold delay that the global route stage adds on paths into the AXI
-       register slices when the port branch ends after the mean register
-       (C), and the bank registers whose routes detour through the bank
-       channels (D)
+     - 196.4
+     - 175
+     - the same two enables, by sizing and wire RC after the tree
    * - global route
      - not measured
      - 25
@@ -1245,14 +1247,14 @@ on an earlier layout:
      - 5
      - the flow's extraction against sign-off's
 
-Layouts fix2 and A were built with earlier margins and plans, and the
-figures of fix2 are against its own insertions. Layouts B, C and D were
-built with this plan and margins of 200 and 90 ps (B), 190 and 85 ps (C) and
-190 and 95 ps (D). With the margins above, the worst optimism is -36.0 ps at
-placement and +23.0 ps after the clock tree on D, -32.9 ps and +14.2 ps on
-C, +0.3 ps and -3.0 ps on B, and +20.9 ps and -24.4 ps on A
-(runs/stage_margins.rst). No layout has been built with 105 ps after the
-clock tree yet. The former margins were 230 and 170 ps.
+Later repair gives back to area the slack that a larger margin buys, so the
+excess grows with the margin after the tree. On a layout built with these
+margins at 4 threads (record *Stage margins on the sixteen-job layout*),
+the worst optimism was -39.8 ps at placement and -8.1 ps after the clock
+tree, with medians of -208.8 and -93.0 ps. There the worst excess was
+245.2 and 166.9 ps, on registers of the failover sequencer, and later
+cells and sizes gave 237.1 and 155.2 ps of it. The former margins were 190
+and 105 ps.
 
 Hold is repaired after the clock tree with a 10 ps margin at FF. SLVT cells
 are at most 35% of instances.

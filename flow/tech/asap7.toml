@@ -124,10 +124,11 @@ M7 = 0.15
 # is the worst excess of stage slack over routed slack on the 1,000 worst
 # routed endpoints of the flow's layouts, less the 25 ps that the
 # specification allows, rounded up to 5 ps. Placement measures its excess
-# with the clock plan below. The detailed route margin is not measured yet.
+# with the clock plan below. The global and detailed route margins are not
+# measured yet.
 [margins]
-place = 190
-cts = 105
+place = 285
+cts = 175
 grt = 25
 drt = 5
 

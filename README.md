@@ -96,8 +96,8 @@ from a report, a review or a failing test.
   extraction rules and an occupancy scaling at global route, used by the
   stages themselves (runs/estimate_forecast.rst,
   runs/estimate_occupancy.rst); the clock tree uses the set-up's clock wire
-  value; the stage margins are derived from a clock plan (190 and 105 ps,
-  runs/stage_margins.rst).
+  value; the stage margins are derived from a clock plan (285 and 175 ps,
+  record *Stage margins on the sixteen-job layout*).
 - Hand-off views include the constraints of both modes.
 
 ### Open
@@ -115,7 +115,7 @@ here with its reason. While any row stands, the block is not signed off.
   three attempts at the estimate (layer fit, forecast from fitted rules,
   global-route occupancy); the coupling to each net's own neighbours is not
   visible before routing. Layer medians beyond 5%: none.
-- Slack correlation: 137.4 ps at placement and 167.1 ps after the clock tree against 25 ps (17 and 24 of the 1,000 worst endpoints). The stage margins of 190 and 105 ps were derived on the layouts of the first freeze; refitted on this run they would be 305 and 250 ps (doc/own_checks.rst).
+- Slack correlation: 137.4 ps at placement and 167.1 ps after the clock tree against 25 ps (17 and 24 of the 1,000 worst endpoints). The stage margins of 190 and 105 ps were derived on the layouts of the first freeze; refitted on this run they would be 305 and 250 ps (doc/own_checks.rst). The margins are now 285 and 175 ps, from the parts of the excess after a fix of the clock plan, and a trial layout at 4 threads met the bound with them (-39.8 and -8.1 ps); no run of record has been built with them.
 - Slew: four pins over 0.32 ns at SS (worst 0.426 ns) and one at TT, on
   buffers that the ECO round's slew repair put on the long nets of the bank
   pair capture registers; the one repair round left them (runs/signoff_release.rst).
