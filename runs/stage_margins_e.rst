@@ -159,7 +159,7 @@ the mean and the macros 7 ps too early.
 With the new plan on the routed layout and sign-off's SPEF, the ideal
 clocks time the 1,000 endpoints within 0.3 ps of sign-off at the median,
 11.2 ps at the 99th percentile and 15.9 ps at the worst, where the former
-plan gave 7.2, 21.4 and 55.4 ps. The placement excess on the "before"
+plan values, already set on each register, gave 5.9, 16.7 and 54.9 ps. The placement excess on the "before"
 layout drops to 46.6 ps at the median and 306.3 ps at the worst.
 
 Excess of clock tree slack over sign-off slack (ps):
@@ -183,6 +183,10 @@ Excess of clock tree slack over sign-off slack (ps):
      - -1.4
      - 8.2
      - 17.6
+   * - own timing against sign-off
+     - -0.8
+     - 0.1
+     - 0.1
    * - total
      - 52.0
      - 101.0
