@@ -106,7 +106,12 @@ test.
   extraction rules and an occupancy scaling at global route, used by the
   stages themselves (runs/estimate_forecast.rst,
   runs/estimate_occupancy.rst); the clock tree uses the set-up's clock wire
-  value.
+  value. The clock plan gives each gated register its own insertion and each
+  clock gate one by its register count, and the stage margins are 285 and
+  175 ps, derived from the parts of the placement and clock-tree excess
+  (runs/stage_margins_e.rst). A layout with them met the slack correlation
+  (-39.8 and -8.1 ps) and sign-off's setup, hold and slew; release 1.0 was
+  built with the former margins of 190 and 105 ps.
 
 ### Open
 
@@ -124,9 +129,11 @@ here with its reason. While any row stands, the block is not signed off.
   (layer fit, forecast from fitted rules, global-route occupancy); the
   coupling to each net's own neighbours is not visible before routing. The M6
   median at placement is -6.90% against 5%.
-- Slack correlation: 155.8 ps at placement and 91.4 ps after the clock tree
-  against 25 ps (2 of the 1,000 worst endpoints each, the enables of two
-  reissue-queue clock gates), with the stage margins of 190 and 105 ps.
+- Slack correlation on release 1.0: 155.8 ps at placement and 91.4 ps after
+  the clock tree against 25 ps (2 of the 1,000 worst endpoints each, the
+  enables of two reissue-queue clock gates), with the stage margins of 190 and
+  105 ps. The margins of a later commit close it on a layout of their own
+  (above); no whole run of record is built with them yet.
 - Port register insertion 334.4 ps against the 300 ps of DR10: the clock tree
   stage delays the port branch to the mean insertion of all registers.
 - Size: 130,058 standard cells placed (104,966 synthesized, 28,506 registers)
@@ -177,7 +184,7 @@ otherwise; runs/signoff.csv holds the recorded figures and
 | Constraint audits | sdc, constrained, exceptions, clocks | every item passed | yes |
 | Capacitance correlation | 90% of nets over 20 um within 10% | 43.2% placement, 54.2% clock tree, 67.2% global route | no |
 | Layer median error | at most 5% on every layer and stage | -6.90% on M6 at placement; every other layer and stage within 5% | no |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 155.8 ps placement, 91.4 ps clock tree | no |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 155.8 ps placement, 91.4 ps clock tree; -39.8 and -8.1 ps with the margins of a later commit (run stage_margins_e, not a whole run) | no |
 | Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | yes |
 | Failover rate | at least 1,900 descriptors per 1,000 cycles | 1,520 (test=failover); 1,505 at a read latency of 64 cycles | no |
 | Testbench | every run passes on RTL and netlists | 12 runs on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
