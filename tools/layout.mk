@@ -124,10 +124,12 @@ check-floorplan: place
 CHECK_CASES := tests/cases/floorplan_macros_good.def tests/cases/floorplan_macros_bad.def
 check-floorplan-test:
 	python3 block/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) tests/cases/floorplan_macros_good.def
-	@if python3 block/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) \
+	@mkdir -p $(LAYOUT_DIR); if python3 block/check_floorplan.py --only macros $(addprefix --lef ,$(TECH_MACRO_LEF)) \
 	    tests/cases/floorplan_macros_bad.def > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-test: the bad case passed" >&2; exit 1; \
-	fi; grep MISS $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-test: the bad case failed as it must"
+	fi; grep MISS $(LAYOUT_DIR)/check_floorplan_bad.log || { cat $(LAYOUT_DIR)/check_floorplan_bad.log; \
+	  echo "check-floorplan-test: the bad case failed without a MISS line" >&2; exit 1; }; \
+	echo "check-floorplan-test: the bad case failed as it must"
 
 # CI
 # The flow through placement fails on an unconstrained endpoint, a constraint
