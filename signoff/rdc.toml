@@ -1,10 +1,10 @@
 include = "signoff/rdc.limits.toml"
 design = "design.json"
-# The block has 132,000 placed cells against about 50,000 planned, and the
-# audit session of the functional constraints at SS did not finish within
-# the command's own time-outs on it (about 48 minutes at 97,000 cells).
-# patience doubles every tool's time-out.
-patience = 2
+# The block has 130,000 placed cells against about 50,000 planned. The
+# audit session of the functional constraints at SS traces each of its 1,885
+# ports by itself and took 118 minutes in one run and over 120 in another on
+# the same build, so every time-out of the command is tripled.
+patience = 3
 
 [vars]
 layout = "build/layout"
