@@ -1555,8 +1555,10 @@ since (see *Implementation flow*, known limits), so that outline started at
 are those of ``block/floorplan.tcl``.
 
 Release 1.0 is run release_1_0: the whole sign-off of a clean build of commit
-8f6ece2, and the release run on the same build (runs/release_1_0.rst). Every
-check of the sign-off command passes but the failover goal. Setup is +33.3 ps
+8f6ece2, and the release run on the same build (runs/release_1_0.rst). In the
+record run every check of the sign-off command passes but the failover goal;
+the release run also lost the constraint audits to the command's time-out.
+Setup is +33.3 ps
 at SS, hold +8.4 ps in functional mode and +2.2 ps in shift mode at FF, the
 worst slew 0.283 ns, the static drop 1.81% on VDD and 1.75% on VSS, and the
 power 79.6 mW on the workload (an estimate, since the macros are counted at

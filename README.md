@@ -23,8 +23,9 @@ wiring.
 ## Status
 
 **Not signed off.** One target fails: the failover rate, 1,520 descriptors
-per 1,000 cycles against 1,900. Every other check of the sign-off command
-passes on the block of release 1.0.
+per 1,000 cycles against 1,900. In the record run of release 1.0 every other
+check of the sign-off command passes on its items; in the release run the
+constraint audits also failed, on a time-out.
 
 Release 1.0 is run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)):
 
@@ -35,8 +36,16 @@ Release 1.0 is run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)):
   checks. Its figures are in runs/signoff.csv.
 - The release run: `signoff run signoff/rdc.toml -j 6 --release` on the same
   build, at commit 29416a9, which adds the record's figures and removes the
-  pending rows that the record run passed. Its verdict is given in
-  [runs/release_1_0.rst](runs/release_1_0.rst).
+  pending rows that the record run passed. Its verdict:
+
+      SIGNOFF FAIL rdc (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Besides the failover goal, the audit session of the constraints reached
+  the doubled time-out of 120 minutes about a minute before its end (it had
+  taken 118 minutes in the record run), so sdc, constrained, exceptions and
+  clocks failed, and the record check missed the four figures that the audit
+  gives. The configuration now triples the time-outs; no run has been made
+  with it.
 
 The record run's verdict was
 
@@ -68,9 +77,11 @@ test.
   hold misses stand. The second round of run release_1_0 found two pins over
   90% of the limit and mended them; sign-off's worst slew is 0.283 ns against
   0.32 ns (runs/release_1_0.rst).
-- Constraint audits: they finish with the command's time-outs doubled
-  (`patience = 2`), and every item passes. The functional session at SS takes
-  about two hours, most of it tracing each of the 1,885 ports by itself.
+- Constraint audits: every item passed in the record run, with the
+  command's time-outs doubled (`patience = 2`). The functional session at SS
+  takes about two hours, most of it tracing each of the 1,885 ports by itself,
+  and in the release run it reached the doubled limit just before its end
+  (see Status); the time-outs are now tripled.
 - IR drop: the block's 2% share holds on both rails (1.81% VDD, 1.75% VSS).
   The outline of record gains a VDD strap along the east edge.
 - Starting utilization: 53.99% on the outline of record, which the floorplan
@@ -181,7 +192,7 @@ otherwise; runs/signoff.csv holds the recorded figures and
 | Starting utilization | 54% over the core less the keep-out | 53.99% on the outline of record | yes |
 | SLVT share | at most 35% of instances | 7.99% | yes |
 | Static IR drop | at most 3% per rail, block share 2% | VDD 1.81%, VSS 1.75% | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed in the record run; stopped at the 120-minute time-out in the release run | record yes, release no |
 | Capacitance correlation | 90% of nets over 20 um within 10% | 43.2% placement, 54.2% clock tree, 67.2% global route | no |
 | Layer median error | at most 5% on every layer and stage | -6.90% on M6 at placement; every other layer and stage within 5% | no |
 | Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 155.8 ps placement, 91.4 ps clock tree; -39.8 and -8.1 ps with the margins of a later commit (run stage_margins_e, not a whole run) | no |
