@@ -9,7 +9,7 @@ source $tech_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] layout_util.tcl]
 source [file join [file dirname [info script]] cts_util.tcl]
-hook_wire_estimate $tech_estimate_rules
+hook_wire_estimate $tech_estimate_rules_place
 
 # STAGE MARGIN
 # Placement works to the clock less its stage margin, so that the clock tree

@@ -97,6 +97,15 @@ M5 = 0.99
 M6 = 1.06
 M7 = 1.06
 
+# The placement stage's estimate takes the factors above times this one.
+# Every layer factor moves the placement medians of all layers together, and
+# nets routed mostly on M6 read about 8.6 points lower there than nets on M4
+# (runs/estimate_forecast.rst, section Stage factor at placement), so that
+# spread can only be centred. Placement reads 3 to 3.5 points lower than the
+# clock tree stage with the same rules, which this factor takes up.
+[rc.forecast_stage]
+place = 1.03
+
 # The global route stage scales each net's estimate by the occupancy of its
 # guides: the sum over layers of the layer's share of the guide times its
 # base plus the slope times the routed neighbours per track there. Fitted

@@ -368,6 +368,13 @@ def main():
     estimate_rules = out / "estimate.rules"
     estimate_rules.write_text(scaled_rules(platform / kit["extraction_rules"],
                                            {int(layer[1:]): value for layer, value in forecast.items()}))
+    # The placement stage scales the same layers once more by its own factor.
+    stage = rc.get("forecast_stage", {})
+    if set(stage) != {"place"} or not 0.5 < stage["place"] < 2:
+        fail("forecast_stage must give one factor for place, between 0.5 and 2")
+    estimate_place_rules = out / "estimate_place.rules"
+    estimate_place_rules.write_text(scaled_rules(platform / kit["extraction_rules"],
+                                                 {int(layer[1:]): value * stage["place"] for layer, value in forecast.items()}))
 
     with open(out / "layer_rc.csv", "w") as handle:
         handle.write("layer,lone_c,crowded_c,occupancy,r,c\n")
@@ -405,6 +412,7 @@ def main():
         f"set tech_slvt_max_pct {slvt[0]['max_share_pct']}",
         f"set tech_layer_rc {out / 'layer_rc.tcl'}",
         f"set tech_estimate_rules {estimate_rules}",
+        f"set tech_estimate_rules_place {estimate_place_rules}",
     ]
     fit = rc["occupancy_fit"]
     pitches = lef_track_pitches(platform / kit["tech_lef"])

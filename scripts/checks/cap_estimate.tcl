@@ -5,7 +5,11 @@ file delete $spef
 
 # The estimate of the layout stages, with the router's hook that they call.
 source $::env(LAYOUT_HOOKS)
-hook_wire_estimate $tech_estimate_rules
+if {$stage eq "place"} {
+  hook_wire_estimate $tech_estimate_rules_place
+} else {
+  hook_wire_estimate $tech_estimate_rules
+}
 switch -- $stage {
   place -
   cts {

@@ -24,7 +24,11 @@ switch -- $stage {
   place -
   cts {
     source $::env(LAYOUT_HOOKS)
-    hook_wire_estimate $tech_estimate_rules
+    if {$stage eq "place"} {
+      hook_wire_estimate $tech_estimate_rules_place
+    } else {
+      hook_wire_estimate $tech_estimate_rules
+    }
     estimate_parasitics -placement
     if {$stage eq "place"} {
       plan_clock_latency

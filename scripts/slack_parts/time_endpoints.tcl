@@ -20,7 +20,12 @@ read_sdc_with_margin $::env(SDC) 0
 if {$::env(PARTS_SPEF) ne ""} {
   read_spef $::env(PARTS_SPEF)
 } else {
-  hook_wire_estimate $tech_estimate_rules
+  # PARTS_STAGE names the stage whose estimate is taken: place or cts.
+  switch -- $::env(PARTS_STAGE) {
+    place { hook_wire_estimate $tech_estimate_rules_place }
+    cts { hook_wire_estimate $tech_estimate_rules }
+    default { error "PARTS_STAGE must be place or cts" }
+  }
   estimate_parasitics -placement
 }
 
