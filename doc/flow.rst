@@ -357,7 +357,10 @@ The set-up writes the same table to ``build/tech/layer_rc.csv``. The tree
 builder and the repair steps use these values. The stage estimates instead
 foretell extraction from ``build/tech/estimate.rules``, the kit's rules with
 each metal's capacitance scaled by ``[rc.forecast_scale]``, through a hook
-of the router, and the global route stage also scales each net by the routed
+of the router. The placement stage scales them once more by
+``[rc.forecast_stage]`` (1.03, ``build/tech/estimate_place.rules``), since
+placement reads 3 to 3.5 points lower than the clock tree stage with the same
+rules. The global route stage also scales each net by the routed
 occupancy along its guides (``[rc.occupancy_fit]``, ``flow/occupancy_rc.py``).
 On this block that puts 51%, 54% and 68% of nets over 20 um within 10% at
 placement, clock tree and global route, with every layer median within 5%

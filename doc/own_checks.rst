@@ -63,7 +63,8 @@ OpenRCX extraction of the routed layout:
 
 - each estimate is the one that its stage times with, in a layout session
   that calls the same hook as the stages: the router's forecast from the
-  set-up's copy of the extraction rules (``build/tech/estimate.rules``), from
+  set-up's copy of the extraction rules (``build/tech/estimate.rules``, and
+  ``build/tech/estimate_place.rules`` for the placement database), from
   the placement for the placement and clock tree databases, and from the
   global routes for the global route database, where each net is also
   scaled by the routed occupancy along its guides (``estimate_with_occupancy``);

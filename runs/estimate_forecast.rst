@@ -266,3 +266,96 @@ Still missed
 - The fit was made on one layout and checked on three others, all of the
   netlist of the first RTL freeze. The RTL and outline of the second freeze
   have not been laid out with it.
+
+Stage factor at placement
+-------------------------
+
+On the layouts of the sixteen-job sequencer the M6 median at placement read
+-6.90% in run release_1_0 and -7.24% on the layout with the stage margins of
+runs/stage_margins_e.rst (commit 8f6ece2 flow with those margins, built at
+eight threads), against 5%. After the clock tree M4 read +4.35% on the same
+layout, with the same rules.
+
+We estimated the placement, clock tree and global route databases of that
+layout again with copies of ``estimate.rules`` whose factors were changed,
+and compared them with the check's extraction of its routed DEF (the
+sessions of ``make check-cap``, one copy of the rules per trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Factors changed
+     - M6, place
+     - M4, place
+     - M2, place
+     - M4, cts
+     - M6, cts
+     - M3, groute
+   * - none (0.82 to 1.06)
+     - -7.24
+     - +1.40
+     - +0.16
+     - +4.35
+     - -3.69
+     - +2.81
+   * - M6 1.12
+     - -4.90
+     - +3.49
+     - +2.41
+     - +6.48
+     - -1.26
+     - +3.10
+   * - M6 1.20
+     - -2.01
+     - +6.28
+     - +4.16
+     - +9.20
+     - +2.00
+     - +3.33
+   * - M6 1.14, M4 0.86
+     - -6.00
+     - +2.14
+     - +1.00
+     - +4.95
+     - -2.10
+     - +2.01
+   * - M6 1.18, M4 0.84
+     - -5.19
+     - +2.78
+     - +1.11
+     - +5.71
+     - -1.15
+     - +1.74
+   * - every factor times 1.03
+     - -4.46
+     - +4.44
+     - +3.17
+     - +7.48
+     - -0.80
+     - +5.89
+
+Each factor moves the nets of every layer at placement nearly alike. Raising
+M6 by 0.06 moved the M6 nets by 2.3 points and the M4 nets by 2.1, and
+lowering M4 by 0.02 moved both by about 0.65. Nets that end up mostly on M6
+therefore read 8.6 to 8.9 points lower than nets on M4 whatever the factors
+are, so at placement that spread can only be centred. The clock tree stage
+reads 3 to 3.5 points higher than placement with the same rules, so a
+single set of rules that centres placement puts M4 after the clock tree at
++7.5%.
+
+Fix
+---
+
+- ``[rc.forecast_stage]`` gives the placement stage a factor of its own,
+  1.03 on top of ``[rc.forecast_scale]``, and the set-up writes
+  ``estimate_place.rules`` with it. The placement stage, the capacitance
+  check, the slack check and the slack-parts sessions take it at placement.
+  The clock tree and global route stages keep ``estimate.rules``.
+- On the trial layout the placement medians are then -4.46% (M6) to +4.44%
+  (M4), and the clock tree and global route medians are unchanged. The
+  margin is about half a point at each end, so a layout whose spread is
+  wider than 9 points still misses at placement.
+
+The placement stage times with this estimate, so the layout changes with
+it. The run of record after this change gives the figures of a layout built
+with it.
