@@ -508,6 +508,7 @@ package rdc_ref_pkg;
           for (psn_t e = c.base; psn_below(e, c.head); e++)
             if (c.descriptor.exists(e))
               c.ended_descriptor[e] = c.descriptor[e];
+          c.sent.delete();
         end
         c.started = 1;
         c.base = p;
@@ -944,6 +945,12 @@ package rdc_ref_pkg;
       if (c.sent.num() == 0)
         c.first_sent_cycle = cycle;
       c.last_sent_cycle = cycle;
+
+      // What an ended job still sends after the start post comes from rows
+      // placed before it. It neither moves the connection nor sends a PSN
+      // of the new window, even where the new window reuses the PSN.
+      if (ended && c.ended_descriptor.exists(p) && c.ended_descriptor[p] == d)
+        return;
       if (c.sent.exists(p)) begin
         c.sent[p]++;
         if (!c.allow_repeat)

@@ -1986,7 +1986,9 @@ endtask
 // That job sends the new window on another plane, which drops as soon as the
 // posts have settled, while lanes are still busy with windows of plane 1 and
 // the ended job may still wait in its lane. The new window must be replayed
-// again. Eight rounds, with more lane traffic in each.
+// again. Eight rounds, with more lane traffic in each. In the even rounds the
+// new window starts 4 to 10 PSNs past the old base, so that it reuses PSNs
+// that the ended job has sent or may still send with their old descriptors.
 task automatic test_start_during_job_drop();
   qpn_t     filler [$];
   bit [1:0] filler_plane [$];
@@ -2026,7 +2028,7 @@ task automatic test_start_during_job_drop();
       break;
     end
     wait_cycles(round);
-    opened = urand();
+    opened = round % 2 == 0 ? c.base_def + 4 + round : urand();
     post(a_qpn, 1, POST_START, opened);
     post(a_qpn, 1);
     post(a_qpn, 1);
