@@ -143,6 +143,17 @@ package rdc_ref_pkg;
     longint sent_before [4];
   } ack_mark_t;
 
+  // A reissue as its port showed it, kept for the directed sections.
+  typedef struct {
+    longint taken;
+    int     port;
+    psn_t   psn;
+    int     job;
+    bit     last;
+    bit     host;
+    bit     fresh;                             // the descriptor last posted under its PSN
+  } send_t;
+
   // CONNECTION
   class rdc_connection;
     qpn_t       qpn;
@@ -183,6 +194,8 @@ package rdc_ref_pkg;
     longint     ended_until;                 // its descriptors may still leave until then, -1 while the start is in flight
     longint     first_sent_cycle;            // reissues since the last failover_clear
     longint     last_sent_cycle;
+    send_t      sends [$];                   // reissues since the last failover_clear
+    longint     ring_read_cycle;             // last read of its host ring issued on the bus
 
     // failover
     bit         obligation;
@@ -945,6 +958,8 @@ package rdc_ref_pkg;
       if (c.sent.num() == 0)
         c.first_sent_cycle = cycle;
       c.last_sent_cycle = cycle;
+      c.sends.push_back('{taken: cycle, port: port, psn: p, job: job, last: data[154], host: data[155],
+                          fresh: c.descriptor[p] == d});
 
       // What an ended job still sends after the start post comes from rows
       // placed before it. It neither moves the connection nor sends a PSN
@@ -1081,8 +1096,13 @@ package rdc_ref_pkg;
       end
       if (region == REGION_RING) begin
         ring_reads++;
-        if (!known(q))
+        if (!known(q)) begin
           fail($sformatf("ring read at %016h for QPN %06h, no known connection", a, q));
+        end else begin
+          rdc_connection c;
+          c = connection[q];
+          c.ring_read_cycle = cycle;
+        end
         return;
       end
       record_reads++;
@@ -1188,6 +1208,7 @@ package rdc_ref_pkg;
       c.allow_repeat = 0;
       c.from_planes = 0;
       c.sent.delete();
+      c.sends.delete();
       c.job_last.delete();
       c.job_closed.delete();
       c.job_port.delete();

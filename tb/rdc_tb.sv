@@ -1023,6 +1023,12 @@ module rdc_tb;
         test_busy_move();
         next_section();
         test_start_during_job_drop();
+        next_section();
+        test_start_during_job();
+        next_section();
+        test_post_before_plane();
+        next_section();
+        test_ack_at_setup();
       end
       "drop_under_load": begin
         test_drop_under_load();
@@ -1068,6 +1074,9 @@ module rdc_tb;
       "start_during_job_drop": test_start_during_job_drop();
       "victim_vs_job":    test_victim_vs_job();
       "record_wait":      test_record_wait();
+      "post_before_plane": test_post_before_plane();
+      "start_during_job": test_start_during_job();
+      "ack_at_setup":     test_ack_at_setup();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -2220,3 +2220,332 @@ task automatic test_record_wait();
   axi_settings();
   quiet("record wait");
 endtask
+
+// POST BETWEEN A JOB'S STATE READ AND ITS PLANE
+// A window of 24, 16 of them on the host ring, is on plane 1. Plane 1 drops
+// with a read latency of 200 cycles, so that the job waits long for its host
+// rows before it takes a plane. A post naming plane P, which is up, is taken
+// 30 cycles after the drop. The job's last bit on the PSN before the post
+// shows that the post came after the state read, and the post is applied
+// long before the first host row can return. Where the job then takes
+// another plane than P, a second job must send the post's PSN on the first
+// job's plane. P drops after that, and nothing of the connection may be
+// replayed, since the connection has moved off P.
+task automatic test_post_before_plane();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  bit [1:0]      moved;
+  int            reached;
+  int            latency;
+  cycle_limit = cycle + 15000;
+  setup(8);
+  a_qpn = qpn_in_set(44, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, urand());
+  for (int n = 0; n < 23; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  latency = 200;
+  moved = 0;
+  reached = 0;
+
+  for (int round = 0; round < 3; round++) begin
+    psn_t   end_psn;
+    longint drop_cycle;
+    longint post_cycle;
+    longint read_cycle;
+    longint taken;
+    int     first_port;
+    int     first_job;
+    int     first_last;
+    bit     chained;
+
+    // A back on plane 1 with its window at rest
+    if (round > 0)
+      post(a_qpn, 1);
+    quiet($sformatf("post before plane, round %0d set-up", round));
+    model.failover_clear();
+    end_psn = a.head_def;
+    axi_settings(100, latency, latency);
+
+    // the drop, then the post while the job waits for its host rows
+    a.ring_read_cycle = 0;
+    taken = post_taken;
+    @(negedge clk);
+    plane_up[1] = 0;
+    drop_cycle = cycle;
+    post(a_qpn, moved, POST_NEXT, 0, drop_cycle + 30);
+    post_cycle = -1;
+    read_cycle = -1;
+    while (!a.sent.exists(end_psn) && !(a.sent.exists(end_psn - 1) && cycle - a.last_sent_cycle > 150)
+           && cycle - drop_cycle < 1500) begin
+      @(posedge clk);
+      if (post_cycle < 0 && post_taken > taken)
+        post_cycle = last_post_cycle;
+      if (read_cycle < 0 && a.ring_read_cycle > drop_cycle)
+        read_cycle = a.ring_read_cycle;
+    end
+    wait_cycles(200);
+    axi_settings();
+
+    // the first job, its plane and where it ended
+    first_port = -1;
+    first_job = -1;
+    first_last = -1;
+    if (a.sends.size() != 0) begin
+      first_port = a.sends[0].port;
+      first_job = a.sends[0].job;
+    end
+    foreach (a.sends[i])
+      if (a.sends[i].job == first_job && a.sends[i].last)
+        first_last = psn_diff(a.sends[i].psn, end_psn - 1);
+    chained = 0;
+    foreach (a.sends[i])
+      if (a.sends[i].psn == end_psn && a.sends[i].job != first_job && a.sends[i].port == first_port
+          && a.sends[i].fresh)
+        chained = 1;
+    $display("INFO post_before_plane: round %0d, drop at cycle %0d, post naming plane %0d taken at %0d, first host read at %0d, first job %0d on plane %0d, its last bit %s, PSN %06h %s by a second job on that plane",
+             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port,
+             first_last == 0 ? "before the post" : (first_last == 1 ? "on the post" : "not seen"), end_psn,
+             chained ? "sent" : "not sent");
+    if (first_port < 0 || post_cycle < 0 || read_cycle < 0) begin
+      fail($sformatf("post before plane, round %0d: no job, post or host read of QPN %06h was seen", round, a_qpn));
+      break;
+    end
+
+    // The post is applied within the hold for a window copy (18 cycles)
+    // and the 6 stages, well before the job's first host row returns.
+    if (first_last == 0 && post_cycle + 32 < read_cycle + latency - 1 && first_port != moved) begin
+      reached++;
+      if (!chained)
+        fail($sformatf("post before plane, round %0d: the job of QPN %06h took plane %0d after a post naming plane %0d, and no second job sent PSN %06h on plane %0d",
+                       round, a_qpn, first_port, moved, end_psn, first_port));
+    end
+    model.failover_check($sformatf("post before plane, round %0d", round));
+    model.failover_clear();
+
+    // the plane of the post drops, and the connection is no longer on it
+    if (first_port != moved) begin
+      @(negedge clk);
+      plane_up[moved] = 0;
+      wait_cycles(300);
+      if (a.sends.size() != 0)
+        fail($sformatf("post before plane, round %0d: QPN %06h was replayed after a drop of plane %0d, which it had left",
+                       round, a_qpn, moved));
+    end
+    @(negedge clk);
+    plane_up = 4'b1111;
+    moved = first_port;
+  end
+  quiet("post before plane");
+  if (reached == 0)
+    fail("post before plane: no round took the post after the state read and then another plane, so the case was not reached");
+endtask
+
+// START POST WHILE AN ENDED JOB STILL HAS ROWS
+// A window of 24, 16 of them on the host ring, is on plane 1, and every
+// reissue port is stalled when plane 1 drops. The job takes its plane, reads
+// and copies its window and fills its queue, and then a start post reopens
+// the connection 14 PSNs past the old base, followed by five posts. The new
+// window reuses PSNs of both parts of the old one. Once those posts are
+// applied, the ports are released. The ended job may send only what had
+// left its staging buffer before the start, which is what the stalled port
+// holds: at most the queue and the port register, all of it below the new
+// window. In the first step the start names the job's plane, so no job is
+// owed and nothing of the new window may be sent. In the second it names
+// another plane that is up, and the new window may be sent again, but only
+// with its own descriptors.
+task automatic test_start_during_job();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  cycle_limit = cycle + 15000;
+  setup(8);
+  a_qpn = qpn_in_set(46, 1);
+  a = model.get(a_qpn);
+  for (int step = 0; step < 2; step++) begin
+    psn_t     old_base;
+    psn_t     opened;
+    longint   start;
+    longint   released;
+    int       port;
+    int       queued;
+    bit [1:0] plane;
+
+    post(a_qpn, 1, POST_START, urand());
+    for (int n = 0; n < 23; n++)
+      post(a_qpn, 1);
+    wait_scripts();
+    quiet($sformatf("start during a job, step %0d set-up", step));
+    model.failover_clear();
+    old_base = a.base_def;
+    opened = old_base + 14;
+
+    reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[1] = 0;
+    start = cycle;
+    while (reissue_valid == 0 && cycle - start < 2000)
+      @(posedge clk);
+    port = -1;
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i])
+        port = i;
+    if (port < 0) begin
+      fail($sformatf("start during a job, step %0d: no reissue shown within 2000 cycles of the drop", step));
+      break;
+    end
+    wait_cycles(200);
+
+    // the start post, and the new window over the old one's PSNs
+    plane = port;
+    if (step == 1)
+      plane = port == 3 ? 2 : 3;
+    post(a_qpn, plane, POST_START, opened);
+    for (int n = 0; n < 5; n++)
+      post(a_qpn, plane);
+    wait_scripts();
+    while (!a.quiet())
+      @(posedge clk);
+    wait_cycles(80);
+    if (a.sends.size() != 0)
+      fail($sformatf("start during a job, step %0d: QPN %06h sent with every port stalled", step, a_qpn));
+    released = cycle;
+    reissue_ready_all(100);
+    wait_cycles(300);
+
+    queued = 0;
+    foreach (a.sends[i]) begin
+      bit in_new;
+      in_new = psn_diff(a.sends[i].psn, opened) < 6;
+      if (!a.sends[i].fresh || !in_new)
+        queued++;
+      if (!a.sends[i].fresh && in_new)
+        fail($sformatf("start during a job, step %0d: the ended job sent its old descriptor of PSN %06h at cycle %0d, which the new window reuses",
+                       step, a.sends[i].psn, a.sends[i].taken));
+      else if (!in_new && psn_diff(a.sends[i].psn, old_base) >= 14)
+        fail($sformatf("start during a job, step %0d: the ended job sent PSN %06h at cycle %0d, which had not left before the start",
+                       step, a.sends[i].psn, a.sends[i].taken));
+      else if (step == 0 && in_new)
+        fail($sformatf("start during a job, step %0d: PSN %06h of the new window was sent, which no job owed", step,
+                       a.sends[i].psn));
+    end
+    // The queue and the port register hold at most REISSUE_DEPTH + 1
+    // descriptors, and the depth is at most 6.
+    if (queued > 7)
+      fail($sformatf("start during a job, step %0d: the ended job sent %0d descriptors after the start", step, queued));
+    $display("INFO start_during_job: step %0d, QPN %06h job on plane %0d, start at PSN %06h naming plane %0d, %0d sent after the release at cycle %0d, %0d of them from the ended job",
+             step, a_qpn, port, opened, plane, a.sends.size(), released, queued);
+
+    model.failover_check($sformatf("start during a job, step %0d", step));
+    @(negedge clk);
+    plane_up = 4'b1111;
+    quiet($sformatf("start during a job, step %0d", step));
+    model.failover_clear();
+    ack(a_qpn, a.head_def - 1);
+    quiet($sformatf("start during a job, step %0d closed", step));
+  end
+endtask
+
+// ACKNOWLEDGMENT IN THE CYCLE OF A JOB'S SET-UP
+// A window of 24, 16 of them on the host ring, is on plane 1. In each step
+// plane 1 drops and an acknowledgment of the window's first ten PSNs is taken
+// one cycle later than in the step before. The acknowledgment takes effect
+// within 7 cycles of its port register and at most 5 more behind the other
+// requesters, long before the first host row returns, so no PSN that it
+// covers may be sent. The job starts from the base of its state read, so
+// DISCARDED moves by exactly 0 when the acknowledgment came before the read
+// and by 10 when it came after. The first step that gives 10 after a step
+// that gave 0 is the one whose acknowledgment wrote the state in the cycle
+// after the read's result, the cycle in which the job is set up.
+task automatic test_ack_at_setup();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  bit [31:0]     discarded;
+  bit [31:0]     discarded_before;
+  int            outcome [int];
+  int            reached;
+  cycle_limit = cycle + 15000;
+  setup(8);
+  a_qpn = qpn_in_set(47, 2);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, urand());
+  for (int n = 0; n < 23; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("ack at set-up, set-up");
+  reg_read(REG_COUNTERS + 4 * DISCARDED, discarded_before);
+
+  for (int offset = 1; offset <= 9; offset++) begin
+    psn_t   old_base;
+    psn_t   old_head;
+    longint drop_cycle;
+    longint ack_cycle;
+    longint read_cycle;
+    int     covered_sent;
+    int     idle;
+
+    // the window refilled to 24 on plane 1, every post applied
+    if (offset > 1) begin
+      for (int n = 0; n < 10; n++)
+        post(a_qpn, 1);
+      wait_scripts();
+    end
+    while (!a.quiet())
+      @(posedge clk);
+    wait_cycles(16);
+    model.failover_clear();
+    old_base = a.base_def;
+    old_head = a.head_def;
+
+    a.ring_read_cycle = 0;
+    @(negedge clk);
+    plane_up[1] = 0;
+    drop_cycle = cycle;
+    ack(a_qpn, old_base + 9, 0, ACK_TO, drop_cycle + offset);
+    read_cycle = -1;
+    idle = 0;
+    while (idle < 100 && cycle - drop_cycle < 1500) begin
+      @(posedge clk);
+      if (read_cycle < 0 && a.ring_read_cycle > drop_cycle)
+        read_cycle = a.ring_read_cycle;
+      idle = (reissue_valid == 0 && a.sent.exists(old_head - 1)) ? idle + 1 : 0;
+    end
+    wait_scripts();
+    ack_cycle = last_ack_cycle[a_qpn % 4];
+
+    covered_sent = 0;
+    foreach (a.sends[i])
+      if (psn_diff(a.sends[i].psn, old_base) < 10)
+        covered_sent++;
+    model.failover_check($sformatf("ack at set-up, offset %0d", offset));
+    ring_wait(24);
+    reg_read(REG_COUNTERS + 4 * DISCARDED, discarded);
+    outcome[offset] = discarded - discarded_before;
+    discarded_before = discarded;
+    $display("INFO ack_at_setup: offset %0d, acknowledgment taken %0d cycles after the drop, first host read %0d cycles after, %0d covered PSNs sent, DISCARDED moved by %0d",
+             offset, ack_cycle - drop_cycle, read_cycle - drop_cycle, covered_sent, outcome[offset]);
+    if (read_cycle < 0) begin
+      fail($sformatf("ack at set-up, offset %0d: no host read of QPN %06h was seen", offset, a_qpn));
+      break;
+    end
+    if (ack_cycle + 12 < read_cycle + 31 && covered_sent != 0)
+      fail($sformatf("ack at set-up, offset %0d: %0d PSNs covered by the acknowledgment of PSN %06h taken at cycle %0d were sent",
+                     offset, covered_sent, old_base + 9, ack_cycle));
+    if (outcome[offset] != 0 && outcome[offset] != 10)
+      fail($sformatf("ack at set-up, offset %0d: DISCARDED moved by %0d, expected 0 or 10", offset, outcome[offset]));
+    @(negedge clk);
+    plane_up[1] = 1;
+    model.failover_clear();
+  end
+  quiet("ack at set-up");
+
+  reached = 0;
+  foreach (outcome[offset])
+    if (outcome[offset] == 0 && outcome.exists(offset + 1) && outcome[offset + 1] == 10) begin
+      reached = 1;
+      $display("INFO ack_at_setup: reached at offset %0d, the acknowledgment wrote the state in the cycle of the job's set-up",
+               offset + 1);
+    end
+  if (!reached)
+    fail("ack at set-up: no step discarded the covered PSNs right after a step whose state read saw the acknowledgment, so the case was not reached");
+endtask
