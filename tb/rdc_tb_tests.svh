@@ -2259,6 +2259,8 @@ task automatic test_post_before_plane();
     int     first_job;
     int     first_last;
     bit     chained;
+    string  last_text;
+    string  chain_text;
 
     // A back on plane 1 with its window at rest
     if (round > 0)
@@ -2304,10 +2306,10 @@ task automatic test_post_before_plane();
       if (a.sends[i].psn == end_psn && a.sends[i].job != first_job && a.sends[i].port == first_port
           && a.sends[i].fresh)
         chained = 1;
+    last_text = first_last == 0 ? "before the post" : (first_last == 1 ? "on the post" : "not seen");
+    chain_text = chained ? "sent" : "not sent";
     $display("INFO post_before_plane: round %0d, drop at cycle %0d, post naming plane %0d taken at %0d, first host read at %0d, first job %0d on plane %0d, its last bit %s, PSN %06h %s by a second job on that plane",
-             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port,
-             first_last == 0 ? "before the post" : (first_last == 1 ? "on the post" : "not seen"), end_psn,
-             chained ? "sent" : "not sent");
+             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port, last_text, end_psn, chain_text);
     if (first_port < 0 || post_cycle < 0 || read_cycle < 0) begin
       fail($sformatf("post before plane, round %0d: no job, post or host read of QPN %06h was seen", round, a_qpn));
       break;
