@@ -452,9 +452,8 @@ from the design review, the next five from the second review of the plan, and
 the rest were found while the models were written. The last six came with the
 sequencer's several jobs in flight. Four of them keep rules that the Failover
 section of the specification already states, and two (``FIX_PLAN_MOVE`` and
-``FIX_WALK_ENDED``) change that section, as does ``FIX_CHAIN_BASE``. Tests
-marked "proposed" are section names that the testbench does not have yet. Counterexamples are given in
-the model's own terms (A, B, C are connections).
+``FIX_WALK_ENDED``) change that section, as does ``FIX_CHAIN_BASE``.
+Counterexamples are given in the model's own terms (A, B, C are connections).
 
 .. list-table::
    :header-rows: 1
@@ -599,37 +598,38 @@ the model's own terms (A, B, C are connections).
        again, and the post is applied after a miss with plane 0 up. No job is
        owed, and PSN 7, sent while plane 0 was down, is never replayed.
      - replay complete
-     - test=failover_acks, section ``down_at_transfer`` (proposed)
+     - test=review_cases, section ``plane_rise``
    * - ``FIX_PLAN_MOVE``
      - A's job reads an empty range. A post of A on plane 0 is accepted before
        the job takes plane 1 at its lane head, which moves the slot to plane 1.
        The job ends, plane 0 drops, and the walk misses the post's PSN.
      - replay complete
-     - test=failover_acks, section ``post_before_plane`` (proposed)
+     - test=failover_acks, section ``post_before_plane``
    * - ``FIX_END_SKIP``
      - A's job has copied its window when a start post of A reopens the window
        at PSN 7. The ended job goes on and sends its old row of PSN 7, which
        passes the discard test in the new window.
      - order (replay without a job)
-     - test=failover_acks, section ``start_during_job`` (proposed)
+     - test=failover_acks, sections ``start_during_job`` and
+       ``start_during_job_drop``
    * - ``FIX_WALK_ENDED``
      - A start post ends A's job and owes a new one, which runs on plane 0
        while the ended entry still waits in its lane. Plane 0 drops, the walk
        skips A's busy slot, and PSN 7 is lost.
      - replay complete
-     - test=failover_acks, section ``start_during_job_drop`` (proposed)
+     - test=failover_acks, section ``start_during_job_drop``
    * - ``FIX_SETUP_SNOOP``
      - A post, the sequencer's state read and an acknowledgment of A enter in
        consecutive cycles. The acknowledgment writes in the cycle after the
        read's result, and an entry that snoops only from the next cycle keeps
        the old base.
      - job base
-     - test=failover_acks, section ``ack_at_setup`` (proposed)
+     - test=failover_acks, section ``ack_at_setup``
    * - ``FIX_VICTIM_BUSY``
      - A job entry for A's way waits for its state read when a miss of C takes
        that way. The read then computes on C's window.
      - newest value
-     - test=failover_evicted, section ``victim_vs_job`` (proposed)
+     - test=failover_evicted, section ``victim_vs_job``
 
 Results
 -------
@@ -685,8 +685,7 @@ Not checked: the models run at the reduced sizes above, so a fault that needs
 more than seven sender offers, three connections, two ways, two job entries or
 two lanes is outside them. The row and region level of the sequencer (pairs,
 staging regions, credits, the third lane) is left to the testbench. The
-testbench runs and sections named above are written from this document; the
-sections marked "proposed" do not exist yet, and none had been run against RTL
-when the models were checked. The RTL at the time of this run still judges a
-post's plane only at its application, chains from the end PSN and does not
-treat a plane move as owing a job.
+testbench runs and sections named above are written from this document, and
+none had been run against RTL when the models were checked. The RTL at the
+time of this run still judges a post's plane only at its application, chains
+from the end PSN and does not treat a plane move as owing a job.

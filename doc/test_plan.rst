@@ -99,7 +99,9 @@ allows elsewhere.
 - A start post ends the connection's job, but what the job had already passed
   on may still leave. Descriptors of the ended window are accepted until 64
   cycles after the start post is known applied, without the head and host-bit
-  checks.
+  checks. Such a descriptor does not move the connection to its port, and it
+  does not count as a send of the new window, even under a PSN that the new
+  window reuses.
 - Residency is learned from the bus: a record write marks an eviction, and a
   record read a refetch. The bus shows an eviction late, so a record written
   in between is held only to the window since the last start or fetch, and
@@ -290,7 +292,7 @@ Further sections
 ----------------
 
 The sign-off command takes at most twelve runs, so ten runs go on after their
-own test with one or two more sections. Before each, the bench clears its
+own test with one to five more sections. Before each, the bench clears its
 stimulus, holds the core in reset for eight cycles, resets the model's core
 state and restores the port and memory settings of a fresh run, so the section
 commits its own geometry with no slot valid. Each section can also be run
@@ -434,18 +436,53 @@ alone as ``+test=NAME``.
    * - ``start_during_job_drop``, in ``failover_acks`` after ``busy_move``
      - eight rounds: a post to A on plane 1 is taken while plane 1 is up and
        plane 1 drops before it is applied; once A's job sends, a start post
-       naming plane 1 ends the job and opens a new window of three; once that
-       window has been sent on another plane and its posts have settled, that
-       plane drops, with 6 to 48 windows of plane 1 keeping the lanes busy.
-       The new window must be replayed again.
+       naming plane 1 ends the job and opens a new window of three, in the
+       even rounds 4 to 10 PSNs past the old base, so that it reuses PSNs that
+       the ended job sends with their old descriptors; once that window has
+       been sent on another plane and its posts have settled, that plane
+       drops, with 6 to 48 windows of plane 1 keeping the lanes busy. The new
+       window must be replayed again.
      - the first counterexample of the protocol models with several jobs in
        flight (a walk that skips a slot held only by an ended job)
+   * - ``start_during_job``, in ``failover_acks`` after
+       ``start_during_job_drop``
+     - two steps: a window of 24 on plane 1 (16 on the host ring) with every
+       reissue port stalled; plane 1 drops, and 200 cycles after the job has
+       shown its first descriptor a start post reopens the connection 14 PSNs
+       past the old base, with five posts after it, so that the new window
+       reuses PSNs of both parts of the old one. The ports are released once
+       the posts are applied. After the release the ended job may send only
+       what its stalled queue held: PSNs below the new window, at most seven
+       (a queue of at most 6 and the port register). The start names the
+       job's plane in the first step, so nothing of the new window may be
+       sent, and another plane that is up in the second, where the new window
+       may be sent, with its own descriptors only.
+     - an ended job that keeps sending (rule 9 of the protocol models)
+   * - ``post_before_plane``, in ``failover_acks`` after ``start_during_job``
+     - three rounds: a window of 24 on plane 1 (16 on the host ring) and a
+       read latency of 200 cycles; plane 1 drops, and 30 cycles later a post
+       naming an up plane P is taken (in each round the plane the job before
+       took). Where the job ends on the PSN before the post, so the post came
+       after its state read, and the job takes another plane than P, a second
+       job must send the post's PSN on the job's plane. P then drops, and
+       nothing of the connection may be sent. Fails as not reached unless one
+       round has the post after the state read, applied at least 32 cycles
+       before the first host row could return, and a job plane other than P.
+     - a job that takes its plane after a post on another plane (rule 19)
+   * - ``ack_at_setup``, in ``failover_acks`` after ``post_before_plane``
+     - nine steps: a window of 24 on plane 1 (16 on the host ring); plane 1
+       drops and an acknowledgment of the window's first ten PSNs is taken 2
+       to 10 cycles after the drop, one cycle later in each step. No covered
+       PSN may be sent, and DISCARDED must move by exactly 0 (acknowledgment
+       before the job's state read) or 10 (after it). Fails as not reached
+       unless a step that gave 10 follows one that gave 0.
+     - a job entry that takes the state write of its set-up cycle (rule 21)
 
 Protocol model counterexamples
 ------------------------------
 
 The protocol models with several jobs in flight gave six counterexamples.
-Each is answered by a section, or left open for the reason given.
+Each is answered by a section.
 
 .. list-table::
    :header-rows: 1
@@ -460,20 +497,19 @@ Each is answered by a section, or left open for the reason given.
      - ``plane_rise``
      - also with one low sample and no miss
    * - job that takes its plane after a post on another plane
-     - none
-     - the outcome (a chained job that moves the whole window) is not yet in
-       the interface note, so the model cannot require it
+     - ``post_before_plane``
+     - the interface note requires the second job on the first job's plane;
+       the plane choice is not seen, so the post is placed before it by the
+       host read's latency
    * - ended job that keeps sending
-     - none
-     - the model keeps the ended window's descriptors apart from a new window
-       that reuses their PSNs, but a first form of the section with reused
-       PSNs gave old-plane mismatches on the rewritten sequencer that were not
-       settled, so no run reuses PSNs yet
+     - ``start_during_job``, ``start_during_job_drop``
+     - both reuse PSNs of the ended window; the old-plane mismatches of a
+       first form were a fault of the bench (see Results)
    * - job entry that misses the state write of its set-up cycle
-     - none
-     - needs the exact DISCARDED count of one job, which the bench does not
-       keep; the discard bound of 16 descriptors would not catch one stale
-       descriptor
+     - ``ack_at_setup``
+     - no covered PSN may be sent, which one stale descriptor would change,
+       and DISCARDED must move by exactly 0 or 10; the set-up cycle is found
+       as the step at which that count first gives 10
    * - slot with a job chosen as a victim
      - ``victim_vs_job``
      - the sweep passes from eviction of A to a miss that waits between two
@@ -582,6 +618,31 @@ Not covered
 - In ``jobs_in_flight`` the jobs in flight are seen only as three ports sending
   descriptors of three connections within four cycles. The number of jobs
   whose state reads or host reads are under way is not seen.
+- ``post_before_plane`` does not see the job take its plane. A job takes it
+  when its first row is about to be read, and no host row can be read before
+  its read data returns (the read latency after the host read that the bus
+  shows). The section therefore counts a round only where the post was taken
+  more than 32 cycles before that, which covers the 6 stages and a hold for
+  the window copy of at most 18 cycles. A round in which the job takes the
+  post's own plane needs no second job, and whether one follows is not
+  checked.
+- In ``start_during_job`` the interface note does not say whether a start
+  post naming another plane than the running job's, which is up, owes the
+  new window a job. The design replays it there (the post sets the follow
+  bit), and the second step checks only that the new window is sent with its
+  own descriptors. The bound of seven descriptors from the ended job rests on
+  a reissue queue of at most 6 entries.
+- ``ack_at_setup`` does not see the state read. The step in which the
+  acknowledgment writes the state in the cycle of the job's set-up is taken
+  to be the first one that discards 10 after a step that discarded none,
+  which holds because each step moves the acknowledgment by one cycle and no
+  other requester is busy. The models' counterexample also has a post of A
+  in the cycle before the state read. The section leaves it out, since a post
+  moves only the head, and every PSN of the job lies below the head in any
+  case. The rule that no covered PSN is sent is applied only where the
+  acknowledgment was taken more than 12 cycles (its 7, and 5 behind the
+  other requesters of the arbiter) before the first host row could return,
+  which every step meets.
 - ``failover_latency`` prints its figure and checks every replay, but holds
   the figure to no bound, since the sign-off goal is the figure at 32 cycles.
 - In traffic that is not directed, a post whose plane drops after its
@@ -1132,3 +1193,102 @@ commit 8f6ece2 and whose bench adds ``record_wait``. It gave:
 Mutant 10 is now caught by ``test=miss_evict``, and mutant 19 is set aside
 by the check's own rule as before. The two staging buffer mutants (102 and
 105) are the only survivors.
+
+Counterexample sections
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``post_before_plane``, ``start_during_job`` and ``ack_at_setup`` answer the
+last three counterexamples of the protocol models. They run in
+``failover_acks`` after ``start_during_job_drop``, whose even rounds now reuse
+PSNs of the ended window. The RTL is that of commit 8f6ece2, unchanged.
+
+We ran all twelve runs with ``make sim`` in the four-state simulator, and with
+``signoff run signoff/rdc.toml -j 3 --only design,bench --out
+build/signoff-cex``, which builds and runs them in Verilator, on commits
+a77c97e and a10afc6 (the second changes only the text of an INFO line).
+Every run passed in both simulators. Each mutant was applied to a scratch
+copy of ``rtl/`` under ``build/`` and its section was run alone, in the
+four-state simulator and in a Verilator build of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - RTL, four-state and Verilator
+     - Mutant (``tests/cases/mutants/``)
+     - On the mutant, four-state and Verilator
+   * - ``post_before_plane``
+     - pass, pass; rounds 1 and 2 reached (jobs on planes 2 and 3 after posts
+       naming 0 and 2), round 0 took the post's own plane
+     - ``failover_plane_move``: no follow bit for a post since the state read
+       on another plane than the job's
+     - fail in rounds 1 and 2, in both
+   * - ``start_during_job``
+     - pass, pass; 4 descriptors from the ended job after the release in each
+       step, and 6 of the new window in the second
+     - ``failover_end_skip``: an ended job reads and sends its rows as a live
+       one
+     - fail, 42 errors in both
+   * - ``ack_at_setup``
+     - pass, pass; DISCARDED moved by 0 for acknowledgments 2 to 4 cycles
+       after the drop and by 10 from 5 cycles on, so the set-up cycle is the
+       step at 5 cycles
+     - ``failover_setup_snoop``: a job entry takes no state write in its
+       set-up cycle
+     - fail at that step only, with 10 covered PSNs sent, in both
+
+The first messages on the mutants in the four-state simulator were::
+
+   ERROR cycle 3216: post before plane, round 1: the job of QPN 301aec took plane 2 after a post naming plane 0, and no second job sent PSN f7bbd5 on plane 2
+   ERROR cycle 1958: start during a job, step 0: the ended job sent its old descriptor of PSN f7bbc9 at cycle 1675, which the new window reuses
+   ERROR cycle 3189: ack at set-up, offset 4: 10 PSNs covered by the acknowledgment of PSN f7bbe2 taken at cycle 2779 were sent
+
+On ``failover_setup_snoop`` that message is the run's only error, so the
+discard bound of 16 descriptors does not see the ten stale descriptors. On
+``failover_end_skip`` the general descriptor check also fails, from cycle 1675
+(``reissue port 0 QPN 301aee PSN f7bbc9: descriptor ... expected ...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the sections
+     - With the three sections
+   * - ``failover_acks``, cycles (four-state, Verilator)
+     - 62,268 (four-state, commit 08cbaa7)
+     - 80,459, 80,502
+   * - ``failover_acks``, Verilator CPU time
+     - not measured
+     - 3.5 s, 4.8 s
+   * - twelve runs in Verilator (``rtl_simulation_s``, budget 40)
+     - 30.0 s (commit ef129d8)
+     - 27.9 s, 32.2 s
+
+The two Verilator figures come from the runs on a77c97e and a10afc6 on a
+shared machine under load: ``failover_evicted``, which did not change, took
+4.6 and 6.2 s of CPU time in them.
+
+The earlier old-plane mismatches with reused PSNs were a fault of the bench.
+We reproduced them in a scratch copy of the bench whose
+``start_during_job_drop`` opens every new window 4 PSNs past the old base: 18
+errors, the first ``ERROR cycle 10199: reissue port 0 QPN 301ac2 PSN d3e64a
+names plane 1 as its old plane``. In round 2 of its trace, job 12 of QPN
+301ac2 sends d3e646 onward on port 3, and the start post of d3e64a, which
+names plane 1 (down), is taken at cycle 10072 with two posts behind it. Job 12
+still sends d3e64a to d3e650 in cycles 10073 to 10080 with their old
+descriptors. The start reaches stage 6 six cycles after its transfer, and a
+row takes at least three cycles from its staging buffer to the port, so these
+rows had left before the start was applied. The model counted them as sends of the new window and moved the
+connection to plane 3, their port. The section therefore took the new window
+as sent and dropped plane 3 at cycle 10139, before the new window's own job
+had sent anything. That job, chained behind the ended one, died with plane 3,
+and its restart sent the new window on port 0 at cycle 10199 with old plane 1.
+Plane 1 is right: it is the plane of the connection's last accepted post, and
+the ended job's late rows do not move the connection.
+
+The model now takes no plane and no sent PSN from a descriptor of the ended
+window that leaves after the start post, and forgets at the start post the
+PSNs sent before it (round 6 of the same run had the ended job send the
+reused PSNs just before the start). The same scratch bench then passed with
+the new window 4, 10 and 20 PSNs past the old base, and
+``start_during_job_drop`` now does so in its even rounds.

@@ -101,8 +101,12 @@ test.
   directed run with the four-way victim order (`victim_race`), and the
   refetch-phase mutant by `refetch_burst`, which fails on it.
 - Protocol models with several jobs in flight: six new counterexamples, each
-  a rule and a test (doc/protocol_models.rst). Rules 7, 10 and 18 agree in
-  model, interface note, reference model and RTL.
+  a rule and a testbench section (doc/protocol_models.rst). The sections of
+  the three that had none, `post_before_plane`, `start_during_job` and
+  `ack_at_setup` in `failover_acks`, pass in `make sim` and in the sign-off
+  command's bench check, and each fails in both simulators on a scratch copy
+  of the RTL without its rule (doc/test_plan.rst). Rules 7, 10 and 18 agree
+  in model, interface note, reference model and RTL.
 - Shift-mode hold at FF: +2.2 ps in run release_1_0.
 - Floorplan at the larger size: taps no longer fall under the macro pin
   strips (runs/floorplan_taps.rst); the outline of record is fixed as numbers
@@ -157,12 +161,13 @@ here with its reason. While any row stands, the block is not signed off.
   plane rises (FR5). Jobs of windows with spilled descriptors take longer
   since a post before placement moves the job's split (72 to 143 cycles for a
   window of 40 with full lanes); the failover figure does not show it.
-- Three protocol-model counterexamples have no test of their own
-  (doc/test_plan.rst). Two mutants of the failover unit, the staging buffers'
-  access enables, survive the command's draw, and their proofs
-  (`make mutant-proofs`) give no answer (doc/test_plan.rst, Mutants). The
-  third survivor of release 1.0, the AXI engine's held burst index, is caught
-  since by the `record_wait` section.
+- Two mutants of the failover unit, the staging buffers' access enables,
+  survive the command's draw, and their proofs (`make mutant-proofs`) give no
+  answer (doc/test_plan.rst, Mutants). The third survivor of release 1.0, the
+  AXI engine's held burst index, is caught since by the `record_wait` section.
+- The interface note does not say whether a start post that names another
+  plane than the running job's owes the new window a job. The design replays
+  the window, and `start_during_job` checks only its descriptors there.
 - Hand-off views of release 1.0 were written before the views stage cut the
   keep-out out of the abstract and wrote shift-mode timing views; `make views`
   of a later commit writes both on the same database. The three SPEF corners
