@@ -29,12 +29,15 @@ FORMAL_DEPTH_failover_access1 := 2
 FORMAL_ENGINE_failover_access1 := yices
 
 # The first read of an idle cycle changes the read output two cycles after
-# the reset, and the sequencer's queue data one cycle later.
+# the reset, and the sequencer's queue data one cycle later. Only the last
+# cycle is checked, since proving the cycles before it equal takes far longer
+# than finding the difference.
 FORMAL_BUFFER_failover_untaken_differs := 0
 FORMAL_PATCH_failover_untaken_differs := tests/cases/mutants/failover_access0.patch
 FORMAL_MODE_failover_untaken_differs := bmc
 FORMAL_DEPTH_failover_untaken_differs := 6
 FORMAL_ENGINE_failover_untaken_differs := z3
+FORMAL_SKIP_failover_untaken_differs := 5
 FORMAL_BARE_failover_untaken_differs := 1
 
 # $(call formal_proof,NAME)
@@ -49,6 +52,7 @@ sed -e 's/\brdc_failover_taken\b/rdc_failover_taken_mutant/g; s/\brdc_failover\b
 { echo "[options]"; \
   echo "mode $(FORMAL_MODE_$(1))"; \
   echo "depth $(FORMAL_DEPTH_$(1))"; \
+  $(if $(FORMAL_SKIP_$(1)),echo "skip $(FORMAL_SKIP_$(1))";) \
   echo; \
   echo "[engines]"; \
   echo "smtbmc $(FORMAL_ENGINE_$(1))"; \
