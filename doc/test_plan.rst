@@ -1005,6 +1005,9 @@ seen to fail as they should:
      - a difference
      - no answer after 900 seconds, so the target fails here too
 
+``failover_access0``, ``failover_access1`` and ``failover_untaken_differs``
+are taken up again with another prover below (see Staging buffer proofs).
+
 The refetch survivor of the frozen RTL (``rdc_failover``, the refetch
 register's phase test during a job's state read, ``job_phase[2]`` stuck at 0
 in ``job_phase != JOB_READ``) is answered by ``refetch_burst``. The mutant was
@@ -1132,3 +1135,92 @@ commit 8f6ece2 and whose bench adds ``record_wait``. It gave:
 Mutant 10 is now caught by ``test=miss_evict``, and mutant 19 is set aside
 by the check's own rule as before. The two staging buffer mutants (102 and
 105) are the only survivors.
+
+Staging buffer proofs
+~~~~~~~~~~~~~~~~~~~~~
+
+Since the equivalence checker gave no answer on the two staging buffer
+mutants, ``make mutant-formal`` tries them with SymbiYosys, on Yosys with its
+SystemVerilog reader and an SMT solver. The miter
+(``tests/cases/mutants/formal/rdc_failover_miter.sv``) holds
+``rdc_failover_taken`` as written and a copy with the mutant's patch, whose
+modules are renamed, on the same inputs. The reset is held for the first two
+cycles and is free after them, and the scan enable is 0. Both copies power up
+in one arbitrary state, since the mutant changes logic and no register. The
+miter asserts that every output is equal, and it states the relation as
+helper assertions, which are proved with the outputs by k-induction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Helper assertion
+     - Holds
+   * - every register pair outside the mutated buffer's port and its read
+       path, both buffers' arrays and write data registers, and the other
+       buffer's port and read output
+     - always
+   * - the copy's chip enable is high where the design's is, both write in
+       the same cycles, and the address is equal where the design's chip
+       enable is high
+     - always
+   * - the read output is equal
+     - in the cycle after the design's buffer reads
+   * - the output register of the path is equal
+     - where it holds a row (``out_valid``)
+   * - a row at the macro (``issue_valid``, for buffer 1 only a row not
+       taken from the window register) has its read under way, a row at the
+       compare stage follows a read, and ``out_write`` is set only with
+       ``out_valid``
+     - from the first reset on
+
+Three models stand in for what the RTL does not describe:
+
+- The clock gate cell (``clock_gate_cell.sv``) is a latch that is open while
+  the clock is low, followed by an AND gate, which is the kit cell's
+  function. ``formalff -declockgate`` turns every gated register into a
+  register of the core clock with the gate's enable, which is what the cell
+  gives at each rising edge.
+- We shrank the staging buffer. The model (``fakeram7_64x256_columns.sv``)
+  keeps all 64 words and the address, but only bits 0 and 128 of each word,
+  one in each half, and reads every other bit as 0. The sequencer never looks
+  at the buffers' data: a word read goes only into the data field of its
+  path's output register, and every bit column is written, read and
+  addressed by the same enables and address. A proof over these two columns
+  therefore holds for each of the 256.
+- A read outside an array's range, which the RTL leaves unknown, reads as 0
+  in both copies. The proof does not show that no such read is reached.
+
+``failover_untaken_differs`` compares the sequencer's own
+``queue_data_host`` and ``queue_data_chip`` as well, by a bounded check of
+six cycles that looks at the last cycle only, and must find the difference
+that an idle-cycle read makes there.
+
+We ran each proof once, as the make target sets it up, in a scratch folder
+of ``build/`` with three or four solver processes on the machine together.
+Neither mutant is decided, so both stay listed as survivors without an
+answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Expected
+     - Result
+   * - ``failover_access0``
+     - equal
+     - base case of two cycles passed (12.5 minutes), induction step
+       unfinished after 59.5 minutes, when the 3,600-second budget ran out
+   * - ``failover_access1``
+     - equal
+     - base case of two cycles passed (11.1 minutes), induction step
+       unfinished after 45.8 minutes, stopped by hand
+   * - ``failover_untaken_differs``
+     - a difference
+     - no trace after 51 minutes, stopped by hand, so this target fails too
+
+The solver spends its time in the induction step on registers that are equal
+by the relation, whose next values it has to show equal through two copies
+of the same logic. An earlier form of the miter, in which a read outside an
+array's range was free in each copy, failed the induction step on such reads
+(a lane pointer at 3, a row index of 29), which led to the rule above.
+

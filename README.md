@@ -160,7 +160,8 @@ here with its reason. While any row stands, the block is not signed off.
 - Three protocol-model counterexamples have no test of their own
   (doc/test_plan.rst). Two mutants of the failover unit, the staging buffers'
   access enables, survive the command's draw, and their proofs
-  (`make mutant-proofs`) give no answer (doc/test_plan.rst, Mutants). The
+  (`make mutant-proofs`, and the k-induction proofs of `make mutant-formal`)
+  give no answer (doc/test_plan.rst, Mutants). The
   third survivor of release 1.0, the AXI engine's held burst index, is caught
   since by the `record_wait` section.
 - Hand-off views of release 1.0 were written before the views stage cut the
@@ -247,7 +248,8 @@ check), as [doc/flow.rst](doc/flow.rst) describes.
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 kit with
 its flow platform under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout,
-rumur (for `make model`) and Python 3. Synthesis, place and route, simulation
+rumur (for `make model`), SymbiYosys with Yices and Z3 (for `make
+mutant-formal`) and Python 3. Synthesis, place and route, simulation
 and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 which holds everything that names them.
 
