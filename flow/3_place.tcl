@@ -36,6 +36,28 @@ plan_input_hold
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density 0.62
 
+# CLOCK GATES
+# The clock tree stage puts every clock gate at the centre of its registers,
+# up to 110 um from where global placement left it beside its enable logic.
+# Each gate goes there now, so that placement times and repairs the enable
+# wire that the tree will leave.
+foreach gate [clock_gates] {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
