@@ -58,8 +58,17 @@ Trial
 The layout was built again from the scan database of run record_margins at
 four threads (``make finish LAYOUT_THREADS=4`` in a trial folder with the
 stages up to scan copied), then ``make check-cap`` and ``make check-slack``.
-The slack check timed the routed DEF itself, with the extraction of
-``check-cap``, since no sign-off table of this layout existed then.
+The slack check first timed the routed DEF itself, with the extraction of
+``check-cap``, and then took the table of ``signoff run signoff/rdc.toml -j 2
+--only parasitics,slack,electrical --out build/signoff-gates -D
+layout=DIR`` on the same layout, which gave the same figures::
+
+   PASS  electrical   13 of 13 items passed, 2827 s
+   PASS  parasitics   3 of 3 items passed, 2839 s
+   PASS  slack        36 of 36 items passed, 2844 s
+   place: margin 285 ps, optimism median -186.3 ps, 99th percentile -103.4 ps, worst -75.6 ps at g_reissue[3].u_queue.g_entry[0].u_gate.u_icg/ENA (315.1 ps at the stage, 105.7 ps at sign-off)
+   cts: margin 175 ps, optimism median -65.7 ps, 99th percentile -13.4 ps, worst -8.5 ps at u_failover.out_data[1][0][104]$_DFF_P_/D (216.5 ps at the stage, 50.0 ps at sign-off)
+   slack_compare: met
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +85,9 @@ The slack check timed the routed DEF itself, with the extraction of
    * - Layout's final setup and hold at SS and FF
      - +8.3 ps, +9.2 ps
      - +5.9 ps, +8.9 ps
+   * - Sign-off setup at SS, hold at FF (both modes)
+     - see run record_margins
+     - +23.8 ps, +8.6 ps
    * - Slack optimism at placement, worst
      - 63.0 ps (2 endpoints)
      - -75.6 ps
@@ -90,7 +102,8 @@ The slack check timed the routed DEF itself, with the extraction of
      - M2 +5.50% at placement, M6 -5.06% after the tree
 
 The worst placement endpoint is now another reissue-queue gate enable, at
-315.1 ps at the stage and 105.7 ps on the routed DEF. The layer medians
+315.1 ps at the stage and 105.7 ps at sign-off. No whole sign-off run and no
+run of record is built with this change yet. The layer medians
 moved by up to 1.4 points with the new placement, which is the spread of the
 placement fit between layouts (runs/estimate_forecast.rst, section Stage
 factor at placement), and two of them fall just outside 5%.
