@@ -387,7 +387,9 @@ Placement first models its ideal clocks with the clock plan of the set-up
 registers, macro clock pins, clock gates by the number of registers they
 clock, and the registers of other clocks, late for launch and 0.888 of it
 early, a clock slew, and the hold delay that short input paths will get.
-The margins are 285 ps at placement, 175 ps after the clock tree, 25 ps at
+After global placement it moves every clock gate to the centre of its
+registers, where the tree builder will put it, so that the enable wire is
+timed before the tree. The margins are 285 ps at placement, 175 ps after the clock tree, 25 ps at
 global route and 5 ps after detailed routing. The specification derives
 them (Timing budgets, Stage margins), and the records *Stage margins from a
 clock plan, and the clock wire value* and *Stage margins on the sixteen-job

@@ -1256,6 +1256,15 @@ tree, with medians of -208.8 and -93.0 ps. There the worst excess was
 cells and sizes gave 237.1 and 155.2 ps of it. The former margins were 190
 and 105 ps.
 
+The clock tree stage puts every clock gate at the centre of its registers,
+up to 110 um from where global placement leaves it beside its enable logic.
+Placement now moves each gate there itself after global placement, so that
+the enable wire is timed from placement on. On the run of record of commit
+71a131e, built without that move, two reissue-queue gate enables were 63.0 ps
+optimistic at placement; a layout from the same scan database with the move
+gave -75.6 ps at placement and -8.5 ps after the clock tree (record *Clock
+gates placed at their registers*), with the margins above.
+
 Hold is repaired after the clock tree with a 10 ps margin at FF. SLVT cells
 are at most 35% of instances.
 
