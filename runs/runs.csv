@@ -36,5 +36,7 @@ stage_margins_b,dd1997c before the split of the stages with margins 200 and 90 p
 stage_margins_c,81d6100 (trial folder),finish (own timing),61.0,0.0,9.5,0,0,31625,99044
 stage_margins_d,757226f (trial folder),finish (own timing),97.0,0.0,9.4,0,0,31625,98527
 signoff_release,da69ab2 (checkout of c5f4ed9 moved to da69ab2),whole sign-off and own checks,27.3,0.0,1.5,0,0,20302.5,132301
-stage_margins_e,bbbbdc5 with margins 285 and 175 ps (trial folder; 4 threads),finish and gds (sign-off parasitics slack electrical; slack check met),26.4,0.0,7.4,0,0,20176.9,131042
-release_1_0,8f6ece2 (clean checkout; release run on 29416a9),whole sign-off and own checks; then the release run,33.3,0.0,2.2,0,0,20162,130058
+stage_margins_e,bbbbdc5 with margins 285 and 175 ps (trial folder; 4 threads),finish and gds (sign-off parasitics slack electrical; slack check met),26.4,0.0,7.4,2,0,20176.9,131042
+release_1_0,8f6ece2 (clean checkout; release run on 29416a9),whole sign-off and own checks; then the release run,33.3,0.0,2.2,2,0,20162,130058
+record_margins,71a131e (clean checkout),whole sign-off and own checks (2 slew pins over; failover goal open),23.0,0.0,8.7,2,0,20322,132865
+clock_gate_place,71a131e with clock gates moved at placement (trial folder from the scan database of record_margins; 4 threads),finish (sign-off parasitics slack electrical; slack check met),23.8,0.0,8.6,3,0,,
