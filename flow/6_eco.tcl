@@ -40,7 +40,7 @@ foreach clock $block_clocks {
 # One round: repair, legalize, take the wires off every net whose cells
 # changed or moved, and route those nets again. Returns the number of nets
 # routed again; a round that changes no cell routes nothing.
-proc eco_round {tag setup_repair} {
+proc eco_round {tag setup_repair hold_repair} {
   global block clock_network tech_hold_only reports
   set before {}
   foreach inst [$block getInsts] {
@@ -54,9 +54,11 @@ proc eco_round {tag setup_repair} {
   if {$setup_repair} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap
   }
-  unset_dont_use $tech_hold_only
-  repair_timing -hold -hold_margin 0
-  set_dont_use $tech_hold_only
+  if {$hold_repair} {
+    unset_dont_use $tech_hold_only
+    repair_timing -hold -hold_margin 0
+    set_dont_use $tech_hold_only
+  }
   detailed_placement
 
   set touched {}
@@ -88,7 +90,7 @@ proc eco_round {tag setup_repair} {
   return [dict size $touched]
 }
 
-eco_round round1 $setup_miss
+eco_round round1 $setup_miss 1
 
 # SLEW ROUNDS
 # The buffers that a round adds are timed on estimated wires until they are
@@ -96,8 +98,11 @@ eco_round round1 $setup_miss
 # bank pair capture registers came out longer than estimated, and sign-off
 # read four pins over the limit (worst 0.426 ns) after one round. Each
 # further round times the routed wires again and repairs what is over 90%
-# of the limit, up to two rounds.
-for {set round 2} {$round <= 3} {incr round} {
+# of the limit, up to four rounds. Hold is repaired in such a round only
+# where it misses: the hold repair pads narrowly met endpoints in every call
+# (33 to 199 buffers a round), and in run record_margins the nets that this
+# moved left two scan-enable pins over the limit after the last round.
+for {set round 2} {$round <= 5} {incr round} {
   hook_extract_for_timing $::env(EXTRACTION_RULES)
   set slew_misses [sta::max_slew_violation_count]
   set hold_miss [expr {[sta::worst_slack -min] < 0}]
@@ -105,8 +110,10 @@ for {set round 2} {$round <= 3} {incr round} {
   if {$slew_misses == 0 && !$hold_miss} {
     break
   }
-  eco_round round$round 0
+  eco_round round$round 0 $hold_miss
 }
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+puts "ECO after the rounds: [sta::max_slew_violation_count] slew violations at 288 ps, hold miss [expr {[sta::worst_slack -min] < 0}]"
 
 hook_check_routing $reports/6_eco_check.rpt
 puts "ECO [count_violations $reports/6_eco_check.rpt] routing violations"
