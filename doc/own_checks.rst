@@ -169,14 +169,14 @@ write its inputs.
      - ``resetx/``, a valid output from a flop without reset
      - ``MISS reset_x_outputs 1: reissue0_valid``
 
-Correlation of the release run
-------------------------------
+Correlation of the run of record
+--------------------------------
 
-Both correlation figures of the routed block of run release_1_0 (commit
-8f6ece2, the build of release 1.0), per layer and per stage. The estimates
-are the ones the stages time with: the forecast from the fitted extraction
-rules at placement and after the clock tree, and that forecast scaled by
-global-route occupancy at global route (runs/estimate_forecast.rst,
+Both correlation figures of the routed block of run record_margins (commit
+71a131e), per layer and per stage. The estimates are the ones the stages time
+with: the forecast from the fitted extraction rules after the clock tree,
+that forecast with the placement factor at placement, and the forecast scaled
+by global-route occupancy at global route (runs/estimate_forecast.rst,
 runs/estimate_occupancy.rst). The reference is the extraction of the routed
 block with the kit's rules, on nets over 20 um.
 
@@ -188,44 +188,47 @@ block with the kit's rules, on nets over 20 um.
      - Within 10% (%)
      - Median error (%)
    * - all
-     - 17,661, 20,401, 20,420
-     - 43.2, 54.2, 67.2
-     - -1.93, +1.17, -0.92
+     - 17,450, 20,354, 20,381
+     - 41.1, 54.0, 67.1
+     - +1.33, +1.11, -0.93
    * - M2
-     - 315, 511, 511
-     - 43.2, 50.5, 68.3
-     - +1.43, +1.74, +1.10
+     - 314, 534, 535
+     - 42.4, 57.1, 69.0
+     - +4.07, +3.84, +1.75
    * - M3
-     - 2,733, 3,733, 3,734
-     - 47.3, 63.2, 73.0
-     - -1.17, +2.54, +2.65
+     - 2,577, 3,603, 3,604
+     - 45.9, 62.6, 73.2
+     - +2.18, +2.20, +2.40
    * - M4
-     - 4,929, 5,521, 5,523
-     - 49.3, 61.1, 70.5
-     - +1.22, +3.51, -0.10
+     - 4,943, 5,557, 5,558
+     - 43.9, 61.3, 70.4
+     - +4.66, +3.69, -0.32
    * - M5
-     - 4,706, 4,909, 4,911
-     - 42.4, 48.4, 61.7
-     - -2.66, +0.96, -3.02
+     - 4,665, 4,915, 4,925
+     - 41.2, 47.2, 60.6
+     - +1.08, +0.13, -2.96
    * - M6
-     - 4,203, 4,739, 4,751
-     - 36.5, 46.5, 63.1
-     - -6.90, -4.28, -3.18
+     - 4,138, 4,706, 4,718
+     - 36.7, 46.5, 64.2
+     - -3.75, -4.36, -3.33
    * - M7
-     - 775, 988, 990
-     - 31.1, 49.9, 72.4
-     - -1.22, +3.06, -0.89
+     - 813, 1,039, 1,041
+     - 31.1, 49.6, 71.3
+     - +2.42, +3.29, -0.84
 
-The share within 10% misses the bar of 90% at every stage, and the M6 median
-at placement misses 5% (-6.90%; -4.80% in run signoff_release). Every other
-layer median lies within 5% at every stage. Three attempts are on record: the
-per-layer fit of the set-up's RC to the extraction rules
-(runs/calibration.rst), the router's forecast from a fitted copy of the rules,
-and the occupancy scaling at global route. What is left is each net's
-coupling to its own neighbours, which no estimate before routing sees.
+The share within 10% misses the bar of 90% at every stage. Every layer median
+lies within 5% at every stage, M4 at placement (+4.66%) nearest the bar. Three
+attempts at the share are on record: the per-layer fit of the set-up's RC to
+the extraction rules (runs/calibration.rst), the router's forecast from a
+fitted copy of the rules, and the occupancy scaling at global route. What is
+left is each net's coupling to its own neighbours, which no estimate before
+routing sees. On the trial layout of the clock gate move (run
+clock_gate_place) two medians fell just outside 5% (M2 +5.50% at placement,
+M6 -5.06% after the clock tree), since the placement factor can only centre
+the spread between M6 and M4 nets.
 
 The slack correlation of the same run, on the 1,000 worst sign-off endpoints,
-with the stage margins of 190 ps (placement) and 105 ps (clock tree):
+with the stage margins of 285 ps (placement) and 175 ps (clock tree):
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +237,22 @@ with the stage margins of 190 ps (placement) and 105 ps (clock tree):
      - Worst optimism (ps)
      - Endpoints over 25 ps
    * - placement
-     - 155.8
+     - 63.0
      - 2
    * - clock tree
-     - 91.4
-     - 2
+     - -15.2
+     - 0
 
-Both miss the bar of 25 ps, at the enables of two reissue-queue clock gates of
-160 registers each. The margins were derived on the layouts of the first
-freeze (runs/stage_margins.rst). Run stage_margins_e splits the excess into
-its parts on this layout and sets the margins from them.
+Placement misses the bar of 25 ps at the enables of two reissue-queue entry
+gates, which the clock tree stage moves 63 um from their enable logic to the
+centre of their registers. The placement stage now moves the gates there
+itself; on a trial layout with it the worst optimism was -75.6 ps at
+placement and -8.5 ps after the clock tree (runs/clock_gate_place.rst).
 
 Results on the design
 ---------------------
 
-Run release_1_0 (commit 8f6ece2), on the final DEF and netlist:
+Run record_margins (commit 71a131e), on the final DEF and netlist:
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +261,7 @@ Run release_1_0 (commit 8f6ece2), on the final DEF and netlist:
      - Value
      - Status
    * - ``slvt_pct``
-     - 7.99
+     - 8.21
      - met
    * - ``scan_chains_passed``
      - 16 (chains of 1,781 and 1,782)
@@ -266,14 +270,14 @@ Run release_1_0 (commit 8f6ece2), on the final DEF and netlist:
      - 0
      - met
    * - ``cap_within10_pct_STAGE``
-     - 43.2, 54.2, 67.2 (placement, clock tree, global route)
+     - 41.1, 54.0, 67.1 (placement, clock tree, global route)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
-     - -6.90 on M6 at placement; every other layer and stage within 5
-     - missed
+     - every layer and stage within 5 (worst +4.66, M4 at placement)
+     - met
    * - ``slack_optimism_ps_STAGE``
-     - 155.8 at placement, 91.4 after the clock tree
-     - missed
+     - 63.0 at placement, -15.2 after the clock tree
+     - missed at placement
 
 Trial on an own route
 ~~~~~~~~~~~~~~~~~~~~~~

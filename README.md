@@ -12,7 +12,7 @@ blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run release_1_0 without its wires:
+The picture shows the routed block of run record_margins without its wires:
 standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
 macros as hatched dark blocks (eight banks along the south edge, the two
 staging buffers at the north-west, tag and state arrays in the centre), and
@@ -22,68 +22,65 @@ wiring.
 
 ## Status
 
-**Not signed off.** One target fails: the failover rate, 1,520 descriptors
-per 1,000 cycles against 1,900. In the record run of release 1.0 every other
-check of the sign-off command passes on its items; in the release run the
-constraint audits also failed, on a time-out.
+**Not signed off.** The run of record is run record_margins
+([runs/record_margins.rst](runs/record_margins.rst)):
+`make signoff SIGNOFF_FLAGS=--record THREADS=6` in a clean checkout of
+commit 71a131e. It rebuilt everything from the technology set-up through
+synthesis, layout at eight threads, GDS and the hand-off views, ran the whole
+sign-off command in both modes at SS, TT and FF (3 h 9 min), and then the own
+checks. Its figures are in runs/signoff.csv. Its verdict:
 
-Release 1.0 is run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)):
+    SIGNOFF FAIL rdc (not signed off): 26 passed; failed: electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- The record: `make signoff SIGNOFF_FLAGS=--record THREADS=6` in a clean
-  checkout of commit 8f6ece2. It rebuilt everything from the technology set-up
-  through synthesis, layout at eight threads, GDS and the hand-off views, ran
-  the whole sign-off command in both modes at SS, TT and FF, and then the own
-  checks. Its figures are in runs/signoff.csv.
-- The release run: `signoff run signoff/rdc.toml -j 6 --release` on the same
-  build, at commit 29416a9, which adds the record's figures and removes the
-  pending rows that the record run passed. Its verdict:
+- electrical: two scan-enable pins of the read bus capture registers, on one
+  net, read 0.3233 ns against the slew limit of 0.32 ns at SS in both modes.
+  The ECO stage's slew rounds had stopped after the third round while the
+  hold repair, called in every round, kept moving nets. The ECO stage now
+  repairs hold in those rounds only where hold misses (commit 889e7c1). A
+  trial of it on the routed database of the same build is described in
+  [runs/eco_rounds.rst](runs/eco_rounds.rst).
+- goals (open, a pending row): the failover rate, 1,520 descriptors per 1,000
+  cycles against 1,900.
 
-      SIGNOFF FAIL rdc (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+Every other check passes: lock, size, structure, design, crossings, bench,
+placement, coverage, equiv, LVS, grid, RTL, gatesim, parasitics, slack
+(setup +23.0 ps at SS, hold +8.7 ps at FF in both modes), corners, power,
+IR (1.56% VDD, 1.61% VSS), macros, DRC, mutants, routing and the four
+constraint audits, which finished in 118 minutes within the tripled
+time-outs. Of the own checks, the SLVT share (8.21%), the 16 scan chains,
+the reset X check and every capacitance layer median are met. The
+capacitance share within 10% and the slack correlation at placement miss.
 
-  Besides the failover goal, the audit session of the constraints reached
-  the doubled time-out of 120 minutes about a minute before its end (it had
-  taken 118 minutes in the record run), so sdc, constrained, exceptions and
-  clocks failed, and the record check missed the four figures that the audit
-  gives. The configuration now triples the time-outs; no run has been made
-  with it.
+Release 1.0 is run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)),
+the record of commit 8f6ece2 with a release run at commit 29416a9, which
+failed on the failover goal and on the constraint audits' time-out. No
+release run has been made of run record_margins.
 
-The record run's verdict was
-
-    SIGNOFF FAIL rdc (not signed off): 22 passed; failed: clocks, electrical, sdc, constrained, exceptions, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-and every failure but the failover goal was a pending row under which nothing
-failed any more (slew, the four constraint audits, the IR-drop share). With
-those rows removed, only the failover goal is open. It passes lock, size,
-design, structure, placement, crossings, grid, coverage, bench, equiv, LVS,
-rtl, parasitics, slack (setup +33.3 ps at SS, hold +8.4 ps functional and
-+2.2 ps in shift mode at FF), electrical (worst slew 0.283 ns at SS), corners,
-gatesim, power, macros, ir (1.81% on VDD, 1.75% on VSS), DRC, mutants,
-routing and the constraint audits (sdc, constrained, exceptions, clocks).
-
-The own checks ran after it on the same build: SLVT share 7.99%, all 16
-chains shifted through, and no control output unknown after reset, all met.
-The capacitance correlation (share within 10%, and the M6 median at
-placement) and the slack correlation missed.
+Changes after commit 71a131e are not in any whole run: the clock gate move
+at placement (trial layout in runs/clock_gate_place.rst), the ECO slew
+rounds (runs/eco_rounds.rst), three testbench sections for the protocol
+model counterexamples (run with the design and bench checks only) and the
+formal mutant proofs.
 
 The RTL is frozen at commit 45a5005 (the failover sequencer with 16 jobs in
-flight and the bounded post hold) with the testbench of the same commit. The
-outline of record is 294.192 x 211.680 um, derived at 54% from the netlist of
-record. Later RTL changes need a reason from a report, a review or a failing
-test.
+flight and the bounded post hold). The outline of record is 294.192 x
+211.680 um, derived at 54% from the netlist of record. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ### Closed
 
-- Slew: the ECO stage repeats its round on the routed wires while slew or
-  hold misses stand. The second round of run release_1_0 found two pins over
-  90% of the limit and mended them; sign-off's worst slew is 0.283 ns against
-  0.32 ns (runs/release_1_0.rst).
-- Constraint audits: every item passed in the record run, with the
-  command's time-outs doubled (`patience = 2`). The functional session at SS
-  takes about two hours, most of it tracing each of the 1,885 ports by itself,
-  and in the release run it reached the doubled limit just before its end
-  (see Status); the time-outs are now tripled.
-- IR drop: the block's 2% share holds on both rails (1.81% VDD, 1.75% VSS).
-  The outline of record gains a VDD strap along the east edge.
+- Constraint audits: every item passed in runs release_1_0 and
+  record_margins. The functional session at SS takes about two hours, most of
+  it tracing each of the 1,885 ports by itself; the time-outs are tripled
+  (`patience = 3`), after the release run of release 1.0 lost the audit to
+  the doubled limit.
+- IR drop: the block's 2% share holds on both rails (1.56% VDD, 1.61% VSS in
+  run record_margins). The outline of record gains a VDD strap along the east
+  edge.
+- Capacitance layer medians: every layer within 5% at every stage in run
+  record_margins. Layer factors move every layer's placement median alike,
+  so the placement stage takes a factor of its own (1.03) that centres them
+  (runs/estimate_forecast.rst, section Stage factor at placement).
 - Starting utilization: 53.99% on the outline of record, which the floorplan
   check in CI holds to 54 +- 1%.
 - Failover sequencer at the fill bus rate: sixteen job entries, three lanes,
@@ -107,7 +104,7 @@ test.
   command's bench check, and each fails in both simulators on a scratch copy
   of the RTL without its rule (doc/test_plan.rst). Rules 7, 10 and 18 agree
   in model, interface note, reference model and RTL.
-- Shift-mode hold at FF: +2.2 ps in run release_1_0.
+- Shift-mode hold at FF: +8.7 ps in run record_margins.
 - Floorplan at the larger size: taps no longer fall under the macro pin
   strips (runs/floorplan_taps.rst); the outline of record is fixed as numbers
   and the floorplan check reports the starting utilization against it.
@@ -124,9 +121,7 @@ test.
   value. The clock plan gives each gated register its own insertion and each
   clock gate one by its register count, and the stage margins are 285 and
   175 ps, derived from the parts of the placement and clock-tree excess
-  (runs/stage_margins_e.rst). A layout with them met the slack correlation
-  (-39.8 and -8.1 ps) and sign-off's setup, hold and slew; release 1.0 was
-  built with the former margins of 190 and 105 ps.
+  (runs/stage_margins_e.rst). Run record_margins is built with them.
 
 ### Open
 
@@ -139,19 +134,30 @@ here with its reason. While any row stands, the block is not signed off.
   out; sixteen jobs through the staging buffers, 1,520). The single-port
   staging buffers limit it: every on-chip row passes buffer 1 twice
   (runs/failover_jobs.rst).
-- Capacitance correlation: 43.2% placement, 54.2% clock tree, 67.2% global
-  route of nets within 10% against 90%, after three attempts at the estimate
-  (layer fit, forecast from fitted rules, global-route occupancy); the
-  coupling to each net's own neighbours is not visible before routing. The M6
-  median at placement is -6.90% against 5%.
-- Slack correlation on release 1.0: 155.8 ps at placement and 91.4 ps after
-  the clock tree against 25 ps (2 of the 1,000 worst endpoints each, the
-  enables of two reissue-queue clock gates), with the stage margins of 190 and
-  105 ps. The margins of a later commit close it on a layout of their own
-  (above); no whole run of record is built with them yet.
-- Port register insertion 334.4 ps against the 300 ps of DR10: the clock tree
-  stage delays the port branch to the mean insertion of all registers.
-- Size: 130,058 standard cells placed (104,966 synthesized, 28,506 registers)
+- Slew in run record_margins: two scan-enable pins at 0.3233 ns against
+  0.32 ns (row rdc:electrical:slew/*). The ECO fix of commit 889e7c1 was
+  tried on the routed database of that build (runs/eco_rounds.rst); no whole
+  run is built with it.
+- Capacitance correlation: 41.1% placement, 54.0% clock tree, 67.1% global
+  route of nets within 10% against 90% (run record_margins), after three
+  attempts at the estimate (layer fit, forecast from fitted rules,
+  global-route occupancy); the coupling to each net's own neighbours is not
+  visible before routing.
+- Capacitance layer medians: met in run record_margins, but the placement
+  spread between M6 and M4 nets (8.6 to 8.9 points) leaves about half a point
+  at each end, and the trial layout with the clock gate move read M2 +5.50%
+  at placement and M6 -5.06% after the clock tree (row cap_median_err_pct).
+- Slack correlation in run record_margins: 63.0 ps at placement against
+  25 ps (2 of the 1,000 worst endpoints, enables of reissue-queue entry
+  gates), met after the clock tree (-15.2 ps). The clock tree stage moves
+  each gate to the centre of its registers; placement now does so itself, and
+  a trial layout with it met the bound (-75.6 and -8.5 ps,
+  runs/clock_gate_place.rst). No whole run is built with it (row
+  slack_optimism_ps).
+- Port register insertion 326.8 ps against the 300 ps of DR10 (run
+  record_margins): the clock tree stage delays the port branch to the mean
+  insertion of all registers.
+- Size: 132,865 standard cells placed (104,966 synthesized, 28,506 registers)
   against about 50,000 planned.
 - Protocol rules 12 and 16: the RTL chains a job from the end PSN of the job
   before (not model-checked) and starts no job when a post names another
@@ -162,15 +168,22 @@ here with its reason. While any row stands, the block is not signed off.
   since a post before placement moves the job's split (72 to 143 cycles for a
   window of 40 with full lanes); the failover figure does not show it.
 - Two mutants of the failover unit, the staging buffers' access enables,
-  survive the command's draw, and their proofs (`make mutant-proofs`, and the k-induction proofs of
-  `make mutant-formal`) give no answer (doc/test_plan.rst, Mutants). The third survivor of release 1.0, the
-  AXI engine's held burst index, is caught since by the `record_wait` section.
+  survive the command's draw (18 of 20 control mutants caught in run
+  record_margins). Their proofs give no answer: `make mutant-proofs`, and the
+  k-induction proofs of `make mutant-formal`, whose induction steps had not
+  finished after 46 to 60 minutes. The bounded check that must find a
+  difference (`failover_untaken_differs`) found none in 51 minutes, so that
+  `make mutant-formal` is not yet seen to fail on a bad input
+  (doc/test_plan.rst, Mutants).
 - The interface note does not say whether a start post that names another
   plane than the running job's owes the new window a job. The design replays
-  the window, and `start_during_job` checks only its descriptors there.
+  the window, and `start_during_job` checks only its descriptors there. The
+  three new sections infer the order of post and plane choice and the set-up
+  cycle from timing at the ports, and coverage and the mutant check have not
+  been run with them.
 - Hand-off views of release 1.0 were written before the views stage cut the
-  keep-out out of the abstract and wrote shift-mode timing views; `make views`
-  of a later commit writes both on the same database. The three SPEF corners
+  keep-out out of the abstract and wrote shift-mode timing views; those of run
+  record_margins have both. The three SPEF corners
   are one extraction (the kit has one set of rules), and every arc of the
   Liberty views through a macro rests on the macros' typical-only views.
 - The scan check does not see a clock gate whose enable stays unknown, and no
@@ -180,36 +193,36 @@ No locked limit was found to misstate the requirements.
 
 ## Targets and results
 
-Figures from run release_1_0 (build of commit 8f6ece2) unless the row says
-otherwise; runs/signoff.csv holds the recorded figures and
-[runs/release_1_0.rst](runs/release_1_0.rst) the report lines.
+Figures from run record_margins (build of commit 71a131e) unless the row
+says otherwise; runs/signoff.csv holds the recorded figures and
+[runs/record_margins.rst](runs/record_margins.rst) the report lines.
 
 | Target | Requirement | Result | Met |
 |---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +33.3 ps (func, SS); +234.4 ps at TT | yes |
-| Hold | 8 ps uncertainty, SS and FF, both modes | +8.4 ps (func, FF); +2.2 ps (shift, FF) | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | worst slew 0.283 ns at SS; capacitance met | yes |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,184.3 ps | yes |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +23.0 ps (func, SS); +202.2 ps at TT | yes |
+| Hold | 8 ps uncertainty, SS and FF, both modes | +8.7 ps (func and shift, FF) | yes |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | 2 pins at 0.3233 ns at SS, both modes; capacitance met; 0.283 ns worst in run release_1_0 | no |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,184.4 ps | yes |
 | Port budgets | post 450, acknowledgment 625, AXI 680, reissue 560 ps, ring 4 ns | in the slack check, all met | yes |
-| Port register insertion | 300 ps at SS (DR10) | 334.4 ps (clock tree stage) | no |
-| Macro clock lead | at least 45 ps at FF (DR11) | 54.1 ps least (clock tree stage) | yes |
+| Port register insertion | 300 ps at SS (DR10) | 326.8 ps (clock tree stage) | no |
+| Macro clock lead | at least 45 ps at FF (DR11) | 64.9 ps least (clock tree stage) | yes |
 | Outline | die area at most 66,300 um2 | 294.192 x 211.680 um, 62,274.6 um2 | yes |
 | Starting utilization | 54% over the core less the keep-out | 53.99% on the outline of record | yes |
-| SLVT share | at most 35% of instances | 7.99% | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.81%, VSS 1.75% | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed in the record run; stopped at the 120-minute time-out in the release run | record yes, release no |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 43.2% placement, 54.2% clock tree, 67.2% global route | no |
-| Layer median error | at most 5% on every layer and stage | -6.90% on M6 at placement; every other layer and stage within 5% | no |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 155.8 ps placement, 91.4 ps clock tree; -39.8 and -8.1 ps with the margins of a later commit (run stage_margins_e, not a whole run) | no |
+| SLVT share | at most 35% of instances | 8.21% | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.56%, VSS 1.61% | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed (118 minutes for the functional session at SS) | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 41.1% placement, 54.0% clock tree, 67.1% global route | no |
+| Layer median error | at most 5% on every layer and stage | every layer and stage within 5% (M4 +4.66% and M6 -3.75% at placement); M2 +5.50% and M6 -5.06% on the clock gate trial layout | yes in the run of record |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 63.0 ps placement, -15.2 ps clock tree; -75.6 and -8.5 ps with the clock gate move (run clock_gate_place, not a whole run) | no |
 | Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | yes |
 | Failover rate | at least 1,900 descriptors per 1,000 cycles | 1,520 (test=failover); 1,505 at a read latency of 64 cycles | no |
 | Testbench | every run passes on RTL and netlists | 12 runs on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
 | Coverage | lines and branches at least 90% | 99.54% lines, 98.70% branches | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 in control (90%); 30 of 30 with the `record_wait` section, in a run of design, bench, coverage and mutants at commit ef129d8 | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 18 of 20 in control (90%) | yes |
 | Equivalence | routed netlist equal to the RTL | equal (6 of 6 items) | yes |
 | DRC, LVS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3, LVS 7 of 7 | yes |
-| Power | for information | 79.6 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 637 mW for eight instances | - |
-| Size | about 50,000 placed cells | 130,058 standard cells placed (104,966 synthesized, 28,506 registers) | no |
+| Power | for information | 80.0 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 640 mW for eight instances | - |
+| Size | about 50,000 placed cells | 132,865 standard cells placed (104,966 synthesized, 28,506 registers) | no |
 
 ## Building and testing
 
