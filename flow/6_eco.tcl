@@ -28,7 +28,8 @@ report_stage_timing $reports/6_eco_before eco_before $margin
 # (0.341 ns against 0.320 ns in a whole run), so a pin just under the limit
 # here can be over it there. The repair runs whatever the violation count
 # says, since the count did not see those pins at 288 ps.
-set_max_transition 288 [current_design]
+set eco_max_transition 288
+set_max_transition $eco_max_transition [current_design]
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < 0}]
 puts "ECO setup miss $setup_miss hold miss $hold_miss"
@@ -37,11 +38,24 @@ foreach clock $block_clocks {
   set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
 }
 
+# SCAN ENABLE SLEW
+# The scan enable is constant under the mode's case analysis, so neither the
+# slew count nor the design repair would see its tree. Sign-off judges slew
+# at its pins in both modes, so the case is lifted for both.
+proc slew_misses {} {
+  global scan_enable margin eco_max_transition
+  unset_case_analysis [get_ports $scan_enable]
+  set count [sta::max_slew_violation_count]
+  read_sdc_with_margin $::env(SDC) $margin
+  set_max_transition $eco_max_transition [current_design]
+  return $count
+}
+
 # One round: repair, legalize, take the wires off every net whose cells
 # changed or moved, and route those nets again. Returns the number of nets
 # routed again; a round that changes no cell routes nothing.
 proc eco_round {tag setup_repair hold_repair} {
-  global block clock_network tech_hold_only reports
+  global block clock_network tech_hold_only reports scan_enable margin eco_max_transition
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
@@ -50,7 +64,10 @@ proc eco_round {tag setup_repair hold_repair} {
     $object setDoNotTouch 1
   }
   global_route -start_incremental
+  unset_case_analysis [get_ports $scan_enable]
   repair_design
+  read_sdc_with_margin $::env(SDC) $margin
+  set_max_transition $eco_max_transition [current_design]
   if {$setup_repair} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap
   }
@@ -104,7 +121,7 @@ eco_round round1 $setup_miss 1
 # moved left two scan-enable pins over the limit after the last round.
 for {set round 2} {$round <= 5} {incr round} {
   hook_extract_for_timing $::env(EXTRACTION_RULES)
-  set slew_misses [sta::max_slew_violation_count]
+  set slew_misses [slew_misses]
   set hold_miss [expr {[sta::worst_slack -min] < 0}]
   puts "ECO round$round before: $slew_misses slew violations at 288 ps, hold miss $hold_miss"
   if {$slew_misses == 0 && !$hold_miss} {
@@ -113,7 +130,7 @@ for {set round 2} {$round <= 5} {incr round} {
   eco_round round$round 0 $hold_miss
 }
 hook_extract_for_timing $::env(EXTRACTION_RULES)
-puts "ECO after the rounds: [sta::max_slew_violation_count] slew violations at 288 ps, hold miss [expr {[sta::worst_slack -min] < 0}]"
+puts "ECO after the rounds: [slew_misses] slew violations at 288 ps, hold miss [expr {[sta::worst_slack -min] < 0}]"
 
 hook_check_routing $reports/6_eco_check.rpt
 puts "ECO [count_violations $reports/6_eco_check.rpt] routing violations"
