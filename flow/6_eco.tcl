@@ -116,9 +116,8 @@ eco_round round1 $setup_miss 1
 # read four pins over the limit (worst 0.426 ns) after one round. Each
 # further round times the routed wires again and repairs what is over 90%
 # of the limit, up to four rounds. Hold is repaired in such a round only
-# where it misses: the hold repair pads narrowly met endpoints in every call
-# (33 to 199 buffers a round), and in run record_margins the nets that this
-# moved left two scan-enable pins over the limit after the last round.
+# where it misses, since the hold repair pads narrowly met endpoints in every
+# call (33 to 199 buffers a round) and each batch moves nets again.
 for {set round 2} {$round <= 5} {incr round} {
   hook_extract_for_timing $::env(EXTRACTION_RULES)
   set slew_misses [slew_misses]

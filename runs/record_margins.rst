@@ -112,14 +112,14 @@ audit at SS took 118 minutes again, within the tripled time-out.
 Cause of the slew miss
 ----------------------
 
-The second ECO round found four pins over 90% of the limit and the third
-two, and no round came after the third. Every round also called the hold
-repair, which pads endpoints that meet hold narrowly even when nothing
-misses, and so added 918, 199 and 33 hold buffers. Legalizing each batch
-moved neighbouring cells and rerouted their nets, among them nets that no
-later round timed. Commit 889e7c1 repairs hold in the slew rounds only where
-hold misses, allows up to four slew rounds, and reports what is left (record
-*ECO slew rounds*).
+The ECO stage times each mode under its case analysis, in which the scan
+enable is constant, so its slew count and its design repair never saw the
+scan-enable tree, while sign-off judges slew at those pins in both modes.
+The ECO stage now lifts the case for both (commit b3df944). Repairing hold
+in the slew rounds only where it misses (commit 889e7c1) made the rounds
+converge but did not reach these pins. Record *ECO slew rounds* gives both
+trials on this build's routed database; with the case lifted, sign-off's
+electrical check passes there (worst slew 0.2815 ns).
 
 Own checks
 ----------

@@ -40,3 +40,4 @@ stage_margins_e,bbbbdc5 with margins 285 and 175 ps (trial folder; 4 threads),fi
 release_1_0,8f6ece2 (clean checkout; release run on 29416a9),whole sign-off and own checks; then the release run,33.3,0.0,2.2,2,0,20162,130058
 record_margins,71a131e (clean checkout),whole sign-off and own checks (2 slew pins over; failover goal open),23.0,0.0,8.7,2,0,20322,132865
 clock_gate_place,71a131e with clock gates moved at placement (trial folder from the scan database of record_margins; 4 threads),finish (sign-off parasitics slack electrical; slack check met),23.8,0.0,8.6,3,0,,
+eco_rounds,b3df944 on the routed database of record_margins (eco and finish again; 8 threads),finish (sign-off parasitics slack electrical pass),23.0,0.0,8.7,2,0,,

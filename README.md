@@ -34,11 +34,11 @@ checks. Its figures are in runs/signoff.csv. Its verdict:
 
 - electrical: two scan-enable pins of the read bus capture registers, on one
   net, read 0.3233 ns against the slew limit of 0.32 ns at SS in both modes.
-  The ECO stage's slew rounds had stopped after the third round while the
-  hold repair, called in every round, kept moving nets. The ECO stage now
-  repairs hold in those rounds only where hold misses (commit 889e7c1). A
-  trial of it on the routed database of the same build is described in
-  [runs/eco_rounds.rst](runs/eco_rounds.rst).
+  The ECO stage timed under the modes' case analysis, which makes the scan
+  enable constant and hid its tree from the slew count and the repair. It now
+  lifts the case for both (commit b3df944), and on the routed database of the
+  same build sign-off's electrical, parasitics and slack checks then pass
+  (worst slew 0.2815 ns, [runs/eco_rounds.rst](runs/eco_rounds.rst)).
 - goals (open, a pending row): the failover rate, 1,520 descriptors per 1,000
   cycles against 1,900.
 
@@ -57,8 +57,8 @@ failed on the failover goal and on the constraint audits' time-out. No
 release run has been made of run record_margins.
 
 Changes after commit 71a131e are not in any whole run: the clock gate move
-at placement (trial layout in runs/clock_gate_place.rst), the ECO slew
-rounds (runs/eco_rounds.rst), three testbench sections for the protocol
+at placement (trial layout in runs/clock_gate_place.rst), the ECO's
+scan-enable slew fix (runs/eco_rounds.rst), three testbench sections for the protocol
 model counterexamples (run with the design and bench checks only) and the
 formal mutant proofs.
 
@@ -135,9 +135,9 @@ here with its reason. While any row stands, the block is not signed off.
   staging buffers limit it: every on-chip row passes buffer 1 twice
   (runs/failover_jobs.rst).
 - Slew in run record_margins: two scan-enable pins at 0.3233 ns against
-  0.32 ns (row rdc:electrical:slew/*). The ECO fix of commit 889e7c1 was
-  tried on the routed database of that build (runs/eco_rounds.rst); no whole
-  run is built with it.
+  0.32 ns (row rdc:electrical:slew/*). The ECO stage's fix (commit b3df944)
+  passes sign-off's electrical check on the routed database of that build
+  (runs/eco_rounds.rst); no whole run is built with it.
 - Capacitance correlation: 41.1% placement, 54.0% clock tree, 67.1% global
   route of nets within 10% against 90% (run record_margins), after three
   attempts at the estimate (layer fit, forecast from fitted rules,
