@@ -58,9 +58,10 @@ release run has been made of run record_margins.
 
 Changes after commit 71a131e are not in any whole run: the clock gate move
 at placement (trial layout in runs/clock_gate_place.rst), the ECO's
-scan-enable slew fix (runs/eco_rounds.rst), three testbench sections for the protocol
-model counterexamples (run with the design and bench checks only) and the
-formal mutant proofs.
+scan-enable slew fix (runs/eco_rounds.rst), three testbench sections for
+the protocol model counterexamples and a fix of the reference model (run with
+the design and bench checks, and with the coverage and mutant checks in a
+local run of `make ci` at commit 9d2c5cb), and the formal mutant proofs.
 
 The RTL is frozen at commit 45a5005 (the failover sequencer with 16 jobs in
 flight and the bounded post hold). The outline of record is 294.192 x
@@ -77,10 +78,6 @@ need a reason from a report, a review or a failing test.
 - IR drop: the block's 2% share holds on both rails (1.56% VDD, 1.61% VSS in
   run record_margins). The outline of record gains a VDD strap along the east
   edge.
-- Capacitance layer medians: every layer within 5% at every stage in run
-  record_margins. Layer factors move every layer's placement median alike,
-  so the placement stage takes a factor of its own (1.03) that centres them
-  (runs/estimate_forecast.rst, section Stage factor at placement).
 - Starting utilization: 53.99% on the outline of record, which the floorplan
   check in CI holds to 54 +- 1%.
 - Failover sequencer at the fill bus rate: sixteen job entries, three lanes,
@@ -143,7 +140,9 @@ here with its reason. While any row stands, the block is not signed off.
   attempts at the estimate (layer fit, forecast from fitted rules,
   global-route occupancy); the coupling to each net's own neighbours is not
   visible before routing.
-- Capacitance layer medians: met in run record_margins, but the placement
+- Capacitance layer medians: met in run record_margins, where the placement
+  stage first took a capacitance factor of its own (1.03) to centre its
+  medians (runs/estimate_forecast.rst, section Stage factor at placement). The placement
   spread between M6 and M4 nets (8.6 to 8.9 points) leaves about half a point
   at each end, and the trial layout with the clock gate move read M2 +5.50%
   at placement and M6 -5.06% after the clock tree (row cap_median_err_pct).
