@@ -1271,6 +1271,12 @@ The two Verilator figures come from the runs on a77c97e and a10afc6 on a
 shared machine under load: ``failover_evicted``, which did not change, took
 4.6 and 6.2 s of CPU time in them.
 
+A local run of ``make ci`` at commit 9d2c5cb, which holds the three sections,
+ran the command's lock, design, bench, coverage and mutant checks on them:
+every run passed (23.4 s for the twelve), lines were covered to 99.54% and
+branches to 98.70%, and the mutant check caught 30 of 30 mutants and 18 of 20
+in control logic, with the same two staging buffer survivors.
+
 The earlier old-plane mismatches with reused PSNs were a fault of the bench.
 We reproduced them in a scratch copy of the bench whose
 ``start_during_job_drop`` opens every new window 4 PSNs past the old base: 18
