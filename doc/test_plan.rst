@@ -962,7 +962,9 @@ reset free afterwards, so that a reset in mid-traffic is covered.
        are unchanged, so there is no extra or stale write, and the array
        holds what the RTL's holds. An idle cycle becomes a read, so the read
        output changes where the RTL holds the last word read.
-     - Not caught at the block's ports, and not proved (see below).
+     - Not caught at the block's ports. Proved equal at the ports of
+       ``rdc_failover_taken`` by ``make mutant-formal`` (see Staging buffer
+       proofs).
 
 We found two cases in which the held index can reach the block's ports. In
 the first, a burst enters while a read that overlaps it waits, and the mutant
@@ -991,7 +993,8 @@ The staging buffer mutants change the sequencer's outputs but not the
 block's. A buffer read lands in the read output two cycles after the read
 decision, and the row is taken in exactly that cycle (``row_valid``), in which
 both designs show the same word. A read and a write of one buffer never meet
-in a cycle (an assertion of the RTL, checked in every run and not proved). The
+in a cycle (an assertion of the RTL, which the read decision itself ensures
+within the cycle). The
 output register of each read path loads in every cycle, valid or not, so the
 mutants change ``queue_data_host`` and ``queue_data_chip`` in cycles in which no
 queue writes. ``rdc_top`` connects those outputs only to the reissue queues'
@@ -1002,7 +1005,8 @@ proofs follow that argument:
   are zeroed (``rdc_reissue_queue_taken``).
 - ``failover_access0`` and ``failover_access1`` compare the sequencer with its
   staging buffers' model, through ``rdc_failover_taken``, which shows each
-  queue's data half only where that queue writes it. Neither is proved. In
+  queue's data half only where that queue writes it. The equivalence
+  checker proved neither, and ``make mutant-formal`` proves both. In
   scratch runs of the same job for buffer 0, with budgets of 1,200 and 3,000
   seconds, the checker stopped without an answer (exit 2, no relation
   between the registers was found, after 1,119 and 2,332 seconds of search),
@@ -1029,13 +1033,11 @@ survivors and the same mutant set aside.
 The checker found no difference on the bare sequencer either, although the
 mutant changes ``queue_data_host`` in idle cycles as described above. On this unit the
 search looks for a relation first and ran out of budget before it tried the
-short traces, so a difference seen by another means (a bounded model check of
-the sequencer, for example) is still owed before the staging buffer proofs
-can be trusted once they pass.
+short traces. ``make mutant-formal`` shows that difference by a bounded
+check (see Staging buffer proofs).
 
-Until they are proved, the two staging buffer survivors stay listed. ``make
-mutant-proofs`` also holds proofs that must find a difference, which were
-seen to fail as they should:
+``make mutant-proofs`` also holds proofs that must find a difference, which
+were seen to fail as they should:
 
 .. list-table::
    :header-rows: 1
@@ -1067,7 +1069,7 @@ seen to fail as they should:
      - no answer after 900 seconds, so the target fails here too
 
 ``failover_access0``, ``failover_access1`` and ``failover_untaken_differs``
-are taken up again with another prover below (see Staging buffer proofs).
+are decided with another prover below (see Staging buffer proofs).
 
 The refetch survivor of the frozen RTL (``rdc_failover``, the refetch
 register's phase test during a job's state read, ``job_phase[2]`` stuck at 0
@@ -1306,46 +1308,80 @@ Staging buffer proofs
 ~~~~~~~~~~~~~~~~~~~~~
 
 Since the equivalence checker gave no answer on the two staging buffer
-mutants, ``make mutant-formal`` tries them with SymbiYosys, on Yosys with its
-SystemVerilog reader and an SMT solver. The miter
-(``tests/cases/mutants/formal/rdc_failover_miter.sv``) holds
-``rdc_failover_taken`` as written and a copy with the mutant's patch, whose
-modules are renamed, on the same inputs. The reset is held for the first two
-cycles and is free after them, and the scan enable is 0. Both copies power up
-in one arbitrary state, since the mutant changes logic and no register. The
-miter asserts that every output is equal, and it states the relation as
-helper assertions, which are proved with the outputs by k-induction:
+mutants, ``make mutant-formal`` proves them with SymbiYosys, on Yosys with
+its SystemVerilog reader and the Yices solver. A mutant differs from the RTL
+only in the driver of one buffer's ``access`` net. Every signal outside the
+forward cone of that net is computed by the same logic in both copies, so
+the copies have to be kept apart only inside that cone. Each proof takes
+three steps:
+
+1. Yosys reads ``rdc_failover_taken`` as written and a copy with the
+   mutant's patch, whose modules are renamed, and lists the named signals in
+   the forward cone of ``g_buffer[b].access`` of the unpatched sequencer.
+2. ``equiv_make`` joins the two copies at every named signal outside that
+   list. The words of the mutated buffer's array lie in the cone but are
+   joined too, since both copies write them alike. ``equiv_simple`` proves
+   each joined pair equal in a cycle from all pairs of the cycle before (two
+   cycles before for the array words), and ``equiv_status -assert`` stops
+   the proof if a pair is left unproved. What remains is one sequencer that
+   drives two copies of the cone.
+3. A small miter (``tests/cases/mutants/formal/rdc_failover_cone_miter.sv``)
+   holds the reset for the first two cycles, leaves every other input free,
+   sets the scan enable to 0 and asserts that both copies of ``queue_taken``
+   are equal from the second cycle on. It is proved by k-induction of depth 5.
+
+The cone is the same for both buffers apart from the index:
 
 .. list-table::
    :header-rows: 1
 
-   * - Helper assertion
-     - Holds
-   * - every register pair outside the mutated buffer's port and its read
-       path, both buffers' arrays and write data registers, and the other
-       buffer's port and read output
-     - always
-   * - the copy's chip enable is high where the design's is, both write in
-       the same cycles, and the address is equal where the design's chip
-       enable is high
-     - always
-   * - the read output is equal
-     - in the cycle after the design's buffer reads
-   * - the output register of the path is equal
-     - where it holds a row (``out_valid``)
-   * - a row at the macro (``issue_valid``, for buffer 1 only a row not
-       taken from the window register) has its read under way, a row at the
-       compare stage follows a read, and ``out_write`` is set only with
-       ``out_valid``
-     - from the first reset on
+   * - Part
+     - Signals in the cone
+   * - port of buffer b
+     - ``access``, the port gate enable, ``fill_ce``, ``fill_we``,
+       ``fill_addr``
+   * - buffer b
+     - its port nets, the read register of the model and ``rd_out``
+   * - row path
+     - ``sram_read_data``, ``row_data`` and ``out_data``, each for both
+       paths, since elaboration makes each of them one wire or register
+   * - outputs
+     - ``queue_data_host``, ``queue_data_chip``, ``queue_taken``
+
+The steps join up as follows:
+
+- Both copies power up in one state, since the mutant changes logic and no
+  register, so every joined pair is equal in the first cycle. The array
+  words are also equal in the second cycle, because the port registers that
+  write them are equal at power-up. Step 2 then gives every joined pair in
+  every later cycle, and the reduced design shows at its outputs what the
+  two copies show.
+- In step 3 the registers of the cone start free in each copy, which covers
+  the equal start and more. The first cycle is not compared, and in it both
+  copies show the same outputs because their whole state is equal.
+- ``queue_write`` and ``queue_source`` lie outside the cone and are joined,
+  so a difference can only show in the data of a half that a queue writes.
+  Such a half holds a row taken from the buffer's read output two cycles
+  after its read decision, or from the window register.
+
+The RTL asserts that a read of a buffer never meets a write of the same
+buffer. The proofs do not rest on that assertion. It holds within one cycle
+in any case, since a host lane is ready only when no returning beat writes
+buffer 0, and an on-chip lane that does not take its row from the window
+register only when no copy beat writes buffer 1.
 
 Three models stand in for what the RTL does not describe:
 
 - The clock gate cell (``clock_gate_cell.sv``) is a latch that is open while
   the clock is low, followed by an AND gate, which is the kit cell's
   function. ``formalff -declockgate`` turns every gated register into a
-  register of the core clock with the gate's enable, which is what the cell
-  gives at each rising edge.
+  register of the core clock with the gate's enable. The latch's value while
+  the clock is high is undefined in the model, and once set to 0 it made the
+  enable depend on the clock read as data, which the formal model leaves
+  free in every cycle. A gated register could then miss a load at random,
+  as it could in the earlier full miter. The flow now removes that undefined
+  branch on the clock gate cells (``opt_expr -mux_undef``) before the gates
+  become enables, and checks that the clock reaches only clock pins.
 - We shrank the staging buffer. The model (``fakeram7_64x256_columns.sv``)
   keeps all 64 words and the address, but only bits 0 and 128 of each word,
   one in each half, and reads every other bit as 0. The sequencer never looks
@@ -1356,37 +1392,84 @@ Three models stand in for what the RTL does not describe:
 - A read outside an array's range, which the RTL leaves unknown, reads as 0
   in both copies. The proof does not show that no such read is reached.
 
-``failover_untaken_differs`` compares the sequencer's own
-``queue_data_host`` and ``queue_data_chip`` as well, by a bounded check of
-six cycles that looks at the last cycle only, and must find the difference
-that an idle-cycle read makes there.
+``failover_untaken_differs`` takes the same steps on the bare
+``rdc_failover`` with buffer 0's mutant, so the cone ends at
+``queue_data_host`` and ``queue_data_chip``, which show every idle-cycle
+read. A bounded check of 8 cycles compares both. Every register but the
+buffer arrays starts at 0 in both copies, so a trace is a difference of the
+design and not one of the free start of step 3. The proof must find one.
 
-We ran each proof once, as the make target sets it up, in a scratch folder
-of ``build/`` with three or four solver processes on the machine together.
-Neither mutant is decided, so both stay listed as survivors without an
-answer:
+We ran ``make mutant-formal`` once, one proof after another, with
+SymbiYosys, Yosys 0.69 and Yices (``smtbmc yices``). It took 16 minutes and
+gave ``3 passed, 0 failed``:
 
 .. list-table::
    :header-rows: 1
 
    * - Proof
      - Expected
-     - Result
+     - Cone and joined pairs (steps 1 and 2)
+     - Result (step 3)
    * - ``failover_access0``
      - equal
-     - base case of two cycles passed (12.5 minutes), induction step
-       unfinished after 59.5 minutes, when the 3,600-second budget ran out
+     - 23 signals, 9,101 joined bits proved, 274 s
+     - proved, base case and induction of depth 5, 16 s
    * - ``failover_access1``
      - equal
-     - base case of two cycles passed (11.1 minutes), induction step
-       unfinished after 45.8 minutes, stopped by hand
+     - 23 signals, 9,100 joined bits proved, 293 s
+     - proved, base case and induction of depth 5, 17 s
    * - ``failover_untaken_differs``
      - a difference
-     - no trace after 51 minutes, stopped by hand, so this target fails too
+     - 20 signals, 7,129 joined bits proved, 318 s
+     - difference in ``queue_data_host`` at step 5 of 8, 22 s
 
-The solver spends its time in the induction step on registers that are equal
-by the relation, whose next values it has to show equal through two copies
-of the same logic. An earlier form of the miter, in which a read outside an
-array's range was free in each copy, failed the induction step on such reads
-(a lane pointer at 3, a row index of 29), which led to the rule above.
+In the trace of ``failover_untaken_differs`` the reset ends after cycle 1.
+The mutant's chip enable is high from cycle 3 while the design's stays low,
+its read register takes word 0 of the array in cycle 4 (bit 128 set), and
+``queue_data_host`` differs in cycle 5. The other two checks of the flow were
+also seen to fail on a bad input:
 
+- With the cone list written with its module prefix, the list matched no
+  signal. ``equiv_status -assert`` then stopped on the bare sequencer with
+  three pairs unproved: buffer 0's ``access``, its port gate enable and its
+  ``fill_ce`` register.
+- The clock check fails on the preparation without the removal of the
+  latch's undefined branch.
+
+Earlier attempts ran on a two-copy miter of the whole sequencer, which
+stated the relation between the copies as helper assertions. It had the
+clock gate fault described above. None of them decided anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - Result
+   * - ``failover_access0``
+     - ``smtbmc yices``, k-induction of depth 2
+     - base case passed (12.5 minutes), induction step unfinished after
+       59.5 minutes
+   * - ``failover_access1``
+     - ``smtbmc yices``, k-induction of depth 2
+     - base case passed (11.1 minutes), induction step unfinished after
+       45.8 minutes
+   * - ``failover_untaken_differs``
+     - ``smtbmc z3``, bounded, 6 cycles, last one checked
+     - no trace after 51 minutes
+   * - ``failover_access0``
+     - ``abc pdr``
+     - 15 of 179 assertions proved after 44 minutes, no answer when the
+       3,000-second budget ran out
+   * - ``failover_access1``
+     - ``abc pdr``
+     - 16 of 179 assertions proved when the 3,000-second budget ran out
+   * - ``failover_untaken_differs``
+     - ``abc bmc3``, 6 cycles
+     - no trace in cycles 0 to 4 (2,468 s), budget of 3,000 s ran out in
+       cycle 5
+
+The three ABC runs went side by side on a loaded machine. The SMT solvers
+spent their time on register pairs that are equal by the relation, whose
+next values they had to show equal through two copies of the same logic.
+Step 2 does that work one pair at a time, on small cones.

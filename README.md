@@ -119,6 +119,13 @@ need a reason from a report, a review or a failing test.
   clock gate one by its register count, and the stage margins are 285 and
   175 ps, derived from the parts of the placement and clock-tree excess
   (runs/stage_margins_e.rst). Run record_margins is built with them.
+- The two mutants of the failover unit that survive the command's draw, the
+  staging buffers' access enables (18 of 20 control mutants caught in run
+  record_margins), are proved equal at the sequencer's queue ports by `make
+  mutant-formal`. It joins the two copies outside the mutated enable's cone,
+  proves every joined pair, and proves the rest by k-induction, in about five
+  minutes a mutant. Its bounded check on the bare sequencer finds the
+  idle-cycle read that it must (Test plan, Staging buffer proofs).
 
 ### Open
 
@@ -166,14 +173,6 @@ here with its reason. While any row stands, the block is not signed off.
   plane rises (FR5). Jobs of windows with spilled descriptors take longer
   since a post before placement moves the job's split (72 to 143 cycles for a
   window of 40 with full lanes); the failover figure does not show it.
-- Two mutants of the failover unit, the staging buffers' access enables,
-  survive the command's draw (18 of 20 control mutants caught in run
-  record_margins). Their proofs give no answer: `make mutant-proofs`, and the
-  k-induction proofs of `make mutant-formal`, whose induction steps had not
-  finished after 46 to 60 minutes. The bounded check that must find a
-  difference (`failover_untaken_differs`) found none in 51 minutes, so that
-  `make mutant-formal` is not yet seen to fail on a bad input
-  (doc/test_plan.rst, Mutants).
 - The interface note does not say whether a start post that names another
   plane than the running job's owes the new window a job. The design replays
   the window, and `start_during_job` checks only its descriptors there. The
