@@ -1426,8 +1426,13 @@ gave ``3 passed, 0 failed``:
 In the trace of ``failover_untaken_differs`` the reset ends after cycle 1.
 The mutant's chip enable is high from cycle 3 while the design's stays low,
 its read register takes word 0 of the array in cycle 4 (bit 128 set), and
-``queue_data_host`` differs in cycle 5. The other two checks of the flow were
-also seen to fail on a bad input:
+``queue_data_host`` differs in cycle 5. Run as a proof by k-induction of
+depth 8 (``make mutant-formal-failover_untaken_differs
+FORMAL_MODE_failover_untaken_differs=prove
+FORMAL_DEPTH_failover_untaken_differs=8``), the same job fails its base case
+at step 5 in the same way, so the k-induction of the access mutants reports
+a difference where one exists. The other two checks of the flow were also
+seen to fail on a bad input:
 
 - With the cone list written with its module prefix, the list matched no
   signal. ``equiv_status -assert`` then stopped on the bare sequencer with

@@ -263,7 +263,7 @@ check), as [doc/flow.rst](doc/flow.rst) describes.
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 kit with
 its flow platform under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout,
-rumur (for `make model`), SymbiYosys with Yices and Z3 (for `make
+rumur (for `make model`), SymbiYosys with Yices (for `make
 mutant-formal`) and Python 3. Synthesis, place and route, simulation
 and equivalence run on the tools named in [tools/README.rst](tools/README.rst),
 which holds everything that names them.
