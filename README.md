@@ -229,7 +229,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the check that no flow script names the block, the flow through
+checks, the formal proofs of the two staging buffer mutants (about 16
+minutes), the check that no flow script names the block, the flow through
 global placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan
 rules), equivalence of the placed netlist with the RTL, the SLVT count, the
@@ -249,6 +250,7 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command, the own checks and the abstract check; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`signoff run signoff/rdc.toml --release`) needs a run of its own after it, on the same build |
 | `make density-picture` | the placement density picture above |
 | `make model` | the two protocol models (outside CI, about 17 minutes on three threads) |
+| `make mutant-formal` | the formal proofs of the staging buffer mutants and the bounded check that must find a difference (in CI) |
 
 `build/` holds every product and is never committed. It may be a link to a
 folder elsewhere.
