@@ -172,8 +172,8 @@ write its inputs.
 Correlation of the run of record
 --------------------------------
 
-Both correlation figures of the routed block of run record_margins (commit
-71a131e), per layer and per stage. The estimates are the ones the stages time
+Both correlation figures of the routed block of run record_closure (commit
+0895b03), per layer and per stage. The estimates are the ones the stages time
 with: the forecast from the fitted extraction rules after the clock tree,
 that forecast with the placement factor at placement, and the forecast scaled
 by global-route occupancy at global route (runs/estimate_forecast.rst,
@@ -188,44 +188,47 @@ block with the kit's rules, on nets over 20 um.
      - Within 10% (%)
      - Median error (%)
    * - all
-     - 17,450, 20,354, 20,381
-     - 41.1, 54.0, 67.1
-     - +1.33, +1.11, -0.93
+     - 17,348, 20,300, 20,326
+     - 40.3, 53.9, 67.0
+     - +1.67, +0.93, -0.93
    * - M2
-     - 314, 534, 535
-     - 42.4, 57.1, 69.0
-     - +4.07, +3.84, +1.75
+     - 292, 499, 500
+     - 34.2, 54.5, 71.8
+     - +5.45, +4.15, +1.18
    * - M3
-     - 2,577, 3,603, 3,604
-     - 45.9, 62.6, 73.2
-     - +2.18, +2.20, +2.40
+     - 2,620, 3,655, 3,655
+     - 44.0, 63.2, 72.8
+     - +3.26, +2.32, +2.80
    * - M4
-     - 4,943, 5,557, 5,558
-     - 43.9, 61.3, 70.4
-     - +4.66, +3.69, -0.32
+     - 4,873, 5,538, 5,540
+     - 42.8, 60.8, 70.2
+     - +4.83, +3.31, -0.18
    * - M5
-     - 4,665, 4,915, 4,925
-     - 41.2, 47.2, 60.6
-     - +1.08, +0.13, -2.96
+     - 4,595, 4,852, 4,857
+     - 41.9, 48.1, 61.6
+     - +1.04, +0.39, -3.39
    * - M6
-     - 4,138, 4,706, 4,718
-     - 36.7, 46.5, 64.2
-     - -3.75, -4.36, -3.33
+     - 4,185, 4,765, 4,780
+     - 35.5, 45.9, 63.4
+     - -4.75, -4.98, -3.00
    * - M7
-     - 813, 1,039, 1,041
-     - 31.1, 49.6, 71.3
-     - +2.42, +3.29, -0.84
+     - 783, 991, 994
+     - 29.6, 48.1, 69.0
+     - +3.07, +3.37, -1.14
 
-The share within 10% misses the bar of 90% at every stage. Every layer median
-lies within 5% at every stage, M4 at placement (+4.66%) nearest the bar. Three
-attempts at the share are on record: the per-layer fit of the set-up's RC to
-the extraction rules (runs/calibration.rst), the router's forecast from a
-fitted copy of the rules, and the occupancy scaling at global route. What is
-left is each net's coupling to its own neighbours, which no estimate before
-routing sees. On the trial layout of the clock gate move (run
-clock_gate_place) two medians fell just outside 5% (M2 +5.50% at placement,
-M6 -5.06% after the clock tree), since the placement factor can only centre
-the spread between M6 and M4 nets.
+The share within 10% misses the bar of 90% at every stage. Three attempts at
+it are on record: the per-layer fit of the set-up's RC to the extraction
+rules (runs/calibration.rst), the router's forecast from a fitted copy of the
+rules, and the occupancy scaling at global route. What is left is each net's
+coupling to its own neighbours, which no estimate before routing sees.
+
+Every layer median lies within 5% at every stage but M2 at placement
+(+5.45%). In run record_margins every one did (M4 +4.66% at placement
+nearest the bar). The placement estimate knows no net's layer, so its
+capacitance factor acts on every layer alike, and the M2 and M6 medians lie
+10.2 points apart there. No factor brings both within 5%, and the spread
+moves from one build to the next (8.6 to 8.9 points between M4 and M6 in run
+record_margins).
 
 The slack correlation of the same run, on the 1,000 worst sign-off endpoints,
 with the stage margins of 285 ps (placement) and 175 ps (clock tree):
@@ -237,22 +240,24 @@ with the stage margins of 285 ps (placement) and 175 ps (clock tree):
      - Worst optimism (ps)
      - Endpoints over 25 ps
    * - placement
-     - 63.0
-     - 2
+     - -75.6
+     - 0
    * - clock tree
-     - -15.2
+     - -8.6
      - 0
 
-Placement misses the bar of 25 ps at the enables of two reissue-queue entry
-gates, which the clock tree stage moves 63 um from their enable logic to the
-centre of their registers. The placement stage now moves the gates there
-itself; on a trial layout with it the worst optimism was -75.6 ps at
-placement and -8.5 ps after the clock tree (runs/clock_gate_place.rst).
+Both stages meet the bar of 25 ps. In run record_margins placement missed it
+(63.0 ps) at the enables of two reissue-queue entry gates, which the clock
+tree stage then moved 63 um to the centre of their registers. Placement now
+moves the gates there itself (runs/clock_gate_place.rst). The worst
+placement endpoint is now the enable of a reissue-queue entry gate at
+-75.6 ps, and the worst after the clock tree a failover output register at
+-8.6 ps.
 
 Results on the design
 ---------------------
 
-Run record_margins (commit 71a131e), on the final DEF and netlist:
+Run record_closure (commit 0895b03), on the final DEF and netlist:
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +266,7 @@ Run record_margins (commit 71a131e), on the final DEF and netlist:
      - Value
      - Status
    * - ``slvt_pct``
-     - 8.21
+     - 6.81
      - met
    * - ``scan_chains_passed``
      - 16 (chains of 1,781 and 1,782)
@@ -270,14 +275,14 @@ Run record_margins (commit 71a131e), on the final DEF and netlist:
      - 0
      - met
    * - ``cap_within10_pct_STAGE``
-     - 41.1, 54.0, 67.1 (placement, clock tree, global route)
+     - 40.3, 53.9, 67.0 (placement, clock tree, global route)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
-     - every layer and stage within 5 (worst +4.66, M4 at placement)
-     - met
+     - every layer and stage within 5 but M2 at placement (+5.45)
+     - missed at placement on M2
    * - ``slack_optimism_ps_STAGE``
-     - 63.0 at placement, -15.2 after the clock tree
-     - missed at placement
+     - -75.6 at placement, -8.6 after the clock tree
+     - met
 
 Trial on an own route
 ~~~~~~~~~~~~~~~~~~~~~~

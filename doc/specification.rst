@@ -1263,7 +1263,9 @@ the enable wire is timed from placement on. On the run of record of commit
 71a131e, built without that move, two reissue-queue gate enables were 63.0 ps
 optimistic at placement; a layout from the same scan database with the move
 gave -75.6 ps at placement and -8.5 ps after the clock tree (record *Clock
-gates placed at their registers*), with the margins above.
+gates placed at their registers*), with the margins above. The run of record
+of commit 0895b03, built with the move, gave -75.6 ps and -8.6 ps (record
+*Run of record with the slew and clock gate fixes*).
 
 Hold is repaired after the clock tree with a 10 ps margin at FF. SLVT cells
 are at most 35% of instances.

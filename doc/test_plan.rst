@@ -1277,7 +1277,9 @@ A local run of ``make ci`` at commit 9d2c5cb, which holds the three sections,
 ran the command's lock, design, bench, coverage and mutant checks on them:
 every run passed (23.4 s for the twelve), lines were covered to 99.54% and
 branches to 98.70%, and the mutant check caught 30 of 30 mutants and 18 of 20
-in control logic, with the same two staging buffer survivors.
+in control logic, with the same two staging buffer survivors. The whole
+sign-off run record_closure, on commit 0895b03 with the same bench, gave the
+same coverage and mutant figures (bench 16 of 16 items, gatesim 24 of 24).
 
 The earlier old-plane mismatches with reused PSNs were a fault of the bench.
 We reproduced them in a scratch copy of the bench whose

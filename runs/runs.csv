@@ -41,3 +41,4 @@ release_1_0,8f6ece2 (clean checkout; release run on 29416a9),whole sign-off and 
 record_margins,71a131e (clean checkout),whole sign-off and own checks (2 slew pins over; failover goal open),23.0,0.0,8.7,2,0,20322,132865
 clock_gate_place,71a131e with clock gates moved at placement (trial folder from the scan database of record_margins; 4 threads),finish (sign-off parasitics slack electrical; slack check met),23.8,0.0,8.6,3,0,,
 eco_rounds,b3df944 on the routed database of record_margins (eco and finish again; 8 threads),finish (sign-off parasitics slack electrical pass),23.0,0.0,8.7,2,0,,
+record_closure,0895b03 (clean checkout),whole sign-off and own checks (stale slew pending row; failover goal open),23.8,0.0,8.6,3,0,20296,132313

@@ -12,7 +12,7 @@ blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run record_margins without its wires:
+The picture shows the routed block of run record_closure without its wires:
 standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
 macros as hatched dark blocks (eight banks along the south edge, the two
 staging buffers at the north-west, tag and state arrays in the centre), and
@@ -22,46 +22,42 @@ wiring.
 
 ## Status
 
-**Not signed off.** The run of record is run record_margins
-([runs/record_margins.rst](runs/record_margins.rst)):
+**Not signed off.** The run of record is run record_closure
+([runs/record_closure.rst](runs/record_closure.rst)):
 `make signoff SIGNOFF_FLAGS=--record THREADS=6` in a clean checkout of
-commit 71a131e. It rebuilt everything from the technology set-up through
+commit 0895b03. It rebuilt everything from the technology set-up through
 synthesis, layout at eight threads, GDS and the hand-off views, ran the whole
-sign-off command in both modes at SS, TT and FF (3 h 9 min), and then the own
-checks. Its figures are in runs/signoff.csv. Its verdict:
+sign-off command in both modes at SS, TT and FF (2 h 34 min), and then the
+own checks. Its figures are in runs/signoff.csv. Its verdict:
 
     SIGNOFF FAIL rdc (not signed off): 26 passed; failed: electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- electrical: two scan-enable pins of the read bus capture registers, on one
-  net, read 0.3233 ns against the slew limit of 0.32 ns at SS in both modes.
-  The ECO stage timed under the modes' case analysis, which makes the scan
-  enable constant and hid its tree from the slew count and the repair. It now
-  lifts the case for both (commit b3df944), and on the routed database of the
-  same build sign-off's electrical, parasitics and slack checks then pass
-  (worst slew 0.2815 ns, [runs/eco_rounds.rst](runs/eco_rounds.rst)).
+- electrical: every slew and capacitance item passed in both modes at every
+  corner (worst slew 0.2787 ns at SS). The check failed only because the
+  pending row of the slew miss of run record_margins still stood, and the
+  command asks for such a row to be removed. With the row removed, its
+  electrical and parasitics checks on the same layout pass (13 of 13 and 3
+  of 3 items).
 - goals (open, a pending row): the failover rate, 1,520 descriptors per 1,000
   cycles against 1,900.
 
 Every other check passes: lock, size, structure, design, crossings, bench,
 placement, coverage, equiv, LVS, grid, RTL, gatesim, parasitics, slack
-(setup +23.0 ps at SS, hold +8.7 ps at FF in both modes), corners, power,
-IR (1.56% VDD, 1.61% VSS), macros, DRC, mutants, routing and the four
-constraint audits, which finished in 118 minutes within the tripled
-time-outs. Of the own checks, the SLVT share (8.21%), the 16 scan chains,
-the reset X check and every capacitance layer median are met. The
-capacitance share within 10% and the slack correlation at placement miss.
+(setup +23.8 ps at SS, hold +8.6 ps at FF in both modes), corners, power,
+IR (1.65% VDD, 1.57% VSS), macros, DRC, mutants, routing and the four
+constraint audits. Of the own checks, the SLVT share (6.81%), the slack
+correlation at both stages (-75.6 and -8.6 ps), the 16 scan chains and the
+reset X check are met. The capacitance share within 10% misses, and so does
+the M2 layer median at placement (+5.45%).
 
 Release 1.0 is run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)),
 the record of commit 8f6ece2 with a release run at commit 29416a9, which
 failed on the failover goal and on the constraint audits' time-out. No
-release run has been made of run record_margins.
+release run has been made of run record_closure.
 
-Changes after commit 71a131e are not in any whole run: the clock gate move
-at placement (trial layout in runs/clock_gate_place.rst), the ECO's
-scan-enable slew fix (runs/eco_rounds.rst), three testbench sections for
-the protocol model counterexamples and a fix of the reference model (run with
-the design and bench checks, and with the coverage and mutant checks in a
-local run of `make ci` at commit 9d2c5cb), and the formal mutant proofs.
+After commit 0895b03 came the formal proofs of the two surviving staging
+buffer mutants (`make mutant-formal`, now in CI) and the removal of the stale
+slew row. Neither changes the RTL or the layout.
 
 The RTL is frozen at commit 45a5005 (the failover sequencer with 16 jobs in
 flight and the bounded post hold). The outline of record is 294.192 x
@@ -70,13 +66,13 @@ need a reason from a report, a review or a failing test.
 
 ### Closed
 
-- Constraint audits: every item passed in runs release_1_0 and
-  record_margins. The functional session at SS takes about two hours, most of
+- Constraint audits: every item passed in runs release_1_0, record_margins
+  and record_closure. The functional session at SS takes about two hours, most of
   it tracing each of the 1,885 ports by itself; the time-outs are tripled
   (`patience = 3`), after the release run of release 1.0 lost the audit to
   the doubled limit.
-- IR drop: the block's 2% share holds on both rails (1.56% VDD, 1.61% VSS in
-  run record_margins). The outline of record gains a VDD strap along the east
+- IR drop: the block's 2% share holds on both rails (1.65% VDD, 1.57% VSS in
+  run record_closure). The outline of record gains a VDD strap along the east
   edge.
 - Starting utilization: 53.99% on the outline of record, which the floorplan
   check in CI holds to 54 +- 1%.
@@ -101,7 +97,16 @@ need a reason from a report, a review or a failing test.
   command's bench check, and each fails in both simulators on a scratch copy
   of the RTL without its rule (doc/test_plan.rst). Rules 7, 10 and 18 agree
   in model, interface note, reference model and RTL.
-- Shift-mode hold at FF: +8.7 ps in run record_margins.
+- Shift-mode hold at FF: +8.6 ps in run record_closure.
+- Slew: every pin within 0.32 ns in both modes at every corner in run
+  record_closure (worst 0.2787 ns at SS). The ECO stage lifts the modes' case
+  analysis for its slew count and design repair, so that it sees the
+  scan-enable tree, which run record_margins missed on two pins
+  (runs/eco_rounds.rst).
+- Slack correlation: -75.6 ps at placement and -8.6 ps after the clock tree
+  on the 1,000 worst endpoints in run record_closure, against 25 ps.
+  Placement moves each clock gate to the centre of its registers, which the
+  clock tree stage did before (runs/clock_gate_place.rst).
 - Floorplan at the larger size: taps no longer fall under the macro pin
   strips (runs/floorplan_taps.rst); the outline of record is fixed as numbers
   and the floorplan check reports the starting utilization against it.
@@ -118,10 +123,11 @@ need a reason from a report, a review or a failing test.
   value. The clock plan gives each gated register its own insertion and each
   clock gate one by its register count, and the stage margins are 285 and
   175 ps, derived from the parts of the placement and clock-tree excess
-  (runs/stage_margins_e.rst). Run record_margins is built with them.
+  (runs/stage_margins_e.rst). Runs record_margins and record_closure are
+  built with them.
 - The two mutants of the failover unit that survive the command's draw, the
   staging buffers' access enables (18 of 20 control mutants caught in run
-  record_margins), are proved equal at the sequencer's queue ports by `make
+  record_closure), are proved equal at the sequencer's queue ports by `make
   mutant-formal`. It joins the two copies outside the mutated enable's cone,
   proves every joined pair, and proves the rest by k-induction, in about five
   minutes a mutant. Its bounded check on the bare sequencer finds the
@@ -138,32 +144,21 @@ here with its reason. While any row stands, the block is not signed off.
   out; sixteen jobs through the staging buffers, 1,520). The single-port
   staging buffers limit it: every on-chip row passes buffer 1 twice
   (runs/failover_jobs.rst).
-- Slew in run record_margins: two scan-enable pins at 0.3233 ns against
-  0.32 ns (row rdc:electrical:slew/*). The ECO stage's fix (commit b3df944)
-  passes sign-off's electrical check on the routed database of that build
-  (runs/eco_rounds.rst); no whole run is built with it.
-- Capacitance correlation: 41.1% placement, 54.0% clock tree, 67.1% global
-  route of nets within 10% against 90% (run record_margins), after three
-  attempts at the estimate (layer fit, forecast from fitted rules,
-  global-route occupancy); the coupling to each net's own neighbours is not
-  visible before routing.
-- Capacitance layer medians: met in run record_margins, where the placement
-  stage first took a capacitance factor of its own (1.03) to centre its
-  medians (runs/estimate_forecast.rst, section Stage factor at placement). The placement
-  spread between M6 and M4 nets (8.6 to 8.9 points) leaves about half a point
-  at each end, and the trial layout with the clock gate move read M2 +5.50%
-  at placement and M6 -5.06% after the clock tree (row cap_median_err_pct).
-- Slack correlation in run record_margins: 63.0 ps at placement against
-  25 ps (2 of the 1,000 worst endpoints, enables of reissue-queue entry
-  gates), met after the clock tree (-15.2 ps). The clock tree stage moves
-  each gate to the centre of its registers; placement now does so itself, and
-  a trial layout with it met the bound (-75.6 and -8.5 ps,
-  runs/clock_gate_place.rst). No whole run is built with it (row
-  slack_optimism_ps).
-- Port register insertion 326.8 ps against the 300 ps of DR10 (run
-  record_margins): the clock tree stage delays the port branch to the mean
+- Capacitance correlation: 40.3% placement, 53.9% clock tree, 67.0% global
+  route of nets within 10% against 90% (run record_closure; 41.1, 54.0 and
+  67.1% in run record_margins), after three attempts at the estimate (layer
+  fit, forecast from fitted rules, global-route occupancy); the coupling to
+  each net's own neighbours is not visible before routing.
+- Capacitance layer median of M2 at placement: +5.45% over 292 nets in run
+  record_closure, with M6 at -4.75%; every other layer and stage is within
+  5%, and in run record_margins every one was (row cap_median_err_pct). The
+  placement estimate knows no net's layer and takes one factor for all, and
+  the M2 and M6 medians lie 10.2 points apart there, so no factor brings both
+  within 5% (runs/estimate_forecast.rst, section Stage factor at placement).
+- Port register insertion 320.4 ps against the 300 ps of DR10 (run
+  record_closure): the clock tree stage delays the port branch to the mean
   insertion of all registers.
-- Size: 132,865 standard cells placed (104,966 synthesized, 28,506 registers)
+- Size: 132,313 standard cells placed (104,966 synthesized, 28,506 registers)
   against about 50,000 planned.
 - Protocol rules 12 and 16: the RTL chains a job from the end PSN of the job
   before (not model-checked) and starts no job when a post names another
@@ -177,11 +172,11 @@ here with its reason. While any row stands, the block is not signed off.
   plane than the running job's owes the new window a job. The design replays
   the window, and `start_during_job` checks only its descriptors there. The
   three new sections infer the order of post and plane choice and the set-up
-  cycle from timing at the ports, and coverage and the mutant check have not
-  been run with them.
+  cycle from timing at the ports; they ran with the coverage and mutant
+  checks in run record_closure.
 - Hand-off views of release 1.0 were written before the views stage cut the
-  keep-out out of the abstract and wrote shift-mode timing views; those of run
-  record_margins have both. The three SPEF corners
+  keep-out out of the abstract and wrote shift-mode timing views; those of runs
+  record_margins and record_closure have both. The three SPEF corners
   are one extraction (the kit has one set of rules), and every arc of the
   Liberty views through a macro rests on the macros' typical-only views.
 - The scan check does not see a clock gate whose enable stays unknown, and no
@@ -191,27 +186,27 @@ No locked limit was found to misstate the requirements.
 
 ## Targets and results
 
-Figures from run record_margins (build of commit 71a131e) unless the row
+Figures from run record_closure (build of commit 0895b03) unless the row
 says otherwise; runs/signoff.csv holds the recorded figures and
-[runs/record_margins.rst](runs/record_margins.rst) the report lines.
+[runs/record_closure.rst](runs/record_closure.rst) the report lines.
 
 | Target | Requirement | Result | Met |
 |---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +23.0 ps (func, SS); +202.2 ps at TT | yes |
-| Hold | 8 ps uncertainty, SS and FF, both modes | +8.7 ps (func and shift, FF) | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | 2 pins at 0.3233 ns at SS, both modes; capacitance met; 0.283 ns worst in run release_1_0 | no |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,184.4 ps | yes |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +23.8 ps (func, SS); +206.3 ps at TT | yes |
+| Hold | 8 ps uncertainty, SS and FF, both modes | +8.6 ps (func and shift, FF) | yes |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | 0.2787 ns worst at SS, both modes; capacitance met (2 pins at 0.3233 ns in run record_margins) | yes |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,183.9 ps | yes |
 | Port budgets | post 450, acknowledgment 625, AXI 680, reissue 560 ps, ring 4 ns | in the slack check, all met | yes |
-| Port register insertion | 300 ps at SS (DR10) | 326.8 ps (clock tree stage) | no |
-| Macro clock lead | at least 45 ps at FF (DR11) | 64.9 ps least (clock tree stage) | yes |
+| Port register insertion | 300 ps at SS (DR10) | 320.4 ps (clock tree stage) | no |
+| Macro clock lead | at least 45 ps at FF (DR11) | 51.6 ps least (clock tree stage) | yes |
 | Outline | die area at most 66,300 um2 | 294.192 x 211.680 um, 62,274.6 um2 | yes |
 | Starting utilization | 54% over the core less the keep-out | 53.99% on the outline of record | yes |
-| SLVT share | at most 35% of instances | 8.21% | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.56%, VSS 1.61% | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed (118 minutes for the functional session at SS) | yes |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 41.1% placement, 54.0% clock tree, 67.1% global route | no |
-| Layer median error | at most 5% on every layer and stage | every layer and stage within 5% (M4 +4.66% and M6 -3.75% at placement); M2 +5.50% and M6 -5.06% on the clock gate trial layout | yes in the run of record |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | 63.0 ps placement, -15.2 ps clock tree; -75.6 and -8.5 ps with the clock gate move (run clock_gate_place, not a whole run) | no |
+| SLVT share | at most 35% of instances | 6.81% | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.57% | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 40.3% placement, 53.9% clock tree, 67.0% global route | no |
+| Layer median error | at most 5% on every layer and stage | M2 +5.45% at placement (292 nets); every other layer and stage within 5% (M6 -4.75% at placement, -4.98% after the clock tree); every one within 5% in run record_margins | no |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -75.6 ps placement, -8.6 ps clock tree (63.0 ps at placement in run record_margins) | yes |
 | Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | yes |
 | Failover rate | at least 1,900 descriptors per 1,000 cycles | 1,520 (test=failover); 1,505 at a read latency of 64 cycles | no |
 | Testbench | every run passes on RTL and netlists | 12 runs on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
@@ -219,8 +214,8 @@ says otherwise; runs/signoff.csv holds the recorded figures and
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 18 of 20 in control (90%) | yes |
 | Equivalence | routed netlist equal to the RTL | equal (6 of 6 items) | yes |
 | DRC, LVS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3, LVS 7 of 7 | yes |
-| Power | for information | 80.0 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 640 mW for eight instances | - |
-| Size | about 50,000 placed cells | 132,865 standard cells placed (104,966 synthesized, 28,506 registers) | no |
+| Power | for information | 79.8 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 640 mW for eight instances | - |
+| Size | about 50,000 placed cells | 132,313 standard cells placed (104,966 synthesized, 28,506 registers) | no |
 
 ## Building and testing
 
