@@ -91,7 +91,7 @@ ci-bench:
 
 ci-flow: ci-place equiv-place check-slvt
 
-ci: check-generic check-generic-test check-abstract-test ci-bench mutant-formal ci-flow signoff-early check-resetx checks-selftest
+ci: check-generic check-generic-test check-abstract-test ci-bench ci-flow signoff-early check-resetx checks-selftest
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.

@@ -168,8 +168,9 @@ Not run
 -------
 
 - The release run (``--release``) of this build.
-- ``make mutant-formal``, which is not part of ``make signoff``; it ran in a
-  local run of ``make ci`` at commit d86a845 (3 passed, 0 failed, with the RTL of the freeze).
+- ``make mutant-formal``, which is part of neither ``make signoff`` nor CI.
+  It ran on the RTL of the freeze in a local run of ``make ci`` at commit
+  d86a845, which held it for a while (3 passed, 0 failed).
 - Power and IR drop rest on the macros' typical-only views with stated
   power, so both are estimates.
 - The DRC deck ran on the windows that the command draws, not on the whole

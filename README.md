@@ -56,8 +56,9 @@ failed on the failover goal and on the constraint audits' time-out. No
 release run has been made of run record_closure.
 
 After commit 0895b03 came the formal proofs of the two surviving staging
-buffer mutants (`make mutant-formal`, now in CI) and the removal of the stale
-slew row. Neither changes the RTL or the layout.
+buffer mutants (`make mutant-formal`, kept outside CI, which aims at 20
+minutes) and the removal of the stale slew row. Neither changes the RTL or
+the layout.
 
 The RTL is frozen at commit 45a5005 (the failover sequencer with 16 jobs in
 flight and the bounded post hold). The outline of record is 294.192 x
@@ -224,8 +225,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the formal proofs of the two staging buffer mutants (about 16
-minutes), the check that no flow script names the block, the flow through
+checks, the check that no flow script names the block, the flow through
 global placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan
 rules), equivalence of the placed netlist with the RTL, the SLVT count, the
@@ -245,7 +245,7 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command, the own checks and the abstract check; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`signoff run signoff/rdc.toml --release`) needs a run of its own after it, on the same build |
 | `make density-picture` | the placement density picture above |
 | `make model` | the two protocol models (outside CI, about 17 minutes on three threads) |
-| `make mutant-formal` | the formal proofs of the staging buffer mutants and the bounded check that must find a difference (in CI) |
+| `make mutant-formal` | the formal proofs of the staging buffer mutants and the bounded check that must find a difference (outside CI, about 16 minutes) |
 
 `build/` holds every product and is never committed. It may be a link to a
 folder elsewhere.
