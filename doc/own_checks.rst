@@ -3,14 +3,14 @@ Checks beyond sign-off
 
 The sign-off command judges timing, layout, DRC, LVS, power, IR drop,
 coverage and mutants. Five targets of the specification fall outside it, and
-we hold the design to them with short scripts of our own in
+a structural scan rule besides, and we hold the design to them with short scripts of our own in
 ``scripts/checks/``. Each one prints its result as a line ``FIGURE name
 value``, exits with 1 when the figure misses its bar and with 2 when it cannot
 run. A missing input or tool, a report without the section it needs, a line
 it cannot read, a failed session or a simulation that does not finish all end
 in exit 2 and a line starting with ``CANNOT``, never in a pass or a zero.
 
-Every check has a make target. ``make checks`` runs all five, and ``make
+Every check has a make target. ``make checks`` runs all six, and ``make
 checks-selftest`` runs each one on a bad input that it must fail.
 
 .. list-table::
@@ -36,6 +36,11 @@ checks-selftest`` runs each one on a bad input that it must fail.
      - ``scan_chains_passed``
      - 16
      - the newest stage netlist and the chain lines of the scan stage log
+   * - ``check-scan-gates``
+     - ``scan_gates_traced``
+     - every clock gate
+     - the final netlist (else the newest stage netlist) and the Liberty
+       views at TT
    * - ``check-resetx``
      - ``reset_x_outputs``
      - 0
@@ -119,8 +124,23 @@ the two are then from different runs.
 The simulator clocks a register on a rising edge from an unknown clock, so a
 register behind a clock gate whose enable is unknown still shifts. The check
 therefore shows a gate that closes during shift (runs/scan_gates.rst) but not
-one whose enable only stays unknown. No structural test yet traces every clock
-gate's test enable to ``scan_en``.
+one whose enable only stays unknown. The scan gate check covers that case.
+
+Scan gates
+----------
+
+Each integrated clock gate of the netlist (a cell with the Liberty attribute
+``clock_gating_integrated_cell``) has its test pin traced back to its source
+through cells whose Liberty function is one input or its complement. The
+gate passes when the source is the ``scan_en`` port after an even number of
+inversions, so that shift opens it whatever its functional enable holds. A
+test pin that is open, tied, driven by other logic or by ``scan_en``
+inverted is a miss, and so is a net with more than one driver. A cell that
+is in no Liberty view and no macro model stops the check.
+
+The check ran on the final netlist of run record_closure after that run:
+``FIGURE scan_gates_traced 337`` and ``scan_gates: met``, every gate through
+buffers alone, in 17 seconds.
 
 Reset X
 -------
@@ -165,6 +185,10 @@ write its inputs.
      - ``scan/``, chains 5 and 6 built with 4 and 2 flops where the report
        gives 3 (written by ``make_case.py``)
      - ``MISS chain 5: 3 flops, first output after 4 shifts``
+   * - scan gates
+     - ``scan_gates/bad.v``, six gates whose test pins take a buffered,
+       an inverted, a gated, a tied, a constant and no scan enable
+     - ``scan_gates: 5 misses``
    * - reset X
      - ``resetx/``, a valid output from a flop without reset
      - ``MISS reset_x_outputs 1: reissue0_valid``

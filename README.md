@@ -113,7 +113,10 @@ need a reason from a report, a review or a failing test.
   and the floorplan check reports the starting utilization against it.
 - Scan chains: clock gates that synthesis had inferred stopped the chains
   during shift. The scan stage opens every clock gate's test enable to
-  `scan_en`, and synthesis now infers no gates (runs/scan_gates.rst).
+  `scan_en`, and synthesis now infers no gates (runs/scan_gates.rst). A
+  structural check (`make check-scan-gates`, among `make checks`) traces
+  each clock gate's test enable to `scan_en` through buffers; on the final
+  netlist of run record_closure all 337 gates pass (run after that run).
 - The flow is split into generic stages and the block's own files, with a
   CI check that no flow script names the block (doc/flow.rst,
   runs/flow_split.rst).
@@ -180,8 +183,6 @@ here with its reason. While any row stands, the block is not signed off.
   record_margins and record_closure have both. The three SPEF corners
   are one extraction (the kit has one set of rules), and every arc of the
   Liberty views through a macro rests on the macros' typical-only views.
-- The scan check does not see a clock gate whose enable stays unknown, and no
-  structural test traces every gate's test enable to `scan_en`.
 
 No locked limit was found to misstate the requirements.
 
