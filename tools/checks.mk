@@ -45,7 +45,7 @@ checks_sim = timeout 1800 $(CHECKS_SIM_TOOL) sim -f $(1)/files.f --top $(2) --ti
   --threads 1 --build-threads $(CHECKS_THREADS) --cache $(1)/cache -nospecify > $(1)/sim.log 2>&1 \
   || { tail -20 $(1)/sim.log; echo "CANNOT $(2): the simulator failed, see $(1)/sim.log"; exit 2; }
 
-.PHONY: checks check-slvt check-cap check-slack check-scan check-resetx check-resetx-netlist checks-selftest
+.PHONY: checks check-slvt check-cap check-slack check-scan check-scan-gates check-resetx check-resetx-netlist checks-selftest
 
 # SLVT SHARE
 # The newest layout, since every repair step may add SLVT cells.
@@ -92,6 +92,14 @@ check-scan: tech
 	$(call checks_sim,$(CHECKS_SCAN_DIR),scan_shift_tb)
 	python3 -B $(CHECKS_SCRIPTS)/scan_shift.py judge --out $(CHECKS_SCAN_DIR) --log $(CHECKS_SCAN_DIR)/sim.log
 
+# SCAN GATES
+# Every clock gate's test enable must come from the scan enable port through
+# buffers alone, so that shift opens it whatever its enable holds.
+CHECKS_GATES_NETLIST ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/6_final.v) $(CHECKS_SCAN_NETLIST))
+check-scan-gates: tech
+	python3 -B $(CHECKS_SCRIPTS)/scan_gates.py --netlist $(CHECKS_GATES_NETLIST) --scan-enable $(BLOCK_SCAN_ENABLE) \
+	  $(CHECKS_MACRO_MODELS) $(CHECKS_LIBERTY)
+
 # RESET X
 CHECKS_RESETX_DIR := $(CHECKS_DIR)/resetx
 CHECKS_RESETX_DESIGN ?= $(BLOCK_DESIGN)
@@ -113,7 +121,7 @@ check-resetx-netlist: tech
 
 checks:
 	@failed=""; \
-	for target in check-slvt check-cap check-slack check-scan check-resetx; do \
+	for target in check-slvt check-cap check-slack check-scan check-scan-gates check-resetx; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -147,6 +155,8 @@ checks-selftest: tech
 	  CHECKS_SCAN_NETLIST=$(CHECKS_CASES)/scan/case_top.v CHECKS_SCAN_REPORT=$(CHECKS_CASES)/scan/chain_report.txt \
 	  CHECKS_SCAN_DESIGN=$(CHECKS_CASES)/scan/design.json CHECKS_SCAN_PORTS=@$(CHECKS_CASES)/scan/arguments.txt \
 	  CHECKS_SCAN_DIR=$(CHECKS_SELFTEST_DIR)/scan); \
+	$(call checks_expect,scan_gates,scan_gates: 5 misses,$(MAKE) --no-print-directory check-scan-gates \
+	  CHECKS_GATES_NETLIST=$(CHECKS_CASES)/scan_gates/bad.v); \
 	$(call checks_expect,resetx,MISS reset_x_outputs 1: result_valid,$(MAKE) --no-print-directory check-resetx \
 	  CHECKS_RESETX_DESIGN=$(CHECKS_CASES)/resetx/design.json CHECKS_RESETX_PORTS=@$(CHECKS_CASES)/resetx/arguments.txt \
 	  CHECKS_RESETX_DIR=$(CHECKS_SELFTEST_DIR)/resetx); \
