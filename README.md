@@ -57,8 +57,9 @@ release run has been made of run record_closure.
 
 After commit 0895b03 came the formal proofs of the two surviving staging
 buffer mutants (`make mutant-formal`, kept outside CI, which aims at 20
-minutes) and the removal of the stale slew row. Neither changes the RTL or
-the layout.
+minutes), the scan gate check (`make check-scan-gates`, run on the final
+netlist of run record_closure) and the removal of the stale slew row. None of
+them changes the RTL or the layout.
 
 The RTL is frozen at commit 45a5005 (the failover sequencer with 16 jobs in
 flight and the bounded post hold). The outline of record is 294.192 x
