@@ -92,3 +92,9 @@ $(foreach run,$(MODEL_RUNS) $(MODEL_FAULTS),$(eval $(call model_rule,$(run))))
 
 .PHONY: FORCE
 FORCE:
+
+# FAILOVER RATE ESTIMATE
+.PHONY: failover-estimate
+
+failover-estimate:
+	python3 model/failover_rate.py
