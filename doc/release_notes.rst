@@ -1,0 +1,134 @@
+Release notes
+=============
+
+Each release of the block is one commit and one build of it that went
+through the whole sign-off command. The runs named here have their records in
+``runs/``.
+
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 brings the fourth failover design, which sends the on-chip part of
+every replayed window straight from the descriptor banks over the read
+crossbar, and keeps only host rows in the two staging buffers, used
+alternately. The RTL freeze of release 1.0 is lifted for it, because the
+failover goal (``bench_failover_desc_per_kcycle``) failed in every run of that
+release. Its record run and release run have not been made yet.
+
+Changes after release 1.0 that are already in whole runs (record_margins at
+commit 71a131e and record_closure at commit 0895b03) and stay closed:
+
+- Constraint audits. Every item passed in runs release_1_0, record_margins and
+  record_closure. The functional session at SS takes about two hours, most of
+  it tracing each of the 1,885 ports by itself, so the configuration triples
+  the command's time-outs (``patience = 3``) after the release run of release
+  1.0 lost the audits to the doubled limit.
+- Slew. Every pin is within 0.32 ns in both modes at every corner in run
+  record_closure (worst 0.2787 ns at SS). The ECO stage lifts the modes' case
+  analysis for its slew count and design repair, so that it sees the
+  scan-enable tree, which run record_margins missed on two pins.
+- Slack correlation. The stage slack on the 1,000 worst endpoints is -75.6 ps
+  at placement and -8.6 ps after the clock tree in run record_closure, against
+  25 ps. Placement moves each clock gate to the centre of its registers, which
+  the clock tree stage did before, and the stage margins (285 and 175 ps) are
+  derived from the parts of the excess.
+- Shift-mode hold at FF is +8.6 ps in run record_closure.
+- Scan. The scan stage opens the test enable of every clock gate to
+  ``scan_en``, and synthesis infers no gates. ``make check-scan-gates`` traces
+  each clock gate's test enable to ``scan_en`` through buffers. All 337 gates
+  of the final netlist of run record_closure pass.
+- The two mutants of the failover unit that survive the command's draw are
+  proved equal at the sequencer's queue ports by ``make mutant-formal``.
+- Tests for the three protocol-model counterexamples that had none
+  (``post_before_plane``, ``start_during_job`` and ``ack_at_setup`` in
+  ``failover_acks``), each seen to fail on a scratch copy of the RTL without
+  its rule.
+
+Open at the start of release 1.1, from run record_closure:
+
+- Failover rate: 1,520 descriptors per 1,000 cycles against 1,900, the best of
+  three designs (one job at a time, 150; sixteen jobs with on-chip rows in flop
+  queues, 1,940 for 28,400 more cells, which the specification rules out;
+  sixteen jobs through the staging buffers, 1,520). Every on-chip row passed
+  single-port staging buffer 1 twice. The fourth design answers this.
+- Capacitance correlation: 40.3% at placement, 53.9% after the clock tree and
+  67.0% at global route of nets within 10%, against 90%, after three attempts
+  at the estimate (layer fit, forecast from fitted rules, global-route
+  occupancy). The coupling to each net's own neighbours is not visible before
+  routing.
+- Capacitance layer median of M2 at placement: +5.45% over 292 nets, with M6
+  at -4.75%. The placement estimate knows no net's layer, and the M2 and M6
+  medians lie 10.2 points apart there, so no single factor brings both within
+  5%.
+- Port register insertion: 320.4 ps against the 300 ps of DR10.
+- Size: 132,313 standard cells placed (104,966 synthesized, 28,506 registers)
+  against about 50,000 planned.
+- A connection moved to another plane while descriptors on the old plane were
+  unacknowledged was not replayed when the old plane dropped (FR2, second
+  case). The fourth design answers this with a plane mask.
+- A post held for a placed job that waits for a plane waited until a plane
+  rose (FR5). The fourth design holds no post for a job.
+- The hand-off views of release 1.0 were written before the views stage cut
+  the keep-out out of the abstract and wrote shift-mode timing views. The
+  three SPEF corners are one extraction, since the kit has one set of rules,
+  and every Liberty arc through a macro rests on the macros' typical-only
+  views.
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit 8f6ece2, recorded as run release_1_0, with
+its release run at commit 29416a9. Commit 29416a9 adds only the recorded
+figures (``runs/signoff.csv``) and removes the pending rows that the record run
+passed, so its RTL, constraints and flow are those of 8f6ece2.
+
+Verdicts:
+
+- Record run (``make signoff SIGNOFF_FLAGS=--record THREADS=6``): every check
+  passed on its items except the failover goal. The command also failed the
+  stale pending rows of slew, the constraint audits and the IR share.
+- Release run (``signoff run signoff/rdc.toml -j 6 --release``): SIGNOFF FAIL,
+  23 passed. The failover goal failed, and the constraint audit session
+  reached its doubled time-out about a minute before its end, so the four
+  constraint checks failed and the record check missed the four audit
+  figures.
+
+Closed in release 1.0:
+
+- Failover sequencer at the fill bus rate: sixteen job entries, three lanes,
+  rows packed per part, every row through the staging buffers or straight from
+  the window register. The failover figure rose from 150 to 1,520 descriptors
+  per 1,000 cycles, with the goal still open. Its specification was reviewed
+  before the RTL was integrated (FR1 to FR12 in the design review).
+- A post held for a job's window copy no longer waited for the job to be
+  placed. It spilled, and the job read that descriptor from the ring. The
+  longest post-port hold fell from 103 to 7 cycles with the lanes full.
+- A post whose plane was down at its transfer but up at its application got
+  its replay (``plane_rise``). The victim/post race and the refetch-phase
+  mutant got directed runs (``victim_race``, ``refetch_burst``).
+- IR drop within the block's 2% share on both rails, with an east VDD strap on
+  the outline of record (294.192 x 211.680 um, 53.99% starting utilization).
+- Taps no longer fall under the macro pin strips. The flow is split into
+  generic stages and the block's own files, with a check that no flow script
+  names the block.
+- The pre-route estimates use the router's forecast from a fitted copy of the
+  extraction rules and an occupancy scaling at global route.
+
+Main figures of the record run: setup +33.3 ps at SS, hold +8.4 ps (func) and
++2.2 ps (shift) at FF, worst slew 0.283 ns, IR drop 1.81% VDD and 1.75% VSS,
+130,058 placed cells on 62,275 um2, 79.6 mW, failover 1,520 descriptors per
+1,000 cycles.
+
+To rebuild release 1.0, check out commit 29416a9 in a clean clone, make
+``build/`` an empty folder, and run::
+
+   make signoff SIGNOFF_FLAGS=--record THREADS=6
+   signoff run signoff/rdc.toml -j 6 --release --out build/signoff-release
+
+The first command rebuilds everything from the technology set-up to GDS and
+views, then runs the sign-off command and the own checks. The layout stages run
+at the fixed thread count of the flow's make include (eight), at which the
+layout repeats exactly. The release run of record was
+made on a copy of the same build and ran out of time on the audits; with the
+sign-off configuration of that commit it will do so again on a machine of the
+same speed.
