@@ -245,10 +245,10 @@ sections while the review ran, and each finding was then answered in both.
      - high
      - First case: a post since the state read that names another plane than
        the job's chains a further job, so the connection ends on one plane.
-       Second case open: one plane per connection is kept in the summary,
-       record and table (see below).
+       Second case: answered by the plane mask of the crossbar review (FX2),
+       which the walk selects on.
      - ``test=review_cases`` (``plane_rise``), ``test=backpressure``
-       (``jobs_in_flight``)
+       (``jobs_in_flight``), section ``plane_move``
    * - FR3
      - A chained job takes plane 2 after the job before it sent 200 to 209 on
        plane 1. Plane 1 then drops, the chained job is not on it and the walk
@@ -270,11 +270,12 @@ sections while the review ran, and each finding was then answered in both.
        are read, so a post held for its copy waits most of the job. A
        refetched window with nothing on chip holds its ninth post needlessly.
      - medium
-     - A spill waits only while a job of the slot still needs its window.
-       Until the job reserves its rows a spill goes on, and the job's split
-       moves past the spilled PSN, which it then reads from the ring with its
-       host part. The long hold of a job that waits for a plane is open.
-     - ``test=ring_reset`` (``post_hold``, longest hold measured)
+     - Answered by the rules of the crossbar review (FX1): no post is held for
+       a job. Before the job reserves its rows its split moves past the
+       spilled PSN; after that the job is cut there and a rest job follows.
+       The post port's hold is bounded, also with no plane up.
+     - ``test=ring_reset`` (``post_hold``, longest hold measured), section
+       ``post_overwrite``
    * - FR6
      - Rows read before a drop return credits after the credits were reset,
        so a plane ends with more credits than its queue holds.
@@ -338,3 +339,73 @@ The protocol models, extended to several jobs in flight, found six more cases
 (FIX_WALK_ENDED, FIX_PLAN_MOVE, FIX_POST_DOWN, FIX_END_SKIP, FIX_SETUP_SNOOP,
 FIX_VICTIM_BUSY in *Protocol models*). Their rules and the testbench sections
 that answer them are listed there.
+
+Review of the failover crossbar
+-------------------------------
+
+Release 1.0 sent every reissued descriptor through the staging buffers (the fix
+of DR8), which put each on-chip row through single-port buffer 1 twice and
+capped the failover run at about 1,610 descriptors per 1,000 cycles. The
+revised plan sends on-chip descriptors from the banks over the read crossbar,
+one per plane per cycle, and keeps host rows alone in the two buffers, used
+alternately. It was reviewed from the requirements and the revised plan before
+its specification was written. The window copies, and with them the rules
+behind FR4 and FR7, are gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FX1
+     - Slot S at base 1000, head 1016, count 8, and its job has issued its
+       host read when post 1016 arrives. Held until 1008 to 1015 leave over
+       the crossbar, the post waits 60 to 100 cycles, without bound while the
+       plane's ready is low. With about 15 jobs in that phase, one post in 17
+       is held and posts fall from about 820 to under 300 per 1,000 cycles.
+     - high
+     - No post is held for a job. Before the job reserves its rows its split
+       moves past the spilled PSN. After that, when the crossbar has not read
+       the spilled PSN, the job is cut there and a rest job reads it back
+       behind the spill. The hold is derived from the write buffers, the spill
+       queue and misses, also with no plane up.
+     - section ``post_overwrite``, ``failover_posts_per_kcycle`` and the
+       longest post hold
+   * - FX2
+     - Slot s at base 500, head 512, all sent on plane 1. Posts 512 and 513
+       name plane 2. Plane 1 drops with 500 to 511 unacknowledged, and the
+       walk of plane 1 skips s, so they are never replayed. Keeping the old
+       plane would miss 512 and 513 instead.
+     - high
+     - A 4-bit plane mask in the slot summary, the evicted-window table and
+       the context record, set by a post and by a job's first descriptor,
+       cleared when the window empties and by a drop after its walk. The walk
+       selects on the dropped plane's bit.
+     - section ``plane_move``, also with the connection evicted in between
+   * - FX3
+     - An on-chip descriptor holds its credit about six cycles (bank read,
+       channel register, select register, queue, port register). Five
+       credits at depth 4 carry at most 0.83 a plane a cycle against about
+       0.74 of load, and 16 job entries bound the read latency at about 74
+       cycles rather than the 128 staging rows.
+     - medium
+     - The credit loop (6 cycles from decision to reuse) and
+       ``REISSUE_DEPTH`` 5 are derived together. The latency bound is the
+       smaller of the staging-row and job-entry bounds, 74 cycles for the
+       failover run's windows.
+     - depth sweep at 4, 5 and 6, and the failover figure at the model's
+       latency and at the bound (``failover_latency``)
+   * - FX4
+     - The walk gives 96 slots planes 1, 2 and 3 in turn, and plane 3's ready
+       goes low for 1,000 cycles. Its jobs keep their entries, and every third
+       freed entry goes to another plane-3 job, so after about 30 jobs all 16
+       entries wait on plane 3.
+     - medium
+     - A job takes its plane at the head of its lane, skipping the planes of
+       the other lanes' head jobs, and placement puts a job in the lane with
+       the fewest host rows reserved.
+     - section ``ready_low``: the other planes keep their rate

@@ -177,7 +177,8 @@ without a transfer, since the descriptors will be replayed on another plane.
      - the plane that the connection was moved from
    * - 154
      - last: the descriptor of PSN end - 1 of the job; no descriptor of the
-       job carries it when that one is discarded
+       job carries it when that one is discarded, and for a job cut short by
+       a post (see Failover) whether any descriptor carries it is free
    * - 155
      - host: the descriptor was read from the host ring
    * - 159:156
@@ -230,7 +231,9 @@ Host memory layout, with the core's geometry:
      - plane
    * - 50
      - valid; a record with this bit clear is empty
-   * - 255:51
+   * - 54:51
+     - plane mask, bit 51 + p for plane p (see Failover)
+   * - 255:55
      - zero
 
 Bursts are at most 8 beats (256 bytes) and never cross a 4 KB boundary, since
@@ -410,17 +413,35 @@ core copy alone.
 Failover
 --------
 
-A plane drop starts a walk. Every resident connection on the dropped plane with
-an open window (base != head) gets a failover job, and so does every connection
-in the evicted-window table on that plane, which is first fetched back into a
-slot. Each job moves its connection to a plane that is up, chosen round-robin,
-and sends the window from its base to its head at job start, in PSN order, on
-that plane's reissue port. A connection whose slot is held only by a job that
-a start post ended is walked like any other. Each descriptor is judged as it
-leaves the staging buffer for the plane's reissue queue. The descriptor of PSN
-``q`` is sent when ``(q - b) mod 2^24 < (h - b) mod 2^24`` with the
-connection's base ``b`` and head ``h`` at that moment, and is otherwise
-discarded (counted in DISCARDED).
+Each connection has a plane mask of the planes that may carry its
+unacknowledged descriptors:
+
+- An accepted post adds its plane. A post with the start bit first empties the
+  mask, since the window before it is given up.
+- A job adds its plane when it sends its first descriptor.
+- The mask is emptied when an acknowledgment leaves ``b = h``.
+- A drop of plane ``d`` removes ``d`` from every mask, after the drop's walk
+  has used it. Whether a post or job that adds ``d`` within a few cycles of
+  the drop keeps it is free. It decides only whether a later drop of ``d``
+  replays the connection once more.
+- An evicted connection keeps its mask, and drops remove planes from it as from
+  any other. The mask is also written into the context record at eviction.
+  When the record's mask names a plane that is down at the fetch, a job is
+  started for the connection and the down planes are removed.
+
+A plane drop starts a walk. Every resident connection with an open window
+(base != head) whose mask holds the dropped plane gets a failover job, and so
+does every connection in the evicted-window table whose mask holds it, which
+is first fetched back into a slot. A connection that moved to another plane
+while descriptors sent on the dropped plane were unacknowledged is therefore
+replayed. Each job moves its connection to a plane that is up, chosen
+round-robin, and sends the window from its base to its head at job start, in
+PSN order, on that plane's reissue port. A connection whose slot is held only
+by a job that a start post ended is walked like any other. Each descriptor is
+judged as it leaves the staging buffers or the banks for the plane's reissue
+queue. The descriptor of PSN ``q`` is sent when ``(q - b) mod 2^24 < (h - b)
+mod 2^24`` with the connection's base ``b`` and head ``h`` at that moment, and
+is otherwise discarded (counted in DISCARDED).
 A descriptor that has passed that point is sent even if its acknowledgment
 arrives meanwhile. An acknowledgment without contention takes effect at most 7
 cycles after its port register, and the queue holds at most REISSUE_DEPTH
@@ -442,12 +463,18 @@ again.
   drops before the second job has taken its own plane, the second job starts
   from the connection's base instead, so what the first job sent is sent
   again. After a post with the start bit it also starts from the base.
-- A post that would spill from a connection whose job has read its window state
-  waits until the job has copied the on-chip window.
+- A post is never held for a job. A post that spills a descriptor which a
+  running job has not yet sent goes on. Either the job reads the spilled
+  descriptor back from the ring itself, or it stops before the spilled PSN and
+  a further job on the same plane sends from that PSN to the first job's end,
+  reading it back from the ring after the spill's write. Which of the two
+  happens is free, and a further job counts in JOBS. A further job can be cut
+  the same way. When a second job is owed as above, it starts from the
+  spilled PSN and runs to the head, which covers this range.
 - When the plane of a running job drops, the job's undelivered descriptors are
   flushed and the job restarts from the connection's current base on another
-  plane. With no plane up, jobs wait until a plane comes up.
-- A fetch whose record names a down plane starts a job for the connection.
+  plane. With no plane up, jobs wait until a plane comes up, and posts to their
+  connections are still accepted.
 - A post with the start bit to a connection with a job running ends the job.
   Descriptors of the job that have not left are not sent. Whether they are
   counted in DISCARDED is free.

@@ -17,16 +17,16 @@ first moves the oldest on-chip descriptor to the host ring (an overflow spill).
 A connection that loses its slot to another is written out with its on-chip
 window and a 32-byte context record, and is fetched back when it is used again.
 
-When a plane drops, the failover sequencer gives every open window on that plane
-a job. A job moves its connection to a plane that is up and sends the window
-from its base on that plane's reissue port. The host part of the window is read
-back over AXI into a staging buffer, and the on-chip part is copied from the
-banks into the other one or straight toward the reissue queues. Up to 16 jobs
+When a plane drops, the failover sequencer gives a job to every open window
+with descriptors on that plane. A job moves its connection to a plane that is
+up and sends the window from its base on that plane's reissue port. The host
+part of the window is read back over AXI into the staging buffers, and the
+on-chip part is then read from the banks over the read crossbar. Up to 16 jobs
 are in flight.
 
 The block is one flat hardened level named ``rdc`` with top module
-``rdc_top``. We use no partitions, since at about 50,000 cells and 14 macros a
-flat level is the least work. Ports, fields, registers and the outcome of every
+``rdc_top``. We use no partitions, since at about 140,000 placed cells and 14
+macros a flat level is still the least work. Ports, fields, registers and the outcome of every
 request are given in *Interface of the retransmit descriptor cache* and are not
 repeated here. This document gives the structure behind them and the budgets
 that the implementation is held to.
@@ -113,7 +113,7 @@ host or on chip, and the head is the next PSN expected from the post port.
 Slot summary
 ~~~~~~~~~~~~
 
-Six flops per slot hold what must be seen for all slots at once:
+Ten flops per slot hold what must be seen for all slots at once:
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,9 @@ Six flops per slot hold what must be seen for all slots at once:
    * - plane (2 bits)
      - the plane of the last accepted post, or the plane a job moved the
        connection to, whichever came later
+   * - mask (4 bits)
+     - the planes that may carry unacknowledged descriptors of the
+       connection (see plane mask under failover)
    * - busy
      - a failover job holds the slot, pending or running
    * - follow
@@ -140,8 +143,8 @@ set, also in flops.
 Evicted-window table
 ~~~~~~~~~~~~~~~~~~~~
 
-The table has 64 entries in flops, each a valid bit, a QPN, a plane and a
-refetch bit for the walk. It records every connection that was evicted with an
+The table has 64 entries in flops, each a valid bit, a QPN, a plane, a plane
+mask and a refetch bit for the walk. It records every connection that was evicted with an
 open window, and is the only record that such a connection exists on a plane,
 so failover can reach it. It is searched by QPN in stage 2, in parallel with the
 tag read.
@@ -159,8 +162,8 @@ Each connection has a ring of 16 to 256 descriptors (``RING_LOG2``) and a
 are at most 256 bytes, one PCIe maximum payload at the size that NIC buffers
 are commonly built for (*Optimised Data Handling Strategy for High Throughput*,
 sections 3.3.2 and 3.3.3). The base and head in a record are written at
-eviction and read at refetch. The record's plane is the summary's plane at
-eviction.
+eviction and read at refetch. The record's plane and plane mask are the summary's
+at eviction.
 
 Units
 -----
@@ -185,19 +188,20 @@ Units
        slot summary
    * - descriptor banks
      - ``rdc_bank_array``, ``rdc_read_bus``
-     - bank scheduler, posted-write buffers, overflow spill select, window read
-       register, 256-bit read bus west
+     - bank scheduler with a read address per bank, posted-write buffers,
+       read crossbar (channel registers and plane selects), overflow spill
+       select, beat select and 256-bit read bus west
    * - reissue queues
      - ``rdc_reissue_queue`` (four)
-     - one queue per plane of ``REISSUE_DEPTH`` entries, two writes and one read
-       a cycle, with the port register
+     - one queue per plane of ``REISSUE_DEPTH`` entries, one write of up to two
+       descriptors and one read a cycle, with the port register
    * - spill and fill engine
      - ``rdc_axi_engine``
      - AXI4 master, spill queue, outstanding-write table
    * - failover sequencer
      - ``rdc_failover``
-     - drop detection, walk, 16 job entries, three lanes, two read paths,
-       staging buffer control, window copies, discard
+     - drop detection, plane masks, walk, 16 job entries, three lanes,
+       staging buffer control, host path, crossbar requests, discard
    * - register ring
      - ``rdc_reg_ring``
      - ring node, registers, crossings to the core
@@ -264,7 +268,8 @@ A post with the start bit first sets its window to ``base = head = p`` with
 count 0, on a hit or a miss, and then proceeds as any post. On a hit, stage 5
 checks ``p == head`` and ``head - base`` against the ring size, with the
 outcomes listed in the interface note. An accepted post sets head to ``p + 1``,
-sets the slot's plane to the post's plane and starts its bank write at stage 6.
+sets the slot's plane to the post's plane, sets that plane's bit in the plane
+mask and starts its bank write at stage 6.
 When count is below 8 it rises by one. At count 8 the oldest on-chip descriptor
 (PSN ``p - 8``) sits at the same bank and address, so the bank reads it before
 the write and it leaves as a 16-byte write to its ring slot.
@@ -279,7 +284,8 @@ Acknowledgment
 
 An acknowledgment of PSN ``a`` with ``(a - base) mod 2^24 < (head - base) mod
 2^24`` sets ``base = a + 1`` and ``count = min(count, head - (a + 1))``, which
-frees every entry up to ``a``. Banks are not touched. Other outcomes are in the
+frees every entry up to ``a``. Banks are not touched. An acknowledgment that
+leaves ``base == head`` clears the plane mask. Other outcomes are in the
 interface note.
 
 Miss and eviction
@@ -300,8 +306,8 @@ is fetched back. A slot whose fetched window starts a job in the cycle of a
 victim choice is no candidate. The handler then takes these steps:
 
 #. When the victim's count is not zero, it reads the on-chip window in one
-   1,024-bit read and writes those descriptors to the victim's ring (up to
-   128 bytes, split in two at the end of the ring).
+   1,024-bit read into the channel registers and writes those descriptors to
+   the victim's ring (up to 128 bytes, split in two at the end of the ring).
 #. It writes the victim's context record.
 #. It fetches the new connection's record. The AXI ordering rules hold the
    read back until any write of that record has its response.
@@ -312,8 +318,8 @@ victim choice is no candidate. The handler then takes these steps:
 A refetch sets count to 0 because the banks still hold the previous
 occupant's descriptors. A post with the start bit skips the fetch and enters
 with ``base = head = p``. A post whose fetched record is empty is dropped
-(POST_MISMATCH) and leaves the slot invalid. A fetched record whose plane is
-down starts a failover job for the connection. A miss for a QPN that the
+(POST_MISMATCH) and leaves the slot invalid. A fetched record whose plane mask
+names a plane that is down starts a failover job for the connection. A miss for a QPN that the
 handler is already fetching waits for that fetch and then hits.
 
 Evicted-window table rules
@@ -335,39 +341,90 @@ Evicted-window table rules
   and retries it after each change of that set's summary or of the table, and
   takes other misses meanwhile. Only the waiting miss's port stays held.
 
-Bank scheduling
----------------
+Descriptor banks and read crossbar
+----------------------------------
 
-Banks are single-port. A bank access is one of:
+Banks are single-port, and each bank has its own read address (a slot) in every
+cycle. A bank access is one of:
 
-- the bank write of a post at stage 6
-- the overflow read of a post at stage 6, in the same bank as its write
-- a window read of all eight banks at one slot, for an eviction spill or a
-  failover copy.
+- the miss handler's window read of all eight banks at one slot, for an
+  eviction spill
+- the overflow read of a post at stage 6, in the bank of its write
+- a crossbar read of one on-chip descriptor of a failover job
+- the drain of a posted write.
 
-Reads win. Each bank has a two-entry posted-write buffer, and a write drains
-from it in a cycle in which its bank is not read. A read of an address that is
-in the buffer takes the buffered data. A window read takes a cycle in which no
-post is at stage 6. When one is waiting, the arbiter skips the post port for a
-cycle to make such a gap.
+Every post write enters its bank's two-entry write buffer at stage 6. A read of
+an address that the buffer holds takes the buffered word. In each cycle a bank
+serves the first of these that wants it:
+
+#. the miss handler's window read
+#. the overflow spill read of the post at stage 6
+#. the drain of a write buffer that holds two entries
+#. crossbar reads, round-robin between the planes that want the bank
+#. the drain of a write buffer that holds one entry
+
+A window read goes out only in a cycle in which no post at stage 6 spills. When
+one waits, the arbiter skips the post port for a cycle to make such a gap, so
+the first two never meet. The crossbar decision and the bank grant are made in
+the same cycle. A crossbar read that loses is not issued and retries in a later
+cycle, and the job's read pointer and the plane's credit move only on a grant.
 
 The bank of a post is known at stage 5. When its write buffer will be full as
 the post reaches stage 6, stages 1 to 5 hold until the buffer has room. Stage 6
-and the drain go on, and no operation enters the pipeline during the hold. With
-the bank map above, two entries fill only when posts in consecutive cycles
-overflow in one bank, so holds are rare in ordinary traffic.
+and the drains go on, and no operation enters the pipeline during the hold. A
+full buffer drains ahead of crossbar reads, so the hold is short and does not
+depend on failover (see post port holds under throughput).
 
-Overflow spills leave through a 128-bit select on the bank outputs straight
-into the 16-entry spill queue of the AXI engine. A spill takes its queue entry,
-with its ring address, in the cycle of its bank write at stage 6, and its data
-follows from the banks 3 cycles later. A post that would spill is held at
-stage 5 while fewer than 3 entries are free. Two entries cover its own spill
-and that of the post at stage 6, which the registered count does not show yet,
-and the third is a spare. Window reads load the window read register beside the
-banks. A select of two consecutive banks (any of the eight as the low half)
-then drives the 256-bit read bus west to the AXI write data register and to
-the staging buffers. The failover rows leave the staging area east on two
-256-bit paths, and nothing else of 256 bits crosses the block.
+Crossbar
+~~~~~~~~
+
+Each bank has a 128-bit channel register in its pair's channel. It captures the
+macro output, or the buffered word that replaces it, at the end of the second
+cycle after a crossbar or window read is granted. The eight channel registers
+together are the window read register. The crossbar has three kinds of output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Width
+     - Source
+     - Destination
+   * - plane select, one per plane
+     - 128
+     - 8:1 of the channel registers
+     - the plane's select register at the east end of the bank row, then its
+       reissue queue
+   * - overflow spill select
+     - 128
+     - its own capture registers, one per bank pair and one for a buffered
+       word
+     - the spill queue of the AXI engine
+   * - window beat select
+     - 256
+     - 4:1 of the bank pairs' channel registers
+     - the read bus west to the AXI write data register
+
+A window read loads all eight channel registers, and its beats (up to four)
+then leave over the read bus. No crossbar read is granted from the cycle of the
+window read until its last beat has been selected, which is ``n`` cycles for
+``n`` beats when the engine takes a beat every cycle. We share the window read
+register with the crossbar rather than keep separate channel registers. Those
+would cost 1,024 flops (about 1,500 cells) and help only where evictions and
+failover meet, where each eviction stops the crossbar for at most four cycles.
+
+Overflow spills keep their own capture registers, so that posts go on spilling
+while a window waits in the channel registers for its beats. A spill takes its
+entry in the 16-entry spill queue, with its ring address, in the cycle of its
+bank read at stage 6, and its data follows 3 cycles later. A post that would
+spill is held at stage 5 while fewer than 3 entries are free. Two entries cover
+its own spill and that of the post at stage 6, which the registered count does
+not show yet, and the third is a spare.
+
+An even PSN always sits in an even bank, so every beat of a window spill is one
+bank pair, and the beat select needs only the four pairs. The read bus carries
+window spills alone, and the plane selects are the only data path from the
+banks east.
 
 Spill and fill engine
 ---------------------
@@ -402,8 +459,8 @@ read never reaches the bus ahead of it. Together with the mask this gives bus
 order: a read's address handshake never comes after, or in the same cycle as,
 the address handshake of an overlapping write whose response is still owed.
 A fill or fetch therefore never reads a ring slot or record that a spill or
-record write has yet to reach, even when a job stops and a held post spills into
-its range while its fill waits.
+record write has yet to reach, even when a post spills into a job's range while
+the job's fill waits.
 
 Writes that arrive during the wait can delay a read, but only a bounded number
 of them. A read covers at most 8 beats, and a ring slot is written again only
@@ -417,25 +474,72 @@ Failover
 --------
 
 The sequencer keeps up to 16 jobs in flight. A job replays one connection's
-window on one plane that is up. Its state read, its host reads and its window
-copy are issued while earlier jobs still send. Three lanes each send their
-jobs in order, and two read paths take up to two rows a cycle from them toward
-the reissue queues: a host row from staging buffer 0 and an on-chip row from
-staging buffer 1 or straight from the window register. A row is two
-consecutive PSNs of one part of a job (two descriptors).
+window on one plane that is up. Three lanes each send their jobs in order. A
+job first sends its host part, which is read back over AXI into the two staging
+buffers and leaves them on the host path. It then sends its on-chip part
+straight from the banks over the crossbar, one descriptor per plane per cycle.
+The staging buffers hold host rows alone, and nothing of the on-chip part is
+copied. A row is two consecutive PSNs of a host part (two descriptors).
+
+Plane mask
+~~~~~~~~~~
+
+A connection can move between planes while descriptors that it sent on the old
+plane are unacknowledged, and every such descriptor must be replayed when that
+plane drops. Each connection therefore has a 4-bit mask of the planes that may
+carry its unacknowledged descriptors, bit ``p`` for plane ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Flops
+   * - slot summary, 4 bits a slot
+     - 1,024
+   * - evicted-window table, 4 bits an entry
+     - 256
+   * - context record, bits 54:51
+     -
+
+The mask is set and cleared as follows:
+
+- An accepted post sets the bit of its plane. A post with the start bit first
+  clears the mask, since the window before it is given up.
+- A job's first descriptor sets the bit of the job's plane, with the write that
+  records the job's plane in the summary.
+- A state write that leaves ``base == head`` clears the mask.
+- A drop of plane ``d`` clears bit ``d`` in every slot and every table entry in
+  the cycle in which the walk reads them. Sets of the same cycle are applied
+  after the clear.
+- Eviction writes the mask into the context record and into the table entry.
+  A fetch takes the mask from the connection's table entry when it has one,
+  and from the record otherwise. When the fetched record's mask names a plane
+  that is down, the fetch starts a job, and the bits of the down planes are
+  cleared.
+
+The summary keeps its plane field, the plane of the last accepted post or of
+the last job's first descriptor. It gives the old plane of a job and the
+record's plane. The walk uses only the mask.
 
 Walk and pending set
 ~~~~~~~~~~~~~~~~~~~~
 
 ``plane_up`` is sampled on ``clk``. A bit seen high and then low is a drop. The
-cycle after the drop the walk marks every valid open slot on the dropped plane
-busy, from the summary flops in one cycle. It skips a busy slot and the slot
-that the miss handler holds as a victim. Every table entry on the dropped plane
-gets its refetch bit, and the sequencer hands it to the miss handler, which
-fetches it into a slot that is not busy and marks it busy there. This also
-holds when an operation of the connection fetches it first, and when the plane
-has come up again meanwhile. A post that owes a job (see posts naming a down
-plane below) marks its slot busy in the same way when the slot is not busy.
+cycle after the drop the walk marks busy every valid, open slot that is not
+busy and whose mask holds the dropped plane's bit, from the summary flops in
+one cycle. It skips the slot that the miss handler holds as a victim. Every
+table entry whose mask holds the bit gets its refetch bit, and the sequencer
+hands it to the miss handler, which fetches it into a slot that is not busy
+and marks it busy there. This also holds when an operation of the connection
+fetches it first, and when the plane has come up again meanwhile. A post that
+owes a job (see posts naming a down plane below) marks its slot busy in the
+same way when the slot is not busy.
+
+A slot that is already busy keeps the rules of its job: a job on the dropped
+plane dies and restarts from the base, and a post plane equal to the dropped
+plane sets the follow bit. Any other job replays from the base, or follows a
+job that did, so it covers what the connection sent earlier on the dropped
+plane.
 
 A busy slot without a job entry waits in the pending set (256 flops). While a
 plane is up and an entry is free, the lowest pending slot takes an entry and
@@ -456,8 +560,8 @@ Each of the 16 entries holds one job in flops:
    * - phase
      - 3
      - free, read (state read requested), wait (state read in the pipeline),
-       setup (rows worked out), place (waiting for lane rows), run (placed),
-       end (last row in the row pipeline)
+       setup (parts worked out), place (waiting for lane rows), run (placed),
+       end (last descriptor in the send pipeline)
    * - slot
      - 8
      - the job's slot
@@ -474,10 +578,17 @@ Each of the 16 entries holds one job in flops:
        that lies before ``from``
    * - end
      - 24
-     - the head at the state read, one past the last PSN of the job
+     - one past the last PSN of the job: the head at the state read, or the
+       PSN at which a post cut the job
+   * - rest end
+     - 24
+     - the end before the first cut, which the rest job keeps
    * - base
      - 24
      - the slot's base, kept current from the state write port
+   * - next
+     - 4
+     - the crossbar read pointer, as an offset of 0 to 8 from ``split``
    * - number
      - 4
      - job number, modulo 16
@@ -485,55 +596,59 @@ Each of the 16 entries holds one job in flops:
      - 2 + 2 + 2
      - the plane the connection is moved from, the plane the job sends on, and
        the plane of the last post accepted for the slot since the state read
-   * - lane, on-chip row
-     - 2 + 5
-     - the lane, and the job's first row in that lane's on-chip queue
-   * - host rows, on-chip rows
-     - 8 + 3
-     - rows of the host part (up to 128) and of the on-chip part (up to 4)
+   * - lane
+     - 2
+     - the lane
+   * - host rows
+     - 8
+     - rows of the host part (up to 128)
    * - flags
-     - 13
-     - planed, prior, taken, copied, held, dead, ended, follow, chained,
-       rebased, restart, and two end-count bits
+     - 11
+     - planed, prior, dead, ended, follow, chained, rebased, restart, rest,
+       and two end-count bits
 
-That is 172 bits an entry, 2,752 flops for the 16. The flags mean:
+That is 190 bits an entry, 3,040 flops for the 16. The flags mean:
 
 - planed: the job has its plane. prior: a chained job that has no plane yet
   still answers for the plane of the job before it.
-- taken: its window read has gone out. copied: its window is in the window
-  register, so a spill from the slot no longer harms it. held: a post to the
-  slot waits for the copy.
 - dead: its plane dropped, and a restart replaces it. ended: a start post ended
   it. restart: its slot still has to go back to the pending set.
 - follow: a further job is owed when it ends. chained: the job follows another
   one. rebased: a start post was accepted since the job before read its state.
+- rest: a post cut the job, so a rest job follows. At the rest job's state read
+  the flag keeps its end at the rest end, and it is then cleared.
+
+An on-chip part is at most 8 descriptors, because the split is at least
+``end - 8``, so the read pointer is a 4-bit offset.
 
 Jobs in flight
 ~~~~~~~~~~~~~~
 
-A job lives from its state read to its last row. Its state read takes the
+A job lives from its state read to its last descriptor. Its state read takes the
 arbitration turn and stages 1 to 6 (6 cycles), setup and placement 2, the read
 request and the engine's wait stage 2, the read latency ``L``, the beats of its
-host part (up to 5 in the failover run) and 2 more before a row can be read.
-Its rows then leave at the lane's share of the reader:
+host part (1 to 4 in the failover run) and 2 more before its first row can be
+read. It then sends at up to one descriptor a cycle on its plane, and its last
+descriptor leaves the send pipeline 4 cycles after its decision.
 
 .. list-table::
    :header-rows: 1
 
    * - Window (host + on chip)
-     - Rows
+     - Sends
      - Life at ``L`` = 32 (cycles)
    * - 10 (2 + 8)
-     - 1 + 4
+     - 1 host row, 8 crossbar reads
      - about 60
    * - 16 (8 + 8)
-     - 4 + 4
+     - 4 host rows, 8 crossbar reads
      - about 75
 
-With a mean window of 13 descriptors, two descriptors a cycle start a job
-every 6.5 cycles, so ``rate x life / window = 2 x 68 / 13``, about 11 jobs, are
-in flight at ``L`` = 32. We keep 16 entries, which leaves room for the lanes'
-imbalance and for jobs that wait for lane rows.
+Over the failover run's windows (13 descriptors on average) a job lives about
+``L + 35`` cycles. Two descriptors a cycle start a job every 6.5 cycles, so
+``2 x 67 / 13``, about 10 jobs, are in flight at ``L`` = 32. The 16 entries
+leave room for the lanes' imbalance and for jobs that wait for lane rows, and
+they set the read latency up to which the rate holds (see throughput).
 
 State reads and setup
 ~~~~~~~~~~~~~~~~~~~~~
@@ -547,35 +662,43 @@ granted entries gives each result its entry and then the placement order.
 
 At the result the entry takes ``from``, ``split``, ``end`` and ``base``. A
 chained job takes the end of the job before as ``from``, unless the rebased
-flag is set or that end lies past the head, and then takes the base. When
+flag is set or that end lies past the head, and then takes the base. A rest job
+keeps its end at the rest end. Every other job takes the head as its end. When
 ``head - count`` lies before ``from``, fewer posts than the count came since
 the job before, and ``split`` is ``from``: the host part is empty and the
-on-chip part is ``[from, end)``. A job whose ``from`` equals its ``end`` has no
-rows and ends as soon as it reaches the head of its lane.
+on-chip part is ``[from, end)``. When ``head - count`` lies past ``end``, as it
+can for a rest job, ``split`` is ``end`` and the on-chip part is empty. A job
+whose ``from`` equals its ``end`` has nothing to send and ends as soon as it
+reaches the head of its lane.
 
-The host part is ``[from, split)`` and the on-chip part ``[split, end)``. A part
-of ``n`` descriptors takes ``(n + 1) / 2`` rows of two consecutive PSNs. When
-``n`` is odd, the low half of its first row lies before the part and is not
-sent. Rows are therefore full whatever the parity of the window's base, and
-the failover run's windows of 10 and 16 take 5 and 8 rows.
+The host part is ``[from, split)`` and the on-chip part ``[split, end)``. A
+host part of ``n`` descriptors takes ``(n + 1) / 2`` rows of two consecutive
+PSNs. When ``n`` is odd, the low half of its first row lies before the part and
+is not sent. The failover run's host parts of 2 and 8 take 1 and 4 rows.
 
 Lanes and staging rows
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a queue of 21 host rows in staging buffer 0 and a queue of 21
-on-chip rows in buffer 1, both at addresses ``21 l + k`` for lane ``l`` and row
-``k``. Read data writes only buffer 0 and window copies write only buffer 1,
-so the two writers never meet on one port. A queue is circular: rows are
-reserved at its tail and freed at its head, in the order in which the lane
-reads or skips them. Each lane keeps a ready bit for each of its 42 rows, set
-by the write and cleared by the read.
+Each lane has one circular queue of 42 host rows spread over both staging
+buffers. Row ``k`` of lane ``l`` lies in buffer ``k mod 2`` at address
+``21 l + k div 2``, so consecutive rows of a lane alternate between the
+buffers. Rows are reserved at the tail and freed at the head, in the order in
+which the lane reads or skips them. Each lane keeps a ready bit for each of its
+42 rows, set by the write and cleared by the read.
 
-A job in phase place goes to the lane with the fewest rows reserved, when that
-lane has room for its rows. Entries are placed in grant order. A host part of
-more than 16 rows is reserved in pieces of up to 16 rows, the next piece once
-the lane has room for it, and the on-chip rows come with the last piece. A
-lane takes a further job only once the job before it has reserved all its
-rows. A job is placed once all its rows are reserved.
+Read data, one beat a cycle, writes the buffer of its row. The host path reads
+one host row a cycle, round-robin over the lanes whose next row is a ready host
+row, from a buffer that no beat writes in that cycle. A single-port macro does
+one access a cycle, so a read never meets a write in one buffer, and the two
+buffers are used alternately.
+
+A job in phase place goes to the lane with the fewest host rows reserved (ties
+to the fewest jobs), when that lane has room for its rows. Entries are placed
+in grant order. A host part of more than 16 rows is reserved in pieces of up
+to 16 rows, the next piece once the lane has room for it. A lane takes a
+further job only once the job before it has reserved all its rows. A job whose
+lane is stuck behind a plane whose ready stays low therefore does not draw the
+following jobs into that lane, since that lane keeps the most rows reserved.
 
 Host reads follow the reservation of the pieces, job after job, in bursts of
 up to 8 beats that are split at the end of the ring. When the host part's rows
@@ -583,129 +706,165 @@ start at an odd PSN, the reads start one beat earlier, and each row joins the
 high half of one beat with the low half of the next. A queue of 16 bursts
 (lane, first row, beats, the first beat only giving its high half) follows the
 bursts in flight and gives each returning beat its row. The engine allows 16
-read bursts in flight, twice the 8 it had.
+read bursts in flight.
 
-Window copies
+Send pipeline
 ~~~~~~~~~~~~~
 
-Every job's on-chip part passes the window register. A window read loads it
-three cycles later, and its rows then leave it one a cycle over the read bus.
-The read bus selects any two consecutive banks, so a row starts at an odd PSN
-as easily as at an even one. A row of the register goes either straight into
-the on-chip read path, when the job's lane is waiting for exactly that row
-and its plane has credits, or into the job's row in the on-chip queue
-(buffer 1). Once the register is loaded, a spill from the slot no longer harms
-the job, so the job is copied.
+In each cycle the sequencer makes one send decision per plane. For the head
+jobs of the lanes on that plane it takes one of:
 
-The copy selector takes a job with a held post first, then the head job of a
-lane that has reached its on-chip part, then the head job of any lane, then the
-second job of a lane. Windows are therefore copied at most two jobs ahead of
-the reader. A row waits in the register for its lane only while no other job
-waits for a copy and the miss handler does not need the register. Otherwise it
-goes into its on-chip row, so that the copies keep ahead of the lanes and a
-lane seldom waits at its on-chip part. The miss handler's own window reads go
-first.
+- a host row, when the job is in its host part and its next row is ready
+- a crossbar read of the job's next on-chip PSN, when the job has sent its
+  host rows.
 
-A window read needs a cycle in which stage 6 does not read a bank for an
-overflow spill. The sequencer's state reads make such cycles. While a window
-waits, the sequencer also takes an empty turn (a job operation with the start
-bit, at most one in five cycles), which reaches stage 6 five cycles later as
-such a cycle. The next window read may go out while rows of the window before
-still wait in the register, when at most two of them are left, or three with
-no direct row selected in that cycle. From then on every remaining row goes
-into its on-chip row, one a cycle, so all leave before the reload. Since buffer
-1 has no other writer, these writes never wait.
+The host path takes at most one host row a cycle over all planes. When two
+lanes' head jobs are on one plane (fewer than three planes up), they take
+turns, round-robin. A decision needs its plane's credits (two for a host row,
+one for a crossbar read), and a crossbar read also needs its bank's grant in
+the same cycle. The bank of PSN ``p`` of slot ``set*4 + way`` is
+``(p + 2*(set + way)) mod 8``, read at address ``slot``.
 
-Read paths and planes
-~~~~~~~~~~~~~~~~~~~~~
+Both paths have the same length, so a plane's queue gets at most one write
+source in a cycle:
 
-The host path takes one host row a cycle from buffer 0, round-robin over the
-lanes whose next row is a ready host row, in a cycle in which no read data
-writes the buffer. The on-chip path takes one on-chip row a cycle, from buffer
-1 in a cycle without a copy write, or from the window register, round-robin
-over the lanes at their on-chip parts. The two rows of a cycle come from two
-lanes on two planes, and at most one of them is the first row of its job.
+.. list-table::
+   :header-rows: 1
 
-The job at the head of a lane takes its plane when its first row is about to
-be read, round-robin over the planes that are up, skipping the planes of the
-other lanes' jobs while another plane is up. A chained job keeps the plane of
-the job before while that plane is up, so the connection stays on one reissue
-port. The job also takes the next job number then and counts in JOBS, so a
-job that dies before it sends takes no number. The slot records the new plane
-with the job's first row. A job whose plane drops before that leaves the
+   * - Cycle
+     - Host path
+     - Crossbar
+   * - c0
+     - decision, buffer access
+     - decision and bank grant
+   * - c1
+     - buffer input flops beside the macro
+     - bank input flops in the pair's channel
+   * - c2
+     - row out of the buffer and discard check, captured in the output
+       register beside the buffers
+     - macro output or buffered word, captured in the bank's channel register
+   * - c3
+     - output register, captured in the midway register
+     - 8:1 select per plane, captured in the plane select register
+   * - c4
+     - midway register, written into the plane's queue
+     - discard check against the job's current base and end, written into the
+       plane's queue
+   * - c5
+     - port register, transfer when ready is high
+     - port register, transfer when ready is high
+
+A write into an empty queue loads the port register directly. The PSN, the
+entry and the bank of each crossbar read travel with it, so the check and the
+last and host bits need no field of the descriptor.
+
+Plane choice
+~~~~~~~~~~~~
+
+The job at the head of a lane takes its plane when its first host row or its
+first crossbar read is about to be decided. It chooses round-robin over the
+planes that are up, skipping the planes of the other lanes' head jobs while
+another plane is up. A chained job keeps the plane of the job before while that
+plane is up, so the connection stays on one reissue port. The job also takes
+the next job number then and counts in JOBS, so a job that dies before it sends
+takes no number. The slot records the new plane, and the mask its bit, with the
+job's first descriptor. A job whose plane drops before that leaves the
 connection on its old plane. No job takes a plane that is down, and a job
 without a plane sends nothing.
 
-A row goes out only when its plane has two credits. The sequencer keeps
-``REISSUE_DEPTH + 1`` credits a plane (the queue and the port register), takes
-two when it reads a row and gets one back for each transfer on the port and
-for each descriptor of a live job found not to be sent. A drop of the plane
-sets its credits back to ``REISSUE_DEPTH + 1``. Rows of the plane's jobs still
-in the row pipeline then belong to dead jobs, return no credit and are not
-written into the queue.
+A lane whose plane's ready stays low stops at its head job, but the other lanes
+keep their planes, and placement sends new jobs to the lanes with the fewest
+rows reserved. The other planes therefore keep their rate.
 
-Each path has three stages after the read decision: the macro input flops (or
-the row select of the window register), the row with its compare against the
-job's base, and an output register. Both output registers run east, and each
-plane's queue takes the row of the path that carries its plane.
+Credits
+~~~~~~~
+
+Each plane keeps ``REISSUE_DEPTH + 1`` credits, for its queue and its port
+register. A host row takes two at its decision and a crossbar read one. A
+credit returns with each transfer on the port, and for each descriptor of a
+live job that the check does not send. A drop of the plane sets its credits
+back to ``REISSUE_DEPTH + 1``. Descriptors of the plane's jobs still in the
+send pipeline then belong to dead jobs, return no credit and are not written
+into the queue. The loop that sets the depth is derived under reissue queue
+depth.
 
 Discard and acknowledgments during the fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each descriptor is checked at the compare stage against its job's current base
-and its part's range. The check uses the PSN of its place in the row, since a
-descriptor is carried unchanged and its fields are not read. Every entry snoops
-the state write port for its slot, so an acknowledgment applied before the
-descriptor reaches the compare stage discards it (counted in DISCARDED). A
-state write in the cycle after the state read is newer than the read, and the
-entry takes its base. Descriptors outside their part's range in a row are
-dropped without being counted. A bank position that a later post overwrote
-belongs to a PSN that was acknowledged before the overwrite, so the base check
-also discards it.
+Each descriptor is checked against its job's current base and its part's
+range, a host row at c2 and a crossbar descriptor at c4. The check uses the PSN
+of its place in the job, since a descriptor is carried unchanged and its fields
+are not read. Every entry snoops the state write port for its slot, so an
+acknowledgment applied before the descriptor reaches the check discards it
+(counted in DISCARDED). A state write in the cycle after the state read is
+newer than the read, and the entry takes its base. The half of a host row
+outside its part is dropped without being counted. A bank position that a
+later post overwrote without a spill belongs to a PSN that was acknowledged
+before the overwrite, so the base check also discards it.
 
-The last bit is set on the descriptor of PSN ``end - 1``. When that one is
-discarded, no descriptor of the job carries it. The host bit is set on the
-descriptors of host rows.
+The last bit is set on the descriptor of PSN ``end - 1``, with the end current
+at the check. No descriptor of the job carries it when that one is discarded,
+or when a cut comes after the descriptor before the new end has passed the
+check. The host bit is set on the descriptors of host rows.
 
 Posts during a job
 ~~~~~~~~~~~~~~~~~~
 
-- Posts to a busy slot are accepted. Once the job has read its state they lie
-  past its end and are not part of it. An accepted post sets the post plane of
-  the slot's entry that has read its state and is not dead. Dead entries take
-  no post updates, and a slot has at most one entry that is neither dead nor
-  free.
-- Until the job reserves its rows, a post to the slot at count 8 goes on. When
-  the PSN it spills (``PSN - 8``) lies in the job's on-chip part, the job's
-  split moves to the PSN after it, so the spilled descriptor joins the host
-  part and is read back from the ring. The spill enters the engine's write
-  table at stage 6, before any host read of the job is issued, so that read
-  returns it. The job counts its rows again after each move and is not placed
-  while a post to its slot that went on at stage 4 is in stage 5 or 6, or
-  while its rows are being counted again. Once the job is next to be placed and
-  its rows fit, posts are held as below, so a stream of posts cannot keep the
-  job out of its lane.
-- From then until the job is copied, a post to the slot at count 8 would
-  spill a descriptor that the job may still copy from the banks. Such a post
-  waits at stage 5 like a waiting miss. The entry is marked held and the post
-  re-enters on every replay, so it goes on as soon as no live entry of the
-  slot needs it, also when the job dies or is ended. A job whose on-chip part
-  is empty counts as copied once its rows are counted, so a spill after a
-  refetch with count 0 goes ahead. The hold looks only at the slot, not at the
-  PSN that would be spilled, which keeps the compare out of stage 4.
-- The copy selector takes a held job first, so the hold lasts the placement,
-  the empty turn, the window read and the load, about 12 cycles, whether or
-  not the lanes were full while the job waited for its rows.
-- A spill after the copy writes a ring slot of the on-chip part, which a host
-  read of the job covers only in the half of a beat that its rows do not use.
-  The engine's wait mask and write order keep such a read ahead of the write
-  on the bus or behind its response.
-- A post with the start bit to a busy slot ends the job (ended flag). What the
-  job has not yet sent is dropped and not counted, and its lane skips its rows
-  as for a dead job. The busy bit clears when the entry is free, unless the
-  follow bit is set. The follow bit stays: the chained job then starts from
-  the base (rebased) and replays the new window, which may send again what
-  was posted on planes that are up.
+Posts to a busy slot are accepted and are never held for a job. Once the job
+has read its state they lie past its end and are not part of it. An accepted
+post sets the post plane of the slot's entry that has read its state and is not
+dead. Dead entries take no post updates, and a slot has at most one entry that
+is neither dead nor free.
+
+A post at count 8 spills PSN ``x = PSN - 8`` at stage 6 and writes its own
+descriptor at the same bank and address. When ``x`` lies in the on-chip part
+``[split, end)`` of the slot's live entry, the job would otherwise read the new
+descriptor in place of ``x``:
+
+- Before the job reserves its rows, its split moves to ``x + 1``, so ``x``
+  joins the host part and is read back from the ring. The spill enters the
+  engine's write table at stage 6, before any host read of the job is issued,
+  so that read returns it. The job counts its rows again after each move.
+- After that, when the crossbar has not yet read ``x`` (``x`` is at or past
+  the job's next on-chip PSN), the job's end is cut back to ``x``. The rest end
+  keeps the end from before the first cut, and the rest flag is set. When the
+  crossbar has read ``x``, the post changes nothing.
+
+The boundary is the row count that placement uses. A job is placed with the
+rows counted from its split in the cycle before, and a post whose spill comes
+after that count cuts the job instead of moving its split. A job is therefore
+placed in the first cycle in which its rows fit, however many posts reach its
+slot.
+
+A job with the rest flag is followed by a rest job. It is chained like any
+other job, in the same entry, from ``x`` and with its end fixed at the rest
+end, so posts past the rest end stay out of it. The rest job reads the state
+again. Its host part ``[x, min(rest end, head - count))`` comes from the ring
+behind the spill, since the engine's write table orders the read after the
+spill's write, and its on-chip part ``[max(x, head - count), rest end)`` comes
+from the banks. When the follow bit is also set, the chained job runs to the
+head as usual, covers the rest, and the rest flag is cleared. A rest job can be
+cut again. Each cut moves ``x`` forward while the end stays fixed, so the chain
+ends.
+
+The cut is free of races:
+
+- The stage-6 spill read of ``x`` and a crossbar read of ``x`` use the same
+  bank and address. In one cycle the spill wins and the crossbar read is not
+  granted. The cut compares ``x`` with the read pointer including the grant of
+  that cycle.
+- A crossbar read granted in an earlier cycle reads the bank at c1, before the
+  post's write, which enters the write buffer at the end of stage 6, can
+  drain.
+- A read decided in a later cycle sees the cut end and stops before ``x``.
+
+A post with the start bit to a busy slot ends the job (ended flag). What the
+job has not yet sent is dropped and not counted, and its lane skips its rows as
+for a dead job. The busy bit clears when the entry is free, unless the follow
+bit is set. The follow bit stays: the chained job then starts from the base
+(rebased) and replays the new window, which may send again what was posted on
+planes that are up.
 
 Posts naming a down plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,49 +896,45 @@ Chained jobs, drops and no plane up
   the job takes also sets the follow bit, once the job has its plane. Its
   descriptors lie past the job's end on a plane that the slot will no longer
   name, so the chained job moves them to the job's plane.
-- When the job ends with its follow bit set, its slot stays busy and its entry
-  goes back to phase read for the chained job (chained flag), keeping the end
-  PSN as the chain's start. The old plane of a chained job is its post plane.
-  Until the chained job takes its own plane, a drop of the plane of the job
-  before kills it like a running job (prior flag), so the descriptors that the
-  job before sent are replayed from the base.
+- When the job ends with its follow or rest bit set, its slot stays busy and
+  its entry goes back to phase read for the chained job (chained flag),
+  keeping the end PSN as the chain's start. The old plane of a chained job is
+  its post plane. Until the chained job takes its own plane, a drop of the
+  plane of the job before kills it like a running job (prior flag), so the
+  descriptors that the job before sent are replayed from the base.
 - When the plane of a planed job drops, that plane's reissue queue and port
   register are flushed, and every live entry on that plane is marked dead. A
-  dead entry's host reads complete and its copy is skipped. Its lane skips its
-  rows once their read data has landed, and nothing of it is sent or counted.
-  Its slot goes back to the pending set (one slot a cycle), so a new entry
-  restarts the job from the current base on another plane. A restart clears
-  the follow bit, since it covers the same range. An entry that dies before its
-  state read has returned frees itself at the result. Jobs that have no plane
-  and no prior plane are not affected. Ended jobs are not restarted.
+  dead entry's host reads complete and it issues no more crossbar reads. Its
+  lane skips its rows once their read data has landed, and nothing of it is
+  sent or counted. Its slot goes back to the pending set (one slot a cycle),
+  so a new entry restarts the job from the current base on another plane. A
+  restart clears the follow and rest bits, since it covers the same range. An
+  entry that dies before its state read has returned frees itself at the
+  result. Jobs that have no plane and no prior plane are not affected. Ended
+  jobs are not restarted.
 - A second drop while a restart is pending or running is handled in the same
   way: the restart entry dies only if it had taken the dropped plane.
 - With no plane up, pending slots take no entry, placed jobs wait at their lane
-  heads without a plane, and their slots stay busy until a plane rises.
-- A job ends when its last row has left the row pipeline, or at the head of
-  its lane when it has no rows. Its slot's busy bit then clears, unless the
-  follow bit starts another job or the entry is dead.
+  heads without a plane, and their slots stay busy until a plane rises. Posts
+  to those slots are accepted and cut the jobs as above.
+- A job ends when its last descriptor has left the send pipeline, or at the
+  head of its lane when it has nothing to send. Its slot's busy bit then
+  clears, unless a follow or rest bit starts another job or the entry is dead.
 
 A flush lowers ``reissueN_valid`` without a transfer. This is the one case in
 which the port breaks the valid/ready rule, and only on a plane that is down.
 The drop is seen two cycles after ``plane_up`` falls, so up to two
 descriptors of a flushed job can still be sent in those cycles.
 
-A connection is on one plane at a time, the plane of its last accepted post or
-of its last job's first row. When a job's plane drops after the job has ended
-and a later post has moved the connection to another plane, the walk does not
-find the connection, and descriptors that the job sent and that are not yet
-acknowledged are not replayed. The interface note defines the plane of a
-connection in this way, and the testbench's model follows it.
-
 Core reset
 ~~~~~~~~~~
 
 The core reset clears the pending set, every entry, the lanes' pointers and
-ready bits, the burst queue, the credits, the copy state and the plane
+ready bits, the burst queue, the credits, the send pipeline and the plane
 samples. Read data owed for bursts in flight is not awaited, because the fabric
-port resets with the core. The staging buffers and the window register are not
-cleared, since every row is written before its ready bit is set.
+port resets with the core. The staging buffers and the channel registers are
+not cleared, since every row is written before its ready bit is set and every
+channel register is loaded before it is selected.
 
 Checks
 ~~~~~~
@@ -787,10 +942,11 @@ Checks
 The RTL carries assertions for the hazards above: a busy bit on a victim or on
 an invalid slot, a state read result without a waiting entry of its slot, two
 live entries of one slot, read data without a burst in flight, a staging read
-in the cycle of a write of its buffer, a reload of the window register with
-rows of the window before still in it, two row selects in one cycle, credits
-above ``REISSUE_DEPTH + 1``, a lane queue over 21 rows, and a write over a
-ready row.
+in the cycle of a write of its buffer, two grants of one bank in a cycle, a
+crossbar grant while the channel registers hold a window for its beats, a
+crossbar read at or past its job's end, two write sources for one queue in a
+cycle, credits above ``REISSUE_DEPTH + 1``, a lane queue over 42 rows, and a
+write over a ready row.
 
 Register ring and crossings
 ---------------------------
@@ -878,8 +1034,8 @@ Memories
      - 1RW
      - 33.25 x 46.8
      - 3,112.2
-     - fill staging buffers: host rows (buffer 0) and on-chip rows (buffer 1)
-       of three lanes, 21 rows each
+     - fill staging buffers: host rows of three lanes, 42 rows a lane, with
+       consecutive rows in alternate buffers
    * - total
      - 14
      -
@@ -944,18 +1100,65 @@ and 54% utilization over the core less the keep-out::
 The die is 250 x 178 um (44,500 um2). The 35 x 35 um keep-out at the
 south-east corner gets a placement blockage and routing blockages on M1 to M7.
 
-The failover sequencer with 16 jobs in flight was estimated at about 8,500
-cells (3,300 flops and 4,800 cells of compares and selects). The synthesis of
-it (run record *Failover sequencer with sixteen jobs in flight*) gives 96,418
-cells, 28,448 registers and 30,560 um2 of cells and macros, against 78,180
-cells, 24,223 registers and 27,725 um2 for the frozen RTL. That is 18,200
-cells more, of which 4,200 are registers, so the estimate was low by a factor
-of two: most of the logic is the selects that bring an entry's fields to the
-two read paths, the lane heads, the copy selector, the host reader and the
-state-read results. There are no row queues in flops. At 54% the block
-needs ``30,560 / 0.54 + 35 x 35 = 57,818`` um2, or about 285 x 203 um at 1.4
-to 1, which is within the locked outline goal of 66,300 um2 and larger than
-the die of the freeze.
+The netlist of record of release 1.0 has 104,980 cells and 16,165 um2 of
+standard cells on the die of 294.192 x 211.680 um. The crossbar structure
+changes it as follows (estimate, at about 0.29 um2 a flop, half of them with a
+polarity inverter, and 0.10 um2 for other cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops
+     - Other cells
+   * - on-chip read path from buffer 1 and the window register, with its
+       output register
+     - -350
+     - -700
+   * - copy selector, copy control, held post and empty turns
+     - -100
+     - -1,500
+   * - on-chip row queues of the lanes (ready bits and pointers)
+     - -100
+     - -300
+   * - job entry fields of the copies (11 bits an entry)
+     - -176
+     - -300
+   * - plane select registers and their 8:1 selects, 4 x 128 bits
+     - +512
+     - +2,050
+   * - crossbar pipeline (PSN, entry and bank of c1 to c4), bank grants and
+       per-bank read addresses
+     - +400
+     - +800
+   * - midway register of the host path, which makes both paths five stages
+     - +330
+     - +50
+   * - one more reissue queue entry a plane (depth 4 to 5)
+     - +640
+     - +360
+   * - plane masks in the summary and the table, with their set and clear
+     - +1,280
+     - +1,300
+   * - job entry fields of the cut (rest end, read pointer, rest flag)
+     - +464
+     - +1,400
+   * - net
+     - +2,900
+     - +3,160
+
+With the inverters that is about 7,500 cells and 1,300 um2 more, some 112,500
+cells and 17,470 um2 of standard cells. With about 270 um2 of tap cells, the
+macros and 54% utilization over the core less the keep-out::
+
+   (17,470 + 270 + 15,378) / 0.54 + 35 x 35 = 62,550 um2 of core
+   height = sqrt(62,550 / 1.4) = 211.4 um, width = 295.9 um
+   die with 2.16 um margins: 300.2 x 215.7 um = 64,750 um2
+
+That is within the locked outline goal of 66,300 um2, which leaves about
+850 um2 of cells (about 5%) for the estimate to be wrong before the die at 54%
+would pass it. The die is derived again from the first synthesis of the
+crossbar RTL.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -965,22 +1168,60 @@ Macros are placed along the data flow:
 - The eight banks form one row along the south edge, from about x = 47 um to
   x = 213 um, just west of the keep-out. The row is four pairs of
   2 x 16.72 um with an 8 um channel each, 165.8 um in all. Each pair is
-  mirrored so that its pins face its channel, which holds the bank input flops
-  and that pair's quarter of the window read register. Pairs abut back to
-  back. The read bus runs west just above the row.
+  mirrored so that its pins face its channel, which holds the bank input flops,
+  the pair's two channel registers and its spill capture register. Pairs abut
+  back to back. The read bus runs west just above the row.
 - The two staging buffers are stacked at the north-west, 4 um from the west
   edge, pins facing east. Their 93.6 um of height leaves no room above the
-  84 um bank row, so the row starts east of them. The two 256-bit failover
-  row paths run east to the reissue queues with one register stage midway.
+  84 um bank row, so the row starts east of them. The host path runs east from
+  their output register to the reissue queues through the midway register.
 - The AXI engine fills the west strip below the staging buffers.
 - The tag arrays sit at the north centre under the post pins, and the
   slot-state arrays in the centre between the post path and the
   acknowledgment logic.
-- The reissue queues and acknowledgment port registers sit at the east edge
-  above the keep-out.
+- The plane select registers sit at the east end of the bank row, between the
+  row and the keep-out. The reissue queues and acknowledgment port registers
+  sit at the east edge above the keep-out.
 
-Routing over the bank channels is the main physical risk, so routing is judged
-at global route before any detailed route.
+Crossbar wiring
+~~~~~~~~~~~~~~~
+
+The crossbar's registers lie along the data flow from the bank channels to the
+queues. Distances are Manhattan, on the outline of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Distance
+   * - c2
+     - bank macro pins
+     - channel register, in the same channel
+     - under 10 um
+   * - c3
+     - channel registers of the pairs, at x = 68, 109, 151 and 192 um
+     - plane select registers at the east end of the row
+     - about 45 um (nearest pair) to 170 um (farthest)
+   * - c4
+     - plane select registers
+     - reissue queues at the east edge above the keep-out
+     - about 50 um
+   * - c3, c4
+     - staging buffer output register at x = 40 um
+     - midway register, then the queues
+     - about 160 um each
+
+Each bank's 128 bits run east to the plane selects and west to the beat select.
+At every cut across the row 1,024 of these wires pass (the east-going bits of
+the pairs to its west and the west-going bits of those to its east). Over the
+macros M1 to M4 are blocked, and M6, the one free horizontal layer, has about
+1,300 tracks over the 84 um of row height, so the bundles also need part of the
+cell area north of the row. This is the main physical risk and is judged at
+global route before any detailed route. Should it congest, each plane's select
+can be split into one stage in every channel that passes the word on east, which
+cuts the east-going wires to 512.
 
 Pins
 ~~~~
@@ -1135,6 +1376,22 @@ The forwarded paths start at flops and have about 120 ps more. The macro lead
 gives the array path about 85 ps more at SS, which we keep as margin. The tag
 compare at stage 3 is the only other path with more than one level of logic
 after a macro output, and it has the same budget.
+
+Crossbar stages
+~~~~~~~~~~~~~~~
+
+A channel register captures the macro output through one 2:1 select with the
+buffered word, the same budget as every other macro output. The two stages
+after it start at flops (estimate)::
+
+   1,250 - 120 (clock to output) - 35 (uncertainty) - 25 (flop setup)
+         = 1,070 ps, or 1,019 ps under 5% OCV
+
+At c3 that time holds up to 170 um of wire and the 8:1 select into the plane
+select register. At c4 it holds 50 um of wire, the queue's entry select and the
+write enable, which comes from the discard check. The check compares the PSN
+carried with the read against the entry's base and end, both from flops, so it
+runs beside the wire and not after it.
 
 Input hold
 ~~~~~~~~~~
@@ -1342,6 +1599,10 @@ which sign-off reads as ``bench_ops_per_kcycle`` and
      - at least 1,900
      - transfers on the reissue ports per 1,000 cycles, from the first reissue
        of the drop to the last
+   * - ``failover_posts_per_kcycle``
+     - ``test=failover``
+     - none
+     - posts accepted per 1,000 cycles over the same span
 
 In the workload run the post port and all four acknowledgment ports are valid
 in every cycle. The run uses 256 connections opened with the start bit, four in
@@ -1350,60 +1611,120 @@ posts outpace them so that windows stay full and posts spill. The arbiter can
 take one operation a cycle, so 990 allows 1% for holds and window-read gaps.
 
 In the failover run one plane drops with the other three up and every reissue
-ready high. At least 32 connections on the dropped plane are resident with
-windows of 10 and 16 descriptors, eight of them on chip and the rest spilled.
-The post port offers one post a cycle to full windows on the surviving planes
-throughout, and the acknowledgment ports are idle. The peak is two descriptors
-a cycle, and 1,900 allows 5% for the first and last jobs and for the cycles in
-which a path has no ready row.
+ready high. 96 connections on the dropped plane are resident with windows of
+10 and 16 descriptors, eight of them on chip and the rest spilled, so 8 of the
+13 descriptors of a mean window come over the crossbar and 5 from the host. The
+post port offers one post a cycle to full windows on the surviving planes
+throughout, and the acknowledgment ports are idle. For both figures the memory
+model takes every address and data beat at once, returns read data 32 cycles
+after the read address at one beat a cycle, and answers a write 8 cycles after
+its last beat.
 
-The goal is not met. The run (test=failover, commit 0a076bd) gives 1,531 at
-``REISSUE_DEPTH`` 4 in the four-state simulator (1,248 descriptors in 624 rows
-over 815 cycles) and 1,520 in the sign-off bench build (Verilator, 821
-cycles). The limits are:
+Failover figure
+~~~~~~~~~~~~~~~
 
-- Buffer 1 ports. Every on-chip row is written into buffer 1 by its copy and
-  read from it again, since the copies now run ahead of the lanes. In the run
-  buffer 1 takes 380 copy writes and 380 reads, and only 4 of the 384 on-chip
-  rows go straight from the register, so the on-chip path has no spare cycle
-  while buffer 0 (240 writes and 240 reads) has about 330. With two-port
-  staging buffers a model of the same RTL gives 1,974, which shows that the
-  ports are the main limit.
-- The window register. Every job's on-chip rows pass it, and each window costs
-  a state read or an empty turn for its gap, a 3-cycle load and 4 rows. The
-  register is in use in 828 of 871 cycles, but no lane waits at its on-chip
-  part for a copy.
-- Credits. A descriptor holds its credit from the read decision to its transfer
-  on the port, 5 cycles for the first of a row and 6 for the second, so a plane
-  with 5 credits takes at most about 0.9 descriptors a cycle. The same run at
-  depth 6 gives 1,565, so the credits are no longer the main limit.
+Each of the three lanes keeps one surviving plane, since a head job skips the
+planes of the other lanes' head jobs. A plane then sends a job's host part and
+its on-chip part at up to one descriptor a cycle, and the run is bound by the
+three reissue ports and by how fully each is kept busy. At ``REISSUE_DEPTH`` 5
+and ``L`` = 32 the limits are (estimates, descriptors per 1,000 cycles):
 
-Spreading each lane's rows over both buffers eases the first limit (1,648 in
-the four-state simulator), but that change fails one run of the testbench and
-is not taken (run record *Failover sequencer with sixteen jobs in flight*).
+.. list-table::
+   :header-rows: 1
 
-The run also prints ``failover_posts_per_kcycle``, the posts accepted per
-1,000 cycles over the same span, which has no goal and shows that the posts
-are not halved (DR9). The post port loses the arbiter turns that the
-sequencer takes: one state read per job and one empty turn per window that
-finds no state read for its gap. At 1,531 that is 96 state reads and 55 empty
-turns in about 815 cycles, about 185 turns per 1,000 cycles, so we expect
-about 815. The run gives 820 in the sign-off bench build and 818 in the
-four-state simulator. A post to a busy slot at count 8 is held for about 12
-cycles, but the run posts only to connections on the surviving planes, so none
-is held.
+   * - Limit
+     - Ceiling
+     - Derivation
+   * - reissue ports
+     - 3,000
+     - three planes, one transfer a cycle each
+   * - credits
+     - 2,900
+     - 6 credits a plane over loops of 6 cycles (crossbar) and 6.5 (host rows,
+       mean), so a job of 5 + 8 takes ``5 x 6.5 / 6 + 8 = 13.4`` port cycles
+   * - credits and crossbar retries
+     - 2,680
+     - about 0.14 lost grants per crossbar read, each costing a port cycle:
+       0.105 to the spill reads of 0.84 posts a cycle over eight banks, about
+       0.03 to another plane on the same bank, and little to full write
+       buffers, so a job takes ``5.4 + 8 x 1.14 = 14.5`` port cycles
+   * - job entries
+     - 3,100
+     - ``16 x 13 / (L + 35)``
+   * - read bursts in flight
+     - 4,700
+     - 16 bursts of ``L + 8`` cycles each, 1.1 bursts a job
+   * - host path
+     - 5,200
+     - one host row a cycle, and 5 of 13 descriptors travel in host rows; each
+       staging buffer takes half the beats and half the reads
+   * - arbiter turns
+     - 6,500
+     - one state read a job, and the sequencer wins every other turn against
+       the post port
 
-For both figures the memory model takes every address and data beat at once,
-returns read data 32 cycles after the read address at one beat a cycle, and
-answers a write 8 cycles after its last beat.
+Two planes meet on one bank only until one of them has lost once, because both
+then step through the banks one a cycle, so such retries are rare. The lanes
+run at about 2,680 in steady state. The span from the first to the last reissue
+also holds the first jobs of the second and third lanes, which start a few
+cycles after the first, and the last jobs, which end up to one job (about 15
+cycles) apart, and the lanes wait for host rows now and then, since 16 entries
+leave only a few jobs queued a lane at ``L`` = 32. We therefore expect
+``failover_desc_per_kcycle`` of about 2,500, against the goal of 1,900. The
+figures of the cycle model and of the RTL runs will be added here.
+
+The post port loses only the arbiter turns that the sequencer takes, one state
+read per job, since nothing else of failover holds a post. Of the 96 state
+reads about 16 come before the first reissue, while the entries fill. The other
+80 fall in a span of about ``1,248 / 2.5 = 500`` cycles, 160 turns per 1,000
+cycles, so we expect ``failover_posts_per_kcycle`` of about 840. Its measured
+value will be added here.
+
+Post port holds
+~~~~~~~~~~~~~~~
+
+No post waits for a failover job, so the post port's hold is bounded by the
+bank, the spill queue and the miss handler alone. None of them waits for the
+sequencer, the crossbar or a reissue port, and the bound therefore holds with
+no plane up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Longest hold
+     - Reason
+   * - write buffer full (stages 1 to 5 hold)
+     - 3 cycles
+     - a full buffer drains in the first cycle in which its bank has neither
+       the post at stage 6 spilling into it (one cycle, since stage 6 empties
+       during the hold) nor a window read (one cycle, and never next to a
+       spill); crossbar reads come after it
+   * - spill queue below 3 free entries (held at stage 5)
+     - until the write channels take one more spill
+     - at most one spill enters a cycle, and the queue drains one a cycle when
+       the fabric takes every beat, so the hold arises only from the fabric's
+       write ready, window spills and record writes
+   * - miss
+     - one eviction and one record fetch
+     - the window read has first turn at the banks and the crossbar waits for
+       its beats; the fetch queues behind at most 16 read bursts of failover
+       jobs (128 beats) on the one read ID
+
+Two waits of a miss are not bounded by the post path: a miss waits while the
+evicted-window table is full and every candidate in its set is open, until an
+acknowledgment closes a window, and a miss into a set whose four ways are all
+busy waits until one of their jobs ends. With no plane up, jobs do not end, so
+the second wait lasts until a plane rises. The port that missed stays held
+during either wait, and other ports go on. The longest hold measured in the
+post-overwrite section will be added here.
 
 Read latency
 ~~~~~~~~~~~~
 
-The rate reached at the model's 32 cycles holds up to a latency set by three
-resources. With the failover run's windows (13 descriptors, 2.5 host rows and
-4 on-chip rows a job, 1.1 bursts a job) and the rate the paths would give at
-two descriptors a cycle:
+The goal of 1,900 holds up to a read latency set by the smaller of two bounds,
+the staging rows and the job entries. With the failover run's windows (13
+descriptors, 2.5 host rows and 1.1 bursts a job), at 1.9 descriptors a cycle:
 
 .. list-table::
    :header-rows: 1
@@ -1411,68 +1732,79 @@ two descriptors a cycle:
    * - Resource
      - Need
      - Latency ``L`` at which it runs out
-   * - host rows, 21 a lane in buffer 0
-     - a lane sends 2.5 host rows every 19.5 cycles (three lanes, a job every
-       6.5 cycles), and a host row is reserved about ``L + 12`` cycles before it
-       is read, so ``(L + 12) x 2.5 / 19.5`` rows a lane
-     - about 150 cycles
-   * - on-chip rows, 21 a lane in buffer 1
-     - 4 on-chip rows a job, reserved at placement and read about ``L + 20``
-       cycles later, so ``(L + 20) x 4 / 19.5`` rows a lane
-     - about 80 cycles
+   * - host rows, 42 a lane over both buffers
+     - a lane sends 2.5 host rows every 20.5 cycles (three lanes, a job every
+       6.8 cycles), and a host row is reserved about ``L + 12`` cycles before
+       it is read, so ``(L + 12) x 2.5 / 20.5`` rows a lane
+     - about 330 cycles
    * - job entries, 16
-     - a job every 6.5 cycles, living ``L + 36`` cycles
-     - about 68 cycles
+     - a job every 6.8 cycles, living ``L + 35`` cycles
+     - about 74 cycles
    * - read bursts in flight, 16
-     - 0.17 bursts a cycle, each in flight ``L + 8`` cycles
-     - about 86 cycles
+     - 0.16 bursts a cycle, each in flight ``L + 8`` cycles
+     - about 90 cycles
 
-The 128 staging rows alone would carry the rate up to a latency of about 80
-cycles, where the on-chip queues run out. The 16 entries are the first limit,
-so the rate holds up to a read latency of about 68 cycles. Beyond it the rate
-falls as ``16 x 13 / (L + 36)`` descriptors a cycle.
+The job entries are the first limit, so the rate of 1,900 holds up to a read
+latency of about 74 cycles, and beyond it falls as ``16 x 13 / (L + 35)``
+descriptors a cycle. The staging rows come first only for long windows wholly
+on the host: at 0.95 host rows a cycle over three lanes they run out at about
+``42 / 0.32 - 12 = 120`` cycles. The failover run is repeated at a read latency
+of 74 cycles (section ``failover_latency``), and its figure will be added here.
 
 Reissue queue depth
 -------------------
 
-``REISSUE_DEPTH`` (2 to 6, planned 4) is the main area lever. One entry costs
+``REISSUE_DEPTH`` (2 to 6, planned 5) is the main area lever. One entry costs
 four planes of 160 bits, 640 flops with their read select, or about 1,000 cells
 (estimate).
 
-The failover figure depends on the depth through the credits. A row needs two
-credits at once, and a descriptor holds its credit for 5 or 6 cycles, so a
-plane takes at most ``(REISSUE_DEPTH + 1) / 5.5`` descriptors a cycle. The
-sweep builds the design of commit 0a076bd at each depth and runs
-``test=failover`` alone in the four-state simulator (the other runs were made
-at depth 4 only):
+The depth is set by the credit loop. A crossbar descriptor whose plane's queue
+is empty takes its credit at the decision in c0, is written into the queue at
+c4, which loads the port register directly, and transfers at the end of c5 when
+ready is high. Its credit is usable again in the decision of c6, so the loop is
+6 cycles. A plane's crossbar channel takes one read a cycle, so six credits keep
+its port busy while a job sends its on-chip part:
+
+::
+
+   REISSUE_DEPTH + 1 = 6, REISSUE_DEPTH = 5
+
+The second descriptor of a host row leaves the queue a cycle after the first,
+so a host row holds its credits for 6 and 7 cycles, and the two credits it needs
+at once are free at depth 5 after at most one cycle.
+
+At depth 4 a plane carries at most ``5 / 6 = 0.83`` descriptors a cycle over
+an on-chip part. Two descriptors a cycle put 0.67 on a plane on average, and
+about 0.74 on the busiest, since windows of 10 and 16 do not fall evenly on the
+three planes. That leaves about 12% for crossbar retries and the lanes' turns.
+At depth 6 a spare credit absorbs a retry after a host part has filled the
+queue. With the estimates of the failover figure, at ``L`` = 32:
 
 .. list-table::
    :header-rows: 1
 
    * - ``REISSUE_DEPTH``
      - Credits a plane
-     - ``failover_desc_per_kcycle``
-     - ``failover_posts_per_kcycle``
-   * - 2
-     - 3
-     - 1,028
-     - 775
+     - On-chip ceiling a plane
+     - ``failover_desc_per_kcycle`` (estimate)
    * - 4
      - 5
-     - 1,531
-     - 818
+     - 0.83
+     - about 2,200
+   * - 5
+     - 6
+     - 1.0
+     - about 2,500
    * - 6
      - 7
-     - 1,565
-     - 818
+     - 1.0
+     - about 2,650
 
-No depth meets the failover goal. At depth 2 a plane holds one row at a time,
-so the figure falls by a third, and depth 2 is not an option for the failover
-goal. Depth 6 gains little, because the ports of staging buffer 1 limit the
-rate before the credits do. The first synthesis runs at 4. When its cell count exceeds 55,000 (10%
-over plan), the depth goes to 2, provided that the depth sweep meets both goals
-there. It goes to 6 only when the sweep misses a goal at 4. The sweep is a
-script outside the testbench, since the testbench may not override parameters.
+Depth 5 is planned. Depth 4 saves about 1,000 cells, and is taken only when the
+sweep shows it at the goal with 5% to spare both at the model's latency and at
+the latency bound. The sweep builds the design at 4, 5 and 6 and runs
+``test=failover`` alone. It is a script outside the testbench, since the
+testbench may not override parameters. Its measured figures will be added here.
 
 Verification
 ------------
@@ -1491,7 +1823,7 @@ runs are:
      - sustained traffic, the operations figure and the activity for power
    * - ``test=failover``
      - one plane drop with spilled windows, the failover figure, then the
-       same drop at a read latency of 64 cycles (section
+       same drop at the latency bound of 74 cycles (section
        ``failover_latency``)
    * - ``test=miss_evict``
      - misses, victims with operations in flight, refetch into a reused
@@ -1513,8 +1845,9 @@ runs are:
        after, then a core reset in mid-failover (section ``failover_reset``)
    * - ``test=ring_reset``
      - ring reset alone in mid-traffic and during a register write, access in
-       the first cycle after, then posts held for a job's window copy with the
-       longest hold measured (section ``post_hold``)
+       the first cycle after, then posts to slots whose jobs have reserved
+       their rows, with the longest post hold measured (section
+       ``post_hold``)
    * - ``test=spill_order``
      - overflow and eviction spills from odd and even slots, ring compared byte
        for byte, then reads that meet unanswered writes under slow write
@@ -1539,6 +1872,31 @@ Their rules, counterexamples and the tests that cover them are kept in
 doc/protocol_models.rst, which also lists the rules on which the models and
 this specification still differ.
 
+Three sections cover the rules of the crossbar structure. Which run carries
+each is given in *Test plan*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Contents
+   * - ``post_overwrite``
+     - posts at count 8 to slots whose jobs are before and after their row
+       reservation, with the spilled PSN just ahead of, at and behind the
+       crossbar read pointer, rest jobs cut again, and the same with no plane
+       up; reports the longest post hold
+   * - ``plane_move``
+     - a connection with unacknowledged descriptors on one plane that posts
+       on another, then a drop of the first plane, also with the connection
+       evicted and fetched back in between
+   * - ``ready_low``
+     - the failover run with one surviving plane's reissue ready held low for
+       1,000 cycles, checking that the other planes keep their rate
+
+The depth sweep at 4, 5 and 6 and the failover figure at the latency bound
+cover the credit loop. The message model is extended with the plane mask and
+the rest job before their RTL is written.
+
 Scan shift through every chain and a four-state simulation in which no control
 output is unknown after reset are scripts of their own.
 
@@ -1552,8 +1910,15 @@ jobs in flight, with the bounded post hold of 6193f5e) and the testbench of
 the same commit. Later
 RTL changes need a reason from a sign-off report, a review or a failing test,
 and their commit names it. The sequencer reaches 1,520 in the sign-off bench
-build and 1,531 in the four-state simulator (see throughput), and the goal
-stays a miss.
+build and 1,531 in the four-state simulator, and the goal stays a miss in
+release 1.0.
+
+The failover path of this specification is the crossbar structure that
+replaces the window copies of release 1.0. On-chip descriptors leave from the
+banks over the read crossbar, and the staging buffers hold host rows alone.
+The figures below are those of release 1.0. The throughput, size and depth
+figures of the crossbar structure are the estimates derived above until its
+RTL runs.
 
 At this freeze the outline of record is 294.192 x 211.680 um (62,275 um2),
 derived at 54% from the netlist of record (104,980 cells, 16,165 um2 of
