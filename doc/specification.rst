@@ -1670,8 +1670,39 @@ also holds the first jobs of the second and third lanes, which start a few
 cycles after the first, and the last jobs, which end up to one job (about 15
 cycles) apart, and the lanes wait for host rows now and then, since 16 entries
 leave only a few jobs queued a lane at ``L`` = 32. We therefore expect
-``failover_desc_per_kcycle`` of about 2,500, against the goal of 1,900. The
-figures of the cycle model and of the RTL runs will be added here.
+``failover_desc_per_kcycle`` of about 2,500, against the goal of 1,900.
+
+Before the RTL we checked this with a cycle model of the structure
+(``make failover-estimate``). It runs the failover run's load through the job
+entries, the state reads, three lanes of 42 host rows over the two buffers,
+the host read bursts, the host path, the crossbar of each plane with its bank
+priorities, the credits and the late plane choice. It leaves out misses,
+evictions, acknowledgments, discards and rest jobs, which the run does not
+reach, and its spill queue frees an entry 14 cycles after allocation, a delay
+set so that the post rate outside failover matches the RTL's. Over eight
+random window bases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REISSUE_DEPTH``
+     - ``L`` = 32 (mean, worst seed)
+     - Latency at which the figure falls below 1,900
+   * - 4
+     - 2,046, 1,971
+     - 68 cycles
+   * - 5
+     - 2,354, 2,302
+     - 74 cycles
+   * - 6
+     - 2,492, 2,404
+     - 76 cycles
+
+In the model 14% of the crossbar requests lose their bank, mostly to the
+spill reads, and each buffer takes about half of the 240 host row writes and
+reads. With every host row in one single-port buffer the figure falls to 1,996
+at depth 5, which shows that the model sees a port limit. The figures of the
+RTL runs are in Status.
 
 The post port loses only the arbiter turns that the sequencer takes, one state
 read per job, since nothing else of failover holds a post. Of the 96 state
