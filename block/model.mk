@@ -11,6 +11,7 @@ MODEL_RUN_THREADS ?= $(MODEL_THREADS)
 MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_RUN_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh $(MODEL_SOURCE)/check_model.sh
 MESSAGES := $(MODEL_SOURCE)/rdc_messages.m
 PIPELINE := $(MODEL_SOURCE)/rdc_pipeline.m
+CROSSBAR := $(MODEL_SOURCE)/rdc_crossbar.m
 
 # message model sizes
 ONE_DROP := OFFERS=4,DROPS=1
@@ -22,6 +23,12 @@ ONE_RISING := OFFERS=3,DROPS=2,RISING=1
 PIPE_PORTS := JOB_STARTS=0
 PIPE_JOBS := OPERATIONS=3,JOB_STARTS=2
 
+# crossbar model sizes
+XBAR_ONE_DROP := DROPS=1
+XBAR_TWO_DROPS := DROPS=2
+XBAR_EVICT := DROPS=1,EVICTS=1
+XBAR_THREE_PLANES := PLANES=3,DROPS=2,OFFERS=3
+
 # name, expected verdict, model, constants
 MODEL_RUNS := \
   messages_one_drop:pass:$(MESSAGES):$(ONE_DROP) \
@@ -29,7 +36,11 @@ MODEL_RUNS := \
   messages_no_drop:pass:$(MESSAGES):$(NO_DROP) \
   messages_one_rising:pass:$(MESSAGES):$(ONE_RISING) \
   pipeline:pass:$(PIPELINE):$(PIPE_PORTS) \
-  pipeline_jobs:pass:$(PIPELINE):$(PIPE_JOBS)
+  pipeline_jobs:pass:$(PIPELINE):$(PIPE_JOBS) \
+  crossbar_one_drop:pass:$(CROSSBAR):$(XBAR_ONE_DROP) \
+  crossbar_two_drops:pass:$(CROSSBAR):$(XBAR_TWO_DROPS),COVERS=true \
+  crossbar_evict:pass:$(CROSSBAR):$(XBAR_EVICT),COVERS=true \
+  crossbar_three_planes:pass:$(CROSSBAR):$(XBAR_THREE_PLANES)
 
 # Every rule switch is turned off once, and the checker must then fail. With a
 # single drop no plane is ever down for good, so the covers must fail too.
@@ -63,7 +74,20 @@ MODEL_FAULTS := \
   fault_bank_hold:fail:$(PIPELINE):$(PIPE_PORTS),FIX_BANK_HOLD=false \
   fault_port_order:fail:$(PIPELINE):$(PIPE_PORTS),FIX_PORT_ORDER=false \
   fault_setup_snoop:fail:$(PIPELINE):$(PIPE_JOBS),FIX_SETUP_SNOOP=false \
-  fault_victim_busy:fail:$(PIPELINE):$(PIPE_JOBS),FIX_VICTIM_BUSY=false
+  fault_victim_busy:fail:$(PIPELINE):$(PIPE_JOBS),FIX_VICTIM_BUSY=false \
+  fault_split_move:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_SPLIT_MOVE=false \
+  fault_cut:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_CUT=false \
+  fault_cut_pointer:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_CUT_POINTER=false \
+  fault_grant_data:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_GRANT_DATA=false \
+  fault_rest:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_REST=false \
+  fault_rest_end:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_REST_END=false \
+  fault_rest_read_order:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_READ_ORDER=false \
+  fault_mask:fail:$(CROSSBAR):$(XBAR_ONE_DROP),FIX_MASK=false \
+  fault_mask_job:fail:$(CROSSBAR):$(XBAR_TWO_DROPS),FIX_MASK_JOB=false \
+  fault_mask_evict:fail:$(CROSSBAR):$(XBAR_EVICT),FIX_MASK_EVICT=false \
+  fault_mask_busy:fail:$(CROSSBAR):$(XBAR_TWO_DROPS),FIX_MASK_BUSY=false \
+  fault_rest_posts:fail:$(CROSSBAR):$(XBAR_TWO_DROPS),FIX_MASK_BUSY=false,POST_PLANES_KEPT=true \
+  fault_crossbar_covers:fail:$(CROSSBAR):$(XBAR_ONE_DROP),OFFERS=1,COVERS=true
 
 model_name = $(word 1,$(subst :, ,$(1)))
 model_field = $(word $(2),$(subst :, ,$(1)))

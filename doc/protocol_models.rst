@@ -2,13 +2,15 @@ Protocol models
 ===============
 
 The failover replay, the miss and eviction path and the ordering of spills and
-fills are the protocol of the descriptor cache. We checked them with two Murphi
+fills are the protocol of the descriptor cache. We checked them with three Murphi
 models before the RTL of those units was written. The message model
 (``model/murphi/rdc_messages.m``) follows windows, misses, host memory and
 failover jobs one message at a time. The pipeline model
 (``model/murphi/rdc_pipeline.m``) follows the shared operation pipeline one
 clock cycle at a time, with its tables, forwarding paths and the miss handler.
-Both are checked with rumur (Debian package ``rumur``), whose C output is
+The crossbar model (``model/murphi/rdc_crossbar.m``) follows the on-chip part
+of failover jobs over the bank read crossbar, the posts that overwrite it and
+the plane mask. All three are checked with rumur (Debian package ``rumur``), whose C output is
 compiled with ``cc -O2 -mcx16 -pthread``. The models follow the failover
 sequencer with several jobs in flight, as the Failover section of the
 specification describes it.
@@ -326,6 +328,169 @@ and its ordering (in the message model), the on-chip count and overflow
 spills, descriptor contents in the banks (only the buffer fill), and
 acknowledgments other than the newest PSN of a connection.
 
+Crossbar model
+--------------
+
+The third model (``model/murphi/rdc_crossbar.m``) checks the failover rules
+that send the on-chip part of a job from the banks over the read crossbar. It
+follows one connection in one slot, with PSNs modulo 16, a host ring of four
+descriptors, an on-chip window of two, two planes (three in one size), two
+outstanding AXI writes, two job entries and one lane. Two on-chip entries are
+the fewest with which a post can cut a job inside its on-chip part and a rest
+job can have both a host part and an on-chip part. The run starts with a window
+of three descriptors posted on plane 0 (PSNs 14, 15 and 0, with 14 in the ring
+and 15 and 0 on chip), and the sender then offers posts on any plane,
+acknowledgments, plane drops and rises, and an eviction of the connection,
+which stands for another connection's miss on the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - Slot
+     - valid, base, head, on-chip count, plane, plane mask, pending, bank rows
+   * - Evicted-window table and record
+     - one entry with plane, mask and failover mark; the record with base,
+       head, plane and mask
+   * - Job entries
+     - range (first, split, end), rows reserved, next host read and next send,
+       one crossbar read in flight with its word, dead and follow bits, the
+       plane of the last post since the state read, the rest bit with the cut
+       PSN and the old end, and the end of the chain
+   * - AXI
+     - ring writes in issue order, each completing at any later step
+   * - Ghost
+     - base, head, the plane that last carried each unacknowledged PSN, the
+       oldest PSN that owes a replay, and the next and end PSN of the live job
+
+The model follows the rules as follows:
+
+- The job's host part is read from the ring into staging rows and sent first.
+  The on-chip part follows in PSN order over the crossbar, one read in flight.
+  The read takes the word of the bank row when it is granted.
+- A post at count 2 spills PSN ``x = PSN - 2`` to the ring and writes its own
+  descriptor into the same bank row. Before the job has reserved its rows the
+  split moves past ``x``. After that, when ``x`` lies between the crossbar
+  pointer (counting a read granted in the same step) and the end, the end is cut
+  back to ``x`` and the entry keeps the old end. When the job is done the entry
+  chains a rest job from ``x`` to the old end, which reads the state again and
+  splits at ``head - count``. A follow bit takes precedence and chains a job
+  from the base to the head.
+- The post port waits only for room in the write table, never for a job.
+- The mask is set by a post (its plane) and by a job taking its plane, cleared
+  when an acknowledgment empties the window, and bit ``d`` is cleared after the
+  walk of a drop of ``d``. Eviction writes it into the record and the table
+  entry, and a refetch takes it from the table entry. A refetch whose mask names
+  a down plane makes the slot pending and clears those bits.
+- A drop of ``d`` marks an idle open slot whose mask has bit ``d`` and gives a
+  refetch to a table entry whose mask has bit ``d``. A job on ``d`` dies and
+  restarts from the base. Any other live job whose slot mask has bit ``d`` gets
+  the follow bit (rule 24).
+
+.. list-table:: Properties of the crossbar model
+   :header-rows: 1
+
+   * - Property
+     - Kind
+     - Meaning
+   * - ownership and data
+     - invariant
+     - every unacknowledged PSN is in its bank row when it lies in
+       ``[head - count, head)`` and in the ring (memory or a write in flight)
+       otherwise, and the slot or the record agrees with the ghost window
+   * - evicted windows
+     - invariant
+     - an evicted open window has its table entry
+   * - replay complete
+     - invariant
+     - with the slot resident and not busy, no PSN owes a replay
+   * - order and data
+     - assertion at each send
+     - a job sends in PSN order inside its current end, skips only
+       acknowledged PSNs, and sends the descriptor of that PSN, never a bank
+       word that a post has overwritten; at its end no unacknowledged PSN of its
+       range is left
+   * - chain ends
+     - assertion at each cut and rest job
+     - each cut of a chain lies after the cut before it and before the chain's
+       first end, and a rest job never runs past that end, so a chain has at
+       most as many jobs as its first range has PSNs
+   * - deadlock
+     - liveness
+     - a state with the slot resident and not busy can always be reached
+
+``crossbar_two_drops`` and ``crossbar_evict`` carry cover properties: a job cut
+by a post, a rest job in flight, a rest job cut again, rest jobs with a host
+part and with an on-chip part, a followed job that was cut, a crossbar read in
+flight while a post spills, an acknowledgment during a fill, descriptors on two
+planes, no plane up (two drops), and an evicted window on two planes (with an
+eviction). ``fault_crossbar_covers`` (one offer) must fail on them.
+
+.. list-table:: Crossbar model sizes
+   :header-rows: 1
+
+   * - Run
+     - Offers
+     - Drops
+     - Evictions
+     - Planes
+     - States
+     - Time (3 threads)
+   * - ``crossbar_one_drop``
+     - 4
+     - 1
+     - 0
+     - 2
+     - 205,259
+     - 6 s
+   * - ``crossbar_two_drops``
+     - 4
+     - 2
+     - 0
+     - 2
+     - 3,312,955
+     - 119 s
+   * - ``crossbar_evict``
+     - 4
+     - 1
+     - 1
+     - 2
+     - 472,427
+     - 15 s
+   * - ``crossbar_three_planes``
+     - 3
+     - 2
+     - 0
+     - 3
+     - 2,188,234
+     - 70 s
+
+Four offers with two drops and an eviction did not finish in five minutes on
+one thread, so the eviction size has one drop. The FR2 case with an eviction
+needs only one drop (plane 0 drops after the move and the eviction).
+
+What the crossbar model leaves out:
+
+- a second connection and the set's other way; the eviction is a step of its
+  own, taken only when the slot is not busy, and the record write is immediate
+  (the message model checks the record's write and read order)
+- bank numbering, the write buffers, bank access priority, the channel
+  registers and the cycle count of the crossbar pipeline; a granted read is one
+  step from the grant to the send, and another step may fall between them
+- credits, reissue queues, the per-plane crossbar channel and the round-robin
+  between lanes; one lane, and a job at its head takes the lowest plane that
+  is up
+- start posts, core and ring resets, the geometry commit, misses held at the
+  ports and the post's down bit between transfer and application (all in the
+  message model)
+- on-chip windows larger than two and rings larger than four
+
+The message model still sends the on-chip part through a copy and holds an
+overflowing post for it, as release 1.0 did. Its eviction, AXI order and reset
+checks stand, and the crossbar model replaces its copy and hold for the fourth
+failover design.
+
 Running the models
 ------------------
 
@@ -425,6 +590,40 @@ Failover), and the RTL follows them. Rule 18 decides the open point of the post
 port, on which the interface note judged the plane only at the application;
 note, reference model and RTL follow it. Rule 9 replaces the earlier rule that a
 start post waits for the job to end, and rule 19 is in the RTL.
+
+The crossbar model decided the following rules for the fourth failover design,
+in which the on-chip part leaves from the banks. They replace rule 13 (the held
+post) and the on-chip copy of the message model.
+
+23. A job reads its on-chip part from the banks in PSN order once its host rows
+    have left. A post that spills PSN ``x`` of the job's on-chip part is never
+    held. Before the job reserves its rows the split moves past ``x``. After
+    that, when ``x`` is at or past the job's crossbar pointer and before its
+    end, the end is cut back to ``x``. The pointer counts a crossbar read
+    granted in the same cycle, because that read is past ``x`` already.
+24. A crossbar read takes the word that the bank row, or its write buffer, held
+    when the read was granted. A post's write that enters the write buffer
+    after the grant must not replace the word of that read, so the buffer
+    compare for a granted read is made against entries that were in the buffer
+    at the grant.
+25. A cut job is followed by a rest job from ``x`` to the old end, chained in
+    the same entry. It reads the state again, takes its host part
+    ``[x, min(old end, head - count))`` from the ring after the spill's write has
+    its response (rule 2), and its on-chip part from the banks. A rest job can
+    be cut again. Each cut of a chain lies after the one before and before the
+    chain's first end, and the end never grows, so the chain ends. A follow bit
+    takes precedence, and its job runs from the base to the head.
+26. The plane mask is set by an accepted post (its plane) and by a job taking
+    its plane, cleared by a state write that empties the window, and bit ``d``
+    is cleared by a drop of ``d`` after the walk. Eviction writes it into the
+    table entry and the record, and a refetch takes it back.
+27. The walk of a drop of ``d`` marks every idle open slot whose mask has bit
+    ``d``, and refetches every table entry whose mask has bit ``d``. A busy slot
+    whose live job is on ``d`` has that job die and restart from the base. Every
+    other busy slot whose mask has bit ``d`` sets the live job's follow bit.
+    The design note's narrower rule (follow only when the plane of the job's
+    last post since its state read is ``d``) fails in two ways, shown by
+    ``FIX_MASK_BUSY`` and by the run ``fault_rest_posts``.
 
 Two rules are not settled, and model and RTL differ on them:
 
@@ -631,6 +830,78 @@ Counterexamples are given in the model's own terms (A, B, C are connections).
      - newest value
      - test=failover_evicted, section ``victim_vs_job``
 
+   * - ``FIX_SPLIT_MOVE``
+     - A's window is PSNs 15 and 0, both on chip, after plane 0 drops. The job
+       reads its state, and post 1 spills PSN 15 before the job reserves its
+       rows. The split stays, and the crossbar reads PSN 15's bank row, which
+       holds PSN 1.
+     - order and data (stale bank word)
+     - test=failover_crossbar, section ``spill_before_rows``
+   * - ``FIX_CUT``
+     - As above, with the rows reserved before post 1. The end is not cut, and
+       the crossbar reads PSN 1's descriptor for PSN 15.
+     - order and data (stale bank word)
+     - test=failover_crossbar, section ``spill_cut``
+   * - ``FIX_CUT_POINTER``
+     - The crossbar read of PSN 15 is granted when post 1 spills PSN 15. The
+       cut ignores the granted read and cuts the end to 15, so the job sends
+       PSN 15 past its new end and the rest job sends it again.
+     - order (past the end)
+     - test=failover_crossbar, section ``spill_at_grant``
+   * - ``FIX_GRANT_DATA``
+     - The crossbar read of PSN 15 is granted, then post 1 writes its
+       descriptor into the same bank row before the read takes its word. PSN
+       15 goes out with PSN 1's descriptor.
+     - order and data (stale bank word)
+     - test=failover_crossbar, section ``spill_at_grant``
+   * - ``FIX_REST``
+     - The job's rows are reserved, post 1 on plane 1 cuts its end to PSN 15,
+       and no rest job follows. PSNs 15 and 0 are never replayed.
+     - replay complete
+     - test=failover_crossbar, section ``spill_cut``
+   * - ``FIX_REST_END``
+     - As above, with the rest job running to the head at its state read. It
+       covers post 1, past the end of the job it was cut from, and each post
+       can lengthen the chain.
+     - chain ends
+     - test=failover_crossbar, section ``rest_chain``
+   * - ``FIX_READ_ORDER`` (crossbar model)
+     - Post 1 spills PSN 15 to the ring, plane 0 drops and the job's host part
+       is PSN 15. Its host read passes the spill's write and returns the ring's
+       old word.
+     - order and data
+     - test=failover_crossbar, section ``rest_chain``
+   * - ``FIX_MASK``
+     - A's window (PSNs 14 to 0) is on plane 0, and post 1 names plane 1.
+       Plane 0 drops, the walk selects on the slot's plane (1), and PSNs 14 to
+       0 are never replayed (FR2).
+     - replay complete
+     - test=failover_acks, section ``plane_move_drop``
+   * - ``FIX_MASK_JOB``
+     - After an acknowledgment A's window is PSN 0. Plane 0 drops, the job
+       sends PSN 0 on plane 1 and does not set bit 1. Plane 1 drops, the mask is
+       empty, and PSN 0 is never replayed.
+     - replay complete
+     - test=failover_crossbar, section ``second_drop``
+   * - ``FIX_MASK_EVICT``
+     - Post 1 names plane 1, then A is evicted with its table entry naming only
+       plane 1. Plane 0 drops, the table walk skips the entry, and PSNs 14 to 0
+       are never replayed (FR2 with an eviction).
+     - replay complete
+     - test=failover_evicted, section ``plane_move_evict_drop``
+   * - ``FIX_MASK_BUSY``
+     - A job with an empty range runs for A. Post 1 names plane 0 and post 2
+       plane 1. Plane 0 drops, the job has no plane yet, and the plane of its
+       last post is 1, so no follow is set and PSN 1 is never replayed.
+     - replay complete
+     - test=failover_crossbar, section ``busy_two_planes``
+   * - ``fault_rest_posts`` (``FIX_MASK_BUSY`` off, every post plane kept)
+     - Post 1 on plane 1 cuts A's job to PSN 15. The rest job ends at the old
+       end (1), so post 1 is past it, and the rest job's own post planes are
+       empty. Plane 1 drops, no follow is set, and PSN 1 is never replayed.
+     - replay complete
+     - test=failover_crossbar, section ``rest_post_drop``
+
 Results
 -------
 
@@ -689,3 +960,33 @@ testbench runs and sections named above are written from this document, and
 none had been run against RTL when the models were checked. The RTL at the
 time of this run still judges a post's plane only at its application, chains
 from the end PSN and does not treat a plane move as owing a job.
+
+Crossbar model results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four crossbar sizes and the 13 crossbar fault runs were run with
+``make -f block/model.mk`` on their own stamps (the sizes on three threads, the
+fault runs three at a time on one thread each). Every size ended with "No
+error found", every cover of ``crossbar_two_drops`` and ``crossbar_evict`` was
+reached, and every fault run failed on the property in its row of the
+counterexample table, each within 13 s of checking (``fault_rest_posts``
+took longest, 727,452 states). The whole ``make model`` target, with the older
+sizes, was not run again after the crossbar model was added.
+
+The rows of the counterexample table that name ``test=failover_crossbar`` and
+the sections ``plane_move_drop`` and ``plane_move_evict_drop`` are cases that
+the testbench must add; none of them existed when the model was checked.
+
+Rules that no model checks:
+
+- the bank access priority and the write-buffer drain ahead of crossbar reads
+  (the crossbar model has no write buffers and no priority)
+- the cycle timing of the crossbar pipeline (c0 to c4), the channel registers
+  and their hold while the miss handler owns the window register
+- credits, ``REISSUE_DEPTH`` and the per-plane channel with its round-robin
+  between lanes
+- the late plane choice over planes held by another lane's head job, and the
+  placement of a job in the lane with the fewest host rows (FX4)
+- the alternation of host rows over the two staging buffers
+- the bound on the post port's hold, which the model shows only as the absence
+  of any job term in the post's guard
