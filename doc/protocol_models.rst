@@ -386,7 +386,7 @@ The model follows the rules as follows:
 - A drop of ``d`` marks an idle open slot whose mask has bit ``d`` and gives a
   refetch to a table entry whose mask has bit ``d``. A job on ``d`` dies and
   restarts from the base. Any other live job whose slot mask has bit ``d`` gets
-  the follow bit (rule 24).
+  the follow bit (rule 27).
 
 .. list-table:: Properties of the crossbar model
    :header-rows: 1
