@@ -579,6 +579,13 @@ module rdc_top #(
   assign wake = handler_wake | busy_clear | (summary_write & ~summary_open_value & (s6_op.kind == OP_ACK));
 
   // FAILOVER SEQUENCER
+  // A retry of the refetch before can still resolve at stage 4 after its fill, so a resolve
+  // counts only for the QPN that the sequencer is refetching now. Otherwise it would clear the
+  // refetch bit of the next table entry, whose job would then be lost.
+  logic refetch_resolved_own;
+
+  assign refetch_resolved_own = refetch_resolved & (s4_op.qpn == refetch_clear_qpn);
+
   logic [2:0]   queue_free [4];
   logic [1:0]   queue_write [4];
   logic [3:0]   queue_source;
@@ -630,7 +637,7 @@ module rdc_top #(
     .copy_hold_slot    (s5_slot),
     .fetch_job         (fetch_job),
     .fetch_job_slot    (fetch_job_slot),
-    .refetch_resolved  (refetch_resolved),
+    .refetch_resolved  (refetch_resolved_own),
     .refetch_done      (refetch_done),
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
