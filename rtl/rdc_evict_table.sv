@@ -14,11 +14,12 @@ module rdc_evict_table (
   input  logic [5:0]    write_index,
   input  logic          write_valid,
   input  logic [23:0]   write_qpn,
-  input  logic [1:0]    write_plane,
+  input  logic [3:0]    write_mask,
   input  logic          write_refetch,
 
   input  logic [5:0]    query_index,
   output logic          query_refetch,  // the entry waits for a refetch after a drop
+  output logic [3:0]    query_mask,
   output logic [5:0]    free_index,   // registered, valid while not full
   output logic          full,
 
@@ -35,7 +36,7 @@ module rdc_evict_table (
   logic [63:0] valid;
   logic [63:0] refetch;
   logic [23:0] qpn [64];
-  logic [1:0]  plane [64];
+  logic [3:0]  mask [64];         // planes with unacknowledged descriptors
   logic [63:0] match;
 
   // LOOKUP
@@ -59,24 +60,23 @@ module rdc_evict_table (
     rdc_clock_gate u_entry_gate (.clk(clk), .enable(write & (write_index == 6'(i))), .test_enable(scan_en), .gated_clk(entry_clk));
 
     logic [23:0] entry_qpn;
-    logic [1:0]  entry_plane;
 
     always_ff @(posedge entry_clk) begin
       entry_qpn <= write_qpn;
-      entry_plane <= write_plane;
     end
 
     assign qpn[i] = entry_qpn;
-    assign plane[i] = entry_plane;
   end
 
   // FLAGS
+  // A drop flags every entry whose mask holds its plane and then clears that bit, so each drop
+  // gives an entry at most one refetch.
   logic [63:0] dropped;
   logic [63:0] cleared;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      dropped[i] = drop[plane[i]];
+      dropped[i] = |(drop & mask[i]);
       cleared[i] = refetch_clear & (clear_index == 6'(i)) & (qpn[i] == clear_qpn);
     end
   end
@@ -88,19 +88,25 @@ module rdc_evict_table (
     if (rst) begin
       valid <= '0;
       refetch <= '0;
+      for (int i = 0; i < 64; i++) begin
+        mask[i] <= '0;
+      end
     end else begin
       for (int i = 0; i < 64; i++) begin
         if (write && write_index == 6'(i)) begin
           valid[i] <= write_valid;
-          refetch[i] <= write_valid & (write_refetch | drop[write_plane]);
+          refetch[i] <= write_valid & (write_refetch | (|(drop & write_mask)));
+          mask[i] <= write_mask & ~drop;
         end else begin
           refetch[i] <= valid[i] & ((refetch[i] & ~cleared[i]) | dropped[i]);
+          mask[i] <= mask[i] & ~drop;
         end
       end
     end
   end
 
   assign query_refetch = refetch[query_index];
+  assign query_mask = mask[query_index];
 
   // FREE ENTRY AND REFETCH PICK
   logic [5:0]  free_next;

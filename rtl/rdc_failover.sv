@@ -20,6 +20,7 @@ module rdc_failover
   input  logic [255:0]  summary_open,
   input  logic [255:0]  summary_busy,
   input  logic [511:0]  summary_plane,
+  input  logic [1023:0] summary_mask,      // planes with unacknowledged descriptors, bit 4*slot + plane
   input  logic          victim_pending,
   input  logic [7:0]    victim_pending_slot,
   output logic [255:0]  busy_set,
@@ -215,13 +216,14 @@ module rdc_failover
   endfunction
 
   // WALK AND JOB REQUESTS
-  // The walk marks every open window on a dropped plane in one cycle, from the summary flops.
+  // The walk marks every open window with unacknowledged descriptors on a dropped plane in one
+  // cycle, from the summary flops. The summary clears the plane's mask bits at the same edge.
   logic [255:0] walk;
   logic         post_down;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      walk[i] = summary_valid[i] & summary_open[i] & ~summary_busy[i] & drop[summary_plane[2*i +: 2]]
+      walk[i] = summary_valid[i] & summary_open[i] & ~summary_busy[i] & (|(drop & summary_mask[4*i +: 4]))
               & ~(victim_pending & (victim_pending_slot == 8'(i)));
     end
   end

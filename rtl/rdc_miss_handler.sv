@@ -20,6 +20,7 @@ module rdc_miss_handler
   input  logic          miss_table_hit,
   input  logic [5:0]    miss_table_index,
   input  logic          miss_table_refetch,
+  input  logic [3:0]    miss_table_mask,
   output logic          idle,
   output logic          take,
 
@@ -34,6 +35,7 @@ module rdc_miss_handler
   input  logic [7:0]    s6_slot,
   input  state_t        s6_state,
   input  logic          s6_post_accept,
+  input  logic          s6_post_down,     // the post at stage 6 owes a job
 
   // SUMMARY
   output logic [5:0]    victim_set,
@@ -41,8 +43,9 @@ module rdc_miss_handler
   input  logic [3:0]    victim_open,
   input  logic [3:0]    victim_busy,
   input  logic [1:0]    victim_pointer,
-  input  logic [7:0]    victim_plane_set,
+  input  logic [15:0]   victim_mask_set,
   input  logic [511:0]  summary_plane,
+  input  logic [1023:0] summary_mask,
   output logic          clear_valid,
   output logic [7:0]    clear_slot,
   output logic          victim_pending,   // a chosen victim whose slot is not yet refilled
@@ -58,7 +61,7 @@ module rdc_miss_handler
   output logic [5:0]    table_write_index,
   output logic          table_write_valid,
   output logic [23:0]   table_write_qpn,
-  output logic [1:0]    table_write_plane,
+  output logic [3:0]    table_write_mask,
   output logic          table_write_refetch,
 
   // PIPELINE OPERATIONS
@@ -66,6 +69,7 @@ module rdc_miss_handler
   output op_t           request_op,
   input  logic          granted,
   output state_t        fill_state,
+  output logic [3:0]    fill_mask,
   output logic          wake,
   output logic          refetch_done,
   output logic          fetch_job,        // the fetched window names a down plane
@@ -214,19 +218,17 @@ module rdc_miss_handler
   op_t         requester;
   logic        requester_in_table;
   logic        requester_refetch;
+  logic [3:0]  requester_mask;
   logic [5:0]  requester_index;
   logic        victim_was_valid;
   logic        victim_entry;
   logic [1:0]  way;
   logic [71:0] victim_tags;
   logic [23:0] victim_qpn;
-  logic [7:0]  victim_planes;
-  logic [1:0]  victim_plane_taken;
   logic [7:0]  slot;
 
   assign slot = {requester.qpn[5:0], way};
   assign victim_qpn = {victim_tags[18 * way +: 18], requester.qpn[5:0]};
-  assign victim_plane_taken = victim_planes[2 * way +: 2];
 
   logic request_clk;
   rdc_clock_gate u_request_gate (.clk(clk), .enable(take), .test_enable(scan_en), .gated_clk(request_clk));
@@ -234,18 +236,17 @@ module rdc_miss_handler
   always_ff @(posedge request_clk) begin
     requester <= miss_op;
     requester_in_table <= miss_table_hit;
-    requester_refetch <= miss_table_hit & miss_table_refetch;
     requester_index <= miss_table_hit ? miss_table_index : table_free_index;
     victim_was_valid <= victim_valid[victim_way];
     victim_entry <= victim_needs_entry;
     way <= victim_way;
     victim_tags <= miss_tags;
-    victim_planes <= victim_plane_set;
   end
 
   // VICTIM STATE AND RECORD
   state_t      victim_state;
   logic [1:0]  victim_plane;
+  logic [3:0]  victim_mask;
   logic [23:0] spill_first;
   logic [23:0] pair_first;
   logic [2:0]  beats;
@@ -300,6 +301,15 @@ module rdc_miss_handler
     end
   end
 
+  // The table entry's mask is newer than the record's, since drops clear it in place.
+  // Planes that are down leave the mask, and the fetch job answers for them.
+  logic [3:0] fetched_mask;
+  logic       fill_open;
+
+  assign fetched_mask = requester_in_table ? requester_mask : record[54:51];
+  assign fill_open = fill_state.base != fill_state.head;
+  assign fill_mask = fill_open ? (fetched_mask & plane_up) : 4'd0;
+
   // Strobes mark the descriptors of the victim window, [head - count, head).
   always_comb begin
     logic [23:0] low_offset;
@@ -312,6 +322,19 @@ module rdc_miss_handler
 
   logic phase_clk;
   rdc_clock_gate u_phase_gate (.clk(clk), .enable(rst | take | ~idle | rdata_valid), .test_enable(scan_en), .gated_clk(phase_clk));
+
+  // REQUESTER MASK
+  // The victim takes over the requester's table entry at setup, so drops from the choice until
+  // the fill are followed here. A drop that hits the mask owes the connection a job.
+  always_ff @(posedge phase_clk) begin
+    if (take) begin
+      requester_mask <= miss_table_hit ? (miss_table_mask & ~drop) : 4'd0;
+      requester_refetch <= miss_table_hit & (miss_table_refetch | (|(drop & miss_table_mask)));
+    end else if (!idle) begin
+      requester_mask <= requester_mask & ~drop;
+      requester_refetch <= requester_refetch | (|(drop & requester_mask));
+    end
+  end
 
   always_ff @(posedge phase_clk) begin
     if (rst) begin
@@ -519,7 +542,7 @@ module rdc_miss_handler
       end
       RECORD_DATA: begin
         bwd_valid = 1'b1;
-        bwd_data = {205'd0, victim_state.known, victim_plane, victim_state.head, victim_state.base};
+        bwd_data = {201'd0, victim_mask, victim_state.known, victim_plane, victim_state.head, victim_state.base};
         bwd_strb = 32'hffffffff;
         bwd_last = 1'b1;
       end
@@ -541,24 +564,38 @@ module rdc_miss_handler
   assign pointer_value = way + 2'd1;
 
   // REPLAY OWED BY THE VICTIM
-  // From the choice until the table entry is final, a post to a down plane or a drop of the victim's
-  // plane must not mark the slot busy, because the slot is being refilled. The victim's table entry
-  // takes the refetch bit instead, so the connection gets its job when it is fetched back.
+  // From the choice until the table entry is final, a post that owes a job or a drop of a plane in
+  // the victim's mask must not mark the slot busy, because the slot is being refilled. The victim's
+  // table entry takes the refetch bit instead, so the connection gets its job when it is fetched back.
   logic       victim_post_down;
-  logic [1:0] victim_plane_now;
+  logic [3:0] victim_mask_now;
   logic       victim_replay;
 
-  assign victim_post_down = s6_valid & s6_post_accept & ~plane_up[s6_op.plane] & (s6_slot == victim_pending_slot);
-  assign victim_plane_now = take ? victim_plane_set[2 * victim_way +: 2] : summary_plane[2 * slot +: 2];
+  assign victim_post_down = s6_valid & s6_post_accept & s6_post_down & (s6_slot == victim_pending_slot);
+  assign victim_mask_now = take ? victim_mask_set[4 * victim_way +: 4] : summary_mask[4 * slot +: 4];
 
   always_ff @(posedge phase_clk) begin
     if (rst) begin
       victim_replay <= 1'b0;
     end else if (take) begin
-      victim_replay <= victim_post_down | drop[victim_plane_now];
+      victim_replay <= victim_post_down | (|(drop & victim_mask_now));
     end else if (!idle) begin
-      victim_replay <= victim_replay | victim_post_down | drop[victim_plane_now];
+      victim_replay <= victim_replay | victim_post_down | (|(drop & victim_mask_now));
     end
+  end
+
+  // VICTIM MASK
+  // The summary keeps the victim's mask until the fill, cleared by every drop on the way. Planes
+  // that are down at the record write leave the record and the entry, whose refetch bit stands for them.
+  logic       record_taken;
+
+  assign record_taken = (phase == RECORD_ADDRESS) & bw_ready;
+
+  logic victim_mask_clk;
+  rdc_clock_gate u_victim_mask_gate (.clk(clk), .enable(record_taken), .test_enable(scan_en), .gated_clk(victim_mask_clk));
+
+  always_ff @(posedge victim_mask_clk) begin
+    victim_mask <= victim_mask_now & plane_up;
   end
 
   // The victim takes the requester's entry when it has one, so a full table never stops a refetch.
@@ -567,7 +604,7 @@ module rdc_miss_handler
   logic table_write_valid_next;
   logic table_final;
 
-  assign table_final = (phase == RECORD_ADDRESS) & victim_entry & bw_ready;
+  assign table_final = record_taken & victim_entry;
   assign table_write_next = ((phase == SETUP) & (requester_in_table | victim_entry)) | table_final;
   assign table_write_valid_next = table_final ? victim_open_now : victim_entry;
 
@@ -581,8 +618,8 @@ module rdc_miss_handler
       table_write <= table_write_next;
     end
     table_write_valid <= table_write_valid_next;
-    table_write_plane <= table_final ? victim_plane : victim_plane_taken;
-    table_write_refetch <= table_final & (~plane_up[victim_plane] | victim_replay);
+    table_write_mask <= table_final ? (victim_mask_now & plane_up) : (victim_mask_now & ~drop);
+    table_write_refetch <= table_final & ((|(victim_mask_now & ~plane_up)) | victim_replay);
   end
 
   assign table_write_index = requester_index;
@@ -596,7 +633,7 @@ module rdc_miss_handler
     if (rst) begin
       fetch_job <= 1'b0;
     end else begin
-      fetch_job <= wake & (fill_state.base != fill_state.head) & (~plane_up[request_op.plane] | requester_refetch);
+      fetch_job <= wake & fill_open & ((|(fetched_mask & ~plane_up)) | requester_refetch);
     end
     fetch_job_slot <= slot;
   end

@@ -1,4 +1,4 @@
-// Slot summary flags in flops: valid, open window, plane and failover busy, with the replacement pointers.
+// Slot summary flags in flops: valid, open window, plane, plane mask and failover busy, with the replacement pointers.
 module rdc_slot_summary (
   input  logic          clk,
   input  logic          rst,
@@ -13,7 +13,7 @@ module rdc_slot_summary (
   output logic [3:0]    victim_valid,
   output logic [3:0]    victim_open,
   output logic [3:0]    victim_busy,
-  output logic [7:0]    victim_plane,
+  output logic [15:0]   victim_mask,
   output logic [1:0]    victim_pointer,
 
   // WHOLE VIEW FOR THE FAILOVER WALK
@@ -21,6 +21,7 @@ module rdc_slot_summary (
   output logic [255:0]  open,
   output logic [255:0]  busy,
   output logic [511:0]  plane,
+  output logic [1023:0] mask,           // planes with unacknowledged descriptors, bit 4*slot + plane
 
   // MISS HANDLER
   input  logic          clear_valid,
@@ -36,6 +37,13 @@ module rdc_slot_summary (
   input  logic          state_set_valid,
   input  logic          state_plane_write,
   input  logic [1:0]    state_plane,
+  input  logic          state_post,     // an accepted post
+  input  logic          state_start,
+  input  logic          state_post_owed, // the post owes a job
+  input  logic [3:0]    fill_mask,
+
+  // PLANE DROPS
+  input  logic [3:0]    drop,
 
   // FAILOVER
   input  logic [255:0]  busy_set,
@@ -53,7 +61,7 @@ module rdc_slot_summary (
   assign victim_valid = valid[4*victim_set +: 4];
   assign victim_open = open[4*victim_set +: 4];
   assign victim_busy = busy[4*victim_set +: 4];
-  assign victim_plane = plane[8*victim_set +: 8];
+  assign victim_mask = mask[16*victim_set +: 16];
   assign victim_pointer = pointers[2*victim_set +: 2];
 
   // VALID
@@ -109,6 +117,50 @@ module rdc_slot_summary (
     assign plane[2*s +: 2] = slot_plane;
   end
 
+  // PLANE MASK
+  // A drop clears its bit everywhere at the edge after the walk has read it, also in the value
+  // written in that cycle. A post that owes a job leaves its plane out, since that job replays it.
+  // A job's first row marks its plane only while the window is open, and a write that empties
+  // the window wins over it.
+  logic mask_clk;
+  rdc_clock_gate u_mask_gate (.clk(clk), .enable(rst | state_write | job_plane_write | (|drop)), .test_enable(scan_en), .gated_clk(mask_clk));
+
+  for (genvar s = 0; s < 256; s++) begin : g_mask
+    logic [3:0] slot_mask;
+    logic [3:0] mask_next;
+
+    always_comb begin
+      mask_next = slot_mask;
+      if (job_plane_write && job_plane_slot == 8'(s) && open[s]) begin
+        mask_next[job_plane] = 1'b1;
+      end
+      if (state_write && state_slot == 8'(s)) begin
+        if (state_set_valid) begin
+          mask_next = fill_mask;
+        end else if (!state_open) begin
+          mask_next = '0;
+        end else if (state_post) begin
+          if (state_start) begin
+            mask_next = '0;
+          end
+          if (!state_post_owed) begin
+            mask_next[state_plane] = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge mask_clk) begin
+      if (rst) begin
+        slot_mask <= '0;
+      end else begin
+        slot_mask <= mask_next & ~drop;
+      end
+    end
+
+    assign mask[4*s +: 4] = slot_mask;
+  end
+
   // BUSY
   logic busy_clk;
   rdc_clock_gate u_busy_gate (.clk(clk), .enable(rst | busy_clear | (|busy_set)), .test_enable(scan_en), .gated_clk(busy_clk));
@@ -138,5 +190,44 @@ module rdc_slot_summary (
 
     assign pointers[2*set +: 2] = set_pointer;
   end
+
+`ifndef SYNTHESIS
+  // MASK CHECKS
+  // A slot may show an open window with an empty mask for one cycle, between a drop or a refetch
+  // and the busy bit or the eviction that answers it, but never for two.
+  bit           reset_seen = 1'b0;
+  bit           post_seen;
+  bit [7:0]     post_slot;
+  bit [1:0]     post_plane;
+  bit [255:0]   unmarked;
+  bit [255:0]   unmarked_before;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      unmarked[i] = valid[i] & open[i] & ~busy[i] & (mask[4*i +: 4] == 4'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+      post_seen <= 1'b0;
+      unmarked_before <= '0;
+    end else if (reset_seen) begin
+      assert (!post_seen || mask[4*post_slot + 32'(post_plane)])
+        else $error("slot %0d lost the mask bit of plane %0d after an accepted post", post_slot, post_plane);
+      for (int i = 0; i < 256; i++) begin
+        assert (open[i] || mask[4*i +: 4] == 4'd0)
+          else $error("slot %0d has a closed window and mask %b", i, mask[4*i +: 4]);
+      end
+      assert ((unmarked & unmarked_before) == '0)
+        else $error("an open valid slot that no job holds has had an empty mask for two cycles");
+      post_seen <= state_write & state_post & ~state_post_owed;
+      post_slot <= state_slot;
+      post_plane <= state_plane;
+      unmarked_before <= unmarked;
+    end
+  end
+`endif
 
 endmodule

@@ -185,12 +185,13 @@ module rdc_top #(
   logic [3:0]   victim_valid;
   logic [3:0]   victim_open;
   logic [3:0]   victim_busy;
-  logic [7:0]   victim_plane;
+  logic [15:0]  victim_mask;
   logic [1:0]   victim_pointer;
   logic [255:0] summary_valid;
   logic [255:0] summary_open;
   logic [255:0] summary_busy;
   logic [511:0] summary_plane;
+  logic [1023:0] summary_mask;
   logic         clear_valid;
   logic [7:0]   clear_slot;
   logic         victim_pending;
@@ -204,6 +205,10 @@ module rdc_top #(
   logic         summary_set_valid;
   logic         summary_plane_write;
   logic [1:0]   summary_plane_value;
+  logic         summary_post;
+  logic         summary_start;
+  logic         s6_post_down;
+  logic [3:0]   fill_mask;
   logic [255:0] busy_set;
   logic         busy_clear;
   logic [7:0]   busy_clear_slot;
@@ -221,12 +226,13 @@ module rdc_top #(
     .victim_valid      (victim_valid),
     .victim_open       (victim_open),
     .victim_busy       (victim_busy),
-    .victim_plane      (victim_plane),
+    .victim_mask       (victim_mask),
     .victim_pointer    (victim_pointer),
     .valid             (summary_valid),
     .open              (summary_open),
     .busy              (summary_busy),
     .plane             (summary_plane),
+    .mask              (summary_mask),
     .clear_valid       (clear_valid),
     .clear_slot        (clear_slot),
     .pointer_write     (pointer_write),
@@ -238,6 +244,11 @@ module rdc_top #(
     .state_set_valid   (summary_set_valid),
     .state_plane_write (summary_plane_write),
     .state_plane       (summary_plane_value),
+    .state_post        (summary_post),
+    .state_start       (summary_start),
+    .state_post_owed   (s6_post_down),
+    .fill_mask         (fill_mask),
+    .drop              (drop),
     .busy_set          (busy_set),
     .busy_clear        (busy_clear),
     .busy_clear_slot   (busy_clear_slot),
@@ -251,12 +262,13 @@ module rdc_top #(
   logic        s4_table_hit;
   logic [5:0]  s4_table_index;
   logic        table_query_refetch;
+  logic [3:0]  table_query_mask;
   logic [5:0]  lookup_index;
   logic        table_write;
   logic [5:0]  table_write_index;
   logic        table_write_valid;
   logic [23:0] table_write_qpn;
-  logic [1:0]  table_write_plane;
+  logic [3:0]  table_write_mask;
   logic        table_write_refetch;
   logic [5:0]  table_free_index;
   logic        table_full;
@@ -278,7 +290,7 @@ module rdc_top #(
     .write_index   (table_write_index),
     .write_valid   (table_write_valid),
     .write_qpn     (table_write_qpn),
-    .write_plane   (table_write_plane),
+    .write_mask    (table_write_mask),
     .write_refetch (table_write_refetch),
     .free_index    (table_free_index),
     .full          (table_full),
@@ -290,7 +302,8 @@ module rdc_top #(
     .clear_index   (refetch_clear_index),
     .clear_qpn     (refetch_clear_qpn),
     .query_index   (s4_table_index),
-    .query_refetch (table_query_refetch)
+    .query_refetch (table_query_refetch),
+    .query_mask    (table_query_mask)
   );
 
   // TAG STAGES
@@ -365,7 +378,6 @@ module rdc_top #(
   state_t       s6_state;
   logic         s6_write;
   logic         s6_post_accept;
-  logic         s6_post_down;
   logic         s5_valid;
   op_t          s5_op;
   logic [7:0]   s5_slot;
@@ -420,6 +432,8 @@ module rdc_top #(
     .summary_set_valid        (summary_set_valid),
     .summary_plane_write      (summary_plane_write),
     .summary_plane            (summary_plane_value),
+    .summary_post             (summary_post),
+    .summary_start            (summary_start),
     .fill5_valid              (fill5_valid),
     .fill5_qpn                (fill5_qpn),
     .fill5_way                (fill5_way),
@@ -505,6 +519,7 @@ module rdc_top #(
     .miss_table_hit      (s4_table_hit),
     .miss_table_index    (s4_table_index),
     .miss_table_refetch  (table_query_refetch),
+    .miss_table_mask     (table_query_mask),
     .idle                (handler_idle),
     .take                (handler_take),
     .s3_valid            (s3_valid),
@@ -517,13 +532,15 @@ module rdc_top #(
     .s6_slot             (s6_slot),
     .s6_state            (s6_state),
     .s6_post_accept      (s6_post_accept),
+    .s6_post_down        (s6_post_down),
     .victim_set          (victim_set),
     .victim_valid        (victim_valid),
     .victim_open         (victim_open),
     .victim_busy         (victim_busy),
     .victim_pointer      (victim_pointer),
-    .victim_plane_set    (victim_plane),
+    .victim_mask_set     (victim_mask),
     .summary_plane       (summary_plane),
+    .summary_mask        (summary_mask),
     .clear_valid         (clear_valid),
     .clear_slot          (clear_slot),
     .victim_pending      (victim_pending),
@@ -537,12 +554,13 @@ module rdc_top #(
     .table_write_index   (table_write_index),
     .table_write_valid   (table_write_valid),
     .table_write_qpn     (table_write_qpn),
-    .table_write_plane   (table_write_plane),
+    .table_write_mask    (table_write_mask),
     .table_write_refetch (table_write_refetch),
     .request             (handler_request),
     .request_op          (handler_op),
     .granted             (grant[SRC_HANDLER]),
     .fill_state          (fill_state),
+    .fill_mask           (fill_mask),
     .wake                (handler_wake),
     .refetch_done        (refetch_done),
     .fetch_job           (fetch_job),
@@ -609,6 +627,7 @@ module rdc_top #(
     .summary_open      (summary_open),
     .summary_busy      (summary_busy),
     .summary_plane     (summary_plane),
+    .summary_mask      (summary_mask),
     .victim_pending    (victim_pending),
     .victim_pending_slot (victim_pending_slot),
     .busy_set          (busy_set),

@@ -63,6 +63,8 @@ module rdc_window_state
   output logic          summary_set_valid,
   output logic          summary_plane_write,
   output logic [1:0]    summary_plane,
+  output logic          summary_post,      // an accepted post
+  output logic          summary_start,
 
   // ALLOCATION FORWARD
   output logic          fill5_valid,
@@ -403,6 +405,8 @@ module rdc_window_state
   assign summary_set_valid = s6_op.kind == OP_FILL;
   assign summary_plane_write = s6_post_accept | (s6_op.kind == OP_FILL);
   assign summary_plane = s6_op.plane;
+  assign summary_post = s6_post_accept;
+  assign summary_start = s6_op.start;
 
   assign fill5_valid = s5_valid & (s5_op.kind == OP_FILL);
   assign fill5_qpn = s5_op.qpn;
