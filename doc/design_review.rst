@@ -390,13 +390,13 @@ behind FR4 and FR7, are gone.
      - An on-chip descriptor holds its credit about six cycles (bank read,
        channel register, select register, queue, port register). Five
        credits at depth 4 carry at most 0.83 a plane a cycle against about
-       0.74 of load, and 16 job entries bound the read latency at about 74
-       cycles rather than the 128 staging rows.
+       0.74 of load, and 16 job entries, not the 128 staging rows, bound the
+       read latency.
      - medium
      - The credit loop (6 cycles from decision to reuse) and
        ``REISSUE_DEPTH`` 5 are derived together. The latency bound is the
-       smaller of the staging-row and job-entry bounds, 74 cycles for the
-       failover run's windows.
+       smaller of the staging-row and job-entry bounds, 70 cycles for the
+       failover run's windows (SX9).
      - depth sweep at 4, 5 and 6, and the failover figure at the model's
        latency and at the bound (``failover_latency``)
    * - FX4
@@ -409,3 +409,193 @@ behind FR4 and FR7, are gone.
        the other lanes' head jobs, and placement puts a job in the lane with
        the fewest host rows reserved.
      - section ``ready_low``: the other planes keep their rate
+
+Review of the crossbar specification
+------------------------------------
+
+The specification and interface note written for the crossbar structure were
+reviewed before its RTL, with each case worked cycle by cycle through the
+written rules. Every fix below is now a rule of the specification or the
+interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SX1
+     - PSN 40 and 48 of slot 9 share bank 6, address 9. The crossbar read of
+       40 is granted at cycle 300, and the post of 48 spills 40 and enters
+       the write buffer at the end of 301. Judged at capture (302), the read
+       takes word 48 and sends it as PSN 40. In reverse, a read of q granted
+       at t loses its word when the buffer drains q at t + 1.
+     - high
+     - The buffer match is judged in the grant cycle, and the matched
+       entry's word is captured at c2. A later write never replaces it, and
+       a drained entry keeps its data until then. The spill read follows the
+       same rule, and two entries of one address give the newer.
+     - section ``post_overwrite`` (a post of ``x + 8`` right after the
+       crossbar read of ``x``), assertion in the bank array
+   * - SX2
+     - C in slot 9 has mask {B}. A miss chooses slot 9 at cycle 100, and C's
+       post on plane A completes at 101. Plane A drops at 102. The walk skips
+       the victim, the victim rule fires only on a drop of plane B, and the
+       record and table get {B}, so the post sent on A is never replayed.
+     - high
+     - The victim keeps its summary mask until its record is written, and
+       the record and table entry take it then. A drop of any plane in that
+       mask between the choice and the record write sets the entry's refetch
+       bit.
+     - section ``plane_move`` (evicted variant), section ``victim_drop`` of
+       ``test=review_cases``
+   * - SX3
+     - Job E on plane B is ended by a start post at cycle 500, posts on B
+       follow, and B drops at 510. The walk skips the busy slot and sets
+       follow, but the dead ended entry is not restarted and the busy bit
+       never clears, so the new window is never replayed and the set's
+       misses wait for good.
+     - high
+     - An ended entry whose plane drops frees itself. Its slot goes to the
+       pending set when the follow bit is set, and its busy bit clears
+       otherwise.
+     - section ``start_then_drop`` of ``test=review_cases``
+   * - SX4
+     - J covers 100 to 117 and is cut at 112 (rest end 118). A start post at
+       PSN 5000 ends J and sets rebased. The rest job takes from 5000 and end
+       118, a host part of 16,772,334 descriptors.
+     - high
+     - A start post clears the rest flag and rest end. A job whose from is
+       not before its end has no rows and ends at the head of its lane.
+     - section ``rest_start`` of ``test=review_cases``
+   * - SX5
+     - 96 jobs after a drop take planes in turn, and about 2/3 of posts name
+       another plane than their job's. Each such post sets follow again, so
+       the chains never end, all 16 entries stay held and pending slots
+       starve.
+     - medium
+     - The follow rule for a post that names another plane is deleted. The
+       plane mask and the drop rule for busy slots cover such posts.
+     - section ``plane_move``, ``test=failover`` (no follow jobs from plane
+       changes)
+   * - SX6
+     - J1 ends at 1,000 while plane B's ready is low. Posts and
+       acknowledgments move the base to 1,590 and the head to 1,600. J2
+       starts at 1,000, a host part of 592 descriptors (296 rows) over the
+       128-row field, all but one row read to be discarded.
+     - medium
+     - A chained or rest job takes the base as from when the old end lies
+       before the base.
+     - section ``ready_low`` with acknowledgments, section
+       ``chain_behind_base`` of ``test=review_cases``
+   * - SX7
+     - J has from 100, split 110, end 118. In cycle k placement counts 5 rows
+       from 110 while the post of 118 spills 110 and moves the split to 111.
+       J is placed with 5 rows for 11 host descriptors, and PSN 110 is sent
+       by neither path.
+     - medium
+     - The split moves only for a spill before the counting cycle. A spill in
+       that cycle or later cuts the job.
+     - section ``post_overwrite``
+   * - SX8
+     - The four ways of set 5 are busy and no plane is up. A start post to a
+       new QPN of set 5 misses and holds the post port until a plane rises,
+       with every post behind it.
+     - medium
+     - Stated as an unbounded hold while no plane is up, in the interface
+       note and under post port holds. A known limit, not fixed.
+     - none
+   * - SX9
+     - 16 x 13 / (74 + 35) = 1.908 a cycle in steady state, and the span loss
+       of the failover run brings the figure to about 1,780 at 74 cycles.
+       The job life leaves out the wait behind the lane's head job.
+     - medium
+     - The bound is taken from the cycle model (1,878 at 74 cycles at depth
+       5, the goal held at 72). The specification holds the goal up to a
+       read latency of 70 cycles.
+     - section ``failover_latency`` of ``test=failover``, at 70 cycles
+   * - SX10
+     - About 12 evicted windows on a dropped plane are refetched one at a
+       time, at least ``L`` + 6 cycles each plus an eviction, about 450
+       cycles against 270 for the resident part, about 1.6 a cycle. A port
+       miss queued behind the refetches waits far longer than one fetch.
+     - medium
+     - The rate of a drop of evicted windows (about ``L`` + 20 cycles a
+       refetch) and the port-miss wait behind refetches in the present miss
+       handler are derived. A known limit, outside the failover run.
+     - none
+   * - SX11
+     - About 50,000 placed cells are required. The estimate is 112,500 cells
+       in the netlist, release 1.0 placed 130,058, and the die of
+       64,750 um2 leaves 5% under the outline goal of 66,300 um2.
+     - medium
+     - None. The size section gives the figures, and the miss is a pending
+       sign-off item.
+     - pending row ``placed_cells``
+   * - SX12
+     - The core reset list leaves out the bank write buffers and the window
+       register's hold for beats. A stale buffer entry drains onto a bank
+       after reset, and a hold left set stops every crossbar grant.
+     - low
+     - The core reset empties the write buffers and clears the hold.
+     - ``test=core_reset``
+   * - SX13
+     - On the outline of record the east edge has about 175 um above the
+       keep-out, not 143. The bank row leaves room above it, the farthest
+       queue lies about 150 to 220 um from the select registers, not 50, and
+       the wire count per cut leaves out the spill words and the write data.
+     - low
+     - Recomputed on 294.192 x 211.680 um: 174.5 um of edge, 29 um left
+       between buffers and bank row, c4 up to about 190 um, 1,280 to 1,536
+       wires per cut against about 1,300 M6 tracks.
+     - global route of the first crossbar layout
+   * - SX14
+     - An eviction stops the crossbar for "at most four cycles" only when the
+       engine takes a beat every cycle. With ``axi_wready`` low, or the write
+       channel busy with overflow spills, the channel registers keep the
+       window and every plane stalls.
+     - low
+     - The stop lasts until the write channel takes the window's last beat,
+       behind at most 16 overflow spills queued before the burst, about 20
+       cycles and the handshakes with the fabric taking every beat.
+     - none; the bound is derived, not measured
+
+The review also named points on which two implementers could build different
+behaviour. Each is now settled in the specification:
+
+- A granted descriptor that is not written into its queue (discarded, outside
+  its part, or of an ended job) returns its credit, unless a drop reset its
+  plane's credits after its grant.
+- The table entry of a fetched connection is removed at the state write that
+  fills the slot's summary mask, so a drop sees either the entry or the slot.
+- Two planes that drop in one sample are covered by one walk over either bit,
+  and then both bits are cleared.
+- The outstanding-write table has 20 entries: the 16 spill queue entries, each
+  kept until its write response, and 4 for window spills and record writes. A
+  post is held at stage 5 while fewer than 3 spill entries are free, and a
+  full burst part stops only the miss handler.
+- A rest job takes a job number and counts in JOBS like any chained job.
+- A start post to an entry in phase read or wait ends it like a running job.
+  Release 1.0 does not end such an entry, whose state read then returns the
+  new window and replays it.
+- The old plane is the summary's plane field at the state read result, and
+  for a chained job the entry's post plane. When a post and a job's first
+  descriptor write the plane field in one cycle, the job's plane is kept.
+- A dead entry reserves no further pieces of a host part over 16 rows.
+  Release 1.0 goes on reserving and reading them, and its lane skips them.
+- The mask takes the job's plane bit with the slot's plane write, two cycles
+  after the decision of the first row or crossbar read.
+- A descriptor of an ended job has left when it has passed its check (c2 on
+  the host path, c4 on the crossbar).
+- Two buffered writes to one address give the newer word (SX1).
+
+Three remarks that the testbench was written against are stale. A connection
+that posted on a plane and was then moved off it by a job is replayed when
+that plane drops while its window is open, because the post put the plane in
+its mask. The context
+record is zero in bits 255:55, above the plane mask in 54:51, not from bit 51.
+No post that hits waits for a job to copy its window, since the copies are
+gone.

@@ -181,7 +181,8 @@ synchronous reset. The cycles at which a domain is in reset are given in
      - core, ``clk``
      - four ``clk`` cycles with ``clk`` running (5 ns at 800 MHz)
      - slot summary, evicted-window table, port queues, miss handler, spill
-       queue and outstanding-write table, failover sequencer, reissue queues,
+       queue and outstanding-write table, bank write buffers (emptied), the
+       window register's hold for beats, failover sequencer, reissue queues,
        round-robin pointers, counters, job number, the core's geometry copy
        (to its reset values), the previous ``plane_up`` sample
      - arrays and banks, ring node and registers

@@ -425,23 +425,28 @@ unacknowledged descriptors:
   the drop keeps it is free. It decides only whether a later drop of ``d``
   replays the connection once more.
 - An evicted connection keeps its mask, and drops remove planes from it as from
-  any other. The mask is also written into the context record at eviction.
+  any other. The mask is also written into the context record at eviction. It
+  includes the plane of every operation that completed on the connection after
+  it was chosen as a victim, and a drop of any plane in the mask between that
+  choice and the record write replays the connection once it is fetched back.
   When the record's mask names a plane that is down at the fetch, a job is
   started for the connection and the down planes are removed.
 
 A plane drop starts a walk. Every resident connection with an open window
 (base != head) whose mask holds the dropped plane gets a failover job, and so
 does every connection in the evicted-window table whose mask holds it, which
-is first fetched back into a slot. A connection that moved to another plane
-while descriptors sent on the dropped plane were unacknowledged is therefore
-replayed. Each job moves its connection to a plane that is up, chosen
-round-robin, and sends the window from its base to its head at job start, in
-PSN order, on that plane's reissue port. A connection whose slot is held only
-by a job that a start post ended is walked like any other. Each descriptor is
-judged as it leaves the staging buffers or the banks for the plane's reissue
-queue. The descriptor of PSN ``q`` is sent when ``(q - b) mod 2^24 < (h - b)
-mod 2^24`` with the connection's base ``b`` and head ``h`` at that moment, and
-is otherwise discarded (counted in DISCARDED).
+is first fetched back into a slot. Planes that drop in the same sample are
+walked together, and a connection whose mask holds several of them gets one
+job. A connection that moved to another plane while descriptors sent on the
+dropped plane were unacknowledged is therefore replayed. Each job moves its
+connection to a plane that is up, chosen round-robin, and sends the window
+from its base to its head at job start, in PSN order, on that plane's reissue
+port. A connection whose slot is held only by a job that a start post ended is
+walked like any other. Each descriptor is judged as it leaves the staging
+buffers or the banks for the plane's reissue queue. The descriptor of PSN
+``q`` is sent when ``(q - b) mod 2^24 < (h - b) mod 2^24`` with the
+connection's base ``b`` and head ``h`` at that moment, and is otherwise
+discarded (counted in DISCARDED).
 A descriptor that has passed that point is sent even if its acknowledgment
 arrives meanwhile. An acknowledgment without contention takes effect at most 7
 cycles after its port register, and the queue holds at most REISSUE_DEPTH
@@ -456,18 +461,21 @@ again.
   The order between connections is free.
 - A post accepted for a connection with a job running is held back from the
   replay if it lies past the job's end. If that post owes a job (see Post port),
-  or its plane drops while the job runs, or the job moves the connection to a
-  plane other than that post's, a second job for the connection follows the
-  first. The second job sends from the first job's end to the head at its own
-  start, on the first job's plane while that plane is up. When that plane
-  drops before the second job has taken its own plane, the second job starts
-  from the connection's base instead, so what the first job sent is sent
-  again. After a post with the start bit it also starts from the base.
-- A post is never held for a job. A post that spills a descriptor which a
-  running job has not yet sent goes on. Either the job reads the spilled
+  or a plane in the connection's mask drops while the job runs, a second job
+  for the connection follows the first. A post that only names another plane
+  than the job's starts no second job. The second job sends from the first
+  job's end, or from the base when acknowledgments have passed that end, to
+  the head at its own start, on the first job's plane while that plane is
+  up. When that plane drops before the second job has taken its own plane, the
+  second job starts from the connection's base instead, so what the first job
+  sent is sent again. After a post with the start bit it also starts from the
+  base.
+- A post that hits is never held for a job. A post that spills a descriptor
+  which a running job has not yet sent goes on. Either the job reads the spilled
   descriptor back from the ring itself, or it stops before the spilled PSN and
-  a further job on the same plane sends from that PSN to the first job's end,
-  reading it back from the ring after the spill's write. Which of the two
+  a further job on the same plane sends from that PSN (or from the base, when
+  acknowledgments have passed it) to the first job's end, reading it back
+  from the ring after the spill's write. Which of the two
   happens is free, and a further job counts in JOBS. A further job can be cut
   the same way. When a second job is owed as above, it starts from the
   spilled PSN and runs to the head, which covers this range.
@@ -475,9 +483,12 @@ again.
   flushed and the job restarts from the connection's current base on another
   plane. With no plane up, jobs wait until a plane comes up, and posts to their
   connections are still accepted.
-- A post with the start bit to a connection with a job running ends the job.
-  Descriptors of the job that have not left are not sent. Whether they are
-  counted in DISCARDED is free.
+- A post with the start bit to a connection with a job, running or about to
+  read the window, ends the job. Descriptors of the job that have not reached
+  the point at which they are judged (above) when the post is applied are not
+  sent. Whether they are counted in DISCARDED is free. An ended job is not
+  restarted when its plane drops, and the rules above decide whether a second
+  job follows.
 
 Ordering where requests meet
 ----------------------------
@@ -495,4 +506,9 @@ Ordering where requests meet
 - A port whose operation misses is held (ready low) until the miss is handled.
   Other ports go on with hits. A miss that must wait (all ways of the set held by
   jobs, or the evicted-window table full and every victim open) does not block
-  other misses.
+  other misses. A post, with or without the start bit, that misses into a set
+  whose four ways are held by jobs holds the post port until one of those jobs
+  ends. With no plane up that lasts until a plane comes up, so the post port
+  can stay held without bound (a known limit). Port misses and the refetches of
+  evicted windows after a drop are served one at a time in the order in which
+  they win the arbiter, so a port miss can wait for several refetches.

@@ -298,12 +298,16 @@ is neither busy nor open, then the round-robin way that is not busy. The
 victim's valid bit is cleared at once and forwarded to stage 3, so later
 operations on the victim miss. Operations on the victim already past stage 3
 complete. A slot chosen as a victim never gets its busy bit, from the cycle
-of the choice until the handler has written the slot again. A post that names
-a down plane and completes on the victim in that time, and a drop of the
-victim's plane in that time, set the refetch bit of the victim's
-evicted-window entry instead, so the connection gets exactly one job once it
-is fetched back. A slot whose fetched window starts a job in the cycle of a
-victim choice is no candidate. The handler then takes these steps:
+of the choice until the handler has written the slot again. The victim keeps
+its summary mask until its record is written, and the record and the table
+entry take the mask at the record write, so it holds the plane of every
+operation that completed on the victim. A post that names a down plane and
+completes on the victim between the choice and the record write, and a drop
+of any plane in the victim's summary mask in that time, set the refetch bit
+of the victim's evicted-window entry instead, so the connection gets exactly
+one job once it is fetched back. A slot whose fetched window starts a job in
+the cycle of a victim choice is no candidate. The handler then takes these
+steps:
 
 #. When the victim's count is not zero, it reads the on-chip window in one
    1,024-bit read into the channel registers and writes those descriptors to
@@ -329,8 +333,11 @@ Evicted-window table rules
   or an operation on it is in stages 4 to 6. If the requester has an entry of
   its own, the victim takes that entry over. An entry taken for a victim that
   is found closed once its operations complete is released.
-- The requester's own entry is removed when it is fetched back. A post with the
-  start bit removes its QPN's entry.
+- The requester's own entry is removed at the state write that fills the slot
+  and its summary mask, so a drop sees either the entry or the slot. When the
+  victim takes that entry over, the victim is written into it in the same
+  cycle, and until then the handler applies drops to the victim's mask and
+  refetch bit. A post with the start bit removes its QPN's entry.
 - An acknowledgment whose QPN is neither resident nor in the table is dropped
   at stage 3 (ACK_UNKNOWN). It allocates no slot and holds no port. An
   acknowledgment that misses therefore always has an entry to give its victim,
@@ -354,8 +361,15 @@ cycle. A bank access is one of:
 - the drain of a posted write.
 
 Every post write enters its bank's two-entry write buffer at stage 6. A read of
-an address that the buffer holds takes the buffered word. In each cycle a bank
-serves the first of these that wants it:
+an address that the buffer holds takes the buffered word. The match is judged
+in the read's grant cycle (c0) against the entries held then, and the word of
+the matched entry is the one captured at c2. An entry written after the grant
+never replaces the read's word. A drain after the grant cannot lose it either,
+because a drained entry keeps its data until c2, since a new write lands in it
+no earlier than the end of the cycle after its drain. The overflow spill read
+follows the same rule. When both entries hold the read's address, the read
+takes the newer. In each cycle a bank serves the first of these that wants
+it:
 
 #. the miss handler's window read
 #. the overflow spill read of the post at stage 6
@@ -407,11 +421,19 @@ together are the window read register. The crossbar has three kinds of output:
 
 A window read loads all eight channel registers, and its beats (up to four)
 then leave over the read bus. No crossbar read is granted from the cycle of the
-window read until its last beat has been selected, which is ``n`` cycles for
-``n`` beats when the engine takes a beat every cycle. We share the window read
-register with the crossbar rather than keep separate channel registers. Those
-would cost 1,024 flops (about 1,500 cells) and help only where evictions and
-failover meet, where each eviction stops the crossbar for at most four cycles.
+window read until the write channel has taken its last beat. The engine keeps
+writes in the order in which they were produced. A window spill's burst is
+accepted only while fewer than four bursts await their responses, and its
+beats then wait for every overflow spill whose data was queued before the
+burst, at most 16, one beat each. With the fabric taking a beat every cycle,
+an eviction therefore stops the crossbar for at most the 16 spill beats and
+its own 4, about 20 cycles and the handshakes, and a window split at the ring
+end waits once more for the spills queued during its first burst. The present
+miss handler offers a window beat every third cycle, which makes 4 beats take
+12 cycles. While the fabric holds ``axi_wready`` low, the stop lasts as long.
+We share the window read register with the crossbar rather than keep separate
+channel registers. Those would cost 1,024 flops (about 1,500 cells) and help
+only where evictions and failover meet.
 
 Overflow spills keep their own capture registers, so that posts go on spilling
 while a window waits in the channel registers for its beats. A spill takes its
@@ -440,6 +462,13 @@ before it can be queued or sent. For an overflow spill that is the cycle of its
 bank write, although its data reaches the engine 3 cycles later. A window spill
 or record write enters at its address handshake with the engine, and the miss
 handler issues no read that depends on it before that handshake.
+
+The table has 20 entries. The 16 entries of the spill queue serve as its spill
+part, each kept from the spill's bank read until its write response, and 4
+entries hold window spills and record writes until theirs. Posts meet a full
+spill part through the spill queue's hold at stage 5 (see crossbar). A window
+spill or record write waits at its address handshake while all 4 burst entries
+are taken, so only the miss handler waits, and with it the port that missed.
 
 A read reaches the engine's wait stage one cycle or more after its request
 handshake. There it holds a mask of the writes in the table that overlap it.
@@ -506,7 +535,8 @@ The mask is set and cleared as follows:
 - An accepted post sets the bit of its plane. A post with the start bit first
   clears the mask, since the window before it is given up.
 - A job's first descriptor sets the bit of the job's plane, with the write that
-  records the job's plane in the summary.
+  records the job's plane in the summary, two cycles after the decision of its
+  first host row or crossbar read.
 - A state write that leaves ``base == head`` clears the mask.
 - A drop of plane ``d`` clears bit ``d`` in every slot and every table entry in
   the cycle in which the walk reads them. Sets of the same cycle are applied
@@ -518,8 +548,9 @@ The mask is set and cleared as follows:
   cleared.
 
 The summary keeps its plane field, the plane of the last accepted post or of
-the last job's first descriptor. It gives the old plane of a job and the
-record's plane. The walk uses only the mask.
+the last job's first descriptor. When a post and a job's first descriptor write
+it in one cycle, the job's plane is kept. It gives the old plane of a job and
+the record's plane. The walk uses only the mask.
 
 Walk and pending set
 ~~~~~~~~~~~~~~~~~~~~
@@ -527,19 +558,21 @@ Walk and pending set
 ``plane_up`` is sampled on ``clk``. A bit seen high and then low is a drop. The
 cycle after the drop the walk marks busy every valid, open slot that is not
 busy and whose mask holds the dropped plane's bit, from the summary flops in
-one cycle. It skips the slot that the miss handler holds as a victim. Every
-table entry whose mask holds the bit gets its refetch bit, and the sequencer
-hands it to the miss handler, which fetches it into a slot that is not busy
-and marks it busy there. This also holds when an operation of the connection
-fetches it first, and when the plane has come up again meanwhile. A post that
-owes a job (see posts naming a down plane below) marks its slot busy in the
-same way when the slot is not busy.
+one cycle. When two planes drop in one sample, one walk marks the slots and
+entries whose mask holds either bit, and then both bits are cleared. The walk
+skips the slot that the miss handler holds as a victim. Every table entry whose
+mask holds the bit gets its refetch bit, and the sequencer hands it to the miss
+handler, which fetches it into a slot that is not busy and marks it busy there.
+This also holds when an operation of the connection fetches it first, and when
+the plane has come up again meanwhile. A post that owes a job (see posts naming
+a down plane below) marks its slot busy in the same way when the slot is not
+busy.
 
 A slot that is already busy keeps the rules of its job: a job on the dropped
-plane dies and restarts from the base, and a post plane equal to the dropped
-plane sets the follow bit. Any other job replays from the base, or follows a
-job that did, so it covers what the connection sent earlier on the dropped
-plane.
+plane dies and restarts from the base, and a dropped plane in the slot's mask
+sets the follow bit of the entry that has read its state. Any other job replays
+from the base, or follows a job that did, so it covers what the connection sent
+earlier on the dropped plane.
 
 A busy slot without a job entry waits in the pending set (256 flops). While a
 plane is up and an entry is free, the lowest pending slot takes an entry and
@@ -595,7 +628,8 @@ Each of the 16 entries holds one job in flops:
    * - old plane, new plane, post plane
      - 2 + 2 + 2
      - the plane the connection is moved from, the plane the job sends on, and
-       the plane of the last post accepted for the slot since the state read
+       the post plane: the summary's plane field at the state read, then the
+       plane of each post accepted for the slot since
    * - lane
      - 2
      - the lane
@@ -662,14 +696,17 @@ granted entries gives each result its entry and then the placement order.
 
 At the result the entry takes ``from``, ``split``, ``end`` and ``base``. A
 chained job takes the end of the job before as ``from``, unless the rebased
-flag is set or that end lies past the head, and then takes the base. A rest job
-keeps its end at the rest end. Every other job takes the head as its end. When
+flag is set or that end lies past the head or before the base, and then takes
+the base. A rest job keeps its end at the rest end, and takes the base as
+``from`` as well when its ``x`` lies before the base. Every other job takes
+the head as its end. The old plane of a job that is not chained is the
+summary's plane field in the cycle of the result. When
 ``head - count`` lies before ``from``, fewer posts than the count came since
 the job before, and ``split`` is ``from``: the host part is empty and the
 on-chip part is ``[from, end)``. When ``head - count`` lies past ``end``, as it
 can for a rest job, ``split`` is ``end`` and the on-chip part is empty. A job
-whose ``from`` equals its ``end`` has nothing to send and ends as soon as it
-reaches the head of its lane.
+whose ``from`` is not before its ``end`` (modulo 2^24 within a window of 2^23)
+has no rows and ends as soon as it reaches the head of its lane.
 
 The host part is ``[from, split)`` and the on-chip part ``[split, end)``. A
 host part of ``n`` descriptors takes ``(n + 1) / 2`` rows of two consecutive
@@ -695,7 +732,8 @@ buffers are used alternately.
 A job in phase place goes to the lane with the fewest host rows reserved (ties
 to the fewest jobs), when that lane has room for its rows. Entries are placed
 in grant order. A host part of more than 16 rows is reserved in pieces of up
-to 16 rows, the next piece once the lane has room for it. A lane takes a
+to 16 rows, the next piece once the lane has room for it. A dead entry
+reserves no further pieces. A lane takes a
 further job only once the job before it has reserved all its rows. A job whose
 lane is stuck behind a plane whose ready stays low therefore does not draw the
 following jobs into that lane, since that lane keeps the most rows reserved.
@@ -768,7 +806,8 @@ planes that are up, skipping the planes of the other lanes' head jobs while
 another plane is up. A chained job keeps the plane of the job before while that
 plane is up, so the connection stays on one reissue port. The job also takes
 the next job number then and counts in JOBS, so a job that dies before it sends
-takes no number. The slot records the new plane, and the mask its bit, with the
+takes no number. A rest job takes a number and counts in JOBS like any chained
+job. The slot records the new plane, and the mask its bit, with the
 job's first descriptor. A job whose plane drops before that leaves the
 connection on its old plane. No job takes a plane that is down, and a job
 without a plane sends nothing.
@@ -782,8 +821,10 @@ Credits
 
 Each plane keeps ``REISSUE_DEPTH + 1`` credits, for its queue and its port
 register. A host row takes two at its decision and a crossbar read one. A
-credit returns with each transfer on the port, and for each descriptor of a
-live job that the check does not send. A drop of the plane sets its credits
+credit returns with each transfer on the port. Every descriptor that was
+granted and is then not written into the queue (discarded, outside its part,
+or of an ended job) also returns its credit, unless its plane's credits were
+reset by a drop after its grant. A drop of the plane sets its credits
 back to ``REISSUE_DEPTH + 1``. Descriptors of the plane's jobs still in the
 send pipeline then belong to dead jobs, return no credit and are not written
 into the queue. The loop that sets the depth is derived under reissue queue
@@ -822,7 +863,7 @@ descriptor at the same bank and address. When ``x`` lies in the on-chip part
 ``[split, end)`` of the slot's live entry, the job would otherwise read the new
 descriptor in place of ``x``:
 
-- Before the job reserves its rows, its split moves to ``x + 1``, so ``x``
+- Before placement counts the job's rows, its split moves to ``x + 1``, so ``x``
   joins the host part and is read back from the ring. The spill enters the
   engine's write table at stage 6, before any host read of the job is issued,
   so that read returns it. The job counts its rows again after each move.
@@ -831,15 +872,16 @@ descriptor in place of ``x``:
   keeps the end from before the first cut, and the rest flag is set. When the
   crossbar has read ``x``, the post changes nothing.
 
-The boundary is the row count that placement uses. A job is placed with the
-rows counted from its split in the cycle before, and a post whose spill comes
-after that count cuts the job instead of moving its split. A job is therefore
-placed in the first cycle in which its rows fit, however many posts reach its
-slot.
+The boundary is the row count that placement uses. The split moves only for a
+spill at stage 6 in a cycle before the one in which placement counts the job's
+rows. A spill in the counting cycle or later cuts the job instead. A job is
+therefore placed in the first cycle in which its rows fit, however many posts
+reach its slot.
 
 A job with the rest flag is followed by a rest job. It is chained like any
-other job, in the same entry, from ``x`` and with its end fixed at the rest
-end, so posts past the rest end stay out of it. The rest job reads the state
+other job, in the same entry, from ``x`` (or from the base, when the base has
+passed ``x``) and with its end fixed at the rest end, so posts past the rest
+end stay out of it. The rest job reads the state
 again. Its host part ``[x, min(rest end, head - count))`` comes from the ring
 behind the spill, since the engine's write table orders the read after the
 spill's write, and its on-chip part ``[max(x, head - count), rest end)`` comes
@@ -859,12 +901,17 @@ The cut is free of races:
   drain.
 - A read decided in a later cycle sees the cut end and stops before ``x``.
 
-A post with the start bit to a busy slot ends the job (ended flag). What the
-job has not yet sent is dropped and not counted, and its lane skips its rows as
-for a dead job. The busy bit clears when the entry is free, unless the follow
-bit is set. The follow bit stays: the chained job then starts from the base
-(rebased) and replays the new window, which may send again what was posted on
-planes that are up.
+A post with the start bit to a busy slot ends the job (ended flag) and clears
+its rest flag and rest end. Every descriptor of the job that has not passed its
+check (c2 on the host path, c4 on the crossbar) when the post is applied is
+dropped and not counted, and its lane skips its rows as for a dead job. The
+busy bit clears when the entry is free, unless the follow bit is set. The
+follow bit stays: the chained job then starts from the base (rebased) and
+replays the new window, which may send again what was posted on planes that
+are up. A start post to an entry in phase read or wait ends it in the same
+way, and a start post that owes a job sets that entry's follow bit. At its
+state read result the entry is not set up. It frees itself, or chains a job
+from the base when its follow bit is set.
 
 Posts naming a down plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,7 +922,8 @@ entry, set from the ``plane_up`` sample of the transfer cycle and by every
 drop of the post's plane while the entry waits. Stages 5 and 6 add the drops of
 their own cycles, and stage 6 adds a plane that is down. An accepted post with
 the bit set marks its slot busy, or sets the follow bit of the slot's entry
-that has read its state and is not dead. A descriptor that was sent on a down
+that has read its state or was ended by a start post, and is not dead. A
+descriptor that was sent on a down
 plane is therefore replayed even when the plane rose before the post was
 applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
 
@@ -886,16 +934,14 @@ Chained jobs, drops and no plane up
   the follow bit, ended entries included, also in the cycle in which the job
   ends. A pending job needs no follow bit, because its range is fixed at its
   state read.
-- A post to a busy slot can move the connection to another plane that is up.
-  When the post plane then drops while the entry holds its range, the walk
-  skips the busy slot, so the drop sets the follow bit, unless the job sends
-  on that same plane and dies with it. The compare runs a cycle after the
-  drop, from flops, and a job does not end in a cycle with a drop, so that the
-  compare still finds it.
-- A post accepted since the state read that names another plane than the one
-  the job takes also sets the follow bit, once the job has its plane. Its
-  descriptors lie past the job's end on a plane that the slot will no longer
-  name, so the chained job moves them to the job's plane.
+- A post to a busy slot can move the connection to another plane that is up,
+  and sets that plane's bit in the mask. When a plane in the mask drops while
+  the entry holds its range, the walk skips the busy slot, so the drop sets the
+  follow bit, unless the job sends on that same plane and dies with it. The
+  chained job then covers the posts since the state read. The compare runs a
+  cycle after the drop, from flops, and a job does not end in a cycle with a
+  drop, so that the compare still finds it. A post on another plane than the
+  job's sets no follow bit by itself.
 - When the job ends with its follow or rest bit set, its slot stays busy and
   its entry goes back to phase read for the chained job (chained flag),
   keeping the end PSN as the chain's start. The old plane of a chained job is
@@ -910,8 +956,10 @@ Chained jobs, drops and no plane up
   so a new entry restarts the job from the current base on another plane. A
   restart clears the follow and rest bits, since it covers the same range. An
   entry that dies before its state read has returned frees itself at the
-  result. Jobs that have no plane and no prior plane are not affected. Ended
-  jobs are not restarted.
+  result. Jobs that have no plane and no prior plane are not affected.
+- An ended entry whose plane drops is dead as well, but it is not restarted.
+  It frees itself like any dead entry, and its slot goes back to the pending
+  set when its follow bit is set, or else its busy bit clears.
 - A second drop while a restart is pending or running is handled in the same
   way: the restart entry dies only if it had taken the dropped plane.
 - With no plane up, pending slots take no entry, placed jobs wait at their lane
@@ -943,6 +991,7 @@ The RTL carries assertions for the hazards above: a busy bit on a victim or on
 an invalid slot, a state read result without a waiting entry of its slot, two
 live entries of one slot, read data without a burst in flight, a staging read
 in the cycle of a write of its buffer, two grants of one bank in a cycle, a
+bank read that captures another word than the one matched at its grant, a
 crossbar grant while the channel registers hold a window for its beats, a
 crossbar read at or past its job's end, two write sources for one queue in a
 cycle, credits above ``REISSUE_DEPTH + 1``, a lane queue over 42 rows, and a
@@ -1064,7 +1113,8 @@ The cycles at which a domain is in reset are given in the interface note.
      - Kept
    * - core (``rst_n``)
      - slot summary, evicted-window table, port queues, miss handler, spill
-       queue and outstanding-write table, failover sequencer, reissue queues,
+       queue and outstanding-write table, bank write buffers (emptied), the
+       window register's hold for beats, failover sequencer, reissue queues,
        round-robin pointers, counters, job number, the core's geometry copy
        (to its reset values), the previous ``plane_up`` sample
      - arrays and banks (unused until written, since every valid bit is
@@ -1171,10 +1221,13 @@ Macros are placed along the data flow:
   mirrored so that its pins face its channel, which holds the bank input flops,
   the pair's two channel registers and its spill capture register. Pairs abut
   back to back. The read bus runs west just above the row.
-- The two staging buffers are stacked at the north-west, 4 um from the west
-  edge, pins facing east. Their 93.6 um of height leaves no room above the
-  84 um bank row, so the row starts east of them. The host path runs east from
-  their output register to the reissue queues through the midway register.
+- The two staging buffers are stacked at the north-west, at the west edge of
+  the core, pins facing east. Stacked they are 93.8 um tall, and with the
+  84 um bank row under them about 29 um of the 207.4 um core height would be
+  left between the two. The row starts east of them all the same, so that the
+  west strip below the buffers holds the AXI engine beside its pins. The host
+  path runs east from their output register to the reissue queues through the
+  midway register.
 - The AXI engine fills the west strip below the staging buffers.
 - The tag arrays sit at the north centre under the post pins, and the
   slot-state arrays in the centre between the post path and the
@@ -1207,21 +1260,25 @@ queues. Distances are Manhattan, on the outline of record:
    * - c4
      - plane select registers
      - reissue queues at the east edge above the keep-out
-     - about 50 um
+     - about 50 um (nearest queue) to 190 um (farthest), since the queues
+       follow their pins along the 168 um of edge above the keep-out
    * - c3, c4
      - staging buffer output register at x = 40 um
      - midway register, then the queues
      - about 160 um each
 
 Each bank's 128 bits run east to the plane selects and west to the beat select.
-At every cut across the row 1,024 of these wires pass (the east-going bits of
-the pairs to its west and the west-going bits of those to its east). Over the
-macros M1 to M4 are blocked, and M6, the one free horizontal layer, has about
-1,300 tracks over the 84 um of row height, so the bundles also need part of the
-cell area north of the row. This is the main physical risk and is judged at
-global route before any detailed route. Should it congest, each plane's select
-can be split into one stage in every channel that passes the word on east, which
-cuts the east-going wires to 512.
+At every cut between pairs 1,024 of these wires pass (the east-going bits of
+the pairs to its west and the west-going bits of those to its east). The
+128-bit bank write data crosses every cut as well, and the spill word of each
+pair east of the cut (128 bits) runs west to the spill queue, so a cut carries
+1,280 (east of the third pair) to 1,536 (east of the first) wires before
+addresses and controls. Over the macros M1 to M4 are blocked, and M6, the one
+free horizontal layer, has about 1,300 tracks over the 84 um of row height, so
+the bundles also need part of the cell area north of the row. This is the main
+physical risk and is judged at global route before any detailed route. Should
+it congest, each plane's select can be split into one stage in every channel
+that passes the word on east, which cuts the east-going wires to 512.
 
 Pins
 ~~~~
@@ -1247,8 +1304,9 @@ Pins
      - 772
      - M4
 
-The east edge is the tightest. Its 143 um above the keep-out give 912 pins an
-average pitch of 0.157 um on M4. The pin placer keeps pins at least two tracks
+The east edge is the tightest. It has 174.5 um above the keep-out, of which
+168.5 um take pins after 3 um at each corner, which gives 912 pins an average
+pitch of 0.185 um on M4. The pin placer keeps pins at least two tracks
 apart, so no second layer is needed.
 
 Power grid and layers
@@ -1388,10 +1446,10 @@ after it start at flops (estimate)::
          = 1,070 ps, or 1,019 ps under 5% OCV
 
 At c3 that time holds up to 170 um of wire and the 8:1 select into the plane
-select register. At c4 it holds 50 um of wire, the queue's entry select and the
-write enable, which comes from the discard check. The check compares the PSN
-carried with the read against the entry's base and end, both from flops, so it
-runs beside the wire and not after it.
+select register. At c4 it holds up to 190 um of wire, the queue's entry select
+and the write enable, which comes from the discard check. The check compares
+the PSN carried with the read against the entry's base and end, both from
+flops, so it runs beside the wire and not after it.
 
 Input hold
 ~~~~~~~~~~
@@ -1714,10 +1772,10 @@ value will be added here.
 Post port holds
 ~~~~~~~~~~~~~~~
 
-No post waits for a failover job, so the post port's hold is bounded by the
-bank, the spill queue and the miss handler alone. None of them waits for the
-sequencer, the crossbar or a reissue port, and the bound therefore holds with
-no plane up.
+No post that hits waits for a failover job, so the post port's hold is bounded
+by the bank, the spill queue and the miss handler alone. None of them waits for
+the sequencer, the crossbar or a reissue port, and the bound therefore holds
+with no plane up, except for the miss into a busy set below.
 
 .. list-table::
    :header-rows: 1
@@ -1732,12 +1790,13 @@ no plane up.
        during the hold) nor a window read (one cycle, and never next to a
        spill); crossbar reads come after it
    * - spill queue below 3 free entries (held at stage 5)
-     - until the write channels take one more spill
-     - at most one spill enters a cycle, and the queue drains one a cycle when
-       the fabric takes every beat, so the hold arises only from the fabric's
-       write ready, window spills and record writes
+     - until a write response frees a spill entry
+     - at most one spill enters a cycle, and an entry frees at its write
+       response, so the hold arises only from the fabric's write ready and
+       response latency, window spills and record writes
    * - miss
-     - one eviction and one record fetch
+     - one eviction and one record fetch, and the refetches served before it
+       (see evicted windows)
      - the window read has first turn at the banks and the crossbar waits for
        its beats; the fetch queues behind at most 16 read bursts of failover
        jobs (128 beats) on the one read ID
@@ -1745,10 +1804,46 @@ no plane up.
 Two waits of a miss are not bounded by the post path: a miss waits while the
 evicted-window table is full and every candidate in its set is open, until an
 acknowledgment closes a window, and a miss into a set whose four ways are all
-busy waits until one of their jobs ends. With no plane up, jobs do not end, so
-the second wait lasts until a plane rises. The port that missed stays held
-during either wait, and other ports go on. The longest hold measured in the
-post-overwrite section will be added here.
+busy waits until one of their jobs ends. The port that missed stays held
+during either wait, and other ports go on. A start post, or any other post,
+that misses into a set whose four ways are busy therefore holds the post port,
+and the posts behind it, until a job of that set ends. With no plane up, jobs
+do not end, so the hold lasts until a plane rises. This is a known limit and
+is not fixed. The longest hold measured in the post-overwrite section will be
+added here.
+
+Evicted windows
+~~~~~~~~~~~~~~~
+
+The miss handler serves one miss at a time, and the sequencer hands it one
+refetch at a time. A refetch reaches the handler at stage 3 of its own
+operation. The handler evicts the victim of the set (a pass of the pipeline, a
+window read and up to four beats) while the record fetch is under way, and
+then fills the slot with one more pass once the record has returned. That is
+about ``L + 20`` cycles a refetch, 52 at ``L`` = 32. An evicted window comes
+back with count 0, so it is sent wholly from the host.
+
+Evicted windows therefore start at most one every ``L + 20`` cycles, and supply
+at most ``13 / (L + 20)`` descriptors a cycle for the failover run's windows,
+about 250 per 1,000 cycles at ``L`` = 32. A drop whose windows are mostly
+evicted runs at about that rate. With 256 active connections on random QPNs,
+about 50 are evicted, so a drop of one plane in four meets about 12 evicted and
+52 resident windows. The resident ones are sent in about ``52 x 13 / 2.5 =
+270`` cycles, while the refetches take about ``12 x 52 = 620``. The drop then
+lasts about 690 cycles for 830 descriptors, about 1,200 per 1,000 cycles,
+against the goal of 1,900 that the failover run (all windows resident)
+measures. This is a known limit, and the failover run does not include it.
+
+The present miss handler gives neither port misses nor refetches priority. A
+miss that finds the handler busy holds its requester, and every held requester
+is released when the handler finishes, so misses reach the handler in arbiter
+order. The sequencer raises its next refetch a few cycles after the last one
+ends, so a port miss that waited during a refetch is usually served next. A
+post that misses waits for another refetch when an acknowledgment port takes
+the arbiter turn after the release, because the round-robin order then puts
+the sequencer ahead of the post port. A port miss can therefore wait several
+refetches of about ``L + 20`` cycles each while a drop of evicted windows
+lasts.
 
 Read latency
 ~~~~~~~~~~~~
@@ -1769,18 +1864,23 @@ descriptors, 2.5 host rows and 1.1 bursts a job), at 1.9 descriptors a cycle:
        it is read, so ``(L + 12) x 2.5 / 20.5`` rows a lane
      - about 330 cycles
    * - job entries, 16
-     - a job every 6.8 cycles, living ``L + 35`` cycles
-     - about 74 cycles
+     - a job every 6.8 cycles, living ``L + 35`` cycles and more while it
+       waits behind the head job of its lane
+     - under 74 cycles
    * - read bursts in flight, 16
      - 0.16 bursts a cycle, each in flight ``L + 8`` cycles
      - about 90 cycles
 
-The job entries are the first limit, so the rate of 1,900 holds up to a read
-latency of about 74 cycles, and beyond it falls as ``16 x 13 / (L + 35)``
-descriptors a cycle. The staging rows come first only for long windows wholly
-on the host: at 0.95 host rows a cycle over three lanes they run out at about
-``42 / 0.32 - 12 = 120`` cycles. The failover run is repeated at a read latency
-of 74 cycles (section ``failover_latency``), and its figure will be added here.
+The job entries are the first limit, and beyond it the rate falls as
+``16 x 13 / (L + 35)`` descriptors a cycle or less. The job life above leaves
+out the wait behind the lane's head job, so the bound is taken from the cycle
+model instead. At ``REISSUE_DEPTH`` 5 it gives 1,878 at a read latency of 74
+cycles and holds the goal at 72. The specification therefore holds the goal of
+1,900 up to a read latency of 70 cycles. The staging rows come first only for
+long windows wholly on the host: at 0.95 host rows a cycle over three lanes
+they run out at about ``42 / 0.32 - 12 = 120`` cycles. The failover run is
+repeated at a read latency of 70 cycles (section ``failover_latency``), and its
+figure will be added here.
 
 Reissue queue depth
 -------------------
@@ -1833,8 +1933,8 @@ queue. With the estimates of the failover figure, at ``L`` = 32:
 
 Depth 5 is planned. Depth 4 saves about 1,000 cells, and is taken only when the
 sweep shows it at the goal with 5% to spare both at the model's latency and at
-the latency bound. The sweep builds the design at 4, 5 and 6 and runs
-``test=failover`` alone. It is a script outside the testbench, since the
+the latency bound of 70 cycles. The sweep builds the design at 4, 5 and 6 and
+runs ``test=failover`` alone. It is a script outside the testbench, since the
 testbench may not override parameters. Its measured figures will be added here.
 
 Verification
@@ -1854,7 +1954,7 @@ runs are:
      - sustained traffic, the operations figure and the activity for power
    * - ``test=failover``
      - one plane drop with spilled windows, the failover figure, then the
-       same drop at the latency bound of 74 cycles (section
+       same drop at the latency bound of 70 cycles (section
        ``failover_latency``)
    * - ``test=miss_evict``
      - misses, victims with operations in flight, refetch into a reused
