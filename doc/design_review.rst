@@ -578,14 +578,13 @@ behaviour. Each is now settled in the specification:
   post is held at stage 5 while fewer than 3 spill entries are free, and a
   full burst part stops only the miss handler.
 - A rest job takes a job number and counts in JOBS like any chained job.
-- A start post to an entry in phase read or wait ends it like a running job.
-  Release 1.0 does not end such an entry, whose state read then returns the
-  new window and replays it.
+- A start post to an entry in phase read or wait does not end it. Its state
+  read returns the new window, which it replays, as release 1.0 does.
 - The old plane is the summary's plane field at the state read result, and
   for a chained job the entry's post plane. When a post and a job's first
   descriptor write the plane field in one cycle, the job's plane is kept.
-- A dead entry reserves no further pieces of a host part over 16 rows.
-  Release 1.0 goes on reserving and reading them, and its lane skips them.
+- A dead entry goes on reserving and reading the further pieces of a host
+  part over 16 rows, and its lane skips them, as in release 1.0.
 - The mask takes the job's plane bit with the slot's plane write, two cycles
   after the decision of the first row or crossbar read.
 - A descriptor of an ended job has left when it has passed its check (c2 on

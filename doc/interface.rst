@@ -483,8 +483,9 @@ again.
   flushed and the job restarts from the connection's current base on another
   plane. With no plane up, jobs wait until a plane comes up, and posts to their
   connections are still accepted.
-- A post with the start bit to a connection with a job, running or about to
-  read the window, ends the job. Descriptors of the job that have not reached
+- A post with the start bit to a connection with a running job ends the job.
+  A job that has not yet read the window is not ended: it reads the new window
+  and replays it. Descriptors of the job that have not reached
   the point at which they are judged (above) when the post is applied are not
   sent. Whether they are counted in DISCARDED is free. An ended job is not
   restarted when its plane drops, and the rules above decide whether a second

@@ -732,8 +732,9 @@ buffers are used alternately.
 A job in phase place goes to the lane with the fewest host rows reserved (ties
 to the fewest jobs), when that lane has room for its rows. Entries are placed
 in grant order. A host part of more than 16 rows is reserved in pieces of up
-to 16 rows, the next piece once the lane has room for it. A dead entry
-reserves no further pieces. A lane takes a
+to 16 rows, the next piece once the lane has room for it. A dead entry goes
+on reserving and reading its further pieces, and its lane skips them. A lane
+takes a
 further job only once the job before it has reserved all its rows. A job whose
 lane is stuck behind a plane whose ready stays low therefore does not draw the
 following jobs into that lane, since that lane keeps the most rows reserved.
@@ -908,10 +909,8 @@ dropped and not counted, and its lane skips its rows as for a dead job. The
 busy bit clears when the entry is free, unless the follow bit is set. The
 follow bit stays: the chained job then starts from the base (rebased) and
 replays the new window, which may send again what was posted on planes that
-are up. A start post to an entry in phase read or wait ends it in the same
-way, and a start post that owes a job sets that entry's follow bit. At its
-state read result the entry is not set up. It frees itself, or chains a job
-from the base when its follow bit is set.
+are up. A start post to an entry in phase read or wait does not end it. Its
+state read returns the new window, which it replays as a pending slot would.
 
 Posts naming a down plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
