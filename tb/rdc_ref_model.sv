@@ -169,6 +169,8 @@ package rdc_ref_pkg;
     bit [1:0]   plane;
     bit [1:0]   plane_def;
     bit         plane_known;
+    bit [3:0]   mask_must;                   // planes that the block's plane mask must hold
+    bit [3:0]   mask_may;                    // planes that it may hold
     desc_t      descriptor [psn_t];
     bit         posted [desc_t];
     int         posts_in_flight;
@@ -524,6 +526,7 @@ package rdc_ref_pkg;
           c.sent.delete();
         end
         c.started = 1;
+        c.mask_must = 0;
         c.base = p;
         c.head = p;
         c.base_floor = p;
@@ -550,6 +553,9 @@ package rdc_ref_pkg;
         c.head = p + 1;
         c.plane = plane;
         c.plane_known = 1;
+        c.mask_may[plane] = 1;
+        if (plane_up[plane])
+          c.mask_must[plane] = 1;
         if (c.obligation || c.allow_repeat)
           c.from_planes[plane] = 1;
         c.descriptor[p] = d;
@@ -602,6 +608,10 @@ package rdc_ref_pkg;
         op.value = a + 1;
         ack_applied++;
         note_ack(c, a);
+        // An acknowledgment that empties the window clears the plane mask,
+        // unless a later post is applied first.
+        if (c.base == c.head)
+          c.mask_must = 0;
       end else if (psn_diff(a, c.base) < psn_diff(c.head, c.base)) begin
         fail($sformatf("bench: acknowledgment of QPN %06h PSN %06h taken before its post was known applied", q, a));
       end else if (set_can_evict(q) || c.residency == EVICTED) begin
@@ -716,6 +726,8 @@ package rdc_ref_pkg;
         if (op.applied) begin
           c.base_def = op.value;
           note_base(c);
+          if (c.quiet() && c.base == c.head && c.base_def == c.head_def && !c.obligation && !c.allow_repeat)
+            c.mask_may = 0;
         end
       end
     endfunction
@@ -807,6 +819,8 @@ package rdc_ref_pkg;
       port_drop_cycle[lost] = cycle;
       foreach (connection[q]) begin
         rdc_connection c;
+        bit mask_hit;
+        bit mask_may;
         c = connection[q];
 
         // A job on the lost plane is flushed and never goes on, so its
@@ -821,16 +835,43 @@ package rdc_ref_pkg;
           end
         if (!c.started)
           continue;
+
+        // Every descriptor that went out on the lost plane and is not yet
+        // acknowledged is owed, also after the connection moved to another
+        // plane. The drop then clears the plane's bit in the mask. A post or
+        // job in flight may still set it after the walk.
+        mask_hit = c.mask_must[lost] && c.opened && c.starts_in_flight == 0;
+        mask_may = c.mask_may[lost];
+        c.mask_must[lost] = 0;
+        if (c.quiet() && !c.obligation && !c.allow_repeat)
+          c.mask_may[lost] = 0;
+        if (mask_hit) begin
+          if (!c.plane_known || c.plane != c.plane_def || c.obligation || c.posts_in_flight != 0)
+            c.allow_repeat = 1;
+          add_obligation(c, c.head_def, lost);
+          c.from_planes[c.plane] = 1;
+          c.from_planes[c.plane_def] = 1;
+          c.plane_known = 0;
+          continue;
+        end
         if (!c.opened || c.starts_in_flight != 0 || !c.plane_known || c.plane != c.plane_def) begin
-          if (!c.plane_known || c.plane == lost || c.plane_def == lost) begin
+          if (!c.plane_known || c.plane == lost || c.plane_def == lost || mask_may) begin
             c.allow_repeat = 1;
             failover_seen = 1;
             c.from_planes[lost] = 1;
+            c.from_planes[c.plane] = 1;
           end
           continue;
         end
-        if (c.plane != lost)
+        if (c.plane != lost) begin
+          if (mask_may) begin
+            c.allow_repeat = 1;
+            failover_seen = 1;
+            c.from_planes[lost] = 1;
+            c.from_planes[c.plane] = 1;
+          end
           continue;
+        end
 
         // A post in flight that names the lost plane may start a job of its
         // own once the block sees the drop, so repeats are allowed.
@@ -964,8 +1005,14 @@ package rdc_ref_pkg;
       // What an ended job still sends after the start post comes from rows
       // placed before it. It neither moves the connection nor sends a PSN
       // of the new window, even where the new window reuses the PSN.
+      c.mask_may[port] = 1;
       if (ended && c.ended_descriptor.exists(p) && c.ended_descriptor[p] == d)
         return;
+
+      // A job's first row puts its plane into the mask. Once the
+      // acknowledgments have settled on an open window, no clear can follow.
+      if (c.quiet() && c.base != c.head)
+        c.mask_must[port] = 1;
       if (c.sent.exists(p)) begin
         c.sent[p]++;
         if (!c.allow_repeat)
@@ -1039,15 +1086,15 @@ package rdc_ref_pkg;
       rb = record[23:0];
       rh = record[47:24];
       if (trace)
-        $display("TRACE cycle %0d: record write QPN %06h base %06h head %06h plane %0d", cycle, q, rb, rh,
-                 record[49:48]);
+        $display("TRACE cycle %0d: record write QPN %06h base %06h head %06h plane %0d mask %b", cycle, q, rb, rh,
+                 record[49:48], record[54:51]);
       if (!known(q) || !connection[q].started) begin
         fail($sformatf("record write for QPN %06h, no known connection", q));
         return;
       end
       c = connection[q];
-      if (!record[50] || record[255:51] != 0)
-        fail($sformatf("record of QPN %06h has valid %0d and upper bits %h", q, record[50], record[255:51]));
+      if (!record[50] || record[255:55] != 0)
+        fail($sformatf("record of QPN %06h has valid %0d and upper bits %h", q, record[50], record[255:55]));
       // A record may be written before later operations on the connection,
       // which then refetch it, so it is held only to the state since the
       // last start or fetch. Quiet points compare the final record exactly.
@@ -1123,8 +1170,8 @@ package rdc_ref_pkg;
       if (region != REGION_RECORD || !known(q))
         return;
       if (trace)
-        $display("TRACE cycle %0d: record read QPN %06h base %06h head %06h plane %0d valid %0d", cycle, q,
-                 data[23:0], data[47:24], data[49:48], data[50]);
+        $display("TRACE cycle %0d: record read QPN %06h base %06h head %06h plane %0d mask %b valid %0d", cycle, q,
+                 data[23:0], data[47:24], data[49:48], data[54:51], data[50]);
       c = connection[q];
       c.residency = RESIDENT;
       c.in_table = 0;
@@ -1134,8 +1181,14 @@ package rdc_ref_pkg;
         c.base_floor = data[23:0];
         c.head_floor = data[47:24];
       end
-      if (data[50] && data[23:0] != data[47:24] && !plane_up[data[49:48]] && c.started)
+      // A record whose plane or plane mask names a down plane starts a job.
+      if (data[50] && c.started)
+        c.mask_may |= data[54:51];
+      if (data[50] && data[23:0] != data[47:24] && c.started
+          && (!plane_up[data[49:48]] || (data[54:51] & ~plane_up) != 0)) begin
         add_obligation(c, data[47:24], data[49:48]);
+        c.from_planes |= data[54:51];
+      end
     endfunction
 
     // QUIET POINT
@@ -1175,6 +1228,9 @@ package rdc_ref_pkg;
           if (record[23:0] != c.base || record[47:24] != c.head || !record[50])
             fail($sformatf("%s: record of evicted QPN %06h holds base %06h head %06h valid %0d, expected %06h %06h",
                            where, q, record[23:0], record[47:24], record[50], c.base, c.head));
+          if ((record[54:51] & c.mask_must) != c.mask_must)
+            fail($sformatf("%s: record of evicted QPN %06h holds plane mask %b, which lacks planes %b", where, q,
+                           record[54:51], c.mask_must & ~record[54:51]));
         end
       end
     endfunction

@@ -999,7 +999,10 @@ module rdc_tb;
     case (test_name)
       "workload":         test_workload();
       "failover": begin
-        test_failover();
+        longint rate;
+        test_failover(rate);
+        next_section();
+        test_ready_low(rate);
         next_section();
         test_failover_latency();
       end
@@ -1039,11 +1042,15 @@ module rdc_tb;
         test_core_reset();
         next_section();
         test_failover_reset();
+        next_section();
+        test_plane_move();
       end
       "ring_reset": begin
         test_ring_reset();
         next_section();
         test_post_hold();
+        next_section();
+        test_post_overwrite();
       end
       "spill_order": begin
         test_spill_order();
@@ -1067,6 +1074,9 @@ module rdc_tb;
       "victim_race":      test_victim_race();
       "plane_rise":       test_plane_rise();
       "failover_latency": test_failover_latency();
+      "ready_low":        test_ready_low(1900);
+      "plane_move":       test_plane_move();
+      "post_overwrite":   test_post_overwrite();
       "refetch_burst":    test_refetch_burst();
       "failover_reset":   test_failover_reset();
       "post_hold":        test_post_hold();

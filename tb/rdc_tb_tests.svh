@@ -107,6 +107,7 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   first_reissue_cycle = -1;
   @(negedge clk);
   plane_up = 4'b1101;
+  post_hold_longest = 0;
   wait_first_reissue(cycle, 4000, delay);
   posts_start = post_taken;
   while (reissue_valid != 0 || cycle - last_reissue_cycle < 200)
@@ -124,6 +125,7 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
     post_rate = (posts_end - posts_start) * 1000 / span;
     $display("FIGURE failover_desc_per_kcycle%s %0d", suffix, desc_rate);
     $display("FIGURE failover_posts_per_kcycle%s %0d", suffix, post_rate);
+    $display("FIGURE failover_post_hold_max%s %0d", suffix, post_hold_longest);
   end
   $display("INFO failover%s: %0d descriptors in %0d cycles, first %0d cycles after the drop, read latency %0d",
            suffix, reissue_taken - reissued_start, span, delay, latency);
@@ -133,8 +135,7 @@ endtask
 
 // The specification expects about 830 posts per 1,000 cycles at the rate of
 // the goal. The check allows 10% either way.
-task automatic test_failover();
-  longint desc_rate;
+task automatic test_failover(output longint desc_rate);
   longint post_rate;
   cycle_limit = 40000;
   failover_rate(32, "", desc_rate, post_rate);
@@ -142,12 +143,92 @@ task automatic test_failover();
     fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 830 within 10%%", post_rate));
 endtask
 
-// The specification holds the rate up to a read latency of about 65 cycles.
+// The specification holds the rate up to the read latency at which the 16
+// job entries run out, about 74 cycles.
+localparam int LATENCY_BOUND = 74;
+
 task automatic test_failover_latency();
   longint desc_rate;
   longint post_rate;
   cycle_limit = cycle + 40000;
-  failover_rate(64, "_lat64", desc_rate, post_rate);
+  failover_rate(LATENCY_BOUND, "_latency", desc_rate, post_rate);
+endtask
+
+// ONE SURVIVING PLANE STALLED
+// Plane 1 drops with 192 windows of 10 and 16 on it, and the reissue ready of
+// plane 3 is held low for 1,000 cycles from the drop. A job takes its plane
+// at its lane head and never a plane that another lane's head job holds, so
+// the stall holds one lane at most, and the two other lanes have the fill bus
+// to themselves. Each of planes 0 and 2 must therefore carry at least its
+// share of the three-plane rate of the first drop, less 10% for the ramp
+// after the first reissue. The load lasts past the stall at two descriptors
+// a cycle, so the rate is not diluted by idle cycles.
+task automatic test_ready_low(longint three_plane_rate);
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     short_list [$];
+  qpn_t     long_list [$];
+  bit [1:0] short_plane [$];
+  bit [1:0] long_plane [$];
+  longint   sent_before [4];
+  longint   sent_low [4];
+  longint   drop_cycle;
+  longint   delay;
+  longint   span;
+  longint   share;
+  int       slow;
+  cycle_limit = cycle + 40000;
+  setup(8);
+  connection_list(0, 48, 4, 1, moved, moved_plane);
+  open_connections(moved, moved_plane);
+  foreach (moved[i])
+    if (i % 2 == 0) begin
+      short_list.push_back(moved[i]);
+      short_plane.push_back(1);
+    end else begin
+      long_list.push_back(moved[i]);
+      long_plane.push_back(1);
+    end
+  fill_windows(short_list, short_plane, 9);
+  fill_windows(long_list, long_plane, 15);
+  quiet("ready low set-up");
+
+  slow = 3;
+  for (int i = 0; i < 4; i++)
+    sent_before[i] = model.reissue_port_count[i];
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  reissue_ready_percent[slow] = 0;
+  drop_cycle = cycle;
+  wait_first_reissue(cycle, 4000, delay);
+  while (cycle - drop_cycle < 1000)
+    @(posedge clk);
+  for (int i = 0; i < 4; i++)
+    sent_low[i] = model.reissue_port_count[i] - sent_before[i];
+  @(negedge clk);
+  reissue_ready_percent[slow] = 100;
+  span = cycle - first_reissue_cycle;
+  share = three_plane_rate * 9 / 30;
+  if (first_reissue_cycle < 0 || span <= 0) begin
+    fail("ready low: no descriptor was reissued");
+  end else begin
+    for (int i = 0; i < 4; i++) begin
+      if (i == 1)
+        continue;
+      $display("FIGURE ready_low_plane%0d_desc_per_kcycle %0d", i, sent_low[i] * 1000 / span);
+      if (i != slow && sent_low[i] * 1000 / span < share)
+        fail($sformatf("ready low: plane %0d carried %0d descriptors per 1000 cycles while plane %0d was stalled, its share is %0d",
+                       i, sent_low[i] * 1000 / span, slow, share));
+    end
+  end
+  $display("INFO ready_low: plane %0d stalled for 1000 cycles from the drop, first reissue %0d cycles after it, planes 0 and 2 sent %0d and %0d in %0d cycles, share %0d per 1000 cycles",
+           slow, delay, sent_low[0], sent_low[2], span, share);
+  failover_done("ready low");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("ready low");
+  model.failover_clear();
 endtask
 
 // MISSES AND EVICTIONS
@@ -1249,8 +1330,7 @@ endtask
 // drop. The job then cannot end first, and no reissue of the connection comes
 // between the post and the drop, since the model takes every reissue as a move
 // to the plane of its port. Both windows are below 8 on chip when the post
-// comes, so that it is not held for the job's window copy, which the interface
-// note does not bound in time.
+// comes, so the post spills nothing.
 task automatic busy_move_step(string name, qpn_t q, int port);
   rdc_connection c;
   bit [1:0] moved;
@@ -1739,14 +1819,16 @@ task automatic test_jobs_in_flight();
 endtask
 
 // POST HOLD DURING A JOB
-// Posts to a busy slot at count 8 are held until the job has copied its
-// on-chip window. The specification bounds the hold at about 12 cycles once
-// the job is placed, and the bench adds 6 for the post's way from its port
-// register to stage 5. With few jobs the lanes place each job at once, so the
-// bound applies. With lanes full of other jobs the hold may wait for lane
-// rows, and it is held only to the length of the job.
-task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit check_bound,
-                              bit [1:0] post_plane = 0, bit drop_sender = 0);
+// A post to a busy slot at count 8 is never held for the job. What it spills
+// is read back from the ring by the job, or by a rest job behind it, so the
+// post port is held only for write-buffer and spill-queue room and for
+// misses, with free lanes and full ones alike, with posts naming the down
+// plane and when the plane of a job drops. The bound stands until the
+// specification derives its own figure.
+localparam int POST_HOLD_BOUND = 16;
+
+task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit [1:0] post_plane = 0,
+                              bit drop_sender = 0);
   bit [1:0] long_plane [$];
   bit [1:0] up_plane [$];
   bit [1:0] filler_plane [$];
@@ -1795,11 +1877,9 @@ task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$]
   end
   $display("INFO post_hold: %s, longest post port hold %0d cycles, shortest job of a window of 40 sent over %0d cycles",
            name, post_hold_longest, shortest);
-  if (check_bound && post_hold_longest > 18)
-    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound 18", name, post_hold_longest));
-  if (!drop_sender && post_hold_longest >= shortest)
-    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, as long as a job (%0d cycles)", name,
-                   post_hold_longest, shortest));
+  if (post_hold_longest > POST_HOLD_BOUND)
+    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound %0d", name, post_hold_longest,
+                   POST_HOLD_BOUND));
   @(negedge clk);
   plane_up = 4'b1111;
   quiet(name);
@@ -1814,12 +1894,12 @@ task automatic test_post_hold();
   cycle_limit = cycle + 50000;
   setup(8);
   connection_list(0, 3, 1, 1, long_list, long_plane);
-  post_hold_step("post hold, free lanes", long_list, filler, 1);
+  post_hold_step("post hold, free lanes", long_list, filler);
   long_list.delete();
   long_plane.delete();
   connection_list(4, 3, 1, 1, long_list, long_plane);
   connection_list(8, 36, 1, 1, filler, filler_plane);
-  post_hold_step("post hold, full lanes", long_list, filler, 0);
+  post_hold_step("post hold, full lanes", long_list, filler);
 
   // the held posts name the down plane, so that each chains a job behind a
   // job that has read its state with count 8
@@ -1827,13 +1907,13 @@ task automatic test_post_hold();
   long_plane.delete();
   filler.delete();
   connection_list(44, 3, 1, 1, long_list, long_plane);
-  post_hold_step("post hold, posts naming the down plane", long_list, filler, 0, 1);
+  post_hold_step("post hold, posts naming the down plane", long_list, filler, 1);
 
   // the plane of a job with held posts drops before its window copy
   long_list.delete();
   long_plane.delete();
   connection_list(48, 3, 1, 1, long_list, long_plane);
-  post_hold_step("post hold, job plane drops", long_list, filler, 0, 0, 1);
+  post_hold_step("post hold, job plane drops", long_list, filler, 0, 1);
 endtask
 
 // CORE RESET DURING A FAILOVER
@@ -2315,8 +2395,8 @@ task automatic test_post_before_plane();
       break;
     end
 
-    // The post is applied within the hold for a window copy (18 cycles)
-    // and the 6 stages, well before the job's first host row returns.
+    // The post is applied within the post hold bound (16 cycles) and the 6
+    // stages, well before the job's first host row returns.
     if (first_last == 0 && post_cycle + 32 < read_cycle + latency - 1 && first_port != moved) begin
       reached++;
       if (!chained)
@@ -2326,14 +2406,16 @@ task automatic test_post_before_plane();
     model.failover_check($sformatf("post before plane, round %0d", round));
     model.failover_clear();
 
-    // the plane of the post drops, and the connection is no longer on it
+    // The post went out on its own plane, so a drop of that plane replays
+    // the window again, although the job has moved the connection away.
     if (first_port != moved) begin
       @(negedge clk);
       plane_up[moved] = 0;
-      wait_cycles(300);
-      if (a.sends.size() != 0)
-        fail($sformatf("post before plane, round %0d: QPN %06h was replayed after a drop of plane %0d, which it had left",
-                       round, a_qpn, moved));
+      failover_done($sformatf("post before plane, round %0d, drop of plane %0d", round, moved));
+      if (!a.sent.exists(end_psn))
+        fail($sformatf("post before plane, round %0d: PSN %06h, posted on plane %0d, was not sent again when that plane dropped",
+                       round, end_psn, moved));
+      model.failover_clear();
     end
     @(negedge clk);
     plane_up = 4'b1111;
@@ -2550,4 +2632,211 @@ task automatic test_ack_at_setup();
     end
   if (!reached)
     fail("ack at set-up: no step discarded the covered PSNs right after a step whose state read saw the acknowledgment, so the case was not reached");
+endtask
+
+// PLANE MOVES
+// A connection posts PSNs 500 to 511 on plane 1, and 512 and 513 on plane 2.
+// Plane 1 then drops with all of them unacknowledged. Every descriptor that
+// went out on plane 1 is owed, although the connection is now on plane 2. In
+// the second step open windows of plane 0 in its set evict the connection
+// between the move and the drop, so that its table entry and its context
+// record carry the plane mask. In the third the connection's own job sends
+// its window on plane P, a post moves it to another plane, and P drops.
+task automatic plane_move_step(string name, qpn_t a_qpn, bit evict);
+  rdc_connection a;
+  qpn_t          crowd [$];
+  bit [255:0]    record;
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd500);
+  for (int n = 0; n < 11; n++)
+    post(a_qpn, 1);
+  post(a_qpn, 2);
+  post(a_qpn, 2);
+  wait_scripts();
+  if (evict) begin
+    for (int k = 2; k < 12 && a.residency != EVICTED; k++) begin
+      crowd.push_back(qpn_in_set(a_qpn[5:0], k));
+      post(crowd[crowd.size() - 1], 0, POST_START, urand());
+      post(crowd[crowd.size() - 1], 0);
+      wait_scripts();
+      wait_cycles(300);
+    end
+    if (a.residency != EVICTED) begin
+      fail($sformatf("%s: QPN %06h was not evicted by %0d open windows in its set", name, a_qpn, crowd.size()));
+      return;
+    end
+  end
+  quiet({name, " set-up"});
+  if (evict) begin
+    record = model.memory.read_line(model.record_address(a_qpn), 1);
+    $display("INFO plane_move: %s, record of QPN %06h holds base %06h head %06h plane %0d mask %b", name, a_qpn,
+             record[23:0], record[47:24], record[49:48], record[54:51]);
+    if (record[54:51] != 4'b0110)
+      fail($sformatf("%s: record of QPN %06h holds plane mask %b, expected 0110 (planes 1 and 2)", name, a_qpn,
+                     record[54:51]));
+  end
+  model.failover_clear();
+
+  @(negedge clk);
+  plane_up[1] = 0;
+  failover_done(name);
+  for (psn_t p = 24'd500; p != 24'd512; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("%s: QPN %06h PSN %06h went out on plane 1 and was not sent again when plane 1 dropped", name,
+                     a_qpn, p));
+  $display("INFO plane_move: %s, %0d of QPN %06h sent after the drop of plane 1", name, a.sent.num(), a_qpn);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+  foreach (crowd[i])
+    ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+  ack(a_qpn, a.head_def - 1);
+  quiet({name, " closed"});
+endtask
+
+task automatic test_plane_move();
+  qpn_t          b_qpn;
+  rdc_connection b;
+  int            job_plane;
+  bit [1:0]      moved;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  plane_move_step("plane move", qpn_in_set(52, 1), 0);
+  plane_move_step("plane move, evicted", qpn_in_set(53, 1), 1);
+
+  // the job's first row puts its plane into the mask
+  b_qpn = qpn_in_set(54, 1);
+  b = model.get(b_qpn);
+  post(b_qpn, 1, POST_START, 24'd700);
+  for (int n = 0; n < 9; n++)
+    post(b_qpn, 1);
+  wait_scripts();
+  quiet("plane move by a job set-up");
+  model.failover_clear();
+  @(negedge clk);
+  plane_up[1] = 0;
+  failover_done("plane move by a job, first drop");
+  job_plane = b.sends.size() != 0 ? b.sends[0].port : -1;
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("plane move by a job, first drop");
+  model.failover_clear();
+  if (job_plane < 0) begin
+    fail($sformatf("plane move by a job: QPN %06h was not sent after the drop of plane 1", b_qpn));
+    return;
+  end
+  moved = job_plane == 2 ? 3 : 2;
+  post(b_qpn, moved);
+  post(b_qpn, moved);
+  wait_scripts();
+  quiet("plane move by a job, moved");
+  @(negedge clk);
+  plane_up[job_plane] = 0;
+  failover_done("plane move by a job, second drop");
+  for (psn_t p = 24'd700; p != 24'd710; p++)
+    if (!b.sent.exists(p))
+      fail($sformatf("plane move by a job: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
+                     b_qpn, p, job_plane));
+  $display("INFO plane_move: job of QPN %06h on plane %0d, posts moved it to plane %0d, %0d sent after the drop of plane %0d",
+           b_qpn, job_plane, moved, b.sent.num(), job_plane);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("plane move by a job");
+  model.failover_clear();
+endtask
+
+// POSTS OVER AN UNSENT ON-CHIP DESCRIPTOR
+// A window of 1000 to 1015 is on plane 1, 1008 to 1015 on chip. Plane 1
+// drops, and once the job's host read is on the bus, 16 posts go to the
+// connection. Each spills PSN - 8, and the first eight spill on-chip
+// descriptors that the job has not sent. The posts must not wait for the
+// job, and 1000 to 1015 must still be sent, each once and in PSN order. The
+// read latency of 200 cycles keeps the job's on-chip part unsent while the
+// posts come. In the second step every plane is down while the posts come,
+// and plane 2 rises 300 cycles later.
+task automatic post_overwrite_step(string name, qpn_t a_qpn, bit no_plane, inout int hold_max);
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        read_cycle;
+  int            hold;
+  int            count;
+  psn_t          last;
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet({name, " set-up"});
+  model.failover_clear();
+
+  axi_settings(100, 200, 200);
+  a.ring_read_cycle = 0;
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  while (a.ring_read_cycle <= drop_cycle && cycle - drop_cycle < 2000)
+    @(posedge clk);
+  read_cycle = a.ring_read_cycle;
+  if (read_cycle <= drop_cycle) begin
+    fail($sformatf("%s: no host read of QPN %06h within 2000 cycles of the drop", name, a_qpn));
+    axi_settings();
+    return;
+  end
+  if (no_plane) begin
+    @(negedge clk);
+    plane_up = 4'b0000;
+  end
+  post_hold_longest = 0;
+  for (int n = 0; n < 16; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  while (!a.quiet())
+    @(posedge clk);
+  hold = post_hold_longest;
+  if (hold > hold_max)
+    hold_max = hold;
+  if (no_plane) begin
+    wait_cycles(300);
+    if (a.sends.size() != 0)
+      fail($sformatf("%s: QPN %06h sent with every plane down", name, a_qpn));
+    @(negedge clk);
+    plane_up = 4'b0100;
+  end
+  failover_done(name);
+  axi_settings();
+
+  // 1000 to 1015 in PSN order, each once
+  count = 0;
+  last = 0;
+  foreach (a.sends[i])
+    if (psn_diff(a.sends[i].psn, 24'd1000) < 16) begin
+      if (count != 0 && !psn_below(last, a.sends[i].psn))
+        fail($sformatf("%s: QPN %06h PSN %06h sent at cycle %0d after PSN %06h", name, a_qpn, a.sends[i].psn,
+                       a.sends[i].taken, last));
+      last = a.sends[i].psn;
+      count++;
+    end
+  if (count != 16)
+    fail($sformatf("%s: %0d descriptors of PSNs 1000 to 1015 of QPN %06h were sent, expected 16", name, count, a_qpn));
+  $display("INFO post_overwrite: %s, host read %0d cycles after the drop, longest post port hold %0d cycles, %0d of 1000 to 1015 sent, %0d sent in all",
+           name, read_cycle - drop_cycle, hold, count, a.sends.size());
+  if (hold > POST_HOLD_BOUND)
+    fail($sformatf("%s: the post port was held for %0d cycles, bound %0d", name, hold, POST_HOLD_BOUND));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+  ack(a_qpn, a.head_def - 1);
+  quiet({name, " closed"});
+endtask
+
+task automatic test_post_overwrite();
+  int hold_max;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  hold_max = 0;
+  post_overwrite_step("post overwrite", qpn_in_set(56, 1), 0, hold_max);
+  post_overwrite_step("post overwrite, no plane up", qpn_in_set(57, 1), 1, hold_max);
+  $display("FIGURE post_hold_max %0d", hold_max);
 endtask
