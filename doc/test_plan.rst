@@ -106,6 +106,20 @@ allows elsewhere.
   record read a refetch. The bus shows an eviction late, so a record written
   in between is held only to the window since the last start or fetch, and
   the table bound is checked at quiet points.
+- The model keeps two plane masks for each connection. The planes that the
+  block's mask must hold are set by an accepted post whose plane is up at
+  its transfer, and by a reissue on a port while the connection's window is
+  open with nothing in flight. The planes that it may hold are set by every
+  post, reissue and fetched record. An acknowledgment that empties the window
+  clears the first mask at its transfer, and the second once it is known
+  applied with nothing else in flight. A drop clears the dropped plane's bit
+  in both, the second only for a quiet connection with no failover due. A
+  drop owes every PSN from the base up to the last one that went out on the
+  dropped plane, where the first mask holds that plane, and the whole window
+  where the dropped plane is the connection's own. It allows a job where
+  only the second mask holds the plane. The plane of a post that
+  names a down plane goes only into the second mask, since nothing went out
+  on that plane.
 
 Checks in every run
 -------------------
@@ -149,7 +163,10 @@ Checks in every run
        ready for 64 cycles
    * - Failover
      - every unacknowledged PSN owed by a drop, a post naming a down plane or a
-       fetch of a record naming one is reissued
+       fetch of a record whose plane or plane mask names one is reissued; a
+       drop owes the window of every connection that sent a descriptor on
+       the dropped plane that is not yet acknowledged, also after a move to
+       another plane or an eviction
    * - AXI
      - at most 8 beats, no 4 KB crossing, write addresses 16-byte and read
        addresses 32-byte aligned, ``axi_wlast`` on the last beat only, no
@@ -162,10 +179,11 @@ Checks in every run
        points the ring holds every PSN of ``[base, head - 8)`` and, for an
        evicted connection, of its whole window
    * - Records
-     - written with valid set, zero upper bits, and a base and head between
+     - written with valid set, bits 255:55 zero, and a base and head between
        the applied and the offered state; at quiet points equal to the
-       model's window; no record fetch for an acknowledgment with neither slot
-       nor table entry
+       model's window, with a plane mask in bits 54:51 that holds every plane
+       the model knows to be in the block's mask; no record fetch for an
+       acknowledgment with neither slot nor table entry
    * - Evicted-window table
      - never more than 64 open windows evicted at a quiet point
    * - Register ring
@@ -201,7 +219,8 @@ Runs
      - 96 connections on plane 1 with windows of 10 and 16, eight on chip;
        plane 1 drops with three up, every reissue ready high, one post a cycle
        to full windows on the other planes. Prints
-       ``FIGURE failover_desc_per_kcycle`` and ``failover_posts_per_kcycle``,
+       ``FIGURE failover_desc_per_kcycle``, ``failover_posts_per_kcycle`` and
+       ``failover_post_hold_max`` (the longest post port hold from the drop),
        and fails unless the posts figure lies within 10% of the 830 that the
        specification expects.
      - failover goal, DR9
@@ -338,12 +357,22 @@ alone as ``+test=NAME``.
        be reissued
      - change 2, a connection moved during its job and then dropped (the
        busy slot is skipped by the walk, so its job must chain)
-   * - ``failover_latency``, in ``failover``
+   * - ``ready_low``, in ``failover`` after the first drop
+     - 192 windows of 10 and 16 on plane 1; plane 1 drops and the reissue
+       ready of plane 3 is held low for 1,000 cycles from the drop. Prints
+       ``FIGURE ready_low_planeN_desc_per_kcycle`` for planes 0, 2 and 3 over
+       the cycles from the first reissue to the release, and fails unless
+       planes 0 and 2 each carry at least 90% of a third of the run's
+       ``failover_desc_per_kcycle`` (alone, a third of the goal of 1,900)
+     - FX4, a job that takes its plane late so that a stalled plane holds
+       one lane at most
+   * - ``failover_latency``, in ``failover`` after ``ready_low``
      - the drop of ``failover`` with the memory model's read latency set to
-       64 cycles by the test. Prints ``FIGURE failover_desc_per_kcycle_lat64``
-       and ``failover_posts_per_kcycle_lat64``.
-     - the read latency up to which the specification holds the failover
-       rate (about 65 cycles)
+       the bound of 74 cycles, where the 16 job entries run out. Prints
+       ``FIGURE failover_desc_per_kcycle_latency``,
+       ``failover_posts_per_kcycle_latency`` and
+       ``failover_post_hold_max_latency``.
+     - the read latency up to which the failover rate is to hold (FX3)
    * - ``victim_race``, in ``miss_evict``
      - one set of five on plane 1 with windows of 40, A resident and closed,
        one of the others evicted; plane 2 is down. Twelve steps take a post
@@ -391,16 +420,37 @@ alone as ``+test=NAME``.
    * - ``post_hold``, in ``ring_reset``
      - three windows of 40 (eight on chip) on plane 1, alone and then with
        36 windows of 16 that fill the lanes; plane 1 drops and posts naming
-       plane 0 go to the three busy windows every cycle, so that they are
-       held for the window copy. Measures the longest post port hold, which
-       must stay within 18 cycles with free lanes (the 12 cycles of the
-       specification once the job is placed, and 6 for the way between the
-       port register and stage 5), and below the length of the job in both
-       steps. Then the same posts name plane 1, which is down, so that each
-       chains a job behind one that read its state at count 8; and the plane
-       of the first job to send drops while posts to it are held. These two
-       steps print the hold and check every replay.
-     - the post-overflow hold during a job
+       plane 0 go to the three busy windows every cycle, so that each spills
+       a descriptor of the job's window. Then the same posts name plane 1,
+       which is down, so that each chains a job behind one that read its
+       state at count 8; and the plane of the first job to send drops while
+       posts go to it. In all four steps the longest post port hold must stay
+       within 16 cycles, and every replay is checked.
+     - the post-overflow hold during a job (FX1)
+   * - ``post_overwrite``, in ``ring_reset`` after ``post_hold``
+     - a window of PSNs 1000 to 1015 on plane 1, 1008 to 1015 on chip, at a
+       read latency of 200 cycles; plane 1 drops, and once the job's host
+       read is on the bus 16 posts naming plane 0 go to the connection, the
+       first eight spilling on-chip descriptors that the job has not sent.
+       The longest post port hold must stay within 16 cycles, and 1000 to
+       1015 must be sent once each and in PSN order. In a second step every
+       plane drops after the host read, nothing may be sent while they are
+       down, and plane 2 rises 300 cycles later. Prints
+       ``FIGURE post_hold_max``, the longer hold of the two steps.
+     - FX1, a post that overwrites an unsent on-chip descriptor; no plane up
+       (FR5)
+   * - ``plane_move``, in ``core_reset`` after ``failover_reset``
+     - a connection posts PSNs 500 to 511 on plane 1 and 512 and 513 on
+       plane 2; plane 1 drops, and every one of 500 to 511 must be sent
+       again on a plane that is up. In a second step open windows of plane 0
+       in its set evict the connection between the move and the drop, and
+       its record must hold the plane mask 0110 in bits 54:51. In a third the
+       connection's own job sends its window on plane P after a drop of
+       plane 1, two posts move it to another plane, and P drops: every PSN of
+       the window must be sent again.
+     - FR2 second case (FX2): the plane mask in the slot summary, the
+       evicted-window table and the context record, set by posts and by a
+       job's first row
    * - ``jobs_in_flight``, in ``backpressure``
      - 48 windows of 10 and 16 on plane 1, acknowledged on every port during
        the fill; plane 1 drops, and once three ports have sent descriptors of
@@ -465,7 +515,8 @@ alone as ``+test=NAME``.
        took). Where the job ends on the PSN before the post, so the post came
        after its state read, and the job takes another plane than P, a second
        job must send the post's PSN on the job's plane. P then drops, and
-       nothing of the connection may be sent. Fails as not reached unless one
+       the window must be sent again, since the post went out on P and is
+       not acknowledged. Fails as not reached unless one
        round has the post after the state read, applied at least 32 cycles
        before the first host row could return, and a job plane other than P.
      - a job that takes its plane after a post on another plane (rule 19)
@@ -607,7 +658,8 @@ Not covered
 - The model moves a connection to the plane of every reissue it sees, so a
   post that moves a busy connection is judged only where no reissue of that
   connection comes between the post and the drop. ``busy_move`` stalls the
-  reissue ports for that reason.
+  reissue ports for that reason. With the plane mask, a drop of the job's
+  plane replays the window as well.
 - ``plane_rise`` fails on an RTL that judges the plane of a post only when the
   post is applied: the posts whose plane rose before they were applied get no
   job (``QPN 300a8d PSN 036bc2 was owed a reissue and never sent``). It passes
@@ -622,10 +674,9 @@ Not covered
   when its first row is about to be read, and no host row can be read before
   its read data returns (the read latency after the host read that the bus
   shows). The section therefore counts a round only where the post was taken
-  more than 32 cycles before that, which covers the 6 stages and a hold for
-  the window copy of at most 18 cycles. A round in which the job takes the
-  post's own plane needs no second job, and whether one follows is not
-  checked.
+  more than 32 cycles before that, which covers the 6 stages and a post
+  hold of at most 16 cycles. A round in which the job takes the post's own
+  plane needs no second job, and whether one follows is not checked.
 - In ``start_during_job`` the interface note does not say whether a start
   post naming another plane than the running job's, which is up, owes the
   new window a job. The design replays it there (the post sets the follow
@@ -645,14 +696,31 @@ Not covered
   which every step meets.
 - ``failover_latency`` prints its figure and checks every replay, but holds
   the figure to no bound, since the sign-off goal is the figure at 32 cycles.
+  Its latency of 74 cycles is the bound of the fourth failover design. The
+  specification still gives about 65 cycles, and the section takes the
+  specification's figure once it changes.
 - In traffic that is not directed, a post whose plane drops after its
   transfer and rises again before the post is known applied is allowed a job
   but not required to get one, since the model does not see when the post is
   applied. ``plane_rise`` requires it where the post is known to wait behind
   a miss, or where the drop comes one or two cycles after the transfer.
-- The hold of the post port is bounded only with free lanes. With full lanes
-  it is held below the length of the job, and with posts that name the down
-  plane, or a drop of the job's plane during the hold, it is printed only.
+- The bound of 16 cycles on the post port hold is the bench's own. The
+  specification derives the hold from write-buffer room, spill-queue room
+  and misses but gives no figure yet, and the sections take the
+  specification's figure once it does. The hold is counted from the first
+  cycle with ``post_valid`` high and ``post_ready`` low to the next cycle with
+  ``post_ready`` high.
+- ``post_overwrite`` does not see the cut of a job and its rest job. It
+  checks their outcome: no hold, and every PSN of the old window sent once
+  and in PSN order. Whether the spilled descriptor went into the job's host
+  part or a rest job is not seen.
+- ``ready_low`` holds the ready of plane 3 low. Which lane's head job takes
+  plane 3 is not seen, and the share of a third of the first drop's rate
+  allows for the jobs that wait behind it in its lane.
+- The model does not see the block's plane mask. It requires a replay only
+  where a post or a job's descriptor certainly went out on the dropped plane
+  and no acknowledgment in flight can have emptied the window, and allows one
+  wherever the mask may hold the plane.
 - Reissues on a plane that has been down for up to 32 cycles are accepted, since
   the interface note fixes no time for the flush of a dropped plane's port.
 - The 7-cycle bound is visible only as an acknowledgment and a post seven

@@ -171,6 +171,7 @@ package rdc_ref_pkg;
     bit         plane_known;
     bit [3:0]   mask_must;                   // planes that the block's plane mask must hold
     bit [3:0]   mask_may;                    // planes that it may hold
+    psn_t       plane_end [4];               // one past the last PSN that went out on each plane of mask_must
     desc_t      descriptor [psn_t];
     bit         posted [desc_t];
     int         posts_in_flight;
@@ -554,8 +555,10 @@ package rdc_ref_pkg;
         c.plane = plane;
         c.plane_known = 1;
         c.mask_may[plane] = 1;
-        if (plane_up[plane])
+        if (plane_up[plane]) begin
           c.mask_must[plane] = 1;
+          c.plane_end[plane] = p + 1;
+        end
         if (c.obligation || c.allow_repeat)
           c.from_planes[plane] = 1;
         c.descriptor[p] = d;
@@ -845,10 +848,16 @@ package rdc_ref_pkg;
         c.mask_must[lost] = 0;
         if (c.quiet() && !c.obligation && !c.allow_repeat)
           c.mask_may[lost] = 0;
+        // What went out on the lost plane is owed. A connection whose
+        // current plane is the lost one owes its whole window, as before.
         if (mask_hit) begin
+          psn_t owed_end;
+          owed_end = c.plane_end[lost];
+          if (c.plane_known && c.plane == c.plane_def && c.plane == lost)
+            owed_end = c.head_def;
           if (!c.plane_known || c.plane != c.plane_def || c.obligation || c.posts_in_flight != 0)
             c.allow_repeat = 1;
-          add_obligation(c, c.head_def, lost);
+          add_obligation(c, owed_end, lost);
           c.from_planes[c.plane] = 1;
           c.from_planes[c.plane_def] = 1;
           c.plane_known = 0;
@@ -1011,8 +1020,11 @@ package rdc_ref_pkg;
 
       // A job's first row puts its plane into the mask. Once the
       // acknowledgments have settled on an open window, no clear can follow.
-      if (c.quiet() && c.base != c.head)
+      if (c.quiet() && c.base != c.head) begin
+        if (!c.mask_must[port] || psn_below(c.plane_end[port], p + 1))
+          c.plane_end[port] = p + 1;
         c.mask_must[port] = 1;
+      end
       if (c.sent.exists(p)) begin
         c.sent[p]++;
         if (!c.allow_repeat)
