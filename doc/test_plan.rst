@@ -436,7 +436,9 @@ alone as ``+test=NAME``.
        1015 must be sent once each and in PSN order. In a second step every
        plane drops after the host read, nothing may be sent while they are
        down, and plane 2 rises 300 cycles later. Prints
-       ``FIGURE post_hold_max``, the longer hold of the two steps.
+       ``FIGURE post_hold_max``, the longer hold of the two steps. Fails as
+       not reached where the job sends its first descriptor before the last
+       of the 16 posts is taken.
      - FX1, a post that overwrites an unsent on-chip descriptor; no plane up
        (FR5)
    * - ``plane_move``, in ``core_reset`` after ``failover_reset``
@@ -1548,3 +1550,153 @@ The three ABC runs went side by side on a loaded machine. The SMT solvers
 spent their time on register pairs that are equal by the relation, whose
 next values they had to show equal through two copies of the same logic.
 Step 2 does that work one pair at a time, on small cones.
+
+Plane mask and crossbar sections
+--------------------------------
+
+The fourth failover design keeps a plane mask with every connection, sends
+on-chip descriptors over the bank crossbar and never holds a post for a job.
+The model and the bench follow it:
+
+- The model owes a drop every PSN up to the last one that went out on the
+  dropped plane, also after the connection moved to another plane or was
+  evicted (see How outcomes are judged), and holds the context record to
+  the mask in bits 54:51.
+- ``plane_move``, ``post_overwrite`` and ``ready_low`` are new.
+  ``failover_latency`` runs at 74 cycles instead of 64 and prints
+  ``failover_desc_per_kcycle_latency`` in place of the figure at 64 cycles.
+  The failover run prints the longest post port hold.
+- Two sections expected what the new rules change. ``post_hold`` bounded the
+  hold for a window copy with free lanes only and checked the length of a job
+  with full lanes. It now holds all four steps to 16 cycles. The last step of
+  each ``post_before_plane`` round required that a drop of the post's plane
+  replays nothing, since the job had moved the connection away. The post
+  went out on that plane and is not acknowledged, so the window must now be
+  sent again.
+
+Present RTL
+~~~~~~~~~~~
+
+We ran the bench on ``rtl/`` of commit 3993b3a, which has neither the mask
+nor the crossbar, with ``make sim`` and with ``signoff run signoff/rdc.toml
+-j 3 --only lock,design,bench --out build/signoff-bench``. Both gave the same
+verdicts: ``workload`` and ``failover`` pass, and the ten other runs fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First message (four-state)
+     - Cause
+   * - ``miss_evict``, ``failover_evicted``, ``drop_under_load``,
+       ``ring_reset``, ``spill_order``, ``backpressure``, ``random``
+     - ``eviction churn: record of evicted QPN 300a8a holds plane mask 0000,
+       which lacks planes 0010`` (the first of ``miss_evict``)
+     - the record has no plane mask
+   * - ``failover_acks``
+     - ``long window set-up: record of evicted QPN 301af3 holds plane mask
+       0000, which lacks planes 0001``, then ``post before plane, round 1,
+       drop of plane 0: QPN 301aec PSN 0a1812 was owed a reissue and never
+       sent``
+     - no mask, and the walk finds only the connection's current plane
+   * - ``core_reset``
+     - the record mask, then ``plane move: QPN 301af4 PSN 0001f4 was owed a
+       reissue and never sent`` in all three steps of ``plane_move``
+     - as above
+   * - ``review_cases``
+     - ``bus errors: record of evicted QPN 300a8c holds plane mask 0000,
+       which lacks planes 0010``
+     - the record has no plane mask
+
+A scratch copy of the bench without the record mask check failed only
+``failover_acks`` (``post_before_plane``, rounds 1 and 2) and ``core_reset``
+(``plane_move``, all three steps) on the same RTL. ``post_overwrite``,
+``ready_low`` and the rewritten ``post_hold`` pass on it, since the present
+RTL copies the window before the first of the 16 posts arrives and takes its
+planes late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, four-state and Verilator
+     - Commit 3993b3a
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 1,531, 1,520
+   * - ``failover_posts_per_kcycle``
+     - 818, 820
+   * - ``failover_post_hold_max``
+     - 8, 7
+   * - ``failover_desc_per_kcycle_latency`` (74 cycles)
+     - 1,518, 1,518
+   * - ``ready_low_plane0_desc_per_kcycle``, ``plane2`` (share 459, 456)
+     - 622 and 608, 622 and 610
+   * - ``post_hold_max`` (``post_overwrite``, bound 16)
+     - 0, 0
+   * - longest hold in the four ``post_hold`` steps (four-state)
+     - 13, 7, 13, 12
+   * - ``failover`` run, cycles
+     - 27,332, 27,486 (16,633 before the new sections)
+   * - ``core_reset`` and ``ring_reset``, cycles (four-state)
+     - 29,927 and 40,141 (14,594 and 31,364 before)
+   * - twelve runs in Verilator (``rtl_simulation_s``, budget 40)
+     - 13.9 s
+
+Each new check was seen to fail on a bad input, in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - First message
+   * - record mask at quiet points
+     - the present RTL
+     - ``record of evicted QPN 300a8a holds plane mask 0000, which lacks
+       planes 0010``
+   * - ``plane_move``, all three steps, and the replay owed for a drop of a
+       plane in the mask
+     - the present RTL
+     - ``plane move: QPN 301af4 PSN 0001f4 went out on plane 1 and was not
+       sent again when plane 1 dropped``
+   * - ``plane_move``, record mask 0110
+     - the present RTL
+     - ``plane move, evicted: record of QPN 301af5 holds plane mask 0000,
+       expected 0110 (planes 1 and 2)``
+   * - ``post_before_plane``, replay after a drop of the post's plane
+     - the present RTL
+     - ``post before plane, round 1: PSN 0a182c, posted on plane 0, was not
+       sent again when that plane dropped``
+   * - post hold bound, ``post_overwrite`` and all four ``post_hold`` steps
+     - a scratch copy of the present RTL whose copy hazard lasts until the
+       job ends, not until the window is copied (the hold of the failing
+       case of FX1)
+     - ``post overwrite: the post port was held for 221 cycles, bound 16``;
+       ``post_hold`` held 152, 175, 498 and 283 cycles
+   * - ``post_overwrite``, PSN order and once each
+     - a scratch copy of the bench that drops the job's plane after its fifth
+       descriptor, so that the restart sends the window again
+     - ``post overwrite: QPN 301af8 PSN 0003e8 sent at cycle 1704 after PSN
+       0003ef``
+   * - ``post_overwrite``, not reached
+     - a scratch copy of the bench whose posts wait for the job's first
+       descriptor
+     - ``post overwrite: QPN 301af8 sent its first descriptor at cycle 1463,
+       before its last post at 1479, so the case was not reached``
+   * - ``ready_low``, share of each other plane
+     - a scratch copy of the present RTL whose plane choice ignores the
+       planes of the other lanes' head jobs (the failing case of FX4), run
+       alone with the share of the goal (570)
+     - ``ready low: plane 0 carried 44 descriptors per 1000 cycles while
+       plane 3 was stalled, its share is 570``
+
+The no-plane step of ``post_overwrite`` was not seen to fail: on the scratch
+RTL whose hazard lasts until the job ends, a job with no plane does not hold
+the posts either. It uses the same bound check as the first step.
+``failover_latency`` and the hold figures of the failover run are printed and
+not held to a bound.
+
+New RTL
+~~~~~~~
+
+The RTL of the fourth design has not been run with this bench yet.
+

@@ -2759,6 +2759,7 @@ task automatic post_overwrite_step(string name, qpn_t a_qpn, bit no_plane, inout
   rdc_connection a;
   longint        drop_cycle;
   longint        read_cycle;
+  longint        posted_cycle;
   int            hold;
   int            count;
   psn_t          last;
@@ -2791,6 +2792,7 @@ task automatic post_overwrite_step(string name, qpn_t a_qpn, bit no_plane, inout
   for (int n = 0; n < 16; n++)
     post(a_qpn, 0);
   wait_scripts();
+  posted_cycle = last_post_cycle;
   while (!a.quiet())
     @(posedge clk);
   hold = post_hold_longest;
@@ -2819,6 +2821,12 @@ task automatic post_overwrite_step(string name, qpn_t a_qpn, bit no_plane, inout
     end
   if (count != 16)
     fail($sformatf("%s: %0d descriptors of PSNs 1000 to 1015 of QPN %06h were sent, expected 16", name, count, a_qpn));
+
+  // The posts overwrote unsent descriptors only if the job sent nothing
+  // before the last of them.
+  if (a.sends.size() != 0 && a.sends[0].taken <= posted_cycle)
+    fail($sformatf("%s: QPN %06h sent its first descriptor at cycle %0d, before its last post at %0d, so the case was not reached",
+                   name, a_qpn, a.sends[0].taken, posted_cycle));
   $display("INFO post_overwrite: %s, host read %0d cycles after the drop, longest post port hold %0d cycles, %0d of 1000 to 1015 sent, %0d sent in all",
            name, read_cycle - drop_cycle, hold, count, a.sends.size());
   if (hold > POST_HOLD_BOUND)
