@@ -1124,7 +1124,7 @@ package rdc_ref_pkg;
       c.record_head = rh;
       c.host_end = rh;
       // An eviction after the drop moves the whole window to the host ring.
-      // A job that read the window before it still sends its own on-chip copy.
+      // A job that read the state before it still sends its on-chip part as such.
       if (c.obligation) begin
         c.split_evicted_end = rh;
         c.split_evicted = 1;

@@ -1909,7 +1909,7 @@ task automatic test_post_hold();
   connection_list(44, 3, 1, 1, long_list, long_plane);
   post_hold_step("post hold, posts naming the down plane", long_list, filler, 1);
 
-  // the plane of a job with held posts drops before its window copy
+  // the plane of a job drops while posts go to it
   long_list.delete();
   long_plane.delete();
   connection_list(48, 3, 1, 1, long_list, long_plane);
@@ -2429,11 +2429,11 @@ endtask
 // START POST WHILE AN ENDED JOB STILL HAS ROWS
 // A window of 24, 16 of them on the host ring, is on plane 1, and every
 // reissue port is stalled when plane 1 drops. The job takes its plane, reads
-// and copies its window and fills its queue, and then a start post reopens
+// its window and fills its queue, and then a start post reopens
 // the connection 14 PSNs past the old base, followed by five posts. The new
 // window reuses PSNs of both parts of the old one. Once those posts are
 // applied, the ports are released. The ended job may send only what had
-// left its staging buffer before the start, which is what the stalled port
+// left for its queue before the start, which is what the stalled port
 // holds: at most the queue and the port register, all of it below the new
 // window. In the first step the start names the job's plane, so no job is
 // owed and nothing of the new window may be sent. In the second it names
