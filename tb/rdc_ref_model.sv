@@ -199,6 +199,9 @@ package rdc_ref_pkg;
     longint     last_sent_cycle;
     send_t      sends [$];                   // reissues since the last failover_clear
     longint     ring_read_cycle;             // last read of its host ring issued on the bus
+    addr_t      ring_read_address [$];       // every read of its host ring, with its beats and cycle
+    int         ring_read_beats [$];
+    longint     ring_read_taken [$];
 
     // failover
     bit         obligation;
@@ -1161,6 +1164,9 @@ package rdc_ref_pkg;
           rdc_connection c;
           c = connection[q];
           c.ring_read_cycle = cycle;
+          c.ring_read_address.push_back(a);
+          c.ring_read_beats.push_back(beats);
+          c.ring_read_taken.push_back(cycle);
         end
         return;
       end

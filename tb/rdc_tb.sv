@@ -245,6 +245,8 @@ module rdc_tb;
   longint reissue_taken;
   longint first_reissue_cycle;
   longint last_reissue_cycle;
+  longint posts_before_first_reissue;      // posts accepted before the cycle of the first reissue
+  longint posts_at_last_reissue;           // posts accepted up to the cycle of the last reissue
   int     last_reissue_port;
   int     reissue_ready_run [4];
   bit [3:0] reissue_last_valid;
@@ -468,9 +470,12 @@ module rdc_tb;
         if (reissue_valid[i] && reissue_ready[i]) begin
           model.reissue(i, reissue_data[i], reissue_ready_run[i]);
           reissue_taken++;
-          if (first_reissue_cycle < 0)
+          if (first_reissue_cycle < 0) begin
             first_reissue_cycle = cycle;
+            posts_before_first_reissue = post_taken - (post_valid && post_ready);
+          end
           last_reissue_cycle = cycle;
+          posts_at_last_reissue = post_taken;
           last_reissue_port = i;
           port_send_cycle[i] = cycle;
           port_send_qpn[i] = reissue_data[i][151:128];
@@ -969,6 +974,8 @@ module rdc_tb;
     reissue_taken = 0;
     first_reissue_cycle = -1;
     last_reissue_cycle = 0;
+    posts_before_first_reissue = 0;
+    posts_at_last_reissue = 0;
     last_reissue_port = 0;
     core_fall_edges = 0;
     core_rise_edges = 0;
@@ -1066,6 +1073,14 @@ module rdc_tb;
         test_review_cases();
         next_section();
         test_plane_rise();
+        next_section();
+        test_victim_drop();
+        next_section();
+        test_start_then_drop();
+        next_section();
+        test_rest_start();
+        next_section();
+        test_chain_behind_base();
       end
       "random":           test_random();
       "write_order":      test_write_order();
@@ -1087,6 +1102,10 @@ module rdc_tb;
       "post_before_plane": test_post_before_plane();
       "start_during_job": test_start_during_job();
       "ack_at_setup":     test_ack_at_setup();
+      "victim_drop":      test_victim_drop();
+      "start_then_drop":  test_start_then_drop();
+      "rest_start":       test_rest_start();
+      "chain_behind_base": test_chain_behind_base();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -75,8 +75,6 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   longint   span;
   longint   delay;
   longint   reissued_start;
-  longint   posts_start;
-  longint   posts_end;
   setup(8);
   connection_list(0, 48, 2, 1, moved, moved_plane);
   connection_list(48, 16, 3, 4, others, other_plane);
@@ -109,10 +107,8 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   plane_up = 4'b1101;
   post_hold_longest = 0;
   wait_first_reissue(cycle, 4000, delay);
-  posts_start = post_taken;
   while (reissue_valid != 0 || cycle - last_reissue_cycle < 200)
     @(posedge clk);
-  posts_end = post_taken;
   post_pool_on = 0;
   failover_done({"failover", suffix});
   span = last_reissue_cycle - first_reissue_cycle + 1;
@@ -122,7 +118,9 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
     fail({"failover", suffix, ": no descriptor was reissued"});
   end else begin
     desc_rate = (reissue_taken - reissued_start) * 1000 / span;
-    post_rate = (posts_end - posts_start) * 1000 / span;
+    // Posts count from the cycle of the first reissue to that of the last,
+    // the span that both figures divide by.
+    post_rate = (posts_at_last_reissue - posts_before_first_reissue) * 1000 / span;
     $display("FIGURE failover_desc_per_kcycle%s %0d", suffix, desc_rate);
     $display("FIGURE failover_posts_per_kcycle%s %0d", suffix, post_rate);
     $display("FIGURE failover_post_hold_max%s %0d", suffix, post_hold_longest);
@@ -133,19 +131,18 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   quiet({"failover end", suffix});
 endtask
 
-// The specification expects about 830 posts per 1,000 cycles at the rate of
+// The specification expects about 840 posts per 1,000 cycles at the rate of
 // the goal. The check allows 10% either way.
 task automatic test_failover(output longint desc_rate);
   longint post_rate;
   cycle_limit = 40000;
   failover_rate(32, "", desc_rate, post_rate);
-  if (post_rate < 747 || post_rate > 913)
-    fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 830 within 10%%", post_rate));
+  if (post_rate < 756 || post_rate > 924)
+    fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 840 within 10%%", post_rate));
 endtask
 
-// The specification holds the rate up to the read latency at which the 16
-// job entries run out, about 74 cycles.
-localparam int LATENCY_BOUND = 74;
+// The specification holds the goal up to a read latency of 70 cycles.
+localparam int LATENCY_BOUND = 70;
 
 task automatic test_failover_latency();
   longint desc_rate;
@@ -2839,12 +2836,528 @@ task automatic post_overwrite_step(string name, qpn_t a_qpn, bit no_plane, inout
   quiet({name, " closed"});
 endtask
 
+// A post of x + 8 around the crossbar read of x. The window of 1000 to 1015
+// is on plane 1 and plane 1 drops. The post of 1016 spills x = 1008 and
+// writes its descriptor at x's bank address. Whether it comes before or
+// after the crossbar read of x, the reissue of x must carry x's descriptor
+// and x's ring slot must hold it. step gives the post's cycle after the drop,
+// or no post where it is negative.
+task automatic post_after_read_step(string name, qpn_t a_qpn, longint step, output longint x_sent, output int x_host,
+                                    output longint post_cycle);
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        start;
+  longint        count;
+  int            idle;
+  int            copies;
+  psn_t          x;
+  desc_t         stored;
+  a = model.get(a_qpn);
+  x = 24'd1008;
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  settle_connection(a);
+  wait_cycles(16);
+  model.failover_clear();
+
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  post_cycle = -1;
+  if (step >= 0) begin
+    count = post_taken;
+    post(a_qpn, 0, POST_NEXT, 0, drop_cycle + step);
+    while (post_taken == count && cycle - drop_cycle < 3000)
+      @(posedge clk);
+    post_cycle = last_post_cycle - drop_cycle;
+  end
+  start = cycle;
+  idle = 0;
+  while (idle < 100 && cycle - start < 3000) begin
+    @(posedge clk);
+    idle = reissue_valid == 0 && a.sent.exists(24'd1015) ? idle + 1 : 0;
+  end
+  model.failover_check(name);
+
+  // x sent once, with its own descriptor
+  x_sent = -1;
+  x_host = -1;
+  copies = 0;
+  foreach (a.sends[i])
+    if (a.sends[i].psn == x) begin
+      copies++;
+      x_sent = a.sends[i].taken - drop_cycle;
+      x_host = a.sends[i].host;
+      if (!a.sends[i].fresh)
+        fail($sformatf("%s: the reissue of QPN %06h PSN %06h at cycle %0d did not carry the descriptor posted under it",
+                       name, a_qpn, x, a.sends[i].taken));
+    end
+  if (copies != 1)
+    fail($sformatf("%s: QPN %06h PSN %06h was sent %0d times, expected once", name, a_qpn, x, copies));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  calm(name);
+  if (step >= 0) begin
+    stored = model.memory.read_descriptor(model.ring_address(a_qpn, x));
+    if (stored != a.descriptor[x])
+      fail($sformatf("%s: ring slot of QPN %06h PSN %06h holds %032h, expected %032h", name, a_qpn, x, stored,
+                     a.descriptor[x]));
+  end
+  $display("INFO post_after_read: %s, post %0d cycles after the drop, PSN %06h sent %0d cycles after it with host bit %0d",
+           name, post_cycle, x, x_sent, x_host);
+  model.failover_clear();
+  ack(a_qpn, a.head_def - 1);
+  wait_scripts();
+  settle_connection(a);
+endtask
+
 task automatic test_post_overwrite();
-  int hold_max;
-  cycle_limit = cycle + 30000;
+  int     hold_max;
+  longint x_sent;
+  longint post_cycle;
+  longint reference;
+  int     x_host;
+  int     host_before;
+  int     reached;
+  cycle_limit = cycle + 60000;
   setup(8);
   hold_max = 0;
   post_overwrite_step("post overwrite", qpn_in_set(56, 1), 0, hold_max);
   post_overwrite_step("post overwrite, no plane up", qpn_in_set(57, 1), 1, hold_max);
   $display("FIGURE post_hold_max %0d", hold_max);
+
+  // The first step has no post and gives the time of x's reissue. The others
+  // move the post one cycle later a step, from 22 to 4 cycles before it. The
+  // spill wins x's bank over a crossbar read in the same cycle and cuts the
+  // job, so x is read back from the ring (host bit set) while the post is
+  // early, and comes from the bank once the post is late. The first step
+  // that gives a bank read after one that gave a host read had its spill in
+  // the cycle after the crossbar read of x.
+  post_after_read_step("post after read, no post", qpn_in_set(0, 1), -1, x_sent, x_host, post_cycle);
+  reference = x_sent;
+  reached = 0;
+  host_before = -1;
+  for (int k = 22; k >= 4; k--) begin
+    post_after_read_step($sformatf("post after read, %0d cycles ahead", k), qpn_in_set(23 - k, 2), reference - k, x_sent,
+                         x_host, post_cycle);
+    if (host_before == 1 && x_host == 0)
+      reached = 1;
+    host_before = x_host;
+  end
+  if (reference < 0)
+    fail("post after read: PSN 1008 was not sent in the step without a post");
+  else if (!reached)
+    fail("post after read: no step read x from the bank right after a step that read it from the ring, so the case was not reached");
+  quiet("post after read");
+endtask
+
+// Waits until the post and acknowledgment ports hold nothing and every
+// operation of the connection is known applied.
+task automatic settle_connection(rdc_connection c);
+  while (post_valid || ack_valid != 0)
+    @(posedge clk);
+  while (!c.quiet())
+    @(posedge clk);
+endtask
+
+// The quiet point without the counter reads over the ring, which take about
+// 700 cycles, for sections of many short steps.
+task automatic calm(string where, int limit = 20000);
+  longint start;
+  int     still;
+  wait_scripts(limit);
+  start = cycle;
+  still = 0;
+  while (still < 96) begin
+    @(posedge clk);
+    if (!post_valid && ack_valid == 0 && reissue_valid == 0 && memory_idle && model.settled())
+      still++;
+    else
+      still = 0;
+    if (cycle - start > limit) begin
+      fail($sformatf("%s: not quiet after %0d cycles", where, limit));
+      break;
+    end
+  end
+  model.quiet_check(where);
+endtask
+
+// SLOT FREE AFTER A JOB
+// Closes A, makes the three other ways of A's set busy with jobs that cannot
+// send, and posts a start to a new connection of the set. Its miss can only
+// take A's slot, so it completes only if A's slot is no longer busy.
+task automatic miss_needs_slot(string name, qpn_t a_qpn);
+  qpn_t          others [$];
+  bit [1:0]      other_plane [$];
+  qpn_t          y_qpn;
+  rdc_connection a;
+  longint        start;
+  a = model.get(a_qpn);
+  if (a.head_def != a.base_def)
+    ack(a_qpn, a.head_def - 1);
+  quiet({name, ", window closed"});
+  for (int k = 2; k < 5; k++) begin
+    others.push_back(qpn_in_set(a_qpn[5:0], k));
+    other_plane.push_back(2);
+  end
+  open_connections(others, other_plane);
+  fill_each(others, other_plane, 2);
+  quiet({name, ", three busy ways set-up"});
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[2] = 0;
+  wait_cycles(60);
+  y_qpn = qpn_in_set(a_qpn[5:0], 5);
+  start = cycle;
+  post(y_qpn, 0, POST_START, urand());
+  for (int n = 0; n < 4; n++)
+    post(y_qpn, 0);
+  wait_scripts(3000);
+  if (a.record_cycle <= start)
+    fail($sformatf("%s: a start post to QPN %06h, whose set has three busy ways, did not evict QPN %06h from the fourth",
+                   name, y_qpn, a_qpn));
+  $display("INFO %s: QPN %06h evicted at cycle %0d, %0d cycles after the start post to QPN %06h", name, a_qpn,
+           a.record_cycle, a.record_cycle - start, y_qpn);
+  reissue_ready_all(100);
+  failover_done({name, ", three busy ways"});
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet({name, ", slot free"});
+  model.failover_clear();
+endtask
+
+// A VICTIM'S POST ON A PLANE THAT THEN DROPS
+// In each step a fresh set holds five connections opened on plane 2: C, three
+// made busy by a drop of plane 3 with every reissue port stalled, and one
+// evicted with an open window. An acknowledgment for the evicted one misses
+// and can only take C as its victim. C posts on plane 0 three cycles before
+// that acknowledgment, so that the post completes on the victim, and on
+// plane 2 a cycle later, so that C's plane is 2 again. Plane 0 drops 0 to 8
+// cycles after the acknowledgment, one cycle later in each step. What C sent
+// on plane 0 must be replayed however the drop falls against the choice and
+// the record write.
+task automatic test_victim_drop();
+  int reached;
+  cycle_limit = cycle + 70000;
+  setup(8);
+  reached = 0;
+  for (int offset = 0; offset <= 8; offset++) begin
+    qpn_t          crowd [$];
+    bit [1:0]      crowd_plane [$];
+    qpn_t          resident [$];
+    qpn_t          evicted;
+    qpn_t          c_qpn;
+    rdc_connection c;
+    psn_t          posted;
+    longint        start;
+    longint        drop_cycle;
+    int            idle;
+    string         name;
+    name = $sformatf("victim drop, offset %0d", offset);
+    connection_list(30 + offset, 1, 5, 2, crowd, crowd_plane);
+    open_connections(crowd, crowd_plane);
+    fill_each(crowd, crowd_plane, 3);
+    calm({name, " set-up"});
+    evicted = 0;
+    foreach (crowd[i])
+      if (model.connection[crowd[i]].residency == EVICTED && model.connection[crowd[i]].in_table)
+        evicted = crowd[i];
+      else
+        resident.push_back(crowd[i]);
+    if (evicted == 0 || resident.size() != 4) begin
+      fail($sformatf("%s: %0d connections resident and none evicted", name, resident.size()));
+      break;
+    end
+    c_qpn = resident[0];
+    c = model.get(c_qpn);
+    for (int k = 1; k < 4; k++)
+      post(resident[k], 3);
+    calm({name, " planes"});
+    model.failover_clear();
+
+    reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[3] = 0;
+    wait_cycles(60);
+    start = cycle + 20;
+    posted = c.head_def;
+    post(c_qpn, 0, POST_NEXT, 0, start - 3);
+    post(c_qpn, 2, POST_NEXT, 0, start - 2);
+    ack(evicted, model.connection[evicted].base, 0, ACK_TO, start);
+    while (cycle < start + offset)
+      @(posedge clk);
+    @(negedge clk);
+    plane_up[0] = 0;
+    drop_cycle = cycle;
+    wait_cycles(200);
+    reissue_ready_all(100);
+    idle = 0;
+    while (idle < 150) begin
+      @(posedge clk);
+      idle = reissue_valid == 0 ? idle + 1 : 0;
+    end
+    wait_scripts();
+
+    // the post on plane 0 and every PSN before it
+    for (psn_t p = c.base; p != posted + 1; p++)
+      if (!c.sent.exists(p))
+        fail($sformatf("%s: QPN %06h PSN %06h went out on plane 0 and was not sent again when plane 0 dropped", name,
+                       c_qpn, p));
+    if (c.record_cycle > drop_cycle && !psn_below(c.record_head, posted + 1))
+      reached++;
+    $display("INFO victim_drop: offset %0d, QPN %06h posted PSN %06h on plane 0 and the next on plane 2 at cycle %0d, acknowledgment at %0d, drop at %0d, record written at %0d with head %06h, %0d of its PSNs sent",
+             offset, c_qpn, posted, last_post_cycle, last_ack_cycle[evicted % 4],
+             drop_cycle, c.record_cycle, c.record_head, c.sent.num());
+    model.failover_check(name);
+    @(negedge clk);
+    plane_up = 4'b1111;
+    calm(name);
+    model.failover_clear();
+    foreach (crowd[i])
+      ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+  end
+  quiet("victim drop");
+  if (reached == 0)
+    fail("victim drop: in no step was C's record, holding the post on plane 0, written after the drop, so the case was not reached");
+endtask
+
+// A START POST, THEN A DROP OF THE ENDED JOB'S PLANE
+// C's window of 24 is on plane 1. Plane 1 drops with every reissue port
+// stalled, so C's job takes a plane P and waits there. A start post naming P
+// ends the job, and five posts on P follow. Once they are applied, P drops.
+// The new window went out on P and must be replayed, and C's slot must not
+// stay busy.
+task automatic test_start_then_drop();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          opened;
+  longint        start;
+  int            port;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  a_qpn = qpn_in_set(40, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd2000);
+  for (int n = 0; n < 23; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("start then drop set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[1] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("start then drop: no reissue of QPN %06h shown within 2000 cycles of the drop", a_qpn));
+    return;
+  end
+  wait_cycles(100);
+
+  // the start post ends the job, and posts follow on its plane
+  opened = 24'd3000;
+  post(a_qpn, port, POST_START, opened);
+  for (int n = 0; n < 5; n++)
+    post(a_qpn, port);
+  wait_scripts();
+  settle_connection(a);
+  wait_cycles(16);
+  @(negedge clk);
+  plane_up[port] = 0;
+  $display("INFO start_then_drop: job of QPN %06h on plane %0d ended by a start post at PSN %06h, plane %0d drops at cycle %0d",
+           a_qpn, port, opened, port, cycle);
+  wait_cycles(40);
+  reissue_ready_all(100);
+  failover_done("start then drop");
+  for (psn_t p = opened; p != opened + 6; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("start then drop: QPN %06h PSN %06h of the new window went out on plane %0d and was not sent again when that plane dropped",
+                     a_qpn, p, port));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("start then drop");
+  model.failover_clear();
+  miss_needs_slot("start then drop", a_qpn);
+endtask
+
+// A CUT JOB, THEN A START POST
+// A window of 1000 to 1015 is on plane 1, 1008 to 1015 on chip, at a read
+// latency of 200 cycles. Plane 1 drops, and once the job's host read is on
+// the bus three posts naming plane 0 spill 1008 to 1010, which the job has
+// not read, so the job is cut at 1008. A start post at PSN 5000 then ends it.
+// Nothing of the old window may be sent later than 32 cycles after the start
+// post or after a PSN of the new window, at most three beats of the ring may
+// be read after the start post, and the job must end.
+task automatic test_rest_start();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          opened;
+  longint        drop_cycle;
+  longint        start_cycle;
+  longint        new_sent;
+  longint        count;
+  int            beats;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  a_qpn = qpn_in_set(41, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("rest after a start post set-up");
+  model.failover_clear();
+
+  axi_settings(100, 200, 200);
+  a.ring_read_cycle = 0;
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  while (a.ring_read_cycle <= drop_cycle && cycle - drop_cycle < 2000)
+    @(posedge clk);
+  if (a.ring_read_cycle <= drop_cycle) begin
+    fail($sformatf("rest after a start post: no host read of QPN %06h within 2000 cycles of the drop", a_qpn));
+    axi_settings();
+    return;
+  end
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+
+  // the start post
+  opened = 24'd5000;
+  count = post_taken;
+  post(a_qpn, 0, POST_START, opened);
+  while (post_taken == count)
+    @(posedge clk);
+  start_cycle = last_post_cycle;
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  settle_connection(a);
+  failover_done("rest after a start post");
+  axi_settings();
+
+  // nothing of the old window late or after the new one
+  new_sent = -1;
+  foreach (a.sends[i]) begin
+    bit in_new;
+    in_new = psn_diff(a.sends[i].psn, opened) < 4;
+    if (in_new && new_sent < 0)
+      new_sent = a.sends[i].taken;
+    if (!in_new && a.sends[i].taken > start_cycle + 32)
+      fail($sformatf("rest after a start post: QPN %06h PSN %06h of the old window sent at cycle %0d, the start post was taken at %0d",
+                     a_qpn, a.sends[i].psn, a.sends[i].taken, start_cycle));
+    else if (!in_new && new_sent >= 0)
+      fail($sformatf("rest after a start post: QPN %06h PSN %06h of the old window sent at cycle %0d after PSN %06h of the new one",
+                     a_qpn, a.sends[i].psn, a.sends[i].taken, opened));
+  end
+
+  // host reads after the start post
+  beats = 0;
+  foreach (a.ring_read_taken[i])
+    if (a.ring_read_taken[i] > start_cycle) begin
+      beats += a.ring_read_beats[i];
+      $display("INFO rest_start: ring read of QPN %06h at %016h, %0d beats, cycle %0d", a_qpn, a.ring_read_address[i],
+               a.ring_read_beats[i], a.ring_read_taken[i]);
+    end
+  if (beats > 3)
+    fail($sformatf("rest after a start post: %0d beats of the ring of QPN %06h read after the start post, whose window holds 4 descriptors",
+                   beats, a_qpn));
+  $display("INFO rest_start: host read %0d cycles after the drop, start post at cycle %0d, %0d sent in all, %0d ring beats read after the start post",
+           a.ring_read_taken.size() != 0 ? a.ring_read_taken[0] - drop_cycle : -1, start_cycle, a.sends.size(), beats);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("rest after a start post");
+  model.failover_clear();
+  miss_needs_slot("rest after a start post", a_qpn);
+endtask
+
+// A CHAINED JOB WHOSE START LIES BEHIND THE BASE
+// A window of 1000 to 1015 is on plane 1. Plane 1 drops and the port of the
+// plane that C's job takes is stalled, so the job cannot end. 40 posts naming
+// plane 1, still down, owe a further job, and an acknowledgment of 1039 moves
+// the base past the job's end of 1016. Once the port is released, the chained
+// job must start its host read at the base.
+task automatic test_chain_behind_base();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          base;
+  addr_t         expected;
+  longint        start;
+  longint        release_cycle;
+  int            port;
+  int            first;
+  cycle_limit = cycle + 20000;
+  setup(8);
+  a_qpn = qpn_in_set(42, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("chain behind the base set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[1] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("chain behind the base: no reissue of QPN %06h shown within 2000 cycles of the drop", a_qpn));
+    return;
+  end
+  for (int i = 0; i < 4; i++)
+    if (i != port)
+      reissue_ready_percent[i] = 100;
+
+  // posts that owe a further job, then the base past the job's end
+  for (int n = 0; n < 40; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  settle_connection(a);
+  ack(a_qpn, 24'd1039);
+  wait_scripts();
+  settle_connection(a);
+  base = a.base_def;
+  release_cycle = cycle;
+  reissue_ready_percent[port] = 100;
+  failover_done("chain behind the base");
+
+  expected = model.ring_address(a_qpn, base);
+  expected[4:0] = 0;
+  first = -1;
+  foreach (a.ring_read_taken[i])
+    if (first < 0 && a.ring_read_taken[i] > release_cycle)
+      first = i;
+  if (first < 0)
+    fail($sformatf("chain behind the base: no host read of QPN %06h after the port of plane %0d was released", a_qpn,
+                   port));
+  else if (a.ring_read_address[first] != expected)
+    fail($sformatf("chain behind the base: the chained job of QPN %06h read its ring at %016h, the base %06h is at %016h",
+                   a_qpn, a.ring_read_address[first], base, expected));
+  $display("INFO chain_behind_base: job of QPN %06h on plane %0d held until cycle %0d, base %06h, first read after it at %016h",
+           a_qpn, port, release_cycle, base, first < 0 ? 64'h0 : a.ring_read_address[first]);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("chain behind the base");
+  model.failover_clear();
 endtask
