@@ -221,8 +221,9 @@ Runs
        to full windows on the other planes. Prints
        ``FIGURE failover_desc_per_kcycle``, ``failover_posts_per_kcycle`` and
        ``failover_post_hold_max`` (the longest post port hold from the drop),
-       and fails unless the posts figure lies within 10% of the 830 that the
-       specification expects.
+       and fails unless the posts figure lies within 10% of the 840 that the
+       specification expects. Both rates count what was taken from the cycle
+       of the first reissue to that of the last, and divide by that span.
      - failover goal, DR9
    * - ``+test=miss_evict``
      - eight connections in one set churned so that a long window is evicted
@@ -368,7 +369,8 @@ alone as ``+test=NAME``.
        one lane at most
    * - ``failover_latency``, in ``failover`` after ``ready_low``
      - the drop of ``failover`` with the memory model's read latency set to
-       the bound of 74 cycles, where the 16 job entries run out. Prints
+       70 cycles, the latency up to which the goal is to hold (SX9).
+       Prints
        ``FIGURE failover_desc_per_kcycle_latency``,
        ``failover_posts_per_kcycle_latency`` and
        ``failover_post_hold_max_latency``.
@@ -438,9 +440,17 @@ alone as ``+test=NAME``.
        down, and plane 2 rises 300 cycles later. Prints
        ``FIGURE post_hold_max``, the longer hold of the two steps. Fails as
        not reached where the job sends its first descriptor before the last
-       of the 16 posts is taken.
+       of the 16 posts is taken. Then a sweep of 19 steps on fresh windows of
+       1000 to 1015 with the read latency at 32: the post of 1016, which
+       spills x = 1008 and writes x's bank address, moves one cycle a step
+       from 22 to 4 cycles before the reissue of x in a step without the
+       post. In every step x must be sent once with its own descriptor and
+       x's ring slot must hold it. Fails as not reached unless a step in
+       which x came from the bank (host bit clear) follows one in which it
+       came from the ring.
      - FX1, a post that overwrites an unsent on-chip descriptor; no plane up
-       (FR5)
+       (FR5); SX1 and SX7, the write-buffer bypass judged at the grant and
+       the spill in the cycle of the placement count
    * - ``plane_move``, in ``core_reset`` after ``failover_reset``
      - a connection posts PSNs 500 to 511 on plane 1 and 512 and 513 on
        plane 2; plane 1 drops, and every one of 500 to 511 must be sent
@@ -476,6 +486,48 @@ alone as ``+test=NAME``.
        after the plane changed.
      - the rule that a post whose plane is down at its transfer or at its
        application owes a job
+   * - ``victim_drop``, in ``review_cases`` after ``plane_rise``
+     - nine steps, each in a fresh set of five opened on plane 2: C, three
+       made busy by a drop of plane 3 with every reissue port stalled, one
+       evicted; an acknowledgment that misses for the evicted one can only
+       take C as its victim. C posts on plane 0 three cycles before it and
+       on plane 2 a cycle later, and plane 0 drops 0 to 8 cycles after it.
+       Every PSN of C up to the post on plane 0 must be sent again. Fails as
+       not reached unless in some step C's record, holding that post, is
+       written after the drop.
+     - SX2, a drop of a plane in a victim's mask between its choice and its
+       record write
+   * - ``start_then_drop``, in ``review_cases`` after ``victim_drop``
+     - a window of 24 on plane 1; plane 1 drops with every reissue port
+       stalled, and once the job shows a descriptor on plane P a start post
+       naming P and five posts on P follow. Once they are applied P drops
+       and the ports are released: the six PSNs of the new window must be
+       sent again. Then the window is closed, the three other ways of its
+       set are made busy (windows on plane 2, which drops with the ports
+       stalled), and a start post to a new connection of the set must evict
+       the closed connection within 3,000 cycles.
+     - SX3, an ended job whose plane drops must free its slot and leave its
+       follow job
+   * - ``rest_start``, in ``review_cases`` after ``start_then_drop``
+     - a window of 1000 to 1015 on plane 1 at a read latency of 200 cycles;
+       plane 1 drops, and once the job's host read is on the bus three posts
+       naming plane 0 spill 1008 to 1010, which cuts the job. A start post
+       at PSN 5000 and three posts follow. No PSN of the old window may be
+       sent more than 32 cycles after the start post or after a PSN of the
+       new window, at most three ring beats of the connection may be read
+       after the start post, and the slot must then be free, as in
+       ``start_then_drop``.
+     - SX4, a start post clears the rest flag
+   * - ``chain_behind_base``, in ``review_cases`` after ``rest_start``
+     - a window of 1000 to 1015 on plane 1; plane 1 drops with every reissue
+       port stalled, and the port of the plane that the job takes stays
+       stalled while the others are released. 40 posts naming plane 1, still
+       down, owe a further job (the first also spills 1008 and may cut the
+       held job), and an acknowledgment of 1039 moves the base past the job's
+       end. Once the port is released, the first ring read of the connection,
+       by the chained or rest job that follows, must be the beat of the base
+       (1040).
+     - SX6, a chained job whose start lies behind the base
    * - ``victim_vs_job``, in ``failover_evicted`` after ``refetch_timing``
      - nine steps, each in a fresh set of five: A on plane 1, three on plane 3
        made busy by a drop of plane 3 with every reissue port stalled, one
@@ -698,9 +750,8 @@ Not covered
   which every step meets.
 - ``failover_latency`` prints its figure and checks every replay, but holds
   the figure to no bound, since the sign-off goal is the figure at 32 cycles.
-  Its latency of 74 cycles is the bound of the fourth failover design. The
-  specification still gives about 65 cycles, and the section takes the
-  specification's figure once it changes.
+  Its latency of 70 cycles is the one up to which the goal is to hold (SX9),
+  a margin below the 74 cycles at which the cycle model falls under 1,900.
 - In traffic that is not directed, a post whose plane drops after its
   transfer and rises again before the post is known applied is allowed a job
   but not required to get one, since the model does not see when the post is
@@ -1698,5 +1749,218 @@ not held to a bound.
 New RTL
 ~~~~~~~
 
-The RTL of the fourth design has not been run with this bench yet.
+The RTL of the fourth design has not been merged yet. A scratch merge of it
+was run with the bench of the next section.
+
+Crossbar review sections
+------------------------
+
+A second review of the crossbar specification worked cases through the cut,
+the rest job, the plane mask and the write-buffer bypass. Its faults are
+SX1 to SX14, and their fixes go into the specification. Four directed
+sections follow
+``plane_rise`` in ``review_cases``, and ``post_overwrite`` has a sweep for
+the bypass (see Further sections):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Section
+     - What the ports show
+   * - SX1, SX7
+     - ``post_overwrite``, sweep
+     - the host bit of x's reissue moves from set (cut, or split moved) to
+       clear (read from the bank) as the post of x + 8 comes later, and x
+       keeps its own descriptor at the port and in the ring
+   * - SX2
+     - ``victim_drop``
+     - a replay of what a victim sent on a plane that dropped between the
+       choice and the record write, while its plane field names another
+       plane
+   * - SX3
+     - ``start_then_drop``
+     - a replay of the new window after a drop of the ended job's plane, and
+       a miss that can only complete in the connection's slot
+   * - SX4
+     - ``rest_start``
+     - no old PSN and no ring read after the start post, and the same miss
+   * - SX6
+     - ``chain_behind_base``
+     - the first ring read address of the job that follows a held job
+
+Two changes to the failover run go with them:
+
+- ``failover_latency`` runs at a read latency of 70 cycles, which the fix of
+  SX9 gives as the latency up to which the goal holds. The specification's
+  figures table still names the 74 cycles at which the cycle model falls
+  below 1,900.
+- ``failover_posts_per_kcycle`` counted posts up to 200 cycles past the last
+  reissue but divided by the span from the first reissue to the last. It now
+  counts the posts taken inside that span. On the present RTL the figure
+  falls from 818 to 652, and the run now fails the expected 840 within 10%.
+
+The new sections add about 32,000 cycles to ``review_cases`` (74,316 to
+106,054, with a watchdog per section) and 11,000 to ``ring_reset`` (40,141
+to 51,062). Both stay within the cycle range of the other runs, so the
+sections were kept where the specification names them.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail once, in the four-state simulator. The
+scratch copies of the bench differ from the committed one only in the line
+named. Where a scratch copy made more than 80 errors, its print limit was
+raised to find the message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - First message
+   * - ``victim_drop``, replay of what went out on plane 0
+     - the present RTL, which has no plane mask and judges a victim by its
+       plane field (offsets 3 to 8)
+     - ``victim drop, offset 3: QPN 301ae1 PSN 1c40c1 went out on plane 0
+       and was not sent again when plane 0 dropped``
+   * - ``victim_drop``, not reached
+     - a scratch bench that drops plane 0 80 cycles later, after the record
+       write
+     - ``victim drop: in no step was C's record, holding the post on plane 0,
+       written after the drop, so the case was not reached``
+   * - ``start_then_drop``, replay of the new window
+     - a scratch bench without the drop of the job's plane
+     - ``start then drop: QPN 301ae8 PSN 000bb8 of the new window went out
+       on plane 0 and was not sent again when that plane dropped``
+   * - the slot must be free (``start_then_drop`` and ``rest_start``)
+     - a scratch bench that posts on plane 2 in place of closing the window,
+       so that the drop of plane 2 makes the fourth way busy as well
+     - ``start then drop: a start post to QPN 305be8, whose set has three
+       busy ways, did not evict QPN 301ae8 from the fourth``
+   * - ``rest_start``, old PSNs after the start post
+     - a scratch bench whose start post is a plain post, so that the job
+       runs on
+     - ``rest after a start post: QPN 301ae9 PSN 0003e8 of the old window
+       sent at cycle 1463, the start post was taken at 1258``
+   * - ``rest_start``, ring beats after the start post
+     - a scratch bench that counts the beats from the drop, which takes in
+       the job's own read of four beats
+     - ``rest after a start post: 4 beats of the ring of QPN 301ae9 read
+       after the start post, whose window holds 4 descriptors``
+   * - ``chain_behind_base``, first read at the base
+     - the present RTL, which starts the chained job at the held job's end
+     - ``chain behind the base: the job after the held one of QPN 301aea
+       read its ring at 0000001301aeaf80, the base 000410 is at
+       0000001301aea100``
+   * - sweep, x's descriptor at the port and in the ring
+     - a scratch bench that inverts bit 0 of every reissue as the model
+       sees it, and of every beat written to memory
+     - ``post after read, no post: the reissue of QPN 301ac0 PSN 0003f0 at
+       cycle 9057 did not carry the descriptor posted under it``;
+       ``post after read, 22 cycles ahead: ring slot of QPN 302a01 PSN
+       0003f0 holds ...58, expected ...59``
+   * - sweep, x sent once
+     - a scratch bench that drops the plane of x's reissue for 40 cycles
+       right after it, so that the restart sends x again
+     - ``post after read, no post: QPN 301ac0 PSN 0003f0 was sent 2 times,
+       expected once``
+   * - sweep, not reached
+     - the present RTL, which copies the window when the job starts, so x
+       never has its host bit set
+     - ``post after read: no step read x from the bank right after a step
+       that read it from the ring, so the case was not reached``
+
+``start_then_drop`` and ``rest_start`` pass on the present RTL, whose start
+post ends a job outright and which has no rest job. Their checks were seen
+to fail only on the scratch copies above.
+
+Results
+~~~~~~~
+
+We ran the twelve runs with ``make sim`` on ``rtl/`` of this branch (the RTL
+of commit 3993b3a) and on a scratch merge of it with the crossbar RTL (commit
+7f760d4) and the plane mask RTL (commit e23f78e), which merged without a
+conflict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Present RTL
+     - Scratch merge
+   * - ``workload``
+     - pass
+     - pass
+   * - ``failover``
+     - fail, posts figure 652
+     - fail, posts figure 637
+   * - ``miss_evict``, ``failover_evicted``, ``drop_under_load``,
+       ``spill_order``, ``backpressure``, ``random``
+     - fail, record without the plane mask
+     - pass
+   * - ``core_reset``
+     - fail, record mask and ``plane_move``
+     - pass
+   * - ``ring_reset``
+     - fail, record mask and the sweep not reached
+     - pass
+   * - ``failover_acks``
+     - fail, record mask and ``post_before_plane``
+     - fail, ``start_during_job``: the ring of the connection holds the
+       descriptors of the ended window at PSNs of the new one
+       (``host ring of QPN 301ac0 at PSN 28fed3 holds ...3f5, expected
+       ...446``)
+   * - ``review_cases``
+     - fail, record mask, ``victim_drop`` (offsets 3 to 8) and
+       ``chain_behind_base``
+     - fail, ``chain_behind_base`` alone: the job after the held one read
+       from 1008, the cut PSN, with the base at 1040
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (four-state)
+     - Present RTL
+     - Scratch merge
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 1,531
+     - 2,273
+   * - ``failover_posts_per_kcycle`` (expected about 840)
+     - 652
+     - 637
+   * - ``failover_desc_per_kcycle_latency`` (70 cycles)
+     - 1,531
+     - 1,879
+   * - ``ready_low_plane0_desc_per_kcycle``, ``plane2``
+     - 622, 608
+     - 815, 814
+   * - ``failover_post_hold_max``, ``post_hold_max``
+     - 8, 0
+     - 8, 0
+
+``signoff run signoff/rdc.toml -j 3 --only lock,design,bench`` on the present
+RTL gave the same verdicts in Verilator, with ``failover_posts_per_kcycle``
+at 668 and ``failover_desc_per_kcycle`` at 1,520. The twelve runs took 14.7 s
+(``rtl_simulation_s``, budget 40), against 13.9 s before the new sections.
+
+On the scratch merge the sweep reached the case: x came from the ring with
+the post 44 to 53 cycles after the drop and from the bank from 54 cycles on,
+with x's reissue 65 cycles after the drop, and every step sent x once with
+its own descriptor. ``victim_drop`` replayed C in all nine steps, and its
+record was written after the drop in steps 2 to 8. The failover figure at 70
+cycles lies below the goal, where the specification expects it to hold. Both
+posts figures lie below the expected 840 by more than 20%.
+
+What the ports do not show:
+
+- The victim choice of ``victim_drop`` is not seen. A step counts as reached
+  where C's record holds the post on plane 0 and is written after the drop,
+  which also holds where the post completed before the choice.
+- The cut of ``rest_start`` is not seen. On both RTL states the job had sent
+  nothing when the start post came, so the section shows only that no rest
+  job runs after the start post, not that one was pending.
+- The bank grant of the sweep is not seen. The step at which the host bit
+  clears is taken as the one whose spill came in the cycle after the grant,
+  which rests on one cycle a step and on equal timing in every step.
 

@@ -3020,8 +3020,9 @@ task automatic miss_needs_slot(string name, qpn_t a_qpn);
   if (a.record_cycle <= start)
     fail($sformatf("%s: a start post to QPN %06h, whose set has three busy ways, did not evict QPN %06h from the fourth",
                    name, y_qpn, a_qpn));
-  $display("INFO %s: QPN %06h evicted at cycle %0d, %0d cycles after the start post to QPN %06h", name, a_qpn,
-           a.record_cycle, a.record_cycle - start, y_qpn);
+  else
+    $display("INFO %s: QPN %06h evicted at cycle %0d, %0d cycles after the start post to QPN %06h", name, a_qpn,
+             a.record_cycle, a.record_cycle - start, y_qpn);
   reissue_ready_all(100);
   failover_done({name, ", three busy ways"});
   @(negedge clk);
@@ -3288,8 +3289,9 @@ endtask
 // A window of 1000 to 1015 is on plane 1. Plane 1 drops and the port of the
 // plane that C's job takes is stalled, so the job cannot end. 40 posts naming
 // plane 1, still down, owe a further job, and an acknowledgment of 1039 moves
-// the base past the job's end of 1016. Once the port is released, the chained
-// job must start its host read at the base.
+// the base past the job's end of 1016. The first of those posts also spills
+// 1008, which may cut the held job. Once the port is released, the job that
+// follows, chained or rest, must start its host read at the base.
 task automatic test_chain_behind_base();
   qpn_t          a_qpn;
   rdc_connection a;
@@ -3352,7 +3354,7 @@ task automatic test_chain_behind_base();
     fail($sformatf("chain behind the base: no host read of QPN %06h after the port of plane %0d was released", a_qpn,
                    port));
   else if (a.ring_read_address[first] != expected)
-    fail($sformatf("chain behind the base: the chained job of QPN %06h read its ring at %016h, the base %06h is at %016h",
+    fail($sformatf("chain behind the base: the job after the held one of QPN %06h read its ring at %016h, the base %06h is at %016h",
                    a_qpn, a.ring_read_address[first], base, expected));
   $display("INFO chain_behind_base: job of QPN %06h on plane %0d held until cycle %0d, base %06h, first read after it at %016h",
            a_qpn, port, release_cycle, base, first < 0 ? 64'h0 : a.ring_read_address[first]);
