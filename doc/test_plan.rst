@@ -106,6 +106,20 @@ allows elsewhere.
   record read a refetch. The bus shows an eviction late, so a record written
   in between is held only to the window since the last start or fetch, and
   the table bound is checked at quiet points.
+- The model keeps two plane masks for each connection. The planes that the
+  block's mask must hold are set by an accepted post whose plane is up at
+  its transfer, and by a reissue on a port while the connection's window is
+  open with nothing in flight. The planes that it may hold are set by every
+  post, reissue and fetched record. An acknowledgment that empties the window
+  clears the first mask at its transfer, and the second once it is known
+  applied with nothing else in flight. A drop clears the dropped plane's bit
+  in both, the second only for a quiet connection with no failover due. A
+  drop owes every PSN from the base up to the last one that went out on the
+  dropped plane, where the first mask holds that plane, and the whole window
+  where the dropped plane is the connection's own. It allows a job where
+  only the second mask holds the plane. The plane of a post that
+  names a down plane goes only into the second mask, since nothing went out
+  on that plane.
 
 Checks in every run
 -------------------
@@ -149,7 +163,10 @@ Checks in every run
        ready for 64 cycles
    * - Failover
      - every unacknowledged PSN owed by a drop, a post naming a down plane or a
-       fetch of a record naming one is reissued
+       fetch of a record whose plane or plane mask names one is reissued; a
+       drop owes the window of every connection that sent a descriptor on
+       the dropped plane that is not yet acknowledged, also after a move to
+       another plane or an eviction
    * - AXI
      - at most 8 beats, no 4 KB crossing, write addresses 16-byte and read
        addresses 32-byte aligned, ``axi_wlast`` on the last beat only, no
@@ -162,10 +179,11 @@ Checks in every run
        points the ring holds every PSN of ``[base, head - 8)`` and, for an
        evicted connection, of its whole window
    * - Records
-     - written with valid set, zero upper bits, and a base and head between
+     - written with valid set, bits 255:55 zero, and a base and head between
        the applied and the offered state; at quiet points equal to the
-       model's window; no record fetch for an acknowledgment with neither slot
-       nor table entry
+       model's window, with a plane mask in bits 54:51 that holds every plane
+       the model knows to be in the block's mask; no record fetch for an
+       acknowledgment with neither slot nor table entry
    * - Evicted-window table
      - never more than 64 open windows evicted at a quiet point
    * - Register ring
@@ -201,9 +219,11 @@ Runs
      - 96 connections on plane 1 with windows of 10 and 16, eight on chip;
        plane 1 drops with three up, every reissue ready high, one post a cycle
        to full windows on the other planes. Prints
-       ``FIGURE failover_desc_per_kcycle`` and ``failover_posts_per_kcycle``,
-       and fails unless the posts figure lies within 10% of the 830 that the
-       specification expects.
+       ``FIGURE failover_desc_per_kcycle``, ``failover_posts_per_kcycle`` and
+       ``failover_post_hold_max`` (the longest post port hold from the drop),
+       and fails unless the posts figure lies within 10% of the 840 that the
+       specification expects. Both rates count what was taken from the cycle
+       of the first reissue to that of the last, and divide by that span.
      - failover goal, DR9
    * - ``+test=miss_evict``
      - eight connections in one set churned so that a long window is evicted
@@ -338,12 +358,23 @@ alone as ``+test=NAME``.
        be reissued
      - change 2, a connection moved during its job and then dropped (the
        busy slot is skipped by the walk, so its job must chain)
-   * - ``failover_latency``, in ``failover``
+   * - ``ready_low``, in ``failover`` after the first drop
+     - 192 windows of 10 and 16 on plane 1; plane 1 drops and the reissue
+       ready of plane 3 is held low for 1,000 cycles from the drop. Prints
+       ``FIGURE ready_low_planeN_desc_per_kcycle`` for planes 0, 2 and 3 over
+       the cycles from the first reissue to the release, and fails unless
+       planes 0 and 2 each carry at least 90% of a third of the run's
+       ``failover_desc_per_kcycle`` (alone, a third of the goal of 1,900)
+     - FX4, a job that takes its plane late so that a stalled plane holds
+       one lane at most
+   * - ``failover_latency``, in ``failover`` after ``ready_low``
      - the drop of ``failover`` with the memory model's read latency set to
-       64 cycles by the test. Prints ``FIGURE failover_desc_per_kcycle_lat64``
-       and ``failover_posts_per_kcycle_lat64``.
-     - the read latency up to which the specification holds the failover
-       rate (about 65 cycles)
+       70 cycles, the latency up to which the goal is to hold (SX9).
+       Prints
+       ``FIGURE failover_desc_per_kcycle_latency``,
+       ``failover_posts_per_kcycle_latency`` and
+       ``failover_post_hold_max_latency``.
+     - the read latency up to which the failover rate is to hold (FX3)
    * - ``victim_race``, in ``miss_evict``
      - one set of five on plane 1 with windows of 40, A resident and closed,
        one of the others evicted; plane 2 is down. Twelve steps take a post
@@ -391,16 +422,47 @@ alone as ``+test=NAME``.
    * - ``post_hold``, in ``ring_reset``
      - three windows of 40 (eight on chip) on plane 1, alone and then with
        36 windows of 16 that fill the lanes; plane 1 drops and posts naming
-       plane 0 go to the three busy windows every cycle, so that they are
-       held for the window copy. Measures the longest post port hold, which
-       must stay within 18 cycles with free lanes (the 12 cycles of the
-       specification once the job is placed, and 6 for the way between the
-       port register and stage 5), and below the length of the job in both
-       steps. Then the same posts name plane 1, which is down, so that each
-       chains a job behind one that read its state at count 8; and the plane
-       of the first job to send drops while posts to it are held. These two
-       steps print the hold and check every replay.
-     - the post-overflow hold during a job
+       plane 0 go to the three busy windows every cycle, so that each spills
+       a descriptor of the job's window. Then the same posts name plane 1,
+       which is down, so that each chains a job behind one that read its
+       state at count 8; and the plane of the first job to send drops while
+       posts go to it. In all four steps the longest post port hold must stay
+       within 16 cycles, and every replay is checked.
+     - the post-overflow hold during a job (FX1)
+   * - ``post_overwrite``, in ``ring_reset`` after ``post_hold``
+     - a window of PSNs 1000 to 1015 on plane 1, 1008 to 1015 on chip, at a
+       read latency of 200 cycles; plane 1 drops, and once the job's host
+       read is on the bus 16 posts naming plane 0 go to the connection, the
+       first eight spilling on-chip descriptors that the job has not sent.
+       The longest post port hold must stay within 16 cycles, and 1000 to
+       1015 must be sent once each and in PSN order. In a second step every
+       plane drops after the host read, nothing may be sent while they are
+       down, and plane 2 rises 300 cycles later. Prints
+       ``FIGURE post_hold_max``, the longer hold of the two steps. Fails as
+       not reached where the job sends its first descriptor before the last
+       of the 16 posts is taken. Then a sweep of 19 steps on fresh windows of
+       1000 to 1015 with the read latency at 32: the post of 1016, which
+       spills x = 1008 and writes x's bank address, moves one cycle a step
+       from 22 to 4 cycles before the reissue of x in a step without the
+       post. In every step x must be sent once with its own descriptor and
+       x's ring slot must hold it. Fails as not reached unless a step in
+       which x came from the bank (host bit clear) follows one in which it
+       came from the ring.
+     - FX1, a post that overwrites an unsent on-chip descriptor; no plane up
+       (FR5); SX1 and SX7, the write-buffer bypass judged at the grant and
+       the spill in the cycle of the placement count
+   * - ``plane_move``, in ``core_reset`` after ``failover_reset``
+     - a connection posts PSNs 500 to 511 on plane 1 and 512 and 513 on
+       plane 2; plane 1 drops, and every one of 500 to 511 must be sent
+       again on a plane that is up. In a second step open windows of plane 0
+       in its set evict the connection between the move and the drop, and
+       its record must hold the plane mask 0110 in bits 54:51. In a third the
+       connection's own job sends its window on plane P after a drop of
+       plane 1, two posts move it to another plane, and P drops: every PSN of
+       the window must be sent again.
+     - FR2 second case (FX2): the plane mask in the slot summary, the
+       evicted-window table and the context record, set by posts and by a
+       job's first row
    * - ``jobs_in_flight``, in ``backpressure``
      - 48 windows of 10 and 16 on plane 1, acknowledged on every port during
        the fill; plane 1 drops, and once three ports have sent descriptors of
@@ -424,6 +486,48 @@ alone as ``+test=NAME``.
        after the plane changed.
      - the rule that a post whose plane is down at its transfer or at its
        application owes a job
+   * - ``victim_drop``, in ``review_cases`` after ``plane_rise``
+     - nine steps, each in a fresh set of five opened on plane 2: C, three
+       made busy by a drop of plane 3 with every reissue port stalled, one
+       evicted; an acknowledgment that misses for the evicted one can only
+       take C as its victim. C posts on plane 0 three cycles before it and
+       on plane 2 a cycle later, and plane 0 drops 0 to 8 cycles after it.
+       Every PSN of C up to the post on plane 0 must be sent again. Fails as
+       not reached unless in some step C's record, holding that post, is
+       written after the drop.
+     - SX2, a drop of a plane in a victim's mask between its choice and its
+       record write
+   * - ``start_then_drop``, in ``review_cases`` after ``victim_drop``
+     - a window of 24 on plane 1; plane 1 drops with every reissue port
+       stalled, and once the job shows a descriptor on plane P a start post
+       naming P and five posts on P follow. Once they are applied P drops
+       and the ports are released: the six PSNs of the new window must be
+       sent again. Then the window is closed, the three other ways of its
+       set are made busy (windows on plane 2, which drops with the ports
+       stalled), and a start post to a new connection of the set must evict
+       the closed connection within 3,000 cycles.
+     - SX3, an ended job whose plane drops must free its slot and leave its
+       follow job
+   * - ``rest_start``, in ``review_cases`` after ``start_then_drop``
+     - a window of 1000 to 1015 on plane 1 at a read latency of 200 cycles;
+       plane 1 drops, and once the job's host read is on the bus three posts
+       naming plane 0 spill 1008 to 1010, which cuts the job. A start post
+       at PSN 5000 and three posts follow. No PSN of the old window may be
+       sent more than 32 cycles after the start post or after a PSN of the
+       new window, at most three ring beats of the connection may be read
+       after the start post, and the slot must then be free, as in
+       ``start_then_drop``.
+     - SX4, a start post clears the rest flag
+   * - ``chain_behind_base``, in ``review_cases`` after ``rest_start``
+     - a window of 1000 to 1015 on plane 1; plane 1 drops with every reissue
+       port stalled, and the port of the plane that the job takes stays
+       stalled while the others are released. 40 posts naming plane 1, still
+       down, owe a further job (the first also spills 1008 and may cut the
+       held job), and an acknowledgment of 1039 moves the base past the job's
+       end. Once the port is released, the first ring read of the connection,
+       by the chained or rest job that follows, must be the beat of the base
+       (1040).
+     - SX6, a chained job whose start lies behind the base
    * - ``victim_vs_job``, in ``failover_evicted`` after ``refetch_timing``
      - nine steps, each in a fresh set of five: A on plane 1, three on plane 3
        made busy by a drop of plane 3 with every reissue port stalled, one
@@ -465,7 +569,8 @@ alone as ``+test=NAME``.
        took). Where the job ends on the PSN before the post, so the post came
        after its state read, and the job takes another plane than P, a second
        job must send the post's PSN on the job's plane. P then drops, and
-       nothing of the connection may be sent. Fails as not reached unless one
+       the window must be sent again, since the post went out on P and is
+       not acknowledged. Fails as not reached unless one
        round has the post after the state read, applied at least 32 cycles
        before the first host row could return, and a job plane other than P.
      - a job that takes its plane after a post on another plane (rule 19)
@@ -607,7 +712,8 @@ Not covered
 - The model moves a connection to the plane of every reissue it sees, so a
   post that moves a busy connection is judged only where no reissue of that
   connection comes between the post and the drop. ``busy_move`` stalls the
-  reissue ports for that reason.
+  reissue ports for that reason. With the plane mask, a drop of the job's
+  plane replays the window as well.
 - ``plane_rise`` fails on an RTL that judges the plane of a post only when the
   post is applied: the posts whose plane rose before they were applied get no
   job (``QPN 300a8d PSN 036bc2 was owed a reissue and never sent``). It passes
@@ -622,10 +728,9 @@ Not covered
   when its first row is about to be read, and no host row can be read before
   its read data returns (the read latency after the host read that the bus
   shows). The section therefore counts a round only where the post was taken
-  more than 32 cycles before that, which covers the 6 stages and a hold for
-  the window copy of at most 18 cycles. A round in which the job takes the
-  post's own plane needs no second job, and whether one follows is not
-  checked.
+  more than 32 cycles before that, which covers the 6 stages and a post
+  hold of at most 16 cycles. A round in which the job takes the post's own
+  plane needs no second job, and whether one follows is not checked.
 - In ``start_during_job`` the interface note does not say whether a start
   post naming another plane than the running job's, which is up, owes the
   new window a job. The design replays it there (the post sets the follow
@@ -645,14 +750,30 @@ Not covered
   which every step meets.
 - ``failover_latency`` prints its figure and checks every replay, but holds
   the figure to no bound, since the sign-off goal is the figure at 32 cycles.
+  Its latency of 70 cycles is the one up to which the goal is to hold (SX9),
+  a margin below the 74 cycles at which the cycle model falls under 1,900.
 - In traffic that is not directed, a post whose plane drops after its
   transfer and rises again before the post is known applied is allowed a job
   but not required to get one, since the model does not see when the post is
   applied. ``plane_rise`` requires it where the post is known to wait behind
   a miss, or where the drop comes one or two cycles after the transfer.
-- The hold of the post port is bounded only with free lanes. With full lanes
-  it is held below the length of the job, and with posts that name the down
-  plane, or a drop of the job's plane during the hold, it is printed only.
+- The bound of 16 cycles on the post port hold is the bench's own. The
+  specification derives the hold from write-buffer room, spill-queue room
+  and misses but gives no figure yet, and the sections take the
+  specification's figure once it does. The hold is counted from the first
+  cycle with ``post_valid`` high and ``post_ready`` low to the next cycle with
+  ``post_ready`` high.
+- ``post_overwrite`` does not see the cut of a job and its rest job. It
+  checks their outcome: no hold, and every PSN of the old window sent once
+  and in PSN order. Whether the spilled descriptor went into the job's host
+  part or a rest job is not seen.
+- ``ready_low`` holds the ready of plane 3 low. Which lane's head job takes
+  plane 3 is not seen, and the share of a third of the first drop's rate
+  allows for the jobs that wait behind it in its lane.
+- The model does not see the block's plane mask. It requires a replay only
+  where a post or a job's descriptor certainly went out on the dropped plane
+  and no acknowledgment in flight can have emptied the window, and allows one
+  wherever the mask may hold the plane.
 - Reissues on a plane that has been down for up to 32 cycles are accepted, since
   the interface note fixes no time for the flush of a dropped plane's port.
 - The 7-cycle bound is visible only as an acknowledgment and a post seven
@@ -1480,3 +1601,366 @@ The three ABC runs went side by side on a loaded machine. The SMT solvers
 spent their time on register pairs that are equal by the relation, whose
 next values they had to show equal through two copies of the same logic.
 Step 2 does that work one pair at a time, on small cones.
+
+Plane mask and crossbar sections
+--------------------------------
+
+The fourth failover design keeps a plane mask with every connection, sends
+on-chip descriptors over the bank crossbar and never holds a post for a job.
+The model and the bench follow it:
+
+- The model owes a drop every PSN up to the last one that went out on the
+  dropped plane, also after the connection moved to another plane or was
+  evicted (see How outcomes are judged), and holds the context record to
+  the mask in bits 54:51.
+- ``plane_move``, ``post_overwrite`` and ``ready_low`` are new.
+  ``failover_latency`` runs at 74 cycles instead of 64 and prints
+  ``failover_desc_per_kcycle_latency`` in place of the figure at 64 cycles.
+  The failover run prints the longest post port hold.
+- Two sections expected what the new rules change. ``post_hold`` bounded the
+  hold for a window copy with free lanes only and checked the length of a job
+  with full lanes. It now holds all four steps to 16 cycles. The last step of
+  each ``post_before_plane`` round required that a drop of the post's plane
+  replays nothing, since the job had moved the connection away. The post
+  went out on that plane and is not acknowledged, so the window must now be
+  sent again.
+
+Present RTL
+~~~~~~~~~~~
+
+We ran the bench on ``rtl/`` of commit 3993b3a, which has neither the mask
+nor the crossbar, with ``make sim`` and with ``signoff run signoff/rdc.toml
+-j 3 --only lock,design,bench --out build/signoff-bench``. Both gave the same
+verdicts: ``workload`` and ``failover`` pass, and the ten other runs fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First message (four-state)
+     - Cause
+   * - ``miss_evict``, ``failover_evicted``, ``drop_under_load``,
+       ``ring_reset``, ``spill_order``, ``backpressure``, ``random``
+     - ``eviction churn: record of evicted QPN 300a8a holds plane mask 0000,
+       which lacks planes 0010`` (the first of ``miss_evict``)
+     - the record has no plane mask
+   * - ``failover_acks``
+     - ``long window set-up: record of evicted QPN 301af3 holds plane mask
+       0000, which lacks planes 0001``, then ``post before plane, round 1,
+       drop of plane 0: QPN 301aec PSN 0a1812 was owed a reissue and never
+       sent``
+     - no mask, and the walk finds only the connection's current plane
+   * - ``core_reset``
+     - the record mask, then ``plane move: QPN 301af4 PSN 0001f4 was owed a
+       reissue and never sent`` in all three steps of ``plane_move``
+     - as above
+   * - ``review_cases``
+     - ``bus errors: record of evicted QPN 300a8c holds plane mask 0000,
+       which lacks planes 0010``
+     - the record has no plane mask
+
+A scratch copy of the bench without the record mask check failed only
+``failover_acks`` (``post_before_plane``, rounds 1 and 2) and ``core_reset``
+(``plane_move``, all three steps) on the same RTL. ``post_overwrite``,
+``ready_low`` and the rewritten ``post_hold`` pass on it, since the present
+RTL copies the window before the first of the 16 posts arrives and takes its
+planes late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, four-state and Verilator
+     - Commit 3993b3a
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 1,531, 1,520
+   * - ``failover_posts_per_kcycle``
+     - 818, 820
+   * - ``failover_post_hold_max``
+     - 8, 7
+   * - ``failover_desc_per_kcycle_latency`` (74 cycles)
+     - 1,518, 1,518
+   * - ``ready_low_plane0_desc_per_kcycle``, ``plane2`` (share 459, 456)
+     - 622 and 608, 622 and 610
+   * - ``post_hold_max`` (``post_overwrite``, bound 16)
+     - 0, 0
+   * - longest hold in the four ``post_hold`` steps (four-state)
+     - 13, 7, 13, 12
+   * - ``failover`` run, cycles
+     - 27,332, 27,486 (16,633 before the new sections)
+   * - ``core_reset`` and ``ring_reset``, cycles (four-state)
+     - 29,927 and 40,141 (14,594 and 31,364 before)
+   * - twelve runs in Verilator (``rtl_simulation_s``, budget 40)
+     - 13.9 s
+
+Each new check was seen to fail on a bad input, in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - First message
+   * - record mask at quiet points
+     - the present RTL
+     - ``record of evicted QPN 300a8a holds plane mask 0000, which lacks
+       planes 0010``
+   * - ``plane_move``, all three steps, and the replay owed for a drop of a
+       plane in the mask
+     - the present RTL
+     - ``plane move: QPN 301af4 PSN 0001f4 went out on plane 1 and was not
+       sent again when plane 1 dropped``
+   * - ``plane_move``, record mask 0110
+     - the present RTL
+     - ``plane move, evicted: record of QPN 301af5 holds plane mask 0000,
+       expected 0110 (planes 1 and 2)``
+   * - ``post_before_plane``, replay after a drop of the post's plane
+     - the present RTL
+     - ``post before plane, round 1: PSN 0a182c, posted on plane 0, was not
+       sent again when that plane dropped``
+   * - post hold bound, ``post_overwrite`` and all four ``post_hold`` steps
+     - a scratch copy of the present RTL whose copy hazard lasts until the
+       job ends, not until the window is copied (the hold of the failing
+       case of FX1)
+     - ``post overwrite: the post port was held for 221 cycles, bound 16``;
+       ``post_hold`` held 152, 175, 498 and 283 cycles
+   * - ``post_overwrite``, PSN order and once each
+     - a scratch copy of the bench that drops the job's plane after its fifth
+       descriptor, so that the restart sends the window again
+     - ``post overwrite: QPN 301af8 PSN 0003e8 sent at cycle 1704 after PSN
+       0003ef``
+   * - ``post_overwrite``, not reached
+     - a scratch copy of the bench whose posts wait for the job's first
+       descriptor
+     - ``post overwrite: QPN 301af8 sent its first descriptor at cycle 1463,
+       before its last post at 1479, so the case was not reached``
+   * - ``ready_low``, share of each other plane
+     - a scratch copy of the present RTL whose plane choice ignores the
+       planes of the other lanes' head jobs (the failing case of FX4), run
+       alone with the share of the goal (570)
+     - ``ready low: plane 0 carried 44 descriptors per 1000 cycles while
+       plane 3 was stalled, its share is 570``
+
+The no-plane step of ``post_overwrite`` was not seen to fail: on the scratch
+RTL whose hazard lasts until the job ends, a job with no plane does not hold
+the posts either. It uses the same bound check as the first step.
+``failover_latency`` and the hold figures of the failover run are printed and
+not held to a bound.
+
+New RTL
+~~~~~~~
+
+The RTL of the fourth design has not been merged yet. A scratch merge of it
+was run with the bench of the next section.
+
+Crossbar review sections
+------------------------
+
+A second review of the crossbar specification worked cases through the cut,
+the rest job, the plane mask and the write-buffer bypass. Its faults are
+SX1 to SX14, and their fixes go into the specification. Four directed
+sections follow
+``plane_rise`` in ``review_cases``, and ``post_overwrite`` has a sweep for
+the bypass (see Further sections):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Section
+     - What the ports show
+   * - SX1, SX7
+     - ``post_overwrite``, sweep
+     - the host bit of x's reissue moves from set (cut, or split moved) to
+       clear (read from the bank) as the post of x + 8 comes later, and x
+       keeps its own descriptor at the port and in the ring
+   * - SX2
+     - ``victim_drop``
+     - a replay of what a victim sent on a plane that dropped between the
+       choice and the record write, while its plane field names another
+       plane
+   * - SX3
+     - ``start_then_drop``
+     - a replay of the new window after a drop of the ended job's plane, and
+       a miss that can only complete in the connection's slot
+   * - SX4
+     - ``rest_start``
+     - no old PSN and no ring read after the start post, and the same miss
+   * - SX6
+     - ``chain_behind_base``
+     - the first ring read address of the job that follows a held job
+
+Two changes to the failover run go with them:
+
+- ``failover_latency`` runs at a read latency of 70 cycles, which the fix of
+  SX9 gives as the latency up to which the goal holds. The specification's
+  figures table still names the 74 cycles at which the cycle model falls
+  below 1,900.
+- ``failover_posts_per_kcycle`` counted posts up to 200 cycles past the last
+  reissue but divided by the span from the first reissue to the last. It now
+  counts the posts taken inside that span. On the present RTL the figure
+  falls from 818 to 652, and the run now fails the expected 840 within 10%.
+
+The new sections add about 32,000 cycles to ``review_cases`` (74,316 to
+106,054, with a watchdog per section) and 11,000 to ``ring_reset`` (40,141
+to 51,062). Both stay within the cycle range of the other runs, so the
+sections were kept where the specification names them.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail once, in the four-state simulator. The
+scratch copies of the bench differ from the committed one only in the line
+named. Where a scratch copy made more than 80 errors, its print limit was
+raised to find the message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - First message
+   * - ``victim_drop``, replay of what went out on plane 0
+     - the present RTL, which has no plane mask and judges a victim by its
+       plane field (offsets 3 to 8)
+     - ``victim drop, offset 3: QPN 301ae1 PSN 1c40c1 went out on plane 0
+       and was not sent again when plane 0 dropped``
+   * - ``victim_drop``, not reached
+     - a scratch bench that drops plane 0 80 cycles later, after the record
+       write
+     - ``victim drop: in no step was C's record, holding the post on plane 0,
+       written after the drop, so the case was not reached``
+   * - ``start_then_drop``, replay of the new window
+     - a scratch bench without the drop of the job's plane
+     - ``start then drop: QPN 301ae8 PSN 000bb8 of the new window went out
+       on plane 0 and was not sent again when that plane dropped``
+   * - the slot must be free (``start_then_drop`` and ``rest_start``)
+     - a scratch bench that posts on plane 2 in place of closing the window,
+       so that the drop of plane 2 makes the fourth way busy as well
+     - ``start then drop: a start post to QPN 305be8, whose set has three
+       busy ways, did not evict QPN 301ae8 from the fourth``
+   * - ``rest_start``, old PSNs after the start post
+     - a scratch bench whose start post is a plain post, so that the job
+       runs on
+     - ``rest after a start post: QPN 301ae9 PSN 0003e8 of the old window
+       sent at cycle 1463, the start post was taken at 1258``
+   * - ``rest_start``, ring beats after the start post
+     - a scratch bench that counts the beats from the drop, which takes in
+       the job's own read of four beats
+     - ``rest after a start post: 4 beats of the ring of QPN 301ae9 read
+       after the start post, whose window holds 4 descriptors``
+   * - ``chain_behind_base``, first read at the base
+     - the present RTL, which starts the chained job at the held job's end
+     - ``chain behind the base: the job after the held one of QPN 301aea
+       read its ring at 0000001301aeaf80, the base 000410 is at
+       0000001301aea100``
+   * - sweep, x's descriptor at the port and in the ring
+     - a scratch bench that inverts bit 0 of every reissue as the model
+       sees it, and of every beat written to memory
+     - ``post after read, no post: the reissue of QPN 301ac0 PSN 0003f0 at
+       cycle 9057 did not carry the descriptor posted under it``;
+       ``post after read, 22 cycles ahead: ring slot of QPN 302a01 PSN
+       0003f0 holds ...58, expected ...59``
+   * - sweep, x sent once
+     - a scratch bench that drops the plane of x's reissue for 40 cycles
+       right after it, so that the restart sends x again
+     - ``post after read, no post: QPN 301ac0 PSN 0003f0 was sent 2 times,
+       expected once``
+   * - sweep, not reached
+     - the present RTL, which copies the window when the job starts, so x
+       never has its host bit set
+     - ``post after read: no step read x from the bank right after a step
+       that read it from the ring, so the case was not reached``
+
+``start_then_drop`` and ``rest_start`` pass on the present RTL, whose start
+post ends a job outright and which has no rest job. Their checks were seen
+to fail only on the scratch copies above.
+
+Results
+~~~~~~~
+
+We ran the twelve runs with ``make sim`` on ``rtl/`` of this branch (the RTL
+of commit 3993b3a) and on a scratch merge of it with the crossbar RTL (commit
+7f760d4) and the plane mask RTL (commit e23f78e), which merged without a
+conflict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Present RTL
+     - Scratch merge
+   * - ``workload``
+     - pass
+     - pass
+   * - ``failover``
+     - fail, posts figure 652
+     - fail, posts figure 637
+   * - ``miss_evict``, ``failover_evicted``, ``drop_under_load``,
+       ``spill_order``, ``backpressure``, ``random``
+     - fail, record without the plane mask
+     - pass
+   * - ``core_reset``
+     - fail, record mask and ``plane_move``
+     - pass
+   * - ``ring_reset``
+     - fail, record mask and the sweep not reached
+     - pass
+   * - ``failover_acks``
+     - fail, record mask and ``post_before_plane``
+     - fail, ``start_during_job``: the ring of the connection holds the
+       descriptors of the ended window at PSNs of the new one
+       (``host ring of QPN 301ac0 at PSN 28fed3 holds ...3f5, expected
+       ...446``)
+   * - ``review_cases``
+     - fail, record mask, ``victim_drop`` (offsets 3 to 8) and
+       ``chain_behind_base``
+     - fail, ``chain_behind_base`` alone: the job after the held one read
+       from 1008, the cut PSN, with the base at 1040
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (four-state)
+     - Present RTL
+     - Scratch merge
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 1,531
+     - 2,273
+   * - ``failover_posts_per_kcycle`` (expected about 840)
+     - 652
+     - 637
+   * - ``failover_desc_per_kcycle_latency`` (70 cycles)
+     - 1,531
+     - 1,879
+   * - ``ready_low_plane0_desc_per_kcycle``, ``plane2``
+     - 622, 608
+     - 815, 814
+   * - ``failover_post_hold_max``, ``post_hold_max``
+     - 8, 0
+     - 8, 0
+
+``signoff run signoff/rdc.toml -j 3 --only lock,design,bench`` on the present
+RTL gave the same verdicts in Verilator, with ``failover_posts_per_kcycle``
+at 668 and ``failover_desc_per_kcycle`` at 1,520. The twelve runs took 14.7 s
+(``rtl_simulation_s``, budget 40), against 13.9 s before the new sections.
+
+On the scratch merge the sweep reached the case: x came from the ring with
+the post 44 to 53 cycles after the drop and from the bank from 54 cycles on,
+with x's reissue 65 cycles after the drop, and every step sent x once with
+its own descriptor. ``victim_drop`` replayed C in all nine steps, and its
+record was written after the drop in steps 2 to 8. The failover figure at 70
+cycles lies below the goal, where the specification expects it to hold. Both
+posts figures lie below the expected 840 by more than 20%.
+
+What the ports do not show:
+
+- The victim choice of ``victim_drop`` is not seen. A step counts as reached
+  where C's record holds the post on plane 0 and is written after the drop,
+  which also holds where the post completed before the choice.
+- The cut of ``rest_start`` is not seen. On both RTL states the job had sent
+  nothing when the start post came, so the section shows only that no rest
+  job runs after the start post, not that one was pending.
+- The bank grant of the sweep is not seen. The step at which the host bit
+  clears is taken as the one whose spill came in the cycle after the grant,
+  which rests on one cycle a step and on equal timing in every step.
+

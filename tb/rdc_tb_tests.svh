@@ -75,8 +75,6 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   longint   span;
   longint   delay;
   longint   reissued_start;
-  longint   posts_start;
-  longint   posts_end;
   setup(8);
   connection_list(0, 48, 2, 1, moved, moved_plane);
   connection_list(48, 16, 3, 4, others, other_plane);
@@ -107,11 +105,10 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   first_reissue_cycle = -1;
   @(negedge clk);
   plane_up = 4'b1101;
+  post_hold_longest = 0;
   wait_first_reissue(cycle, 4000, delay);
-  posts_start = post_taken;
   while (reissue_valid != 0 || cycle - last_reissue_cycle < 200)
     @(posedge clk);
-  posts_end = post_taken;
   post_pool_on = 0;
   failover_done({"failover", suffix});
   span = last_reissue_cycle - first_reissue_cycle + 1;
@@ -121,9 +118,12 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
     fail({"failover", suffix, ": no descriptor was reissued"});
   end else begin
     desc_rate = (reissue_taken - reissued_start) * 1000 / span;
-    post_rate = (posts_end - posts_start) * 1000 / span;
+    // Posts count from the cycle of the first reissue to that of the last,
+    // the span that both figures divide by.
+    post_rate = (posts_at_last_reissue - posts_before_first_reissue) * 1000 / span;
     $display("FIGURE failover_desc_per_kcycle%s %0d", suffix, desc_rate);
     $display("FIGURE failover_posts_per_kcycle%s %0d", suffix, post_rate);
+    $display("FIGURE failover_post_hold_max%s %0d", suffix, post_hold_longest);
   end
   $display("INFO failover%s: %0d descriptors in %0d cycles, first %0d cycles after the drop, read latency %0d",
            suffix, reissue_taken - reissued_start, span, delay, latency);
@@ -131,23 +131,101 @@ task automatic failover_rate(int latency, string suffix, output longint desc_rat
   quiet({"failover end", suffix});
 endtask
 
-// The specification expects about 830 posts per 1,000 cycles at the rate of
+// The specification expects about 840 posts per 1,000 cycles at the rate of
 // the goal. The check allows 10% either way.
-task automatic test_failover();
-  longint desc_rate;
+task automatic test_failover(output longint desc_rate);
   longint post_rate;
   cycle_limit = 40000;
   failover_rate(32, "", desc_rate, post_rate);
-  if (post_rate < 747 || post_rate > 913)
-    fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 830 within 10%%", post_rate));
+  if (post_rate < 756 || post_rate > 924)
+    fail($sformatf("failover: %0d posts accepted per 1000 cycles, expected 840 within 10%%", post_rate));
 endtask
 
-// The specification holds the rate up to a read latency of about 65 cycles.
+// The specification holds the goal up to a read latency of 70 cycles.
+localparam int LATENCY_BOUND = 70;
+
 task automatic test_failover_latency();
   longint desc_rate;
   longint post_rate;
   cycle_limit = cycle + 40000;
-  failover_rate(64, "_lat64", desc_rate, post_rate);
+  failover_rate(LATENCY_BOUND, "_latency", desc_rate, post_rate);
+endtask
+
+// ONE SURVIVING PLANE STALLED
+// Plane 1 drops with 192 windows of 10 and 16 on it, and the reissue ready of
+// plane 3 is held low for 1,000 cycles from the drop. A job takes its plane
+// at its lane head and never a plane that another lane's head job holds, so
+// the stall holds one lane at most, and the two other lanes have the fill bus
+// to themselves. Each of planes 0 and 2 must therefore carry at least its
+// share of the three-plane rate of the first drop, less 10% for the ramp
+// after the first reissue. The load lasts past the stall at two descriptors
+// a cycle, so the rate is not diluted by idle cycles.
+task automatic test_ready_low(longint three_plane_rate);
+  qpn_t     moved [$];
+  bit [1:0] moved_plane [$];
+  qpn_t     short_list [$];
+  qpn_t     long_list [$];
+  bit [1:0] short_plane [$];
+  bit [1:0] long_plane [$];
+  longint   sent_before [4];
+  longint   sent_low [4];
+  longint   drop_cycle;
+  longint   delay;
+  longint   span;
+  longint   share;
+  int       slow;
+  cycle_limit = cycle + 40000;
+  setup(8);
+  connection_list(0, 48, 4, 1, moved, moved_plane);
+  open_connections(moved, moved_plane);
+  foreach (moved[i])
+    if (i % 2 == 0) begin
+      short_list.push_back(moved[i]);
+      short_plane.push_back(1);
+    end else begin
+      long_list.push_back(moved[i]);
+      long_plane.push_back(1);
+    end
+  fill_windows(short_list, short_plane, 9);
+  fill_windows(long_list, long_plane, 15);
+  quiet("ready low set-up");
+
+  slow = 3;
+  for (int i = 0; i < 4; i++)
+    sent_before[i] = model.reissue_port_count[i];
+  first_reissue_cycle = -1;
+  @(negedge clk);
+  plane_up = 4'b1101;
+  reissue_ready_percent[slow] = 0;
+  drop_cycle = cycle;
+  wait_first_reissue(cycle, 4000, delay);
+  while (cycle - drop_cycle < 1000)
+    @(posedge clk);
+  for (int i = 0; i < 4; i++)
+    sent_low[i] = model.reissue_port_count[i] - sent_before[i];
+  @(negedge clk);
+  reissue_ready_percent[slow] = 100;
+  span = cycle - first_reissue_cycle;
+  share = three_plane_rate * 9 / 30;
+  if (first_reissue_cycle < 0 || span <= 0) begin
+    fail("ready low: no descriptor was reissued");
+  end else begin
+    for (int i = 0; i < 4; i++) begin
+      if (i == 1)
+        continue;
+      $display("FIGURE ready_low_plane%0d_desc_per_kcycle %0d", i, sent_low[i] * 1000 / span);
+      if (i != slow && sent_low[i] * 1000 / span < share)
+        fail($sformatf("ready low: plane %0d carried %0d descriptors per 1000 cycles while plane %0d was stalled, its share is %0d",
+                       i, sent_low[i] * 1000 / span, slow, share));
+    end
+  end
+  $display("INFO ready_low: plane %0d stalled for 1000 cycles from the drop, first reissue %0d cycles after it, planes 0 and 2 sent %0d and %0d in %0d cycles, share %0d per 1000 cycles",
+           slow, delay, sent_low[0], sent_low[2], span, share);
+  failover_done("ready low");
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("ready low");
+  model.failover_clear();
 endtask
 
 // MISSES AND EVICTIONS
@@ -1249,8 +1327,7 @@ endtask
 // drop. The job then cannot end first, and no reissue of the connection comes
 // between the post and the drop, since the model takes every reissue as a move
 // to the plane of its port. Both windows are below 8 on chip when the post
-// comes, so that it is not held for the job's window copy, which the interface
-// note does not bound in time.
+// comes, so the post spills nothing.
 task automatic busy_move_step(string name, qpn_t q, int port);
   rdc_connection c;
   bit [1:0] moved;
@@ -1739,14 +1816,16 @@ task automatic test_jobs_in_flight();
 endtask
 
 // POST HOLD DURING A JOB
-// Posts to a busy slot at count 8 are held until the job has copied its
-// on-chip window. The specification bounds the hold at about 12 cycles once
-// the job is placed, and the bench adds 6 for the post's way from its port
-// register to stage 5. With few jobs the lanes place each job at once, so the
-// bound applies. With lanes full of other jobs the hold may wait for lane
-// rows, and it is held only to the length of the job.
-task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit check_bound,
-                              bit [1:0] post_plane = 0, bit drop_sender = 0);
+// A post to a busy slot at count 8 is never held for the job. What it spills
+// is read back from the ring by the job, or by a rest job behind it, so the
+// post port is held only for write-buffer and spill-queue room and for
+// misses, with free lanes and full ones alike, with posts naming the down
+// plane and when the plane of a job drops. The bound stands until the
+// specification derives its own figure.
+localparam int POST_HOLD_BOUND = 16;
+
+task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$], bit [1:0] post_plane = 0,
+                              bit drop_sender = 0);
   bit [1:0] long_plane [$];
   bit [1:0] up_plane [$];
   bit [1:0] filler_plane [$];
@@ -1795,11 +1874,9 @@ task automatic post_hold_step(string name, qpn_t long_list [$], qpn_t filler [$]
   end
   $display("INFO post_hold: %s, longest post port hold %0d cycles, shortest job of a window of 40 sent over %0d cycles",
            name, post_hold_longest, shortest);
-  if (check_bound && post_hold_longest > 18)
-    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound 18", name, post_hold_longest));
-  if (!drop_sender && post_hold_longest >= shortest)
-    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, as long as a job (%0d cycles)", name,
-                   post_hold_longest, shortest));
+  if (post_hold_longest > POST_HOLD_BOUND)
+    fail($sformatf("post_hold: %s, the post port was held for %0d cycles, bound %0d", name, post_hold_longest,
+                   POST_HOLD_BOUND));
   @(negedge clk);
   plane_up = 4'b1111;
   quiet(name);
@@ -1814,12 +1891,12 @@ task automatic test_post_hold();
   cycle_limit = cycle + 50000;
   setup(8);
   connection_list(0, 3, 1, 1, long_list, long_plane);
-  post_hold_step("post hold, free lanes", long_list, filler, 1);
+  post_hold_step("post hold, free lanes", long_list, filler);
   long_list.delete();
   long_plane.delete();
   connection_list(4, 3, 1, 1, long_list, long_plane);
   connection_list(8, 36, 1, 1, filler, filler_plane);
-  post_hold_step("post hold, full lanes", long_list, filler, 0);
+  post_hold_step("post hold, full lanes", long_list, filler);
 
   // the held posts name the down plane, so that each chains a job behind a
   // job that has read its state with count 8
@@ -1827,13 +1904,13 @@ task automatic test_post_hold();
   long_plane.delete();
   filler.delete();
   connection_list(44, 3, 1, 1, long_list, long_plane);
-  post_hold_step("post hold, posts naming the down plane", long_list, filler, 0, 1);
+  post_hold_step("post hold, posts naming the down plane", long_list, filler, 1);
 
-  // the plane of a job with held posts drops before its window copy
+  // the plane of a job drops while posts go to it
   long_list.delete();
   long_plane.delete();
   connection_list(48, 3, 1, 1, long_list, long_plane);
-  post_hold_step("post hold, job plane drops", long_list, filler, 0, 0, 1);
+  post_hold_step("post hold, job plane drops", long_list, filler, 0, 1);
 endtask
 
 // CORE RESET DURING A FAILOVER
@@ -2315,8 +2392,8 @@ task automatic test_post_before_plane();
       break;
     end
 
-    // The post is applied within the hold for a window copy (18 cycles)
-    // and the 6 stages, well before the job's first host row returns.
+    // The post is applied within the post hold bound (16 cycles) and the 6
+    // stages, well before the job's first host row returns.
     if (first_last == 0 && post_cycle + 32 < read_cycle + latency - 1 && first_port != moved) begin
       reached++;
       if (!chained)
@@ -2326,14 +2403,16 @@ task automatic test_post_before_plane();
     model.failover_check($sformatf("post before plane, round %0d", round));
     model.failover_clear();
 
-    // the plane of the post drops, and the connection is no longer on it
+    // The post went out on its own plane, so a drop of that plane replays
+    // the window again, although the job has moved the connection away.
     if (first_port != moved) begin
       @(negedge clk);
       plane_up[moved] = 0;
-      wait_cycles(300);
-      if (a.sends.size() != 0)
-        fail($sformatf("post before plane, round %0d: QPN %06h was replayed after a drop of plane %0d, which it had left",
-                       round, a_qpn, moved));
+      failover_done($sformatf("post before plane, round %0d, drop of plane %0d", round, moved));
+      if (!a.sent.exists(end_psn))
+        fail($sformatf("post before plane, round %0d: PSN %06h, posted on plane %0d, was not sent again when that plane dropped",
+                       round, end_psn, moved));
+      model.failover_clear();
     end
     @(negedge clk);
     plane_up = 4'b1111;
@@ -2347,11 +2426,11 @@ endtask
 // START POST WHILE AN ENDED JOB STILL HAS ROWS
 // A window of 24, 16 of them on the host ring, is on plane 1, and every
 // reissue port is stalled when plane 1 drops. The job takes its plane, reads
-// and copies its window and fills its queue, and then a start post reopens
+// its window and fills its queue, and then a start post reopens
 // the connection 14 PSNs past the old base, followed by five posts. The new
 // window reuses PSNs of both parts of the old one. Once those posts are
 // applied, the ports are released. The ended job may send only what had
-// left its staging buffer before the start, which is what the stalled port
+// left for its queue before the start, which is what the stalled port
 // holds: at most the queue and the port register, all of it below the new
 // window. In the first step the start names the job's plane, so no job is
 // owed and nothing of the new window may be sent. In the second it names
@@ -2550,4 +2629,737 @@ task automatic test_ack_at_setup();
     end
   if (!reached)
     fail("ack at set-up: no step discarded the covered PSNs right after a step whose state read saw the acknowledgment, so the case was not reached");
+endtask
+
+// PLANE MOVES
+// A connection posts PSNs 500 to 511 on plane 1, and 512 and 513 on plane 2.
+// Plane 1 then drops with all of them unacknowledged. Every descriptor that
+// went out on plane 1 is owed, although the connection is now on plane 2. In
+// the second step open windows of plane 0 in its set evict the connection
+// between the move and the drop, so that its table entry and its context
+// record carry the plane mask. In the third the connection's own job sends
+// its window on plane P, a post moves it to another plane, and P drops.
+task automatic plane_move_step(string name, qpn_t a_qpn, bit evict);
+  rdc_connection a;
+  qpn_t          crowd [$];
+  bit [255:0]    record;
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd500);
+  for (int n = 0; n < 11; n++)
+    post(a_qpn, 1);
+  post(a_qpn, 2);
+  post(a_qpn, 2);
+  wait_scripts();
+  if (evict) begin
+    for (int k = 2; k < 12 && a.residency != EVICTED; k++) begin
+      crowd.push_back(qpn_in_set(a_qpn[5:0], k));
+      post(crowd[crowd.size() - 1], 0, POST_START, urand());
+      post(crowd[crowd.size() - 1], 0);
+      wait_scripts();
+      wait_cycles(300);
+    end
+    if (a.residency != EVICTED) begin
+      fail($sformatf("%s: QPN %06h was not evicted by %0d open windows in its set", name, a_qpn, crowd.size()));
+      return;
+    end
+  end
+  quiet({name, " set-up"});
+  if (evict) begin
+    record = model.memory.read_line(model.record_address(a_qpn), 1);
+    $display("INFO plane_move: %s, record of QPN %06h holds base %06h head %06h plane %0d mask %b", name, a_qpn,
+             record[23:0], record[47:24], record[49:48], record[54:51]);
+    if (record[54:51] != 4'b0110)
+      fail($sformatf("%s: record of QPN %06h holds plane mask %b, expected 0110 (planes 1 and 2)", name, a_qpn,
+                     record[54:51]));
+  end
+  model.failover_clear();
+
+  @(negedge clk);
+  plane_up[1] = 0;
+  failover_done(name);
+  for (psn_t p = 24'd500; p != 24'd512; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("%s: QPN %06h PSN %06h went out on plane 1 and was not sent again when plane 1 dropped", name,
+                     a_qpn, p));
+  $display("INFO plane_move: %s, %0d of QPN %06h sent after the drop of plane 1", name, a.sent.num(), a_qpn);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+  foreach (crowd[i])
+    ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+  ack(a_qpn, a.head_def - 1);
+  quiet({name, " closed"});
+endtask
+
+task automatic test_plane_move();
+  qpn_t          b_qpn;
+  rdc_connection b;
+  int            job_plane;
+  bit [1:0]      moved;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  plane_move_step("plane move", qpn_in_set(52, 1), 0);
+  plane_move_step("plane move, evicted", qpn_in_set(53, 1), 1);
+
+  // the job's first row puts its plane into the mask
+  b_qpn = qpn_in_set(54, 1);
+  b = model.get(b_qpn);
+  post(b_qpn, 1, POST_START, 24'd700);
+  for (int n = 0; n < 9; n++)
+    post(b_qpn, 1);
+  wait_scripts();
+  quiet("plane move by a job set-up");
+  model.failover_clear();
+  @(negedge clk);
+  plane_up[1] = 0;
+  failover_done("plane move by a job, first drop");
+  job_plane = b.sends.size() != 0 ? b.sends[0].port : -1;
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("plane move by a job, first drop");
+  model.failover_clear();
+  if (job_plane < 0) begin
+    fail($sformatf("plane move by a job: QPN %06h was not sent after the drop of plane 1", b_qpn));
+    return;
+  end
+  moved = job_plane == 2 ? 3 : 2;
+  post(b_qpn, moved);
+  post(b_qpn, moved);
+  wait_scripts();
+  quiet("plane move by a job, moved");
+  @(negedge clk);
+  plane_up[job_plane] = 0;
+  failover_done("plane move by a job, second drop");
+  for (psn_t p = 24'd700; p != 24'd710; p++)
+    if (!b.sent.exists(p))
+      fail($sformatf("plane move by a job: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
+                     b_qpn, p, job_plane));
+  $display("INFO plane_move: job of QPN %06h on plane %0d, posts moved it to plane %0d, %0d sent after the drop of plane %0d",
+           b_qpn, job_plane, moved, b.sent.num(), job_plane);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("plane move by a job");
+  model.failover_clear();
+endtask
+
+// POSTS OVER AN UNSENT ON-CHIP DESCRIPTOR
+// A window of 1000 to 1015 is on plane 1, 1008 to 1015 on chip. Plane 1
+// drops, and once the job's host read is on the bus, 16 posts go to the
+// connection. Each spills PSN - 8, and the first eight spill on-chip
+// descriptors that the job has not sent. The posts must not wait for the
+// job, and 1000 to 1015 must still be sent, each once and in PSN order. The
+// read latency of 200 cycles keeps the job's on-chip part unsent while the
+// posts come. In the second step every plane is down while the posts come,
+// and plane 2 rises 300 cycles later.
+task automatic post_overwrite_step(string name, qpn_t a_qpn, bit no_plane, inout int hold_max);
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        read_cycle;
+  longint        posted_cycle;
+  int            hold;
+  int            count;
+  psn_t          last;
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet({name, " set-up"});
+  model.failover_clear();
+
+  axi_settings(100, 200, 200);
+  a.ring_read_cycle = 0;
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  while (a.ring_read_cycle <= drop_cycle && cycle - drop_cycle < 2000)
+    @(posedge clk);
+  read_cycle = a.ring_read_cycle;
+  if (read_cycle <= drop_cycle) begin
+    fail($sformatf("%s: no host read of QPN %06h within 2000 cycles of the drop", name, a_qpn));
+    axi_settings();
+    return;
+  end
+  if (no_plane) begin
+    @(negedge clk);
+    plane_up = 4'b0000;
+  end
+  post_hold_longest = 0;
+  for (int n = 0; n < 16; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  posted_cycle = last_post_cycle;
+  while (!a.quiet())
+    @(posedge clk);
+  hold = post_hold_longest;
+  if (hold > hold_max)
+    hold_max = hold;
+  if (no_plane) begin
+    wait_cycles(300);
+    if (a.sends.size() != 0)
+      fail($sformatf("%s: QPN %06h sent with every plane down", name, a_qpn));
+    @(negedge clk);
+    plane_up = 4'b0100;
+  end
+  failover_done(name);
+  axi_settings();
+
+  // 1000 to 1015 in PSN order, each once
+  count = 0;
+  last = 0;
+  foreach (a.sends[i])
+    if (psn_diff(a.sends[i].psn, 24'd1000) < 16) begin
+      if (count != 0 && !psn_below(last, a.sends[i].psn))
+        fail($sformatf("%s: QPN %06h PSN %06h sent at cycle %0d after PSN %06h", name, a_qpn, a.sends[i].psn,
+                       a.sends[i].taken, last));
+      last = a.sends[i].psn;
+      count++;
+    end
+  if (count != 16)
+    fail($sformatf("%s: %0d descriptors of PSNs 1000 to 1015 of QPN %06h were sent, expected 16", name, count, a_qpn));
+
+  // The posts overwrote unsent descriptors only if the job sent nothing
+  // before the last of them.
+  if (a.sends.size() != 0 && a.sends[0].taken <= posted_cycle)
+    fail($sformatf("%s: QPN %06h sent its first descriptor at cycle %0d, before its last post at %0d, so the case was not reached",
+                   name, a_qpn, a.sends[0].taken, posted_cycle));
+  $display("INFO post_overwrite: %s, host read %0d cycles after the drop, longest post port hold %0d cycles, %0d of 1000 to 1015 sent, %0d sent in all",
+           name, read_cycle - drop_cycle, hold, count, a.sends.size());
+  if (hold > POST_HOLD_BOUND)
+    fail($sformatf("%s: the post port was held for %0d cycles, bound %0d", name, hold, POST_HOLD_BOUND));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+  ack(a_qpn, a.head_def - 1);
+  quiet({name, " closed"});
+endtask
+
+// A post of x + 8 around the crossbar read of x. The window of 1000 to 1015
+// is on plane 1 and plane 1 drops. The post of 1016 spills x = 1008 and
+// writes its descriptor at x's bank address. Whether it comes before or
+// after the crossbar read of x, the reissue of x must carry x's descriptor
+// and x's ring slot must hold it. step gives the post's cycle after the drop,
+// or no post where it is negative.
+task automatic post_after_read_step(string name, qpn_t a_qpn, longint step, output longint x_sent, output int x_host,
+                                    output longint post_cycle);
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        start;
+  longint        count;
+  int            idle;
+  int            copies;
+  psn_t          x;
+  desc_t         stored;
+  a = model.get(a_qpn);
+  x = 24'd1008;
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  settle_connection(a);
+  wait_cycles(16);
+  model.failover_clear();
+
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  post_cycle = -1;
+  if (step >= 0) begin
+    count = post_taken;
+    post(a_qpn, 0, POST_NEXT, 0, drop_cycle + step);
+    while (post_taken == count && cycle - drop_cycle < 3000)
+      @(posedge clk);
+    post_cycle = last_post_cycle - drop_cycle;
+  end
+  start = cycle;
+  idle = 0;
+  while (idle < 100 && cycle - start < 3000) begin
+    @(posedge clk);
+    idle = reissue_valid == 0 && a.sent.exists(24'd1015) ? idle + 1 : 0;
+  end
+  model.failover_check(name);
+
+  // x sent once, with its own descriptor
+  x_sent = -1;
+  x_host = -1;
+  copies = 0;
+  foreach (a.sends[i])
+    if (a.sends[i].psn == x) begin
+      copies++;
+      x_sent = a.sends[i].taken - drop_cycle;
+      x_host = a.sends[i].host;
+      if (!a.sends[i].fresh)
+        fail($sformatf("%s: the reissue of QPN %06h PSN %06h at cycle %0d did not carry the descriptor posted under it",
+                       name, a_qpn, x, a.sends[i].taken));
+    end
+  if (copies != 1)
+    fail($sformatf("%s: QPN %06h PSN %06h was sent %0d times, expected once", name, a_qpn, x, copies));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  calm(name);
+  if (step >= 0) begin
+    stored = model.memory.read_descriptor(model.ring_address(a_qpn, x));
+    if (stored != a.descriptor[x])
+      fail($sformatf("%s: ring slot of QPN %06h PSN %06h holds %032h, expected %032h", name, a_qpn, x, stored,
+                     a.descriptor[x]));
+  end
+  $display("INFO post_after_read: %s, post %0d cycles after the drop, PSN %06h sent %0d cycles after it with host bit %0d",
+           name, post_cycle, x, x_sent, x_host);
+  model.failover_clear();
+  ack(a_qpn, a.head_def - 1);
+  wait_scripts();
+  settle_connection(a);
+endtask
+
+task automatic test_post_overwrite();
+  int     hold_max;
+  longint x_sent;
+  longint post_cycle;
+  longint reference;
+  int     x_host;
+  int     host_before;
+  int     reached;
+  cycle_limit = cycle + 60000;
+  setup(8);
+  hold_max = 0;
+  post_overwrite_step("post overwrite", qpn_in_set(56, 1), 0, hold_max);
+  post_overwrite_step("post overwrite, no plane up", qpn_in_set(57, 1), 1, hold_max);
+  $display("FIGURE post_hold_max %0d", hold_max);
+
+  // The first step has no post and gives the time of x's reissue. The others
+  // move the post one cycle later a step, from 22 to 4 cycles before it. The
+  // spill wins x's bank over a crossbar read in the same cycle and cuts the
+  // job, so x is read back from the ring (host bit set) while the post is
+  // early, and comes from the bank once the post is late. The first step
+  // that gives a bank read after one that gave a host read had its spill in
+  // the cycle after the crossbar read of x.
+  post_after_read_step("post after read, no post", qpn_in_set(0, 1), -1, x_sent, x_host, post_cycle);
+  reference = x_sent;
+  reached = 0;
+  host_before = -1;
+  for (int k = 22; k >= 4; k--) begin
+    post_after_read_step($sformatf("post after read, %0d cycles ahead", k), qpn_in_set(23 - k, 2), reference - k, x_sent,
+                         x_host, post_cycle);
+    if (host_before == 1 && x_host == 0)
+      reached = 1;
+    host_before = x_host;
+  end
+  if (reference < 0)
+    fail("post after read: PSN 1008 was not sent in the step without a post");
+  else if (!reached)
+    fail("post after read: no step read x from the bank right after a step that read it from the ring, so the case was not reached");
+  quiet("post after read");
+endtask
+
+// Waits until the post and acknowledgment ports hold nothing and every
+// operation of the connection is known applied.
+task automatic settle_connection(rdc_connection c);
+  while (post_valid || ack_valid != 0)
+    @(posedge clk);
+  while (!c.quiet())
+    @(posedge clk);
+endtask
+
+// The quiet point without the counter reads over the ring, which take about
+// 700 cycles, for sections of many short steps.
+task automatic calm(string where, int limit = 20000);
+  longint start;
+  int     still;
+  wait_scripts(limit);
+  start = cycle;
+  still = 0;
+  while (still < 96) begin
+    @(posedge clk);
+    if (!post_valid && ack_valid == 0 && reissue_valid == 0 && memory_idle && model.settled())
+      still++;
+    else
+      still = 0;
+    if (cycle - start > limit) begin
+      fail($sformatf("%s: not quiet after %0d cycles", where, limit));
+      break;
+    end
+  end
+  model.quiet_check(where);
+endtask
+
+// SLOT FREE AFTER A JOB
+// Closes A, makes the three other ways of A's set busy with jobs that cannot
+// send, and posts a start to a new connection of the set. Its miss can only
+// take A's slot, so it completes only if A's slot is no longer busy.
+task automatic miss_needs_slot(string name, qpn_t a_qpn);
+  qpn_t          others [$];
+  bit [1:0]      other_plane [$];
+  qpn_t          y_qpn;
+  rdc_connection a;
+  longint        start;
+  a = model.get(a_qpn);
+  if (a.head_def != a.base_def)
+    ack(a_qpn, a.head_def - 1);
+  quiet({name, ", window closed"});
+  for (int k = 2; k < 5; k++) begin
+    others.push_back(qpn_in_set(a_qpn[5:0], k));
+    other_plane.push_back(2);
+  end
+  open_connections(others, other_plane);
+  fill_each(others, other_plane, 2);
+  quiet({name, ", three busy ways set-up"});
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[2] = 0;
+  wait_cycles(60);
+  y_qpn = qpn_in_set(a_qpn[5:0], 5);
+  start = cycle;
+  post(y_qpn, 0, POST_START, urand());
+  for (int n = 0; n < 4; n++)
+    post(y_qpn, 0);
+  wait_scripts(3000);
+  if (a.record_cycle <= start)
+    fail($sformatf("%s: a start post to QPN %06h, whose set has three busy ways, did not evict QPN %06h from the fourth",
+                   name, y_qpn, a_qpn));
+  else
+    $display("INFO %s: QPN %06h evicted at cycle %0d, %0d cycles after the start post to QPN %06h", name, a_qpn,
+             a.record_cycle, a.record_cycle - start, y_qpn);
+  reissue_ready_all(100);
+  failover_done({name, ", three busy ways"});
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet({name, ", slot free"});
+  model.failover_clear();
+endtask
+
+// A VICTIM'S POST ON A PLANE THAT THEN DROPS
+// In each step a fresh set holds five connections opened on plane 2: C, three
+// made busy by a drop of plane 3 with every reissue port stalled, and one
+// evicted with an open window. An acknowledgment for the evicted one misses
+// and can only take C as its victim. C posts on plane 0 three cycles before
+// that acknowledgment, so that the post completes on the victim, and on
+// plane 2 a cycle later, so that C's plane is 2 again. Plane 0 drops 0 to 8
+// cycles after the acknowledgment, one cycle later in each step. What C sent
+// on plane 0 must be replayed however the drop falls against the choice and
+// the record write.
+task automatic test_victim_drop();
+  int reached;
+  cycle_limit = cycle + 70000;
+  setup(8);
+  reached = 0;
+  for (int offset = 0; offset <= 8; offset++) begin
+    qpn_t          crowd [$];
+    bit [1:0]      crowd_plane [$];
+    qpn_t          resident [$];
+    qpn_t          evicted;
+    qpn_t          c_qpn;
+    rdc_connection c;
+    psn_t          posted;
+    longint        start;
+    longint        drop_cycle;
+    int            idle;
+    string         name;
+    name = $sformatf("victim drop, offset %0d", offset);
+    connection_list(30 + offset, 1, 5, 2, crowd, crowd_plane);
+    open_connections(crowd, crowd_plane);
+    fill_each(crowd, crowd_plane, 3);
+    calm({name, " set-up"});
+    evicted = 0;
+    foreach (crowd[i])
+      if (model.connection[crowd[i]].residency == EVICTED && model.connection[crowd[i]].in_table)
+        evicted = crowd[i];
+      else
+        resident.push_back(crowd[i]);
+    if (evicted == 0 || resident.size() != 4) begin
+      fail($sformatf("%s: %0d connections resident and none evicted", name, resident.size()));
+      break;
+    end
+    c_qpn = resident[0];
+    c = model.get(c_qpn);
+    for (int k = 1; k < 4; k++)
+      post(resident[k], 3);
+    calm({name, " planes"});
+    model.failover_clear();
+
+    reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[3] = 0;
+    wait_cycles(60);
+    start = cycle + 20;
+    posted = c.head_def;
+    post(c_qpn, 0, POST_NEXT, 0, start - 3);
+    post(c_qpn, 2, POST_NEXT, 0, start - 2);
+    ack(evicted, model.connection[evicted].base, 0, ACK_TO, start);
+    while (cycle < start + offset)
+      @(posedge clk);
+    @(negedge clk);
+    plane_up[0] = 0;
+    drop_cycle = cycle;
+    wait_cycles(200);
+    reissue_ready_all(100);
+    idle = 0;
+    while (idle < 150) begin
+      @(posedge clk);
+      idle = reissue_valid == 0 ? idle + 1 : 0;
+    end
+    wait_scripts();
+
+    // the post on plane 0 and every PSN before it
+    for (psn_t p = c.base; p != posted + 1; p++)
+      if (!c.sent.exists(p))
+        fail($sformatf("%s: QPN %06h PSN %06h went out on plane 0 and was not sent again when plane 0 dropped", name,
+                       c_qpn, p));
+    if (c.record_cycle > drop_cycle && !psn_below(c.record_head, posted + 1))
+      reached++;
+    $display("INFO victim_drop: offset %0d, QPN %06h posted PSN %06h on plane 0 and the next on plane 2 at cycle %0d, acknowledgment at %0d, drop at %0d, record written at %0d with head %06h, %0d of its PSNs sent",
+             offset, c_qpn, posted, last_post_cycle, last_ack_cycle[evicted % 4],
+             drop_cycle, c.record_cycle, c.record_head, c.sent.num());
+    model.failover_check(name);
+    @(negedge clk);
+    plane_up = 4'b1111;
+    calm(name);
+    model.failover_clear();
+    foreach (crowd[i])
+      ack(crowd[i], model.connection[crowd[i]].head_def - 1);
+  end
+  quiet("victim drop");
+  if (reached == 0)
+    fail("victim drop: in no step was C's record, holding the post on plane 0, written after the drop, so the case was not reached");
+endtask
+
+// A START POST, THEN A DROP OF THE ENDED JOB'S PLANE
+// C's window of 24 is on plane 1. Plane 1 drops with every reissue port
+// stalled, so C's job takes a plane P and waits there. A start post naming P
+// ends the job, and five posts on P follow. Once they are applied, P drops.
+// The new window went out on P and must be replayed, and C's slot must not
+// stay busy.
+task automatic test_start_then_drop();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          opened;
+  longint        start;
+  int            port;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  a_qpn = qpn_in_set(40, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd2000);
+  for (int n = 0; n < 23; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("start then drop set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[1] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("start then drop: no reissue of QPN %06h shown within 2000 cycles of the drop", a_qpn));
+    return;
+  end
+  wait_cycles(100);
+
+  // the start post ends the job, and posts follow on its plane
+  opened = 24'd3000;
+  post(a_qpn, port, POST_START, opened);
+  for (int n = 0; n < 5; n++)
+    post(a_qpn, port);
+  wait_scripts();
+  settle_connection(a);
+  wait_cycles(16);
+  @(negedge clk);
+  plane_up[port] = 0;
+  $display("INFO start_then_drop: job of QPN %06h on plane %0d ended by a start post at PSN %06h, plane %0d drops at cycle %0d",
+           a_qpn, port, opened, port, cycle);
+  wait_cycles(40);
+  reissue_ready_all(100);
+  failover_done("start then drop");
+  for (psn_t p = opened; p != opened + 6; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("start then drop: QPN %06h PSN %06h of the new window went out on plane %0d and was not sent again when that plane dropped",
+                     a_qpn, p, port));
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("start then drop");
+  model.failover_clear();
+  miss_needs_slot("start then drop", a_qpn);
+endtask
+
+// A CUT JOB, THEN A START POST
+// A window of 1000 to 1015 is on plane 1, 1008 to 1015 on chip, at a read
+// latency of 200 cycles. Plane 1 drops, and once the job's host read is on
+// the bus three posts naming plane 0 spill 1008 to 1010, which the job has
+// not read, so the job is cut at 1008. A start post at PSN 5000 then ends it.
+// Nothing of the old window may be sent later than 32 cycles after the start
+// post or after a PSN of the new window, at most three beats of the ring may
+// be read after the start post, and the job must end.
+task automatic test_rest_start();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          opened;
+  longint        drop_cycle;
+  longint        start_cycle;
+  longint        new_sent;
+  longint        count;
+  int            beats;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  a_qpn = qpn_in_set(41, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("rest after a start post set-up");
+  model.failover_clear();
+
+  axi_settings(100, 200, 200);
+  a.ring_read_cycle = 0;
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  while (a.ring_read_cycle <= drop_cycle && cycle - drop_cycle < 2000)
+    @(posedge clk);
+  if (a.ring_read_cycle <= drop_cycle) begin
+    fail($sformatf("rest after a start post: no host read of QPN %06h within 2000 cycles of the drop", a_qpn));
+    axi_settings();
+    return;
+  end
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+
+  // the start post
+  opened = 24'd5000;
+  count = post_taken;
+  post(a_qpn, 0, POST_START, opened);
+  while (post_taken == count)
+    @(posedge clk);
+  start_cycle = last_post_cycle;
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  settle_connection(a);
+  failover_done("rest after a start post");
+  axi_settings();
+
+  // nothing of the old window late or after the new one
+  new_sent = -1;
+  foreach (a.sends[i]) begin
+    bit in_new;
+    in_new = psn_diff(a.sends[i].psn, opened) < 4;
+    if (in_new && new_sent < 0)
+      new_sent = a.sends[i].taken;
+    if (!in_new && a.sends[i].taken > start_cycle + 32)
+      fail($sformatf("rest after a start post: QPN %06h PSN %06h of the old window sent at cycle %0d, the start post was taken at %0d",
+                     a_qpn, a.sends[i].psn, a.sends[i].taken, start_cycle));
+    else if (!in_new && new_sent >= 0)
+      fail($sformatf("rest after a start post: QPN %06h PSN %06h of the old window sent at cycle %0d after PSN %06h of the new one",
+                     a_qpn, a.sends[i].psn, a.sends[i].taken, opened));
+  end
+
+  // host reads after the start post
+  beats = 0;
+  foreach (a.ring_read_taken[i])
+    if (a.ring_read_taken[i] > start_cycle) begin
+      beats += a.ring_read_beats[i];
+      $display("INFO rest_start: ring read of QPN %06h at %016h, %0d beats, cycle %0d", a_qpn, a.ring_read_address[i],
+               a.ring_read_beats[i], a.ring_read_taken[i]);
+    end
+  if (beats > 3)
+    fail($sformatf("rest after a start post: %0d beats of the ring of QPN %06h read after the start post, whose window holds 4 descriptors",
+                   beats, a_qpn));
+  $display("INFO rest_start: host read %0d cycles after the drop, start post at cycle %0d, %0d sent in all, %0d ring beats read after the start post",
+           a.ring_read_taken.size() != 0 ? a.ring_read_taken[0] - drop_cycle : -1, start_cycle, a.sends.size(), beats);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("rest after a start post");
+  model.failover_clear();
+  miss_needs_slot("rest after a start post", a_qpn);
+endtask
+
+// A CHAINED JOB WHOSE START LIES BEHIND THE BASE
+// A window of 1000 to 1015 is on plane 1. Plane 1 drops and the port of the
+// plane that C's job takes is stalled, so the job cannot end. 40 posts naming
+// plane 1, still down, owe a further job, and an acknowledgment of 1039 moves
+// the base past the job's end of 1016. The first of those posts also spills
+// 1008, which may cut the held job. Once the port is released, the job that
+// follows, chained or rest, must start its host read at the base.
+task automatic test_chain_behind_base();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          base;
+  addr_t         expected;
+  longint        start;
+  longint        release_cycle;
+  int            port;
+  int            first;
+  cycle_limit = cycle + 20000;
+  setup(8);
+  a_qpn = qpn_in_set(42, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("chain behind the base set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[1] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("chain behind the base: no reissue of QPN %06h shown within 2000 cycles of the drop", a_qpn));
+    return;
+  end
+  for (int i = 0; i < 4; i++)
+    if (i != port)
+      reissue_ready_percent[i] = 100;
+
+  // posts that owe a further job, then the base past the job's end
+  for (int n = 0; n < 40; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  settle_connection(a);
+  ack(a_qpn, 24'd1039);
+  wait_scripts();
+  settle_connection(a);
+  base = a.base_def;
+  release_cycle = cycle;
+  reissue_ready_percent[port] = 100;
+  failover_done("chain behind the base");
+
+  expected = model.ring_address(a_qpn, base);
+  expected[4:0] = 0;
+  first = -1;
+  foreach (a.ring_read_taken[i])
+    if (first < 0 && a.ring_read_taken[i] > release_cycle)
+      first = i;
+  if (first < 0)
+    fail($sformatf("chain behind the base: no host read of QPN %06h after the port of plane %0d was released", a_qpn,
+                   port));
+  else if (a.ring_read_address[first] != expected)
+    fail($sformatf("chain behind the base: the job after the held one of QPN %06h read its ring at %016h, the base %06h is at %016h",
+                   a_qpn, a.ring_read_address[first], base, expected));
+  $display("INFO chain_behind_base: job of QPN %06h on plane %0d held until cycle %0d, base %06h, first read after it at %016h",
+           a_qpn, port, release_cycle, base, first < 0 ? 64'h0 : a.ring_read_address[first]);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("chain behind the base");
+  model.failover_clear();
 endtask
