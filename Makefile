@@ -91,7 +91,13 @@ ci-bench:
 
 ci-flow: ci-place equiv-place check-slvt
 
-ci: check-generic check-generic-test check-abstract-test ci-bench ci-flow signoff-early check-resetx checks-selftest
+# The bench checks, the flow through placement and the reset X and self-test
+# checks share only the technology set-up, so they run side by side after it.
+# The early sign-off reads the placed layout and comes last.
+CI_THREADS := 6
+ci: check-generic check-generic-test check-abstract-test tech
+	$(MAKE) --no-print-directory -j 4 --output-sync=target THREADS=$(CI_THREADS) ci-bench ci-flow check-resetx checks-selftest
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) signoff-early
 
 # The project's own checks read the sign-off run's timing, so they follow
 # it, and both run whatever the other gives.
