@@ -1,4 +1,4 @@
-// Eight descriptor banks with posted-write buffers, overflow spill select and the window read register.
+// Eight descriptor banks with posted-write buffers, crossbar reads, overflow spill select and the channel registers.
 module rdc_bank_array (
   input  logic          clk,
   input  logic          rst,              // synchronous, active high
@@ -20,31 +20,46 @@ module rdc_bank_array (
   output logic [127:0]  spill_data,
 
   // WINDOW READ
-  // Reads all eight banks at win_slot; the window register holds the result
-  // from exactly 3 cycles later until the next window read. Buffered writes
-  // to the slot are seen.
+  // Reads all eight banks at win_slot; the channel registers hold the result
+  // from exactly 3 cycles later until the next read. Buffered writes to the
+  // slot are seen.
   input  logic          win_valid,
   input  logic [7:0]    win_slot,
+  input  logic          win_owned,        // the miss handler still reads the window register
   output logic          win_loaded,       // pulse, the window register was loaded this cycle
-  output logic [1023:0] win_data          // bank k at bits 128*k +: 128
+  output logic [1023:0] win_data,         // channel register of bank k at bits 128*k +: 128
+
+  // CROSSBAR READS
+  // A crossbar read of bank k loads its channel register 3 cycles later. It is
+  // granted only on a bank that no access of higher priority takes.
+  output logic [7:0]    bank_taken,
+  input  logic [7:0]    xbar_read,
+  input  logic [7:0]    xbar_slot [8]
 );
 
   // REQUEST DECODE
-  // Every bank read in one cycle uses the same slot. A window read and a spill
-  // read of another slot in the same cycle would need two reads of one bank,
-  // so the core never presents them together. A write presented in the same
-  // cycle as a read is ordered after it, which is what a spill needs.
+  // Each bank reads its own slot. The priority is the window read, the spill
+  // read at stage 6, the drain of a full write buffer, then the crossbar. A
+  // window read and a spill read of another slot in the same cycle would need
+  // two reads of one bank, so the core never presents them together. A write
+  // presented in the same cycle as a read is ordered after it, which is what a
+  // spill needs. No crossbar read is granted while the miss handler holds the
+  // window register, since the channel registers are its slices.
   logic       spill_read;
-  logic [7:0] read_slot;
+  logic [7:0] read_slot [8];
   logic [7:0] read_request;
   logic [7:0] write_request;
+  logic [7:0] spill_bank;
+  logic [7:0] buffer_full;
 
   assign spill_read = wr_valid & wr_spill;
-  assign read_slot = win_valid ? win_slot : wr_slot;
 
   for (genvar k = 0; k < 8; k++) begin : g_request
-    assign read_request[k] = win_valid | (spill_read & (wr_bank == 3'(k)));
+    assign spill_bank[k] = spill_read & (wr_bank == 3'(k));
+    assign read_request[k] = win_valid | spill_bank[k] | xbar_read[k];
+    assign read_slot[k] = win_valid ? win_slot : (spill_bank[k] ? wr_slot : xbar_slot[k]);
     assign write_request[k] = wr_valid & (wr_bank == 3'(k));
+    assign bank_taken[k] = win_valid | spill_bank[k] | buffer_full[k] | win_owned;
   end
 
   // READ PIPELINE CONTROL
@@ -55,10 +70,13 @@ module rdc_bank_array (
   logic       spill_stage2;
   logic       spill_stage3;
   logic [7:0] read_stage1;
+  logic [7:0] xbar_stage1;
+  logic [7:0] xbar_stage2;
 
   rdc_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (rst | win_valid | spill_read | win_stage1 | win_stage2 | win_loaded | spill_stage1 | spill_stage2 | spill_stage3),
+    .enable      (rst | win_valid | spill_read | win_stage1 | win_stage2 | win_loaded | spill_stage1 | spill_stage2 | spill_stage3
+                  | (|read_request) | (|read_stage1) | (|xbar_stage1) | (|xbar_stage2)),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -72,6 +90,8 @@ module rdc_bank_array (
       spill_stage2 <= 1'b0;
       spill_stage3 <= 1'b0;
       read_stage1 <= 8'd0;
+      xbar_stage1 <= 8'd0;
+      xbar_stage2 <= 8'd0;
     end
     else begin
       win_stage1 <= win_valid;
@@ -81,6 +101,8 @@ module rdc_bank_array (
       spill_stage2 <= spill_stage1;
       spill_stage3 <= spill_stage2;
       read_stage1 <= read_request;
+      xbar_stage1 <= xbar_read;
+      xbar_stage2 <= xbar_stage1;
     end
   end
 
@@ -149,12 +171,13 @@ module rdc_bank_array (
     // posted-write buffer, a two-entry FIFO with oldest at the head
     assign held[0] = (used == 2'd2) | ((used == 2'd1) & ~oldest);
     assign held[1] = (used == 2'd2) | ((used == 2'd1) & oldest);
-    assign hit[0] = held[0] & (buffer_addr[0] == read_slot);
-    assign hit[1] = held[1] & (buffer_addr[1] == read_slot);
+    assign hit[0] = held[0] & (buffer_addr[0] == read_slot[k]);
+    assign hit[1] = held[1] & (buffer_addr[1] == read_slot[k]);
     assign hit_any = |hit;
     assign hit_index = hit[~oldest] ? ~oldest : oldest;
     assign drain = ~read_request[k] & (used != 2'd0);
     assign write_index = (used == 2'd0) ? oldest : ~oldest;
+    assign buffer_full[k] = used == 2'd2;
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic [7:0]   held_addr;
@@ -233,7 +256,7 @@ module rdc_bank_array (
     end
 
     always_ff @(posedge port_clk) begin
-      mem_addr <= read_request[k] ? read_slot : buffer_addr[oldest];
+      mem_addr <= read_request[k] ? read_slot[k] : buffer_addr[oldest];
     end
 
     always_ff @(posedge data_clk) begin
@@ -276,13 +299,13 @@ module rdc_bank_array (
     assign buffer_word[k] = buffer_data[index_stage2];
     assign bank_word[k] = use_buffer[k] ? buffer_word[k] : bank_out[k];
 
-    // window register slice
+    // channel register, the bank's slice of the window register
     logic         window_clk;
     logic [127:0] window;
 
     rdc_clock_gate u_window_gate (
       .clk         (clk),
-      .enable      (win_stage2),
+      .enable      (win_stage2 | xbar_stage2[k]),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
@@ -295,8 +318,11 @@ module rdc_bank_array (
 
     // checks
     always_ff @(posedge clk) begin
-      if (!rst)
+      if (!rst) begin
         assert (!(write_request[k] && used == 2'd2));
+        assert (!(xbar_read[k] && (win_valid || spill_bank[k] || used == 2'd2 || win_owned)))
+          else $error("crossbar read granted on bank %0d, which an access of higher priority takes", k);
+      end
     end
   end
 

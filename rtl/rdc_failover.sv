@@ -2,7 +2,7 @@
 module rdc_failover
   import rdc_pkg::*;
 #(
-  parameter int REISSUE_DEPTH = 4
+  parameter int REISSUE_DEPTH = 5
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -43,11 +43,6 @@ module rdc_failover
   input  logic          s6_post_accept,
   input  logic          s6_post_down,      // the post at stage 6 owes a job
   input  logic          s6_spill,          // the post at stage 6 spills PSN psn - 8
-  input  logic [7:0]    hazard_slot,       // slot at stage 4
-  input  logic          hazard_post,       // a post leaves stage 4
-  output logic          hazard,            // a job of that slot still needs its window copy
-  input  logic          copy_hold,         // a post was held at stage 5 for a copy
-  input  logic [7:0]    copy_hold_slot,
 
   // MISS HANDLER AND TABLE
   input  logic          fetch_job,
@@ -61,18 +56,12 @@ module rdc_failover
   output logic [5:0]    clear_index,
   output logic [23:0]   clear_qpn,
 
-  // WINDOW REGISTER AND READ BUS
-  input  logic          window_other_want,
-  input  logic          window_handler_want,
-  input  logic          window_other_owned,
-  output logic          window_busy,
-  output logic          window_read,
-  output logic [7:0]    window_slot,
-  input  logic          window_loaded,
-  output logic          beat_valid,
-  output logic [2:0]    beat_half,
-  input  logic          bus_valid,
-  input  logic [255:0]  bus_data,
+  // BANK CROSSBAR
+  input  logic [7:0]    bank_taken,        // a window read, spill read or full write buffer has the bank
+  output logic [7:0]    xbar_read,
+  output logic [7:0]    xbar_slot [8],
+  output logic [3:0]    select_load,       // the plane select register takes a channel register
+  output logic [2:0]    select_bank [4],
 
   // HOST READS
   output logic          rd_valid,
@@ -85,9 +74,9 @@ module rdc_failover
   // REISSUE QUEUES
   input  logic [3:0]    queue_sent,
   output logic [1:0]    queue_write [4],
-  output logic [3:0]    queue_source,      // the queue takes the on-chip path's row
+  output logic [3:0]    queue_source,      // the queue takes the crossbar descriptor
   output logic [159:0]  queue_data_host [2],
-  output logic [159:0]  queue_data_chip [2],
+  output logic [31:0]   queue_tag_chip [4], // bits 159:128 of each plane's crossbar descriptor
   output logic [3:0]    queue_flush,
 
   output logic          active,
@@ -98,7 +87,7 @@ module rdc_failover
   localparam int JOBS = 16;
   localparam int LISTS = 16;        // grant, lane and host-read lists, indexed by 4-bit pointers
   localparam int LANES = 3;
-  localparam int QUEUE_ROWS = 21;
+  localparam int QUEUE_ROWS = 42;
   localparam int PIECE_ROWS = 16;
   localparam int BURSTS = 16;
   localparam logic [2:0] CREDITS = 3'(REISSUE_DEPTH + 1);
@@ -157,32 +146,27 @@ module rdc_failover
   logic [23:0] job_split  [JOBS];
   logic [23:0] job_end    [JOBS];
   logic [23:0] job_base   [JOBS];
+  logic [23:0] rest_end   [JOBS];     // end of the rest job that a cut leaves
   logic [3:0]  job_number [JOBS];
   logic [1:0]  old_plane  [JOBS];
   logic [1:0]  new_plane  [JOBS];
   logic [1:0]  post_plane [JOBS];
-  logic [1:0]  job_lane   [JOBS];
-  logic [4:0]  chip_row   [JOBS];
   logic [7:0]  host_rows  [JOBS];
-  logic [2:0]  chip_rows  [JOBS];
+  logic [3:0]  chip_read  [JOBS];     // on-chip descriptors read from the banks
   logic [JOBS-1:0] planed;
-  logic [JOBS-1:0] copied;
-  logic [JOBS-1:0] taken;         // the window read is out
   logic [JOBS-1:0] dead;
   logic [JOBS-1:0] ended;
   logic [JOBS-1:0] follow;
   logic [JOBS-1:0] chained;
   logic [JOBS-1:0] rebased;
-  logic [JOBS-1:0] held_copy;
   logic [JOBS-1:0] restart;
   logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
   logic [JOBS-1:0] posted;        // a post was accepted for the slot since the state read
   logic [JOBS-1:0] rows_stale;    // the split moved after the rows were counted
+  logic [JOBS-1:0] cut;           // a spill cut the end back, so a rest job follows
+  logic [JOBS-1:0] fixed;         // a rest job: its end is rest_end, not the head
   logic [1:0]  end_count  [JOBS];
-
-  logic       copy_candidate;      // a job waits for its window copy
-  logic       gap_want;            // the sequencer asks for an empty turn
-  logic [3:0] copy_choice;
+  logic        gap_want;
 
   // Entry classes used by the snoops.
   logic [JOBS-1:0] ranged;        // the job has read its state
@@ -364,21 +348,8 @@ module rdc_failover
     end
   end
 
-  // WINDOW READ GAPS
-  // A window read needs a cycle without an overflow spill at stage 6. While a copy waits and no
-  // turn of the sequencer is on its way down the pipeline, it takes an empty turn (a job operation
-  // with the start bit), which reaches stage 6 as such a cycle.
-  logic [2:0] gap_timer;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gap_timer <= '0;
-    end else if (granted) begin
-      gap_timer <= 3'd5;
-    end else if (gap_timer != 3'd0) begin
-      gap_timer <= gap_timer - 3'd1;
-    end
-  end
+  // The sequencer takes no empty turns, so every grant that is not a state read is the refetch's.
+  assign gap_want = 1'b0;
 
   always_comb begin
     request_op = '0;
@@ -388,12 +359,6 @@ module rdc_failover
       request_op.kind = OP_JOB;
       request_op.qpn = {18'd0, job_slot[read_entry][7:2]};
       request_op.way = job_slot[read_entry][1:0];
-    end else if (gap_want) begin
-      request = 1'b1;
-      request_op.kind = OP_JOB;
-      request_op.start = 1'b1;
-      request_op.qpn = {18'd0, job_slot[copy_choice][7:2]};
-      request_op.way = job_slot[copy_choice][1:0];
     end else begin
       request = refetch_active & ~refetch_issued & (~held | refetch_retry);
       request_op.kind = OP_REFETCH;
@@ -415,17 +380,29 @@ module rdc_failover
   assign result_entry = order_entry[order_result[3:0]];
 
   // RESULT
+  // A rest job keeps the end that its cut left, while that end lies between its start and the head.
   logic [23:0] result_from;
   logic [23:0] result_split;
+  logic [23:0] result_end;
   logic [3:0]  job_counter;
 
   always_comb begin
     logic [23:0] chain_start;
     logic [23:0] low;
+    logic        rest_valid;
     chain_start = job_end[result_entry];
     result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000) ? chain_start : s6_state.base;
+    rest_valid = fixed[result_entry] & ((rest_end[result_entry] - result_from) < 24'h800000)
+               & ((s6_state.head - rest_end[result_entry]) < 24'h800000);
+    result_end = rest_valid ? rest_end[result_entry] : s6_state.head;
     low = s6_state.head - {20'd0, s6_state.count};
-    result_split = ((low - result_from) < 24'h800000) ? low : result_from;
+    if ((low - result_from) >= 24'h800000) begin
+      result_split = result_from;
+    end else if ((result_end - low) >= 24'h800000) begin
+      result_split = result_end;
+    end else begin
+      result_split = low;
+    end
   end
 
   // SETUP
@@ -433,7 +410,6 @@ module rdc_failover
   logic       setup_valid;
   logic [3:0] setup_entry;
   logic [7:0] setup_host_rows;
-  logic [2:0] setup_chip_rows;
   logic       rows_valid;
   logic [3:0] rows_entry;
 
@@ -449,15 +425,12 @@ module rdc_failover
     end
   end
 
-  // A part of n descriptors takes (n + 1) / 2 rows of two consecutive PSNs. When n is odd the
+  // A host part of n descriptors takes (n + 1) / 2 rows of two consecutive PSNs. When n is odd the
   // low half of its first row lies before the part and is not sent.
   always_comb begin
     logic [23:0] host_span;
-    logic [23:0] chip_span;
     host_span = job_split[rows_entry] - job_from[rows_entry] + 24'd1;
-    chip_span = job_end[rows_entry] - job_split[rows_entry] + 24'd1;
     setup_host_rows = 8'(host_span[23:1]);
-    setup_chip_rows = 3'(chip_span[23:1]);
   end
 
   function automatic logic [23:0] part_start(input logic [23:0] first, input logic [23:0] limit);
@@ -465,36 +438,32 @@ module rdc_failover
   endfunction
 
   // LANES
-  // Each lane keeps a queue of 21 host rows in staging buffer 0 and a queue of 21 on-chip rows in
-  // buffer 1, both at addresses 21 l + k. Read data writes only buffer 0 and copies only buffer 1.
+  // Each lane has one circular queue of 42 host rows. Row k lies in staging buffer k mod 2 at
+  // address 21 l + k div 2, so consecutive rows alternate between the two buffers.
   logic [3:0]  lane_job   [LANES][LISTS];
   logic [4:0]  lane_first [LANES];
   logic [4:0]  lane_last  [LANES];
-  logic [4:0]  host_head  [LANES];
-  logic [4:0]  host_tail  [LANES];
-  logic [4:0]  host_count [LANES];
-  logic [4:0]  chip_head  [LANES];
-  logic [4:0]  chip_tail  [LANES];
-  logic [4:0]  chip_count [LANES];
-  logic [7:0]  lane_pos   [LANES];     // rows of the head job read or skipped
+  logic [5:0]  host_head  [LANES];
+  logic [5:0]  host_tail  [LANES];
+  logic [5:0]  host_count [LANES];
+  logic [7:0]  lane_pos   [LANES];     // host rows of the head job read or skipped
   logic [QUEUE_ROWS-1:0] host_ready [LANES];
-  logic [QUEUE_ROWS-1:0] chip_ready [LANES];
 
-  function automatic logic [4:0] row_step(input logic [4:0] row, input logic [4:0] count);
-    logic [5:0] sum;
+  function automatic logic [5:0] row_step(input logic [5:0] row, input logic [5:0] count);
+    logic [6:0] sum;
     sum = {1'b0, row} + {1'b0, count};
-    if (sum >= 6'(QUEUE_ROWS)) begin
-      sum = sum - 6'(QUEUE_ROWS);
+    if (sum >= 7'(QUEUE_ROWS)) begin
+      sum = sum - 7'(QUEUE_ROWS);
     end
-    return 5'(sum);
+    return 6'(sum);
   endfunction
 
-  function automatic logic [4:0] row_next(input logic [4:0] row);
-    return (row == 5'(QUEUE_ROWS - 1)) ? 5'd0 : row + 5'd1;
+  function automatic logic [5:0] row_next(input logic [5:0] row);
+    return (row == 6'(QUEUE_ROWS - 1)) ? 6'd0 : row + 6'd1;
   endfunction
 
-  function automatic logic [5:0] row_address(input logic [1:0] lane, input logic [4:0] row);
-    return 6'(QUEUE_ROWS * lane) + {1'b0, row};
+  function automatic logic [5:0] row_address(input logic [1:0] lane, input logic [5:0] row);
+    return 6'(21 * lane) + {1'b0, row[5:1]};
   endfunction
 
   // PLACEMENT
@@ -504,103 +473,100 @@ module rdc_failover
   logic [7:0] place_left;           // host rows still to reserve
   logic [3:0] place_entry;
   logic       place_ready;
+  logic       place_skip;
   logic [1:0] place_choice;
-  logic [4:0] place_piece;
-  logic [2:0] place_chip;
+  logic [5:0] place_piece;
   logic       place_last;
   logic       place_fits;
   logic       place_go;
   logic [7:0] place_host_left;
-  logic [5:0] lane_load [LANES];
+  logic [4:0] lane_jobs [LANES];
 
   assign place_entry = order_entry[order_place[3:0]];
-  logic place_skip;
-
   assign place_skip = (order_place != order_result) & order_skip[order_place[3:0]];
   assign place_ready = (order_place != order_result) & ~order_skip[order_place[3:0]] & (phase[place_entry] == PHASE_PLACE);
 
+  // A job goes to the lane with the fewest host rows reserved, and on a tie to the one with the
+  // fewest jobs, so a lane held up by its plane does not collect the jobs.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_load[l] = {1'b0, host_count[l]} + {1'b0, chip_count[l]};
+      lane_jobs[l] = lane_last[l] - lane_first[l];
     end
     place_choice = 2'd0;
-    if (lane_load[1] < lane_load[place_choice]) begin
-      place_choice = 2'd1;
-    end
-    if (lane_load[2] < lane_load[place_choice]) begin
-      place_choice = 2'd2;
+    for (int l = 1; l < LANES; l++) begin
+      if ((host_count[l] < host_count[place_choice])
+          || ((host_count[l] == host_count[place_choice]) && (lane_jobs[l] < lane_jobs[place_choice]))) begin
+        place_choice = 2'(l);
+      end
     end
     if (placing) begin
       place_choice = place_lane;
     end
     place_host_left = placing ? place_left : host_rows[place_entry];
     place_last = place_host_left <= 8'(PIECE_ROWS);
-    place_piece = place_last ? 5'(place_host_left) : 5'(PIECE_ROWS);
-    place_chip = place_last ? chip_rows[place_entry] : 3'd0;
-    place_fits = ({1'b0, host_count[place_choice]} + {1'b0, place_piece} <= 6'(QUEUE_ROWS))
-               & ({1'b0, chip_count[place_choice]} + {3'd0, place_chip} <= 6'(QUEUE_ROWS));
+    place_piece = place_last ? 6'(place_host_left) : 6'(PIECE_ROWS);
+    place_fits = ({1'b0, host_count[place_choice]} + {1'b0, place_piece}) <= 7'(QUEUE_ROWS);
   end
 
-  // SPILLS BEFORE PLACEMENT
-  // A post at count 8 to the slot of a job that is not yet placed goes on and spills the job's
-  // first on-chip PSN, and the job's split moves past it, so the job reads it from the ring with
-  // its host part. The job is not placed while such a post is between stages 5 and 6 or its rows
-  // are counted again, and posts are held once the job is next to be placed and fits.
-  logic       pass_valid [2];
-  logic [7:0] pass_slot  [2];
-  logic       place_block;
-  logic [23:0] spill_psn;
-  logic       move_found;
-  logic [3:0] move_entry;
-  logic       split_move;
-  logic [JOBS-1:0] before_place;  // the job's rows are not yet reserved
+  assign place_go = place_ready & place_fits & ~rows_stale[place_entry];
 
-  assign place_block = rows_stale[place_entry]
-                     | (pass_valid[0] & (pass_slot[0] == job_slot[place_entry]))
-                     | (pass_valid[1] & (pass_slot[1] == job_slot[place_entry]));
-  assign place_go = place_ready & place_fits & ~place_block;
+  // SPILLS INTO A JOB
+  // A post at count 8 spills PSN x = psn - 8 and goes on. Until the job has reserved its rows, its
+  // split moves past x, so x joins the host part and is read back from the ring behind the spill.
+  // Later, when the crossbar has not read x yet, the job's end is cut back to x and a rest job
+  // from x to the old end follows. The spill's own bank read beats a crossbar read of x, so the
+  // read pointer that the cut compares with includes this cycle's grant.
+  logic [23:0] spill_psn;
+  logic        spill_post;
+  logic        move_found;
+  logic [3:0]  move_entry;
+  logic        split_move;
+  logic        cut_found;
+  logic [3:0]  cut_entry;
+  logic [23:0] cut_next;
+  logic        cut_now;
+  logic [JOBS-1:0] before_place;   // the job's rows are not yet reserved
+  logic [JOBS-1:0] chip_advance;   // the job's crossbar read is granted this cycle
+
   assign spill_psn = s6_op.psn - 24'd8;
+  assign spill_post = s6_valid & s6_post_accept & s6_spill;
 
   always_comb begin
     move_found = 1'b0;
     move_entry = '0;
+    cut_found = 1'b0;
+    cut_entry = '0;
     for (int e = 0; e < JOBS; e++) begin
       before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE))
                         & ~(placing & (place_entry == 4'(e)))
-                        & ~(place_ready & place_fits & (place_entry == 4'(e)));
-      if (slot_match[e] && !dead[e] && (phase[e] == PHASE_SETUP || phase[e] == PHASE_PLACE)) begin
+                        & ~(place_go & (place_entry == 4'(e)));
+      if (slot_match[e] && !dead[e] && before_place[e]) begin
         move_found = 1'b1;
         move_entry = 4'(e);
+      end
+      if (slot_match[e] && live[e] && ranged[e] && !before_place[e]) begin
+        cut_found = 1'b1;
+        cut_entry = 4'(e);
       end
     end
   end
 
-  assign split_move = s6_valid & s6_post_accept & s6_spill & move_found
+  assign split_move = spill_post & move_found
                     & ((spill_psn - job_split[move_entry]) < (job_end[move_entry] - job_split[move_entry]));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pass_valid[0] <= 1'b0;
-      pass_valid[1] <= 1'b0;
-    end else begin
-      pass_valid[0] <= hazard_post & ~hazard;
-      pass_valid[1] <= pass_valid[0];
-    end
-    pass_slot[0] <= hazard_slot;
-    pass_slot[1] <= pass_slot[0];
-  end
+  assign cut_next = job_split[cut_entry] + {20'd0, chip_read[cut_entry]} + {23'd0, chip_advance[cut_entry]};
+  assign cut_now = spill_post & cut_found & ((spill_psn - cut_next) < (job_end[cut_entry] - cut_next));
 
   // HOST READ ISSUE
   // Bursts go out in placement order. Each returning beat finds its lane and row in the burst queue.
   logic [3:0]  host_job   [LISTS];
   logic [1:0]  host_lane  [LISTS];
-  logic [4:0]  host_row   [LISTS];
+  logic [5:0]  host_row   [LISTS];
   logic [4:0]  host_first;
   logic [4:0]  host_last_pointer;
   logic        host_active;
   logic [3:0]  host_entry;
   logic [7:0]  host_issued;
-  logic [4:0]  host_next_row;
+  logic [5:0]  host_next_row;
   logic [1:0]  host_lane_now;
   logic [22:0] host_pair;
   logic [7:0]  host_limit;
@@ -611,7 +577,7 @@ module rdc_failover
   logic        burst_skip_now;
 
   logic [1:0]  burst_lane  [BURSTS];
-  logic [4:0]  burst_row   [BURSTS];     // row of the first beat that writes
+  logic [5:0]  burst_row   [BURSTS];     // row of the first beat that writes
   logic [3:0]  burst_count [BURSTS];
   logic        burst_shift [BURSTS];
   logic        burst_skip  [BURSTS];     // the first beat only gives its high half
@@ -645,18 +611,15 @@ module rdc_failover
   assign rd_len = 3'(burst_beats - 4'd1);
 
   // STAGING BUFFER PORTS
-  logic       axi_write;            // a returning beat writes buffer 0
-  logic [4:0] axi_row;
+  logic       axi_write;            // a returning beat writes the buffer of its row
+  logic [5:0] axi_row;
   logic [1:0] axi_lane;
-  logic       copy_write;           // a copy beat writes buffer 1
-  logic [4:0] copy_write_row;
-  logic [1:0] copy_write_lane;
 
   logic [127:0] held_high;
   logic [255:0] axi_row_data;
 
   assign axi_lane = burst_lane[burst_first[3:0]];
-  assign axi_row = row_step(burst_row[burst_first[3:0]], {1'b0, beat_index} - {4'd0, burst_skip[burst_first[3:0]]});
+  assign axi_row = row_step(burst_row[burst_first[3:0]], {2'd0, beat_index} - {5'd0, burst_skip[burst_first[3:0]]});
   assign axi_write = rdata_valid & ~(burst_skip[burst_first[3:0]] & (beat_index == 4'd0));
   assign axi_row_data = burst_shift[burst_first[3:0]] ? {rdata_data[127:0], held_high} : rdata_data;
 
@@ -666,178 +629,143 @@ module rdc_failover
     end
   end
 
-  // WINDOW COPIES
-  // One window is loading while the beats of the one before still leave the register, one a cycle,
-  // either straight to the reissue queue of a lane that waits for them or into the job's on-chip rows.
-  logic       load_active;
-  logic [3:0] load_entry;
-  logic       beats_active;
-  logic [3:0] beats_entry;
-  logic [2:0] beats_next;          // next beat of the window
-  logic [2:0] beats_total;
-  logic [4:0] beats_row;           // on-chip row of beat 0
-  logic [1:0] beats_lane;
-  logic [2:0] beats_half;          // bank of the first PSN of beat 0
-  logic       beats_force;         // the next window is loading, so no beat waits for a lane
-  logic       copy_start;
-  logic       held_found;
-  logic [3:0] held_entry;
-  logic       stage_select;        // a beat goes into its on-chip row
-  logic       direct_select;       // registered read decision of a direct row
-  logic [2:0] beats_left;
-  logic       overlap_ok;
-
-  always_comb begin
-    held_found = 1'b0;
-    held_entry = '0;
-    for (int e = JOBS - 1; e >= 0; e--) begin
-      if (held_copy[e] && phase[e] == PHASE_RUN && !taken[e] && live[e]) begin
-        held_found = 1'b1;
-        held_entry = 4'(e);
-      end
-    end
-  end
-
 
   // READER STATE
-  logic [3:0]  head_job      [LANES];     // a copy of the lane's first list entry
-  logic [LANES-1:0] lane_busy;       // the lane holds a job
+  // The head job of a lane sends its host rows from the staging buffers and then its on-chip part
+  // from the banks, one descriptor a cycle in PSN order.
+  logic [3:0]  head_job [LANES];        // a copy of the lane's first list entry
+  logic [LANES-1:0] lane_busy;          // the lane holds a job
   logic [LANES-1:0] lane_at_end;
-  logic [LANES-1:0] lane_host;
-  logic [LANES-1:0] lane_direct;
-  logic [LANES-1:0] lane_ready;
-  logic [LANES-1:0] lane_want;
+  logic [LANES-1:0] lane_host;          // the head job has host rows left to read or skip
+  logic [LANES-1:0] lane_first_read;    // the next read is the first of the job
+  logic [LANES-1:0] host_want;
+  logic [LANES-1:0] chip_want;
   logic [LANES-1:0] lane_skip;
   logic [LANES-1:0] lane_plane_want;
-  logic [LANES-1:0] lane_copying;    // the head job's window is loading or leaving the register
+  logic [2:0]  lane_bank [LANES];       // bank of the head job's next on-chip PSN
+  logic [23:0] lane_psn  [LANES];
   logic [2:0]  credit [4];
-  logic [1:0]  read_pointer [2];
-  logic [1:0]  read_lane [2];      // path 0 reads host rows from buffer 0, path 1 on-chip rows
-  logic [1:0]  read_go;
-  logic        read_direct;        // path 1 takes its row from the window register
-  logic [3:0]  read_job [2];
-  logic [3:0]  issue_job [2];
+  logic [1:0]  read_pointer [2];        // host path, crossbar
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] j;
-      logic [7:0] total;
+      logic [3:0] chip_total;
       logic       sendable;
+      logic       buffer_free;
       j = head_job[l];
-      total = host_rows[j] + {5'd0, chip_rows[j]};
+      chip_total = job_end[j][3:0] - job_split[j][3:0];
       lane_busy[l] = lane_first[l] != lane_last[l];
-      lane_at_end[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & (lane_pos[l] == total);
       lane_host[l] = lane_pos[l] < host_rows[j];
-      lane_copying[l] = (load_active & (load_entry == j)) | (beats_active & (beats_entry == j));
-      sendable = live[j] & planed[j] & plane_seen[new_plane[j]] & ~drop[new_plane[j]] & (credit[new_plane[j]] >= 3'd2);
-      lane_direct[l] = ~lane_host[l] & beats_active & (beats_entry == j) & ~beats_force & ~copy_start & (beats_next != beats_total)
-                     & (lane_pos[l] == host_rows[j] + {5'd0, beats_next});
-      if (lane_host[l]) begin
-        lane_ready[l] = host_ready[l][host_head[l]] & ~axi_write;
-      end else begin
-        lane_ready[l] = (chip_ready[l][chip_head[l]] & ~copy_write) | lane_direct[l];
-      end
-      lane_want[l] = lane_busy[l] & ~lane_at_end[l] & sendable & lane_ready[l];
-      if (lane_host[l]) begin
-        lane_skip[l] = lane_busy[l] & ~lane_at_end[l] & ~live[j] & host_ready[l][host_head[l]];
-      end else begin
-        lane_skip[l] = lane_busy[l] & ~lane_at_end[l] & ~live[j] & (chip_ready[l][chip_head[l]] | ~lane_copying[l]);
-      end
+      lane_at_end[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & ~lane_host[l] & ((chip_read[j] == chip_total) | ~live[j]);
+      lane_first_read[l] = (lane_pos[l] == 8'd0) & (chip_read[j] == 4'd0);
+      lane_psn[l] = job_split[j] + {20'd0, chip_read[j]};
+      lane_bank[l] = bank_of(lane_psn[l], job_slot[j]);
+      sendable = live[j] & planed[j] & plane_seen[new_plane[j]] & ~drop[new_plane[j]];
+      buffer_free = ~(axi_write & (axi_row[0] == host_head[l][0]));
+      host_want[l] = lane_busy[l] & lane_host[l] & sendable & (credit[new_plane[j]] >= 3'd2)
+                   & host_ready[l][host_head[l]] & buffer_free;
+      chip_want[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & ~lane_host[l] & (chip_read[j] != chip_total) & sendable
+                   & (credit[new_plane[j]] != 3'd0) & ~bank_taken[lane_bank[l]];
+      lane_skip[l] = lane_busy[l] & lane_host[l] & ~live[j] & host_ready[l][host_head[l]];
       lane_plane_want[l] = lane_busy[l] & live[j] & ~planed[j] & plane_found;
     end
   end
 
-  // COPY CHOICE
-  // A job with a held post goes first, then the head job of a lane that has reached its on-chip
-  // part, then the head job of any lane. Windows are therefore copied at most one job ahead of
-  // the reader.
-  logic       beats_waiting;       // the window in the register belongs to one of the first two jobs of its lane
-  logic [3:0] next_job [LANES];
-
-  always_comb begin
-    logic [LANES-1:0] head_wants;
-    logic [LANES-1:0] next_wants;
-    head_wants = '0;
-    next_wants = '0;
-    copy_candidate = held_found;
-    copy_choice = held_entry;
-    for (int l = 0; l < LANES; l++) begin
-      next_job[l] = lane_job[l][4'(lane_first[l][3:0] + 4'd1)];
-      head_wants[l] = lane_busy[l] & live[head_job[l]] & ~taken[head_job[l]] & (phase[head_job[l]] == PHASE_RUN);
-      next_wants[l] = (lane_last[l] - lane_first[l] >= 5'd2) & live[next_job[l]] & ~taken[next_job[l]]
-                    & (phase[next_job[l]] == PHASE_RUN);
-    end
-    if (!held_found) begin
-      for (int l = LANES - 1; l >= 0; l--) begin
-        if (next_wants[l]) begin
-          copy_candidate = 1'b1;
-          copy_choice = next_job[l];
-        end
-      end
-      for (int l = LANES - 1; l >= 0; l--) begin
-        if (head_wants[l]) begin
-          copy_candidate = 1'b1;
-          copy_choice = head_job[l];
-        end
-      end
-      for (int l = LANES - 1; l >= 0; l--) begin
-        if (head_wants[l] && !lane_host[l]) begin
-          copy_choice = head_job[l];
-        end
-      end
-    end
-    beats_waiting = live[beats_entry] & lane_busy[beats_lane]
-                  & ((head_job[beats_lane] == beats_entry) | ((lane_last[beats_lane] - lane_first[beats_lane] >= 5'd2)
-                     & (next_job[beats_lane] == beats_entry)));
-  end
-
-  // Two rows a cycle can leave, a host row and an on-chip row of two lanes on different planes.
-  // Only one of them may be the first row of its job, since that row writes the slot's plane.
   function automatic logic [1:0] lane_after(input logic [1:0] lane, input logic [1:0] step);
     logic [2:0] sum;
     sum = {1'b0, lane} + {1'b0, step};
     return (sum >= 3'(LANES)) ? 2'(sum - 3'(LANES)) : sum[1:0];
   endfunction
 
-  logic [1:0] host_lane_pick;
-  logic       host_pick;
+  // HOST PATH CHOICE
+  // One host row a cycle, round-robin over the lanes whose next row is ready in a buffer that no
+  // read data writes in this cycle.
+  logic [1:0] read_lane;
+  logic       host_go;
 
   always_comb begin
-    host_lane_pick = read_pointer[0];
-    host_pick = 1'b0;
+    read_lane = read_pointer[0];
+    host_go = 1'b0;
     for (int step = LANES - 1; step >= 0; step--) begin
       logic [1:0] l;
       l = lane_after(read_pointer[0], 2'(step));
-      if (lane_want[l] && lane_host[l]) begin
-        host_lane_pick = l;
-        host_pick = 1'b1;
+      if (host_want[l]) begin
+        read_lane = l;
+        host_go = 1'b1;
       end
     end
   end
 
+  // CROSSBAR CHOICE
+  // Each plane has one crossbar channel and each bank serves one read a cycle. A lane on the plane
+  // of this cycle's host row waits, and lanes that meet on one plane or one bank take turns. Only
+  // one read a cycle may be the first of its job, since that read writes the slot's plane.
+  logic [LANES-1:0] chip_go;
+  logic             first_go;
+  logic [3:0]       first_job;
+
   always_comb begin
-    read_lane[0] = host_lane_pick;
-    read_go[0] = host_pick;
-    read_job[0] = head_job[host_lane_pick];
-    read_lane[1] = read_pointer[1];
-    read_go[1] = 1'b0;
-    for (int step = LANES - 1; step >= 0; step--) begin
+    logic [3:0] plane_used;
+    logic [7:0] bank_used;
+    chip_go = '0;
+    plane_used = '0;
+    bank_used = '0;
+    first_go = host_go & lane_first_read[read_lane];
+    first_job = head_job[read_lane];
+    if (host_go) begin
+      plane_used[new_plane[head_job[read_lane]]] = 1'b1;
+    end
+    for (int step = 0; step < LANES; step++) begin
       logic [1:0] l;
-      logic       clash;
+      logic [1:0] p;
       l = lane_after(read_pointer[1], 2'(step));
-      clash = host_pick & ((l == host_lane_pick) | (new_plane[head_job[l]] == new_plane[head_job[host_lane_pick]])
-                           | ((lane_pos[l] == 8'd0) & (lane_pos[host_lane_pick] == 8'd0)));
-      if (lane_want[l] && !lane_host[l] && !clash) begin
-        read_lane[1] = l;
-        read_go[1] = 1'b1;
+      p = new_plane[head_job[l]];
+      if (chip_want[l] && !plane_used[p] && !bank_used[lane_bank[l]] && !(first_go && lane_first_read[l])) begin
+        chip_go[l] = 1'b1;
+        plane_used[p] = 1'b1;
+        bank_used[lane_bank[l]] = 1'b1;
+        if (lane_first_read[l]) begin
+          first_go = 1'b1;
+          first_job = head_job[l];
+        end
       end
     end
-    read_job[1] = head_job[read_lane[1]];
-    read_direct = lane_direct[read_lane[1]];
+  end
+
+  // Bank requests and the grant of each plane.
+  logic [3:0]  grant_plane;
+  logic [3:0]  grant_job  [4];
+  logic [23:0] grant_psn  [4];
+  logic [2:0]  grant_bank [4];
+
+  always_comb begin
+    xbar_read = '0;
+    chip_advance = '0;
+    for (int k = 0; k < 8; k++) begin
+      xbar_slot[k] = '0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      grant_plane[p] = 1'b0;
+      grant_job[p] = '0;
+      grant_psn[p] = '0;
+      grant_bank[p] = '0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (chip_go[l]) begin
+        xbar_read[lane_bank[l]] = 1'b1;
+        xbar_slot[lane_bank[l]] = job_slot[head_job[l]];
+        chip_advance[head_job[l]] = 1'b1;
+        grant_plane[new_plane[head_job[l]]] = 1'b1;
+        grant_job[new_plane[head_job[l]]] = head_job[l];
+        grant_psn[new_plane[head_job[l]]] = lane_psn[l];
+        grant_bank[new_plane[head_job[l]]] = lane_bank[l];
+      end
+    end
   end
 
   // PLANE ASSIGNMENT
-  // The job at the head of a lane takes its plane just before its first row, one lane a cycle.
+  // The job at the head of a lane takes its plane just before its first read, one lane a cycle.
   logic       plane_assign;
   logic [1:0] assign_lane;
   logic [3:0] assign_job;
@@ -869,161 +797,114 @@ module rdc_failover
     end
   end
 
-  // The slot takes the new plane with the job's first row. A job whose plane drops before that
+  // The slot takes the new plane with the job's first read. A job whose plane drops before that
   // leaves the connection on its old plane, which its restart then names.
   // The write to the summary leaves a register two cycles after the read decision.
-  logic [1:0] issue_first;         // the row is the first of its job
-  logic       first_path;
-
-  assign first_path = ~issue_first[0];
+  logic       first_valid;
+  logic [3:0] first_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_first <= '0;
+      first_valid <= 1'b0;
       job_plane_write <= 1'b0;
     end else begin
-      issue_first[0] <= read_go[0] & (lane_pos[read_lane[0]] == 8'd0);
-      issue_first[1] <= read_go[1] & (lane_pos[read_lane[1]] == 8'd0);
-      job_plane_write <= |issue_first;
+      first_valid <= first_go;
+      job_plane_write <= first_valid;
     end
-    job_plane_slot <= job_slot[issue_job[first_path]];
-    job_plane <= new_plane[issue_job[first_path]];
+    first_entry <= first_job;
+    job_plane_slot <= job_slot[first_entry];
+    job_plane <= new_plane[first_entry];
   end
 
-  // WINDOW COPY CONTROL
-  // The register loads three cycles after the read. A read while beats still leave is allowed when
-  // they all leave in the cycles before, which holds for three beats with no direct beat selected in
-  // this cycle, or two in any case, since every later beat goes into its row.
-  assign beats_left = beats_total - beats_next;
-  assign overlap_ok = ~beats_active | (beats_left <= 3'd2) | ((beats_left == 3'd3) & ~direct_select);
-  assign copy_start = ~load_active & overlap_ok & copy_candidate & ~window_other_want & ~window_other_owned;
-  // The gap is asked for as soon as a window waits, since it reaches stage 6 about five cycles later,
-  // when the window before has loaded and is leaving the register.
-  assign gap_want = copy_candidate & (gap_timer == 3'd0) & ~window_other_owned;
-  assign window_read = copy_start;
-  assign window_slot = job_slot[copy_choice];
-  assign window_busy = load_active | beats_active;
-
-  // A beat waits in the register for its lane only while no other job waits for a copy and the miss
-  // handler does not want the register, since the copies limit the rate.
-  assign stage_select = beats_active & (beats_next != beats_total) & ~direct_select & ~(read_go[1] & read_direct)
-                      & (beats_force | copy_start | copy_candidate | window_handler_want | ~beats_waiting);
-  assign beat_valid = stage_select | direct_select;
-
-  logic [2:0] direct_half;
-
-  assign beat_half = direct_select ? direct_half : beats_half + {beats_next[1:0], 1'b0};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_active <= 1'b0;
-      beats_active <= 1'b0;
-      direct_select <= 1'b0;
-      copy_write <= 1'b0;
-    end else begin
-      direct_select <= read_go[1] & read_direct;
-      direct_half <= beats_half + {beats_next[1:0], 1'b0};
-      copy_write <= stage_select;
-      copy_write_row <= row_step(beats_row, {2'd0, beats_next});
-      copy_write_lane <= beats_lane;
-
-      if (copy_start) begin
-        load_active <= 1'b1;
-        load_entry <= copy_choice;
-      end else if (window_loaded && load_active) begin
-        load_active <= 1'b0;
-      end
-
-      if (window_loaded && load_active) begin
-        logic [23:0] start;
-        logic [1:0]  skew;
-        start = part_start(job_split[load_entry], job_end[load_entry]);
-        skew = job_slot[load_entry][3:2] + job_slot[load_entry][1:0];
-        beats_active <= 1'b1;
-        beats_entry <= load_entry;
-        beats_next <= '0;
-        beats_total <= chip_rows[load_entry];
-        beats_row <= chip_row[load_entry];
-        beats_lane <= job_lane[load_entry];
-        beats_half <= start[2:0] + {skew, 1'b0};
-        beats_force <= 1'b0;
-      end else if (beats_active) begin
-        if (stage_select || (read_go[1] && read_direct)) begin
-          beats_next <= beats_next + 3'd1;
-        end
-        if (copy_start) begin
-          beats_force <= 1'b1;
-        end
-        if (beats_next == beats_total) begin
-          beats_active <= 1'b0;
-        end
-      end
-
-    end
-  end
-
-  // ROW PIPELINE
-  // Read decision, macro input flops or beat select, compare, and the output register, once for
-  // each path.
-  logic         issue_valid [2];
-  logic         issue_direct;
-  logic         row_valid [2];
-  logic [3:0]   row_job [2];
-  logic [23:0]  row_psn [2];
-  logic         row_direct;
-  logic [7:0]   read_offset [2];   // row of the part
-  logic [7:0]   issue_offset [2];
-  logic [1:0]   issue_flags [2];   // the row's low half lies before its part, the row is the job's last
-  logic [1:0]   row_flags [2];
-  logic [23:0]  issue_psn_next [2];
+  // HOST PATH
+  // Decision, buffer input flops, row register, compare into the output register and queue write,
+  // as long as the crossbar path, so that a plane's queue has one writer a cycle.
+  logic         issue_valid;
+  logic [3:0]   issue_job;
+  logic [7:0]   issue_offset;      // row of the host part
+  logic [1:0]   issue_plane;
+  logic         issue_buffer;
+  logic [1:0]   issue_flags;       // the row's low half lies before its part, the row is the job's last
+  logic [23:0]  issue_psn;
+  logic         row_valid;
+  logic [3:0]   row_job;
+  logic [1:0]   row_plane;
+  logic         row_buffer;
+  logic [1:0]   row_flags;
+  logic [23:0]  row_psn;
+  logic         check_valid;
+  logic [3:0]   check_job;
+  logic [1:0]   check_plane;
+  logic [1:0]   check_flags;
+  logic [23:0]  check_psn;
+  logic [255:0] check_data;
+  logic         out_valid;
+  logic [1:0]   out_write;
+  logic [1:0]   out_plane;
+  logic [159:0] out_data [2];
 
   // The row's first PSN is worked out in the cycle after the read decision, from flops.
   // A part of odd length starts one PSN early, so only its first row has a half outside it, and the
-  // job's last PSN is the high half of its last row.
+  // job's last PSN is the high half of its last row when the on-chip part is empty.
   always_comb begin
-    logic [3:0] j0;
-    logic [3:0] j1;
-    read_offset[0] = lane_pos[read_lane[0]];
-    read_offset[1] = lane_pos[read_lane[1]] - host_rows[read_job[1]];
-    j0 = issue_job[0];
-    j1 = issue_job[1];
-    issue_flags[0][0] = (issue_offset[0] == 8'd0) & (job_from[j0][0] ^ job_split[j0][0]);
-    issue_flags[0][1] = (issue_offset[0] == host_rows[j0] - 8'd1) & (chip_rows[j0] == 3'd0);
-    issue_flags[1][0] = (issue_offset[1] == 8'd0) & (job_split[j1][0] ^ job_end[j1][0]);
-    issue_flags[1][1] = (issue_offset[1] == {5'd0, chip_rows[j1]} - 8'd1);
-    for (int path = 0; path < 2; path++) begin
-      logic [3:0] j;
-      j = issue_job[path];
-      if (path == 0) begin
-        issue_psn_next[path] = part_start(job_from[j], job_split[j]) + {15'd0, issue_offset[path], 1'b0};
-      end else begin
-        issue_psn_next[path] = part_start(job_split[j], job_end[j]) + {15'd0, issue_offset[path], 1'b0};
-      end
+    logic [3:0] j;
+    j = issue_job;
+    issue_flags[0] = (issue_offset == 8'd0) & (job_from[j][0] ^ job_split[j][0]);
+    issue_flags[1] = (issue_offset == host_rows[j] - 8'd1) & (job_end[j] == job_split[j]);
+    issue_psn = part_start(job_from[j], job_split[j]) + {15'd0, issue_offset, 1'b0};
+  end
+
+  logic path_clk;
+  rdc_clock_gate u_path_gate (.clk(clk), .enable(rst | host_go | issue_valid | row_valid | check_valid | out_valid),
+                              .test_enable(scan_en), .gated_clk(path_clk));
+
+  // A drop kills the rows of its plane in every stage, so they return no credit and are not written.
+  always_ff @(posedge path_clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      row_valid <= 1'b0;
+      check_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      issue_valid <= host_go;
+      row_valid <= issue_valid & ~drop[issue_plane];
+      check_valid <= row_valid & ~drop[row_plane];
+      out_valid <= check_valid & ~drop[check_plane];
     end
   end
 
-  logic         sram_read [2];
-  logic [5:0]   sram_read_address [2];
-  logic [255:0] sram_read_data [2];
+  logic issue_clk;
+  rdc_clock_gate u_issue_gate (.clk(clk), .enable(host_go), .test_enable(scan_en), .gated_clk(issue_clk));
 
-  always_comb begin
-    sram_read_address[0] = row_address(read_lane[0], host_head[read_lane[0]]);
-    sram_read_address[1] = row_address(read_lane[1], chip_head[read_lane[1]]);
-    sram_read[0] = read_go[0];
-    sram_read[1] = read_go[1] & ~read_direct;
+  always_ff @(posedge issue_clk) begin
+    issue_job <= head_job[read_lane];
+    issue_offset <= lane_pos[read_lane];
+    issue_plane <= new_plane[head_job[read_lane]];
+    issue_buffer <= host_head[read_lane][0];
+  end
+
+  logic row_clk;
+  rdc_clock_gate u_row_gate (.clk(clk), .enable(issue_valid), .test_enable(scan_en), .gated_clk(row_clk));
+
+  always_ff @(posedge row_clk) begin
+    row_job <= issue_job;
+    row_plane <= issue_plane;
+    row_buffer <= issue_buffer;
+    row_flags <= issue_flags;
+    row_psn <= issue_psn;
   end
 
   // STAGING BUFFERS
-  // Every macro input leaves a flop placed beside the buffers.
-  logic [1:0]   buffer_write;
-  logic [5:0]   write_address [2];
-  logic [255:0] write_data [2];
+  // Every macro input leaves a flop placed beside the buffers. A beat writes the buffer of its row
+  // and the host path reads only the other one in that cycle.
+  logic         buffer_write [2];
+  logic         buffer_read  [2];
+  logic [5:0]   read_address;
+  logic [5:0]   write_address;
+  logic [255:0] sram_read_data [2];
 
-  assign buffer_write = {copy_write, axi_write};
-  assign write_address[0] = row_address(axi_lane, axi_row);
-  assign write_data[0] = axi_row_data;
-  assign write_address[1] = row_address(copy_write_lane, copy_write_row);
-  assign write_data[1] = bus_data;
+  assign read_address = row_address(read_lane, host_head[read_lane]);
+  assign write_address = row_address(axi_lane, axi_row);
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic         fill_ce;
@@ -1032,7 +913,9 @@ module rdc_failover
     logic [255:0] fill_wdata;
     logic         access;
 
-    assign access = buffer_write[b] | sram_read[b];
+    assign buffer_write[b] = axi_write & (axi_row[0] == 1'(b));
+    assign buffer_read[b] = host_go & (host_head[read_lane][0] == 1'(b));
+    assign access = buffer_write[b] | buffer_read[b];
 
     logic port_clk;
     rdc_clock_gate u_port_gate (.clk(clk), .enable(rst | access | fill_ce), .test_enable(scan_en), .gated_clk(port_clk));
@@ -1045,14 +928,14 @@ module rdc_failover
         fill_ce <= access;
         fill_we <= buffer_write[b];
       end
-      fill_addr <= buffer_write[b] ? write_address[b] : sram_read_address[b];
+      fill_addr <= buffer_write[b] ? write_address : read_address;
     end
 
     logic data_clk;
     rdc_clock_gate u_data_gate (.clk(clk), .enable(buffer_write[b]), .test_enable(scan_en), .gated_clk(data_clk));
 
     always_ff @(posedge data_clk) begin
-      fill_wdata <= write_data[b];
+      fill_wdata <= axi_row_data;
     end
 
     rdc_sram_fill u_buffer (
@@ -1065,115 +948,182 @@ module rdc_failover
     );
   end
 
-  always_ff @(posedge clk) begin
-    for (int path = 0; path < 2; path++) begin
+  // The buffer output goes straight into the row register.
+  logic check_clk;
+  rdc_clock_gate u_check_gate (.clk(clk), .enable(row_valid), .test_enable(scan_en), .gated_clk(check_clk));
+
+  always_ff @(posedge check_clk) begin
+    check_job <= row_job;
+    check_plane <= row_plane;
+    check_flags <= row_flags;
+    check_psn <= row_psn;
+    check_data <= sram_read_data[row_buffer];
+  end
+
+  // HOST ROW COMPARE
+  logic [1:0] send;
+  logic [1:0] in_part;
+  logic [1:0] acknowledged;
+  logic       check_live;
+  logic [1:0] host_discarded;
+
+  always_comb begin
+    logic [3:0] j;
+    j = check_job;
+    check_live = live[j] & plane_seen[check_plane];
+    for (int h = 0; h < 2; h++) begin
+      in_part[h] = (h == 1) | ~check_flags[0];
+      acknowledged[h] = ((check_psn + 24'(h)) - job_base[j]) >= 24'h800000;
+      send[h] = check_valid & check_live & in_part[h] & ~acknowledged[h];
+    end
+    host_discarded = {1'b0, check_valid & check_live & in_part[0] & acknowledged[0]}
+                   + {1'b0, check_valid & check_live & in_part[1] & acknowledged[1]};
+  end
+
+  logic out_clk;
+  rdc_clock_gate u_out_gate (.clk(clk), .enable(check_valid), .test_enable(scan_en), .gated_clk(out_clk));
+
+  always_ff @(posedge out_clk) begin
+    logic [3:0] j;
+    j = check_job;
+    out_write <= (send == 2'b10) ? 2'b01 : send;
+    out_plane <= check_plane;
+    for (int h = 0; h < 2; h++) begin
+      logic use_high;
+      use_high = (h == 0) ? (send == 2'b10) : 1'b1;
+      out_data[h] <= {job_number[j], 1'b1, use_high & check_flags[1], old_plane[j], job_qpn[j],
+                      use_high ? check_data[255:128] : check_data[127:0]};
+    end
+  end
+
+  // CROSSBAR PATH
+  // Decision and bank grant, bank input flops, channel register beside the bank pair, plane select
+  // register at the east end of the bank row, then the check and the queue write.
+  logic [3:0]  check_chip_valid;
+  logic [3:0]  check_chip_job [4];
+  logic [23:0] check_chip_psn [4];
+  logic [29:0] check_chip_tag [4];  // job number, old plane and QPN
+  logic [3:0]  chip_send;
+  logic [3:0]  chip_back;           // a credit comes back for a descriptor that is not sent
+  logic [2:0]  chip_discarded;
+
+  for (genvar p = 0; p < 4; p++) begin : g_channel
+    logic [3:0]  valid;             // bank input flops, channel register, select register, check
+    logic [3:0]  bank_job;
+    logic [23:0] bank_psn;
+    logic [2:0]  bank_index;
+    logic [3:0]  channel_job;
+    logic [23:0] channel_psn;
+    logic [2:0]  channel_bank;
+    logic [3:0]  select_job;
+    logic [23:0] select_psn;
+    logic [2:0]  select_index;
+    logic [3:0]  job;
+    logic [23:0] psn;
+    logic [29:0] tag;
+
+    logic valid_clk;
+    rdc_clock_gate u_valid_gate (.clk(clk), .enable(rst | grant_plane[p] | (|valid)), .test_enable(scan_en), .gated_clk(valid_clk));
+
+    always_ff @(posedge valid_clk) begin
       if (rst) begin
-        issue_valid[path] <= 1'b0;
-        row_valid[path] <= 1'b0;
+        valid <= '0;
       end else begin
-        issue_valid[path] <= read_go[path];
-        row_valid[path] <= issue_valid[path];
+        valid <= {valid[2:0], grant_plane[p]} & ~{4{drop[p]}};
       end
-      issue_job[path] <= read_job[path];
-      issue_offset[path] <= read_offset[path];
-      row_flags[path] <= issue_flags[path];
-      row_job[path] <= issue_job[path];
-      row_psn[path] <= issue_psn_next[path];
     end
-    issue_direct <= read_direct;
-    row_direct <= issue_direct;
+
+    logic bank_clk;
+    rdc_clock_gate u_bank_gate (.clk(clk), .enable(grant_plane[p]), .test_enable(scan_en), .gated_clk(bank_clk));
+
+    always_ff @(posedge bank_clk) begin
+      bank_job <= grant_job[p];
+      bank_psn <= grant_psn[p];
+      bank_index <= grant_bank[p];
+    end
+
+    logic channel_clk;
+    rdc_clock_gate u_channel_gate (.clk(clk), .enable(valid[0]), .test_enable(scan_en), .gated_clk(channel_clk));
+
+    always_ff @(posedge channel_clk) begin
+      channel_job <= bank_job;
+      channel_psn <= bank_psn;
+      channel_bank <= bank_index;
+    end
+
+    logic select_clk;
+    rdc_clock_gate u_select_gate (.clk(clk), .enable(valid[1]), .test_enable(scan_en), .gated_clk(select_clk));
+
+    always_ff @(posedge select_clk) begin
+      select_job <= channel_job;
+      select_psn <= channel_psn;
+      select_index <= channel_bank;
+    end
+
+    logic last_clk;
+    rdc_clock_gate u_last_gate (.clk(clk), .enable(valid[2]), .test_enable(scan_en), .gated_clk(last_clk));
+
+    always_ff @(posedge last_clk) begin
+      job <= select_job;
+      psn <= select_psn;
+      tag <= {job_number[select_job], old_plane[select_job], job_qpn[select_job]};
+    end
+
+    assign select_load[p] = valid[2];
+    assign select_bank[p] = select_index;
+    assign check_chip_valid[p] = valid[3];
+    assign check_chip_job[p] = job;
+    assign check_chip_psn[p] = psn;
+    assign check_chip_tag[p] = tag;
   end
 
-  // COMPARE
-  logic [1:0]   send [2];
-  logic [1:0]   in_part [2];
-  logic [1:0]   acknowledged [2];
-  logic [255:0] row_data [2];
-  logic [23:0]  half_psn [2][2];
-  logic         row_live [2];
-
-  assign row_data[0] = sram_read_data[0];
-  assign row_data[1] = row_direct ? bus_data : sram_read_data[1];
-
+  // CROSSBAR CHECK
+  // A descriptor is sent when its job is live and its PSN is not below the job's current base.
   always_comb begin
-    for (int path = 0; path < 2; path++) begin
+    chip_discarded = '0;
+    for (int p = 0; p < 4; p++) begin
       logic [3:0]  j;
-      logic [23:0] base;
-      j = row_job[path];
-      base = job_base[j];
-      row_live[path] = live[j] & plane_seen[new_plane[j]];
-      for (int h = 0; h < 2; h++) begin
-        half_psn[path][h] = row_psn[path] + 24'(h);
-        in_part[path][h] = (h == 1) | ~row_flags[path][0];
-        acknowledged[path][h] = (half_psn[path][h] - base) >= 24'h800000;
-        send[path][h] = row_valid[path] & row_live[path] & in_part[path][h] & ~acknowledged[path][h];
-      end
+      logic [23:0] psn;
+      logic        chip_live;
+      logic        chip_acknowledged;
+      j = check_chip_job[p];
+      psn = check_chip_psn[p];
+      chip_live = live[j] & plane_seen[p];
+      chip_acknowledged = (psn - job_base[j]) >= 24'h800000;
+      chip_send[p] = check_chip_valid[p] & chip_live & ~chip_acknowledged;
+      chip_back[p] = check_chip_valid[p] & ~chip_send[p];
+      chip_discarded = chip_discarded + {2'd0, check_chip_valid[p] & chip_live & chip_acknowledged};
+      queue_tag_chip[p] = {check_chip_tag[p][29:26], 1'b0, psn == job_end[j] - 24'd1, check_chip_tag[p][25:0]};
     end
   end
 
-  logic         out_valid [2];
-  logic [1:0]   out_write [2];
-  logic [159:0] out_data [2][2];
-  logic [1:0]   out_plane [2];
-  logic [3:0]   out_job [2];
-  logic [1:0]   give_back [2];     // credits of descriptors found not to be sent, from the output register
-  logic [2:0]   discarded [2];
+  // QUEUE WRITES
+  // The host row and the crossbar descriptor of one plane reach its queue in different cycles.
+  logic [1:0] give_back;           // credits of host descriptors found not to be sent
+
+  assign give_back = 2'd2 - ({1'b0, out_write[0]} + {1'b0, out_write[1]});
 
   always_comb begin
-    for (int path = 0; path < 2; path++) begin
-      give_back[path] = 2'd2 - ({1'b0, out_write[path][0]} + {1'b0, out_write[path][1]});
-      discarded[path] = {2'd0, row_valid[path] & row_live[path] & in_part[path][0] & acknowledged[path][0]}
-                      + {2'd0, row_valid[path] & row_live[path] & in_part[path][1] & acknowledged[path][1]};
+    for (int q = 0; q < 4; q++) begin
+      logic host_here;
+      host_here = out_valid & (out_plane == 2'(q));
+      queue_write[q] = host_here ? out_write : {1'b0, chip_send[q]};
+      queue_source[q] = ~host_here;
+      queue_flush[q] = drop[q];
     end
+    queue_data_host = out_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_discarded <= '0;
     end else begin
-      count_discarded <= discarded[0] + discarded[1];
+      count_discarded <= {1'b0, host_discarded} + chip_discarded;
     end
-    for (int path = 0; path < 2; path++) begin
-      logic [3:0] j;
-      j = row_job[path];
-      if (rst) begin
-        out_valid[path] <= 1'b0;
-        out_write[path] <= '0;
-      end else begin
-        out_valid[path] <= row_valid[path];
-        out_write[path] <= (send[path] == 2'b10) ? 2'b01 : send[path];
-      end
-      out_plane[path] <= new_plane[j];
-      out_job[path] <= j;
-      for (int h = 0; h < 2; h++) begin
-        logic use_high;
-        use_high = (h == 0) ? (send[path] == 2'b10) : 1'b1;
-        out_data[path][h] <= {job_number[j], path == 0, use_high & row_flags[path][1], old_plane[j], job_qpn[j],
-                              use_high ? row_data[path][255:128] : row_data[path][127:0]};
-      end
-    end
-  end
-
-  // The two paths never write one plane's queue in the same cycle.
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      logic take_second;
-      take_second = out_valid[1] && out_plane[1] == 2'(q) && !dead[out_job[1]];
-      queue_write[q] = 2'b00;
-      queue_source[q] = take_second;
-      if (out_valid[0] && out_plane[0] == 2'(q) && !dead[out_job[0]]) begin
-        queue_write[q] = out_write[0];
-      end
-      if (take_second) begin
-        queue_write[q] = out_write[1];
-      end
-      queue_flush[q] = drop[q];
-    end
-    queue_data_host = out_data[0];
-    queue_data_chip = out_data[1];
   end
 
   // CREDITS
+  // A host row takes two credits and a crossbar read one.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (rst || drop[q]) begin
@@ -1181,15 +1131,13 @@ module rdc_failover
       end else begin
         logic [2:0] taken_now;
         logic [2:0] returned;
-        taken_now = 3'd0;
-        returned = {2'd0, queue_sent[q]};
-        for (int path = 0; path < 2; path++) begin
-          if (read_go[path] && new_plane[read_job[path]] == 2'(q)) begin
-            taken_now = taken_now + 3'd2;
-          end
-          if (out_valid[path] && !dead[out_job[path]] && out_plane[path] == 2'(q)) begin
-            returned = returned + {1'b0, give_back[path]};
-          end
+        taken_now = {2'd0, grant_plane[q]};
+        if (host_go && new_plane[head_job[read_lane]] == 2'(q)) begin
+          taken_now = 3'd2;
+        end
+        returned = {2'd0, queue_sent[q]} + {2'd0, chip_back[q]};
+        if (out_valid && out_plane == 2'(q)) begin
+          returned = returned + {1'b0, give_back};
         end
         credit[q] <= credit[q] - taken_now + returned;
       end
@@ -1205,12 +1153,8 @@ module rdc_failover
         host_head[l] <= '0;
         host_tail[l] <= '0;
         host_count[l] <= '0;
-        chip_head[l] <= '0;
-        chip_tail[l] <= '0;
-        chip_count[l] <= '0;
         lane_pos[l] <= '0;
         host_ready[l] <= '0;
-        chip_ready[l] <= '0;
       end
       placing <= 1'b0;
       order_place <= '0;
@@ -1267,7 +1211,7 @@ module rdc_failover
         burst_shift[burst_last[3:0]] <= host_shift;
         burst_skip[burst_last[3:0]] <= burst_skip_now;
         burst_last <= burst_last + 5'd1;
-        host_next_row <= row_step(host_next_row, {1'b0, burst_beats} - {4'd0, burst_skip_now});
+        host_next_row <= row_step(host_next_row, {2'd0, burst_beats} - {5'd0, burst_skip_now});
         host_pair <= host_pair + 23'(burst_beats);
         host_issued <= host_issued + {4'd0, burst_beats};
         if (host_issued + {4'd0, burst_beats} == host_rows[host_entry] + {7'd0, host_shift} && !(placing && place_entry == host_entry)) begin
@@ -1288,10 +1232,11 @@ module rdc_failover
       end
 
       // reader and lanes
-      for (int path = 0; path < 2; path++) begin
-        if (read_go[path]) begin
-          read_pointer[path] <= (read_lane[path] == 2'(LANES - 1)) ? 2'd0 : read_lane[path] + 2'd1;
-        end
+      if (host_go) begin
+        read_pointer[0] <= lane_after(read_lane, 2'd1);
+      end
+      if (|chip_go) begin
+        read_pointer[1] <= lane_after(read_pointer[1], 2'd1);
       end
       if (plane_assign) begin
         plane_pointer <= assign_plane + 2'd1;
@@ -1300,39 +1245,23 @@ module rdc_failover
         logic                  advance;
         logic [QUEUE_ROWS-1:0] host_set;
         logic [QUEUE_ROWS-1:0] host_clear;
-        logic [QUEUE_ROWS-1:0] chip_set;
-        logic [QUEUE_ROWS-1:0] chip_clear;
-        advance = (read_go[0] && read_lane[0] == 2'(l)) || (read_go[1] && read_lane[1] == 2'(l)) || lane_skip[l];
+        advance = (host_go && read_lane == 2'(l)) || lane_skip[l];
         host_set = '0;
         host_clear = '0;
-        chip_set = '0;
-        chip_clear = '0;
         if (axi_write && axi_lane == 2'(l)) begin
           host_set[axi_row] = 1'b1;
         end
-        if (copy_write && copy_write_lane == 2'(l)) begin
-          chip_set[copy_write_row] = 1'b1;
-        end
         if (advance) begin
           lane_pos[l] <= lane_pos[l] + 8'd1;
-          if (lane_host[l]) begin
-            host_clear[host_head[l]] = 1'b1;
-            host_head[l] <= row_next(host_head[l]);
-          end else begin
-            chip_clear[chip_head[l]] = 1'b1;
-            chip_head[l] <= row_next(chip_head[l]);
-          end
+          host_clear[host_head[l]] = 1'b1;
+          host_head[l] <= row_next(host_head[l]);
         end
         host_ready[l] <= (host_ready[l] & ~host_clear) | host_set;
-        chip_ready[l] <= (chip_ready[l] & ~chip_clear) | chip_set;
         if (place_go && place_choice == 2'(l)) begin
           host_tail[l] <= row_step(host_tail[l], place_piece);
-          chip_tail[l] <= row_step(chip_tail[l], {2'd0, place_chip});
         end
-        host_count[l] <= host_count[l] + ((place_go && place_choice == 2'(l)) ? place_piece : 5'd0)
-                       - ((advance && lane_host[l]) ? 5'd1 : 5'd0);
-        chip_count[l] <= chip_count[l] + ((place_go && place_choice == 2'(l)) ? {2'd0, place_chip} : 5'd0)
-                       - ((advance && !lane_host[l]) ? 5'd1 : 5'd0);
+        host_count[l] <= host_count[l] + ((place_go && place_choice == 2'(l)) ? place_piece : 6'd0)
+                       - (advance ? 6'd1 : 6'd0);
         if (lane_at_end[l]) begin
           lane_first[l] <= lane_first[l] + 5'd1;
           lane_pos[l] <= '0;
@@ -1355,6 +1284,7 @@ module rdc_failover
   logic       end_found;
   logic [3:0] end_entry;
   logic       end_follow;
+  logic       end_rest;
   logic [JOBS-1:0] post_follow;
   logic [JOBS-1:0] move_follow;
 
@@ -1377,9 +1307,11 @@ module rdc_failover
     end
     end_found = end_found & ~(|drop);
     end_follow = follow[end_entry] | post_follow[end_entry] | move_follow[end_entry];
+    // A cut owes the rest of the window unless a start post ended the job.
+    end_rest = cut[end_entry] & ~ended[end_entry];
   end
 
-  assign busy_clear = end_found & ~dead[end_entry] & ~end_follow;
+  assign busy_clear = end_found & ~dead[end_entry] & ~end_follow & ~end_rest;
   assign busy_clear_slot = job_slot[end_entry];
 
   always_ff @(posedge clk) begin
@@ -1404,13 +1336,12 @@ module rdc_failover
         chained[free_entry] <= 1'b0;
         rebased[free_entry] <= 1'b0;
         follow[free_entry] <= 1'b0;
-        copied[free_entry] <= 1'b0;
-        taken[free_entry] <= 1'b0;
         prior[free_entry] <= 1'b0;
         dead[free_entry] <= 1'b0;
         ended[free_entry] <= 1'b0;
-        held_copy[free_entry] <= 1'b0;
         planed[free_entry] <= 1'b0;
+        cut[free_entry] <= 1'b0;
+        fixed[free_entry] <= 1'b0;
       end
 
       // state read grant
@@ -1433,20 +1364,19 @@ module rdc_failover
         job_qpn[result_entry] <= s6_op.qpn;
         job_from[result_entry] <= result_from;
         job_split[result_entry] <= result_split;
-        job_end[result_entry] <= s6_state.head;
+        job_end[result_entry] <= result_end;
         job_base[result_entry] <= s6_state.base;
         old_plane[result_entry] <= chained[result_entry] ? post_plane[result_entry] : summary_plane[2*s6_slot +: 2];
         post_plane[result_entry] <= summary_plane[2*s6_slot +: 2];
+        chip_read[result_entry] <= '0;
         planed[result_entry] <= 1'b0;
-        copied[result_entry] <= 1'b0;
-        taken[result_entry] <= 1'b0;
         dead[result_entry] <= 1'b0;
         ended[result_entry] <= 1'b0;
-        held_copy[result_entry] <= 1'b0;
         follow[result_entry] <= 1'b0;
         rebased[result_entry] <= 1'b0;
         posted[result_entry] <= 1'b0;
         rows_stale[result_entry] <= 1'b0;
+        cut[result_entry] <= 1'b0;
       end
 
       // setup
@@ -1455,27 +1385,23 @@ module rdc_failover
       end
       if (rows_valid) begin
         host_rows[rows_entry] <= setup_host_rows;
-        chip_rows[rows_entry] <= setup_chip_rows;
         rows_stale[rows_entry] <= 1'b0;
-        if (setup_chip_rows == 3'd0) begin
-          copied[rows_entry] <= 1'b1;
-          taken[rows_entry] <= 1'b1;
-        end
       end
 
-      // split move
+      // split move and cut
       if (split_move) begin
         job_split[move_entry] <= spill_psn + 24'd1;
         rows_stale[move_entry] <= 1'b1;
       end
+      if (cut_now) begin
+        job_end[cut_entry] <= spill_psn;
+        rest_end[cut_entry] <= job_end[cut_entry];
+        cut[cut_entry] <= 1'b1;
+      end
 
       // placement
-      if (place_go) begin
-        job_lane[place_entry] <= place_choice;
-        if (place_last) begin
-          phase[place_entry] <= PHASE_RUN;
-          chip_row[place_entry] <= chip_tail[place_choice];
-        end
+      if (place_go && place_last) begin
+        phase[place_entry] <= PHASE_RUN;
       end
 
       // plane assignment
@@ -1488,13 +1414,11 @@ module rdc_failover
         job_counter <= job_counter + 4'd1;
       end
 
-      // copies
-      if (copy_start) begin
-        taken[copy_choice] <= 1'b1;
-      end
-      if (window_loaded && load_active) begin
-        copied[load_entry] <= 1'b1;
-        held_copy[load_entry] <= 1'b0;
+      // crossbar reads
+      for (int e = 0; e < JOBS; e++) begin
+        if (chip_advance[e]) begin
+          chip_read[e] <= chip_read[e] + 4'd1;
+        end
       end
 
       // lanes leave their jobs
@@ -1525,16 +1449,15 @@ module rdc_failover
         if ((post_follow[e] || move_follow[e]) && !dies[e]) begin
           follow[e] <= 1'b1;
         end
-        if (copy_hold && job_slot[e] == copy_hold_slot && phase[e] != PHASE_FREE && !dead[e]) begin
-          held_copy[e] <= 1'b1;
-        end
 
         // a drop of the job's plane
         // A job that a start post ended is not restarted. A chained entry dies with the plane of
-        // the job before until it has a plane of its own, and then reads the state again from the base.
+        // the job before until it has a plane of its own, and then reads the state again from the
+        // base, which also covers the rest of a cut.
         if (dies[e]) begin
           dead[e] <= 1'b1;
           follow[e] <= 1'b0;
+          cut[e] <= 1'b0;
           restart[e] <= 1'b1;
           if (phase[e] == PHASE_READ && !(granted && job_requesting && read_entry == 4'(e))) begin
             phase[e] <= PHASE_FREE;
@@ -1547,19 +1470,20 @@ module rdc_failover
       end
 
       // end of a job
+      // A rest job starts from the cut and keeps the old end. A further job that a post owes runs
+      // to the head and covers the rest too.
       if (end_found) begin
-        if (dead[end_entry] || !end_follow) begin
+        if (dead[end_entry] || !(end_follow || end_rest)) begin
           phase[end_entry] <= PHASE_FREE;
         end else begin
           phase[end_entry] <= PHASE_READ;
           chained[end_entry] <= 1'b1;
           prior[end_entry] <= planed[end_entry];
           follow[end_entry] <= 1'b0;
-          copied[end_entry] <= 1'b0;
-          taken[end_entry] <= 1'b0;
           ended[end_entry] <= 1'b0;
-          held_copy[end_entry] <= 1'b0;
           planed[end_entry] <= 1'b0;
+          cut[end_entry] <= 1'b0;
+          fixed[end_entry] <= end_rest & ~end_follow;
         end
       end
     end
@@ -1567,18 +1491,6 @@ module rdc_failover
 
   // A restarted slot goes back to the pending set while its dead entry drains, and a dead
   // entry that ends frees its entry without touching the busy bit.
-
-  // COPY HAZARD
-  // A job with an empty on-chip part counts as copied from its setup, so spills after a refetch
-  // with count 0 go ahead.
-  always_comb begin
-    hazard = 1'b0;
-    for (int e = 0; e < JOBS; e++) begin
-      if ((phase[e] == PHASE_RUN || (phase[e] == PHASE_PLACE && !before_place[e])) && !copied[e] && live[e] && job_slot[e] == hazard_slot) begin
-        hazard = 1'b1;
-      end
-    end
-  end
 
   logic any_entry;
 
@@ -1593,25 +1505,6 @@ module rdc_failover
 
   assign count_job = plane_assign;
   assign active = (|pending) | any_entry | refetch_active | pick_valid | pick_slot_valid;
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
 
 `ifndef SYNTHESIS
   // SLOT AND JOB CHECKS
@@ -1630,19 +1523,21 @@ module rdc_failover
         else $error("state read of slot %0d returns to no waiting entry", s6_slot);
       assert (!(job_result && !summary_valid[s6_slot]))
         else $error("job on slot %0d read its state while the slot is not valid", s6_slot);
-      assert (!(setup_valid && setup_chip_rows > 3'd5))
-        else $error("job on slot %0d has %0d on-chip rows", job_slot[setup_entry], setup_chip_rows);
+      assert (!(rows_valid && (job_end[rows_entry] - job_split[rows_entry]) > 24'd8))
+        else $error("job on slot %0d has %0d on-chip descriptors", job_slot[rows_entry], job_end[rows_entry] - job_split[rows_entry]);
       assert (!(rdata_valid && burst_first == burst_last))
         else $error("read data with no burst in flight");
-      assert (!(sram_read[0] && axi_write) && !(sram_read[1] && copy_write))
+      assert (!(buffer_read[0] && buffer_write[0]) && !(buffer_read[1] && buffer_write[1]))
         else $error("staging read meets a write of its buffer");
-      assert (!(window_loaded && load_active && beats_active && beats_next != beats_total))
-        else $error("window register reloaded with %0d beats of slot %0d still in it", beats_total - beats_next, job_slot[beats_entry]);
-      assert (!(beats_active && direct_select && stage_select))
-        else $error("two beats selected in one cycle");
       for (int q = 0; q < 4; q++) begin
         assert (credit[q] <= CREDITS)
           else $error("plane %0d holds %0d credits", q, credit[q]);
+        assert (!(out_valid && out_plane == 2'(q) && check_chip_valid[q]))
+          else $error("host row and crossbar descriptor write the queue of plane %0d in one cycle", q);
+        assert (!(check_chip_valid[q] && live[check_chip_job[q]]
+                  && (check_chip_psn[q] - job_end[check_chip_job[q]]) < 24'h800000))
+          else $error("crossbar descriptor of PSN %0h on plane %0d at or past its job's end %0h",
+                      check_chip_psn[q], q, job_end[check_chip_job[q]]);
       end
       for (int e = 0; e < JOBS; e++) begin
         for (int f = e + 1; f < JOBS; f++) begin
@@ -1651,12 +1546,10 @@ module rdc_failover
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        assert (host_count[l] <= 5'(QUEUE_ROWS) && chip_count[l] <= 5'(QUEUE_ROWS))
-          else $error("lane %0d holds %0d host and %0d on-chip rows", l, host_count[l], chip_count[l]);
+        assert (host_count[l] <= 6'(QUEUE_ROWS))
+          else $error("lane %0d holds %0d host rows", l, host_count[l]);
         assert (!(axi_write && axi_lane == 2'(l) && host_ready[l][axi_row]))
           else $error("read data overwrites a ready row of lane %0d", l);
-        assert (!(copy_write && copy_write_lane == 2'(l) && chip_ready[l][copy_write_row]))
-          else $error("copy beat overwrites a ready row of lane %0d", l);
       end
     end
   end

@@ -1,49 +1,48 @@
-// Row select from the window register onto the 256-bit read bus west.
+// Bank read crossbar: the beat select west for window spills and one plane select register a plane east.
 module rdc_read_bus (
   input  logic          clk,
-  input  logic          rst,
   input  logic          scan_en,
-  input  logic [1023:0] win_data,
+  input  logic [1023:0] win_data,         // channel registers, bank k at bits 128*k +: 128
   input  logic          beat_valid,
-  input  logic [2:0]    beat_half,        // bank of bits 127:0; bits 255:128 come from the next bank
-  output logic          bus_valid,        // one cycle after beat_valid
-  output logic [255:0]  bus_data
+  input  logic [1:0]    beat_pair,        // bank pair of the beat
+  output logic [255:0]  bus_data,         // one cycle after beat_valid
+  input  logic [3:0]    select_load,
+  input  logic [2:0]    select_bank [4],
+  output logic [127:0]  select_data [4]   // one cycle after select_load
 );
 
-  logic valid_clk;
-  logic data_clk;
+  // BEAT SELECT WEST
+  logic beat_clk;
 
-  // CLOCK GATES
-  rdc_clock_gate u_valid_gate (
-    .clk         (clk),
-    .enable      (rst | beat_valid | bus_valid),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk)
-  );
-
-  rdc_clock_gate u_data_gate (
+  rdc_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (beat_valid),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (beat_clk)
   );
 
-  // ROW SELECT
-  // An even half is one aligned bank pair. An odd half joins two pairs, which packs a failover row
-  // of two consecutive PSNs whatever the parity of its first one.
-  logic [2:0] next_half;
-
-  assign next_half = beat_half + 3'd1;
-
-  always_ff @(posedge valid_clk) begin
-    if (rst)
-      bus_valid <= 1'b0;
-    else
-      bus_valid <= beat_valid;
+  always_ff @(posedge beat_clk) begin
+    bus_data <= win_data[256*beat_pair +: 256];
   end
 
-  always_ff @(posedge data_clk) begin
-    bus_data <= {win_data[128*next_half +: 128], win_data[128*beat_half +: 128]};
+  // PLANE SELECT REGISTERS
+  // Placed at the east end of the bank row, about 50 um from the reissue queues.
+  for (genvar p = 0; p < 4; p++) begin : g_plane
+    logic         select_clk;
+    logic [127:0] selected;
+
+    rdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      selected <= win_data[128*select_bank[p] +: 128];
+    end
+
+    assign select_data[p] = selected;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Reissue queue of one plane, two writes and one read a cycle, with its port register.
 module rdc_reissue_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic          clk,
   input  logic          rst,

@@ -1,6 +1,6 @@
 // Retransmit descriptor cache of one transport engine.
 module rdc_top #(
-  parameter int REISSUE_DEPTH = 4
+  parameter int REISSUE_DEPTH = 5
 ) (
   // CLOCKS AND RESETS
   input  logic          clk,
@@ -348,10 +348,6 @@ module rdc_top #(
   logic         s4_miss_wait;
   logic [1:0]   bank_buffer_used [8];
   logic [4:0]   spill_free;
-  logic [7:0]   hazard_slot;
-  logic         copy_hazard;
-  logic         hazard_post;
-  logic         copy_hold;
   logic         bank_write;
   logic [2:0]   bank_write_bank;
   logic [7:0]   bank_write_slot;
@@ -404,10 +400,6 @@ module rdc_top #(
     .drop                     (drop),
     .bank_buffer_used         (bank_buffer_used),
     .spill_free               (spill_free),
-    .hazard_slot              (hazard_slot),
-    .hazard_post              (hazard_post),
-    .copy_hazard              (copy_hazard),
-    .copy_hold                (copy_hold),
     .bank_write               (bank_write),
     .bank_write_bank          (bank_write_bank),
     .bank_write_slot          (bank_write_slot),
@@ -457,15 +449,9 @@ module rdc_top #(
   logic [7:0]   handler_window_slot;
   logic         handler_beat_valid;
   logic [1:0]   handler_beat_pair;
-  logic         failover_window_busy;
-  logic         failover_window_read;
-  logic [7:0]   failover_window_slot;
-  logic         failover_beat_valid;
-  logic [2:0]   failover_beat_half;
   logic         window_blocked;
   logic         window_loaded;
   logic [1023:0] window_data;
-  logic         bus_valid;
   logic [255:0] bus_data;
   logic         bw_valid;
   logic         bw_ready;
@@ -549,7 +535,7 @@ module rdc_top #(
     .fetch_job_slot      (fetch_job_slot),
     .count_table_wait    (count_table_wait),
     .source_commit       ({2'b00, ack_commit, post_commit}),
-    .window_other_busy   (failover_window_busy | window_blocked),
+    .window_other_busy   (window_blocked),
     .window_want         (handler_window_want),
     .window_owned        (handler_window_owned),
     .window_read         (handler_window_read),
@@ -583,8 +569,14 @@ module rdc_top #(
   logic [1:0]   queue_write [4];
   logic [3:0]   queue_source;
   logic [159:0] queue_data_host [2];
-  logic [159:0] queue_data_chip [2];
+  logic [31:0]  queue_tag_chip [4];
   logic [3:0]   queue_flush;
+  logic [7:0]   bank_taken;
+  logic [7:0]   xbar_read;
+  logic [7:0]   xbar_slot [8];
+  logic [3:0]   select_load;
+  logic [2:0]   select_bank [4];
+  logic [127:0] select_data [4];
   logic         failover_active;
   logic         count_job;
   logic [2:0]   count_discarded;
@@ -623,11 +615,6 @@ module rdc_top #(
     .s6_post_accept    (s6_post_accept),
     .s6_post_down      (s6_post_down),
     .s6_spill          (spill_request),
-    .hazard_slot       (hazard_slot),
-    .hazard_post       (hazard_post),
-    .hazard            (copy_hazard),
-    .copy_hold         (copy_hold),
-    .copy_hold_slot    (s5_slot),
     .fetch_job         (fetch_job),
     .fetch_job_slot    (fetch_job_slot),
     .refetch_resolved  (refetch_resolved),
@@ -638,17 +625,11 @@ module rdc_top #(
     .refetch_clear     (refetch_clear),
     .clear_index       (refetch_clear_index),
     .clear_qpn         (refetch_clear_qpn),
-    .window_other_want (handler_window_want | window_blocked),
-    .window_handler_want (handler_window_want),
-    .window_other_owned(handler_window_owned),
-    .window_busy       (failover_window_busy),
-    .window_read       (failover_window_read),
-    .window_slot       (failover_window_slot),
-    .window_loaded     (window_loaded),
-    .beat_valid        (failover_beat_valid),
-    .beat_half         (failover_beat_half),
-    .bus_valid         (bus_valid),
-    .bus_data          (bus_data),
+    .bank_taken        (bank_taken),
+    .xbar_read         (xbar_read),
+    .xbar_slot         (xbar_slot),
+    .select_load       (select_load),
+    .select_bank       (select_bank),
     .rd_valid          (failover_rd_valid),
     .rd_ready          (rd_ready & ~handler_rd_valid),
     .rd_addr           (failover_rd_addr),
@@ -659,14 +640,14 @@ module rdc_top #(
     .queue_write       (queue_write),
     .queue_source      (queue_source),
     .queue_data_host   (queue_data_host),
-    .queue_data_chip   (queue_data_chip),
+    .queue_tag_chip    (queue_tag_chip),
     .queue_flush       (queue_flush),
     .active            (failover_active),
     .count_job         (count_job),
     .count_discarded   (count_discarded)
   );
 
-  // DESCRIPTOR BANKS AND READ BUS
+  // DESCRIPTOR BANKS AND CROSSBAR
   logic         spill_valid;
   logic [127:0] spill_data;
 
@@ -682,21 +663,26 @@ module rdc_top #(
     .wbuf_used     (bank_buffer_used),
     .spill_valid   (spill_valid),
     .spill_data    (spill_data),
-    .win_valid     (handler_window_read | failover_window_read),
-    .win_slot      (handler_window_want ? handler_window_slot : failover_window_slot),
+    .win_valid     (handler_window_read),
+    .win_slot      (handler_window_slot),
+    .win_owned     (handler_window_owned),
     .win_loaded    (window_loaded),
-    .win_data      (window_data)
+    .win_data      (window_data),
+    .bank_taken    (bank_taken),
+    .xbar_read     (xbar_read),
+    .xbar_slot     (xbar_slot)
   );
 
   rdc_read_bus u_read_bus (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .win_data   (window_data),
-    .beat_valid (handler_beat_valid | failover_beat_valid),
-    .beat_half  (handler_beat_valid ? {handler_beat_pair, 1'b0} : failover_beat_half),
-    .bus_valid  (bus_valid),
-    .bus_data   (bus_data)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .win_data    (window_data),
+    .beat_valid  (handler_beat_valid),
+    .beat_pair   (handler_beat_pair),
+    .bus_data    (bus_data),
+    .select_load (select_load),
+    .select_bank (select_bank),
+    .select_data (select_data)
   );
 
   // REISSUE QUEUES
@@ -709,8 +695,8 @@ module rdc_top #(
   for (genvar q = 0; q < 4; q++) begin : g_reissue
     logic [159:0] queue_data [2];
 
-    assign queue_data[0] = queue_source[q] ? queue_data_chip[0] : queue_data_host[0];
-    assign queue_data[1] = queue_source[q] ? queue_data_chip[1] : queue_data_host[1];
+    assign queue_data[0] = queue_source[q] ? {queue_tag_chip[q], select_data[q]} : queue_data_host[0];
+    assign queue_data[1] = queue_data_host[1];
 
     rdc_reissue_queue #(.DEPTH(REISSUE_DEPTH)) u_queue (
       .clk       (clk),

@@ -43,10 +43,6 @@ module rdc_window_state
   // HOLD INPUTS
   input  logic [1:0]    bank_buffer_used [8],
   input  logic [4:0]    spill_free,
-  output logic [7:0]    hazard_slot,
-  output logic          hazard_post,       // the op at stage 4 is a post that moves on to stage 5
-  input  logic          copy_hazard,       // a job of the slot at stage 4 still needs its window copy
-  output logic          copy_hold,         // the post at stage 5 waits for that copy
 
   // BANK WRITE
   output logic          bank_write,
@@ -170,16 +166,11 @@ module rdc_window_state
   logic [2:0]  s5_bank;
   logic [63:0] s4_ring_offset;
   logic [7:0]  s4_spill_index;
-  logic        s4_copy_hazard;
 
   assign s4_bank = bank_of(s4_op.psn, s4_slot);
   // The spill address is built over two stages: the shifts at stage 4 and the additions at stage 5.
   assign s4_ring_offset = {28'd0, s4_op.qpn, 12'd0} >> (4'd8 - ring_log2);
   assign s4_spill_index = (s4_op.psn[7:0] - 8'd8) & ~(8'hff << ring_log2);
-
-  always_comb begin
-    s4_copy_hazard = copy_hazard;
-  end
 
   // STAGE 5 REGISTER
   logic        s5_forward6;
@@ -188,7 +179,6 @@ module rdc_window_state
   logic [63:0] s5_ring_offset;
   logic [7:0]  s5_spill_index;
   logic [23:0] s5_psn_next;
-  logic        s5_copy_hazard;
   logic [23:0] s5_ring_mask;
 
   logic s5_valid_clk;
@@ -215,7 +205,6 @@ module rdc_window_state
     s5_ring_offset <= s4_ring_offset;
     s5_spill_index <= s4_spill_index;
     s5_psn_next <= s4_op.psn + 24'd1;
-    s5_copy_hazard <= s4_copy_hazard;
     s5_ring_mask <= ~(24'hffffff << ring_log2);
   end
 
@@ -267,7 +256,7 @@ module rdc_window_state
   assign bank_full = (bank_buffer_used[s5_bank] == 2'd2) | ((bank_buffer_used[s5_bank] == 2'd1) & s5_same_bank & s6_post_accept & s6_valid);
   // A spill takes its queue entry at stage 6. Three free entries cover this post, the post at stage 6
   // that the registered count does not show yet, and one spare.
-  assign hold = ~mismatch & ~overflow & (bank_full | (spill & (s5_copy_hazard | (spill_free < 5'd3))));
+  assign hold = ~mismatch & ~overflow & (bank_full | (spill & (spill_free < 5'd3)));
   assign accept = ~mismatch & ~overflow & ~hold;
 
   // ACKNOWLEDGMENT
@@ -318,9 +307,6 @@ module rdc_window_state
   logic        s5_live;
 
   assign s6_hold_next = (s5_op.kind == OP_POST) & hold;
-  assign hazard_slot = s4_slot;
-  assign hazard_post = s4_read & (s4_op.kind == OP_POST);
-  assign copy_hold = s5_valid & (s5_op.kind == OP_POST) & ~mismatch & ~overflow & spill & s5_copy_hazard;
   assign s5_live = s5_valid & ~(post_kill & (s5_op.source == SRC_POST));
   assign descriptor_entry = s5_op.entry;
 
