@@ -514,8 +514,11 @@ module rdc_failover
   // A post at count 8 spills PSN x = psn - 8 and goes on. Until the job has reserved its rows, its
   // split moves past x, so x joins the host part and is read back from the ring behind the spill.
   // Later, when the crossbar has not read x yet, the job's end is cut back to x and a rest job
-  // from x to the old end follows. The spill's own bank read beats a crossbar read of x, so the
-  // read pointer that the cut compares with includes this cycle's grant.
+  // from x to the old end follows. The job at the head of the placement order already counts as
+  // reserved, so that its rows never change while it is placed.
+  // The spill's bank read takes the bank of x, and the crossbar reads of a job lie within eight
+  // PSNs, so a read granted in this cycle is never of x and the cut can compare with the pointer
+  // before the grant.
   logic [23:0] spill_psn;
   logic        spill_post;
   logic        move_found;
@@ -527,9 +530,11 @@ module rdc_failover
   logic        cut_now;
   logic [JOBS-1:0] before_place;   // the job's rows are not yet reserved
   logic [JOBS-1:0] chip_advance;   // the job's crossbar read is granted this cycle
+  logic            place_head;     // an entry is at the head of the placement order
 
   assign spill_psn = s6_op.psn - 24'd8;
   assign spill_post = s6_valid & s6_post_accept & s6_spill;
+  assign place_head = order_place != order_result;
 
   always_comb begin
     move_found = 1'b0;
@@ -537,9 +542,7 @@ module rdc_failover
     cut_found = 1'b0;
     cut_entry = '0;
     for (int e = 0; e < JOBS; e++) begin
-      before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE))
-                        & ~(placing & (place_entry == 4'(e)))
-                        & ~(place_go & (place_entry == 4'(e)));
+      before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE)) & ~(place_head & (place_entry == 4'(e)));
       if (slot_match[e] && !dead[e] && before_place[e]) begin
         move_found = 1'b1;
         move_entry = 4'(e);
@@ -553,7 +556,7 @@ module rdc_failover
 
   assign split_move = spill_post & move_found
                     & ((spill_psn - job_split[move_entry]) < (job_end[move_entry] - job_split[move_entry]));
-  assign cut_next = job_split[cut_entry] + {20'd0, chip_read[cut_entry]} + {23'd0, chip_advance[cut_entry]};
+  assign cut_next = job_split[cut_entry] + {20'd0, chip_read[cut_entry]};
   assign cut_now = spill_post & cut_found & ((spill_psn - cut_next) < (job_end[cut_entry] - cut_next));
 
   // HOST READ ISSUE
@@ -1523,6 +1526,8 @@ module rdc_failover
         else $error("state read of slot %0d returns to no waiting entry", s6_slot);
       assert (!(job_result && !summary_valid[s6_slot]))
         else $error("job on slot %0d read its state while the slot is not valid", s6_slot);
+      assert (!(cut_found && spill_post && chip_advance[cut_entry] && cut_next == spill_psn))
+        else $error("crossbar read of PSN %0h granted in the cycle of its spill", spill_psn);
       assert (!(rows_valid && (job_end[rows_entry] - job_split[rows_entry]) > 24'd8))
         else $error("job on slot %0d has %0d on-chip descriptors", job_slot[rows_entry], job_end[rows_entry] - job_split[rows_entry]);
       assert (!(rdata_valid && burst_first == burst_last))
