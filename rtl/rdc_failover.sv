@@ -646,7 +646,6 @@ module rdc_failover
   logic [LANES-1:0] lane_skip;
   logic [LANES-1:0] lane_plane_want;
   logic [2:0]  lane_bank [LANES];       // bank of the head job's next on-chip PSN
-  logic [23:0] lane_psn  [LANES];
   logic [2:0]  credit [4];
   logic [1:0]  read_pointer [2];        // host path, crossbar
 
@@ -662,8 +661,7 @@ module rdc_failover
       lane_host[l] = lane_pos[l] < host_rows[j];
       lane_at_end[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & ~lane_host[l] & ((chip_read[j] == chip_total) | ~live[j]);
       lane_first_read[l] = (lane_pos[l] == 8'd0) & (chip_read[j] == 4'd0);
-      lane_psn[l] = job_split[j] + {20'd0, chip_read[j]};
-      lane_bank[l] = bank_of(lane_psn[l], job_slot[j]);
+      lane_bank[l] = bank_of(job_split[j] + {20'd0, chip_read[j]}, job_slot[j]);
       sendable = live[j] & planed[j] & plane_seen[new_plane[j]] & ~drop[new_plane[j]];
       buffer_free = ~(axi_write & (axi_row[0] == host_head[l][0]));
       host_want[l] = lane_busy[l] & lane_host[l] & sendable & (credit[new_plane[j]] >= 3'd2)
@@ -739,7 +737,7 @@ module rdc_failover
   // Bank requests and the grant of each plane.
   logic [3:0]  grant_plane;
   logic [3:0]  grant_job  [4];
-  logic [23:0] grant_psn  [4];
+  logic [3:0]  grant_offset [4];   // on-chip descriptors of the job read before
   logic [2:0]  grant_bank [4];
 
   always_comb begin
@@ -751,7 +749,7 @@ module rdc_failover
     for (int p = 0; p < 4; p++) begin
       grant_plane[p] = 1'b0;
       grant_job[p] = '0;
-      grant_psn[p] = '0;
+      grant_offset[p] = '0;
       grant_bank[p] = '0;
     end
     for (int l = 0; l < LANES; l++) begin
@@ -761,7 +759,7 @@ module rdc_failover
         chip_advance[head_job[l]] = 1'b1;
         grant_plane[new_plane[head_job[l]]] = 1'b1;
         grant_job[new_plane[head_job[l]]] = head_job[l];
-        grant_psn[new_plane[head_job[l]]] = lane_psn[l];
+        grant_offset[new_plane[head_job[l]]] = chip_read[head_job[l]];
         grant_bank[new_plane[head_job[l]]] = lane_bank[l];
       end
     end
@@ -1013,13 +1011,13 @@ module rdc_failover
   for (genvar p = 0; p < 4; p++) begin : g_channel
     logic [3:0]  valid;             // bank input flops, channel register, select register, check
     logic [3:0]  bank_job;
-    logic [23:0] bank_psn;
+    logic [3:0]  bank_offset;
     logic [2:0]  bank_index;
     logic [3:0]  channel_job;
-    logic [23:0] channel_psn;
+    logic [3:0]  channel_offset;
     logic [2:0]  channel_bank;
     logic [3:0]  select_job;
-    logic [23:0] select_psn;
+    logic [3:0]  select_offset;
     logic [2:0]  select_index;
     logic [3:0]  job;
     logic [23:0] psn;
@@ -1041,7 +1039,7 @@ module rdc_failover
 
     always_ff @(posedge bank_clk) begin
       bank_job <= grant_job[p];
-      bank_psn <= grant_psn[p];
+      bank_offset <= grant_offset[p];
       bank_index <= grant_bank[p];
     end
 
@@ -1050,7 +1048,7 @@ module rdc_failover
 
     always_ff @(posedge channel_clk) begin
       channel_job <= bank_job;
-      channel_psn <= bank_psn;
+      channel_offset <= bank_offset;
       channel_bank <= bank_index;
     end
 
@@ -1059,7 +1057,7 @@ module rdc_failover
 
     always_ff @(posedge select_clk) begin
       select_job <= channel_job;
-      select_psn <= channel_psn;
+      select_offset <= channel_offset;
       select_index <= channel_bank;
     end
 
@@ -1068,7 +1066,7 @@ module rdc_failover
 
     always_ff @(posedge last_clk) begin
       job <= select_job;
-      psn <= select_psn;
+      psn <= job_split[select_job] + {20'd0, select_offset};
       tag <= {job_number[select_job], old_plane[select_job], job_qpn[select_job]};
     end
 
