@@ -641,7 +641,7 @@ module rdc_failover
   logic [LANES-1:0] lane_at_end;
   logic [LANES-1:0] lane_host;          // the head job has host rows left to read or skip
   logic [LANES-1:0] lane_first_read;    // the next read is the first of the job
-  logic [LANES-1:0] host_want;
+  logic [LANES-1:0] host_want;          // before the check against this cycle's read data
   logic [LANES-1:0] chip_want;
   logic [LANES-1:0] lane_skip;
   logic [LANES-1:0] lane_plane_want;
@@ -654,7 +654,6 @@ module rdc_failover
       logic [3:0] j;
       logic [3:0] chip_total;
       logic       sendable;
-      logic       buffer_free;
       j = head_job[l];
       chip_total = job_end[j][3:0] - job_split[j][3:0];
       lane_busy[l] = lane_first[l] != lane_last[l];
@@ -663,9 +662,7 @@ module rdc_failover
       lane_first_read[l] = (lane_pos[l] == 8'd0) & (chip_read[j] == 4'd0);
       lane_bank[l] = bank_of(job_split[j] + {20'd0, chip_read[j]}, job_slot[j]);
       sendable = live[j] & planed[j] & plane_seen[new_plane[j]] & ~drop[new_plane[j]];
-      buffer_free = ~(axi_write & (axi_row[0] == host_head[l][0]));
-      host_want[l] = lane_busy[l] & lane_host[l] & sendable & (credit[new_plane[j]] >= 3'd2)
-                   & host_ready[l][host_head[l]] & buffer_free;
+      host_want[l] = lane_busy[l] & lane_host[l] & sendable & (credit[new_plane[j]] >= 3'd2) & host_ready[l][host_head[l]];
       chip_want[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & ~lane_host[l] & (chip_read[j] != chip_total) & sendable
                    & (credit[new_plane[j]] != 3'd0) & ~bank_taken[lane_bank[l]];
       lane_skip[l] = lane_busy[l] & lane_host[l] & ~live[j] & host_ready[l][host_head[l]];
@@ -679,59 +676,73 @@ module rdc_failover
     return (sum >= 3'(LANES)) ? 2'(sum - 3'(LANES)) : sum[1:0];
   endfunction
 
-  // HOST PATH CHOICE
+  // HOST AND CROSSBAR CHOICE
   // One host row a cycle, round-robin over the lanes whose next row is ready in a buffer that no
-  // read data writes in this cycle.
-  logic [1:0] read_lane;
-  logic       host_go;
+  // read data writes in this cycle. Each plane has one crossbar channel and each bank serves one
+  // read a cycle. A lane on the plane of this cycle's host row waits, and lanes that meet on one
+  // plane or one bank take turns. Only one read a cycle may be the first of its job, since that
+  // read writes the slot's plane.
+  // Read data arrives late in the cycle, so both choices are worked out for no beat and for a
+  // beat into either buffer, and the beat selects one of them at the end.
+  logic [1:0]       read_lane;
+  logic             host_go;
+  logic [LANES-1:0] chip_go;
+  logic             first_go;
+  logic [3:0]       first_job;
+  logic [1:0]       choice_lane [3];  // no beat, a beat into buffer 0, a beat into buffer 1
+  logic [2:0]       choice_host;
+  logic [LANES-1:0] choice_chip [3];
+  logic [2:0]       choice_first;
+  logic [3:0]       choice_job  [3];
 
   always_comb begin
-    read_lane = read_pointer[0];
-    host_go = 1'b0;
-    for (int step = LANES - 1; step >= 0; step--) begin
-      logic [1:0] l;
-      l = lane_after(read_pointer[0], 2'(step));
-      if (host_want[l]) begin
-        read_lane = l;
-        host_go = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      logic [3:0] plane_used;
+      logic [7:0] bank_used;
+      choice_lane[s] = read_pointer[0];
+      choice_host[s] = 1'b0;
+      for (int step = LANES - 1; step >= 0; step--) begin
+        logic [1:0] l;
+        l = lane_after(read_pointer[0], 2'(step));
+        if (host_want[l] && !((s != 0) && (host_head[l][0] == 1'(s - 1)))) begin
+          choice_lane[s] = l;
+          choice_host[s] = 1'b1;
+        end
+      end
+      choice_chip[s] = '0;
+      plane_used = '0;
+      bank_used = '0;
+      choice_first[s] = choice_host[s] & lane_first_read[choice_lane[s]];
+      choice_job[s] = head_job[choice_lane[s]];
+      if (choice_host[s]) begin
+        plane_used[new_plane[head_job[choice_lane[s]]]] = 1'b1;
+      end
+      for (int step = 0; step < LANES; step++) begin
+        logic [1:0] l;
+        logic [1:0] p;
+        l = lane_after(read_pointer[1], 2'(step));
+        p = new_plane[head_job[l]];
+        if (chip_want[l] && !plane_used[p] && !bank_used[lane_bank[l]] && !(choice_first[s] && lane_first_read[l])) begin
+          choice_chip[s][l] = 1'b1;
+          plane_used[p] = 1'b1;
+          bank_used[lane_bank[l]] = 1'b1;
+          if (lane_first_read[l]) begin
+            choice_first[s] = 1'b1;
+            choice_job[s] = head_job[l];
+          end
+        end
       end
     end
   end
 
-  // CROSSBAR CHOICE
-  // Each plane has one crossbar channel and each bank serves one read a cycle. A lane on the plane
-  // of this cycle's host row waits, and lanes that meet on one plane or one bank take turns. Only
-  // one read a cycle may be the first of its job, since that read writes the slot's plane.
-  logic [LANES-1:0] chip_go;
-  logic             first_go;
-  logic [3:0]       first_job;
-
   always_comb begin
-    logic [3:0] plane_used;
-    logic [7:0] bank_used;
-    chip_go = '0;
-    plane_used = '0;
-    bank_used = '0;
-    first_go = host_go & lane_first_read[read_lane];
-    first_job = head_job[read_lane];
-    if (host_go) begin
-      plane_used[new_plane[head_job[read_lane]]] = 1'b1;
-    end
-    for (int step = 0; step < LANES; step++) begin
-      logic [1:0] l;
-      logic [1:0] p;
-      l = lane_after(read_pointer[1], 2'(step));
-      p = new_plane[head_job[l]];
-      if (chip_want[l] && !plane_used[p] && !bank_used[lane_bank[l]] && !(first_go && lane_first_read[l])) begin
-        chip_go[l] = 1'b1;
-        plane_used[p] = 1'b1;
-        bank_used[lane_bank[l]] = 1'b1;
-        if (lane_first_read[l]) begin
-          first_go = 1'b1;
-          first_job = head_job[l];
-        end
-      end
-    end
+    logic [1:0] beat;
+    beat = axi_write ? {axi_row[0], ~axi_row[0]} : 2'd0;
+    read_lane = choice_lane[beat];
+    host_go = choice_host[beat];
+    chip_go = choice_chip[beat];
+    first_go = choice_first[beat];
+    first_job = choice_job[beat];
   end
 
   // Bank requests and the grant of each plane.
