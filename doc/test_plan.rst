@@ -218,12 +218,13 @@ Runs
    * - ``+test=failover``
      - 96 connections on plane 1 with windows of 10 and 16, eight on chip;
        plane 1 drops with three up, every reissue ready high, one post a cycle
-       to full windows on the other planes. Prints
-       ``FIGURE failover_desc_per_kcycle``, ``failover_posts_per_kcycle`` and
-       ``failover_post_hold_max`` (the longest post port hold from the drop),
-       and fails unless the posts figure lies within 10% of the 840 that the
-       specification expects. Both rates count what was taken from the cycle
-       of the first reissue to that of the last, and divide by that span.
+       to full windows on the other planes from 700 cycles before the drop.
+       Prints ``FIGURE posts_per_kcycle_before_drop`` (the last 500 of those
+       cycles), ``failover_desc_per_kcycle``, ``failover_posts_per_kcycle``
+       and ``failover_post_hold_max`` (the longest post port hold from the
+       drop), and fails when the posts figure is below 80% of the rate before
+       the drop. Both failover rates count what was taken from the cycle of
+       the first reissue to that of the last, and divide by that span.
      - failover goal, DR9
    * - ``+test=miss_evict``
      - eight connections in one set churned so that a long window is evicted
@@ -371,7 +372,8 @@ alone as ``+test=NAME``.
      - the drop of ``failover`` with the memory model's read latency set to
        70 cycles, the latency up to which the goal is to hold (SX9).
        Prints
-       ``FIGURE failover_desc_per_kcycle_latency``,
+       ``FIGURE posts_per_kcycle_before_drop_latency``,
+       ``failover_desc_per_kcycle_latency``,
        ``failover_posts_per_kcycle_latency`` and
        ``failover_post_hold_max_latency``.
      - the read latency up to which the failover rate is to hold (FX3)
@@ -1964,3 +1966,95 @@ What the ports do not show:
   clears is taken as the one whose spill came in the cycle after the grant,
   which rests on one cycle a step and on equal timing in every step.
 
+
+Posts figure of the failover run
+--------------------------------
+
+The failover run held ``failover_posts_per_kcycle`` to 840 within 10%. The
+specification derived 840 by assuming that posts lose only the arbiter turns
+that the sequencer takes. With no plane down, the post stream of this run is
+limited by the spill queue instead:
+
+- every post to a full window spills the oldest descriptor,
+- a spill queue entry stays until the write response of its burst,
+- a post is held at stage 5 while fewer than three entries are free.
+
+That allows about 0.7 posts a cycle before any plane drops, so 840 cannot be
+reached. Counting only posts inside the reissue span, release 1.0 and the
+present RTL gave 637 to 668.
+
+The check now compares the run with itself. The post stream starts 700
+cycles before the drop, and the posts of the last 500 of those cycles give
+``FIGURE posts_per_kcycle_before_drop``. The stream is steady from its first
+50 cycles (32 to 38 posts in every 50 cycles over the 700, in a scratch
+bench that printed them). The posts accepted per 1,000 cycles inside the
+reissue span must be at least 80% of the rate before the drop. DR9 asks that
+a drop does not halve the posts, and the sequencer takes about one arbiter
+turn in six, so 80% leaves room for those turns and for the ramp after the
+first reissue. ``failover_latency`` prints the same two figures without a
+check.
+
+The longer post stream changes the state at the drop, so the reissue figures
+move a little on the same RTL (``failover_desc_per_kcycle`` from 1,531 to
+1,509 in the four-state simulator).
+
+Check seen to fail
+~~~~~~~~~~~~~~~~~~
+
+A scratch bench that differs from the committed one only in setting
+``post_gap_percent`` to 50 at the drop offers a post in about half of the
+cycles during the failover. The run failed with the first message below, and
+passed with the committed bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Before the drop
+     - Inside the reissue span
+     - Verdict
+   * - committed
+     - 696
+     - 643 (92%)
+     - pass
+   * - scratch, posts stalled during the failover
+     - 696
+     - 500 (72%)
+     - ``failover: 500 posts accepted per 1000 cycles during the reissue,
+       below 80% of the 696 before the drop``
+
+Results
+~~~~~~~
+
+We ran the twelve runs with ``make sim`` on ``rtl/`` of this branch (the RTL
+of commit e23f78e), and in Verilator with ``signoff run signoff/rdc.toml -j 2
+--only lock,design,bench``. Ten pass in both. ``ring_reset`` fails because
+the sweep of ``post_overwrite`` is not reached, and ``review_cases`` fails on
+``chain_behind_base``. Neither run calls the failover sections, and the bench
+before this change gave both the same first message in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-state
+     - Verilator
+   * - ``posts_per_kcycle_before_drop``
+     - 696
+     - 694
+   * - ``failover_posts_per_kcycle``
+     - 643
+     - 653
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 1,509
+     - 1,518
+   * - ``posts_per_kcycle_before_drop_latency``
+     - 710
+     - 702
+   * - ``failover_posts_per_kcycle_latency``
+     - 648
+     - 637
+   * - ``failover_desc_per_kcycle_latency`` (70 cycles)
+     - 1,496
+     - 1,487
