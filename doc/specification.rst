@@ -1761,12 +1761,19 @@ reads. With every host row in one single-port buffer the figure falls to 1,996
 at depth 5, which shows that the model sees a port limit. The figures of the
 RTL runs are in Status.
 
-The post port loses only the arbiter turns that the sequencer takes, one state
-read per job, since nothing else of failover holds a post. Of the 96 state
-reads about 16 come before the first reissue, while the entries fill. The other
-80 fall in a span of about ``1,248 / 2.5 = 500`` cycles, 160 turns per 1,000
-cycles, so we expect ``failover_posts_per_kcycle`` of about 840. Its measured
-value will be added here.
+The stream of posts to full windows does not reach one post a cycle even
+without failover. Every such post spills, a spill queue entry stays taken until
+the write response of its spill, and a post is held at stage 5 while fewer than
+3 entries are free, so the stream runs at about 0.7 posts a cycle. The run
+therefore measures the same stream for 500 cycles before the drop
+(``posts_per_kcycle_before_drop``), and DR9 is judged against that rate. During
+the failover the post port also loses the arbiter turns that the sequencer
+takes, one state read per job. Of the 96 state reads about 16 come before the
+first reissue, and the other 80 fall in a span of about ``1,248 / 2.5 = 500``
+cycles, 160 turns per 1,000 cycles. A post that finds its turn taken goes in a
+later cycle, and the spill queue rather than the arbiter sets the rate, so we
+expect the posts inside the span to stay within 10% of the rate before the
+drop. The testbench requires at least 80%.
 
 Post port holds
 ~~~~~~~~~~~~~~~
