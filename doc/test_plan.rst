@@ -568,9 +568,12 @@ alone as ``+test=NAME``.
      - three rounds: a window of 24 on plane 1 (16 on the host ring) and a
        read latency of 200 cycles; plane 1 drops, and 30 cycles later a post
        naming an up plane P is taken (in each round the plane the job before
-       took). Where the job ends on the PSN before the post, so the post came
-       after its state read, and the job takes another plane than P, a second
-       job must send the post's PSN on the job's plane. P then drops, and
+       took). Where the first job sends part of the window but not the
+       post's PSN, so the post came after its state read, and the job takes
+       another plane than P, a second job must send the post's PSN on the
+       job's plane. The first job ends on the PSN before the post, or on
+       ``x - 1`` when the post's spill of ``x`` cuts it, and either end
+       counts. P then drops, and
        the window must be sent again, since the post went out on P and is
        not acknowledged. Fails as not reached unless one
        round has the post after the state read, applied at least 32 cycles
@@ -732,7 +735,10 @@ Not covered
   shows). The section therefore counts a round only where the post was taken
   more than 32 cycles before that, which covers the 6 stages and a post
   hold of at most 16 cycles. A round in which the job takes the post's own
-  plane needs no second job, and whether one follows is not checked.
+  plane needs no second job, and whether one follows is not checked. Nor is
+  the state read seen. A first job that sends part of the window without the
+  post's PSN stands for it, since a post applied before the state read lies
+  inside the job's range and no later post of the section can cut it.
 - In ``start_during_job`` the interface note does not say whether a start
   post naming another plane than the running job's, which is up, owes the
   new window a job. The design replays it there (the post sets the follow
@@ -2058,3 +2064,97 @@ simulator.
    * - ``failover_desc_per_kcycle_latency`` (70 cycles)
      - 1,496
      - 1,487
+
+Failover acknowledgments on the crossbar RTL
+--------------------------------------------
+
+On the merged crossbar RTL ``failover_acks`` failed with three kinds of
+message. All three were faults of the bench against rules of the
+specification, and the RTL was not changed.
+
+- Host end after a start post. The model raises a connection's host end to
+  ``head - 8`` as each applied post settles. Jobs now send sooner, so
+  ``start_during_job_drop`` takes its start post while the post before it has
+  not settled in the model, and that settle moved the new window's host end
+  to the old window's ``head - 8``. Posts are applied in port order, and a
+  start post sets ``base = head = p`` with count 0 (Post), so the earlier
+  post's spill belongs to the window that was given up. The model now raises
+  the host end only while no start post of the connection is in flight.
+- Ring slot order across a start post. The model held every write of a ring
+  slot to PSN order. Writes to one address leave in the order in which they
+  were produced (Spill and fill engine), which is PSN order only within one
+  window, and a start post may open a window at any PSN. In this run the
+  set-up of ``start_during_job`` step 1 opened it serially below the window
+  of step 0. The model now numbers the windows by their start posts, compares
+  PSNs within a window, and fails a write of an earlier window's descriptor
+  over a later one's.
+- Reach of ``post_before_plane``. A post that spills ``x`` of a job's
+  on-chip part is no longer held, and after placement has counted the rows
+  it cuts the job at ``x`` (Posts during a job). The first job then ends on
+  ``x - 1``, and the interface note leaves the last bit of a cut job free. The
+  reach test now takes a first job that sent part of the window but not the
+  post's PSN as the sign that the post came after the state read (see Not
+  covered). The check of the second job is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - host ring, ``start_during_job_drop``
+     - ``start during a job, round 0: host ring of QPN 301ac0 at PSN 28fed3
+       holds ca28fed3..., expected 9b28fed3...``, and in round 1 ``PSN c3cc40
+       inside its window was never posted``
+     - pass
+   * - ring slot order, ``start_during_job``
+     - ``QPN 301aee ring slot 72: PSN cd6548 written over newer PSN 28f448``
+     - pass
+   * - reach of ``post_before_plane``
+     - ``no round took the post after the state read and then another plane,
+       so the case was not reached``
+     - rounds 1 and 2 reached (first jobs on planes 2 and 0, cut at ``x``,
+       after posts naming planes 0 and 2), round 0 took the post's own plane
+
+The second message was first hidden behind the print limit of the first. It
+was seen with a scratch bench that carries the host end fix alone, which then
+also gave the third.
+
+On the mutant ``failover_plane_move``, applied to a scratch copy of ``rtl/``,
+the section ``post_before_plane`` run alone in the four-state simulator fails
+in rounds 1 and 2 (``post before plane, round 1: the job of QPN 301aec took
+plane 2 after a post naming plane 0, and no second job sent PSN f7bbd5 on
+plane 2``). The mutant was not run in Verilator. The new check of a write
+from an earlier window was not seen to fail, since no RTL at hand writes
+one.
+
+With ``make sim`` eleven runs pass and ``review_cases`` fails on
+``chain_behind_base`` alone. ``signoff run signoff/rdc.toml -j 3 --only
+lock,design,bench`` gives the same verdicts in Verilator (15 of 16 bench
+items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-state
+     - Verilator
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 2,302
+     - 2,248
+   * - ``failover_desc_per_kcycle_latency`` (70 cycles)
+     - 1,896
+     - 1,890
+   * - ``failover_posts_per_kcycle``
+     - 651
+     - 654
+   * - ``posts_per_kcycle_before_drop``
+     - 696
+     - 694
+   * - ``ready_low_plane0_desc_per_kcycle``
+     - 815
+     - 814
+
+The figure at a read latency of 70 cycles is just under the 1,900 that the
+specification expects up to that latency. ``failover_latency`` prints it
+without a check, so no run fails on it.

@@ -173,7 +173,8 @@ package rdc_ref_pkg;
     bit [3:0]   mask_may;                    // planes that it may hold
     psn_t       plane_end [4];               // one past the last PSN that went out on each plane of mask_must
     desc_t      descriptor [psn_t];
-    bit         posted [desc_t];
+    int         posted [desc_t];             // window number of each posted descriptor
+    int         window_number;               // start posts taken so far
     int         posts_in_flight;
     int         acks_in_flight;
     int         starts_in_flight;
@@ -184,6 +185,7 @@ package rdc_ref_pkg;
     psn_t       host_end;                    // [base, host_end) is on the host ring
     bit         host_all;                    // the whole window is on the host ring
     psn_t       ring_psn [int];
+    int         ring_window [int];
     longint     base_history_cycle [$];
     psn_t       base_history_value [$];
     psn_t       base_history_floor;          // base before the oldest entry kept
@@ -530,6 +532,7 @@ package rdc_ref_pkg;
           c.sent.delete();
         end
         c.started = 1;
+        c.window_number++;
         c.mask_must = 0;
         c.base = p;
         c.head = p;
@@ -565,7 +568,7 @@ package rdc_ref_pkg;
         if (c.obligation || c.allow_repeat)
           c.from_planes[plane] = 1;
         c.descriptor[p] = d;
-        c.posted[d] = 1;
+        c.posted[d] = c.window_number;
         post_accepted++;
         // A post whose plane is down at its transfer is owed a job, even
         // when the plane rises before the post is applied. A job after the
@@ -713,7 +716,11 @@ package rdc_ref_pkg;
         if (op.applied) begin
           c.head_def = op.value + 1;
           c.plane_def = op.plane;
-          if (psn_below(c.host_end, c.head_def - 8))
+
+          // A post that settles while a start is in flight was applied
+          // before it, and its spill belongs to the window that the start
+          // gave up, so it leaves the new window's host end alone.
+          if (c.starts_in_flight == 0 && psn_below(c.host_end, c.head_def - 8))
             c.host_end = c.head_def - 8;
 
           // The last post of a connection with no failover due, whose plane
@@ -1084,10 +1091,19 @@ package rdc_ref_pkg;
         fail($sformatf("QPN %06h PSN %06h written to ring slot %0d", q, p, index));
       if (!c.posted.exists(d))
         fail($sformatf("QPN %06h ring slot %0d written with %032h, never posted to it", q, index, d));
-      if (c.ring_psn.exists(index) && psn_below(p, c.ring_psn[index]))
-        fail($sformatf("QPN %06h ring slot %0d: PSN %06h written over newer PSN %06h", q, index, p,
-                       c.ring_psn[index]));
+      // Spills of one ring slot leave in the order produced. PSNs compare
+      // only within one window, since a start post may open the next one
+      // at any PSN.
+      if (c.posted.exists(d) && c.ring_psn.exists(index)) begin
+        if (c.posted[d] < c.ring_window[index])
+          fail($sformatf("QPN %06h ring slot %0d: PSN %06h of an earlier window written over PSN %06h", q, index, p,
+                         c.ring_psn[index]));
+        else if (c.posted[d] == c.ring_window[index] && psn_below(p, c.ring_psn[index]))
+          fail($sformatf("QPN %06h ring slot %0d: PSN %06h written over newer PSN %06h", q, index, p,
+                         c.ring_psn[index]));
+      end
       c.ring_psn[index] = p;
+      c.ring_window[index] = c.posted.exists(d) ? c.posted[d] : 0;
     endfunction
 
     function void record_write(addr_t a, bit [255:0] record);

@@ -2320,12 +2320,13 @@ endtask
 // A window of 24, 16 of them on the host ring, is on plane 1. Plane 1 drops
 // with a read latency of 200 cycles, so that the job waits long for its host
 // rows before it takes a plane. A post naming plane P, which is up, is taken
-// 30 cycles after the drop. The job's last bit on the PSN before the post
-// shows that the post came after the state read, and the post is applied
-// long before the first host row can return. Where the job then takes
-// another plane than P, a second job must send the post's PSN on the first
-// job's plane. P drops after that, and nothing of the connection may be
-// replayed, since the connection has moved off P.
+// 30 cycles after the drop and is applied long before the first host row can
+// return. A first job that sends part of the window but not the post's PSN
+// shows that the post came after the state read, since its range then ends
+// at the post, or at x = post - 8 where the post's spill cuts it. Where the
+// job then takes another plane than P, a second job must send the post's PSN
+// on the first job's plane. P drops after that, and the window must be sent
+// again, since the post went out on P and is not acknowledged.
 task automatic test_post_before_plane();
   qpn_t          a_qpn;
   rdc_connection a;
@@ -2352,9 +2353,11 @@ task automatic test_post_before_plane();
     longint taken;
     int     first_port;
     int     first_job;
-    int     first_last;
+    int     first_sent;
+    bit     first_covers;
+    psn_t   first_top;
     bit     chained;
-    string  last_text;
+    string  end_text;
     string  chain_text;
 
     // A back on plane 1 with its window at rest
@@ -2388,23 +2391,31 @@ task automatic test_post_before_plane();
     // the first job, its plane and where it ended
     first_port = -1;
     first_job = -1;
-    first_last = -1;
+    first_sent = 0;
+    first_covers = 0;
+    first_top = 0;
     if (a.sends.size() != 0) begin
       first_port = a.sends[0].port;
       first_job = a.sends[0].job;
     end
     foreach (a.sends[i])
-      if (a.sends[i].job == first_job && a.sends[i].last)
-        first_last = psn_diff(a.sends[i].psn, end_psn - 1);
+      if (a.sends[i].job == first_job) begin
+        first_sent++;
+        first_top = a.sends[i].psn;
+        if (a.sends[i].psn == end_psn)
+          first_covers = 1;
+      end
     chained = 0;
     foreach (a.sends[i])
       if (a.sends[i].psn == end_psn && a.sends[i].job != first_job && a.sends[i].port == first_port
           && a.sends[i].fresh)
         chained = 1;
-    last_text = first_last == 0 ? "before the post" : (first_last == 1 ? "on the post" : "not seen");
+    end_text = first_covers ? "ran past the post"
+               : (first_top == end_psn - 1 ? "ended before the post"
+                  : (first_top == end_psn - 9 ? "was cut at x" : $sformatf("stopped at %06h", first_top)));
     chain_text = chained ? "sent" : "not sent";
-    $display("INFO post_before_plane: round %0d, drop at cycle %0d, post naming plane %0d taken at %0d, first host read at %0d, first job %0d on plane %0d, its last bit %s, PSN %06h %s by a second job on that plane",
-             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port, last_text, end_psn, chain_text);
+    $display("INFO post_before_plane: round %0d, drop at cycle %0d, post naming plane %0d taken at %0d, first host read at %0d, first job %0d on plane %0d %s, PSN %06h %s by a second job on that plane",
+             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port, end_text, end_psn, chain_text);
     if (first_port < 0 || post_cycle < 0 || read_cycle < 0) begin
       fail($sformatf("post before plane, round %0d: no job, post or host read of QPN %06h was seen", round, a_qpn));
       break;
@@ -2412,7 +2423,7 @@ task automatic test_post_before_plane();
 
     // The post is applied within the post hold bound (16 cycles) and the 6
     // stages, well before the job's first host row returns.
-    if (first_last == 0 && post_cycle + 32 < read_cycle + latency - 1 && first_port != moved) begin
+    if (first_sent != 0 && !first_covers && post_cycle + 32 < read_cycle + latency - 1 && first_port != moved) begin
       reached++;
       if (!chained)
         fail($sformatf("post before plane, round %0d: the job of QPN %06h took plane %0d after a post naming plane %0d, and no second job sent PSN %06h on plane %0d",
