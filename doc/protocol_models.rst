@@ -829,78 +829,79 @@ Counterexamples are given in the model's own terms (A, B, C are connections).
        that way. The read then computes on C's window.
      - newest value
      - test=failover_evicted, section ``victim_vs_job``
-
    * - ``FIX_SPLIT_MOVE``
      - A's window is PSNs 15 and 0, both on chip, after plane 0 drops. The job
        reads its state, and post 1 spills PSN 15 before the job reserves its
        rows. The split stays, and the crossbar reads PSN 15's bank row, which
        holds PSN 1.
      - order and data (stale bank word)
-     - test=failover_crossbar, section ``spill_before_rows``
+     - test=ring_reset, section ``post_hold``
    * - ``FIX_CUT``
      - As above, with the rows reserved before post 1. The end is not cut, and
        the crossbar reads PSN 1's descriptor for PSN 15.
      - order and data (stale bank word)
-     - test=failover_crossbar, section ``spill_cut``
+     - test=ring_reset, section ``post_overwrite``; test=spill_order,
+       section ``rest_chain``
    * - ``FIX_CUT_POINTER``
      - The crossbar read of PSN 15 is granted when post 1 spills PSN 15. The
        cut ignores the granted read and cuts the end to 15, so the job sends
        PSN 15 past its new end and the rest job sends it again.
      - order (past the end)
-     - test=failover_crossbar, section ``spill_at_grant``
+     - test=ring_reset, section ``post_overwrite`` (its sweep)
    * - ``FIX_GRANT_DATA``
      - The crossbar read of PSN 15 is granted, then post 1 writes its
        descriptor into the same bank row before the read takes its word. PSN
        15 goes out with PSN 1's descriptor.
      - order and data (stale bank word)
-     - test=failover_crossbar, section ``spill_at_grant``
+     - test=ring_reset, section ``post_overwrite`` (its sweep)
    * - ``FIX_REST``
      - The job's rows are reserved, post 1 on plane 1 cuts its end to PSN 15,
        and no rest job follows. PSNs 15 and 0 are never replayed.
      - replay complete
-     - test=failover_crossbar, section ``spill_cut``
+     - test=ring_reset, section ``post_overwrite``
    * - ``FIX_REST_END``
      - As above, with the rest job running to the head at its state read. It
        covers post 1, past the end of the job it was cut from, and each post
        can lengthen the chain.
      - chain ends
-     - test=failover_crossbar, section ``rest_chain``
+     - test=spill_order, section ``rest_chain``
    * - ``FIX_READ_ORDER`` (crossbar model)
      - Post 1 spills PSN 15 to the ring, plane 0 drops and the job's host part
        is PSN 15. Its host read passes the spill's write and returns the ring's
        old word.
      - order and data
-     - test=failover_crossbar, section ``rest_chain``
+     - test=spill_order, sections ``write_order`` and ``rest_chain``
    * - ``FIX_MASK``
      - A's window (PSNs 14 to 0) is on plane 0, and post 1 names plane 1.
        Plane 0 drops, the walk selects on the slot's plane (1), and PSNs 14 to
        0 are never replayed (FR2).
      - replay complete
-     - test=failover_acks, section ``plane_move_drop``
+     - test=core_reset, section ``plane_move`` (first step)
    * - ``FIX_MASK_JOB``
      - After an acknowledgment A's window is PSN 0. Plane 0 drops, the job
        sends PSN 0 on plane 1 and does not set bit 1. Plane 1 drops, the mask is
        empty, and PSN 0 is never replayed.
      - replay complete
-     - test=failover_crossbar, section ``second_drop``
+     - test=core_reset, sections ``second_drop`` and ``plane_move`` (third
+       step)
    * - ``FIX_MASK_EVICT``
      - Post 1 names plane 1, then A is evicted with its table entry naming only
        plane 1. Plane 0 drops, the table walk skips the entry, and PSNs 14 to 0
        are never replayed (FR2 with an eviction).
      - replay complete
-     - test=failover_evicted, section ``plane_move_evict_drop``
+     - test=core_reset, section ``plane_move`` (second step)
    * - ``FIX_MASK_BUSY``
      - A job with an empty range runs for A. Post 1 names plane 0 and post 2
        plane 1. Plane 0 drops, the job has no plane yet, and the plane of its
        last post is 1, so no follow is set and PSN 1 is never replayed.
      - replay complete
-     - test=failover_crossbar, section ``busy_two_planes``
+     - test=drop_under_load, section ``busy_two_planes``
    * - ``fault_rest_posts`` (``FIX_MASK_BUSY`` off, every post plane kept)
      - Post 1 on plane 1 cuts A's job to PSN 15. The rest job ends at the old
        end (1), so post 1 is past it, and the rest job's own post planes are
        empty. Plane 1 drops, no follow is set, and PSN 1 is never replayed.
      - replay complete
-     - test=failover_crossbar, section ``rest_post_drop``
+     - test=spill_order, section ``rest_post_drop``
 
 Results
 -------
@@ -973,9 +974,13 @@ counterexample table, each within 13 s of checking (``fault_rest_posts``
 took longest, 727,452 states). The whole ``make model`` target, with the older
 sizes, was not run again after the crossbar model was added.
 
-The rows of the counterexample table that name ``test=failover_crossbar`` and
-the sections ``plane_move_drop`` and ``plane_move_evict_drop`` are cases that
-the testbench must add; none of them existed when the model was checked.
+When the model was checked, its rows named testbench sections that did not
+exist. Each row now names a section that drives its sequence at the ports.
+Eight of them were already in the testbench, and four were added to existing
+runs (``busy_two_planes``, ``rest_post_drop``, ``rest_chain`` and
+``second_drop``). Every named section was seen to fail on a scratch copy of the
+RTL with the row's rule taken out. The copies, the first messages and the
+results are in the test plan, under Crossbar model counterexamples.
 
 Rules that no model checks:
 

@@ -587,12 +587,50 @@ alone as ``+test=NAME``.
        before the job's state read) or 10 (after it). Fails as not reached
        unless a step that gave 10 follows one that gave 0.
      - a job entry that takes the state write of its set-up cycle (rule 21)
+   * - ``second_drop``, in ``core_reset`` after ``plane_move``
+     - a window of 700 to 709 on plane 1; plane 1 drops and the job sends the
+       window on plane P; every plane rises, nothing is posted, and P drops.
+       Every PSN of the window must be sent again.
+     - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
+       the crossbar model)
+   * - ``busy_two_planes``, in ``drop_under_load`` after ``refetch_burst``
+     - six windows of 16 on plane 3 and A's window of four on plane 3, A in
+       the last set; plane 3 drops with every reissue port stalled, so that
+       the filler jobs hold the lane heads and A's job waits behind them
+       without a plane. A's window is acknowledged whole, A posts on plane 0
+       and then on plane 1, and plane 0 drops before the ports are released.
+       The post on plane 0 must be sent again. Fails as not reached where a
+       descriptor of A was shown on a port before that drop.
+     - a busy slot whose job has no plane, posted on two planes
+       (``FIX_MASK_BUSY``)
+   * - ``rest_chain``, in ``spill_order`` after ``write_order``
+     - a window of 1000 to 1015 on plane 1 (1008 to 1015 on chip), a read
+       latency of 200 cycles and write responses 300 cycles late; plane 1
+       drops, and after each host read of the connection three posts naming
+       plane 0 spill the next three on-chip PSNs, so that the job is cut at
+       1008 and its rest jobs at 1011 and 1014. Each rest job's host read
+       waits for the spills of its own PSNs. 1000 to 1015 must be sent once
+       each and in PSN order, and no PSN past 1015. Fails as not reached
+       with fewer than four host reads of the connection after the drop.
+     - a rest job cut again, its end and its read behind the spill
+       (``FIX_REST_END``, ``FIX_READ_ORDER`` of the crossbar model)
+   * - ``rest_post_drop``, in ``spill_order`` after ``rest_chain``
+     - a window of 1000 to 1015 on plane 1 at a read latency of 200 cycles;
+       plane 1 drops with every reissue port stalled, and once the job shows
+       a descriptor on plane Q three posts naming another plane B spill 1008
+       to 1010 and cut the job. The ports are released, and 60 cycles after
+       the job has sent 1007 plane B drops, while the rest job waits for its
+       host read. 1016 to 1018 went out on B and must be sent again. Fails as
+       not reached unless 1007 was sent and 1008 not at the drop.
+     - posts past a rest job's end on a plane that drops
+       (``fault_rest_posts``)
 
 Protocol model counterexamples
 ------------------------------
 
 The protocol models with several jobs in flight gave six counterexamples.
-Each is answered by a section.
+Each is answered by a section. The crossbar model's counterexamples are
+answered under `Crossbar model counterexamples`_.
 
 .. list-table::
    :header-rows: 1
@@ -2158,3 +2196,194 @@ items).
 The figure at a read latency of 70 cycles is just under the 1,900 that the
 specification expects up to that latency. ``failover_latency`` prints it
 without a check, so no run fails on it.
+
+
+Crossbar model counterexamples
+------------------------------
+
+The crossbar model of the protocol models gave twelve counterexamples, from
+``FIX_SPLIT_MOVE`` to ``fault_rest_posts``. We read what each existing
+section drives and checks. Eight counterexamples are reached by sections that
+were already there, and four sections were added to runs that had room,
+which keeps the count at twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Run, section
+     - How the section reaches it
+   * - ``FIX_SPLIT_MOVE``
+     - ``ring_reset``, ``post_hold``
+     - posts every cycle from the drop to three busy windows at count 8, so
+       that some spill a PSN of the job's on-chip part between its state
+       read and its placement
+   * - ``FIX_CUT``
+     - ``ring_reset``, ``post_overwrite``; ``spill_order``, ``rest_chain``
+     - the posts spill on-chip PSNs that the placed job has not read
+   * - ``FIX_CUT_POINTER``, ``FIX_GRANT_DATA``
+     - ``ring_reset``, ``post_overwrite`` (the sweep)
+     - the post of 1016 moves across the crossbar read of 1008 one cycle a
+       step
+   * - ``FIX_REST``
+     - ``ring_reset``, ``post_overwrite``
+     - 1008 to 1015 must be sent after the cut
+   * - ``FIX_REST_END``
+     - ``spill_order``, ``rest_chain``
+     - two further cuts, nothing past the first end
+   * - ``FIX_READ_ORDER``
+     - ``spill_order``, ``write_order`` and ``rest_chain``
+     - reads of a connection's ring behind its own unanswered spills
+   * - ``FIX_MASK``
+     - ``core_reset``, ``plane_move`` (first step)
+     - posts on plane 1 then plane 2, plane 1 drops
+   * - ``FIX_MASK_JOB``
+     - ``core_reset``, ``second_drop`` and ``plane_move`` (third step)
+     - the job's plane drops
+   * - ``FIX_MASK_EVICT``
+     - ``core_reset``, ``plane_move`` (second step)
+     - the move, then an eviction, then the drop
+   * - ``FIX_MASK_BUSY``
+     - ``drop_under_load``, ``busy_two_planes``
+     - a job without a plane, posts on two planes
+   * - ``fault_rest_posts``
+     - ``spill_order``, ``rest_post_drop``
+     - posts past the rest job's end, then their plane drops
+
+Sections seen to fail
+~~~~~~~~~~~~~~~~~~~~~
+
+Each section named above was run alone, in the four-state simulator, on a
+scratch copy of the merged RTL (the integration branch with the crossbar
+review fixes, below) in which one rule was taken out. Where an assertion of
+the RTL fired first, the copy also turned that assertion into a print, so
+that the message is the bench's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule taken out
+     - Scratch change
+     - Section, first message
+   * - ``FIX_SPLIT_MOVE``
+     - ``split_move`` tied low
+     - ``post_hold``: ``post hold, free lanes: QPN 300a82 PSN b92630 was
+       owed a reissue and never sent``
+   * - ``FIX_CUT``
+     - ``cut_now`` tied low
+     - ``post_overwrite``: ``QPN 301af8 PSN 0003f0 was owed a reissue and
+       never sent``; ``rest_chain``: ``reissue port 0 QPN 301aed job 0: PSN
+       0003f3 follows PSN 0003fa``
+   * - ``FIX_CUT_POINTER``
+     - the cut compares with the split, not with the crossbar pointer (two
+       assertions printed)
+     - ``post_overwrite``, sweep step 12: ``reissue port 2 QPN 302a0b job 9:
+       PSN 0003f1 follows PSN 0003f8``, then ``sends QPN 302a0b PSN 0003f1 a
+       second time``
+   * - ``FIX_GRANT_DATA``
+     - the bank's write-buffer hit judged at the output stage against the
+       buffer of that cycle, not at the grant
+     - ``post_overwrite``, sweep step 12: ``reissue port 2 QPN 302a0b job 9:
+       PSN 0003f1 follows PSN 0003f8``, then ``PSN 0003f0 was sent 0 times,
+       expected once``
+   * - ``FIX_REST``
+     - ``end_rest`` tied low
+     - ``post_overwrite``: ``QPN 301af8 PSN 0003f0 was owed a reissue and
+       never sent``
+   * - ``FIX_REST_END``
+     - a rest job ends at the head of its state read
+     - ``rest_chain``: ``QPN 301aed PSN 0003f8, past the end of the first
+       job, was sent at cycle 2421``
+   * - ``FIX_READ_ORDER``
+     - spill queue entries never hold a read (the bus order assertion
+       printed)
+     - ``rest_chain``: ``read at 0000001301aedee0 of 3 beats issued while the
+       write at 0000001301aedf00 has no response``; ``write_order`` the same
+       for QPN 300a82
+   * - ``FIX_MASK``
+     - the walk selects on the slot's plane
+     - ``plane_move``: ``plane move: QPN 301af4 PSN 0001f4 was owed a
+       reissue and never sent``
+   * - ``FIX_MASK_JOB``
+     - a job's first row sets no mask bit (the empty-mask assertion printed)
+     - ``second_drop``: ``QPN 301af7 PSN 0002bc was owed a reissue and never
+       sent``; ``plane_move`` the same in its third step
+   * - ``FIX_MASK_EVICT``
+     - the table entry takes only the victim's plane
+     - ``plane_move``: ``plane move, evicted: QPN 301af5 PSN 0001f4 was owed
+       a reissue and never sent``
+   * - ``FIX_MASK_BUSY``
+     - a post sets the entry's mask to its own plane alone
+     - ``busy_two_planes``: ``QPN 301aff PSN 0003ec was owed a reissue and
+       never sent``
+   * - ``fault_rest_posts``
+     - a rest job's mask is cleared at its state read
+     - ``rest_post_drop``: ``QPN 301aec PSN 0003f8 was owed a reissue and
+       never sent``
+
+A first form of ``rest_post_drop`` posted on plane 0 once the job's host read
+was on the bus, and it passed on the copy without the rule. The job had taken
+plane 0 itself, so the drop killed the rest job, which restarted from the base
+and covered the posts. The section now stalls the ports, learns the job's
+plane, and posts on another one.
+
+What the ports do not show:
+
+- In ``busy_two_planes`` the job's lane position is not seen. The step counts
+  as reached where no descriptor of A was shown before the drop of plane 0, so
+  the job had taken no plane.
+- In ``rest_post_drop`` the rest job's state read is placed by time, 60
+  cycles after 1007 was sent and well inside the 200 cycles of its host read.
+- The cuts of ``rest_chain`` are seen only as host reads of 4, 3, 2 and 1
+  beats after the drop.
+
+Results
+~~~~~~~
+
+We ran the twelve runs in the four-state simulator on ``rtl/`` of this branch
+(the RTL of commit 2573c9f) and on a scratch merge of it with the crossbar
+review fixes (commit 3bf084e: an ended entry freed on a drop, the rest flag
+cleared by a start post, follow on a drop of a plane in the entry's mask,
+chain from the base, placement by fewest jobs), which merged without a
+conflict. The twelve runs gave the same verdicts on a second scratch merge
+with the later tip of those fixes (commit 8c88907), which shares one spill
+compare between the split move and the cut. The four new sections pass on all
+three. The scratch copies of the table above were made from the first merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Present RTL
+     - Scratch merge
+   * - ``workload``, ``failover``, ``miss_evict``, ``failover_evicted``,
+       ``drop_under_load``, ``core_reset``, ``ring_reset``, ``backpressure``,
+       ``random``
+     - pass
+     - pass
+   * - ``spill_order``
+     - pass
+     - fail in ``write_order``, round 1: ``reissue port 3 sends QPN 300a81
+       PSN 2e6590 of job 0, which the drop of plane 3 at cycle 16050
+       flushed``
+   * - ``failover_acks``
+     - pass
+     - fail in ``post_before_plane``, round 1: ``the job of QPN 301aec took
+       plane 2 after a post naming plane 0, and no second job sent PSN 941aa3
+       on plane 2``
+   * - ``review_cases``
+     - fail in ``chain_behind_base``: the job after the held one read from
+       the cut, ``0000001301aeaf00``, with the base at ``0000001301aea100``
+     - pass
+
+Both failures of the scratch merge are in sections that this change does
+not touch, and ``write_order`` run alone passes on the merge. They remain
+listed misses for the review fixes.
+
+``signoff run signoff/rdc.toml -j 3 --only lock,design,bench`` on the present
+RTL gave the same verdicts in Verilator (15 of 16 bench items, with
+``review_cases`` failing on ``chain_behind_base``), and the four new sections
+printed the same reach lines as in the four-state runs. The twelve runs took
+21.9 s (``rtl_simulation_s``, budget 40) on a loaded machine, against 14.7 s
+recorded before the sections of the crossbar review.
+

@@ -1044,6 +1044,8 @@ module rdc_tb;
         test_drop_under_load();
         next_section();
         test_refetch_burst();
+        next_section();
+        test_busy_two_planes();
       end
       "core_reset": begin
         test_core_reset();
@@ -1051,6 +1053,8 @@ module rdc_tb;
         test_failover_reset();
         next_section();
         test_plane_move();
+        next_section();
+        test_second_drop();
       end
       "ring_reset": begin
         test_ring_reset();
@@ -1063,6 +1067,10 @@ module rdc_tb;
         test_spill_order();
         next_section();
         test_write_order();
+        next_section();
+        test_rest_chain();
+        next_section();
+        test_rest_post_drop();
       end
       "backpressure": begin
         test_backpressure();
@@ -1106,6 +1114,10 @@ module rdc_tb;
       "start_then_drop":  test_start_then_drop();
       "rest_start":       test_rest_start();
       "chain_behind_base": test_chain_behind_base();
+      "busy_two_planes":  test_busy_two_planes();
+      "rest_post_drop":   test_rest_post_drop();
+      "rest_chain":       test_rest_chain();
+      "second_drop":      test_second_drop();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

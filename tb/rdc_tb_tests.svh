@@ -3392,3 +3392,300 @@ task automatic test_chain_behind_base();
   quiet("chain behind the base");
   model.failover_clear();
 endtask
+
+// Waits the given cycles and notes whether a descriptor of the connection was
+// shown on any reissue port.
+task automatic wait_watching(int cycles, qpn_t q, inout bit shown);
+  repeat (cycles) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == q)
+        shown = 1;
+  end
+endtask
+
+// PSNs 1000 to 1015 of a connection, each sent once and in PSN order
+function automatic int window_sent_once(string name, qpn_t q, rdc_connection c);
+  int   count;
+  psn_t last;
+  count = 0;
+  last = 0;
+  foreach (c.sends[i])
+    if (psn_diff(c.sends[i].psn, 24'd1000) < 16) begin
+      if (count != 0 && !psn_below(last, c.sends[i].psn))
+        fail($sformatf("%s: QPN %06h PSN %06h sent at cycle %0d after PSN %06h", name, q, c.sends[i].psn,
+                       c.sends[i].taken, last));
+      last = c.sends[i].psn;
+      count++;
+    end
+  if (count != 16)
+    fail($sformatf("%s: %0d descriptors of PSNs 1000 to 1015 of QPN %06h were sent, expected 16", name, count, q));
+  return count;
+endfunction
+
+// A BUSY SLOT POSTED ON TWO PLANES
+// Six windows of 16 on plane 3 and A's window of four on plane 3, A in the
+// last set, so that the walk gives A's job the last entry. Plane 3 drops with
+// every reissue port stalled, the filler jobs take the lane heads, and A's job
+// waits behind them without a plane. A's window is then acknowledged whole,
+// so the job holds the slot with nothing to send. A posts on plane 0 and then
+// on plane 1, and plane 0 drops. The post on plane 0 must be sent again,
+// although the last post named plane 1 and the job has no plane.
+task automatic test_busy_two_planes();
+  qpn_t          filler [$];
+  bit [1:0]      filler_plane [$];
+  qpn_t          a_qpn;
+  rdc_connection a;
+  psn_t          moved;
+  bit            shown;
+  cycle_limit = cycle + 10000;
+  setup(8);
+  connection_list(20, 6, 1, 3, filler, filler_plane);
+  open_connections(filler, filler_plane);
+  fill_windows(filler, filler_plane, 15);
+  a_qpn = qpn_in_set(63, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 3, POST_START, 24'd1000);
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, 3);
+  wait_scripts();
+  quiet("busy on two planes set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[3] = 0;
+  shown = 0;
+  wait_watching(200, a_qpn, shown);
+
+  // A's job holds the slot with every PSN acknowledged
+  ack(a_qpn, 24'd1003);
+  wait_scripts();
+  settle_connection(a);
+  moved = a.head_def;
+  post(a_qpn, 0);
+  post(a_qpn, 1);
+  wait_scripts();
+  settle_connection(a);
+  wait_watching(16, a_qpn, shown);
+  @(negedge clk);
+  plane_up[0] = 0;
+  $display("INFO busy_two_planes: QPN %06h posted PSN %06h on plane 0 and the next on plane 1, plane 0 drops at cycle %0d, shown before the drop %0d",
+           a_qpn, moved, cycle, shown);
+  wait_cycles(40);
+  reissue_ready_all(100);
+  failover_done("busy on two planes");
+  if (!a.sent.exists(moved))
+    fail($sformatf("busy on two planes: QPN %06h PSN %06h went out on plane 0 and was not sent again when plane 0 dropped",
+                   a_qpn, moved));
+  if (shown)
+    fail($sformatf("busy on two planes: a descriptor of QPN %06h was shown before the drop of plane 0, so its job had a plane and the case was not reached",
+                   a_qpn));
+  $display("INFO busy_two_planes: %0d sent after the drops", a.sends.size());
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("busy on two planes");
+  model.failover_clear();
+endtask
+
+// A REST JOB WHOSE POSTS' PLANE DROPS
+// A window of 1000 to 1015 on plane 1, 1008 to 1015 on chip, at a read
+// latency of 200 cycles. Plane 1 drops with every reissue port stalled, and
+// once the job shows its first descriptor on plane Q, three posts naming
+// another plane B that is up spill 1008 to 1010 and cut the job at 1008. The
+// ports are released. Once the job has sent 1007, its rest job reads its
+// state and waits for its own host read, and plane B drops. The posts went
+// out on B past the rest job's end, and neither job sends on B, so the posts
+// must be sent again by a job that follows the rest job.
+task automatic test_rest_post_drop();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  longint        start;
+  longint        rest_drop;
+  int            port;
+  int            resent;
+  bit [1:0]      moved;
+  cycle_limit = cycle + 10000;
+  setup(8);
+  a_qpn = qpn_in_set(44, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("rest post drop set-up");
+  model.failover_clear();
+
+  axi_settings(100, 200, 200);
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[1] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("rest post drop: no reissue of QPN %06h shown within 2000 cycles of the drop", a_qpn));
+    reissue_ready_all(100);
+    axi_settings();
+    return;
+  end
+
+  // posts on another plane cut the held job at 1008
+  moved = port == 0 ? 2 : 0;
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, moved);
+  wait_scripts();
+  settle_connection(a);
+  reissue_ready_all(100);
+
+  // the rest job has read its state and waits for its host read
+  start = cycle;
+  while (!a.sent.exists(24'd1007) && cycle - start < 3000)
+    @(posedge clk);
+  wait_cycles(60);
+  if (!a.sent.exists(24'd1007) || a.sent.exists(24'd1008))
+    fail($sformatf("rest post drop: QPN %06h had %s 1007 and %s 1008 when plane %0d was to drop, so the case was not reached",
+                   a_qpn, a.sent.exists(24'd1007) ? "sent" : "not sent", a.sent.exists(24'd1008) ? "sent" : "not sent",
+                   moved));
+  @(negedge clk);
+  plane_up[moved] = 0;
+  rest_drop = cycle;
+  failover_done("rest post drop");
+  axi_settings();
+
+  resent = 0;
+  for (psn_t p = 24'd1016; p != 24'd1019; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("rest post drop: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
+                     a_qpn, p, moved));
+  foreach (a.sends[i])
+    if (a.sends[i].taken > rest_drop && psn_diff(a.sends[i].psn, 24'd1000) < 16)
+      resent++;
+  $display("INFO rest_post_drop: job on plane %0d cut by posts on plane %0d, which dropped at cycle %0d, %0d of 1000 to 1015 sent after it, %0d sent in all",
+           port, moved, rest_drop, resent, a.sends.size());
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("rest post drop");
+  model.failover_clear();
+endtask
+
+// A REST JOB CUT AGAIN
+// A window of 1000 to 1015 on plane 1, 1008 to 1015 on chip, at a read
+// latency of 200 cycles and with write responses 300 cycles late. Plane 1
+// drops, and after each host read of the connection three posts naming plane
+// 0 spill the next three on-chip descriptors that the job has not read: the
+// first job is cut at 1008, its rest job at 1011 and the next at 1014. Every
+// rest job's host part was spilled by the posts just before it, so its read
+// waits for those writes. 1000 to 1015 must be sent once each and in PSN
+// order, and nothing past 1015, since no post was on a plane that dropped.
+task automatic test_rest_chain();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        read_cycle;
+  int            reads;
+  cycle_limit = cycle + 14000;
+  setup(8);
+  a_qpn = qpn_in_set(45, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd1000);
+  for (int n = 0; n < 15; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("rest chain set-up");
+  model.failover_clear();
+
+  axi_settings(100, 200, 200, 0, 300, 300);
+  a.ring_read_cycle = 0;
+  @(negedge clk);
+  plane_up[1] = 0;
+  drop_cycle = cycle;
+  read_cycle = drop_cycle;
+  for (int round = 0; round < 3; round++) begin
+    while (a.ring_read_cycle <= read_cycle && cycle - read_cycle < 3000)
+      @(posedge clk);
+    if (a.ring_read_cycle <= read_cycle) begin
+      fail($sformatf("rest chain: no host read of QPN %06h within 3000 cycles, round %0d", a_qpn, round));
+      break;
+    end
+    read_cycle = a.ring_read_cycle;
+    for (int n = 0; n < 3; n++)
+      post(a_qpn, 0);
+    wait_scripts();
+  end
+  failover_done("rest chain");
+  axi_settings();
+
+  void'(window_sent_once("rest chain", a_qpn, a));
+  foreach (a.sends[i])
+    if (psn_diff(a.sends[i].psn, 24'd1016) < 9)
+      fail($sformatf("rest chain: QPN %06h PSN %06h, past the end of the first job, was sent at cycle %0d", a_qpn,
+                     a.sends[i].psn, a.sends[i].taken));
+  reads = 0;
+  foreach (a.ring_read_taken[i])
+    if (a.ring_read_taken[i] > drop_cycle) begin
+      reads++;
+      $display("INFO rest_chain: ring read of QPN %06h at %016h, %0d beats, cycle %0d", a_qpn, a.ring_read_address[i],
+               a.ring_read_beats[i], a.ring_read_taken[i]);
+    end
+  if (reads < 4)
+    fail($sformatf("rest chain: %0d host reads of QPN %06h after the drop, expected one for the job and one for each of three rest jobs, so the case was not reached",
+                   reads, a_qpn));
+  $display("INFO rest_chain: %0d host reads after the drop, %0d sent in all", reads, a.sends.size());
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("rest chain");
+  model.failover_clear();
+  ack(a_qpn, a.head_def - 1);
+  quiet("rest chain closed");
+endtask
+
+// A SECOND DROP
+// A window of 700 to 709 on plane 1. Plane 1 drops and the job sends the
+// window on plane P. Plane 1 rises, nothing is posted, and P drops: the
+// window went out on P and must be sent again.
+task automatic test_second_drop();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  int            job_plane;
+  cycle_limit = cycle + 14000;
+  setup(8);
+  a_qpn = qpn_in_set(55, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 1, POST_START, 24'd700);
+  for (int n = 0; n < 9; n++)
+    post(a_qpn, 1);
+  wait_scripts();
+  quiet("second drop set-up");
+  model.failover_clear();
+  @(negedge clk);
+  plane_up[1] = 0;
+  failover_done("second drop, first");
+  job_plane = a.sends.size() != 0 ? a.sends[0].port : -1;
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("second drop, first");
+  model.failover_clear();
+  if (job_plane < 0) begin
+    fail($sformatf("second drop: QPN %06h was not sent after the drop of plane 1", a_qpn));
+    return;
+  end
+  @(negedge clk);
+  plane_up[job_plane] = 0;
+  failover_done("second drop");
+  for (psn_t p = 24'd700; p != 24'd710; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("second drop: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
+                     a_qpn, p, job_plane));
+  $display("INFO second_drop: job of QPN %06h on plane %0d, %0d sent after the drop of plane %0d", a_qpn, job_plane,
+           a.sent.num(), job_plane);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("second drop");
+  model.failover_clear();
+endtask
