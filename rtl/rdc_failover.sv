@@ -162,23 +162,24 @@ module rdc_failover
   logic [JOBS-1:0] rebased;
   logic [JOBS-1:0] restart;
   logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
-  logic [JOBS-1:0] posted;        // a post was accepted for the slot since the state read
   logic [JOBS-1:0] rows_stale;    // the split moved after the rows were counted
   logic [JOBS-1:0] cut;           // a spill cut the end back, so a rest job follows
   logic [JOBS-1:0] fixed;         // a rest job: its end is rest_end, not the head
   logic [1:0]  end_count  [JOBS];
-  logic        gap_want;
+  logic [3:0]  job_mask   [JOBS];     // slot mask at the state read and the planes of later posts
 
   // Entry classes used by the snoops.
   logic [JOBS-1:0] ranged;        // the job has read its state
   logic [JOBS-1:0] slot_match;    // the entry holds the slot at stage 6
   logic [JOBS-1:0] live;
+  logic [JOBS-1:0] holder;        // the entry answers for its slot's window
 
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
       ranged[e] = (phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE) | (phase[e] == PHASE_RUN) | (phase[e] == PHASE_END);
       slot_match[e] = (phase[e] != PHASE_FREE) & (job_slot[e] == s6_slot);
       live[e] = ~dead[e] & ~ended[e];
+      holder[e] = ranged[e] & (~dead[e] | ended[e]);
     end
   end
 
@@ -319,12 +320,12 @@ module rdc_failover
     end else begin
       if (refetch_resolved || refetch_done) begin
         refetch_active <= 1'b0;
-      end else if (granted && !job_requesting && !gap_want) begin
+      end else if (granted && !job_requesting) begin
         refetch_issued <= 1'b1;
       end else if (missed) begin
         refetch_issued <= 1'b0;
       end
-      if (granted && !job_requesting && !gap_want) begin
+      if (granted && !job_requesting) begin
         refetch_retry <= 1'b0;
       end else if (busy_clear) begin
         refetch_retry <= 1'b1;
@@ -350,9 +351,7 @@ module rdc_failover
     end
   end
 
-  // The sequencer takes no empty turns, so every grant that is not a state read is the refetch's.
-  assign gap_want = 1'b0;
-
+  // Every grant that is not a state read is the refetch's.
   always_comb begin
     request_op = '0;
     request_op.source = SRC_FAILOVER;
@@ -382,7 +381,9 @@ module rdc_failover
   assign result_entry = order_entry[order_result[3:0]];
 
   // RESULT
-  // A rest job keeps the end that its cut left, while that end lies between its start and the head.
+  // A chained or rest job starts from the end of the job before unless that end lies past the
+  // head or behind the base. A rest job keeps the end that its cut left, while that end lies
+  // between its start and the head.
   logic [23:0] result_from;
   logic [23:0] result_split;
   logic [23:0] result_end;
@@ -393,7 +394,8 @@ module rdc_failover
     logic [23:0] low;
     logic        rest_valid;
     chain_start = job_end[result_entry];
-    result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000) ? chain_start : s6_state.base;
+    result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000
+                   && (chain_start - s6_state.base) < 24'h800000) ? chain_start : s6_state.base;
     rest_valid = fixed[result_entry] & ((rest_end[result_entry] - result_from) < 24'h800000)
                & ((s6_state.head - rest_end[result_entry]) < 24'h800000);
     result_end = rest_valid ? rest_end[result_entry] : s6_state.head;
@@ -1294,22 +1296,27 @@ module rdc_failover
   end
 
   // ENTRY UPDATES
+  logic [JOBS-1:0] plane_lost;     // the job's plane, or the plane of the job before, drops
   logic [JOBS-1:0] dies;
   logic       end_found;
   logic [3:0] end_entry;
   logic       end_follow;
   logic       end_rest;
   logic [JOBS-1:0] post_follow;
-  logic [JOBS-1:0] move_follow;
+  logic [JOBS-1:0] mask_follow;
+  logic [JOBS-1:0] start_post;
 
+  // A drop of a plane in the entry's mask owes a further job, unless the job itself sends on that
+  // plane and dies with it. The compare is made a cycle after the drop, when dead is settled.
+  // An entry ended by a start post still answers for its slot after its plane dropped, so it
+  // keeps taking follow bits until it frees itself.
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
-      dies[e] = (phase[e] != PHASE_FREE) & live[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
-      post_follow[e] = post_down & slot_match[e] & ranged[e] & ~dead[e];
-      // A post since the state read on another plane than the job's leaves descriptors that the
-      // job does not cover on that plane, so a chained job moves them to the job's plane.
-      move_follow[e] = ranged[e] & ~dead[e] & ((drop_late[post_plane[e]] & ~(planed[e] & post_plane[e] == new_plane[e]))
-                                               | (planed[e] & posted[e] & (post_plane[e] != new_plane[e])));
+      plane_lost[e] = (phase[e] != PHASE_FREE) & ~dead[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
+      dies[e] = plane_lost[e] & ~ended[e];
+      post_follow[e] = post_down & slot_match[e] & holder[e];
+      mask_follow[e] = holder[e] & ((drop_late & job_mask[e]) != 4'd0);
+      start_post[e] = s6_valid & s6_post_accept & s6_op.start & slot_match[e] & ~dead[e];
     end
     end_found = 1'b0;
     end_entry = '0;
@@ -1320,12 +1327,13 @@ module rdc_failover
       end
     end
     end_found = end_found & ~(|drop);
-    end_follow = follow[end_entry] | post_follow[end_entry] | move_follow[end_entry];
+    end_follow = follow[end_entry] | post_follow[end_entry] | mask_follow[end_entry];
     // A cut owes the rest of the window unless a start post ended the job.
     end_rest = cut[end_entry] & ~ended[end_entry];
   end
 
-  assign busy_clear = end_found & ~dead[end_entry] & ~end_follow & ~end_rest;
+  // A dead entry leaves the busy bit to its restart, except one that a start post ended.
+  assign busy_clear = end_found & (~dead[end_entry] | ended[end_entry]) & ~end_follow & ~end_rest;
   assign busy_clear_slot = job_slot[end_entry];
 
   always_ff @(posedge clk) begin
@@ -1382,13 +1390,13 @@ module rdc_failover
         job_base[result_entry] <= s6_state.base;
         old_plane[result_entry] <= chained[result_entry] ? post_plane[result_entry] : summary_plane[2*s6_slot +: 2];
         post_plane[result_entry] <= summary_plane[2*s6_slot +: 2];
+        job_mask[result_entry] <= summary_mask[4*s6_slot +: 4];
         chip_read[result_entry] <= '0;
         planed[result_entry] <= 1'b0;
         dead[result_entry] <= 1'b0;
         ended[result_entry] <= 1'b0;
         follow[result_entry] <= 1'b0;
         rebased[result_entry] <= 1'b0;
-        posted[result_entry] <= 1'b0;
         rows_stale[result_entry] <= 1'b0;
         cut[result_entry] <= 1'b0;
       end
@@ -1454,20 +1462,30 @@ module rdc_failover
         end
         if (ranged[e] && !dead[e] && s6_valid && s6_post_accept && job_slot[e] == s6_slot) begin
           post_plane[e] <= s6_op.plane;
-          posted[e] <= 1'b1;
           if (s6_op.start) begin
             ended[e] <= 1'b1;
             rebased[e] <= 1'b1;
           end
         end
-        if ((post_follow[e] || move_follow[e]) && !dies[e]) begin
+        if (holder[e] && s6_valid && s6_post_accept && job_slot[e] == s6_slot) begin
+          job_mask[e] <= (s6_op.start ? 4'd0 : job_mask[e]) | (4'd1 << s6_op.plane);
+        end
+        if ((post_follow[e] || mask_follow[e]) && !dies[e]) begin
           follow[e] <= 1'b1;
         end
 
+        // A start post gives up the window, so no rest job follows, also for an entry whose
+        // rest job has not read its state yet. The rest end is read only under the fixed flag.
+        if (start_post[e]) begin
+          cut[e] <= 1'b0;
+          fixed[e] <= 1'b0;
+        end
+
         // a drop of the job's plane
-        // A job that a start post ended is not restarted. A chained entry dies with the plane of
-        // the job before until it has a plane of its own, and then reads the state again from the
-        // base, which also covers the rest of a cut.
+        // A chained entry dies with the plane of the job before until it has a plane of its own,
+        // and then reads the state again from the base, which also covers the rest of a cut. A
+        // job that a start post ended is not restarted. It frees itself at its end, and its slot
+        // goes back to the pending set when it owes a further job.
         if (dies[e]) begin
           dead[e] <= 1'b1;
           follow[e] <= 1'b0;
@@ -1476,6 +1494,9 @@ module rdc_failover
           if (phase[e] == PHASE_READ && !(granted && job_requesting && read_entry == 4'(e))) begin
             phase[e] <= PHASE_FREE;
           end
+        end
+        if (plane_lost[e] && ended[e]) begin
+          dead[e] <= 1'b1;
         end
       end
 
@@ -1489,6 +1510,9 @@ module rdc_failover
       if (end_found) begin
         if (dead[end_entry] || !(end_follow || end_rest)) begin
           phase[end_entry] <= PHASE_FREE;
+          if (dead[end_entry] && ended[end_entry] && end_follow) begin
+            restart[end_entry] <= 1'b1;
+          end
         end else begin
           phase[end_entry] <= PHASE_READ;
           chained[end_entry] <= 1'b1;
@@ -1539,6 +1563,12 @@ module rdc_failover
         else $error("job on slot %0d read its state while the slot is not valid", s6_slot);
       assert (!(cut_found && spill_post && chip_advance[cut_entry] && cut_next == spill_psn))
         else $error("crossbar read of PSN %0h granted in the cycle of its spill", spill_psn);
+      assert (!(job_result && !dead[result_entry] && (result_from - s6_state.base) >= 24'h800000))
+        else $error("job on slot %0d starts at %0h behind the base %0h", s6_slot, result_from, s6_state.base);
+      assert (!(setup_valid && (job_end[setup_entry] - job_from[setup_entry]) >= 24'h800000))
+        else $error("job on slot %0d starts at %0h past its end %0h", job_slot[setup_entry], job_from[setup_entry], job_end[setup_entry]);
+      assert (!(rows_valid && job_from[rows_entry] == job_end[rows_entry] && setup_host_rows != 8'd0))
+        else $error("empty job on slot %0d reserves %0d host rows", job_slot[rows_entry], setup_host_rows);
       assert (!(rows_valid && (job_end[rows_entry] - job_split[rows_entry]) > 24'd8))
         else $error("job on slot %0d has %0d on-chip descriptors", job_slot[rows_entry], job_end[rows_entry] - job_split[rows_entry]);
       assert (!(rdata_valid && burst_first == burst_last))
@@ -1556,6 +1586,10 @@ module rdc_failover
                       check_chip_psn[q], q, job_end[check_chip_job[q]]);
       end
       for (int e = 0; e < JOBS; e++) begin
+        assert (!(ended[e] && (cut[e] || fixed[e]) && phase[e] != PHASE_FREE))
+          else $error("entry %0d keeps a rest job after a start post", e);
+        assert (!(ranged[e] && planed[e] && ended[e] && !dead[e] && !plane_seen[new_plane[e]] && !drop[new_plane[e]]))
+          else $error("ended entry %0d outlives the drop of its plane %0d", e, new_plane[e]);
         for (int f = e + 1; f < JOBS; f++) begin
           assert (!(phase[e] != PHASE_FREE && phase[f] != PHASE_FREE && !dead[e] && !dead[f] && job_slot[e] == job_slot[f]))
             else $error("entries %0d and %0d both hold slot %0d", e, f, job_slot[e]);
