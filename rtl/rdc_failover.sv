@@ -490,16 +490,17 @@ module rdc_failover
   assign place_skip = (order_place != order_result) & order_skip[order_place[3:0]];
   assign place_ready = (order_place != order_result) & ~order_skip[order_place[3:0]] & (phase[place_entry] == PHASE_PLACE);
 
-  // A job goes to the lane with the fewest host rows reserved, and on a tie to the one with the
-  // fewest jobs, so a lane held up by its plane does not collect the jobs.
+  // A job goes to the lane with the fewest jobs, and on a tie to the one with the fewest host rows
+  // reserved. A lane held up by its plane keeps its jobs, so it stops collecting new ones, also
+  // jobs without host rows.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_jobs[l] = lane_last[l] - lane_first[l];
     end
     place_choice = 2'd0;
     for (int l = 1; l < LANES; l++) begin
-      if ((host_count[l] < host_count[place_choice])
-          || ((host_count[l] == host_count[place_choice]) && (lane_jobs[l] < lane_jobs[place_choice]))) begin
+      if ((lane_jobs[l] < lane_jobs[place_choice])
+          || ((lane_jobs[l] == lane_jobs[place_choice]) && (host_count[l] < host_count[place_choice]))) begin
         place_choice = 2'(l);
       end
     end
