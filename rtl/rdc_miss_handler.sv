@@ -45,7 +45,6 @@ module rdc_miss_handler
   input  logic [1:0]    victim_pointer,
   input  logic [15:0]   victim_mask_set,
   input  logic [511:0]  summary_plane,
-  input  logic [1023:0] summary_mask,
   output logic          clear_valid,
   output logic [7:0]    clear_slot,
   output logic          victim_pending,   // a chosen victim whose slot is not yet refilled
@@ -138,8 +137,10 @@ module rdc_miss_handler
   logic       victim_needs_entry;
   logic       table_wait;
   logic [3:0] busy_now;
+  op_t        requester;
 
-  assign victim_set = miss_op.qpn[5:0];
+  // The set read serves the victim choice while idle and then the held victim's mask.
+  assign victim_set = idle ? miss_op.qpn[5:0] : requester.qpn[5:0];
   assign idle = phase == IDLE;
 
   // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
@@ -215,7 +216,6 @@ module rdc_miss_handler
   assign count_table_wait = table_wait & ~waited[miss_op.source];
 
   // REQUEST REGISTERS
-  op_t         requester;
   logic        requester_in_table;
   logic        requester_refetch;
   logic [3:0]  requester_mask;
@@ -572,7 +572,7 @@ module rdc_miss_handler
   logic       victim_replay;
 
   assign victim_post_down = s6_valid & s6_post_accept & s6_post_down & (s6_slot == victim_pending_slot);
-  assign victim_mask_now = take ? victim_mask_set[4 * victim_way +: 4] : summary_mask[4 * slot +: 4];
+  assign victim_mask_now = victim_mask_set[{(take ? victim_way : way), 2'b00} +: 4];
 
   always_ff @(posedge phase_clk) begin
     if (rst) begin

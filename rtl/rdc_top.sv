@@ -526,7 +526,6 @@ module rdc_top #(
     .victim_pointer      (victim_pointer),
     .victim_mask_set     (victim_mask),
     .summary_plane       (summary_plane),
-    .summary_mask        (summary_mask),
     .clear_valid         (clear_valid),
     .clear_slot          (clear_slot),
     .victim_pending      (victim_pending),
