@@ -858,7 +858,9 @@ module rdc_failover
   logic         out_valid;
   logic [1:0]   out_write;
   logic [1:0]   out_plane;
-  logic [159:0] out_data [2];
+  logic [3:0]   out_job;
+  logic [1:0]   out_last;
+  logic [127:0] out_half [2];
 
   // The row's first PSN is worked out in the cycle after the read decision, from flops.
   // A part of odd length starts one PSN early, so only its first row has a half outside it, and the
@@ -1000,17 +1002,15 @@ module rdc_failover
   logic out_clk;
   rdc_clock_gate u_out_gate (.clk(clk), .enable(check_valid), .test_enable(scan_en), .gated_clk(out_clk));
 
+  // A row whose low half is not sent moves its high half to the first write. The tag fields are
+  // read from the entry at the queue write, as on the crossbar path.
   always_ff @(posedge out_clk) begin
-    logic [3:0] j;
-    j = check_job;
     out_write <= (send == 2'b10) ? 2'b01 : send;
     out_plane <= check_plane;
-    for (int h = 0; h < 2; h++) begin
-      logic use_high;
-      use_high = (h == 0) ? (send == 2'b10) : 1'b1;
-      out_data[h] <= {job_number[j], 1'b1, use_high & check_flags[1], old_plane[j], job_qpn[j],
-                      use_high ? check_data[255:128] : check_data[127:0]};
-    end
+    out_job <= check_job;
+    out_last <= {check_flags[1], (send == 2'b10) & check_flags[1]};
+    out_half[0] <= (send == 2'b10) ? check_data[255:128] : check_data[127:0];
+    out_half[1] <= check_data[255:128];
   end
 
   // CROSSBAR PATH
@@ -1019,7 +1019,6 @@ module rdc_failover
   logic [3:0]  check_chip_valid;
   logic [3:0]  check_chip_job [4];
   logic [23:0] check_chip_psn [4];
-  logic [29:0] check_chip_tag [4];  // job number, old plane and QPN
   logic [3:0]  chip_send;
   logic [3:0]  chip_back;           // a credit comes back for a descriptor that is not sent
   logic [2:0]  chip_discarded;
@@ -1037,7 +1036,6 @@ module rdc_failover
     logic [2:0]  select_index;
     logic [3:0]  job;
     logic [23:0] psn;
-    logic [29:0] tag;
 
     logic valid_clk;
     rdc_clock_gate u_valid_gate (.clk(clk), .enable(rst | grant_plane[p] | (|valid)), .test_enable(scan_en), .gated_clk(valid_clk));
@@ -1083,7 +1081,6 @@ module rdc_failover
     always_ff @(posedge last_clk) begin
       job <= select_job;
       psn <= job_split[select_job] + {20'd0, select_offset};
-      tag <= {job_number[select_job], old_plane[select_job], job_qpn[select_job]};
     end
 
     assign select_load[p] = valid[2];
@@ -1091,11 +1088,12 @@ module rdc_failover
     assign check_chip_valid[p] = valid[3];
     assign check_chip_job[p] = job;
     assign check_chip_psn[p] = psn;
-    assign check_chip_tag[p] = tag;
   end
 
   // CROSSBAR CHECK
   // A descriptor is sent when its job is live and its PSN is not below the job's current base.
+  // The tag fields are read from the entry here, since the entry keeps its job until its last
+  // descriptor has passed this stage.
   always_comb begin
     chip_discarded = '0;
     for (int p = 0; p < 4; p++) begin
@@ -1110,7 +1108,7 @@ module rdc_failover
       chip_send[p] = check_chip_valid[p] & chip_live & ~chip_acknowledged;
       chip_back[p] = check_chip_valid[p] & ~chip_send[p];
       chip_discarded = chip_discarded + {2'd0, check_chip_valid[p] & chip_live & chip_acknowledged};
-      queue_tag_chip[p] = {check_chip_tag[p][29:26], 1'b0, psn == job_end[j] - 24'd1, check_chip_tag[p][25:0]};
+      queue_tag_chip[p] = {job_number[j], 1'b0, psn == job_end[j] - 24'd1, old_plane[j], job_qpn[j]};
     end
   end
 
@@ -1128,7 +1126,9 @@ module rdc_failover
       queue_source[q] = ~host_here;
       queue_flush[q] = drop[q];
     end
-    queue_data_host = out_data;
+    for (int h = 0; h < 2; h++) begin
+      queue_data_host[h] = {job_number[out_job], 1'b1, out_last[h], old_plane[out_job], job_qpn[out_job], out_half[h]};
+    end
   end
 
   always_ff @(posedge clk) begin
