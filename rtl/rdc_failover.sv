@@ -523,15 +523,15 @@ module rdc_failover
   // reserved, so that its rows never change while it is placed.
   // The spill's bank read takes the bank of x, and the crossbar reads of a job lie within eight
   // PSNs, so a read granted in this cycle is never of x and the cut can compare with the pointer
-  // before the grant.
+  // before the grant. Both cases use one compare, because a slot has one entry that is not dead
+  // and the pointer is zero until the job is placed.
   logic [23:0] spill_psn;
   logic        spill_post;
-  logic        move_found;
-  logic [3:0]  move_entry;
+  logic        spill_found;
+  logic [3:0]  spill_entry;
+  logic [23:0] spill_next;
+  logic        spill_inside;
   logic        split_move;
-  logic        cut_found;
-  logic [3:0]  cut_entry;
-  logic [23:0] cut_next;
   logic        cut_now;
   logic [JOBS-1:0] before_place;   // the job's rows are not yet reserved
   logic [JOBS-1:0] chip_advance;   // the job's crossbar read is granted this cycle
@@ -542,27 +542,21 @@ module rdc_failover
   assign place_head = order_place != order_result;
 
   always_comb begin
-    move_found = 1'b0;
-    move_entry = '0;
-    cut_found = 1'b0;
-    cut_entry = '0;
+    spill_found = 1'b0;
+    spill_entry = '0;
     for (int e = 0; e < JOBS; e++) begin
       before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE)) & ~(place_head & (place_entry == 4'(e)));
-      if (slot_match[e] && !dead[e] && before_place[e]) begin
-        move_found = 1'b1;
-        move_entry = 4'(e);
-      end
-      if (slot_match[e] && live[e] && ranged[e] && !before_place[e]) begin
-        cut_found = 1'b1;
-        cut_entry = 4'(e);
+      if (slot_match[e] && !dead[e]) begin
+        spill_found = 1'b1;
+        spill_entry = 4'(e);
       end
     end
   end
 
-  assign split_move = spill_post & move_found
-                    & ((spill_psn - job_split[move_entry]) < (job_end[move_entry] - job_split[move_entry]));
-  assign cut_next = job_split[cut_entry] + {20'd0, chip_read[cut_entry]};
-  assign cut_now = spill_post & cut_found & ((spill_psn - cut_next) < (job_end[cut_entry] - cut_next));
+  assign spill_next = job_split[spill_entry] + {20'd0, chip_read[spill_entry]};
+  assign spill_inside = spill_post & spill_found & ((spill_psn - spill_next) < (job_end[spill_entry] - spill_next));
+  assign split_move = spill_inside & before_place[spill_entry];
+  assign cut_now = spill_inside & live[spill_entry] & ranged[spill_entry] & ~before_place[spill_entry];
 
   // HOST READ ISSUE
   // Bursts go out in placement order. Each returning beat finds its lane and row in the burst queue.
@@ -915,7 +909,8 @@ module rdc_failover
 
   // STAGING BUFFERS
   // Every macro input leaves a flop placed beside the buffers. A beat writes the buffer of its row
-  // and the host path reads only the other one in that cycle.
+  // and the host path reads only the other one in that cycle. Only one buffer is written in a
+  // cycle, so both take their write data from one register.
   logic         buffer_write [2];
   logic         buffer_read  [2];
   logic [5:0]   read_address;
@@ -925,11 +920,18 @@ module rdc_failover
   assign read_address = row_address(read_lane, host_head[read_lane]);
   assign write_address = row_address(axi_lane, axi_row);
 
+  logic [255:0] fill_wdata;
+  logic         data_clk;
+  rdc_clock_gate u_data_gate (.clk(clk), .enable(axi_write), .test_enable(scan_en), .gated_clk(data_clk));
+
+  always_ff @(posedge data_clk) begin
+    fill_wdata <= axi_row_data;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic         fill_ce;
     logic         fill_we;
     logic [5:0]   fill_addr;
-    logic [255:0] fill_wdata;
     logic         access;
 
     assign buffer_write[b] = axi_write & (axi_row[0] == 1'(b));
@@ -948,13 +950,6 @@ module rdc_failover
         fill_we <= buffer_write[b];
       end
       fill_addr <= buffer_write[b] ? write_address : read_address;
-    end
-
-    logic data_clk;
-    rdc_clock_gate u_data_gate (.clk(clk), .enable(buffer_write[b]), .test_enable(scan_en), .gated_clk(data_clk));
-
-    always_ff @(posedge data_clk) begin
-      fill_wdata <= axi_row_data;
     end
 
     rdc_sram_fill u_buffer (
@@ -1413,13 +1408,13 @@ module rdc_failover
 
       // split move and cut
       if (split_move) begin
-        job_split[move_entry] <= spill_psn + 24'd1;
-        rows_stale[move_entry] <= 1'b1;
+        job_split[spill_entry] <= spill_psn + 24'd1;
+        rows_stale[spill_entry] <= 1'b1;
       end
       if (cut_now) begin
-        job_end[cut_entry] <= spill_psn;
-        rest_end[cut_entry] <= job_end[cut_entry];
-        cut[cut_entry] <= 1'b1;
+        job_end[spill_entry] <= spill_psn;
+        rest_end[spill_entry] <= job_end[spill_entry];
+        cut[spill_entry] <= 1'b1;
       end
 
       // placement
@@ -1562,7 +1557,7 @@ module rdc_failover
         else $error("state read of slot %0d returns to no waiting entry", s6_slot);
       assert (!(job_result && !summary_valid[s6_slot]))
         else $error("job on slot %0d read its state while the slot is not valid", s6_slot);
-      assert (!(cut_found && spill_post && chip_advance[cut_entry] && cut_next == spill_psn))
+      assert (!(spill_found && spill_post && chip_advance[spill_entry] && spill_next == spill_psn))
         else $error("crossbar read of PSN %0h granted in the cycle of its spill", spill_psn);
       assert (!(job_result && !dead[result_entry] && (result_from - s6_state.base) >= 24'h800000))
         else $error("job on slot %0d starts at %0h behind the base %0h", s6_slot, result_from, s6_state.base);
@@ -1570,6 +1565,8 @@ module rdc_failover
         else $error("job on slot %0d starts at %0h past its end %0h", job_slot[setup_entry], job_from[setup_entry], job_end[setup_entry]);
       assert (!(rows_valid && job_from[rows_entry] == job_end[rows_entry] && setup_host_rows != 8'd0))
         else $error("empty job on slot %0d reserves %0d host rows", job_slot[rows_entry], setup_host_rows);
+      assert (!(spill_found && before_place[spill_entry] && chip_read[spill_entry] != 4'd0))
+        else $error("entry %0d has crossbar reads before its rows are reserved", spill_entry);
       assert (!(rows_valid && (job_end[rows_entry] - job_split[rows_entry]) > 24'd8))
         else $error("job on slot %0d has %0d on-chip descriptors", job_slot[rows_entry], job_end[rows_entry] - job_split[rows_entry]);
       assert (!(rdata_valid && burst_first == burst_last))
