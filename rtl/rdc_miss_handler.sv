@@ -139,8 +139,11 @@ module rdc_miss_handler
   logic [3:0] busy_now;
   op_t        requester;
 
-  // The set read serves the victim choice while idle and then the held victim's mask.
-  assign victim_set = idle ? miss_op.qpn[5:0] : requester.qpn[5:0];
+  // The set read serves the victim choice while idle and then the held victim's mask. Its select
+  // is a flop of its own that mirrors the phase, so the phase decode stays off the choice path.
+  logic set_held;
+
+  assign victim_set = set_held ? requester.qpn[5:0] : miss_op.qpn[5:0];
   assign idle = phase == IDLE;
 
   // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
@@ -339,6 +342,7 @@ module rdc_miss_handler
   always_ff @(posedge phase_clk) begin
     if (rst) begin
       phase <= IDLE;
+      set_held <= 1'b0;
       record_ready <= 1'b0;
       read_issued <= 1'b0;
     end else begin
@@ -352,6 +356,7 @@ module rdc_miss_handler
         IDLE: begin
           if (take) begin
             phase <= SETUP;
+            set_held <= 1'b1;
             record_ready <= 1'b0;
             read_issued <= 1'b0;
           end
@@ -427,10 +432,12 @@ module rdc_miss_handler
         FILL_WAIT: begin
           if (fill_done) begin
             phase <= IDLE;
+            set_held <= 1'b0;
           end
         end
         default: begin
           phase <= IDLE;
+          set_held <= 1'b0;
         end
       endcase
     end
@@ -652,6 +659,8 @@ module rdc_miss_handler
         else $error("victim slot %0d evicted with an open window and no table entry", slot);
       assert (!(victim_post_down && (take ? !victim_needs_entry : (!idle && !victim_entry))))
         else $error("post to a down plane on victim slot %0d, which has no table entry", victim_pending_slot);
+      assert (set_held == !idle)
+        else $error("the victim set select disagrees with the phase");
       assert (!(take && fetch_job && fetch_job_slot == {victim_set, victim_way}))
         else $error("slot %0d chosen as victim in the cycle its fetch job starts", fetch_job_slot);
     end
