@@ -407,7 +407,8 @@ behind FR4 and FR7, are gone.
      - medium
      - A job takes its plane at the head of its lane, skipping the planes of
        the other lanes' head jobs, and placement puts a job in the lane with
-       the fewest host rows reserved.
+       the fewest jobs, ties to the fewest host rows reserved. A count of rows
+       alone sent jobs without host rows to the stalled lane.
      - section ``ready_low``: the other planes keep their rate
 
 Review of the crossbar specification

@@ -986,7 +986,7 @@ Rules that no model checks:
 - credits, ``REISSUE_DEPTH`` and the per-plane channel with its round-robin
   between lanes
 - the late plane choice over planes held by another lane's head job, and the
-  placement of a job in the lane with the fewest host rows (FX4)
+  placement of a job in the lane with the fewest jobs (FX4)
 - the alternation of host rows over the two staging buffers
 - the bound on the post port's hold, which the model shows only as the absence
   of any job term in the post's guard

@@ -569,7 +569,7 @@ a down plane below) marks its slot busy in the same way when the slot is not
 busy.
 
 A slot that is already busy keeps the rules of its job: a job on the dropped
-plane dies and restarts from the base, and a dropped plane in the slot's mask
+plane dies and restarts from the base, and a dropped plane in the entry's mask
 sets the follow bit of the entry that has read its state. Any other job replays
 from the base, or follows a job that did, so it covers what the connection sent
 earlier on the dropped plane.
@@ -630,6 +630,10 @@ Each of the 16 entries holds one job in flops:
      - the plane the connection is moved from, the plane the job sends on, and
        the post plane: the summary's plane field at the state read, then the
        plane of each post accepted for the slot since
+   * - mask
+     - 4
+     - the slot's plane mask at the state read, and the plane of each post
+       accepted for the slot since (a start post first clears it)
    * - lane
      - 2
      - the lane
@@ -641,7 +645,7 @@ Each of the 16 entries holds one job in flops:
      - planed, prior, dead, ended, follow, chained, rebased, restart, rest,
        and two end-count bits
 
-That is 190 bits an entry, 3,040 flops for the 16. The flags mean:
+That is 194 bits an entry, 3,104 flops for the 16. The flags mean:
 
 - planed: the job has its plane. prior: a chained job that has no plane yet
   still answers for the plane of the job before it.
@@ -729,15 +733,16 @@ row, from a buffer that no beat writes in that cycle. A single-port macro does
 one access a cycle, so a read never meets a write in one buffer, and the two
 buffers are used alternately.
 
-A job in phase place goes to the lane with the fewest host rows reserved (ties
-to the fewest jobs), when that lane has room for its rows. Entries are placed
+A job in phase place goes to the lane with the fewest jobs (ties to the fewest
+host rows reserved), when that lane has room for its rows. Entries are placed
 in grant order. A host part of more than 16 rows is reserved in pieces of up
 to 16 rows, the next piece once the lane has room for it. A dead entry goes
 on reserving and reading its further pieces, and its lane skips them. A lane
 takes a
-further job only once the job before it has reserved all its rows. A job whose
-lane is stuck behind a plane whose ready stays low therefore does not draw the
-following jobs into that lane, since that lane keeps the most rows reserved.
+further job only once the job before it has reserved all its rows. A lane that
+is stuck behind a plane whose ready stays low keeps its jobs, so it does not
+draw the following jobs, also those without host rows, which a count of
+reserved rows alone would send to it.
 
 Host reads follow the reservation of the pieces, job after job, in bursts of
 up to 8 beats that are split at the end of the ring. When the host part's rows
@@ -815,7 +820,7 @@ without a plane sends nothing.
 
 A lane whose plane's ready stays low stops at its head job, but the other lanes
 keep their planes, and placement sends new jobs to the lanes with the fewest
-rows reserved. The other planes therefore keep their rate.
+jobs. The other planes therefore keep their rate.
 
 Credits
 ~~~~~~~
@@ -921,7 +926,7 @@ entry, set from the ``plane_up`` sample of the transfer cycle and by every
 drop of the post's plane while the entry waits. Stages 5 and 6 add the drops of
 their own cycles, and stage 6 adds a plane that is down. An accepted post with
 the bit set marks its slot busy, or sets the follow bit of the slot's entry
-that has read its state or was ended by a start post, and is not dead. A
+that has read its state and is not dead, or was ended by a start post. A
 descriptor that was sent on a down
 plane is therefore replayed even when the plane rose before the post was
 applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
@@ -937,6 +942,9 @@ Chained jobs, drops and no plane up
   and sets that plane's bit in the mask. When a plane in the mask drops while
   the entry holds its range, the walk skips the busy slot, so the drop sets the
   follow bit, unless the job sends on that same plane and dies with it. The
+  compare uses the entry's copy of the mask, because the summary clears the
+  dropped bit at the walk and a select of each entry's slot from the summary
+  would cost a 256:1 multiplexer per entry. The
   chained job then covers the posts since the state read. The compare runs a
   cycle after the drop, from flops, and a job does not end in a cycle with a
   drop, so that the compare still finds it. A post on another plane than the
@@ -958,7 +966,9 @@ Chained jobs, drops and no plane up
   result. Jobs that have no plane and no prior plane are not affected.
 - An ended entry whose plane drops is dead as well, but it is not restarted.
   It frees itself like any dead entry, and its slot goes back to the pending
-  set when its follow bit is set, or else its busy bit clears.
+  set when its follow bit is set, or else its busy bit clears. Until then it
+  still holds the slot's busy bit, so posts that owe a job and drops of planes
+  in its mask go on setting its follow bit.
 - A second drop while a restart is pending or running is handled in the same
   way: the restart entry dies only if it had taken the dropped plane.
 - With no plane up, pending slots take no entry, placed jobs wait at their lane
