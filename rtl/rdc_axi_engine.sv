@@ -33,7 +33,6 @@ module rdc_axi_engine (
   output logic          rdata_valid,      // no backpressure: a requester issues only reads it can take
   output logic [255:0]  rdata_data,
   output logic [3:0]    rdata_tag,
-  output logic          rdata_last,
 
   output logic          idle,             // no queued or open transfer
   output logic [1:0]    error_count,      // error responses taken this cycle
@@ -95,6 +94,7 @@ module rdc_axi_engine (
   logic         r_seen;
   logic         r_taken;
   logic [1:0]   r_status;
+  logic         rdata_last;
 
   rdc_clock_gate u_capture_gate (
     .clk         (clk),

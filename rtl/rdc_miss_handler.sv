@@ -22,7 +22,6 @@ module rdc_miss_handler
   input  logic          miss_table_refetch,
   input  logic [3:0]    miss_table_mask,
   output logic          idle,
-  output logic          take,
 
   // OPERATIONS IN FLIGHT ON THE SET
   input  logic          s3_valid,
@@ -78,7 +77,6 @@ module rdc_miss_handler
 
   // WINDOW REGISTER AND READ BUS
   input  logic          window_other_busy,
-  output logic          window_want,
   output logic          window_owned,
   output logic          window_read,
   output logic [7:0]    window_slot,
@@ -192,6 +190,8 @@ module rdc_miss_handler
       end
     end
   end
+
+  logic take;
 
   assign take = miss & idle & victim_found;
   assign table_wait = miss & idle & ~victim_found & ~table_room & (|open_candidate);
@@ -498,7 +498,6 @@ module rdc_miss_handler
   assign rd_addr = ctx_base + {35'd0, requester.qpn, 5'd0};
 
   // WINDOW REGISTER
-  assign window_want = phase == WINDOW_WAIT;
   // The window stays owned between the two bursts of a spill split at the ring end.
   assign window_owned = (phase == WINDOW_LOAD) | (phase == SPILL_ADDRESS) | (phase == SPILL_BEAT) | (phase == SPILL_BUS) | (phase == SPILL_DATA)
                       | (phase == SPILL_PREPARE);

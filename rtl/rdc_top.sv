@@ -451,13 +451,11 @@ module rdc_top #(
   assign spill_request = bank_write & bank_write_spill;
 
   // MISS HANDLER
-  logic         handler_take;
   logic         fetch_job;
   logic [7:0]   fetch_job_slot;
   logic         refetch_done;
   logic         handler_wake;
   logic         count_table_wait;
-  logic         handler_window_want;
   logic         handler_window_owned;
   logic         handler_window_read;
   logic [7:0]   handler_window_slot;
@@ -485,7 +483,6 @@ module rdc_top #(
   logic         rdata_valid;
   logic [255:0] rdata_data;
   logic [3:0]   rdata_tag;
-  logic         rdata_last;
 
   // The core never reads the window in a cycle with an overflow spill read of the banks.
   assign window_blocked = spill_request;
@@ -507,7 +504,6 @@ module rdc_top #(
     .miss_table_refetch  (table_query_refetch),
     .miss_table_mask     (table_query_mask),
     .idle                (handler_idle),
-    .take                (handler_take),
     .s3_valid            (s3_valid),
     .s3_op               (s3_op),
     .s5_valid            (s5_valid),
@@ -553,7 +549,6 @@ module rdc_top #(
     .count_table_wait    (count_table_wait),
     .source_commit       ({2'b00, ack_commit, post_commit}),
     .window_other_busy   (window_blocked),
-    .window_want         (handler_window_want),
     .window_owned        (handler_window_owned),
     .window_read         (handler_window_read),
     .window_slot         (handler_window_slot),
@@ -777,7 +772,6 @@ module rdc_top #(
     .rdata_valid  (rdata_valid),
     .rdata_data   (rdata_data),
     .rdata_tag    (rdata_tag),
-    .rdata_last   (rdata_last),
     .idle         (axi_idle),
     .error_count  (axi_error_count),
     .axi_awvalid  (axi_awvalid),

@@ -143,7 +143,6 @@ module rdc_window_state
 
   // STATE ARRAYS
   state_t     s7_state;
-  logic [7:0] s7_slot;
   logic       s7_valid;
   logic [63:0] array_read [2];
   logic        s4_read;
@@ -163,7 +162,6 @@ module rdc_window_state
   end
 
   // STAGE 4 PRECOMPUTE
-  logic        s5_bank_write;
   logic [2:0]  s4_bank;
   logic [2:0]  s5_bank;
   logic [63:0] s4_ring_offset;
@@ -363,7 +361,6 @@ module rdc_window_state
       s7_valid <= s6_valid;
     end
     s7_state <= s6_state;
-    s7_slot <= s6_slot;
   end
 
   // ACKNOWLEDGMENT LATENCY
