@@ -147,7 +147,7 @@ module rdc_failover
   logic [23:0] job_split  [JOBS];
   logic [23:0] job_end    [JOBS];
   logic [23:0] job_base   [JOBS];
-  logic [23:0] rest_end   [JOBS];     // end of the rest job that a cut leaves
+  logic [3:0]  rest_left  [JOBS];     // the rest job's end past the cut, at most 8
   logic [3:0]  job_number [JOBS];
   logic [1:0]  old_plane  [JOBS];
   logic [1:0]  new_plane  [JOBS];
@@ -164,7 +164,7 @@ module rdc_failover
   logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
   logic [JOBS-1:0] rows_stale;    // the split moved after the rows were counted
   logic [JOBS-1:0] cut;           // a spill cut the end back, so a rest job follows
-  logic [JOBS-1:0] fixed;         // a rest job: its end is rest_end, not the head
+  logic [JOBS-1:0] fixed;         // a rest job: its end is the cut plus rest_left, not the head
   logic [1:0]  end_count  [JOBS];
   logic [3:0]  job_mask   [JOBS];     // slot mask at the state read and the planes of later posts
 
@@ -391,14 +391,16 @@ module rdc_failover
 
   always_comb begin
     logic [23:0] chain_start;
+    logic [23:0] rest_end;
     logic [23:0] low;
     logic        rest_valid;
     chain_start = job_end[result_entry];
+    rest_end = chain_start + {20'd0, rest_left[result_entry]};
     result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000
                    && (chain_start - s6_state.base) < 24'h800000) ? chain_start : s6_state.base;
-    rest_valid = fixed[result_entry] & ((rest_end[result_entry] - result_from) < 24'h800000)
-               & ((s6_state.head - rest_end[result_entry]) < 24'h800000);
-    result_end = rest_valid ? rest_end[result_entry] : s6_state.head;
+    rest_valid = fixed[result_entry] & ((rest_end - result_from) < 24'h800000)
+               & ((s6_state.head - rest_end) < 24'h800000);
+    result_end = rest_valid ? rest_end : s6_state.head;
     low = s6_state.head - {20'd0, s6_state.count};
     if ((low - result_from) >= 24'h800000) begin
       result_split = result_from;
@@ -1413,7 +1415,7 @@ module rdc_failover
       end
       if (cut_now) begin
         job_end[spill_entry] <= spill_psn;
-        rest_end[spill_entry] <= job_end[spill_entry];
+        rest_left[spill_entry] <= 4'(job_end[spill_entry] - spill_psn);
         cut[spill_entry] <= 1'b1;
       end
 
@@ -1565,6 +1567,8 @@ module rdc_failover
         else $error("job on slot %0d starts at %0h past its end %0h", job_slot[setup_entry], job_from[setup_entry], job_end[setup_entry]);
       assert (!(rows_valid && job_from[rows_entry] == job_end[rows_entry] && setup_host_rows != 8'd0))
         else $error("empty job on slot %0d reserves %0d host rows", job_slot[rows_entry], setup_host_rows);
+      assert (!(cut_now && ((job_end[spill_entry] - spill_psn) > 24'd8)))
+        else $error("cut of entry %0d leaves %0d descriptors for its rest job", spill_entry, job_end[spill_entry] - spill_psn);
       assert (!(spill_found && before_place[spill_entry] && chip_read[spill_entry] != 4'd0))
         else $error("entry %0d has crossbar reads before its rows are reserved", spill_entry);
       assert (!(rows_valid && (job_end[rows_entry] - job_split[rows_entry]) > 24'd8))
