@@ -614,8 +614,9 @@ Each of the 16 entries holds one job in flops:
      - one past the last PSN of the job: the head at the state read, or the
        PSN at which a post cut the job
    * - rest end
-     - 24
-     - the end before the first cut, which the rest job keeps
+     - 4
+     - the end before the first cut, which the rest job keeps, as its
+       distance past the cut (at most 8, since a cut lies in the on-chip part)
    * - base
      - 24
      - the slot's base, kept current from the state write port
@@ -645,7 +646,7 @@ Each of the 16 entries holds one job in flops:
      - planed, prior, dead, ended, follow, chained, rebased, restart, rest,
        and two end-count bits
 
-That is 194 bits an entry, 3,104 flops for the 16. The flags mean:
+That is 174 bits an entry, 2,784 flops for the 16. The flags mean:
 
 - planed: the job has its plane. prior: a chained job that has no plane yet
   still answers for the plane of the job before it.
