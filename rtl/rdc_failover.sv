@@ -147,7 +147,7 @@ module rdc_failover
   logic [23:0] job_split  [JOBS];
   logic [23:0] job_end    [JOBS];
   logic [23:0] job_base   [JOBS];
-  logic [23:0] rest_end   [JOBS];     // end of the rest job that a cut leaves
+  logic [3:0]  rest_left  [JOBS];     // the rest job's end past the cut, at most 8
   logic [3:0]  job_number [JOBS];
   logic [1:0]  old_plane  [JOBS];
   logic [1:0]  new_plane  [JOBS];
@@ -162,23 +162,24 @@ module rdc_failover
   logic [JOBS-1:0] rebased;
   logic [JOBS-1:0] restart;
   logic [JOBS-1:0] prior;         // a chained job that has no plane yet still answers for the plane of the job before
-  logic [JOBS-1:0] posted;        // a post was accepted for the slot since the state read
   logic [JOBS-1:0] rows_stale;    // the split moved after the rows were counted
   logic [JOBS-1:0] cut;           // a spill cut the end back, so a rest job follows
-  logic [JOBS-1:0] fixed;         // a rest job: its end is rest_end, not the head
+  logic [JOBS-1:0] fixed;         // a rest job: its end is the cut plus rest_left, not the head
   logic [1:0]  end_count  [JOBS];
-  logic        gap_want;
+  logic [3:0]  job_mask   [JOBS];     // slot mask at the state read and the planes of later posts
 
   // Entry classes used by the snoops.
   logic [JOBS-1:0] ranged;        // the job has read its state
   logic [JOBS-1:0] slot_match;    // the entry holds the slot at stage 6
   logic [JOBS-1:0] live;
+  logic [JOBS-1:0] holder;        // the entry answers for its slot's window
 
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
       ranged[e] = (phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE) | (phase[e] == PHASE_RUN) | (phase[e] == PHASE_END);
       slot_match[e] = (phase[e] != PHASE_FREE) & (job_slot[e] == s6_slot);
       live[e] = ~dead[e] & ~ended[e];
+      holder[e] = ranged[e] & (~dead[e] | ended[e]);
     end
   end
 
@@ -319,12 +320,12 @@ module rdc_failover
     end else begin
       if (refetch_resolved || refetch_done) begin
         refetch_active <= 1'b0;
-      end else if (granted && !job_requesting && !gap_want) begin
+      end else if (granted && !job_requesting) begin
         refetch_issued <= 1'b1;
       end else if (missed) begin
         refetch_issued <= 1'b0;
       end
-      if (granted && !job_requesting && !gap_want) begin
+      if (granted && !job_requesting) begin
         refetch_retry <= 1'b0;
       end else if (busy_clear) begin
         refetch_retry <= 1'b1;
@@ -350,9 +351,7 @@ module rdc_failover
     end
   end
 
-  // The sequencer takes no empty turns, so every grant that is not a state read is the refetch's.
-  assign gap_want = 1'b0;
-
+  // Every grant that is not a state read is the refetch's.
   always_comb begin
     request_op = '0;
     request_op.source = SRC_FAILOVER;
@@ -382,7 +381,9 @@ module rdc_failover
   assign result_entry = order_entry[order_result[3:0]];
 
   // RESULT
-  // A rest job keeps the end that its cut left, while that end lies between its start and the head.
+  // A chained or rest job starts from the end of the job before unless that end lies past the
+  // head or behind the base. A rest job keeps the end that its cut left, while that end lies
+  // between its start and the head.
   logic [23:0] result_from;
   logic [23:0] result_split;
   logic [23:0] result_end;
@@ -390,13 +391,16 @@ module rdc_failover
 
   always_comb begin
     logic [23:0] chain_start;
+    logic [23:0] rest_end;
     logic [23:0] low;
     logic        rest_valid;
     chain_start = job_end[result_entry];
-    result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000) ? chain_start : s6_state.base;
-    rest_valid = fixed[result_entry] & ((rest_end[result_entry] - result_from) < 24'h800000)
-               & ((s6_state.head - rest_end[result_entry]) < 24'h800000);
-    result_end = rest_valid ? rest_end[result_entry] : s6_state.head;
+    rest_end = chain_start + {20'd0, rest_left[result_entry]};
+    result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000
+                   && (chain_start - s6_state.base) < 24'h800000) ? chain_start : s6_state.base;
+    rest_valid = fixed[result_entry] & ((rest_end - result_from) < 24'h800000)
+               & ((s6_state.head - rest_end) < 24'h800000);
+    result_end = rest_valid ? rest_end : s6_state.head;
     low = s6_state.head - {20'd0, s6_state.count};
     if ((low - result_from) >= 24'h800000) begin
       result_split = result_from;
@@ -488,16 +492,17 @@ module rdc_failover
   assign place_skip = (order_place != order_result) & order_skip[order_place[3:0]];
   assign place_ready = (order_place != order_result) & ~order_skip[order_place[3:0]] & (phase[place_entry] == PHASE_PLACE);
 
-  // A job goes to the lane with the fewest host rows reserved, and on a tie to the one with the
-  // fewest jobs, so a lane held up by its plane does not collect the jobs.
+  // A job goes to the lane with the fewest jobs, and on a tie to the one with the fewest host rows
+  // reserved. A lane held up by its plane keeps its jobs, so it stops collecting new ones, also
+  // jobs without host rows.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_jobs[l] = lane_last[l] - lane_first[l];
     end
     place_choice = 2'd0;
     for (int l = 1; l < LANES; l++) begin
-      if ((host_count[l] < host_count[place_choice])
-          || ((host_count[l] == host_count[place_choice]) && (lane_jobs[l] < lane_jobs[place_choice]))) begin
+      if ((lane_jobs[l] < lane_jobs[place_choice])
+          || ((lane_jobs[l] == lane_jobs[place_choice]) && (host_count[l] < host_count[place_choice]))) begin
         place_choice = 2'(l);
       end
     end
@@ -520,15 +525,15 @@ module rdc_failover
   // reserved, so that its rows never change while it is placed.
   // The spill's bank read takes the bank of x, and the crossbar reads of a job lie within eight
   // PSNs, so a read granted in this cycle is never of x and the cut can compare with the pointer
-  // before the grant.
+  // before the grant. Both cases use one compare, because a slot has one entry that is not dead
+  // and the pointer is zero until the job is placed.
   logic [23:0] spill_psn;
   logic        spill_post;
-  logic        move_found;
-  logic [3:0]  move_entry;
+  logic        spill_found;
+  logic [3:0]  spill_entry;
+  logic [23:0] spill_next;
+  logic        spill_inside;
   logic        split_move;
-  logic        cut_found;
-  logic [3:0]  cut_entry;
-  logic [23:0] cut_next;
   logic        cut_now;
   logic [JOBS-1:0] before_place;   // the job's rows are not yet reserved
   logic [JOBS-1:0] chip_advance;   // the job's crossbar read is granted this cycle
@@ -539,27 +544,21 @@ module rdc_failover
   assign place_head = order_place != order_result;
 
   always_comb begin
-    move_found = 1'b0;
-    move_entry = '0;
-    cut_found = 1'b0;
-    cut_entry = '0;
+    spill_found = 1'b0;
+    spill_entry = '0;
     for (int e = 0; e < JOBS; e++) begin
       before_place[e] = ((phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE)) & ~(place_head & (place_entry == 4'(e)));
-      if (slot_match[e] && !dead[e] && before_place[e]) begin
-        move_found = 1'b1;
-        move_entry = 4'(e);
-      end
-      if (slot_match[e] && live[e] && ranged[e] && !before_place[e]) begin
-        cut_found = 1'b1;
-        cut_entry = 4'(e);
+      if (slot_match[e] && !dead[e]) begin
+        spill_found = 1'b1;
+        spill_entry = 4'(e);
       end
     end
   end
 
-  assign split_move = spill_post & move_found
-                    & ((spill_psn - job_split[move_entry]) < (job_end[move_entry] - job_split[move_entry]));
-  assign cut_next = job_split[cut_entry] + {20'd0, chip_read[cut_entry]};
-  assign cut_now = spill_post & cut_found & ((spill_psn - cut_next) < (job_end[cut_entry] - cut_next));
+  assign spill_next = job_split[spill_entry] + {20'd0, chip_read[spill_entry]};
+  assign spill_inside = spill_post & spill_found & ((spill_psn - spill_next) < (job_end[spill_entry] - spill_next));
+  assign split_move = spill_inside & before_place[spill_entry];
+  assign cut_now = spill_inside & live[spill_entry] & ranged[spill_entry] & ~before_place[spill_entry];
 
   // HOST READ ISSUE
   // Bursts go out in placement order. Each returning beat finds its lane and row in the burst queue.
@@ -855,7 +854,9 @@ module rdc_failover
   logic         out_valid;
   logic [1:0]   out_write;
   logic [1:0]   out_plane;
-  logic [159:0] out_data [2];
+  logic [3:0]   out_job;
+  logic [1:0]   out_last;
+  logic [127:0] out_half [2];
 
   // The row's first PSN is worked out in the cycle after the read decision, from flops.
   // A part of odd length starts one PSN early, so only its first row has a half outside it, and the
@@ -910,7 +911,8 @@ module rdc_failover
 
   // STAGING BUFFERS
   // Every macro input leaves a flop placed beside the buffers. A beat writes the buffer of its row
-  // and the host path reads only the other one in that cycle.
+  // and the host path reads only the other one in that cycle. Only one buffer is written in a
+  // cycle, so both take their write data from one register.
   logic         buffer_write [2];
   logic         buffer_read  [2];
   logic [5:0]   read_address;
@@ -920,11 +922,18 @@ module rdc_failover
   assign read_address = row_address(read_lane, host_head[read_lane]);
   assign write_address = row_address(axi_lane, axi_row);
 
+  logic [255:0] fill_wdata;
+  logic         data_clk;
+  rdc_clock_gate u_data_gate (.clk(clk), .enable(axi_write), .test_enable(scan_en), .gated_clk(data_clk));
+
+  always_ff @(posedge data_clk) begin
+    fill_wdata <= axi_row_data;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic         fill_ce;
     logic         fill_we;
     logic [5:0]   fill_addr;
-    logic [255:0] fill_wdata;
     logic         access;
 
     assign buffer_write[b] = axi_write & (axi_row[0] == 1'(b));
@@ -943,13 +952,6 @@ module rdc_failover
         fill_we <= buffer_write[b];
       end
       fill_addr <= buffer_write[b] ? write_address : read_address;
-    end
-
-    logic data_clk;
-    rdc_clock_gate u_data_gate (.clk(clk), .enable(buffer_write[b]), .test_enable(scan_en), .gated_clk(data_clk));
-
-    always_ff @(posedge data_clk) begin
-      fill_wdata <= axi_row_data;
     end
 
     rdc_sram_fill u_buffer (
@@ -997,17 +999,15 @@ module rdc_failover
   logic out_clk;
   rdc_clock_gate u_out_gate (.clk(clk), .enable(check_valid), .test_enable(scan_en), .gated_clk(out_clk));
 
+  // A row whose low half is not sent moves its high half to the first write. The tag fields are
+  // read from the entry at the queue write, as on the crossbar path.
   always_ff @(posedge out_clk) begin
-    logic [3:0] j;
-    j = check_job;
     out_write <= (send == 2'b10) ? 2'b01 : send;
     out_plane <= check_plane;
-    for (int h = 0; h < 2; h++) begin
-      logic use_high;
-      use_high = (h == 0) ? (send == 2'b10) : 1'b1;
-      out_data[h] <= {job_number[j], 1'b1, use_high & check_flags[1], old_plane[j], job_qpn[j],
-                      use_high ? check_data[255:128] : check_data[127:0]};
-    end
+    out_job <= check_job;
+    out_last <= {check_flags[1], (send == 2'b10) & check_flags[1]};
+    out_half[0] <= (send == 2'b10) ? check_data[255:128] : check_data[127:0];
+    out_half[1] <= check_data[255:128];
   end
 
   // CROSSBAR PATH
@@ -1016,7 +1016,6 @@ module rdc_failover
   logic [3:0]  check_chip_valid;
   logic [3:0]  check_chip_job [4];
   logic [23:0] check_chip_psn [4];
-  logic [29:0] check_chip_tag [4];  // job number, old plane and QPN
   logic [3:0]  chip_send;
   logic [3:0]  chip_back;           // a credit comes back for a descriptor that is not sent
   logic [2:0]  chip_discarded;
@@ -1034,7 +1033,6 @@ module rdc_failover
     logic [2:0]  select_index;
     logic [3:0]  job;
     logic [23:0] psn;
-    logic [29:0] tag;
 
     logic valid_clk;
     rdc_clock_gate u_valid_gate (.clk(clk), .enable(rst | grant_plane[p] | (|valid)), .test_enable(scan_en), .gated_clk(valid_clk));
@@ -1080,7 +1078,6 @@ module rdc_failover
     always_ff @(posedge last_clk) begin
       job <= select_job;
       psn <= job_split[select_job] + {20'd0, select_offset};
-      tag <= {job_number[select_job], old_plane[select_job], job_qpn[select_job]};
     end
 
     assign select_load[p] = valid[2];
@@ -1088,11 +1085,12 @@ module rdc_failover
     assign check_chip_valid[p] = valid[3];
     assign check_chip_job[p] = job;
     assign check_chip_psn[p] = psn;
-    assign check_chip_tag[p] = tag;
   end
 
   // CROSSBAR CHECK
   // A descriptor is sent when its job is live and its PSN is not below the job's current base.
+  // The tag fields are read from the entry here, since the entry keeps its job until its last
+  // descriptor has passed this stage.
   always_comb begin
     chip_discarded = '0;
     for (int p = 0; p < 4; p++) begin
@@ -1107,7 +1105,7 @@ module rdc_failover
       chip_send[p] = check_chip_valid[p] & chip_live & ~chip_acknowledged;
       chip_back[p] = check_chip_valid[p] & ~chip_send[p];
       chip_discarded = chip_discarded + {2'd0, check_chip_valid[p] & chip_live & chip_acknowledged};
-      queue_tag_chip[p] = {check_chip_tag[p][29:26], 1'b0, psn == job_end[j] - 24'd1, check_chip_tag[p][25:0]};
+      queue_tag_chip[p] = {job_number[j], 1'b0, psn == job_end[j] - 24'd1, old_plane[j], job_qpn[j]};
     end
   end
 
@@ -1125,7 +1123,9 @@ module rdc_failover
       queue_source[q] = ~host_here;
       queue_flush[q] = drop[q];
     end
-    queue_data_host = out_data;
+    for (int h = 0; h < 2; h++) begin
+      queue_data_host[h] = {job_number[out_job], 1'b1, out_last[h], old_plane[out_job], job_qpn[out_job], out_half[h]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1294,22 +1294,27 @@ module rdc_failover
   end
 
   // ENTRY UPDATES
+  logic [JOBS-1:0] plane_lost;     // the job's plane, or the plane of the job before, drops
   logic [JOBS-1:0] dies;
   logic       end_found;
   logic [3:0] end_entry;
   logic       end_follow;
   logic       end_rest;
   logic [JOBS-1:0] post_follow;
-  logic [JOBS-1:0] move_follow;
+  logic [JOBS-1:0] mask_follow;
+  logic [JOBS-1:0] start_post;
 
+  // A drop of a plane in the entry's mask owes a further job, unless the job itself sends on that
+  // plane and dies with it. The compare is made a cycle after the drop, when dead is settled.
+  // An entry ended by a start post still answers for its slot after its plane dropped, so it
+  // keeps taking follow bits until it frees itself.
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
-      dies[e] = (phase[e] != PHASE_FREE) & live[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
-      post_follow[e] = post_down & slot_match[e] & ranged[e] & ~dead[e];
-      // A post since the state read on another plane than the job's leaves descriptors that the
-      // job does not cover on that plane, so a chained job moves them to the job's plane.
-      move_follow[e] = ranged[e] & ~dead[e] & ((drop_late[post_plane[e]] & ~(planed[e] & post_plane[e] == new_plane[e]))
-                                               | (planed[e] & posted[e] & (post_plane[e] != new_plane[e])));
+      plane_lost[e] = (phase[e] != PHASE_FREE) & ~dead[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
+      dies[e] = plane_lost[e] & ~ended[e];
+      post_follow[e] = post_down & slot_match[e] & holder[e];
+      mask_follow[e] = holder[e] & ((drop_late & job_mask[e]) != 4'd0);
+      start_post[e] = s6_valid & s6_post_accept & s6_op.start & slot_match[e] & ~dead[e];
     end
     end_found = 1'b0;
     end_entry = '0;
@@ -1320,12 +1325,13 @@ module rdc_failover
       end
     end
     end_found = end_found & ~(|drop);
-    end_follow = follow[end_entry] | post_follow[end_entry] | move_follow[end_entry];
+    end_follow = follow[end_entry] | post_follow[end_entry] | mask_follow[end_entry];
     // A cut owes the rest of the window unless a start post ended the job.
     end_rest = cut[end_entry] & ~ended[end_entry];
   end
 
-  assign busy_clear = end_found & ~dead[end_entry] & ~end_follow & ~end_rest;
+  // A dead entry leaves the busy bit to its restart, except one that a start post ended.
+  assign busy_clear = end_found & (~dead[end_entry] | ended[end_entry]) & ~end_follow & ~end_rest;
   assign busy_clear_slot = job_slot[end_entry];
 
   always_ff @(posedge clk) begin
@@ -1382,13 +1388,13 @@ module rdc_failover
         job_base[result_entry] <= s6_state.base;
         old_plane[result_entry] <= chained[result_entry] ? post_plane[result_entry] : summary_plane[2*s6_slot +: 2];
         post_plane[result_entry] <= summary_plane[2*s6_slot +: 2];
+        job_mask[result_entry] <= summary_mask[4*s6_slot +: 4];
         chip_read[result_entry] <= '0;
         planed[result_entry] <= 1'b0;
         dead[result_entry] <= 1'b0;
         ended[result_entry] <= 1'b0;
         follow[result_entry] <= 1'b0;
         rebased[result_entry] <= 1'b0;
-        posted[result_entry] <= 1'b0;
         rows_stale[result_entry] <= 1'b0;
         cut[result_entry] <= 1'b0;
       end
@@ -1404,13 +1410,13 @@ module rdc_failover
 
       // split move and cut
       if (split_move) begin
-        job_split[move_entry] <= spill_psn + 24'd1;
-        rows_stale[move_entry] <= 1'b1;
+        job_split[spill_entry] <= spill_psn + 24'd1;
+        rows_stale[spill_entry] <= 1'b1;
       end
       if (cut_now) begin
-        job_end[cut_entry] <= spill_psn;
-        rest_end[cut_entry] <= job_end[cut_entry];
-        cut[cut_entry] <= 1'b1;
+        job_end[spill_entry] <= spill_psn;
+        rest_left[spill_entry] <= 4'(job_end[spill_entry] - spill_psn);
+        cut[spill_entry] <= 1'b1;
       end
 
       // placement
@@ -1454,20 +1460,30 @@ module rdc_failover
         end
         if (ranged[e] && !dead[e] && s6_valid && s6_post_accept && job_slot[e] == s6_slot) begin
           post_plane[e] <= s6_op.plane;
-          posted[e] <= 1'b1;
           if (s6_op.start) begin
             ended[e] <= 1'b1;
             rebased[e] <= 1'b1;
           end
         end
-        if ((post_follow[e] || move_follow[e]) && !dies[e]) begin
+        if (holder[e] && s6_valid && s6_post_accept && job_slot[e] == s6_slot) begin
+          job_mask[e] <= (s6_op.start ? 4'd0 : job_mask[e]) | (4'd1 << s6_op.plane);
+        end
+        if ((post_follow[e] || mask_follow[e]) && !dies[e]) begin
           follow[e] <= 1'b1;
         end
 
+        // A start post gives up the window, so no rest job follows, also for an entry whose
+        // rest job has not read its state yet. The rest end is read only under the fixed flag.
+        if (start_post[e]) begin
+          cut[e] <= 1'b0;
+          fixed[e] <= 1'b0;
+        end
+
         // a drop of the job's plane
-        // A job that a start post ended is not restarted. A chained entry dies with the plane of
-        // the job before until it has a plane of its own, and then reads the state again from the
-        // base, which also covers the rest of a cut.
+        // A chained entry dies with the plane of the job before until it has a plane of its own,
+        // and then reads the state again from the base, which also covers the rest of a cut. A
+        // job that a start post ended is not restarted. It frees itself at its end, and its slot
+        // goes back to the pending set when it owes a further job.
         if (dies[e]) begin
           dead[e] <= 1'b1;
           follow[e] <= 1'b0;
@@ -1476,6 +1492,9 @@ module rdc_failover
           if (phase[e] == PHASE_READ && !(granted && job_requesting && read_entry == 4'(e))) begin
             phase[e] <= PHASE_FREE;
           end
+        end
+        if (plane_lost[e] && ended[e]) begin
+          dead[e] <= 1'b1;
         end
       end
 
@@ -1489,6 +1508,9 @@ module rdc_failover
       if (end_found) begin
         if (dead[end_entry] || !(end_follow || end_rest)) begin
           phase[end_entry] <= PHASE_FREE;
+          if (dead[end_entry] && ended[end_entry] && end_follow) begin
+            restart[end_entry] <= 1'b1;
+          end
         end else begin
           phase[end_entry] <= PHASE_READ;
           chained[end_entry] <= 1'b1;
@@ -1537,8 +1559,18 @@ module rdc_failover
         else $error("state read of slot %0d returns to no waiting entry", s6_slot);
       assert (!(job_result && !summary_valid[s6_slot]))
         else $error("job on slot %0d read its state while the slot is not valid", s6_slot);
-      assert (!(cut_found && spill_post && chip_advance[cut_entry] && cut_next == spill_psn))
+      assert (!(spill_found && spill_post && chip_advance[spill_entry] && spill_next == spill_psn))
         else $error("crossbar read of PSN %0h granted in the cycle of its spill", spill_psn);
+      assert (!(job_result && !dead[result_entry] && (result_from - s6_state.base) >= 24'h800000))
+        else $error("job on slot %0d starts at %0h behind the base %0h", s6_slot, result_from, s6_state.base);
+      assert (!(setup_valid && (job_end[setup_entry] - job_from[setup_entry]) >= 24'h800000))
+        else $error("job on slot %0d starts at %0h past its end %0h", job_slot[setup_entry], job_from[setup_entry], job_end[setup_entry]);
+      assert (!(rows_valid && job_from[rows_entry] == job_end[rows_entry] && setup_host_rows != 8'd0))
+        else $error("empty job on slot %0d reserves %0d host rows", job_slot[rows_entry], setup_host_rows);
+      assert (!(cut_now && ((job_end[spill_entry] - spill_psn) > 24'd8)))
+        else $error("cut of entry %0d leaves %0d descriptors for its rest job", spill_entry, job_end[spill_entry] - spill_psn);
+      assert (!(spill_found && before_place[spill_entry] && chip_read[spill_entry] != 4'd0))
+        else $error("entry %0d has crossbar reads before its rows are reserved", spill_entry);
       assert (!(rows_valid && (job_end[rows_entry] - job_split[rows_entry]) > 24'd8))
         else $error("job on slot %0d has %0d on-chip descriptors", job_slot[rows_entry], job_end[rows_entry] - job_split[rows_entry]);
       assert (!(rdata_valid && burst_first == burst_last))
@@ -1556,6 +1588,10 @@ module rdc_failover
                       check_chip_psn[q], q, job_end[check_chip_job[q]]);
       end
       for (int e = 0; e < JOBS; e++) begin
+        assert (!(ended[e] && (cut[e] || fixed[e]) && phase[e] != PHASE_FREE))
+          else $error("entry %0d keeps a rest job after a start post", e);
+        assert (!(ranged[e] && planed[e] && ended[e] && !dead[e] && !plane_seen[new_plane[e]] && !drop[new_plane[e]]))
+          else $error("ended entry %0d outlives the drop of its plane %0d", e, new_plane[e]);
         for (int f = e + 1; f < JOBS; f++) begin
           assert (!(phase[e] != PHASE_FREE && phase[f] != PHASE_FREE && !dead[e] && !dead[f] && job_slot[e] == job_slot[f]))
             else $error("entries %0d and %0d both hold slot %0d", e, f, job_slot[e]);

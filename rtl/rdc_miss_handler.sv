@@ -22,7 +22,6 @@ module rdc_miss_handler
   input  logic          miss_table_refetch,
   input  logic [3:0]    miss_table_mask,
   output logic          idle,
-  output logic          take,
 
   // OPERATIONS IN FLIGHT ON THE SET
   input  logic          s3_valid,
@@ -45,7 +44,6 @@ module rdc_miss_handler
   input  logic [1:0]    victim_pointer,
   input  logic [15:0]   victim_mask_set,
   input  logic [511:0]  summary_plane,
-  input  logic [1023:0] summary_mask,
   output logic          clear_valid,
   output logic [7:0]    clear_slot,
   output logic          victim_pending,   // a chosen victim whose slot is not yet refilled
@@ -79,7 +77,6 @@ module rdc_miss_handler
 
   // WINDOW REGISTER AND READ BUS
   input  logic          window_other_busy,
-  output logic          window_want,
   output logic          window_owned,
   output logic          window_read,
   output logic [7:0]    window_slot,
@@ -138,8 +135,13 @@ module rdc_miss_handler
   logic       victim_needs_entry;
   logic       table_wait;
   logic [3:0] busy_now;
+  op_t        requester;
 
-  assign victim_set = miss_op.qpn[5:0];
+  // The set read serves the victim choice while idle and then the held victim's mask. Its select
+  // is a flop of its own that mirrors the phase, so the phase decode stays off the choice path.
+  logic set_held;
+
+  assign victim_set = set_held ? requester.qpn[5:0] : miss_op.qpn[5:0];
   assign idle = phase == IDLE;
 
   // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
@@ -189,6 +191,8 @@ module rdc_miss_handler
     end
   end
 
+  logic take;
+
   assign take = miss & idle & victim_found;
   assign table_wait = miss & idle & ~victim_found & ~table_room & (|open_candidate);
 
@@ -215,7 +219,6 @@ module rdc_miss_handler
   assign count_table_wait = table_wait & ~waited[miss_op.source];
 
   // REQUEST REGISTERS
-  op_t         requester;
   logic        requester_in_table;
   logic        requester_refetch;
   logic [3:0]  requester_mask;
@@ -339,6 +342,7 @@ module rdc_miss_handler
   always_ff @(posedge phase_clk) begin
     if (rst) begin
       phase <= IDLE;
+      set_held <= 1'b0;
       record_ready <= 1'b0;
       read_issued <= 1'b0;
     end else begin
@@ -352,6 +356,7 @@ module rdc_miss_handler
         IDLE: begin
           if (take) begin
             phase <= SETUP;
+            set_held <= 1'b1;
             record_ready <= 1'b0;
             read_issued <= 1'b0;
           end
@@ -427,10 +432,12 @@ module rdc_miss_handler
         FILL_WAIT: begin
           if (fill_done) begin
             phase <= IDLE;
+            set_held <= 1'b0;
           end
         end
         default: begin
           phase <= IDLE;
+          set_held <= 1'b0;
         end
       endcase
     end
@@ -491,7 +498,6 @@ module rdc_miss_handler
   assign rd_addr = ctx_base + {35'd0, requester.qpn, 5'd0};
 
   // WINDOW REGISTER
-  assign window_want = phase == WINDOW_WAIT;
   // The window stays owned between the two bursts of a spill split at the ring end.
   assign window_owned = (phase == WINDOW_LOAD) | (phase == SPILL_ADDRESS) | (phase == SPILL_BEAT) | (phase == SPILL_BUS) | (phase == SPILL_DATA)
                       | (phase == SPILL_PREPARE);
@@ -572,7 +578,7 @@ module rdc_miss_handler
   logic       victim_replay;
 
   assign victim_post_down = s6_valid & s6_post_accept & s6_post_down & (s6_slot == victim_pending_slot);
-  assign victim_mask_now = take ? victim_mask_set[4 * victim_way +: 4] : summary_mask[4 * slot +: 4];
+  assign victim_mask_now = victim_mask_set[{(take ? victim_way : way), 2'b00} +: 4];
 
   always_ff @(posedge phase_clk) begin
     if (rst) begin
@@ -652,6 +658,8 @@ module rdc_miss_handler
         else $error("victim slot %0d evicted with an open window and no table entry", slot);
       assert (!(victim_post_down && (take ? !victim_needs_entry : (!idle && !victim_entry))))
         else $error("post to a down plane on victim slot %0d, which has no table entry", victim_pending_slot);
+      assert (set_held == !idle)
+        else $error("the victim set select disagrees with the phase");
       assert (!(take && fetch_job && fetch_job_slot == {victim_set, victim_way}))
         else $error("slot %0d chosen as victim in the cycle its fetch job starts", fetch_job_slot);
     end
