@@ -89,7 +89,18 @@ allows elsewhere.
   start post for its connection is taken and again once that post is applied
   (a start ends the job, possibly without a last descriptor). A job whose
   last descriptor is discarded needs no such rule, because the connection's
-  next job starts at or past the new base.
+  next job starts at or past the new base. A job whose first descriptor
+  leaves in the two cycles after its plane's drop, which the interface note
+  allows, is closed by that descriptor, since the model has already closed
+  the port's jobs at the drop.
+- A flushed job's number is barred from its port until the port sends
+  another job, because the queue would send a leftover ahead of any later
+  job. The bar covers only a descriptor that the flushed job could still have
+  sent, with its old plane and a PSN past its last one. A later job may take
+  the wrapped number and be the first on the port. A restart names the
+  flushed plane as its old plane and starts at the base, so it differs in
+  one of the two unless the flushed job kept its connection's plane and
+  acknowledgments passed its last PSN, which no section drives.
 - A post owes a job when its plane is down at its transfer, whatever the
   plane does before the post is applied. The last post of a connection with no
   failover due also owes one when its plane drops after the transfer and stays
@@ -570,15 +581,17 @@ alone as ``+test=NAME``.
        naming an up plane P is taken (in each round the plane the job before
        took). Where the first job sends part of the window but not the
        post's PSN, so the post came after its state read, and the job takes
-       another plane than P, a second job must send the post's PSN on the
-       job's plane. The first job ends on the PSN before the post, or on
+       another plane than P, no job may send the post's PSN while P stays
+       up, since a post that names another plane than the job's owes no job
+       by itself. The first job ends on the PSN before the post, or on
        ``x - 1`` when the post's spill of ``x`` cuts it, and either end
-       counts. P then drops, and
-       the window must be sent again, since the post went out on P and is
-       not acknowledged. Fails as not reached unless one
-       round has the post after the state read, applied at least 32 cycles
-       before the first host row could return, and a job plane other than P.
-     - a job that takes its plane after a post on another plane (rule 19)
+       counts. P then drops, and the window must be sent again, since P is
+       in the connection's mask and the post is not acknowledged. Fails as
+       not reached unless one round has the post after the state read,
+       applied at least 32 cycles before the first host row could return,
+       and a job plane other than P.
+     - a job that takes its plane after a post on another plane (rule 19,
+       which the plane mask replaced)
    * - ``ack_at_setup``, in ``failover_acks`` after ``post_before_plane``
      - nine steps: a window of 24 on plane 1 (16 on the host ring); plane 1
        drops and an acknowledgment of the window's first ten PSNs is taken 2
@@ -646,9 +659,9 @@ answered under `Crossbar model counterexamples`_.
      - also with one low sample and no miss
    * - job that takes its plane after a post on another plane
      - ``post_before_plane``
-     - the interface note requires the second job on the first job's plane;
-       the plane choice is not seen, so the post is placed before it by the
-       host read's latency
+     - no second job while the post's plane stays up, a replay from the base
+       when it drops; the plane choice is not seen, so the post is placed
+       before it by the host read's latency
    * - ended job that keeps sending
      - ``start_during_job``, ``start_during_job_drop``
      - both reuse PSNs of the ended window; the old-plane mismatches of a
@@ -773,8 +786,8 @@ Not covered
   shows). The section therefore counts a round only where the post was taken
   more than 32 cycles before that, which covers the 6 stages and a post
   hold of at most 16 cycles. A round in which the job takes the post's own
-  plane needs no second job, and whether one follows is not checked. Nor is
-  the state read seen. A first job that sends part of the window without the
+  plane owes no second job either, and whether one follows is not checked.
+  Nor is the state read seen. A first job that sends part of the window without the
   post's PSN stands for it, since a post applied before the state read lies
   inside the job's range and no later post of the section can cut it.
 - In ``start_during_job`` the interface note does not say whether a start
@@ -2387,3 +2400,109 @@ printed the same reach lines as in the four-state runs. The twelve runs took
 21.9 s (``rtl_simulation_s``, budget 40) on a loaded machine, against 14.7 s
 recorded before the sections of the crossbar review.
 
+
+Bench faults on the integrated RTL
+----------------------------------
+
+On the integration branch, which holds every RTL change up to the placement
+by fewest jobs (commit 802d62f), three messages were left. All three were
+faults of the bench, and the RTL was not changed.
+
+- ``post_before_plane`` still required a second job on the first job's plane
+  after a post naming another plane. The review of the crossbar
+  specification deleted that rule (SX5). The post adds its plane to the mask,
+  and only a drop of that plane owes a replay. The section now requires that
+  no job sends the post's PSN while the post's plane stays up, and then
+  drops that plane and requires the replay, as before.
+- ``spill_order`` (four-state) barred job 0 from port 3 after the drop of
+  plane 3 at cycle 15676, since the port had sent no other job when job 0
+  of QPN 300a81 came back at cycle 16228. Job numbers are taken modulo 16 at
+  the plane choice (Plane choice). Between the two sends the ports showed
+  numbers 7 to 10, 13 to 15, 0 and 6 to 8, so the number had wrapped twice. The second
+  job 0 is a restart from the base (PSN 2e6590, old plane 0), where the
+  flushed job had sent up to 2e6592 with old plane 3. The bar now holds only
+  a descriptor that the flushed job could still have sent.
+- In Verilator, job 10 of QPN 300ab3 sent its first descriptor on port 0 at
+  cycle 57496. The model had seen plane 0 drop at 57495 and had closed the
+  port's jobs then, so job 10 stayed open. The interface note allows up to
+  two descriptors in the two cycles after ``plane_up`` falls (Chained jobs,
+  drops and no plane up). After numbers 11 to 15 and 0 to 9 the restart took
+  10 again at cycle 57573 and sent ``acc7ca`` once more. ``spill_order``
+  showed the same for job 7 of QPN 300a82. A descriptor sent while the
+  model holds its plane down now closes its job as flushed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``post_before_plane``, both simulators
+     - ``post before plane, round 1: the job of QPN 301aec took plane 2
+       after a post naming plane 0, and no second job sent PSN 941aa3 on
+       plane 2``, and the same in round 2
+     - pass; rounds 1 and 2 reached (first jobs on planes 2 and 0, cut at
+       ``x``), the post's PSN not sent while its plane stayed up and sent
+       again after its drop
+   * - flushed job's number, ``spill_order`` four-state
+     - ``reissue port 3 sends QPN 300a81 PSN 2e6590 of job 0, which the drop
+       of plane 3 at cycle 16050 flushed``
+     - pass
+   * - PSN order, Verilator
+     - ``reissue port 3 QPN 300ab3 job 10: PSN acc7ca follows PSN acc7ca``
+       (``failover_acks``), ``port 0 QPN 300a82 job 7: PSN 49dc40 follows
+       PSN 49dc40`` (``spill_order``)
+     - pass
+
+Each changed check was run alone in the four-state simulator on a scratch
+copy of ``rtl/`` with one patch of ``tests/cases/mutants/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Scratch change
+     - First message
+   * - ``failover_move_follow``
+     - a post on another plane than the job's, or before the job has a
+       plane, sets the follow bit (the rule that SX5 deleted)
+     - ``post before plane, round 1: the job of QPN 301aec took plane 2
+       after a post naming plane 0, and job 3 sent PSN f7bbd5 on plane 2
+       while plane 0 was up``, and the same in round 2
+   * - ``reissue_queue_kept``
+     - the reissue queue is not flushed, and holds valid low while its plane
+       is down
+     - ``spill_order``: ``reissue port 3 sends QPN 300a81 PSN 2e6592 of job
+       0, which the drop of plane 3 at cycle 15676 flushed``, ahead of the
+       RTL's credit assertion
+
+The patches were not run in Verilator. ``failover_plane_move`` was written
+for the RTL before the crossbar review and no longer applies. The closing of
+a job by its late first descriptor was not seen to fail, since it only
+removes false messages.
+
+``make sim`` passes all twelve runs, and ``signoff run signoff/rdc.toml -j 4
+--only lock,design,bench`` passes 16 of 16 bench items in Verilator
+(``rtl_simulation_s`` 22.4, budget 40).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-state
+     - Verilator
+   * - ``failover_desc_per_kcycle`` (goal 1,900)
+     - 2,281
+     - 2,273
+   * - ``failover_desc_per_kcycle_latency`` (70 cycles)
+     - 1,882
+     - 1,914
+   * - ``failover_posts_per_kcycle``
+     - 656
+     - 633
+   * - ``posts_per_kcycle_before_drop``
+     - 696
+     - 694
+   * - ``ready_low_plane0_desc_per_kcycle``
+     - 804
+     - 816

@@ -216,6 +216,9 @@ package rdc_ref_pkg;
     int         job_port [int];
     int         job_flushed_port [int];      // jobs whose port was flushed by a plane drop
     longint     job_flushed_epoch [int];
+    int         job_old_plane [int];         // old plane field of the job's descriptors
+    int         job_flushed_old [int];       // a flushed job's old plane and last PSN
+    psn_t       job_flushed_last [int];
     psn_t       host_bound;                  // PSNs below it must come from the host ring
     bit         split_known;                 // no post since the obligation, so the job's range is known
     psn_t       split_host_end;              // [base, split_host_end) comes from the host ring
@@ -754,6 +757,9 @@ package rdc_ref_pkg;
       c.job_port.delete();
       c.job_flushed_port.delete();
       c.job_flushed_epoch.delete();
+      c.job_old_plane.delete();
+      c.job_flushed_old.delete();
+      c.job_flushed_last.delete();
     endfunction
 
     // A mark that saw no reissue since it was taken says no more than the
@@ -843,6 +849,8 @@ package rdc_ref_pkg;
             if (!c.job_closed[j]) begin
               c.job_flushed_port[j] = lost;
               c.job_flushed_epoch[j] = port_flush_epoch[lost];
+              c.job_flushed_old[j] = c.job_old_plane[j];
+              c.job_flushed_last[j] = c.job_last[j];
             end
             c.job_closed[j] = 1;
           end
@@ -994,16 +1002,34 @@ package rdc_ref_pkg;
 
       // The port is a queue, so what a flush left behind would leave ahead of
       // any later job. A flushed job's number is therefore barred from its
-      // port until the port has sent a descriptor of another job.
+      // port until the port has sent a descriptor of another job. The number
+      // wraps at 16, so a later job may take it and be the first on the port.
+      // Only a descriptor that the flushed job could still have sent is
+      // barred: its old plane, and a PSN past the job's last one.
       flushed = 0;
       if (c.job_flushed_port.exists(job) && c.job_flushed_port[job] == port
           && port_clear_epoch[port] < c.job_flushed_epoch[job]) begin
-        flushed = 1;
-        if (cycle - port_drop_cycle[port] > 32)
-          fail($sformatf("reissue port %0d sends QPN %06h PSN %06h of job %0d, which the drop of plane %0d at cycle %0d flushed",
-                         port, q, p, job, port, port_drop_cycle[port]));
-      end else begin
+        if (data[153:152] == c.job_flushed_old[job] && psn_below(c.job_flushed_last[job], p)) begin
+          flushed = 1;
+          if (cycle - port_drop_cycle[port] > 32)
+            fail($sformatf("reissue port %0d sends QPN %06h PSN %06h of job %0d, which the drop of plane %0d at cycle %0d flushed",
+                           port, q, p, job, port, port_drop_cycle[port]));
+        end else begin
+          c.job_flushed_port.delete(job);
+        end
+      end
+      if (!flushed && plane_up[port])
         port_clear_epoch[port] = port_flush_epoch[port];
+
+      // A job may send its first descriptors in the two cycles after its
+      // plane's drop, after the model closed the port's jobs. The drop
+      // flushes that job too, so it is closed here.
+      if (!flushed && !plane_up[port]) begin
+        flushed = 1;
+        c.job_flushed_port[job] = port;
+        c.job_flushed_epoch[job] = port_flush_epoch[port];
+        c.job_flushed_old[job] = data[153:152];
+        c.job_flushed_last[job] = p;
       end
       if (c.job_last.exists(job) && !c.job_closed[job] && !psn_below(c.job_last[job], p))
         fail($sformatf("reissue port %0d QPN %06h job %0d: PSN %06h follows PSN %06h", port, q, job, p,
@@ -1014,6 +1040,7 @@ package rdc_ref_pkg;
       c.job_last[job] = p;
       c.job_closed[job] = data[154] || flushed;
       c.job_port[job] = port;
+      c.job_old_plane[job] = data[153:152];
       job_keys_seen[job] = 1;
       if (c.sent.num() == 0)
         c.first_sent_cycle = cycle;
@@ -1302,6 +1329,7 @@ package rdc_ref_pkg;
       c.job_last.delete();
       c.job_closed.delete();
       c.job_port.delete();
+      c.job_old_plane.delete();
     endfunction
 
     function void failover_clear();

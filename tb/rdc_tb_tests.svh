@@ -2324,9 +2324,10 @@ endtask
 // return. A first job that sends part of the window but not the post's PSN
 // shows that the post came after the state read, since its range then ends
 // at the post, or at x = post - 8 where the post's spill cuts it. Where the
-// job then takes another plane than P, a second job must send the post's PSN
-// on the first job's plane. P drops after that, and the window must be sent
-// again, since the post went out on P and is not acknowledged.
+// job then takes another plane than P, the post's PSN went out on P only.
+// No job is owed for it while P stays up, so no job may send it. P drops
+// after that, and the window must be sent again, since the post's plane is in
+// the connection's mask and the post is not acknowledged.
 task automatic test_post_before_plane();
   qpn_t          a_qpn;
   rdc_connection a;
@@ -2356,9 +2357,10 @@ task automatic test_post_before_plane();
     int     first_sent;
     bit     first_covers;
     psn_t   first_top;
-    bit     chained;
+    int     repeat_port;
+    int     repeat_job;
     string  end_text;
-    string  chain_text;
+    string  repeat_text;
 
     // A back on plane 1 with its window at rest
     if (round > 0)
@@ -2405,35 +2407,42 @@ task automatic test_post_before_plane();
         if (a.sends[i].psn == end_psn)
           first_covers = 1;
       end
-    chained = 0;
+    repeat_port = -1;
+    repeat_job = -1;
     foreach (a.sends[i])
-      if (a.sends[i].psn == end_psn && a.sends[i].job != first_job && a.sends[i].port == first_port
-          && a.sends[i].fresh)
-        chained = 1;
+      if (a.sends[i].psn == end_psn && a.sends[i].job != first_job && repeat_port < 0) begin
+        repeat_port = a.sends[i].port;
+        repeat_job = a.sends[i].job;
+      end
     end_text = first_covers ? "ran past the post"
                : (first_top == end_psn - 1 ? "ended before the post"
                   : (first_top == end_psn - 9 ? "was cut at x" : $sformatf("stopped at %06h", first_top)));
-    chain_text = chained ? "sent" : "not sent";
-    $display("INFO post_before_plane: round %0d, drop at cycle %0d, post naming plane %0d taken at %0d, first host read at %0d, first job %0d on plane %0d %s, PSN %06h %s by a second job on that plane",
-             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port, end_text, end_psn, chain_text);
+    repeat_text = repeat_port < 0 ? "not sent"
+                  : $sformatf("sent by job %0d on plane %0d", repeat_job, repeat_port);
+    $display("INFO post_before_plane: round %0d, drop at cycle %0d, post naming plane %0d taken at %0d, first host read at %0d, first job %0d on plane %0d %s, PSN %06h %s while plane %0d stayed up",
+             round, drop_cycle, moved, post_cycle, read_cycle, first_job, first_port, end_text, end_psn, repeat_text,
+             moved);
     if (first_port < 0 || post_cycle < 0 || read_cycle < 0) begin
       fail($sformatf("post before plane, round %0d: no job, post or host read of QPN %06h was seen", round, a_qpn));
       break;
     end
 
     // The post is applied within the post hold bound (16 cycles) and the 6
-    // stages, well before the job's first host row returns.
+    // stages, well before the job's first host row returns. A post that
+    // names another plane than the job's owes no job by itself, and only a
+    // drop of P can owe one.
     if (first_sent != 0 && !first_covers && post_cycle + 32 < read_cycle + latency - 1 && first_port != moved) begin
       reached++;
-      if (!chained)
-        fail($sformatf("post before plane, round %0d: the job of QPN %06h took plane %0d after a post naming plane %0d, and no second job sent PSN %06h on plane %0d",
-                       round, a_qpn, first_port, moved, end_psn, first_port));
+      if (repeat_port >= 0)
+        fail($sformatf("post before plane, round %0d: the job of QPN %06h took plane %0d after a post naming plane %0d, and job %0d sent PSN %06h on plane %0d while plane %0d was up",
+                       round, a_qpn, first_port, moved, repeat_job, end_psn, repeat_port, moved));
     end
     model.failover_check($sformatf("post before plane, round %0d", round));
     model.failover_clear();
 
     // The post went out on its own plane, so a drop of that plane replays
-    // the window again, although the job has moved the connection away.
+    // the window from the base, although the job has moved the connection
+    // away.
     if (first_port != moved) begin
       @(negedge clk);
       plane_up[moved] = 0;
