@@ -589,7 +589,9 @@ ACK_UNKNOWN rows under Acknowledgment ports and the discard test under
 Failover), and the RTL follows them. Rule 18 decides the open point of the post
 port, on which the interface note judged the plane only at the application;
 note, reference model and RTL follow it. Rule 9 replaces the earlier rule that a
-start post waits for the job to end, and rule 19 is in the RTL.
+start post waits for the job to end. Rule 19 was in the RTL of release 1.0
+and is no longer: the plane mask and rule 27 replace it (design review, SX5),
+and the message model, which has no mask, still checks it.
 
 The crossbar model decided the following rules for the fourth failover design,
 in which the on-chip part leaves from the banks. They replace rule 13 (the held
