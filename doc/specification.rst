@@ -767,11 +767,15 @@ The host path takes at most one host row a cycle over all planes. When two
 lanes' head jobs are on one plane (fewer than three planes up), they take
 turns, round-robin. A decision needs its plane's credits (two for a host row,
 one for a crossbar read), and a crossbar read also needs its bank's grant in
-the same cycle. The bank of PSN ``p`` of slot ``set*4 + way`` is
+the same cycle. A host row is not decided for a plane that had a crossbar read
+decided in the cycle before. The bank of PSN ``p`` of slot ``set*4 + way`` is
 ``(p + 2*(set + way)) mod 8``, read at address ``slot``.
 
-Both paths have the same length, so a plane's queue gets at most one write
-source in a cycle:
+The host path is one cycle shorter than the crossbar path. A host row decided
+in the cycle after a crossbar read of its plane would reach the queue in the
+same cycle as that read, which the rule above prevents. A plane's queue
+therefore has at most one writer a cycle, and its descriptors are written in
+the order of their decisions. The stages are:
 
 .. list-table::
    :header-rows: 1
@@ -786,23 +790,24 @@ source in a cycle:
      - buffer input flops beside the macro
      - bank input flops in the pair's channel
    * - c2
-     - row out of the buffer and discard check, captured in the output
-       register beside the buffers
+     - row out of the buffer, captured in the row register
      - macro output or buffered word, captured in the bank's channel register
    * - c3
-     - output register, captured in the midway register
+     - discard check against the job's current base, written into the
+       plane's queue
      - 8:1 select per plane, captured in the plane select register
    * - c4
-     - midway register, written into the plane's queue
+     - port register, transfer when ready is high
      - discard check against the job's current base and end, written into the
        plane's queue
    * - c5
-     - port register, transfer when ready is high
+     -
      - port register, transfer when ready is high
 
-A write into an empty queue loads the port register directly. The PSN, the
-entry and the bank of each crossbar read travel with it, so the check and the
-last and host bits need no field of the descriptor.
+A write into an empty queue loads the port register directly. A host row whose
+low half is not sent writes its high half alone, as the queue's first write.
+The PSN, the entry and the bank of each crossbar read travel with it, so the
+check and the last and host bits need no field of the descriptor.
 
 Plane choice
 ~~~~~~~~~~~~
@@ -841,7 +846,7 @@ Discard and acknowledgments during the fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each descriptor is checked against its job's current base and its part's
-range, a host row at c2 and a crossbar descriptor at c4. The check uses the PSN
+range, a host row at c3 and a crossbar descriptor at c4. The check uses the PSN
 of its place in the job, since a descriptor is carried unchanged and its fields
 are not read. Every entry snoops the state write port for its slot, so an
 acknowledgment applied before the descriptor reaches the check discards it
@@ -1236,8 +1241,7 @@ Macros are placed along the data flow:
   84 um bank row under them about 29 um of the 207.4 um core height would be
   left between the two. The row starts east of them all the same, so that the
   west strip below the buffers holds the AXI engine beside its pins. The host
-  path runs east from their output register to the reissue queues through the
-  midway register.
+  path runs east from their row register to the reissue queues.
 - The AXI engine fills the west strip below the staging buffers.
 - The tag arrays sit at the north centre under the post pins, and the
   slot-state arrays in the centre between the post path and the
@@ -1272,10 +1276,10 @@ queues. Distances are Manhattan, on the outline of record:
      - reissue queues at the east edge above the keep-out
      - about 50 um (nearest queue) to 190 um (farthest), since the queues
        follow their pins along the 168 um of edge above the keep-out
-   * - c3, c4
-     - staging buffer output register at x = 40 um
-     - midway register, then the queues
-     - about 160 um each
+   * - c3
+     - staging buffer row register at x = 40 um
+     - reissue queues, through the discard check
+     - about 320 um
 
 Each bank's 128 bits run east to the plane selects and west to the beat select.
 At every cut between pairs 1,024 of these wires pass (the east-going bits of
@@ -1917,8 +1921,9 @@ its port busy while a job sends its on-chip part:
 
    REISSUE_DEPTH + 1 = 6, REISSUE_DEPTH = 5
 
-The second descriptor of a host row leaves the queue a cycle after the first,
-so a host row holds its credits for 6 and 7 cycles, and the two credits it needs
+A host row is written into the queue at c3, a cycle earlier than a crossbar
+descriptor. Its second descriptor leaves the queue a cycle after the first, so
+a host row holds its credits for 5 and 6 cycles, and the two credits it needs
 at once are free at depth 5 after at most one cycle.
 
 At depth 4 a plane carries at most ``5 / 6 = 0.83`` descriptors a cycle over

@@ -648,9 +648,14 @@ module rdc_failover
   logic [LANES-1:0] lane_plane_want;
   logic [2:0]  lane_bank [LANES];       // bank of the head job's next on-chip PSN
   logic [2:0]  credit [4];
+  logic [3:0]  chip_recent;             // a crossbar read of the plane was decided in the cycle before
+  logic [3:0]  host_room;               // the plane can take a host row
   logic [1:0]  read_pointer [2];        // host path, crossbar
 
   always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      host_room[p] = (credit[p] >= 3'd2) & ~chip_recent[p];
+    end
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] j;
       logic [3:0] chip_total;
@@ -663,7 +668,7 @@ module rdc_failover
       lane_first_read[l] = (lane_pos[l] == 8'd0) & (chip_read[j] == 4'd0);
       lane_bank[l] = bank_of(job_split[j] + {20'd0, chip_read[j]}, job_slot[j]);
       sendable = live[j] & planed[j] & plane_seen[new_plane[j]] & ~drop[new_plane[j]];
-      host_want[l] = lane_busy[l] & lane_host[l] & sendable & (credit[new_plane[j]] >= 3'd2) & host_ready[l][host_head[l]];
+      host_want[l] = lane_busy[l] & lane_host[l] & sendable & host_room[new_plane[j]] & host_ready[l][host_head[l]];
       chip_want[l] = lane_busy[l] & (phase[j] == PHASE_RUN) & ~lane_host[l] & (chip_read[j] != chip_total) & sendable
                    & (credit[new_plane[j]] != 3'd0) & ~bank_taken[lane_bank[l]];
       lane_skip[l] = lane_busy[l] & lane_host[l] & ~live[j] & host_ready[l][host_head[l]];
@@ -682,7 +687,8 @@ module rdc_failover
   // read data writes in this cycle. Each plane has one crossbar channel and each bank serves one
   // read a cycle. A lane on the plane of this cycle's host row waits, and lanes that meet on one
   // plane or one bank take turns. Only one read a cycle may be the first of its job, since that
-  // read writes the slot's plane.
+  // read writes the slot's plane. The host path is a cycle shorter than the crossbar path, so a
+  // host row also waits while its plane has a crossbar read decided in the cycle before.
   // Read data arrives late in the cycle, so both choices are worked out for no beat and for a
   // beat into either buffer, and the beat selects one of them at the end.
   logic [1:0]       read_lane;
@@ -830,8 +836,7 @@ module rdc_failover
   end
 
   // HOST PATH
-  // Decision, buffer input flops, row register, compare into the output register and queue write,
-  // as long as the crossbar path, so that a plane's queue has one writer a cycle.
+  // Decision, buffer input flops, row register, then the compare and the queue write.
   logic         issue_valid;
   logic [3:0]   issue_job;
   logic [7:0]   issue_offset;      // row of the host part
@@ -851,12 +856,6 @@ module rdc_failover
   logic [1:0]   check_flags;
   logic [23:0]  check_psn;
   logic [255:0] check_data;
-  logic         out_valid;
-  logic [1:0]   out_write;
-  logic [1:0]   out_plane;
-  logic [3:0]   out_job;
-  logic [1:0]   out_last;
-  logic [127:0] out_half [2];
 
   // The row's first PSN is worked out in the cycle after the read decision, from flops.
   // A part of odd length starts one PSN early, so only its first row has a half outside it, and the
@@ -870,7 +869,7 @@ module rdc_failover
   end
 
   logic path_clk;
-  rdc_clock_gate u_path_gate (.clk(clk), .enable(rst | host_go | issue_valid | row_valid | check_valid | out_valid),
+  rdc_clock_gate u_path_gate (.clk(clk), .enable(rst | host_go | issue_valid | row_valid | check_valid),
                               .test_enable(scan_en), .gated_clk(path_clk));
 
   // A drop kills the rows of its plane in every stage, so they return no credit and are not written.
@@ -879,12 +878,10 @@ module rdc_failover
       issue_valid <= 1'b0;
       row_valid <= 1'b0;
       check_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       issue_valid <= host_go;
       row_valid <= issue_valid & ~drop[issue_plane];
       check_valid <= row_valid & ~drop[row_plane];
-      out_valid <= check_valid & ~drop[check_plane];
     end
   end
 
@@ -996,20 +993,6 @@ module rdc_failover
                    + {1'b0, check_valid & check_live & in_part[1] & acknowledged[1]};
   end
 
-  logic out_clk;
-  rdc_clock_gate u_out_gate (.clk(clk), .enable(check_valid), .test_enable(scan_en), .gated_clk(out_clk));
-
-  // A row whose low half is not sent moves its high half to the first write. The tag fields are
-  // read from the entry at the queue write, as on the crossbar path.
-  always_ff @(posedge out_clk) begin
-    out_write <= (send == 2'b10) ? 2'b01 : send;
-    out_plane <= check_plane;
-    out_job <= check_job;
-    out_last <= {check_flags[1], (send == 2'b10) & check_flags[1]};
-    out_half[0] <= (send == 2'b10) ? check_data[255:128] : check_data[127:0];
-    out_half[1] <= check_data[255:128];
-  end
-
   // CROSSBAR PATH
   // Decision and bank grant, bank input flops, channel register beside the bank pair, plane select
   // register at the east end of the bank row, then the check and the queue write.
@@ -1080,6 +1063,7 @@ module rdc_failover
       psn <= job_split[select_job] + {20'd0, select_offset};
     end
 
+    assign chip_recent[p] = valid[0];
     assign select_load[p] = valid[2];
     assign select_bank[p] = select_index;
     assign check_chip_valid[p] = valid[3];
@@ -1111,20 +1095,23 @@ module rdc_failover
 
   // QUEUE WRITES
   // The host row and the crossbar descriptor of one plane reach its queue in different cycles.
+  // A row whose low half is not sent writes its high half alone, which the queue takes as its
+  // first write. The tag fields are read from the entry at the queue write.
   logic [1:0] give_back;           // credits of host descriptors found not to be sent
 
-  assign give_back = 2'd2 - ({1'b0, out_write[0]} + {1'b0, out_write[1]});
+  assign give_back = 2'd2 - ({1'b0, send[0]} + {1'b0, send[1]});
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       logic host_here;
-      host_here = out_valid & (out_plane == 2'(q));
-      queue_write[q] = host_here ? out_write : {1'b0, chip_send[q]};
+      host_here = check_valid & (check_plane == 2'(q));
+      queue_write[q] = host_here ? send : {1'b0, chip_send[q]};
       queue_source[q] = ~host_here;
       queue_flush[q] = drop[q];
     end
     for (int h = 0; h < 2; h++) begin
-      queue_data_host[h] = {job_number[out_job], 1'b1, out_last[h], old_plane[out_job], job_qpn[out_job], out_half[h]};
+      queue_data_host[h] = {job_number[check_job], 1'b1, (h == 1) & check_flags[1], old_plane[check_job], job_qpn[check_job],
+                            check_data[128*h +: 128]};
     end
   end
 
@@ -1150,7 +1137,7 @@ module rdc_failover
           taken_now = 3'd2;
         end
         returned = {2'd0, queue_sent[q]} + {2'd0, chip_back[q]};
-        if (out_valid && out_plane == 2'(q)) begin
+        if (check_valid && check_plane == 2'(q)) begin
           returned = returned + {1'b0, give_back};
         end
         credit[q] <= credit[q] - taken_now + returned;
@@ -1580,7 +1567,7 @@ module rdc_failover
       for (int q = 0; q < 4; q++) begin
         assert (credit[q] <= CREDITS)
           else $error("plane %0d holds %0d credits", q, credit[q]);
-        assert (!(out_valid && out_plane == 2'(q) && check_chip_valid[q]))
+        assert (!(check_valid && check_plane == 2'(q) && check_chip_valid[q]))
           else $error("host row and crossbar descriptor write the queue of plane %0d in one cycle", q);
         assert (!(check_chip_valid[q] && live[check_chip_job[q]]
                   && (check_chip_psn[q] - job_end[check_chip_job[q]]) < 24'h800000))
