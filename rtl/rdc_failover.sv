@@ -980,13 +980,17 @@ module rdc_failover
   logic       check_live;
   logic [1:0] host_discarded;
 
+  // One distance to the base serves both halves, the high half lying one PSN further.
   always_comb begin
-    logic [3:0] j;
+    logic [3:0]  j;
+    logic [23:0] distance;
     j = check_job;
     check_live = live[j] & plane_seen[check_plane];
+    distance = check_psn - job_base[j];
+    acknowledged[0] = distance[23];
+    acknowledged[1] = (distance[23] | (distance == 24'h7fffff)) & (distance != 24'hffffff);
     for (int h = 0; h < 2; h++) begin
       in_part[h] = (h == 1) | ~check_flags[0];
-      acknowledged[h] = ((check_psn + 24'(h)) - job_base[j]) >= 24'h800000;
       send[h] = check_valid & check_live & in_part[h] & ~acknowledged[h];
     end
     host_discarded = {1'b0, check_valid & check_live & in_part[0] & acknowledged[0]}
