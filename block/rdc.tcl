@@ -11,7 +11,7 @@ set utilization 0.54
 set aspect 1.4
 set keepout 35.0
 set core_margin 2.16
-set outline_die {294.192 211.680}   ;# die width and height in um, derived at 54% from the netlist of the RTL freeze
+set outline_die {303.696 218.160}   ;# die width and height in um, derived at 54% from the netlist of the crossbar RTL
 set block_floorplan [file join [file dirname [info script]] floorplan.tcl]
 
 # SCAN
