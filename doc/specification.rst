@@ -1225,6 +1225,25 @@ That is within the locked outline goal of 66,300 um2, which leaves about
 would pass it. The die is derived again from the first synthesis of the
 crossbar RTL.
 
+The estimate was low by about half. The first synthesis of the crossbar RTL
+with the plane mask gave 121,218 cells, 31,346 registers and 33,695.8 um2 of
+cells and macros, which at 54% needs a die of 305.424 x 220.320 um
+(67,291 um2), over the goal. The mask alone added about 6,400 cells, mostly in
+the selects that bring a victim's and a set's masks to the miss handler, and
+the crossbar about 8,500. We then removed area that served no function or
+that a smaller structure gave at the same timing, measuring each step by
+synthesis (runs/crossbar_outline.rst): the victim's mask comes from the
+summary's set read instead of a 256:1 select, the job number, old plane and
+QPN of a reissue are read from the entry at the queue write instead of
+travelling with it, one spill compare serves the split move and the cut, one
+write data register serves both staging buffers, the rest end is a 4-bit
+distance, and a host row is written into its queue from the row register, so
+the host path lost its output register. The RTL of the freeze synthesizes to
+118,182 cells, 30,374 registers and 33,271.5 um2 (18,220.2 um2 of standard
+cells on the floorplan), and the die derived at 54% is 303.696 x 218.160 um
+(66,254 um2), within the goal by 46 um2. At ``REISSUE_DEPTH`` 4 it would be
+302.400 x 218.160 um (65,972 um2).
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

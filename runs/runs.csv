@@ -42,3 +42,4 @@ record_margins,71a131e (clean checkout),whole sign-off and own checks (2 slew pi
 clock_gate_place,71a131e with clock gates moved at placement (trial folder from the scan database of record_margins; 4 threads),finish (sign-off parasitics slack electrical; slack check met),23.8,0.0,8.6,3,0,,
 eco_rounds,b3df944 on the routed database of record_margins (eco and finish again; 8 threads),finish (sign-off parasitics slack electrical pass),23.0,0.0,8.7,2,0,,
 record_closure,0895b03 (clean checkout),whole sign-off and own checks (stale slew pending row; failover goal open),23.8,0.0,8.6,3,0,20296,132313
+crossbar_trial,first integrated netlist of the crossbar RTL (trial folder; derived die 305.424 x 220.320 um; 8 threads),groute (no overflow; die over the outline goal),-20.9,-20.9,0.6,0,,,
