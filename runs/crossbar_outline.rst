@@ -68,7 +68,7 @@ die by the floorplan's derivation at 54%:
 Depth 4 would have met the goal with more room, but the specification derives
 depth 5 from the crossbar's 6-cycle credit loop, and at depth 4 the failover
 figure at a read latency of 70 cycles fell to 1,824 in the four-state
-simulator. We kept depth 5 and took the area from the host path instead. Its
+simulator (1,890 on the RTL of the last step, still below 1,900). We kept depth 5 and took the area from the host path instead. Its
 output register was the only register stage that no timing needed once the
 queue write came from the row register, and removing it also shortened a host
 row's credit loop by a cycle.
