@@ -1849,8 +1849,10 @@ during either wait, and other ports go on. A start post, or any other post,
 that misses into a set whose four ways are busy therefore holds the post port,
 and the posts behind it, until a job of that set ends. With no plane up, jobs
 do not end, so the hold lasts until a plane rises. This is a known limit and
-is not fixed. The longest hold measured in the post-overwrite section will be
-added here.
+is not fixed. In the post-overwrite section (test=ring_reset), where posts
+overwrite unsent on-chip descriptors of a running job, also with no plane up,
+the longest hold is 0 cycles, and in the failover run it is 7 cycles, all of
+them spill-queue holds (the RTL of the freeze in the four-state simulator).
 
 Evicted windows
 ~~~~~~~~~~~~~~~
@@ -1919,8 +1921,9 @@ cycles and holds the goal at 72. The specification therefore holds the goal of
 1,900 up to a read latency of 70 cycles. The staging rows come first only for
 long windows wholly on the host: at 0.95 host rows a cycle over three lanes
 they run out at about ``42 / 0.32 - 12 = 120`` cycles. The failover run is
-repeated at a read latency of 70 cycles (section ``failover_latency``), and its
-figure will be added here.
+repeated at a read latency of 70 cycles (section ``failover_latency``). The RTL
+of the freeze gives 1,940 there in the four-state simulator and 1,968 in the
+sign-off bench build, so the goal holds at the bound.
 
 Reissue queue depth
 -------------------
@@ -1976,7 +1979,32 @@ Depth 5 is planned. Depth 4 saves about 1,000 cells, and is taken only when the
 sweep shows it at the goal with 5% to spare both at the model's latency and at
 the latency bound of 70 cycles. The sweep builds the design at 4, 5 and 6 and
 runs ``test=failover`` alone. It is a script outside the testbench, since the
-testbench may not override parameters. Its measured figures will be added here.
+testbench may not override parameters (``scripts/depth_sweep``). On the RTL
+of the freeze, in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REISSUE_DEPTH``
+     - ``failover_desc_per_kcycle``
+     - at a read latency of 70 cycles
+     - ``failover_posts_per_kcycle``
+   * - 4
+     - 2,178
+     - 1,890
+     - 659
+   * - 5
+     - 2,395
+     - 1,940
+     - 629
+   * - 6
+     - 2,428
+     - 1,971
+     - 624
+
+Depth 4 misses the goal at the latency bound, so depth 5 stays. Depth 6 adds
+about 1.4% at 640 more flops. At depth 4 the die derived at 54% would be 1.3%
+smaller (runs/crossbar_outline.rst).
 
 Verification
 ------------
