@@ -166,10 +166,12 @@ Checks in every run
        whole job) and the last bit exactly on the PSN before the head at the
        drop
    * - Discard
-     - a descriptor covered by an acknowledgment is sent only among the first
-       16 descriptors that its port sends after the acknowledgment was taken,
-       or after the first cycle its acknowledgment port is ready again after
-       a hold, if later; nothing is sent whose acknowledgment was known
+     - a descriptor covered by an acknowledgment that met no contention is
+       sent only among the first 13 descriptors that its port sends after
+       the cycle of the acknowledgment's transfer, or after the last cycle
+       its acknowledgment port was low, if later; an acknowledgment that met
+       contention is held to the same bound only from the end of a hold of
+       more than 16 cycles; nothing is sent whose acknowledgment was known
        applied (as above) 32 cycles before, once the reissue port has been
        ready for 64 cycles
    * - Failover
@@ -742,12 +744,19 @@ Not covered
   Elsewhere the host bit is checked only where it must be set, and the last
   bit only to end its job.
 - STATUS bit 5 and the job number sequence are not checked.
-- The interface note counts the bound of 16 covered descriptors from the
-  first cycle at which the acknowledgment's port is ready again, when a miss
-  held that port. The bench cannot tell a hold by a miss from a full port
-  queue, so it restarts the count after every cycle in which the port was low
-  while the acknowledgment was in flight. An acknowledgment behind a full
-  queue therefore gets a little more room than the note gives it.
+- The interface note bounds the covered descriptors only for an
+  acknowledgment without contention, and for one behind a port held by a
+  miss. Under contention it gives no bound, so those acknowledgments are
+  held only to the rule on applied acknowledgments below. The bench sees
+  contention only at the ports: an acknowledgment met none when it was the
+  only transfer of its cycle, every port was ready, and every earlier
+  operation not yet known applied met none either. A turn that the
+  sequencer or the miss handler takes is not seen and is assumed to fall
+  inside the 7 cycles. The bench also cannot tell a hold by a miss from a
+  full port queue. It restarts the count of a bounded acknowledgment after
+  every low cycle of its port, and takes only a hold of more than 16 cycles
+  as a miss for an acknowledgment that met contention, since a full queue
+  gives its port a turn in every round of the arbiter.
 - The rule that nothing is sent whose acknowledgment was known applied rests
   on the model's settling time, which the interface note does not give. The
   model assumes that a port's queue drains within 48 cycles of the port being
@@ -2506,3 +2515,64 @@ removes false messages.
    * - ``ready_low_plane0_desc_per_kcycle``
      - 804
      - 816
+
+Discard bound under contention
+------------------------------
+
+With ``REISSUE_DEPTH`` 5 and the host path without its output register,
+``backpressure`` failed in the four-state simulator:
+
+::
+
+   ERROR cycle 16768: reissue port 2 QPN 300a94 PSN 856045 is descriptor 19 sent on the port after the acknowledgment of PSN 856047 taken at cycle 16726
+
+The acknowledgment met contention, and the RTL broke no rule. The run
+keeps every acknowledgment port full, so the arbiter served the sequencer
+and the four acknowledgment ports in turn, and port 0 had a turn every 5
+cycles. Seven earlier acknowledgments of port 0 were still ahead of this
+one, since the port queue holds eight operations. A scratch probe showed its
+grant about 36 cycles after the transfer and its state write 5 cycles
+later. No port was held by a miss, and port 0 was low only for its full
+queue, last at cycle 16744. The interface note bounds the covered descriptors only
+for an acknowledgment without contention and for one behind a held port
+(Failover), so the bench's count from the transfer, restarted after every
+low cycle, asked for more than the note gives.
+
+The bound's figure was also checked. The sequencer's credits keep at most
+``REISSUE_DEPTH`` + 1 descriptors per plane between the read decision and
+the port transfer, and a descriptor is judged at its queue write (c3 for a
+host row, c4 for a crossbar descriptor), so the row width changes nothing.
+A descriptor judged after the acknowledgment takes effect, 7 cycles after its
+port register, is discarded. The port sends one descriptor a cycle, so at
+most 7 + 5 + 1 = 13 covered descriptors leave after the cycle of the
+transfer. The note's 16 is looser than its own terms, and the bench now
+uses 13.
+
+The changes to the check:
+
+- The count starts after the cycle of the transfer, so a descriptor sent in
+  that cycle is not counted.
+- An acknowledgment is bounded from its transfer only when it met no
+  contention at the ports (see Not covered).
+- An acknowledgment that met contention is bounded only from the end of a
+  hold of more than 16 cycles, which is taken as a miss.
+- Every bounded acknowledgment that covers a PSN is checked, not only the
+  oldest one.
+
+The check still fails on a bad design. With
+``tests/cases/mutants/failover_base_snoop.patch`` applied to a scratch copy
+of ``rtl/`` (no job takes an acknowledgment's base, so nothing is discarded),
+``drop_under_load`` gives four messages of the bound and no other, the
+first being:
+
+::
+
+   ERROR cycle 78780: reissue port 2 QPN 301aff PSN 0003e8 is descriptor 33 sent on the port after the acknowledgment of PSN 0003eb taken at cycle 78557
+
+The same patch does not trip the bound in ``failover_acks``, because its
+acknowledgments arrive four a cycle. The old check failed there at cycle
+2597 on an acknowledgment that met contention, which the note does not
+bound. ``ack_at_setup`` still fails on its own check.
+
+``make sim`` passes all twelve runs, and ``signoff run signoff/rdc.toml -j 2
+--only lock,design,bench`` passes 16 of 16 bench items in Verilator.

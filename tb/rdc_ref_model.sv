@@ -15,7 +15,9 @@ package rdc_ref_pkg;
   localparam int LEAVE_CYCLES = 16;          // before a ready port counts as moved on
   localparam int SETTLE_LIMIT = 1000;        // taken as applied in any case, counted from the last long hold
   localparam int HOLD_CYCLES = 16;           // a port low for longer may be held by a miss
-  localparam int DISCARD_SLACK = 16;         // reissues on a port that an acknowledgment may still cover
+  localparam int ACK_EFFECT_CYCLES = 7;      // an acknowledgment without contention, from its port register
+  localparam int REISSUE_DEPTH = 5;          // the default of the design
+  localparam int DISCARD_SLACK = ACK_EFFECT_CYCLES + REISSUE_DEPTH + 1;  // covered reissues on a port after an acknowledgment
   localparam int ACK_MARKS = 256;            // acknowledgments kept per connection for that check
 
   typedef enum int {
@@ -136,11 +138,13 @@ package rdc_ref_pkg;
   endclass
 
   // An acknowledgment taken at its port, with the number of descriptors each
-  // reissue port had sent by then.
+  // reissue port had sent by the end of that cycle or of the last cycle its
+  // port was low. The discard bound holds only where bounded is set.
   typedef struct {
     psn_t   psn;
     longint taken;
     longint sent_before [4];
+    bit     bounded;
   } ack_mark_t;
 
   // A reissue as its port showed it, kept for the directed sections.
@@ -267,6 +271,7 @@ package rdc_ref_pkg;
     bit       calm;                          // a post taken with no failover due for its connection
     psn_t     value;
     bit [1:0] plane;
+    bit       clear;                         // met no contention at the ports
   } operation_t;
 
   // Each port keeps its operations in an object of its own, reached through
@@ -295,6 +300,7 @@ package rdc_ref_pkg;
     int             low_run [PORTS];         // cycles each port has had ready low without a break
     longint         reissued;
     longint         reissue_port_count [4];
+    qpn_t           fresh_acks [$];          // connections acknowledged in this cycle
     longint         port_drop_cycle [4];
     longint         port_flush_epoch [4];       // plane drops of each port
     longint         port_clear_epoch [4];       // the last drop after which the port sent another job
@@ -331,6 +337,7 @@ package rdc_ref_pkg;
         queue_clear(i);
         low_run[i] = 0;
       end
+      fresh_acks.delete();
       ring_base = 0;
       ctx_base = 0;
       ring_log2 = 8;
@@ -517,7 +524,7 @@ package rdc_ref_pkg;
       start = data[154];
       c = get(q);
       note_set_user(q);
-      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 1, start: start, applied: 0, tracked: 1,
+      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 1, start: start, applied: 0, tracked: 1, clear: 0,
             calm: !c.obligation && !c.allow_repeat, value: p, plane: plane};
       if (!post_certain(q))
         fail($sformatf("bench: post to QPN %06h PSN %06h taken while its overflow outcome was open", q, p));
@@ -595,7 +602,7 @@ package rdc_ref_pkg;
       rdc_connection c;
       q = data[23:0];
       a = data[47:24];
-      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 0, start: 0, applied: 0, tracked: 0, calm: 0,
+      op = '{qpn: q, taken: cycle, seen_ready: 0, restart: cycle, is_post: 0, start: 0, applied: 0, tracked: 0, calm: 0, clear: 0,
             value: 0, plane: 0};
       if (data[55:53] != 0) begin
         count(ACK_NAK);
@@ -653,6 +660,7 @@ package rdc_ref_pkg;
     // settled while its port is low, and the long limit counts from the end
     // of the last long hold.
     function void sample_ports(bit [PORTS-1:0] ready);
+      start_marks(ready);
       for (int port = 0; port < PORTS; port++) begin
         rdc_operation_queue line;
         operation_t done;
@@ -660,7 +668,7 @@ package rdc_ref_pkg;
         low_run[port] = ready[port] ? 0 : low_run[port] + 1;
         if (!ready[port] && port != 0)
           for (int i = 0; i < line.item.size(); i++)
-            hold_mark(line.item[i]);
+            hold_mark(line.item[i], low_run[port] > HOLD_CYCLES);
         if (low_run[port] > HOLD_CYCLES)
           for (int i = 0; i < line.item.size(); i++)
             line.item[i].restart = cycle;
@@ -680,19 +688,71 @@ package rdc_ref_pkg;
       end
     endfunction
 
-    // An acknowledgment behind a held port takes effect only when its turn
-    // comes, so its discard bound counts from the last cycle the port was held.
-    function void hold_mark(operation_t op);
+    // The interface note bounds the covered reissues only for an
+    // acknowledgment without contention. An operation met none at the ports
+    // when it was the only one taken in its cycle, every port was ready and
+    // every earlier operation still in flight met none either, since each of
+    // those then had its turn in the cycle after its own transfer. The
+    // sequencer and the miss handler are not seen.
+    function void start_marks(bit [PORTS-1:0] ready);
+      int  taken_now;
+      bit  earlier_clear;
+      taken_now = 0;
+      earlier_clear = &ready;
+      for (int port = 0; port < PORTS; port++)
+        for (int i = 0; i < pending[port].item.size(); i++)
+          if (pending[port].item[i].taken == cycle)
+            taken_now++;
+          else if (!pending[port].item[i].clear)
+            earlier_clear = 0;
+      if (taken_now == 1 && earlier_clear)
+        for (int port = 0; port < PORTS; port++) begin
+          rdc_operation_queue line;
+          operation_t         op;
+          line = pending[port];
+          if (line.item.size() != 0 && line.item[line.item.size() - 1].taken == cycle) begin
+            op = line.item[line.item.size() - 1];
+            op.clear = 1;
+            line.item[line.item.size() - 1] = op;
+          end
+        end
+      foreach (fresh_acks[n])
+        if (known(fresh_acks[n])) begin
+          rdc_connection c;
+          ack_mark_t     mark;
+          int            last;
+          c = connection[fresh_acks[n]];
+          last = c.ack_marks.size() - 1;
+          if (last < 0 || c.ack_marks[last].taken != cycle)
+            continue;
+          mark = c.ack_marks[last];
+          for (int k = 0; k < 4; k++)
+            mark.sent_before[k] = reissue_port_count[k];
+          mark.bounded = taken_now == 1 && earlier_clear;
+          c.ack_marks[last] = mark;
+        end
+      fresh_acks.delete();
+    endfunction
+
+    // An acknowledgment behind a port held by a miss takes effect before the
+    // port is ready again, so its bound counts from the last cycle the port
+    // was low. A full queue also takes ready low, but for fewer than
+    // HOLD_CYCLES, since every port gets a turn in each round of the arbiter.
+    // Only a longer hold therefore bounds an acknowledgment that met
+    // contention.
+    function void hold_mark(operation_t op, bit long_hold);
       rdc_connection c;
       ack_mark_t     mark;
       if (op.is_post || !op.applied || !known(op.qpn))
         return;
       c = connection[op.qpn];
       for (int i = 0; i < c.ack_marks.size(); i++)
-        if (c.ack_marks[i].taken == op.taken && c.ack_marks[i].psn == op.value - 1) begin
+        if (c.ack_marks[i].taken == op.taken && c.ack_marks[i].psn == op.value - 1
+            && (c.ack_marks[i].bounded || long_hold)) begin
           mark = c.ack_marks[i];
           for (int k = 0; k < 4; k++)
             mark.sent_before[k] = reissue_port_count[k];
+          mark.bounded = 1;
           c.ack_marks[i] = mark;
         end
     endfunction
@@ -769,8 +829,10 @@ package rdc_ref_pkg;
       bit        same;
       mark.psn = a;
       mark.taken = cycle;
+      mark.bounded = 0;
       for (int i = 0; i < 4; i++)
         mark.sent_before[i] = reissue_port_count[i];
+      fresh_acks.push_back(c.qpn);
       if (c.ack_marks.size() != 0) begin
         ack_mark_t last;
         last = c.ack_marks[c.ack_marks.size() - 1];
@@ -959,17 +1021,18 @@ package rdc_ref_pkg;
       if (ready_run >= 64 && c.opened && c.starts_in_flight == 0 && psn_below(p, c.base_at(cycle - 32)))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h sent after its acknowledgment was applied", port, q, p));
 
-      // Only the first DISCARD_SLACK descriptors that a port sends after an
-      // acknowledgment was taken may be covered by it. Marks only grow, so
-      // the oldest one that covers the PSN decides.
+      // Only the first DISCARD_SLACK descriptors that a port sends after a
+      // bounded acknowledgment was taken, or after its port was last low,
+      // may be covered by it. Every bounded mark that covers the PSN holds.
       foreach (c.ack_marks[i])
-        if (!psn_below(c.ack_marks[i].psn, p)) begin
+        if (c.ack_marks[i].bounded && !psn_below(c.ack_marks[i].psn, p)) begin
           longint after;
           after = reissue_port_count[port] - c.ack_marks[i].sent_before[port];
-          if (after > DISCARD_SLACK)
+          if (after > DISCARD_SLACK) begin
             fail($sformatf("reissue port %0d QPN %06h PSN %06h is descriptor %0d sent on the port after the acknowledgment of PSN %06h taken at cycle %0d",
                            port, q, p, after, c.ack_marks[i].psn, c.ack_marks[i].taken));
-          break;
+            break;
+          end
         end
       if (!data[155] && c.obligation && c.opened && !ended && psn_diff(c.host_bound, p) > 8 && psn_below(p, c.host_bound))
         fail($sformatf("reissue port %0d QPN %06h PSN %06h marked on-chip, more than 8 behind head %06h",
