@@ -450,9 +450,13 @@ discarded (counted in DISCARDED).
 A descriptor that has passed that point is sent even if its acknowledgment
 arrives meanwhile. An acknowledgment without contention takes effect at most 7
 cycles after its port register, and the queue holds at most REISSUE_DEPTH
-entries and the port register, so at most 16 descriptors covered by it are sent
-on a reissue port after it was taken. An acknowledgment that waits behind a
-held port (a miss) takes effect only once its turn comes. A port held by a miss
+entries and the port register, so at most ``7 + REISSUE_DEPTH + 1`` (13)
+descriptors covered by it are sent on a reissue port after it was taken. Under
+contention an acknowledgment waits for its own turn of the round-robin arbiter
+and for the turn of every operation ahead of it in its port's queue of eight,
+and the bound then counts from the cycle in which it updates the window
+state, which the ports do not show. An acknowledgment that waits behind a held
+port (a miss) takes effect only once its turn comes. A port held by a miss
 keeps ready low until every operation it took has been applied, so for such an
 acknowledgment the bound counts from the first cycle at which its port is ready
 again.
