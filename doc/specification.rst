@@ -2103,40 +2103,29 @@ output is unknown after reset are scripts of their own.
 Status
 ------
 
-The RTL was first frozen at commit 9091f04. The failover goal reopened it: the
-one-job sequencer of that freeze reached 150 descriptors per 1,000 cycles
-against 1,900. The RTL is frozen again at commit 45a5005 (the sequencer with 16
-jobs in flight, with the bounded post hold of 6193f5e) and the testbench of
-the same commit. Later
-RTL changes need a reason from a sign-off report, a review or a failing test,
-and their commit names it. The sequencer reaches 1,520 in the sign-off bench
-build and 1,531 in the four-state simulator, and the goal stays a miss in
-release 1.0.
+The RTL was first frozen at commit 9091f04 and again at 45a5005 for release
+1.0, whose sequencer reached 1,520 descriptors per 1,000 cycles against the
+failover goal of 1,900. The failover goal reopened it for the crossbar
+structure of this specification, which was reviewed before its RTL (design
+review, FX1 to FX4 and SX1 to SX14) and checked in the crossbar protocol model.
 
-The failover path of this specification is the crossbar structure that
-replaces the window copies of release 1.0. On-chip descriptors leave from the
-banks over the read crossbar, and the staging buffers hold host rows alone.
-The figures below are those of release 1.0. The throughput, size and depth
-figures of the crossbar structure are the estimates derived above until its
-RTL runs.
+The RTL is frozen again at commit ca6f298, with the plane mask, the crossbar
+failover path and ``REISSUE_DEPTH`` 5. Later RTL changes need a reason from a
+sign-off report, a review or a failing test, and their commit names it. At
+this freeze all twelve testbench runs pass in the four-state simulator and in
+the sign-off bench build, and so do the sign-off command's coverage and mutant
+checks (29 of 30 mutants caught, 20 of 20 in control). The failover figure is
+2,386 descriptors per 1,000 cycles in the sign-off bench build and 2,395 in the
+four-state simulator, and 1,968 and 1,940 at the latency bound of 70 cycles.
+The posts stay at 650 per 1,000 cycles during the failover, against 694
+before the drop.
 
-At this freeze the outline of record is 294.192 x 211.680 um (62,275 um2),
-derived at 54% from the netlist of record (104,980 cells, 16,165 um2 of
-standard cells) and fixed in ``block/rdc.tcl``. It starts at 53.99%. An
-earlier outline of 291.600 x 209.520 um had been derived from a netlist with
-934 clock gates that synthesis inferred, and synthesis has inferred none
-since (see *Implementation flow*, known limits), so that outline started at
-55.07%, outside the floorplan check's 54 +- 1%. The keep-out of
+The outline of record is 303.696 x 218.160 um (66,254 um2), derived at 54%
+from the netlist of the freeze (118,182 cells, 33,271.5 um2 of cells and
+macros) and fixed in ``block/rdc.tcl``. It starts at 53.92%. The keep-out of
 35 x 35 um sits at its south-east corner, and the macros, pins and power grid
-are those of ``block/floorplan.tcl``.
+are those of ``block/floorplan.tcl``, placed by query on the new outline.
 
-Release 1.0 is run release_1_0: the whole sign-off of a clean build of commit
-8f6ece2, and the release run on the same build (runs/release_1_0.rst). In the
-record run every check of the sign-off command passes but the failover goal;
-the release run also lost the constraint audits to the command's time-out.
-Setup is +33.3 ps
-at SS, hold +8.4 ps in functional mode and +2.2 ps in shift mode at FF, the
-worst slew 0.283 ns, the static drop 1.81% on VDD and 1.75% on VSS, and the
-power 79.6 mW on the workload (an estimate, since the macros are counted at
-their stated power). The block has 130,058 placed standard cells on
-62,275 um2.
+Release 1.0 is run release_1_0 (runs/release_1_0.rst), and the whole run of
+record of its RTL is run record_closure (runs/record_closure.rst). The layout
+of the freeze and its sign-off are in runs/crossbar_layout.rst.
