@@ -11,9 +11,37 @@ Release 1.1 (in preparation)
 Release 1.1 brings the fourth failover design, which sends the on-chip part of
 every replayed window straight from the descriptor banks over the read
 crossbar, and keeps only host rows in the two staging buffers, used
-alternately. The RTL freeze of release 1.0 is lifted for it, because the
+alternately. The RTL freeze of release 1.0 was lifted for it, because the
 failover goal (``bench_failover_desc_per_kcycle``) failed in every run of that
 release. Its record run and release run have not been made yet.
+
+The crossbar design, frozen at commit ca6f298:
+
+- On-chip descriptors leave from the banks over a crossbar channel per plane,
+  one a plane a cycle, after the job's host rows. Each bank has its own read
+  address, and window reads, overflow spill reads and full write buffers go
+  ahead of crossbar reads. The window register's slices are the channel
+  registers.
+- Host rows alone use the staging buffers, each lane's 42 rows alternating
+  between the two, so read data writes one buffer while the host path reads
+  the other.
+- No post waits for a job. A post that spills an unsent on-chip descriptor
+  moves the job's split before its rows are counted and cuts the job after
+  that, and a rest job reads the spilled part back from the ring.
+- A 4-bit plane mask in the slot summary, the evicted-window table and the
+  context record names the planes with unacknowledged descriptors, so a drop
+  replays a connection that moved to another plane (FR2, second case).
+- ``REISSUE_DEPTH`` is 5, from the crossbar's 6-cycle credit loop.
+- The failover figure is 2,386 descriptors per 1,000 cycles in the sign-off
+  bench build (goal 1,900), and 1,968 at the latency bound of 70 cycles. The
+  longest post hold in the failover run is 8 cycles (7 in the four-state
+  simulator).
+- The specification was reviewed twice before the RTL (FX1 to FX4 and SX1 to
+  SX14 in the design review), a cycle model estimated the rate first
+  (``make failover-estimate``), and a third protocol model checks the crossbar
+  read, the cut and rest jobs and the plane mask.
+- The outline of record is 303.696 x 218.160 um (66,254 um2), derived at 54%
+  from the netlist of the freeze.
 
 Changes after release 1.0 that are already in whole runs (record_margins at
 commit 71a131e and record_closure at commit 0895b03) and stay closed:

@@ -23,7 +23,12 @@ set_cut_resistance
 hook_extract_for_timing $::env(EXTRACTION_RULES)
 report_stage_timing $reports/6_eco_shift_before eco_shift_before 0
 
-set hold_miss [expr {[sta::worst_slack -min] < 0}]
+# Sign-off extracts the routed wires again with its own rules. On the layout
+# of the crossbar RTL it read the ring-to-core paths 4 ps shorter on hold than
+# this stage did (1.4 ps here, -2.6 ps there), so the round repairs to a
+# margin of 10 ps.
+set shift_hold_margin 10.0
+set hold_miss [expr {[sta::worst_slack -min] < $shift_hold_margin}]
 puts "ECO shift hold miss $hold_miss"
 if {$hold_miss} {
   set before {}
@@ -40,7 +45,7 @@ if {$hold_miss} {
 
   global_route -start_incremental
   unset_dont_use $tech_hold_only
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $shift_hold_margin
   set_dont_use $tech_hold_only
   detailed_placement
 
