@@ -618,6 +618,19 @@ alone as ``+test=NAME``.
        descriptor of A was shown on a port before that drop.
      - a busy slot whose job has no plane, posted on two planes
        (``FIX_MASK_BUSY``)
+   * - ``busy_post_drop``, in ``drop_under_load`` after ``busy_two_planes``
+     - two rounds, each after a core reset: sixteen windows of seven on plane
+       3, one connection a set; plane 3 drops with every reissue port
+       stalled, so that all sixteen jobs hold their entries, three at the
+       lane heads and the rest waiting without a plane. In round r the eight
+       connections whose index has bit 1 equal to r post once on a plane P
+       that no posted lane head took, the other eight not, and P drops before
+       the ports are released. Every post must be sent again and nothing else
+       owed may be missed. Fails as not reached where fewer than seven
+       connections were posted, or where a descriptor left a port before the
+       drop.
+     - each entry's mask copy takes the posts of its own slot only (SX5,
+       rule 27 of the protocol models)
    * - ``rest_chain``, in ``spill_order`` after ``write_order``
      - a window of 1000 to 1015 on plane 1 (1008 to 1015 on chip), a read
        latency of 200 cycles and write responses 300 cycles late; plane 1
@@ -2576,3 +2589,60 @@ bound. ``ack_at_setup`` still fails on its own check.
 
 ``make sim`` passes all twelve runs, and ``signoff run signoff/rdc.toml -j 2
 --only lock,design,bench`` passes 16 of 16 bench items in Verilator.
+
+Mask copy of a busy entry
+-------------------------
+
+The mutant check (``signoff run signoff/rdc.toml -j 4 --only
+lock,design,bench,coverage,mutants``) passed with one survivor in its draw:
+
+::
+
+   26,all,survived: rtl/rdc_failover.sv:1459: bit 1 of a constant inverted in 'job_slot[e]', in the logic of u_failover.job_mask (Yosys's $memrd_v2, pin ADDR, bit 1 of 4)
+
+Line 1459 adds the plane of an accepted post to the mask copy of the entry
+that holds the post's slot. The mutant reads the slot of entry ``e ^ 2``
+instead. After unrolling, the read of each entry is its own cell, so the
+drawn mutant may change one entry only. ``busy_two_planes`` posts to a
+single busy connection, whose job has entry 6, so it catches the change at
+entry 6 and at no other.
+
+``busy_post_drop`` keeps all sixteen entries busy. The walk takes slots in
+ascending order and gives each the lowest free entry, so connection k of the
+section holds entry k. Its two rounds post entries 0, 1, 4, 5 and so on, then
+2, 3, 6, 7 and so on, so every entry is posted once while the entry two
+apart is not. The checks do not depend on that order, but the coverage of
+each entry does, and the ports do not show it. On the RTL, round 0 posted on
+plane 2 and round 1 on plane 0, and all 240 PSNs were sent after the drops,
+the 16 posts among them.
+
+We made the mutant by hand in a scratch copy of ``rtl/`` outside the
+repository (``tests/cases/mutants/failover_mask_slot.patch``, every entry)
+and ran the section alone in the four-state simulator. Sixteen further
+copies changed one entry each (``job_slot[(e == E) ? (e ^ 2) : e]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=busy_post_drop``, four-state
+   * - as written
+     - pass, 8,173 cycles, 240 reissued
+   * - ``failover_mask_slot.patch``
+     - fail, 34 errors, 224 reissued, every post missed
+   * - one entry E, for each E from 0 to 15
+     - fail, 3 errors each, the post of connection E missed (round 0 for E
+       with bit 1 clear, round 1 otherwise)
+
+The first messages on the patch and on entry 13 were::
+
+   ERROR cycle 3419: busy posts, round 0: QPN 300a9e PSN f7bbc2 was owed a reissue and never sent
+   ERROR cycle 3426: busy posts, round 0: QPN 300aab PSN 3e2dd5 was owed a reissue and never sent
+
+The mutants were not run in Verilator.
+
+``make sim`` passes all twelve runs, and ``signoff run signoff/rdc.toml -j 2
+--only lock,design,bench`` passes 16 of 16 bench items in Verilator
+(``rtl_simulation_s`` 27.2, budget 40). The section adds about 8,100 cycles
+to ``drop_under_load``, which now ends at cycle 89,102, and Verilator took
+the same post planes in both rounds.

@@ -1046,6 +1046,8 @@ module rdc_tb;
         test_refetch_burst();
         next_section();
         test_busy_two_planes();
+        next_section();
+        test_busy_post_drop();
       end
       "core_reset": begin
         test_core_reset();
@@ -1115,6 +1117,7 @@ module rdc_tb;
       "rest_start":       test_rest_start();
       "chain_behind_base": test_chain_behind_base();
       "busy_two_planes":  test_busy_two_planes();
+      "busy_post_drop":   test_busy_post_drop();
       "rest_post_drop":   test_rest_post_drop();
       "rest_chain":       test_rest_chain();
       "second_drop":      test_second_drop();

@@ -3497,6 +3497,105 @@ task automatic test_busy_two_planes();
   model.failover_clear();
 endtask
 
+// POSTS TO BUSY CONNECTIONS, THEN THEIR PLANE DROPS
+// Sixteen windows of seven on plane 3, one connection a set, so that the walk
+// gives connection k entry k. Plane 3 drops with every reissue port stalled,
+// and all sixteen jobs hold their entries, three at the lane heads and the
+// rest waiting without a plane. In round r the connections whose index has
+// bit 1 equal to r take one post on plane P, the others none, and P drops.
+// P is a plane whose lane head is not posted, since the drop restarts that
+// job from the base. Each entry's mask must take the plane of its own slot's
+// post, so every post is sent again. Over the two rounds every entry is
+// posted once while the entry two apart is not.
+task automatic busy_post_round(int round);
+  qpn_t          busy [$];
+  bit [1:0]      busy_plane [$];
+  int            shown [qpn_t];
+  qpn_t          posted [$];
+  psn_t          posted_psn [$];
+  rdc_connection c;
+  longint        taken_before;
+  int            conflicts [3];
+  int            plane;
+  string         name;
+  name = $sformatf("busy posts, round %0d", round);
+  setup(8);
+  connection_list(30, 16, 1, 3, busy, busy_plane);
+  open_connections(busy, busy_plane);
+  fill_windows(busy, busy_plane, 6);
+  quiet({name, " set-up"});
+  model.failover_clear();
+
+  // every job holds its entry
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[3] = 0;
+  taken_before = reissue_taken;
+  foreach (busy[i])
+    shown[busy[i]] = -1;
+  repeat (200) begin
+    @(posedge clk);
+    for (int port = 0; port < 4; port++)
+      if (reissue_valid[port] && shown.exists(reissue_data[port][151:128]))
+        shown[reissue_data[port][151:128]] = port;
+  end
+
+  // the post plane, away from the posted lane heads
+  conflicts = '{0, 0, 0};
+  foreach (busy[i])
+    if (i[1] == round[0] && shown[busy[i]] >= 0 && shown[busy[i]] < 3)
+      conflicts[shown[busy[i]]]++;
+  plane = 0;
+  for (int p = 1; p < 3; p++)
+    if (conflicts[p] < conflicts[plane])
+      plane = p;
+
+  // posts to half of the busy connections
+  foreach (busy[i])
+    if (i[1] == round[0] && shown[busy[i]] != plane) begin
+      posted.push_back(busy[i]);
+      post(busy[i], plane[1:0]);
+    end
+  wait_scripts();
+  foreach (posted[i]) begin
+    c = model.get(posted[i]);
+    settle_connection(c);
+    posted_psn.push_back(c.head_def - 1);
+  end
+  if (posted.size() < 7)
+    fail($sformatf("%s: %0d of 8 connections posted on plane %0d, so the case was not reached", name,
+                   posted.size(), plane));
+  wait_cycles(16);
+  @(negedge clk);
+  plane_up[plane] = 0;
+  if (reissue_taken != taken_before)
+    fail($sformatf("%s: %0d descriptors left a stalled port before the drop of plane %0d", name,
+                   reissue_taken - taken_before, plane));
+  $display("INFO busy_post_drop: round %0d posted %0d busy connections on plane %0d, from QPN %06h PSN %06h, plane %0d drops at cycle %0d",
+           round, posted.size(), plane, posted[0], posted_psn[0], plane, cycle);
+
+  wait_cycles(40);
+  reissue_ready_all(100);
+  failover_done(name);
+  foreach (posted[i]) begin
+    c = model.get(posted[i]);
+    if (!c.sent.exists(posted_psn[i]))
+      fail($sformatf("%s: QPN %06h PSN %06h went out on plane %0d while its job ran and was not sent again when plane %0d dropped",
+                     name, posted[i], posted_psn[i], plane, plane));
+  end
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet(name);
+  model.failover_clear();
+endtask
+
+task automatic test_busy_post_drop();
+  cycle_limit = cycle + 16000;
+  busy_post_round(0);
+  next_section();
+  busy_post_round(1);
+endtask
+
 // A REST JOB WHOSE POSTS' PLANE DROPS
 // A window of 1000 to 1015 on plane 1, 1008 to 1015 on chip, at a read
 // latency of 200 cycles. Plane 1 drops with every reissue port stalled, and
