@@ -2646,3 +2646,7 @@ The mutants were not run in Verilator.
 (``rtl_simulation_s`` 27.2, budget 40). The section adds about 8,100 cycles
 to ``drop_under_load``, which now ends at cycle 89,102, and Verilator took
 the same post planes in both rounds.
+
+On the new bench, ``signoff run signoff/rdc.toml -j 4 --only mutants``
+caught all 50 mutants of its draw and set one aside by its own rule. Mutant
+26 is now caught by ``test=drop_under_load``. Coverage was not run again.
