@@ -89,7 +89,11 @@ signoff-read:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci-flow: ci-place equiv-place check-slvt
+# The SLVT count reads the placed layout, so it follows the placement even
+# when make runs the CI targets side by side.
+ci-flow:
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory equiv-place check-slvt
 
 # The bench checks, the flow through placement and the reset X and self-test
 # checks share only the technology set-up, so they run side by side after it.

@@ -5,14 +5,15 @@ multi-plane RDMA NIC. It keeps the newest eight unacknowledged 128-bit
 descriptors of up to 256 resident connections in eight SRAM banks, spills
 older ones to per-connection rings in host memory over a 256-bit AXI4 master,
 advances windows from four acknowledgment ports, and replays a dropped plane's
-windows in PSN order on the surviving planes, with up to 16 replay jobs in
-flight. It is hardened as one flat block (`rdc_top`) on ASAP7 for 800 MHz,
-with 14 SRAM macros, and it is the first block of a flow that later NIC
-blocks reuse.
+windows in PSN order on the surviving planes: host parts through two staging
+buffers, on-chip parts straight from the banks over a read crossbar, with up
+to 16 replay jobs in flight. It is hardened as one flat block (`rdc_top`) on
+ASAP7 for 800 MHz, with 14 SRAM macros, and it is the first block of a flow
+that later NIC blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run record_closure without its wires:
+The picture shows the routed block of run crossbar_layout without its wires:
 standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
 macros as hatched dark blocks (eight banks along the south edge, the two
 staging buffers at the north-west, tag and state arrays in the centre), and
@@ -22,51 +23,52 @@ wiring.
 
 ## Status
 
-**Not signed off.** The run of record is run record_closure
-([runs/record_closure.rst](runs/record_closure.rst)): `make signoff
-SIGNOFF_FLAGS=--record THREADS=6` in a clean checkout of commit 0895b03,
-which rebuilt everything to GDS and views and ran the whole sign-off command
-in both modes at SS, TT and FF. Its verdict was SIGNOFF FAIL with 26 checks
-passed. The failover goal failed at 1,520 descriptors per 1,000 cycles
-against 1,900, and the electrical check failed only on a stale pending row
-that was then removed. The RTL freeze of release 1.0 is lifted for the
-fourth failover design (on-chip descriptors over the bank read crossbar),
-which is not yet in a whole run. What closed and what stays open, release by
-release, is in [doc/release_notes.rst](doc/release_notes.rst), and every open
-item has a row in [signoff/pending](signoff/pending).
+**Not signed off.** The RTL is frozen at commit ca6f298, the crossbar
+failover design, whose failover figure of 2,386 descriptors per 1,000 cycles
+meets the goal of 1,900 in the sign-off bench build. Its first layout, run
+crossbar_layout ([runs/crossbar_layout.rst](runs/crossbar_layout.rst)), was
+checked by the sign-off command's parasitics, slack and electrical checks
+only; the whole sign-off of a clean build of the freeze (`make signoff
+SIGNOFF_FLAGS=--record`) and the release run of release 1.1 have not been
+made. The last whole run, run record_closure of commit 0895b03 (release 1.0
+RTL), gave SIGNOFF FAIL with 26 checks passed and the failover goal failed.
+Release by release, what closed and what stays open is in
+[doc/release_notes.rst](doc/release_notes.rst), and every open item has a row
+in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures from run record_closure (build of commit 0895b03) unless the row
-says otherwise; runs/signoff.csv holds the recorded figures and
-[runs/record_closure.rst](runs/record_closure.rst) the report lines.
+Each row names its run: crossbar_layout (the layout of the freeze, commit
+545a32e with the ECO margin of 942f795, checked by sign-off's parasitics,
+slack and electrical checks), the testbench runs of the freeze at commit
+ca6f298 or later testbench commits, or record_closure (the whole run of
+commit 0895b03, release 1.0 RTL) where the freeze has not been run yet.
+runs/signoff.csv holds the figures recorded by the last whole run.
 
-| Target | Requirement | Result | Met |
-|---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +23.8 ps (func, SS); +206.3 ps at TT | yes |
-| Hold | 8 ps uncertainty, SS and FF, both modes | +8.6 ps (func and shift, FF) | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | 0.2787 ns worst at SS, both modes; capacitance met (2 pins at 0.3233 ns in run record_margins) | yes |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,781 or 1,782 flops; each shifted through in simulation of the routed netlist; shift setup +1,183.9 ps | yes |
-| Port budgets | post 450, acknowledgment 625, AXI 680, reissue 560 ps, ring 4 ns | in the slack check, all met | yes |
-| Port register insertion | 300 ps at SS (DR10) | 320.4 ps (clock tree stage) | no |
-| Macro clock lead | at least 45 ps at FF (DR11) | 51.6 ps least (clock tree stage) | yes |
-| Outline | die area at most 66,300 um2 | 294.192 x 211.680 um, 62,274.6 um2 | yes |
-| Starting utilization | 54% over the core less the keep-out | 53.99% on the outline of record | yes |
-| SLVT share | at most 35% of instances | 6.81% | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.57% | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | yes |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 40.3% placement, 53.9% clock tree, 67.0% global route | no |
-| Layer median error | at most 5% on every layer and stage | M2 +5.45% at placement (292 nets); every other layer and stage within 5% (M6 -4.75% at placement, -4.98% after the clock tree); every one within 5% in run record_margins | no |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -75.6 ps placement, -8.6 ps clock tree (63.0 ps at placement in run record_margins) | yes |
-| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | yes |
-| Failover rate | at least 1,900 descriptors per 1,000 cycles | 1,520 (test=failover); 1,505 at a read latency of 64 cycles | no |
-| Testbench | every run passes on RTL and netlists | 12 runs on the RTL, and on both netlists from four start states (gatesim 24 of 24) | yes |
-| Coverage | lines and branches at least 90% | 99.54% lines, 98.70% branches | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 18 of 20 in control (90%) | yes |
-| Equivalence | routed netlist equal to the RTL | equal (6 of 6 items) | yes |
-| DRC, LVS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3, LVS 7 of 7 | yes |
-| Power | for information | 79.8 mW on the workload at 800 MHz (macros by their stated power, an estimate); about 640 mW for eight instances | - |
-| Size | about 50,000 placed cells | 132,313 standard cells placed (104,966 synthesized, 28,506 registers) | no |
+| Target | Requirement | Result | Run | Met |
+|---|---|---|---|---|
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +43.1 ps (func, SS) | crossbar_layout | yes |
+| Hold | 8 ps uncertainty, FF, both modes | SHIFT_HOLD_RESULT | crossbar_layout | SHIFT_HOLD_MET |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | crossbar_layout | yes |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains shifted through in simulation of the routed netlist | crossbar_layout | yes |
+| Port register insertion | 300 ps at SS (DR10) | 298.0 ps (clock tree stage) | crossbar_layout | yes |
+| Macro clock lead | at least 45 ps at FF (DR11) | 52.9 ps least (clock tree stage) | crossbar_layout | yes |
+| Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the netlist of the freeze | yes |
+| Starting utilization | 54% over the core less the keep-out | 53.92% | crossbar_layout | yes |
+| SLVT share | at most 35% of instances | 12.89% | crossbar_layout | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.57% | record_closure (not run on the freeze) | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_closure (not run on the freeze) | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 42.2% placement, 56.7% clock tree, 69.1% global route | crossbar_layout | no |
+| Layer median error | at most 5% on every layer and stage | M4 +5.05% at placement; every other layer and stage within 5% | crossbar_layout | no |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -99.5 ps placement, -70.8 ps clock tree | crossbar_layout | yes |
+| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | testbench of the freeze | yes |
+| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | testbench of the freeze | yes |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL in both simulators; netlists not yet run | testbench of the freeze | RTL only |
+| Coverage | lines and branches at least 90% | passes (3 of 3 items) | testbench of the freeze | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 after busy_post_drop (29 of 30 before it) | testbench of the freeze | yes |
+| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | not run on the freeze; passed in record_closure | record_closure | - |
+| Power | for information | 79.8 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_closure (not run on the freeze) | - |
+| Size | about 50,000 placed cells | 147,708 standard cells in the final layout without taps and fill (118,182 synthesized, 30,374 registers) | crossbar_layout | no |
 
 ## Building and testing
 
@@ -94,7 +96,9 @@ Other targets:
 | `make checks` | the own checks of targets that the sign-off command does not measure |
 | `make signoff` | every stage from a clean checkout to GDS and views, then the sign-off command, the own checks and the abstract check; `SIGNOFF_FLAGS=--record` records the figures, and a release run (`signoff run signoff/rdc.toml --release`) needs a run of its own after it, on the same build |
 | `make density-picture` | the placement density picture above |
-| `make model` | the two protocol models (outside CI, about 17 minutes on three threads) |
+| `make model` | the three protocol models (outside CI) |
+| `make failover-estimate` | the cycle model of the failover path, at depths 4 to 6 and up to the latency bound (about 10 seconds) |
+| `scripts/depth_sweep` | the failover run of the testbench at each `REISSUE_DEPTH` on a copy of the tree |
 | `make mutant-formal` | the formal proofs of the staging buffer mutants and the bounded check that must find a difference (outside CI, about 16 minutes) |
 
 `build/` holds every product and is never committed. It may be a link to a
