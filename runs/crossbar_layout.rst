@@ -69,7 +69,16 @@ on the same routed database:
    TIMING final SS setup 24.9 ps hold 27.3 ps
    TIMING final FF setup 327.1 ps hold 11.1 ps
 
-The second sign-off pass is in the table below.
+The second sign-off pass on the repaired layout:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1660 s
+   PASS  parasitics   3 of 3 items passed, 1669 s
+   PASS  slack        36 of 36 items passed, 1671 s
+   figures: period_ns=1.25 setup_slack_ns=0.042905 hold_slack_ns=0.010967
+
+Setup is +42.9 ps at SS and hold +11.0 ps at FF in both modes.
 
 Own checks
 ----------
@@ -111,10 +120,10 @@ Before and after
      - 303.696 x 218.160 um, 66,254 um2
    * - Setup, func at SS (sign-off)
      - +23.8 ps
-     - +43.1 ps (first pass)
-   * - Hold, shift at FF (sign-off)
+     - +42.9 ps
+   * - Hold at FF, both modes (sign-off)
      - +8.6 ps
-     - -2.6 ps (first pass), see the table of the second pass
+     - +11.0 ps (shift -2.6 ps before the margin)
    * - Port register insertion at SS
      - 320.4 ps
      - 298.0 ps

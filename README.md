@@ -47,8 +47,8 @@ runs/signoff.csv holds the figures recorded by the last whole run.
 
 | Target | Requirement | Result | Run | Met |
 |---|---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +43.1 ps (func, SS) | crossbar_layout | yes |
-| Hold | 8 ps uncertainty, FF, both modes | SHIFT_HOLD_RESULT | crossbar_layout | SHIFT_HOLD_MET |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +42.9 ps (func, SS) | crossbar_layout | yes |
+| Hold | 8 ps uncertainty, FF, both modes | +11.0 ps (func and shift, FF) | crossbar_layout | yes |
 | Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | crossbar_layout | yes |
 | Scan shift | 100 MHz, 16 chains within 10% | 16 chains shifted through in simulation of the routed netlist | crossbar_layout | yes |
 | Port register insertion | 300 ps at SS (DR10) | 298.0 ps (clock tree stage) | crossbar_layout | yes |
