@@ -278,6 +278,53 @@ placement endpoint is now the enable of a reissue-queue entry gate at
 -75.6 ps, and the worst after the clock tree a failover output register at
 -8.6 ps.
 
+Correlation of the crossbar layout
+----------------------------------
+
+The same figures for run crossbar_layout, the first layout of the crossbar
+RTL on its outline of record (runs/crossbar_layout.rst), with the same
+estimates and reference. The layer medians moved with the new netlist: M2 at
+placement now reads -0.91% and M4 +5.05%, so a different layer misses by a
+similar amount, which fits the cause given for the layer median (one factor
+at placement for every layer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets (placement, clock tree, global route)
+     - Within 10% (%)
+     - Median error (%)
+   * - all
+     - 19,870, 23,297, 23,316
+     - 42.2, 56.7, 69.1
+     - +1.79, +1.01, -0.96
+   * - M2
+     - 480, 706, 707
+     - 43.3, 66.1, 68.7
+     - -0.91, -0.53, -1.26
+   * - M3
+     - 3,189, 4,396, 4,400
+     - 43.3, 63.9, 75.1
+     - +2.37, +2.49, +2.06
+   * - M4
+     - 5,162, 5,956, 5,956
+     - 42.6, 63.5, 72.0
+     - +5.05, +2.97, -0.39
+   * - M5
+     - 5,123, 5,403, 5,407
+     - 44.1, 51.9, 66.8
+     - +1.69, +0.54, -2.47
+   * - M6
+     - 4,930, 5,548, 5,555
+     - 40.6, 49.4, 63.2
+     - -2.44, -3.63, -3.03
+   * - M7
+     - 986, 1,288, 1,291
+     - 32.9, 46.7, 70.5
+     - -0.17, +3.44, -1.18
+
+
 Results on the design
 ---------------------
 
