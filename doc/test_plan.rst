@@ -2650,3 +2650,18 @@ the same post planes in both rounds.
 On the new bench, ``signoff run signoff/rdc.toml -j 4 --only mutants``
 caught all 50 mutants of its draw and set one aside by its own rule. Mutant
 26 is now caught by ``test=drop_under_load``. Coverage was not run again.
+
+CI time
+-------
+
+``make ci`` runs the bench checks of the sign-off command (lock, design,
+bench, coverage and mutants at six threads), the flow through placement with
+its checks and the equivalence of the placed netlist, the reset X check and
+the own checks' self-tests side by side after the technology set-up, and the
+early sign-off run last. Run one after another they took 42 minutes in a
+local ``.ci/run`` at commit 3993b3a on a loaded machine. At commit 7215572, in a
+clean clone with an empty home folder, ``.ci/run`` passed in 1,150 s (19 min
+10 s). A sign-off check of a layout ran beside it for its first ten minutes,
+so the machine was not idle. The mutant check is the longest part (804 s),
+and the early sign-off run, which needs the placed layout, adds about six
+minutes after it. A run on an idle machine has not been made.
