@@ -23,13 +23,13 @@ at its south-west corner.
    * - Item
      - Figure
    * - outline
-     - 294.192 x 211.680 um, 62,275 um2
+     - 303.696 x 218.160 um, 66,254 um2
    * - eight instances
-     - 498,197 um2, without channels
+     - 530,034 um2, without channels
    * - core
-     - 289.872 x 207.360 um, 2.160 um inside the outline on every side
+     - 299.376 x 213.840 um, 2.160 um inside the outline on every side
    * - keep-out
-     - x 257.032 to 292.032 um, y 2.160 to 37.160 um (35 x 35 um at the
+     - x 266.536 to 301.536 um, y 2.160 to 37.160 um (35 x 35 um at the
        south-east corner of the core)
 
 The keep-out holds no cells of the block and no block wire on M1 to M7. The
@@ -41,7 +41,7 @@ wires must stay below M8.
 
 The abstract shows the keep-out as a notch in the obstructions of M1 to M7.
 The notch runs from the keep-out across the core margin to the south and east
-edges of the outline (x 257.032 to 294.192 um, y 0 to 37.160 um), so that the
+edges of the outline (x 266.536 to 303.696 um, y 0 to 37.160 um), so that the
 monitor's wires can enter from outside the block. M1 to M7 are each covered by
 two rectangles, and M8, M9 and the implant layers by one over the whole
 outline:
@@ -52,9 +52,9 @@ outline:
    * - Layers
      - Obstructions (x0 y0 x1 y1, um)
    * - M1 to M7
-     - 0 37.160 294.192 211.680 and 0 0 257.032 37.160
+     - 0 37.160 303.696 218.160 and 0 0 266.536 37.160
    * - M8, M9, the threshold implants
-     - 0 0 294.192 211.680
+     - 0 0 303.696 218.160
 
 No pin and no shape of the block lies in the notch. ``make check-abstract``
 holds the abstract to the routed DEF (see hand-off views).
@@ -82,8 +82,10 @@ Pins
 
 Pin sides and layers are set in ``block/floorplan.tcl``. The pin placer puts
 each group anywhere inside its span, at least two routing tracks apart
-(0.096 um on M4 and M5, whose pitch is 0.048 um). The exact positions are
-those of the abstract of the run of record.
+(0.096 um on M4 and M5, whose pitch is 0.048 um). The spans are those of the
+outline of record of the crossbar RTL. The exact positions will be those of
+the abstract of its run of record, which has not been made, so no abstract of
+this outline has been handed over yet.
 
 .. list-table::
    :header-rows: 1
@@ -96,23 +98,23 @@ those of the abstract of the run of record.
      - Mean pitch (um)
    * - ``post_*``, ``plane_up``, ``scan_*``, ``clk``, ``rst_n``
      - north
-     - x 87.096 to 207.096, 60 um each side of the core centre
+     - x 91.848 to 211.848, 60 um each side of the core centre
      - M5
      - 201
      - 0.60
    * - ``ack*``, ``reissue*``
      - east
-     - y 40.160 to 208.680, from 3 um above the keep-out to 3 um below the
+     - y 40.160 to 215.160, from 3 um above the keep-out to 3 um below the
        north corner
      - M4
      - 912
-     - 0.18
+     - 0.19
    * - ``axi_*``, ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``)
      - west
-     - y 3.000 to 114.680, below the fill staging buffers
+     - y 3.000 to 121.400, below the fill staging buffers
      - M4
      - 772
-     - 0.14
+     - 0.15
    * - ``VDD``, ``VSS``
      - over the core
      - M9 straps, see power
