@@ -72,6 +72,25 @@ commit 71a131e and record_closure at commit 0895b03) and stay closed:
   ``failover_acks``), each seen to fail on a scratch copy of the RTL without
   its rule.
 
+Open after the freeze, from run crossbar_layout and the testbench of the
+freeze:
+
+- The whole sign-off of a clean build of the freeze (``make signoff
+  SIGNOFF_FLAGS=--record``) and the release run (``signoff run
+  signoff/rdc.toml --release``) have not been made. Only the parasitics, slack
+  and electrical checks ran on the layout of the freeze, and the bench,
+  coverage and mutant checks on its RTL.
+- Capacitance correlation: 42.2%, 56.7% and 69.1% within 10% at placement,
+  clock tree and global route, and the M4 median at placement +5.05%.
+- Size: 147,708 standard cells in the final layout without taps and fill.
+- The address flops at the bank and staging buffer inputs were placed 100 to
+  130 um from their macros, against the plan's rule that macro input flops sit
+  beside their macros.
+- A miss into a set whose four ways are held by jobs holds the post port while
+  no plane is up (SX8), and evicted windows are refetched one at a time (SX10).
+- The layout of the freeze has no hand-off views, IR-drop run, DRC or LVS
+  yet.
+
 Open at the start of release 1.1, from run record_closure:
 
 - Failover rate: 1,520 descriptors per 1,000 cycles against 1,900, the best of

@@ -134,6 +134,15 @@ Before and after
      - 1,520
      - 2,386
 
+A weakness found in the final DEF and not fixed: the address flops at the
+macro inputs are not beside their macros. Bank 0's ``mem_addr`` flops sit at
+about (169, 138) um, over 100 um north-east of the bank at x = 98.9 um along the
+south edge, and the staging buffers' ``fill_addr`` flops at about x = 133 um,
+130 um east of the buffers at the west edge. The placer pulled them toward
+the crossbar grant and host path decisions that drive them. Setup and hold
+pass at sign-off, but the plan puts every macro input flop beside its macro
+(in the bank channels), so the floorplan needs a placement rule for them.
+
 Not run on this layout: the sign-off command's bench on netlists (gatesim),
 equivalence, IR drop, power, DRC, LVS, the constraint audits and the hand-off
 views. They belong to the whole run of record of the freeze, which has not
