@@ -88,8 +88,8 @@ freeze:
   beside their macros.
 - A miss into a set whose four ways are held by jobs holds the post port while
   no plane is up (SX8), and evicted windows are refetched one at a time (SX10).
-- The layout of the freeze has no hand-off views, IR-drop run, DRC or LVS
-  yet.
+- The layout of the freeze has no hand-off views, DRC or LVS yet. Its static
+  IR drop is 1.63% on VDD and 1.65% on VSS.
 
 Open at the start of release 1.1, from run record_closure:
 

@@ -134,6 +134,11 @@ Before and after
      - 1,520
      - 2,386
 
+The grid and IR checks of the sign-off command then ran on the same layout
+(``--only grid,ir``): grid 7 of 7 items and IR 2 of 2 passed, with a static
+drop of 1.63% on VDD and 1.65% on VSS at the 140 feed points of each rail,
+within the block's 2% share.
+
 A weakness found in the final DEF and not fixed: the address flops at the
 macro inputs are not beside their macros. Bank 0's ``mem_addr`` flops sit at
 about (169, 138) um, over 100 um north-east of the bank at x = 98.9 um along the
@@ -144,6 +149,5 @@ pass at sign-off, but the plan puts every macro input flop beside its macro
 (in the bank channels), so the floorplan needs a placement rule for them.
 
 Not run on this layout: the sign-off command's bench on netlists (gatesim),
-equivalence, IR drop, power, DRC, LVS, the constraint audits and the hand-off
-views. They belong to the whole run of record of the freeze, which has not
+equivalence, power, DRC, LVS, the constraint audits and the hand-off views. They belong to the whole run of record of the freeze, which has not
 been made.

@@ -56,7 +56,7 @@ runs/signoff.csv holds the figures recorded by the last whole run.
 | Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the netlist of the freeze | yes |
 | Starting utilization | 54% over the core less the keep-out | 53.92% | crossbar_layout | yes |
 | SLVT share | at most 35% of instances | 12.89% | crossbar_layout | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.57% | record_closure (not run on the freeze) | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.63%, VSS 1.65% | crossbar_layout | yes |
 | Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_closure (not run on the freeze) | yes |
 | Capacitance correlation | 90% of nets over 20 um within 10% | 42.2% placement, 56.7% clock tree, 69.1% global route | crossbar_layout | no |
 | Layer median error | at most 5% on every layer and stage | M4 +5.05% at placement; every other layer and stage within 5% | crossbar_layout | no |
