@@ -415,24 +415,16 @@ Failover rate and read latency
 ------------------------------
 
 The failover goal is 1,900 descriptors per 1,000 cycles. The block reaches
-1,520 in the sign-off bench build (1,531 in the four-state simulator), so the
-goal is a listed miss (``signoff/pending``). Both figures were measured with a
-fabric that returns read data 32 cycles after the read address at one beat a
-cycle.
+2,386 in the sign-off bench build at a read latency of 32 cycles, and 1,968 at
+70 cycles (*Triglyph-RDC specification*, sections *Status* and *Read
+latency*).
 
-The chip's fabric should return read data within about 68 ``clk`` cycles of
-the read address (85 ns at 800 MHz). Up to that latency the rate measured at
-32 cycles holds, because the block's read paths limit it rather than the
-latency. Beyond it the 16 job entries run out first, and the rate falls as
-``16 x 13 / (L + 36)`` descriptors a cycle at a read latency of ``L`` cycles
-(*Triglyph-RDC specification*, section *Read latency*). The figure of 68
-cycles is derived for the paths' full rate of two descriptors a cycle. At the
-rate reached, 1.52 a cycle, the same formula lets the latency grow to about
-100 cycles before the entries limit it. That is derived and has not been
-simulated.
-
-Every replay is checked by the testbench at read latencies of up to 64 cycles.
-Longer latencies slow the replay but were not simulated.
+The chip's fabric must return read data within 70 ``clk`` cycles of the read
+address (87.5 ns at 800 MHz), at one beat a cycle. Up to that bound the goal
+holds. Beyond it the 16 job entries run out first, and the rate falls as
+``16 x 13 / (L + 35)`` descriptors a cycle or less at a read latency of ``L``
+cycles. The testbench checks every replay at read latencies of 32 and 70
+cycles; longer latencies slow the replay and were not simulated.
 
 Power and IR drop
 -----------------

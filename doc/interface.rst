@@ -132,6 +132,9 @@ Four channels ``ack0`` to ``ack3`` (``ackN_valid`` in, ``ackN_ready`` out,
    * - 63:56
      - reserved, ignored
 
+The first row that holds gives the outcome. A NAK is dropped at its port
+register, whatever the connection's state.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,7 +185,7 @@ without a transfer, since the descriptors will be replayed on another plane.
    * - 155
      - host: the descriptor was read from the host ring
    * - 159:156
-     - job number, modulo 16, counted from the core reset
+     - job number, modulo 16; the first job after a core reset is 0
 
 AXI4 master (west)
 ------------------
@@ -416,8 +419,9 @@ Failover
 Each connection has a plane mask of the planes that may carry its
 unacknowledged descriptors:
 
-- An accepted post adds its plane. A post with the start bit first empties the
-  mask, since the window before it is given up.
+- An accepted post adds its plane, except a post that owes a job, whose job
+  replays it. A post with the start bit first empties the mask, since the
+  window before it is given up.
 - A job adds its plane when it sends its first descriptor.
 - The mask is emptied when an acknowledgment leaves ``b = h``.
 - A drop of plane ``d`` removes ``d`` from every mask, after the drop's walk
@@ -425,7 +429,9 @@ unacknowledged descriptors:
   the drop keeps it is free. It decides only whether a later drop of ``d``
   replays the connection once more.
 - An evicted connection keeps its mask, and drops remove planes from it as from
-  any other. The mask is also written into the context record at eviction. It
+  any other. The mask is also written into the context record at eviction.
+  The record and the table entry take the mask without the planes that are
+  down at the record write; the entry's refetch bit stands for those. It
   includes the plane of every operation that completed on the connection after
   it was chosen as a victim, and a drop of any plane in the mask between that
   choice and the record write replays the connection once it is fetched back.
@@ -506,7 +512,10 @@ Ordering where requests meet
   being posted is dropped as out of range if it goes first.
 - Operations on a victim: operations that passed the tag compare before the
   victim was chosen complete and are in its spilled window and record. Later
-  ones miss, and fetch the record after its write has its response.
+  ones miss, and fetch the record after its write has its response. The slot
+  of a start post that missed is filled with base = head = p before the post
+  is applied. When it is chosen as a victim in between, its record holds that
+  window, and the post is applied after its own refetch.
 - Spill and fill of one ring or record: as the AXI ordering rules above.
 - A port whose operation misses is held (ready low) until the miss is handled.
   Other ports go on with hits. A miss that must wait (all ways of the set held by

@@ -532,8 +532,9 @@ carry its unacknowledged descriptors, bit ``p`` for plane ``p``.
 
 The mask is set and cleared as follows:
 
-- An accepted post sets the bit of its plane. A post with the start bit first
-  clears the mask, since the window before it is given up.
+- An accepted post adds its plane, except a post that owes a job, whose job
+  replays it. A post with the start bit first clears the mask, since the window
+  before it is given up.
 - A job's first descriptor sets the bit of the job's plane, with the write that
   records the job's plane in the summary, two cycles after the decision of its
   first host row or crossbar read.
@@ -542,7 +543,8 @@ The mask is set and cleared as follows:
   the cycle in which the walk reads them. Sets of the same cycle are applied
   after the clear.
 - Eviction writes the mask into the context record and into the table entry.
-  A fetch takes the mask from the connection's table entry when it has one,
+  The record and the table entry take the mask without the planes that are
+  down at the record write; the entry's refetch bit stands for those. A fetch takes the mask from the connection's table entry when it has one,
   and from the record otherwise. When the fetched record's mask names a plane
   that is down, the fetch starts a job, and the bits of the down planes are
   cleared.
@@ -1345,8 +1347,10 @@ apart, so no second layer is needed.
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
-- Rails on M1 and M2 follow the rows. Straps on M5 at a 5.4 um pitch join the
-  rails and the macros' M4 power pins to the upper grid.
+- Rails on M1 and M2 follow the rows. Core straps on M5 and M6 at a 10.8 um
+  pitch and on M7 at a 21.6 um pitch join the rails to the upper grid. Over
+  each macro a grid of M5 at a 2.16 um pitch and M6 and M7 at a 5.4 um pitch
+  joins its M4 power pins.
 - M9 (vertical) straps, 2.0 um wide, cross the whole die as VDD and VSS
   pairs (centres 3.2 um apart) at a 21.6 um pitch. M8 (horizontal) pairs of
   the same width run at a 10.8 um pitch, so every macro is crossed by at
@@ -1355,7 +1359,7 @@ Power grid and layers
 - M8 and M9 are 0.40 ohm a square, so their straps are as wide as the rule
   deck allows (2.0 um). With 1.6 um straps and M8 at the M9 pitch, the
   ground of a tag array dropped 3.6% (runs/ir_grid.rst).
-- Rails and M5 straps stop at the keep-out edge.
+- Rails and the M5 to M7 straps stop at the keep-out edge.
 - Signals route on M2 to M7. M8 and M9 carry power only.
 
 Clocking
