@@ -1073,6 +1073,8 @@ module rdc_tb;
         test_rest_chain();
         next_section();
         test_rest_post_drop();
+        next_section();
+        test_rest_follow();
       end
       "backpressure": begin
         test_backpressure();
@@ -1121,6 +1123,7 @@ module rdc_tb;
       "rest_post_drop":   test_rest_post_drop();
       "rest_chain":       test_rest_chain();
       "second_drop":      test_second_drop();
+      "rest_follow":      test_rest_follow();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3797,3 +3797,83 @@ task automatic test_second_drop();
   quiet("second drop");
   model.failover_clear();
 endtask
+
+// A REST JOB IN ITS STATE READ WHEN A POSTED PLANE DROPS
+// A window of 1000 to 1012 on plane 0, 1005 to 1012 on chip, with every
+// reissue port stalled. Plane 0 drops, and 64 cycles later, once the job has
+// decided its host rows and its crossbar read of 1005, posts of 1013 to 1015
+// naming plane B spill 1005 to 1007 on three consecutive cycles. The spill
+// of 1006 cuts the job, so a rest job follows from 1006, and B drops 10
+// cycles after the last post, while that rest job waits for its state read.
+// 1013 to 1015 went out on B and must be sent again.
+task automatic test_rest_follow();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        posted;
+  longint        count;
+  int            port;
+  bit [1:0]      moved;
+  int            bank_sent;
+  int            ring_sent;
+  cycle_limit = cycle + 10000;
+  setup(8);
+  a_qpn = qpn_in_set(46, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 0, POST_START, 24'd1000);
+  for (int n = 0; n < 12; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  quiet("rest follow set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[0] = 0;
+  drop_cycle = cycle;
+  port = -1;
+  while (port < 0 && cycle < drop_cycle + 62) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+
+  // posts on another plane cut the held job at 1006
+  moved = port == 2 ? 3 : 2;
+  count = post_taken;
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, moved, POST_NEXT, 0, drop_cycle + 63);
+  wait_scripts();
+  while (post_taken < count + 3)
+    @(posedge clk);
+  posted = last_post_cycle;
+  while (cycle < posted + 9)
+    @(negedge clk);
+  plane_up[moved] = 0;
+  wait_cycles(20);
+  reissue_ready_all(100);
+  failover_done("rest follow");
+
+  for (psn_t p = 24'd1013; p != 24'd1016; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("rest follow: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
+                     a_qpn, p, moved));
+  bank_sent = 0;
+  ring_sent = 0;
+  foreach (a.sends[i]) begin
+    if (a.sends[i].psn == 24'd1005 && !a.sends[i].host)
+      bank_sent++;
+    if (a.sends[i].psn == 24'd1006 && a.sends[i].host)
+      ring_sent++;
+  end
+  if (port < 0 || bank_sent == 0 || ring_sent == 0)
+    fail($sformatf("rest follow: job plane %0d, 1005 from the banks %0d times and 1006 from the ring %0d times, so the cut at 1006 was not reached",
+                   port, bank_sent, ring_sent));
+  $display("INFO rest_follow: job of QPN %06h on plane %0d, posts on plane %0d taken up to cycle %0d, %0d cycles after the drop of plane 0, %0d sent in all",
+           a_qpn, port, moved, posted, posted - drop_cycle, a.sends.size());
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("rest follow");
+  model.failover_clear();
+endtask
