@@ -1080,6 +1080,8 @@ module rdc_tb;
         test_backpressure();
         next_section();
         test_jobs_in_flight();
+        next_section();
+        test_start_at_drop();
       end
       "review_cases": begin
         test_review_cases();
@@ -1124,6 +1126,7 @@ module rdc_tb;
       "rest_chain":       test_rest_chain();
       "second_drop":      test_second_drop();
       "rest_follow":      test_rest_follow();
+      "start_at_drop":    test_start_at_drop();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

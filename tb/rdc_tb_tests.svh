@@ -3877,3 +3877,102 @@ task automatic test_rest_follow();
   quiet("rest follow");
   model.failover_clear();
 endtask
+
+// A START POST APPLIED AS ITS JOB'S PLANE DROPS
+// A window of 20 on plane 0. Plane 0 drops with every reissue port stalled,
+// and once the job shows a descriptor on plane P, a start post naming P opens
+// a new window at PSN 3000. P is first sampled low 4, 5 or 6 cycles after the
+// post's transfer, one step each, so that in one step the drop takes effect
+// in the cycle in which the post is applied. The post owes a job, and
+// exactly one job may send 3000, on a plane that is up.
+task automatic start_at_drop_step(int offset);
+  qpn_t          a_qpn;
+  rdc_connection a;
+  longint        start;
+  longint        taken;
+  longint        count;
+  int            port;
+  int            sends;
+  int            first_port;
+  int            first_job;
+  longint        first_cycle;
+  psn_t          opened;
+  string         name;
+  name = $sformatf("start at drop, offset %0d", offset);
+  setup(8);
+  a_qpn = qpn_in_set(47, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 0, POST_START, 24'd1000);
+  for (int n = 0; n < 19; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  calm({name, " set-up"});
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[0] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("%s: no reissue of QPN %06h shown within 2000 cycles of the drop", name, a_qpn));
+    reissue_ready_all(100);
+    plane_up = 4'b1111;
+    return;
+  end
+
+  // the start post, and the drop of its plane
+  opened = 24'd3000;
+  count = post_taken;
+  post(a_qpn, port, POST_START, opened);
+  while (post_taken == count)
+    @(posedge clk);
+  taken = last_post_cycle;
+  while (cycle < taken + offset - 1)
+    @(negedge clk);
+  plane_up[port] = 0;
+  wait_cycles(60);
+  reissue_ready_all(100);
+  failover_done(name);
+
+  sends = 0;
+  first_port = -1;
+  first_job = -1;
+  foreach (a.sends[i])
+    if (a.sends[i].psn == opened) begin
+      if (sends == 0) begin
+        first_port = a.sends[i].port;
+        first_job = a.sends[i].job;
+        first_cycle = a.sends[i].taken;
+      end
+      sends++;
+      if (sends > 1)
+        fail($sformatf("%s: QPN %06h PSN %06h sent by job %0d on plane %0d at cycle %0d and again by job %0d on plane %0d at cycle %0d",
+                       name, a_qpn, opened, first_job, first_port, first_cycle, a.sends[i].job, a.sends[i].port,
+                       a.sends[i].taken));
+    end
+  if (sends == 0)
+    fail($sformatf("%s: QPN %06h PSN %06h, posted on plane %0d as it dropped, was never sent", name, a_qpn, opened,
+                   port));
+  $display("INFO start_at_drop: offset %0d, job plane %0d, start post taken at cycle %0d, PSN %06h sent %0d times",
+           offset, port, taken, opened, sends);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  calm(name);
+  model.failover_clear();
+endtask
+
+task automatic test_start_at_drop();
+  cycle_limit = cycle + 12000;
+  for (int offset = 4; offset <= 6; offset++) begin
+    if (offset != 4)
+      next_section();
+    start_at_drop_step(offset);
+  end
+endtask
