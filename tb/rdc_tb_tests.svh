@@ -3798,15 +3798,17 @@ task automatic test_second_drop();
   model.failover_clear();
 endtask
 
-// A REST JOB IN ITS STATE READ WHEN A POSTED PLANE DROPS
+// A REST JOB IN ITS STATE READ
 // A window of 1000 to 1012 on plane 0, 1005 to 1012 on chip, with every
 // reissue port stalled. Plane 0 drops, and 64 cycles later, once the job has
 // decided its host rows and its crossbar read of 1005, posts of 1013 to 1015
 // naming plane B spill 1005 to 1007 on three consecutive cycles. The spill
-// of 1006 cuts the job, so a rest job follows from 1006, and B drops 10
-// cycles after the last post, while that rest job waits for its state read.
-// 1013 to 1015 went out on B and must be sent again.
-task automatic test_rest_follow();
+// of 1006 cuts the job, so a rest job follows from 1006. While that rest job
+// waits for its state read, B drops 10 cycles after the last post in the
+// first step, and in the second a post of 1016 naming plane 0, still down,
+// is taken 7 cycles after it. Either owes a job that covers 1013 to the
+// head.
+task automatic rest_follow_step(bit by_post);
   qpn_t          a_qpn;
   rdc_connection a;
   longint        drop_cycle;
@@ -3816,7 +3818,10 @@ task automatic test_rest_follow();
   bit [1:0]      moved;
   int            bank_sent;
   int            ring_sent;
-  cycle_limit = cycle + 10000;
+  psn_t          owed_end;
+  longint        late;
+  string         name;
+  name = by_post ? "rest follow, post on a down plane" : "rest follow, drop";
   setup(8);
   a_qpn = qpn_in_set(46, 1);
   a = model.get(a_qpn);
@@ -3824,7 +3829,7 @@ task automatic test_rest_follow();
   for (int n = 0; n < 12; n++)
     post(a_qpn, 0);
   wait_scripts();
-  quiet("rest follow set-up");
+  calm({name, " set-up"});
   model.failover_clear();
 
   reissue_ready_all(0);
@@ -3848,17 +3853,28 @@ task automatic test_rest_follow();
   while (post_taken < count + 3)
     @(posedge clk);
   posted = last_post_cycle;
-  while (cycle < posted + 9)
-    @(negedge clk);
-  plane_up[moved] = 0;
+  if (by_post) begin
+    count = post_taken;
+    post(a_qpn, 0, POST_NEXT, 0, posted + 6);
+    while (post_taken == count)
+      @(posedge clk);
+    late = last_post_cycle - posted;
+    owed_end = 24'd1017;
+  end else begin
+    while (cycle < posted + 9)
+      @(negedge clk);
+    plane_up[moved] = 0;
+    late = cycle + 1 - posted;
+    owed_end = 24'd1016;
+  end
   wait_cycles(20);
   reissue_ready_all(100);
-  failover_done("rest follow");
+  failover_done(name);
 
-  for (psn_t p = 24'd1013; p != 24'd1016; p++)
+  for (psn_t p = 24'd1013; p != owed_end; p++)
     if (!a.sent.exists(p))
-      fail($sformatf("rest follow: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
-                     a_qpn, p, moved));
+      fail($sformatf("%s: QPN %06h PSN %06h, posted after the cut while the rest job read its state, was not sent again",
+                     name, a_qpn, p));
   bank_sent = 0;
   ring_sent = 0;
   foreach (a.sends[i]) begin
@@ -3868,14 +3884,22 @@ task automatic test_rest_follow();
       ring_sent++;
   end
   if (port < 0 || bank_sent == 0 || ring_sent == 0)
-    fail($sformatf("rest follow: job plane %0d, 1005 from the banks %0d times and 1006 from the ring %0d times, so the cut at 1006 was not reached",
-                   port, bank_sent, ring_sent));
-  $display("INFO rest_follow: job of QPN %06h on plane %0d, posts on plane %0d taken up to cycle %0d, %0d cycles after the drop of plane 0, %0d sent in all",
-           a_qpn, port, moved, posted, posted - drop_cycle, a.sends.size());
+    fail($sformatf("%s: job plane %0d, 1005 from the banks %0d times and 1006 from the ring %0d times, so the cut at 1006 was not reached",
+                   name, port, bank_sent, ring_sent));
+  $display("INFO rest_follow: %s, job of QPN %06h on plane %0d, posts on plane %0d taken up to cycle %0d, %0d cycles after the drop of plane 0, %s %0d cycles after the last, %0d sent in all",
+           name, a_qpn, port, moved, posted, posted - drop_cycle, by_post ? "1016 taken" : "plane dropped", late,
+           a.sends.size());
   @(negedge clk);
   plane_up = 4'b1111;
-  quiet("rest follow");
+  calm(name);
   model.failover_clear();
+endtask
+
+task automatic test_rest_follow();
+  cycle_limit = cycle + 12000;
+  rest_follow_step(0);
+  next_section();
+  rest_follow_step(1);
 endtask
 
 // A START POST APPLIED AS ITS JOB'S PLANE DROPS
