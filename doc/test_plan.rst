@@ -652,6 +652,27 @@ alone as ``+test=NAME``.
        not reached unless 1007 was sent and 1008 not at the drop.
      - posts past a rest job's end on a plane that drops
        (``fault_rest_posts``)
+   * - ``rest_follow``, in ``spill_order`` after ``rest_post_drop``
+     - two steps: a window of 1000 to 1012 on plane 0 (1005 to 1012 on
+       chip); plane 0 drops with every reissue port stalled, and 64 cycles
+       later three posts naming another plane B that is up spill 1005 to
+       1007 on consecutive cycles, which cuts the job at 1006. While the
+       rest job waits for its state read, B drops 10 cycles after the last
+       post in the first step, and a post of 1016 naming plane 0, still
+       down, is taken 7 cycles after it in the second. 1013 to the head
+       must be sent again. Fails as not reached unless 1005 came from the
+       banks and 1006 from the ring.
+     - a rest job in phase read or wait takes the follow bit of a drop of a
+       plane in its mask and of a post that owes a job
+   * - ``start_at_drop``, in ``backpressure`` after ``jobs_in_flight``
+     - three steps: a window of 20 on plane 0; plane 0 drops with every
+       reissue port stalled, and once the job shows a descriptor on plane P
+       a start post naming P opens a new window at PSN 3000. P is first
+       sampled low 4, 5 or 6 cycles after the post's transfer, so that in
+       one step the drop takes effect in the cycle in which the post is
+       applied. PSN 3000 must be sent, by one job only.
+     - a start post and the drop of its job's plane in one cycle, at most
+       one entry of a slot that is neither dead nor free
 
 Protocol model counterexamples
 ------------------------------
