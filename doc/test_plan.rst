@@ -31,8 +31,8 @@ Bench structure
        reissue monitors, the register ring master and node check, the reset
        window checks, the watchdog
    * - ``tb/rdc_tb_tests.svh``
-     - the twelve runs and the sections that follow a core reset in ten of
-       them
+     - the twelve runs and the sections that follow a core reset in eleven
+       of them
 
 The bench builds in Verilator (``--binary --timing``) and in the four-state
 simulator from the same sources, with ``tb`` on the include path and a time
@@ -325,8 +325,8 @@ Runs
 Further sections
 ----------------
 
-The sign-off command takes at most twelve runs, so ten runs go on after their
-own test with one to five more sections. Before each, the bench clears its
+The sign-off command takes at most twelve runs, so eleven runs go on after
+their own test with one to five more sections. Before each, the bench clears its
 stimulus, holds the core in reset for eight cycles, resets the model's core
 state and restores the port and memory settings of a fresh run, so the section
 commits its own geometry with no slot valid. Each section can also be run
@@ -673,6 +673,23 @@ alone as ``+test=NAME``.
        applied. PSN 3000 must be sent, by one job only.
      - a start post and the drop of its job's plane in one cycle, at most
        one entry of a slot that is neither dead nor free
+   * - ``long_windows``, in ``random`` after the random test, with the
+       run's seed
+     - twenty connections, one a set, filled to windows of 140 at a ring
+       size of 256; posts at 0.4 a cycle on planes that are up, and an
+       acknowledgment of base + 39 whenever a window reaches 160, keep the
+       windows between 120 and 200. The planes change 40 times, 0 to 400
+       cycles apart, to a random set with at least one plane up. Once a
+       port shows a descriptor with the last bit, the change comes 3 to 12
+       cycles later and takes that port's plane down, so that a job chained
+       behind the one that ended dies during its state read. Every plane
+       then rises and the traffic stops. 2,000 cycles without a reissue or
+       an AXI read, with a plane up, fail when STATUS bit 5 is set, and bit
+       5 must clear once the replay has run out. Every replay is checked by
+       the model.
+     - the grant-order, lane and host-read lists of the sequencer under
+       jobs whose host parts take several pieces, with entries that die
+       before their state read returns
 
 Protocol model counterexamples
 ------------------------------

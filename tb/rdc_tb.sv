@@ -1096,7 +1096,11 @@ module rdc_tb;
         next_section();
         test_chain_behind_base();
       end
-      "random":           test_random();
+      "random": begin
+        test_random();
+        next_section();
+        test_long_windows(seed);
+      end
       "write_order":      test_write_order();
       "refetch_timing":   test_refetch_timing();
       "busy_move":        test_busy_move();
@@ -1127,6 +1131,7 @@ module rdc_tb;
       "second_drop":      test_second_drop();
       "rest_follow":      test_rest_follow();
       "start_at_drop":    test_start_at_drop();
+      "long_windows":     test_long_windows(seed);
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -4000,3 +4000,150 @@ task automatic test_start_at_drop();
     start_at_drop_step(offset);
   end
 endtask
+
+// LONG WINDOWS UNDER PLANE CHANGES
+// Twenty connections, one a set, with windows of 120 to 200 at a ring size of
+// 256, so that nearly every job has a host part of 56 to 96 rows and
+// reserves it in pieces. Posts at 0.4 a cycle name planes that are up, and
+// an acknowledgment of base + 39 follows whenever a window reaches 160. The
+// planes change 40 times to a random set with at least one plane up. Each
+// change comes 0 to 400 cycles after the one before, and once a port shows
+// the last descriptor of a job, 3 to 12 cycles after it with that port's
+// plane down, so that a job chained behind it dies during its state read
+// while the job at the head of the grant order reserves its pieces. Then
+// every plane is up and the traffic stops. At least one plane is always up
+// and the reissue ports are always ready, so 2,000 cycles without a reissue
+// or an AXI read must find STATUS bit 5 clear.
+localparam int LONG_WINDOW_CHANGES = 40;
+localparam int LONG_WINDOW_STALL = 2000;
+
+// Reads STATUS once `idle` cycles have passed without a reissue or an AXI
+// read, at most every `idle` cycles. Sets busy to STATUS bit 5.
+task automatic replay_check(int idle, inout longint active_cycle, inout longint moves, inout longint status_cycle,
+                            output bit checked, output bit busy);
+  longint    now;
+  bit [31:0] status;
+  checked = 0;
+  busy = 0;
+  now = reissue_taken + model.ring_reads + model.record_reads;
+  if (now != moves)
+    active_cycle = cycle;
+  moves = now;
+  if (cycle - active_cycle < idle || cycle - status_cycle < idle)
+    return;
+  reg_read(REG_STATUS, status);
+  status_cycle = cycle;
+  checked = 1;
+  busy = status[5];
+endtask
+
+task automatic test_long_windows(int unsigned seed);
+  qpn_t          list [$];
+  bit [1:0]      planes [$];
+  psn_t          asked [qpn_t];
+  longint        next_change;
+  longint        last_change;
+  longint        aim_cycle;
+  longint        active_cycle;
+  longint        status_cycle;
+  longint        moves;
+  int            aim_port;
+  int            changes;
+  int            aimed;
+  bit [3:0]      up;
+  bit            checked;
+  bit            busy;
+  cycle_limit = cycle + 60000;
+  seed_random(seed);
+  setup(8);
+  connection_list(0, 20, 1, 4, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 140);
+  calm("long windows set-up");
+  model.failover_clear();
+
+  // posts on up planes and acknowledgments of base + 39
+  pool_from(list, planes);
+  traffic(0, 0, 200, 60, 100);
+  ack_pool_on = 0;
+  changes = 0;
+  aimed = 0;
+  aim_port = -1;
+  next_change = cycle + urange(0, 400);
+  active_cycle = cycle;
+  status_cycle = cycle;
+  moves = 0;
+  while (changes < LONG_WINDOW_CHANGES) begin
+    @(negedge clk);
+    foreach (list[i]) begin
+      rdc_connection c;
+      c = model.get(list[i]);
+      if (psn_diff(c.head_def, c.base) >= 160 && (!asked.exists(list[i]) || c.base == asked[list[i]] + 1)) begin
+        asked[list[i]] = c.base + 39;
+        ack(list[i], c.base + 39);
+      end
+    end
+
+    // the next change, aimed at the end of a job where one shows in time
+    if (cycle >= next_change && aim_port < 0 && cycle < next_change + 300)
+      for (int p = 0; p < 4; p++)
+        if (aim_port < 0 && plane_up[p] && reissue_valid[p] && reissue_ready[p] && reissue_data[p][154]) begin
+          aim_port = p;
+          aim_cycle = cycle + urange(3, 12);
+        end
+    if (aim_port >= 0 ? cycle >= aim_cycle : cycle >= next_change + 300) begin
+      do begin
+        up = urand();
+        if (aim_port >= 0)
+          up[aim_port] = 0;
+      end while (up == 0);
+      plane_up = up;
+      foreach (list[i]) begin
+        int p;
+        do
+          p = urand() % 4;
+        while (!up[p]);
+        pool_plane[list[i]] = p;
+      end
+      if (aim_port >= 0)
+        aimed++;
+      aim_port = -1;
+      changes++;
+      next_change = cycle + urange(0, 400);
+    end
+
+    replay_check(LONG_WINDOW_STALL, active_cycle, moves, status_cycle, checked, busy);
+    if (busy) begin
+      fail($sformatf("long windows: no reissue and no AXI read from cycle %0d to %0d with planes %b up, after %0d plane changes, and STATUS bit 5 set",
+                     active_cycle, cycle, plane_up, changes));
+      return;
+    end
+  end
+
+  // every plane up, and the replay must run out
+  @(negedge clk);
+  plane_up = 4'b1111;
+  post_pool_on = 0;
+  wait_scripts();
+  last_change = cycle;
+  status_cycle = cycle;
+  busy = 1;
+  while (busy) begin
+    @(negedge clk);
+    replay_check(300, active_cycle, moves, status_cycle, checked, busy);
+    if (busy && cycle - active_cycle >= LONG_WINDOW_STALL) begin
+      fail($sformatf("long windows: no reissue and no AXI read from cycle %0d to %0d with every plane up, and STATUS bit 5 set",
+                     active_cycle, cycle));
+      return;
+    end
+    if (cycle - last_change > 40000) begin
+      fail("long windows: STATUS bit 5 still set 40000 cycles after the last plane change");
+      return;
+    end
+  end
+  $display("INFO long_windows: %0d plane changes, %0d aimed at the end of a job, STATUS bit 5 clear %0d cycles after the last, %0d reissued",
+           changes, aimed, cycle - last_change, reissue_taken);
+  failover_done("long windows");
+  quiet("long windows");
+  model.failover_clear();
+endtask
