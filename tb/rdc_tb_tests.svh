@@ -4127,8 +4127,9 @@ task automatic test_long_windows(int unsigned seed);
   wait_scripts();
   last_change = cycle;
   status_cycle = cycle;
-  busy = 1;
-  while (busy) begin
+  checked = 0;
+  busy = 0;
+  while (!checked || busy) begin
     @(negedge clk);
     replay_check(300, active_cycle, moves, status_cycle, checked, busy);
     if (busy && cycle - active_cycle >= LONG_WINDOW_STALL) begin
