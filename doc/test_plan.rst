@@ -2689,6 +2689,51 @@ On the new bench, ``signoff run signoff/rdc.toml -j 4 --only mutants``
 caught all 50 mutants of its draw and set one aside by its own rule. Mutant
 26 is now caught by ``test=drop_under_load``. Coverage was not run again.
 
+Sections seen to fail on the frozen sequencer
+---------------------------------------------
+
+``rest_follow``, ``start_at_drop`` and ``long_windows`` were written for
+three faults of the sequencer at the RTL freeze (commit ca6f298), and fail
+on it in both simulators. On the repaired sequencer (commit 000b766, with
+this bench) the three runs that hold them pass in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - First message at ca6f298
+   * - ``rest_follow``
+     - ``rest follow, drop: QPN 301aee PSN 0003f5, posted after the cut
+       while the rest job read its state, was not sent again``, with 3f6
+       and 3f7, and 3f5 to 3f8 in the second step
+   * - ``start_at_drop``
+     - the assertion ``entries 0 and 1 both hold slot 188``, which stops
+       the Verilator run. The four-state run goes on to ``start at drop,
+       offset 5: QPN 301aef PSN 000bb8 sent by job 1 on plane 2 at cycle
+       27145 and again by job 2 on plane 3 at cycle 27145``. The steps at
+       4 and 6 cycles pass.
+   * - ``long_windows``
+     - ``no reissue and no AXI read from cycle 18222 to 20262 with planes
+       1001 up, after 6 plane changes, and STATUS bit 5 set`` (Verilator,
+       after 7 changes in the four-state run). Alone with seed 1, the
+       assertion ``read data overwrites a ready row of lane 0`` fires
+       first.
+
+The stall of ``long_windows`` needs an entry that dies before its state
+read returns while the grant list is full, and only a chained job still
+answers for a plane before its state read. Plane changes at random times,
+0 to 800 cycles apart, needed 20 to more than 80 changes, and some seeds
+reached none. Aimed at the end of a job, every one of seeds 1 to 16
+stalled after 8 to 15 changes in the four-state simulator, so the section
+takes 40.
+
+The three sections add 33,600 cycles to the twelve runs, about 5%. In
+Verilator the twelve runs took 63.8 s with them (repaired sequencer) and
+55.7 s without them (frozen sequencer, under a heavier load). Both are over
+the budget of 40 s, against 27.2 s recorded under mask copy of a busy
+entry, so the machine was slower, and the budget is not shown with the new
+sections.
+
 CI time
 -------
 
