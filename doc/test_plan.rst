@@ -31,8 +31,8 @@ Bench structure
        reissue monitors, the register ring master and node check, the reset
        window checks, the watchdog
    * - ``tb/rdc_tb_tests.svh``
-     - the twelve runs and the sections that follow a core reset in ten of
-       them
+     - the twelve runs and the sections that follow a core reset in eleven
+       of them
 
 The bench builds in Verilator (``--binary --timing``) and in the four-state
 simulator from the same sources, with ``tb`` on the include path and a time
@@ -325,8 +325,8 @@ Runs
 Further sections
 ----------------
 
-The sign-off command takes at most twelve runs, so ten runs go on after their
-own test with one to five more sections. Before each, the bench clears its
+The sign-off command takes at most twelve runs, so eleven runs go on after
+their own test with one to five more sections. Before each, the bench clears its
 stimulus, holds the core in reset for eight cycles, resets the model's core
 state and restores the port and memory settings of a fresh run, so the section
 commits its own geometry with no slot valid. Each section can also be run
@@ -652,6 +652,44 @@ alone as ``+test=NAME``.
        not reached unless 1007 was sent and 1008 not at the drop.
      - posts past a rest job's end on a plane that drops
        (``fault_rest_posts``)
+   * - ``rest_follow``, in ``spill_order`` after ``rest_post_drop``
+     - two steps: a window of 1000 to 1012 on plane 0 (1005 to 1012 on
+       chip); plane 0 drops with every reissue port stalled, and 64 cycles
+       later three posts naming another plane B that is up spill 1005 to
+       1007 on consecutive cycles, which cuts the job at 1006. While the
+       rest job waits for its state read, B drops 10 cycles after the last
+       post in the first step, and a post of 1016 naming plane 0, still
+       down, is taken 7 cycles after it in the second. 1013 to the head
+       must be sent again. Fails as not reached unless 1005 came from the
+       banks and 1006 from the ring.
+     - a rest job in phase read or wait takes the follow bit of a drop of a
+       plane in its mask and of a post that owes a job
+   * - ``start_at_drop``, in ``backpressure`` after ``jobs_in_flight``
+     - three steps: a window of 20 on plane 0; plane 0 drops with every
+       reissue port stalled, and once the job shows a descriptor on plane P
+       a start post naming P opens a new window at PSN 3000. P is first
+       sampled low 4, 5 or 6 cycles after the post's transfer, so that in
+       one step the drop takes effect in the cycle in which the post is
+       applied. PSN 3000 must be sent, by one job only.
+     - a start post and the drop of its job's plane in one cycle, at most
+       one entry of a slot that is neither dead nor free
+   * - ``long_windows``, in ``random`` after the random test, with the
+       run's seed
+     - twenty connections, one a set, filled to windows of 140 at a ring
+       size of 256; posts at 0.4 a cycle on planes that are up, and an
+       acknowledgment of base + 39 whenever a window reaches 160, keep the
+       windows between 120 and 200. The planes change 40 times, 0 to 400
+       cycles apart, to a random set with at least one plane up. Once a
+       port shows a descriptor with the last bit, the change comes 3 to 12
+       cycles later and takes that port's plane down, so that a job chained
+       behind the one that ended dies during its state read. Every plane
+       then rises and the traffic stops. 2,000 cycles without a reissue or
+       an AXI read, with a plane up, fail when STATUS bit 5 is set, and bit
+       5 must clear once the replay has run out. Every replay is checked by
+       the model.
+     - the grant-order, lane and host-read lists of the sequencer under
+       jobs whose host parts take several pieces, with entries that die
+       before their state read returns
 
 Protocol model counterexamples
 ------------------------------
@@ -2650,6 +2688,51 @@ the same post planes in both rounds.
 On the new bench, ``signoff run signoff/rdc.toml -j 4 --only mutants``
 caught all 50 mutants of its draw and set one aside by its own rule. Mutant
 26 is now caught by ``test=drop_under_load``. Coverage was not run again.
+
+Sections seen to fail on the frozen sequencer
+---------------------------------------------
+
+``rest_follow``, ``start_at_drop`` and ``long_windows`` were written for
+three faults of the sequencer at the RTL freeze (commit ca6f298), and fail
+on it in both simulators. On the repaired sequencer (commit 000b766, with
+this bench) the three runs that hold them pass in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - First message at ca6f298
+   * - ``rest_follow``
+     - ``rest follow, drop: QPN 301aee PSN 0003f5, posted after the cut
+       while the rest job read its state, was not sent again``, with 3f6
+       and 3f7, and 3f5 to 3f8 in the second step
+   * - ``start_at_drop``
+     - the assertion ``entries 0 and 1 both hold slot 188``, which stops
+       the Verilator run. The four-state run goes on to ``start at drop,
+       offset 5: QPN 301aef PSN 000bb8 sent by job 1 on plane 2 at cycle
+       27145 and again by job 2 on plane 3 at cycle 27145``. The steps at
+       4 and 6 cycles pass.
+   * - ``long_windows``
+     - ``no reissue and no AXI read from cycle 18222 to 20262 with planes
+       1001 up, after 6 plane changes, and STATUS bit 5 set`` (Verilator,
+       after 7 changes in the four-state run). Alone with seed 1, the
+       assertion ``read data overwrites a ready row of lane 0`` fires
+       first.
+
+The stall of ``long_windows`` needs an entry that dies before its state
+read returns while the grant list is full, and only a chained job still
+answers for a plane before its state read. Plane changes at random times,
+0 to 800 cycles apart, needed 20 to more than 80 changes, and some seeds
+reached none. Aimed at the end of a job, every one of seeds 1 to 16
+stalled after 8 to 15 changes in the four-state simulator, so the section
+takes 40.
+
+The three sections add 33,600 cycles to the twelve runs, about 5%. In
+Verilator the twelve runs took 63.8 s with them (repaired sequencer) and
+55.7 s without them (frozen sequencer, under a heavier load). Both are over
+the budget of 40 s, against 27.2 s recorded under mask copy of a busy
+entry, so the machine was slower, and the budget is not shown with the new
+sections.
 
 CI time
 -------

@@ -1073,11 +1073,15 @@ module rdc_tb;
         test_rest_chain();
         next_section();
         test_rest_post_drop();
+        next_section();
+        test_rest_follow();
       end
       "backpressure": begin
         test_backpressure();
         next_section();
         test_jobs_in_flight();
+        next_section();
+        test_start_at_drop();
       end
       "review_cases": begin
         test_review_cases();
@@ -1092,7 +1096,11 @@ module rdc_tb;
         next_section();
         test_chain_behind_base();
       end
-      "random":           test_random();
+      "random": begin
+        test_random();
+        next_section();
+        test_long_windows(seed);
+      end
       "write_order":      test_write_order();
       "refetch_timing":   test_refetch_timing();
       "busy_move":        test_busy_move();
@@ -1121,6 +1129,9 @@ module rdc_tb;
       "rest_post_drop":   test_rest_post_drop();
       "rest_chain":       test_rest_chain();
       "second_drop":      test_second_drop();
+      "rest_follow":      test_rest_follow();
+      "start_at_drop":    test_start_at_drop();
+      "long_windows":     test_long_windows(seed);
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
