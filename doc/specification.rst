@@ -971,7 +971,9 @@ Chained jobs, drops and no plane up
   entry that dies before its state read has returned frees itself at the
   result. Jobs that have no plane and no prior plane are not affected.
 - An ended entry whose plane drops is dead as well, but it is not restarted.
-  It frees itself like any dead entry, and its slot goes back to the pending
+  A start post applied in the cycle in which the drop takes effect ends the
+  job first, so that entry is not restarted either. It frees itself like any
+  dead entry, and its slot goes back to the pending
   set when its follow bit is set, or else its busy bit clears. Until then it
   still holds the slot's busy bit, so posts that owe a job and drops of planes
   in its mask go on setting its follow bit.

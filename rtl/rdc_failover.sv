@@ -1294,18 +1294,21 @@ module rdc_failover
   logic [JOBS-1:0] post_follow;
   logic [JOBS-1:0] mask_follow;
   logic [JOBS-1:0] start_post;
+  logic [JOBS-1:0] ending;         // ended, or ended by the start post of this cycle
 
   // A drop of a plane in the entry's mask owes a further job, unless the job itself sends on that
   // plane and dies with it. The compare is made a cycle after the drop, when dead is settled.
   // An entry ended by a start post still answers for its slot after its plane dropped, so it
-  // keeps taking follow bits until it frees itself.
+  // keeps taking follow bits until it frees itself. A start post applied in the cycle of the drop
+  // ends the job first, because a restart as well would give the slot a second job.
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
       plane_lost[e] = (phase[e] != PHASE_FREE) & ~dead[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
-      dies[e] = plane_lost[e] & ~ended[e];
+      start_post[e] = s6_valid & s6_post_accept & s6_op.start & slot_match[e] & ~dead[e];
+      ending[e] = ended[e] | (start_post[e] & ranged[e]);
+      dies[e] = plane_lost[e] & ~ending[e];
       post_follow[e] = post_down & slot_match[e] & holder[e];
       mask_follow[e] = holder[e] & ((drop_late & job_mask[e]) != 4'd0);
-      start_post[e] = s6_valid & s6_post_accept & s6_op.start & slot_match[e] & ~dead[e];
     end
     end_found = 1'b0;
     end_entry = '0;
@@ -1484,7 +1487,7 @@ module rdc_failover
             phase[e] <= PHASE_FREE;
           end
         end
-        if (plane_lost[e] && ended[e]) begin
+        if (plane_lost[e] && ending[e]) begin
           dead[e] <= 1'b1;
         end
       end
