@@ -655,7 +655,8 @@ That is 174 bits an entry, 2,784 flops for the 16. The flags mean:
 - follow: a further job is owed when it ends. chained: the job follows another
   one. rebased: a start post was accepted since the job before read its state.
 - rest: a post cut the job, so a rest job follows. At the rest job's state read
-  the flag keeps its end at the rest end, and it is then cleared.
+  the flag keeps its end at the rest end unless the follow bit is set, and it
+  is then cleared.
 
 An on-chip part is at most 8 descriptors, because the split is at least
 ``end - 8``, so the read pointer is a 4-bit offset.
@@ -942,8 +943,11 @@ Chained jobs, drops and no plane up
 
 - A post that owes a job to a busy slot whose entry has read its state sets
   the follow bit, ended entries included, also in the cycle in which the job
-  ends. A pending job needs no follow bit, because its range is fixed at its
-  state read.
+  ends. An entry that waits for the state read of a rest job takes the
+  follow bit in the same way, from these posts and from drops of planes in its
+  mask, because the rest end leaves out what was posted past it. The rest job
+  then runs to the head. Any other job that has not read its state needs no
+  follow bit, because its range reaches the head at its state read.
 - A post to a busy slot can move the connection to another plane that is up,
   and sets that plane's bit in the mask. When a plane in the mask drops while
   the entry holds its range, the walk skips the busy slot, so the drop sets the

@@ -172,14 +172,14 @@ module rdc_failover
   logic [JOBS-1:0] ranged;        // the job has read its state
   logic [JOBS-1:0] slot_match;    // the entry holds the slot at stage 6
   logic [JOBS-1:0] live;
-  logic [JOBS-1:0] holder;        // the entry answers for its slot's window
+  logic [JOBS-1:0] holder;        // the entry answers for its slot's window, a rest job also before its state read
 
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
       ranged[e] = (phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE) | (phase[e] == PHASE_RUN) | (phase[e] == PHASE_END);
       slot_match[e] = (phase[e] != PHASE_FREE) & (job_slot[e] == s6_slot);
       live[e] = ~dead[e] & ~ended[e];
-      holder[e] = ranged[e] & (~dead[e] | ended[e]);
+      holder[e] = (ranged[e] | (fixed[e] & (phase[e] != PHASE_FREE))) & (~dead[e] | ended[e]);
     end
   end
 
@@ -383,7 +383,7 @@ module rdc_failover
   // RESULT
   // A chained or rest job starts from the end of the job before unless that end lies past the
   // head or behind the base. A rest job keeps the end that its cut left, while that end lies
-  // between its start and the head.
+  // between its start and the head, and runs to the head when it took a follow bit while waiting.
   logic [23:0] result_from;
   logic [23:0] result_split;
   logic [23:0] result_end;
@@ -398,7 +398,7 @@ module rdc_failover
     rest_end = chain_start + {20'd0, rest_left[result_entry]};
     result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000
                    && (chain_start - s6_state.base) < 24'h800000) ? chain_start : s6_state.base;
-    rest_valid = fixed[result_entry] & ((rest_end - result_from) < 24'h800000)
+    rest_valid = fixed[result_entry] & ~follow[result_entry] & ((rest_end - result_from) < 24'h800000)
                & ((s6_state.head - rest_end) < 24'h800000);
     result_end = rest_valid ? rest_end : s6_state.head;
     low = s6_state.head - {20'd0, s6_state.count};
