@@ -700,6 +700,11 @@ six with every port busy. State reads of several entries can be in the
 pipeline at once. Results return at stage 6 in grant order, and a list of the
 granted entries gives each result its entry and then the placement order.
 
+The list has 16 positions, and placement frees a position as it passes it. An
+entry that dies before its result leaves its position to be skipped there, but
+is freed at once and can be granted again. A state read is therefore withheld
+while all 16 positions are in use.
+
 At the result the entry takes ``from``, ``split``, ``end`` and ``base``. A
 chained job takes the end of the job before as ``from``, unless the rebased
 flag is set or that end lies past the head or before the base, and then takes

@@ -338,7 +338,11 @@ module rdc_failover
   assign clear_qpn = refetch_qpn;
 
   // STATE READ REQUEST
+  // A state read is withheld while the grant list is full. The position of an entry that died
+  // before its result stays until placement passes it, while the entry itself is granted again,
+  // so sixteen entries can need more than sixteen positions.
   logic [3:0] read_entry;
+  logic       order_full;
 
   always_comb begin
     read_entry = '0;
@@ -346,7 +350,7 @@ module rdc_failover
     for (int e = JOBS - 1; e >= 0; e--) begin
       if (phase[e] == PHASE_READ) begin
         read_entry = 4'(e);
-        job_requesting = 1'b1;
+        job_requesting = ~order_full;
       end
     end
   end
@@ -378,6 +382,7 @@ module rdc_failover
   logic [3:0] result_entry;
 
   assign job_result = s6_valid & (s6_op.kind == OP_JOB) & ~s6_op.start;
+  assign order_full = (order_write[4] != order_place[4]) & (order_write[3:0] == order_place[3:0]);
   assign result_entry = order_entry[order_result[3:0]];
 
   // RESULT
