@@ -1073,11 +1073,15 @@ module rdc_tb;
         test_rest_chain();
         next_section();
         test_rest_post_drop();
+        next_section();
+        test_rest_follow();
       end
       "backpressure": begin
         test_backpressure();
         next_section();
         test_jobs_in_flight();
+        next_section();
+        test_start_at_drop();
       end
       "review_cases": begin
         test_review_cases();
@@ -1121,6 +1125,8 @@ module rdc_tb;
       "rest_post_drop":   test_rest_post_drop();
       "rest_chain":       test_rest_chain();
       "second_drop":      test_second_drop();
+      "rest_follow":      test_rest_follow();
+      "start_at_drop":    test_start_at_drop();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3797,3 +3797,182 @@ task automatic test_second_drop();
   quiet("second drop");
   model.failover_clear();
 endtask
+
+// A REST JOB IN ITS STATE READ WHEN A POSTED PLANE DROPS
+// A window of 1000 to 1012 on plane 0, 1005 to 1012 on chip, with every
+// reissue port stalled. Plane 0 drops, and 64 cycles later, once the job has
+// decided its host rows and its crossbar read of 1005, posts of 1013 to 1015
+// naming plane B spill 1005 to 1007 on three consecutive cycles. The spill
+// of 1006 cuts the job, so a rest job follows from 1006, and B drops 10
+// cycles after the last post, while that rest job waits for its state read.
+// 1013 to 1015 went out on B and must be sent again.
+task automatic test_rest_follow();
+  qpn_t          a_qpn;
+  rdc_connection a;
+  longint        drop_cycle;
+  longint        posted;
+  longint        count;
+  int            port;
+  bit [1:0]      moved;
+  int            bank_sent;
+  int            ring_sent;
+  cycle_limit = cycle + 10000;
+  setup(8);
+  a_qpn = qpn_in_set(46, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 0, POST_START, 24'd1000);
+  for (int n = 0; n < 12; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  quiet("rest follow set-up");
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[0] = 0;
+  drop_cycle = cycle;
+  port = -1;
+  while (port < 0 && cycle < drop_cycle + 62) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+
+  // posts on another plane cut the held job at 1006
+  moved = port == 2 ? 3 : 2;
+  count = post_taken;
+  for (int n = 0; n < 3; n++)
+    post(a_qpn, moved, POST_NEXT, 0, drop_cycle + 63);
+  wait_scripts();
+  while (post_taken < count + 3)
+    @(posedge clk);
+  posted = last_post_cycle;
+  while (cycle < posted + 9)
+    @(negedge clk);
+  plane_up[moved] = 0;
+  wait_cycles(20);
+  reissue_ready_all(100);
+  failover_done("rest follow");
+
+  for (psn_t p = 24'd1013; p != 24'd1016; p++)
+    if (!a.sent.exists(p))
+      fail($sformatf("rest follow: QPN %06h PSN %06h went out on plane %0d and was not sent again when that plane dropped",
+                     a_qpn, p, moved));
+  bank_sent = 0;
+  ring_sent = 0;
+  foreach (a.sends[i]) begin
+    if (a.sends[i].psn == 24'd1005 && !a.sends[i].host)
+      bank_sent++;
+    if (a.sends[i].psn == 24'd1006 && a.sends[i].host)
+      ring_sent++;
+  end
+  if (port < 0 || bank_sent == 0 || ring_sent == 0)
+    fail($sformatf("rest follow: job plane %0d, 1005 from the banks %0d times and 1006 from the ring %0d times, so the cut at 1006 was not reached",
+                   port, bank_sent, ring_sent));
+  $display("INFO rest_follow: job of QPN %06h on plane %0d, posts on plane %0d taken up to cycle %0d, %0d cycles after the drop of plane 0, %0d sent in all",
+           a_qpn, port, moved, posted, posted - drop_cycle, a.sends.size());
+  @(negedge clk);
+  plane_up = 4'b1111;
+  quiet("rest follow");
+  model.failover_clear();
+endtask
+
+// A START POST APPLIED AS ITS JOB'S PLANE DROPS
+// A window of 20 on plane 0. Plane 0 drops with every reissue port stalled,
+// and once the job shows a descriptor on plane P, a start post naming P opens
+// a new window at PSN 3000. P is first sampled low 4, 5 or 6 cycles after the
+// post's transfer, one step each, so that in one step the drop takes effect
+// in the cycle in which the post is applied. The post owes a job, and
+// exactly one job may send 3000, on a plane that is up.
+task automatic start_at_drop_step(int offset);
+  qpn_t          a_qpn;
+  rdc_connection a;
+  longint        start;
+  longint        taken;
+  longint        count;
+  int            port;
+  int            sends;
+  int            first_port;
+  int            first_job;
+  longint        first_cycle;
+  psn_t          opened;
+  string         name;
+  name = $sformatf("start at drop, offset %0d", offset);
+  setup(8);
+  a_qpn = qpn_in_set(47, 1);
+  a = model.get(a_qpn);
+  post(a_qpn, 0, POST_START, 24'd1000);
+  for (int n = 0; n < 19; n++)
+    post(a_qpn, 0);
+  wait_scripts();
+  calm({name, " set-up"});
+  model.failover_clear();
+
+  reissue_ready_all(0);
+  @(negedge clk);
+  plane_up[0] = 0;
+  start = cycle;
+  port = -1;
+  while (port < 0 && cycle - start < 2000) begin
+    @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
+        port = i;
+  end
+  if (port < 0) begin
+    fail($sformatf("%s: no reissue of QPN %06h shown within 2000 cycles of the drop", name, a_qpn));
+    reissue_ready_all(100);
+    plane_up = 4'b1111;
+    return;
+  end
+
+  // the start post, and the drop of its plane
+  opened = 24'd3000;
+  count = post_taken;
+  post(a_qpn, port, POST_START, opened);
+  while (post_taken == count)
+    @(posedge clk);
+  taken = last_post_cycle;
+  while (cycle < taken + offset - 1)
+    @(negedge clk);
+  plane_up[port] = 0;
+  wait_cycles(60);
+  reissue_ready_all(100);
+  failover_done(name);
+
+  sends = 0;
+  first_port = -1;
+  first_job = -1;
+  foreach (a.sends[i])
+    if (a.sends[i].psn == opened) begin
+      if (sends == 0) begin
+        first_port = a.sends[i].port;
+        first_job = a.sends[i].job;
+        first_cycle = a.sends[i].taken;
+      end
+      sends++;
+      if (sends > 1)
+        fail($sformatf("%s: QPN %06h PSN %06h sent by job %0d on plane %0d at cycle %0d and again by job %0d on plane %0d at cycle %0d",
+                       name, a_qpn, opened, first_job, first_port, first_cycle, a.sends[i].job, a.sends[i].port,
+                       a.sends[i].taken));
+    end
+  if (sends == 0)
+    fail($sformatf("%s: QPN %06h PSN %06h, posted on plane %0d as it dropped, was never sent", name, a_qpn, opened,
+                   port));
+  $display("INFO start_at_drop: offset %0d, job plane %0d, start post taken at cycle %0d, PSN %06h sent %0d times",
+           offset, port, taken, opened, sends);
+  @(negedge clk);
+  plane_up = 4'b1111;
+  calm(name);
+  model.failover_clear();
+endtask
+
+task automatic test_start_at_drop();
+  cycle_limit = cycle + 12000;
+  for (int offset = 4; offset <= 6; offset++) begin
+    if (offset != 4)
+      next_section();
+    start_at_drop_step(offset);
+  end
+endtask
