@@ -570,7 +570,8 @@ busy.
 
 A slot that is already busy keeps the rules of its job: a job on the dropped
 plane dies and restarts from the base, and a dropped plane in the entry's mask
-sets the follow bit of the entry that has read its state. Any other job replays
+sets the follow bit of the entry that has read its state or waits for a rest
+job's state read. Any other job replays
 from the base, or follows a job that did, so it covers what the connection sent
 earlier on the dropped plane.
 
@@ -938,8 +939,8 @@ entry, set from the ``plane_up`` sample of the transfer cycle and by every
 drop of the post's plane while the entry waits. Stages 5 and 6 add the drops of
 their own cycles, and stage 6 adds a plane that is down. An accepted post with
 the bit set marks its slot busy, or sets the follow bit of the slot's entry
-that has read its state and is not dead, or was ended by a start post. A
-descriptor that was sent on a down
+that has read its state or waits for a rest job's state read and is not dead,
+or was ended by a start post. A descriptor that was sent on a down
 plane is therefore replayed even when the plane rose before the post was
 applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
 
@@ -948,11 +949,11 @@ Chained jobs, drops and no plane up
 
 - A post that owes a job to a busy slot whose entry has read its state sets
   the follow bit, ended entries included, also in the cycle in which the job
-  ends. An entry that waits for the state read of a rest job takes the
-  follow bit in the same way, from these posts and from drops of planes in its
-  mask, because the rest end leaves out what was posted past it. The rest job
-  then runs to the head. Any other job that has not read its state needs no
-  follow bit, because its range reaches the head at its state read.
+  ends. An entry that waits for the state read of a rest job takes the follow
+  bit in the same way, from these posts and from drops of planes in its mask,
+  because the rest end leaves out what was posted past it. The rest job then
+  runs to the head. Any other job that has not read its state needs no follow
+  bit, because its range reaches the head at its state read.
 - A post to a busy slot can move the connection to another plane that is up,
   and sets that plane's bit in the mask. When a plane in the mask drops while
   the entry holds its range, the walk skips the busy slot, so the drop sets the
@@ -982,8 +983,8 @@ Chained jobs, drops and no plane up
 - An ended entry whose plane drops is dead as well, but it is not restarted.
   A start post applied in the cycle in which the drop takes effect ends the
   job first, so that entry is not restarted either. It frees itself like any
-  dead entry, and its slot goes back to the pending
-  set when its follow bit is set, or else its busy bit clears. Until then it
+  dead entry, and its slot goes back to the pending set when its follow bit is
+  set, or else its busy bit clears. Until then it
   still holds the slot's busy bit, so posts that owe a job and drops of planes
   in its mask go on setting its follow bit.
 - A second drop while a restart is pending or running is handled in the same
