@@ -572,7 +572,8 @@ busy.
 
 A slot that is already busy keeps the rules of its job: a job on the dropped
 plane dies and restarts from the base, and a dropped plane in the entry's mask
-sets the follow bit of the entry that has read its state. Any other job replays
+sets the follow bit of the entry that has read its state or waits for a rest
+job's state read. Any other job replays
 from the base, or follows a job that did, so it covers what the connection sent
 earlier on the dropped plane.
 
@@ -657,7 +658,8 @@ That is 174 bits an entry, 2,784 flops for the 16. The flags mean:
 - follow: a further job is owed when it ends. chained: the job follows another
   one. rebased: a start post was accepted since the job before read its state.
 - rest: a post cut the job, so a rest job follows. At the rest job's state read
-  the flag keeps its end at the rest end, and it is then cleared.
+  the flag keeps its end at the rest end unless the follow bit is set, and it
+  is then cleared.
 
 An on-chip part is at most 8 descriptors, because the split is at least
 ``end - 8``, so the read pointer is a 4-bit offset.
@@ -700,6 +702,11 @@ the arbiter, which gives it a turn in every eight cycles at worst and in every
 six with every port busy. State reads of several entries can be in the
 pipeline at once. Results return at stage 6 in grant order, and a list of the
 granted entries gives each result its entry and then the placement order.
+
+The list has 16 positions, and placement frees a position as it passes it. An
+entry that dies before its result leaves its position to be skipped there, but
+is freed at once and can be granted again. A state read is therefore withheld
+while all 16 positions are in use.
 
 At the result the entry takes ``from``, ``split``, ``end`` and ``base``. A
 chained job takes the end of the job before as ``from``, unless the rebased
@@ -934,8 +941,8 @@ entry, set from the ``plane_up`` sample of the transfer cycle and by every
 drop of the post's plane while the entry waits. Stages 5 and 6 add the drops of
 their own cycles, and stage 6 adds a plane that is down. An accepted post with
 the bit set marks its slot busy, or sets the follow bit of the slot's entry
-that has read its state and is not dead, or was ended by a start post. A
-descriptor that was sent on a down
+that has read its state or waits for a rest job's state read and is not dead,
+or was ended by a start post. A descriptor that was sent on a down
 plane is therefore replayed even when the plane rose before the post was
 applied. A post that is dropped (POST_MISMATCH, POST_OVERFLOW) owes nothing.
 
@@ -944,8 +951,11 @@ Chained jobs, drops and no plane up
 
 - A post that owes a job to a busy slot whose entry has read its state sets
   the follow bit, ended entries included, also in the cycle in which the job
-  ends. A pending job needs no follow bit, because its range is fixed at its
-  state read.
+  ends. An entry that waits for the state read of a rest job takes the follow
+  bit in the same way, from these posts and from drops of planes in its mask,
+  because the rest end leaves out what was posted past it. The rest job then
+  runs to the head. Any other job that has not read its state needs no follow
+  bit, because its range reaches the head at its state read.
 - A post to a busy slot can move the connection to another plane that is up,
   and sets that plane's bit in the mask. When a plane in the mask drops while
   the entry holds its range, the walk skips the busy slot, so the drop sets the
@@ -973,8 +983,10 @@ Chained jobs, drops and no plane up
   entry that dies before its state read has returned frees itself at the
   result. Jobs that have no plane and no prior plane are not affected.
 - An ended entry whose plane drops is dead as well, but it is not restarted.
-  It frees itself like any dead entry, and its slot goes back to the pending
-  set when its follow bit is set, or else its busy bit clears. Until then it
+  A start post applied in the cycle in which the drop takes effect ends the
+  job first, so that entry is not restarted either. It frees itself like any
+  dead entry, and its slot goes back to the pending set when its follow bit is
+  set, or else its busy bit clears. Until then it
   still holds the slot's busy bit, so posts that owe a job and drops of planes
   in its mask go on setting its follow bit.
 - A second drop while a restart is pending or running is handled in the same

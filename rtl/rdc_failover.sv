@@ -172,14 +172,14 @@ module rdc_failover
   logic [JOBS-1:0] ranged;        // the job has read its state
   logic [JOBS-1:0] slot_match;    // the entry holds the slot at stage 6
   logic [JOBS-1:0] live;
-  logic [JOBS-1:0] holder;        // the entry answers for its slot's window
+  logic [JOBS-1:0] holder;        // the entry answers for its slot's window, a rest job also before its state read
 
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
       ranged[e] = (phase[e] == PHASE_SETUP) | (phase[e] == PHASE_PLACE) | (phase[e] == PHASE_RUN) | (phase[e] == PHASE_END);
       slot_match[e] = (phase[e] != PHASE_FREE) & (job_slot[e] == s6_slot);
       live[e] = ~dead[e] & ~ended[e];
-      holder[e] = ranged[e] & (~dead[e] | ended[e]);
+      holder[e] = (ranged[e] | (fixed[e] & (phase[e] != PHASE_FREE))) & (~dead[e] | ended[e]);
     end
   end
 
@@ -338,7 +338,11 @@ module rdc_failover
   assign clear_qpn = refetch_qpn;
 
   // STATE READ REQUEST
+  // A state read is withheld while the grant list is full. The position of an entry that died
+  // before its result stays until placement passes it, while the entry itself is granted again,
+  // so sixteen entries can need more than sixteen positions.
   logic [3:0] read_entry;
+  logic       order_full;
 
   always_comb begin
     read_entry = '0;
@@ -346,7 +350,7 @@ module rdc_failover
     for (int e = JOBS - 1; e >= 0; e--) begin
       if (phase[e] == PHASE_READ) begin
         read_entry = 4'(e);
-        job_requesting = 1'b1;
+        job_requesting = ~order_full;
       end
     end
   end
@@ -378,12 +382,13 @@ module rdc_failover
   logic [3:0] result_entry;
 
   assign job_result = s6_valid & (s6_op.kind == OP_JOB) & ~s6_op.start;
+  assign order_full = (order_write[4] != order_place[4]) & (order_write[3:0] == order_place[3:0]);
   assign result_entry = order_entry[order_result[3:0]];
 
   // RESULT
   // A chained or rest job starts from the end of the job before unless that end lies past the
   // head or behind the base. A rest job keeps the end that its cut left, while that end lies
-  // between its start and the head.
+  // between its start and the head, and runs to the head when it took a follow bit while waiting.
   logic [23:0] result_from;
   logic [23:0] result_split;
   logic [23:0] result_end;
@@ -398,7 +403,7 @@ module rdc_failover
     rest_end = chain_start + {20'd0, rest_left[result_entry]};
     result_from = (chained[result_entry] && !rebased[result_entry] && (s6_state.head - chain_start) < 24'h800000
                    && (chain_start - s6_state.base) < 24'h800000) ? chain_start : s6_state.base;
-    rest_valid = fixed[result_entry] & ((rest_end - result_from) < 24'h800000)
+    rest_valid = fixed[result_entry] & ~follow[result_entry] & ((rest_end - result_from) < 24'h800000)
                & ((s6_state.head - rest_end) < 24'h800000);
     result_end = rest_valid ? rest_end : s6_state.head;
     low = s6_state.head - {20'd0, s6_state.count};
@@ -1294,18 +1299,21 @@ module rdc_failover
   logic [JOBS-1:0] post_follow;
   logic [JOBS-1:0] mask_follow;
   logic [JOBS-1:0] start_post;
+  logic [JOBS-1:0] ending;         // ended, or ended by the start post of this cycle
 
   // A drop of a plane in the entry's mask owes a further job, unless the job itself sends on that
   // plane and dies with it. The compare is made a cycle after the drop, when dead is settled.
   // An entry ended by a start post still answers for its slot after its plane dropped, so it
-  // keeps taking follow bits until it frees itself.
+  // keeps taking follow bits until it frees itself. A start post applied in the cycle of the drop
+  // ends the job first, because a restart as well would give the slot a second job.
   always_comb begin
     for (int e = 0; e < JOBS; e++) begin
       plane_lost[e] = (phase[e] != PHASE_FREE) & ~dead[e] & drop[new_plane[e]] & ((ranged[e] & planed[e]) | prior[e]);
-      dies[e] = plane_lost[e] & ~ended[e];
+      start_post[e] = s6_valid & s6_post_accept & s6_op.start & slot_match[e] & ~dead[e];
+      ending[e] = ended[e] | (start_post[e] & ranged[e]);
+      dies[e] = plane_lost[e] & ~ending[e];
       post_follow[e] = post_down & slot_match[e] & holder[e];
       mask_follow[e] = holder[e] & ((drop_late & job_mask[e]) != 4'd0);
-      start_post[e] = s6_valid & s6_post_accept & s6_op.start & slot_match[e] & ~dead[e];
     end
     end_found = 1'b0;
     end_entry = '0;
@@ -1484,7 +1492,7 @@ module rdc_failover
             phase[e] <= PHASE_FREE;
           end
         end
-        if (plane_lost[e] && ended[e]) begin
+        if (plane_lost[e] && ending[e]) begin
           dead[e] <= 1'b1;
         end
       end
