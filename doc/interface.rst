@@ -30,9 +30,18 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously. An assertion must last at least four cycles of its clock with the
-clock running. The domain is in reset from the second rising edge of its clock
-after the reset input falls until the second rising edge after it rises.
+clock running. Edges below are rising edges of the domain's clock, counted from
+the first one after the reset input falls or rises.
 
+- The core's valid and ready outputs take their reset value at the third edge
+  after ``rst_n`` falls and are low after it. A transfer can still complete at
+  the third edge, and it is the last before the reset.
+- The core logic takes its reset one edge later, at the fourth edge after the
+  fall and at every edge up to the second after the rise. These are the edges
+  at which the core is in reset. A transfer at the third edge is therefore
+  taken in before the reset clears it.
+- The ring domain is in reset from the third edge after ``ring_rst_n`` falls
+  to the second after it rises.
 - The ring node takes words sampled at the third rising edge of ``ring_clk``
   after ``ring_rst_n`` rises, or later.
 - A ready output is a flop that leaves reset like any other, so it is first
@@ -45,8 +54,9 @@ after the reset input falls until the second rising edge after it rises.
 The reset synchronizer's first stage drives nothing but its second stage, so
 no logic leaves reset earlier than this.
 
-Every output is driven from a flop. While a domain is in reset, its valid and
-ready outputs are low, so no port accepts or offers a transfer.
+Every output is driven from a flop. At every edge at which a domain is in
+reset, its valid and ready outputs are low, so no port accepts or offers a
+transfer at an edge at which the logic behind it takes its reset.
 
 Post port (north)
 -----------------

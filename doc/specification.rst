@@ -1139,11 +1139,15 @@ The cycles at which a domain is in reset are given in the interface note.
        status, the ring side of each crossing
      - the core and its geometry copy, the commit register
 
-While the core is in reset, ``post_ready``, every ``ackN_ready``, every
-``reissueN_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
-``axi_arvalid`` and ``axi_rready`` are low. While the ring is in reset,
-``ring_out_valid`` is low. AXI has no abort, so the fabric port must be reset
-with ``rst_n``. The testbench's memory model resets with it too.
+The flops of ``post_ready``, every ``ackN_ready``, every ``reissueN_valid``,
+``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and
+``axi_rready`` take the synchronizer's output directly. The rest of the core
+takes it through a third flop on assertion, so these outputs are low one edge
+before the logic behind them is reset, and no transfer completes at an edge
+at which that logic takes its reset. Both leave reset at the same edge. While
+the ring is in reset, ``ring_out_valid`` is low. AXI has no abort, so the
+fabric port must be reset with ``rst_n``. The testbench's memory model resets
+with it too.
 
 Floorplan
 ---------

@@ -3,6 +3,7 @@ module rdc_ack_path
   import rdc_pkg::*;
 (
   input  logic          clk,
+  input  logic          port_rst,
   input  logic          rst,
   input  logic          scan_en,
 
@@ -34,6 +35,7 @@ module rdc_ack_path
 
     rdc_port_queue #(.WIDTH(51)) u_queue (
       .clk            (clk),
+      .port_rst       (port_rst),
       .rst            (rst),
       .scan_en        (scan_en),
       .in_valid       (ack_valid[i]),

@@ -1,6 +1,7 @@
 // AXI4 master for spills, record writes, fills and record fetches, with the outstanding-write table.
 module rdc_axi_engine (
   input  logic          clk,
+  input  logic          port_rst,         // clears the AXI valids and readies, one edge ahead of rst
   input  logic          rst,
   input  logic          scan_en,
 
@@ -98,22 +99,27 @@ module rdc_axi_engine (
 
   rdc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (rst | ~response_open),
+    .enable      (port_rst | ~response_open),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    if (rst) begin
+    if (port_rst) begin
       axi_bready <= 1'b0;
       axi_rready <= 1'b0;
-      response_open <= 1'b0;
     end
     else begin
       axi_bready <= 1'b1;
       axi_rready <= 1'b1;
-      response_open <= axi_bready;
     end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (rst)
+      response_open <= 1'b0;
+    else
+      response_open <= axi_bready;
   end
 
   // The pin flops sample every cycle, so they have no gate.
@@ -420,6 +426,7 @@ module rdc_axi_engine (
     .WIDTH (72)
   ) u_aw_slice (
     .clk       (clk),
+    .port_rst  (port_rst),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (aw_push),
@@ -435,6 +442,7 @@ module rdc_axi_engine (
     .RESET_LOW (1)
   ) u_w_slice (
     .clk       (clk),
+    .port_rst  (port_rst),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (w_push),
@@ -472,6 +480,7 @@ module rdc_axi_engine (
     .WIDTH (78)
   ) u_read_slice (
     .clk       (clk),
+    .port_rst  (rst),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (rd_valid),
@@ -562,6 +571,7 @@ module rdc_axi_engine (
     .WIDTH (72)
   ) u_ar_slice (
     .clk       (clk),
+    .port_rst  (port_rst),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (read_go),

@@ -3,6 +3,7 @@ module rdc_port_queue #(
   parameter int WIDTH = 48
 ) (
   input  logic             clk,
+  input  logic             port_rst,        // clears in_ready, one edge ahead of rst
   input  logic             rst,
   input  logic             scan_en,
 
@@ -147,10 +148,10 @@ module rdc_port_queue #(
   end
 
   logic ready_out_clk;
-  rdc_clock_gate u_ready_out_gate (.clk(clk), .enable(rst | in_ready | ready_next), .test_enable(scan_en), .gated_clk(ready_out_clk));
+  rdc_clock_gate u_ready_out_gate (.clk(clk), .enable(port_rst | in_ready | ready_next), .test_enable(scan_en), .gated_clk(ready_out_clk));
 
   always_ff @(posedge ready_out_clk) begin
-    if (rst) begin
+    if (port_rst) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= ready_next;

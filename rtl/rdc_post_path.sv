@@ -3,6 +3,7 @@ module rdc_post_path
   import rdc_pkg::*;
 (
   input  logic          clk,
+  input  logic          port_rst,
   input  logic          rst,
   input  logic          scan_en,
 
@@ -38,6 +39,7 @@ module rdc_post_path
 
   rdc_port_queue #(.WIDTH(155)) u_queue (
     .clk            (clk),
+    .port_rst       (port_rst),
     .rst            (rst),
     .scan_en        (scan_en),
     .in_valid       (post_valid),

@@ -10,6 +10,7 @@ module rdc_reg_ring (
 
   // CORE DOMAIN
   input  logic          clk,
+  input  logic          port_rst,         // core reset of the ports, one edge ahead of rst
   input  logic          rst,              // core reset, already synchronized
   input  logic          scan_en,
   input  logic          core_idle,        // no slot valid and no AXI transfer open
@@ -33,17 +34,20 @@ module rdc_reg_ring (
   logic ring_rst;
 
   rdc_reset_sync u_ring_reset (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .rst   (ring_rst)
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .port_rst (ring_rst),
+    .rst      ()
   );
 
   // CORE RESET SEEN FROM THE RING
+  // The synchronizer takes the port reset, which comes straight from a flop,
+  // since rst is a gate of two flops.
   logic core_in_reset;
 
   rdc_sync u_core_reset_sync (
     .clk (ring_clk),
-    .d   (rst),
+    .d   (port_rst),
     .q   (core_in_reset)
   );
 

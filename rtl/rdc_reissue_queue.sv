@@ -3,6 +3,7 @@ module rdc_reissue_queue #(
   parameter int DEPTH = 5
 ) (
   input  logic          clk,
+  input  logic          port_rst,         // clears out_valid, one edge ahead of rst
   input  logic          rst,
   input  logic          scan_en,
   input  logic          flush,            // drops every entry and the port register
@@ -99,7 +100,7 @@ module rdc_reissue_queue #(
 
   rdc_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (rst | flush | any_write | out_valid | have_entry),
+    .enable      (port_rst | flush | any_write | out_valid | have_entry),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -110,7 +111,6 @@ module rdc_reissue_queue #(
       tail <= '0;
       count <= 3'd0;
       free <= 3'(DEPTH);
-      out_valid <= 1'b0;
     end
     else begin
       if (port_load)
@@ -121,8 +121,14 @@ module rdc_reissue_queue #(
         tail <= tail_next_one;
       count <= count_next;
       free <= 3'(DEPTH) - count_next;
-      out_valid <= port_load | (out_valid & ~out_ready);
     end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (port_rst | flush)
+      out_valid <= 1'b0;
+    else
+      out_valid <= port_load | (out_valid & ~out_ready);
   end
 
   // CHECKS

@@ -4,6 +4,7 @@ module rdc_skid_buffer #(
   parameter int RESET_LOW = 0         // low data bits cleared by reset
 ) (
   input  logic             clk,
+  input  logic             port_rst,      // clears out_valid; rst where the output is internal
   input  logic             rst,
   input  logic             scan_en,
   input  logic             in_valid,
@@ -33,22 +34,27 @@ module rdc_skid_buffer #(
 
   rdc_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (rst | in_valid | out_valid | spare_valid | ~in_ready),
+    .enable      (port_rst | in_valid | out_valid | spare_valid | ~in_ready),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
       spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end
     else begin
-      out_valid <= out_load | (out_valid & ~out_ready);
       spare_valid <= spare_valid_next;
       in_ready <= ~spare_valid_next;
     end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (port_rst)
+      out_valid <= 1'b0;
+    else
+      out_valid <= out_load | (out_valid & ~out_ready);
   end
 
   // DATA

@@ -80,9 +80,10 @@ module rdc_top #(
   import rdc_pkg::*;
 
   // CORE RESET
+  logic port_rst;
   logic rst;
 
-  rdc_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst(rst));
+  rdc_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .port_rst(port_rst), .rst(rst));
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
@@ -115,6 +116,7 @@ module rdc_top #(
 
   rdc_post_path u_post (
     .clk             (clk),
+    .port_rst        (port_rst),
     .rst             (rst),
     .scan_en         (scan_en),
     .post_valid      (post_valid),
@@ -136,6 +138,7 @@ module rdc_top #(
 
   rdc_ack_path u_ack (
     .clk            (clk),
+    .port_rst       (port_rst),
     .rst            (rst),
     .scan_en        (scan_en),
     .ack_valid      ({ack3_valid, ack2_valid, ack1_valid, ack0_valid}),
@@ -720,6 +723,7 @@ module rdc_top #(
 
     rdc_reissue_queue #(.DEPTH(REISSUE_DEPTH)) u_queue (
       .clk       (clk),
+      .port_rst  (port_rst),
       .rst       (rst),
       .scan_en   (scan_en),
       .flush     (queue_flush[q]),
@@ -748,6 +752,7 @@ module rdc_top #(
 
   rdc_axi_engine u_axi (
     .clk          (clk),
+    .port_rst     (port_rst),
     .rst          (rst),
     .scan_en      (scan_en),
     .spill_request (spill_request),
@@ -828,6 +833,7 @@ module rdc_top #(
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .clk             (clk),
+    .port_rst        (port_rst),
     .rst             (rst),
     .scan_en         (scan_en),
     .core_idle       (~(|summary_valid) & axi_idle),
