@@ -36,12 +36,12 @@ the first one after the reset input falls or rises.
 - The core's valid and ready outputs take their reset value at the third edge
   after ``rst_n`` falls and are low after it. A transfer can still complete at
   the third edge, and it is the last before the reset.
-- The core logic takes its reset one edge later, at the fourth edge after the
-  fall and at every edge up to the second after the rise. These are the edges
-  at which the core is in reset. A transfer at the third edge is therefore
-  taken in before the reset clears it.
-- The ring domain is in reset from the third edge after ``ring_rst_n`` falls
-  to the second after it rises.
+- The ring node drops every word sampled from the third edge after
+  ``ring_rst_n`` falls, and never cuts a frame (see the register ring).
+- The logic of each domain takes its reset one edge later, at the fourth edge
+  after the fall and at every edge up to the second after the rise. These are
+  the edges at which the domain is in reset. A transfer or word taken at the
+  third edge is therefore taken in before the reset clears it.
 - The ring node takes words sampled at the third rising edge of ``ring_clk``
   after ``ring_rst_n`` rises, or later.
 - A ready output is a flop that leaves reset like any other, so it is first
@@ -56,7 +56,9 @@ no logic leaves reset earlier than this.
 
 Every output is driven from a flop. At every edge at which a domain is in
 reset, its valid and ready outputs are low, so no port accepts or offers a
-transfer at an edge at which the logic behind it takes its reset.
+transfer at an edge at which the logic behind it takes its reset. The
+exception is ``ring_out_valid``, which is still high after the third edge of a
+ring reset with the payload of a frame whose header has left the node.
 
 Post port (north)
 -----------------
@@ -300,8 +302,12 @@ Every word leaves the node exactly two ``ring_clk`` cycles after it arrived.
   for an unknown address or a write to a read-only register, and as payload the
   register's value after the access, or zero when error = 1.
 - A response frame leaves unchanged.
-- A word that arrives while the ring domain is in reset is dropped, and a frame
-  whose header was dropped is dropped whole.
+- A ring reset never cuts a frame. A frame whose payload is sampled at the
+  second edge after ``ring_rst_n`` falls, or earlier, leaves whole, with its
+  payload after the third edge, and a write in it is performed before the
+  registers are reset. Every word sampled from the third edge on, until the
+  node takes words again, is dropped, and a frame with a dropped word is
+  dropped whole. ``ring_out_valid`` is low after the fourth edge.
 
 Registers
 ---------

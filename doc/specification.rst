@@ -1144,10 +1144,13 @@ The flops of ``post_ready``, every ``ackN_ready``, every ``reissueN_valid``,
 ``axi_rready`` take the synchronizer's output directly. The rest of the core
 takes it through a third flop on assertion, so these outputs are low one edge
 before the logic behind them is reset, and no transfer completes at an edge
-at which that logic takes its reset. Both leave reset at the same edge. While
-the ring is in reset, ``ring_out_valid`` is low. AXI has no abort, so the
-fabric port must be reset with ``rst_n``. The testbench's memory model resets
-with it too.
+at which that logic takes its reset. Both leave reset at the same edge. The
+ring node's input flop takes the ring's synchronizer output in the same way,
+and the rest of the ring domain the delayed reset. A frame whose payload was
+taken before the input flop was cleared therefore leaves whole, and a header
+is held back once the input flop is cleared, since its payload will be
+dropped. AXI has no abort, so the fabric port must be reset with ``rst_n``.
+The testbench's memory model resets with it too.
 
 Floorplan
 ---------

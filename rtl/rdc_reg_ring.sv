@@ -31,13 +31,14 @@ module rdc_reg_ring (
   logic copy_ack;                         // ring side
 
   // RING RESET
+  logic ring_port_rst;
   logic ring_rst;
 
   rdc_reset_sync u_ring_reset (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .port_rst (ring_rst),
-    .rst      ()
+    .port_rst (ring_port_rst),
+    .rst      (ring_rst)
   );
 
   // CORE RESET SEEN FROM THE RING
@@ -67,7 +68,7 @@ module rdc_reg_ring (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst)
+    if (ring_port_rst)
       in_valid <= 1'b0;
     else
       in_valid <= ring_in_valid;
@@ -472,11 +473,14 @@ module rdc_reg_ring (
     .gated_clk   (out_clk)
   );
 
+  // A header is held back once the port reset is up, because its payload
+  // arrives after the input stage has been cleared. A payload whose header has
+  // left still follows it, so no frame is cut.
   always_ff @(posedge out_clk) begin
     if (ring_rst)
       ring_out_valid <= 1'b0;
     else
-      ring_out_valid <= header_in | payload_in;
+      ring_out_valid <= (header_in & ~ring_port_rst) | payload_in;
   end
 
   always_ff @(posedge out_clk) begin
