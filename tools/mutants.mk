@@ -14,6 +14,10 @@ MUTANT_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 # $(call mutant_expect,NAME) gives the exit status that the proof must end with.
 mutant_expect = $(if $(filter %_differs,$(1)),1,0)
 
+# $(call mutant_resets,NAME) gives the job's reset map: the proof's own list
+# of reset inputs, else the block's, each held at 1.
+mutant_resets = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(addsuffix =1,$(or $(MUTANT_RESET_$(1)),$(MUTANT_RESET)))))}
+
 # $(call mutant_proof,NAME)
 define mutant_proof
 rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/in $(MUTANT_DIR)/$(1)/candidate && \
@@ -38,7 +42,7 @@ cp -r $(MUTANT_DIR)/$(1)/synth/hints $(MUTANT_DIR)/$(1)/in/hints && \
     echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
   echo "coarse_cells: true"; \
   echo "clock: ['$(firstword $(BLOCK_CLOCKS))']"; \
-  echo "reset: {$(MUTANT_RESET): 1}"; \
+  echo "reset: $(call mutant_resets,$(1))"; \
   echo "reset_cycles: 2"; \
   echo "constants: {$(BLOCK_SCAN_ENABLE): 0}"; \
   echo "hints: ['in/hints']"; \
