@@ -40,7 +40,7 @@ the first one after the reset input falls or rises.
   ``ring_rst_n`` falls, and never cuts a frame (see the register ring).
 - The logic of each domain takes its reset one edge later, at the fourth edge
   after the fall and at every edge up to the second after the rise. These are
-  the edges at which the domain is in reset. A transfer or word taken at the
+  the edges at which the domain is in reset. A transfer that completes at the
   third edge is therefore taken in before the reset clears it.
 - The ring node takes words sampled at the third rising edge of ``ring_clk``
   after ``ring_rst_n`` rises, or later.
