@@ -55,16 +55,19 @@ SIM_INCLUDE := tb
 # of a write it does not take. A proof named *_differs must find a
 # difference at the unit's ports.
 MUTANT_RESET := rst
+MUTANT_PORT_RESET := rst port_rst         # units whose valid or ready outputs take the port reset
 MUTANT_MEMORY_BITS := 16384
 MUTANT_AXI_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv rtl/rdc_skid_buffer.sv rtl/rdc_axi_engine.sv
 MUTANT_FAILOVER_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv macros/fakeram7_64x256.v rtl/rdc_sram_fill.sv rtl/rdc_failover.sv
 MUTANT_PROOFS := axi_entered_index_lost failover_access0 failover_access1 queue_taken \
   axi_entered_index_held_differs axi_bw_ready_reset_differs failover_untaken_differs
 
+MUTANT_RESET_axi_entered_index_lost := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_entered_index_lost := rdc_axi_engine
 MUTANT_FILES_axi_entered_index_lost := $(MUTANT_AXI_FILES)
 MUTANT_PATCH_axi_entered_index_lost := tests/cases/mutants/axi_entered_index_lost.patch
 
+MUTANT_RESET_axi_entered_index_held_differs := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_entered_index_held_differs := rdc_axi_engine
 MUTANT_FILES_axi_entered_index_held_differs := $(MUTANT_AXI_FILES)
 MUTANT_PATCH_axi_entered_index_held_differs := tests/cases/mutants/axi_entered_index_held.patch
@@ -77,11 +80,13 @@ MUTANT_TOP_failover_access1 := rdc_failover_taken
 MUTANT_FILES_failover_access1 := $(MUTANT_FAILOVER_FILES) tests/cases/mutants/rdc_failover_taken.sv
 MUTANT_PATCH_failover_access1 := tests/cases/mutants/failover_access1.patch
 
+MUTANT_RESET_queue_taken := $(MUTANT_PORT_RESET)
 MUTANT_TOP_queue_taken := rdc_reissue_queue
 MUTANT_CANDIDATE_TOP_queue_taken := rdc_reissue_queue_taken
 MUTANT_FILES_queue_taken := rtl/rdc_clock_gate.sv rtl/rdc_reissue_queue.sv
 MUTANT_CANDIDATE_FILES_queue_taken := tests/cases/mutants/rdc_reissue_queue_taken.sv
 
+MUTANT_RESET_axi_bw_ready_reset_differs := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_bw_ready_reset_differs := rdc_axi_engine
 MUTANT_FILES_axi_bw_ready_reset_differs := $(MUTANT_AXI_FILES)
 MUTANT_PATCH_axi_bw_ready_reset_differs := tests/cases/mutants/axi_bw_ready_reset.patch

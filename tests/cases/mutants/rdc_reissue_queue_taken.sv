@@ -3,6 +3,7 @@ module rdc_reissue_queue_taken #(
   parameter int DEPTH = 4
 ) (
   input  logic          clk,
+  input  logic          port_rst,
   input  logic          rst,
   input  logic          scan_en,
   input  logic          flush,
@@ -22,6 +23,7 @@ module rdc_reissue_queue_taken #(
 
   rdc_reissue_queue #(.DEPTH(DEPTH)) u_queue (
     .clk       (clk),
+    .port_rst  (port_rst),
     .rst       (rst),
     .scan_en   (scan_en),
     .flush     (flush),
