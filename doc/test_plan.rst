@@ -202,7 +202,9 @@ Checks in every run
    * - Register ring
      - every word leaves exactly two ``ring_clk`` cycles after it arrived, hop
        counts drop by one, responses pass unchanged, a request for the node
-       comes back as a response with its header kept
+       comes back as a response with its header kept; ``ring_out_valid`` is
+       high for exactly two cycles at a time, also across a ring reset, so a
+       frame leaves whole or not at all
    * - Counters
      - read at quiet points and compared with the model: exactly where the
        model knows the outcome, and as a range for JOBS, DISCARDED and
@@ -608,6 +610,13 @@ alone as ``+test=NAME``.
        Every PSN of the window must be sent again.
      - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
        the crossbar model)
+   * - ``ring_cut``, in ``ring_reset`` after ``post_overwrite``
+     - a read of this node and a write that passes on, each with
+       ``ring_rst_n`` falling 0 to 3 ring cycles after its header was put on
+       the ring input, so that the reset lands before, between and after the
+       header and the payload. Every output word is held to the frame rule
+       (see Checks in every run), and ID is read after each reset.
+     - no cut frame at a ring reset
    * - ``busy_two_planes``, in ``drop_under_load`` after ``refetch_burst``
      - six windows of 16 on plane 3 and A's window of four on plane 3, A in
        the last set; plane 3 drops with every reissue port stalled, so that

@@ -542,6 +542,8 @@ module rdc_tb;
   bit          ring_in_header_local;
   bit          ring_out_last_valid;
   bit [31:0]   ring_out_header;
+  int          ring_out_run;               // cycles in a row with ring_out_valid high
+  bit [31:0]   ring_out_first;
   longint      ring_cycle;
 
   always @(posedge ring_clk) begin
@@ -582,6 +584,20 @@ module rdc_tb;
       end
     end else if (ring_history[1].rule == WORD_DROP && ring_out_valid !== 1'b0) begin
       fail("a ring word taken during the ring reset left the node");
+    end
+
+    // frame rule at the node's output, also across a ring reset
+    if (ring_out_valid === 1'b1) begin
+      ring_out_run++;
+      if (ring_out_run == 1)
+        ring_out_first = ring_out_data;
+      if (ring_out_run == 3)
+        fail($sformatf("ring_out_valid high for three cycles in a row from word %08h, no gap after a frame",
+                       ring_out_first));
+    end else begin
+      if (ring_out_run == 1)
+        fail($sformatf("cut frame: word %08h left the node and ring_out_valid fell in the next cycle", ring_out_first));
+      ring_out_run = 0;
     end
 
     // responses for this bench
@@ -987,6 +1003,8 @@ module rdc_tb;
     ring_in_header_local = 0;
     ring_out_last_valid = 0;
     ring_out_header = 0;
+    ring_out_run = 0;
+    ring_out_first = 0;
     ring_cycle = 0;
     for (int i = 0; i < 2; i++)
       ring_history[i] = '{valid: 0, data: 0, rule: WORD_SKIP, header: 0, payload_free: 0};
@@ -1064,6 +1082,8 @@ module rdc_tb;
         test_post_hold();
         next_section();
         test_post_overwrite();
+        next_section();
+        test_ring_cut();
       end
       "spill_order": begin
         test_spill_order();
@@ -1109,6 +1129,7 @@ module rdc_tb;
       "start_during_job_drop": test_start_during_job_drop();
       "victim_vs_job":    test_victim_vs_job();
       "record_wait":      test_record_wait();
+      "ring_cut":         test_ring_cut();
       "post_before_plane": test_post_before_plane();
       "start_during_job": test_start_during_job();
       "ack_at_setup":     test_ack_at_setup();

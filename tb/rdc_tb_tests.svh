@@ -1108,6 +1108,36 @@ task automatic test_review_cases();
   quiet("replay after negative acknowledgments");
 endtask
 
+// RING RESET IN A FRAME
+// ring_rst_n falls 0 to 3 ring cycles after the header of a frame was put on
+// the ring input, once for a read of this node and once for a write that
+// passes on. The frame rule is checked on every output word, so a header that
+// leaves without its payload fails, and the node must answer a read after
+// the reset.
+task automatic test_ring_cut();
+  bit [31:0] value;
+  cycle_limit = cycle + 20000;
+  for (int lag = 0; lag < 4; lag++)
+    for (int kind = 0; kind < 2; kind++) begin
+      bit [31:0] header;
+      header = kind == 0 ? {8'h00, 1'b0, 1'b0, 1'b0, RESERVED_MARK, REG_ID}
+                         : {8'h02, 1'b1, 1'b0, 1'b0, RESERVED_MARK, REG_RING_LOG2};
+      @(negedge ring_clk);
+      ring_tx.push_back({1'b1, header});
+      ring_tx.push_back({1'b1, 32'h0000_0005});
+      ring_tx.push_back({1'b0, 32'h0});
+      repeat (lag) @(negedge ring_clk);
+      ring_rst_n = 0;
+      repeat (6) @(negedge ring_clk);
+      ring_rst_n = 1;
+      ring_wait(8);
+      ring_rx.delete();
+      reg_read(REG_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ring_cut: ID reads %08h after a ring reset %0d cycles into a frame", value, lag));
+    end
+endtask
+
 // RANDOM MIX
 task automatic random_phase(ref qpn_t list [$], ref bit [1:0] planes [$], input bit drop = 0);
   case (drop ? 5 : urand() % 6)
