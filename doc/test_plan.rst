@@ -610,6 +610,12 @@ alone as ``+test=NAME``.
        Every PSN of the window must be sent again.
      - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
        the crossbar model)
+   * - ``empty_record``, in ``miss_evict`` after ``closed_victim``
+     - a post without the start bit to a connection whose record reads zero,
+       then its acknowledgment, which must count in ACK_UNKNOWN; a GEOMETRY
+       commit, which must read 0x4 (accepted); four start posts that fill the
+       set, with no record write for the first connection.
+     - a post with an empty record leaves the slot invalid
    * - ``ring_cut``, in ``ring_reset`` after ``post_overwrite``
      - a read of this node and a write that passes on, each with
        ``ring_rst_n`` falling 0 to 3 ring cycles after its header was put on

@@ -267,6 +267,10 @@ module rdc_tb;
     return (!rst_n && core_fall_edges >= 4) || (rst_n && core_rise_edges <= 3);
   endfunction
 
+  // write addresses taken at one address, for a section that must see none
+  addr_t     watched_address;
+  int        watched_writes;
+
   // POST GENERATION
   function automatic bit [159:0] post_word(qpn_t q, psn_t p, bit [1:0] plane, bit start);
     bit [159:0] word;
@@ -487,6 +491,9 @@ module rdc_tb;
         reissue_last_ready[i] = reissue_ready[i];
         reissue_last_data[i] = reissue_data[i];
       end
+
+      if (axi_awvalid && axi_awready && axi_awaddr == watched_address)
+        watched_writes++;
 
       ready_seen = {ack_ready, post_ready};
       model.sample_ports(ready_seen);
@@ -1005,6 +1012,8 @@ module rdc_tb;
     ring_out_header = 0;
     ring_out_run = 0;
     ring_out_first = 0;
+    watched_address = '1;
+    watched_writes = 0;
     ring_cycle = 0;
     for (int i = 0; i < 2; i++)
       ring_history[i] = '{valid: 0, data: 0, rule: WORD_SKIP, header: 0, payload_free: 0};
@@ -1037,6 +1046,8 @@ module rdc_tb;
         test_victim_race();
         next_section();
         test_record_wait();
+        next_section();
+        test_empty_record();
       end
       "failover_evicted": begin
         test_failover_evicted();
@@ -1129,6 +1140,7 @@ module rdc_tb;
       "start_during_job_drop": test_start_during_job_drop();
       "victim_vs_job":    test_victim_vs_job();
       "record_wait":      test_record_wait();
+      "empty_record":     test_empty_record();
       "ring_cut":         test_ring_cut();
       "post_before_plane": test_post_before_plane();
       "start_during_job": test_start_during_job();

@@ -1108,6 +1108,54 @@ task automatic test_review_cases();
   quiet("replay after negative acknowledgments");
 endtask
 
+// EMPTY RECORD
+// A post without the start bit to a connection whose record reads zero is
+// dropped and leaves no slot. Its acknowledgment is then unknown, a commit
+// finds no slot valid, and a later eviction in its set writes no record for
+// it.
+task automatic test_empty_record();
+  qpn_t      q;
+  qpn_t      others [$];
+  bit [1:0]  other_plane [$];
+  bit [31:0] value;
+  int        polls;
+  cycle_limit = cycle + 20000;
+  setup(8);
+  q = qpn_in_set(50, 210);
+  post(q, 1, POST_RAW, 24'h000040);
+  quiet("empty record, post");
+  ack(q, 24'h000040, 0, ACK_RAW);
+  quiet("empty record, acknowledgment");
+  reg_read(REG_COUNTERS + 4 * ACK_UNKNOWN, value);
+  if (value != 1)
+    fail($sformatf("empty_record: ACK_UNKNOWN reads %0d after an acknowledgment of QPN %06h, which has no slot",
+                   value, q));
+
+  // the commit needs every slot invalid
+  reg_write(REG_GEOMETRY, 1, value);
+  polls = 0;
+  do begin
+    reg_read(REG_GEOMETRY, value);
+    polls++;
+  end while (value[0] && polls < 20);
+  if (value != 32'h4)
+    fail($sformatf("empty_record: GEOMETRY reads %08h after a commit with no connection placed, expected 00000004",
+                   value));
+
+  // four start posts fill the set, and a slot kept for q would be evicted
+  for (int k = 0; k < 4; k++) begin
+    others.push_back(qpn_in_set(50, 211 + k));
+    other_plane.push_back(1);
+  end
+  watched_address = model.record_address(q);
+  watched_writes = 0;
+  open_connections(others, other_plane);
+  calm("empty record, set filled");
+  if (watched_writes != 0)
+    fail($sformatf("empty_record: %0d record writes for QPN %06h, whose fetched record was empty", watched_writes, q));
+  quiet("empty record");
+endtask
+
 // RING RESET IN A FRAME
 // ring_rst_n falls 0 to 3 ring cycles after the header of a frame was put on
 // the ring input, once for a read of this node and once for a write that
