@@ -610,6 +610,16 @@ alone as ``+test=NAME``.
        Every PSN of the window must be sent again.
      - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
        the crossbar model)
+   * - ``closed_victim``, in ``miss_evict`` after ``record_wait``
+     - four sets, each of four connections opened on planes 0 to 3 with
+       windows of three, one way closed by an acknowledgment of its last PSN
+       (way 0 to 3, one a set); a start post of a fifth connection of the set
+       and the post of its next PSN on the next cycle. The closed way must be
+       the victim and nothing may spill. Then the same in one set with the
+       evicted-window table full (16 sets of 8 opened), where the post port
+       must be ready again within 2,000 cycles and TABLE_FULL_WAITS must not
+       move.
+     - the victim order, with the miss's own next post at the tag compare
    * - ``empty_record``, in ``miss_evict`` after ``closed_victim``
      - a post without the start bit to a connection whose record reads zero,
        then its acknowledgment, which must count in ACK_UNKNOWN; a GEOMETRY

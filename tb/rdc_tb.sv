@@ -1047,6 +1047,8 @@ module rdc_tb;
         next_section();
         test_record_wait();
         next_section();
+        test_closed_victim();
+        next_section();
         test_empty_record();
       end
       "failover_evicted": begin
@@ -1140,6 +1142,7 @@ module rdc_tb;
       "start_during_job_drop": test_start_during_job_drop();
       "victim_vs_job":    test_victim_vs_job();
       "record_wait":      test_record_wait();
+      "closed_victim":    test_closed_victim();
       "empty_record":     test_empty_record();
       "ring_cut":         test_ring_cut();
       "post_before_plane": test_post_before_plane();

@@ -1108,6 +1108,104 @@ task automatic test_review_cases();
   quiet("replay after negative acknowledgments");
 endtask
 
+// CLOSED WAY AS THE VICTIM
+// A set holds four connections opened on planes 0 to 3, and the window of one
+// of them is closed by an acknowledgment of its last PSN. A start post of a
+// fifth connection of the set and the post of its next PSN follow on
+// consecutive cycles, so that the second post is at the tag compare when the
+// first is handled as a miss. The closed way must be the victim, and no open
+// window may be spilled.
+task automatic closed_victim_step(string name, int set, int closed_way, output bit held);
+  qpn_t          ways [$];
+  qpn_t          newcomer;
+  rdc_connection closed;
+  longint        spills_before;
+  longint        start;
+  held = 0;
+  for (int w = 0; w < 4; w++) begin
+    ways.push_back(qpn_in_set(set, 200 + w));
+    post(ways[w], w, POST_START, 24'h000040 + 24'h10 * w);
+    post(ways[w], w);
+    post(ways[w], w);
+  end
+  calm({name, ", set opened"});
+  closed = model.get(ways[closed_way]);
+  ack(ways[closed_way], closed.head_def - 1);
+  calm({name, ", way closed"});
+
+  newcomer = qpn_in_set(set, 204);
+  spills_before = model.ring_writes;
+  post(newcomer, 0, POST_START, 24'h000020);
+  post(newcomer, 0);
+  start = cycle;
+  wait_scripts(2000);
+  while (!model.get(newcomer).quiet() && cycle - start < 3000)
+    @(posedge clk);
+  if (!model.get(newcomer).quiet()) begin
+    fail($sformatf("%s: a start post and a post to QPN %06h not applied after %0d cycles, post_ready %b", name,
+                   newcomer, cycle - start, post_ready));
+    held = 1;
+    return;
+  end
+  calm({name, ", newcomer placed"});
+  if (closed.residency != EVICTED)
+    fail($sformatf("%s: the closed window of QPN %06h in way %0d was not the victim", name, ways[closed_way],
+                   closed_way));
+  foreach (ways[w])
+    if (w != closed_way && model.connection[ways[w]].residency == EVICTED)
+      fail($sformatf("%s: the open window of QPN %06h in way %0d was evicted while way %0d was closed", name, ways[w],
+                     w, closed_way));
+  if (model.ring_writes != spills_before)
+    fail($sformatf("%s: %0d descriptors spilled, an open window left the set", name,
+                   model.ring_writes - spills_before));
+endtask
+
+task automatic test_closed_victim();
+  qpn_t      full [$];
+  bit [1:0]  full_plane [$];
+  bit [31:0] waits_before;
+  bit [31:0] waits_after;
+  bit [31:0] status;
+  bit        held;
+  cycle_limit = cycle + 40000;
+  setup(8);
+
+  // every way in turn is the closed one, so that one step differs from the
+  // round-robin way of its set
+  for (int w = 0; w < 4; w++) begin
+    closed_victim_step($sformatf("closed_victim way %0d", w), 44 + w, w, held);
+    if (held)
+      return;
+  end
+  quiet("closed victim");
+
+  // the same with the evicted-window table full: 4 open windows evicted in
+  // each of sets 0 to 15
+  next_section();
+  setup(8);
+  for (int s = 0; s < 16; s++)
+    for (int k = 0; k < 8; k++) begin
+      full.push_back(qpn_in_set(s, 200 + k));
+      full_plane.push_back(3);
+    end
+  open_connections(full, full_plane);
+  calm("closed_victim, table filled");
+  reg_read(REG_STATUS, status);
+  if (model.table_size() < TABLE_ENTRIES || !status[6])
+    fail($sformatf("closed_victim: %0d open windows evicted and STATUS %08h, the table is not full", model.table_size(),
+                   status));
+  reg_read(REG_COUNTERS + 4 * TABLE_FULL_WAITS, waits_before);
+  closed_victim_step("closed_victim, table full", 48, 2, held);
+  if (held)
+    return;
+  ring_wait(24);
+  reg_read(REG_COUNTERS + 4 * TABLE_FULL_WAITS, waits_after);
+  if (waits_after != waits_before)
+    fail($sformatf("closed_victim: TABLE_FULL_WAITS moved from %0d to %0d with a closed way in the set", waits_before,
+                   waits_after));
+  quiet("closed victim, table full");
+endtask
+
 // EMPTY RECORD
 // A post without the start bit to a connection whose record reads zero is
 // dropped and leaves no slot. Its acknowledgment is then unknown, a commit
