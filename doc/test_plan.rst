@@ -610,6 +610,18 @@ alone as ``+test=NAME``.
        Every PSN of the window must be sent again.
      - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
        the crossbar model)
+   * - ``reset_edge``, in ``core_reset`` after ``second_drop``
+     - five core resets, each with the port inputs held valid through it:
+       the post and acknowledgment ports valid and ready in every cycle;
+       jobs after a drop of plane 1, then of plane 0, with every reissue port
+       and then the read address channel stalled; the write address, then
+       the write data channel stalled under spilling posts. At the third
+       rising edge of ``clk`` after ``rst_n`` falls, the first at which the
+       core acts on the reset that it is in from the second, no port may
+       transfer and every core valid and ready output must be low. Fails as
+       not reached unless each of these outputs was high at the second edge
+       in some reset.
+     - no transfer at the edge at which the core takes its reset
    * - ``closed_victim``, in ``miss_evict`` after ``record_wait``
      - four sets, each of four connections opened on planes 0 to 3 with
        windows of three, one way closed by an acknowledgment of its last PSN

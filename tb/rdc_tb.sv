@@ -267,6 +267,21 @@ module rdc_tb;
     return (!rst_n && core_fall_edges >= 4) || (rst_n && core_rise_edges <= 3);
   endfunction
 
+  // The core's valid and ready outputs as sampled, post_ready in bit 0. An
+  // unknown bit reads as high.
+  function automatic bit [13:0] core_port_outputs();
+    return {axi_rready !== 1'b0, axi_bready !== 1'b0, axi_arvalid !== 1'b0, axi_wvalid !== 1'b0,
+            axi_awvalid !== 1'b0, reissue_valid[3] !== 1'b0, reissue_valid[2] !== 1'b0, reissue_valid[1] !== 1'b0,
+            reissue_valid[0] !== 1'b0, ack_ready[3] !== 1'b0, ack_ready[2] !== 1'b0, ack_ready[1] !== 1'b0,
+            ack_ready[0] !== 1'b0, post_ready !== 1'b0};
+  endfunction
+
+  // Held by the reset_edge section: the port inputs keep their valid through
+  // a core reset, and the edge at which the core takes the reset is judged.
+  bit        reset_hold_valid;
+  bit        reset_edge_watch;
+  bit [13:0] reset_edge_before;            // outputs at the second rising edge after rst_n fell
+
   // write addresses taken at one address, for a section that must see none
   addr_t     watched_address;
   int        watched_writes;
@@ -412,6 +427,23 @@ module rdc_tb;
                        post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
                        axi_rready));
     end
+    // The domain is in reset from the second rising edge after rst_n falls,
+    // so its logic takes the reset at the third. No port may transfer there.
+    if (reset_edge_watch && !rst_n && core_fall_edges == 2)
+      reset_edge_before = core_port_outputs();
+    if (reset_edge_watch && !rst_n && core_fall_edges == 3) begin
+      if (post_valid && post_ready !== 1'b0)
+        fail("post transfer at the third rising edge after rst_n fell, where the core takes its reset");
+      for (int i = 0; i < 4; i++)
+        if (ack_valid[i] && ack_ready[i] !== 1'b0)
+          fail($sformatf("acknowledgment port %0d transfer at the third rising edge after rst_n fell, where the core takes its reset",
+                         i));
+      if (core_port_outputs() != 0)
+        fail($sformatf("core outputs at the third rising edge after rst_n fell: post_ready %b ack_ready %b reissue_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
+                       post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
+                       axi_rready));
+    end
+
     // A valid held from the release of the reset is taken at the fourth edge.
     if (rst_n && core_rise_edges == 4 && expect_ready_after_reset) begin
       if (post_valid && post_ready !== 1'b1)
@@ -520,7 +552,7 @@ module rdc_tb;
             ack_valid[i] <= 0;
           end
         end
-    end else begin
+    end else if (!reset_hold_valid) begin
       post_valid <= 0;
       ack_valid <= 0;
     end
@@ -1012,6 +1044,9 @@ module rdc_tb;
     ring_out_header = 0;
     ring_out_run = 0;
     ring_out_first = 0;
+    reset_hold_valid = 0;
+    reset_edge_watch = 0;
+    reset_edge_before = 0;
     watched_address = '1;
     watched_writes = 0;
     ring_cycle = 0;
@@ -1088,6 +1123,8 @@ module rdc_tb;
         test_plane_move();
         next_section();
         test_second_drop();
+        next_section();
+        test_reset_edge();
       end
       "ring_reset": begin
         test_ring_reset();
@@ -1145,6 +1182,7 @@ module rdc_tb;
       "closed_victim":    test_closed_victim();
       "empty_record":     test_empty_record();
       "ring_cut":         test_ring_cut();
+      "reset_edge":       test_reset_edge();
       "post_before_plane": test_post_before_plane();
       "start_during_job": test_start_during_job();
       "ack_at_setup":     test_ack_at_setup();

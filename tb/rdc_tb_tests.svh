@@ -1284,6 +1284,115 @@ task automatic test_ring_cut();
     end
 endtask
 
+// CORE RESET AT A TRANSFER
+// rst_n falls while the ports are busy, and the port inputs keep their valid
+// through the reset. The core takes its reset at the third rising edge after
+// rst_n falls, where no port may transfer and every valid and ready output
+// must be low. Each round busies other outputs, and every output must have
+// been high at the second edge in some round.
+task automatic reset_edge_round(string name, inout bit [13:0] seen);
+  @(negedge clk);
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  pool_clear();
+  reset_hold_valid = 1;
+  reset_edge_watch = 1;
+  rst_n = 0;
+  model.core_reset();
+  post_script.delete();
+  for (int i = 0; i < 4; i++)
+    ack_script[i].delete();
+  start_offered = 0;
+  repeat (6) @(negedge clk);
+  $display("INFO %s: outputs high at the second rising edge after rst_n fell %b (rready bready arvalid wvalid awvalid reissue_valid[3:0] ack_ready[3:0] post_ready)",
+           name, reset_edge_before);
+  seen |= reset_edge_before;
+  reset_hold_valid = 0;
+  repeat (2) @(negedge clk);
+  reset_edge_watch = 0;
+  axi_settings();
+  reissue_ready_all(100);
+  plane_up = 4'hF;
+  rst_n = 1;
+  wait_core_active();
+  ring_wait(4);
+endtask
+
+task automatic wait_outputs(string name, bit [13:0] wanted);
+  longint start;
+  start = cycle;
+  @(posedge clk);
+  while ((core_port_outputs() & wanted) != wanted || (wanted[0] && !post_valid) || (wanted[4:1] & ~ack_valid) != 0) begin
+    if (cycle - start > 4000) begin
+      fail($sformatf("%s: outputs %b never showed %b", name, core_port_outputs(), wanted));
+      return;
+    end
+    @(posedge clk);
+  end
+endtask
+
+task automatic test_reset_edge();
+  qpn_t      list [$];
+  bit [1:0]  planes [$];
+  bit [13:0] seen;
+  cycle_limit = cycle + 40000;
+  seen = 0;
+
+  // a post and an acknowledgment on every port offered together to idle
+  // ports, so that every ready is high
+  setup(8);
+  connection_list(0, 4, 1, 4, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 2);
+  calm("reset_edge, idle ports");
+  @(negedge clk);
+  post(list[0], planes[0]);
+  foreach (list[i])
+    ack(list[i], model.connection[list[i]].base - 1, 0, ACK_RAW);
+  @(posedge clk);
+  reset_edge_round("reset_edge ports", seen);
+
+  // reissue ports stalled while jobs send on the three planes that stay up,
+  // then a record fetch with the read address channel stalled
+  for (int lost = 1; lost >= 0; lost--) begin
+    bit [13:0] sending;
+    setup(8);
+    list.delete();
+    planes.delete();
+    connection_list(0, 8, 1, lost, list, planes);
+    open_connections(list, planes);
+    fill_windows(list, planes, 16);
+    calm("reset_edge, windows of 16");
+    reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[lost] = 0;
+    sending = 14'h01E0 & ~(14'h0020 << lost);
+    wait_outputs($sformatf("reset_edge reissue, plane %0d down", lost), sending);
+    ar_ready_percent = 0;
+    post(qpn_in_set(40, 220), 0, POST_RAW, 24'h000010);
+    wait_outputs($sformatf("reset_edge read, plane %0d down", lost), sending | 14'h0800);
+    reset_edge_round($sformatf("reset_edge reissue and read, plane %0d down", lost), seen);
+  end
+
+  // write address and data channels stalled under spilling posts
+  setup(8);
+  list.delete();
+  planes.delete();
+  connection_list(0, 8, 1, 0, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 8);
+  calm("reset_edge, full windows");
+  aw_ready_percent = 0;
+  w_ready_percent = 0;
+  fill_windows(list, planes, 1);
+  wait_outputs("reset_edge write", 14'h0600);
+  reset_edge_round("reset_edge write", seen);
+
+  if (seen != 14'h3FFF)
+    fail($sformatf("reset_edge: outputs %b were never high at the second rising edge, the case was not reached", ~seen));
+  quiet("reset edge");
+endtask
+
 // RANDOM MIX
 task automatic random_phase(ref qpn_t list [$], ref bit [1:0] planes [$], input bit drop = 0);
   case (drop ? 5 : urand() % 6)
