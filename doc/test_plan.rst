@@ -202,7 +202,9 @@ Checks in every run
    * - Register ring
      - every word leaves exactly two ``ring_clk`` cycles after it arrived, hop
        counts drop by one, responses pass unchanged, a request for the node
-       comes back as a response with its header kept
+       comes back as a response with its header kept; ``ring_out_valid`` is
+       high for exactly two cycles at a time, also across a ring reset, so a
+       frame leaves whole or not at all
    * - Counters
      - read at quiet points and compared with the model: exactly where the
        model knows the outcome, and as a range for JOBS, DISCARDED and
@@ -608,6 +610,41 @@ alone as ``+test=NAME``.
        Every PSN of the window must be sent again.
      - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
        the crossbar model)
+   * - ``reset_edge``, in ``core_reset`` after ``second_drop``
+     - five core resets, each with the port inputs held valid through it:
+       the post and acknowledgment ports valid and ready in every cycle;
+       jobs after a drop of plane 1, then of plane 0, with every reissue port
+       and then the read address channel stalled; the write address, then
+       the write data channel stalled under spilling posts. At the third
+       rising edge of ``clk`` after ``rst_n`` falls, the first at which the
+       core acts on the reset that it is in from the second, no port may
+       transfer and every core valid and ready output must be low. Fails as
+       not reached unless each of these outputs was high at the second edge
+       in some reset.
+     - no transfer at the edge at which the core takes its reset
+   * - ``closed_victim``, in ``miss_evict`` after ``record_wait``
+     - four sets, each of four connections opened on planes 0 to 3 with
+       windows of three, one way closed by an acknowledgment of its last PSN
+       (way 0 to 3, one a set); a start post of a fifth connection of the set
+       and the post of its next PSN on the next cycle. The closed way must be
+       the victim and nothing may spill. Then the same in one set with the
+       evicted-window table full (16 sets of 8 opened), where the post port
+       must be ready again within 2,000 cycles and TABLE_FULL_WAITS must not
+       move.
+     - the victim order, with the miss's own next post at the tag compare
+   * - ``empty_record``, in ``miss_evict`` after ``closed_victim``
+     - a post without the start bit to a connection whose record reads zero,
+       then its acknowledgment, which must count in ACK_UNKNOWN; a GEOMETRY
+       commit, which must read 0x4 (accepted); four start posts that fill the
+       set, with no record write for the first connection.
+     - a post with an empty record leaves the slot invalid
+   * - ``ring_cut``, in ``ring_reset`` after ``post_overwrite``
+     - a read of this node and a write that passes on, each with
+       ``ring_rst_n`` falling 0 to 3 ring cycles after its header was put on
+       the ring input, so that the reset lands before, between and after the
+       header and the payload. Every output word is held to the frame rule
+       (see Checks in every run), and ID is read after each reset.
+     - no cut frame at a ring reset
    * - ``busy_two_planes``, in ``drop_under_load`` after ``refetch_burst``
      - six windows of 16 on plane 3 and A's window of four on plane 3, A in
        the last set; plane 3 drops with every reissue port stalled, so that

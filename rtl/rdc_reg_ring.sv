@@ -10,6 +10,7 @@ module rdc_reg_ring (
 
   // CORE DOMAIN
   input  logic          clk,
+  input  logic          port_rst,         // core reset of the ports, one edge ahead of rst
   input  logic          rst,              // core reset, already synchronized
   input  logic          scan_en,
   input  logic          core_idle,        // no slot valid and no AXI transfer open
@@ -30,20 +31,24 @@ module rdc_reg_ring (
   logic copy_ack;                         // ring side
 
   // RING RESET
+  logic ring_port_rst;
   logic ring_rst;
 
   rdc_reset_sync u_ring_reset (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .rst   (ring_rst)
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .port_rst (ring_port_rst),
+    .rst      (ring_rst)
   );
 
   // CORE RESET SEEN FROM THE RING
+  // The synchronizer takes the port reset, which comes straight from a flop,
+  // since rst is a gate of two flops.
   logic core_in_reset;
 
   rdc_sync u_core_reset_sync (
     .clk (ring_clk),
-    .d   (rst),
+    .d   (port_rst),
     .q   (core_in_reset)
   );
 
@@ -63,7 +68,7 @@ module rdc_reg_ring (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst)
+    if (ring_port_rst)
       in_valid <= 1'b0;
     else
       in_valid <= ring_in_valid;
@@ -468,11 +473,14 @@ module rdc_reg_ring (
     .gated_clk   (out_clk)
   );
 
+  // A header is held back once the port reset is up, because its payload
+  // arrives after the input stage has been cleared. A payload whose header has
+  // left still follows it, so no frame is cut.
   always_ff @(posedge out_clk) begin
     if (ring_rst)
       ring_out_valid <= 1'b0;
     else
-      ring_out_valid <= header_in | payload_in;
+      ring_out_valid <= (header_in & ~ring_port_rst) | payload_in;
   end
 
   always_ff @(posedge out_clk) begin

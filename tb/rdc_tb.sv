@@ -267,6 +267,25 @@ module rdc_tb;
     return (!rst_n && core_fall_edges >= 4) || (rst_n && core_rise_edges <= 3);
   endfunction
 
+  // The core's valid and ready outputs as sampled, post_ready in bit 0. An
+  // unknown bit reads as high.
+  function automatic bit [13:0] core_port_outputs();
+    return {axi_rready !== 1'b0, axi_bready !== 1'b0, axi_arvalid !== 1'b0, axi_wvalid !== 1'b0,
+            axi_awvalid !== 1'b0, reissue_valid[3] !== 1'b0, reissue_valid[2] !== 1'b0, reissue_valid[1] !== 1'b0,
+            reissue_valid[0] !== 1'b0, ack_ready[3] !== 1'b0, ack_ready[2] !== 1'b0, ack_ready[1] !== 1'b0,
+            ack_ready[0] !== 1'b0, post_ready !== 1'b0};
+  endfunction
+
+  // Held by the reset_edge section: the port inputs keep their valid through
+  // a core reset, and the edge at which the core takes the reset is judged.
+  bit        reset_hold_valid;
+  bit        reset_edge_watch;
+  bit [13:0] reset_edge_before;            // outputs at the second rising edge after rst_n fell
+
+  // write addresses taken at one address, for a section that must see none
+  addr_t     watched_address;
+  int        watched_writes;
+
   // POST GENERATION
   function automatic bit [159:0] post_word(qpn_t q, psn_t p, bit [1:0] plane, bit start);
     bit [159:0] word;
@@ -408,6 +427,23 @@ module rdc_tb;
                        post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
                        axi_rready));
     end
+    // The domain is in reset from the second rising edge after rst_n falls,
+    // so its logic takes the reset at the third. No port may transfer there.
+    if (reset_edge_watch && !rst_n && core_fall_edges == 2)
+      reset_edge_before = core_port_outputs();
+    if (reset_edge_watch && !rst_n && core_fall_edges == 3) begin
+      if (post_valid && post_ready !== 1'b0)
+        fail("post transfer at the third rising edge after rst_n fell, where the core takes its reset");
+      for (int i = 0; i < 4; i++)
+        if (ack_valid[i] && ack_ready[i] !== 1'b0)
+          fail($sformatf("acknowledgment port %0d transfer at the third rising edge after rst_n fell, where the core takes its reset",
+                         i));
+      if (core_port_outputs() != 0)
+        fail($sformatf("core outputs at the third rising edge after rst_n fell: post_ready %b ack_ready %b reissue_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
+                       post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
+                       axi_rready));
+    end
+
     // A valid held from the release of the reset is taken at the fourth edge.
     if (rst_n && core_rise_edges == 4 && expect_ready_after_reset) begin
       if (post_valid && post_ready !== 1'b1)
@@ -488,6 +524,9 @@ module rdc_tb;
         reissue_last_data[i] = reissue_data[i];
       end
 
+      if (axi_awvalid && axi_awready && axi_awaddr == watched_address)
+        watched_writes++;
+
       ready_seen = {ack_ready, post_ready};
       model.sample_ports(ready_seen);
     end else begin
@@ -513,7 +552,7 @@ module rdc_tb;
             ack_valid[i] <= 0;
           end
         end
-    end else begin
+    end else if (!reset_hold_valid) begin
       post_valid <= 0;
       ack_valid <= 0;
     end
@@ -542,6 +581,8 @@ module rdc_tb;
   bit          ring_in_header_local;
   bit          ring_out_last_valid;
   bit [31:0]   ring_out_header;
+  int          ring_out_run;               // cycles in a row with ring_out_valid high
+  bit [31:0]   ring_out_first;
   longint      ring_cycle;
 
   always @(posedge ring_clk) begin
@@ -582,6 +623,20 @@ module rdc_tb;
       end
     end else if (ring_history[1].rule == WORD_DROP && ring_out_valid !== 1'b0) begin
       fail("a ring word taken during the ring reset left the node");
+    end
+
+    // frame rule at the node's output, also across a ring reset
+    if (ring_out_valid === 1'b1) begin
+      ring_out_run++;
+      if (ring_out_run == 1)
+        ring_out_first = ring_out_data;
+      if (ring_out_run == 3)
+        fail($sformatf("ring_out_valid high for three cycles in a row from word %08h, no gap after a frame",
+                       ring_out_first));
+    end else begin
+      if (ring_out_run == 1)
+        fail($sformatf("cut frame: word %08h left the node and ring_out_valid fell in the next cycle", ring_out_first));
+      ring_out_run = 0;
     end
 
     // responses for this bench
@@ -987,6 +1042,13 @@ module rdc_tb;
     ring_in_header_local = 0;
     ring_out_last_valid = 0;
     ring_out_header = 0;
+    ring_out_run = 0;
+    ring_out_first = 0;
+    reset_hold_valid = 0;
+    reset_edge_watch = 0;
+    reset_edge_before = 0;
+    watched_address = '1;
+    watched_writes = 0;
     ring_cycle = 0;
     for (int i = 0; i < 2; i++)
       ring_history[i] = '{valid: 0, data: 0, rule: WORD_SKIP, header: 0, payload_free: 0};
@@ -1019,6 +1081,10 @@ module rdc_tb;
         test_victim_race();
         next_section();
         test_record_wait();
+        next_section();
+        test_closed_victim();
+        next_section();
+        test_empty_record();
       end
       "failover_evicted": begin
         test_failover_evicted();
@@ -1057,6 +1123,8 @@ module rdc_tb;
         test_plane_move();
         next_section();
         test_second_drop();
+        next_section();
+        test_reset_edge();
       end
       "ring_reset": begin
         test_ring_reset();
@@ -1064,6 +1132,8 @@ module rdc_tb;
         test_post_hold();
         next_section();
         test_post_overwrite();
+        next_section();
+        test_ring_cut();
       end
       "spill_order": begin
         test_spill_order();
@@ -1117,6 +1187,10 @@ module rdc_tb;
       "start_during_job_drop": test_start_during_job_drop();
       "victim_vs_job":    test_victim_vs_job();
       "record_wait":      test_record_wait();
+      "closed_victim":    test_closed_victim();
+      "empty_record":     test_empty_record();
+      "ring_cut":         test_ring_cut();
+      "reset_edge":       test_reset_edge();
       "post_before_plane": test_post_before_plane();
       "start_during_job": test_start_during_job();
       "ack_at_setup":     test_ack_at_setup();
