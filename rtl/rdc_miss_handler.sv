@@ -35,6 +35,7 @@ module rdc_miss_handler
   input  state_t        s6_state,
   input  logic          s6_post_accept,
   input  logic          s6_post_down,     // the post at stage 6 owes a job
+  input  logic          post_replay,      // a held post at stage 6 cancels the younger posts
 
   // SUMMARY
   output logic [5:0]    victim_set,
@@ -145,11 +146,19 @@ module rdc_miss_handler
   assign idle = phase == IDLE;
 
   // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
+  // A post cancelled in this cycle is left out, since it compares its tag again after the valid bit
+  // clears. That is the stage 3 post behind a miss of the post port, and every post behind a held one.
+  logic s3_post_live;
+  logic s5_post_live;
+
+  assign s3_post_live = s3_valid & (s3_op.kind == OP_POST) & (miss_op.source != SRC_POST) & ~post_replay;
+  assign s5_post_live = s5_valid & (s5_op.kind == OP_POST) & ~post_replay;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      pending_open[w] = (s3_valid & (s3_op.kind == OP_POST) & (s3_op.qpn[5:0] == victim_set))
-                      | (s5_valid & (s5_op.kind == OP_POST) & (s5_slot == {victim_set, 2'(w)}))
-                      | (s6_valid & (s6_op.kind == OP_POST) & (s6_slot == {victim_set, 2'(w)}));
+      pending_open[w] = (s3_post_live & (s3_op.qpn[5:0] == victim_set))
+                      | (s5_post_live & (s5_slot == {victim_set, 2'(w)}))
+                      | (s6_valid & s6_post_accept & (s6_slot == {victim_set, 2'(w)}));
     end
   end
 

@@ -106,6 +106,7 @@ module rdc_top #(
   logic [2:0]  nak_count;
   logic [SOURCES-1:0] grant;
   logic        post_rollback;
+  logic        post_replay;
   logic [2:0]  post_rollback_entry;
   logic        post_commit;
   logic [3:0]  ack_rollback;
@@ -397,6 +398,7 @@ module rdc_top #(
     .fill_state               (fill_state),
     .kill                     (kill),
     .post_rollback            (post_rollback),
+    .post_replay              (post_replay),
     .post_rollback_entry      (post_rollback_entry),
     .post_commit              (post_commit),
     .ack_rollback             (ack_rollback),
@@ -515,6 +517,7 @@ module rdc_top #(
     .s6_state            (s6_state),
     .s6_post_accept      (s6_post_accept),
     .s6_post_down        (s6_post_down),
+    .post_replay         (post_replay),
     .victim_set          (victim_set),
     .victim_valid        (victim_valid),
     .victim_open         (victim_open),

@@ -24,6 +24,7 @@ module rdc_window_state
   // SQUASH, COMMIT AND WAIT
   output logic [SOURCES-1:0] kill,
   output logic          post_rollback,
+  output logic          post_replay,       // the younger posts are cancelled behind a held post
   output logic [2:0]    post_rollback_entry,
   output logic          post_commit,
   output logic [3:0]    ack_rollback,
@@ -101,6 +102,7 @@ module rdc_window_state
 
   // A held post at stage 6 replays every younger post, which includes one at stage 4.
   assign post_kill = s6_valid & s6_hold;
+  assign post_replay = post_kill;
   assign s4_live = s4_valid & ~(post_kill & (s4_op.source == SRC_POST));
   assign s4_miss = s4_live & ~s4_hit;
   assign s4_unknown = s4_miss & (s4_op.kind != OP_POST) & ~s4_table_hit & handler_idle;
