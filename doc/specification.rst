@@ -322,7 +322,10 @@ steps:
 A refetch sets count to 0 because the banks still hold the previous
 occupant's descriptors. A post with the start bit skips the fetch and enters
 with ``base = head = p``. A post whose fetched record is empty is dropped
-(POST_MISMATCH) and leaves the slot invalid. A fetched record whose plane mask
+(POST_MISMATCH) and leaves the slot invalid. The handler keeps that slot for
+the post alone until it has been dropped there, and takes no other miss
+meanwhile. A miss of another post ends this wait early, and the post then
+fetches the record again when it misses. A fetched record whose plane mask
 names a plane that is down starts a failover job for the connection. A miss for a QPN that the
 handler is already fetching waits for that fetch and then hits.
 

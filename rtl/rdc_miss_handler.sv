@@ -75,6 +75,9 @@ module rdc_miss_handler
   output logic [7:0]    fetch_job_slot,
   output logic          count_table_wait,
   input  logic [SOURCES-1:0] source_commit,
+  output logic          empty_hold,       // the slot waits for the post whose record is empty
+  output logic [2:0]    empty_entry,
+  output logic [1:0]    empty_way,
 
   // WINDOW REGISTER AND READ BUS
   input  logic          window_other_busy,
@@ -282,9 +285,21 @@ module rdc_miss_handler
   // SEQUENCE
   logic evict_done;
   logic fill_done;
+  logic fill_empty;
+  logic empty_done;
 
   assign evict_done = s6_valid & (s6_op.kind == OP_EVICT);
   assign fill_done = s6_valid & (s6_op.kind == OP_FILL);
+
+  // A post whose record is empty leaves the slot invalid. The handler keeps the slot until the post
+  // has been dropped there. A miss of another post ends the wait, because an older one would
+  // otherwise wait for the handler while the handler waits for the post behind it.
+  assign fill_empty = (requester.kind == OP_POST) & ~fill_state.known;
+  assign empty_done = empty_hold
+                    & ((s6_valid & (s6_op.source == SRC_POST) & (s6_op.entry == requester.entry))
+                     | (miss & (miss_op.source == SRC_POST)));
+  assign empty_entry = requester.entry;
+  assign empty_way = way;
 
   always_comb begin
     request = (phase == EVICT_REQUEST) | (phase == FILL_REQUEST);
@@ -352,6 +367,7 @@ module rdc_miss_handler
     if (rst) begin
       phase <= IDLE;
       set_held <= 1'b0;
+      empty_hold <= 1'b0;
       record_ready <= 1'b0;
       read_issued <= 1'b0;
     end else begin
@@ -439,9 +455,13 @@ module rdc_miss_handler
           end
         end
         FILL_WAIT: begin
-          if (fill_done) begin
+          if (fill_done && fill_empty) begin
+            empty_hold <= 1'b1;
+          end
+          if ((fill_done && !fill_empty) || empty_done) begin
             phase <= IDLE;
             set_held <= 1'b0;
+            empty_hold <= 1'b0;
           end
         end
         default: begin
@@ -641,7 +661,7 @@ module rdc_miss_handler
   assign table_write_qpn = victim_qpn;
 
   // COMPLETION
-  assign wake = (phase == FILL_WAIT) & fill_done;
+  assign wake = (phase == FILL_WAIT) & (fill_done | empty_done);
   assign refetch_done = wake & (requester.source == SRC_FAILOVER);
   // A window that a drop flagged for refetch gets its job even when the plane has risen again meanwhile.
   always_ff @(posedge clk) begin

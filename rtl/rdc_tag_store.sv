@@ -28,6 +28,11 @@ module rdc_tag_store
   input  logic          lookup_hit,
   input  logic [5:0]    lookup_index,
 
+  // SLOT KEPT FOR A POST WITH AN EMPTY RECORD
+  input  logic          empty_hold,
+  input  logic [2:0]    empty_entry,
+  input  logic [1:0]    empty_way,
+
   // STAGE 4 REGISTER
   output logic          s4_valid,
   output op_t           s4_op,
@@ -180,6 +185,12 @@ module rdc_tag_store
       if (s3_op_q.kind != OP_FILL) begin
         s3_op_out.qpn[23:6] = way_tag[s3_op_q.way];
       end
+    end
+    // The post whose record is empty, known by its queue entry, finds the slot that the handler
+    // keeps invalid for it, and is dropped there by its state.
+    if (empty_hold && s3_op_q.source == SRC_POST && s3_op_q.entry == empty_entry) begin
+      hit = 1'b1;
+      hit_way = empty_way;
     end
   end
 

@@ -312,6 +312,9 @@ module rdc_top #(
   // so no operation can hit the victim after the cycle of its choice.
   assign compare_valid_seen = compare_valid & ~((clear_valid && clear_slot[7:2] == compare_set) ? 4'd1 << clear_slot[1:0] : 4'd0);
 
+  logic        empty_hold;
+  logic [2:0]  empty_entry;
+  logic [1:0]  empty_way;
   logic        fill5_valid;
   logic [23:0] fill5_qpn;
   logic [1:0]  fill5_way;
@@ -344,6 +347,9 @@ module rdc_top #(
     .lookup_qpn     (lookup_qpn),
     .lookup_hit     (lookup_hit),
     .lookup_index   (lookup_index),
+    .empty_hold     (empty_hold),
+    .empty_entry    (empty_entry),
+    .empty_way      (empty_way),
     .s4_valid       (s4_valid),
     .s4_op          (s4_op),
     .s4_hit         (s4_hit),
@@ -551,6 +557,9 @@ module rdc_top #(
     .fetch_job_slot      (fetch_job_slot),
     .count_table_wait    (count_table_wait),
     .source_commit       ({2'b00, ack_commit, post_commit}),
+    .empty_hold          (empty_hold),
+    .empty_entry         (empty_entry),
+    .empty_way           (empty_way),
     .window_other_busy   (window_blocked),
     .window_owned        (handler_window_owned),
     .window_read         (handler_window_read),

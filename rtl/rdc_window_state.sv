@@ -387,16 +387,17 @@ module rdc_window_state
   assign summary_write = s6_valid & s6_write;
   assign summary_slot = s6_slot;
   assign summary_open = s6_state.base != s6_state.head;
-  assign summary_set_valid = s6_op.kind == OP_FILL;
+  assign summary_set_valid = (s6_op.kind == OP_FILL) & s6_state.known;
   assign summary_plane_write = s6_post_accept | (s6_op.kind == OP_FILL);
   assign summary_plane = s6_op.plane;
   assign summary_post = s6_post_accept;
   assign summary_start = s6_op.start;
 
-  assign fill5_valid = s5_valid & (s5_op.kind == OP_FILL);
+  // A fill from an empty record allocates nothing.
+  assign fill5_valid = s5_valid & (s5_op.kind == OP_FILL) & fill_state.known;
   assign fill5_qpn = s5_op.qpn;
   assign fill5_way = s5_op.way;
-  assign fill6_valid = s6_valid & (s6_op.kind == OP_FILL);
+  assign fill6_valid = s6_valid & (s6_op.kind == OP_FILL) & s6_state.known;
   assign fill6_qpn = s6_op.qpn;
   assign fill6_way = s6_op.way;
 
