@@ -640,10 +640,11 @@ alone as ``+test=NAME``.
      - a post with an empty record leaves the slot invalid
    * - ``ring_cut``, in ``ring_reset`` after ``post_overwrite``
      - a read of this node and a write that passes on, each with
-       ``ring_rst_n`` falling 0 to 3 ring cycles after its header was put on
-       the ring input, so that the reset lands before, between and after the
-       header and the payload. Every output word is held to the frame rule
-       (see Checks in every run), and ID is read after each reset.
+       ``ring_rst_n`` falling half a ring cycle before its header reaches the
+       ring input, or one to three cycles later, so that the reset lands
+       before, between and after the header and the payload. Every output
+       word is held to the frame rule (see Checks in every run), and ID is
+       read after each reset.
      - no cut frame at a ring reset
    * - ``busy_two_planes``, in ``drop_under_load`` after ``refetch_burst``
      - six windows of 16 on plane 3 and A's window of four on plane 3, A in

@@ -1255,11 +1255,12 @@ task automatic test_empty_record();
 endtask
 
 // RING RESET IN A FRAME
-// ring_rst_n falls 0 to 3 ring cycles after the header of a frame was put on
-// the ring input, once for a read of this node and once for a write that
-// passes on. The frame rule is checked on every output word, so a header that
-// leaves without its payload fails, and the node must answer a read after
-// the reset.
+// ring_rst_n falls half a ring cycle before the header of a frame reaches the
+// ring input, or one to three cycles later, so that its sampled fall lands
+// before, between and after the edges that sample the header and the payload.
+// This is done for a read of this node and for a write that passes on. The
+// frame rule is checked on every output word, so a header that leaves without
+// its payload fails, and the node must answer a read after the reset.
 task automatic test_ring_cut();
   bit [31:0] value;
   cycle_limit = cycle + 20000;
