@@ -1108,6 +1108,104 @@ task automatic test_review_cases();
   quiet("replay after negative acknowledgments");
 endtask
 
+// CLOSED WAY AS THE VICTIM
+// A set holds four connections opened on planes 0 to 3, and the window of one
+// of them is closed by an acknowledgment of its last PSN. A start post of a
+// fifth connection of the set and the post of its next PSN follow on
+// consecutive cycles, so that the second post is at the tag compare when the
+// first is handled as a miss. The closed way must be the victim, and no open
+// window may be spilled.
+task automatic closed_victim_step(string name, int set, int closed_way, output bit held);
+  qpn_t          ways [$];
+  qpn_t          newcomer;
+  rdc_connection closed;
+  longint        spills_before;
+  longint        start;
+  held = 0;
+  for (int w = 0; w < 4; w++) begin
+    ways.push_back(qpn_in_set(set, 200 + w));
+    post(ways[w], w, POST_START, 24'h000040 + 24'h10 * w);
+    post(ways[w], w);
+    post(ways[w], w);
+  end
+  calm({name, ", set opened"});
+  closed = model.get(ways[closed_way]);
+  ack(ways[closed_way], closed.head_def - 1);
+  calm({name, ", way closed"});
+
+  newcomer = qpn_in_set(set, 204);
+  spills_before = model.ring_writes;
+  post(newcomer, 0, POST_START, 24'h000020);
+  post(newcomer, 0);
+  start = cycle;
+  wait_scripts(2000);
+  while (!model.get(newcomer).quiet() && cycle - start < 3000)
+    @(posedge clk);
+  if (!model.get(newcomer).quiet()) begin
+    fail($sformatf("%s: a start post and a post to QPN %06h not applied after %0d cycles, post_ready %b", name,
+                   newcomer, cycle - start, post_ready));
+    held = 1;
+    return;
+  end
+  calm({name, ", newcomer placed"});
+  if (closed.residency != EVICTED)
+    fail($sformatf("%s: the closed window of QPN %06h in way %0d was not the victim", name, ways[closed_way],
+                   closed_way));
+  foreach (ways[w])
+    if (w != closed_way && model.connection[ways[w]].residency == EVICTED)
+      fail($sformatf("%s: the open window of QPN %06h in way %0d was evicted while way %0d was closed", name, ways[w],
+                     w, closed_way));
+  if (model.ring_writes != spills_before)
+    fail($sformatf("%s: %0d descriptors spilled, an open window left the set", name,
+                   model.ring_writes - spills_before));
+endtask
+
+task automatic test_closed_victim();
+  qpn_t      full [$];
+  bit [1:0]  full_plane [$];
+  bit [31:0] waits_before;
+  bit [31:0] waits_after;
+  bit [31:0] status;
+  bit        held;
+  cycle_limit = cycle + 40000;
+  setup(8);
+
+  // every way in turn is the closed one, so that one step differs from the
+  // round-robin way of its set
+  for (int w = 0; w < 4; w++) begin
+    closed_victim_step($sformatf("closed_victim way %0d", w), 44 + w, w, held);
+    if (held)
+      return;
+  end
+  quiet("closed victim");
+
+  // the same with the evicted-window table full: 4 open windows evicted in
+  // each of sets 0 to 15
+  next_section();
+  setup(8);
+  for (int s = 0; s < 16; s++)
+    for (int k = 0; k < 8; k++) begin
+      full.push_back(qpn_in_set(s, 200 + k));
+      full_plane.push_back(3);
+    end
+  open_connections(full, full_plane);
+  calm("closed_victim, table filled");
+  reg_read(REG_STATUS, status);
+  if (model.table_size() < TABLE_ENTRIES || !status[6])
+    fail($sformatf("closed_victim: %0d open windows evicted and STATUS %08h, the table is not full", model.table_size(),
+                   status));
+  reg_read(REG_COUNTERS + 4 * TABLE_FULL_WAITS, waits_before);
+  closed_victim_step("closed_victim, table full", 48, 2, held);
+  if (held)
+    return;
+  ring_wait(24);
+  reg_read(REG_COUNTERS + 4 * TABLE_FULL_WAITS, waits_after);
+  if (waits_after != waits_before)
+    fail($sformatf("closed_victim: TABLE_FULL_WAITS moved from %0d to %0d with a closed way in the set", waits_before,
+                   waits_after));
+  quiet("closed victim, table full");
+endtask
+
 // EMPTY RECORD
 // A post without the start bit to a connection whose record reads zero is
 // dropped and leaves no slot. Its acknowledgment is then unknown, a commit
@@ -1157,11 +1255,12 @@ task automatic test_empty_record();
 endtask
 
 // RING RESET IN A FRAME
-// ring_rst_n falls 0 to 3 ring cycles after the header of a frame was put on
-// the ring input, once for a read of this node and once for a write that
-// passes on. The frame rule is checked on every output word, so a header that
-// leaves without its payload fails, and the node must answer a read after
-// the reset.
+// ring_rst_n falls half a ring cycle before the header of a frame reaches the
+// ring input, or one to three cycles later, so that its sampled fall lands
+// before, between and after the edges that sample the header and the payload.
+// This is done for a read of this node and for a write that passes on. The
+// frame rule is checked on every output word, so a header that leaves without
+// its payload fails, and the node must answer a read after the reset.
 task automatic test_ring_cut();
   bit [31:0] value;
   cycle_limit = cycle + 20000;
@@ -1184,6 +1283,115 @@ task automatic test_ring_cut();
       if (value != ID_VALUE)
         fail($sformatf("ring_cut: ID reads %08h after a ring reset %0d cycles into a frame", value, lag));
     end
+endtask
+
+// CORE RESET AT A TRANSFER
+// rst_n falls while the ports are busy, and the port inputs keep their valid
+// through the reset. The core takes its reset at the third rising edge after
+// rst_n falls, where no port may transfer and every valid and ready output
+// must be low. Each round busies other outputs, and every output must have
+// been high at the second edge in some round.
+task automatic reset_edge_round(string name, inout bit [13:0] seen);
+  @(negedge clk);
+  post_pool_on = 0;
+  ack_pool_on = 0;
+  pool_clear();
+  reset_hold_valid = 1;
+  reset_edge_watch = 1;
+  rst_n = 0;
+  model.core_reset();
+  post_script.delete();
+  for (int i = 0; i < 4; i++)
+    ack_script[i].delete();
+  start_offered = 0;
+  repeat (6) @(negedge clk);
+  $display("INFO %s: outputs high at the second rising edge after rst_n fell %b (rready bready arvalid wvalid awvalid reissue_valid[3:0] ack_ready[3:0] post_ready)",
+           name, reset_edge_before);
+  seen |= reset_edge_before;
+  reset_hold_valid = 0;
+  repeat (2) @(negedge clk);
+  reset_edge_watch = 0;
+  axi_settings();
+  reissue_ready_all(100);
+  plane_up = 4'hF;
+  rst_n = 1;
+  wait_core_active();
+  ring_wait(4);
+endtask
+
+task automatic wait_outputs(string name, bit [13:0] wanted);
+  longint start;
+  start = cycle;
+  @(posedge clk);
+  while ((core_port_outputs() & wanted) != wanted || (wanted[0] && !post_valid) || (wanted[4:1] & ~ack_valid) != 0) begin
+    if (cycle - start > 4000) begin
+      fail($sformatf("%s: outputs %b never showed %b", name, core_port_outputs(), wanted));
+      return;
+    end
+    @(posedge clk);
+  end
+endtask
+
+task automatic test_reset_edge();
+  qpn_t      list [$];
+  bit [1:0]  planes [$];
+  bit [13:0] seen;
+  cycle_limit = cycle + 40000;
+  seen = 0;
+
+  // a post and an acknowledgment on every port offered together to idle
+  // ports, so that every ready is high
+  setup(8);
+  connection_list(0, 4, 1, 4, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 2);
+  calm("reset_edge, idle ports");
+  @(negedge clk);
+  post(list[0], planes[0]);
+  foreach (list[i])
+    ack(list[i], model.connection[list[i]].base - 1, 0, ACK_RAW);
+  @(posedge clk);
+  reset_edge_round("reset_edge ports", seen);
+
+  // reissue ports stalled while jobs send on the three planes that stay up,
+  // then a record fetch with the read address channel stalled
+  for (int lost = 1; lost >= 0; lost--) begin
+    bit [13:0] sending;
+    setup(8);
+    list.delete();
+    planes.delete();
+    connection_list(0, 8, 1, lost, list, planes);
+    open_connections(list, planes);
+    fill_windows(list, planes, 16);
+    calm("reset_edge, windows of 16");
+    reissue_ready_all(0);
+    @(negedge clk);
+    plane_up[lost] = 0;
+    sending = 14'h01E0 & ~(14'h0020 << lost);
+    wait_outputs($sformatf("reset_edge reissue, plane %0d down", lost), sending);
+    ar_ready_percent = 0;
+    post(qpn_in_set(40, 220), 0, POST_RAW, 24'h000010);
+    wait_outputs($sformatf("reset_edge read, plane %0d down", lost), sending | 14'h0800);
+    reset_edge_round($sformatf("reset_edge reissue and read, plane %0d down", lost), seen);
+  end
+
+  // write address and data channels stalled under spilling posts
+  setup(8);
+  list.delete();
+  planes.delete();
+  connection_list(0, 8, 1, 0, list, planes);
+  open_connections(list, planes);
+  fill_windows(list, planes, 8);
+  calm("reset_edge, full windows");
+  aw_ready_percent = 0;
+  w_ready_percent = 0;
+  fill_windows(list, planes, 1);
+  wait_outputs("reset_edge write", 14'h0600);
+  reset_edge_round("reset_edge write", seen);
+
+  if (seen != 14'h3FFF)
+    fail($sformatf("reset_edge: outputs %b were never high at the second rising edge, the case was not reached", ~seen));
+  quiet("reset edge");
 endtask
 
 // RANDOM MIX
