@@ -661,14 +661,17 @@ module rdc_miss_handler
   assign table_write_qpn = victim_qpn;
 
   // COMPLETION
-  assign wake = (phase == FILL_WAIT) & (fill_done | empty_done);
-  assign refetch_done = wake & (requester.source == SRC_FAILOVER);
+  logic fill_wake;
+
+  assign fill_wake = (phase == FILL_WAIT) & fill_done;
+  assign wake = fill_wake | empty_done;
+  assign refetch_done = fill_wake & (requester.source == SRC_FAILOVER);
   // A window that a drop flagged for refetch gets its job even when the plane has risen again meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_job <= 1'b0;
     end else begin
-      fetch_job <= wake & fill_open & ((|(fetched_mask & ~plane_up)) | requester_refetch);
+      fetch_job <= fill_wake & fill_open & ((|(fetched_mask & ~plane_up)) | requester_refetch);
     end
     fetch_job_slot <= slot;
   end
@@ -689,6 +692,8 @@ module rdc_miss_handler
         else $error("post to a down plane on victim slot %0d, which has no table entry", victim_pending_slot);
       assert (set_held == !idle)
         else $error("the victim set select disagrees with the phase");
+      assert (!empty_hold || (phase == FILL_WAIT && fill_empty))
+        else $error("slot %0d kept for a post outside the wait for its empty record", slot);
       assert (!(take && fetch_job && fetch_job_slot == {victim_set, victim_way}))
         else $error("slot %0d chosen as victim in the cycle its fetch job starts", fetch_job_slot);
     end
