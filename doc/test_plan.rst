@@ -145,10 +145,11 @@ Checks in every run
        ``reissueN_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
        ``axi_bready``, ``axi_rready``) is low from the fourth rising edge after
        ``rst_n`` falls to the third after it rises; ``ring_out_valid`` the
-       same for ``ring_rst_n``; a post and four acknowledgments held valid
-       from the release of ``rst_n`` are taken at the fourth rising edge; a
-       ring request sampled at the third ``ring_clk`` edge after
-       ``ring_rst_n`` rises is answered
+       same for ``ring_rst_n``, except for the payload of a frame whose
+       header has left, at the fourth edge; a post and four acknowledgments
+       held valid from the release of ``rst_n`` are taken at the fourth
+       rising edge; a ring request sampled at the third ``ring_clk`` edge
+       after ``ring_rst_n`` rises is answered
    * - Post and acknowledgment
      - each outcome against the model, through the counters at quiet points
    * - Reissue

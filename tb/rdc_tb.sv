@@ -596,7 +596,10 @@ module rdc_tb;
       ring_rise_edges++;
     end
 
-    if (((!ring_rst_n && ring_fall_edges >= 4) || (ring_rst_n && ring_rise_edges <= 3)) && ring_out_valid !== 1'b0)
+    // A frame whose header left the node before the reset may still send its
+    // payload at the fourth edge, since the node never cuts a frame.
+    if (((!ring_rst_n && ring_fall_edges >= 4) || (ring_rst_n && ring_rise_edges <= 3)) && ring_out_valid !== 1'b0
+        && !(!ring_rst_n && ring_fall_edges == 4 && ring_out_run == 1))
       fail("ring_out_valid high while the ring domain is in reset");
 
     // node output against the word taken two cycles before
