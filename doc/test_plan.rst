@@ -145,10 +145,11 @@ Checks in every run
        ``reissueN_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
        ``axi_bready``, ``axi_rready``) is low from the fourth rising edge after
        ``rst_n`` falls to the third after it rises; ``ring_out_valid`` the
-       same for ``ring_rst_n``; a post and four acknowledgments held valid
-       from the release of ``rst_n`` are taken at the fourth rising edge; a
-       ring request sampled at the third ``ring_clk`` edge after
-       ``ring_rst_n`` rises is answered
+       same for ``ring_rst_n``, except for the payload of a frame whose
+       header has left, at the fourth edge; a post and four acknowledgments
+       held valid from the release of ``rst_n`` are taken at the fourth
+       rising edge; a ring request sampled at the third ``ring_clk`` edge
+       after ``ring_rst_n`` rises is answered
    * - Post and acknowledgment
      - each outcome against the model, through the counters at quiet points
    * - Reissue
@@ -640,10 +641,11 @@ alone as ``+test=NAME``.
      - a post with an empty record leaves the slot invalid
    * - ``ring_cut``, in ``ring_reset`` after ``post_overwrite``
      - a read of this node and a write that passes on, each with
-       ``ring_rst_n`` falling 0 to 3 ring cycles after its header was put on
-       the ring input, so that the reset lands before, between and after the
-       header and the payload. Every output word is held to the frame rule
-       (see Checks in every run), and ID is read after each reset.
+       ``ring_rst_n`` falling half a ring cycle before its header reaches the
+       ring input, or one to three cycles later, so that the reset lands
+       before, between and after the header and the payload. Every output
+       word is held to the frame rule (see Checks in every run), and ID is
+       read after each reset.
      - no cut frame at a ring reset
    * - ``busy_two_planes``, in ``drop_under_load`` after ``refetch_burst``
      - six windows of 16 on plane 3 and A's window of four on plane 3, A in

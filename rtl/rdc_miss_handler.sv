@@ -35,6 +35,7 @@ module rdc_miss_handler
   input  state_t        s6_state,
   input  logic          s6_post_accept,
   input  logic          s6_post_down,     // the post at stage 6 owes a job
+  input  logic          post_replay,      // a held post at stage 6 cancels the younger posts
 
   // SUMMARY
   output logic [5:0]    victim_set,
@@ -74,6 +75,9 @@ module rdc_miss_handler
   output logic [7:0]    fetch_job_slot,
   output logic          count_table_wait,
   input  logic [SOURCES-1:0] source_commit,
+  output logic          empty_hold,       // the slot waits for the post whose record is empty
+  output logic [2:0]    empty_entry,
+  output logic [1:0]    empty_way,
 
   // WINDOW REGISTER AND READ BUS
   input  logic          window_other_busy,
@@ -145,11 +149,19 @@ module rdc_miss_handler
   assign idle = phase == IDLE;
 
   // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
+  // A post cancelled in this cycle is left out, since it compares its tag again after the valid bit
+  // clears. That is the stage 3 post behind a miss of the post port, and every post behind a held one.
+  logic s3_post_live;
+  logic s5_post_live;
+
+  assign s3_post_live = s3_valid & (s3_op.kind == OP_POST) & (miss_op.source != SRC_POST) & ~post_replay;
+  assign s5_post_live = s5_valid & (s5_op.kind == OP_POST) & ~post_replay;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      pending_open[w] = (s3_valid & (s3_op.kind == OP_POST) & (s3_op.qpn[5:0] == victim_set))
-                      | (s5_valid & (s5_op.kind == OP_POST) & (s5_slot == {victim_set, 2'(w)}))
-                      | (s6_valid & (s6_op.kind == OP_POST) & (s6_slot == {victim_set, 2'(w)}));
+      pending_open[w] = (s3_post_live & (s3_op.qpn[5:0] == victim_set))
+                      | (s5_post_live & (s5_slot == {victim_set, 2'(w)}))
+                      | (s6_valid & s6_post_accept & (s6_slot == {victim_set, 2'(w)}));
     end
   end
 
@@ -273,9 +285,21 @@ module rdc_miss_handler
   // SEQUENCE
   logic evict_done;
   logic fill_done;
+  logic fill_empty;
+  logic empty_done;
 
   assign evict_done = s6_valid & (s6_op.kind == OP_EVICT);
   assign fill_done = s6_valid & (s6_op.kind == OP_FILL);
+
+  // A post whose record is empty leaves the slot invalid. The handler keeps the slot until the post
+  // has been dropped there. A miss of another post ends the wait, because an older one would
+  // otherwise wait for the handler while the handler waits for the post behind it.
+  assign fill_empty = (requester.kind == OP_POST) & ~fill_state.known;
+  assign empty_done = empty_hold
+                    & ((s6_valid & (s6_op.source == SRC_POST) & (s6_op.entry == requester.entry))
+                     | (miss & (miss_op.source == SRC_POST)));
+  assign empty_entry = requester.entry;
+  assign empty_way = way;
 
   always_comb begin
     request = (phase == EVICT_REQUEST) | (phase == FILL_REQUEST);
@@ -343,6 +367,7 @@ module rdc_miss_handler
     if (rst) begin
       phase <= IDLE;
       set_held <= 1'b0;
+      empty_hold <= 1'b0;
       record_ready <= 1'b0;
       read_issued <= 1'b0;
     end else begin
@@ -430,9 +455,13 @@ module rdc_miss_handler
           end
         end
         FILL_WAIT: begin
-          if (fill_done) begin
+          if (fill_done && fill_empty) begin
+            empty_hold <= 1'b1;
+          end
+          if ((fill_done && !fill_empty) || empty_done) begin
             phase <= IDLE;
             set_held <= 1'b0;
+            empty_hold <= 1'b0;
           end
         end
         default: begin
@@ -632,14 +661,17 @@ module rdc_miss_handler
   assign table_write_qpn = victim_qpn;
 
   // COMPLETION
-  assign wake = (phase == FILL_WAIT) & fill_done;
-  assign refetch_done = wake & (requester.source == SRC_FAILOVER);
+  logic fill_wake;
+
+  assign fill_wake = (phase == FILL_WAIT) & fill_done;
+  assign wake = fill_wake | empty_done;
+  assign refetch_done = fill_wake & (requester.source == SRC_FAILOVER);
   // A window that a drop flagged for refetch gets its job even when the plane has risen again meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_job <= 1'b0;
     end else begin
-      fetch_job <= wake & fill_open & ((|(fetched_mask & ~plane_up)) | requester_refetch);
+      fetch_job <= fill_wake & fill_open & ((|(fetched_mask & ~plane_up)) | requester_refetch);
     end
     fetch_job_slot <= slot;
   end
@@ -660,6 +692,8 @@ module rdc_miss_handler
         else $error("post to a down plane on victim slot %0d, which has no table entry", victim_pending_slot);
       assert (set_held == !idle)
         else $error("the victim set select disagrees with the phase");
+      assert (!empty_hold || (phase == FILL_WAIT && fill_empty))
+        else $error("slot %0d kept for a post outside the wait for its empty record", slot);
       assert (!(take && fetch_job && fetch_job_slot == {victim_set, victim_way}))
         else $error("slot %0d chosen as victim in the cycle its fetch job starts", fetch_job_slot);
     end

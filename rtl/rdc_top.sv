@@ -107,6 +107,7 @@ module rdc_top #(
   logic [2:0]  nak_count;
   logic [SOURCES-1:0] grant;
   logic        post_rollback;
+  logic        post_replay;
   logic [2:0]  post_rollback_entry;
   logic        post_commit;
   logic [3:0]  ack_rollback;
@@ -314,6 +315,9 @@ module rdc_top #(
   // so no operation can hit the victim after the cycle of its choice.
   assign compare_valid_seen = compare_valid & ~((clear_valid && clear_slot[7:2] == compare_set) ? 4'd1 << clear_slot[1:0] : 4'd0);
 
+  logic        empty_hold;
+  logic [2:0]  empty_entry;
+  logic [1:0]  empty_way;
   logic        fill5_valid;
   logic [23:0] fill5_qpn;
   logic [1:0]  fill5_way;
@@ -346,6 +350,9 @@ module rdc_top #(
     .lookup_qpn     (lookup_qpn),
     .lookup_hit     (lookup_hit),
     .lookup_index   (lookup_index),
+    .empty_hold     (empty_hold),
+    .empty_entry    (empty_entry),
+    .empty_way      (empty_way),
     .s4_valid       (s4_valid),
     .s4_op          (s4_op),
     .s4_hit         (s4_hit),
@@ -400,6 +407,7 @@ module rdc_top #(
     .fill_state               (fill_state),
     .kill                     (kill),
     .post_rollback            (post_rollback),
+    .post_replay              (post_replay),
     .post_rollback_entry      (post_rollback_entry),
     .post_commit              (post_commit),
     .ack_rollback             (ack_rollback),
@@ -518,6 +526,7 @@ module rdc_top #(
     .s6_state            (s6_state),
     .s6_post_accept      (s6_post_accept),
     .s6_post_down        (s6_post_down),
+    .post_replay         (post_replay),
     .victim_set          (victim_set),
     .victim_valid        (victim_valid),
     .victim_open         (victim_open),
@@ -551,6 +560,9 @@ module rdc_top #(
     .fetch_job_slot      (fetch_job_slot),
     .count_table_wait    (count_table_wait),
     .source_commit       ({2'b00, ack_commit, post_commit}),
+    .empty_hold          (empty_hold),
+    .empty_entry         (empty_entry),
+    .empty_way           (empty_way),
     .window_other_busy   (window_blocked),
     .window_owned        (handler_window_owned),
     .window_read         (handler_window_read),

@@ -24,6 +24,7 @@ module rdc_window_state
   // SQUASH, COMMIT AND WAIT
   output logic [SOURCES-1:0] kill,
   output logic          post_rollback,
+  output logic          post_replay,       // the younger posts are cancelled behind a held post
   output logic [2:0]    post_rollback_entry,
   output logic          post_commit,
   output logic [3:0]    ack_rollback,
@@ -101,6 +102,7 @@ module rdc_window_state
 
   // A held post at stage 6 replays every younger post, which includes one at stage 4.
   assign post_kill = s6_valid & s6_hold;
+  assign post_replay = post_kill;
   assign s4_live = s4_valid & ~(post_kill & (s4_op.source == SRC_POST));
   assign s4_miss = s4_live & ~s4_hit;
   assign s4_unknown = s4_miss & (s4_op.kind != OP_POST) & ~s4_table_hit & handler_idle;
@@ -385,16 +387,17 @@ module rdc_window_state
   assign summary_write = s6_valid & s6_write;
   assign summary_slot = s6_slot;
   assign summary_open = s6_state.base != s6_state.head;
-  assign summary_set_valid = s6_op.kind == OP_FILL;
+  assign summary_set_valid = (s6_op.kind == OP_FILL) & s6_state.known;
   assign summary_plane_write = s6_post_accept | (s6_op.kind == OP_FILL);
   assign summary_plane = s6_op.plane;
   assign summary_post = s6_post_accept;
   assign summary_start = s6_op.start;
 
-  assign fill5_valid = s5_valid & (s5_op.kind == OP_FILL);
+  // A fill from an empty record allocates nothing.
+  assign fill5_valid = s5_valid & (s5_op.kind == OP_FILL) & fill_state.known;
   assign fill5_qpn = s5_op.qpn;
   assign fill5_way = s5_op.way;
-  assign fill6_valid = s6_valid & (s6_op.kind == OP_FILL);
+  assign fill6_valid = s6_valid & (s6_op.kind == OP_FILL) & s6_state.known;
   assign fill6_qpn = s6_op.qpn;
   assign fill6_way = s6_op.way;
 
