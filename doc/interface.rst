@@ -41,7 +41,10 @@ the first one after the reset input falls or rises.
 - The logic of each domain takes its reset one edge later, at the fourth edge
   after the fall and at every edge up to the second after the rise. These are
   the edges at which the domain is in reset. A transfer that completes at the
-  third edge is therefore taken in before the reset clears it.
+  third edge is therefore taken in before the reset clears it. A write burst
+  whose address has left by the third edge loses the data beats that had not
+  left by then, so the AXI fabric takes its reset with the core, as AXI's
+  reset rule asks.
 - The ring node takes words sampled at the third rising edge of ``ring_clk``
   after ``ring_rst_n`` rises, or later.
 - A ready output is a flop that leaves reset like any other, so it is first
