@@ -612,11 +612,12 @@ alone as ``+test=NAME``.
      - a job's plane in the mask without a post on it (``FIX_MASK_JOB`` of
        the crossbar model)
    * - ``reset_edge``, in ``core_reset`` after ``second_drop``
-     - five core resets, each with the port inputs held valid through it:
-       the post and acknowledgment ports valid and ready in every cycle;
-       jobs after a drop of plane 1, then of plane 0, with every reissue port
-       and then the read address channel stalled; the write address, then
-       the write data channel stalled under spilling posts. At the third
+     - four core resets, each with the port inputs held valid through it:
+       a post and four acknowledgments offered together to idle ports; jobs
+       after a drop of plane 1, then of plane 0, with every reissue port
+       stalled and a record fetch held on the stalled read address channel;
+       the write address and data channels stalled under spilling posts.
+       At the third
        rising edge of ``clk`` after ``rst_n`` falls, the first at which the
        core acts on the reset that it is in from the second, no port may
        transfer and every core valid and ready output must be low. Fails as
@@ -629,8 +630,8 @@ alone as ``+test=NAME``.
        (way 0 to 3, one a set); a start post of a fifth connection of the set
        and the post of its next PSN on the next cycle. The closed way must be
        the victim and nothing may spill. Then the same in one set with the
-       evicted-window table full (16 sets of 8 opened), where the post port
-       must be ready again within 2,000 cycles and TABLE_FULL_WAITS must not
+       evicted-window table full (16 sets of 8 opened), where both posts
+       must be applied within 3,000 cycles and TABLE_FULL_WAITS must not
        move.
      - the victim order, with the miss's own next post at the tag compare
    * - ``empty_record``, in ``miss_evict`` after ``closed_victim``
