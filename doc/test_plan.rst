@@ -617,12 +617,11 @@ alone as ``+test=NAME``.
        after a drop of plane 1, then of plane 0, with every reissue port
        stalled and a record fetch held on the stalled read address channel;
        the write address and data channels stalled under spilling posts.
-       At the third
-       rising edge of ``clk`` after ``rst_n`` falls, the first at which the
-       core acts on the reset that it is in from the second, no port may
-       transfer and every core valid and ready output must be low. Fails as
-       not reached unless each of these outputs was high at the second edge
-       in some reset.
+       At the third rising edge of ``clk`` after ``rst_n`` falls, the first
+       at which the core acts on the reset that it is in from the second, no
+       port may transfer and every core valid and ready output must be low.
+       Fails as not reached unless each of these outputs was high at the
+       second edge in some reset.
      - no transfer at the edge at which the core takes its reset
    * - ``closed_victim``, in ``miss_evict`` after ``record_wait``
      - four sets, each of four connections opened on planes 0 to 3 with
