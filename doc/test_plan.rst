@@ -617,11 +617,14 @@ alone as ``+test=NAME``.
        after a drop of plane 1, then of plane 0, with every reissue port
        stalled and a record fetch held on the stalled read address channel;
        the write address and data channels stalled under spilling posts.
-       At the third rising edge of ``clk`` after ``rst_n`` falls, the first
-       at which the core acts on the reset that it is in from the second, no
-       port may transfer and every core valid and ready output must be low.
-       Fails as not reached unless each of these outputs was high at the
-       second edge in some reset.
+       At the fourth rising edge of ``clk`` after ``rst_n`` falls, where the
+       core's logic takes its reset, no port may transfer and every core
+       valid and ready output must be low. Fails as not reached unless each
+       of these outputs was high at the third edge, the last at which a
+       transfer may complete, in some reset. The port edges are those of the
+       RTL before the repair of the reset edges, which moved the logic's
+       reset one edge later and left the ports as they were, so this section
+       passes on that RTL too and no port-level test tells the two apart.
      - no transfer at the edge at which the core takes its reset
    * - ``closed_victim``, in ``miss_evict`` after ``record_wait``
      - four sets, each of four connections opened on planes 0 to 3 with

@@ -280,7 +280,7 @@ module rdc_tb;
   // a core reset, and the edge at which the core takes the reset is judged.
   bit        reset_hold_valid;
   bit        reset_edge_watch;
-  bit [13:0] reset_edge_before;            // outputs at the second rising edge after rst_n fell
+  bit [13:0] reset_edge_before;            // outputs at the third rising edge after rst_n fell
 
   // write addresses taken at one address, for a section that must see none
   addr_t     watched_address;
@@ -427,19 +427,20 @@ module rdc_tb;
                        post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
                        axi_rready));
     end
-    // The domain is in reset from the second rising edge after rst_n falls,
-    // so its logic takes the reset at the third. No port may transfer there.
-    if (reset_edge_watch && !rst_n && core_fall_edges == 2)
+    // The port outputs take their reset value at the third rising edge after
+    // rst_n falls, where a transfer may still complete, and the logic takes
+    // its reset at the fourth. No port may transfer there.
+    if (reset_edge_watch && !rst_n && core_fall_edges == 3)
       reset_edge_before = core_port_outputs();
-    if (reset_edge_watch && !rst_n && core_fall_edges == 3) begin
+    if (reset_edge_watch && !rst_n && core_fall_edges == 4) begin
       if (post_valid && post_ready !== 1'b0)
-        fail("post transfer at the third rising edge after rst_n fell, where the core takes its reset");
+        fail("post transfer at the fourth rising edge after rst_n fell, where the core takes its reset");
       for (int i = 0; i < 4; i++)
         if (ack_valid[i] && ack_ready[i] !== 1'b0)
-          fail($sformatf("acknowledgment port %0d transfer at the third rising edge after rst_n fell, where the core takes its reset",
+          fail($sformatf("acknowledgment port %0d transfer at the fourth rising edge after rst_n fell, where the core takes its reset",
                          i));
       if (core_port_outputs() != 0)
-        fail($sformatf("core outputs at the third rising edge after rst_n fell: post_ready %b ack_ready %b reissue_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
+        fail($sformatf("core outputs at the fourth rising edge after rst_n fell: post_ready %b ack_ready %b reissue_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
                        post_ready, ack_ready, reissue_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
                        axi_rready));
     end

@@ -1287,10 +1287,11 @@ endtask
 
 // CORE RESET AT A TRANSFER
 // rst_n falls while the ports are busy, and the port inputs keep their valid
-// through the reset. The core takes its reset at the third rising edge after
-// rst_n falls, where no port may transfer and every valid and ready output
-// must be low. Each round busies other outputs, and every output must have
-// been high at the second edge in some round.
+// through the reset. The core's logic takes its reset at the fourth rising
+// edge after rst_n falls, where no port may transfer and every valid and
+// ready output must be low. Each round busies other outputs, and every output
+// must have been high at the third edge, the last at which a transfer may
+// complete, in some round.
 task automatic reset_edge_round(string name, inout bit [13:0] seen);
   @(negedge clk);
   post_pool_on = 0;
@@ -1305,7 +1306,7 @@ task automatic reset_edge_round(string name, inout bit [13:0] seen);
     ack_script[i].delete();
   start_offered = 0;
   repeat (6) @(negedge clk);
-  $display("INFO %s: outputs high at the second rising edge after rst_n fell %b (rready bready arvalid wvalid awvalid reissue_valid[3:0] ack_ready[3:0] post_ready)",
+  $display("INFO %s: outputs high at the third rising edge after rst_n fell %b (rready bready arvalid wvalid awvalid reissue_valid[3:0] ack_ready[3:0] post_ready)",
            name, reset_edge_before);
   seen |= reset_edge_before;
   reset_hold_valid = 0;
@@ -1390,7 +1391,7 @@ task automatic test_reset_edge();
   reset_edge_round("reset_edge write", seen);
 
   if (seen != 14'h3FFF)
-    fail($sformatf("reset_edge: outputs %b were never high at the second rising edge, the case was not reached", ~seen));
+    fail($sformatf("reset_edge: outputs %b were never high at the third rising edge, the case was not reached", ~seen));
   quiet("reset edge");
 endtask
 
