@@ -91,6 +91,13 @@ proc eco_round {tag setup_repair hold_repair} {
       }
     }
   }
+  global skew_nets
+  foreach net $skew_nets {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+  set skew_nets {}
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -105,6 +112,77 @@ proc eco_round {tag setup_repair hold_repair} {
     detailed_route -output_drc $reports/6_eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
   }
   return [dict size $touched]
+}
+
+# CLOCK GATE SKEW
+# A clock gate sits at the head of its gated branch, so its clock pin is
+# reached earlier than the registers by the depth of that branch (115 to
+# 145 ps at the bank data gates), and a late enable loses that much of the
+# cycle. Where a gate's enable misses setup, one buffer at a time goes in
+# ahead of its clock pin, up to three, while the paths that leave the gated
+# registers keep 20 ps. The wires of the new nets are taken as short until
+# the step's end, where the block is extracted again. The added delay moves
+# the gated registers' capture later as well, which their inputs can only
+# gain from; hold at their inputs is repaired by the round that follows.
+# The buffers' nets are routed by that round.
+set skew_buffer BUFx4_ASAP7_75t_SL
+set skew_nets {}
+proc pin_slack {iterm minmax} {
+  set value [get_property [sta_pin $iterm] [expr {$minmax eq "max" ? "slack_max" : "slack_min"}]]
+  if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
+    return 1e6
+  }
+  return $value
+}
+proc gated_launch_slack {gate} {
+  set worst 1e6
+  foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [[$sink getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set worst [expr {min($worst, [pin_slack $iterm max])}]
+      }
+    }
+  }
+  return $worst
+}
+for {set step 1} {$step <= 3} {incr step} {
+  set inserted 0
+  foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} { continue }
+    set enable_slack [pin_slack [$gate findITerm ENA] max]
+    if {$enable_slack >= 0} { continue }
+    set launch_slack [gated_launch_slack $gate]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    lassign [$gate getOrigin] x y
+    set units [expr {double([$block getDefUnits])}]
+    insert_buffer -buffer_cell $skew_buffer -load_pins [list [sta_pin $clock_pin]] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name skew_buffer \
+      -net_name skew_net
+    set new_net [$clock_pin getNet]
+    set db_buffer [[net_driver $new_net] getInst]
+    lappend skew_nets $old_net $new_net
+    set added [expr {$launch_slack - [gated_launch_slack $gate]}]
+    puts [format "ECO skew %s step %d: enable %.1f ps, gated launch %.1f ps, buffer adds %.1f ps, enable now %.1f ps" \
+      [$gate getName] $step $enable_slack $launch_slack $added [pin_slack [$gate findITerm ENA] max]]
+    if {[gated_launch_slack $gate] < 20.0} {
+      puts "ECO skew [$gate getName]: buffer taken out again, the gated launch keeps less than 20 ps"
+      $clock_pin disconnect
+      odb::dbInst_destroy $db_buffer
+      odb::dbNet_destroy $new_net
+      $clock_pin connect $old_net
+      set skew_nets [lrange $skew_nets 0 end-2]
+      continue
+    }
+    incr inserted
+  }
+  puts "ECO skew step $step: $inserted buffers ahead of clock gate pins"
+  if {$inserted == 0} { break }
+  hook_extract_for_timing $::env(EXTRACTION_RULES)
+}
+set clock_network {}
+foreach clock $block_clocks {
+  set clock_network [concat $clock_network [clock_branch [[$block findBTerm $clock] getNet]]]
 }
 
 eco_round round1 $setup_miss 1
