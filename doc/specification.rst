@@ -2135,12 +2135,15 @@ failover goal of 1,900. The failover goal reopened it for the crossbar
 structure of this specification, which was reviewed before its RTL (design
 review, FX1 to FX4 and SX1 to SX14) and checked in the crossbar protocol model.
 
-The RTL is frozen again at commit ca6f298, with the plane mask, the crossbar
-failover path and ``REISSUE_DEPTH`` 5. Later RTL changes need a reason from a
-sign-off report, a review or a failing test, and their commit names it. At
-this freeze all twelve testbench runs pass in the four-state simulator and in
-the sign-off bench build, and so do the sign-off command's coverage and mutant
-checks (29 of 30 mutants caught, 20 of 20 in control). The failover figure is
+The RTL is frozen again at commit f189157, with the plane mask, the crossbar
+failover path and ``REISSUE_DEPTH`` 5, and with the repairs of seven faults
+that tests at the ports found in the crossbar RTL: a rest job's follow bit,
+the sequencer's grant list, a start post in the cycle of a drop, the victim
+choice with a cancelled post, a post whose record is empty, a ring reset in a
+frame and the port reset edges. Each has a testbench section (test plan).
+Later RTL changes need a reason from a sign-off report, a review or a failing
+test, and their commit names it. At this freeze all twelve testbench runs
+pass in the four-state simulator and in the sign-off bench build. The failover figure is
 2,386 descriptors per 1,000 cycles in the sign-off bench build and 2,395 in the
 four-state simulator, and 1,968 and 1,940 at the latency bound of 70 cycles.
 The posts stay at 650 per 1,000 cycles during the failover, against 694
