@@ -2564,8 +2564,8 @@ task automatic test_record_wait();
   quiet("record wait, X fetched");
 
   // a sixth start evicts X again under slow write responses, and X misses
-  // right behind it. A post of the set at stage 3 makes every way a possibly
-  // open victim, so X's post comes only after the start has chosen X.
+  // right behind it. X's post comes only after the start has chosen X, so
+  // that X is the victim whatever the post's timing.
   latency = 400;
   axi_settings(100, 32, 32, 0, latency, latency);
   start = cycle;
