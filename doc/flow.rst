@@ -234,7 +234,11 @@ again only when the content of its inputs or its settings change.
 
 The route stage starts only from a global route without overflow and with
 setup within 100 ps of met at SS, stage margin included, which is about what
-the ECO round has been seen to win back. ``make ci`` runs
+the ECO round has been seen to win back. Before its first round, the ECO stage
+delays the clock of each clock gate whose enable misses setup by a buffer ahead
+of its clock pin, up to three, while the paths that leave the gated registers
+keep 20 ps; a gate reaches its clock earlier than the registers by the depth
+of its gated branch, which a late enable cannot afford. ``make ci`` runs
 the flow through ``place`` with ``flow/check_place.tcl`` (macros fixed and
 legal, every supply pin connected, no constraint that names nothing) and
 ``block/check_floorplan.py``.

@@ -13,9 +13,9 @@ every replayed window straight from the descriptor banks over the read
 crossbar, and keeps only host rows in the two staging buffers, used
 alternately. The RTL freeze of release 1.0 was lifted for it, because the
 failover goal (``bench_failover_desc_per_kcycle``) failed in every run of that
-release. Its record run and release run have not been made yet.
+release.
 
-The crossbar design, frozen at commit ca6f298:
+The crossbar design, frozen at commit f189157:
 
 - On-chip descriptors leave from the banks over a crossbar channel per plane,
   one a plane a cycle, after the job's host rows. Each bank has its own read
@@ -32,6 +32,17 @@ The crossbar design, frozen at commit ca6f298:
   context record names the planes with unacknowledged descriptors, so a drop
   replays a connection that moved to another plane (FR2, second case).
 - ``REISSUE_DEPTH`` is 5, from the crossbar's 6-cycle credit loop.
+- Seven faults found by tests at the ports of the first crossbar RTL are
+  repaired, each with a testbench section that fails without its repair:
+  a rest job now takes follow bits while it waits for its state read
+  (``rest_follow``); state reads wait while the sequencer's grant list holds
+  sixteen positions (``long_windows``); a start post applied in the cycle of
+  its job's plane drop ends the job without a restart (``start_at_drop``); a
+  post cancelled behind a miss no longer counts as opening a way in the
+  victim choice (``closed_victim``); a post whose record is empty leaves its
+  slot invalid (``empty_record``); a ring reset passes a frame whole or drops
+  it whole (``ring_cut``); and the core's valid and ready flops take their
+  reset one edge ahead of the logic (``reset_edge``).
 - The failover figure is 2,386 descriptors per 1,000 cycles in the sign-off
   bench build (goal 1,900), and 1,968 at the latency bound of 70 cycles. The
   longest post hold in the failover run is 8 cycles (7 in the four-state
@@ -41,7 +52,11 @@ The crossbar design, frozen at commit ca6f298:
   (``make failover-estimate``), and a third protocol model checks the crossbar
   read, the cut and rest jobs and the plane mask.
 - The outline of record is 303.696 x 218.160 um (66,254 um2), derived at 54%
-  from the netlist of the freeze.
+  from the netlist of the first crossbar RTL.
+- The routed ECO stage delays the clock of a clock gate whose enable misses
+  setup, a buffer at a time, while the gated registers' launch paths keep
+  20 ps. The bank data gates, whose enables come from the crossbar choice,
+  take one or two buffers each.
 
 Changes after release 1.0 that are already in whole runs (record_margins at
 commit 71a131e and record_closure at commit 0895b03) and stay closed:
