@@ -28,9 +28,11 @@ report_stage_timing $reports/6_eco_shift_before eco_shift_before 0
 # this stage did (1.4 ps here, -2.6 ps there), so the round repairs to a
 # margin of 10 ps.
 set shift_hold_margin 10.0
-set hold_miss [expr {[sta::worst_slack -min] < $shift_hold_margin}]
-puts "ECO shift hold miss $hold_miss"
-if {$hold_miss} {
+
+# One incremental round: the repair given runs with the clock network held,
+# then the touched nets are routed again.
+proc eco_reroute {tag repair} {
+  global block block_clocks reports
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
@@ -44,9 +46,7 @@ if {$hold_miss} {
   }
 
   global_route -start_incremental
-  unset_dont_use $tech_hold_only
-  repair_timing -hold -hold_margin $shift_hold_margin
-  set_dont_use $tech_hold_only
+  uplevel #0 $repair
   detailed_placement
 
   set touched {}
@@ -67,13 +67,49 @@ if {$hold_miss} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO shift [dict size $touched] nets routed again"
+  puts "ECO $tag [dict size $touched] nets routed again"
   global_route -end_incremental
   foreach object $clock_network {
     $object setDoNotTouch 0
   }
-  detailed_route -output_drc $reports/6_eco_shift_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $reports/6_eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 }
+
+set hold_miss [expr {[sta::worst_slack -min] < $shift_hold_margin}]
+puts "ECO shift hold miss $hold_miss"
+if {$hold_miss} {
+  eco_reroute shift {
+    unset_dont_use $tech_hold_only
+    repair_timing -hold -hold_margin $shift_hold_margin
+    set_dont_use $tech_hold_only
+  }
+}
+
+# FUNCTIONAL SETUP AFTER THE SHIFT ROUND
+# The shift round times nothing of the functional mode, and its hold cells and
+# new wires can lengthen a functional path: on the layout of the repaired
+# crossbar RTL an input path from a reissue ready port to a counter went from
+# met to -12.9 ps here and -5.6 ps in sign-off. Setup under the functional
+# constraints is repaired once more, without taking buffers out, so that the
+# shift round's hold cells stay, to a margin of 10 ps, since this stage and
+# sign-off have read single paths up to 8 ps apart either way.
+set func_setup_margin 10.0
+read_sdc_with_margin $::env(SDC) 0
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+set func_setup [sta::worst_slack -max]
+puts [format "ECO func setup after the shift round %.1f ps" $func_setup]
+if {$func_setup < $func_setup_margin} {
+  eco_reroute func_setup {
+    repair_timing -setup -setup_margin $func_setup_margin -skip_pin_swap -skip_buffer_removal
+  }
+  hook_extract_for_timing $::env(EXTRACTION_RULES)
+  puts [format "ECO func setup after its round %.1f ps" [sta::worst_slack -max]]
+}
+read_sdc $::env(SHIFT_SDC)
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+puts [format "ECO shift hold after the rounds %.1f ps" [sta::worst_slack -min]]
 
 hook_check_routing $reports/6_eco_shift_check.rpt
 puts "ECO shift [count_violations $reports/6_eco_shift_check.rpt] routing violations"
