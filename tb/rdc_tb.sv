@@ -584,6 +584,7 @@ module rdc_tb;
   bit [31:0]   ring_out_header;
   int          ring_out_run;               // cycles in a row with ring_out_valid high
   bit [31:0]   ring_out_first;
+  bit          ring_reset_taken;           // the ring domain has taken a reset since power-up
   longint      ring_cycle;
 
   always @(posedge ring_clk) begin
@@ -592,6 +593,8 @@ module rdc_tb;
     if (!ring_rst_n) begin
       ring_fall_edges++;
       ring_rise_edges = 0;
+      if (ring_fall_edges >= 4)
+        ring_reset_taken = 1;
     end else begin
       ring_fall_edges = 0;
       ring_rise_edges++;
@@ -629,8 +632,11 @@ module rdc_tb;
       fail("a ring word taken during the ring reset left the node");
     end
 
-    // frame rule at the node's output, also across a ring reset
-    if (ring_out_valid === 1'b1) begin
+    // frame rule at the node's output, also across a ring reset. Before the
+    // first reset has taken hold, the node's flops hold their power-up state.
+    if (!ring_reset_taken) begin
+      ring_out_run = 0;
+    end else if (ring_out_valid === 1'b1) begin
       ring_out_run++;
       if (ring_out_run == 1)
         ring_out_first = ring_out_data;
