@@ -1,0 +1,145 @@
+Record run of the repaired crossbar RTL
+=======================================
+
+Run record_repairs is the whole sign-off of the RTL frozen at commit f189157
+(the crossbar failover design with the seven port-level repairs) at commit
+3527ffe: ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone
+with an empty build folder on ``/var/cache``. The clone was made at commit
+f189157 and built through routing there; it was then brought to commit
+3527ffe, whose changes after f189157 are the ECO stage's clock gate delay, the
+testbench's reset edge and documents, so that synthesis, floorplan, placement,
+clock tree and routing reported their inputs unchanged and the ECO stage and
+everything after it ran again. Layout and sign-off ran at eight threads, on a
+machine that also ran the trial layouts and checks below.
+
+Layout
+------
+
+.. code-block:: text
+
+   TIMING place wns -281.9 ps without the stage margin
+   CTS 1 buffer stages ahead of the register tree: least macro lead 51.1 ps at FF
+   CTS port registers SS insertion mean 341.1 ps, all registers 350.2 ps
+   TIMING cts wns -42.5 ps without the stage margin
+   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 1 edges short of tracks.
+   TIMING groute wns -17.8 ps without the stage margin
+   ROUTE 0 violations after detailed routing
+   TIMING route wns -63.9 ps without the stage margin
+   ECO skew step 1: 10 buffers ahead of clock gate pins
+   ECO skew step 2: 7 buffers ahead of clock gate pins
+   ECO skew step 3: 0 buffers ahead of clock gate pins
+   ECO round1 2208 nets routed again
+   ECO 0 routing violations
+   TIMING eco wns -24.8 ps without the stage margin
+   ECO shift 8115 nets routed again
+   TIMING final SS setup -12.9 ps hold 24.8 ps
+   TIMING final FF setup 299.1 ps hold 11.3 ps
+
+The setup misses after routing are the crossbar choice into the bank data
+clock gates (``u_failover.host_head`` and ``head_job`` to
+``u_banks.g_bank[*].u_data_gate``, 36 to 47 cells, with the gate's clock 117
+to 146 ps ahead of the launching register) and two long wires of the
+sequencer to the AXI read slice and to the tag stage. The ECO stage's clock
+gate delay put one or two buffers ahead of each bank data gate and one each
+ahead of the banks' control gate and the summary's busy gate; the gated
+registers' launch paths had 298 to 741 ps to spare, the busy gate's 51 ps.
+The ECO rounds then ended at -24.8 ps (the repair reached the 5 ps stage
+margin on no path), and the shift hold round took an input path from
+``reissue1_ready`` to a counter to -12.9 ps.
+
+The port register insertion is 341.1 ps at SS against the 300 ps of DR10
+(298.0 ps in run crossbar_layout); every macro leads its input flops by at
+least 51.1 ps at FF.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 113 s
+   PASS  design       14 of 14 items passed, 159 s
+   PASS  structure    7 of 7 items passed, 197 s
+   PASS  crossings    5 of 5 items passed, 711 s
+   PASS  equiv        6 of 6 items passed, 1218 s
+   PASS  bench        16 of 16 items passed, 2783 s
+   PASS  lvs          7 of 7 items passed, 3149 s
+   PASS  coverage     3 of 3 items passed, 3260 s
+   PASS  rtl          7 of 7 items passed, 4284 s
+   PASS  grid         7 of 7 items passed, 4525 s
+   PASS  placement    4 of 4 items passed, 4560 s
+   PASS  electrical   13 of 13 items passed, 5146 s
+   PASS  parasitics   3 of 3 items passed, 5155 s
+   FAIL  slack        35 of 36 items passed, 5173 s
+           fail setup/func/SS: -0.005622 ns (at least 0), reissue1_ready to count_add[8][0]$_DFF_P_/D; 1 of 63068 endpoints miss, by 0.005622 ns in all
+   PASS  corners      11 of 11 items passed, 5174 s
+   PASS  drc          3 of 3 items passed, 5299 s
+   FAIL  gatesim      0 of 24 items passed, 5547 s
+           fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR cycle 14: cut frame: word 570ca241 left the node and ring_out_valid fell in the next cycle
+   PASS  power        4 of 4 items passed, 5790 s
+   PASS  mutants      2 of 2 items passed, 5815 s
+RESULTS_TAIL
+
+Slack at the corners of the sign-off timing (worst endpoint of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -5.6 ps (``reissue1_ready`` to ``count_add[8][0]``; next +9.6 ps)
+     - +24.7 ps
+   * - func, FF
+     - +303.0 ps
+     - +10.6 ps
+   * - shift, SS
+     - +1,179.7 ps
+     - +24.7 ps
+   * - shift, FF
+     - +1,215.8 ps
+     - +10.6 ps
+
+Two checks fail:
+
+- Slack: one endpoint of 63,068 misses setup at SS by 5.6 ps, the input path
+  from ``reissue1_ready`` to a transfer counter that the shift hold round
+  lengthened. The flow's stage read it at -12.9 ps.
+- Gate-level simulation: every run fails from the second start state (a
+  random power-up state) at cycle 14, on the ring node's frame rule, which
+  the testbench of 3527ffe held from power-up on, before the ring domain's
+  first reset had taken hold. The flops of the node then hold their power-up
+  state, and no frame rule applies to them. The runs from the first start
+  state were not reached, since the check stops at a run's first failing
+  start.
+
+The mutant check passed with 29 of 30 caught in the whole draw and 19 of 20
+in the control draw. The survivors are ``rtl/rdc_skid_buffer.sv:43`` (the
+reset branch of the AXI read address slice's input ready) and
+``rtl/rdc_failover.sv:1159`` (the reset of the burst row register); neither
+has a test yet. The bench runs took 50 s together, over the 40 s that keeps
+the gate-level and mutant checks short.
+
+Repairs after the run
+---------------------
+
+- Flow (commit 05619ef): the shift stage of the ECO repairs functional setup
+  once more after its hold round, without taking buffers out, to a 10 ps
+  margin. On the same routed database the round took 81 nets and brought the
+  stage to +9.5 ps at SS, with shift hold at +9.9 ps and functional hold at
+  +9.9 ps at FF (layout eco_func_setup below).
+- Testbench (commit cb6b87e): the frame rule at the ring node's output holds
+  from the ring domain's first reset on.
+
+Layout eco_func_setup is the routed database of this run with the ECO stage
+of commit 05619ef, in a second clone at eight threads; its sign-off
+parasitics, slack and electrical checks and the gate-level simulation of
+commit cb6b87e ran with ``--only``:
+
+ECO_TAIL
+
+Own checks
+----------
+
+OWN_TAIL

@@ -13,7 +13,7 @@ that later NIC blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run crossbar_layout without its wires:
+The picture shows the routed block of run record_repairs without its wires:
 standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
 macros as hatched dark blocks (eight banks along the south edge, the two
 staging buffers at the north-west, tag and state arrays in the centre), and
@@ -23,52 +23,62 @@ wiring.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit ca6f298, the crossbar
+**Not signed off.** The RTL is frozen at commit f189157: the crossbar
 failover design, whose failover figure of 2,386 descriptors per 1,000 cycles
-meets the goal of 1,900 in the sign-off bench build. Its first layout, run
-crossbar_layout ([runs/crossbar_layout.rst](runs/crossbar_layout.rst)), was
-checked by the sign-off command's parasitics, slack and electrical checks
-only; the whole sign-off of a clean build of the freeze (`make signoff
-SIGNOFF_FLAGS=--record`) and the release run of release 1.1 have not been
-made. The last whole run, run record_closure of commit 0895b03 (release 1.0
-RTL), gave SIGNOFF FAIL with 26 checks passed and the failover goal failed.
-Release by release, what closed and what stays open is in
-[doc/release_notes.rst](doc/release_notes.rst), and every open item has a row
-in [signoff/pending](signoff/pending).
+meets the goal of 1,900, with seven faults found by tests at its ports
+repaired, each with a testbench section. Its whole sign-off run of record,
+run record_repairs at commit 3527ffe
+([runs/record_repairs.rst](runs/record_repairs.rst)), fails two checks: setup
+at SS on one of 63,068 endpoints by 5.6 ps, an input path that the ECO
+stage's shift hold round lengthened, and the gate-level simulation, whose
+runs from a random power-up state tripped the testbench's ring frame rule
+before the ring's first reset. Both are repaired after the run, in the ECO
+stage (commit 05619ef) and in the testbench (commit cb6b87e), and checked by
+the sign-off command's parasitics, slack, electrical and gate-level checks
+alone on layout eco_func_setup; no whole run covers them, and the release run
+of release 1.1 has not been made. Release by release, what closed and what
+stays open is in [doc/release_notes.rst](doc/release_notes.rst), and the
+items open against a limit have rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each row names its run: crossbar_layout (the layout of the freeze, commit
-545a32e with the ECO margin of 942f795, checked by sign-off's parasitics,
-slack and electrical checks), the testbench runs of the freeze at commit
-ca6f298 or later testbench commits, or record_closure (the whole run of
-commit 0895b03, release 1.0 RTL) where the freeze has not been run yet.
-runs/signoff.csv holds the figures recorded by the last whole run.
+Each row names its run. record_repairs is the whole sign-off run of commit
+3527ffe (RTL frozen at f189157) with its own checks on the final database;
+eco_func_setup is the same routed database with the ECO stage of commit
+05619ef, checked by the sign-off command's parasitics, slack, electrical and
+gate-level checks only; "testbench" rows come from the bench check of
+record_repairs. runs/signoff.csv holds the figures recorded by
+record_repairs. [runs/record_repairs.rst](runs/record_repairs.rst) gives the
+log lines. Rows marked "own checks" ran `make check-slvt check-scan-gates
+check-scan check-cap check-slack` on the final database of record_repairs
+rebuilt in a second clone of the same commits at the same thread count, whose
+layout reported the same timing at every stage, with the slack check reading
+the sign-off timing of record_repairs.
 
 | Target | Requirement | Result | Run | Met |
 |---|---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +42.9 ps (func, SS) | crossbar_layout | yes |
-| Hold | 8 ps uncertainty, FF, both modes | +11.0 ps (func and shift, FF) | crossbar_layout | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | crossbar_layout | yes |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains shifted through in simulation of the routed netlist | crossbar_layout | yes |
-| Port register insertion | 300 ps at SS (DR10) | 298.0 ps (clock tree stage) | crossbar_layout | yes |
-| Macro clock lead | at least 45 ps at FF (DR11) | 52.9 ps least (clock tree stage) | crossbar_layout | yes |
-| Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the netlist of the freeze | yes |
-| Starting utilization | 54% over the core less the keep-out | 53.92% | crossbar_layout | yes |
-| SLVT share | at most 35% of instances | 12.89% | crossbar_layout | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.63%, VSS 1.65% | crossbar_layout | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_closure (not run on the freeze) | yes |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 42.2% placement, 56.7% clock tree, 69.1% global route | crossbar_layout | no |
-| Layer median error | at most 5% on every layer and stage | M4 +5.05% at placement; every other layer and stage within 5% | crossbar_layout | no |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -99.5 ps placement, -70.8 ps clock tree | crossbar_layout | yes |
-| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | testbench of the freeze | yes |
-| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | testbench of the freeze | yes |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL in both simulators; netlists not yet run | testbench of the freeze | RTL only |
-| Coverage | lines and branches at least 90% | passes (3 of 3 items) | testbench of the freeze | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 after busy_post_drop (29 of 30 before it) | testbench of the freeze | yes |
-| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | not run on the freeze; passed in record_closure | record_closure | - |
-| Power | for information | 79.8 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_closure (not run on the freeze) | - |
-| Size | about 50,000 placed cells | 147,708 standard cells in the final layout without taps and fill (118,182 synthesized, 30,374 registers) | crossbar_layout | no |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | -5.6 ps on 1 of 63,068 endpoints (`reissue1_ready` to a counter), next +9.6 ps; +12.9 ps after the ECO repair | record_repairs; eco_func_setup | no; yes on eco_func_setup |
+| Hold | 8 ps uncertainty, FF, both modes | +10.6 ps (func and shift, FF); func +9.8 ps after the ECO repair | record_repairs; eco_func_setup | yes |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | record_repairs | yes |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,899 flops shifted through in simulation of the final netlist; 369 clock gates traced to `scan_en` | record_repairs (own checks) | yes |
+| Port register insertion | 300 ps at SS (DR10) | 341.1 ps (clock tree stage) | record_repairs | no |
+| Macro clock lead | at least 45 ps at FF (DR11) | 51.1 ps least (clock tree stage) | record_repairs | yes |
+| Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the first crossbar netlist | yes |
+| Starting utilization | 54% over the core less the keep-out | 53.89% | record_repairs | yes |
+| SLVT share | at most 35% of instances | 12.45% | record_repairs (own checks) | yes |
+| Static IR drop | at most 3% per rail, block share 2% | not finished in this commit's record | record_repairs | - |
+| Constraint audits | sdc, constrained, exceptions, clocks | not finished in this commit's record | record_repairs | - |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 40.8% placement, 56.0% clock tree, 69.0% global route | record_repairs (own checks) | no |
+| Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.57% at placement) | record_repairs (own checks) | yes |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -193.0 ps placement, -35.1 ps clock tree | record_repairs (own checks) | yes |
+| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | record_repairs (bench) | yes |
+| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | record_repairs (bench) | yes |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (bench check; also in the four-state simulator); gate-level runs failed from a random power-up state on the bench's ring frame rule, not yet run with the repaired bench | record_repairs; eco_func_setup | RTL yes; netlists no |
+| Coverage | lines and branches at least 90% | passes (3 of 3 items) | record_repairs | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset | record_repairs | yes |
+| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_repairs | yes |
+| Power | for information | not finished in this commit's record | record_repairs | - |
+| Size | about 50,000 placed cells | 157,279 standard cells in the final layout without taps and fill (118,093 synthesized) | record_repairs | no |
 
 ## Building and testing
 
@@ -99,7 +109,7 @@ Other targets:
 | `make model` | the three protocol models (outside CI) |
 | `make failover-estimate` | the cycle model of the failover path, at depths 4 to 6 and up to the latency bound (about 10 seconds) |
 | `scripts/depth_sweep` | the failover run of the testbench at each `REISSUE_DEPTH` on a copy of the tree |
-| `make mutant-formal` | the formal proofs of the staging buffer mutants and the bounded check that must find a difference (outside CI, about 16 minutes) |
+| `make mutant-formal` | the formal proofs of two sequencer mutants and the bounded check that must find a difference, written for the release 1.0 sequencer: its patches apply at commit 0895b03 (run record_closure) and not to the RTL of the current freeze (outside CI, about 16 minutes) |
 
 `build/` holds every product and is never committed. It may be a link to a
 folder elsewhere.
