@@ -78,7 +78,8 @@ Sign-off
            fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR cycle 14: cut frame: word 570ca241 left the node and ring_out_valid fell in the next cycle
    PASS  power        4 of 4 items passed, 5790 s
    PASS  mutants      2 of 2 items passed, 5815 s
-RESULTS_TAIL
+   (the IR, constraint audit, routing, goals and record checks had not ended
+   when this part was written)
 
 Slack at the corners of the sign-off timing (worst endpoint of each):
 
@@ -137,9 +138,83 @@ of commit 05619ef, in a second clone at eight threads; its sign-off
 parasitics, slack and electrical checks and the gate-level simulation of
 commit cb6b87e ran with ``--only``:
 
-ECO_TAIL
+.. code-block:: text
+
+   ECO func setup after the shift round -11.5 ps
+   ECO func_setup 81 nets routed again
+   ECO func setup after its round 9.5 ps
+   ECO shift hold after the rounds 9.9 ps
+   TIMING final SS setup 9.5 ps hold 24.8 ps
+   TIMING final FF setup 309.0 ps hold 9.9 ps
+
+   PASS  electrical   13 of 13 items passed, 2974 s
+   PASS  parasitics   3 of 3 items passed, 2986 s
+   PASS  slack        36 of 36 items passed, 2989 s
+   figures: period_ns=1.25 setup_slack_ns=0.012897 hold_slack_ns=0.009837
+   (gate-level simulation with the testbench of cb6b87e: not ended when this
+   part was written)
+
+Setup is +12.9 ps at SS (``host_head`` to a bank hit stage) and hold +9.8 ps
+at FF in both modes. The other checks of the whole run have not run on this
+layout.
 
 Own checks
 ----------
 
-OWN_TAIL
+The own checks ran on the final database of record_repairs rebuilt in a
+second clone of the same commits at eight threads, whose layout reported the
+same timing lines at every stage as the run's (``make check-slvt
+check-scan-gates check-scan check-resetx check-cap``, then ``make check-slack``
+with the sign-off timing of record_repairs at func SS):
+
+.. code-block:: text
+
+   FIGURE slvt_pct 12.45
+   FIGURE scan_gates_traced 369
+   scan_shift: build/layout/6_final.v, 30384 scan flops in 16 chains of 1899 to 1899, 265 cell models
+   FIGURE scan_chains_passed 16
+   FIGURE reset_x_outputs 0
+   MISS cap_within10_pct_place 40.8 under 90
+   MISS cap_within10_pct_cts 56.0 under 90
+   MISS cap_within10_pct_groute 69.0 under 90
+   FIGURE slack_optimism_ps_place -193.02
+   FIGURE slack_optimism_ps_cts -35.14
+   slack_compare: met
+
+Every layer median lies within 5% at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - All
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - placement
+     - +0.88%
+     - -0.22%
+     - +1.57%
+     - +4.57%
+     - +0.98%
+     - -3.40%
+     - -2.14%
+   * - clock tree
+     - +0.23%
+     - -0.02%
+     - +0.67%
+     - +2.56%
+     - +0.49%
+     - -4.05%
+     - +1.90%
+   * - global route
+     - -1.17%
+     - -0.08%
+     - +1.62%
+     - -0.31%
+     - -2.20%
+     - -3.42%
+     - -1.62%
