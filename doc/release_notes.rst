@@ -87,24 +87,46 @@ commit 71a131e and record_closure at commit 0895b03) and stay closed:
   ``failover_acks``), each seen to fail on a scratch copy of the RTL without
   its rule.
 
-Open after the freeze, from run crossbar_layout and the testbench of the
-freeze:
+Open after the freeze, from run record_repairs (commit 3527ffe) and the
+checks that followed it:
 
-- The whole sign-off of a clean build of the freeze (``make signoff
-  SIGNOFF_FLAGS=--record``) and the release run (``signoff run
-  signoff/rdc.toml --release``) have not been made. Only the parasitics, slack
-  and electrical checks ran on the layout of the freeze, and the bench,
-  coverage and mutant checks on its RTL.
-- Capacitance correlation: 42.2%, 56.7% and 69.1% within 10% at placement,
-  clock tree and global route, and the M4 median at placement +5.05%.
-- Size: 147,708 standard cells in the final layout without taps and fill.
+- The record run failed setup at SS on one endpoint by 5.6 ps (an input path
+  from ``reissue1_ready`` to a counter, lengthened by the shift hold round)
+  and the gate-level simulation, whose runs from a random power-up state
+  tripped the testbench's ring frame rule before the ring's first reset. The
+  ECO stage repairs functional setup after the shift round since commit
+  05619ef, and the testbench holds the frame rule from the first ring reset
+  since commit cb6b87e. Layout eco_func_setup passes the parasitics, slack
+  and electrical checks (setup +12.9 ps, hold +9.8 ps); no whole run and no
+  release run include these commits yet.
+- Port register insertion: 341.1 ps at SS against the 300 ps of DR10, with
+  the register tree 41 ps deeper than in run crossbar_layout.
+- Capacitance correlation: 40.8%, 56.0% and 69.0% within 10% at placement,
+  clock tree and global route.
+- Size: 157,279 standard cells in the final layout without taps and fill.
 - The address flops at the bank and staging buffer inputs were placed 100 to
-  130 um from their macros, against the plan's rule that macro input flops sit
-  beside their macros.
+  130 um from their macros in run crossbar_layout, against the plan's rule
+  that macro input flops sit beside their macros; no placement rule holds
+  them there yet.
 - A miss into a set whose four ways are held by jobs holds the post port while
   no plane is up (SX8), and evicted windows are refetched one at a time (SX10).
-- The layout of the freeze has no hand-off views, DRC or LVS yet. Its static
-  IR drop is 1.63% on VDD and 1.65% on VSS.
+- A post of another port at the tag compare in the victim's set still counts
+  every way of the set as possibly opened, since its way is not known in the
+  cycle of the choice, so a closed way can be passed over for an open one.
+  It cannot hang the post port, since such requesters hold a table entry.
+- Two mutants survive the draw: the reset branch of the AXI read address
+  slice's input ready and the reset of the sequencer's burst row register.
+  The twelve bench runs take 50 s together in the sign-off's bench build,
+  over the 40 s that keeps the gate-level and mutant checks short.
+- The testbench's reference model takes a job number that wraps at 16 as
+  the same job: with one stress seed of the long window section (not the
+  committed one) a new job 13 of a connection on a port that had flushed an
+  earlier job 13 was read as a fault. The port reset edge section
+  (``reset_edge``) passes on the RTL before the reset repair too, since that
+  repair moved only the logic's reset and no port-level test tells the two
+  apart.
+- ``make mutant-formal`` carries patches of the release 1.0 sequencer, which
+  apply at commit 0895b03 and not to the current RTL.
 
 Open at the start of release 1.1, from run record_closure:
 
