@@ -44,3 +44,5 @@ eco_rounds,b3df944 on the routed database of record_margins (eco and finish agai
 record_closure,0895b03 (clean checkout),whole sign-off and own checks (stale slew pending row; failover goal open),23.8,0.0,8.6,3,0,20296,132313
 crossbar_trial,first integrated netlist of the crossbar RTL (trial folder; derived die 305.424 x 220.320 um; 8 threads),groute (no overflow; die over the outline goal),-20.9,-20.9,0.6,0,,,
 crossbar_layout,545a32e (RTL ca6f298) with the shift hold margin of 942f795 (clean clone; 8 threads),finish (sign-off parasitics slack electrical pass),42.9,0.0,11.0,6,0,,147708
+record_repairs,3527ffe (RTL f189157; clean clone; 8 threads),whole sign-off (slack and gatesim fail) and own checks,-5.6,-5.6,10.6,1,0,,157279
+eco_func_setup,record_repairs routed database with the ECO stage of 05619ef (second clone; 8 threads),finish (sign-off parasitics slack electrical pass),12.9,0.0,9.8,1,0,,
