@@ -151,8 +151,7 @@ commit cb6b87e ran with ``--only``:
    PASS  parasitics   3 of 3 items passed, 2986 s
    PASS  slack        36 of 36 items passed, 2989 s
    figures: period_ns=1.25 setup_slack_ns=0.012897 hold_slack_ns=0.009837
-   (gate-level simulation with the testbench of cb6b87e: not ended when this
-   part was written)
+   PASS  gatesim      24 of 24 items passed, 3308 s     (testbench of cb6b87e)
 
 Setup is +12.9 ps at SS (``host_head`` to a bank hit stage) and hold +9.8 ps
 at FF in both modes. The other checks of the whole run have not run on this

@@ -46,7 +46,7 @@ Each row names its run. record_repairs is the whole sign-off run of commit
 3527ffe (RTL frozen at f189157) with its own checks on the final database;
 eco_func_setup is the same routed database with the ECO stage of commit
 05619ef, checked by the sign-off command's parasitics, slack, electrical and
-gate-level checks only; "testbench" rows come from the bench check of
+gate-level checks only (the gate-level check with the testbench of cb6b87e); "testbench" rows come from the bench check of
 record_repairs. runs/signoff.csv holds the figures recorded by
 record_repairs. [runs/record_repairs.rst](runs/record_repairs.rst) gives the
 log lines. Rows marked "own checks" ran `make check-slvt check-scan-gates
@@ -73,7 +73,7 @@ the sign-off timing of record_repairs.
 | Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -193.0 ps placement, -35.1 ps clock tree | record_repairs (own checks) | yes |
 | Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | record_repairs (bench) | yes |
 | Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | record_repairs (bench) | yes |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (bench check; also in the four-state simulator); gate-level runs failed from a random power-up state on the bench's ring frame rule, not yet run with the repaired bench | record_repairs; eco_func_setup | RTL yes; netlists no |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (bench check; also in the four-state simulator); gate-level runs failed from a random power-up state on the bench's ring frame rule; with the repaired bench the gate-level check passes 24 of 24 on the synthesized and routed netlists of eco_func_setup | record_repairs; eco_func_setup | RTL yes; netlists yes on eco_func_setup |
 | Coverage | lines and branches at least 90% | passes (3 of 3 items) | record_repairs | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset | record_repairs | yes |
 | Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_repairs | yes |
