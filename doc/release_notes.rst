@@ -97,8 +97,9 @@ checks that followed it:
   ECO stage repairs functional setup after the shift round since commit
   05619ef, and the testbench holds the frame rule from the first ring reset
   since commit cb6b87e. Layout eco_func_setup passes the parasitics, slack
-  and electrical checks (setup +12.9 ps, hold +9.8 ps); no whole run and no
-  release run include these commits yet.
+  and electrical checks (setup +12.9 ps, hold +9.8 ps) and, with that
+  testbench, the gate-level check (24 of 24); no whole run and no release run
+  include these commits yet.
 - Port register insertion: 341.1 ps at SS against the 300 ps of DR10, with
   the register tree 41 ps deeper than in run crossbar_layout.
 - Capacitance correlation: 40.8%, 56.0% and 69.0% within 10% at placement,
