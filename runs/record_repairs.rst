@@ -217,3 +217,11 @@ Every layer median lies within 5% at every stage:
      - -2.20%
      - -3.42%
      - -1.62%
+
+On layout eco_func_setup the same own checks ran on its final database, with
+the slack check reading that layout's sign-off timing at func SS: SLVT
+12.45%, 369 clock gates traced, 16 chains of 1,899 shifted through, reset X
+met, capacitance within 10% 40.7%, 56.0% and 69.0% (miss), every layer
+median within 5% (worst M4 +4.57% at placement, M6 -4.05% after the clock
+tree), slack correlation -244.8 ps at placement and -86.9 ps after the clock
+tree (met).
