@@ -78,8 +78,15 @@ Sign-off
            fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR cycle 14: cut frame: word 570ca241 left the node and ring_out_valid fell in the next cycle
    PASS  power        4 of 4 items passed, 5790 s
    PASS  mutants      2 of 2 items passed, 5815 s
-   (the IR, constraint audit, routing, goals and record checks had not ended
-   when this part was written)
+   PASS  macros       19 of 19 items passed, 10797 s
+   PASS  ir           2 of 2 items passed, 11059 s
+   PASS  exceptions   3 of 3 items passed, 11495 s
+   PASS  clocks       16 of 16 items passed, 11497 s
+   PASS  constrained  19 of 19 items passed, 11498 s
+   PASS  sdc          23 of 23 items passed, 11502 s
+   ROUTING_TAIL
+
+The static IR drop is 1.65% on VDD and 1.56% on VSS.
 
 Slack at the corners of the sign-off timing (worst endpoint of each):
 

@@ -66,8 +66,8 @@ the sign-off timing of record_repairs.
 | Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the first crossbar netlist | yes |
 | Starting utilization | 54% over the core less the keep-out | 53.89% | record_repairs | yes |
 | SLVT share | at most 35% of instances | 12.45% | record_repairs (own checks) | yes |
-| Static IR drop | at most 3% per rail, block share 2% | not finished in this commit's record | record_repairs | - |
-| Constraint audits | sdc, constrained, exceptions, clocks | not finished in this commit's record | record_repairs | - |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.56% | record_repairs | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_repairs | yes |
 | Capacitance correlation | 90% of nets over 20 um within 10% | 40.8% placement, 56.0% clock tree, 69.0% global route | record_repairs (own checks) | no |
 | Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.57% at placement) | record_repairs (own checks) | yes |
 | Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -193.0 ps placement, -35.1 ps clock tree | record_repairs (own checks) | yes |
