@@ -84,7 +84,14 @@ Sign-off
    PASS  clocks       16 of 16 items passed, 11497 s
    PASS  constrained  19 of 19 items passed, 11498 s
    PASS  sdc          23 of 23 items passed, 11502 s
-   ROUTING_TAIL
+   PASS  routing      6 of 6 items passed, 12593 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rdc (not signed off): 26 passed; failed: gatesim, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 3 h 30 min from the start of the sign-off command (12,593 s),
+the constraint audits most of it. The power check gives 79.8 mW on the
+workload at 800 MHz.
 
 The static IR drop is 1.65% on VDD and 1.56% on VSS.
 

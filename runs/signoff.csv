@@ -1,19 +1,27 @@
 name,figure,value
-rdc,bench_failover_desc_per_kcycle,1520
-rdc,bench_failover_desc_per_kcycle_lat64,1505
-rdc,bench_failover_posts_per_kcycle,820
-rdc,bench_failover_posts_per_kcycle_lat64,819
+rdc,bench_failover_desc_per_kcycle,2386
+rdc,bench_failover_desc_per_kcycle_latency,1968
+rdc,bench_failover_post_hold_max,8
+rdc,bench_failover_post_hold_max_latency,7
+rdc,bench_failover_posts_per_kcycle,650
+rdc,bench_failover_posts_per_kcycle_latency,659
 rdc,bench_ops_per_kcycle,1000
-rdc,cell_area_um2,20296.3
-rdc,core_area_um2,60107.9
-rdc,die_area_um2,62274.6
+rdc,bench_post_hold_max,0
+rdc,bench_posts_per_kcycle_before_drop,694
+rdc,bench_posts_per_kcycle_before_drop_latency,684
+rdc,bench_ready_low_plane0_desc_per_kcycle,908
+rdc,bench_ready_low_plane2_desc_per_kcycle,906
+rdc,bench_ready_low_plane3_desc_per_kcycle,0
+rdc,cell_area_um2,23257.6
+rdc,core_area_um2,64018.6
+rdc,die_area_um2,66254.3
 rdc,excepted_endpoints,972
 rdc,exceptions,14
-rdc,hold_slack_ns,0.008596
+rdc,hold_slack_ns,0.010579
 rdc,max_delays_ns,1.25
 rdc,period_ns,1.25
-rdc,power_mw,79.8438
-rdc,setup_slack_ns,0.023816
-rdc,synth_cells,104966
-rdc,timed_endpoints,120824
-rdc,wire_length_um,1.36599e+06
+rdc,power_mw,79.8129
+rdc,setup_slack_ns,-0.005622
+rdc,synth_cells,118079
+rdc,timed_endpoints,128408
+rdc,wire_length_um,1.59592e+06

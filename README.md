@@ -28,7 +28,8 @@ failover design, whose failover figure of 2,386 descriptors per 1,000 cycles
 meets the goal of 1,900, with seven faults found by tests at its ports
 repaired, each with a testbench section. Its whole sign-off run of record,
 run record_repairs at commit 3527ffe
-([runs/record_repairs.rst](runs/record_repairs.rst)), fails two checks: setup
+([runs/record_repairs.rst](runs/record_repairs.rst)), gave SIGNOFF FAIL with
+26 checks passed and two failed: setup
 at SS on one of 63,068 endpoints by 5.6 ps, an input path that the ECO
 stage's shift hold round lengthened, and the gate-level simulation, whose
 runs from a random power-up state tripped the testbench's ring frame rule
@@ -77,7 +78,7 @@ the sign-off timing of record_repairs.
 | Coverage | lines and branches at least 90% | passes (3 of 3 items) | record_repairs | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset | record_repairs | yes |
 | Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_repairs | yes |
-| Power | for information | not finished in this commit's record | record_repairs | - |
+| Power | for information | 79.8 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_repairs | - |
 | Size | about 50,000 placed cells | 157,279 standard cells in the final layout without taps and fill (118,093 synthesized) | record_repairs | no |
 
 ## Building and testing
