@@ -100,6 +100,8 @@ checks that followed it:
   and electrical checks (setup +12.9 ps, hold +9.8 ps) and, with that
   testbench, the gate-level check (24 of 24); no whole run and no release run
   include these commits yet.
+- The abstract check misses: one M7 strap and five M6 via shapes of the
+  power grid reach 0.07 to 0.28 um into the keep-out at its west edge.
 - Port register insertion: 341.1 ps at SS against the 300 ps of DR10, with
   the register tree 41 ps deeper than in run crossbar_layout.
 - Capacitance correlation: 40.8%, 56.0% and 69.0% within 10% at placement,

@@ -174,11 +174,9 @@ layout.
 Own checks
 ----------
 
-The own checks ran on the final database of record_repairs rebuilt in a
-second clone of the same commits at eight threads, whose layout reported the
-same timing lines at every stage as the run's (``make check-slvt
-check-scan-gates check-scan check-resetx check-cap``, then ``make check-slack``
-with the sign-off timing of record_repairs at func SS):
+``make signoff`` ran ``make checks`` and ``make check-abstract`` on the
+final database of the run after the sign-off command. The same checks had run
+before on an identical rebuild in a second clone, with the same figures:
 
 .. code-block:: text
 
@@ -193,6 +191,15 @@ with the sign-off timing of record_repairs at func SS):
    FIGURE slack_optimism_ps_place -193.02
    FIGURE slack_optimism_ps_cts -35.14
    slack_compare: met
+   layout    MISS M6: 5 block shapes in the keep-out ['VDD 265.912 36.992 266.608 37.280', ...]
+   layout    MISS M7: 1 block shapes in the keep-out ['VDD 266.272 36.957 266.816 216.632']
+   check_abstract: 4 misses
+
+The abstract check misses because the grid's M7 strap nearest the keep-out
+and five M6 via shapes under it reach 0.07 to 0.28 um past the keep-out's
+west edge (x = 266.536 um), on the layers that the abstract leaves open
+there. Why the floorplan's straps reach past that edge has not been looked
+into, and it is not repaired yet.
 
 Every layer median lies within 5% at every stage:
 

@@ -50,11 +50,9 @@ eco_func_setup is the same routed database with the ECO stage of commit
 gate-level checks only (the gate-level check with the testbench of cb6b87e); "testbench" rows come from the bench check of
 record_repairs. runs/signoff.csv holds the figures recorded by
 record_repairs. [runs/record_repairs.rst](runs/record_repairs.rst) gives the
-log lines. Rows marked "own checks" ran `make check-slvt check-scan-gates
-check-scan check-cap check-slack` on the final database of record_repairs
-rebuilt in a second clone of the same commits at the same thread count, whose
-layout reported the same timing at every stage, with the slack check reading
-the sign-off timing of record_repairs.
+log lines. Rows marked "own checks" come from `make checks`, which
+`make signoff` ran on the final database of record_repairs after the sign-off
+command.
 
 | Target | Requirement | Result | Run | Met |
 |---|---|---|---|---|
@@ -69,6 +67,7 @@ the sign-off timing of record_repairs.
 | SLVT share | at most 35% of instances | 12.45% | record_repairs (own checks) | yes |
 | Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.56% | record_repairs | yes |
 | Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_repairs | yes |
+| Hand-off abstract | keep-out open below M8, every block shape covered | 4 misses: one M7 strap and five M6 via shapes of the grid reach 0.07 to 0.28 um into the keep-out at its west edge | record_repairs (`make check-abstract`) | no |
 | Capacitance correlation | 90% of nets over 20 um within 10% | 40.8% placement, 56.0% clock tree, 69.0% global route | record_repairs (own checks) | no |
 | Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.57% at placement) | record_repairs (own checks) | yes |
 | Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -193.0 ps placement, -35.1 ps clock tree | record_repairs (own checks) | yes |
