@@ -168,7 +168,22 @@ add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid macros -layers {M7 M8}
 
+# The keep-out's west and north edges fall across an M7 and an M6 strap of
+# the pitches above, and pdngen joined the two by a via at the corner, so a
+# strap and five via shapes reached up to 0.28 um into the keep-out. The
+# straps are built against a box 0.5 um larger on those two sides, which is
+# taken away again once the grid stands.
+set grid_margin 0.5
+set grid_box [list [um [expr {$keep_x0 - $grid_margin}]] [um $core_y0] [um $core_x1] \
+  [um [expr {$keep_y1 + $grid_margin}]]]
+set grid_obstructions {}
+foreach layer {M6 M7} {
+  lappend grid_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$grid_box]
+}
 pdngen
+foreach obstruction $grid_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # PIN EDGE ON M5
 # The router reached the pins of these macros from M5 stubs right at their
