@@ -52,20 +52,34 @@ SIM_INCLUDE := tb
 # on. A staging buffer's access enable changes the sequencer's queue data in
 # cycles in which no queue writes, so those proofs compare the data only
 # where a queue takes it, and queue_taken shows that a queue ignores the data
-# of a write it does not take. A proof named *_differs must find a
-# difference at the unit's ports.
+# of a write it does not take. A wrapper that drives a unit only as its
+# surroundings do stands in where a free input could show a mutant that the
+# block never shows. A proof named *_differs must find a difference at the
+# unit's ports.
 MUTANT_RESET := rst
 MUTANT_PORT_RESET := rst port_rst         # units whose valid or ready outputs take the port reset
 MUTANT_MEMORY_BITS := 16384
 MUTANT_AXI_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv rtl/rdc_skid_buffer.sv rtl/rdc_axi_engine.sv
+MUTANT_SLICE_FILES := rtl/rdc_clock_gate.sv rtl/rdc_skid_buffer.sv
 MUTANT_FAILOVER_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv macros/fakeram7_64x256.v rtl/rdc_sram_fill.sv rtl/rdc_failover.sv
-MUTANT_PROOFS := axi_entered_index_lost failover_access0 failover_access1 queue_taken \
-  axi_entered_index_held_differs axi_bw_ready_reset_differs failover_untaken_differs
+MUTANT_PROOFS := axi_entered_index_lost axi_ar_ready_reset axi_ar_slice_reset failover_access0 \
+  failover_access1 queue_taken axi_entered_index_held_differs axi_bw_ready_reset_differs \
+  skid_ready_reset_differs failover_untaken_differs
 
 MUTANT_RESET_axi_entered_index_lost := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_entered_index_lost := rdc_axi_engine
 MUTANT_FILES_axi_entered_index_lost := $(MUTANT_AXI_FILES)
 MUTANT_PATCH_axi_entered_index_lost := tests/cases/mutants/axi_entered_index_lost.patch
+
+MUTANT_RESET_axi_ar_ready_reset := $(MUTANT_PORT_RESET)
+MUTANT_TOP_axi_ar_ready_reset := rdc_axi_engine
+MUTANT_FILES_axi_ar_ready_reset := $(MUTANT_AXI_FILES)
+MUTANT_PATCH_axi_ar_ready_reset := tests/cases/mutants/axi_ar_ready_reset.patch
+
+MUTANT_RESET_axi_ar_slice_reset := $(MUTANT_PORT_RESET)
+MUTANT_TOP_axi_ar_slice_reset := rdc_ar_slice_driven
+MUTANT_FILES_axi_ar_slice_reset := $(MUTANT_SLICE_FILES) tests/cases/mutants/rdc_ar_slice_driven.sv
+MUTANT_PATCH_axi_ar_slice_reset := tests/cases/mutants/skid_ready_reset.patch
 
 MUTANT_RESET_axi_entered_index_held_differs := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_entered_index_held_differs := rdc_axi_engine
@@ -90,6 +104,11 @@ MUTANT_RESET_axi_bw_ready_reset_differs := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_bw_ready_reset_differs := rdc_axi_engine
 MUTANT_FILES_axi_bw_ready_reset_differs := $(MUTANT_AXI_FILES)
 MUTANT_PATCH_axi_bw_ready_reset_differs := tests/cases/mutants/axi_bw_ready_reset.patch
+
+MUTANT_RESET_skid_ready_reset_differs := $(MUTANT_PORT_RESET)
+MUTANT_TOP_skid_ready_reset_differs := rdc_skid_buffer
+MUTANT_FILES_skid_ready_reset_differs := $(MUTANT_SLICE_FILES)
+MUTANT_PATCH_skid_ready_reset_differs := tests/cases/mutants/skid_ready_reset.patch
 
 MUTANT_TOP_failover_untaken_differs := rdc_failover
 MUTANT_FILES_failover_untaken_differs := $(MUTANT_FAILOVER_FILES)
