@@ -63,8 +63,8 @@ MUTANT_AXI_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv rtl/rdc_skid_buffer.sv 
 MUTANT_SLICE_FILES := rtl/rdc_clock_gate.sv rtl/rdc_skid_buffer.sv
 MUTANT_FAILOVER_FILES := rtl/rdc_pkg.sv rtl/rdc_clock_gate.sv macros/fakeram7_64x256.v rtl/rdc_sram_fill.sv rtl/rdc_failover.sv
 MUTANT_PROOFS := axi_entered_index_lost axi_ar_ready_reset axi_ar_slice_reset failover_access0 \
-  failover_access1 queue_taken axi_entered_index_held_differs axi_bw_ready_reset_differs \
-  skid_ready_reset_differs failover_untaken_differs
+  failover_access1 failover_burst_row_reset queue_taken axi_entered_index_held_differs \
+  axi_bw_ready_reset_differs skid_ready_reset_differs failover_untaken_differs
 
 MUTANT_RESET_axi_entered_index_lost := $(MUTANT_PORT_RESET)
 MUTANT_TOP_axi_entered_index_lost := rdc_axi_engine
@@ -93,6 +93,10 @@ MUTANT_PATCH_failover_access0 := tests/cases/mutants/failover_access0.patch
 MUTANT_TOP_failover_access1 := rdc_failover_taken
 MUTANT_FILES_failover_access1 := $(MUTANT_FAILOVER_FILES) tests/cases/mutants/rdc_failover_taken.sv
 MUTANT_PATCH_failover_access1 := tests/cases/mutants/failover_access1.patch
+
+MUTANT_TOP_failover_burst_row_reset := rdc_failover_fed
+MUTANT_FILES_failover_burst_row_reset := $(MUTANT_FAILOVER_FILES) tests/cases/mutants/rdc_failover_fed.sv
+MUTANT_PATCH_failover_burst_row_reset := tests/cases/mutants/failover_burst_row_reset.patch
 
 MUTANT_RESET_queue_taken := $(MUTANT_PORT_RESET)
 MUTANT_TOP_queue_taken := rdc_reissue_queue
