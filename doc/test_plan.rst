@@ -1763,6 +1763,105 @@ spent their time on register pairs that are equal by the relation, whose
 next values they had to show equal through two copies of the same logic.
 Step 2 does that work one pair at a time, on small cones.
 
+Reset constants of the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check on the frozen RTL (commit f189157) caught
+29 of 30 mutants over all modules and 19 of 20 in control logic, and left two
+survivors, each a reset constant inverted:
+
+::
+
+   14,all,survived: rtl/rdc_skid_buffer.sv:43: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_axi.u_ar_slice.in_ready
+   94,control,survived: rtl/rdc_failover.sv:1159: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_failover.burst_row
+
+Neither can be seen at the block's ports under the interface note's rules, so
+no section was added for them. The RTL is unchanged.
+
+Mutant 14 resets the ready of the AXI engine's read address slice to 1
+instead of 0, in that instance only. The slice's ``in_valid`` is the engine's
+``read_go``, which is that ready ANDed with ``wait_valid``, ``tag_room`` and
+the wait stage's other conditions, and the engine reads the ready nowhere
+else. Every edge at which ``rst`` is high clears ``wait_valid`` and
+``tag_room``, so ``read_go`` is low in the cycle after it, and that is the
+only cycle in which the two readies can differ. At the next edge both take
+``~spare_valid_next``, which is 1 because the reset edge also cleared
+``spare_valid``. The ready also opens the slice's control clock gate, but
+where the mutant's gate stays closed every control register would load the
+value that it already holds. The argument does not use ``port_rst``, so it
+holds with ``rst`` and ``port_rst`` free of each other, as in the proofs.
+
+Mutant 94 makes every edge in reset write ``host_next_row`` into burst table
+entry ``burst_last[3:0]``. The table's row is read only through ``axi_row``,
+for a returning beat of the burst at ``burst_first``. After a reset
+``burst_first`` and ``burst_last`` are both 0, and an entry enters the range
+between them only at a read's address handshake, which writes its row at the
+same edge. A beat reaches the sequencer only for a read that it issued,
+because the AXI engine passes on what the fabric returns and the fabric takes
+its reset with the core (interface note, AXI4 master). Every row that is read
+was therefore written after the last reset, and no write of the mutant is
+read. The RTL's assertion that no beat arrives while ``burst_first`` equals
+``burst_last`` states the same rule. A beat with no read open, which breaks
+AXI, would show the mutant.
+
+We added four proofs to ``make mutant-proofs`` and ran each alone with ``make
+mutant-proof-NAME`` (three threads, beside a sign-off run on the same machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Top
+     - Expected
+     - Result
+   * - ``axi_ar_ready_reset``, the mutant on ``u_ar_slice`` alone, through a
+       parameter of the patched copy
+     - ``rdc_axi_engine``
+     - equal
+     - no answer (exit 2) after 17 minutes, no relation between the
+       registers found
+   * - ``axi_ar_slice_reset``
+     - ``rdc_ar_slice_driven``
+     - equal
+     - equal (exit 0), 4 s
+   * - ``skid_ready_reset_differs``, the same patch on the bare slice
+     - ``rdc_skid_buffer``
+     - a difference
+     - ``in_ready`` (exit 1), 2 s
+   * - ``failover_burst_row_reset``
+     - ``rdc_failover_fed``
+     - equal
+     - no answer (exit 2) after 45 minutes, the search for a relation ran
+       out at 2,660 s
+
+``rdc_ar_slice_driven`` (``tests/cases/mutants/``) drives the slice's
+``in_valid`` with a free request ANDed with the ready and with the inverse of
+a register that holds ``rst`` from the edge before, and shows the ready only
+through that transfer. Its rule is the engine's behaviour described above,
+which we read from the RTL and which no proof here checks. In a scratch copy
+of the wrapper without the rule, in both designs, the checker found a
+difference at the transfer output in 2 s. A scratch run of
+``axi_ar_ready_reset`` with the clock gates read as enables, at one thread,
+also ended without an answer, after 1,625 s.
+
+``rdc_failover_fed`` passes a beat to the sequencer only while the reads
+that it issued since the last reset owe beats, counted from ``rd_len`` at
+each accepted read. No unit smaller than the sequencer holds the burst table.
+No proof shows that a comparison at this top can fail. A scratch run of the
+mutant on the bare sequencer, whose beats are free and which must therefore
+differ, ended without an answer after 21 minutes (budget 1,500 s), so it was
+not added.
+
+Mutant 14 is therefore proved on the slice under the engine's rule and
+undecided on the whole engine. Mutant 94 is undecided. Both stay survivors
+of the sign-off check, which meets its bars of 26 of 30 and 14 of 20 with
+them.
+
+The staging buffer proofs ``failover_access0``, ``failover_access1`` and
+``failover_untaken_differs`` no longer run on the frozen RTL: their patches
+do not apply to ``rtl/rdc_failover.sv``, and ``rdc_failover_taken`` keeps the
+ports of an older sequencer. ``make mutant-proofs`` fails on them.
+
 Plane mask and crossbar sections
 --------------------------------
 
