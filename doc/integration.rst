@@ -159,9 +159,10 @@ insertion of the core tree, and it was closed with both edges arriving at the
 pins together. Any skew between the two pins of one instance therefore comes
 straight off the hold slack of the crossings in shift.
 
-The port registers of ``clk`` sit on a shallow branch with an insertion
-target of 300 ps at SS (*Triglyph-RDC specification*, section *Port branch
-insertion*). The Liberty views carry the real insertion of the run of record.
+The port registers of ``clk`` sit on a branch of their own at the mean
+insertion of the register tree, and the port budgets count from that mean
+arrival (*Triglyph-RDC specification*, section *Port branch insertion*). The
+Liberty views carry the real insertion of the run of record.
 
 Resets
 ------

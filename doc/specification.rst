@@ -1416,13 +1416,26 @@ it. No hold buffer is needed at a macro input.
 Port branch insertion
 ~~~~~~~~~~~~~~~~~~~~~
 
-An AXI output has ``1,250 - 680 - 35 = 535`` ps for clock insertion, flop
-clock-to-output and the path to the pin. With 5% OCV that is 510 ps before
-derate. Flop clock-to-output is about 120 ps at SS, so an insertion of 300 ps
-at SS leaves 90 ps for the output buffer and wire. The port registers therefore
-sit at their pins, on a branch with an insertion target of 300 ps at SS. A
-register at full tree depth, with three buffer levels and a gate (313 to 427
-ps), would leave nothing.
+Port budgets count from the mean clock arrival at the registers, which the
+constraints take as the reference of every input and output delay. An AXI
+output therefore keeps ``1,250 - 680 - 35 = 535`` ps after that mean arrival
+for the port register's clock-to-output (about 120 ps at SS) and the path to
+the pin, and the clock insertion itself is not spent from the budget. A port
+register clocked earlier than the mean takes the difference from its input
+paths, and one clocked later from its output paths.
+
+The port registers sit at their pins on a branch of their own, and the clock
+tree step brings that branch to the mean insertion of the register tree. The
+sign-off clock check holds every register on a port path within 5% of the
+period (62.5 ps) of that mean.
+
+The first budget counted the insertion into the 535 ps and set the branch a
+target of 300 ps at SS (DR10). In run record_1_1 the branch came out at 297 ps
+as built, against a register tree mean of 363 ps at the clock tree stage, and
+the step moved it to the mean. Left at 297 ps it would have lain about 65 ps
+ahead of the mean, beyond the clock check, and its input paths would have lost
+what its output paths gained. The 300 ps target stays open as a figure of the
+tree's depth.
 
 Timing budgets
 --------------
