@@ -5,8 +5,8 @@ Each release of the block is one commit and one build of it that went
 through the whole sign-off command. The runs named here have their records in
 ``runs/``.
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1 (run of record made, release run open)
+--------------------------------------------------
 
 Release 1.1 brings the fourth failover design, which sends the on-chip part of
 every replayed window straight from the descriptor banks over the read
@@ -87,26 +87,38 @@ commit 71a131e and record_closure at commit 0895b03) and stay closed:
   ``failover_acks``), each seen to fail on a scratch copy of the RTL without
   its rule.
 
-Open after the freeze, from run record_repairs (commit 3527ffe) and the
-checks that followed it:
+The run of record of release 1.1 is run record_1_1 (commit fae4a2c,
+runs/record_1_1.rst): SIGNOFF PASS, with 28 checks passed and six with nothing
+to judge. Setup is +18.1 ps at SS, hold +8.7 ps at FF in both modes, the
+static IR drop 1.65% on VDD and 1.40% on VSS, and the gate-level check passes
+24 of 24. Three changes came in after the freeze for it:
 
-- The record run failed setup at SS on one endpoint by 5.6 ps (an input path
-  from ``reissue1_ready`` to a counter, lengthened by the shift hold round)
-  and the gate-level simulation, whose runs from a random power-up state
-  tripped the testbench's ring frame rule before the ring's first reset. The
-  ECO stage repairs functional setup after the shift round since commit
-  05619ef, and the testbench holds the frame rule from the first ring reset
-  since commit cb6b87e. Layout eco_func_setup passes the parasitics, slack
-  and electrical checks (setup +12.9 ps, hold +9.8 ps) and, with that
-  testbench, the gate-level check (24 of 24); no whole run and no release run
-  include these commits yet.
-- The abstract check misses: one M7 strap and five M6 via shapes of the
-  power grid reach 0.07 to 0.28 um into the keep-out at its west edge.
-- Port register insertion: 341.1 ps at SS against the 300 ps of DR10, with
-  the register tree 41 ps deeper than in run crossbar_layout.
-- Capacitance correlation: 40.8%, 56.0% and 69.0% within 10% at placement,
+- The ECO stage repairs functional setup once more after its shift hold
+  round (commit 05619ef). Run record_repairs, without it, missed setup at SS
+  on one endpoint by 5.6 ps.
+- The testbench holds the ring frame rule from the ring domain's first reset
+  (commit cb6b87e). From a random power-up state the rule had tripped before
+  that reset in the gate-level runs of record_repairs.
+- The power grid's M6 and M7 straps are built against a box 0.5 um larger
+  than the keep-out on its west and north sides (commit fae4a2c). In
+  record_repairs one M7 strap and five M6 via shapes reached 0.07 to 0.28 um
+  into the keep-out, and the abstract check missed. It passes in record_1_1.
+
+A local ``.ci/run`` with an empty HOME at commit fae4a2c ended with exit 0 in
+50 minutes, beside the sign-off run.
+
+Open in release 1.1:
+
+- The release run has not been made. It is ``signoff run signoff/rdc.toml
+  -j 14 --release`` on the build of record_1_1 with its recorded figures
+  committed, and it takes about four hours.
+- Port register insertion: 364.1 ps at SS after the clock tree against the
+  300 ps of DR10. The port branch comes out at 297.1 ps and the clock tree
+  stage moves it to the register tree's mean, from which the port budgets
+  count (specification, Port branch insertion).
+- Capacitance correlation: 41.2%, 56.1% and 68.7% within 10% at placement,
   clock tree and global route.
-- Size: 157,279 standard cells in the final layout without taps and fill.
+- Size: 156,566 standard cells in the final layout without taps and fill.
 - The address flops at the bank and staging buffer inputs were placed 100 to
   130 um from their macros in run crossbar_layout, against the plan's rule
   that macro input flops sit beside their macros; no placement rule holds
@@ -117,10 +129,14 @@ checks that followed it:
   every way of the set as possibly opened, since its way is not known in the
   cycle of the choice, so a closed way can be passed over for an open one.
   It cannot hang the post port, since such requesters hold a table entry.
-- Two mutants survive the draw: the reset branch of the AXI read address
-  slice's input ready and the reset of the sequencer's burst row register.
-  The twelve bench runs take 50 s together in the sign-off's bench build,
-  over the 40 s that keeps the gate-level and mutant checks short.
+- Two mutants survive the draw: the reset of the AXI read address slice's
+  input ready and the reset of the sequencer's burst row register. Neither
+  can be seen at the ports. ``make mutant-proofs`` proves the first equal on
+  the slice under the engine's drive, which is read from the RTL and not
+  proved, and ends undecided on the whole engine and on the burst row
+  (doc/test_plan.rst, Reset constants of the frozen RTL).
+- The twelve bench runs take 50 to 56 s together in the sign-off's bench
+  build, over the 40 s that keeps the gate-level and mutant checks short.
 - The testbench's reference model takes a job number that wraps at 16 as
   the same job: with one stress seed of the long window section (not the
   committed one) a new job 13 of a connection on a port that had flushed an
@@ -128,8 +144,9 @@ checks that followed it:
   (``reset_edge``) passes on the RTL before the reset repair too, since that
   repair moved only the logic's reset and no port-level test tells the two
   apart.
-- ``make mutant-formal`` carries patches of the release 1.0 sequencer, which
-  apply at commit 0895b03 and not to the current RTL.
+- ``make mutant-formal`` and the staging buffer proofs of ``make
+  mutant-proofs`` carry patches of the release 1.0 sequencer, which apply at
+  commit 0895b03 and not to the current RTL.
 
 Open at the start of release 1.1, from run record_closure:
 

@@ -13,7 +13,7 @@ that later NIC blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run record_repairs without its wires:
+The picture shows the routed block of run record_1_1 without its wires:
 standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
 macros as hatched dark blocks (eight banks along the south edge, the two
 staging buffers at the north-west, tag and state arrays in the centre), and
@@ -23,62 +23,56 @@ wiring.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit f189157: the crossbar
-failover design, whose failover figure of 2,386 descriptors per 1,000 cycles
-meets the goal of 1,900, with seven faults found by tests at its ports
-repaired, each with a testbench section. Its whole sign-off run of record,
-run record_repairs at commit 3527ffe
-([runs/record_repairs.rst](runs/record_repairs.rst)), gave SIGNOFF FAIL with
-26 checks passed and two failed: setup
-at SS on one of 63,068 endpoints by 5.6 ps, an input path that the ECO
-stage's shift hold round lengthened, and the gate-level simulation, whose
-runs from a random power-up state tripped the testbench's ring frame rule
-before the ring's first reset. Both are repaired after the run, in the ECO
-stage (commit 05619ef) and in the testbench (commit cb6b87e), and checked by
-the sign-off command's parasitics, slack, electrical and gate-level checks
-alone on layout eco_func_setup; no whole run covers them, and the release run
-of release 1.1 has not been made. Release by release, what closed and what
-stays open is in [doc/release_notes.rst](doc/release_notes.rst), and the
-items open against a limit have rows in [signoff/pending](signoff/pending).
+**Signed off in the run of record; the release run is open.** The RTL is
+frozen at commit f189157: the crossbar failover design, whose failover figure
+of 2,386 descriptors per 1,000 cycles meets the goal of 1,900, with seven
+faults found by tests at its ports repaired, each with a testbench section.
+Its whole sign-off run of record, run record_1_1 at commit fae4a2c
+([runs/record_1_1.rst](runs/record_1_1.rst)), gave SIGNOFF PASS: 28 checks passed,
+and six had nothing to judge. The release run of release 1.1 (`signoff run signoff/rdc.toml
+--release` on that build, with the recorded figures) has not been made yet,
+so release 1.1 is not made. Open against the project's own targets are the
+capacitance share of the estimate before routing, the port register insertion
+of DR10 and the size against the plan's figure. Release by release, what
+closed and what stays open is in [doc/release_notes.rst](doc/release_notes.rst),
+and the items open against a limit have rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each row names its run. record_repairs is the whole sign-off run of commit
-3527ffe (RTL frozen at f189157) with its own checks on the final database;
-eco_func_setup is the same routed database with the ECO stage of commit
-05619ef, checked by the sign-off command's parasitics, slack, electrical and
-gate-level checks only (the gate-level check with the testbench of cb6b87e); "testbench" rows come from the bench check of
-record_repairs. runs/signoff.csv holds the figures recorded by
-record_repairs. [runs/record_repairs.rst](runs/record_repairs.rst) gives the
-log lines. Rows marked "own checks" come from `make checks`, which
-`make signoff` ran on the final database of record_repairs after the sign-off
-command.
+Each row names its run. record_1_1 is the whole sign-off run of commit
+fae4a2c (RTL frozen at f189157), and runs/signoff.csv holds the figures that
+it recorded. Rows marked "own checks" come from `make checks` and `make
+check-abstract`, which `make signoff` ran on the final database of that run
+after the sign-off command; "bench" rows come from its bench check.
+[runs/record_1_1.rst](runs/record_1_1.rst) gives the log lines.
 
 | Target | Requirement | Result | Run | Met |
 |---|---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | -5.6 ps on 1 of 63,068 endpoints (`reissue1_ready` to a counter), next +9.6 ps; +12.9 ps after the ECO repair | record_repairs; eco_func_setup | no; yes on eco_func_setup |
-| Hold | 8 ps uncertainty, FF, both modes | +10.6 ps (func and shift, FF); func +9.8 ps after the ECO repair | record_repairs; eco_func_setup | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | record_repairs | yes |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,899 flops shifted through in simulation of the final netlist; 369 clock gates traced to `scan_en` | record_repairs (own checks) | yes |
-| Port register insertion | 300 ps at SS (DR10) | 341.1 ps (clock tree stage) | record_repairs | no |
-| Macro clock lead | at least 45 ps at FF (DR11) | 51.1 ps least (clock tree stage) | record_repairs | yes |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | record_1_1 | yes |
+| Release run | SIGNOFF PASS with `--release` | not run | - | open |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +18.1 ps (func, SS) | record_1_1 | yes |
+| Hold | 8 ps uncertainty, FF, both modes | +8.7 ps (func and shift, FF) | record_1_1 | yes |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | record_1_1 | yes |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,899 flops shifted through in simulation of the final netlist; 369 clock gates traced to `scan_en` | record_1_1 (own checks) | yes |
+| Port register insertion | 300 ps at SS (DR10) | 364.1 ps at the clock tree stage, held to the register tree's mean since the port budgets count from it (297.1 ps as built); 334.0 ps mean arrival in sign-off, port registers within 18.6 ps | record_1_1 | no |
+| Macro clock lead | at least 45 ps at FF (DR11) | 48.4 ps least (clock tree stage) | record_1_1 | yes |
 | Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the first crossbar netlist | yes |
-| Starting utilization | 54% over the core less the keep-out | 53.89% | record_repairs | yes |
-| SLVT share | at most 35% of instances | 12.45% | record_repairs (own checks) | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.56% | record_repairs | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_repairs | yes |
-| Hand-off abstract | keep-out open below M8, every block shape covered | 4 misses: one M7 strap and five M6 via shapes of the grid reach 0.07 to 0.28 um into the keep-out at its west edge | record_repairs (`make check-abstract`) | no |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 40.8% placement, 56.0% clock tree, 69.0% global route | record_repairs (own checks) | no |
-| Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.57% at placement) | record_repairs (own checks) | yes |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -193.0 ps placement, -35.1 ps clock tree | record_repairs (own checks) | yes |
-| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | record_repairs (bench) | yes |
-| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | record_repairs (bench) | yes |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (bench check; also in the four-state simulator); gate-level runs failed from a random power-up state on the bench's ring frame rule; with the repaired bench the gate-level check passes 24 of 24 on the synthesized and routed netlists of eco_func_setup | record_repairs; eco_func_setup | RTL yes; netlists yes on eco_func_setup |
-| Coverage | lines and branches at least 90% | passes (3 of 3 items) | record_repairs | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset | record_repairs | yes |
-| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_repairs | yes |
-| Power | for information | 79.8 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_repairs | - |
-| Size | about 50,000 placed cells | 157,279 standard cells in the final layout without taps and fill (118,093 synthesized) | record_repairs | no |
+| Starting utilization | 54% over the core less the keep-out | 53.89% | record_1_1 | yes |
+| SLVT share | at most 35% of instances | 11.71% | record_1_1 (own checks) | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.40% | record_1_1 | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_1_1 | yes |
+| Hand-off abstract | keep-out open below M8, every block shape covered | passes | record_1_1 (`make check-abstract`) | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 41.2% placement, 56.1% clock tree, 68.7% global route | record_1_1 (own checks) | no |
+| Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.67% at placement) | record_1_1 (own checks) | yes |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -248.6 ps placement, -64.0 ps clock tree | record_1_1 (own checks) | yes |
+| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | record_1_1 (bench) | yes |
+| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | record_1_1 (bench) | yes |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (also in the four-state simulator); 24 of 24 on the synthesized and routed netlists | record_1_1 | yes |
+| Coverage | lines and branches at least 90% | 99.65% lines, 98.68% branches | record_1_1 | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset, neither visible at the ports (doc/test_plan.rst) | record_1_1 | yes |
+| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_1_1 | yes |
+| Power | for information | 79.7 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_1_1 | - |
+| Size | about 50,000 placed cells | 156,566 standard cells in the final layout without taps and fill (118,079 synthesized) | record_1_1 | no |
 
 ## Building and testing
 
@@ -110,6 +104,7 @@ Other targets:
 | `make failover-estimate` | the cycle model of the failover path, at depths 4 to 6 and up to the latency bound (about 10 seconds) |
 | `scripts/depth_sweep` | the failover run of the testbench at each `REISSUE_DEPTH` on a copy of the tree |
 | `make mutant-formal` | the formal proofs of two sequencer mutants and the bounded check that must find a difference, written for the release 1.0 sequencer: its patches apply at commit 0895b03 (run record_closure) and not to the RTL of the current freeze (outside CI, about 16 minutes) |
+| `make mutant-proofs` | equivalence proofs of mutants that no input at the ports can show, each unit against a patched copy, with cases that must differ (outside CI). On the frozen RTL the read address slice proof and its differing case pass, while the whole AXI engine proof and the burst row proof end undecided, and the staging buffer proofs' patches apply only at commit 0895b03 |
 
 `build/` holds every product and is never committed. It may be a link to a
 folder elsewhere.
