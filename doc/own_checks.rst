@@ -138,9 +138,8 @@ test pin that is open, tied, driven by other logic or by ``scan_en``
 inverted is a miss, and so is a net with more than one driver. A cell that
 is in no Liberty view and no macro model stops the check.
 
-The check ran on the final netlist of run record_closure after that run:
-``FIGURE scan_gates_traced 337`` and ``scan_gates: met``, every gate through
-buffers alone, in 17 seconds.
+On the final netlist of run record_1_1 it gave ``FIGURE scan_gates_traced
+369`` and ``scan_gates: met``, every gate through buffers alone.
 
 Reset X
 -------
@@ -196,8 +195,8 @@ write its inputs.
 Correlation of the run of record
 --------------------------------
 
-Both correlation figures of the routed block of run record_closure (commit
-0895b03), per layer and per stage. The estimates are the ones the stages time
+Both correlation figures of the routed block of run record_1_1 (commit
+fae4a2c), per layer and per stage. The estimates are the ones the stages time
 with: the forecast from the fitted extraction rules after the clock tree,
 that forecast with the placement factor at placement, and the forecast scaled
 by global-route occupancy at global route (runs/estimate_forecast.rst,
@@ -212,33 +211,33 @@ block with the kit's rules, on nets over 20 um.
      - Within 10% (%)
      - Median error (%)
    * - all
-     - 17,348, 20,300, 20,326
-     - 40.3, 53.9, 67.0
-     - +1.67, +0.93, -0.93
+     - 19,757, 23,267, 23,412
+     - 41.2, 56.1, 68.7
+     - +0.83, -0.17, -1.17
    * - M2
-     - 292, 499, 500
-     - 34.2, 54.5, 71.8
-     - +5.45, +4.15, +1.18
+     - 490, 727, 728
+     - 44.3, 67.0, 72.5
+     - -0.87, -0.39, -0.37
    * - M3
-     - 2,620, 3,655, 3,655
-     - 44.0, 63.2, 72.8
-     - +3.26, +2.32, +2.80
+     - 2,854, 4,070, 4,088
+     - 43.2, 62.6, 76.3
+     - +2.04, +0.90, +1.76
    * - M4
-     - 4,873, 5,538, 5,540
-     - 42.8, 60.8, 70.2
-     - +4.83, +3.31, -0.18
+     - 5,405, 6,247, 6,281
+     - 42.3, 62.0, 70.4
+     - +4.67, +2.78, -0.24
    * - M5
-     - 4,595, 4,852, 4,857
-     - 41.9, 48.1, 61.6
-     - +1.04, +0.39, -3.39
+     - 5,033, 5,299, 5,341
+     - 41.5, 50.7, 64.8
+     - +0.64, -1.19, -2.70
    * - M6
-     - 4,185, 4,765, 4,780
-     - 35.5, 45.9, 63.4
-     - -4.75, -4.98, -3.00
+     - 4,996, 5,632, 5,675
+     - 39.9, 50.6, 64.7
+     - -3.73, -4.38, -3.62
    * - M7
-     - 783, 991, 994
-     - 29.6, 48.1, 69.0
-     - +3.07, +3.37, -1.14
+     - 979, 1,292, 1,299
+     - 32.9, 46.1, 67.7
+     - -2.07, -0.47, -1.32
 
 The share within 10% misses the bar of 90% at every stage. Three attempts at
 it are on record: the per-layer fit of the set-up's RC to the extraction
@@ -246,16 +245,16 @@ rules (runs/calibration.rst), the router's forecast from a fitted copy of the
 rules, and the occupancy scaling at global route. What is left is each net's
 coupling to its own neighbours, which no estimate before routing sees.
 
-Every layer median lies within 5% at every stage but M2 at placement
-(+5.45%). In run record_margins every one did (M4 +4.66% at placement
-nearest the bar). The placement estimate knows no net's layer, so its
-capacitance factor acts on every layer alike, and the M2 and M6 medians lie
-10.2 points apart there. No factor brings both within 5%, and the spread
-moves from one build to the next (8.6 to 8.9 points between M4 and M6 in run
-record_margins).
+Every layer median lies within 5% at every stage, M4 at placement (+4.67%)
+and M6 after the clock tree (-4.38%) nearest the bar. The placement estimate
+knows no net's layer, so its capacitance factor acts on every layer alike,
+and the spread between layers (8.4 points between M4 and M6 here) moves from
+one build to the next. In run record_closure M2 at placement missed at
++5.45%.
 
-The slack correlation of the same run, on the 1,000 worst sign-off endpoints,
-with the stage margins of 285 ps (placement) and 175 ps (clock tree):
+The slack correlation of the same run, on the 1,000 worst sign-off endpoints
+(18.1 to 71.2 ps), with the stage margins of 285 ps (placement) and 175 ps
+(clock tree):
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +263,19 @@ with the stage margins of 285 ps (placement) and 175 ps (clock tree):
      - Worst optimism (ps)
      - Endpoints over 25 ps
    * - placement
-     - -75.6
+     - -248.6
      - 0
    * - clock tree
-     - -8.6
+     - -64.0
      - 0
 
 Both stages meet the bar of 25 ps. In run record_margins placement missed it
 (63.0 ps) at the enables of two reissue-queue entry gates, which the clock
 tree stage then moved 63 um to the centre of their registers. Placement now
 moves the gates there itself (runs/clock_gate_place.rst). The worst
-placement endpoint is now the enable of a reissue-queue entry gate at
--75.6 ps, and the worst after the clock tree a failover output register at
--8.6 ps.
+endpoints in run record_1_1 are a miss handler record address register at
+placement and a tag stage register after the clock tree, both pessimistic at
+the stage.
 
 Correlation of the crossbar layout
 ----------------------------------
@@ -328,7 +327,7 @@ at placement for every layer).
 Results on the design
 ---------------------
 
-Run record_closure (commit 0895b03), on the final DEF and netlist:
+Run record_1_1 (commit fae4a2c), on the final DEF and netlist:
 
 .. list-table::
    :header-rows: 1
@@ -337,22 +336,28 @@ Run record_closure (commit 0895b03), on the final DEF and netlist:
      - Value
      - Status
    * - ``slvt_pct``
-     - 6.81
+     - 11.71
      - met
    * - ``scan_chains_passed``
-     - 16 (chains of 1,781 and 1,782)
+     - 16 (chains of 1,899)
+     - met
+   * - ``scan_gates_traced``
+     - 369
      - met
    * - ``reset_x_outputs``
      - 0
      - met
    * - ``cap_within10_pct_STAGE``
-     - 40.3, 53.9, 67.0 (placement, clock tree, global route)
+     - 41.2, 56.1, 68.7 (placement, clock tree, global route)
      - missed
    * - ``cap_median_err_pct_LAYER_STAGE``
-     - every layer and stage within 5 but M2 at placement (+5.45)
-     - missed at placement on M2
+     - every layer and stage within 5 (M4 at placement +4.67)
+     - met
    * - ``slack_optimism_ps_STAGE``
-     - -75.6 at placement, -8.6 after the clock tree
+     - -248.6 at placement, -64.0 after the clock tree
+     - met
+   * - ``check_abstract``
+     - every keep-out open, every block shape covered
      - met
 
 Trial on an own route
