@@ -500,6 +500,10 @@ The block's power pins are its VDD and VSS straps on M9. Its grid, from
      - 21.6
      - whole core, over the keep-out too
 
+The M6 and M7 straps are built against a box 0.5 um larger than the keep-out
+on its west and north sides, because a strap of each lies across one of those
+edges and pdngen joined the two by a via in the keep-out's corner.
+
 Over each macro a grid of its own joins the macro's M4 supply bars to M8 with
 M5 straps at 2.16 um and M6 and M7 straps at 5.4 um. At the outline of record
 the M9 straps are 14 VDD straps with centres at x = 10.160 + 21.6 k um and 14
@@ -673,7 +677,7 @@ and run on by half the width at each end. Cells count as M1 over their
 outline. The check reads the whole DEF, which takes about a minute, so ``make
 signoff`` runs it after the views and CI runs only its cases in
 ``tests/cases/abstract`` (``make check-abstract-test``). On the views of the
-final layout it passes. On the abstract as the views stage wrote it before the
+final layout of run record_1_1 it passes. On the abstract as the views stage wrote it before the
 keep-out was cut out, it misses on all seven layers.
 
 The flow that made them, and how a later block reuses it, is described in

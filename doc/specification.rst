@@ -2169,5 +2169,6 @@ macros) and fixed in ``block/rdc.tcl``. It starts at 53.92%. The keep-out of
 are those of ``block/floorplan.tcl``, placed by query on the new outline.
 
 Release 1.0 is run release_1_0 (runs/release_1_0.rst), and the whole run of
-record of its RTL is run record_closure (runs/record_closure.rst). The layout
-of the freeze and its sign-off are in runs/crossbar_layout.rst.
+record of its RTL is run record_closure (runs/record_closure.rst). The whole
+run of record of this freeze is run record_1_1 (runs/record_1_1.rst), which
+ended with SIGNOFF PASS.
