@@ -151,15 +151,26 @@ module rdc_miss_handler
   // A post that may still open a way of the set counts as open, so an entry is always reserved for it.
   // A post cancelled in this cycle is left out, since it compares its tag again after the valid bit
   // clears. That is the stage 3 post behind a miss of the post port, and every post behind a held one.
+  // A live post at stage 3 can open only the way whose tag it matches. Its set is the miss's set, whose
+  // tags the miss carries from its own compare one cycle earlier; the handler is idle at the choice, so
+  // no fill has changed them since. A post that matches no valid way misses and opens none of them.
   logic s3_post_live;
   logic s5_post_live;
+  logic [3:0] s3_post_match;
 
   assign s3_post_live = s3_valid & (s3_op.kind == OP_POST) & (miss_op.source != SRC_POST) & ~post_replay;
   assign s5_post_live = s5_valid & (s5_op.kind == OP_POST) & ~post_replay;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      pending_open[w] = (s3_post_live & (s3_op.qpn[5:0] == victim_set))
+      s3_post_match[w] = s3_post_live & (s3_op.qpn[5:0] == victim_set) & victim_valid[w]
+                       & (s3_op.qpn[23:6] == miss_tags[18 * w +: 18]);
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      pending_open[w] = s3_post_match[w]
                       | (s5_post_live & (s5_slot == {victim_set, 2'(w)}))
                       | (s6_valid & s6_post_accept & (s6_slot == {victim_set, 2'(w)}));
     end
