@@ -23,19 +23,32 @@ wiring.
 
 ## Status
 
-**Signed off in the run of record; the release run is open.** The RTL is
-frozen at commit f189157: the crossbar failover design, whose failover figure
-of 2,386 descriptors per 1,000 cycles meets the goal of 1,900, with seven
-faults found by tests at its ports repaired, each with a testbench section.
-Its whole sign-off run of record, run record_1_1 at commit fae4a2c
-([runs/record_1_1.rst](runs/record_1_1.rst)), gave SIGNOFF PASS: 28 checks passed,
-and six had nothing to judge. The release run of release 1.1 (`signoff run signoff/rdc.toml
---release` on that build, with the recorded figures) has not been made yet,
-so release 1.1 is not made. Open against the project's own targets are the
-capacitance share of the estimate before routing, the port register insertion
-of DR10 and the size against the plan's figure. Release by release, what
-closed and what stays open is in [doc/release_notes.rst](doc/release_notes.rst),
-and the items open against a limit have rows in [signoff/pending](signoff/pending).
+**Not signed off.** The capacitance share of the estimate before routing
+misses its target: 41.2% of nets over 20 um within 10% at placement, 56.1%
+after the clock tree and 68.7% at global route, against 90%, in run
+record_1_1. Three attempts at the estimate missed it; their figures and the
+cause (the coupling of each net to its own neighbours, which no estimate
+before routing sees) stand in the row cap_within10_pct of
+[signoff/pending](signoff/pending) and in
+[doc/own_checks.rst](doc/own_checks.rst), "Correlation of the run of
+record". The hand-off and the release go on from the best routed
+database.
+
+The RTL freeze of record is commit f189157: the crossbar failover design,
+whose failover figure of 2,386 descriptors per 1,000 cycles meets the goal of
+1,900, with seven faults found by tests at its ports repaired, each with a
+testbench section. Its whole sign-off run of record, run record_1_1 at commit
+fae4a2c ([runs/record_1_1.rst](runs/record_1_1.rst)), gave SIGNOFF PASS from
+the sign-off command: 28 checks passed, and six had nothing to judge. The
+release run of release 1.1 (`signoff run signoff/rdc.toml --release` on a
+build of record, with its recorded figures) has not been made, so release 1.1
+is not made. Commit 267b250 repairs the victim choice behind a miss of
+another port after that freeze; the block has not been laid out or signed
+off with it yet. Also open against the project's own targets are the port
+register insertion of DR10 and the size against the plan's figure. Release
+by release, what closed and what stays open is in
+[doc/release_notes.rst](doc/release_notes.rst), and the items open against a
+limit have rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -116,8 +129,10 @@ check), as [doc/flow.rst](doc/flow.rst) describes.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off:
-only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 kit with
+The project needs the installed `signoff` command, which is its sign-off.
+The block is signed off when one whole run of `make signoff` gives SIGNOFF
+PASS at every level and the project's own checks (`make checks` and `make
+check-abstract`, of the targets that the command does not measure) pass. It also needs the ASAP7 kit with
 its flow platform under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout,
 rumur (for `make model`), SymbiYosys with Yices (for `make
 mutant-formal`) and Python 3. Synthesis, place and route, simulation
