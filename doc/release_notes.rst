@@ -43,6 +43,10 @@ The crossbar design, frozen at commit f189157:
   slot invalid (``empty_record``); a ring reset passes a frame whole or drops
   it whole (``ring_cut``); and the core's valid and ready flops take their
   reset one edge ahead of the logic (``reset_edge``).
+- The RTL is frozen again at commit 267b250, whose one change repairs the
+  victim choice behind a miss of another port: a post at the tag compare in
+  the victim's set counts as possibly opening only the way whose tag it
+  matches, so a closed way stays a candidate (``closed_victim_ack``).
 - The failover figure is 2,386 descriptors per 1,000 cycles in the sign-off
   bench build (goal 1,900), and 1,968 at the latency bound of 70 cycles. The
   longest post hold in the failover run is 8 cycles (7 in the four-state
@@ -125,10 +129,6 @@ Open in release 1.1:
   them there yet.
 - A miss into a set whose four ways are held by jobs holds the post port while
   no plane is up (SX8), and evicted windows are refetched one at a time (SX10).
-- A post of another port at the tag compare in the victim's set still counts
-  every way of the set as possibly opened, since its way is not known in the
-  cycle of the choice, so a closed way can be passed over for an open one.
-  It cannot hang the post port, since such requesters hold a table entry.
 - Two mutants survive the draw: the reset of the AXI read address slice's
   input ready and the reset of the sequencer's burst row register. Neither
   can be seen at the ports. ``make mutant-proofs`` proves the first equal on

@@ -2148,12 +2148,14 @@ failover goal of 1,900. The failover goal reopened it for the crossbar
 structure of this specification, which was reviewed before its RTL (design
 review, FX1 to FX4 and SX1 to SX14) and checked in the crossbar protocol model.
 
-The RTL is frozen again at commit f189157, with the plane mask, the crossbar
+The RTL was frozen again at commit f189157, with the plane mask, the crossbar
 failover path and ``REISSUE_DEPTH`` 5, and with the repairs of seven faults
 that tests at the ports found in the crossbar RTL: a rest job's follow bit,
 the sequencer's grant list, a start post in the cycle of a drop, the victim
 choice with a cancelled post, a post whose record is empty, a ring reset in a
-frame and the port reset edges. Each has a testbench section (test plan).
+frame and the port reset edges. It is frozen again at commit 267b250, whose
+one change repairs the victim choice behind a miss of another port. Each
+repair has a testbench section (test plan).
 Later RTL changes need a reason from a sign-off report, a review or a failing
 test, and their commit names it. At this freeze all twelve testbench runs
 pass in the four-state simulator and in the sign-off bench build. The failover figure is
