@@ -1094,6 +1094,8 @@ module rdc_tb;
         next_section();
         test_closed_victim();
         next_section();
+        test_closed_victim_ack();
+        next_section();
         test_empty_record();
       end
       "failover_evicted": begin
@@ -1198,6 +1200,7 @@ module rdc_tb;
       "victim_vs_job":    test_victim_vs_job();
       "record_wait":      test_record_wait();
       "closed_victim":    test_closed_victim();
+      "closed_victim_ack": test_closed_victim_ack();
       "empty_record":     test_empty_record();
       "ring_cut":         test_ring_cut();
       "reset_edge":       test_reset_edge();

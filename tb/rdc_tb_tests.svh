@@ -1206,6 +1206,107 @@ task automatic test_closed_victim();
   quiet("closed victim, table full");
 endtask
 
+// CLOSED VICTIM BEHIND AN ACKNOWLEDGMENT MISS
+// A set is filled with five connections opened on planes 0, 1, 2, 3 and 0,
+// so that the fifth start post evicts one of them, E, with its window open.
+// Another resident connection C is closed by an acknowledgment of its last
+// PSN. An acknowledgment of E's base then misses, and a post to a third
+// resident connection A, whose window is open, is taken the given number of
+// cycles after it. At a spacing of one cycle the post is at the tag compare
+// when the victim for E is chosen, and it can open only A's way. C must be
+// the victim with a record write and no spill, and every open window must
+// stay resident.
+task automatic closed_victim_ack_step(string name, int set, int closed_index, int spacing, output bit held);
+  qpn_t          crowd [$];
+  qpn_t          resident [$];
+  qpn_t          evicted;
+  qpn_t          c_qpn;
+  qpn_t          a_qpn;
+  rdc_connection c;
+  longint        spills_before;
+  longint        records_before;
+  longint        start;
+  longint        taken;
+  int            port;
+  held = 0;
+
+  // four connections fill the set, and a fifth start evicts an open window
+  for (int k = 0; k < 5; k++) begin
+    crowd.push_back(qpn_in_set(set, 220 + k));
+    post(crowd[k], k % 4, POST_START, 24'h000100 + 24'h20 * k);
+    post(crowd[k], k % 4);
+    post(crowd[k], k % 4);
+  end
+  calm({name, ", set opened"});
+  evicted = evicted_one(crowd, 1);
+  if (model.connection[evicted].residency != EVICTED || !model.connection[evicted].in_table) begin
+    fail($sformatf("%s: no open window of set %0d was evicted by the fifth start post, so the case was not reached",
+                   name, set));
+    return;
+  end
+  foreach (crowd[k])
+    if (crowd[k] != evicted)
+      resident.push_back(crowd[k]);
+  c_qpn = resident[closed_index];
+  a_qpn = resident[(closed_index + 1) % 4];
+  c = model.get(c_qpn);
+  ack(c_qpn, c.head_def - 1);
+  wait_scripts();
+  settle_connection(c);
+
+  // acknowledgment miss at cycle t, post to A at t + spacing
+  port = evicted % 4;
+  spills_before = model.ring_writes;
+  records_before = model.record_writes;
+  start = cycle + 4;
+  taken = ack_taken[port];
+  ack(evicted, model.connection[evicted].base, 0, ACK_TO, start);
+  post(a_qpn, model.connection[a_qpn].plane, POST_NEXT, 0, start + spacing);
+  wait_scripts(2000);
+  while ((!model.get(evicted).quiet() || !model.get(a_qpn).quiet()) && cycle - start < 3000)
+    @(posedge clk);
+  if (!model.get(evicted).quiet() || !model.get(a_qpn).quiet()) begin
+    fail($sformatf("%s: the acknowledgment of QPN %06h and the post to QPN %06h not applied after %0d cycles, post_ready %b ack_ready %b",
+                   name, evicted, a_qpn, cycle - start, post_ready, ack_ready));
+    held = 1;
+    return;
+  end
+  calm({name, ", E fetched"});
+  if (ack_taken[port] != taken + 1 || last_post_cycle - last_ack_cycle[port] != spacing)
+    fail($sformatf("%s: post taken %0d cycles after the acknowledgment instead of %0d, so the case was not reached",
+                   name, last_post_cycle - last_ack_cycle[port], spacing));
+
+  // C out, every open window in
+  if (c.residency != EVICTED)
+    fail($sformatf("%s: the closed window of QPN %06h was not the victim for QPN %06h", name, c_qpn, evicted));
+  foreach (crowd[k])
+    if (crowd[k] != c_qpn && model.connection[crowd[k]].residency == EVICTED)
+      fail($sformatf("%s: the open window of QPN %06h was evicted while QPN %06h was closed", name, crowd[k], c_qpn));
+  if (model.ring_writes != spills_before)
+    fail($sformatf("%s: %0d descriptors spilled, an open window left the set", name,
+                   model.ring_writes - spills_before));
+  if (model.record_writes != records_before + 1)
+    fail($sformatf("%s: %0d record writes for the fetch of QPN %06h, expected the one of QPN %06h", name,
+                   model.record_writes - records_before, evicted, c_qpn));
+endtask
+
+// Every resident connection in turn is the closed one, so that the
+// round-robin way of the set is open in some steps. Acknowledgments of the
+// sets used here arrive on port 1.
+task automatic test_closed_victim_ack();
+  bit held;
+  cycle_limit = cycle + 30000;
+  setup(8);
+  for (int spacing = 0; spacing < 3; spacing++)
+    for (int k = 0; k < 4; k++) begin
+      closed_victim_ack_step($sformatf("closed_victim_ack spacing %0d, C %0d", spacing, k), 1 + 4 * (4 * spacing + k),
+                             k, spacing, held);
+      if (held)
+        return;
+    end
+  quiet("closed victim behind an acknowledgment");
+endtask
+
 // EMPTY RECORD
 // A post without the start bit to a connection whose record reads zero is
 // dropped and leaves no slot. Its acknowledgment is then unknown, a commit
