@@ -636,7 +636,22 @@ alone as ``+test=NAME``.
        must be applied within 3,000 cycles and TABLE_FULL_WAITS must not
        move.
      - the victim order, with the miss's own next post at the tag compare
-   * - ``empty_record``, in ``miss_evict`` after ``closed_victim``
+   * - ``closed_victim_ack``, in ``miss_evict`` after ``closed_victim``
+     - twelve steps, each in a fresh set whose acknowledgments arrive on
+       ``ack1``. Five connections are opened with a start post and two
+       posts each, on planes 0, 1, 2, 3 and 0, and the fifth start evicts
+       one of them (E) with its window open. Another resident connection C
+       is closed by an acknowledgment of its last PSN. An acknowledgment of
+       E's base is then taken 0, 1 or 2 cycles before a post to A, the
+       resident connection opened next after C, at A's next PSN on its
+       plane. At each spacing C is each of the four resident connections in
+       turn. E must be fetched back with C as the victim, with one record
+       write and no spill, and no open window may leave the set. Fails as
+       not reached unless E's window was open after the fifth start and the
+       post followed the acknowledgment by the step's spacing.
+     - the victim order behind a miss of another port, with a post to an
+       open way at the tag compare
+   * - ``empty_record``, in ``miss_evict`` after ``closed_victim_ack``
      - a post without the start bit to a connection whose record reads zero,
        then its acknowledgment, which must count in ACK_UNKNOWN; a GEOMETRY
        commit, which must read 0x4 (accepted); four start posts that fill the
@@ -1408,10 +1423,17 @@ the record, so the read never leaves and the post port stays held. The first
 difference at the ports is ``axi_arvalid`` for X's record, which the RTL
 raises after the response and the mutant never does.
 
-X's post is held back by 12 cycles because a post of the set at stage 3
-makes every way a possibly open victim. A first form of the section posted
-to X in the cycle after the start post, which then evicted B by the
-round-robin order instead of X.
+X's post is held back by 12 cycles, so that it is taken only after the start
+post has chosen X. A first form of the section posted to X in the cycle after
+the start post, on RTL that still counted a post at stage 3 as possibly
+opening every way of its set, and the start then evicted B by the round-robin
+order instead of X. On the present RTL the hold is no longer needed. A post
+at stage 3 behind a miss of the post port is cancelled with the miss and
+counts as opening no way. Behind a miss of another port, a live post at stage
+3 counts only for the way whose tag it matches (see closed victim behind an
+acknowledgment miss). With X's post taken two cycles after the start post,
+``+test=record_wait`` still passed in the four-state simulator at commits
+f189157 and 267b250, with X as the victim.
 
 We made the mutant by hand in a scratch copy of ``rtl/``
 (``tests/cases/mutants/axi_entered_index_held.patch``) and ran the section
@@ -2874,6 +2896,103 @@ Verilator the twelve runs took 63.8 s with them (repaired sequencer) and
 the budget of 40 s, against 27.2 s recorded under mask copy of a busy
 entry, so the machine was slower, and the budget is not shown with the new
 sections.
+
+Closed victim behind an acknowledgment miss
+-------------------------------------------
+
+The victim choice counts a way as possibly open while a post in flight may
+still open it. For a miss of another port than the post port, a live post at
+stage 3 in the victim's set counted for every way of the set up to commit
+f189157. A closed way was then no candidate, and the round-robin order took
+an open way, whose window was spilled while the closed connection stayed
+resident. At commit 267b250 such a post counts only for the way whose tag it
+matches. ``closed_victim_ack`` drives this case from the ports, with the miss
+made by an acknowledgment of an evicted open window and the post one cycle
+behind it.
+
+In every step the fifth start post evicted the first connection opened, so E
+is that connection and the four others are resident. Each spacing runs C
+through the four resident connections, so the round-robin way of the set is
+an open way in three of the four steps, whichever way it is. The steps at
+spacings 0 and 2 check the same outcome with the post on either side of the
+cycle of the choice.
+
+The bench was run on the RTL of 267b250 and on the same tree with
+``rtl/rdc_miss_handler.sv`` taken from f189157. The Verilator runs on f189157
+used a build with the sign-off command's options in a scratch folder, with
+its largest C++ file compiled at -O0, so their run times are not compared.
+The same two runs in the four-state simulator with ``REISSUE_DEPTH``
+set to 2 in a scratch copy of ``rtl/`` gave the same verdicts and the same
+failing steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - f189157
+     - 267b250
+   * - ``+test=closed_victim_ack``, four-state
+     - fail, 9 errors
+     - pass, 10,681 cycles
+   * - ``+test=miss_evict``, four-state
+     - fail, 9 errors, all in this section
+     - pass, 75,054 cycles
+   * - ``+test=closed_victim_ack``, Verilator
+     - fail, 9 errors
+     - pass, 10,694 cycles
+   * - ``+test=miss_evict``, Verilator
+     - fail, 9 errors, all in this section
+     - pass, 75,286 cycles (bench check)
+
+The steps that failed on f189157 were the same in both simulators and at
+both depths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing
+     - C
+     - f189157
+   * - 0 and 2
+     - each of the four
+     - pass
+   * - 1
+     - second connection opened
+     - pass
+   * - 1
+     - third connection opened
+     - fail, the second connection evicted and its 3 descriptors spilled
+   * - 1
+     - fourth connection opened
+     - fail, the second connection evicted and its 3 descriptors spilled
+   * - 1
+     - fifth connection opened
+     - fail, the second connection evicted, which was A, so its post
+       spilled with its window (4 descriptors)
+
+In every failing step the victim was the second connection opened. That is
+the round-robin way once the fifth start has taken the way of the first, and
+in the step that closes the second connection the pointer is on C, so that
+step passes on f189157 too. The four-state run of ``miss_evict`` on f189157 begins with::
+
+   ERROR cycle 66650: closed_victim_ack spacing 1, C 1: the closed window of QPN 3ded15 was not the victim for QPN 3dcd95
+   ERROR cycle 66650: closed_victim_ack spacing 1, C 1: the open window of QPN 3dddd5 was evicted while QPN 3ded15 was closed
+   ERROR cycle 66650: closed_victim_ack spacing 1, C 1: 3 descriptors spilled, an open window left the set
+
+``make sim`` passed all twelve runs on 267b250. The sign-off bench check
+(``signoff run signoff/rdc.toml -j 4 --only lock,design,bench``) passed 16 of
+16 items in Verilator at the default ``REISSUE_DEPTH`` of 5, with every bench
+figure equal to the recorded one. The section adds about 10,700 cycles to
+``miss_evict`` and took 0.7 s alone in the bench build. The twelve runs took
+70 s in all, with a layout running on the same machine, so the budget of 40 s
+is still not shown.
+
+The twelve runs were also made in the four-state simulator at depth 2 on
+267b250. Eleven passed. ``spill_order`` failed as not reached in
+``rest_follow`` (``job plane 1, 1005 from the banks 0 times and 1006 from the
+ring 1 times, so the cut at 1006 was not reached``). That run does not
+contain the new section, and it was left as it is. The sign-off bench check
+was not run at depth 2.
 
 CI time
 -------
