@@ -137,6 +137,11 @@ Open in release 1.1:
   (doc/test_plan.rst, Reset constants of the frozen RTL).
 - The twelve bench runs take 50 to 56 s together in the sign-off's bench
   build, over the 40 s that keeps the gate-level and mutant checks short.
+- At ``REISSUE_DEPTH`` 2, run in the four-state simulator on commit 267b250,
+  ``rest_follow`` in the ``spill_order`` run ends as not reached (the cut at
+  its PSN 1006 does not happen at that depth), so that section tests the
+  rest job's follow bit at depth 5 only. The other eleven runs pass at
+  depth 2; the sign-off bench check runs at the default depth of 5.
 - The testbench's reference model takes a job number that wraps at 16 as
   the same job: with one stress seed of the long window section (not the
   committed one) a new job 13 of a connection on a port that had flushed an
