@@ -5,8 +5,8 @@ Each release of the block is one commit and one build of it that went
 through the whole sign-off command. The runs named here have their records in
 ``runs/``.
 
-Release 1.1 (run of record made, release run open)
---------------------------------------------------
+Release 1.1 (runs of record made, release run open)
+----------------------------------------------------
 
 Release 1.1 brings the fourth failover design, which sends the on-chip part of
 every replayed window straight from the descriptor banks over the read
@@ -111,18 +111,29 @@ static IR drop 1.65% on VDD and 1.40% on VSS, and the gate-level check passes
 A local ``.ci/run`` with an empty HOME at commit fae4a2c ended with exit 0 in
 50 minutes, beside the sign-off run.
 
+The RTL was frozen again at commit 267b250 for the victim choice repair, and
+the run of record of that freeze is run record_1_1b (commit be90cf8,
+runs/record_1_1b.rst): SIGNOFF PASS, with 28 checks passed and six with
+nothing to judge. Setup is +18.5 ps at SS, hold +11.3 ps at FF in both
+modes, the static IR drop 1.65% on VDD and 1.36% on VSS, and the gate-level
+check passes 24 of 24. The bench figures are those of record_1_1. Its
+recorded figures are in runs/signoff.csv, and the README's targets come
+from it.
+
 Open in release 1.1:
 
 - The release run has not been made. It is ``signoff run signoff/rdc.toml
-  -j 14 --release`` on the build of record_1_1 with its recorded figures
-  committed, and it takes about four hours.
-- Port register insertion: 364.1 ps at SS after the clock tree against the
-  300 ps of DR10. The port branch comes out at 297.1 ps and the clock tree
+  -j 14 --release`` on the build of record_1_1b with its recorded figures
+  committed, and it takes three to four hours.
+- Port register insertion: 322.8 ps at SS after the clock tree against the
+  300 ps of DR10 (record_1_1b). The port branch comes out at 298.6 ps and the clock tree
   stage moves it to the register tree's mean, from which the port budgets
   count (specification, Port branch insertion).
-- Capacitance correlation: 41.2%, 56.1% and 68.7% within 10% at placement,
-  clock tree and global route.
-- Size: 156,566 standard cells in the final layout without taps and fill.
+- Capacitance correlation: 39.8%, 54.2% and 68.5% within 10% at placement,
+  clock tree and global route (record_1_1b). The block is not signed off
+  while this target misses.
+- Size: 155,566 standard cells in the final layout without taps and fill
+  (record_1_1b).
 - The address flops at the bank and staging buffer inputs were placed 100 to
   130 um from their macros in run crossbar_layout, against the plan's rule
   that macro input flops sit beside their macros; no placement rule holds

@@ -2172,5 +2172,7 @@ are those of ``block/floorplan.tcl``, placed by query on the new outline.
 
 Release 1.0 is run release_1_0 (runs/release_1_0.rst), and the whole run of
 record of its RTL is run record_closure (runs/record_closure.rst). The whole
-run of record of this freeze is run record_1_1 (runs/record_1_1.rst), which
-ended with SIGNOFF PASS.
+run of record of the freeze at f189157 is run record_1_1
+(runs/record_1_1.rst), and that of the freeze at 267b250 is run record_1_1b
+(runs/record_1_1b.rst). Both ended with SIGNOFF PASS from the sign-off
+command.

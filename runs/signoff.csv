@@ -12,16 +12,16 @@ rdc,bench_posts_per_kcycle_before_drop_latency,684
 rdc,bench_ready_low_plane0_desc_per_kcycle,908
 rdc,bench_ready_low_plane2_desc_per_kcycle,906
 rdc,bench_ready_low_plane3_desc_per_kcycle,0
-rdc,cell_area_um2,23212
+rdc,cell_area_um2,23257.4
 rdc,core_area_um2,64018.6
 rdc,die_area_um2,66254.3
 rdc,excepted_endpoints,972
 rdc,exceptions,14
-rdc,hold_slack_ns,0.008704
+rdc,hold_slack_ns,0.011275
 rdc,max_delays_ns,1.25
 rdc,period_ns,1.25
-rdc,power_mw,79.7084
-rdc,setup_slack_ns,0.018053
-rdc,synth_cells,118079
+rdc,power_mw,79.4959
+rdc,setup_slack_ns,0.018498
+rdc,synth_cells,118002
 rdc,timed_endpoints,128408
-rdc,wire_length_um,1.58385e+06
+rdc,wire_length_um,1.58895e+06

@@ -13,7 +13,7 @@ that later NIC blocks reuse.
 
 ![Placement density of the routed block](runs/layout_density.png)
 
-The picture shows the routed block of run record_1_1 without its wires:
+The picture shows the routed block of run record_1_1b without its wires:
 standard-cell density in 4 um bins (blue sparse, red dense), the fourteen
 macros as hatched dark blocks (eight banks along the south edge, the two
 staging buffers at the north-west, tag and state arrays in the centre), and
@@ -24,68 +24,65 @@ wiring.
 ## Status
 
 **Not signed off.** The capacitance share of the estimate before routing
-misses its target: 41.2% of nets over 20 um within 10% at placement, 56.1%
-after the clock tree and 68.7% at global route, against 90%, in run
-record_1_1. Three attempts at the estimate missed it; their figures and the
+misses its target: 39.8% of nets over 20 um within 10% at placement, 54.2%
+after the clock tree and 68.5% at global route, against 90%, in run
+record_1_1b. Three attempts at the estimate missed it; their figures and the
 cause (the coupling of each net to its own neighbours, which no estimate
 before routing sees) stand in the row cap_within10_pct of
 [signoff/pending](signoff/pending) and in
 [doc/own_checks.rst](doc/own_checks.rst), "Correlation of the run of
-record". The hand-off and the release go on from the best routed
-database.
+record". The hand-off and the release go on from the best routed database.
 
-The RTL freeze of record is commit f189157: the crossbar failover design,
-whose failover figure of 2,386 descriptors per 1,000 cycles meets the goal of
-1,900, with seven faults found by tests at its ports repaired, each with a
-testbench section. Its whole sign-off run of record, run record_1_1 at commit
-fae4a2c ([runs/record_1_1.rst](runs/record_1_1.rst)), gave SIGNOFF PASS from
-the sign-off command: 28 checks passed, and six had nothing to judge. The
-release run of release 1.1 (`signoff run signoff/rdc.toml --release` on a
-build of record, with its recorded figures) has not been made, so release 1.1
-is not made. Commit 267b250 repairs the victim choice behind a miss of
-another port after that freeze; the block has not been laid out or signed
-off with it yet. Also open against the project's own targets are the port
-register insertion of DR10 and the size against the plan's figure. Release
-by release, what closed and what stays open is in
+The RTL is frozen at commit 267b250: the crossbar failover design, whose
+failover figure of 2,386 descriptors per 1,000 cycles meets the goal of
+1,900, with eight faults found by tests at its ports repaired, each with a
+testbench section. Its whole sign-off run of record, run record_1_1b at
+commit be90cf8 ([runs/record_1_1b.rst](runs/record_1_1b.rst)), gave SIGNOFF
+PASS from the sign-off command: 28 checks passed, and six had nothing to
+judge. The release run of release 1.1 (`signoff run signoff/rdc.toml
+--release` on that build, with the recorded figures) has not been made, so
+release 1.1 is not made. Also open against the project's own targets are the
+port register insertion of DR10 and the size against the plan's figure.
+Release by release, what closed and what stays open is in
 [doc/release_notes.rst](doc/release_notes.rst), and the items open against a
 limit have rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each row names its run. record_1_1 is the whole sign-off run of commit
-fae4a2c (RTL frozen at f189157), and runs/signoff.csv holds the figures that
+Each row names its run. record_1_1b is the whole sign-off run of commit
+be90cf8 (RTL frozen at 267b250), and runs/signoff.csv holds the figures that
 it recorded. Rows marked "own checks" come from `make checks` and `make
 check-abstract`, which `make signoff` ran on the final database of that run
 after the sign-off command; "bench" rows come from its bench check.
-[runs/record_1_1.rst](runs/record_1_1.rst) gives the log lines.
+[runs/record_1_1b.rst](runs/record_1_1b.rst) gives the log lines.
 
 | Target | Requirement | Result | Run | Met |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | record_1_1 | yes |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | record_1_1b | yes |
 | Release run | SIGNOFF PASS with `--release` | not run | - | open |
-| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +18.1 ps (func, SS) | record_1_1 | yes |
-| Hold | 8 ps uncertainty, FF, both modes | +8.7 ps (func and shift, FF) | record_1_1 | yes |
-| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | record_1_1 | yes |
-| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,899 flops shifted through in simulation of the final netlist; 369 clock gates traced to `scan_en` | record_1_1 (own checks) | yes |
-| Port register insertion | 300 ps at SS (DR10) | 364.1 ps at the clock tree stage, held to the register tree's mean since the port budgets count from it (297.1 ps as built); 334.0 ps mean arrival in sign-off, port registers within 18.6 ps | record_1_1 | no |
-| Macro clock lead | at least 45 ps at FF (DR11) | 48.4 ps least (clock tree stage) | record_1_1 | yes |
+| Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +18.5 ps (func, SS) | record_1_1b | yes |
+| Hold | 8 ps uncertainty, FF, both modes | +11.3 ps (func and shift, FF) | record_1_1b | yes |
+| Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | record_1_1b | yes |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,899 flops shifted through in simulation of the final netlist; 369 clock gates traced to `scan_en` | record_1_1b (own checks) | yes |
+| Port register insertion | 300 ps at SS (DR10) | 322.8 ps at the clock tree stage, held to the register tree's mean since the port budgets count from it (298.6 ps as built); 302.0 ps mean arrival in sign-off, port registers within 12.8 ps | record_1_1b | no |
+| Macro clock lead | at least 45 ps at FF (DR11) | 52.7 ps least (clock tree stage) | record_1_1b | yes |
 | Outline | die area at most 66,300 um2 | 303.696 x 218.160 um, 66,254 um2 | derived at 54% from the first crossbar netlist | yes |
-| Starting utilization | 54% over the core less the keep-out | 53.89% | record_1_1 | yes |
-| SLVT share | at most 35% of instances | 11.71% | record_1_1 (own checks) | yes |
-| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.40% | record_1_1 | yes |
-| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_1_1 | yes |
-| Hand-off abstract | keep-out open below M8, every block shape covered | passes | record_1_1 (`make check-abstract`) | yes |
-| Capacitance correlation | 90% of nets over 20 um within 10% | 41.2% placement, 56.1% clock tree, 68.7% global route | record_1_1 (own checks) | no |
-| Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.67% at placement) | record_1_1 (own checks) | yes |
-| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -248.6 ps placement, -64.0 ps clock tree | record_1_1 (own checks) | yes |
-| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | record_1_1 (bench) | yes |
-| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | record_1_1 (bench) | yes |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (also in the four-state simulator); 24 of 24 on the synthesized and routed netlists | record_1_1 | yes |
-| Coverage | lines and branches at least 90% | 99.65% lines, 98.68% branches | record_1_1 | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset, neither visible at the ports (doc/test_plan.rst) | record_1_1 | yes |
-| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_1_1 | yes |
-| Power | for information | 79.7 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_1_1 | - |
-| Size | about 50,000 placed cells | 156,566 standard cells in the final layout without taps and fill (118,079 synthesized) | record_1_1 | no |
+| Starting utilization | 54% over the core less the keep-out | 53.98% | record_1_1b | yes |
+| SLVT share | at most 35% of instances | 12.37% | record_1_1b (own checks) | yes |
+| Static IR drop | at most 3% per rail, block share 2% | VDD 1.65%, VSS 1.36% | record_1_1b | yes |
+| Constraint audits | sdc, constrained, exceptions, clocks | every item passed | record_1_1b | yes |
+| Hand-off abstract | keep-out open below M8, every block shape covered | passes | record_1_1b (`make check-abstract`) | yes |
+| Capacitance correlation | 90% of nets over 20 um within 10% | 39.8% placement, 54.2% clock tree, 68.5% global route | record_1_1b (own checks) | no |
+| Layer median error | at most 5% on every layer and stage | every layer within 5% at every stage (worst M4 +4.97% at placement) | record_1_1b (own checks) | yes |
+| Slack correlation | stage slack at most 25 ps better than sign-off on the 1,000 worst endpoints | -124.7 ps placement, -5.2 ps clock tree | record_1_1b (own checks) | yes |
+| Throughput | at least 990 operations per 1,000 cycles | 1,000 (test=workload) | record_1_1b (bench) | yes |
+| Failover rate | at least 1,900 descriptors per 1,000 cycles | 2,386 (test=failover, sign-off bench build); 1,968 at the latency bound of 70 cycles | record_1_1b (bench) | yes |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL (also in the four-state simulator); 24 of 24 on the synthesized and routed netlists | record_1_1b | yes |
+| Coverage | lines and branches at least 90% | 99.65% lines, 98.68% branches | record_1_1b | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors in the AXI read address slice's reset and the sequencer's burst row reset, neither visible at the ports (doc/test_plan.rst) | record_1_1b | yes |
+| Equivalence, DRC, LVS | routed netlist equal to the RTL; no marker beyond a stock block's | every item passed | record_1_1b | yes |
+| Power | for information | 79.5 mW on the workload at 800 MHz (macros by their stated power, an estimate) | record_1_1b | - |
+| Size | about 50,000 placed cells | 155,566 standard cells in the final layout without taps and fill (118,002 synthesized) | record_1_1b | no |
 
 ## Building and testing
 
