@@ -5,8 +5,8 @@ Each release of the block is one commit and one build of it that went
 through the whole sign-off command. The runs named here have their records in
 ``runs/``.
 
-Release 1.1 (runs of record made, release run open)
-----------------------------------------------------
+Release 1.1
+-----------
 
 Release 1.1 brings the fourth failover design, which sends the on-chip part of
 every replayed window straight from the descriptor banks over the read
@@ -120,11 +120,26 @@ check passes 24 of 24. The bench figures are those of record_1_1. Its
 recorded figures are in runs/signoff.csv, and the README's targets come
 from it.
 
+Release 1.1 is commit f7f213e with the build of record_1_1b. Its release
+run, run release_1_1 (``signoff run signoff/rdc.toml -j 14 --release``,
+runs/release_1_1.rst), gave SIGNOFF PASS with 29 checks passed, and all 26
+recorded figures were measured again and equal those of record_1_1b. The
+block is still not signed off, since the capacitance share of the own checks
+misses (below).
+
+To rebuild release 1.1, check out commit f7f213e in a clean clone, make
+``build/`` an empty folder, and run::
+
+   make signoff THREADS=14
+   signoff run signoff/rdc.toml -j 14 --release --out build/signoff-release
+
+The layout stages run at their fixed eight threads, at which the layout
+repeats exactly, and the first command's record check compares the rebuilt
+figures with those committed in runs/signoff.csv. Both commands together
+take about seven hours on this machine.
+
 Open in release 1.1:
 
-- The release run has not been made. It is ``signoff run signoff/rdc.toml
-  -j 14 --release`` on the build of record_1_1b with its recorded figures
-  committed, and it takes three to four hours.
 - Port register insertion: 322.8 ps at SS after the clock tree against the
   300 ps of DR10 (record_1_1b). The port branch comes out at 298.6 ps and the clock tree
   stage moves it to the register tree's mean, from which the port budgets

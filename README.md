@@ -39,10 +39,13 @@ failover figure of 2,386 descriptors per 1,000 cycles meets the goal of
 testbench section. Its whole sign-off run of record, run record_1_1b at
 commit be90cf8 ([runs/record_1_1b.rst](runs/record_1_1b.rst)), gave SIGNOFF
 PASS from the sign-off command: 28 checks passed, and six had nothing to
-judge. The release run of release 1.1 (`signoff run signoff/rdc.toml
---release` on that build, with the recorded figures) has not been made, so
-release 1.1 is not made. Also open against the project's own targets are the
-port register insertion of DR10 and the size against the plan's figure.
+judge. The release run of release 1.1, `signoff run signoff/rdc.toml
+--release` at commit f7f213e on the same build (run release_1_1,
+[runs/release_1_1.rst](runs/release_1_1.rst)), gave SIGNOFF PASS with 29
+checks passed and every recorded figure measured again and equal, so release
+1.1 is commit f7f213e with that build. Also open against the project's
+own targets are the port register insertion of DR10 and the size against the
+plan's figure.
 Release by release, what closed and what stays open is in
 [doc/release_notes.rst](doc/release_notes.rst), and the items open against a
 limit have rows in [signoff/pending](signoff/pending).
@@ -59,7 +62,7 @@ after the sign-off command; "bench" rows come from its bench check.
 | Target | Requirement | Result | Run | Met |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | record_1_1b | yes |
-| Release run | SIGNOFF PASS with `--release` | not run | - | open |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, 26 recorded figures equal | release_1_1 | yes |
 | Core clock, setup | 800 MHz at SS, 5% OCV, 35 ps uncertainty | +18.5 ps (func, SS) | record_1_1b | yes |
 | Hold | 8 ps uncertainty, FF, both modes | +11.3 ps (func and shift, FF) | record_1_1b | yes |
 | Slew, capacitance | Liberty's limits (0.32 ns slew) | every item passed, both modes | record_1_1b | yes |
