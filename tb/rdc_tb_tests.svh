@@ -4188,28 +4188,39 @@ endtask
 
 // A REST JOB IN ITS STATE READ
 // A window of 1000 to 1012 on plane 0, 1005 to 1012 on chip, with every
-// reissue port stalled. Plane 0 drops, and 64 cycles later, once the job has
-// decided its host rows and its crossbar read of 1005, posts of 1013 to 1015
-// naming plane B spill 1005 to 1007 on three consecutive cycles. The spill
-// of 1006 cuts the job, so a rest job follows from 1006. While that rest job
-// waits for its state read, B drops 10 cycles after the last post in the
-// first step, and in the second a post of 1016 naming plane 0, still down,
-// is taken 7 cycles after it. Either owes a job that covers 1013 to the
-// head.
+// reissue port stalled. Plane 0 drops, and once the job shows on its port,
+// posts of 1013 to 1015 naming plane B spill 1005 to 1007 on three
+// consecutive cycles. The stalled port and its queue hold REISSUE_DEPTH + 1
+// of the job's descriptors, so the job is cut at the first of those PSNs
+// that the crossbar has not read: 1006 at depth 5, and 1005 at depth 2, where
+// the job has sent nothing. The ports go ready as the spills are applied, and
+// the cut job ends with its last descriptor. While the rest job waits for its
+// state read, B drops as that descriptor leaves the port in the first step,
+// and in the second a post of 1016 naming plane 0, still down, is taken 3
+// cycles after the job's first transfer. Either owes a job that covers 1013
+// to the head.
 task automatic rest_follow_step(bit by_post);
   qpn_t          a_qpn;
   rdc_connection a;
   longint        drop_cycle;
+  longint        shown;
   longint        posted;
   longint        count;
+  longint        first_send;
+  longint        owed_cycle;
+  longint        read_cycle;
   int            port;
-  bit [1:0]      moved;
   int            bank_sent;
   int            ring_sent;
+  bit [1:0]      moved;
+  bit            reached;
+  psn_t          cut;
   psn_t          owed_end;
-  longint        late;
+  string         seen;
   string         name;
+  string         owed;
   name = by_post ? "rest follow, post on a down plane" : "rest follow, drop";
+  owed = by_post ? "1016 taken" : "plane dropped";
   setup(8);
   a_qpn = qpn_in_set(46, 1);
   a = model.get(a_qpn);
@@ -4226,57 +4237,92 @@ task automatic rest_follow_step(bit by_post);
   drop_cycle = cycle;
   port = -1;
   while (port < 0 && cycle < drop_cycle + 62) begin
-    @(posedge clk);
+    @(negedge clk);
     for (int i = 0; i < 4; i++)
       if (reissue_valid[i] && reissue_data[i][151:128] == a_qpn)
         port = i;
   end
+  shown = cycle;
 
-  // posts on another plane cut the held job at 1006
+  // posts on another plane cut the held job
+  cut = 24'd1001 + REISSUE_DEPTH;
+  if (cut < 24'd1005)
+    cut = 24'd1005;
   moved = port == 2 ? 3 : 2;
   count = post_taken;
   for (int n = 0; n < 3; n++)
-    post(a_qpn, moved, POST_NEXT, 0, drop_cycle + 63);
+    post(a_qpn, moved, POST_NEXT, 0, port < 0 ? drop_cycle + 63 : shown + 1);
   wait_scripts();
   while (post_taken < count + 3)
     @(posedge clk);
   posted = last_post_cycle;
+
+  // ports ready behind the spills
+  // The first credit that a transfer returns must not reach a read decision before the spill
+  // of the cut PSN is applied, 5 cycles after its post's transfer, or the crossbar reads it.
+  while (cycle < posted + 3)
+    @(negedge clk);
+  reissue_ready_all(100);
+  first_send = 0;
+  while (port >= 0 && first_send == 0 && cycle < posted + 40) begin
+    @(negedge clk);
+    if (port_send_cycle[port] > posted)
+      first_send = port_send_cycle[port];
+  end
+
+  // drop or owed post while the rest job reads its state
   if (by_post) begin
     count = post_taken;
-    post(a_qpn, 0, POST_NEXT, 0, posted + 6);
+    post(a_qpn, 0, POST_NEXT, 0, first_send + 2);
     while (post_taken == count)
       @(posedge clk);
-    late = last_post_cycle - posted;
+    owed_cycle = last_post_cycle;
     owed_end = 24'd1017;
   end else begin
-    while (cycle < posted + 9)
+    while (!a.sent.exists(cut - 1) && cycle < posted + 60)
       @(negedge clk);
     plane_up[moved] = 0;
-    late = cycle + 1 - posted;
+    owed_cycle = cycle + 1;
     owed_end = 24'd1016;
   end
-  wait_cycles(20);
-  reissue_ready_all(100);
   failover_done(name);
 
   for (psn_t p = 24'd1013; p != owed_end; p++)
     if (!a.sent.exists(p))
       fail($sformatf("%s: QPN %06h PSN %06h, posted after the cut while the rest job read its state, was not sent again",
                      name, a_qpn, p));
-  bank_sent = 0;
-  ring_sent = 0;
-  foreach (a.sends[i]) begin
-    if (a.sends[i].psn == 24'd1005 && !a.sends[i].host)
-      bank_sent++;
-    if (a.sends[i].psn == 24'd1006 && a.sends[i].host)
-      ring_sent++;
+
+  // the cut and the rest job's state read
+  reached = port >= 0;
+  seen = "";
+  for (psn_t p = 24'd1005; p != cut; p++) begin
+    bank_sent = 0;
+    foreach (a.sends[i])
+      if (a.sends[i].psn == p && !a.sends[i].host)
+        bank_sent++;
+    seen = {seen, $sformatf("%0d from the banks %0d times and ", p, bank_sent)};
+    if (bank_sent == 0)
+      reached = 0;
   end
-  if (port < 0 || bank_sent == 0 || ring_sent == 0)
-    fail($sformatf("%s: job plane %0d, 1005 from the banks %0d times and 1006 from the ring %0d times, so the cut at 1006 was not reached",
-                   name, port, bank_sent, ring_sent));
-  $display("INFO rest_follow: %s, job of QPN %06h on plane %0d, posts on plane %0d taken up to cycle %0d, %0d cycles after the drop of plane 0, %s %0d cycles after the last, %0d sent in all",
-           name, a_qpn, port, moved, posted, posted - drop_cycle, by_post ? "1016 taken" : "plane dropped", late,
-           a.sends.size());
+  ring_sent = 0;
+  foreach (a.sends[i])
+    if (a.sends[i].psn == cut && a.sends[i].host)
+      ring_sent++;
+  if (ring_sent == 0)
+    reached = 0;
+  if (!reached)
+    fail($sformatf("%s: job plane %0d, %s%0d from the ring %0d times, so the cut at %0d was not reached", name, port,
+                   seen, cut, ring_sent, cut));
+  read_cycle = 0;
+  foreach (a.ring_read_taken[i])
+    if (read_cycle == 0 && a.ring_read_taken[i] > posted)
+      read_cycle = a.ring_read_taken[i];
+  if (read_cycle == 0 || read_cycle <= owed_cycle)
+    fail($sformatf("%s: the rest job's host read came at cycle %0d and the %s at cycle %0d, so the rest job had not waited for its state read",
+                   name, read_cycle, by_post ? "post of 1016" : "drop", owed_cycle));
+  $display("INFO rest_follow: %s, job of QPN %06h on plane %0d shown %0d cycles after the drop of plane 0, posts on plane %0d taken up to cycle %0d, cut at %0d, first transfer %0d cycles after the last post, %s at cycle %0d, %0d after the first transfer, rest job's host read at cycle %0d, %0d sent in all",
+           name, a_qpn, port, shown - drop_cycle, moved, posted, cut, first_send - posted, owed, owed_cycle,
+           owed_cycle - first_send, read_cycle, a.sends.size());
   @(negedge clk);
   plane_up = 4'b1111;
   calm(name);
