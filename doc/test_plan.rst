@@ -711,16 +711,22 @@ alone as ``+test=NAME``.
        (``fault_rest_posts``)
    * - ``rest_follow``, in ``spill_order`` after ``rest_post_drop``
      - two steps: a window of 1000 to 1012 on plane 0 (1005 to 1012 on
-       chip); plane 0 drops with every reissue port stalled, and 64 cycles
-       later three posts naming another plane B that is up spill 1005 to
-       1007 on consecutive cycles, which cuts the job at 1006. While the
-       rest job waits for its state read, B drops 10 cycles after the last
-       post in the first step, and a post of 1016 naming plane 0, still
-       down, is taken 7 cycles after it in the second. 1013 to the head
-       must be sent again. Fails as not reached unless 1005 came from the
-       banks and 1006 from the ring.
+       chip); plane 0 drops with every reissue port stalled, and once the
+       job shows on its port three posts naming another plane B that is up
+       spill 1005 to 1007 on consecutive cycles. The stalled port holds
+       ``REISSUE_DEPTH`` + 1 of the job's descriptors, so the job is cut at
+       1006 at depth 5 and at 1005, before anything was sent, at depth 2.
+       The ports are released so that the job's first transfer comes 5
+       cycles after the last post, and the cut job ends with its last
+       descriptor. While the rest job waits for its state read, B drops as
+       that descriptor leaves the port in the first step, and a post of
+       1016 naming plane 0, still down, is taken 3 cycles after the job's
+       first transfer in the second. 1013 to the head must be sent again. Fails as not reached unless every PSN from
+       1005 up to the cut came from the banks and the cut PSN from the
+       ring, and also when the rest job's host read came before the drop
+       or the post.
      - a rest job in phase read or wait takes the follow bit of a drop of a
-       plane in its mask and of a post that owes a job
+       plane in its mask and of a post that owes a job, at depths 2 and 5
    * - ``start_at_drop``, in ``backpressure`` after ``jobs_in_flight``
      - three steps: a window of 20 on plane 0; plane 0 drops with every
        reissue port stalled, and once the job shows a descriptor on plane P
@@ -2866,9 +2872,13 @@ this bench) the three runs that hold them pass in both simulators.
    * - Section
      - First message at ca6f298
    * - ``rest_follow``
-     - ``rest follow, drop: QPN 301aee PSN 0003f5, posted after the cut
-       while the rest job read its state, was not sent again``, with 3f6
-       and 3f7, and 3f5 to 3f8 in the second step
+     - ``rest follow, drop: QPN 301aee PSN 0003f5 was owed a reissue and
+       never sent`` from the model's failover check, with 3f6 and 3f7, and
+       then the step's own ``PSN 0003f5, posted after the cut while the
+       rest job read its state, was not sent again`` for the same three.
+       The second step (``rest follow, post on a down plane``) gives the
+       same messages for 3f5 to 3f8. Both steps fail in this way at
+       ``REISSUE_DEPTH`` 2 and 5.
    * - ``start_at_drop``
      - the assertion ``entries 0 and 1 both hold slot 188``, which stops
        the Verilator run. The four-state run goes on to ``start at drop,
@@ -2988,11 +2998,107 @@ figure equal to the recorded one. The section adds about 10,700 cycles to
 is still not shown.
 
 The twelve runs were also made in the four-state simulator at depth 2 on
-267b250. Eleven passed. ``spill_order`` failed as not reached in
+267b250. Eleven passed, and ``spill_order`` failed as not reached in
 ``rest_follow`` (``job plane 1, 1005 from the banks 0 times and 1006 from the
-ring 1 times, so the cut at 1006 was not reached``). That run does not
-contain the new section, and it was left as it is. The sign-off bench check
-was not run at depth 2.
+ring 1 times, so the cut at 1006 was not reached``). With the steps of
+``rest_follow`` timed from the ports (commit 86c154e), all twelve runs pass
+at depth 2 in the four-state simulator and in a Verilator build with the
+sign-off command's options (see `Rest job follow bit at depth 2`_). The
+sign-off command's own bench check runs at the default depth only.
+
+Rest job follow bit at depth 2
+------------------------------
+
+At depth 5 the stalled port of ``rest_follow`` holds 1000 to 1005, so the
+crossbar has read 1005 when the spills arrive. The job is cut at 1006 and
+ends 6 cycles later with nothing left to decide, whether its port is ready
+or not. At depth 2 the port holds 1000 to 1002 only. The spill of 1005 cuts
+the job before its first transfer, and the job cannot send 1003 and 1004
+until the port goes ready. The steps kept every port stalled until 20
+cycles after the drop or the post, so at depth 2 both met a job that had not
+ended and set its follow bit in the usual way, and the check of the cut at
+1006 failed as not reached. The case of a cut before the job's first
+transfer, with the drop a few cycles after the port goes ready, had no test.
+
+The steps now take their timing from the ports, and one input serves both
+depths:
+
+- The posts follow the job's first descriptor on its port.
+- The ports are released so that the job's first transfer comes 5 cycles
+  after the last post, once the spill that cuts the job at depth 5 has been
+  applied.
+- In the first step B drops as the cut job's last descriptor (1005 at depth
+  5, 1004 at depth 2) leaves the port, 6 and 8 cycles after the first
+  transfer.
+- In the second step the post of 1016 is taken 3 cycles after the job's
+  first transfer.
+
+The cut that the check expects is the first PSN from 1005 on that is not
+among the ``REISSUE_DEPTH`` + 1 descriptors held by the stalled port. The
+bench takes the depth from its model's ``REISSUE_DEPTH``, so a run at
+another depth must set that constant along with the design's parameter. At
+depth 5 the check is the one of the earlier steps (1005 from the banks and
+1006 from the ring).
+
+The depth-2 runs used a scratch copy of the tree with ``REISSUE_DEPTH`` set
+to 2 in ``rdc_top``, ``rdc_failover`` and the model. The frozen sequencer
+ran with ``rtl/rdc_failover.sv`` of ca6f298 in place of the present one,
+which compiles with the rest of the present RTL. A display of the
+sequencer's entries, added to a scratch copy only, showed the drop and the
+post of 1016 reaching the entry while it waited for the rest job's state
+read, in both steps and at both depths. The tightest is the post at depth
+2, which is applied one cycle after the entry returns to phase read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Depth
+     - ca6f298 sequencer
+     - 267b250
+   * - ``+test=rest_follow``, four-state
+     - 5
+     - fail, 14 errors
+     - pass, 4,713 cycles
+   * - ``+test=rest_follow``, four-state
+     - 2
+     - fail, 14 errors
+     - pass, 4,741 cycles
+   * - ``+test=rest_follow``, Verilator
+     - 5
+     - fail, 14 errors
+     - pass, 4,726 cycles
+   * - ``+test=rest_follow``, Verilator
+     - 2
+     - fail, 14 errors
+     - pass, 4,755 cycles
+   * - ``spill_order``, four-state
+     - 5
+     - fail, 14 errors, all in this section
+     - pass, 44,657 cycles
+   * - ``spill_order``, four-state
+     - 2
+     - fail, 14 errors, all in this section
+     - pass, 45,202 cycles
+   * - ``spill_order``, Verilator
+     - 5
+     - fail, 14 errors, all in this section
+     - pass, 44,782 cycles (bench check)
+   * - ``spill_order``, Verilator
+     - 2
+     - fail, 14 errors, all in this section
+     - pass, 45,507 cycles
+
+``make sim`` passes all twelve runs at depth 5, and the same twelve runs
+pass at depth 2 in the four-state simulator and in Verilator. The sign-off
+bench check (``signoff run signoff/rdc.toml -j 4 --only lock,design,bench``)
+passed 16 of 16 items in Verilator at depth 5, with every bench figure
+equal to the recorded one. The twelve runs took 55 s in all, so the budget
+of 40 s is still not shown. Alone in the four-state simulator the section
+now takes 4,713 cycles against 4,727 before, and ``+test=rest_follow`` took
+0.34 s in the bench build. The Verilator runs of the frozen sequencer and at
+depth 2 used builds with the sign-off command's options compiled at -O0 in
+scratch folders, so their run times are not compared.
 
 CI time
 -------
