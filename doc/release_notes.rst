@@ -5,6 +5,24 @@ Each release of the block is one commit and one build of it that went
 through the whole sign-off command. The runs named here have their records in
 ``runs/``.
 
+After release 1.1
+-----------------
+
+- The testbench's ``rest_follow`` section takes its timing from the ports
+  (commit 466e9cb). It reaches a rest job waiting for its state read at
+  ``REISSUE_DEPTH`` 2 as well as 5, where it had ended as not reached at
+  depth 2, and both its steps fail on the sequencer of ca6f298 at both
+  depths. All twelve runs pass at depth 2 in both simulators. The sign-off
+  command's bench, coverage, mutant and gate-level checks passed again on
+  the build of release 1.1 with equal figures (run bench_rest_follow).
+- The step that takes the owed post at depth 2 applies it one cycle after
+  the sequencer's entry returns to its state-read phase, and the drop has
+  two or three cycles in hand. The ports do not show the entry's phase, so
+  a change of the sequencer's timing could move a step onto the usual
+  follow path; the step's checks of the cut and of the rest job's host read
+  guard against that only in part. A run at another depth must set the
+  model's ``REISSUE_DEPTH`` as well as the design's parameter.
+
 Release 1.1
 -----------
 
@@ -167,7 +185,8 @@ Open in release 1.1:
   ``rest_follow`` in the ``spill_order`` run ends as not reached (the cut at
   its PSN 1006 does not happen at that depth), so that section tests the
   rest job's follow bit at depth 5 only. The other eleven runs pass at
-  depth 2; the sign-off bench check runs at the default depth of 5.
+  depth 2; the sign-off bench check runs at the default depth of 5. The
+  testbench after the release closes this (above).
 - The testbench's reference model takes a job number that wraps at 16 as
   the same job: with one stress seed of the long window section (not the
   committed one) a new job 13 of a connection on a port that had flushed an

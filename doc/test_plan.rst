@@ -721,10 +721,10 @@ alone as ``+test=NAME``.
        descriptor. While the rest job waits for its state read, B drops as
        that descriptor leaves the port in the first step, and a post of
        1016 naming plane 0, still down, is taken 3 cycles after the job's
-       first transfer in the second. 1013 to the head must be sent again. Fails as not reached unless every PSN from
-       1005 up to the cut came from the banks and the cut PSN from the
-       ring, and also when the rest job's host read came before the drop
-       or the post.
+       first transfer in the second. 1013 to the head must be sent
+       again. Fails as not reached unless every PSN from 1005 up to the
+       cut came from the banks and the cut PSN from the ring, and also
+       when the rest job's host read came before the drop or the post.
      - a rest job in phase read or wait takes the follow bit of a drop of a
        plane in its mask and of a post that owes a job, at depths 2 and 5
    * - ``start_at_drop``, in ``backpressure`` after ``jobs_in_flight``

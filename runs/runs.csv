@@ -49,3 +49,4 @@ eco_func_setup,record_repairs routed database with the ECO stage of 05619ef (sec
 record_1_1,fae4a2c (RTL f189157; clean clone; layout 8 threads; sign-off 14),whole sign-off (SIGNOFF PASS) and own checks (capacitance share misses),18.1,0.0,8.7,11,0,,156566
 record_1_1b,be90cf8 (RTL 267b250; layout in a clean clone of 7df3bdd with inputs unchanged at be90cf8; layout 8 threads; sign-off 14),whole sign-off (SIGNOFF PASS) and own checks (capacitance share misses),18.5,0.0,11.3,5,0,,155566
 release_1_1,f7f213e (build of record_1_1b; sign-off 14 threads),release run (SIGNOFF PASS with --release; figures equal to the record),18.5,0.0,11.3,5,0,,155566
+bench_rest_follow,c46eaa3 (testbench of 466e9cb; build of record_1_1b; sign-off 14 threads),bench coverage mutants gatesim (all pass; figures equal),,,,,,,

@@ -43,10 +43,13 @@ judge. The release run of release 1.1, `signoff run signoff/rdc.toml
 --release` at commit f7f213e on the same build (run release_1_1,
 [runs/release_1_1.rst](runs/release_1_1.rst)), gave SIGNOFF PASS with 29
 checks passed and every recorded figure measured again and equal, so release
-1.1 is commit f7f213e with that build. Also open against the project's
-own targets are the port register insertion of DR10 and the size against the
-plan's figure.
-Release by release, what closed and what stays open is in
+1.1 is commit f7f213e with that build. After it, commit 466e9cb changes
+only the testbench and its test plan, so that `rest_follow` reaches its case at
+`REISSUE_DEPTH` 2 as well as 5; its bench, coverage, mutant and gate-level
+checks passed again on the same build with equal figures (run
+bench_rest_follow, [runs/bench_rest_follow.rst](runs/bench_rest_follow.rst)).
+Also open against the project's own targets are the port register
+insertion of DR10 and the size against the plan's figure. Release by release, what closed and what stays open is in
 [doc/release_notes.rst](doc/release_notes.rst), and the items open against a
 limit have rows in [signoff/pending](signoff/pending).
 
